@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading
+and arithmetic, with each finding worked through a concrete case. The table
+keeps each finding, its fix in the specification, and the test or run that
+covers it. Rows R13 onwards come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - bank1 at (2250, 1800) overlapped the estimate macro, bank0 sat 56 um below the estimate's pin edge, ring1 and the estimate stood 19.5 um apart
+     - serious
+     - macros moved (ring1 x 845, estimate x 1660, banks x 2490, spectrum (1700, 1150) FS), at least 30 um apart
+     - floorplan check in CI, ``signoff`` macros on the placed design
+   * - R2
+     - 24 samples on consecutive cycles against a blanker that takes one every two cycles and an 8-entry FIFO, and forwarding only the last written state
+     - serious
+     - at most 24 samples in any 48 cycles, 16-entry FIFO, overflow counted, forwarding from every in-flight update
+     - bench run ``burst`` (at the limit and beyond), blanker unit test
+   * - R3
+     - a sample tagged 27 writes other channels' words
+     - serious
+     - tags of ``CHANNELS`` or more dropped and counted
+     - bench run ``tags``
+   * - R4
+     - four products per carrier on the shared multiplier make a pass of about 335 cycles
+     - serious
+     - one product per carrier, own squarers, shift-and-add for decisions times estimate
+     - ``FIGURE symbol_cycles`` in the workload run against 16,500
+   * - R5
+     - the block exponent changes between two symbols of a channel and the stored estimates meet a spectrum at twice their scale
+     - serious
+     - one estimate exponent per channel, each symbol's spectrum aligned to it
+     - reference model and bench case ``tracking`` (level step across the scaling threshold)
+   * - R6
+     - blanking spreads the analog carrier into every bin and no iteration removes it
+     - serious
+     - bin 0 estimated like a pilot and rebuilt in every iteration
+     - model study ``model/study_bin0.py``, bench case ``impulses``
+   * - R7
+     - ``llr_ready`` registered before use loses and repeats beats
+     - serious
+     - ``llr_ready`` loads the output register and reads the FIFO directly
+     - bench run with back-pressure, LLR output unit test
+   * - R8
+     - ``rst_n`` during a waiting APB request hangs the access and lands the write in reset registers
+     - serious
+     - core reset state synchronized into ``pclk``, access ends with ``apb_pslverr``, waiting request dropped, ``rst_n`` at least four ``pclk`` periods
+     - bench run with ``rst_n`` in each cycle of a handshake
+   * - R9
+     - ``presetn`` clears address and data while the core's synchronizer still presents the request
+     - serious
+     - holding registers without reset, loaded only while request and acknowledge are low
+     - bench run with ``presetn`` in each cycle of a handshake, APB unit test
+   * - R10
+     - after ``rst_n`` a channel continues stale SRAM state and sends beats for a symbol that never arrived
+     - serious
+     - per-channel sync flag, fresh blanker state at ``smp_start``, estimates seeded on the first symbol
+     - bench resets in mid-traffic and from a random start, four-state simulation
+   * - R11
+     - about 1,150 macro input endpoints need hold buffers against the 8% limit and revision B's 4%
+     - minor
+     - macro clock pins about 0.7 ns early, bit masks tied high on whole-word macros, hold repaired with a 30 ps margin
+     - hold-buffer share script, sign-off hold at both corners (not yet run)
+   * - R12
+     - the 2048x64 read path has 1.49 ns, not 1.8, and the 512x32 read was missing
+     - minor
+     - budget corrected, each macro and its capture register on the free clock
+     - placed slow-corner timing of every macro read path
+   * - R13
+     - blanker and equalizer both write the threshold word with masks tied high, so each can restore the other's stale fields
+     - serious
+     - the exponent moved to the bin 0 estimate word, so each memory has one writer
+     - bench case ``tracking`` (a channel's samples keep arriving while its symbol is equalized)
+   * - R14
+     - the first symbol has no valid decisions for loading data-carrier estimates, and a rotated channel locks 64-QAM at a wrong quadrant
+     - serious
+     - open: seeding from the pilots with group shifts handles a flat channel only; acquisition outward from the pilots is not built yet
+     - listed as open; a rotated-channel case is still to be written
+   * - R15
+     - an output register that loads only on ``llr_ready`` deadlocks against a receiver that raises ready after valid
+     - serious
+     - the output register loads when ``!llr_valid || llr_ready``
+     - bench run with ready raised only after valid, LLR output unit test
+   * - R16
+     - a dropped symbol shifts every later symbol of its channel in the deinterleaver
+     - serious
+     - a dropped symbol still sends its 100 beats, with zero LLRs, in order
+     - scheduler unit test of the drop rule
+   * - R17
+     - 12-bit estimates with one shared exponent cannot hold both the analog carrier and the weakest data carriers
+     - serious
+     - bin 0 keeps a 16+16-bit estimate in its own word. The data carriers' estimates stay at the scale of the aligned spectrum, whose block exponent the analog carrier sets, so the precision of the weakest tertiary carriers is still open
+     - reference model checks of both levels (to be written)

@@ -1,0 +1,345 @@
+Interface
+=========
+
+This page specifies what can be seen at the ports and registers of
+``drayton_amdem``. The arithmetic behind the LLRs is given in the
+signal-processing section of the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 85 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - a sample is present
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 16 each
+     - clk
+     - sample, signed
+   * - ``smp_chan``
+     - in
+     - 5
+     - clk
+     - channel tag
+   * - ``smp_start``
+     - in
+     - 1
+     - clk
+     - first sample of a symbol (cyclic prefix included)
+   * - ``llr_valid``
+     - out
+     - 1
+     - clk
+     - a beat is offered
+   * - ``llr_ready``
+     - in
+     - 1
+     - clk
+     - the deinterleaver takes the beat
+   * - ``llr_data``
+     - out
+     - 36
+     - clk
+     - six signed 6-bit LLRs, LLR 0 in bits 5:0
+   * - ``llr_chan``
+     - out
+     - 5
+     - clk
+     - channel of the beat
+   * - ``llr_carrier``
+     - out
+     - 8
+     - clk
+     - signed carrier index (for a pair, the positive one)
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - pclk
+     - end of access, error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - scan shift enable, test mode (0 in functional use)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     -
+     - scan chains 0 to 7 (``scan_out`` is 0 in the RTL)
+
+The parameter ``CHANNELS`` (16 to 24) is 24 in this design.
+
+Sample stream
+-------------
+
+A sample is taken at every rising edge of ``clk`` with ``smp_valid`` high.
+There is no back-pressure. The channelizer must send at most 24 samples in any
+48 consecutive cycles, in any pattern, so the longest burst is 24 samples on
+consecutive cycles. Samples are queued in a 16-entry FIFO and taken by the
+blanker at one every two cycles. A sample that finds the FIFO full is lost and
+counted in ``FIFO_OVERFLOW``, which can only happen when the rate limit is
+broken.
+
+A sample tagged ``CHANNELS`` or more (24 to 31) is dropped at the pins and
+counted in ``TAG_DROPS``. Nothing else is changed.
+
+After ``rst_n`` every channel is unsynchronized. Such a channel drops its
+samples (uncounted) until one carries ``smp_start``. That sample starts the
+channel's state afresh (ring pointer 0, running mean from its own envelope).
+SRAM contents left from before the reset are never used: the channel's first
+symbol seeds its channel estimates instead of reading them.
+
+Two samples of one channel may arrive in consecutive cycles. Each sample is
+blanked against the state left by every earlier sample of its channel.
+
+``smp_start`` starts a symbol. The 270th sample from it completes the symbol
+and queues it for demodulation. A ``smp_start`` before the 270th sample
+abandons the partial symbol (counted in ``SHORT_SYMBOLS``) and starts a new
+one. Samples after the 270th without ``smp_start`` are stored and tracked by
+the running mean but start no symbol.
+
+LLR link
+--------
+
+A beat moves at a rising edge of ``clk`` with ``llr_valid`` and ``llr_ready``
+both high. Once ``llr_valid`` is high it stays high, with ``llr_data``,
+``llr_chan`` and ``llr_carrier`` unchanged, until the beat moves.
+``llr_valid`` does not wait for ``llr_ready``, and no path runs from
+``llr_ready`` to ``llr_valid`` within a cycle. ``llr_ready`` may be held low
+for any time. While the output FIFO is full the last pass of the current
+symbol stalls, and no beat is lost or repeated.
+
+Each symbol gives 100 beats in increasing carrier order: -81..-57 (primary),
+2..26 (tertiary pairs), 28..52 (secondary pairs), 57..81 (primary). Symbols
+of all channels follow each other in the order they completed. A symbol that
+the scheduler has to drop (its ring samples would be overwritten before it
+could start) still gives its 100 beats, with ``llr_data`` 0, so that the
+deinterleaver keeps its place in every channel.
+
+Demodulation
+------------
+
+Completed symbols are queued and demodulated one at a time. A symbol gets
+``ITERATIONS`` leakage-cancelling iterations (0 to 6) after its first pass.
+With six iterations a channel-symbol takes at most 16,500 cycles from its
+dispatch to its last beat offered, when the link does not stall.
+
+The scheduler lowers the iterations of a symbol when, at its dispatch, its
+age plus its processing time would pass ``DEADLINE``. Ages and times are
+counted in units of 512 cycles. A symbol with ``n`` iterations is reckoned to
+take ``3 + 5n`` units. The largest ``n`` up to ``ITERATIONS`` that fits is
+used, and the symbol is counted in ``CUT_SYMBOLS`` if that is fewer than
+``ITERATIONS``. If not even ``n = 0`` fits, the symbol is dropped, counted in
+``DROPPED_SYMBOLS`` and sent as zeros.
+
+Registers
+---------
+
+All registers are 32 bits wide and sit in the ``clk`` domain. Bits that are
+not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x414D_0118
+     - design identifier, ``CHANNELS`` in bits 7:0
+   * - 0x008
+     - ``ITERATIONS``
+     - RW
+     - 6
+     - 2:0, a write above 6 stores 6
+   * - 0x00C
+     - ``BLANK_MULT``
+     - RW
+     - 32
+     - 7:0, threshold in eighths of the running mean, 0 switches blanking off
+   * - 0x010
+     - ``Z_SHIFT``
+     - RW
+     - 8
+     - 4:0
+   * - 0x014
+     - ``LLR_SHIFT``
+     - RW
+     - 12
+     - 4:0
+   * - 0x018
+     - ``GROUP_SHIFT``
+     - RW
+     - 0
+     - 3:0 primary, 7:4 secondary, 11:8 tertiary
+   * - 0x01C
+     - ``DEADLINE``
+     - RW
+     - 863
+     - 9:0, in units of 512 cycles
+   * - 0x040
+     - ``FIFO_OVERFLOW``
+     - RC
+     - 0
+     - 15:0
+   * - 0x044
+     - ``TAG_DROPS``
+     - RC
+     - 0
+     - 15:0
+   * - 0x048
+     - ``SHORT_SYMBOLS``
+     - RC
+     - 0
+     - 15:0
+   * - 0x04C
+     - ``DROPPED_SYMBOLS``
+     - RC
+     - 0
+     - 15:0
+   * - 0x050
+     - ``CUT_SYMBOLS``
+     - RC
+     - 0
+     - 15:0
+   * - 0x054
+     - ``SYMBOLS``
+     - RC
+     - 0
+     - 15:0, symbols whose last beat was offered
+   * - 0x058
+     - ``BLANKED_SAMPLES``
+     - RC
+     - 0
+     - 15:0, samples blanked in symbol windows
+   * - 0x05C
+     - ``RING_WAITS``
+     - RC
+     - 0
+     - 15:0, engine ring reads held back by ingest
+   * - 0x060
+     - ``SYMBOL_CYCLES``
+     - RO
+     - 0
+     - 15:0, cycles of the last channel-symbol from dispatch to its last beat
+
+RC counters saturate at 0xFFFF and are cleared by a write of any value.
+Any other address ends its access with ``apb_pslverr`` and reads 0.
+
+When a register is written while it is in use:
+
+* ``ITERATIONS``, ``Z_SHIFT``, ``LLR_SHIFT`` and ``GROUP_SHIFT`` are sampled
+  when a symbol is dispatched, so a symbol is demodulated with one set of
+  values and a write takes effect from the next dispatch.
+* ``BLANK_MULT`` is read for every sample. A write takes effect at a sample
+  that reaches the blanker after the write has ended (``apb_pready``).
+* ``DEADLINE`` is read at every dispatch.
+* A counter write in the cycle of an event clears the counter, and the event
+  is lost.
+
+APB accesses
+------------
+
+Accesses follow APB3. Every access crosses to the ``clk`` domain by a
+four-phase request and acknowledge, so ``apb_pready`` rises a few cycles
+after ``apb_penable`` (typically 4 to 6 ``pclk`` cycles). Address, data and
+direction are held in ``pclk`` registers without reset from the setup phase
+until the core's acknowledge has fallen again.
+
+While ``rst_n`` is asserted (as seen through its synchronizer in the ``pclk``
+domain), every access ends in its first access cycle with ``apb_pslverr`` and
+reads 0, and a request that is waiting for the core is dropped and ends the
+same way.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two-flop
+synchronizers in their own domains. ``test_mode`` bypasses the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+     - what keeps going
+   * - ``rst_n``
+     - 4 ``pclk`` periods (80 ns, about 7 ``clk`` periods)
+     - all ``clk`` logic: FIFO, channel states and flags, queue, engine,
+       LLR output, registers and counters, the core side of the APB handshake
+     - SRAM contents (never used again before rewrite), the APB slave
+   * - ``presetn``
+     - 4 ``pclk`` periods (80 ns)
+     - the APB slave and its side of the handshake
+     - all ``clk`` logic, including register values and traffic
+
+While ``rst_n`` is asserted samples are ignored, ``llr_valid`` is low and APB
+accesses end with an error. An APB request already taken by the core when
+``rst_n`` asserts is lost with the core's state. The length of ``rst_n``
+covers the ``pclk`` synchronizer of the reset state (two edges), the drop of a
+waiting request (one edge) and a spare edge, so no dropped request reaches
+the core after the release.
+
+While ``presetn`` is asserted the core keeps running, and a request already
+in flight either completes with its own address and data or does not happen.
+No access to any other address or with other data can result. The length of
+``presetn`` covers the core's synchronizer and its acknowledge (about three
+``clk`` periods).
+
+The first access after either reset may start in the first cycle after the
+release has passed its synchronizer.
