@@ -1,0 +1,700 @@
+import argparse
+import math
+import sys
+
+import numpy as np
+
+# SIZES
+N = 256
+RING = 512
+SYMBOL = 270
+PREFIX = 14
+CHANNELS = 24
+STRIDE = 48  # cycles in which at most SAMPLES_PER_STRIDE samples may arrive
+SAMPLES_PER_STRIDE = 24
+
+# REGISTERS
+ID = 0x000
+ITERATIONS = 0x008
+BLANK_MULT = 0x00C
+Z_SHIFT = 0x010
+LLR_SHIFT = 0x014
+GROUP_SHIFT = 0x018
+DEADLINE = 0x01C
+FIFO_OVERFLOW = 0x040
+TAG_DROPS = 0x044
+SHORT_SYMBOLS = 0x048
+DROPPED_SYMBOLS = 0x04C
+CUT_SYMBOLS = 0x050
+SYMBOLS = 0x054
+BLANKED_SAMPLES = 0x058
+RING_WAITS = 0x05C
+SYMBOL_CYCLES = 0x060
+
+REGISTER_RESET = {
+    ITERATIONS: 6,
+    BLANK_MULT: 32,
+    Z_SHIFT: 8,
+    LLR_SHIFT: 12,
+    GROUP_SHIFT: 0,
+    DEADLINE: 863,
+}
+REGISTER_MASK = {
+    ITERATIONS: 0x7,
+    BLANK_MULT: 0xFF,
+    Z_SHIFT: 0x1F,
+    LLR_SHIFT: 0x1F,
+    GROUP_SHIFT: 0xFFF,
+    DEADLINE: 0x3FF,
+}
+
+# CARRIERS
+PRIMARY, SECONDARY, TERTIARY, REFERENCE, ANALOG = "primary", "secondary", "tertiary", "reference", "analog"
+TERTIARY_CARRIERS = list(range(2, 27))
+SECONDARY_CARRIERS = list(range(28, 53))
+PRIMARY_LOW = list(range(-81, -56))
+PRIMARY_HIGH = list(range(57, 82))
+
+# one entry per beat: (carrier, group, paired)
+BEAT_ORDER = (
+    [(k, PRIMARY, False) for k in PRIMARY_LOW]
+    + [(k, TERTIARY, True) for k in TERTIARY_CARRIERS]
+    + [(k, SECONDARY, True) for k in SECONDARY_CARRIERS]
+    + [(k, PRIMARY, False) for k in PRIMARY_HIGH]
+)
+
+STEP_SIZE = {PRIMARY: 8, SECONDARY: 6, TERTIARY: 4, REFERENCE: 3, ANALOG: 3}
+LLRS_PER_AXIS = {PRIMARY: 3, SECONDARY: 2, TERTIARY: 1}
+
+
+def carrier_group(k):
+    a = abs(k)
+    if a == 0:
+        return ANALOG
+    if a == 1:
+        return REFERENCE
+    if 2 <= a <= 26:
+        return TERTIARY
+    if 28 <= a <= 52:
+        return SECONDARY
+    if 57 <= a <= 81:
+        return PRIMARY
+    return None
+
+
+# every carrier that holds an estimate in use
+USED_CARRIERS = [k for k in range(-127, 128) if carrier_group(k) is not None]
+
+
+def bin_of(k):
+    return k % N
+
+
+def group_shift_of(group, group_shift):
+    if group == PRIMARY:
+        return group_shift & 0xF
+    if group == SECONDARY:
+        return (group_shift >> 4) & 0xF
+    if group == TERTIARY:
+        return (group_shift >> 8) & 0xF
+    return 0
+
+
+# ARITHMETIC HELPERS
+def rnd(x, n):
+    assert np.all(np.asarray(n) >= 0), "negative rounding shift"
+    n = min(int(n), 17)
+    if n == 0:
+        return x
+    return (x + (1 << (n - 1))) >> n
+
+
+def sat(x, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    if isinstance(x, np.ndarray):
+        return np.clip(x, low, high)
+    return max(low, min(high, x))
+
+
+def bitrev(n):
+    r = 0
+    for b in range(8):
+        if n & (1 << b):
+            r |= 1 << (7 - b)
+    return r
+
+
+BITREV = np.array([bitrev(n) for n in range(N)], dtype=np.int64)
+
+
+def round_half_away(x):
+    return int(math.floor(abs(x) + 0.5)) * (1 if x >= 0 else -1)
+
+
+# TWIDDLES
+QUARTER_WAVE = [round_half_away(16384 * math.sin(2 * math.pi * j / N)) for j in range(65)]
+
+
+def twiddle_tables(quarter):
+    cos_table = []
+    sin_table = []
+    for k in range(128):
+        if k <= 64:
+            cos_table.append(quarter[64 - k])
+            sin_table.append(quarter[k])
+        else:
+            cos_table.append(-quarter[k - 64])
+            sin_table.append(quarter[128 - k])
+    return np.array(cos_table, dtype=np.int64), np.array(sin_table, dtype=np.int64)
+
+
+TWIDDLE_COS, TWIDDLE_SIN = twiddle_tables(QUARTER_WAVE)
+
+
+def stage_shift(peak):
+    if peak >= 16384:
+        return 2
+    if peak >= 8192:
+        return 1
+    return 0
+
+
+def peak_of(points):
+    return int(np.max(np.abs(points))) if points.size else 0
+
+
+def complex_product(br, bi, wr, wi):
+    return rnd(br * wr - bi * wi, 14), rnd(br * wi + bi * wr, 14)
+
+
+# TRANSFORMS
+def fft_forward_dit(points, peak, twiddles=None):
+    """points: int array (2, 256) of re and im at transform addresses, bit-reversed in."""
+    cos_table, sin_table = twiddles if twiddles is not None else (TWIDDLE_COS, TWIDDLE_SIN)
+    x = np.array(points, dtype=np.int64).copy()
+    m = np.arange(128, dtype=np.int64)
+    exponent = 0
+    for s in range(8):
+        sh = stage_shift(peak)
+        span = 1 << s
+        j = m % span
+        a = ((m >> s) << (s + 1)) + j
+        b = a + span
+        k = j << (7 - s)
+        wr = cos_table[k]
+        wi = -sin_table[k]
+        tr, ti = complex_product(x[0, b], x[1, b], wr, wi)
+        ar = x[0, a]
+        ai = x[1, a]
+        x[0, a] = sat(rnd(ar + tr, sh), 16)
+        x[1, a] = sat(rnd(ai + ti, sh), 16)
+        x[0, b] = sat(rnd(ar - tr, sh), 16)
+        x[1, b] = sat(rnd(ai - ti, sh), 16)
+        exponent += sh
+        peak = peak_of(x)
+    return x, exponent, peak
+
+
+def fft_inverse_dif(points, peak, twiddles=None):
+    """points: int array (2, 256) in natural order, bit-reversed out."""
+    cos_table, sin_table = twiddles if twiddles is not None else (TWIDDLE_COS, TWIDDLE_SIN)
+    x = np.array(points, dtype=np.int64).copy()
+    m = np.arange(128, dtype=np.int64)
+    exponent = 0
+    for s in range(8):
+        sh = stage_shift(peak)
+        span = 128 >> s
+        j = m % span
+        a = ((m >> (7 - s)) << (8 - s)) + j
+        b = a + span
+        k = j << s
+        wr = cos_table[k]
+        wi = sin_table[k]
+        ur = x[0, a] + x[0, b]
+        ui = x[1, a] + x[1, b]
+        dr = x[0, a] - x[0, b]
+        di = x[1, a] - x[1, b]
+        vr, vi = complex_product(dr, di, wr, wi)
+        x[0, a] = sat(rnd(ur, sh), 16)
+        x[1, a] = sat(rnd(ui, sh), 16)
+        x[0, b] = sat(rnd(vr, sh), 16)
+        x[1, b] = sat(rnd(vi, sh), 16)
+        exponent += sh
+        peak = peak_of(x)
+    return x, exponent, peak
+
+
+def fft_forward_masked(points, mask_by_address, twiddles=None):
+    """Forward transform of an inverse's output, keeping only the blanked addresses."""
+    kept = np.where(mask_by_address[np.newaxis, :], points, 0).astype(np.int64)
+    return fft_forward_dit(kept, peak_of(kept), twiddles)
+
+
+def load_window(window, window_mask):
+    """window: int array (2, 256) of window samples n; returns bank points and peak."""
+    points = np.zeros((2, N), dtype=np.int64)
+    kept = np.where(window_mask[np.newaxis, :], 0, window)
+    points[:, BITREV] = kept
+    return points, peak_of(points)
+
+
+# NOISE CODES
+def noise_encode(x):
+    if x < 16:
+        return 0
+    e = x.bit_length() - 1 - 4
+    if e > 15:
+        return 255
+    f = (x >> e) - 16
+    return (e << 4) | f
+
+
+def noise_decode(code):
+    e = code >> 4
+    f = code & 0xF
+    return (16 + f) << e
+
+
+RECIPROCAL = [int(math.floor(2048 / (16 + f) + 0.5)) for f in range(16)]
+
+
+# ESTIMATE MEMORY
+class Estimates:
+    """One channel's estimate words, held per bin (bin 0, and +k/-k of words 1..81)."""
+
+    def __init__(self):
+        self.valid = False
+        self.exponent = 0
+        self.h_re = np.zeros(N, dtype=np.int64)
+        self.h_im = np.zeros(N, dtype=np.int64)
+        self.noise = np.zeros(N, dtype=np.int64)
+
+    def words(self):
+        """Packed view of the 82 words: bin 0 then (Hp, Hm, Np, Nm) for j = 1..81."""
+        words = [(int(self.h_re[0]), int(self.h_im[0]), int(self.noise[0]), self.exponent)]
+        for j in range(1, 82):
+            plus = bin_of(j)
+            minus = bin_of(-j)
+            words.append((int(self.h_re[plus]), int(self.h_im[plus]), int(self.h_re[minus]),
+                          int(self.h_im[minus]), int(self.noise[plus]), int(self.noise[minus])))
+        return words
+
+
+class Settings:
+    def __init__(self, iterations=6, z_shift=8, llr_shift=12, group_shift=0):
+        self.iterations = iterations
+        self.z_shift = z_shift
+        self.llr_shift = llr_shift
+        self.group_shift = group_shift
+
+
+# EQUALIZER AND DEMAPPER
+def axis_decision(a, q, group):
+    s = 1 if a >= 0 else -1
+    magnitude = abs(a)
+    if group == TERTIARY:
+        level = 1
+    elif group == SECONDARY:
+        level = 1 if magnitude < 2 * q else 3
+    else:
+        if magnitude < 2 * q:
+            level = 1
+        elif magnitude < 4 * q:
+            level = 3
+        elif magnitude < 6 * q:
+            level = 5
+        else:
+            level = 7
+    return s * level
+
+
+def axis_llrs(a, q, group):
+    if group == TERTIARY:
+        return [a]
+    if group == SECONDARY:
+        return [a, 2 * q - abs(a)]
+    return [a, 4 * q - abs(a), 2 * q - abs(abs(a) - 4 * q)]
+
+
+def weight_llr(raw, noise_code, blanked, llr_shift):
+    e = noise_code >> 4
+    f = noise_code & 0xF
+    g = (RECIPROCAL[f] * (256 - blanked)) >> 8
+    return sat(rnd(raw * g, e + llr_shift), 6)
+
+
+def pack_llrs(llrs):
+    data = 0
+    for index, value in enumerate(llrs):
+        data |= (value & 0x3F) << (6 * index)
+    return data
+
+
+def equalize(ya_re, ya_im, h_re, h_im, k):
+    b = bin_of(k)
+    yr, yi = int(ya_re[b]), int(ya_im[b])
+    hr, hi = int(h_re[b]), int(h_im[b])
+    return yr * hr + yi * hi, yi * hr - yr * hi, hr * hr + hi * hi
+
+
+def run_pass(ya_re, ya_im, estimates, settings, blanked, last):
+    """Decides every carrier; returns decisions per bin and, in the last pass, the beats' data."""
+    decision = {0: (1, 0), bin_of(1): (1, 0), bin_of(-1): (-1, 0)}
+    beats = []
+    for k, group, paired in BEAT_ORDER:
+        zr, zi, power = equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, k)
+        if paired:
+            zr_minus, zi_minus, power_minus = equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, -k)
+            zr = zr - zr_minus
+            zi = zi + zi_minus
+            power = power + power_minus
+        u = sat(rnd(zr, settings.z_shift), 20)
+        w = sat(rnd(zi, settings.z_shift), 20)
+        q = min(rnd(power, settings.z_shift), (1 << 18) - 1)
+        dr = axis_decision(u, q, group)
+        di = axis_decision(w, q, group)
+        decision[bin_of(k)] = (dr, di)
+        if paired:
+            decision[bin_of(-k)] = (-dr, di)
+        if last:
+            code = int(estimates.noise[bin_of(k)])
+            if paired:
+                code = max(code, int(estimates.noise[bin_of(-k)]))
+            raw = axis_llrs(u, q, group) + axis_llrs(w, q, group)
+            llrs = [weight_llr(value, code, blanked, settings.llr_shift) for value in raw]
+            llrs += [0] * (6 - len(llrs))
+            beats.append((k, pack_llrs(llrs)))
+    return decision, beats
+
+
+def rebuild_input(decision, estimates, include_bin0=True):
+    v = np.zeros((2, N), dtype=np.int64)
+    for b, (dr, di) in decision.items():
+        if b == 0 and not include_bin0:
+            continue
+        hr = int(estimates.h_re[b])
+        hi = int(estimates.h_im[b])
+        v[0, b] = dr * hr - di * hi
+        v[1, b] = dr * hi + di * hr
+    assert np.all(np.abs(v) <= 32767) and np.all(v >= -32768), "rebuild input exceeds 16 bits"
+    return v
+
+
+def update_estimates(ya_re, ya_im, decision, estimates, first):
+    for b, (dr, di) in decision.items():
+        k = b if b < 128 else b - N
+        group = carrier_group(k)
+        hr = int(estimates.h_re[b])
+        hi = int(estimates.h_im[b])
+        er = int(ya_re[b]) - (dr * hr - di * hi)
+        ei = int(ya_im[b]) - (dr * hi + di * hr)
+        err = min((er * er + ei * ei) >> 6, (1 << 20) - 1)
+        if first:
+            estimates.noise[b] = noise_encode(err)
+        else:
+            n = noise_decode(int(estimates.noise[b]))
+            n = n + ((err - n) >> 3)
+            estimates.noise[b] = noise_encode(n)
+        width = 16 if b == 0 else 12
+        mu = STEP_SIZE[group]
+        estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), width)
+        estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), width)
+
+
+def seed_estimates(s_re, s_im, exponent, estimates, group_shift, trace=None):
+    estimates.exponent = exponent
+    estimates.h_re[:] = 0
+    estimates.h_im[:] = 0
+    estimates.h_re[0] = int(s_re[0])
+    estimates.h_im[0] = int(s_im[0])
+    plus = bin_of(1)
+    minus = bin_of(-1)
+    seeds = {plus: (int(s_re[plus]), int(s_im[plus])), minus: (-int(s_re[minus]), -int(s_im[minus]))}
+    for b, (re, im) in seeds.items():
+        estimates.h_re[b] = sat(re, 12)
+        estimates.h_im[b] = sat(im, 12)
+        if trace is not None and (sat(re, 12) != re or sat(im, 12) != im):
+            trace["seed_saturated"] = trace.get("seed_saturated", 0) + 1
+    for k in USED_CARRIERS:
+        group = carrier_group(k)
+        if group in (ANALOG, REFERENCE):
+            continue
+        pilot = plus if k > 0 else minus
+        shift = group_shift_of(group, group_shift)
+        estimates.h_re[bin_of(k)] = estimates.h_re[pilot] >> shift
+        estimates.h_im[bin_of(k)] = estimates.h_im[pilot] >> shift
+    for k in USED_CARRIERS:
+        estimates.noise[bin_of(k)] = noise_encode(64)
+
+
+def align(y, ey, eh):
+    d = ey - eh
+    if d >= 0:
+        return sat(y << d, 16)
+    return rnd(y, -d)
+
+
+# ONE CHANNEL-SYMBOL
+def demodulate(window, window_mask, blanked, estimates, settings, include_bin0=True, trace=None):
+    """Runs load, transforms and passes of one symbol; returns [(carrier, data)] of its 100 beats."""
+    first = not estimates.valid
+    mask_by_address = window_mask[BITREV]
+
+    points, peak = load_window(window, window_mask)
+    spectrum, es, _ = fft_forward_dit(points, peak)
+    if trace is not None:
+        trace.update(points=points, spectrum=spectrum)
+    if first:
+        seed_estimates(spectrum[0], spectrum[1], es, estimates, settings.group_shift, trace)
+    eh = estimates.exponent
+    assert -32 <= eh <= 31, "estimate exponent exceeds 6 bits"
+
+    passes = settings.iterations + 1
+    y = spectrum
+    ey = es
+    beats = []
+    if trace is not None:
+        trace.update(es=es, eh=eh, passes=[])
+    for p in range(passes):
+        if p > 0:
+            time, ei, _ = fft_inverse_dif(rebuild, peak_of(rebuild))
+            rebuilt, ef, _ = fft_forward_masked(time, mask_by_address)
+            er = eh + ei + ef - 8
+            ey = max(es, er) + 1
+            y = np.empty_like(spectrum)
+            y[0] = rnd(spectrum[0], ey - es) + rnd(rebuilt[0], ey - er)
+            y[1] = rnd(spectrum[1], ey - es) + rnd(rebuilt[1], ey - er)
+            assert np.all(np.abs(y) <= 32767) and np.all(y >= -32768), "combined spectrum exceeds 16 bits"
+        ya = align(y, ey, eh)
+        last = p == passes - 1
+        decision, pass_beats = run_pass(ya[0], ya[1], estimates, settings, blanked, last)
+        if trace is not None:
+            record = {"ey": ey, "decision": decision, "aligned": ya}
+            if p > 0:
+                record.update(ei=ei, ef=ef, er=er, time=time, rebuilt=rebuilt)
+            trace["passes"].append(record)
+        if last:
+            beats = pass_beats
+            update_estimates(ya[0], ya[1], decision, estimates, first)
+            estimates.valid = True
+        else:
+            rebuild = rebuild_input(decision, estimates, include_bin0)
+            if trace is not None:
+                record["rebuild"] = rebuild
+    return beats
+
+
+# INGEST AND BLANKER
+class ChannelState:
+    def __init__(self):
+        self.synchronized = False
+        self.mean = 0
+        self.wp = 0
+        self.start = 0
+        self.count = 0
+        self.blanked = 0
+        self.ring = np.zeros((2, RING), dtype=np.int64)
+        self.mask = np.zeros(RING, dtype=bool)
+
+
+class Job:
+    def __init__(self, channel, start, blanked, window, window_mask, sample_index):
+        self.channel = channel
+        self.start = start
+        self.blanked = blanked
+        self.window = window
+        self.window_mask = window_mask
+        self.sample_index = sample_index
+
+
+class Block:
+    def __init__(self, channels=CHANNELS):
+        self.channels = channels
+        self.registers = dict(REGISTER_RESET)
+        self.state = [ChannelState() for _ in range(channels)]
+        self.estimates = [Estimates() for _ in range(channels)]
+        self.queue = []
+        self.counters = {FIFO_OVERFLOW: 0, TAG_DROPS: 0, SHORT_SYMBOLS: 0, DROPPED_SYMBOLS: 0,
+                         CUT_SYMBOLS: 0, SYMBOLS: 0, BLANKED_SAMPLES: 0}
+        self.rate_violations = 0
+        self.sample_cycles = []
+        self.sample_count = 0
+
+    def reset(self):
+        """rst_n: clears all clk state but keeps the SRAM contents, which are never read again before rewrite."""
+        self.registers = dict(REGISTER_RESET)
+        for state in self.state:
+            state.synchronized = False
+            state.count = 0
+        for estimates in self.estimates:
+            estimates.valid = False
+        self.queue = []
+        for address in self.counters:
+            self.counters[address] = 0
+        self.sample_cycles = []
+
+    def write_register(self, address, data):
+        if address in REGISTER_MASK:
+            value = data & REGISTER_MASK[address]
+            if address == ITERATIONS:
+                value = min(value, 6)
+            self.registers[address] = value
+        elif address in self.counters:
+            self.counters[address] = 0
+
+    def count(self, address, amount=1):
+        self.counters[address] = min(self.counters[address] + amount, 0xFFFF)
+
+    def settings(self):
+        return Settings(self.registers[ITERATIONS], self.registers[Z_SHIFT],
+                        self.registers[LLR_SHIFT], self.registers[GROUP_SHIFT])
+
+    def sample(self, i, q, channel, start, cycle=None):
+        """Takes one sample from the pins; returns the job it completes, if any."""
+        index = self.sample_count
+        self.sample_count += 1
+        if cycle is not None:
+            self.sample_cycles.append(cycle)
+            window = self.sample_cycles[-(SAMPLES_PER_STRIDE + 1):]
+            if len(window) == SAMPLES_PER_STRIDE + 1 and window[-1] - window[0] < STRIDE:
+                self.rate_violations += 1
+        if channel >= self.channels:
+            self.count(TAG_DROPS)
+            return None
+        state = self.state[channel]
+        e = abs(i) + abs(q)
+        if not state.synchronized:
+            if not start:
+                return None
+            state.synchronized = True
+            state.mean = e << 5
+            state.wp = 0
+            state.count = 0
+            blank = False
+        else:
+            mult = self.registers[BLANK_MULT]
+            threshold = (mult * (state.mean >> 5)) >> 3
+            blank = mult != 0 and e > threshold
+            if not blank:
+                state.mean = state.mean + e - (state.mean >> 5)
+        assert 0 <= state.mean < (1 << 22)
+
+        state.ring[0, state.wp] = i
+        state.ring[1, state.wp] = q
+        state.mask[state.wp] = blank
+        job = None
+        if start:
+            if 1 <= state.count <= SYMBOL - 1:
+                self.count(SHORT_SYMBOLS)
+            state.start = state.wp
+            state.count = 1
+            state.blanked = 0
+        elif state.count < SYMBOL:
+            if blank and state.count >= PREFIX:
+                state.blanked += 1
+                self.count(BLANKED_SAMPLES)
+            state.count += 1
+            if state.count == SYMBOL:
+                pointers = (state.start + PREFIX + np.arange(N)) % RING
+                job = Job(channel, state.start, state.blanked, state.ring[:, pointers].copy(),
+                          state.mask[pointers].copy(), index)
+                self.queue.append(job)
+        state.wp = (state.wp + 1) % RING
+        return job
+
+    def run_job(self, job, include_bin0=True, trace=None):
+        beats = demodulate(job.window, job.window_mask, job.blanked, self.estimates[job.channel],
+                           self.settings(), include_bin0, trace)
+        self.count(SYMBOLS)
+        return [(job.channel, k, data) for k, data in beats]
+
+    def run(self):
+        beats = []
+        while self.queue:
+            beats += self.run_job(self.queue.pop(0))
+        return beats
+
+
+# CASE FILES
+def sample_word(gap, start, channel, i, q):
+    return (gap << 40) | (int(start) << 37) | (channel << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def parse_sample_word(word):
+    gap = (word >> 40) & 0xFF
+    start = (word >> 37) & 1
+    channel = (word >> 32) & 0x1F
+    q = (word >> 16) & 0xFFFF
+    i = word & 0xFFFF
+    return gap, start, channel, i - 0x10000 if i & 0x8000 else i, q - 0x10000 if q & 0x8000 else q
+
+
+def beat_word(channel, carrier, data):
+    return (channel << 48) | ((carrier & 0xFF) << 36) | data
+
+
+def register_word(address, data):
+    return (address << 32) | (data & 0xFFFFFFFF)
+
+
+def read_hex(path, digits):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if not line:
+                continue
+            if line.upper() == "F" * digits:
+                break
+            words.append(int(line, 16))
+    return words
+
+
+def write_hex(path, words, digits, note):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % note)
+        for word in words:
+            handle.write("%0*X\n" % (digits, word))
+        handle.write("F" * digits + "\n")
+
+
+def run_stream(samples, registers, channels=CHANNELS):
+    """samples: [(gap, start, channel, i, q)], registers: [(address, data)]."""
+    block = Block(channels)
+    for address, data in registers:
+        block.write_register(address, data)
+    cycle = -1
+    for gap, start, channel, i, q in samples:
+        cycle += gap + 1
+        block.sample(i, q, channel, start, cycle)
+    beats = block.run()
+    return block, beats
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Drayton-AMDEM reference model")
+    parser.add_argument("case", help="case folder holding samples.hex and registers.hex")
+    parser.add_argument("--beats", help="write the expected beats here")
+    parser.add_argument("--compare", action="store_true", help="compare with the folder's beats.hex")
+    args = parser.parse_args(argv)
+
+    samples = [parse_sample_word(w) for w in read_hex(args.case + "/samples.hex", 12)]
+    registers = [((w >> 32) & 0xFFF, w & 0xFFFFFFFF) for w in read_hex(args.case + "/registers.hex", 12)]
+    block, beats = run_stream(samples, registers)
+    words = [beat_word(*beat) for beat in beats]
+    print("%d samples, %d beats, %d rate violations" % (len(samples), len(beats), block.rate_violations))
+    if args.beats:
+        write_hex(args.beats, words, 14, "generated by model/amdem_model.py")
+    if args.compare:
+        expected = read_hex(args.case + "/beats.hex", 14)
+        if expected != words:
+            mismatches = sum(1 for a, b in zip(expected, words) if a != b) + abs(len(expected) - len(words))
+            print("MISMATCH: %d beats differ" % mismatches)
+            return 1
+        print("beats match")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

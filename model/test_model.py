@@ -1,0 +1,459 @@
+import contextlib
+import math
+import os
+import shutil
+import sys
+import tempfile
+import traceback
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import amdem_model as model  # noqa: E402
+import make_cases  # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# Tolerances in output LSBs (one LSB is 2**exponent in input units), measured
+# over full-scale, small, constant and single-point inputs with margin.
+FORWARD_MAX_LSB = 16
+FORWARD_RMS_LSB = 4
+INVERSE_MAX_LSB = 24
+INVERSE_RMS_LSB = 6
+ROUND_TRIP_MAX_LSB = 48
+ROUND_TRIP_RMS_LSB = 8
+
+
+@contextlib.contextmanager
+def corrupted(name, value):
+    saved = getattr(model, name)
+    setattr(model, name, value)
+    try:
+        yield
+    finally:
+        setattr(model, name, saved)
+
+
+def corrupt_twiddle():
+    cos_table = model.TWIDDLE_COS.copy()
+    cos_table[37] += 1000
+    return corrupted("TWIDDLE_COS", cos_table)
+
+
+# TEST INPUTS
+def test_inputs(seed=3):
+    rng = np.random.default_rng(seed)
+    inputs = []
+    for amplitude in (30, 300, 3000, 12000, 32767):
+        for _ in range(8):
+            inputs.append(rng.integers(-amplitude, amplitude + 1, 256) + 1j * rng.integers(-amplitude, amplitude + 1, 256))
+        inputs.append(np.full(256, amplitude) + 0j)
+        single = np.zeros(256, dtype=complex)
+        single[int(rng.integers(256))] = -amplitude
+        inputs.append(single)
+    inputs.append(np.full(256, -32768) + 1j * np.full(256, -32768))
+    return inputs
+
+
+def as_points(x):
+    return np.array([x.real, x.imag]).astype(np.int64)
+
+
+def forward_of(x):
+    points = np.zeros((2, model.N), dtype=np.int64)
+    points[:, model.BITREV] = as_points(x)
+    output, exponent, peak = model.fft_forward_dit(points, model.peak_of(points))
+    return output[0] + 1j * output[1], exponent
+
+
+def inverse_of(x):
+    output, exponent, peak = model.fft_inverse_dif(as_points(x), model.peak_of(as_points(x)))
+    natural = np.zeros(model.N, dtype=complex)
+    natural[model.BITREV] = output[0] + 1j * output[1]
+    return natural, exponent
+
+
+# SPEC TRANSCRIPTION
+def literal_rnd(x, n):
+    n = min(n, 17)
+    return x if n == 0 else (x + 2 ** (n - 1)) >> n
+
+
+def literal_sat(x):
+    return max(-32768, min(32767, x))
+
+
+def literal_twiddle(k):
+    table = [int(math.floor(abs(16384 * math.sin(2 * math.pi * j / 256)) + 0.5)) for j in range(65)]
+    c = table[64 - k] if k <= 64 else -table[k - 64]
+    s = table[k] if k <= 64 else table[128 - k]
+    return c, s
+
+
+def literal_shift(peak):
+    return 2 if peak >= 16384 else 1 if peak >= 8192 else 0
+
+
+def literal_transform(points, peak, forward):
+    x = [[int(points[0, a]), int(points[1, a])] for a in range(256)]
+    total = 0
+    for s in range(8):
+        sh = literal_shift(peak)
+        for m in range(128):
+            if forward:
+                span = 2 ** s
+                j = m % span
+                a = ((m >> s) << (s + 1)) + j
+                k = j << (7 - s)
+            else:
+                span = 128 >> s
+                j = m % span
+                a = ((m >> (7 - s)) << (8 - s)) + j
+                k = j << s
+            b = a + span
+            c, sn = literal_twiddle(k)
+            wr, wi = (c, -sn) if forward else (c, sn)
+            if forward:
+                br, bi = x[b]
+                tr = literal_rnd(br * wr - bi * wi, 14)
+                ti = literal_rnd(br * wi + bi * wr, 14)
+                ar, ai = x[a]
+                x[a] = [literal_sat(literal_rnd(ar + tr, sh)), literal_sat(literal_rnd(ai + ti, sh))]
+                x[b] = [literal_sat(literal_rnd(ar - tr, sh)), literal_sat(literal_rnd(ai - ti, sh))]
+            else:
+                ur, ui = x[a][0] + x[b][0], x[a][1] + x[b][1]
+                dr, di = x[a][0] - x[b][0], x[a][1] - x[b][1]
+                vr = literal_rnd(dr * wr - di * wi, 14)
+                vi = literal_rnd(dr * wi + di * wr, 14)
+                x[a] = [literal_sat(literal_rnd(ur, sh)), literal_sat(literal_rnd(ui, sh))]
+                x[b] = [literal_sat(literal_rnd(vr, sh)), literal_sat(literal_rnd(vi, sh))]
+        total += sh
+        peak = max(max(abs(p[0]), abs(p[1])) for p in x)
+    return np.array([[p[0] for p in x], [p[1] for p in x]], dtype=np.int64), total, peak
+
+
+# CHECKS
+def check_twiddles():
+    failures = []
+    for k in range(128):
+        c = math.cos(2 * math.pi * k / 256) * 16384
+        s = math.sin(2 * math.pi * k / 256) * 16384
+        expected = (int(math.floor(abs(c) + 0.5)) * (1 if c >= 0 else -1), int(math.floor(abs(s) + 0.5)))
+        if (int(model.TWIDDLE_COS[k]), int(model.TWIDDLE_SIN[k])) != expected:
+            failures.append("twiddle %d is %d,%d, expected %d,%d" % (
+                k, model.TWIDDLE_COS[k], model.TWIDDLE_SIN[k], *expected))
+    return failures
+
+
+def check_forward_numpy():
+    failures = []
+    for index, x in enumerate(test_inputs()):
+        output, exponent = forward_of(x)
+        error = np.abs(output * 2.0 ** exponent - np.fft.fft(x)) / 2.0 ** exponent
+        if error.max() > FORWARD_MAX_LSB or math.sqrt(np.mean(error ** 2)) > FORWARD_RMS_LSB:
+            failures.append("forward input %d: max %.1f rms %.2f LSB" % (index, error.max(), math.sqrt(np.mean(error ** 2))))
+    return failures
+
+
+def check_inverse_numpy():
+    failures = []
+    for index, x in enumerate(test_inputs()):
+        output, exponent = inverse_of(x)
+        error = np.abs(output * 2.0 ** exponent - np.fft.ifft(x) * 256) / 2.0 ** exponent
+        if error.max() > INVERSE_MAX_LSB or math.sqrt(np.mean(error ** 2)) > INVERSE_RMS_LSB:
+            failures.append("inverse input %d: max %.1f rms %.2f LSB" % (index, error.max(), math.sqrt(np.mean(error ** 2))))
+    return failures
+
+
+def check_round_trip():
+    failures = []
+    for index, x in enumerate(test_inputs(5)):
+        time, ei, _ = model.fft_inverse_dif(as_points(x), model.peak_of(as_points(x)))
+        back, ef, _ = model.fft_forward_dit(time, model.peak_of(time))
+        scale = 2.0 ** (ei + ef - 8)
+        error = np.abs((back[0] + 1j * back[1]) * scale - x) / max(scale, 1.0)
+        if error.max() > ROUND_TRIP_MAX_LSB or math.sqrt(np.mean(error ** 2)) > ROUND_TRIP_RMS_LSB:
+            failures.append("round trip input %d: max %.1f rms %.2f LSB" % (index, error.max(), math.sqrt(np.mean(error ** 2))))
+    return failures
+
+
+def check_literal():
+    failures = []
+    rng = np.random.default_rng(11)
+    for index, x in enumerate(test_inputs(7)[::4] + [rng.integers(-32768, 32768, 256) * (1 + 0j)]):
+        points = as_points(x)
+        for forward in (True, False):
+            function = model.fft_forward_dit if forward else model.fft_inverse_dif
+            got = function(points, model.peak_of(points))
+            expected = literal_transform(points, model.peak_of(points), forward)
+            if not (np.array_equal(got[0], expected[0]) and got[1:] == expected[1:]):
+                failures.append("%s input %d differs from the literal transform" % (
+                    "forward" if forward else "inverse", index))
+    return failures
+
+
+def expected_order():
+    order = list(range(-81, -56)) + list(range(2, 27)) + list(range(28, 53)) + list(range(57, 82))
+    assert len(order) == 100
+    return order
+
+
+def check_beat_order():
+    failures = []
+    case = make_cases.case_small(np.random.default_rng(1))
+    channel = list(case.symbols)[0]
+    for iterations in (0, 1):
+        registers = make_cases.registers_for(iterations, 32, 4, 12, 0x454)
+        stream = list(case.stream) + [(1, 1, 9, 100, 100)] + [(1, 0, 9, 100, 100)] * 269
+        block, beats = model.run_stream(stream, registers)
+        if len(beats) != 200:
+            failures.append("%d beats for two symbols" % len(beats))
+            continue
+        if [b[0] for b in beats] != [channel] * 100 + [9] * 100:
+            failures.append("channel order wrong")
+        if [b[1] for b in beats] != expected_order() * 2:
+            failures.append("carrier order wrong")
+        for channel_tag, carrier, data in beats:
+            unused = data >> (12 * model.LLRS_PER_AXIS[model.carrier_group(carrier)])
+            if unused:
+                failures.append("carrier %d has data in its unused LLRs" % carrier)
+                break
+    return failures
+
+
+def clean_symbol(seed, flat, impulse_positions=()):
+    rng = np.random.default_rng(seed)
+    channel = make_cases.ChannelModel(rng, 30.0, 0x454)
+    if flat:
+        channel.slope = 0.0
+        channel.rotation = 0.0
+    saved = make_cases.NOISE_SIGMA
+    make_cases.NOISE_SIGMA = 0.0
+    try:
+        symbol = make_cases.synth_symbol(rng, channel, audio=False)
+    finally:
+        make_cases.NOISE_SIGMA = saved
+    window = np.array([[i for i, q in symbol.samples[14:]], [q for i, q in symbol.samples[14:]]], dtype=np.int64)
+    mask = np.zeros(model.N, dtype=bool)
+    for n in impulse_positions:
+        mask[n] = True
+    return channel, symbol, window, mask
+
+
+def sign_failures(symbol, beats, label):
+    failures = []
+    for k, data in beats:
+        for slot, bit in enumerate(symbol.bits[k]):
+            value = (data >> (6 * slot)) & 0x3F
+            value = value - 64 if value & 0x20 else value
+            if value == 0 or (value < 0) != (bit == 1):
+                failures.append("%s carrier %d LLR %d is %d for bit %d" % (label, k, slot, value, bit))
+    return failures
+
+
+def check_clean_symbol(negate=False):
+    failures = []
+    for seed in range(4):
+        for iterations in (0, 2):
+            settings = model.Settings(iterations, 4, 12, 0x454)
+
+            channel, symbol, window, mask = clean_symbol(seed, flat=False)
+            estimates = make_cases.true_estimates(channel, window, mask, negate)
+            beats = model.demodulate(window, mask, 0, estimates, settings)
+            failures += sign_failures(symbol, beats, "known channel")
+
+            channel, symbol, window, mask = clean_symbol(seed, flat=True)
+            estimates = model.Estimates()
+            beats = model.demodulate(window, mask, 0, estimates, settings)
+            failures += sign_failures(symbol, beats, "seeded")[:5]
+
+        # two blanked samples, cancelled in two iterations
+        channel, symbol, window, mask = clean_symbol(seed, flat=False, impulse_positions=(60 + seed, 180))
+        estimates = make_cases.true_estimates(channel, window, np.zeros(model.N, dtype=bool), negate)
+        beats = model.demodulate(window, mask, 2, estimates, model.Settings(2, 4, 12, 0x454))
+        failures += sign_failures(symbol, beats, "blanked")[:5]
+    return failures
+
+
+def crafted_stream(bad_tag=False):
+    stream = []
+    rng = np.random.default_rng(4)
+
+    def add(start, channel, i=None, q=None):
+        i = int(rng.integers(3000, 4000)) if i is None else i
+        q = int(rng.integers(3000, 4000)) if q is None else q
+        stream.append((1, int(start), channel, i, q))
+
+    add(0, 3)
+    add(0, 3)
+    add(1, 3)
+    for n in range(1, 50):
+        add(0, 3)
+    add(0, 23 if bad_tag else 24)
+    add(1, 31)
+    add(1, 3)
+    for n in range(1, 270):
+        if n in (13, 14, 100, 101):
+            add(0, 3, 30000, -30000)
+        else:
+            add(0, 3)
+    add(0, 3, -30000, 30000)
+    add(0, 3)
+    return stream
+
+
+def check_counters(bad_tag=False):
+    failures = []
+    block, beats = model.run_stream(crafted_stream(bad_tag), [(model.BLANK_MULT, 32), (model.ITERATIONS, 0)])
+    expected = {model.TAG_DROPS: 2, model.SHORT_SYMBOLS: 1, model.SYMBOLS: 1, model.BLANKED_SAMPLES: 3,
+                model.FIFO_OVERFLOW: 0}
+    for address, value in expected.items():
+        if block.counters[address] != value:
+            failures.append("counter 0x%03X is %d, expected %d" % (address, block.counters[address], value))
+    if len(beats) != 100:
+        failures.append("%d beats" % len(beats))
+    state = block.state[3]
+    if state.start != 50 or state.wp != 322:
+        failures.append("ring pointers start %d wp %d" % (state.start, state.wp))
+    if np.count_nonzero(state.mask) != 5 or not state.mask[50 + 13] or not state.mask[320]:
+        failures.append("mask bits %s" % np.flatnonzero(state.mask).tolist())
+    if block.rate_violations:
+        failures.append("rate rule broken")
+    return failures
+
+
+def check_reset(skip_reset=False):
+    case = make_cases.case_small(np.random.default_rng(1))
+    block = model.Block()
+    runs = []
+    for attempt in range(2):
+        if attempt == 0 or not skip_reset:
+            block.reset()
+        for address, data in case.registers:
+            block.write_register(address, data)
+        for gap, start, channel, i, q in case.stream:
+            block.sample(i, q, channel, start)
+        runs.append(block.run())
+    return [] if runs[0] == runs[1] else ["beats after rst_n differ from the first run"]
+
+
+def check_rate_rule(stream=None):
+    stream = stream or [(0, 0, 0, 0, 0)] * 24 + [(24, 0, 0, 0, 0)] + [(0, 0, 0, 0, 0)] * 23
+    block, _ = model.run_stream(stream, [])
+    return ["%d rate violations" % block.rate_violations] if block.rate_violations else []
+
+
+def check_noise_codes():
+    failures = []
+    if model.noise_encode(64) != 0x20 or model.noise_encode(15) != 0 or model.noise_encode((1 << 20) - 1) != 0xFF:
+        failures.append("enc of 64, 15 or 2**20-1 wrong")
+    for x in range(16, 1 << 20, 97):
+        code = model.noise_encode(x)
+        decoded = model.noise_decode(code)
+        if not (decoded <= x < decoded + (1 << (code >> 4))):
+            failures.append("enc(%d) = 0x%02X decodes to %d" % (x, code, decoded))
+            break
+    return failures
+
+
+def check_case_files(root=CASES):
+    failures = []
+    names = sorted(n for n in os.listdir(root) if os.path.isfile(os.path.join(root, n, "samples.hex")))
+    if not names:
+        return ["no case folders in %s" % root]
+    for name in names:
+        folder = os.path.join(root, name)
+        samples = [model.parse_sample_word(w) for w in model.read_hex(folder + "/samples.hex", 12)]
+        registers = [((w >> 32) & 0xFFF, w & 0xFFFFFFFF) for w in model.read_hex(folder + "/registers.hex", 12)]
+        block, beats = model.run_stream(samples, registers)
+        expected = model.read_hex(folder + "/beats.hex", 14)
+        if [model.beat_word(*b) for b in beats] != expected:
+            failures.append("%s: beats.hex differs from a fresh run" % name)
+        if block.rate_violations:
+            failures.append("%s: rate rule broken" % name)
+    return failures
+
+
+def corrupted_case_copy():
+    scratch = tempfile.mkdtemp(prefix="amdem_case_")
+    shutil.copytree(os.path.join(CASES, "small"), os.path.join(scratch, "small"))
+    path = os.path.join(scratch, "small", "beats.hex")
+    lines = open(path).read().splitlines()
+    lines[50] = "%014X" % (int(lines[50], 16) ^ 1)
+    open(path, "w").write("\n".join(lines) + "\n")
+    return scratch
+
+
+def bad_case_files():
+    scratch = corrupted_case_copy()
+    try:
+        return check_case_files(scratch)
+    finally:
+        shutil.rmtree(scratch)
+
+
+def with_reversed_order():
+    with corrupted("BEAT_ORDER", list(reversed(model.BEAT_ORDER))):
+        return check_beat_order()
+
+
+def with_flat_encoder():
+    with corrupted("noise_encode", lambda x: 0x20):
+        return check_noise_codes()
+
+
+def with_twiddle(check):
+    def run():
+        with corrupt_twiddle():
+            return check()
+    return run
+
+
+CHECKS = [
+    ("twiddle table", check_twiddles, with_twiddle(check_twiddles)),
+    ("forward against numpy", check_forward_numpy, with_twiddle(check_forward_numpy)),
+    ("inverse against numpy", check_inverse_numpy, with_twiddle(check_inverse_numpy)),
+    ("inverse then forward", check_round_trip, with_twiddle(check_round_trip)),
+    ("transforms against the literal loops", check_literal, with_twiddle(check_literal)),
+    ("carrier order and beat count", check_beat_order, with_reversed_order),
+    ("clean symbol LLR signs", check_clean_symbol, lambda: check_clean_symbol(negate=True)),
+    ("blanker and counters", check_counters, lambda: check_counters(bad_tag=True)),
+    ("reset keeps no state", check_reset, lambda: check_reset(skip_reset=True)),
+    ("rate rule", check_rate_rule, lambda: check_rate_rule([(0, 0, 0, 0, 0)] * 25)),
+    ("noise codes", check_noise_codes, with_flat_encoder),
+    ("case files", check_case_files, bad_case_files),
+]
+
+
+def run(check):
+    try:
+        return check()
+    except Exception:
+        return ["raised: " + traceback.format_exc().strip().splitlines()[-1]]
+
+
+def main():
+    only = sys.argv[1:]
+    failed = 0
+    selected = [check for check in CHECKS if not only or any(word in check[0] for word in only)]
+    if not selected:
+        print("FAIL no check matches %s" % " ".join(only))
+        return 1
+    for name, good, bad in selected:
+        failures = run(good)
+        caught = run(bad)
+        if failures:
+            failed += 1
+            print("FAIL %s: %s" % (name, "; ".join(failures[:3])))
+        elif not caught:
+            failed += 1
+            print("FAIL %s: the wrong input passed too" % name)
+        else:
+            print("PASS %s (wrong input caught: %s)" % (name, caught[0]))
+    print("%d of %d checks failed" % (failed, len(selected)) if failed else "all %d checks passed" % len(selected))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
