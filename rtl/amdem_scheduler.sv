@@ -1,0 +1,185 @@
+// Queue of completed symbols with ages, the iteration cut and the drop rule.
+module amdem_scheduler #(
+    parameter int CHANNELS = 24
+) (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       symbol_push,
+    input  logic [4:0] symbol_chan,
+    input  logic [8:0] symbol_start,
+    input  logic [8:0] symbol_blanked,
+    input  logic [2:0] iterations,
+    input  logic [9:0] deadline,         // units of 512 cycles
+    output logic       job_valid,
+    input  logic       job_ready,
+    output logic [4:0] job_chan,
+    output logic [8:0] job_start,
+    output logic [8:0] job_blanked,
+    output logic [2:0] job_iterations,
+    output logic       job_zero,
+    output logic       job_first,
+    output logic       cut_symbol,
+    output logic       dropped_symbol
+);
+
+  localparam int DEPTH = 32;
+  localparam logic [9:0] AGE_LIMIT = 10'd1023;
+
+  // AGE UNIT
+  logic [8:0] prescaler;
+  logic       tick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescaler <= 9'd0;
+    end else begin
+      prescaler <= prescaler + 9'd1;
+    end
+  end
+
+  assign tick = prescaler == 9'd511;
+
+  // QUEUE
+  logic [4:0]       entry_chan    [DEPTH];
+  logic [8:0]       entry_start   [DEPTH];
+  logic [8:0]       entry_blanked [DEPTH];
+  logic [9:0]       entry_age     [DEPTH];
+  logic [4:0]       write_pointer;
+  logic [4:0]       read_pointer;
+  logic [5:0]       count;
+  logic             queue_full;
+  logic             pop;
+  logic             push;
+  logic             overflow;
+
+  assign queue_full = count == 6'(DEPTH);
+  assign pop = job_valid & job_ready;
+  assign push = symbol_push & (~queue_full | pop);
+  assign overflow = symbol_push & queue_full & ~pop;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_chan[write_pointer] <= symbol_chan;
+      entry_start[write_pointer] <= symbol_start;
+      entry_blanked[write_pointer] <= symbol_blanked;
+    end
+  end
+
+  // Ages saturate, so a symbol held back for any length of time is still
+  // seen as late.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (push && write_pointer == 5'(e)) begin
+        entry_age[e] <= 10'd0;
+      end else if (tick && entry_age[e] != AGE_LIMIT) begin
+        entry_age[e] <= entry_age[e] + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+      read_pointer <= 5'd0;
+      count <= 6'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+      if (push && !pop) begin
+        count <= count + 6'd1;
+      end else if (!push && pop) begin
+        count <= count - 6'd1;
+      end
+    end
+  end
+
+  // ITERATION CUT
+  // A symbol with n iterations is reckoned to take 3 + 5n units. The largest
+  // n up to ITERATIONS that keeps age plus time within DEADLINE is taken.
+  logic [9:0]  head_age;
+  logic [4:0]  head_chan;
+  logic [10:0] finish [7];
+  logic [6:0]  fits;
+  logic [2:0]  chosen;
+  logic        drop;
+  logic        cut;
+
+  assign head_age = entry_age[read_pointer];
+  assign head_chan = entry_chan[read_pointer];
+
+  always_comb begin
+    for (int n = 0; n < 7; n++) begin
+      finish[n] = {1'b0, head_age} + 11'(3 + 5 * n);
+      fits[n] = finish[n] <= {1'b0, deadline};
+    end
+  end
+
+  always_comb begin
+    chosen = 3'd0;
+    for (int n = 1; n < 7; n++) begin
+      if (fits[n] && 3'(n) <= iterations) begin
+        chosen = 3'(n);
+      end
+    end
+  end
+
+  assign drop = ~fits[0];
+  assign cut = fits[0] & (chosen != iterations);
+
+  // ESTIMATE VALID FLAGS
+  logic [CHANNELS-1:0] estimate_valid;
+  logic                head_estimate_valid;
+
+  always_comb begin
+    head_estimate_valid = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (head_chan == 5'(c)) begin
+        head_estimate_valid = estimate_valid[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_valid <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (pop && !job_zero && job_chan == 5'(c)) begin
+          estimate_valid[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // JOB REGISTER
+  // The decision for the head is registered and withdrawn in the cycle after
+  // a dispatch, so each job is judged on its own age and the flags it finds.
+  logic job_cut;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_valid <= 1'b0;
+      cut_symbol <= 1'b0;
+      dropped_symbol <= 1'b0;
+    end else begin
+      job_valid <= (count != 6'd0) & ~pop;
+      cut_symbol <= pop & job_cut;
+      dropped_symbol <= (pop & job_zero) | overflow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_chan <= head_chan;
+    job_start <= entry_start[read_pointer];
+    job_blanked <= entry_blanked[read_pointer];
+    job_iterations <= drop ? 3'd0 : chosen;
+    job_zero <= drop;
+    job_first <= ~drop & ~head_estimate_valid;
+    job_cut <= cut;
+  end
+
+endmodule

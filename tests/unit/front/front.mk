@@ -1,0 +1,64 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+FRONT := $(ROOT)/tests/unit/front
+BUILD := $(ROOT)/build/unit_front
+RTL := $(ROOT)/rtl
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+VERILATOR := verilator
+VFLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	--timescale 1ns/1ps +define+FUNCTIONAL --x-assign unique --x-initial unique $(FRONT)/tb/library.vlt
+
+SRAM_MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+
+FRONT_RTL := $(RTL)/amdem_ingest.sv $(RTL)/amdem_blanker.sv $(RTL)/amdem_ring_store.sv \
+	$(RTL)/amdem_sram_2048x64.sv $(RTL)/amdem_sram_512x32.sv $(RTL)/amdem_sram_64x64.sv \
+	$(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v
+APB_RTL := $(RTL)/amdem_apb_slave.sv $(RTL)/amdem_regfile.sv $(RTL)/amdem_sync2.sv $(RTL)/amdem_reset_sync.sv
+SCHEDULER_RTL := $(RTL)/amdem_scheduler.sv
+
+TESTS := tb_front tb_apb tb_scheduler
+
+.PHONY: unit-front unit-front-faults
+
+unit-front: $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS)))
+	@echo "unit-front: all passed"
+
+$(BUILD)/tb_front/Vtb_front: $(FRONT)/tb_front.sv $(FRONT_RTL)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_front -Mdir $(BUILD)/tb_front -o Vtb_front $(SRAM_MODELS) $(FRONT_RTL) $<
+
+$(BUILD)/tb_apb/Vtb_apb: $(FRONT)/tb_apb.sv $(APB_RTL)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_apb -Mdir $(BUILD)/tb_apb -o Vtb_apb $(APB_RTL) $<
+
+$(BUILD)/tb_scheduler/Vtb_scheduler: $(FRONT)/tb_scheduler.sv $(SCHEDULER_RTL)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_scheduler -Mdir $(BUILD)/tb_scheduler -o Vtb_scheduler $(SCHEDULER_RTL) $<
+
+$(BUILD)/tb_front.pass: $(BUILD)/tb_front/Vtb_front
+$(BUILD)/tb_apb.pass: $(BUILD)/tb_apb/Vtb_apb
+$(BUILD)/tb_scheduler.pass: $(BUILD)/tb_scheduler/Vtb_scheduler
+
+$(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
+	rm -f $@
+	$< > $(@:.pass=.log) 2>&1 || (tail -20 $(@:.pass=.log); exit 1)
+	grep -v "^- " $(@:.pass=.log) | tail -2
+	grep -q "^PASS" $(@:.pass=.log)
+	touch $@
+
+# Every check must fail on a bad input. Each run below injects one fault and
+# passes only when the testbench reports a failure.
+FAULTS := tb_front:fault_forward tb_apb:fault_hold_reset tb_apb:fault_drop tb_scheduler:fault_deadline tb_scheduler:fault_first
+
+unit-front-faults: $(BUILD)/tb_front/Vtb_front $(BUILD)/tb_apb/Vtb_apb $(BUILD)/tb_scheduler/Vtb_scheduler
+	@for item in $(FAULTS); do \
+	  test=$${item%%:*}; fault=$${item##*:}; \
+	  if $(BUILD)/$$test/V$$test +$$fault > $(BUILD)/$$test.$$fault.log 2>&1; then \
+	    echo "$$test +$$fault: not detected"; exit 1; \
+	  else \
+	    echo "$$test +$$fault: detected"; grep -m1 ERROR $(BUILD)/$$test.$$fault.log; \
+	  fi; \
+	done

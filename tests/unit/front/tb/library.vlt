@@ -1,0 +1,3 @@
+`verilator_config
+lint_off -file "/opt/pdk/*"
+lint_off -rule DECLFILENAME
