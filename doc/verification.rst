@@ -46,3 +46,508 @@ Each case lives in ``tests/cases/NAME/`` and is written by
 
 ``registers.hex``, one 48-bit word per register write made after reset and
 before the first sample: address in bits 43:32 and data in bits 31:0.
+
+Reference model
+---------------
+
+``model/amdem_model.py`` is a cycle-free model of the data path in Python
+with numpy. It takes the sample stream in order, runs ingest, blanker and
+symbol completion per sample, and demodulates the completed symbols in the
+order they completed: load, forward transform, seeding or reading of the
+estimates, the passes, and per iteration the inverse and the masked forward
+transform. The last pass gives the 100 beats. Every stage is a function that a
+unit test can call (``load_window``, ``fft_forward_dit``, ``fft_inverse_dif``,
+``fft_forward_masked``, ``seed_estimates``, ``run_pass``, ``rebuild_input``,
+``update_estimates``, ``demodulate``, ``Block.sample``, ``Block.reset``). The
+transforms work a whole stage at a time on integer arrays, and the self-checks
+compare them bit for bit with loops written directly from the
+signal-processing section.
+
+``python3 model/amdem_model.py tests/cases/NAME --compare`` recomputes a
+case's beats from its ``samples.hex`` and ``registers.hex`` and compares them
+with ``beats.hex``. ``make model`` writes every case and runs the self-checks.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has no notion of time. It has no FIFO, so it reports a stream that
+breaks the rate rule rather than counting overflows. It has no deadline, so it
+never cuts or drops a symbol, and ``ITERATIONS`` alone sets the iterations.
+``RING_WAITS`` and ``SYMBOL_CYCLES`` are not modelled. ``Block.reset`` gives
+the state after ``rst_n``, but which beats of a reset in mid-traffic are lost
+depends on time and is left to the testbench.
+
+The model takes a symbol's window from the ring when the symbol completes. This
+equals the engine's later read only while later samples of the channel have
+not overwritten it, so the generator dispatches every case on a pessimistic
+schedule and fails when the assumption could break. In that schedule a symbol
+with ``n`` iterations takes 512 x (3 + 5n) + 600 cycles and its load ends
+1,000 cycles after dispatch. No later sample of the channel may reach the
+symbol's ring words before that, and the symbol's age plus its time must stay
+16 units under ``DEADLINE``.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signal-processing section leaves a few points open. The model settles them
+as follows.
+
+* The seeds ``H(+1) = Ya(+1)`` and ``H(-1) = -Ya(-1)`` are saturated to
+  12 bits. The generator fails if any seed of a case would saturate.
+* The words of the carriers that carry nothing (27 and 53..56 on both sides)
+  are never seeded, read or updated. They cannot reach a beat.
+* In the last pass the decisions, the CSI weights and the LLRs use the
+  estimates as read. The update written in that pass applies from the
+  channel's next symbol.
+* ``eH`` is set by the channel's first symbol after ``rst_n`` and then kept
+  for every later symbol.
+* A fresh start sets ``mean = e << 5`` and applies no running-mean update on
+  top of it.
+* ``BLANKED_SAMPLES`` counts at the same event as the symbol's own blanked
+  count. It therefore includes window samples of a symbol that is later
+  abandoned and leaves out samples after the 270th. No case blanks a sample of
+  an abandoned symbol.
+* The combined spectrum ``Y`` is stated to fit 16 bits, and the rebuild input
+  ``V`` fits while the estimates fit 12 bits. The model stops with an error
+  instead of saturating either, and no case reaches that point.
+* A sample tagged 24 to 31 occupies its cycle for the rate rule, and every
+  case keeps the whole stream within that rule.
+
+Synthetic signal
+~~~~~~~~~~~~~~~~
+
+``model/make_cases.py`` builds each channel-symbol from fixed seeds. Every
+carrier carries random data with the bit mapping that the LLR signs imply
+(a positive axis carries bit 0, and the 64-QAM magnitudes 1, 3, 5, 7 carry
+01, 00, 10, 11). The reference pair carries ``+1`` on +1 and ``-1`` on -1.
+The group levels follow the case's ``GROUP_SHIFT``. The pilot is the primary
+unit times ``2**p``, with ``p`` the primary field, and every other group's
+unit is the pilot divided by ``2**`` its own field, so that the seeds of a
+flat channel are exact. A primary unit is 30 LSB in the time domain (40 in
+``tags``, 38 and 47 on the two channels of ``tracking``).
+
+* The analog carrier at bin 0 is 30 dB above a primary carrier (205 primary
+  units). A little conjugate-symmetric audio sits on bins 2..8, at most half a
+  tertiary unit each.
+* The channel has a gain of 0.85 to 1.15, a random phase, a gain slope of up
+  to 3% and a phase rotation of up to 0.04 rad at carrier 81.
+* Gaussian noise of 12 LSB rms is added to each component. An impulse adds
+  24,000 to 32,767 with a random sign to each component of 1 to 4 samples, and
+  only impulse samples are clipped to 16 bits.
+
+With these levels the first forward transform has an exponent of 6 to 8, the
+load's peak is 6,700 to 12,100 (32,767 in ``tags``, whose impulse is kept),
+and every estimate stays under 1,300 in magnitude (bin 0 under 16,200).
+
+Cases
+~~~~~
+
+Samples and beats are counted without the comment and end lines. The cycle
+bound is the pessimistic schedule's end and can serve as a testbench timeout.
+The decision error column gives the share of last-pass decisions that differ
+from the data sent. It shows that the cases demodulate and is not a
+requirement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stream
+     - ``ITERATIONS``
+     - ``BLANK_MULT``, ``Z_SHIFT``, ``LLR_SHIFT``, ``GROUP_SHIFT``
+     - samples
+     - beats
+     - cycle bound
+     - decision errors
+   * - ``workload``
+     - channels 0..23, one symbol each and the ``smp_start`` of the next, one sample every second cycle, one burst of 1 to 3 impulse samples in about 40% of the symbols
+     - 6
+     - 32, 4, 11, 0x454
+     - 6,504
+     - 2,400
+     - 432,838
+     - 2.0%
+   * - ``tracking``
+     - channels 4 and 9, three symbols each with 22 idle cycles between samples. Symbols 2 and 3 are 2% louder, which moves ``eS`` from 7 to 8 on both channels
+     - 2
+     - 32, 4, 13, 0x454
+     - 1,620
+     - 600
+     - 55,932
+     - 0%
+   * - ``impulses``
+     - channels 2, 13 and 21, one symbol each with four bursts of 1 to 4 impulse samples (33 samples blanked)
+     - 3
+     - 24, 4, 11, 0x454
+     - 810
+     - 300
+     - 31,084
+     - 23%
+   * - ``tags``
+     - channels 7 and 23 in runs of four consecutive samples, 77 samples tagged 24..31 mixed in, bursts of 12 cycles and 12 idle. Blanking is off and channel 7 has one impulse sample, which is kept
+     - 1
+     - 0, 3, 12, 0x343
+     - 617
+     - 200
+     - 10,639
+     - 42%
+   * - ``early_start``
+     - channel 23: six samples before its first ``smp_start`` (dropped), 100 samples of an abandoned symbol, a full symbol with two impulse samples, and 20 samples without ``smp_start``
+     - 1
+     - 32, 4, 12, 0x454
+     - 396
+     - 100
+     - 5,468
+     - 1.0%
+   * - ``burst``
+     - channels 0..23, one symbol each, 24 samples on consecutive cycles then 24 idle cycles, a few impulses
+     - 0
+     - 32, 5, 10, 0x454
+     - 6,480
+     - 2,400
+     - 64,198
+     - 4.3%
+   * - ``small``
+     - channel 5, one symbol with two impulse samples, 24 samples of the one channel on consecutive cycles then 24 idle
+     - 1
+     - 32, 4, 12, 0x454
+     - 270
+     - 100
+     - 5,251
+     - 2.0%
+
+The errors in ``impulses`` come from the seeding. A channel's first symbol
+seeds its estimates from the blanked spectrum, in which each blanked sample
+has spread the analog carrier over the pilot bins, so a first symbol with many
+blanked samples starts from poor pilot seeds. The iterations rebuild the
+leakage but do not revisit the seeds.
+
+Each case folder also holds ``counters.hex``, the values of the counters at
+0x040 to 0x058 after the last beat, one 48-bit word per counter in the layout
+of ``registers.hex``.
+
+Transform vectors
+~~~~~~~~~~~~~~~~~
+
+``tests/cases/transform/`` holds five vectors for a unit test of the
+transform. ``NAME_in.hex`` and ``NAME_out.hex`` hold 256 points each by
+transform address, one 32-bit word per point with the imaginary part in bits
+31:16 and the real part in bits 15:0. ``NAME_scalars.hex`` holds three words:
+the starting peak, the transform's exponent and the output peak. Because an
+all-``F`` point is valid data, the testbench reads these files by count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vector
+     - transform
+     - input
+     - starting peak
+     - exponent
+   * - ``forward``
+     - forward
+     - the load of ``small`` (bit-reversed layout)
+     - 7,910
+     - 7
+   * - ``forward_full``
+     - forward
+     - random full-scale points with -32768 in both parts
+     - 32,768
+     - 7
+   * - ``inverse``
+     - inverse
+     - the rebuild input after the first pass of ``small`` (natural order)
+     - 9,359
+     - 1
+   * - ``rebuild``
+     - masked forward
+     - the output of ``inverse`` (bit-reversed layout), with ``rebuild_mask.hex``
+     - 3,818
+     - 0
+   * - ``inverse_full``
+     - inverse
+     - random full-scale points with -32768
+     - 32,768
+     - 7
+
+``rebuild_mask.hex`` holds one digit per transform address, 1 where the
+masked forward transform keeps the point. Its starting peak is the peak over
+the kept points.
+
+Self-checks
+~~~~~~~~~~~
+
+``model/test_model.py`` runs each check on good inputs, where it must pass,
+and on a wrong input, where it must fail. A check that raises counts as
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - wrong input
+   * - twiddles equal ``round(16384 cos)`` and ``round(16384 sin)`` computed directly
+     - one cosine entry off by 1,000
+   * - forward transform times ``2**exponent`` against numpy's FFT, within 16 output LSB (4 LSB rms)
+     - the same twiddle
+   * - inverse transform against 256 times numpy's inverse FFT, within 24 LSB (6 LSB rms)
+     - the same twiddle
+   * - inverse then forward returns the input times ``2**(8 - ei - ef)``, within 48 LSB (8 LSB rms) of the final scale
+     - the same twiddle
+   * - both transforms equal, bit for bit, loops written from the signal-processing section
+     - the same twiddle
+   * - two symbols give 200 beats in carrier order, by channel, with unused LLRs 0
+     - the carrier order reversed
+   * - clean symbols with known estimates (0 and 2 iterations, and two blanked samples with 2 iterations) and with seeded estimates on a flat channel give LLR signs equal to the bits sent
+     - estimates of the wrong sign
+   * - a crafted stream gives the expected counters, ring pointers and mask bits (unsynchronized samples, tags, a short symbol, blanks at window samples -1 and 0 and after the 270th)
+     - a tag of 23 in place of 24
+   * - a case run twice with ``rst_n`` between gives the same beats twice
+     - the second run without ``rst_n``
+   * - the rate rule
+     - 25 samples on consecutive cycles
+   * - noise codes
+     - an encoder that always gives ``enc(64)``
+   * - every case folder reproduces its ``beats.hex``
+     - a copy of ``small`` with one LLR bit flipped
+
+The tolerances were set from the worst errors seen on full-scale, small,
+constant and single-point inputs, with margin.
+
+Blanked analog carrier
+~~~~~~~~~~~~~~~~~~~~~~
+
+``model/study_bin0.py`` (``make model-study``) measures how the primary
+carriers fare when blanking spreads the analog carrier. Each row has 40
+symbols with the analog carrier 30 dB above a primary carrier, estimates equal
+to the channel, and 0 to 4 window samples blanked at random. The columns give
+the primary decision error rate after the first pass and after three
+iterations with and without bin 0 in the rebuild input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - blanked samples
+     - first pass
+     - without bin 0
+     - with bin 0
+   * - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 0.040
+     - 0
+     - 0
+   * - 2
+     - 0.472
+     - 0.551
+     - 0
+   * - 3
+     - 0.503
+     - 0.567
+     - 0
+   * - 4
+     - 0.586
+     - 0.671
+     - 0
+
+One blanked sample leaks about 0.8 primary units into every bin, which the
+decisions still absorb. From two samples on, only a rebuild that includes
+bin 0 removes the leakage.
+
+Top-level testbench
+-------------------
+
+``tb/drayton_amdem_tb.sv`` drives the block's pins and nothing else. It is
+written from the interface specification and the case files, and it reads no
+signal inside ``dut``. Each run is chosen by ``+test=NAME``, with ``+seed=N``
+for its random choices and ``+period_ns`` for ``clk``. ``pclk`` runs at 20 ns
+with a phase that follows the seed, so the two clocks keep drifting against
+each other. Runs start from the project's root and read ``tests/cases``, or
+the folder given by ``+cases=DIR``.
+
+Stimulus
+~~~~~~~~
+
+* Samples come from ``samples.hex`` with the idle cycles it gives, one sample
+  per ``clk`` cycle with ``smp_valid`` high. The bench follows every channel's
+  synchronization and sample count as the sample stream section states, so it
+  knows the cycle in which each symbol completes. A case whose symbols do not
+  match its beats (100 per completed symbol), or whose stream breaks the rate
+  rule, fails at load.
+* The APB master follows APB3: a setup cycle, then the access phase held until
+  ``apb_pready``. ``presetn`` also resets the master, so an access in flight
+  when it asserts is abandoned.
+* After each reset the writes of ``registers.hex`` are made and every RW
+  register is read back before the first sample.
+* Both resets are applied for 80 ns, their minimum length, and assert at a
+  seeded point inside a ``pclk`` cycle, clear of its edges.
+
+We take "the first cycle after the release has passed its synchronizer" as
+follows. After ``presetn`` the setup phase of the next access is in the
+``pclk`` cycle after the second ``pclk`` edge that follows the release. After
+``rst_n`` it is in the ``pclk`` cycle after two ``clk`` edges and then two
+``pclk`` edges, because the APB slave sees the core's reset state through a
+second synchronizer.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - beat comparison
+     - a beat taken (``llr_valid`` and ``llr_ready`` high) differs from the next beat of ``beats.hex`` in ``llr_chan``, ``llr_carrier`` or ``llr_data``, or comes after the last one
+   * - missing beats
+     - beats are still due after the stream has ended and nothing is offered for 40,000 cycles
+   * - no extra beat
+     - a beat appears in the 20,000 cycles after the last expected one
+   * - link protocol
+     - ``llr_valid`` falls, or the beat changes, before the beat is taken
+   * - registered link outputs
+     - ``llr_valid``, ``llr_data``, ``llr_chan`` or ``llr_carrier`` changes between ``clk`` edges while ``rst_n`` is high. ``llr_ready`` is driven a quarter cycle after the edge, so a path from it to the outputs shows here
+   * - reset on the link
+     - ``llr_valid`` is high at a ``clk`` edge while ``rst_n`` is low
+   * - counters
+     - after the last beat a counter differs from ``counters.hex``, or ``SYMBOL_CYCLES`` reads 0
+   * - APB responses
+     - ``apb_pready`` does not come within 64 ``pclk`` cycles, a listed address ends with ``apb_pslverr``, an unlisted one ends without it, or an erroring read returns other than 0
+   * - watchdog
+     - the run outlasts a cycle budget taken from the sizes of its cases
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - drives
+     - checks in addition
+   * - ``+test=workload``
+     - ``workload`` with ``llr_ready`` always high
+     - prints ``FIGURE symbol_cycles``, gives the activity for power
+   * - ``+test=resets_alone``
+     - ``small`` with filler samples after its stream, ``rst_n`` alone after 20 beats with samples carrying ``smp_start`` during the reset, an access in the first cycle after it, then ``small`` again from its start with filler samples, ``presetn`` alone after 20 beats and an access in the first cycle after it
+     - ``ID`` and the RW reset values after ``rst_n``, register values kept through ``presetn``, the second pass beat for beat
+   * - ``+test=resets_together``
+     - 5,000 to 50,000 cycles of seeded random samples (three channels, tags, short symbols, bursts past the rate rule) and random APB reads and writes with random ``llr_ready``, both resets together, then ``small``
+     - RW reads against the values written, every register at its reset value afterwards
+   * - ``+test=reset_handshake``
+     - a write to each RW register in turn, with a reset alone asserted in its setup cycle, in each access cycle up to the one with ``apb_pready`` and in the cycle after, at three points within the cycle, first ``rst_n`` then ``presetn``
+     - with ``rst_n`` the access ends, with ``apb_pslverr`` if the reset came in its setup cycle, and every register reads its reset value afterwards. With ``presetn`` the target reads its old or its written value (its old one if the reset came in the setup cycle) and every other register its old value
+   * - ``+test=backpressure``
+     - ``small`` and ``tracking`` with ``llr_ready`` random (30%), raised only after ``llr_valid`` is seen, stalled twice per symbol (up to 6,000 cycles in ``small``, 200 in ``tracking``) and nearly always high, a quarter of each symbol's beats each
+     - beats waited for ``llr_ready``
+   * - ``+test=burst``
+     - ``burst``, then 64 samples on consecutive cycles to channels whose symbols are complete
+     - ``FIFO_OVERFLOW`` is 0 after the case and 13 to 48 after the 64 samples, and no beat follows them
+   * - ``+test=tags``
+     - ``tags``
+     - the stream holds tagged samples and ``TAG_DROPS`` counts exactly them
+   * - ``+test=early_start``
+     - ``early_start``
+     - ``SHORT_SYMBOLS`` is 1
+   * - ``+test=cases``
+     - the register map, then ``impulses`` and ``tracking``
+     - ``ID`` and reset values, unlisted addresses, bits 1:0 ignored, every RW field written with all ones, zeros and a pattern, ``ITERATIONS`` 7 stored as 6, writes to ``ID`` and ``SYMBOL_CYCLES`` ignored, one counter cleared alone and then each counter cleared by a write
+
+Filler samples go only to channels whose symbol is complete, at most 200 to a
+channel, so they start no symbol and overwrite no ring word that a queued
+symbol still needs. In the first pass of ``resets_alone`` every other filler
+sample carries a tag of 24 or more. The second pass leaves them out, since
+its counters are compared with ``counters.hex``.
+
+The long stalls are kept to ``small`` for a reason. The cases run the stream
+much faster than the real sample rate, so a queued symbol's ring words are
+overwritten after about 11,000 cycles in ``tracking``, long before
+``DEADLINE`` would act, and a long stall there would change beats that the
+model cannot predict.
+
+The bound on ``FIFO_OVERFLOW`` follows from the FIFO alone. At least 16 of
+the 64 samples are stored, and the blanker takes at most one every two
+cycles, so between 64 - 16 - 32 - 3 and 64 - 16 are lost, with 3 cycles of
+margin for the pipeline ahead of the FIFO.
+
+Throughput
+~~~~~~~~~~
+
+The workload run records the cycle of every symbol's last beat. The interval
+between two last beats is counted only when the later symbol had completed
+before the symbol ahead of it was dispatched, which the bench judges by the
+last beat before that one. The engine is then busy for the whole interval. The
+figure is the mean of these intervals, 22 of the 24 in ``workload``.
+
+Seeing the checks fail
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each check has been seen to fail, on a behavioural stand-in of the block with
+one fault switched on, on the RTL with a wrong copy of a case, or with the
+bound of the check itself moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fault
+     - run
+   * - beat comparison
+     - one beat sent twice (stand-in), one LLR bit flipped in a copy of ``tags`` (RTL)
+     - ``backpressure``, ``tags``
+   * - missing beats
+     - output stopped after 550 of 600 beats, or never started
+     - ``resets_together``, ``resets_alone``
+   * - no extra beat
+     - the last beat of the last symbol sent twice
+     - ``early_start``
+   * - link protocol
+     - ``llr_data`` changed while its beat waited
+     - ``backpressure``
+   * - registered link outputs
+     - ``llr_valid`` gated by ``llr_ready``
+     - ``backpressure``
+   * - reset on the link
+     - ``llr_valid`` forced high during ``rst_n``
+     - ``resets_alone``
+   * - counters
+     - ``TAG_DROPS`` counting two per tag (stand-in), 2 short symbols expected in a copy of ``early_start`` (RTL)
+     - ``tags``, ``early_start``
+   * - ``FIFO_OVERFLOW`` bound
+     - overflows not counted
+     - ``burst``
+   * - ``SYMBOL_CYCLES``
+     - stuck at 0
+     - ``tags``
+   * - APB responses
+     - no ``apb_pready`` at 0x010, no ``apb_pslverr`` at unlisted addresses
+     - ``cases``
+   * - RW fields and random reads
+     - ``BLANK_MULT`` storing 7 bits
+     - ``cases``, ``resets_together``
+   * - ``rst_n`` in a handshake
+     - a waiting request kept through the core's reset
+     - ``reset_handshake``
+   * - ``presetn`` in a handshake
+     - holding registers cleared by ``presetn``, and the setup-cycle expectation inverted
+     - ``reset_handshake``
+   * - case files
+     - a folder that does not exist, a copy of ``burst`` with one gap shortened past the rate rule, ``TAG_DROPS`` of 0 expected in a copy of ``tags``
+     - ``tags``, ``burst``
+   * - back-pressure reached
+     - the required waiting raised above what the run gives
+     - ``backpressure``
+   * - watchdog
+     - the cycle budget cut below the workload's length
+     - ``workload``
+
+What the bench leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``RING_WAITS`` is checked only after a reset and after a clear, since the
+  model has no time.
+* Counter saturation at 0xFFFF, ``CUT_SYMBOLS`` and ``DROPPED_SYMBOLS`` events
+  and the deadline itself are not reached. The cases keep both counters at 0.
+* Scan and ``test_mode`` are held at 0.
