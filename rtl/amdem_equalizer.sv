@@ -1,0 +1,458 @@
+// Channel and noise estimates: selection, pair combining, rebuild products and the recursive update.
+module amdem_equalizer (
+    input  logic        clk,
+    input  logic        first_symbol,
+    input  logic [11:0] group_shift,
+    input  logic [5:0]  estimate_exponent,
+
+    // Seeds
+    input  logic [31:0] bank_data,
+    input  logic        capture_analog,
+    input  logic        capture_plus,
+    input  logic        capture_minus,
+
+    // Estimate selection (stage 3)
+    input  logic [63:0] estimate_word,
+    input  logic        read_negative,
+    input  logic        read_analog,
+    input  logic        read_tertiary,
+    input  logic        read_secondary,
+    input  logic        read_primary,
+    output logic [7:0]  noise_code,          // CSI code of the slot, stage 4
+
+    // Products (stages 6 to 10)
+    input  logic [31:0] aligned,
+    output logic [33:0] multiplier_b,
+    input  logic [67:0] product,
+    input  logic        combine_pair,
+    output logic [29:0] combined_real,
+    output logic [29:0] combined_imag,
+    output logic [24:0] combined_power,
+
+    // Decisions times estimate (stages 13 to 15)
+    input  logic [3:0]  decision_real,
+    input  logic [3:0]  decision_imag,
+    input  logic        apply_lead,
+    input  logic        apply_negative,
+    input  logic        apply_analog,
+    input  logic        apply_reference,
+    output logic [31:0] rebuild_value,
+
+    // Update and write word (stages 17 to 21)
+    input  logic        update_analog,
+    input  logic        update_reference,
+    input  logic        update_tertiary,
+    input  logic        update_secondary,
+    input  logic        assemble_analog,
+    input  logic        assemble_primary,
+    input  logic        assemble_negative,
+    output logic [63:0] write_word
+);
+
+  localparam logic [7:0] SEED_NOISE = 8'h20;   // enc(64)
+
+  // HELPERS
+  function automatic logic signed [11:0] saturate_12(input logic signed [16:0] value);
+    if (value > 17'sd2047) begin
+      return 12'sh7FF;
+    end
+    if (value < -17'sd2048) begin
+      return 12'sh800;
+    end
+    return value[11:0];
+  endfunction
+
+  // Decision magnitudes are 0, 1, 3, 5 or 7, so one adder forms each product.
+  function automatic logic signed [19:0] times_level(input logic signed [16:0] value,
+                                                     input logic [2:0] level);
+    logic signed [19:0] wide;
+    wide = 20'(value);
+    case (level)
+      3'd1:    return wide;
+      3'd3:    return (wide <<< 1) + wide;
+      3'd5:    return (wide <<< 2) + wide;
+      3'd7:    return (wide <<< 3) - wide;
+      default: return '0;
+    endcase
+  endfunction
+
+  // SEEDS
+  logic signed [15:0] seed_analog_real;
+  logic signed [15:0] seed_analog_imag;
+  logic signed [11:0] seed_plus_real;
+  logic signed [11:0] seed_plus_imag;
+  logic signed [11:0] seed_minus_real;
+  logic signed [11:0] seed_minus_imag;
+
+  always_ff @(posedge clk) begin
+    if (capture_analog) begin
+      seed_analog_real <= bank_data[15:0];
+      seed_analog_imag <= bank_data[31:16];
+    end
+    if (capture_plus) begin
+      seed_plus_real <= saturate_12(17'(signed'(bank_data[15:0])));
+      seed_plus_imag <= saturate_12(17'(signed'(bank_data[31:16])));
+    end
+    if (capture_minus) begin
+      seed_minus_real <= saturate_12(-17'(signed'(bank_data[15:0])));
+      seed_minus_imag <= saturate_12(-17'(signed'(bank_data[31:16])));
+    end
+  end
+
+  // ESTIMATE SELECTION
+  logic [3:0]         seed_shift;
+  logic signed [11:0] pilot_real;
+  logic signed [11:0] pilot_imag;
+  logic signed [15:0] select_real;
+  logic signed [15:0] select_imag;
+  logic [7:0]         select_noise;
+  logic [7:0]         select_csi;
+  logic [31:0]        select_other;
+  logic [7:0]         noise_plus;
+  logic [7:0]         noise_minus;
+
+  assign noise_plus = estimate_word[55:48];
+  assign noise_minus = estimate_word[63:56];
+
+  always_comb begin
+    if (read_tertiary) begin
+      seed_shift = group_shift[11:8];
+    end else if (read_secondary) begin
+      seed_shift = group_shift[7:4];
+    end else if (read_primary) begin
+      seed_shift = group_shift[3:0];
+    end else begin
+      seed_shift = 4'd0;
+    end
+    pilot_real = read_negative ? seed_minus_real : seed_plus_real;
+    pilot_imag = read_negative ? seed_minus_imag : seed_plus_imag;
+
+    if (first_symbol) begin
+      if (read_analog) begin
+        select_real = seed_analog_real;
+        select_imag = seed_analog_imag;
+      end else begin
+        select_real = 16'(pilot_real >>> seed_shift);
+        select_imag = 16'(pilot_imag >>> seed_shift);
+      end
+      select_noise = SEED_NOISE;
+      select_csi = SEED_NOISE;
+    end else begin
+      if (read_analog) begin
+        select_real = estimate_word[15:0];
+        select_imag = estimate_word[31:16];
+        select_noise = estimate_word[39:32];
+      end else if (read_negative) begin
+        select_real = 16'(signed'(estimate_word[35:24]));
+        select_imag = 16'(signed'(estimate_word[47:36]));
+        select_noise = noise_minus;
+      end else begin
+        select_real = 16'(signed'(estimate_word[11:0]));
+        select_imag = 16'(signed'(estimate_word[23:12]));
+        select_noise = noise_plus;
+      end
+      if (read_primary) begin
+        select_csi = select_noise;
+      end else begin
+        select_csi = (noise_plus > noise_minus) ? noise_plus : noise_minus;
+      end
+    end
+
+    if (read_negative) begin
+      select_other = {noise_plus, estimate_word[23:0]};
+    end else begin
+      select_other = {noise_minus, estimate_word[47:24]};
+    end
+  end
+
+  // LANES
+  logic signed [15:0] h_real [4:17];
+  logic signed [15:0] h_imag [4:17];
+  logic [7:0]         noise [4:15];
+  logic [31:0]        other [4:20];
+  logic signed [15:0] ya_real [7:14];
+  logic signed [15:0] ya_imag [7:14];
+
+  always_ff @(posedge clk) begin
+    h_real[4] <= select_real;
+    h_imag[4] <= select_imag;
+    noise[4] <= select_noise;
+    noise_code <= select_csi;
+    other[4] <= select_other;
+    for (int stage = 5; stage <= 17; stage++) begin
+      h_real[stage] <= h_real[stage-1];
+      h_imag[stage] <= h_imag[stage-1];
+    end
+    for (int stage = 5; stage <= 15; stage++) begin
+      noise[stage] <= noise[stage-1];
+    end
+    for (int stage = 5; stage <= 20; stage++) begin
+      other[stage] <= other[stage-1];
+    end
+    ya_real[7] <= aligned[15:0];
+    ya_imag[7] <= aligned[31:16];
+    for (int stage = 8; stage <= 14; stage++) begin
+      ya_real[stage] <= ya_real[stage-1];
+      ya_imag[stage] <= ya_imag[stage-1];
+    end
+  end
+
+  // RECEIVED TIMES CONJUGATE ESTIMATE
+  logic [22:0]        square_real;
+  logic [22:0]        square_imag;
+  logic [23:0]        power;
+  logic [23:0]        power_plus;
+  logic signed [29:0] z_plus_real;
+  logic signed [29:0] z_plus_imag;
+  logic signed [11:0] h6_real;
+  logic signed [11:0] h6_imag;
+
+  assign h6_real = h_real[6][11:0];
+  assign h6_imag = h_imag[6][11:0];
+
+  always_ff @(posedge clk) begin
+    multiplier_b[16:0] <= 17'(h_real[5]);
+    multiplier_b[33:17] <= -17'(h_imag[5]);
+    square_real <= 23'(h6_real * h6_real);
+    square_imag <= 23'(h6_imag * h6_imag);
+    power <= 24'(square_real) + 24'(square_imag);
+    power_plus <= power;
+    z_plus_real <= product[29:0];
+    z_plus_imag <= product[63:34];
+  end
+
+  // PAIR COMBINING
+  always_ff @(posedge clk) begin
+    if (combine_pair) begin
+      combined_real <= z_plus_real - signed'(product[29:0]);
+      combined_imag <= z_plus_imag + signed'(product[63:34]);
+      combined_power <= 25'(power_plus) + 25'(power);
+    end else begin
+      combined_real <= z_plus_real;
+      combined_imag <= z_plus_imag;
+      combined_power <= 25'(power_plus);
+    end
+  end
+
+  // DECISION OF THE CARRIER
+  logic [3:0] decision_real_held;
+  logic [3:0] decision_imag_held;
+  logic       sign_real;
+  logic       sign_imag;
+  logic [2:0] level_real;
+  logic [2:0] level_imag;
+
+  always_ff @(posedge clk) begin
+    decision_real_held <= decision_real;
+    decision_imag_held <= decision_imag;
+  end
+
+  // The minus carrier of a pair uses -conj(d), one cycle after its lead.
+  always_comb begin
+    if (apply_analog || apply_reference) begin
+      sign_real = apply_reference && apply_negative;
+      level_real = 3'd1;
+      sign_imag = 1'b0;
+      level_imag = 3'd0;
+    end else if (apply_lead) begin
+      sign_real = decision_real[3];
+      level_real = decision_real[2:0];
+      sign_imag = decision_imag[3];
+      level_imag = decision_imag[2:0];
+    end else begin
+      sign_real = !decision_real_held[3];
+      level_real = decision_real_held[2:0];
+      sign_imag = decision_imag_held[3];
+      level_imag = decision_imag_held[2:0];
+    end
+  end
+
+  // DECISIONS TIMES ESTIMATE
+  logic signed [19:0] part_rr;
+  logic signed [19:0] part_ii;
+  logic signed [19:0] part_ri;
+  logic signed [19:0] part_ir;
+  logic               sign_real_q [14:16];
+  logic               sign_imag_q [14:16];
+  logic [2:0]         level_real_q [14:15];
+  logic [2:0]         level_imag_q [14:15];
+  logic signed [19:0] term_rr;
+  logic signed [19:0] term_ii;
+  logic signed [19:0] term_ri;
+  logic signed [19:0] term_ir;
+  logic signed [19:0] value_real;
+  logic signed [19:0] value_imag;
+  logic signed [16:0] error_real;
+  logic signed [16:0] error_imag;
+
+  always_ff @(posedge clk) begin
+    part_rr <= times_level(17'(h_real[13]), level_real);
+    part_ii <= times_level(17'(h_imag[13]), level_imag);
+    part_ri <= times_level(17'(h_imag[13]), level_real);
+    part_ir <= times_level(17'(h_real[13]), level_imag);
+    sign_real_q[14] <= sign_real;
+    sign_imag_q[14] <= sign_imag;
+    level_real_q[14] <= level_real;
+    level_imag_q[14] <= level_imag;
+    sign_real_q[15] <= sign_real_q[14];
+    sign_imag_q[15] <= sign_imag_q[14];
+    level_real_q[15] <= level_real_q[14];
+    level_imag_q[15] <= level_imag_q[14];
+    sign_real_q[16] <= sign_real_q[15];
+    sign_imag_q[16] <= sign_imag_q[15];
+  end
+
+  // Vr = Dr Hr - Di Hi, Vi = Dr Hi + Di Hr, E = Ya - V
+  assign term_rr = sign_real_q[14] ? -part_rr : part_rr;
+  assign term_ii = sign_imag_q[14] ? -part_ii : part_ii;
+  assign term_ri = sign_real_q[14] ? -part_ri : part_ri;
+  assign term_ir = sign_imag_q[14] ? -part_ir : part_ir;
+  assign value_real = term_rr - term_ii;
+  assign value_imag = term_ri + term_ir;
+
+  always_ff @(posedge clk) begin
+    rebuild_value <= {value_imag[15:0], value_real[15:0]};
+    error_real <= 17'(ya_real[14]) - 17'(value_real);
+    error_imag <= 17'(ya_imag[14]) - 17'(value_imag);
+  end
+
+  // ERROR POWER AND STEP
+  logic [26:0]        error_square_real;
+  logic [26:0]        error_square_imag;
+  logic               error_large;
+  logic signed [19:0] step_rr;
+  logic signed [19:0] step_ii;
+  logic signed [19:0] step_ri;
+  logic signed [19:0] step_ir;
+  logic [19:0]        noise_value;
+  logic [19:0]        noise_value_q;
+  logic [19:0]        error_power;
+  logic [27:0]        error_sum;
+  logic signed [20:0] step_real;
+  logic signed [20:0] step_imag;
+
+  always_ff @(posedge clk) begin
+    error_square_real <= 27'(signed'(error_real[13:0]) * signed'(error_real[13:0]));
+    error_square_imag <= 27'(signed'(error_imag[13:0]) * signed'(error_imag[13:0]));
+    error_large <= (error_real[16:13] != {4{error_real[13]}})
+                   || (error_imag[16:13] != {4{error_imag[13]}});
+    step_rr <= times_level(error_real, level_real_q[15]);
+    step_ii <= times_level(error_imag, level_imag_q[15]);
+    step_ri <= times_level(error_imag, level_real_q[15]);
+    step_ir <= times_level(error_real, level_imag_q[15]);
+    noise_value <= 20'({1'b1, noise[15][3:0]}) << noise[15][7:4];
+  end
+
+  // A component outside 14 bits gives at least 2**26 and saturates the error
+  // power, so 14-bit squarers are enough.
+  assign error_sum = 28'(error_square_real) + 28'(error_square_imag);
+
+  // E conj(D): real Er Dr + Ei Di, imaginary Ei Dr - Er Di
+  always_ff @(posedge clk) begin
+    if (error_large || error_sum[27:26] != 2'd0) begin
+      error_power <= 20'hFFFFF;
+    end else begin
+      error_power <= error_sum[25:6];
+    end
+    step_real <= 21'(sign_real_q[16] ? -step_rr : step_rr)
+               + 21'(sign_imag_q[16] ? -step_ii : step_ii);
+    step_imag <= 21'(sign_real_q[16] ? -step_ri : step_ri)
+               - 21'(sign_imag_q[16] ? -step_ir : step_ir);
+    noise_value_q <= noise_value;
+  end
+
+  // UPDATE
+  logic [3:0]         step_shift;
+  logic signed [21:0] doubled_real;
+  logic signed [21:0] doubled_imag;
+  logic signed [21:0] rounded_real;
+  logic signed [21:0] rounded_imag;
+  logic signed [21:0] sum_real;
+  logic signed [21:0] sum_imag;
+  logic signed [15:0] h_new_real;
+  logic signed [15:0] h_new_imag;
+  logic signed [21:0] noise_delta;
+  logic [19:0]        noise_new;
+
+  always_comb begin
+    if (update_analog || update_reference) begin
+      step_shift = 4'd3;
+    end else if (update_tertiary) begin
+      step_shift = 4'd4;
+    end else if (update_secondary) begin
+      step_shift = 4'd6;
+    end else begin
+      step_shift = 4'd8;
+    end
+    doubled_real = {step_real, 1'b0};
+    doubled_imag = {step_imag, 1'b0};
+    rounded_real = ((doubled_real >>> step_shift) + 22'sd1) >>> 1;
+    rounded_imag = ((doubled_imag >>> step_shift) + 22'sd1) >>> 1;
+    sum_real = 22'(h_real[17]) + rounded_real;
+    sum_imag = 22'(h_imag[17]) + rounded_imag;
+    if (update_analog) begin
+      h_new_real = (sum_real > 22'sd32767) ? 16'sh7FFF
+                 : (sum_real < -22'sd32768) ? 16'sh8000 : sum_real[15:0];
+      h_new_imag = (sum_imag > 22'sd32767) ? 16'sh7FFF
+                 : (sum_imag < -22'sd32768) ? 16'sh8000 : sum_imag[15:0];
+    end else begin
+      h_new_real = (sum_real > 22'sd2047) ? 16'sh07FF
+                 : (sum_real < -22'sd2048) ? 16'shF800 : sum_real[15:0];
+      h_new_imag = (sum_imag > 22'sd2047) ? 16'sh07FF
+                 : (sum_imag < -22'sd2048) ? 16'shF800 : sum_imag[15:0];
+    end
+    noise_delta = (signed'(22'(error_power)) - signed'(22'(noise_value_q))) >>> 3;
+    noise_new = first_symbol ? error_power : 20'(signed'(22'(noise_value_q)) + noise_delta);
+  end
+
+  // NOISE CODE
+  function automatic logic [7:0] encode(input logic [19:0] value);
+    logic [3:0] exponent;
+    logic [19:0] shifted;
+    encode = 8'd0;
+    for (int bit_index = 4; bit_index < 20; bit_index++) begin
+      if (value[bit_index]) begin
+        exponent = 4'(bit_index - 4);
+        shifted = value >> exponent;
+        encode = {exponent, shifted[3:0]};
+      end
+    end
+  endfunction
+
+  logic signed [15:0] h_next_real [18:19];
+  logic signed [15:0] h_next_imag [18:19];
+  logic [19:0]        noise_next;
+  logic [7:0]         code_next;
+
+  always_ff @(posedge clk) begin
+    h_next_real[18] <= h_new_real;
+    h_next_imag[18] <= h_new_imag;
+    noise_next <= noise_new;
+    h_next_real[19] <= h_next_real[18];
+    h_next_imag[19] <= h_next_imag[18];
+    code_next <= encode(noise_next);
+  end
+
+  // WRITE WORD
+  logic [39:0] half_lead;
+  logic [39:0] half_current;
+
+  assign half_current = {code_next, h_next_imag[19], h_next_real[19]};
+
+  always_ff @(posedge clk) begin
+    half_lead <= half_current;
+    if (assemble_analog) begin
+      write_word <= {18'd0, estimate_exponent, half_lead};
+    end else if (assemble_primary && assemble_negative) begin
+      write_word <= {half_lead[39:32], other[20][31:24], half_lead[27:16], half_lead[11:0],
+                     other[20][23:0]};
+    end else if (assemble_primary) begin
+      write_word <= {other[20][31:24], half_lead[39:32], other[20][23:0], half_lead[27:16],
+                     half_lead[11:0]};
+    end else begin
+      write_word <= {half_current[39:32], half_lead[39:32], half_current[27:16],
+                     half_current[11:0], half_lead[27:16], half_lead[11:0]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,481 @@
+// Per-carrier pass: carrier order, spectrum and estimate memories, seeding and LLR output.
+module amdem_pass (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    // Engine control
+    input  logic        pass_start,
+    output logic        pass_done,
+    input  logic [4:0]  pass_chan,
+    input  logic        pass_first_symbol,
+    input  logic        pass_index_zero,
+    input  logic        pass_last,
+    input  logic        pass_zero,
+    input  logic [8:0]  pass_blanked,
+    input  logic [7:0]  pass_bank_exponent,
+    input  logic [4:0]  z_shift,
+    input  logic [4:0]  llr_shift,
+    input  logic [11:0] group_shift,
+    output logic [15:0] pass_rebuild_peak,
+
+    // Transform banks
+    output logic        pass_bank_read_en,
+    output logic [7:0]  pass_bank_read_bin,
+    input  logic [31:0] bank_read_data,
+    output logic        pass_bank_write_en,
+    output logic [7:0]  pass_bank_write_bin,
+    output logic [31:0] pass_bank_write_data,
+
+    // Shared multiplier
+    output logic [31:0] pass_mul_a,
+    output logic [33:0] pass_mul_b,
+    input  logic [67:0] mul_product,
+
+    // LLR link
+    output logic        llr_valid,
+    input  logic        llr_ready,
+    output logic [35:0] llr_data,
+    output logic [4:0]  llr_chan,
+    output logic [7:0]  llr_carrier
+);
+
+  localparam int STAGES = 22;          // issue (0) to estimate write (21)
+  localparam int PRESTEP = 8;
+  localparam int FIFO_DEPTH = 10;      // beats reserved from issue to pop, 18 cycles
+  localparam int ZERO_BINS = 103;
+
+  // PASS STATE
+  logic       busy;
+  logic       issuing;
+  logic       slots_done;
+  logic [3:0] prestep_count;
+  logic       phase;
+  logic [7:0] carrier;                 // signed carrier index of the next slot
+  logic       minus_pending;
+  logic [4:0] reserved;                // FIFO entries promised to beats in flight
+  logic [6:0] zero_left;
+  logic [7:0] zero_bin;
+  logic [10:0] estimate_base;
+  logic       lanes_empty;
+  logic       beats_on;
+  logic       rebuild_on;
+  logic       update_on;
+  logic       prestep;
+  logic       datapath_clk;
+
+  assign beats_on = pass_last || pass_zero;
+  assign rebuild_on = !pass_last && !pass_zero;
+  assign update_on = pass_last && !pass_zero;
+  assign prestep = busy && !issuing && !slots_done;
+
+  // CONTROL LANE
+  logic       lane_valid [STAGES];
+  logic       lane_lead [STAGES];
+  logic       lane_negative [STAGES];
+  logic       lane_analog [STAGES];
+  logic       lane_reference [STAGES];
+  logic       lane_tertiary [STAGES];
+  logic       lane_secondary [STAGES];
+  logic       lane_primary [STAGES];
+  logic [7:0] lane_bin [STAGES];
+
+  // SLOT DECODE
+  logic       slot_pair;
+  logic       slot_beat;
+  logic [6:0] slot_magnitude;
+  logic [7:0] carrier_next;
+  logic       issue_lead;
+  logic       issue_minus;
+
+  assign slot_magnitude = carrier[7] ? 7'(-carrier) : carrier[6:0];
+  assign slot_pair = !carrier[7] && (carrier != 8'd0) && (slot_magnitude <= 7'd52);
+  assign slot_beat = (carrier != 8'd0) && (carrier != 8'd1);
+
+  always_comb begin
+    case (carrier)
+      8'hC7:   carrier_next = 8'd0;    // -57
+      8'd0:    carrier_next = 8'd1;
+      8'd26:   carrier_next = 8'd28;
+      8'd52:   carrier_next = 8'd57;
+      default: carrier_next = carrier + 8'd1;
+    endcase
+  end
+
+  assign issue_lead = issuing && !phase && !minus_pending
+                      && (!beats_on || !slot_beat || reserved < 5'(FIFO_DEPTH));
+  assign issue_minus = issuing && minus_pending;
+
+  // SEQUENCER
+  logic fifo_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      issuing <= 1'b0;
+      slots_done <= 1'b0;
+      prestep_count <= '0;
+      phase <= 1'b0;
+      carrier <= '0;
+      minus_pending <= 1'b0;
+      pass_done <= 1'b0;
+    end else begin
+      pass_done <= 1'b0;
+      if (pass_start) begin
+        busy <= 1'b1;
+        issuing <= 1'b0;
+        slots_done <= 1'b0;
+        prestep_count <= '0;
+        phase <= 1'b0;
+        carrier <= 8'hAF;              // -81
+        minus_pending <= 1'b0;
+      end else if (prestep) begin
+        prestep_count <= prestep_count + 1'b1;
+        if (prestep_count == 4'(PRESTEP - 1)) begin
+          issuing <= 1'b1;
+        end
+      end else if (issuing) begin
+        phase <= !phase;
+        if (issue_minus) begin
+          minus_pending <= 1'b0;
+        end
+        if (issue_lead) begin
+          minus_pending <= slot_pair;
+          carrier <= carrier_next;
+          if (carrier == 8'd81) begin
+            issuing <= 1'b0;
+            slots_done <= 1'b1;
+          end
+        end
+      end else if (busy && lanes_empty && (zero_left == '0 || !rebuild_on)) begin
+        busy <= 1'b0;
+        pass_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      estimate_base <= {pass_chan, 6'd0} + {2'd0, pass_chan, 4'd0} + {5'd0, pass_chan, 1'b0};
+    end
+  end
+
+  // ISSUE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        lane_valid[stage] <= 1'b0;
+      end
+    end else begin
+      lane_valid[0] <= issue_lead || issue_minus;
+      for (int stage = 1; stage < STAGES; stage++) begin
+        lane_valid[stage] <= lane_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_minus) begin
+      lane_lead[0] <= 1'b0;
+      lane_negative[0] <= 1'b1;
+      lane_bin[0] <= 8'(-lane_bin[0]);
+    end else begin
+      lane_lead[0] <= 1'b1;
+      lane_negative[0] <= carrier[7];
+      lane_analog[0] <= (carrier == 8'd0);
+      lane_reference[0] <= (carrier == 8'd1);
+      lane_tertiary[0] <= (slot_magnitude >= 7'd2) && (slot_magnitude <= 7'd26);
+      lane_secondary[0] <= (slot_magnitude >= 7'd28) && (slot_magnitude <= 7'd52);
+      lane_primary[0] <= (slot_magnitude >= 7'd57);
+      lane_bin[0] <= carrier;
+    end
+    for (int stage = 1; stage < STAGES; stage++) begin
+      lane_lead[stage] <= lane_lead[stage-1];
+      lane_negative[stage] <= lane_negative[stage-1];
+      lane_analog[stage] <= lane_analog[stage-1];
+      lane_reference[stage] <= lane_reference[stage-1];
+      lane_tertiary[stage] <= lane_tertiary[stage-1];
+      lane_secondary[stage] <= lane_secondary[stage-1];
+      lane_primary[stage] <= lane_primary[stage-1];
+      lane_bin[stage] <= lane_bin[stage-1];
+    end
+  end
+
+  always_comb begin
+    lanes_empty = 1'b1;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      if (lane_valid[stage]) begin
+        lanes_empty = 1'b0;
+      end
+    end
+  end
+
+  // CREDIT
+  logic beat_issue;
+
+  assign beat_issue = issue_lead && beats_on && slot_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + {4'd0, beat_issue} - {4'd0, fifo_pop};
+    end
+  end
+
+  // CLOCK GATE
+  amdem_clock_gate u_datapath_gate (
+      .clk(clk),
+      .enable(busy),
+      .test_enable(scan_en),
+      .gated_clk(datapath_clk)
+  );
+
+  // PRESTEP
+  // Pass 0 of a channel's first symbol reads bins 0, +1 and -1 for the seeds.
+  // Pass 0 of a later symbol reads the bin 0 estimate word for eH.
+  logic        seeding;
+  logic        seed_read;
+  logic [7:0]  seed_bin;
+  logic        exponent_read;
+  logic        capture_exponents;
+  logic        capture_analog;
+  logic        capture_plus;
+  logic        capture_minus;
+
+  assign seeding = prestep && pass_index_zero && pass_first_symbol && !pass_zero;
+  assign seed_read = seeding && (prestep_count < 4'd3);
+  assign exponent_read = prestep && pass_index_zero && !pass_first_symbol && !pass_zero
+                         && (prestep_count == 4'd0);
+  assign capture_exponents = prestep && pass_index_zero && !pass_zero && (prestep_count == 4'd3);
+  assign capture_analog = seeding && (prestep_count == 4'd3);
+  assign capture_plus = seeding && (prestep_count == 4'd4);
+  assign capture_minus = seeding && (prestep_count == 4'd5);
+
+  always_comb begin
+    case (prestep_count[1:0])
+      2'd0:    seed_bin = 8'd0;
+      2'd1:    seed_bin = 8'd1;
+      default: seed_bin = 8'd255;
+    endcase
+  end
+
+  // BANK READ
+  assign pass_bank_read_en = seed_read || (lane_valid[0] && !pass_zero);
+  assign pass_bank_read_bin = seed_read ? seed_bin : lane_bin[0];
+
+  // SPECTRUM STORE
+  logic        spectrum_read;
+  logic        spectrum_write;
+  logic [31:0] spectrum_data;
+
+  assign spectrum_read = lane_valid[0] && !pass_zero && !pass_index_zero;
+  assign spectrum_write = lane_valid[3] && !pass_zero && pass_index_zero;
+
+  amdem_sram_256x32 u_spectrum (
+      .clk(clk),
+      .rst_n(rst_n),
+      .read_en(spectrum_read),
+      .write_en(spectrum_write),
+      .address(spectrum_write ? lane_bin[3] : lane_bin[0]),
+      .write_data(bank_read_data),
+      .read_data(spectrum_data)
+  );
+
+  // ESTIMATE MEMORY
+  // Leads read in even cycles and words are written 21 cycles later, so the
+  // single port never sees a read and a write together.
+  logic        estimate_read;
+  logic        estimate_write;
+  logic [10:0] estimate_address;
+  logic [63:0] estimate_word;
+  logic [63:0] estimate_write_word;
+
+  assign estimate_read = exponent_read || (lane_valid[0] && lane_lead[0] && !pass_zero);
+  assign estimate_write = lane_valid[21] && lane_lead[21] && update_on;
+
+  logic [6:0] read_word_index;
+  logic [6:0] write_word_index;
+
+  assign read_word_index = lane_bin[0][7] ? 7'(-lane_bin[0]) : lane_bin[0][6:0];
+  assign write_word_index = lane_bin[21][7] ? 7'(-lane_bin[21]) : lane_bin[21][6:0];
+
+  always_comb begin
+    if (estimate_write) begin
+      estimate_address = estimate_base + {4'd0, write_word_index};
+    end else if (exponent_read) begin
+      estimate_address = estimate_base;
+    end else begin
+      estimate_address = estimate_base + {4'd0, read_word_index};
+    end
+  end
+
+  amdem_sram_2048x64 u_estimate (
+      .clk(clk),
+      .rst_n(rst_n),
+      .read_en(estimate_read),
+      .write_en(estimate_write),
+      .address(estimate_address),
+      .write_data(estimate_write_word),
+      .write_mask({64{1'b1}}),
+      .read_data(estimate_word)
+  );
+
+  // REBUILD WRITES
+  // Carrier results take the write port when they arrive and the bins that
+  // carry nothing are written with zero in the cycles between.
+  logic carrier_write;
+
+  assign carrier_write = lane_valid[15] && rebuild_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_bank_write_en <= 1'b0;
+      zero_left <= '0;
+    end else begin
+      pass_bank_write_en <= 1'b0;
+      if (pass_start) begin
+        zero_left <= 7'(ZERO_BINS);
+      end else if (carrier_write) begin
+        pass_bank_write_en <= 1'b1;
+      end else if (busy && rebuild_on && zero_left != '0) begin
+        pass_bank_write_en <= 1'b1;
+        zero_left <= zero_left - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      zero_bin <= 8'd27;
+    end else if (carrier_write) begin
+      pass_bank_write_bin <= lane_bin[15];
+    end else if (busy && rebuild_on && zero_left != '0) begin
+      pass_bank_write_bin <= zero_bin;
+      case (zero_bin)
+        8'd27:   zero_bin <= 8'd53;
+        8'd56:   zero_bin <= 8'd82;
+        8'd174:  zero_bin <= 8'd200;
+        8'd203:  zero_bin <= 8'd229;
+        default: zero_bin <= zero_bin + 8'd1;
+      endcase
+    end
+  end
+
+  // DATAPATH
+  logic [31:0] aligned;
+  logic [5:0]  estimate_exponent;
+  logic [29:0] combined_real;
+  logic [29:0] combined_imag;
+  logic [24:0] combined_power;
+  logic [7:0]  noise_code;
+  logic [3:0]  decision_real;          // sign and magnitude
+  logic [3:0]  decision_imag;
+  logic [31:0] rebuild_value;
+  logic [35:0] beat_data;
+
+  amdem_canceller u_canceller (
+      .clk(datapath_clk),
+      .index_zero(pass_index_zero),
+      .first_symbol(pass_first_symbol),
+      .bank_exponent(pass_bank_exponent),
+      .capture_exponents(capture_exponents),
+      .stored_exponent(estimate_word[45:40]),
+      .estimate_exponent(estimate_exponent),
+      .stored(spectrum_data),
+      .bank(bank_read_data),
+      .aligned(aligned),
+      .clear_peak(prestep),
+      .rebuild_valid(carrier_write),
+      .rebuild_value(rebuild_value),
+      .write_data(pass_bank_write_data),
+      .peak(pass_rebuild_peak)
+  );
+
+  amdem_equalizer u_equalizer (
+      .clk(datapath_clk),
+      .first_symbol(pass_first_symbol),
+      .group_shift(group_shift),
+      .estimate_exponent(estimate_exponent),
+      .bank_data(bank_read_data),
+      .capture_analog(capture_analog),
+      .capture_plus(capture_plus),
+      .capture_minus(capture_minus),
+      .estimate_word(estimate_word),
+      .read_negative(lane_negative[3]),
+      .read_analog(lane_analog[3]),
+      .read_tertiary(lane_tertiary[3]),
+      .read_secondary(lane_secondary[3]),
+      .read_primary(lane_primary[3]),
+      .noise_code(noise_code),
+      .aligned(aligned),
+      .multiplier_b(pass_mul_b),
+      .product(mul_product),
+      .combine_pair(!lane_primary[9]),
+      .combined_real(combined_real),
+      .combined_imag(combined_imag),
+      .combined_power(combined_power),
+      .decision_real(decision_real),
+      .decision_imag(decision_imag),
+      .apply_lead(lane_lead[13]),
+      .apply_negative(lane_negative[13]),
+      .apply_analog(lane_analog[13]),
+      .apply_reference(lane_reference[13]),
+      .rebuild_value(rebuild_value),
+      .update_analog(lane_analog[17]),
+      .update_reference(lane_reference[17]),
+      .update_tertiary(lane_tertiary[17]),
+      .update_secondary(lane_secondary[17]),
+      .assemble_analog(lane_analog[20]),
+      .assemble_primary(lane_primary[20]),
+      .assemble_negative(lane_negative[20]),
+      .write_word(estimate_write_word)
+  );
+
+  assign pass_mul_a = aligned;
+
+  amdem_demapper u_demapper (
+      .clk(datapath_clk),
+      .blanked(pass_blanked),
+      .z_shift(z_shift),
+      .llr_shift(llr_shift),
+      .noise_code(noise_code),
+      .combined_real(combined_real),
+      .combined_imag(combined_imag),
+      .combined_power(combined_power),
+      .decide_tertiary(lane_tertiary[12]),
+      .decide_secondary(lane_secondary[12]),
+      .decision_real(decision_real),
+      .decision_imag(decision_imag),
+      .llr_secondary(lane_secondary[13]),
+      .pack_tertiary(lane_tertiary[16]),
+      .pack_secondary(lane_secondary[16]),
+      .pack_zero(pass_zero),
+      .beat_data(beat_data)
+  );
+
+  // LLR OUTPUT
+  logic beat_push;
+
+  assign beat_push = lane_valid[17] && lane_lead[17] && beats_on
+                     && !lane_analog[17] && !lane_reference[17];
+
+  amdem_llr_out #(
+      .DEPTH(FIFO_DEPTH)
+  ) u_llr_out (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(beat_push),
+      .push_data(beat_data),
+      .push_chan(pass_chan),
+      .push_carrier(lane_bin[17]),
+      .pop(fifo_pop),
+      .llr_valid(llr_valid),
+      .llr_ready(llr_ready),
+      .llr_data(llr_data),
+      .llr_chan(llr_chan),
+      .llr_carrier(llr_carrier)
+  );
+
+endmodule

@@ -1,0 +1,285 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+import amdem_model as model  # noqa: E402
+
+CARRIED = [k for k in model.USED_CARRIERS]
+FIELD = {model.PRIMARY: 0, model.SECONDARY: 4, model.TERTIARY: 8}
+
+
+def sat(x, w):
+    return model.sat(x, w)
+
+
+def slot_list():
+    return [(model.carrier_group(k), k) for k in range(-81, -56)] + [(model.ANALOG, 0)] \
+        + [(model.carrier_group(k), k) for k in list(range(1, 27)) + list(range(28, 53))] \
+        + [(model.carrier_group(k), k) for k in range(57, 82)]
+
+
+def group(k):
+    return model.carrier_group(k)
+
+
+# PASS AND SYMBOL
+
+
+def run_symbol(state, job, banks, exponents):
+    """Return (rebuild list, beats) of one channel-symbol and update the channel's estimates.
+
+    Pass 0 takes the forward spectrum from banks[0]. Later passes take the rebuilt spectrum
+    from banks[p] with the bank exponent exponents[p] instead of running the transforms.
+    """
+    chan = job["chan"]
+    if job["zero"]:
+        return [], [(chan, k & 255, 0) for k, _, _ in model.BEAT_ORDER]
+
+    estimates = state.setdefault(chan, model.Estimates())
+    settings = model.Settings(len(banks) - 1, job["z_shift"], job["llr_shift"], job["group_shift"])
+    spectrum = np.array([[value[0] for value in banks[0]], [value[1] for value in banks[0]]],
+                        dtype=np.int64)
+    e_s = exponents[0]
+    first = not estimates.valid
+    if first:
+        model.seed_estimates(spectrum[0], spectrum[1], e_s, estimates, settings.group_shift)
+    e_h = estimates.exponent
+
+    rebuilds = []
+    beats = []
+    for p in range(len(banks)):
+        last = p == len(banks) - 1
+        if p == 0:
+            y = spectrum
+            e_y = e_s
+        else:
+            rebuilt = np.array([[value[0] for value in banks[p]], [value[1] for value in banks[p]]],
+                               dtype=np.int64)
+            e_r = e_h + exponents[p]
+            e_y = max(e_s, e_r) + 1
+            y = model.rnd(spectrum, e_y - e_s) + model.rnd(rebuilt, e_y - e_r)
+        ya = model.align(y, e_y, e_h)
+        decision, pass_beats = model.run_pass(ya[0], ya[1], estimates, settings, job["blanked"], last)
+        if last:
+            beats = [(chan, k & 255, data) for k, data in pass_beats]
+            model.update_estimates(ya[0], ya[1], decision, estimates, first)
+            estimates.valid = True
+        else:
+            v = model.rebuild_input(decision, estimates)
+            values = [(int(v[0, b]), int(v[1, b])) for b in range(256)]
+            peak = max(max(abs(a), abs(b)) for a, b in values)
+            rebuilds.append((values, peak))
+    return rebuilds, beats
+
+
+def estimate_words(chan, estimates):
+    base = chan * 82
+    words = {}
+    for j, word in enumerate(estimates.words()):
+        if j == 0:
+            h_re, h_im, noise, exponent = word
+            words[base] = ((h_re & 0xFFFF) | (h_im & 0xFFFF) << 16 | noise << 32
+                           | (exponent & 63) << 40)
+        elif j in CARRIED:
+            hp_re, hp_im, hm_re, hm_im, noise_plus, noise_minus = word
+            words[base + j] = ((hp_re & 0xFFF) | (hp_im & 0xFFF) << 12 | (hm_re & 0xFFF) << 24
+                               | (hm_im & 0xFFF) << 36 | noise_plus << 48 | noise_minus << 56)
+    return words
+
+
+# STIMULUS
+
+
+def random_complex(rng, magnitude):
+    return (rng.randint(-magnitude, magnitude), rng.randint(-magnitude, magnitude))
+
+
+def make_truth(rng, strong):
+    pilot_level = 32000 if strong else rng.randint(400, 1800)
+    truth = {"analog": rng.randint(8000, 30000) if not strong else 32767}
+    truth["pilot_plus"] = random_complex(rng, pilot_level)
+    truth["pilot_minus"] = random_complex(rng, pilot_level)
+    truth["spread"] = {k: (1 + rng.uniform(-0.15, 0.15), rng.uniform(-0.15, 0.15))
+                       for k in CARRIED}
+    return truth
+
+
+def make_spectrum(rng, truth, job, scale):
+    gs = job["group_shift"]
+    symbol = {}
+    for kind, k in slot_list():
+        if kind == "analog":
+            continue
+        kind = group(k)
+        if kind == "reference":
+            d = (1, 0)
+        else:
+            top = {"tertiary": 1, "secondary": 3, "primary": 7}[kind]
+            d = (rng.choice(range(-top, top + 1, 2)), rng.choice(range(-top, top + 1, 2)))
+        symbol[k] = d
+        if kind != "primary":
+            symbol[-k] = (-d[0], d[1])
+    bank = [(0, 0)] * 256
+    for k in range(256):
+        bank[k] = random_complex(rng, 2000)
+    for k in CARRIED:
+        if k == 0:
+            h = (truth["analog"], 0)
+            d = (1, 0)
+        else:
+            pilot = truth["pilot_plus"] if k > 0 else truth["pilot_minus"]
+            shift = 0 if abs(k) == 1 else (gs >> FIELD[group(k)]) & 15
+            a, b = truth["spread"][k]
+            h = (pilot[0] * a - pilot[1] * b, pilot[0] * b + pilot[1] * a)
+            h = (h[0] / (1 << shift), h[1] / (1 << shift))
+            d = symbol[k]
+        noise = max(abs(h[0]), abs(h[1]), 64) * 0.05
+        value = (d[0] * h[0] - d[1] * h[1], d[0] * h[1] + d[1] * h[0])
+        value = (value[0] * scale + rng.gauss(0, noise * scale),
+                 value[1] * scale + rng.gauss(0, noise * scale))
+        bank[k & 255] = (sat(int(round(value[0])), 16), sat(int(round(value[1])), 16))
+    return bank
+
+
+def make_jobs(rng):
+    plan = [
+        dict(chan=3, iterations=2),
+        dict(chan=17, iterations=0),
+        dict(chan=3, iterations=1),
+        dict(chan=23, iterations=1, strong=True),
+        dict(chan=3, zero=True),
+        dict(chan=17, iterations=3, step=9),
+        dict(chan=23, iterations=1, step=-9, blanked=256, z_shift=20, llr_shift=31),
+        dict(chan=0, iterations=6),
+        dict(chan=3, iterations=2, step=-1),
+        dict(chan=0, iterations=1, step=2),
+        dict(chan=17, iterations=2, step=-3, blanked=0),
+        dict(chan=0, iterations=0, step=0, z_shift=0, llr_shift=0),
+    ]
+    jobs = []
+    for entry in plan:
+        job = dict(first=False, zero=False, strong=False, step=0)
+        job.update(entry)
+        job.setdefault("blanked", rng.randint(0, 40))
+        job.setdefault("z_shift", rng.randint(6, 14))
+        job.setdefault("llr_shift", rng.randint(4, 12))
+        job.setdefault("group_shift", rng.randint(0, 3) | rng.randint(0, 3) << 4
+                       | rng.randint(0, 3) << 8)
+        jobs.append(job)
+    return jobs
+
+
+def pass_word(job, p, passes, exponent):
+    word = job["chan"]
+    word |= int(job["first"]) << 5
+    word |= int(p == 0) << 6
+    word |= int(p == passes - 1) << 7
+    word |= int(job["zero"]) << 8
+    word |= job["blanked"] << 9
+    word |= (exponent & 255) << 18
+    word |= job["z_shift"] << 26
+    word |= job["llr_shift"] << 31
+    word |= job["group_shift"] << 36
+    word |= int(job["zero"]) << 48
+    return word
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write(f"{word:0{digits}x}\n")
+        handle.write("f" * digits + "\n")
+
+
+def pack_complex(value):
+    return (value[0] & 0xFFFF) | (value[1] & 0xFFFF) << 16
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--corrupt", default="",
+                        choices=["", "beat", "carrier", "rebuild", "peak", "estimate", "untouched"])
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    os.makedirs(args.out, exist_ok=True)
+
+    state = {}
+    truths = {}
+    started = set()
+    pass_words = []
+    bank_words = []
+    rebuild_words = []
+    beat_words = []
+    for job in make_jobs(rng):
+        chan = job["chan"]
+        if job["zero"]:
+            pass_words.append(pass_word(job, 0, 1, 0))
+            _, beats = run_symbol(state, job, [], [])
+            beat_words += [c << 48 | k << 36 | data for c, k, data in beats]
+            continue
+        job["first"] = chan not in started
+        started.add(chan)
+        if job["first"]:
+            truths[chan] = make_truth(rng, job["strong"])
+            e_s = rng.randint(2, 10)
+            e_h = e_s
+        else:
+            e_h = state[chan].exponent
+            e_s = max(0, min(16, e_h + job["step"]))
+        scale = 2.0 ** (e_h - e_s)
+        passes = job["iterations"] + 1
+        banks = [make_spectrum(rng, truths[chan], job, scale)]
+        exponents = [e_s]
+        for p in range(1, passes):
+            bits = rng.randint(4, 15)
+            banks.append([random_complex(rng, (1 << bits) - 1) for _ in range(256)])
+            exponent = e_s - e_h + rng.randint(-3, 3)
+            if p == 2:
+                exponent = rng.choice([-8, 24, exponent])
+            exponents.append(max(-8, min(24, exponent)))
+        rebuilds, beats = run_symbol(state, job, banks, exponents)
+        for p in range(passes):
+            pass_words.append(pass_word(job, p, passes, exponents[p]))
+            bank_words += [pack_complex(value) for value in banks[p]]
+        for v, peak in rebuilds:
+            rebuild_words += [pack_complex(value) for value in v]
+            rebuild_words.append(peak)
+        beat_words += [c << 48 | k << 36 | data for c, k, data in beats]
+
+    estimate_lines = []
+    for chan in sorted(state):
+        for address, word in sorted(estimate_words(chan, state[chan]).items()):
+            estimate_lines.append(address << 64 | word)
+
+    if args.corrupt == "beat":
+        beat_words[7] ^= 1 << 3
+    elif args.corrupt == "carrier":
+        beat_words[30] ^= 1 << 36
+    elif args.corrupt == "rebuild":
+        rebuild_words[3] ^= 1 << 17
+    elif args.corrupt == "peak":
+        rebuild_words[256] ^= 1
+    elif args.corrupt == "estimate":
+        estimate_lines[5] ^= 1 << 40
+
+    elif args.corrupt == "untouched":
+        pass_words[0] |= 1 << 48
+
+    write_hex(os.path.join(args.out, "passes.hex"), pass_words, 16)
+    write_hex(os.path.join(args.out, "banks.hex"), bank_words, 8)
+    write_hex(os.path.join(args.out, "rebuild.hex"), rebuild_words, 8)
+    write_hex(os.path.join(args.out, "beats.hex"), beat_words, 14)
+    write_hex(os.path.join(args.out, "estimate.hex"), estimate_lines, 19)
+    print(f"{len(pass_words)} passes, {len(beat_words)} beats, "
+          f"{len(rebuild_words) // 257} rebuilds, {len(estimate_lines)} estimate words")
+
+
+if __name__ == "__main__":
+    main()

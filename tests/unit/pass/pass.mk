@@ -1,0 +1,133 @@
+UNIT_PASS_BUILD := build/unit_pass
+UNIT_PASS_DIR := tests/unit/pass
+UNIT_PASS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+UNIT_PASS_RTL := rtl/amdem_pass.sv rtl/amdem_canceller.sv rtl/amdem_equalizer.sv \
+	rtl/amdem_demapper.sv rtl/amdem_llr_out.sv rtl/amdem_sram_2048x64.sv \
+	rtl/amdem_sram_256x32.sv rtl/amdem_clock_gate.sv
+UNIT_PASS_MACROS := $(UNIT_PASS_SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+	$(UNIT_PASS_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(UNIT_PASS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+UNIT_PASS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+UNIT_PASS_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	+define+FUNCTIONAL
+
+.PHONY: unit-pass unit-pass-llr unit-pass-pass unit-pass-icarus unit-pass-selftest
+
+unit-pass: unit-pass-llr unit-pass-pass unit-pass-icarus
+
+$(UNIT_PASS_BUILD)/llr/Vtb_llr_out: $(UNIT_PASS_DIR)/tb/tb_llr_out.sv rtl/amdem_llr_out.sv \
+		rtl/amdem_clock_gate.sv $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv
+	mkdir -p $(UNIT_PASS_BUILD)
+	$(UNIT_PASS_VERILATOR) --top-module tb_llr_out --Mdir $(UNIT_PASS_BUILD)/llr \
+		-o Vtb_llr_out $^ > $(UNIT_PASS_BUILD)/llr_build.log
+
+$(UNIT_PASS_BUILD)/pass/Vtb_pass: $(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_RTL) \
+		$(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv
+	mkdir -p $(UNIT_PASS_BUILD)
+	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_BUILD)/pass \
+		-o Vtb_pass $^ $(UNIT_PASS_MACROS) > $(UNIT_PASS_BUILD)/pass_build.log
+
+$(UNIT_PASS_BUILD)/vectors/passes.hex: $(UNIT_PASS_DIR)/make_vectors.py model/amdem_model.py
+	python3 $(UNIT_PASS_DIR)/make_vectors.py --out $(UNIT_PASS_BUILD)/vectors
+
+$(UNIT_PASS_BUILD)/vectors_seed2/passes.hex: $(UNIT_PASS_DIR)/make_vectors.py model/amdem_model.py
+	python3 $(UNIT_PASS_DIR)/make_vectors.py --out $(UNIT_PASS_BUILD)/vectors_seed2 --seed 2
+
+# Four-state run with the kit's clock gate cell.
+$(UNIT_PASS_BUILD)/icarus/tb_pass: $(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_RTL)
+	mkdir -p $(UNIT_PASS_BUILD)/icarus
+	iverilog -g2012 -DFUNCTIONAL -s tb_pass -o $@ $^ $(UNIT_PASS_CELLS)/sg13g2_stdcell.v \
+		$(UNIT_PASS_CELLS)/sg13g2_udp.v $(UNIT_PASS_MACROS) > $(UNIT_PASS_BUILD)/icarus_build.log 2>&1
+
+unit-pass-icarus: $(UNIT_PASS_BUILD)/icarus/tb_pass $(UNIT_PASS_BUILD)/vectors/passes.hex
+	for mode in 0 2; do \
+		vvp -n $(UNIT_PASS_BUILD)/icarus/tb_pass +vectors=$(UNIT_PASS_BUILD)/vectors \
+			+ready_mode=$$mode +seed=$$mode || exit 1; \
+	done
+
+unit-pass-llr: $(UNIT_PASS_BUILD)/llr/Vtb_llr_out
+	for mode in 0 1 2 3; do \
+		$(UNIT_PASS_BUILD)/llr/Vtb_llr_out +ready_mode=$$mode || exit 1; \
+	done
+
+unit-pass-pass: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/vectors/passes.hex \
+		$(UNIT_PASS_BUILD)/vectors_seed2/passes.hex
+	for mode in 0 1 2 3; do \
+		$(UNIT_PASS_BUILD)/pass/Vtb_pass +vectors=$(UNIT_PASS_BUILD)/vectors \
+			+ready_mode=$$mode +seed=$$mode || exit 1; \
+	done
+	for mode in 0 3; do \
+		$(UNIT_PASS_BUILD)/pass/Vtb_pass +vectors=$(UNIT_PASS_BUILD)/vectors_seed2 \
+			+ready_mode=$$mode +seed=$$mode || exit 1; \
+	done
+	for pass in 5 14; do \
+		$(UNIT_PASS_BUILD)/pass/Vtb_pass +vectors=$(UNIT_PASS_BUILD)/vectors \
+			+ready_mode=3 +reset_pass=$$pass || exit 1; \
+	done
+
+# Each check must fail on a bad input: corrupted vectors, tighter limits and RTL mutants.
+UNIT_PASS_MUTANTS := $(UNIT_PASS_BUILD)/mutants
+
+define unit_pass_expect_fail
+	if timeout 300 $(1) > $(UNIT_PASS_BUILD)/selftest.log 2>&1; then \
+		echo "selftest: $(2) was not detected"; exit 1; \
+	else \
+		echo "selftest: $(2) detected: $$(grep -m1 -E 'ERROR|Fatal|FAIL' $(UNIT_PASS_BUILD)/selftest.log)"; \
+	fi
+endef
+
+unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_llr_out
+	for corrupt in beat carrier rebuild peak estimate untouched; do \
+		python3 $(UNIT_PASS_DIR)/make_vectors.py --out $(UNIT_PASS_BUILD)/corrupt_$$corrupt \
+			--corrupt $$corrupt > /dev/null || exit 1; \
+		$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
+			+vectors=$(UNIT_PASS_BUILD)/corrupt_$$corrupt,vector $$corrupt); \
+	done
+	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
+		+vectors=$(UNIT_PASS_BUILD)/vectors +cycle_limit=250,cycle limit 250)
+	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
+		+vectors=$(UNIT_PASS_BUILD)/vectors +beats_per_symbol=99,beats at pass_done)
+	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/llr/Vtb_llr_out +corrupt=1,llr beat order)
+	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/llr/Vtb_llr_out \
+		+corrupt=2 +ready_mode=2,push into a full FIFO)
+	mkdir -p $(UNIT_PASS_MUTANTS)
+	sed 's/(!llr_valid || llr_ready)/llr_ready/' rtl/amdem_llr_out.sv \
+		> $(UNIT_PASS_MUTANTS)/ready_only.sv
+	sed 's/assign pop = load;/assign pop = load;\n  assign llr_valid = valid_q \&\& llr_ready;/; s/  logic                     load;/  logic                     load;\n  logic                     valid_q;/; s/llr_valid <= /valid_q <= /' \
+		rtl/amdem_llr_out.sv > $(UNIT_PASS_MUTANTS)/ready_to_valid.sv
+	sed 's/^    if (load) begin$$/    if (!empty) begin/' rtl/amdem_llr_out.sv \
+		> $(UNIT_PASS_MUTANTS)/reload.sv
+	for run in ready_only:0 ready_to_valid:1 reload:1; do \
+		mutant=$${run%:*}; \
+		$(UNIT_PASS_VERILATOR) --top-module tb_llr_out --Mdir $(UNIT_PASS_MUTANTS)/$$mutant \
+			-o Vtb $(UNIT_PASS_DIR)/tb/tb_llr_out.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
+			rtl/amdem_clock_gate.sv $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv > /dev/null 2>&1 || exit 1; \
+		$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/$$mutant/Vtb +ready_mode=$${run#*:},llr_out mutant $$mutant); \
+	done
+	sed 's/reserved < 5.(FIFO_DEPTH)/1'"'"'b1/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_credit.sv
+	sed 's/lane_valid\[21\] && lane_lead\[21\]/lane_valid[20] \&\& lane_lead[20]/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/early_write.sv
+	for mutant in no_credit early_write; do \
+		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
+			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
+			$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
+			$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1; \
+		$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/$$mutant/Vtb \
+			+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,pass mutant $$mutant); \
+	done
+	sed '0,/llr_valid <= 1.b0;/{//d}' rtl/amdem_llr_out.sv > $(UNIT_PASS_MUTANTS)/valid_unreset.sv
+	iverilog -g2012 -DFUNCTIONAL -s tb_pass -o $(UNIT_PASS_MUTANTS)/valid_unreset.vvp \
+		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/valid_unreset.sv \
+		$(filter-out rtl/amdem_llr_out.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_CELLS)/sg13g2_stdcell.v \
+		$(UNIT_PASS_CELLS)/sg13g2_udp.v $(UNIT_PASS_MACROS) > /dev/null 2>&1
+	$(call unit_pass_expect_fail,vvp -n $(UNIT_PASS_MUTANTS)/valid_unreset.vvp \
+		+vectors=$(UNIT_PASS_BUILD)/vectors,llr_out mutant valid_unreset)
+	sed '/lane_valid\[stage\] <= 1.b0;/d' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/lanes_unreset.sv
+	iverilog -g2012 -DFUNCTIONAL -s tb_pass -o $(UNIT_PASS_MUTANTS)/lanes_unreset.vvp \
+		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/lanes_unreset.sv \
+		$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_CELLS)/sg13g2_stdcell.v \
+		$(UNIT_PASS_CELLS)/sg13g2_udp.v $(UNIT_PASS_MACROS) > /dev/null 2>&1
+	$(call unit_pass_expect_fail,vvp -n $(UNIT_PASS_MUTANTS)/lanes_unreset.vvp \
+		+vectors=$(UNIT_PASS_BUILD)/vectors,pass mutant lanes_unreset)
+	echo "selftest: every check failed on its bad input"
