@@ -108,3 +108,40 @@ Turnaround. From the edge that clocks a bank read into the macro to the edge
 that clocks the write of its result is at most 8 cycles. With the wrapper
 timing above, capture, two multiplier stages, add and subtract, and scale and
 round, it is 7.
+
+Word layouts
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+   * - bank and spectrum point
+     - real 15:0, imaginary 31:16
+   * - ring word
+     - sample at the even pointer in 31:0 (Q in 31:16, I in 15:0), odd pointer in 63:32
+   * - mask word
+     - bit ``i`` is pointer ``{word, i}``
+   * - estimate word 0
+     - H0 real 15:0, H0 imaginary 31:16, N0 39:32, eH 45:40
+   * - estimate words 1 to 81
+     - Hp real 11:0, Hp imaginary 23:12, Hm real 35:24, Hm imaginary 47:36, Np 55:48, Nm 63:56
+
+The estimate address is ``82 * channel + j``.
+
+Implementation notes
+--------------------
+
+* The mask is applied as the inverse transform writes its last stage, and the
+  masked peak is taken there. Every inverse is followed by a masked forward
+  transform, so the result equals masking at the forward transform's first
+  read.
+* A pass issues carriers in two-cycle slots (a single carrier and an idle
+  cycle, or ``+k`` then ``-k``). Estimate reads fall in even cycles and their
+  writes in odd ones, so the single-port estimate memory never sees both in
+  one cycle. The bank write port writes every cycle, carrier results when
+  they arrive and zeros for the 103 empty bins in between. A rebuilding pass
+  takes 258 cycles and a last pass 235.
+* The LLR FIFO has 10 entries, and a slot with a beat is issued only while
+  fewer than 10 entries are reserved.
