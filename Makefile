@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all model unit bench early check signoff clean
+.PHONY: all model unit bench early check signoff clean test
 
 all: place
 
@@ -32,3 +32,6 @@ check: build/pnr/4_place.odb
 
 clean:
 	rm -rf build/*
+
+test:
+	scripts/run_tests.sh
