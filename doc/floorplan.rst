@@ -1,0 +1,264 @@
+Floorplan
+=========
+
+The block is an L with a bounding box of 3,300 x 2,200 um (1.5:1). Its
+southeast corner, 1,100 x 1,320 um, is notched for the channelizer, which
+sits against the ADC interface and feeds the sample stream into the notch's
+west edge. The die is the L itself (``initialize_floorplan`` with a polygon),
+so the notch has no rows, no grid and no pins, and no blockage is needed to
+keep the placer out of it. The core stands about 10 um inside every edge,
+rounded to whole sites (0.48 um) and rows (3.78 um).
+
+Outline
+-------
+
+The outline is sized for 52% utilization, counted as standard cells and
+macros over the L-shaped core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (mm2)
+   * - die, L of 3,300 x 2,200 um less 1,100 x 1,320 um
+     - 5.808
+   * - core, 10 um inside the die
+     - 5.690
+   * - macros (four 2048x64, one 512x32, one 64x64, two two-port 256x32, one 256x32)
+     - 2.339
+   * - standard cells, first estimate before synthesis
+     - 0.65
+
+The first estimate gives (2.339 + 0.65) / 0.52 = 5.75 mm2, which the L
+rounds to 5.81. The macros alone fill 41% of the core, so the outline follows
+the cell area closely: each 0.1 mm2 of cells moves utilization by 1.8 points.
+The first placement of the full netlist has 1.16 mm2 of standard cells, with
+scan flops, tie cells and repair buffers, which is 61.5% on this outline. At
+52% the core has to grow to (2.339 + 1.16) / 0.52 = 6.73 mm2, an L of about
+3,590 x 2,390 um with the notch scaled alike, unless the cell area comes down.
+The outline is recomputed for 52% from the first full placement. Until then
+the floorplan check reports utilization and fails only outside 46 to 58%.
+Six points are 0.34 mm2 of cells, about half the first cell estimate. A miss
+within the band is corrected by recomputing the outline from the placed area.
+A larger one means that the cell estimate behind the macro plan is wrong, and
+the plan is redone with the outline.
+
+Macros
+------
+
+Only Metal5 crosses a macro, so no signal may need to pass vertically over
+one. Every macro has all its pins on one long edge, on Metal2, and that edge
+faces the logic that uses the macro. Places are lower left corners in die
+coordinates. N pins face south, FS (MX in the database) pins face north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - place (um)
+     - orientation
+     - pins face
+   * - ring0
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - (30, 1543)
+     - N
+     - south, into the central channel
+   * - ring1
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - (845, 1543)
+     - N
+     - south
+   * - estimate
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - (1660, 1543)
+     - N
+     - south, to the equalizer
+   * - ring2
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - (30, 30)
+     - FS
+     - north, into the central channel
+   * - threshold
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - (854, 30)
+     - FS
+     - north, to the blanker
+   * - mask
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - (1670, 30)
+     - FS
+     - north, to the blanker
+   * - bank0
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - (2490, 1350)
+     - FS
+     - north, across the 313 um channel to bank1
+   * - bank1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - (2490, 1800)
+     - N
+     - south, to bank0
+   * - spectrum
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - (1700, 1150)
+     - FS
+     - north, to the equalizer
+
+The mask macro stands at x 1670, 2 um east of the plan's first figure, since
+at 1668 it would be 29.5 um from the threshold macro. Every pair of macros is
+then at least 30 um apart (ring0, ring1 and the estimate 30.5 um). The scripts
+find each macro by its master and a name pattern (``*ring0*``,
+``*estimate*`` and so on), and stop if a pattern matches none or several, or
+if a macro has no place in the plan.
+
+The transform engine, the multiplier and the banks share the area above the
+notch. The equalizer sits between the estimate macro's pins and the spectrum
+store, the demapper and the LLR FIFO against the north edge east of the
+estimate macro (x 2490 to 3270). The blanker and the input registers sit on
+the threshold and mask pins, level with the sample pins. The rings' ports,
+the scheduler and the APB slave use the central channel between ring2 and the
+north row.
+
+Keep-outs
+---------
+
+Each macro keeps standard cells 40 um away from its pin edge and 10 um from
+its other edges, as hard placement blockages tied to the instance. The 40 um
+leaves the 352 Metal2 pins of a 2048x64 macro room for pin access, and still
+lets the capture registers sit within the 100 um of their pins that the
+2048x64 read budget allows. Row pieces shorter than 20 um beside a macro are removed, since no
+TopMetal1 strap of both nets crosses them.
+
+Pins
+----
+
+Signal pins are 0.3 um wide, on Metal3 on the upright edges and on Metal2 on
+the north edge, each on a routing track. They are placed in interface order
+and then bit order, so the order is fixed by the port names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um)
+     - pitch (um)
+   * - ``smp_valid``, ``smp_start``, ``smp_chan``, ``smp_i``, ``smp_q``
+     - notch's west edge (x 2200)
+     - y 140 to 300
+     - 4.2
+   * - ``rst_n``, ``clk``
+     - notch's west edge
+     - y 332 and 345
+     - 12.6
+   * - ``llr_valid``, ``llr_ready``, ``llr_chan``, ``llr_carrier``, ``llr_data``
+     - north (y 2200)
+     - x 2580 to 3084
+     - 10.08
+   * - ``presetn``, ``pclk``, ``apb_*``
+     - west (x 0)
+     - y 760 to 1242
+     - 5.88
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - y 1360 to 1460
+     - 5.88
+
+The sample pins are level with the blanker, the LLR pins above the demapper,
+and the APB and scan pins at the west end of the central channel.
+
+Power grid
+----------
+
+The grid has one domain (``VDD``, ``VSS``). The macros' ``VDD!`` and
+``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of each net (um)
+     - share of the layer's width
+   * - Metal1
+     - rails along the rows
+     - 0.44
+     - 7.56
+     -
+   * - Metal4
+     - upright straps over the cells, rails to Metal5
+     - 1.2
+     - 37.8
+     - 6%
+   * - Metal5
+     - level straps over the cells
+     - 2.2
+     - 52.92
+     - 8%
+   * - Metal5
+     - level straps over the macros, across their Metal4 supply pins
+     - 1.2
+     - 15.12
+     - 16%
+   * - TopMetal1
+     - north-south straps over the whole L, the block's supply pins
+     - 6.0
+     - 75.6
+     - 16%
+   * - TopMetal2
+     - none, the chip's
+     -
+     -
+     -
+
+Metal1 rails and Metal5 straps both run east-west, so the rails reach Metal5
+through narrow Metal4 straps. Stacked vias from Metal1 straight to TopMetal1
+were refused by the grid generator wherever a Metal5 strap lay near. Over the
+macros the Metal5 pitch is set by the array supply (``VDDARRAY!``), which
+covers only the upper 19 um of the 64x64 macro, so each net needs a strap at
+least every 19 um there. With their spacing the straps take about a quarter of
+the Metal5 tracks over the macros and a tenth over the cells, and the rest is
+left to signals. TopMetal1 straps stop at the notch's edges and carry
+the supply in from the chip's TopMetal2, which crosses them. The static drop
+is held to 3% on each rail with the supply fed at those crossings.
+
+Flow
+----
+
+Each stage is an OpenROAD script under ``flow/scripts`` that reads the
+previous stage's database from ``build/pnr`` and writes its own, run by
+``make place`` with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - script
+     - contents
+   * - ``1_1_floorplan.odb``
+     - ``floorplan.tcl``, ``tracks.tcl``
+     - netlist without ABC's buffers, L outline, rows, tracks (0.48 x 0.42 um on Metal1 to Metal5)
+   * - ``1_2_macros.odb``
+     - ``macros.tcl``
+     - macros placed and locked, keep-outs, rows cut
+   * - ``2_1_scan.odb``
+     - ``scan.tcl``
+     - flops swapped for scan flops, unstitched
+   * - ``2_2_pins.odb``
+     - ``pins.tcl``
+     - signal pins
+   * - ``3_pdn.odb``
+     - ``pdn.tcl``
+     - power grid, checked for connectivity
+   * - ``4_place.odb``, ``4_place.sdc``
+     - ``place.tcl``
+     - tie cells, timing-driven global placement at both corners, electrical repair, legal placement
+
+Scan flops go in before the grid is built, because ``scan_replace`` stops on
+this kit once a grid exists. The chains are stitched after placement.
+``scripts/check_floorplan.py`` holds the placed database to this page:
+outline, macro places, orientations and spacing, keep-outs, pin edges and
+layers, utilization, and signal layers up to Metal5 with nothing on
+TopMetal2.

@@ -1,0 +1,48 @@
+source [file dirname [info script]]/setup.tcl
+read_corners
+open_stage 3_pdn
+
+# CONSTRAINTS
+# Clocks are ideal until the tree is built.
+set ::clock_tree_built 0
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# TIE CELLS
+# One tie cell per load, so that no tie net crosses the block.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+# GLOBAL PLACEMENT
+# The density target leaves room for hold buffers at the macro pin registers.
+# Routability mode stays off. It ran to its iteration limit without lowering
+# the congestion estimate and took most of the stage's time, so congestion is
+# judged at global route.
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# ELECTRICAL REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $out_dir/4_place.odb
+write_def $out_dir/4_place.def
+file copy -force $::env(PNR_SDC) $out_dir/4_place.sdc
+
+# REPORTS
+# Setup is reported at the slow corner and hold at the fast one, with the
+# SDC's derates and ideal clocks.
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+report_wns -digits 3
+report_tns -digits 3
+report_check_types -max_slew -violators
+report_check_types -max_capacitance -violators
+report_check_types -max_fanout -violators
