@@ -1,0 +1,76 @@
+# Drayton-AMDEM
+
+Drayton-AMDEM demodulates the digital sidebands of up to 24 hybrid AM IBOC
+stations at once. It takes one interleaved stream of complex samples from a
+channelizer, blanks impulses, transforms each OFDM symbol, cancels the
+leakage that blanking causes by iterating over its own decisions, equalizes,
+demaps, and sends soft bits to a deinterleaver. It is one flat block,
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros.
+
+<img src="runs/first_placement/layout.png" width="360" alt="placed layout">
+
+The picture is the first placement (run record `runs/first_placement.rst`).
+
+## Targets and results
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock | 85 MHz (11.764 ns), slow corner with 5% OCV | placed setup WNS -0.417 ns, ideal clocks | first placement, 125abc7 |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | bench workload run, aedfe14 |
+| bank read to bank write | at most 8 cycles | 7 | transform unit test, 508f4a7 |
+| cells | about 32,000 (ceiling 64,000) | 58,840 without buffers and ties | first synthesis, 543ccbc |
+| utilization | 52% | 61.5% | first placement, 125abc7 |
+| hold uncertainty, max transition | 40 ps, 1.2 ns | not yet measured after a clock tree | |
+| static IR drop | 3% per rail | 1.96% (estimate, default activity) | placement of an earlier netlist |
+| hold buffers | under 8% of cell area | not yet measured | |
+
+The design is not signed off. It has been taken through global placement;
+clock tree, routing, GDS and the full sign-off are not done yet.
+
+## What is closed and what is open
+
+Closed:
+
+- the specification in `doc/` (function, signal processing, interface,
+  units, floorplan, design review)
+- a bit-exact reference model with seven cases (`make model`)
+- the full RTL at 24 channels, whose beats match the model bit for bit in
+  every bench run
+- the self-checking top-level testbench, nine runs under the sign-off
+  command
+- constraints for the `func` and `shift` modes, synthesis, and the project's
+  own stages from floorplan to global placement
+
+Open:
+
+- mutants: the last full run caught 20 of 30 in the general draw (26 needed)
+  and 16 of 20 in control logic
+- the outline must be recomputed for 52% from the measured cell area
+- a channel's first symbol seeds its estimates for a flat channel only
+  (design review R14), and the precision of the weakest tertiary estimates
+  (R17) is unchecked
+- clock tree, scan stitching, routing, GDS, DRC, LVS and the full sign-off
+- coverage is not yet held in CI
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the
+project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang reader,
+Verilator 5, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), Python 3 with NumPy, and the IHP SG13G2 PDK in
+`$PDK_ROOT/ihp-sg13g2`.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the CI suite: model, unit tests, bench and mutants, flow through global placement, the early sign-off run and the floorplan check |
+| `make model` | regenerates the cases in `tests/cases/` and runs the model's self-checks |
+| `make synth` | synthesis into `build/synth/` |
+| `make place` | floorplan, macros, scan flops, pins, grid and global placement in `build/pnr/` |
+| `make check` | the floorplan check on the placed design |
+| `make bench` | the bench under the sign-off command |
+
+`build/` may be a link to a cache folder. Every result is rebuilt from the
+committed files.
