@@ -72,7 +72,9 @@
       "+test=burst",
       "+test=tags",
       "+test=early_start",
-      "+test=cases"
+      "+test=cases",
+      "+test=deadline",
+      "+test=revisit"
     ]
   },
   "spec": "doc/specification.rst",

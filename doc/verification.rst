@@ -73,7 +73,9 @@ What the model leaves out
 The model has no notion of time. It has no FIFO, so it reports a stream that
 breaks the rate rule rather than counting overflows. It has no deadline, so it
 never cuts or drops a symbol, and ``ITERATIONS`` alone sets the iterations.
-``RING_WAITS`` and ``SYMBOL_CYCLES`` are not modelled. ``Block.reset`` gives
+The testbench applies the deadline rule itself (see Deadline below).
+``RING_WAITS`` and ``SYMBOL_CYCLES`` are not modelled, and the testbench bounds
+them from the times it sees at the pins. ``Block.reset`` gives
 the state after ``rst_n``, but which beats of a reset in mid-traffic are lost
 depends on time and is left to the testbench.
 
@@ -215,6 +217,46 @@ requirement.
      - 100
      - 5,251
      - 2.0%
+   * - ``revisit``
+     - channels 0..23, two symbols each, sent one ring macro at a time (channels 16..23, 0..7, 8..15, twice) with 4 idle cycles between samples. In the first symbol of every even channel sample 120 (window sample 106) is moved just under the blanking threshold (1 to 63 below it, envelope bit 6 clear), 10 samples in all
+     - 0
+     - 32, 4, 11, 0x454
+     - 12,960
+     - 4,800
+     - 113,310
+     - 16%
+   * - ``deadline``
+     - channels 3 and 17, one symbol each, completing 2 cycles apart, then a second symbol of channel 3 with 20 idle cycles between samples
+     - 1
+     - 32, 4, 12, 0x454
+     - 810
+     - 300
+     - 15,186
+     - 0%
+   * - ``overscaled``
+     - channels 6 and 19, one symbol each with the groups sent as for 0x454, one sample every second cycle
+     - 0
+     - 32, 2, 16, 0x000
+     - 540
+     - 200
+     - 5,370
+     - 69%
+   * - ``queue``
+     - channels 0..23, one symbol each, then a second symbol on channels 0..9, one sample every second cycle
+     - 0
+     - 32, 4, 11, 0x454
+     - 9,180
+     - 3,400
+     - 85,558
+     - 0%
+
+The errors in ``revisit`` come from the samples under the threshold. Each is
+kept, as it must be, and is about four times the running mean, so it spreads
+over every bin of its symbol. In ``overscaled`` ``GROUP_SHIFT`` does not match
+the signal, so every data estimate is seeded at the size of the pilot's (16 to
+32 times too large). ``Q`` then passes its 18-bit limit on most carriers, every
+decision is an inner point and 85% of the LLRs saturate. The case exists for
+that limit and is not meant to demodulate.
 
 The errors in ``impulses`` come from the seeding. A channel's first symbol
 seeds its estimates from the blanked spectrum, in which each blanked sample
@@ -411,8 +453,12 @@ Checks in every run
      - ``llr_valid``, ``llr_data``, ``llr_chan`` or ``llr_carrier`` changes between ``clk`` edges while ``rst_n`` is high. ``llr_ready`` is driven a quarter cycle after the edge, so a path from it to the outputs shows here
    * - reset on the link
      - ``llr_valid`` is high at a ``clk`` edge while ``rst_n`` is low
+   * - quiet link after ``rst_n``
+     - ``llr_valid`` is high after ``rst_n`` and before a symbol has completed since it. The queue and the engine start empty, so nothing can be offered
    * - counters
      - after the last beat a counter differs from ``counters.hex``, or ``SYMBOL_CYCLES`` reads 0
+   * - engine counters, with ``llr_ready`` always high
+     - ``SYMBOL_CYCLES`` lies outside the span from the last symbol's latest to its earliest dispatch to its last beat (2 cycles of margin each way), or ``RING_WAITS`` is above the bound given under Engine counters
    * - APB responses
      - ``apb_pready`` does not come within 64 ``pclk`` cycles, a listed address ends with ``apb_pslverr``, an unlisted one ends without it, or an erroring read returns other than 0
    * - watchdog
@@ -438,7 +484,7 @@ Runs
      - RW reads against the values written, every register at its reset value afterwards
    * - ``+test=reset_handshake``
      - a write to each RW register in turn, with a reset alone asserted in its setup cycle, in each access cycle up to the one with ``apb_pready`` and in the cycle after, at three points within the cycle, first ``rst_n`` then ``presetn``
-     - with ``rst_n`` the access ends, with ``apb_pslverr`` if the reset came in its setup cycle, and every register reads its reset value afterwards. With ``presetn`` the target reads its old or its written value (its old one if the reset came in the setup cycle) and every other register its old value
+     - with ``rst_n`` the access ends, with ``apb_pslverr`` if the reset came in its setup cycle, and every register reads its reset value afterwards. With ``presetn`` the target reads its old or its written value (its old one if the reset came in the setup cycle) and every other register its old value. Then four times ``rst_n`` alone and a read of ``ID`` one ``pclk`` cycle before the first allowed access, which must end with ``apb_pslverr`` and read 0, and a read right after it that must succeed
    * - ``+test=backpressure``
      - ``small`` and ``tracking`` with ``llr_ready`` random (30%), raised only after ``llr_valid`` is seen, stalled twice per symbol (up to 6,000 cycles in ``small``, 200 in ``tracking``) and nearly always high, a quarter of each symbol's beats each
      - beats waited for ``llr_ready``
@@ -446,14 +492,20 @@ Runs
      - ``burst``, then 64 samples on consecutive cycles to channels whose symbols are complete
      - ``FIFO_OVERFLOW`` is 0 after the case and 13 to 48 after the 64 samples, and no beat follows them
    * - ``+test=tags``
-     - ``tags``
-     - the stream holds tagged samples and ``TAG_DROPS`` counts exactly them
+     - ``tags``, then 65,540 samples tagged 24..31 at the full rate (24 on consecutive cycles, 24 idle)
+     - the stream holds tagged samples and ``TAG_DROPS`` counts exactly them, ``TAG_DROPS`` holds 0xFFFF after the flood while the other counters keep their values, and a write clears it
    * - ``+test=early_start``
      - ``early_start``
      - ``SHORT_SYMBOLS`` is 1
    * - ``+test=cases``
-     - the register map, then ``impulses`` and ``tracking``
+     - the register map, then ``impulses``, ``tracking`` and ``overscaled``
      - ``ID`` and reset values, unlisted addresses, bits 1:0 ignored, every RW field written with all ones, zeros and a pattern, ``ITERATIONS`` 7 stored as 6, writes to ``ID`` and ``SYMBOL_CYCLES`` ignored, one counter cleared alone and then each counter cleared by a write
+   * - ``+test=deadline``
+     - ``deadline`` with ``ITERATIONS`` 6 and ``DEADLINE`` 9 written after the case's registers, ``queue`` with ``DEADLINE`` 4, then ``small`` with ``DEADLINE`` 0
+     - each symbol's iterations follow from the deadline rule as under Deadline, a dropped symbol gives 100 beats with ``llr_data`` 0, ``CUT_SYMBOLS`` and ``DROPPED_SYMBOLS`` count them exactly, and ``deadline`` both cuts and drops
+   * - ``+test=revisit``
+     - ``revisit``
+     - as every run. A second symbol per channel reads the estimates of the first, and the loads run while another ring macro is written
 
 Filler samples go only to channels whose symbol is complete, at most 200 to a
 channel, so they start no symbol and overwrite no ring word that a queued
@@ -472,6 +524,66 @@ the 64 samples are stored, and the blanker takes at most one every two
 cycles, so between 64 - 16 - 32 - 3 and 64 - 16 are lost, with 3 cycles of
 margin for the pipeline ahead of the FIFO.
 
+Dispatch times
+~~~~~~~~~~~~~~
+
+The bench cannot see a dispatch, so it brackets it. Symbols are dispatched in
+the order they completed, when the engine is free. With ``llr_ready`` always
+high the engine is free within a few cycles of the last beat of the symbol
+ahead, so we take a symbol's dispatch to lie between the later of its
+completion and that last beat less 64 cycles, and the later of the two plus 16
+cycles. The measured dispatch is 2 cycles after the last beat ahead, or 6
+after the completion when the engine waits.
+
+Deadline
+~~~~~~~~
+
+A symbol's age at dispatch is the number of 512-cycle unit ends since its
+completion, so a wait of ``w`` cycles gives an age of ``floor(w / 512)`` or one
+more. The deadline run works out, for each symbol and every age that its
+dispatch bracket allows, the largest ``n`` up to ``ITERATIONS`` with
+``age + 3 + 5n`` at most ``DEADLINE``. It fails if these ages disagree, since
+the case would then sit on a unit boundary. A symbol that no ``n`` fits is
+expected as 100 beats of zeros with the case's channels and carriers. Any
+other symbol must get the iterations that the case's beats were made with.
+
+In ``deadline`` with ``ITERATIONS`` 6 and ``DEADLINE`` 9 the first symbol is
+dispatched at once (age 0 or 1) and gets one iteration (8 or 9 units). The
+second completes 2 cycles later and waits for the first, 3,826 to 3,906
+cycles, so it is 7 or 8 units old and not even ``n = 0`` fits. The second
+symbol of channel 3 completes after both and again gets one iteration, so
+``CUT_SYMBOLS`` must read 2 and ``DROPPED_SYMBOLS`` 1. With ``DEADLINE`` 0
+every symbol is dropped.
+
+In ``queue`` with ``DEADLINE`` 4 a symbol of age 0 or 1 gets no iteration and
+any older one is dropped. The first symbol is dispatched at once, is counted
+as cut (no iteration of six) and takes about 1,460 cycles, so the other 23 of
+the first round wait 1,460 cycles or more. Each drop takes about 235 cycles, and the second round completes while
+the drops still run, so its 10 symbols wait at least 1,510 cycles. All 33 are
+dropped. The queue has 32 entries used in turn from ``rst_n``, so every entry
+holds a symbol that only its age drops.
+
+The generator holds ``queue`` to neither the deadline margin nor the ring rule,
+since its dropped symbols are never loaded. The model still computes their
+beats, which the bench replaces with zeros.
+
+Engine counters
+~~~~~~~~~~~~~~~
+
+``SYMBOL_CYCLES`` runs from the last symbol's dispatch to its last beat, so it
+must lie between the last beat less the latest dispatch and the last beat less
+the earliest, with 2 cycles of margin.
+
+A window load reads its channel's ring macro (channel ``c`` is in macro
+``c / 8``) and at most 9 mask words, and a read is refused only in a cycle in
+which the blanker writes the same macro. The blanker writes at most every
+second cycle, so each refused read goes at the next cycle. ``RING_WAITS`` can
+therefore grow by at most 9 per symbol, plus one for each sample written to the
+symbol's own ring macro between its earliest dispatch and 400 cycles after its
+latest. The bench counts those samples from the cycles it drove them in. In
+``revisit`` each ring's symbols are loaded while the next ring's channels send,
+so the bound is 440 and the count 79.
+
 Throughput
 ~~~~~~~~~~
 
@@ -485,8 +597,9 @@ Seeing the checks fail
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each check has been seen to fail, on a behavioural stand-in of the block with
-one fault switched on, on the RTL with a wrong copy of a case, or with the
-bound of the check itself moved.
+one fault switched on, on the RTL with a wrong copy of a case, on the RTL with
+one mutation of the sign-off mutation check switched on or on an edited copy
+of the RTL, or with the bound of the check itself moved.
 
 .. list-table::
    :header-rows: 1
@@ -542,12 +655,54 @@ bound of the check itself moved.
    * - watchdog
      - the cycle budget cut below the workload's length
      - ``workload``
+   * - quiet link after ``rst_n``
+     - the queue's count not cleared by ``rst_n`` (RTL copy)
+     - ``resets_alone``
+   * - ``SYMBOL_CYCLES`` span
+     - bit 9 of the symbol cycle count held at 0 in its increment (RTL)
+     - ``early_start``
+   * - ``RING_WAITS`` bound
+     - a ring read refused whenever any ring macro is written (RTL)
+     - ``revisit``
+   * - deadline rule
+     - the age of one queue entry never growing, the start of a pass for a dropped symbol never taken (RTL)
+     - ``deadline``
+   * - ``CUT_SYMBOLS`` and ``DROPPED_SYMBOLS``
+     - bit 1 of the ``DROPPED_SYMBOLS`` increment held at 1 (RTL)
+     - ``deadline``
+   * - ``TAG_DROPS`` saturation
+     - the counters' hold at 0xFFFF removed (RTL)
+     - ``tags``
+   * - early access after ``rst_n``
+     - the first flop of the ``pclk`` synchronizer of the core's reset state not reset (RTL)
+     - ``reset_handshake``
+   * - beat comparison in the new cases
+     - the limit of ``Q`` removed, bit 6 of the envelope held at 1 in the threshold compare, channel 1's estimates always taken as unseeded (RTL)
+     - ``cases``, ``revisit``
 
 What the bench leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``RING_WAITS`` is checked only after a reset and after a clear, since the
+* ``RING_WAITS`` is bounded from above but never predicted exactly, since the
   model has no time.
-* Counter saturation at 0xFFFF, ``CUT_SYMBOLS`` and ``DROPPED_SYMBOLS`` events
-  and the deadline itself are not reached. The cases keep both counters at 0.
+* Only ``TAG_DROPS`` is driven to saturation. The other counters share its
+  logic, but their own limits are not reached.
+* A symbol cut to a count of iterations other than its case's, or to none
+  when the case has some, is not reached, since its beats are not modelled.
 * Scan and ``test_mode`` are held at 0.
+
+Faults that cannot be seen at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two single-bit faults that the mutation check draws change nothing that the
+ports can show, so no test is written for them.
+
+* The reset of stage 13 of the pass's lane valid bits. The clock runs during
+  ``rst_n``, whose minimum length is about 7 ``clk`` periods, and stage 12 is
+  held clear, so stage 13 is cleared by its first edge in reset all the same.
+* Bit 4 of a candidate held at 0 in the load's peak compare. The load's peak
+  is used only for the first transform stage's shift, which compares it with
+  8,192 and 16,384. The kept peak is at least the largest candidate with bit 4
+  cleared and at most the largest candidate, and clearing bit 4 of a value of
+  8,192 or more leaves it on the same side of both limits, so the shift and
+  every output stay the same.

@@ -189,8 +189,11 @@ def processing_bound(iterations):
     return 512 * (3 + 5 * iterations) + 600
 
 
-def check_schedule(stream, block, jobs, iterations, deadline=863):
-    """Dispatches jobs with a pessimistic engine time and checks the deadline and ring reuse."""
+def check_schedule(stream, block, jobs, iterations, deadline=863, strict=True):
+    """Dispatches jobs with a pessimistic engine time and checks the deadline and ring reuse.
+
+    A case whose later symbols the testbench expects dropped is not held to either rule.
+    """
     cycles = sample_cycles(stream)
     accepted = {}
     position = {}
@@ -213,23 +216,24 @@ def check_schedule(stream, block, jobs, iterations, deadline=863):
         engine_free = dispatch + processing_bound(iterations)
         age = -(-(dispatch - done) // 512)
         worst_age = max(worst_age, age + 3 + 5 * iterations)
-        assert age + 3 + 5 * iterations <= deadline - 16, "case comes near the deadline"
+        assert not strict or age + 3 + 5 * iterations <= deadline - 16, "case comes near the deadline"
         overwrite = position[job.sample_index] + (model.RING - model.SYMBOL) + 1
         if overwrite < len(accepted[job.channel]):
             margin = accepted[job.channel][overwrite] - (dispatch + 1000)
-            assert margin > 0, "ring of channel %d overwritten before its load" % job.channel
+            assert not strict or margin > 0, "ring of channel %d overwritten before its load" % job.channel
             worst_margin = margin if worst_margin is None else min(worst_margin, margin)
     return engine_free, worst_age, worst_margin
 
 
 # CASE RUN
 class Case:
-    def __init__(self, name, registers, stream, symbols, note):
+    def __init__(self, name, registers, stream, symbols, note, strict=True):
         self.name = name
         self.registers = registers
         self.stream = stream
         self.symbols = symbols  # {channel: [Symbol of each completed symbol]}
         self.note = note
+        self.strict = strict
 
 
 def registers_for(iterations, blank_mult, z_shift, llr_shift, group_shift):
@@ -460,7 +464,114 @@ def case_small(rng):
                 "channel 5, one symbol, bursts of 24 samples of the one channel")
 
 
-CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small]
+def near_threshold(stream, chosen, blank_mult):
+    """Moves the chosen samples just under the blanking threshold, with envelope bit 6 clear.
+
+    A threshold whose 63 values below all have bit 6 set leaves its sample as it was.
+    """
+    block = model.Block()
+    block.write_register(model.BLANK_MULT, blank_mult)
+    cycles = sample_cycles(stream)
+    moved = []
+    placed = 0
+    for index, ((gap, start, channel, i, q), cycle) in enumerate(zip(stream, cycles)):
+        if index in chosen:
+            state = block.state[channel]
+            threshold = (blank_mult * (state.mean >> 5)) >> 3
+            envelope = threshold - 1
+            while envelope >= threshold - 63 and envelope & 64:
+                envelope -= 1
+            if envelope >= threshold - 63 and envelope < 65535:
+                half = envelope // 2
+                i = half if i >= 0 else -half
+                q = envelope - half if q >= 0 else half - envelope
+                placed += 1
+        block.sample(i, q, channel, start, cycle)
+        moved.append((gap, start, channel, i, q))
+    return moved, placed
+
+
+def case_revisit(rng):
+    group_shift = 0x454
+    blank_mult = 32
+    links = {channel: ChannelModel(rng, 30.0, group_shift) for channel in range(24)}
+    symbols = {channel: [] for channel in range(24)}
+
+    # one ring's eight channels per phase, so loads meet writes of another ring
+    entries = []
+    for ring in [2, 0, 1, 2, 0, 1]:
+        sequences = {}
+        for channel in range(8 * ring, 8 * ring + 8):
+            symbol = synth_symbol(rng, links[channel])
+            symbols[channel].append(symbol)
+            sequences[channel] = symbol_entries(symbol)
+        entries += round_robin(sequences)
+    stream = with_constant_gap(entries, 4)
+
+    # one window sample of the first symbol of every even channel just under the threshold
+    chosen = set()
+    seen = {}
+    for index, (gap, start, channel, i, q) in enumerate(stream):
+        position = seen.get(channel, 0)
+        seen[channel] = position + 1
+        if position == 120 and channel % 2 == 0:
+            chosen.add(index)
+    stream, placed = near_threshold(stream, chosen, blank_mult)
+    assert placed >= 10, "too few samples could be placed under the threshold"
+    return Case("revisit", registers_for(0, blank_mult, 4, 11, group_shift), stream, symbols,
+                "24 channels, two symbols each by ring, %d samples just under the threshold, one sample every 5 cycles" % placed)
+
+
+def case_deadline(rng):
+    group_shift = 0x454
+    first_channel = 3
+    second_channel = 17
+    links = {channel: ChannelModel(rng, 30.0, group_shift) for channel in (first_channel, second_channel)}
+    first = synth_symbol(rng, links[first_channel])
+    second = synth_symbol(rng, links[second_channel])
+    later = synth_symbol(rng, links[first_channel])
+    entries = round_robin({first_channel: symbol_entries(first), second_channel: symbol_entries(second)})
+    stream = with_constant_gap(entries, 1)
+    stream += [(20, int(start), first_channel, i, q) for start, i, q in symbol_entries(later)]
+    return Case("deadline", registers_for(1, 32, 4, 12, group_shift), stream,
+                {first_channel: [first, later], second_channel: [second]},
+                "channels 3 and 17 complete together, then channel 3 again with 20 idle cycles between samples")
+
+
+def case_overscaled(rng):
+    # The signal keeps the groups 16 and 32 times under the pilot while GROUP_SHIFT is 0, so every data
+    # estimate is seeded at the pilot's size and Q passes its 18-bit limit.
+    channels = [6, 19]
+    sequences = {}
+    symbols = {}
+    for channel in channels:
+        link = ChannelModel(rng, 30.0, 0x454)
+        symbol = synth_symbol(rng, link)
+        symbols[channel] = [symbol]
+        sequences[channel] = symbol_entries(symbol)
+    stream = with_constant_gap(round_robin(sequences), 1)
+    return Case("overscaled", registers_for(0, 32, 2, 16, 0x000), stream, symbols,
+                "2 channels, one symbol each, groups sent with 0x454 and demodulated with GROUP_SHIFT 0")
+
+
+def case_queue(rng):
+    # Only the first symbol is dispatched at once. Every later one waits at least one symbol time and
+    # is dropped, and the second round completes while the drops still run, so every queue entry
+    # holds a symbol whose age decides it.
+    group_shift = 0x454
+    links = {channel: ChannelModel(rng, 30.0, group_shift) for channel in range(24)}
+    symbols = {channel: [synth_symbol(rng, links[channel])] for channel in range(24)}
+    for channel in range(10):
+        symbols[channel].append(synth_symbol(rng, links[channel]))
+    entries = round_robin({channel: symbol_entries(symbols[channel][0]) for channel in range(24)})
+    entries += round_robin({channel: symbol_entries(symbols[channel][1]) for channel in range(10)})
+    stream = with_constant_gap(entries, 1)
+    return Case("queue", registers_for(0, 32, 4, 11, group_shift), stream, symbols,
+                "24 channels, one symbol each, then channels 0..9 again, full rate", strict=False)
+
+
+CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
+         case_revisit, case_deadline, case_overscaled, case_queue]
 
 
 # TRANSFORM VECTORS
@@ -543,7 +654,7 @@ def main(argv=None):
             continue
         block, jobs, beats, traces = simulate(case)
         iterations = dict(case.registers)[model.ITERATIONS]
-        bound, worst_age, _ = check_schedule(case.stream, block, jobs, iterations)
+        bound, worst_age, _ = check_schedule(case.stream, block, jobs, iterations, strict=case.strict)
         stats = statistics(case, block, jobs, beats, traces)
         write_case(args.root, case, block, beats)
         lines.append("%-12s %7d %6d %7d %6d %8d %7.4f %7.4f %7.3f  %s" % (
