@@ -46,6 +46,7 @@ module amdem_scheduler #(
   logic [9:0]       entry_age     [DEPTH];
   logic [4:0]       write_pointer;
   logic [4:0]       read_pointer;
+  logic [4:0]       successor_pointer;  // read_pointer + 1
   logic [5:0]       count;
   logic             queue_full;
   logic             pop;
@@ -81,13 +82,15 @@ module amdem_scheduler #(
     if (!rst_n) begin
       write_pointer <= 5'd0;
       read_pointer <= 5'd0;
+      successor_pointer <= 5'd1;
       count <= 6'd0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 5'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= successor_pointer;
+        successor_pointer <= successor_pointer + 5'd1;
       end
       if (push && !pop) begin
         count <= count + 6'd1;
@@ -97,10 +100,42 @@ module amdem_scheduler #(
     end
   end
 
+  // HEAD AGE
+  // The head's age is formed a cycle ahead, so that the iteration cut starts
+  // from a register. Both candidates for the next head, the present one and
+  // its successor, get the queue's own age update, and pop picks one at the
+  // end because it arrives late from the engine. The register equals
+  // entry_age[read_pointer] except in the cycle in which rst_n is asserted,
+  // when the queue is empty and no job is offered.
+  logic [9:0] stay_age;
+  logic [9:0] advance_age;
+  logic [9:0] head_age;
+
+  always_comb begin
+    stay_age = entry_age[read_pointer];
+    if (symbol_push && !queue_full && write_pointer == read_pointer) begin
+      stay_age = 10'd0;
+    end else if (tick && stay_age != AGE_LIMIT) begin
+      stay_age = stay_age + 10'd1;
+    end
+  end
+
+  always_comb begin
+    advance_age = entry_age[successor_pointer];
+    if (symbol_push && write_pointer == successor_pointer) begin
+      advance_age = 10'd0;
+    end else if (tick && advance_age != AGE_LIMIT) begin
+      advance_age = advance_age + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_age <= pop ? advance_age : stay_age;
+  end
+
   // ITERATION CUT
   // A symbol with n iterations is reckoned to take 3 + 5n units. The largest
   // n up to ITERATIONS that keeps age plus time within DEADLINE is taken.
-  logic [9:0]  head_age;
   logic [4:0]  head_chan;
   logic [10:0] finish [7];
   logic [6:0]  fits;
@@ -108,7 +143,6 @@ module amdem_scheduler #(
   logic        drop;
   logic        cut;
 
-  assign head_age = entry_age[read_pointer];
   assign head_chan = entry_chan[read_pointer];
 
   always_comb begin

@@ -183,6 +183,9 @@ module amdem_transform (
   logic [6:0] bank1_word_pipe [PIPE_DEPTH-1];
   logic [6:0] twiddle_pipe [3];
   logic [5:0] swap_pipe;
+  logic [1:0] b_select_pipe;
+  logic       b_select_re;
+  logic       b_select_im;
   logic [1:0] keep_pipe [6];
 
   always_ff @(posedge gated_clk) begin
@@ -193,6 +196,9 @@ module amdem_transform (
       bank1_word_pipe[i] <= bank1_word_pipe[i-1];
     end
     swap_pipe <= {swap_pipe[4:0], swap};
+    b_select_pipe <= {b_select_pipe[0], ~swap};
+    b_select_re <= b_select_pipe[1];
+    b_select_im <= ~swap_pipe[1];
     twiddle_pipe[0] <= twiddle_index;
     twiddle_pipe[1] <= twiddle_pipe[0];
     twiddle_pipe[2] <= twiddle_pipe[1];
@@ -222,8 +228,13 @@ module amdem_transform (
   logic signed [15:0] b_re;
   logic signed [15:0] b_im;
 
+  // The B operand feeds the multiplier, so each of its components takes its
+  // select from its own copy of the inverted swap, which cuts the fanout of
+  // swap_pipe[2]. The copies have different inputs because synthesis merges
+  // registers that share one.
   assign {a_im, a_re} = swap_pipe[2] ? bank1_read_data : bank0_read_data;
-  assign {b_im, b_re} = swap_pipe[2] ? bank0_read_data : bank1_read_data;
+  assign b_re = b_select_re ? bank1_read_data[15:0] : bank0_read_data[15:0];
+  assign b_im = b_select_im ? bank1_read_data[31:16] : bank0_read_data[31:16];
 
   // SUM AND DIFFERENCE
   // The forward butterfly carries X[a] here, the inverse one X[a] + X[b].

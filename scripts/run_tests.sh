@@ -42,7 +42,7 @@ step unit-transform make unit-transform
 step unit-pass make unit-pass
 step unit-front make unit-front
 step fourstate make fourstate
-step bench signoff run signoff/drayton_amdem.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+step bench signoff run signoff/drayton_amdem.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 wait $flow_job
 cat build/test/flow.out
