@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is an L with a bounding box of 3,300 x 2,200 um (1.5:1). Its
-southeast corner, 1,100 x 1,320 um, is notched for the channelizer, which
+The block is an L with a bounding box of 3,600 x 2,400 um (1.5:1). Its
+southeast corner, 1,200 x 1,440 um, is notched for the channelizer, which
 sits against the ADC interface and feeds the sample stream into the notch's
 west edge. The die is the L itself (``initialize_floorplan`` with a polygon),
 so the notch has no rows, no grid and no pins, and no blockage is needed to
@@ -13,35 +13,60 @@ Outline
 -------
 
 The outline is sized for 52% utilization, counted as standard cells and
-macros over the L-shaped core.
+macros over the L-shaped core. The cell area is the one measured on the first
+placement of the synthesized netlist of 21:44 (``build/pnr``, run record
+"first placement"), with scan flops, tie cells and repair buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (mm2)
-   * - die, L of 3,300 x 2,200 um less 1,100 x 1,320 um
-     - 5.808
+   * - die, L of 3,600 x 2,400 um less 1,200 x 1,440 um
+     - 6.912
    * - core, 10 um inside the die
-     - 5.690
+     - 6.783
    * - macros (four 2048x64, one 512x32, one 64x64, two two-port 256x32, one 256x32)
      - 2.339
-   * - standard cells, first estimate before synthesis
-     - 0.65
+   * - standard cells, first placement
+     - 1.162
 
-The first estimate gives (2.339 + 0.65) / 0.52 = 5.75 mm2, which the L
-rounds to 5.81. The macros alone fill 41% of the core, so the outline follows
-the cell area closely: each 0.1 mm2 of cells moves utilization by 1.8 points.
-The first placement of the full netlist has 1.16 mm2 of standard cells, with
-scan flops, tie cells and repair buffers, which is 61.5% on this outline. At
-52% the core has to grow to (2.339 + 1.16) / 0.52 = 6.73 mm2, an L of about
-3,590 x 2,390 um with the notch scaled alike, unless the cell area comes down.
-The outline is recomputed for 52% from the first full placement. Until then
-the floorplan check reports utilization and fails only outside 46 to 58%.
-Six points are 0.34 mm2 of cells, about half the first cell estimate. A miss
-within the band is corrected by recomputing the outline from the placed area.
-A larger one means that the cell estimate behind the macro plan is wrong, and
-the plan is redone with the outline.
+On the first outline (3,300 x 2,200 um, core 5.690 mm2), sized from an
+estimate of 0.65 mm2 of cells before synthesis, the placement came to 61.5%.
+At 52% the core needs (2.339 + 1.162) / 0.52 = 6.733 mm2. The notch stays a
+third of the width and 0.6 of the height, so the L is 0.8 of its bounding
+box. For a height H and a width of 1.5 H, the core is 1.2 H^2 less the 10 um
+margin along the 5 H perimeter, plus 400 um2 for the corners, and it reaches
+6.733 mm2 at H = 2,390 um. We round up to 3,600 x 2,400 um. With the core
+edges on the site and row grid below, the core is 6.783 mm2 and the first
+placement's cells give 51.6%. The placement of the netlist of 23:00 on
+this outline has 1.163 mm2 of cells and also comes to 51.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core edge
+     - coordinate (um)
+     - grid
+   * - west, east
+     - x 10.08, 3,589.92
+     - sites 21 and 7,479
+   * - notch's west edge
+     - x 2,389.92
+     - site 4,979
+   * - south, north
+     - y 11.34, 2,388.96
+     - rows 3 and 632, so 629 rows
+   * - notch's north edge
+     - y 1,451.52
+     - row 384, so 248 rows above the notch
+
+The macros fill 34.5% of the core, so each 0.1 mm2 of cells moves
+utilization by 1.5 points. The floorplan check fails outside 46 to 58%, which
+on this outline is 0.78 to 1.60 mm2 of cells. A miss within the band is
+corrected by recomputing the outline from the placed area. A larger one means
+that the cell area behind the macro plan has changed, and the plan is redone
+with the outline.
 
 Macros
 ------
@@ -61,17 +86,17 @@ coordinates. N pins face south, FS (MX in the database) pins face north.
      - pins face
    * - ring0
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - (30, 1543)
+     - (30, 1743)
      - N
      - south, into the central channel
    * - ring1
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - (845, 1543)
+     - (845, 1743)
      - N
      - south
    * - estimate
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - (1660, 1543)
+     - (1660, 1743)
      - N
      - south, to the equalizer
    * - ring2
@@ -81,44 +106,62 @@ coordinates. N pins face south, FS (MX in the database) pins face north.
      - north, into the central channel
    * - threshold
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - (854, 30)
+     - (1046, 30)
      - FS
      - north, to the blanker
    * - mask
      - RM_IHPSG13_1P_512x32_c2_bm_bist
-     - (1670, 30)
+     - (1870, 30)
      - FS
      - north, to the blanker
    * - bank0
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - (2490, 1350)
+     - (2650, 1470)
      - FS
      - north, across the 313 um channel to bank1
    * - bank1
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - (2490, 1800)
+     - (2650, 1920)
      - N
      - south, to bank0
    * - spectrum
      - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - (1700, 1150)
+     - (1700, 1350)
      - FS
      - north, to the equalizer
 
-The mask macro stands at x 1670, 2 um east of the plan's first figure, since
-at 1668 it would be 29.5 um from the threshold macro. Every pair of macros is
-then at least 30 um apart (ring0, ring1 and the estimate 30.5 um). The scripts
-find each macro by its master and a name pattern (``*ring0*``,
-``*estimate*`` and so on), and stop if a pattern matches none or several, or
-if a macro has no place in the plan.
+The north row stands 30 um below the die's north edge, and ring2, the
+threshold and the mask 30 um above its south edge. The mask stands 113 um
+from the notch, as on the first outline, so that the blanker stays level with
+the sample pins. The threshold stands at x 1046 so that its east edge clears a
+TopMetal1 VSS strap. At x 1054 the edge fell inside the strap and the grid
+generator left out the Metal5 vias there (PDN-0110). The spectrum store keeps
+274 um below the estimate macro's pins for the equalizer. The closest pairs
+are ring0, ring1 and the estimate (30.5 um apart) and the threshold and the
+mask (39.5 um). The scripts find each macro by its master and a name pattern
+(``*ring0*``, ``*estimate*`` and so on), and stop if a pattern matches none or
+several, or if a macro has no place in the plan.
+
+The banks stand 205.5 um east of the estimate macro. On the first outline the
+gap was 45.5 um, the banks left 107 um to the east edge, and everything
+between the north edge (LLR pins, demapper, output FIFO) and the equalizer and
+the central channel had to pass through the gap, because no signal crosses a
+macro upright. The global-route estimate of the first placement put all of
+its 318 overflows at the estimate macro and the banks: 113 in the gap and at
+its mouth by the estimate's pins, 175 on the upright layers over bank1, where
+the router took the nets that the gap could not hold, and 29 at bank0. The
+banks now also leave 237 um to the east edge, so the area above bank1 is
+reached from both sides. The same estimate on the placement of the netlist of
+23:00 has 19 overflows, all of them one demapper net taken over bank1, and
+none once the router runs its full 50 rounds of congestion repair.
 
 The transform engine, the multiplier and the banks share the area above the
 notch. The equalizer sits between the estimate macro's pins and the spectrum
 store, the demapper and the LLR FIFO against the north edge east of the
-estimate macro (x 2490 to 3270). The blanker and the input registers sit on
-the threshold and mask pins, level with the sample pins. The rings' ports,
-the scheduler and the APB slave use the central channel between ring2 and the
-north row.
+estimate macro, in the gap and above bank1. The blanker and the input
+registers sit on the threshold and mask pins, level with the sample pins. The
+rings' ports, the scheduler and the APB slave use the central channel between
+ring2 and the north row.
 
 Keep-outs
 ---------
@@ -145,7 +188,7 @@ and then bit order, so the order is fixed by the port names.
      - span (um)
      - pitch (um)
    * - ``smp_valid``, ``smp_start``, ``smp_chan``, ``smp_i``, ``smp_q``
-     - notch's west edge (x 2200)
+     - notch's west edge (x 2400)
      - y 140 to 300
      - 4.2
    * - ``rst_n``, ``clk``
@@ -153,16 +196,16 @@ and then bit order, so the order is fixed by the port names.
      - y 332 and 345
      - 12.6
    * - ``llr_valid``, ``llr_ready``, ``llr_chan``, ``llr_carrier``, ``llr_data``
-     - north (y 2200)
-     - x 2580 to 3084
+     - north (y 2400)
+     - x 2740 to 3244
      - 10.08
    * - ``presetn``, ``pclk``, ``apb_*``
      - west (x 0)
-     - y 760 to 1242
+     - y 860 to 1342
      - 5.88
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west
-     - y 1360 to 1460
+     - y 1460 to 1560
      - 5.88
 
 The sample pins are level with the blanker, the LLR pins above the demapper,

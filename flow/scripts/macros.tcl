@@ -6,15 +6,15 @@ set block [ord::get_db_block]
 # Instances are found by master and name. Places are lower left corners in
 # um, MX is the flipped orientation (FS) whose pins face north.
 set macro_plan {
-  *ring0*      RM_IHPSG13_1P_2048x64_c2_bm_bist    30 1543  R0
-  *ring1*      RM_IHPSG13_1P_2048x64_c2_bm_bist   845 1543  R0
-  *estimate*   RM_IHPSG13_1P_2048x64_c2_bm_bist  1660 1543  R0
+  *ring0*      RM_IHPSG13_1P_2048x64_c2_bm_bist    30 1743  R0
+  *ring1*      RM_IHPSG13_1P_2048x64_c2_bm_bist   845 1743  R0
+  *estimate*   RM_IHPSG13_1P_2048x64_c2_bm_bist  1660 1743  R0
   *ring2*      RM_IHPSG13_1P_2048x64_c2_bm_bist    30   30  MX
-  *threshold*  RM_IHPSG13_1P_64x64_c2_bm_bist     854   30  MX
-  *mask*       RM_IHPSG13_1P_512x32_c2_bm_bist   1670   30  MX
-  *bank0*      RM_IHPSG13_2P_256x32_c2_bm_bist   2490 1350  MX
-  *bank1*      RM_IHPSG13_2P_256x32_c2_bm_bist   2490 1800  R0
-  *spectrum*   RM_IHPSG13_1P_256x32_c2_bm_bist   1700 1150  MX
+  *threshold*  RM_IHPSG13_1P_64x64_c2_bm_bist    1046   30  MX
+  *mask*       RM_IHPSG13_1P_512x32_c2_bm_bist   1870   30  MX
+  *bank0*      RM_IHPSG13_2P_256x32_c2_bm_bist   2650 1470  MX
+  *bank1*      RM_IHPSG13_2P_256x32_c2_bm_bist   2650 1920  R0
+  *spectrum*   RM_IHPSG13_1P_256x32_c2_bm_bist   1700 1350  MX
 }
 set pin_keepout 40
 set side_keepout 10

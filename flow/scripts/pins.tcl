@@ -48,17 +48,17 @@ proc place_level {ports x y pitch} {
 # SAMPLE STREAM, CLOCK AND RESET
 # On the notch's west edge, level with the threshold and mask pins where the
 # blanker and the input registers sit.
-place_upright [ports_of {smp_valid smp_start smp_chan smp_i smp_q}] 2199.7 140 4.2
-place_upright [ports_of {rst_n clk}] 2199.7 332 12.6
+place_upright [ports_of {smp_valid smp_start smp_chan smp_i smp_q}] 2399.7 140 4.2
+place_upright [ports_of {rst_n clk}] 2399.7 332 12.6
 
 # LLR LINK
 # North edge above the demapper and the output FIFO, east of the estimate macro.
-place_level [ports_of {llr_valid llr_ready llr_chan llr_carrier llr_data}] 2580 2199.7 10.08
+place_level [ports_of {llr_valid llr_ready llr_chan llr_carrier llr_data}] 2740 2399.7 10.08
 
 # APB, SCAN AND THEIR CLOCK AND RESET
 # West end of the central channel between ring2 and the north row of macros.
-place_upright [ports_of {presetn pclk apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}] 0.3 760 5.88
-place_upright [ports_of {scan_en test_mode scan_in scan_out}] 0.3 1360 5.88
+place_upright [ports_of {presetn pclk apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}] 0.3 860 5.88
+place_upright [ports_of {scan_en test_mode scan_in scan_out}] 0.3 1460 5.88
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
