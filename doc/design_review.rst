@@ -83,8 +83,8 @@ covers it. Rows R13 onwards come from a second reading of the plan.
    * - R14
      - the first symbol has no valid decisions for loading data-carrier estimates, and a rotated channel locks 64-QAM at a wrong quadrant
      - serious
-     - open: seeding from the pilots with group shifts handles a flat channel only; acquisition outward from the pilots is not built yet
-     - listed as open; a rotated-channel case is still to be written
+     - open. Seeding from the pilots with group shifts handles a flat channel only. A delay of 1.2 samples, far inside the prefix, still leaves every primary and 99% of the secondary decisions wrong after 20 symbols. Of those 300 carriers, 243 give LLRs at least half as large as on a flat channel, and 108 settle at a noise estimate as low as a flat channel's, so the CSI gives no warning. A single primary carrier turned by 100 degrees locks the same way. Acquisition outward from the pilots is not built yet
+     - model study ``model/study_acquisition.py``, which fails and is listed as the miss ``study-acquisition``
    * - R15
      - an output register that loads only on ``llr_ready`` deadlocks against a receiver that raises ready after valid
      - serious
@@ -98,5 +98,5 @@ covers it. Rows R13 onwards come from a second reading of the plan.
    * - R17
      - 12-bit estimates with one shared exponent cannot hold both the analog carrier and the weakest data carriers
      - serious
-     - bin 0 keeps a 16+16-bit estimate in its own word. The data carriers' estimates stay at the scale of the aligned spectrum, whose block exponent the analog carrier sets, so the precision of the weakest tertiary carriers is still open
-     - reference model checks of both levels (to be written)
+     - bin 0 keeps a 16+16-bit estimate in its own word. The data carriers' estimates stay at the scale of the aligned spectrum, whose block exponent the analog carrier sets. A tertiary carrier 50 dB under the analog carrier holds about 30 LSB and is within 8% rms of the channel after 20 symbols from a seed 41% high, and its decisions stay within 1.5 times those with the true channel plus 0.002, so no change is made. The margin is small: at 55 dB the error is 11 to 12% after 20 symbols and 7 to 8% after 80, because the rounding slows the last part of the convergence
+     - model study ``model/study_precision.py``

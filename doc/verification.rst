@@ -398,6 +398,189 @@ One blanked sample leaks about 0.8 primary units into every bin, which the
 decisions still absorb. From two samples on, only a rebuild that includes
 bin 0 removes the leakage.
 
+First-symbol acquisition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/study_acquisition.py`` runs a channel from ``rst_n`` through 20
+symbols with ``demodulate``, so that the first symbol seeds the estimates from
+the pilots and every later one updates them. Each case has four channels at the
+generator's levels with ``GROUP_SHIFT`` 0x454, ``Z_SHIFT`` 4, ``LLR_SHIFT`` 12,
+two iterations and no blanking. On top of the generator's gain and phase the
+channel is one of:
+
+* flat
+* slope, a phase slope of 1.7 degrees per carrier (a delay of 1.2 samples)
+  that turns carrier 60 by 100 degrees against carrier 1
+* single, carrier +60 alone turned by 100 degrees
+
+A carrier is locked wrong when every decision of its last five symbols is
+wrong and the median size of its wrong LLRs is at least half the median LLR
+size of its group on the flat channel (8 primary, 4 secondary and 13
+tertiary, so half is 4, 2 and 6.5).
+The last column counts the locked carriers whose noise code is no higher than
+any of the group's on the flat channel. The table gives the fraction of wrong
+decisions and counts carriers over all four channels (200 primary, 100
+secondary and 100 tertiary per case).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - group
+     - wrong, first symbol
+     - wrong, last five
+     - locked wrong
+     - with low noise
+   * - flat
+     - primary, secondary, tertiary
+     - 0
+     - 0
+     - 0
+     - 0
+   * - slope
+     - primary
+     - 1.000
+     - 1.000
+     - 154
+     - 30
+   * - slope
+     - secondary
+     - 1.000
+     - 0.988
+     - 89
+     - 78
+   * - slope
+     - tertiary
+     - 0
+     - 0
+     - 0
+     - 0
+   * - single
+     - primary
+     - 0.020
+     - 0.020
+     - 4
+     - 4
+   * - single
+     - secondary, tertiary
+     - 0
+     - 0
+     - 0
+     - 0
+
+The flat channel is right from the first symbol. With the slope, the seeds are
+46 to 86 degrees off on the secondary carriers and 95 to 136 degrees off on the
+primary ones, so the first symbol's decisions fall on the wrong axes and the
+update follows them. Because a square grid looks the same after a quarter turn,
+the carriers turned near 90 degrees settle one quadrant off, and the rest keep
+slipping with smaller but still large LLRs. The tertiary carriers, turned at
+most 42 degrees, acquire. The worst carrier, -57 of the slope case and +60 of
+the single case alike, has every decision of the last five symbols wrong, 13
+of its 30 bits wrong with a median wrong LLR of 24, and noise code 0, as on the
+flat channel. Nothing in its beats tells the deinterleaver that they are
+wrong.
+
+The study exits with 1 when any carrier is locked wrong, so it fails at
+present. It stays listed as the miss ``study-acquisition`` in
+``tests/known_misses`` until the first symbol acquires a turned channel.
+
+Tertiary estimate precision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/study_precision.py`` measures how closely the 12-bit estimates hold
+the weakest tertiary carriers, whose scale the analog carrier sets through the
+block exponent. The analog carrier is held at 6,148 LSB in the time domain,
+the generator's level, and the other levels are set against it: the analog
+carrier 20, 30 or 40 dB above a primary carrier and a tertiary carrier 40, 45
+or 50 dB below the analog carrier. ``eH`` is 7 in every row. The pilot stands
+half a step off a power of two over the tertiary level, so that every tertiary
+seed starts 41% high, the worst that ``GROUP_SHIFT`` leaves. Each row runs four
+channels for 20 symbols from ``rst_n`` with two iterations and no blanking, and
+compares the 50 tertiary estimates with the true channel at the estimates'
+scale.
+
+A row passes when:
+
+* the rms relative error of the tertiary estimates is under 10%. An error of
+  10% leaves an error vector 20 dB under the carrier, which costs QPSK about
+  0.3 dB at a pair SNR of 8 dB.
+* the tertiary decision error rate is at most 1.5 times the rate with the true
+  channel on the same aligned spectrum, plus 0.002. Near 1% of QPSK symbol
+  errors a factor of 1.5 is about 0.5 dB of SNR, and 0.002 is four decisions
+  of the 2,000 in a row.
+
+With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
+in any row, with the design's estimates or with the true channel. The column
+without audio leaves out carriers 2..8, which the generator's audio disturbs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analog above primary (dB)
+     - tertiary below analog (dB)
+     - median estimate (LSB)
+     - rms error
+     - rms error without audio
+     - worst estimate
+   * - 20
+     - 40, 45, 50
+     - 82.5, 49.2, 26.9
+     - 4.5, 5.3, 7.7%
+     - 3.3, 4.8, 8.0%
+     - 15%
+   * - 30
+     - 40, 45, 50
+     - 92.8, 52.4, 30.7
+     - 4.4, 5.3, 7.2%
+     - 3.4, 4.9, 7.2%
+     - 18%
+   * - 40
+     - 40, 45, 50
+     - 82.2, 47.5, 31.4
+     - 4.8, 5.0, 7.4%
+     - 3.3, 4.4, 7.3%
+     - 16%
+
+With the noise raised to a tertiary pair SNR of 8 dB (analog carrier 30 dB
+above a primary carrier), the update's own noise sets the estimate error, so
+only the decision bar applies there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tertiary below analog (dB)
+     - rms error
+     - decision errors
+     - with the true channel
+   * - 40
+     - 16.1%
+     - 0.0140
+     - 0.0125
+   * - 45
+     - 14.8%
+     - 0.0140
+     - 0.0140
+   * - 50
+     - 15.8%
+     - 0.0140
+     - 0.0120
+
+Every row passes. The error is a few LSB whatever the level, so it grows as
+the estimate shrinks, from 3% at 40 dB to 7 to 8% at 50 dB. The update's step
+of ``2**-4`` rounds the correction for an error under about 4 LSB to zero
+unless noise carries it over, so the last part of the convergence from the
+seed is slow. It does not stop there: with
+``--symbols 80`` the error at 50 dB falls to 5%. The margin is small, since
+with ``--below-analog 55 60`` every row misses at 11 to 18% after 20 symbols.
+The analog carrier's level against the primary carriers hardly matters,
+because the analog carrier alone sets the exponent. The bar was seen to fail
+with ``--symbols 2``, where the errors are 17 to 33% and the study exits with
+1.
+
+Both studies, with the one on the blanked analog carrier, run with ``make
+model-study``, which writes their output to ``build/model_study/`` and fails
+if any of them fails. The tables above are from the run of 2026-12-24.
+
 Top-level testbench
 -------------------
 

@@ -1,5 +1,7 @@
 PYTHON ?= python3
 MODEL_BUILD := build/model
+STUDY_BUILD := build/model_study
+STUDIES := bin0 acquisition precision
 
 .PHONY: model model-cases model-check model-study
 
@@ -12,6 +14,12 @@ model-cases:
 model-check: model-cases
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/test_model.py
 
+# Every study runs even after one fails, and the target fails if any did.
 model-study:
-	mkdir -p $(MODEL_BUILD)
-	set -o pipefail; PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/study_bin0.py | tee $(MODEL_BUILD)/study_bin0.txt
+	mkdir -p $(STUDY_BUILD)
+	set -o pipefail; status=0; \
+	for study in $(STUDIES); do \
+	  echo "== model/study_$$study.py"; \
+	  PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/study_$$study.py | tee $(STUDY_BUILD)/study_$$study.txt || status=1; \
+	done; \
+	exit $$status
