@@ -18,7 +18,7 @@ covers it. Rows R13 onwards come from a second reading of the plan.
    * - R1
      - bank1 at (2250, 1800) overlapped the estimate macro, bank0 sat 56 um below the estimate's pin edge, ring1 and the estimate stood 19.5 um apart
      - serious
-     - macros moved (ring1 x 845, estimate x 1660, banks x 2490, spectrum (1700, 1150) FS), at least 30 um apart
+     - macros moved apart, at least 30 um. With the outline recomputed for 52% the banks stand 205 um east of the estimate macro, so the traffic from the north edge no longer crowds that gap (the floorplan page has the places)
      - floorplan check in CI, ``signoff`` macros on the placed design
    * - R2
      - 24 samples on consecutive cycles against a blanker that takes one every two cycles and an 8-entry FIFO, and forwarding only the last written state

@@ -197,8 +197,10 @@ about 34 fF.
 Floorplan summary
 -----------------
 
-The outline is an L with a bounding box of 3,300 x 2,200 um (1.5:1) and the
-southeast 1,100 x 1,320 um notched for the channelizer. The sample pins and
+The outline is an L with a bounding box of 3,600 x 2,400 um (1.5:1) and the
+southeast 1,200 x 1,440 um notched for the channelizer. It gives 6.783 mm2 of
+core, sized for 52% utilization from the cell area of the first placement
+(1.162 mm2 of cells and 2.339 mm2 of macros). The sample pins and
 ``clk``, ``rst_n`` sit on the notch's west edge, the LLR link on the north
 edge, and APB, scan, ``pclk`` and ``presetn`` on the west edge. Signals use
 Metal1 to Metal5, the grid uses Metal5 and TopMetal1, and TopMetal2 is left

@@ -24,3 +24,13 @@ Runs
      - not run
      - 1.162
      - 61.5%
+   * - recomputed outline
+     - 6a48457
+     - global placement
+     - +0.515 (-0.304 on the global-route estimate)
+     - 0 (-1.021 on the estimate)
+     - -0.669 (fast, ideal clocks)
+     - 19 (global-route estimate)
+     - not run
+     - 1.163
+     - 51.6%

@@ -7,25 +7,27 @@ leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
 `drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros.
 
-<img src="runs/first_placement/layout.png" width="360" alt="placed layout">
+<img src="runs/recomputed_outline/layout.png" width="360" alt="placed layout">
 
-The picture is the first placement (run record `runs/first_placement.rst`).
+The picture is the placement on the recomputed outline (run record
+`runs/recomputed_outline.rst`).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 85 MHz (11.764 ns), slow corner with 5% OCV | placed setup WNS -0.417 ns, ideal clocks | first placement, 125abc7 |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | bench workload run, aedfe14 |
+| core clock | 85 MHz (11.764 ns), slow corner with 5% OCV | placed setup met (worst +0.515 ns), -0.304 ns on the global-route estimate, ideal clocks | recomputed outline, 6a48457 |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | bench workload run, 92d341e |
 | bank read to bank write | at most 8 cycles | 7 | transform unit test, 508f4a7 |
-| cells | about 32,000 (ceiling 64,000) | 58,840 without buffers and ties | first synthesis, 543ccbc |
-| utilization | 52% | 61.5% | first placement, 125abc7 |
+| cells | about 32,000 (ceiling 64,000) | 58,840 without buffers and ties | first synthesis, 543ccbc (first placement record) |
+| utilization | 52% | 51.6% | recomputed outline, 6a48457 |
 | hold uncertainty, max transition | 40 ps, 1.2 ns | not yet measured after a clock tree | |
 | static IR drop | 3% per rail | 1.96% (estimate, default activity) | placement of an earlier netlist |
 | hold buffers | under 8% of cell area | not yet measured | |
 
 The design is not signed off. It has been taken through global placement;
-clock tree, routing, GDS and the full sign-off are not done yet.
+clock tree, routing, GDS and the full sign-off are not done yet. The block
+is one level, so flat timing across levels does not apply to it.
 
 ## What is closed and what is open
 
@@ -36,21 +38,22 @@ Closed:
 - a bit-exact reference model with seven cases (`make model`)
 - the full RTL at 24 channels, whose beats match the model bit for bit in
   every bench run
-- the self-checking top-level testbench, nine runs under the sign-off
-  command
+- the self-checking top-level testbench, eleven runs under the sign-off
+  command, which catches 28 of 30 general and 20 of 20 control mutants and
+  covers 100% of lines and 99.1% of branches
 - constraints for the `func` and `shift` modes, synthesis, and the project's
   own stages from floorplan to global placement
 
 Open:
 
-- mutants: the last full run caught 20 of 30 in the general draw (26 needed)
-  and 16 of 20 in control logic
-- the outline must be recomputed for 52% from the measured cell area
 - a channel's first symbol seeds its estimates for a flat channel only
-  (design review R14), and the precision of the weakest tertiary estimates
-  (R17) is unchecked
+  (design review R14). The model study `model/study_acquisition.py` fails on
+  a turned channel and is a listed miss in `tests/known_misses`
+- the cell count is almost twice the 32,000-cell estimate (first placement
+  record)
+- the worst placed path runs from the engine's multiplier-user decode into
+  the multiplier (recomputed outline record)
 - clock tree, scan stitching, routing, GDS, DRC, LVS and the full sign-off
-- coverage is not yet held in CI
 
 ## Tools
 
