@@ -16,6 +16,7 @@ unit-transform: unit-transform-vectors unit-transform-engine unit-transform-engi
 # Transform against the reference model's vectors
 $(TRANSFORM_BUILD)/obj_transform/tb_transform: $(TRANSFORM_DIR)/tb/tb_transform.sv $(TRANSFORM_TB_COMMON) $(TRANSFORM_RTL) rtl/amdem_transform.sv
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(TRANSFORM_BUILD)
 	$(TRANSFORM_VERILATOR) --top-module tb_transform -Mdir $(TRANSFORM_BUILD)/obj_transform -o tb_transform $^ $(TRANSFORM_SRAM_MODELS) > $(TRANSFORM_BUILD)/tb_transform.build.log 2>&1 || { tail -40 $(TRANSFORM_BUILD)/tb_transform.build.log; exit 1; }
 
 unit-transform-vectors: $(TRANSFORM_BUILD)/obj_transform/tb_transform
@@ -29,6 +30,7 @@ $(TRANSFORM_BUILD)/vectors/jobs.hex: $(TRANSFORM_DIR)/make_vectors.py model/amde
 
 $(TRANSFORM_BUILD)/obj_engine/tb_engine: $(TRANSFORM_DIR)/tb/tb_engine.sv $(TRANSFORM_DIR)/tb/tb_pass_stub.sv $(TRANSFORM_TB_COMMON) $(TRANSFORM_ENGINE_RTL)
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(TRANSFORM_BUILD)
 	$(TRANSFORM_VERILATOR) --top-module tb_engine -Mdir $(TRANSFORM_BUILD)/obj_engine -o tb_engine $^ $(TRANSFORM_SRAM_MODELS) > $(TRANSFORM_BUILD)/tb_engine.build.log 2>&1 || { tail -40 $(TRANSFORM_BUILD)/tb_engine.build.log; exit 1; }
 
 unit-transform-engine: $(TRANSFORM_BUILD)/obj_engine/tb_engine $(TRANSFORM_BUILD)/vectors/jobs.hex
@@ -37,6 +39,7 @@ unit-transform-engine: $(TRANSFORM_BUILD)/obj_engine/tb_engine $(TRANSFORM_BUILD
 
 # The same engine run in four-state simulation
 $(TRANSFORM_BUILD)/tb_engine.vvp: $(TRANSFORM_DIR)/tb/tb_engine.sv $(TRANSFORM_DIR)/tb/tb_pass_stub.sv $(TRANSFORM_TB_COMMON) $(TRANSFORM_ENGINE_RTL)
+	@mkdir -p $(TRANSFORM_BUILD)
 	iverilog -g2012 -DFUNCTIONAL -s tb_engine -o $@ $^ $(TRANSFORM_SRAM_MODELS)
 
 unit-transform-engine-icarus: $(TRANSFORM_BUILD)/tb_engine.vvp $(TRANSFORM_BUILD)/vectors/jobs.hex
@@ -46,6 +49,7 @@ unit-transform-engine-icarus: $(TRANSFORM_BUILD)/tb_engine.vvp $(TRANSFORM_BUILD
 
 # The turnaround check must reject a transform with two more pipeline stages
 $(TRANSFORM_BUILD)/amdem_transform_delayed.sv: rtl/amdem_transform.sv $(TRANSFORM_DIR)/delay_copy.py
+	@mkdir -p $(TRANSFORM_BUILD)
 	python3 $(TRANSFORM_DIR)/delay_copy.py $< $@
 
 $(TRANSFORM_BUILD)/obj_delayed/tb_transform: $(TRANSFORM_DIR)/tb/tb_transform.sv $(TRANSFORM_TB_COMMON) $(TRANSFORM_RTL) $(TRANSFORM_BUILD)/amdem_transform_delayed.sv
