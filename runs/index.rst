@@ -1,6 +1,9 @@
 Runs
 ====
 
+Layout runs
+-----------
+
 .. list-table::
    :header-rows: 1
 
@@ -34,3 +37,28 @@ Runs
      - not run
      - 1.163
      - 51.6%
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - bench runs
+     - mutants (general, control)
+     - lines, branches
+     - cycles per channel-symbol
+   * - first mutant run
+     - aedfe14
+     - 9 pass
+     - 20 of 30, 16 of 20
+     - not run
+     - 16,007
+   * - bench and mutants
+     - e47e814
+     - 11 pass
+     - 28 of 30, 20 of 20
+     - 100%, 99.1%
+     - 16,007
