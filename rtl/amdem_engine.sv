@@ -109,12 +109,15 @@ module amdem_engine (
   end
 
   // SEQUENCER
-  // Each start pulse is registered at the same edge as its phase.
+  // Each start pulse is registered at the same edge as its phase. The
+  // multiplier's operand select is registered beside the phase, so that no
+  // phase decode sits in front of the multiplier's first stage.
   logic [2:0]  iteration;
   logic        pass_last;
   logic        pass_index_zero;
   logic [4:0]  exponent_inverse;
   logic [7:0]  pass_bank_exponent;
+  logic        operand_pass;       // phase is PASS
 
   assign pass_last = pass_index_zero ? (pass_zero | iterations == 3'd0) : (iteration == iterations);
 
@@ -126,6 +129,7 @@ module amdem_engine (
       loader_start <= 1'b0;
       transform_start <= 1'b0;
       pass_start <= 1'b0;
+      operand_pass <= 1'b0;
     end else begin
       loader_start <= 1'b0;
       transform_start <= 1'b0;
@@ -138,6 +142,7 @@ module amdem_engine (
             if (job_zero) begin
               phase <= PASS;
               pass_start <= 1'b1;
+              operand_pass <= 1'b1;
             end else begin
               phase <= LOAD;
               loader_start <= 1'b1;
@@ -154,10 +159,12 @@ module amdem_engine (
           if (transform_done) begin
             phase <= PASS;
             pass_start <= 1'b1;
+            operand_pass <= 1'b1;
           end
         end
         PASS: begin
           if (pass_done) begin
+            operand_pass <= 1'b0;
             if (pass_last) begin
               phase <= FINISH;
             end else begin
@@ -178,6 +185,7 @@ module amdem_engine (
           if (transform_done) begin
             phase <= PASS;
             pass_start <= 1'b1;
+            operand_pass <= 1'b1;
           end
         end
         default: begin
@@ -499,8 +507,8 @@ module amdem_engine (
       .gated_clk(multiplier_clk)
   );
 
-  assign mul_a = owner_pass ? pass_mul_a : transform_mul_a;
-  assign mul_b = owner_pass ? pass_mul_b : transform_mul_b;
+  assign mul_a = operand_pass ? pass_mul_a : transform_mul_a;
+  assign mul_b = operand_pass ? pass_mul_b : transform_mul_b;
 
   amdem_cmul u_cmul (
       .clk(multiplier_clk),
