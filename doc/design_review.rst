@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by reading
 and arithmetic, with each finding worked through a concrete case. The table
 keeps each finding, its fix in the specification, and the test or run that
-covers it. Rows R13 onwards come from a second reading of the plan.
+covers it. Rows R13 to R17 come from a second reading of the plan, and rows
+R18 to R21 from a review of the floorplan after the outline was recomputed,
+made by reading and by read-only queries of the placed database.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +102,23 @@ covers it. Rows R13 onwards come from a second reading of the plan.
      - serious
      - bin 0 keeps a 16+16-bit estimate in its own word. The data carriers' estimates stay at the scale of the aligned spectrum, whose block exponent the analog carrier sets. A tertiary carrier 50 dB under the analog carrier holds about 30 LSB and is within 8% rms of the channel after 20 symbols from a seed 41% high, and its decisions stay within 1.5 times those with the true channel plus 0.002, so no change is made. The margin is small: at 55 dB the error is 11 to 12% after 20 symbols and 7 to 8% after 80, because the rounding slows the last part of the convergence
      - model study ``model/study_precision.py``
+   * - R18
+     - the recomputed outline leaves two rows between bank0's south keep-out and the notch's top edge; eight of bank0's capture registers were placed there and route 250 to 734 um round the macro to its north-facing pins
+     - minor
+     - a keep-out that would leave under 20 um of rows against the core's edge runs on to the edge (also along the north and south macro rows)
+     - next placement run and the floorplan check
+   * - R19
+     - the spectrum store faced north while the canceller that reads it was placed south of it, so its 32 capture registers and 5 drivers route round the 417 um macro (13.95 mm of wire against 6.56)
+     - minor
+     - the spectrum store turned to N, pins south toward the canceller
+     - next placement run and the floorplan check
+   * - R20
+     - bank1 splits the demapper (869 cells above it, 804 between the banks, 42 nets round it), and the multiplier was placed 1.6 mm from the bank pins where the worst path ends
+     - minor
+     - open: placement regions for the demapper and LLR FIFO above bank1 and for the multiplier between the banks are not made yet
+     - placed wire length and the worst path in the next run record
+   * - R21
+     - with the 5% derate the early macro clock's help to hold is 0.95 D - 1.05 (D - 0.7), at most 0.665 ns for a register branch delay D of 0.7 ns, against a worst macro-input hold of -0.669 ns at the slow corner with ideal clocks (3 inputs fail at best, 72 at D = 1.5 ns)
+     - minor
+     - open: the macro clock is to lead by about 0.85 ns, reckoned with the derate, or a few delay cells are accepted at the worst inputs
+     - clock tree run record, sign-off hold at both corners

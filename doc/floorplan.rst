@@ -127,8 +127,13 @@ coordinates. N pins face south, FS (MX in the database) pins face north.
    * - spectrum
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - (1700, 1350)
-     - FS
-     - north, to the equalizer
+     - N
+     - south, to the canceller
+
+A keep-out that would leave a strip of rows under 20 um against the core's
+edge runs on to the edge. Such strips lay under bank0 (two rows above the
+notch) and along the north and south rows of macros, and cells placed there
+had to route round the macro to reach its pins.
 
 The north row stands 30 um below the die's north edge, and ring2, the
 threshold and the mask 30 um above its south edge. The mask stands 113 um

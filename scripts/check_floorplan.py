@@ -30,7 +30,7 @@ MACROS = [
     ("*mask*", "RM_IHPSG13_1P_512x32_c2_bm_bist", 1870, 30, "MX"),
     ("*bank0*", "RM_IHPSG13_2P_256x32_c2_bm_bist", 2650, 1470, "MX"),
     ("*bank1*", "RM_IHPSG13_2P_256x32_c2_bm_bist", 2650, 1920, "R0"),
-    ("*spectrum*", "RM_IHPSG13_1P_256x32_c2_bm_bist", 1700, 1350, "MX"),
+    ("*spectrum*", "RM_IHPSG13_1P_256x32_c2_bm_bist", 1700, 1350, "R0"),
 ]
 # Port name patterns and the edge each must sit on: x or y, the edge's
 # coordinate, and the span along it.

@@ -14,7 +14,7 @@ set macro_plan {
   *mask*       RM_IHPSG13_1P_512x32_c2_bm_bist   1870   30  MX
   *bank0*      RM_IHPSG13_2P_256x32_c2_bm_bist   2650 1470  MX
   *bank1*      RM_IHPSG13_2P_256x32_c2_bm_bist   2650 1920  R0
-  *spectrum*   RM_IHPSG13_1P_256x32_c2_bm_bist   1700 1350  MX
+  *spectrum*   RM_IHPSG13_1P_256x32_c2_bm_bist   1700 1350  R0
 }
 set pin_keepout 40
 set side_keepout 10
@@ -60,6 +60,25 @@ foreach inst $placed {
     set bottom [expr {[$box yMin] / double($dbu) - $pin_keepout}]
   } else {
     set top [expr {[$box yMax] / double($dbu) + $pin_keepout}]
+  }
+  # A strip of rows under 20 um between a keep-out and the core's edge would
+  # only take cells whose nets must go round the macro, so the keep-out runs
+  # on to the edge.
+  set lowest $bottom
+  set highest $top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] / double($dbu) <= $left || [$row_box xMin] / double($dbu) >= $right} {
+      continue
+    }
+    set lowest [expr {min($lowest, [$row_box yMin] / double($dbu))}]
+    set highest [expr {max($highest, [$row_box yMax] / double($dbu))}]
+  }
+  if {$bottom - $lowest < 20} {
+    set bottom $lowest
+  }
+  if {$highest - $top < 20} {
+    set top $highest
   }
   create_blockage -region [list $left $bottom $right $top] -inst [$inst getName]
 }
