@@ -38,6 +38,17 @@ Layout runs
      - 1.163
      - 51.6%
 
+   * - final placement
+     - baba48e
+     - global placement
+     - met (+0.139 on the global-route estimate)
+     - 0
+     - -0.682 (fast, ideal clocks)
+     - 119 (global-route estimate, over bank1)
+     - not run
+     - 1.166
+     - 51.7%
+
 Function runs
 -------------
 
