@@ -7,20 +7,20 @@ leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
 `drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros.
 
-<img src="runs/recomputed_outline/layout.png" width="360" alt="placed layout">
+<img src="runs/final_placement/layout.png" width="360" alt="placed layout">
 
-The picture is the placement on the recomputed outline (run record
-`runs/recomputed_outline.rst`).
+The picture is the final placement of the trial netlist (run record
+`runs/final_placement.rst`).
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 85 MHz (11.764 ns), slow corner with 5% OCV | placed setup met (worst +0.515 ns), -0.304 ns on the global-route estimate, ideal clocks | recomputed outline, 6a48457 |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | bench workload run, 92d341e |
+| core clock | 85 MHz (11.764 ns), slow corner with 5% OCV | placed setup met, worst +0.139 ns on the global-route estimate, ideal clocks | final placement, baba48e |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | bench and mutants record, e47e814 |
 | bank read to bank write | at most 8 cycles | 7 | transform unit test, 508f4a7 |
 | cells | about 32,000 (ceiling 64,000) | 58,840 without buffers and ties | first synthesis, 543ccbc (first placement record) |
-| utilization | 52% | 51.6% | recomputed outline, 6a48457 |
+| utilization | 52% | 51.7% | final placement, baba48e |
 | hold uncertainty, max transition | 40 ps, 1.2 ns | not yet measured after a clock tree | |
 | static IR drop | 3% per rail | 1.96% (estimate, default activity) | placement of an earlier netlist |
 | hold buffers | under 8% of cell area | not yet measured | |
@@ -51,8 +51,9 @@ Open:
   a turned channel and is a listed miss in `tests/known_misses`
 - the cell count is almost twice the 32,000-cell estimate (first placement
   record)
-- the worst placed path runs from the engine's multiplier-user decode into
-  the multiplier (recomputed outline record)
+- 119 global-route overflows over bank1, where the demapper is split
+  (design review R20), and the early macro clock's hold margin with the
+  derate (R21)
 - clock tree, scan stitching, routing, GDS, DRC, LVS and the full sign-off
 
 ## Tools
