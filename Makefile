@@ -16,6 +16,9 @@ all: place
 
 unit: unit-transform unit-pass unit-front fourstate
 
+# SCAN
+-include tests/scan/scan.mk
+
 # FLOW
 -include flow/synth.mk
 -include flow/pnr.mk
