@@ -41,8 +41,10 @@ flops of chain 3 exchanged (``make scan-shift-fault``)::
 Before stitching, ``scan_en`` was held constant by the functional SDC, so
 repair never buffered it and the clock gates' test enables saw 4.2 to 5.3 ns
 of slew. The stage lifts that case analysis for its own repair, which put
-1,728 buffers on 80 nets. The test enables now see at most 0.364 ns and the
-scan flops 1.009 ns, against 1.2 ns.
+1,697 buffers on 55 nets. The test enables now see at most 0.325 ns and the
+scan flops 0.971 ns, against 1.2 ns::
+
+   scan enable worst slew: flops 0.971 ns, clock gates 0.325 ns
 
 What failed or was not checked
 ------------------------------
