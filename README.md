@@ -43,6 +43,8 @@ Closed:
   covers 100% of lines and 99.1% of branches
 - constraints for the `func` and `shift` modes, synthesis, and the project's
   own stages from floorplan to global placement
+- eight scan chains stitched by location, with a shift simulation through
+  every chain (`runs/scan_stitch.rst`)
 
 Open:
 
@@ -54,7 +56,8 @@ Open:
 - 119 global-route overflows over bank1, where the demapper is split
   (design review R20), and the early macro clock's hold margin with the
   derate (R21)
-- clock tree, scan stitching, routing, GDS, DRC, LVS and the full sign-off
+- clock tree, routing, GDS, DRC, LVS and the full sign-off, and shift-mode
+  timing
 
 ## Tools
 
@@ -69,11 +72,13 @@ Verilator 5, Icarus Verilog, KLayout with its Python module
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model, unit tests, bench and mutants, flow through global placement, the early sign-off run and the floorplan check |
+| `make test` | the CI suite: model, unit tests, bench, coverage and mutants, flow through global placement, the early sign-off run, the floorplan check, scan stitching and the shift simulation |
 | `make model` | regenerates the cases in `tests/cases/` and runs the model's self-checks |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, macros, scan flops, pins, grid and global placement in `build/pnr/` |
 | `make check` | the floorplan check on the placed design |
+| `make congestion` | the global-route estimate of the placement |
+| `make stitch`, `make scan-shift` | scan chains, and the shift simulation through them |
 | `make bench` | the bench under the sign-off command |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
