@@ -49,6 +49,17 @@ Layout runs
      - 1.166
      - 51.7%
 
+   * - clock tree
+     - 9673014
+     - clock tree
+     - +0.150
+     - 0
+     - +0.030 (fast), +0.031 (slow)
+     - not run
+     - not run
+     - 1.257
+     - 56%
+
 Function runs
 -------------
 
