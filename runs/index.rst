@@ -58,7 +58,7 @@ Layout runs
      - not run
      - not run
      - 1.257
-     - 56%
+     - 53.0%
 
 Function runs
 -------------
