@@ -21,12 +21,13 @@ The picture is the final placement of the trial netlist (run record
 | bank read to bank write | at most 8 cycles | 7 | transform unit test, 508f4a7 |
 | cells | about 32,000 (ceiling 64,000) | 58,840 without buffers and ties | first synthesis, 543ccbc (first placement record) |
 | utilization | 52% | 51.7% | final placement, baba48e |
-| hold uncertainty, max transition | 40 ps, 1.2 ns | not yet measured after a clock tree | |
+| hold with 40 ps uncertainty | met at both corners | +0.030 ns fast, +0.031 ns slow after the clock tree, placement parasitics | clock tree record |
+| max transition | 1.2 ns | 19 misses on the constant `scan_en` and `test_mode` nets | clock tree record |
 | static IR drop | 3% per rail | 1.96% (estimate, default activity) | placement of an earlier netlist |
-| hold buffers | under 8% of cell area | not yet measured | |
+| hold buffers | under 8% of cell area | 1.00% after the clock tree, placement parasitics | clock tree record |
 
-The design is not signed off. It has been taken through global placement;
-clock tree, routing, GDS and the full sign-off are not done yet. The block
+The design is not signed off. It has been taken through the clock tree;
+routing, GDS and the full sign-off are not done yet. The block
 is one level, so flat timing across levels does not apply to it.
 
 ## What is closed and what is open
@@ -45,6 +46,8 @@ Closed:
   own stages from floorplan to global placement
 - eight scan chains stitched by location, with a shift simulation through
   every chain (`runs/scan_stitch.rst`)
+- a clock tree stage with an early branch for the SRAM clocks
+  (`runs/clock_tree.rst`), not yet in CI
 
 Open:
 
@@ -56,8 +59,7 @@ Open:
 - 119 global-route overflows over bank1, where the demapper is split
   (design review R20), and the early macro clock's hold margin with the
   derate (R21)
-- clock tree, routing, GDS, DRC, LVS and the full sign-off, and shift-mode
-  timing
+- routing, GDS, DRC, LVS and the full sign-off, and shift-mode timing
 
 ## Tools
 
