@@ -116,12 +116,12 @@ coordinates. N pins face south, FS (MX in the database) pins face north.
      - north, to the blanker
    * - bank0
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - (2650, 1470)
+     - (2877, 1470)
      - FS
-     - north, across the 313 um channel to bank1
+     - north, across the 626 um channel to bank1
    * - bank1
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - (2650, 1920)
+     - (2877, 2233)
      - N
      - south, to bank0
    * - spectrum
@@ -147,23 +147,26 @@ mask (39.5 um). The scripts find each macro by its master and a name pattern
 (``*ring0*``, ``*estimate*`` and so on), and stop if a pattern matches none or
 several, or if a macro has no place in the plan.
 
-The banks stand 205.5 um east of the estimate macro. On the first outline the
-gap was 45.5 um, the banks left 107 um to the east edge, and everything
-between the north edge (LLR pins, demapper, output FIFO) and the equalizer and
-the central channel had to pass through the gap, because no signal crosses a
-macro upright. The global-route estimate of the first placement put all of
-its 318 overflows at the estimate macro and the banks: 113 in the gap and at
-its mouth by the estimate's pins, 175 on the upright layers over bank1, where
-the router took the nets that the gap could not hold, and 29 at bank0. The
-banks now also leave 237 um to the east edge, so the area above bank1 is
-reached from both sides. The same estimate on the placement of the netlist of
-23:00 has 19 overflows, all of them one demapper net taken over bank1, and
-none once the router runs its full 50 rounds of congestion repair.
+The banks stand against the east edge, bank0 on the notch and bank1 against
+the north edge, 30 um below it like the north row, with their pins facing
+each other across a channel of 626 um. Between the estimate macro and the
+banks a gap of 432 um runs from the central channel to the north edge, and
+the LLR pins sit at its top. No cell can be placed above a bank or beside it
+on the east, so the demapper, the LLR FIFO, the transform engine and the
+multiplier form one area, reached from the central channel and from the gap.
 
-The transform engine, the multiplier and the banks share the area above the
-notch. The equalizer sits between the estimate macro's pins and the spectrum
-store, the demapper and the LLR FIFO against the north edge east of the
-estimate macro, in the gap and above bank1. The blanker and the input
+Two earlier plans split that area. On the first outline the banks stood
+45.5 um east of the estimate macro, and the global-route estimate put all of
+its 318 overflows at the estimate macro and the banks. With the banks 205.5 um
+east of it and bank1 in the middle of the wing (at y 1920), the placer put
+869 demapper cells above bank1 and 804 between the banks, and the estimate
+kept 118 overflows on the upright layers over bank1, where no track is free
+(design review R20). With bank1 moved to the north edge, the same estimate
+has no overflow (run record "routed pass").
+
+The equalizer sits between the estimate macro's pins and the spectrum
+store, the demapper and the LLR FIFO in the gap below the LLR pins, and the
+transform engine and the multiplier between the banks. The blanker and the input
 registers sit on the threshold and mask pins, level with the sample pins. The
 rings' ports, the scheduler and the APB slave use the central channel between
 ring2 and the north row.
@@ -201,9 +204,9 @@ and then bit order, so the order is fixed by the port names.
      - y 332 and 345
      - 12.6
    * - ``llr_valid``, ``llr_ready``, ``llr_chan``, ``llr_carrier``, ``llr_data``
-     - north (y 2400)
-     - x 2740 to 3244
-     - 10.08
+     - north (y 2400), between the estimate macro and bank1
+     - x 2466 to 2850
+     - 7.68
    * - ``presetn``, ``pclk``, ``apb_*``
      - west (x 0)
      - y 860 to 1342
@@ -271,6 +274,15 @@ the Metal5 tracks over the macros and a tenth over the cells, and the rest is
 left to signals. TopMetal1 straps stop at the notch's edges and carry
 the supply in from the chip's TopMetal2, which crosses them. The static drop
 is held to 3% on each rail with the supply fed at those crossings.
+
+For the drop analysis we take the chip's TopMetal2 straps to run east-west, a
+VDD and VSS pair every 180 um, with VDD at y = 45 + 180 n um and VSS 90 um
+above it in block coordinates. ``scripts/power_sources.py`` reads the
+block's TopMetal1 straps from the grid database and writes a feed point at
+every crossing of a strap with a chip strap of the same net into
+``signoff/drayton_amdem.power.toml`` (about 550 for VDD and 500 for VSS). A
+coarser chip grid feeds fewer points, so the chip must keep at least this
+density or repeat the analysis with its own grid.
 
 Flow
 ----

@@ -12,8 +12,8 @@ set macro_plan {
   *ring2*      RM_IHPSG13_1P_2048x64_c2_bm_bist    30   30  MX
   *threshold*  RM_IHPSG13_1P_64x64_c2_bm_bist    1046   30  MX
   *mask*       RM_IHPSG13_1P_512x32_c2_bm_bist   1870   30  MX
-  *bank0*      RM_IHPSG13_2P_256x32_c2_bm_bist   2650 1470  MX
-  *bank1*      RM_IHPSG13_2P_256x32_c2_bm_bist   2650 1920  R0
+  *bank0*      RM_IHPSG13_2P_256x32_c2_bm_bist   2877 1470  MX
+  *bank1*      RM_IHPSG13_2P_256x32_c2_bm_bist   2877 2233  R0
   *spectrum*   RM_IHPSG13_1P_256x32_c2_bm_bist   1700 1350  R0
 }
 set pin_keepout 40

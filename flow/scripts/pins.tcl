@@ -52,8 +52,9 @@ place_upright [ports_of {smp_valid smp_start smp_chan smp_i smp_q}] 2399.7 140 4
 place_upright [ports_of {rst_n clk}] 2399.7 332 12.6
 
 # LLR LINK
-# North edge above the demapper and the output FIFO, east of the estimate macro.
-place_level [ports_of {llr_valid llr_ready llr_chan llr_carrier llr_data}] 2740 2399.7 10.08
+# North edge between the estimate macro and bank1, above the demapper and the
+# output FIFO.
+place_level [ports_of {llr_valid llr_ready llr_chan llr_carrier llr_data}] 2466 2399.7 7.68
 
 # APB, SCAN AND THEIR CLOCK AND RESET
 # West end of the central channel between ring2 and the north row of macros.
