@@ -22,8 +22,22 @@ unit: unit-transform unit-pass unit-front fourstate
 # FLOW
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/views.mk
 
 # SIGN-OFF
+# The full run on the routed layout, then the checks that the sign-off command
+# does not make: hold buffers, utilization, TopMetal2, four-state and scan
+# shift on the final netlist. Every part runs, and any failure fails the target.
+-include scripts/own_checks.mk
+
+signoff: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml
+	status=0; \
+	signoff run signoff/drayton_amdem.toml -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=build/pnr/final.v || status=1; \
+	exit $$status
+
 bench:
 	signoff run signoff/drayton_amdem.toml --only lock,design,bench --out build/signoff/bench
 

@@ -115,8 +115,8 @@ made by reading and by read-only queries of the placed database.
    * - R20
      - bank1 splits the demapper (869 cells above it, 804 between the banks, 42 nets round it), and the multiplier was placed 1.6 mm from the bank pins where the worst path ends
      - minor
-     - open: placement regions for the demapper and LLR FIFO above bank1 and for the multiplier between the banks are not made yet
-     - placed wire length and the worst path in the next run record
+     - fixed without regions: both banks stand against the east edge and bank1 against the north edge, so no cell can be placed above or beside a bank, and the LLR pins sit in the gap west of bank1. The global-route estimate of the placement went from 118 overflows to none and its worst setup slack from +0.139 to +0.35 ns. The multiplier is not fenced. Its registers were placed about 1 mm from bank0's pins and the worst path still meets timing
+     - run record "routed pass"
    * - R21
      - with the 5% derate the early macro clock's help to hold is 0.95 D - 1.05 (D - 0.7), at most 0.665 ns for a register branch delay D of 0.7 ns, against a worst macro-input hold of -0.669 ns at the slow corner with ideal clocks (3 inputs fail at best, 72 at D = 1.5 ns)
      - minor

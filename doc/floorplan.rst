@@ -288,8 +288,10 @@ Flow
 ----
 
 Each stage is an OpenROAD script under ``flow/scripts`` that reads the
-previous stage's database from ``build/pnr`` and writes its own, run by
-``make place`` with four threads.
+previous stage's database from ``build/pnr`` and writes its own. Detailed
+routing runs with eight threads and every other stage with four, so that a
+run repeats exactly. ``make place`` stops after placement and ``make gds``
+runs on to the layout.
 
 .. list-table::
    :header-rows: 1
@@ -315,9 +317,35 @@ previous stage's database from ``build/pnr`` and writes its own, run by
    * - ``4_place.odb``, ``4_place.sdc``
      - ``place.tcl``
      - tie cells, timing-driven global placement at both corners, electrical repair, legal placement
+   * - ``5_stitch.odb``, ``5_stitch.v``
+     - ``stitch.tcl``
+     - scan chains stitched by location, scan enable buffered
+   * - ``6_cts.odb``
+     - ``cts.tcl``
+     - clock tree with the early SRAM branch, setup and hold repair at both corners
+   * - ``7_grt.odb``
+     - ``grt.tcl``
+     - global route without overflow, slew and timing repair on its estimate, antenna diodes, filler cells
+   * - ``8_route.odb``
+     - ``route.tcl``
+     - detailed route, antenna repair rounds
+   * - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - ``final.tcl``
+     - supplies connected, extraction, reports
+   * - ``final.gds``
+     - ``def2stream.py`` of the flow scripts
+     - the DEF streamed with the cells' and the macros' layouts
 
 Scan flops go in before the grid is built, because ``scan_replace`` stops on
 this kit once a grid exists. The chains are stitched after placement.
+
+Up to placement the flow times the functional constraints, in which
+``scan_en`` and ``test_mode`` are held at 0. From the clock tree on it reads
+``constraints/flow.sdc``, which takes the functional constraints and leaves
+both free, so that hold repair also covers the paths from one scan flop to
+the next, which only the shift mode uses. The tree of the routed pass, with
+the banks moved and these constraints, took 406 hold buffers (0.53% of the
+cell area) against 769 before. The two changes were not run apart.
 ``scripts/check_floorplan.py`` holds the placed database to this page:
 outline, macro places, orientations and spacing, keep-outs, pin edges and
 layers, utilization, and signal layers up to Metal5 with nothing on

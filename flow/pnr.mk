@@ -4,9 +4,13 @@ PNR_DIR ?= build/pnr
 # that a clean checkout builds it first.
 PNR_NETLIST ?= $(or $(synth_netlist),build/synth/drayton_amdem.v)
 PNR_SDC ?= constraints/func.sdc
+# From the tree on, the flow's constraints leave the scan enable free.
+FLOW_SDC ?= constraints/flow.sdc
 PNR_SCRIPTS := flow/scripts
 PNR_COMMON := $(PNR_SCRIPTS)/setup.tcl
 PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+	openroad -exit -no_init -threads 4
+FLOW_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(FLOW_SDC) \
 	openroad -exit -no_init -threads 4
 
 .PHONY: floorplan macros scan pins pdn place stitch layout_png
@@ -62,5 +66,69 @@ CTS_INPUT ?= $(if $(wildcard $(PNR_SCRIPTS)/stitch.tcl),$(PNR_DIR)/5_stitch.odb,
 
 cts: $(PNR_DIR)/6_cts.odb
 
-$(PNR_DIR)/6_cts.odb: $(CTS_INPUT) $(PNR_SDC) $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON)
-	CTS_INPUT=$(CTS_INPUT) $(PNR_RUN) $(PNR_SCRIPTS)/cts.tcl 2>&1 | tee $(PNR_DIR)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+$(PNR_DIR)/6_cts.odb: $(CTS_INPUT) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON)
+	CTS_INPUT=$(CTS_INPUT) $(FLOW_RUN) $(PNR_SCRIPTS)/cts.tcl 2>&1 | tee $(PNR_DIR)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# ROUTING
+# Global route, repair on its estimate, antenna diodes and filler cells, then
+# detailed routing with eight threads. Runs repeat exactly at a fixed count.
+ROUTE_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(FLOW_SDC) \
+	openroad -exit -no_init -threads 8
+
+.PHONY: grt route final gds
+
+grt: $(PNR_DIR)/7_grt.odb
+route: $(PNR_DIR)/8_route.odb
+final: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON)
+	$(FLOW_RUN) $(PNR_SCRIPTS)/grt.tcl 2>&1 | tee $(PNR_DIR)/7_grt.log; test $${PIPESTATUS[0]} -eq 0
+
+# The global route's use of each tile, as a picture for the run record.
+.PHONY: congestion_png
+congestion_png: $(PNR_DIR)/7_congestion.png
+
+$(PNR_DIR)/7_congestion.png: $(PNR_DIR)/7_grt.odb $(PNR_SCRIPTS)/congestion_map.tcl $(PNR_SCRIPTS)/heatmap_png.py
+	PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(PNR_SCRIPTS)/congestion_map.tcl > $(PNR_DIR)/7_congestion_map.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/7_congestion_map.log; exit 1; }
+	python3 $(PNR_SCRIPTS)/heatmap_png.py $(PNR_DIR)/7_congestion.csv $@
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/route.tcl $(PNR_COMMON)
+	$(ROUTE_RUN) $(PNR_SCRIPTS)/route.tcl 2>&1 | tee $(PNR_DIR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/8_route.odb $(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON)
+	$(PNR_RUN) $(PNR_SCRIPTS)/final.tcl 2>&1 | tee $(PNR_DIR)/9_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# GDS
+# The DEF is streamed with the cells' and the macros' own layouts. KLayout
+# reads the LEFs relative to the DEF's folder, so the technology file is
+# written into that folder. The SRAMs' bit-cell kit cells are empty in their
+# LEF view and are allowed to be.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+	RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+
+$(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
+		--lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR) \
+		--map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=drayton_amdem -rd in_def=$(PNR_DIR)/final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.tmp.gds \
+		-rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/10_gds.log; \
+		test $${PIPESTATUS[0]} -eq 0 && mv $@.tmp.gds $@
+
+# FEED POINTS
+# Where the chip's TopMetal2 crosses the block's TopMetal1, read from the grid.
+signoff/drayton_amdem.power.toml: $(PNR_DIR)/3_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@

@@ -1,4 +1,4 @@
-include = "signoff/drayton_amdem.limits.toml"
+include = ["signoff/drayton_amdem.limits.toml", "signoff/drayton_amdem.power.toml"]
 design = "design.json"
 
 [files]

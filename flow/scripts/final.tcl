@@ -1,0 +1,42 @@
+source [file dirname [info script]]/setup.tcl
+read_corners
+open_stage 8_route
+set block [ord::get_db_block]
+
+# CONNECTIONS
+# Fillers and diodes added since the grid was built join the supplies here.
+global_connect
+check_placement -verbose
+
+# FINAL DATABASE
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+file copy -force $::env(PNR_SDC) $out_dir/final.sdc
+
+# EXTRACTION
+# One extraction serves both corners, since the rule file has one model.
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef -corner slow $out_dir/final.spef
+read_spef -corner fast $out_dir/final.spef
+
+# REPORTS
+foreach {corner side} {slow max fast min slow min} {
+  set scene [sta::find_scene $corner]
+  puts [format "final: %s %s WNS %.3f TNS %.3f ns" $corner \
+    [expr {$side eq "max" ? "setup" : "hold"}] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3
+report_checks -path_delay min -group_path_count 5 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_antennas
+report_design_area
