@@ -5,6 +5,17 @@ export TMPDIR := /tmp
 
 all: place
 
+# CONTENT STAMPS
+# A checkout laid anew has fresh dates, while build/ may come back from a
+# cache. Flow stages therefore depend on a stamp of each committed input,
+# which is rewritten only when the input's content changes.
+STAMPS := build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(patsubst $(CURDIR)/%,%,$(1)))
+
+$(STAMPS)/%.sha: %
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.tmp; if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+
 # REFERENCE MODEL AND CASES
 -include model/model.mk
 

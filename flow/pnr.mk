@@ -24,37 +24,37 @@ place: $(PNR_DIR)/4_place.odb
 stitch: $(PNR_DIR)/5_stitch.odb
 layout_png: $(PNR_DIR)/4_place.png
 
-$(PNR_DIR)/1_1_floorplan.odb: $(PNR_NETLIST) $(PNR_SCRIPTS)/floorplan.tcl $(PNR_SCRIPTS)/tracks.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_1_floorplan.odb: $(PNR_NETLIST) $(call stamp,$(PNR_SCRIPTS)/floorplan.tcl $(PNR_SCRIPTS)/tracks.tcl $(PNR_COMMON))
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) $(PNR_SCRIPTS)/floorplan.tcl 2>&1 | tee $(PNR_DIR)/1_1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/1_2_macros.odb: $(PNR_DIR)/1_1_floorplan.odb $(PNR_SCRIPTS)/macros.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_2_macros.odb: $(PNR_DIR)/1_1_floorplan.odb $(call stamp,$(PNR_SCRIPTS)/macros.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/macros.tcl 2>&1 | tee $(PNR_DIR)/1_2_macros.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/2_1_scan.odb: $(PNR_DIR)/1_2_macros.odb $(PNR_SCRIPTS)/scan.tcl $(PNR_COMMON)
+$(PNR_DIR)/2_1_scan.odb: $(PNR_DIR)/1_2_macros.odb $(call stamp,$(PNR_SCRIPTS)/scan.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/scan.tcl 2>&1 | tee $(PNR_DIR)/2_1_scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/2_2_pins.odb: $(PNR_DIR)/2_1_scan.odb $(PNR_SCRIPTS)/pins.tcl $(PNR_COMMON)
+$(PNR_DIR)/2_2_pins.odb: $(PNR_DIR)/2_1_scan.odb $(call stamp,$(PNR_SCRIPTS)/pins.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/pins.tcl 2>&1 | tee $(PNR_DIR)/2_2_pins.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_2_pins.odb $(PNR_SCRIPTS)/pdn.tcl $(PNR_COMMON)
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_2_pins.odb $(call stamp,$(PNR_SCRIPTS)/pdn.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/pdn.tcl 2>&1 | tee $(PNR_DIR)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb $(PNR_SDC) $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON)
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/place.tcl 2>&1 | tee $(PNR_DIR)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # The netlist for simulation and the chain tables come from the same run.
-$(PNR_DIR)/5_stitch.odb $(PNR_DIR)/5_stitch.v $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/scan_order.txt &: $(PNR_DIR)/4_place.odb $(PNR_SDC) $(PNR_SCRIPTS)/stitch.tcl $(PNR_COMMON)
+$(PNR_DIR)/5_stitch.odb $(PNR_DIR)/5_stitch.v $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/scan_order.txt &: $(PNR_DIR)/4_place.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/stitch.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/stitch.tcl 2>&1 | tee $(PNR_DIR)/5_stitch.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb $(PNR_SCRIPTS)/layout_png.py
+$(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb $(call stamp,$(PNR_SCRIPTS)/layout_png.py)
 	klayout -zz -r $(PNR_SCRIPTS)/layout_png.py -rd def_file=$(PNR_DIR)/4_place.def -rd png_file=$@
 
 # GLOBAL-ROUTE ESTIMATE OF THE PLACEMENT
 .PHONY: congestion
 congestion: $(PNR_DIR)/4_congestion.log
 
-$(PNR_DIR)/4_congestion.log: $(PNR_DIR)/4_place.odb $(PNR_SCRIPTS)/congestion.tcl $(PNR_COMMON)
+$(PNR_DIR)/4_congestion.log: $(PNR_DIR)/4_place.odb $(call stamp,$(PNR_SCRIPTS)/congestion.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/congestion.tcl > $@.tmp 2>&1 && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }
 
 # CLOCK TREE
@@ -66,7 +66,7 @@ CTS_INPUT ?= $(if $(wildcard $(PNR_SCRIPTS)/stitch.tcl),$(PNR_DIR)/5_stitch.odb,
 
 cts: $(PNR_DIR)/6_cts.odb
 
-$(PNR_DIR)/6_cts.odb: $(CTS_INPUT) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON)
+$(PNR_DIR)/6_cts.odb: $(CTS_INPUT) $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON))
 	CTS_INPUT=$(CTS_INPUT) $(FLOW_RUN) $(PNR_SCRIPTS)/cts.tcl 2>&1 | tee $(PNR_DIR)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 # ROUTING
@@ -82,22 +82,22 @@ route: $(PNR_DIR)/8_route.odb
 final: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON)
+$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON))
 	$(FLOW_RUN) $(PNR_SCRIPTS)/grt.tcl 2>&1 | tee $(PNR_DIR)/7_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # The global route's use of each tile, as a picture for the run record.
 .PHONY: congestion_png
 congestion_png: $(PNR_DIR)/7_congestion.png
 
-$(PNR_DIR)/7_congestion.png: $(PNR_DIR)/7_grt.odb $(PNR_SCRIPTS)/congestion_map.tcl $(PNR_SCRIPTS)/heatmap_png.py
+$(PNR_DIR)/7_congestion.png: $(PNR_DIR)/7_grt.odb $(call stamp,$(PNR_SCRIPTS)/congestion_map.tcl $(PNR_SCRIPTS)/heatmap_png.py)
 	PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init $(PNR_SCRIPTS)/congestion_map.tcl > $(PNR_DIR)/7_congestion_map.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/7_congestion_map.log; exit 1; }
 	python3 $(PNR_SCRIPTS)/heatmap_png.py $(PNR_DIR)/7_congestion.csv $@
 
-$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/route.tcl $(PNR_COMMON)
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/route.tcl $(PNR_COMMON))
 	$(ROUTE_RUN) $(PNR_SCRIPTS)/route.tcl 2>&1 | tee $(PNR_DIR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/8_route.odb $(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON)
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/8_route.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/final.tcl 2>&1 | tee $(PNR_DIR)/9_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS
@@ -130,5 +130,5 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/klayout.lyt
 
 # FEED POINTS
 # Where the chip's TopMetal2 crosses the block's TopMetal1, read from the grid.
-signoff/drayton_amdem.power.toml: $(PNR_DIR)/3_pdn.odb scripts/power_sources.py
+signoff/drayton_amdem.power.toml: $(PNR_DIR)/3_pdn.odb $(call stamp,scripts/power_sources.py)
 	python3 scripts/power_sources.py $< $@

@@ -8,7 +8,7 @@ synth_flow_args := DESIGN_CONFIG=$(synth_root)/flow/config.mk WORK_HOME=$(synth_
 .PHONY: synth synth-count
 synth: $(synth_netlist) synth-count
 
-$(synth_netlist): $(wildcard $(synth_root)/rtl/*.sv) $(synth_root)/constraints/func.sdc $(synth_root)/flow/config.mk
+$(synth_netlist): $(call stamp,$(wildcard $(synth_root)/rtl/*.sv) $(synth_root)/constraints/func.sdc $(synth_root)/flow/config.mk)
 	$(MAKE) -C $(FLOW_HOME) $(synth_flow_args) clean_synth
 	$(MAKE) -C $(FLOW_HOME) $(synth_flow_args) synth
 	cp $(synth_results)/1_2_yosys.v $@

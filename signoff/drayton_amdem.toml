@@ -1,5 +1,8 @@
 include = ["signoff/drayton_amdem.limits.toml", "signoff/drayton_amdem.power.toml"]
 design = "design.json"
+# The flat block has about 80,000 cells on 6.8 mm2 of core, so every tool
+# gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/synth/drayton_amdem.v"
