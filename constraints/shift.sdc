@@ -46,12 +46,20 @@ set_output_delay {*}$apb_edge -max 9.0 $apb_outputs
 set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 
 # SCAN PORTS
-# Every chain is timed against clk, including one that pclk shifts, since the
-# tester drives both clocks in phase.
-set_input_delay {*}$core_edge -max 10.0 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+# Chains 0 to 6 shift on clk and chain 7 on pclk. Each chain's ports count
+# from its own clock's mean arrival, since the two trees differ by about
+# 2.5 ns at the slow corner and chain 7 timed against clk missed output hold
+# by 1.26 ns.
+set clk_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_edge -max 10.0 $clk_chains
+set_input_delay {*}$core_edge -min 0.0 $clk_chains
+set_output_delay {*}$core_edge -max 10.0 $clk_outputs
+set_output_delay {*}$core_edge -min 0.0 $clk_outputs
+set_input_delay {*}$apb_edge -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_edge -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_edge -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # CLK AND PCLK CROSSINGS
 # Chains never mix the two clocks, so the paths between their registers are

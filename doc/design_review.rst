@@ -120,5 +120,5 @@ made by reading and by read-only queries of the placed database.
    * - R21
      - with the 5% derate the early macro clock's help to hold is 0.95 D - 1.05 (D - 0.7), at most 0.665 ns for a register branch delay D of 0.7 ns, against a worst macro-input hold of -0.669 ns at the slow corner with ideal clocks (3 inputs fail at best, 72 at D = 1.5 ns)
      - minor
-     - open: the macro clock is to lead by about 0.85 ns, reckoned with the derate, or a few delay cells are accepted at the worst inputs
-     - clock tree run record, sign-off hold at both corners
+     - fixed by accepting delay cells: the macros lead by 0.72 ns at the slow corner and 0.33 ns at the fast one, and hold repair at the clock tree, at global route and in the routed-layout ECO adds 515 hold buffers in all (0.67% of cell area). The sign-off hold checks pass in both modes at every corner after the ECO
+     - run record "routed pass", sign-off slack check

@@ -329,6 +329,12 @@ runs on to the layout.
    * - ``8_route.odb``
      - ``route.tcl``
      - detailed route, antenna repair rounds
+   * - ``8_route.spef``
+     - ``extract.tcl``
+     - extraction in a session of its own, since it rewrites the wires it reads
+   * - ``9_eco.odb``
+     - ``eco.tcl``
+     - on the extracted layout: port buffers, a clock buffer for each long-slew register, slew, capacitance and hold repair, changed nets routed again
    * - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - ``final.tcl``
      - supplies connected, extraction, reports
@@ -344,7 +350,7 @@ Up to placement the flow times the functional constraints, in which
 ``constraints/flow.sdc``, which takes the functional constraints and leaves
 both free, so that hold repair also covers the paths from one scan flop to
 the next, which only the shift mode uses. The tree of the routed pass, with
-the banks moved and these constraints, took 406 hold buffers (0.53% of the
+the banks moved and these constraints, took 409 hold buffers (0.53% of the
 cell area) against 769 before. The two changes were not run apart.
 ``scripts/check_floorplan.py`` holds the placed database to this page:
 outline, macro places, orientations and spacing, keep-outs, pin edges and

@@ -889,3 +889,42 @@ ports can show, so no test is written for them.
   cleared and at most the largest candidate, and clearing bit 4 of a value of
   8,192 or more leaves it on the same side of both limits, so the shift and
   every output stay the same.
+
+Checks on the final layout
+--------------------------
+
+``make signoff`` runs the sign-off command on the GDS and then the checks
+that the command does not make. Each was seen to fail on a bad copy of its
+input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - reads
+     - fails when
+     - seen failing on
+   * - ``scripts/check_hold_buffers.py``
+     - the final database; cells named ``hold*`` by the resizer's hold repair, against all standard cells but fill
+     - hold buffers reach 8% of the cell area
+     - a copy with 6,000 extra delay cells (8.16%)
+   * - ``scripts/check_utilization.py``
+     - the final database; cells but fill, and macros, over the L-shaped core of the rows
+     - utilization lies outside 46 to 58% (52% target)
+     - copies at 60.3% and 43.7%
+   * - ``scripts/check_gds_layers.py``
+     - the final GDS, every cell, TopMetal2 (layer 134) from the kit's layer map
+     - any TopMetal2 shape
+     - one box in the top cell, one inside a standard cell
+   * - ``make fourstate``
+     - the RTL in Icarus
+     - a control output is unknown after reset
+     - ``make fourstate-fault``, a control output forced unknown
+   * - ``make scan-shift``
+     - the final netlist with the chain table of the stitch stage
+     - a pattern does not come out of a chain after its length
+     - ``make scan-shift-fault``, two links of chain 3 swapped
+
+The functional constraints set no clock-path slew limit, so there is no
+clock-slew script. The sign-off command judges clock-pin slew at the typical
+corner.

@@ -97,8 +97,21 @@ $(PNR_DIR)/7_congestion.png: $(PNR_DIR)/7_grt.odb $(call stamp,$(PNR_SCRIPTS)/co
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/route.tcl $(PNR_COMMON))
 	$(ROUTE_RUN) $(PNR_SCRIPTS)/route.tcl 2>&1 | tee $(PNR_DIR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/8_route.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON))
-	$(PNR_RUN) $(PNR_SCRIPTS)/final.tcl 2>&1 | tee $(PNR_DIR)/9_final.log; test $${PIPESTATUS[0]} -eq 0
+# ECO ON THE ROUTED LAYOUT
+# The last slew, fanout and hold misses and long clock-pin slews, repaired on
+# the extracted layout and routed again incrementally.
+.PHONY: eco
+eco: $(PNR_DIR)/9_eco.odb
+
+$(PNR_DIR)/8_route.spef: $(PNR_DIR)/8_route.odb $(call stamp,$(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON))
+	EXTRACT_STAGE=8_route $(PNR_RUN) $(PNR_SCRIPTS)/extract.tcl > $(PNR_DIR)/8_extract.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/8_extract.log; exit 1; }
+
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/8_route.spef $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl $(PNR_COMMON))
+	$(ROUTE_RUN) $(PNR_SCRIPTS)/eco.tcl 2>&1 | tee $(PNR_DIR)/9_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/9_eco.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON))
+	$(PNR_RUN) $(PNR_SCRIPTS)/final.tcl 2>&1 | tee $(PNR_DIR)/10_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS
 # The DEF is streamed with the cells' and the macros' own layouts. KLayout
@@ -125,10 +138,14 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/klayout.lyt
 	klayout -zz -rd design_name=drayton_amdem -rd in_def=$(PNR_DIR)/final.def \
 		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.tmp.gds \
 		-rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/10_gds.log; \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/11_gds.log; \
 		test $${PIPESTATUS[0]} -eq 0 && mv $@.tmp.gds $@
 
 # FEED POINTS
 # Where the chip's TopMetal2 crosses the block's TopMetal1, read from the grid.
 signoff/drayton_amdem.power.toml: $(PNR_DIR)/3_pdn.odb $(call stamp,scripts/power_sources.py)
 	python3 scripts/power_sources.py $< $@
+
+# PICTURE OF THE FINAL LAYOUT
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def $(call stamp,$(PNR_SCRIPTS)/layout_png.py)
+	klayout -zz -r $(PNR_SCRIPTS)/layout_png.py -rd routed=1 -rd def_file=$(PNR_DIR)/final.def -rd png_file=$@

@@ -60,6 +60,27 @@ Layout runs
      - 1.257
      - 53.0%
 
+   * - routed pass, full sign-off
+     - COMMIT
+     - GDS, before the ECO
+     - +0.424 (sign-off, slow)
+     - 0
+     - -0.051 (func, slow), -1.260 (shift, ``scan_out[7]``)
+     - 0 (global route)
+     - 0
+     - 1.254
+     - 53.0% (42.2% over the core's bounding box)
+   * - routed pass, ECO
+     - COMMIT
+     - GDS after the routed-layout ECO, partial sign-off
+     - +0.940 (flow, extracted); slack check passed
+     - 0
+     - +0.031 (flow, fast); slack check passed
+     - 0 (global route)
+     - see the decks run below
+     - 1.256
+     - 53.0%
+
 Function runs
 -------------
 

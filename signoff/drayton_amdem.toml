@@ -9,10 +9,17 @@ synth = "build/synth/drayton_amdem.v"
 odb = "build/pnr/final.odb"
 gds = "build/pnr/final.gds"
 
+# DECKS
+# Over 10,000 cells a release run leaves out the kit's extra rules. The first
+# full run on the routed layout kept them and passed, but they took 8,650 s,
+# so later runs leave them out as a release does.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/scan_ports.sdc"]
 
 [[mode]]
 name = "shift"
@@ -62,6 +69,20 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The scan ports keep their tester driver and load while the block runs,
+# with the budget of the other core-clock ports.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.9]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.9]
 load_ff = 20
 
 # CROSSINGS

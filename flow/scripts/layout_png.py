@@ -33,6 +33,18 @@ drawn = [
     ("10/2@1", 0xd00000, 0),
     ("30/2@1", 0xd00000, 0),
 ]
+
+# A routed layout is filled with cells, so its picture shows the signal
+# wires over pale cell outlines instead (-rd routed=1).
+if globals().get("routed", "0") == "1":
+    drawn = [
+        ("189/4@1 #1..*", 0xd8dce8, 0),
+        ("189/4@1 #0..0", 0x202020, 1),
+        ("10/0@1", 0x40a040, 0),
+        ("30/0@1", 0xc04040, 0),
+        ("50/0@1", 0x4060c0, 0),
+        ("67/0@1", 0xd09020, 0),
+    ]
 view = pya.LayoutView()
 view.load_layout(def_file, options, "", True)
 view.clear_layers()

@@ -7,59 +7,63 @@ leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
 `drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros.
 
-<img src="runs/final_placement/layout.png" width="360" alt="placed layout">
+<img src="runs/routed_pass/layout.png" width="360" alt="routed layout">
 
-The picture is the final placement of the trial netlist (run record
-`runs/final_placement.rst`).
+The picture is the routed layout after the ECO stage (run record
+`runs/routed_pass.rst`).
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock | 85 MHz (11.764 ns), slow corner with 5% OCV | placed setup met, worst +0.139 ns on the global-route estimate, ideal clocks | final placement, baba48e |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | bench and mutants record, e47e814 |
-| bank read to bank write | at most 8 cycles | 7 | transform unit test, 508f4a7 |
-| cells | about 32,000 (ceiling 64,000) | 58,840 without buffers and ties | first synthesis, 543ccbc (first placement record) |
-| utilization | 52% | 51.7% | final placement, baba48e |
-| hold with 40 ps uncertainty | met at both corners | +0.030 ns fast, +0.031 ns slow after the clock tree, placement parasitics | clock tree record |
-| max transition | 1.2 ns | 19 misses on the constant `scan_en` and `test_mode` nets | clock tree record |
-| static IR drop | 3% per rail | 1.96% (estimate, default activity) | placement of an earlier netlist |
-| hold buffers | under 8% of cell area | 1.00% after the clock tree, placement parasitics | clock tree record |
+| core clock | 85 MHz (11.764 ns), slow and fast corners, extracted, 5% OCV | setup +0.424 ns (sign-off, before the ECO); after the ECO the slack check passes in both modes at every corner | routed pass |
+| hold | met in both modes at every corner | -0.051 ns func and -1.260 ns shift (`scan_out[7]`) before the ECO; met after it | routed pass |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | routed pass (bench) |
+| cells | about 32,000 (ceiling 64,000) | 58,970 without buffers and ties | routed pass (size) |
+| utilization | 52% over the L-shaped core | 53.0% (own check; the sign-off command gives 42.2% over the core's bounding box) | routed pass |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.046% (0.56 mV) at 45.9 mW | routed pass |
+| max transition, capacitance | 1.2 ns and Liberty's pin limits | one SRAM input at 0.83 ns (limit 0.595), three SRAM outputs over 64 fF (pending) | routed pass, ECO |
+| hold buffers | under 8% of cell area | 0.67% | routed pass, ECO |
+| DRC, LVS | clean | clean before the ECO (extra rules included) | routed pass |
+| TopMetal2 | empty | no shape in the GDS | routed pass, ECO |
 
-The design is not signed off. It has been taken through the clock tree;
-routing, GDS and the full sign-off are not done yet. The block
-is one level, so flat timing across levels does not apply to it.
+The design is not signed off. The full sign-off run on the routed layout
+ended `SIGNOFF FAIL` with 24 checks passed and 5 failed; the ECO stage that
+followed cleared four of them and most of the fifth, and what remains is
+in `signoff/pending`. The block is one level, so flat timing across levels
+does not apply to it. The functional SDC sets no clock-path slew limit
+(`set_max_transition -clock_path`), so no clock-slew script of our own is
+needed; the sign-off command judges clock-pin slew at typical.
 
 ## What is closed and what is open
 
 Closed:
 
 - the specification in `doc/` (function, signal processing, interface,
-  units, floorplan, design review)
-- a bit-exact reference model with seven cases (`make model`)
-- the full RTL at 24 channels, whose beats match the model bit for bit in
-  every bench run
-- the self-checking top-level testbench, eleven runs under the sign-off
-  command, which catches 28 of 30 general and 20 of 20 control mutants and
-  covers 100% of lines and 99.1% of branches
-- constraints for the `func` and `shift` modes, synthesis, and the project's
-  own stages from floorplan to global placement
-- eight scan chains stitched by location, with a shift simulation through
-  every chain (`runs/scan_stitch.rst`)
-- a clock tree stage with an early branch for the SRAM clocks
-  (`runs/clock_tree.rst`), not yet in CI
+  units, floorplan, design review, integration notes)
+- a bit-exact reference model (`make model`) and the full RTL at 24
+  channels, whose beats match the model bit for bit in every bench run
+- the self-checking top-level testbench under the sign-off command: 15
+  items, 90% of general and all control mutants caught, 100% of lines and
+  99.1% of branches, in CI
+- the flow from synthesis to GDS as the project's own OpenROAD stages:
+  floorplan, macros, scan, pins, grid, placement, scan stitching, clock
+  tree, global route, detailed route, an ECO stage on the routed layout,
+  extraction and GDS (`runs/routed_pass.rst`)
+- the project's own checks on the final layout: hold buffers, utilization,
+  TopMetal2, four-state and scan shift simulations (`make signoff`)
+- hand-off views (`make views`)
 
 Open:
 
-- a channel's first symbol seeds its estimates for a flat channel only
-  (design review R14). The model study `model/study_acquisition.py` fails on
-  a turned channel and is a listed miss in `tests/known_misses`
-- the cell count is almost twice the 32,000-cell estimate (first placement
-  record)
-- 119 global-route overflows over bank1, where the demapper is split
-  (design review R20), and the early macro clock's hold margin with the
-  derate (R21)
-- routing, GDS, DRC, LVS and the full sign-off, and shift-mode timing
+- RTL freeze is not declared. First-symbol acquisition (design review R14)
+  and the data carriers' own exponent (R17) are in development, and the
+  model study `model/study_acquisition.py` still fails (listed in
+  `tests/known_misses`)
+- the cell count is almost twice the 32,000-cell estimate
+- one SRAM input's slew and three SRAM outputs' load (`signoff/pending`)
+- the ECO layout has had DRC, LVS and the timing and layout checks of the
+  sign-off command, not yet a full run
 
 ## Tools
 
@@ -81,6 +85,9 @@ Verilator 5, Icarus Verilog, KLayout with its Python module
 | `make check` | the floorplan check on the placed design |
 | `make congestion` | the global-route estimate of the placement |
 | `make stitch`, `make scan-shift` | scan chains, and the shift simulation through them |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, final database and GDS |
+| `make signoff` | the full sign-off run on the GDS, then the project's own checks (hold buffers, utilization, TopMetal2, four-state, scan shift on the final netlist) |
+| `make views` | LEF, Liberty per corner, netlist, SPEF, GDS and SDCs for chip integration |
 | `make bench` | the bench under the sign-off command |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
