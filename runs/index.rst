@@ -61,7 +61,7 @@ Layout runs
      - 53.0%
 
    * - routed pass, full sign-off
-     - COMMIT
+     - 2137027
      - GDS, before the ECO
      - +0.424 (sign-off, slow)
      - 0
@@ -71,7 +71,7 @@ Layout runs
      - 1.254
      - 53.0% (42.2% over the core's bounding box)
    * - routed pass, ECO
-     - COMMIT
+     - 2137027
      - GDS after the routed-layout ECO, partial sign-off
      - +0.940 (flow, extracted); slack check passed
      - 0
