@@ -73,9 +73,9 @@ Layout runs
    * - routed pass, ECO
      - 2137027
      - GDS after the routed-layout ECO, partial sign-off
-     - +0.940 (flow, extracted); slack check passed
+     - +0.462 (sign-off, all modes and corners)
      - 0
-     - +0.031 (flow, fast); slack check passed
+     - +0.013 (sign-off, all modes and corners)
      - 0 (global route)
      - see the decks run below
      - 1.256

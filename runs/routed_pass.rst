@@ -200,7 +200,8 @@ passed, the pending list being written after the run started):
      fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_engine.u_pass.u_estimate.u_macro/A_DOUT[23] 70.28 fF (at most 64)
 
 The flow's own timing of the ECO layout: setup +0.940 ns slow, hold +0.031
-ns fast and +0.053 ns slow. The project's own checks on it: 515 hold
+ns fast and +0.053 ns slow. The sign-off command's, over both modes and
+three corners: setup +0.462 ns, hold +0.013 ns. The project's own checks on it: 515 hold
 buffers, 0.67% of cell area (limit 8%); utilization over the L-shaped core
 53.0%; no TopMetal2 shape in the GDS.
 
@@ -210,9 +211,11 @@ What failed or was not checked
 * The ECO layout has not had a full run. Its DRC and LVS ran separately
   (see the run table), and bench, gatesim, power, ir, mutants and rtl were
   run only on the layout before the ECO.
-* ``runs/signoff.csv`` holds the figures of the full run before the ECO,
-  among them a hold slack of -1.26 ns, so the record check of the next full
-  run will differ until it is recorded again.
+* ``runs/signoff.csv`` was first written by the full run and then renewed
+  by ``--only placement,routing,slack,exceptions --record`` on the ECO
+  layout: setup +0.462 ns, hold +0.013 ns (from -1.260), cell area
+  1.2555 mm2, wire length 4.405 m. Its power (45.9 mW) and bench figures
+  are still those of the full run.
 * The sign-off command computes utilization over the bounding box of the
   core (42.2%); the project's own figure over the L is 53.0%.
 * One SRAM input's slew and three SRAM outputs' load remain over their

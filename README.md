@@ -16,8 +16,8 @@ The picture is the routed layout after the ECO stage (run record
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 85 MHz (11.764 ns), slow and fast corners, extracted, 5% OCV | setup +0.424 ns (sign-off, before the ECO); after the ECO the slack check passes in both modes at every corner | routed pass |
-| hold | met in both modes at every corner | -0.051 ns func and -1.260 ns shift (`scan_out[7]`) before the ECO; met after it | routed pass |
+| core clock | 85 MHz (11.764 ns), slow and fast corners, extracted, 5% OCV | setup +0.462 ns after the ECO (+0.424 ns before it) | routed pass |
+| hold | met in both modes at every corner | +0.013 ns after the ECO (-0.051 ns func and -1.260 ns shift at `scan_out[7]` before it) | routed pass |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | routed pass (bench) |
 | cells | about 32,000 (ceiling 64,000) | 58,970 without buffers and ties | routed pass (size) |
 | utilization | 52% over the L-shaped core | 53.0% (own check; the sign-off command gives 42.2% over the core's bounding box) | routed pass |
