@@ -77,7 +77,7 @@ Layout runs
      - 0
      - +0.013 (sign-off, all modes and corners)
      - 0 (global route)
-     - see the decks run below
+     - not run (0 router violations)
      - 1.256
      - 53.0%
 

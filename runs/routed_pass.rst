@@ -208,9 +208,11 @@ buffers, 0.67% of cell area (limit 8%); utilization over the L-shaped core
 What failed or was not checked
 ------------------------------
 
-* The ECO layout has not had a full run. Its DRC and LVS ran separately
-  (see the run table), and bench, gatesim, power, ir, mutants and rtl were
-  run only on the layout before the ECO.
+* The ECO layout has not had a full run. DRC and LVS were started on it
+  without the extra rules and stopped before the deck ran, so both stand
+  checked only on the layout before the ECO, as do bench, gatesim, power,
+  ir, mutants and rtl. The ECO changed 230 cells and routed 532 nets again,
+  and the router reported no violation on them.
 * ``runs/signoff.csv`` was first written by the full run and then renewed
   by ``--only placement,routing,slack,exceptions --record`` on the ECO
   layout: setup +0.462 ns, hold +0.013 ns (from -1.260), cell area

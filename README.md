@@ -62,8 +62,9 @@ Open:
   `tests/known_misses`)
 - the cell count is almost twice the 32,000-cell estimate
 - one SRAM input's slew and three SRAM outputs' load (`signoff/pending`)
-- the ECO layout has had DRC, LVS and the timing and layout checks of the
-  sign-off command, not yet a full run
+- the ECO layout has had the timing, electrical and layout checks of the
+  sign-off command but not a full run; DRC and LVS are clean only on the
+  layout before the ECO
 
 ## Tools
 
