@@ -9,6 +9,7 @@
     "rtl/amdem_sram_64x64.sv",
     "rtl/amdem_sram_256x32.sv",
     "rtl/amdem_sram_2p_256x32.sv",
+    "rtl/amdem_acquisition.sv",
     "rtl/amdem_apb_slave.sv",
     "rtl/amdem_blanker.sv",
     "rtl/amdem_canceller.sv",

@@ -138,9 +138,21 @@ Exponents
 ---------
 
 Exponents are signed integers. The received spectrum ``S`` has ``eS``, the
-first forward transform's exponent. The channel estimates of a channel have
-``eH``. A rebuilt spectrum ``R``, from an inverse transform with exponent
-``ei`` and the forward one after it with ``ef``, has ``eR = eH + ei + ef - 8``.
+first forward transform's exponent. A channel keeps two estimate exponents,
+``eH`` for bin 0 and the rebuild input and ``eD`` for every other carrier. The
+estimate of carrier ``k`` has the exponent
+
+* ``e(0) = eH``
+* ``e(k) = eD - s(k)`` otherwise, where ``s(k)`` is the ``GROUP_SHIFT`` field
+  of the carrier's group and 0 for the reference pair
+
+``GROUP_SHIFT`` gives each group's level below the pilots, so every data
+estimate is held at about the pilots' size. The weakest group then keeps the
+pilots' precision in its 12 bits, whatever the level of the analog carrier
+that sets ``eS``.
+
+A rebuilt spectrum ``R``, from an inverse transform with exponent ``ei`` and
+the forward one after it with ``ef``, has ``eR = eH + ei + ef - 8``.
 
 Spectrum of pass ``p``:
 
@@ -148,20 +160,31 @@ Spectrum of pass ``p``:
 * ``p > 0``: ``eY = max(eS, eR) + 1``,
   ``Y = rnd(S, eY - eS) + rnd(R, eY - eR)`` per component (fits 16 bits)
 
-Aligned spectrum: with ``d = eY - eH``, ``Ya = sat(Y << d, 16)`` when
-``d >= 0``, else ``Ya = rnd(Y, -d)``.
+``align(x, e1, e2)`` moves ``x`` from exponent ``e1`` to ``e2``. With
+``d = e1 - e2`` it is ``sat(x << d, 16)`` when ``d >= 0``, else ``rnd(x, -d)``.
+Carrier ``k`` is equalized with its aligned spectrum
+``Ya(k) = align(Y(k), eY, e(k))``.
 
-A channel's first symbol after ``rst_n`` (its estimates not yet valid) sets
-``eH = eS`` before pass 0. ``eH`` is kept in the channel's bin 0 estimate word.
+A channel's first symbol after ``rst_n`` (its estimates not yet valid) sets,
+before pass 0, ``eH = eS`` and ``eD = eS - m`` with ``m = 9 - floor(log2 p)``,
+where ``p`` is the largest of ``|re|`` and ``|im|`` over ``S(+1)`` and
+``S(-1)`` (``m = 9`` when ``p = 0``). The larger pilot's larger component
+then stands at 512 to 1024 in its estimate. Both exponents are kept in the
+channel's bin 0 estimate word.
 
 Estimates
 ---------
 
 Each channel has 82 estimate words, ``j = 0..81``:
 
-* ``j = 0``: ``H0`` (16+16 bits), ``N0`` (8 bits), ``eH`` (6 bits, signed)
+* ``j = 0``: ``H0`` (20+20 bits), ``N0`` (8 bits), ``eH`` and ``eD``
+  (6 bits each, signed)
 * ``j >= 1``: ``Hp, Hm`` (12+12 bits each, for ``+j`` and ``-j``) and
   ``Np, Nm`` (8 bits each)
+
+``H0`` holds four bits below the unit of ``eH``. Wherever bin 0's estimate is
+used below, ``H`` is ``H0 >> 4`` per component. Only the update works on the
+full 20 bits.
 
 ``N`` is a noise power in a small float: code ``(e << 4) | f`` stands for
 ``(16 + f) << e``. ``enc(x)`` for ``x < 16`` is 0, else ``e = floor(log2 x) - 4``
@@ -170,7 +193,7 @@ Each channel has 82 estimate words, ``j = 0..81``:
 Equalizer and demapper, per carrier
 -----------------------------------
 
-With ``Ya`` and the carrier's ``H``:
+With the carrier's ``Ya`` and ``H``:
 
 * ``z = Ya * conj(H)``: ``zr = Yr*Hr + Yi*Hi``, ``zi = Yi*Hr - Yr*Hi``
 * ``P = Hr*Hr + Hi*Hi``
@@ -210,27 +233,99 @@ Rebuild input
 -------------
 
 After every pass but the last, the inverse transform's input ``V`` is written
-for all 256 bins: ``V[k] = D * H`` per carrier (``D = 1`` on bin 0,
-``-conj(d)`` on ``-k`` of a pair), with ``Vr = Dr*Hr - Di*Hi``,
-``Vi = Dr*Hi + Di*Hr``, and ``V = 0`` on the bins that carry nothing. Its
-starting peak is ``max(|re|, |im|)`` over ``V``.
+for all 256 bins at the exponent ``eH``: ``V[k] = align(D * H, e(k), eH)`` per
+component and carrier (``D = 1`` on bin 0, ``-conj(d)`` on ``-k`` of a pair),
+with ``(D * H)r = Dr*Hr - Di*Hi``, ``(D * H)i = Dr*Hi + Di*Hr``, and ``V = 0``
+on the bins that carry nothing. Its starting peak is ``max(|re|, |im|)`` over
+``V``.
 
 Estimate update
 ---------------
 
-In the last pass of a symbol, with the final decisions and ``Ya`` of that
-pass, every carrier's estimate is updated and written back:
+In the last pass of a symbol, with the final decisions and each carrier's
+``Ya`` of that pass, every carrier's estimate is updated and written back:
 
 * error ``E = Ya - D*H``, ``err = min((Er*Er + Ei*Ei) >> 6, 2**20 - 1)``
 * ``N`` decoded to ``n``, then ``n = n + ((err - n) >> 3)``, and ``N = enc(n)``
-* ``H = H + rnd(E * conj(D), mu)`` per component, saturated to 12 bits
-  (16 on bin 0), where ``mu`` is 8 for primary, 6 for secondary, 4 for
-  tertiary and 3 for the reference pair and bin 0
+* ``H = sat(H + rnd(E * conj(D), mu), 12)`` per component, where ``mu`` is 8
+  for primary, 6 for secondary, 4 for tertiary and 3 for the reference pair
+* on bin 0, ``H0 = sat(H0 + rnd((E * conj(D)) << 4, 3), 20)``, which is
+  ``H0 + 2E`` before saturation
 
-For a channel's first symbol, before pass 0 the estimates are not read but
-seeded: ``H0 = Ya(0)``, ``H(+1) = Ya(+1)`` and ``H(-1) = -Ya(-1)`` (the pilots'
-decisions removed), every other carrier takes the pilot estimate of its side,
-``H(+1)`` or ``H(-1)``, shifted right by the group's ``GROUP_SHIFT`` field,
-and every ``N`` is ``enc(64)``. The seeds are taken from the first forward
-transform's output (``Ya = S`` there, since ``eH = eS``). In the last pass of that symbol ``N`` is set
-to ``enc(err)`` instead of being filtered.
+The update applies from the channel's next symbol. In the last pass of a
+channel's first symbol ``N`` is set to ``enc(err)`` instead of being filtered.
+
+Acquisition
+-----------
+
+A channel's first symbol after ``rst_n`` has no estimates to read. Before
+pass 0 they are acquired from the first forward transform's output, aligned
+as pass 0 aligns it, ``Sa(k) = align(S(k), eS, e(k))``:
+
+* ``H0 = S(0) << 4``, ``H(+1) = sat(Sa(+1), 12)``,
+  ``H(-1) = sat(-Sa(-1), 12)`` (the pilots' decisions removed)
+* every ``N`` is ``enc(64)``
+* every data carrier is seeded by extrapolating outward from the pilots
+
+Each side runs a chain with a level ``G`` and a slope ``T``, complex values
+of 16-bit components. The plus side starts at ``G = H(+1)`` and the minus side
+at ``G = H(-1)``, both with ``T = 0``. Each chain takes the carriers 2 to 26,
+28 to 52 and 57 to 81 of its side in that order. A carrier lies ``n = 2``
+(carrier 28) or ``n = 5`` (carrier 57) carriers past the one before it, and
+``n = 1`` otherwise. For each carrier, with ``Sa`` its aligned spectrum:
+
+* prediction ``P = sat(G + n * T, 16)`` and seed ``H = sat(P, 12)``, which is
+  the carrier's estimate
+* a decision ``D`` on the carrier alone (a pair is not combined here), with
+  the decision rule of the demapper applied to the full products
+  ``a = Re(Sa * conj(H))`` and ``Im(Sa * conj(H))`` against ``Q = |H|**2``
+* ``X = Sa * conj(D) - |D|**2 * H``, which is ``E * conj(D)`` with
+  ``E = Sa - D * H``
+* ``G = sat(P + rnd(X, a), 16)`` and ``T = sat(T + rnd(X, b), 16)`` per
+  component
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ``a``
+     - ``b``
+   * - tertiary
+     - 5
+     - 7
+   * - secondary
+     - 6
+     - 7
+   * - primary
+     - 8
+     - 9
+
+The correction is ``|D|**2 / 2**a`` of the distance from the prediction to
+the carrier's own measurement, so the larger constellation points, which
+carry the better phase, move the chain most. Because every data estimate is
+held at the pilots' level, the chain needs no rescaling where the groups
+change. Pass 0 then decides every carrier against these seeds as against any
+stored estimate.
+
+A first symbol with a blanked window sample (``blanked`` above 0) leaves both
+chains at their pilot: neither ``G`` nor ``T`` is corrected, so every data
+carrier is seeded with its side's pilot estimate. Each blanked sample spreads
+the analog carrier over every bin at about 0.8 primary units, so a few of them
+move the received points by more than the spacing of the 16-QAM and 64-QAM
+grids, and decisions on that spectrum would walk the chains off the channel.
+
+Channel bounds. The chain extrapolates in a straight line, so a phase that
+turns by the same step from carrier to carrier is followed with a lag that
+grows with the square of the step. The specification therefore bounds the
+channel, as seen through the window that ``smp_start`` sets:
+
+* the phase may turn by at most 2.5 degrees from one carrier to the next,
+  which is a delay of at most 1.8 samples between the channel and the window.
+  At 3 degrees every decision is still right, and at 3.5 degrees two thirds
+  of the primary decisions are wrong.
+* a single primary carrier may stand at most 10 degrees off the line through
+  its inner neighbours, since its seed comes from them. At 15 degrees some of
+  its decisions are still wrong after 20 symbols.
+
+A carrier turned alone by a quarter turn, or a half turn, cannot be acquired
+by any extrapolation and locks one grid position off, with confident LLRs.

@@ -85,8 +85,8 @@ made by reading and by read-only queries of the placed database.
    * - R14
      - the first symbol has no valid decisions for loading data-carrier estimates, and a rotated channel locks 64-QAM at a wrong quadrant
      - serious
-     - open. Seeding from the pilots with group shifts handles a flat channel only. A delay of 1.2 samples, far inside the prefix, still leaves every primary and 99% of the secondary decisions wrong after 20 symbols. Of those 300 carriers, 243 give LLRs at least half as large as on a flat channel, and 108 settle at a noise estimate as low as a flat channel's, so the CSI gives no warning. A single primary carrier turned by 100 degrees locks the same way. Acquisition outward from the pilots is not built yet
-     - model study ``model/study_acquisition.py``, which fails and is listed as the miss ``study-acquisition``
+     - before pass 0 of a channel's first symbol, each side's data carriers are acquired outward from the pilots: a level-and-slope chain, held at the pilots' level, predicts each carrier's seed, the carrier is decided on that seed and the chain corrected (309 cycles, first symbols only). A first symbol with blanked samples is seeded from its pilots. The channel is bounded to a phase turn of 2.5 degrees per carrier and 10 degrees for a lone primary carrier. Still open: a carrier turned alone by a quarter turn locks one grid position off, since no extrapolation from its neighbours can predict it
+     - model study ``model/study_acquisition.py`` (flat, slope and single pass, quarter fails and is the listed miss ``study-acquisition``), every bench case's first symbols, the pass unit test
    * - R15
      - an output register that loads only on ``llr_ready`` deadlocks against a receiver that raises ready after valid
      - serious
@@ -98,10 +98,10 @@ made by reading and by read-only queries of the placed database.
      - a dropped symbol still sends its 100 beats, with zero LLRs, in order
      - scheduler unit test of the drop rule
    * - R17
-     - 12-bit estimates with one shared exponent cannot hold both the analog carrier and the weakest data carriers
+     - 12-bit estimates with one shared exponent cannot hold both the analog carrier and the weakest data carriers; with bin 0 in its own word, the data carriers still took the analog carrier's block exponent, and a tertiary carrier 55 dB under it held 12 to 23 LSB and was 11 to 18% off after 20 symbols
      - serious
-     - bin 0 keeps a 16+16-bit estimate in its own word. The data carriers' estimates stay at the scale of the aligned spectrum, whose block exponent the analog carrier sets. A tertiary carrier 50 dB under the analog carrier holds about 30 LSB and is within 8% rms of the channel after 20 symbols from a seed 41% high, and its decisions stay within 1.5 times those with the true channel plus 0.002, so no change is made. The margin is small: at 55 dB the error is 11 to 12% after 20 symbols and 7 to 8% after 80, because the rounding slows the last part of the convergence
-     - model study ``model/study_precision.py``
+     - the data carriers have their own exponent, set by the pilots, and each group is held at the pilots' level through ``GROUP_SHIFT``. Bin 0 keeps its exponent in a 20+20-bit word with 4 bits below its unit, and the rebuild input is formed at that exponent
+     - model study ``model/study_precision.py`` at 40 to 55 dB (3.2 to 4.9% rms in every row), every bench case
    * - R18
      - the recomputed outline leaves two rows between bank0's south keep-out and the notch's top edge; eight of bank0's capture registers were placed there and route 250 to 734 um round the macro to its north-facing pins
      - minor

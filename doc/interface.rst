@@ -137,7 +137,7 @@ After ``rst_n`` every channel is unsynchronized. Such a channel drops its
 samples (uncounted) until one carries ``smp_start``. That sample starts the
 channel's state afresh (ring pointer 0, running mean from its own envelope).
 SRAM contents left from before the reset are never used: the channel's first
-symbol seeds its channel estimates instead of reading them.
+symbol acquires its channel estimates instead of reading them.
 
 Two samples of one channel may arrive in consecutive cycles. Each sample is
 blanked against the state left by every earlier sample of its channel.
@@ -285,6 +285,10 @@ When a register is written while it is in use:
 * ``ITERATIONS``, ``Z_SHIFT``, ``LLR_SHIFT`` and ``GROUP_SHIFT`` are sampled
   when a symbol is dispatched, so a symbol is demodulated with one set of
   values and a write takes effect from the next dispatch.
+* The data estimates are held at the pilots' level through ``GROUP_SHIFT``,
+  so a change of a field scales that group's estimates in every running
+  channel by the change, in powers of two. The field should be set before
+  the channels acquire, that is before the first symbol after ``rst_n``.
 * ``BLANK_MULT`` is read for every sample. A write takes effect at a sample
   that reaches the blanker after the write has ended (``apb_pready``).
 * ``DEADLINE`` is read at every dispatch.

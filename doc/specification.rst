@@ -52,7 +52,7 @@ Memories
      - 512 samples of 32 bits per channel, two a word, eight channels a macro
    * - estimate
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - 82 words per channel (1,968 words): bin 0 with its exponent, then one word per carrier pair
+     - 82 words per channel (1,968 words): bin 0 with both exponents, then one word per carrier pair
    * - mask
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - one blanking bit per ring sample, 16 words per channel
@@ -66,11 +66,14 @@ Memories
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - the current symbol's blanked spectrum
 
-The channel-estimate exponent is kept in the bin 0 estimate word and not in
+The channel-estimate exponents are kept in the bin 0 estimate word and not in
 the threshold word. The threshold word then has one writer (the blanker), and
-the estimate memory has one writer (the equalizer), so neither can overwrite
-the other's fields. Bin 0 has a 16+16-bit estimate of its own, so the analog
-carrier does not set the scale of the data carriers' 12-bit estimates.
+the estimate memory has one writer (the pass), so neither can overwrite the
+other's fields. Bin 0 has a 20+20-bit estimate and an exponent of its own.
+The data carriers have a second exponent, set by the pilots, and each group
+is held at the pilots' level through ``GROUP_SHIFT``, so neither the analog
+carrier nor the pilots set the scale of the weakest group's 12-bit
+estimates.
 
 Each macro sits behind a wrapper that ties the BIST pins low and ``A_DLY``
 and ``B_DLY`` high, drives every input from a register, and captures
@@ -79,8 +82,9 @@ write with bit masks. The others write whole words and have their masks tied
 high.
 
 SRAM contents survive ``rst_n``. Every channel is then unsynchronized, drops
-samples until ``smp_start``, writes its blanker state afresh, and seeds its
-channel estimates from its first symbol, so no stale word is ever used.
+samples until ``smp_start``, writes its blanker state afresh, and acquires its
+channel estimates from its first symbol, outward from the pilots, so no stale
+word is ever used.
 
 Cycle budget
 ------------
@@ -96,16 +100,18 @@ One channel-symbol with six iterations:
      - 140
    * - forward transform, 8 stages of 128 butterflies and 8 turnaround
      - 1,088
+   * - acquisition, on a channel's first symbol after ``rst_n`` only
+     - 309
    * - first pass (spectrum store, equalize, demap, rebuild input)
-     - 280
-   * - each iteration: inverse 1,088, forward 1,088, pass 280
-     - 2,456
-   * - six iterations
-     - 14,736
+     - 258
+   * - iterations 1 to 5: inverse 1,088, forward 1,088, pass 258
+     - 12,170
+   * - iteration 6: inverse, forward, last pass 235
+     - 2,411
    * - phase changes, 20 of at most 4
      - 80
    * - total
-     - 16,324 of 16,500
+     - 16,456 of 16,500
 
 A pass reads 153 carriers, one a cycle, and the shared multiplier forms one
 product per carrier (received times conjugate estimate). Channel power and
@@ -119,16 +125,17 @@ multiplier stage 2, add and subtract, scale and round, write register),
 against a limit of 8. The complex multiplier therefore has exactly two
 stages.
 
-At 24 channels the engine is busy 24 x 172.3 x 16,324 / 85e6 = 79.4% of the
-time.
+At 24 channels the engine is busy 24 x 172.3 x 16,456 / 85e6 = 80.1% of the
+time. Later symbols of a channel need no acquisition and take 16,147 cycles
+(78.6%).
 
 Deadline. A symbol's ring words and mask bits are overwritten 242 samples
 after the symbol ends, 242 x 85e6 / 46,510 = 442,275 cycles. If all 24
-channels end a symbol together, the last starts after 23 x 16,324 = 375,452
-cycles (734 units of 512) and would need 33 units, 767 in all, against the
-``DEADLINE`` reset value of 863 units (441,856 cycles). The scheduler
-therefore cuts iterations only when the link stalls or the engine falls
-behind.
+channels end a symbol together, the last starts after at most
+23 x 16,456 = 378,488 cycles (740 units of 512), even if every one is a first
+symbol, and would need 33 units, 773 in all, against the ``DEADLINE`` reset
+value of 863 units (441,856 cycles). The scheduler therefore cuts iterations
+only when the link stalls or the engine falls behind.
 
 Clocks and resets
 -----------------

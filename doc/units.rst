@@ -34,11 +34,13 @@ Module list
    * - ``amdem_twiddle``
      - quarter-wave table and twiddle selection
    * - ``amdem_pass``
-     - carrier order of a pass, spectrum and estimate wrappers, seeding
+     - carrier order of a pass, spectrum and estimate wrappers
+   * - ``amdem_acquisition``
+     - a channel's first estimates: exponents, pilot seeds, and the data seeds extrapolated outward from the pilots, on the shared multiplier, the equalizer's squarers and the canceller's alignment
    * - ``amdem_canceller``
-     - combination of the stored and rebuilt spectra, exponent alignment, rebuild input
+     - combination of the stored and rebuilt spectra, alignment of each carrier to its estimate's exponent, rebuild input
    * - ``amdem_equalizer``
-     - channel power, decisions times estimate, error power, estimate and noise update
+     - channel power, decisions times estimate at ``eH`` for the rebuild input, error power, estimate and noise update
    * - ``amdem_demapper``
      - decisions and LLRs with CSI and blanked-fraction weights
    * - ``amdem_llr_out``
@@ -124,7 +126,7 @@ Word layouts
    * - mask word
      - bit ``i`` is pointer ``{word, i}``
    * - estimate word 0
-     - H0 real 15:0, H0 imaginary 31:16, N0 39:32, eH 45:40
+     - H0 real 19:0, H0 imaginary 39:20, N0 47:40, eH 53:48, eD 59:54
    * - estimate words 1 to 81
      - Hp real 11:0, Hp imaginary 23:12, Hm real 35:24, Hm imaginary 47:36, Np 55:48, Nm 63:56
 
@@ -145,3 +147,68 @@ Implementation notes
   takes 258 cycles and a last pass 235.
 * The LLR FIFO has 10 entries, and a slot with a beat is issued only while
   fewer than 10 entries are reserved.
+* Pass 0 of a channel's first symbol starts with the acquisition, which
+  holds the prestep for 309 cycles and writes the empty bins' zeros in the
+  meantime. The pass then takes 544 cycles, whether it rebuilds or is the
+  last.
+
+Acquisition
+-----------
+
+The acquisition reads bins +1 and -1 in its cycles 1 and 2, finds ``m`` from
+the pilots in cycle 6, writes estimate word 1 in cycle 8, and reads bin 0 in
+cycle 6 to write word 0 in cycle 9 straight from the bank's read data. It then
+takes one carrier of each side per step of four cycles, 75 steps in all. The
+plus carrier of step ``n`` enters the chain in cycle ``4n + 9`` and the minus
+carrier one cycle later, and each runs through four stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - seed ``sat(P, 12)`` from its register, straight to the shared multiplier and the squarers
+   * - 2
+     - the odd multiples of ``Sa`` and the multiples 1, 9, 25 and 49 of ``H``, while the multiplier forms ``Sa conj(H)`` and the squarers ``|H|**2``
+   * - 3
+     - decision on each axis, ``X`` summed from the selected multiples, and ``k T`` and ``P + k T`` for the side's next carrier
+   * - 4
+     - rounding, the new slope, and the next prediction ``P`` and seed, registered for the side's next step
+
+A step's loop closes in exactly four cycles, because stage 4 writes the
+registers that stage 1 reads in the next cycle. Step 0 takes its prediction
+and seed from the pilots in cycles 8 and 9. The level is not kept apart, since
+it enters only the next prediction. ``k`` is 1, except for the first carrier
+after a gap, where it is 2 (carrier 28) or 5 (carrier 57).
+
+Stage 4 has no time to saturate the new level and slope before it adds them,
+so it sums the next prediction for each case in parallel (neither saturated,
+level only, slope only, both) and selects one with the two overflow flags. A
+correction has the sign of ``X``, so level and slope can leave the 16-bit
+range only on that side, and the limit that replaces them follows from the
+sign of ``X`` alone. Stage 3 reduces its threshold tests and ``X`` with
+carry-save rows and finishes each with a log-depth carry, because the ripple
+carry that synthesis gives a plain sum leaves no room for the decision and
+``X`` in one cycle. Every strobe of the sequence is decoded from the next
+count and registered, so no comparison of the count reaches the datapath or
+the memories.
+
+The acquisition owns three shared units while the pass holds its prestep,
+since no carrier is in the lanes then:
+
+* the shared multiplier, with ``a = Si + j Sr`` and ``b = H``, so its real
+  part is ``Im(Sa conj(H))`` and its imaginary part ``Re(Sa conj(H))``, and
+  no operand is negated. Both products fit 29 bits.
+* the equalizer's squarers, fed with the seed in stage 1. Their sum is
+  registered at the end of stage 2.
+* the canceller's alignment, which aligns the bank's read data two cycles
+  after it arrives. Pass 0 adds no rebuilt spectrum, so this is
+  ``align(S, eS, e(k))``. A left shift is capped at 17 there, which
+  saturates every nonzero 16-bit value as the full shift would.
+
+The bank reads of step ``n`` therefore go out in cycles ``4n + 3`` and
+``4n + 4``, and ``Sa`` reaches the multiplier in stage 1. Word ``k`` of step
+``n`` is written in cycle ``4n + 11``, once both seeds are known. The pass's
+estimate reads start only after the acquisition ends, so the single port
+never meets a read and a write together.

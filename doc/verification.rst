@@ -53,7 +53,7 @@ Reference model
 ``model/amdem_model.py`` is a cycle-free model of the data path in Python
 with numpy. It takes the sample stream in order, runs ingest, blanker and
 symbol completion per sample, and demodulates the completed symbols in the
-order they completed: load, forward transform, seeding or reading of the
+order they completed: load, forward transform, acquisition or reading of the
 estimates, the passes, and per iteration the inverse and the masked forward
 transform. The last pass gives the 100 beats. Every stage is a function that a
 unit test can call (``load_window``, ``fft_forward_dit``, ``fft_inverse_dif``,
@@ -94,24 +94,24 @@ Readings of the specification
 The signal-processing section leaves a few points open. The model settles them
 as follows.
 
-* The seeds ``H(+1) = Ya(+1)`` and ``H(-1) = -Ya(-1)`` are saturated to
-  12 bits. The generator fails if any seed of a case would saturate.
+* The generator fails if a pilot seed of a case would saturate at 12 bits.
 * The words of the carriers that carry nothing (27 and 53..56 on both sides)
   are never seeded, read or updated. They cannot reach a beat.
 * In the last pass the decisions, the CSI weights and the LLRs use the
   estimates as read. The update written in that pass applies from the
   channel's next symbol.
-* ``eH`` is set by the channel's first symbol after ``rst_n`` and then kept
-  for every later symbol.
+* ``eH`` and ``eD`` are set by the channel's first symbol after ``rst_n`` and
+  then kept for every later symbol.
 * A fresh start sets ``mean = e << 5`` and applies no running-mean update on
   top of it.
 * ``BLANKED_SAMPLES`` counts at the same event as the symbol's own blanked
   count. It therefore includes window samples of a symbol that is later
   abandoned and leaves out samples after the 270th. No case blanks a sample of
   an abandoned symbol.
-* The combined spectrum ``Y`` is stated to fit 16 bits, and the rebuild input
-  ``V`` fits while the estimates fit 12 bits. The model stops with an error
-  instead of saturating either, and no case reaches that point.
+* The combined spectrum ``Y`` is stated to fit 16 bits, and each product
+  ``D * H`` of the rebuild input fits while the estimates fit 12 bits (16 on
+  bin 0). The model stops with an error instead of saturating either, and no
+  case reaches that point.
 * A sample tagged 24 to 31 occupies its cycle for the rate rule, and every
   case keeps the whole stream within that rule.
 
@@ -124,8 +124,8 @@ carrier carries random data with the bit mapping that the LLR signs imply
 01, 00, 10, 11). The reference pair carries ``+1`` on +1 and ``-1`` on -1.
 The group levels follow the case's ``GROUP_SHIFT``. The pilot is the primary
 unit times ``2**p``, with ``p`` the primary field, and every other group's
-unit is the pilot divided by ``2**`` its own field, so that the seeds of a
-flat channel are exact. A primary unit is 30 LSB in the time domain (40 in
+unit is the pilot divided by ``2**`` its own field, so that a flat channel's
+data estimates all stand at the pilots' level. A primary unit is 30 LSB in the time domain (40 in
 ``tags``, 38 and 47 on the two channels of ``tracking``).
 
 * The analog carrier at bin 0 is 30 dB above a primary carrier (205 primary
@@ -139,7 +139,9 @@ flat channel are exact. A primary unit is 30 LSB in the time domain (40 in
 
 With these levels the first forward transform has an exponent of 6 to 8, the
 load's peak is 6,700 to 12,100 (32,767 in ``tags``, whose impulse is kept),
-and every estimate stays under 1,300 in magnitude (bin 0 under 16,200).
+``eD`` is ``eS`` or ``eS + 1``, and every data estimate stays under 1,130 in
+magnitude (bin 0 under 16,200) except in ``tags``, ``revisit`` and
+``overscaled``, where some reach the 12-bit limit.
 
 Cases
 ~~~~~
@@ -164,7 +166,7 @@ requirement.
    * - ``workload``
      - channels 0..23, one symbol each and the ``smp_start`` of the next, one sample every second cycle, one burst of 1 to 3 impulse samples in about 40% of the symbols
      - 6
-     - 32, 4, 11, 0x454
+     - 32, 10, 12, 0x454
      - 6,504
      - 2,400
      - 432,838
@@ -172,7 +174,7 @@ requirement.
    * - ``tracking``
      - channels 4 and 9, three symbols each with 22 idle cycles between samples. Symbols 2 and 3 are 2% louder, which moves ``eS`` from 7 to 8 on both channels
      - 2
-     - 32, 4, 13, 0x454
+     - 32, 10, 13, 0x454
      - 1,620
      - 600
      - 55,932
@@ -180,7 +182,7 @@ requirement.
    * - ``impulses``
      - channels 2, 13 and 21, one symbol each with four bursts of 1 to 4 impulse samples (33 samples blanked)
      - 3
-     - 24, 4, 11, 0x454
+     - 24, 10, 12, 0x454
      - 810
      - 300
      - 31,084
@@ -188,15 +190,15 @@ requirement.
    * - ``tags``
      - channels 7 and 23 in runs of four consecutive samples, 77 samples tagged 24..31 mixed in, bursts of 12 cycles and 12 idle. Blanking is off and channel 7 has one impulse sample, which is kept
      - 1
-     - 0, 3, 12, 0x343
+     - 0, 9, 13, 0x343
      - 617
      - 200
      - 10,639
-     - 42%
+     - 43%
    * - ``early_start``
      - channel 23: six samples before its first ``smp_start`` (dropped), 100 samples of an abandoned symbol, a full symbol with two impulse samples, and 20 samples without ``smp_start``
      - 1
-     - 32, 4, 12, 0x454
+     - 32, 10, 13, 0x454
      - 396
      - 100
      - 5,468
@@ -204,15 +206,15 @@ requirement.
    * - ``burst``
      - channels 0..23, one symbol each, 24 samples on consecutive cycles then 24 idle cycles, a few impulses
      - 0
-     - 32, 5, 10, 0x454
+     - 32, 11, 11, 0x454
      - 6,480
      - 2,400
      - 64,198
-     - 4.3%
+     - 3.8%
    * - ``small``
      - channel 5, one symbol with two impulse samples, 24 samples of the one channel on consecutive cycles then 24 idle
      - 1
-     - 32, 4, 12, 0x454
+     - 32, 10, 13, 0x454
      - 270
      - 100
      - 5,251
@@ -220,15 +222,15 @@ requirement.
    * - ``revisit``
      - channels 0..23, two symbols each, sent one ring macro at a time (channels 16..23, 0..7, 8..15, twice) with 4 idle cycles between samples. In the first symbol of every even channel sample 120 (window sample 106) is moved just under the blanking threshold (1 to 63 below it, envelope bit 6 clear), 10 samples in all
      - 0
-     - 32, 4, 11, 0x454
+     - 32, 10, 12, 0x454
      - 12,960
      - 4,800
      - 113,310
-     - 16%
+     - 30%
    * - ``deadline``
      - channels 3 and 17, one symbol each, completing 2 cycles apart, then a second symbol of channel 3 with 20 idle cycles between samples
      - 1
-     - 32, 4, 12, 0x454
+     - 32, 10, 13, 0x454
      - 810
      - 300
      - 15,186
@@ -236,15 +238,15 @@ requirement.
    * - ``overscaled``
      - channels 6 and 19, one symbol each with the groups sent as for 0x454, one sample every second cycle
      - 0
-     - 32, 2, 16, 0x000
+     - 32, 2, 16, 0x888
      - 540
      - 200
      - 5,370
-     - 69%
+     - 60%
    * - ``queue``
      - channels 0..23, one symbol each, then a second symbol on channels 0..9, one sample every second cycle
      - 0
-     - 32, 4, 11, 0x454
+     - 32, 10, 12, 0x454
      - 9,180
      - 3,400
      - 85,558
@@ -252,17 +254,19 @@ requirement.
 
 The errors in ``revisit`` come from the samples under the threshold. Each is
 kept, as it must be, and is about four times the running mean, so it spreads
-over every bin of its symbol. In ``overscaled`` ``GROUP_SHIFT`` does not match
-the signal, so every data estimate is seeded at the size of the pilot's (16 to
-32 times too large). ``Q`` then passes its 18-bit limit on most carriers, every
-decision is an inner point and 85% of the LLRs saturate. The case exists for
-that limit and is not meant to demodulate.
+over every bin of its symbol. Nothing is blanked there, so the acquisition
+follows the decisions on that spectrum and some data estimates run to the
+12-bit limit. In ``overscaled`` ``GROUP_SHIFT`` claims the groups 256 times
+under the pilot, while the signal keeps them 16 and 32 times under it, so
+every data estimate is held 8 to 16 times too large and saturates at 12 bits.
+``Q`` then passes its 18-bit limit on 199 of the 200 carriers and 67% of the
+LLRs saturate. The case exists for that limit and is not meant to demodulate.
 
-The errors in ``impulses`` come from the seeding. A channel's first symbol
-seeds its estimates from the blanked spectrum, in which each blanked sample
-has spread the analog carrier over the pilot bins, so a first symbol with many
-blanked samples starts from poor pilot seeds. The iterations rebuild the
-leakage but do not revisit the seeds.
+The errors in ``impulses`` come from the seeding. A first symbol with blanked
+samples is seeded from its pilots alone, and each blanked sample has spread
+the analog carrier over the pilot bins, so a first symbol with many blanked
+samples starts from poor pilot seeds. The iterations rebuild the leakage but
+do not revisit the seeds.
 
 Each case folder also holds ``counters.hex``, the values of the counters at
 0x040 to 0x058 after the last beat, one 48-bit word per counter in the layout
@@ -304,7 +308,7 @@ all-``F`` point is valid data, the testbench reads these files by count.
    * - ``rebuild``
      - masked forward
      - the output of ``inverse`` (bit-reversed layout), with ``rebuild_mask.hex``
-     - 3,818
+     - 3,868
      - 0
    * - ``inverse_full``
      - inverse
@@ -340,7 +344,7 @@ failed.
      - the same twiddle
    * - two symbols give 200 beats in carrier order, by channel, with unused LLRs 0
      - the carrier order reversed
-   * - clean symbols with known estimates (0 and 2 iterations, and two blanked samples with 2 iterations) and with seeded estimates on a flat channel give LLR signs equal to the bits sent
+   * - clean symbols with known estimates (0 and 2 iterations, and two blanked samples with 2 iterations) and with acquired estimates on a flat channel give LLR signs equal to the bits sent
      - estimates of the wrong sign
    * - a crafted stream gives the expected counters, ring pointers and mask bits (unsynchronized samples, tags, a short symbol, blanks at window samples -1 and 0 and after the 270th)
      - a tag of 23 in place of 24
@@ -378,19 +382,19 @@ iterations with and without bin 0 in the rebuild input.
      - 0
      - 0
    * - 1
-     - 0.040
+     - 0.038
      - 0
      - 0
    * - 2
-     - 0.472
-     - 0.551
+     - 0.475
+     - 0.550
      - 0
    * - 3
-     - 0.503
-     - 0.567
+     - 0.498
+     - 0.564
      - 0
    * - 4
-     - 0.586
+     - 0.587
      - 0.671
      - 0
 
@@ -402,25 +406,25 @@ First-symbol acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``model/study_acquisition.py`` runs a channel from ``rst_n`` through 20
-symbols with ``demodulate``, so that the first symbol seeds the estimates from
-the pilots and every later one updates them. Each case has four channels at the
-generator's levels with ``GROUP_SHIFT`` 0x454, ``Z_SHIFT`` 4, ``LLR_SHIFT`` 12,
-two iterations and no blanking. On top of the generator's gain and phase the
-channel is one of:
+symbols with ``demodulate``, so that the first symbol acquires the estimates
+and every later one updates them. Each case has four channels at the
+generator's levels with ``GROUP_SHIFT`` 0x454, ``Z_SHIFT`` 10, ``LLR_SHIFT``
+12, two iterations and no blanking. On top of the generator's gain and phase
+the channel is one of:
 
 * flat
 * slope, a phase slope of 1.7 degrees per carrier (a delay of 1.2 samples)
   that turns carrier 60 by 100 degrees against carrier 1
 * single, carrier +60 alone turned by 100 degrees
+* quarter, carrier +60 alone turned by 90 degrees
 
 A carrier is locked wrong when every decision of its last five symbols is
 wrong and the median size of its wrong LLRs is at least half the median LLR
-size of its group on the flat channel (8 primary, 4 secondary and 13
-tertiary, so half is 4, 2 and 6.5).
-The last column counts the locked carriers whose noise code is no higher than
-any of the group's on the flat channel. The table gives the fraction of wrong
-decisions and counts carriers over all four channels (200 primary, 100
-secondary and 100 tertiary per case).
+size of its group on the flat channel (21 primary, 8 secondary and 15
+tertiary, so half is 10.5, 4 and 7.5). The last column counts the locked
+carriers whose noise code is no higher than any of the group's on the flat
+channel. The table gives the fraction of wrong decisions and counts carriers
+over all four channels (200 primary, 100 secondary and 100 tertiary per case).
 
 .. list-table::
    :header-rows: 1
@@ -431,73 +435,91 @@ secondary and 100 tertiary per case).
      - wrong, last five
      - locked wrong
      - with low noise
-   * - flat
+   * - flat, slope
      - primary, secondary, tertiary
      - 0
      - 0
      - 0
      - 0
-   * - slope
-     - primary
-     - 1.000
-     - 1.000
-     - 154
-     - 30
-   * - slope
-     - secondary
-     - 1.000
-     - 0.988
-     - 89
-     - 78
-   * - slope
-     - tertiary
-     - 0
-     - 0
-     - 0
-     - 0
    * - single
      - primary
      - 0.020
      - 0.020
-     - 4
-     - 4
-   * - single
+     - 0
+     - 0
+   * - quarter
+     - primary
+     - 0.020
+     - 0.020
+     - 3
+     - 3
+   * - single, quarter
      - secondary, tertiary
      - 0
      - 0
      - 0
      - 0
 
-The flat channel is right from the first symbol. With the slope, the seeds are
-46 to 86 degrees off on the secondary carriers and 95 to 136 degrees off on the
-primary ones, so the first symbol's decisions fall on the wrong axes and the
-update follows them. Because a square grid looks the same after a quarter turn,
-the carriers turned near 90 degrees settle one quadrant off, and the rest keep
-slipping with smaller but still large LLRs. The tertiary carriers, turned at
-most 42 degrees, acquire. The worst carrier, -57 of the slope case and +60 of
-the single case alike, has every decision of the last five symbols wrong, 13
-of its 30 bits wrong with a median wrong LLR of 24, and noise code 0, as on the
-flat channel. Nothing in its beats tells the deinterleaver that they are
-wrong.
+Before the acquisition, the seeds of the slope case stood 46 to 136 degrees
+off and every primary decision was wrong. Acquired outward from the pilots,
+the slope case is right from its first symbol. In the two single-carrier
+cases the turned carrier is the only wrong one (4 of 200). At 100 degrees it
+settles one quadrant off, 10 degrees from its nearest grid, so its error
+power keeps its noise code at 103 to 150 against at most 63 on the flat
+channel, and the median of its wrong LLRs is at most 2. The CSI marks it. At
+90 degrees the grid fits the turned carrier exactly, its noise code stays at
+12 to 39, its wrong LLRs have a median of 6 to 17, and three of the four
+count as locked. No estimate drawn from the neighbours can tell that case
+apart from a carrier that carries other data, so the specification's channel
+bounds leave it out.
 
-The study exits with 1 when any carrier is locked wrong, so it fails at
-present. It stays listed as the miss ``study-acquisition`` in
-``tests/known_misses`` until the first symbol acquires a turned channel.
+The study exits with 1 when any carrier is locked wrong, so it fails on the
+quarter case, and it stays listed as the miss ``study-acquisition`` in
+``tests/known_misses``. The bounds in the signal-processing section were
+found with the same study and other turns: every decision is right at a slope
+of 3 degrees per carrier and two thirds of the primary ones are wrong at 3.5
+degrees, and a carrier turned alone by 10 degrees acquires while one at 15
+degrees keeps some decisions wrong after 20 symbols.
+
+Acquisition test plan
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``make model`` regenerates every case with acquisition on each channel's
+  first symbol, so every bench run compares the RTL's acquisition with the
+  model's beat for beat. Blanked first symbols (``small``, ``impulses`` and
+  some of ``workload``) take the pilot seeds, unblanked ones (``revisit``,
+  ``tags``, ``queue``, ``tracking`` and the rest of ``workload``) the full
+  chains.
+* The pass unit test checks every estimate word after its run, the seeds
+  included. Its first symbols have group shifts from 0 to 3, spectra of
+  random level, a pilot at full scale (``m`` of -5), blanked and unblanked
+  windows, and one channel whose groups are sent 4 times stronger than
+  ``GROUP_SHIFT`` claims, so that its seeds reach the 12-bit limits. A
+  dropped first symbol must touch no memory. A first-symbol pass 0 may take
+  312 cycles more than another pass.
+* The unit test's self-check shows that a slope step of ``2**-8`` in place of
+  ``2**-7``, an acquisition on a dropped symbol, and an acquisition limit of
+  250 cycles each fail.
+* ``make model-study`` runs the acquisition study above, which must show no
+  locked carrier on the flat, slope and single cases, and the precision study
+  below down to 55 dB.
+* ``FIGURE symbol_cycles`` in the workload run, whose 24 symbols are all first
+  symbols, must stay at or under 16,500.
 
 Tertiary estimate precision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``model/study_precision.py`` measures how closely the 12-bit estimates hold
-the weakest tertiary carriers, whose scale the analog carrier sets through the
-block exponent. The analog carrier is held at 6,148 LSB in the time domain,
-the generator's level, and the other levels are set against it: the analog
-carrier 20, 30 or 40 dB above a primary carrier and a tertiary carrier 40, 45
-or 50 dB below the analog carrier. ``eH`` is 7 in every row. The pilot stands
-half a step off a power of two over the tertiary level, so that every tertiary
-seed starts 41% high, the worst that ``GROUP_SHIFT`` leaves. Each row runs four
-channels for 20 symbols from ``rst_n`` with two iterations and no blanking, and
-compares the 50 tertiary estimates with the true channel at the estimates'
-scale.
+the weakest tertiary carriers when the analog carrier sets the block
+exponent. The analog carrier is held at 6,148 LSB in the time domain, the
+generator's level, and the other levels are set against it: the analog
+carrier 20, 30 or 40 dB above a primary carrier and a tertiary carrier 40, 45,
+50 or 55 dB below the analog carrier. ``eH`` is 7 in every row, and the table
+gives ``eD``. The pilot stands half a step off a power of two over the
+tertiary level, so that the tertiary estimates start from a level 41% high,
+the worst that ``GROUP_SHIFT`` leaves. Each row runs four channels for 20
+symbols from ``rst_n`` with two iterations and no blanking, and compares the
+50 tertiary estimates with the true channel at the estimates' scale.
 
 A row passes when:
 
@@ -517,28 +539,28 @@ without audio leaves out carriers 2..8, which the generator's audio disturbs.
    :header-rows: 1
 
    * - analog above primary (dB)
-     - tertiary below analog (dB)
-     - median estimate (LSB)
+     - ``eD``
+     - median estimate (LSB), 40, 45, 50, 55 dB below
      - rms error
      - rms error without audio
      - worst estimate
    * - 20
-     - 40, 45, 50
-     - 82.5, 49.2, 26.9
-     - 4.5, 5.3, 7.7%
-     - 3.3, 4.8, 8.0%
-     - 15%
+     - 9 or 10
+     - 674, 563, 642, 501
+     - 3.6, 3.3, 3.3, 4.7%
+     - 1.3, 1.6, 2.2, 3.9%
+     - 16%
    * - 30
-     - 40, 45, 50
-     - 92.8, 52.4, 30.7
-     - 4.4, 5.3, 7.2%
-     - 3.4, 4.9, 7.2%
-     - 18%
+     - 7 or 8
+     - 722, 426, 464, 540
+     - 3.4, 3.2, 3.7, 4.6%
+     - 1.3, 1.7, 2.2, 3.3%
+     - 15%
    * - 40
-     - 40, 45, 50
-     - 82.2, 47.5, 31.4
-     - 4.8, 5.0, 7.4%
-     - 3.3, 4.4, 7.3%
+     - 6 or 7
+     - 651, 557, 480, 518
+     - 3.9, 3.6, 4.0, 4.9%
+     - 1.4, 1.8, 2.1, 3.5%
      - 16%
 
 With the noise raised to a tertiary pair SNR of 8 dB (analog carrier 30 dB
@@ -553,33 +575,37 @@ only the decision bar applies there.
      - decision errors
      - with the true channel
    * - 40
-     - 16.1%
-     - 0.0140
+     - 15.9%
+     - 0.0180
      - 0.0125
    * - 45
-     - 14.8%
-     - 0.0140
+     - 14.9%
+     - 0.0165
      - 0.0140
    * - 50
-     - 15.8%
-     - 0.0140
+     - 15.2%
+     - 0.0150
      - 0.0120
+   * - 55
+     - 13.8%
+     - 0.0170
+     - 0.0130
 
-Every row passes. The error is a few LSB whatever the level, so it grows as
-the estimate shrinks, from 3% at 40 dB to 7 to 8% at 50 dB. The update's step
-of ``2**-4`` rounds the correction for an error under about 4 LSB to zero
-unless noise carries it over, so the last part of the convergence from the
-seed is slow. It does not stop there: with
-``--symbols 80`` the error at 50 dB falls to 5%. The margin is small, since
-with ``--below-analog 55 60`` every row misses at 11 to 18% after 20 symbols.
-The analog carrier's level against the primary carriers hardly matters,
-because the analog carrier alone sets the exponent. The bar was seen to fail
-with ``--symbols 2``, where the errors are 17 to 33% and the study exits with
-1.
+Every row passes. The tertiary estimates now stand at 400 to 750 LSB in every
+row, against 27 to 93 LSB when the analog carrier set their scale, so the
+update's rounding no longer slows the last part of the convergence. Before,
+the 55 dB rows missed at 11 to 18% after 20 symbols. The rest of the error
+comes from the generator's audio on carriers 2..8, which the column without
+it leaves out. At 8 dB the decisions come closer to the bar than before
+(0.018 against 0.021 at 40 dB, 0.014 before), because the acquisition decides
+each carrier of a pair alone, 3 dB worse than the pair, and a few wrong
+decisions move the seeds of the first symbol. The bar was seen to fail with
+``--symbols 2``.
 
-Both studies, with the one on the blanked analog carrier, run with ``make
-model-study``, which writes their output to ``build/model_study/`` and fails
-if any of them fails. The tables above are from the run of 2026-12-24.
+The three studies run with ``make model-study``, which writes their output to
+``build/model_study/`` and fails if any of them fails, at present on the
+acquisition study's quarter case. The tables above are from the run of
+2026-12-25.
 
 Top-level testbench
 -------------------
@@ -862,6 +888,9 @@ of the RTL, or with the bound of the check itself moved.
    * - beat comparison in the new cases
      - the limit of ``Q`` removed, bit 6 of the envelope held at 1 in the threshold compare, channel 1's estimates always taken as unseeded (RTL)
      - ``cases``, ``revisit``
+   * - beat comparison on acquired first symbols
+     - the acquisition's seed power formed from 23-bit signed squares, which turns negative for a component of -2048 (RTL)
+     - ``revisit``
 
 What the bench leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -928,3 +957,27 @@ input.
 The functional constraints set no clock-path slew limit, so there is no
 clock-slew script. The sign-off command judges clock-pin slew at the typical
 corner.
+
+Surviving mutants of the acquisition change
+-------------------------------------------
+
+The mutation run of the sign-off command in CI (26 of 30 general mutants
+caught) leaves four survivors. Three of them can change the ports and still
+need a directed test:
+
+* a bit of the slope's saturation compare in ``amdem_acquisition.sv`` (the
+  corrected slope never saturates in any bench case, so the branches where
+  the slope or both level and slope saturate are not reached)
+* ``pass_index_zero`` held at 0 on a job move in ``amdem_engine.sv``
+* the canceller's ``analog_left`` held at 1, which shows only when a later
+  symbol's last pass has an exponent under the analog carrier's and the next
+  symbol has blanked samples
+
+The fourth, the reset of the pass's lane valid bits, is explained under
+Faults that cannot be seen at the pins.
+
+The carry-save threshold tests and the parallel saturation cases of the
+acquisition's stages 3 and 4 were compared with the plain formulas on 3
+million random inputs, with saturations and exact threshold hits among
+them, by a script that is not kept in the repository. The bench and the
+pass unit test are the checks that remain.

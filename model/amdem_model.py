@@ -64,6 +64,7 @@ BEAT_ORDER = (
 )
 
 STEP_SIZE = {PRIMARY: 8, SECONDARY: 6, TERTIARY: 4, REFERENCE: 3, ANALOG: 3}
+ANALOG_FRACTION = 4  # bits of the bin 0 estimate below its exponent's unit
 LLRS_PER_AXIS = {PRIMARY: 3, SECONDARY: 2, TERTIARY: 1}
 
 
@@ -261,24 +262,34 @@ RECIPROCAL = [int(math.floor(2048 / (16 + f) + 0.5)) for f in range(16)]
 
 # ESTIMATE MEMORY
 class Estimates:
-    """One channel's estimate words, held per bin (bin 0, and +k/-k of words 1..81)."""
+    """One channel's estimate words, held per bin (bin 0, and +k/-k of words 1..81).
+
+    Bin 0 holds 20-bit components with ANALOG_FRACTION bits below the unit of eH.
+    """
 
     def __init__(self):
         self.valid = False
-        self.exponent = 0
+        self.exponent = 0  # eH, bin 0 and the rebuild input
+        self.data_exponent = 0  # eD, every other carrier
         self.h_re = np.zeros(N, dtype=np.int64)
         self.h_im = np.zeros(N, dtype=np.int64)
         self.noise = np.zeros(N, dtype=np.int64)
 
     def words(self):
         """Packed view of the 82 words: bin 0 then (Hp, Hm, Np, Nm) for j = 1..81."""
-        words = [(int(self.h_re[0]), int(self.h_im[0]), int(self.noise[0]), self.exponent)]
+        words = [(int(self.h_re[0]), int(self.h_im[0]), int(self.noise[0]), self.exponent, self.data_exponent)]
         for j in range(1, 82):
             plus = bin_of(j)
             minus = bin_of(-j)
             words.append((int(self.h_re[plus]), int(self.h_im[plus]), int(self.h_re[minus]),
                           int(self.h_im[minus]), int(self.noise[plus]), int(self.noise[minus])))
         return words
+
+    def carrier(self, b):
+        """The estimate that bin b is equalized and rebuilt with."""
+        if b == 0:
+            return int(self.h_re[0]) >> ANALOG_FRACTION, int(self.h_im[0]) >> ANALOG_FRACTION
+        return int(self.h_re[b]), int(self.h_im[b])
 
 
 class Settings:
@@ -368,16 +379,17 @@ def run_pass(ya_re, ya_im, estimates, settings, blanked, last):
     return decision, beats
 
 
-def rebuild_input(decision, estimates, include_bin0=True):
+def rebuild_input(decision, estimates, group_shift, include_bin0=True):
+    """Decisions times estimates, each carrier moved from its own exponent to eH."""
+    exponents = bin_exponents(estimates, group_shift)
     v = np.zeros((2, N), dtype=np.int64)
     for b, (dr, di) in decision.items():
         if b == 0 and not include_bin0:
             continue
-        hr = int(estimates.h_re[b])
-        hi = int(estimates.h_im[b])
-        v[0, b] = dr * hr - di * hi
-        v[1, b] = dr * hi + di * hr
-    assert np.all(np.abs(v) <= 32767) and np.all(v >= -32768), "rebuild input exceeds 16 bits"
+        hr, hi = estimates.carrier(b)
+        assert abs(dr * hr - di * hi) <= 32767 and abs(dr * hi + di * hr) <= 32767, "rebuild product exceeds 16 bits"
+        v[0, b] = align(dr * hr - di * hi, int(exponents[b]), estimates.exponent)
+        v[1, b] = align(dr * hi + di * hr, int(exponents[b]), estimates.exponent)
     return v
 
 
@@ -385,8 +397,7 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
     for b, (dr, di) in decision.items():
         k = b if b < 128 else b - N
         group = carrier_group(k)
-        hr = int(estimates.h_re[b])
-        hi = int(estimates.h_im[b])
+        hr, hi = estimates.carrier(b)
         er = int(ya_re[b]) - (dr * hr - di * hi)
         ei = int(ya_im[b]) - (dr * hi + di * hr)
         err = min((er * er + ei * ei) >> 6, (1 << 20) - 1)
@@ -396,36 +407,26 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
             n = noise_decode(int(estimates.noise[b]))
             n = n + ((err - n) >> 3)
             estimates.noise[b] = noise_encode(n)
-        width = 16 if b == 0 else 12
         mu = STEP_SIZE[group]
-        estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), width)
-        estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), width)
+        if b == 0:
+            estimates.h_re[0] = sat(int(estimates.h_re[0]) + rnd((er * dr + ei * di) << ANALOG_FRACTION, mu), 20)
+            estimates.h_im[0] = sat(int(estimates.h_im[0]) + rnd((ei * dr - er * di) << ANALOG_FRACTION, mu), 20)
+        else:
+            estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
+            estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
 
 
-def seed_estimates(s_re, s_im, exponent, estimates, group_shift, trace=None):
-    estimates.exponent = exponent
-    estimates.h_re[:] = 0
-    estimates.h_im[:] = 0
-    estimates.h_re[0] = int(s_re[0])
-    estimates.h_im[0] = int(s_im[0])
-    plus = bin_of(1)
-    minus = bin_of(-1)
-    seeds = {plus: (int(s_re[plus]), int(s_im[plus])), minus: (-int(s_re[minus]), -int(s_im[minus]))}
-    for b, (re, im) in seeds.items():
-        estimates.h_re[b] = sat(re, 12)
-        estimates.h_im[b] = sat(im, 12)
-        if trace is not None and (sat(re, 12) != re or sat(im, 12) != im):
-            trace["seed_saturated"] = trace.get("seed_saturated", 0) + 1
-    for k in USED_CARRIERS:
-        group = carrier_group(k)
-        if group in (ANALOG, REFERENCE):
-            continue
-        pilot = plus if k > 0 else minus
-        shift = group_shift_of(group, group_shift)
-        estimates.h_re[bin_of(k)] = estimates.h_re[pilot] >> shift
-        estimates.h_im[bin_of(k)] = estimates.h_im[pilot] >> shift
-    for k in USED_CARRIERS:
-        estimates.noise[bin_of(k)] = noise_encode(64)
+def carrier_shift(b, group_shift):
+    k = b if b < N // 2 else b - N
+    return group_shift_of(carrier_group(k), group_shift)
+
+
+def bin_exponents(estimates, group_shift):
+    """Exponent of every bin's estimate: eH on bin 0, eD less the group's shift elsewhere."""
+    exponents = np.array([estimates.data_exponent - carrier_shift(b, group_shift) for b in range(N)],
+                         dtype=np.int64)
+    exponents[0] = estimates.exponent
+    return exponents
 
 
 def align(y, ey, eh):
@@ -433,6 +434,80 @@ def align(y, ey, eh):
     if d >= 0:
         return sat(y << d, 16)
     return rnd(y, -d)
+
+
+def align_bins(y, ey, exponents):
+    aligned = np.empty_like(y)
+    for eh in set(int(e) for e in exponents):
+        chosen = exponents == eh
+        aligned[:, chosen] = align(y[:, chosen], ey, eh)
+    return aligned
+
+
+def data_shift(s_re, s_im):
+    """m of eD = eS - m: brings the larger pilot's largest component to 512..1024."""
+    peak = max(abs(int(s_re[1])), abs(int(s_im[1])), abs(int(s_re[N - 1])), abs(int(s_im[N - 1])))
+    return 9 - (max(peak, 1).bit_length() - 1)
+
+
+# Outward order of acquisition: carrier and its distance from the carrier acquired before it.
+ACQUISITION_ORDER = ([(k, 1) for k in TERTIARY_CARRIERS] + [(28, 2)] + [(k, 1) for k in SECONDARY_CARRIERS[1:]]
+                     + [(57, 5)] + [(k, 1) for k in PRIMARY_HIGH[1:]])
+ACQUISITION_STEP = {TERTIARY: 5, SECONDARY: 6, PRIMARY: 8}
+ACQUISITION_SLOPE = {TERTIARY: 7, SECONDARY: 7, PRIMARY: 9}
+
+
+def acquire(s_re, s_im, level, slope, step, group, follow=True):
+    """One carrier: returns its seed from the level and slope, then the corrected level and slope."""
+    p = [sat(level[c] + step * slope[c], 16) for c in range(2)]
+    hr, hi = sat(p[0], 12), sat(p[1], 12)
+    q = hr * hr + hi * hi
+    dr = axis_decision(s_re * hr + s_im * hi, q, group)
+    di = axis_decision(s_im * hr - s_re * hi, q, group)
+    energy = dr * dr + di * di
+    xr = s_re * dr + s_im * di - energy * hr
+    xi = s_im * dr - s_re * di - energy * hi
+    if not follow:
+        return (hr, hi), (dr, di), p, slope
+    shift = ACQUISITION_STEP[group]
+    level = [sat(p[0] + rnd(xr, shift), 16), sat(p[1] + rnd(xi, shift), 16)]
+    slope = [sat(slope[0] + rnd(xr, ACQUISITION_SLOPE[group]), 16),
+             sat(slope[1] + rnd(xi, ACQUISITION_SLOPE[group]), 16)]
+    return (hr, hi), (dr, di), level, slope
+
+
+def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trace=None):
+    estimates.exponent = exponent
+    estimates.data_exponent = exponent - data_shift(s_re, s_im)
+    estimates.h_re[:] = 0
+    estimates.h_im[:] = 0
+    estimates.h_re[0] = int(s_re[0]) << ANALOG_FRACTION
+    estimates.h_im[0] = int(s_im[0]) << ANALOG_FRACTION
+    aligned = align_bins(np.array([s_re, s_im], dtype=np.int64), exponent, bin_exponents(estimates, group_shift))
+    plus = bin_of(1)
+    minus = bin_of(-1)
+    seeds = {plus: (int(aligned[0, plus]), int(aligned[1, plus])),
+             minus: (-int(aligned[0, minus]), -int(aligned[1, minus]))}
+    for b, (re, im) in seeds.items():
+        estimates.h_re[b] = sat(re, 12)
+        estimates.h_im[b] = sat(im, 12)
+        if trace is not None and (sat(re, 12) != re or sat(im, 12) != im):
+            trace["seed_saturated"] = trace.get("seed_saturated", 0) + 1
+
+    # acquisition outward from the pilots
+    chains = {1: ([int(estimates.h_re[plus]), int(estimates.h_im[plus])], [0, 0]),
+              -1: ([int(estimates.h_re[minus]), int(estimates.h_im[minus])], [0, 0])}
+    for k, step in ACQUISITION_ORDER:
+        group = carrier_group(k)
+        for side in (1, -1):
+            b = bin_of(side * k)
+            level, slope = chains[side]
+            seed, _, level, slope = acquire(int(aligned[0, b]), int(aligned[1, b]), level, slope, step, group,
+                                            blanked == 0)
+            chains[side] = (level, slope)
+            estimates.h_re[b], estimates.h_im[b] = seed
+    for k in USED_CARRIERS:
+        estimates.noise[bin_of(k)] = noise_encode(64)
 
 
 # ONE CHANNEL-SYMBOL
@@ -446,9 +521,10 @@ def demodulate(window, window_mask, blanked, estimates, settings, include_bin0=T
     if trace is not None:
         trace.update(points=points, spectrum=spectrum)
     if first:
-        seed_estimates(spectrum[0], spectrum[1], es, estimates, settings.group_shift, trace)
+        seed_estimates(spectrum[0], spectrum[1], es, estimates, settings.group_shift, blanked, trace)
     eh = estimates.exponent
-    assert -32 <= eh <= 31, "estimate exponent exceeds 6 bits"
+    assert -32 <= eh <= 31 and -32 <= estimates.data_exponent <= 31, "estimate exponent exceeds 6 bits"
+    exponents = bin_exponents(estimates, settings.group_shift)
 
     passes = settings.iterations + 1
     y = spectrum
@@ -466,7 +542,7 @@ def demodulate(window, window_mask, blanked, estimates, settings, include_bin0=T
             y[0] = rnd(spectrum[0], ey - es) + rnd(rebuilt[0], ey - er)
             y[1] = rnd(spectrum[1], ey - es) + rnd(rebuilt[1], ey - er)
             assert np.all(np.abs(y) <= 32767) and np.all(y >= -32768), "combined spectrum exceeds 16 bits"
-        ya = align(y, ey, eh)
+        ya = align_bins(y, ey, exponents)
         last = p == passes - 1
         decision, pass_beats = run_pass(ya[0], ya[1], estimates, settings, blanked, last)
         if trace is not None:
@@ -479,7 +555,7 @@ def demodulate(window, window_mask, blanked, estimates, settings, include_bin0=T
             update_estimates(ya[0], ya[1], decision, estimates, first)
             estimates.valid = True
         else:
-            rebuild = rebuild_input(decision, estimates, include_bin0)
+            rebuild = rebuild_input(decision, estimates, settings.group_shift, include_bin0)
             if trace is not None:
                 record["rebuild"] = rebuild
     return beats

@@ -109,16 +109,20 @@ def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True):
 
 
 def true_estimates(channel, window, mask, negate=False):
-    """Estimates equal to the channel in the exponent of the symbol's first transform."""
+    """Estimates equal to the channel, at the exponents that seeding would give the symbol."""
     points, peak = model.load_window(window, mask)
-    _, exponent, _ = model.fft_forward_dit(points, peak)
+    spectrum, exponent, _ = model.fft_forward_dit(points, peak)
     estimates = model.Estimates()
     estimates.valid = True
     estimates.exponent = exponent
+    estimates.data_exponent = exponent - model.data_shift(spectrum[0], spectrum[1])
+    exponents = model.bin_exponents(estimates, channel.group_shift)
     for k in model.USED_CARRIERS:
         group = model.carrier_group(k)
         unit = channel.analog() if group == model.ANALOG else channel.group_unit(group)
-        h = unit * channel.response(k) * 256 / 2 ** exponent * (-1 if negate else 1)
+        h = unit * channel.response(k) * 256 / 2.0 ** exponents[model.bin_of(k)] * (-1 if negate else 1)
+        if k == 0:
+            h = h * 2 ** model.ANALOG_FRACTION
         estimates.h_re[model.bin_of(k)] = int(round(h.real))
         estimates.h_im[model.bin_of(k)] = int(round(h.imag))
         estimates.noise[model.bin_of(k)] = model.noise_encode(16)
@@ -328,7 +332,7 @@ def case_workload(rng):
         symbols[channel] = [first]
         sequences[channel] = symbol_entries(first) + symbol_entries(following)[:1]
     stream = with_constant_gap(round_robin(sequences), 1)
-    return Case("workload", registers_for(6, 32, 4, 11, group_shift), stream, symbols,
+    return Case("workload", registers_for(6, 32, 10, 12, group_shift), stream, symbols,
                 "24 channels, one symbol each and the start of the next, full rate")
 
 
@@ -363,14 +367,14 @@ def case_tracking(rng):
     for gap in range(1, 256):
         stream = with_constant_gap(entries, gap)
         try:
-            block, jobs, _, _ = simulate(Case("tracking", registers_for(2, 32, 4, 13, group_shift), stream, symbols, ""))
+            block, jobs, _, _ = simulate(Case("tracking", registers_for(2, 32, 10, 13, group_shift), stream, symbols, ""))
             check_schedule(stream, block, jobs, 2)
             break
         except AssertionError:
             continue
     else:
         raise AssertionError("no pacing keeps the tracking rings intact")
-    return Case("tracking", registers_for(2, 32, 4, 13, group_shift), stream, symbols,
+    return Case("tracking", registers_for(2, 32, 10, 13, group_shift), stream, symbols,
                 "2 channels, 3 symbols each, level x%.2f from symbol 2 (base %s), %d idle cycles between samples" % (
                     step, "/".join("%.3f" % levels[c] for c in channels), gap))
 
@@ -386,7 +390,7 @@ def case_impulses(rng):
         symbols[channel] = [symbol]
         sequences[channel] = symbol_entries(symbol)
     stream = with_constant_gap(round_robin(sequences), 1)
-    return Case("impulses", registers_for(3, 24, 4, 11, group_shift), stream, symbols,
+    return Case("impulses", registers_for(3, 24, 10, 12, group_shift), stream, symbols,
                 "3 channels, one symbol each, four bursts of up to four samples")
 
 
@@ -417,7 +421,7 @@ def case_tags(rng):
                     entries.append((bool(rng.integers(0, 2)), tag, int(rng.integers(-32768, 32768)),
                                     int(rng.integers(-32768, 32768))))
     stream = with_gaps(entries, 12, 12)
-    return Case("tags", registers_for(1, 0, 3, 12, group_shift), stream, symbols,
+    return Case("tags", registers_for(1, 0, 9, 13, group_shift), stream, symbols,
                 "2 channels, one symbol each, tags 24..31 mixed in, blanking off with one impulse")
 
 
@@ -434,7 +438,7 @@ def case_early_start(rng):
     entries += symbol_entries(symbol)
     entries += [(False, i, q) for i, q in trailing.samples[:20]]
     stream = with_constant_gap([(start, channel, i, q) for start, i, q in entries], 1)
-    return Case("early_start", registers_for(1, 32, 4, 12, group_shift), stream, {channel: [symbol]},
+    return Case("early_start", registers_for(1, 32, 10, 13, group_shift), stream, {channel: [symbol]},
                 "channel 23: 6 samples before its first start, 100 abandoned, a full symbol, 20 trailing")
 
 
@@ -449,7 +453,7 @@ def case_burst(rng):
         symbols[channel] = [symbol]
         sequences[channel] = symbol_entries(symbol)
     stream = with_gaps(round_robin(sequences), 24, 24)
-    return Case("burst", registers_for(0, 32, 5, 10, group_shift), stream, symbols,
+    return Case("burst", registers_for(0, 32, 11, 11, group_shift), stream, symbols,
                 "24 channels, one symbol each, 24 samples on consecutive cycles then 24 idle")
 
 
@@ -460,7 +464,7 @@ def case_small(rng):
     symbol = synth_symbol(rng, link, impulses=[(120, 2)])
     entries = [(start, channel, i, q) for start, i, q in symbol_entries(symbol)]
     stream = with_gaps(entries, 24, 24)
-    return Case("small", registers_for(1, 32, 4, 12, group_shift), stream, {channel: [symbol]},
+    return Case("small", registers_for(1, 32, 10, 13, group_shift), stream, {channel: [symbol]},
                 "channel 5, one symbol, bursts of 24 samples of the one channel")
 
 
@@ -518,7 +522,7 @@ def case_revisit(rng):
             chosen.add(index)
     stream, placed = near_threshold(stream, chosen, blank_mult)
     assert placed >= 10, "too few samples could be placed under the threshold"
-    return Case("revisit", registers_for(0, blank_mult, 4, 11, group_shift), stream, symbols,
+    return Case("revisit", registers_for(0, blank_mult, 10, 12, group_shift), stream, symbols,
                 "24 channels, two symbols each by ring, %d samples just under the threshold, one sample every 5 cycles" % placed)
 
 
@@ -533,14 +537,14 @@ def case_deadline(rng):
     entries = round_robin({first_channel: symbol_entries(first), second_channel: symbol_entries(second)})
     stream = with_constant_gap(entries, 1)
     stream += [(20, int(start), first_channel, i, q) for start, i, q in symbol_entries(later)]
-    return Case("deadline", registers_for(1, 32, 4, 12, group_shift), stream,
+    return Case("deadline", registers_for(1, 32, 10, 13, group_shift), stream,
                 {first_channel: [first, later], second_channel: [second]},
                 "channels 3 and 17 complete together, then channel 3 again with 20 idle cycles between samples")
 
 
 def case_overscaled(rng):
-    # The signal keeps the groups 16 and 32 times under the pilot while GROUP_SHIFT is 0, so every data
-    # estimate is seeded at the pilot's size and Q passes its 18-bit limit.
+    # The signal keeps the groups 16 and 32 times under the pilot while GROUP_SHIFT claims 256 times, so
+    # every data estimate is held 8 to 16 times too large, saturates at 12 bits, and Q passes its 18-bit limit.
     channels = [6, 19]
     sequences = {}
     symbols = {}
@@ -550,8 +554,8 @@ def case_overscaled(rng):
         symbols[channel] = [symbol]
         sequences[channel] = symbol_entries(symbol)
     stream = with_constant_gap(round_robin(sequences), 1)
-    return Case("overscaled", registers_for(0, 32, 2, 16, 0x000), stream, symbols,
-                "2 channels, one symbol each, groups sent with 0x454 and demodulated with GROUP_SHIFT 0")
+    return Case("overscaled", registers_for(0, 32, 2, 16, 0x888), stream, symbols,
+                "2 channels, one symbol each, groups sent with 0x454 and demodulated with GROUP_SHIFT 0x888")
 
 
 def case_queue(rng):
@@ -566,7 +570,7 @@ def case_queue(rng):
     entries = round_robin({channel: symbol_entries(symbols[channel][0]) for channel in range(24)})
     entries += round_robin({channel: symbol_entries(symbols[channel][1]) for channel in range(10)})
     stream = with_constant_gap(entries, 1)
-    return Case("queue", registers_for(0, 32, 4, 11, group_shift), stream, symbols,
+    return Case("queue", registers_for(0, 32, 10, 12, group_shift), stream, symbols,
                 "24 channels, one symbol each, then channels 0..9 again, full rate", strict=False)
 
 

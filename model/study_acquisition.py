@@ -10,10 +10,12 @@ import amdem_model as model  # noqa: E402
 import make_cases  # noqa: E402
 
 GROUP_SHIFT = 0x454
+Z_SHIFT = 10
 GROUPS = [model.PRIMARY, model.SECONDARY, model.TERTIARY]
 TURN = math.radians(100.0)
+QUARTER = math.radians(90.0)
 TURNED_CARRIER = 60
-CASES = ["flat", "slope", "single"]
+CASES = ["flat", "slope", "single", "quarter"]
 LAST = 5
 
 
@@ -32,6 +34,8 @@ class Channel(make_cases.ChannelModel):
             phase = phase + TURN * k / (TURNED_CARRIER - 1)
         if self.kind == "single":
             phase = phase + np.where(k == TURNED_CARRIER, TURN, 0.0)
+        if self.kind == "quarter":
+            phase = phase + np.where(k == TURNED_CARRIER, QUARTER, 0.0)
         return self.gain * np.exp(1j * phase)
 
 
@@ -56,7 +60,7 @@ def run_channel(kind, symbols, iterations, llr_shift, seed):
     rng = np.random.default_rng(seed)
     channel = Channel(rng, kind)
     estimates = model.Estimates()
-    settings = model.Settings(iterations, 4, llr_shift, GROUP_SHIFT)
+    settings = model.Settings(iterations, Z_SHIFT, llr_shift, GROUP_SHIFT)
     mask = np.zeros(model.N, dtype=bool)
     history = []
     for _ in range(symbols):
@@ -114,8 +118,8 @@ def main(argv=None):
 
     print("Acquisition from rst_n, %d channels of %d symbols per case, %d iterations, no blanking," % (
         args.channels, args.symbols, args.iterations))
-    print("GROUP_SHIFT 0x%03X, Z_SHIFT 4, LLR_SHIFT %d. A carrier is locked wrong when every decision of" % (
-        GROUP_SHIFT, args.llr_shift))
+    print("GROUP_SHIFT 0x%03X, Z_SHIFT %d, LLR_SHIFT %d. A carrier is locked wrong when every decision of" % (
+        GROUP_SHIFT, Z_SHIFT, args.llr_shift))
     print("the last %d symbols is wrong and the median size of its wrong LLRs is at least half the median" % LAST)
     print("LLR size of its group on the flat channel (primary %.1f, secondary %.1f, tertiary %.1f). Low noise" % tuple(
         healthy[g] for g in GROUPS))

@@ -22,7 +22,7 @@ def trial(rng, blanked, iterations):
                        [q for i, q in symbol.samples[model.PREFIX:]]], dtype=np.int64)
     mask = np.zeros(model.N, dtype=bool)
     mask[rng.choice(model.N, blanked, replace=False)] = True
-    settings = model.Settings(iterations, 4, 12, 0x454)
+    settings = model.Settings(iterations, 10, 12, 0x454)
 
     # estimates equal to the channel, so only the leakage is left to cause errors
     errors = {}

@@ -12,11 +12,12 @@ import make_cases  # noqa: E402
 # the generator's analog carrier at 30 dB over 30-LSB primary units, held there as by the front end's gain control
 ANALOG_LEVEL = 10 ** (30.0 / 20) * math.sqrt(42) * 30.0
 ANALOG_ABOVE_PRIMARY = [20, 30, 40]
-TERTIARY_BELOW_ANALOG = [40, 45, 50]
+TERTIARY_BELOW_ANALOG = [40, 45, 50, 55]
 ERROR_BAR = 0.10
 DECISION_RATIO = 1.5
 DECISION_MARGIN = 0.002
 PAIR_SNR = 8
+Z_SHIFT = 10
 SEED_RATIO = math.sqrt(2)
 AUDIO_TOP = 8
 TERTIARY_SIGNED = [sign * k for k in model.TERTIARY_CARRIERS for sign in (1, -1)]
@@ -73,7 +74,7 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
         channel = Channel(rng, above_primary, below_analog)
         group_shift = channel.group_shift
         estimates = model.Estimates()
-        settings = model.Settings(iterations, 4, 12, channel.group_shift)
+        settings = model.Settings(iterations, Z_SHIFT, 12, channel.group_shift)
         mask = np.zeros(model.N, dtype=bool)
         extra = 0.0
         if pair_snr is not None:
@@ -89,9 +90,10 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
             trace = {}
             model.demodulate(window, mask, 0, estimates, settings, trace=trace)
             if truth is None:
-                exponents.add(estimates.exponent)
+                exponents.add(estimates.data_exponent)
                 carriers = np.array([b if b < 128 else b - model.N for b in range(model.N)])
-                truth = channel.tertiary_unit * channel.response(carriers) * 256 / 2 ** estimates.exponent
+                scale = 2 ** (model.group_shift_of(model.TERTIARY, channel.group_shift) - estimates.data_exponent)
+                truth = channel.tertiary_unit * channel.response(carriers) * 256 * scale
             final = trace["passes"][-1]["decision"]
             ya = trace["passes"][-1]["aligned"]
             for k in model.TERTIARY_CARRIERS:
@@ -118,7 +120,7 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
 
 def print_rows(rows, args, pair_snr, estimate_bar):
     print("%6s %6s %6s %4s %8s %8s %8s %8s %8s %8s  %s" % (
-        "analog", "tert.", "shift", "eH", "|H| LSB", "rms err", "no audio", "worst", "dec.err", "ideal", "verdict"))
+        "analog", "tert.", "shift", "eD", "|H| LSB", "rms err", "no audio", "worst", "dec.err", "ideal", "verdict"))
     misses = 0
     for above_primary, below_analog in rows:
         row = run_point(above_primary, below_analog, args.channels, args.symbols, args.iterations,
@@ -145,8 +147,8 @@ def main(argv=None):
 
     print("Tertiary estimates after %d symbols from rst_n, %d channels per row, %d iterations, no blanking," % (
         args.symbols, args.channels, args.iterations))
-    print("analog carrier %.0f LSB in the time domain, Z_SHIFT 4, tertiary seeds %.0f%% high, audio on" % (
-        ANALOG_LEVEL, 100 * (SEED_RATIO - 1)))
+    print("analog carrier %.0f LSB in the time domain, Z_SHIFT %d, tertiary seeds %.0f%% high, audio on" % (
+        ANALOG_LEVEL, Z_SHIFT, 100 * (SEED_RATIO - 1)))
     print("carriers 2..%d. Errors are against the true channel, and the ideal decisions use the true" % AUDIO_TOP)
     print("channel on the same aligned spectrum. Decisions pass at most %.1f times the ideal rate plus %.3f." % (
         DECISION_RATIO, DECISION_MARGIN))

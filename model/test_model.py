@@ -256,7 +256,7 @@ def check_clean_symbol(negate=False):
     failures = []
     for seed in range(4):
         for iterations in (0, 2):
-            settings = model.Settings(iterations, 4, 12, 0x454)
+            settings = model.Settings(iterations, 10, 12, 0x454)
 
             channel, symbol, window, mask = clean_symbol(seed, flat=False)
             estimates = make_cases.true_estimates(channel, window, mask, negate)
@@ -271,7 +271,7 @@ def check_clean_symbol(negate=False):
         # two blanked samples, cancelled in two iterations
         channel, symbol, window, mask = clean_symbol(seed, flat=False, impulse_positions=(60 + seed, 180))
         estimates = make_cases.true_estimates(channel, window, np.zeros(model.N, dtype=bool), negate)
-        beats = model.demodulate(window, mask, 2, estimates, model.Settings(2, 4, 12, 0x454))
+        beats = model.demodulate(window, mask, 2, estimates, model.Settings(2, 10, 12, 0x454))
         failures += sign_failures(symbol, beats, "blanked")[:5]
     return failures
 

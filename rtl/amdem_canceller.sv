@@ -1,12 +1,21 @@
-// Combines the stored and rebuilt spectra, aligns them to the estimates and writes the rebuild input.
+// Combines the stored and rebuilt spectra, aligns each carrier to its estimate and writes the rebuild input.
 module amdem_canceller (
     input  logic        clk,
     input  logic        index_zero,
-    input  logic        first_symbol,
     input  logic [7:0]  bank_exponent,
+    input  logic [11:0] group_shift,
     input  logic        capture_exponents,
     input  logic [5:0]  stored_exponent,      // eH from the bin 0 estimate word
+    input  logic [5:0]  stored_data_exponent, // eD from the bin 0 estimate word
     output logic [5:0]  estimate_exponent,
+    output logic [5:0]  data_exponent,
+    input  logic        align_analog,         // carrier group at stage 5
+    input  logic        align_reference,
+    input  logic        align_tertiary,
+    input  logic        align_secondary,
+    input  logic        acquiring,            // alignment set by the acquisition
+    input  logic        acquire_left,
+    input  logic [4:0]  acquire_amount,
     input  logic [31:0] stored,               // spectrum store, {imag, real}
     input  logic [31:0] bank,
     output logic [31:0] aligned,              // Ya
@@ -47,26 +56,31 @@ module amdem_canceller (
   // EXPONENTS
   logic signed [11:0] spectrum_exponent;     // eS
   logic signed [11:0] channel_exponent;      // eH
+  logic signed [11:0] carrier_exponent;      // eD
   logic signed [11:0] rebuild_exponent;      // eR
   logic signed [11:0] combined_exponent;     // eY
   logic signed [11:0] difference;
+  logic signed [11:0] data_difference;
+  logic signed [11:0] group_difference [4];   // reference, tertiary, secondary, primary
   logic [4:0]         shift_stored;
   logic [4:0]         shift_rebuild;
+  logic               analog_left;
+  logic [4:0]         analog_amount;
+  logic               group_left [4];
+  logic [4:0]         group_amount [4];
   logic               align_left;
   logic [4:0]         align_amount;
 
   always_ff @(posedge clk) begin
     if (capture_exponents) begin
       spectrum_exponent <= 12'(signed'(bank_exponent));
-      if (first_symbol) begin
-        channel_exponent <= 12'(signed'(bank_exponent));
-      end else begin
-        channel_exponent <= 12'(signed'(stored_exponent));
-      end
+      channel_exponent <= 12'(signed'(stored_exponent));
+      carrier_exponent <= 12'(signed'(stored_data_exponent));
     end
   end
 
   assign estimate_exponent = channel_exponent[5:0];
+  assign data_exponent = carrier_exponent[5:0];
 
   // The inputs are constant for a pass, so this chain settles in the prestep.
   always_ff @(posedge clk) begin
@@ -79,10 +93,43 @@ module amdem_canceller (
       combined_exponent <= spectrum_exponent + 12'sd1;
     end
     difference <= combined_exponent - channel_exponent;
+    data_difference <= combined_exponent - carrier_exponent;
     shift_stored <= index_zero ? 5'd0 : limit_shift(combined_exponent - spectrum_exponent);
     shift_rebuild <= limit_shift(combined_exponent - rebuild_exponent);
-    align_left <= !difference[11];
-    align_amount <= limit_shift(difference[11] ? -difference : difference);
+    group_difference[0] <= data_difference;
+    group_difference[1] <= data_difference + 12'(group_shift[11:8]);
+    group_difference[2] <= data_difference + 12'(group_shift[7:4]);
+    group_difference[3] <= data_difference + 12'(group_shift[3:0]);
+    analog_left <= !difference[11];
+    analog_amount <= limit_shift(difference[11] ? -difference : difference);
+    for (int group = 0; group < 4; group++) begin
+      group_left[group] <= !group_difference[group][11];
+      group_amount[group] <= limit_shift(group_difference[group][11] ? -group_difference[group]
+                                                                     : group_difference[group]);
+    end
+  end
+
+  // Bin 0 is aligned to eH and every other carrier to eD less its group's shift.
+  always_comb begin
+    if (acquiring) begin
+      align_left = acquire_left;
+      align_amount = acquire_amount;
+    end else if (align_analog) begin
+      align_left = analog_left;
+      align_amount = analog_amount;
+    end else if (align_reference) begin
+      align_left = group_left[0];
+      align_amount = group_amount[0];
+    end else if (align_tertiary) begin
+      align_left = group_left[1];
+      align_amount = group_amount[1];
+    end else if (align_secondary) begin
+      align_left = group_left[2];
+      align_amount = group_amount[2];
+    end else begin
+      align_left = group_left[3];
+      align_amount = group_amount[3];
+    end
   end
 
   // COMBINATION

@@ -3,20 +3,13 @@ module amdem_equalizer (
     input  logic        clk,
     input  logic        first_symbol,
     input  logic [11:0] group_shift,
-    input  logic [5:0]  estimate_exponent,
-
-    // Seeds
-    input  logic [31:0] bank_data,
-    input  logic        capture_analog,
-    input  logic        capture_plus,
-    input  logic        capture_minus,
+    input  logic [5:0]  estimate_exponent,    // eH
+    input  logic [5:0]  data_exponent,        // eD
 
     // Estimate selection (stage 3)
     input  logic [63:0] estimate_word,
     input  logic        read_negative,
     input  logic        read_analog,
-    input  logic        read_tertiary,
-    input  logic        read_secondary,
     input  logic        read_primary,
     output logic [7:0]  noise_code,          // CSI code of the slot, stage 4
 
@@ -29,6 +22,11 @@ module amdem_equalizer (
     output logic [29:0] combined_imag,
     output logic [24:0] combined_power,
 
+    // Squarers lent to the acquisition
+    input  logic        acquiring,
+    input  logic [23:0] square_seed,          // {imag, real}
+    output logic [23:0] seed_power,           // next cycle
+
     // Decisions times estimate (stages 13 to 15)
     input  logic [3:0]  decision_real,
     input  logic [3:0]  decision_imag,
@@ -36,6 +34,10 @@ module amdem_equalizer (
     input  logic        apply_negative,
     input  logic        apply_analog,
     input  logic        apply_reference,
+    input  logic        rebuild_analog,       // stage 14
+    input  logic        rebuild_reference,
+    input  logic        rebuild_tertiary,
+    input  logic        rebuild_secondary,
     output logic [31:0] rebuild_value,
 
     // Update and write word (stages 17 to 21)
@@ -49,19 +51,7 @@ module amdem_equalizer (
     output logic [63:0] write_word
 );
 
-  localparam logic [7:0] SEED_NOISE = 8'h20;   // enc(64)
-
   // HELPERS
-  function automatic logic signed [11:0] saturate_12(input logic signed [16:0] value);
-    if (value > 17'sd2047) begin
-      return 12'sh7FF;
-    end
-    if (value < -17'sd2048) begin
-      return 12'sh800;
-    end
-    return value[11:0];
-  endfunction
-
   // Decision magnitudes are 0, 1, 3, 5 or 7, so one adder forms each product.
   function automatic logic signed [19:0] times_level(input logic signed [16:0] value,
                                                      input logic [2:0] level);
@@ -76,33 +66,7 @@ module amdem_equalizer (
     endcase
   endfunction
 
-  // SEEDS
-  logic signed [15:0] seed_analog_real;
-  logic signed [15:0] seed_analog_imag;
-  logic signed [11:0] seed_plus_real;
-  logic signed [11:0] seed_plus_imag;
-  logic signed [11:0] seed_minus_real;
-  logic signed [11:0] seed_minus_imag;
-
-  always_ff @(posedge clk) begin
-    if (capture_analog) begin
-      seed_analog_real <= bank_data[15:0];
-      seed_analog_imag <= bank_data[31:16];
-    end
-    if (capture_plus) begin
-      seed_plus_real <= saturate_12(17'(signed'(bank_data[15:0])));
-      seed_plus_imag <= saturate_12(17'(signed'(bank_data[31:16])));
-    end
-    if (capture_minus) begin
-      seed_minus_real <= saturate_12(-17'(signed'(bank_data[15:0])));
-      seed_minus_imag <= saturate_12(-17'(signed'(bank_data[31:16])));
-    end
-  end
-
   // ESTIMATE SELECTION
-  logic [3:0]         seed_shift;
-  logic signed [11:0] pilot_real;
-  logic signed [11:0] pilot_imag;
   logic signed [15:0] select_real;
   logic signed [15:0] select_imag;
   logic [7:0]         select_noise;
@@ -115,50 +79,29 @@ module amdem_equalizer (
   assign noise_minus = estimate_word[63:56];
 
   always_comb begin
-    if (read_tertiary) begin
-      seed_shift = group_shift[11:8];
-    end else if (read_secondary) begin
-      seed_shift = group_shift[7:4];
-    end else if (read_primary) begin
-      seed_shift = group_shift[3:0];
+    if (read_analog) begin
+      select_real = estimate_word[19:4];
+      select_imag = estimate_word[39:24];
+      select_noise = estimate_word[47:40];
+    end else if (read_negative) begin
+      select_real = 16'(signed'(estimate_word[35:24]));
+      select_imag = 16'(signed'(estimate_word[47:36]));
+      select_noise = noise_minus;
     end else begin
-      seed_shift = 4'd0;
+      select_real = 16'(signed'(estimate_word[11:0]));
+      select_imag = 16'(signed'(estimate_word[23:12]));
+      select_noise = noise_plus;
     end
-    pilot_real = read_negative ? seed_minus_real : seed_plus_real;
-    pilot_imag = read_negative ? seed_minus_imag : seed_plus_imag;
-
-    if (first_symbol) begin
-      if (read_analog) begin
-        select_real = seed_analog_real;
-        select_imag = seed_analog_imag;
-      end else begin
-        select_real = 16'(pilot_real >>> seed_shift);
-        select_imag = 16'(pilot_imag >>> seed_shift);
-      end
-      select_noise = SEED_NOISE;
-      select_csi = SEED_NOISE;
+    if (read_primary) begin
+      select_csi = select_noise;
     end else begin
-      if (read_analog) begin
-        select_real = estimate_word[15:0];
-        select_imag = estimate_word[31:16];
-        select_noise = estimate_word[39:32];
-      end else if (read_negative) begin
-        select_real = 16'(signed'(estimate_word[35:24]));
-        select_imag = 16'(signed'(estimate_word[47:36]));
-        select_noise = noise_minus;
-      end else begin
-        select_real = 16'(signed'(estimate_word[11:0]));
-        select_imag = 16'(signed'(estimate_word[23:12]));
-        select_noise = noise_plus;
-      end
-      if (read_primary) begin
-        select_csi = select_noise;
-      end else begin
-        select_csi = (noise_plus > noise_minus) ? noise_plus : noise_minus;
-      end
+      select_csi = (noise_plus > noise_minus) ? noise_plus : noise_minus;
     end
 
-    if (read_negative) begin
+    // Bin 0 carries the four bits below its unit here.
+    if (read_analog) begin
+      select_other = {24'd0, estimate_word[23:20], estimate_word[3:0]};
+    end else if (read_negative) begin
       select_other = {noise_plus, estimate_word[23:0]};
     end else begin
       select_other = {noise_minus, estimate_word[47:24]};
@@ -207,8 +150,10 @@ module amdem_equalizer (
   logic signed [11:0] h6_real;
   logic signed [11:0] h6_imag;
 
-  assign h6_real = h_real[6][11:0];
-  assign h6_imag = h_imag[6][11:0];
+  // No carrier is in the lanes while the acquisition runs.
+  assign h6_real = acquiring ? square_seed[11:0] : h_real[6][11:0];
+  assign h6_imag = acquiring ? square_seed[23:12] : h_imag[6][11:0];
+  assign seed_power = power;
 
   always_ff @(posedge clk) begin
     multiplier_b[16:0] <= 17'(h_real[5]);
@@ -310,8 +255,82 @@ module amdem_equalizer (
   assign value_real = term_rr - term_ii;
   assign value_imag = term_ri + term_ir;
 
+  // REBUILD SCALE
+  // Each carrier's product moves from its own exponent, eD less the group's
+  // shift, to eH. Bin 0 is already there.
+  logic signed [11:0] rebuild_difference;
+  logic signed [11:0] rebuild_group [4];   // reference, tertiary, secondary, primary
+  logic               rebuild_left [4];
+  logic [4:0]         rebuild_amount [4];
+  logic               scale_left;
+  logic [4:0]         scale_amount;
+
+  function automatic logic [4:0] limit_shift(input logic signed [11:0] value);
+    logic signed [11:0] size;
+    size = value[11] ? -value : value;
+    return (size > 12'sd17) ? 5'd17 : size[4:0];
+  endfunction
+
+  // Every product of a decision and an estimate lies within +-32768, so the
+  // rescale takes 17 bits. A left shift overflows exactly when it is longer
+  // than the value's redundant sign bits less the one above bit 15.
+  function automatic logic signed [15:0] rescale(input logic signed [16:0] value,
+                                                 input logic left,
+                                                 input logic [4:0] amount);
+    logic [4:0]         redundant;
+    logic signed [17:0] doubled;
+    logic signed [17:0] shifted;
+    doubled = {value, 1'b0};
+    if (left) begin
+      redundant = 5'd16;
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (value[bit_index] != value[16]) begin
+          redundant = 5'(15 - bit_index);
+        end
+      end
+      if ((6'(amount) + 6'd1 > 6'(redundant)) && (value != '0)) begin
+        return value[16] ? 16'sh8000 : 16'sh7FFF;
+      end
+      return value[15:0] << amount[3:0];
+    end
+    shifted = (doubled >>> amount) + 18'sd1;
+    return shifted[16:1];
+  endfunction
+
   always_ff @(posedge clk) begin
-    rebuild_value <= {value_imag[15:0], value_real[15:0]};
+    rebuild_difference <= 12'(signed'(data_exponent)) - 12'(signed'(estimate_exponent));
+    rebuild_group[0] <= rebuild_difference;
+    rebuild_group[1] <= rebuild_difference - 12'(group_shift[11:8]);
+    rebuild_group[2] <= rebuild_difference - 12'(group_shift[7:4]);
+    rebuild_group[3] <= rebuild_difference - 12'(group_shift[3:0]);
+    for (int group = 0; group < 4; group++) begin
+      rebuild_left[group] <= !rebuild_group[group][11];
+      rebuild_amount[group] <= limit_shift(rebuild_group[group]);
+    end
+  end
+
+  always_comb begin
+    if (rebuild_analog) begin
+      scale_left = 1'b1;
+      scale_amount = 5'd0;
+    end else if (rebuild_reference) begin
+      scale_left = rebuild_left[0];
+      scale_amount = rebuild_amount[0];
+    end else if (rebuild_tertiary) begin
+      scale_left = rebuild_left[1];
+      scale_amount = rebuild_amount[1];
+    end else if (rebuild_secondary) begin
+      scale_left = rebuild_left[2];
+      scale_amount = rebuild_amount[2];
+    end else begin
+      scale_left = rebuild_left[3];
+      scale_amount = rebuild_amount[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rebuild_value <= {rescale(value_imag[16:0], scale_left, scale_amount),
+                      rescale(value_real[16:0], scale_left, scale_amount)};
     error_real <= 17'(ya_real[14]) - 17'(value_real);
     error_imag <= 17'(ya_imag[14]) - 17'(value_imag);
   end
@@ -371,6 +390,10 @@ module amdem_equalizer (
   logic signed [21:0] sum_imag;
   logic signed [15:0] h_new_real;
   logic signed [15:0] h_new_imag;
+  logic [3:0]         fraction_new_real;
+  logic [3:0]         fraction_new_imag;
+  logic signed [23:0] analog_sum_real;
+  logic signed [23:0] analog_sum_imag;
   logic signed [21:0] noise_delta;
   logic [19:0]        noise_new;
 
@@ -390,11 +413,26 @@ module amdem_equalizer (
     rounded_imag = ((doubled_imag >>> step_shift) + 22'sd1) >>> 1;
     sum_real = 22'(h_real[17]) + rounded_real;
     sum_imag = 22'(h_imag[17]) + rounded_imag;
+
+    // Bin 0 steps by rnd(16 E conj(D), 3), which is exactly 2 E conj(D), on its 20-bit word.
+    analog_sum_real = 24'(signed'({h_real[17], other[17][3:0]})) + (24'(step_real) <<< 1);
+    analog_sum_imag = 24'(signed'({h_imag[17], other[17][7:4]})) + (24'(step_imag) <<< 1);
+    if (analog_sum_real > 24'sd524287) begin
+      analog_sum_real = 24'sd524287;
+    end else if (analog_sum_real < -24'sd524288) begin
+      analog_sum_real = -24'sd524288;
+    end
+    if (analog_sum_imag > 24'sd524287) begin
+      analog_sum_imag = 24'sd524287;
+    end else if (analog_sum_imag < -24'sd524288) begin
+      analog_sum_imag = -24'sd524288;
+    end
+    fraction_new_real = analog_sum_real[3:0];
+    fraction_new_imag = analog_sum_imag[3:0];
+
     if (update_analog) begin
-      h_new_real = (sum_real > 22'sd32767) ? 16'sh7FFF
-                 : (sum_real < -22'sd32768) ? 16'sh8000 : sum_real[15:0];
-      h_new_imag = (sum_imag > 22'sd32767) ? 16'sh7FFF
-                 : (sum_imag < -22'sd32768) ? 16'sh8000 : sum_imag[15:0];
+      h_new_real = analog_sum_real[19:4];
+      h_new_imag = analog_sum_imag[19:4];
     end else begin
       h_new_real = (sum_real > 22'sd2047) ? 16'sh07FF
                  : (sum_real < -22'sd2048) ? 16'shF800 : sum_real[15:0];
@@ -421,12 +459,15 @@ module amdem_equalizer (
 
   logic signed [15:0] h_next_real [18:19];
   logic signed [15:0] h_next_imag [18:19];
+  logic [7:0]         fraction_next [18:20];
   logic [19:0]        noise_next;
   logic [7:0]         code_next;
 
   always_ff @(posedge clk) begin
     h_next_real[18] <= h_new_real;
     h_next_imag[18] <= h_new_imag;
+    fraction_next[18] <= {fraction_new_imag, fraction_new_real};
+    fraction_next[19] <= fraction_next[18];
     noise_next <= noise_new;
     h_next_real[19] <= h_next_real[18];
     h_next_imag[19] <= h_next_imag[18];
@@ -441,8 +482,10 @@ module amdem_equalizer (
 
   always_ff @(posedge clk) begin
     half_lead <= half_current;
+    fraction_next[20] <= fraction_next[19];
     if (assemble_analog) begin
-      write_word <= {18'd0, estimate_exponent, half_lead};
+      write_word <= {4'd0, data_exponent, estimate_exponent, half_lead[39:32], half_lead[31:16],
+                     fraction_next[20][7:4], half_lead[15:0], fraction_next[20][3:0]};
     end else if (assemble_primary && assemble_negative) begin
       write_word <= {half_lead[39:32], other[20][31:24], half_lead[27:16], half_lead[11:0],
                      other[20][23:0]};

@@ -1,4 +1,4 @@
-// Per-carrier pass: carrier order, spectrum and estimate memories, seeding and LLR output.
+// Per-carrier pass: carrier order, spectrum and estimate memories, acquisition and LLR output.
 module amdem_pass (
     input  logic        clk,
     input  logic        rst_n,
@@ -62,12 +62,13 @@ module amdem_pass (
   logic       rebuild_on;
   logic       update_on;
   logic       prestep;
+  logic       acquiring;
   logic       datapath_clk;
 
   assign beats_on = pass_last || pass_zero;
   assign rebuild_on = !pass_last && !pass_zero;
   assign update_on = pass_last && !pass_zero;
-  assign prestep = busy && !issuing && !slots_done;
+  assign prestep = busy && !issuing && !slots_done && !acquiring;
 
   // CONTROL LANE
   logic       lane_valid [STAGES];
@@ -108,6 +109,21 @@ module amdem_pass (
 
   // SEQUENCER
   logic fifo_pop;
+  logic acquire_start;
+  logic acquire_done;
+
+  // Pass 0 of a channel's first symbol acquires the estimates before its prestep.
+  assign acquire_start = pass_start && pass_index_zero && pass_first_symbol && !pass_zero;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acquiring <= 1'b0;
+    end else if (acquire_start) begin
+      acquiring <= 1'b1;
+    end else if (acquire_done) begin
+      acquiring <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,7 +163,7 @@ module amdem_pass (
             slots_done <= 1'b1;
           end
         end
-      end else if (busy && lanes_empty && (zero_left == '0 || !rebuild_on)) begin
+      end else if (busy && !acquiring && lanes_empty && (zero_left == '0 || !rebuild_on)) begin
         busy <= 1'b0;
         pass_done <= 1'b1;
       end
@@ -232,37 +248,54 @@ module amdem_pass (
   );
 
   // PRESTEP
-  // Pass 0 of a channel's first symbol reads bins 0, +1 and -1 for the seeds.
-  // Pass 0 of a later symbol reads the bin 0 estimate word for eH.
-  logic        seeding;
-  logic        seed_read;
-  logic [7:0]  seed_bin;
+  // Pass 0 reads the bin 0 estimate word for eH and eD.
   logic        exponent_read;
   logic        capture_exponents;
-  logic        capture_analog;
-  logic        capture_plus;
-  logic        capture_minus;
 
-  assign seeding = prestep && pass_index_zero && pass_first_symbol && !pass_zero;
-  assign seed_read = seeding && (prestep_count < 4'd3);
-  assign exponent_read = prestep && pass_index_zero && !pass_first_symbol && !pass_zero
-                         && (prestep_count == 4'd0);
+  assign exponent_read = prestep && pass_index_zero && !pass_zero && (prestep_count == 4'd0);
   assign capture_exponents = prestep && pass_index_zero && !pass_zero && (prestep_count == 4'd3);
-  assign capture_analog = seeding && (prestep_count == 4'd3);
-  assign capture_plus = seeding && (prestep_count == 4'd4);
-  assign capture_minus = seeding && (prestep_count == 4'd5);
 
-  always_comb begin
-    case (prestep_count[1:0])
-      2'd0:    seed_bin = 8'd0;
-      2'd1:    seed_bin = 8'd1;
-      default: seed_bin = 8'd255;
-    endcase
-  end
+  // ACQUISITION
+  logic        acquire_read_en;
+  logic [7:0]  acquire_read_bin;
+  logic        acquire_write_en;
+  logic [6:0]  acquire_write_index;
+  logic [63:0] acquire_write_word;
+  logic [31:0] acquire_mul_a;
+  logic        acquire_align_left;
+  logic [31:0] aligned;                // Ya from the canceller
+  logic [4:0]  acquire_align_amount;
+  logic [33:0] acquire_mul_b;
+  logic [23:0] acquire_square_seed;
+  logic [23:0] acquire_seed_power;
+
+  amdem_acquisition u_acquisition (
+      .clk(clk),
+      .rst_n(rst_n),
+      .start(acquire_start),
+      .follow(pass_blanked == 9'd0),
+      .spectrum_exponent(pass_bank_exponent),
+      .group_shift(group_shift),
+      .done(acquire_done),
+      .read_en(acquire_read_en),
+      .read_bin(acquire_read_bin),
+      .read_data(bank_read_data),
+      .align_left(acquire_align_left),
+      .align_amount(acquire_align_amount),
+      .spectrum(aligned),
+      .write_en(acquire_write_en),
+      .write_index(acquire_write_index),
+      .write_word(acquire_write_word),
+      .mul_a(acquire_mul_a),
+      .mul_b(acquire_mul_b),
+      .mul_product(mul_product),
+      .square_seed(acquire_square_seed),
+      .seed_power(acquire_seed_power)
+  );
 
   // BANK READ
-  assign pass_bank_read_en = seed_read || (lane_valid[0] && !pass_zero);
-  assign pass_bank_read_bin = seed_read ? seed_bin : lane_bin[0];
+  assign pass_bank_read_en = acquire_read_en || (lane_valid[0] && !pass_zero);
+  assign pass_bank_read_bin = acquire_read_en ? acquire_read_bin : lane_bin[0];
 
   // SPECTRUM STORE
   logic        spectrum_read;
@@ -289,10 +322,10 @@ module amdem_pass (
   logic        estimate_write;
   logic [10:0] estimate_address;
   logic [63:0] estimate_word;
-  logic [63:0] estimate_write_word;
+  logic [63:0] update_write_word;
 
   assign estimate_read = exponent_read || (lane_valid[0] && lane_lead[0] && !pass_zero);
-  assign estimate_write = lane_valid[21] && lane_lead[21] && update_on;
+  assign estimate_write = (lane_valid[21] && lane_lead[21] && update_on) || acquire_write_en;
 
   logic [6:0] read_word_index;
   logic [6:0] write_word_index;
@@ -301,7 +334,9 @@ module amdem_pass (
   assign write_word_index = lane_bin[21][7] ? 7'(-lane_bin[21]) : lane_bin[21][6:0];
 
   always_comb begin
-    if (estimate_write) begin
+    if (acquire_write_en) begin
+      estimate_address = estimate_base + {4'd0, acquire_write_index};
+    end else if (estimate_write) begin
       estimate_address = estimate_base + {4'd0, write_word_index};
     end else if (exponent_read) begin
       estimate_address = estimate_base;
@@ -316,7 +351,7 @@ module amdem_pass (
       .read_en(estimate_read),
       .write_en(estimate_write),
       .address(estimate_address),
-      .write_data(estimate_write_word),
+      .write_data(acquire_write_en ? acquire_write_word : update_write_word),
       .write_mask({64{1'b1}}),
       .read_data(estimate_word)
   );
@@ -363,11 +398,12 @@ module amdem_pass (
   end
 
   // DATAPATH
-  logic [31:0] aligned;
   logic [5:0]  estimate_exponent;
+  logic [5:0]  data_exponent;
   logic [29:0] combined_real;
   logic [29:0] combined_imag;
   logic [24:0] combined_power;
+  logic [33:0] equalizer_mul_b;
   logic [7:0]  noise_code;
   logic [3:0]  decision_real;          // sign and magnitude
   logic [3:0]  decision_imag;
@@ -377,11 +413,20 @@ module amdem_pass (
   amdem_canceller u_canceller (
       .clk(datapath_clk),
       .index_zero(pass_index_zero),
-      .first_symbol(pass_first_symbol),
       .bank_exponent(pass_bank_exponent),
+      .group_shift(group_shift),
       .capture_exponents(capture_exponents),
-      .stored_exponent(estimate_word[45:40]),
+      .stored_exponent(estimate_word[53:48]),
+      .stored_data_exponent(estimate_word[59:54]),
       .estimate_exponent(estimate_exponent),
+      .data_exponent(data_exponent),
+      .align_analog(lane_analog[5]),
+      .align_reference(lane_reference[5]),
+      .align_tertiary(lane_tertiary[5]),
+      .align_secondary(lane_secondary[5]),
+      .acquiring(acquiring),
+      .acquire_left(acquire_align_left),
+      .acquire_amount(acquire_align_amount),
       .stored(spectrum_data),
       .bank(bank_read_data),
       .aligned(aligned),
@@ -397,30 +442,32 @@ module amdem_pass (
       .first_symbol(pass_first_symbol),
       .group_shift(group_shift),
       .estimate_exponent(estimate_exponent),
-      .bank_data(bank_read_data),
-      .capture_analog(capture_analog),
-      .capture_plus(capture_plus),
-      .capture_minus(capture_minus),
+      .data_exponent(data_exponent),
       .estimate_word(estimate_word),
       .read_negative(lane_negative[3]),
       .read_analog(lane_analog[3]),
-      .read_tertiary(lane_tertiary[3]),
-      .read_secondary(lane_secondary[3]),
       .read_primary(lane_primary[3]),
       .noise_code(noise_code),
       .aligned(aligned),
-      .multiplier_b(pass_mul_b),
+      .multiplier_b(equalizer_mul_b),
       .product(mul_product),
       .combine_pair(!lane_primary[9]),
       .combined_real(combined_real),
       .combined_imag(combined_imag),
       .combined_power(combined_power),
+      .acquiring(acquiring),
+      .square_seed(acquire_square_seed),
+      .seed_power(acquire_seed_power),
       .decision_real(decision_real),
       .decision_imag(decision_imag),
       .apply_lead(lane_lead[13]),
       .apply_negative(lane_negative[13]),
       .apply_analog(lane_analog[13]),
       .apply_reference(lane_reference[13]),
+      .rebuild_analog(lane_analog[14]),
+      .rebuild_reference(lane_reference[14]),
+      .rebuild_tertiary(lane_tertiary[14]),
+      .rebuild_secondary(lane_secondary[14]),
       .rebuild_value(rebuild_value),
       .update_analog(lane_analog[17]),
       .update_reference(lane_reference[17]),
@@ -429,10 +476,12 @@ module amdem_pass (
       .assemble_analog(lane_analog[20]),
       .assemble_primary(lane_primary[20]),
       .assemble_negative(lane_negative[20]),
-      .write_word(estimate_write_word)
+      .write_word(update_write_word)
   );
 
-  assign pass_mul_a = aligned;
+  // The acquisition borrows the shared multiplier before pass 0.
+  assign pass_mul_a = acquiring ? acquire_mul_a : aligned;
+  assign pass_mul_b = acquiring ? acquire_mul_b : equalizer_mul_b;
 
   amdem_demapper u_demapper (
       .clk(datapath_clk),

@@ -47,8 +47,9 @@ def run_symbol(state, job, banks, exponents):
     e_s = exponents[0]
     first = not estimates.valid
     if first:
-        model.seed_estimates(spectrum[0], spectrum[1], e_s, estimates, settings.group_shift)
+        model.seed_estimates(spectrum[0], spectrum[1], e_s, estimates, settings.group_shift, job["blanked"])
     e_h = estimates.exponent
+    carrier_exponents = model.bin_exponents(estimates, settings.group_shift)
 
     rebuilds = []
     beats = []
@@ -63,14 +64,14 @@ def run_symbol(state, job, banks, exponents):
             e_r = e_h + exponents[p]
             e_y = max(e_s, e_r) + 1
             y = model.rnd(spectrum, e_y - e_s) + model.rnd(rebuilt, e_y - e_r)
-        ya = model.align(y, e_y, e_h)
+        ya = model.align_bins(y, e_y, carrier_exponents)
         decision, pass_beats = model.run_pass(ya[0], ya[1], estimates, settings, job["blanked"], last)
         if last:
             beats = [(chan, k & 255, data) for k, data in pass_beats]
             model.update_estimates(ya[0], ya[1], decision, estimates, first)
             estimates.valid = True
         else:
-            v = model.rebuild_input(decision, estimates)
+            v = model.rebuild_input(decision, estimates, settings.group_shift)
             values = [(int(v[0, b]), int(v[1, b])) for b in range(256)]
             peak = max(max(abs(a), abs(b)) for a, b in values)
             rebuilds.append((values, peak))
@@ -82,9 +83,9 @@ def estimate_words(chan, estimates):
     words = {}
     for j, word in enumerate(estimates.words()):
         if j == 0:
-            h_re, h_im, noise, exponent = word
-            words[base] = ((h_re & 0xFFFF) | (h_im & 0xFFFF) << 16 | noise << 32
-                           | (exponent & 63) << 40)
+            h_re, h_im, noise, exponent, data_exponent = word
+            words[base] = ((h_re & 0xFFFFF) | (h_im & 0xFFFFF) << 20 | noise << 40
+                           | (exponent & 63) << 48 | (data_exponent & 63) << 54)
         elif j in CARRIED:
             hp_re, hp_im, hm_re, hm_im, noise_plus, noise_minus = word
             words[base + j] = ((hp_re & 0xFFF) | (hp_im & 0xFFF) << 12 | (hm_re & 0xFFF) << 24
@@ -110,7 +111,7 @@ def make_truth(rng, strong):
 
 
 def make_spectrum(rng, truth, job, scale):
-    gs = job["group_shift"]
+    gs = job.get("sent_shift", job["group_shift"])
     symbol = {}
     for kind, k in slot_list():
         if kind == "analog":
@@ -148,7 +149,7 @@ def make_spectrum(rng, truth, job, scale):
 
 def make_jobs(rng):
     plan = [
-        dict(chan=3, iterations=2),
+        dict(chan=3, iterations=2, blanked=0),
         dict(chan=17, iterations=0),
         dict(chan=3, iterations=1),
         dict(chan=23, iterations=1, strong=True),
@@ -160,6 +161,8 @@ def make_jobs(rng):
         dict(chan=0, iterations=1, step=2),
         dict(chan=17, iterations=2, step=-3, blanked=0),
         dict(chan=0, iterations=0, step=0, z_shift=0, llr_shift=0),
+        dict(chan=9, iterations=1, blanked=0, group_shift=0x222, sent_shift=0x000),
+        dict(chan=11, zero=True),
     ]
     jobs = []
     for entry in plan:
@@ -220,6 +223,7 @@ def main():
     for job in make_jobs(rng):
         chan = job["chan"]
         if job["zero"]:
+            job["first"] = chan not in started
             pass_words.append(pass_word(job, 0, 1, 0))
             _, beats = run_symbol(state, job, [], [])
             beat_words += [c << 48 | k << 36 | data for c, k, data in beats]

@@ -2,7 +2,7 @@ UNIT_PASS_BUILD := build/unit_pass
 UNIT_PASS_DIR := tests/unit/pass
 UNIT_PASS_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-UNIT_PASS_RTL := rtl/amdem_pass.sv rtl/amdem_canceller.sv rtl/amdem_equalizer.sv \
+UNIT_PASS_RTL := rtl/amdem_pass.sv rtl/amdem_acquisition.sv rtl/amdem_canceller.sv rtl/amdem_equalizer.sv \
 	rtl/amdem_demapper.sv rtl/amdem_llr_out.sv rtl/amdem_sram_2048x64.sv \
 	rtl/amdem_sram_256x32.sv rtl/amdem_clock_gate.sv
 UNIT_PASS_MACROS := $(UNIT_PASS_SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
@@ -88,6 +88,8 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		+vectors=$(UNIT_PASS_BUILD)/vectors +cycle_limit=250,cycle limit 250)
 	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
 		+vectors=$(UNIT_PASS_BUILD)/vectors +beats_per_symbol=99,beats at pass_done)
+	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
+		+vectors=$(UNIT_PASS_BUILD)/vectors +acquisition_limit=250,acquisition limit 250)
 	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/llr/Vtb_llr_out +corrupt=1,llr beat order)
 	$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/llr/Vtb_llr_out \
 		+corrupt=2 +ready_mode=2,push into a full FIFO)
@@ -108,7 +110,16 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 	sed 's/reserved < 5.(FIFO_DEPTH)/1'"'"'b1/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_credit.sv
 	sed 's/lane_valid\[21\] && lane_lead\[21\]/lane_valid[20] \&\& lane_lead[20]/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/early_write.sv
-	for mutant in no_credit early_write; do \
+	sed 's/4.d9 : 4.d7;/4'"'"'d9 : 4'"'"'d8;/' rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/slow_slope.sv
+	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/slow_slope -o Vtb \
+		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/slow_slope.sv \
+		$(filter-out rtl/amdem_acquisition.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
+		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
+	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/slow_slope/Vtb \
+		+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant slow_slope)
+	sed 's/ && pass_first_symbol && !pass_zero;/ \&\& pass_first_symbol;/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/zero_acquires.sv
+	for mutant in no_credit early_write zero_acquires; do \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
 			$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \

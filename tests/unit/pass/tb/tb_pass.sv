@@ -7,6 +7,7 @@ module tb_pass;
   string vectors;
   int    ready_mode;                 // 0 always, 1 random, 2 after valid, 3 long stalls
   int    cycle_limit;
+  int    acquisition_limit;
   int    beats_per_symbol;
   int    seed;
   int    reset_pass;                 // pass in which rst_n is asserted, then the run restarts
@@ -226,6 +227,7 @@ module tb_pass;
     end
     if (!$value$plusargs("ready_mode=%d", ready_mode)) ready_mode = 0;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit)) cycle_limit = 280;
+    if (!$value$plusargs("acquisition_limit=%d", acquisition_limit)) acquisition_limit = 312;
     if (!$value$plusargs("beats_per_symbol=%d", beats_per_symbol)) beats_per_symbol = 100;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reset_pass=%d", reset_pass)) reset_pass = -1;
@@ -261,6 +263,7 @@ module tb_pass;
     for (int p = 0; pass_words[p] != '1; p++) begin
       logic [63:0] word;
       int cycles;
+      int limit;
       int pushed_before;
       int kind;
       word = pass_words[p];
@@ -315,8 +318,9 @@ module tb_pass;
 
       kind = word[8] ? 2 : word[7] ? 1 : 0;
       if (cycles > max_cycles[kind]) max_cycles[kind] = cycles;
-      if (ready_mode == 0 && cycles > cycle_limit) begin
-        fail($sformatf("pass %0d took %0d cycles, limit %0d", p, cycles, cycle_limit));
+      limit = cycle_limit + ((word[5] && word[6] && !word[8]) ? acquisition_limit : 0);
+      if (ready_mode == 0 && cycles > limit) begin
+        fail($sformatf("pass %0d took %0d cycles, limit %0d", p, cycles, limit));
       end
 
       // untouched memories

@@ -18,8 +18,8 @@ The picture is the routed layout after the ECO stage (run record
 |---|---|---|---|
 | core clock | 85 MHz (11.764 ns), slow and fast corners, extracted, 5% OCV | setup +0.462 ns after the ECO (+0.424 ns before it) | routed pass |
 | hold | met in both modes at every corner | +0.013 ns after the ECO (-0.051 ns func and -1.260 ns shift at `scan_out[7]` before it) | routed pass |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,007 | routed pass (bench) |
-| cells | about 32,000 (ceiling 64,000) | 58,970 without buffers and ties | routed pass (size) |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,293 with acquisition (16,007 in the routed pass) | bench of the current RTL |
+| cells | about 32,000 (ceiling 64,000) | 69,806 without buffers and ties, over the ceiling (58,970 in the routed pass) | synthesis of the current RTL |
 | utilization | 52% over the L-shaped core | 53.0% (own check; the sign-off command gives 42.2% over the core's bounding box) | routed pass |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.046% (0.56 mV) at 45.9 mW | routed pass |
 | max transition, capacitance | 1.2 ns and Liberty's pin limits | one SRAM input at 0.83 ns (limit 0.595), three SRAM outputs over 64 fF (pending) | routed pass, ECO |
@@ -44,8 +44,8 @@ Closed:
 - a bit-exact reference model (`make model`) and the full RTL at 24
   channels, whose beats match the model bit for bit in every bench run
 - the self-checking top-level testbench under the sign-off command: 15
-  items, 90% of general and all control mutants caught, 100% of lines and
-  99.1% of branches, in CI
+  items, 26 of 30 general and all 20 control mutants caught, 99.5% of lines
+  and 98.5% of branches, in CI
 - the flow from synthesis to GDS as the project's own OpenROAD stages:
   floorplan, macros, scan, pins, grid, placement, scan stitching, clock
   tree, global route, detailed route, an ECO stage on the routed layout,
@@ -56,11 +56,25 @@ Closed:
 
 Open:
 
-- RTL freeze is not declared. First-symbol acquisition (design review R14)
-  and the data carriers' own exponent (R17) are in development, and the
-  model study `model/study_acquisition.py` still fails (listed in
-  `tests/known_misses`)
-- the cell count is almost twice the 32,000-cell estimate
+- RTL freeze is not declared. The RTL now acquires a channel's first symbol
+  outward from the pilots (design review R14) and gives the data carriers
+  their own exponent (R17). Those changes came after the routed pass, so the
+  layout, the sign-off figures and `runs/signoff.csv` are of the previous
+  RTL, and the next pass lays out this one
+- a carrier turned alone by a quarter turn still locks one grid position
+  off (R14). The model study `model/study_acquisition.py` fails on that case
+  and is a listed miss in `tests/known_misses`
+- the cell count: 69,806 without buffers and ties in synthesis of the
+  current RTL, over the 64,000 ceiling (58,970 before the acquisition). Its
+  placement on the present outline comes to 54.3% of the core, with setup
+  met by +0.55 ns on the placement estimate. The outline is to be recomputed
+  for 52% at RTL freeze
+- three mutants in the acquisition change survive the bench: a bit of the
+  slope's saturation compare in `amdem_acquisition.sv` (the bench never
+  saturates the slope), `pass_index_zero` held at 0 in `amdem_engine.sv`,
+  and the canceller's `analog_left` held at 1 (shown only when a later
+  symbol's last pass has its exponent under the analog carrier's and the
+  next symbol is blanked). Each needs a directed test
 - one SRAM input's slew and three SRAM outputs' load (`signoff/pending`)
 - the ECO layout has had the timing, electrical and layout checks of the
   sign-off command but not a full run; DRC and LVS are clean only on the
