@@ -105,3 +105,9 @@ Function runs
      - 28 of 30, 20 of 20
      - 100%, 99.1%
      - 16,007
+   * - acquisition and data-carrier exponent (CI run)
+     - feecb4e
+     - 15 pass
+     - 26 of 30, 20 of 20
+     - 99.5%, 98.5%
+     - 16,293
