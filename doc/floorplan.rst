@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is an L with a bounding box of 3,600 x 2,400 um (1.5:1). Its
-southeast corner, 1,200 x 1,440 um, is notched for the channelizer, which
+The block is an L with a bounding box of 3,690 x 2,460 um (1.5:1). Its
+southeast corner, 1,230 x 1,476 um, is notched for the channelizer, which
 sits against the ADC interface and feeds the sample stream into the notch's
 west edge. The die is the L itself (``initialize_floorplan`` with a polygon),
 so the notch has no rows, no grid and no pins, and no blockage is needed to
@@ -13,34 +13,37 @@ Outline
 -------
 
 The outline is sized for 52% utilization, counted as standard cells and
-macros over the L-shaped core. The cell area is the one measured on the first
-placement of the synthesized netlist of 21:44 (``build/pnr``, run record
-"first placement"), with scan flops, tie cells and repair buffers.
+macros over the L-shaped core. It was recomputed at RTL freeze from the
+placement of the frozen RTL, with scan flops, tie cells and repair buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (mm2)
-   * - die, L of 3,600 x 2,400 um less 1,200 x 1,440 um
-     - 6.912
+   * - die, L of 3,690 x 2,460 um less 1,230 x 1,476 um
+     - 7.262
    * - core, 10 um inside the die
-     - 6.783
+     - 7.129
    * - macros (four 2048x64, one 512x32, one 64x64, two two-port 256x32, one 256x32)
      - 2.339
-   * - standard cells, first placement
-     - 1.162
+   * - standard cells, placement of the frozen RTL
+     - 1.341
 
-On the first outline (3,300 x 2,200 um, core 5.690 mm2), sized from an
-estimate of 0.65 mm2 of cells before synthesis, the placement came to 61.5%.
-At 52% the core needs (2.339 + 1.162) / 0.52 = 6.733 mm2. The notch stays a
-third of the width and 0.6 of the height, so the L is 0.8 of its bounding
-box. For a height H and a width of 1.5 H, the core is 1.2 H^2 less the 10 um
-margin along the 5 H perimeter, plus 400 um2 for the corners, and it reaches
-6.733 mm2 at H = 2,390 um. We round up to 3,600 x 2,400 um. With the core
-edges on the site and row grid below, the core is 6.783 mm2 and the first
-placement's cells give 51.6%. The placement of the netlist of 23:00 on
-this outline has 1.163 mm2 of cells and also comes to 51.6%.
+The frozen RTL placed on the previous outline (3,600 x 2,400 um, core 6.783
+mm2) came to 54.3%, so its cells took about 1.344 mm2. At 52% the core
+needs (2.339 + 1.344) / 0.52 = 7.083 mm2. The notch stays a third of the
+width and 0.6 of the height, so the L is 0.8 of its bounding box. For a
+height H and a width of 1.5 H, the core is 1.2 H^2 less the 10 um margin
+along the 5 H perimeter, plus 400 um2 for the corners, and it reaches 7.083
+mm2 at H = 2,450 um. We round up to 3,690 x 2,460 um. With the core edges on
+the site and row grid below, the core is 7.129 mm2, and the placement of the
+frozen RTL on it has 1.341 mm2 of cells, which gives 51.6%.
+
+The two outlines before this one were sized the same way: 3,300 x 2,200 um
+from an estimate of 0.65 mm2 of cells before synthesis (61.5% once placed),
+and 3,600 x 2,400 um from the first placement's 1.162 mm2 (51.6%), which
+the first-symbol acquisition then took to 54.3%.
 
 .. list-table::
    :header-rows: 1
@@ -49,21 +52,21 @@ this outline has 1.163 mm2 of cells and also comes to 51.6%.
      - coordinate (um)
      - grid
    * - west, east
-     - x 10.08, 3,589.92
-     - sites 21 and 7,479
+     - x 10.08, 3,679.68
+     - sites 21 and 7,666
    * - notch's west edge
-     - x 2,389.92
-     - site 4,979
+     - x 2,449.92
+     - site 5,104
    * - south, north
-     - y 11.34, 2,388.96
-     - rows 3 and 632, so 629 rows
+     - y 11.34, 2,449.44
+     - rows 3 and 648, so 645 rows
    * - notch's north edge
-     - y 1,451.52
-     - row 384, so 248 rows above the notch
+     - y 1,489.32
+     - row 394, so 254 rows above the notch
 
-The macros fill 34.5% of the core, so each 0.1 mm2 of cells moves
-utilization by 1.5 points. The floorplan check fails outside 46 to 58%, which
-on this outline is 0.78 to 1.60 mm2 of cells. A miss within the band is
+The macros fill 32.8% of the core, so each 0.1 mm2 of cells moves
+utilization by 1.4 points. The floorplan check fails outside 46 to 58%, which
+on this outline is 0.94 to 1.80 mm2 of cells. A miss within the band is
 corrected by recomputing the outline from the placed area. A larger one means
 that the cell area behind the macro plan has changed, and the plan is redone
 with the outline.
@@ -86,17 +89,17 @@ coordinates. N pins face south, FS (MX in the database) pins face north.
      - pins face
    * - ring0
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - (30, 1743)
+     - (30, 1803)
      - N
      - south, into the central channel
    * - ring1
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - (845, 1743)
+     - (845, 1803)
      - N
      - south
    * - estimate
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - (1660, 1743)
+     - (1660, 1803)
      - N
      - south, to the equalizer
    * - ring2
@@ -111,22 +114,22 @@ coordinates. N pins face south, FS (MX in the database) pins face north.
      - north, to the blanker
    * - mask
      - RM_IHPSG13_1P_512x32_c2_bm_bist
-     - (1870, 30)
+     - (1930, 30)
      - FS
      - north, to the blanker
    * - bank0
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - (2877, 1470)
+     - (2967, 1506)
      - FS
-     - north, across the 626 um channel to bank1
+     - north, across the 650 um channel to bank1
    * - bank1
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - (2877, 2233)
+     - (2967, 2293)
      - N
      - south, to bank0
    * - spectrum
      - RM_IHPSG13_1P_256x32_c2_bm_bist
-     - (1700, 1350)
+     - (1700, 1410)
      - N
      - south, to the canceller
 
@@ -137,20 +140,19 @@ had to route round the macro to reach its pins.
 
 The north row stands 30 um below the die's north edge, and ring2, the
 threshold and the mask 30 um above its south edge. The mask stands 113 um
-from the notch, as on the first outline, so that the blanker stays level with
+from the notch, as on the earlier outlines, so that the blanker stays level with
 the sample pins. The threshold stands at x 1046 so that its east edge clears a
 TopMetal1 VSS strap. At x 1054 the edge fell inside the strap and the grid
 generator left out the Metal5 vias there (PDN-0110). The spectrum store keeps
 274 um below the estimate macro's pins for the equalizer. The closest pairs
-are ring0, ring1 and the estimate (30.5 um apart) and the threshold and the
-mask (39.5 um). The scripts find each macro by its master and a name pattern
+are ring0, ring1 and the estimate (30.5 um apart). The scripts find each macro by its master and a name pattern
 (``*ring0*``, ``*estimate*`` and so on), and stop if a pattern matches none or
 several, or if a macro has no place in the plan.
 
 The banks stand against the east edge, bank0 on the notch and bank1 against
 the north edge, 30 um below it like the north row, with their pins facing
-each other across a channel of 626 um. Between the estimate macro and the
-banks a gap of 432 um runs from the central channel to the north edge, and
+each other across a channel of 650 um. Between the estimate macro and the
+banks a gap of 522 um runs from the central channel to the north edge, and
 the LLR pins sit at its top. No cell can be placed above a bank or beside it
 on the east, so the demapper, the LLR FIFO, the transform engine and the
 multiplier form one area, reached from the central channel and from the gap.
@@ -178,8 +180,16 @@ Each macro keeps standard cells 40 um away from its pin edge and 10 um from
 its other edges, as hard placement blockages tied to the instance. The 40 um
 leaves the 352 Metal2 pins of a 2048x64 macro room for pin access, and still
 lets the capture registers sit within the 100 um of their pins that the
-2048x64 read budget allows. Row pieces shorter than 20 um beside a macro are removed, since no
-TopMetal1 strap of both nets crosses them.
+2048x64 read budget allows. Row pieces shorter than 20 um beside a macro are
+removed, since no TopMetal1 strap of both nets crosses them.
+
+The placer does not keep the capture registers there by itself. In the
+routed pass they lay up to 270 um from their pins, and three macro outputs
+drove more than their 64 fF. Before global placement, each register that
+alone takes a macro output is therefore set 45 um in front of its pin and
+held there while the rest is placed. On the frozen RTL that is 442 registers,
+every macro output that is used, and after legalization the farthest lies
+58 um from its pin.
 
 Pins
 ----
@@ -196,7 +206,7 @@ and then bit order, so the order is fixed by the port names.
      - span (um)
      - pitch (um)
    * - ``smp_valid``, ``smp_start``, ``smp_chan``, ``smp_i``, ``smp_q``
-     - notch's west edge (x 2400)
+     - notch's west edge (x 2460)
      - y 140 to 300
      - 4.2
    * - ``rst_n``, ``clk``
@@ -204,16 +214,16 @@ and then bit order, so the order is fixed by the port names.
      - y 332 and 345
      - 12.6
    * - ``llr_valid``, ``llr_ready``, ``llr_chan``, ``llr_carrier``, ``llr_data``
-     - north (y 2400), between the estimate macro and bank1
-     - x 2466 to 2850
+     - north (y 2460), between the estimate macro and bank1
+     - x 2556 to 2940
      - 7.68
    * - ``presetn``, ``pclk``, ``apb_*``
      - west (x 0)
-     - y 860 to 1342
+     - y 890 to 1372
      - 5.88
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west
-     - y 1460 to 1560
+     - y 1490 to 1590
      - 5.88
 
 The sample pins are level with the blanker, the LLR pins above the demapper,
@@ -316,7 +326,7 @@ runs on to the layout.
      - power grid, checked for connectivity
    * - ``4_place.odb``, ``4_place.sdc``
      - ``place.tcl``
-     - tie cells, timing-driven global placement at both corners, electrical repair, legal placement
+     - tie cells, capture registers at the macro pins, timing-driven global placement at both corners, electrical repair, legal placement
    * - ``5_stitch.odb``, ``5_stitch.v``
      - ``stitch.tcl``
      - scan chains stitched by location, scan enable buffered
@@ -334,7 +344,7 @@ runs on to the layout.
      - extraction in a session of its own, since it rewrites the wires it reads
    * - ``9_eco.odb``
      - ``eco.tcl``
-     - on the extracted layout: port buffers, a clock buffer for each long-slew register, slew, capacitance and hold repair, changed nets routed again
+     - on the extracted layout: port buffers, a clock buffer for each long-slew register, slew and capacitance repair with 30% margins, hold repair, changed nets routed again
    * - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - ``final.tcl``
      - supplies connected, extraction, reports

@@ -7,7 +7,10 @@ complex samples. For each channel and OFDM symbol the block blanks impulses,
 transforms the symbol, cancels the leakage that blanking causes by iterating
 over its own decisions, equalizes, demaps, and sends soft bits to a
 deinterleaver. It is one flat block, ``drayton_amdem``, in IHP SG13G2 at
-85 MHz with nine SRAM macros and about 32,000 standard cells.
+85 MHz with nine SRAM macros. The plan estimated about 32,000 standard
+cells, with a ceiling of 64,000. The frozen RTL synthesizes to 69,806 logic
+cells without buffers and ties, over that ceiling (the README lists it as a
+miss).
 
 The specification has five parts:
 
@@ -204,10 +207,13 @@ about 34 fF.
 Floorplan summary
 -----------------
 
-The outline is an L with a bounding box of 3,600 x 2,400 um (1.5:1) and the
-southeast 1,200 x 1,440 um notched for the channelizer. It gives 6.783 mm2 of
-core, sized for 52% utilization from the cell area of the first placement
-(1.162 mm2 of cells and 2.339 mm2 of macros). The sample pins and
+The outline is an L with a bounding box of 3,690 x 2,460 um (1.5:1) and the
+southeast 1,230 x 1,476 um notched for the channelizer. It gives 7.129 mm2 of
+core, sized at RTL freeze for 52% utilization from the cells of the frozen
+RTL as placed (about 1.344 mm2) and 2.339 mm2 of macros:
+(2.339 + 1.344) / 0.52 = 7.083 mm2 of core, which an L of 0.8 of its
+1.5:1 bounding box, less a 10 um margin, reaches at a height of 2,450 um,
+rounded up to 2,460 um. The floorplan page gives the steps. The sample pins and
 ``clk``, ``rst_n`` sit on the notch's west edge, the LLR link on the north
 edge, and APB, scan, ``pclk`` and ``presetn`` on the west edge. Signals use
 Metal1 to Metal5, the grid uses Metal5 and TopMetal1, and TopMetal2 is left

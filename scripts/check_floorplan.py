@@ -19,31 +19,31 @@ UTILIZATION_BAND = 6.0
 MACRO_SPACING = 30.0
 PIN_KEEPOUT = 40.0
 SIDE_KEEPOUT = 10.0
-DIE = [(0, 0), (2400, 0), (2400, 1440), (3600, 1440), (3600, 2400), (0, 2400)]
-NOTCH = (2400, 0, 3600, 1440)
+DIE = [(0, 0), (2460, 0), (2460, 1476), (3690, 1476), (3690, 2460), (0, 2460)]
+NOTCH = (2460, 0, 3690, 1476)
 MACROS = [
-    ("*ring0*", "RM_IHPSG13_1P_2048x64_c2_bm_bist", 30, 1743, "R0"),
-    ("*ring1*", "RM_IHPSG13_1P_2048x64_c2_bm_bist", 845, 1743, "R0"),
-    ("*estimate*", "RM_IHPSG13_1P_2048x64_c2_bm_bist", 1660, 1743, "R0"),
+    ("*ring0*", "RM_IHPSG13_1P_2048x64_c2_bm_bist", 30, 1803, "R0"),
+    ("*ring1*", "RM_IHPSG13_1P_2048x64_c2_bm_bist", 845, 1803, "R0"),
+    ("*estimate*", "RM_IHPSG13_1P_2048x64_c2_bm_bist", 1660, 1803, "R0"),
     ("*ring2*", "RM_IHPSG13_1P_2048x64_c2_bm_bist", 30, 30, "MX"),
     ("*threshold*", "RM_IHPSG13_1P_64x64_c2_bm_bist", 1046, 30, "MX"),
-    ("*mask*", "RM_IHPSG13_1P_512x32_c2_bm_bist", 1870, 30, "MX"),
-    ("*bank0*", "RM_IHPSG13_2P_256x32_c2_bm_bist", 2877, 1470, "MX"),
-    ("*bank1*", "RM_IHPSG13_2P_256x32_c2_bm_bist", 2877, 2233, "R0"),
-    ("*spectrum*", "RM_IHPSG13_1P_256x32_c2_bm_bist", 1700, 1350, "R0"),
+    ("*mask*", "RM_IHPSG13_1P_512x32_c2_bm_bist", 1930, 30, "MX"),
+    ("*bank0*", "RM_IHPSG13_2P_256x32_c2_bm_bist", 2967, 1506, "MX"),
+    ("*bank1*", "RM_IHPSG13_2P_256x32_c2_bm_bist", 2967, 2293, "R0"),
+    ("*spectrum*", "RM_IHPSG13_1P_256x32_c2_bm_bist", 1700, 1410, "R0"),
 ]
 # Port name patterns and the edge each must sit on: x or y, the edge's
 # coordinate, and the span along it.
 SIDES = [
-    ("smp_*", "x", 2400, (0, 1440)),
-    ("clk", "x", 2400, (0, 1440)),
-    ("rst_n", "x", 2400, (0, 1440)),
-    ("llr_*", "y", 2400, (0, 3600)),
-    ("apb_*", "x", 0, (0, 2400)),
-    ("scan_*", "x", 0, (0, 2400)),
-    ("test_mode", "x", 0, (0, 2400)),
-    ("pclk", "x", 0, (0, 2400)),
-    ("presetn", "x", 0, (0, 2400)),
+    ("smp_*", "x", 2460, (0, 1476)),
+    ("clk", "x", 2460, (0, 1476)),
+    ("rst_n", "x", 2460, (0, 1476)),
+    ("llr_*", "y", 2460, (0, 3690)),
+    ("apb_*", "x", 0, (0, 2460)),
+    ("scan_*", "x", 0, (0, 2460)),
+    ("test_mode", "x", 0, (0, 2460)),
+    ("pclk", "x", 0, (0, 2460)),
+    ("presetn", "x", 0, (0, 2460)),
 ]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"

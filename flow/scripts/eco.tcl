@@ -86,8 +86,13 @@ puts "eco: antenna diodes taken out of [dict size $diode_nets] nets"
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Slew and capacitance first, then hold with the margin of the earlier
-# stages.
-repair_design -slew_margin 10 -cap_margin 10
+# stages. The repair reads one extraction for both corners, where sign-off
+# extracts the slow corner with about 11% more resistance and capacitance and
+# adds the 5% net derate, so its margins are 30%. A single-strength buffer
+# that it placed on a new 450 um net reached 0.83 ns at an SRAM input once
+# routed, so the repair uses no sg13g2_buf_1.
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

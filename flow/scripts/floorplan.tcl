@@ -16,17 +16,17 @@ link_design drayton_amdem
 remove_buffers
 
 # OUTLINE
-# An L of 3600 x 2400 um with the southeast 1200 x 1440 um notched for the
+# An L of 3690 x 2460 um with the southeast 1230 x 1476 um notched for the
 # channelizer. The die is the L itself, since every stage up to placement
 # takes the polygon, so the notch has no rows and needs no blockages. The core
 # stands about 10 um inside every edge, rounded to whole sites (0.48 um) and
 # rows (3.78 um).
 set die_outline {
-  0 0   2400 0   2400 1440   3600 1440   3600 2400   0 2400
+  0 0   2460 0   2460 1476   3690 1476   3690 2460   0 2460
 }
 set core_outline {
-  10.08 11.34   2389.92 11.34   2389.92 1451.52   3589.92 1451.52
-  3589.92 2388.96   10.08 2388.96
+  10.08 11.34   2449.92 11.34   2449.92 1489.32   3679.68 1489.32
+  3679.68 2449.44   10.08 2449.44
 }
 initialize_floorplan -site CoreSite -die_area $die_outline -core_area $core_outline
 

@@ -6,15 +6,15 @@ set block [ord::get_db_block]
 # Instances are found by master and name. Places are lower left corners in
 # um, MX is the flipped orientation (FS) whose pins face north.
 set macro_plan {
-  *ring0*      RM_IHPSG13_1P_2048x64_c2_bm_bist    30 1743  R0
-  *ring1*      RM_IHPSG13_1P_2048x64_c2_bm_bist   845 1743  R0
-  *estimate*   RM_IHPSG13_1P_2048x64_c2_bm_bist  1660 1743  R0
+  *ring0*      RM_IHPSG13_1P_2048x64_c2_bm_bist    30 1803  R0
+  *ring1*      RM_IHPSG13_1P_2048x64_c2_bm_bist   845 1803  R0
+  *estimate*   RM_IHPSG13_1P_2048x64_c2_bm_bist  1660 1803  R0
   *ring2*      RM_IHPSG13_1P_2048x64_c2_bm_bist    30   30  MX
   *threshold*  RM_IHPSG13_1P_64x64_c2_bm_bist    1046   30  MX
-  *mask*       RM_IHPSG13_1P_512x32_c2_bm_bist   1870   30  MX
-  *bank0*      RM_IHPSG13_2P_256x32_c2_bm_bist   2877 1470  MX
-  *bank1*      RM_IHPSG13_2P_256x32_c2_bm_bist   2877 2233  R0
-  *spectrum*   RM_IHPSG13_1P_256x32_c2_bm_bist   1700 1350  R0
+  *mask*       RM_IHPSG13_1P_512x32_c2_bm_bist   1930   30  MX
+  *bank0*      RM_IHPSG13_2P_256x32_c2_bm_bist   2967 1506  MX
+  *bank1*      RM_IHPSG13_2P_256x32_c2_bm_bist   2967 2293  R0
+  *spectrum*   RM_IHPSG13_1P_256x32_c2_bm_bist   1700 1410  R0
 }
 set pin_keepout 40
 set side_keepout 10

@@ -48,18 +48,18 @@ proc place_level {ports x y pitch} {
 # SAMPLE STREAM, CLOCK AND RESET
 # On the notch's west edge, level with the threshold and mask pins where the
 # blanker and the input registers sit.
-place_upright [ports_of {smp_valid smp_start smp_chan smp_i smp_q}] 2399.7 140 4.2
-place_upright [ports_of {rst_n clk}] 2399.7 332 12.6
+place_upright [ports_of {smp_valid smp_start smp_chan smp_i smp_q}] 2459.7 140 4.2
+place_upright [ports_of {rst_n clk}] 2459.7 332 12.6
 
 # LLR LINK
 # North edge between the estimate macro and bank1, above the demapper and the
 # output FIFO.
-place_level [ports_of {llr_valid llr_ready llr_chan llr_carrier llr_data}] 2466 2399.7 7.68
+place_level [ports_of {llr_valid llr_ready llr_chan llr_carrier llr_data}] 2556 2459.7 7.68
 
 # APB, SCAN AND THEIR CLOCK AND RESET
 # West end of the central channel between ring2 and the north row of macros.
-place_upright [ports_of {presetn pclk apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}] 0.3 860 5.88
-place_upright [ports_of {scan_en test_mode scan_in scan_out}] 0.3 1460 5.88
+place_upright [ports_of {presetn pclk apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}] 0.3 890 5.88
+place_upright [ports_of {scan_en test_mode scan_in scan_out}] 0.3 1490 5.88
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

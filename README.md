@@ -53,22 +53,22 @@ Closed:
 - the project's own checks on the final layout: hold buffers, utilization,
   TopMetal2, four-state and scan shift simulations (`make signoff`)
 - hand-off views (`make views`)
+- RTL freeze, on the RTL of commit feecb4e (first-symbol acquisition and the
+  data carriers' own exponent). The outline was recomputed from its placement
+  for 52% utilization: 3,690 x 2,460 um with a 1,230 x 1,476 um notch
+  (`doc/floorplan.rst`, section Outline). Later RTL changes need a reason
+  from a report, a review or a failing test
 
 Open:
 
-- RTL freeze is not declared. The RTL now acquires a channel's first symbol
-  outward from the pilots (design review R14) and gives the data carriers
-  their own exponent (R17). Those changes came after the routed pass, so the
-  layout, the sign-off figures and `runs/signoff.csv` are of the previous
-  RTL, and the next pass lays out this one
+- the layout of the frozen RTL on the recomputed outline is in progress;
+  the layout, the sign-off figures and `runs/signoff.csv` below are still
+  those of the routed pass on the previous RTL and outline
 - a carrier turned alone by a quarter turn still locks one grid position
   off (R14). The model study `model/study_acquisition.py` fails on that case
   and is a listed miss in `tests/known_misses`
 - the cell count: 69,806 without buffers and ties in synthesis of the
-  current RTL, over the 64,000 ceiling (58,970 before the acquisition). Its
-  placement on the present outline comes to 54.3% of the core, with setup
-  met by +0.55 ns on the placement estimate. The outline is to be recomputed
-  for 52% at RTL freeze
+  frozen RTL, over the 64,000 ceiling (58,970 before the acquisition)
 - three mutants in the acquisition change survive the bench: a bit of the
   slope's saturation compare in `amdem_acquisition.sv` (the bench never
   saturates the slope), `pass_index_zero` held at 0 in `amdem_engine.sv`,
