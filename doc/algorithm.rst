@@ -327,5 +327,17 @@ channel, as seen through the window that ``smp_start`` sets:
   its inner neighbours, since its seed comes from them. At 15 degrees some of
   its decisions are still wrong after 20 symbols.
 
-A carrier turned alone by a quarter turn, or a half turn, cannot be acquired
-by any extrapolation and locks one grid position off, with confident LLRs.
+The bounds are not taken modulo a quarter turn. The 64-QAM grid maps onto
+itself under a quarter turn, so a lone primary carrier turned by a quarter,
+half or three-quarter turn, give or take 10 degrees, is received exactly like
+a carrier inside the bounds that carries other data. It locks one grid
+position off with confident LLRs, the block cannot detect it, and only the
+outer code can correct it. The lone-carrier bound excludes no channel that
+meets the delay bound: with every path within 1.8 samples of the window, the
+second difference of the response over three neighbouring carriers is at
+most 0.2% of the sum of the paths' magnitudes, so a carrier can stand 10
+degrees off the line through its neighbours only 39 dB under that sum, and a
+quarter turn only 54 dB under it. At 10 degrees a lone carrier is not always
+acquired (six channels of eight in 60 symbols). Where it is not, its
+decisions stay partly wrong with small LLRs, so it is marked by the CSI and
+never counts as locked.

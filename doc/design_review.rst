@@ -85,8 +85,8 @@ made by reading and by read-only queries of the placed database.
    * - R14
      - the first symbol has no valid decisions for loading data-carrier estimates, and a rotated channel locks 64-QAM at a wrong quadrant
      - serious
-     - before pass 0 of a channel's first symbol, each side's data carriers are acquired outward from the pilots: a level-and-slope chain, held at the pilots' level, predicts each carrier's seed, the carrier is decided on that seed and the chain corrected (309 cycles, first symbols only). A first symbol with blanked samples is seeded from its pilots. The channel is bounded to a phase turn of 2.5 degrees per carrier and 10 degrees for a lone primary carrier. Still open: a carrier turned alone by a quarter turn locks one grid position off, since no extrapolation from its neighbours can predict it
-     - model study ``model/study_acquisition.py`` (flat, slope and single pass, quarter fails and is the listed miss ``study-acquisition``), every bench case's first symbols, the pass unit test
+     - before pass 0 of a channel's first symbol, each side's data carriers are acquired outward from the pilots: a level-and-slope chain, held at the pilots' level, predicts each carrier's seed, the carrier is decided on that seed and the chain corrected (309 cycles, first symbols only). A first symbol with blanked samples is seeded from its pilots. The channel is bounded to a phase turn of 2.5 degrees per carrier and 10 degrees for a lone primary carrier. A carrier turned alone by a quarter turn locks one grid position off, since no decision can tell it from a carrier with other data. That case lies outside the bounds, which are not taken modulo a quarter turn, and no channel within the delay bound produces it
+     - model study ``model/study_acquisition.py`` (flat, slope and single pass, quarter fails and is the listed miss ``study-acquisition``), the bounds study ``model/study_acquisition_bounds.py`` (100 symbols, no lock inside the bounds), every bench case's first symbols, the pass unit test
    * - R15
      - an output register that loads only on ``llr_ready`` deadlocks against a receiver that raises ready after valid
      - serious

@@ -466,7 +466,10 @@ the slope case is right from its first symbol. In the two single-carrier
 cases the turned carrier is the only wrong one (4 of 200). At 100 degrees it
 settles one quadrant off, 10 degrees from its nearest grid, so its error
 power keeps its noise code at 103 to 150 against at most 63 on the flat
-channel, and the median of its wrong LLRs is at most 2. The CSI marks it. At
+channel, and the median of its wrong LLRs is at most 2. The CSI marks it only
+for the study's 20 symbols: traced further, its estimate turns toward the
+carrier, and between symbols 40 and 60 its noise code falls under 40 in three
+of four channels, after which it is locked like the quarter case. At
 90 degrees the grid fits the turned carrier exactly, its noise code stays at
 12 to 39, its wrong LLRs have a median of 6 to 17, and three of the four
 count as locked. No estimate drawn from the neighbours can tell that case
@@ -480,6 +483,23 @@ found with the same study and other turns: every decision is right at a slope
 of 3 degrees per carrier and two thirds of the primary ones are wrong at 3.5
 degrees, and a carrier turned alone by 10 degrees acquires while one at 15
 degrees keeps some decisions wrong after 20 symbols.
+
+``model/study_acquisition_bounds.py`` runs the same channels, model and test
+for a locked carrier for 100 symbols, four channels a case, and sorts its
+cases by the specification's bounds. Inside them are flat, a slope of 2.5
+degrees per carrier, carrier +60 turned alone by 10 degrees, and an echo (a
+second path at 1.8 samples and 0.45 of the first, notched at carrier +60).
+Outside them are single, quarter, pair (carrier +40, one side of a secondary
+pair, alone by 90 degrees) and notch (a second path at 2.13 samples and 0.95
+of the first). A case inside the bounds that locks a carrier fails the study,
+and so does a quarter case that locks none. In the run of the record "Acquisition:
+a lone carrier turned by a quarter turn" no carrier inside the bounds locked, the
+10-degree carrier went unacquired with small LLRs in one channel of four,
+single locked 3 carriers and quarter 4, pair none, and notch got 99% of its
+primary decisions wrong. The study was seen to fail with the quarter case
+counted as inside the bounds and with its turn set to 0 degrees. It takes
+about 190 s on one thread, so it runs in ``make model-study`` and not in CI.
+The acquisition study itself keeps its pass rule and its listed miss.
 
 Acquisition test plan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -501,8 +521,9 @@ Acquisition test plan
   ``2**-7``, an acquisition on a dropped symbol, and an acquisition limit of
   250 cycles each fail.
 * ``make model-study`` runs the acquisition study above, which must show no
-  locked carrier on the flat, slope and single cases, and the precision study
-  below down to 55 dB.
+  locked carrier on the flat, slope and single cases, the bounds study, which
+  must show none inside the channel bounds, and the precision study below
+  down to 55 dB.
 * ``FIGURE symbol_cycles`` in the workload run, whose 24 symbols are all first
   symbols, must stay at or under 16,500.
 

@@ -1,0 +1,166 @@
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import amdem_model as model  # noqa: E402
+import make_cases  # noqa: E402
+import study_acquisition as study  # noqa: E402
+
+TURNED_CARRIER = 60
+TURNED_PAIR = 40
+LAST = 5
+
+
+def lone_turn(carrier, degrees):
+    turn = np.exp(1j * math.radians(degrees))
+    return lambda k: np.where(k == carrier, turn, 1.0 + 0j)
+
+
+def phase_slope(degrees):
+    return lambda k: np.exp(1j * math.radians(degrees) * k)
+
+
+def two_paths(delay, ratio, notch):
+    """A second path of the given delay (samples) and relative size, turned so that it cancels the first at a carrier."""
+    turn = math.pi + 2 * math.pi * notch * delay / model.N
+    return lambda k: 1 + ratio * np.exp(1j * (turn - 2 * math.pi * k * delay / model.N))
+
+
+# CASES
+# Inside cases stand at the specification's channel bounds and must lock no carrier.
+# Outside cases are reported, and quarter must lock, so the test for a locked carrier is seen to work.
+CASES = [
+    ("flat", True, lambda k: np.ones(np.shape(k), dtype=complex)),
+    ("slope", True, phase_slope(2.5)),
+    ("lone", True, lone_turn(TURNED_CARRIER, 10.0)),
+    ("echo", True, two_paths(1.8, 0.45, TURNED_CARRIER)),
+    ("single", False, lone_turn(TURNED_CARRIER, 100.0)),
+    ("quarter", False, lone_turn(TURNED_CARRIER, 90.0)),
+    ("pair", False, lone_turn(TURNED_PAIR, 90.0)),
+    ("notch", False, two_paths(256 / 120, 0.95, TURNED_CARRIER)),
+]
+CONTROL = "quarter"
+
+
+class Channel(make_cases.ChannelModel):
+    """The generator's gain and phase with a fixed frequency response on top."""
+
+    def __init__(self, rng, shape):
+        super().__init__(rng, 30.0, study.GROUP_SHIFT)
+        self.shape = shape
+
+    def response(self, k):
+        k = np.asarray(k)
+        return self.gain * np.exp(1j * self.phase) * self.shape(k)
+
+
+def run_channel(shape, symbols, iterations, llr_shift, seed):
+    rng = np.random.default_rng(seed)
+    channel = Channel(rng, shape)
+    estimates = model.Estimates()
+    settings = model.Settings(iterations, study.Z_SHIFT, llr_shift, study.GROUP_SHIFT)
+    mask = np.zeros(model.N, dtype=bool)
+    history = []
+    for _ in range(symbols):
+        symbol = make_cases.synth_symbol(rng, channel)
+        window = np.array([[i for i, q in symbol.samples[model.PREFIX:]],
+                           [q for i, q in symbol.samples[model.PREFIX:]]], dtype=np.int64)
+        trace = {}
+        beats = model.demodulate(window, mask, 0, estimates, settings, trace=trace)
+        final = trace["passes"][-1]["decision"]
+        record = {}
+        for (k, group, paired), (carrier, data) in zip(model.BEAT_ORDER, beats):
+            assert carrier == k, "beat order"
+            bits = symbol.bits[k]
+            wrong = complex(*final[model.bin_of(k)]) != symbol.levels[k]
+            noise = int(estimates.noise[model.bin_of(k)])
+            if paired:
+                noise = max(noise, int(estimates.noise[model.bin_of(-k)]))
+            record[k] = study.Carrier(wrong, bits, study.signed_llrs(data, len(bits)), noise)
+        history.append(record)
+    return history
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="acquisition at and beyond the channel bounds")
+    parser.add_argument("--symbols", type=int, default=100)
+    parser.add_argument("--channels", type=int, default=4)
+    parser.add_argument("--iterations", type=int, default=2)
+    parser.add_argument("--llr-shift", type=int, default=12)
+    args = parser.parse_args(argv)
+
+    histories = {name: [run_channel(shape, args.symbols, args.iterations, args.llr_shift, 1400 + c)
+                        for c in range(args.channels)] for name, _, shape in CASES}
+
+    # healthy LLR size per group, from the flat channel's last symbols
+    healthy = {}
+    healthy_noise = {}
+    for group in study.GROUPS:
+        carriers = [(history, k) for history in histories["flat"] for k in history[0]
+                    if model.carrier_group(k) == group]
+        healthy[group] = float(np.median([abs(llr) for history, k in carriers for record in history[-LAST:]
+                                          for llr in record[k].llrs]))
+        healthy_noise[group] = max(record[k].noise for history, k in carriers for record in history[-LAST:])
+
+    print("Acquisition from rst_n, %d channels of %d symbols per case, %d iterations, no blanking." % (
+        args.channels, args.symbols, args.iterations))
+    print("Locked wrong as in the acquisition study (healthy |LLR| primary %.1f, secondary %.1f, tertiary %.1f," % tuple(
+        healthy[g] for g in study.GROUPS))
+    print("flat noise code at most %d, %d, %d)." % tuple(healthy_noise[g] for g in study.GROUPS))
+    print()
+    print("%-8s %-8s %-10s %12s %12s %8s %10s" % ("case", "bounds", "group", "first symbol", "last %d" % LAST,
+                                                 "locked", "low noise"))
+
+    locked_cases = {}
+    worst_lines = []
+    for name, inside, _ in CASES:
+        locked = {group: 0 for group in study.GROUPS}
+        quiet = {group: 0 for group in study.GROUPS}
+        worst = None
+        for index, history in enumerate(histories[name]):
+            last = history[-LAST:]
+            for k in last[0]:
+                group = model.carrier_group(k)
+                wrong = sum(record[k].wrong for record in last)
+                sizes = study.wrong_bit_llrs(last, k)
+                size = float(np.median(sizes)) if sizes else 0.0
+                if wrong == LAST and size >= healthy[group] / 2:
+                    locked[group] += 1
+                    quiet[group] += last[-1][k].noise <= healthy_noise[group]
+                rank = (wrong, size)
+                if worst is None or rank > worst[0]:
+                    worst = (rank, index, k, group, last[-1][k].noise)
+        for group in study.GROUPS:
+            print("%-8s %-8s %-10s %12.3f %12.3f %8d %10d" % (
+                name, "inside" if inside else "outside", group,
+                study.group_fraction(histories[name], group, lambda h: h[:1]),
+                study.group_fraction(histories[name], group, lambda h: h[-LAST:]), locked[group], quiet[group]))
+        (wrong, size), index, k, group, noise = worst
+        worst_lines.append("%-8s channel %d carrier %+d (%s): %d of %d decisions wrong, median wrong |LLR| %.1f, "
+                           "noise code %d" % (name, index, k, group, wrong, LAST, size, noise))
+        locked_cases[name] = sum(locked.values())
+
+    print()
+    print("Worst carrier in the last %d symbols" % LAST)
+    for line in worst_lines:
+        print(line)
+    print()
+
+    failed = [name for name, inside, _ in CASES if inside and locked_cases[name]]
+    if failed:
+        print("FAIL: carriers locked wrong inside the channel bounds on %s" % ", ".join(failed))
+        return 1
+    if not locked_cases[CONTROL]:
+        print("FAIL: no carrier locked on %s, so the test for a locked carrier is not working" % CONTROL)
+        return 1
+    print("PASS: no carrier locked wrong inside the channel bounds, %d locked on %s" % (
+        locked_cases[CONTROL], CONTROL))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
