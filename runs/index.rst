@@ -111,3 +111,19 @@ Function runs
      - 26 of 30, 20 of 20
      - 99.5%, 98.5%
      - 16,293
+
+Studies
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit of the RTL
+     - result
+   * - Acquisition: a lone carrier turned by a quarter turn
+     - feecb4e
+     - the case lies outside the channel bounds; the bounds study passes over 100 symbols, the acquisition study keeps its listed miss
+   * - Cell count study
+     - feecb4e
+     - 69,806 cells flat; five units hold 66%; clock gates for four storage arrays, the estimate macro's bit mask and a one-axis demapper would give about 61,900 at 14 more cycles (not built)
