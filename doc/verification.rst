@@ -138,10 +138,12 @@ data estimates all stand at the pilots' level. A primary unit is 30 LSB in the t
   only impulse samples are clipped to 16 bits.
 
 With these levels the first forward transform has an exponent of 6 to 8, the
-load's peak is 6,700 to 12,100 (32,767 in ``tags``, whose impulse is kept),
+load's peak is 6,700 to 12,100 (32,767 in ``tags``, whose impulse is kept,
+and an exponent of 5 with a peak of 3,600 to 4,300 in the faded symbols of
+``fade``),
 ``eD`` is ``eS`` or ``eS + 1``, and every data estimate stays under 1,130 in
-magnitude (bin 0 under 16,200) except in ``tags``, ``revisit`` and
-``overscaled``, where some reach the 12-bit limit.
+magnitude (bin 0 under 16,200) except in ``tags``, ``revisit``,
+``overscaled`` and ``saturation``, where some reach the 12-bit limit.
 
 Cases
 ~~~~~
@@ -251,6 +253,22 @@ requirement.
      - 3,400
      - 85,558
      - 0%
+   * - ``fade``
+     - channels 11 and 20, three symbols each with 14 idle cycles between samples. From symbol 2 the analog carrier is 10.5 dB weaker, which moves ``eS`` from 7 to 5 while ``eH`` stays 7. Symbol 3 has two bursts of 1 or 2 impulse samples (7 samples blanked)
+     - 1
+     - 32, 10, 13, 0x454
+     - 1,620
+     - 600
+     - 36,268
+     - 2.2%
+   * - ``saturation``
+     - channels 8 and 15, one symbol each with every group sent at the pilot's level (as for 0x000) and channel phases half a turn apart, one sample every second cycle
+     - 0
+     - 32, 12, 16, 0xAAA
+     - 540
+     - 200
+     - 5,370
+     - 59.5%
 
 The errors in ``revisit`` come from the samples under the threshold. Each is
 kept, as it must be, and is about four times the running mean, so it spreads
@@ -261,6 +279,20 @@ under the pilot, while the signal keeps them 16 and 32 times under it, so
 every data estimate is held 8 to 16 times too large and saturates at 12 bits.
 ``Q`` then passes its 18-bit limit on 199 of the 200 carriers and 67% of the
 LLRs saturate. The case exists for that limit and is not meant to demodulate.
+In ``saturation`` ``GROUP_SHIFT`` claims every group 1,024 times under the
+pilot while the signal sends them at its level, so the aligned data carriers
+stand far outside the 12-bit estimates and the acquisition's corrections keep
+one sign along each chain. Of the 600 corrections (two components of 150
+carriers on two channels), 136 take both the level and the slope past 16 bits
+and 132 the level alone. Every data estimate ends with a component at the
+12-bit limit, and 19% of the LLRs saturate. This case is not meant to
+demodulate either.
+
+In ``fade`` the last pass of each faded symbol has ``eY`` of 6 against
+``eH`` of 7, so bin 0 is aligned to the right before its estimate is
+updated. The third symbol's blanked samples then carry that estimate into
+every bin through the rebuild. The generator fails if any of the four faded
+symbols' last passes is not under ``eH``.
 
 The errors in ``impulses`` come from the seeding. A first symbol with blanked
 samples is seeded from its pilots alone, and each blanked sample has spread
@@ -508,8 +540,10 @@ Acquisition test plan
   first symbol, so every bench run compares the RTL's acquisition with the
   model's beat for beat. Blanked first symbols (``small``, ``impulses`` and
   some of ``workload``) take the pilot seeds, unblanked ones (``revisit``,
-  ``tags``, ``queue``, ``tracking`` and the rest of ``workload``) the full
-  chains.
+  ``tags``, ``queue``, ``tracking``, ``fade`` and the rest of ``workload``)
+  the full chains.
+* ``saturation`` drives the level and the slope of the chains past 16 bits,
+  and ``overscaled`` the level alone.
 * The pass unit test checks every estimate word after its run, the seeds
   included. Its first symbols have group shifts from 0 to 3, spectra of
   random level, a pilot at full scale (``m`` of -5), blanked and unblanked
@@ -728,7 +762,7 @@ Runs
      - ``early_start``
      - ``SHORT_SYMBOLS`` is 1
    * - ``+test=cases``
-     - the register map, then ``impulses``, ``tracking`` and ``overscaled``
+     - the register map, then ``impulses``, ``tracking``, ``overscaled``, ``fade`` and ``saturation``
      - ``ID`` and reset values, unlisted addresses, bits 1:0 ignored, every RW field written with all ones, zeros and a pattern, ``ITERATIONS`` 7 stored as 6, writes to ``ID`` and ``SYMBOL_CYCLES`` ignored, one counter cleared alone and then each counter cleared by a write
    * - ``+test=deadline``
      - ``deadline`` with ``ITERATIONS`` 6 and ``DEADLINE`` 9 written after the case's registers, ``queue`` with ``DEADLINE`` 4, then ``small`` with ``DEADLINE`` 0
@@ -912,6 +946,12 @@ of the RTL, or with the bound of the check itself moved.
    * - beat comparison on acquired first symbols
      - the acquisition's seed power formed from 23-bit signed squares, which turns negative for a component of -2048 (RTL)
      - ``revisit``
+   * - beat comparison after a fade
+     - the canceller's ``analog_left`` held at 1 (RTL)
+     - ``cases``
+   * - beat comparison with saturated acquisition chains
+     - the acquisition's slope wrapping at 16 bits instead of saturating (RTL)
+     - ``cases``
 
 What the bench leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -927,7 +967,7 @@ What the bench leaves out
 Faults that cannot be seen at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two single-bit faults that the mutation check draws change nothing that the
+Four single-bit faults that the mutation check draws change nothing that the
 ports can show, so no test is written for them.
 
 * The reset of stage 13 of the pass's lane valid bits. The clock runs during
@@ -939,6 +979,18 @@ ports can show, so no test is written for them.
   cleared and at most the largest candidate, and clearing bit 4 of a value of
   8,192 or more leaves it on the same side of both limits, so the shift and
   every output stay the same.
+* Bit 6 of the level-held prediction inverted in the lower compare of its
+  16-bit saturation in the acquisition (``value < -20'sd32768``). On 20 bits
+  that compare is true exactly when bit 19 is set and bits 18:15 are not all
+  set, so no bit below 15 can change it. A check over all 2^20 values agrees.
+* ``pass_index_zero`` cleared instead of held while the engine is idle. The
+  two differ only from the end of a symbol whose last pass was pass 0 until
+  the next job is taken, which sets the bit in both. In those cycles the pass
+  is not busy, its lanes are empty and ``pass_start`` is low, so every use of
+  the bit, and of ``pass_last`` which follows it, is masked in the pass and
+  the engine. Only the canceller registers it, on the pass's gated clock,
+  which stops after the pass and runs again only once the next job has set
+  the bit.
 
 Checks on the final layout
 --------------------------
@@ -983,19 +1035,45 @@ Surviving mutants of the acquisition change
 -------------------------------------------
 
 The mutation run of the sign-off command in CI (26 of 30 general mutants
-caught) leaves four survivors. Three of them can change the ports and still
-need a directed test:
+caught) left four survivors, and a run on the same RTL draws the same four.
+With ``fade`` and ``saturation`` in ``+test=cases`` the run catches 27 of 30
+general mutants and 20 of 20 in control logic.
 
-* a bit of the slope's saturation compare in ``amdem_acquisition.sv`` (the
-  corrected slope never saturates in any bench case, so the branches where
-  the slope or both level and slope saturate are not reached)
-* ``pass_index_zero`` held at 0 on a job move in ``amdem_engine.sv``
-* the canceller's ``analog_left`` held at 1, which shows only when a later
-  symbol's last pass has an exponent under the analog carrier's and the next
-  symbol has blanked samples
+.. list-table::
+   :header-rows: 1
 
-The fourth, the reset of the pass's lane valid bits, is explained under
-Faults that cannot be seen at the pins.
+   * - survivor
+     - fault
+     - outcome
+   * - 0
+     - the reset of the pass's lane valid bits
+     - cannot be seen at the pins
+   * - 3
+     - bit 6 of the level-held prediction inverted in the lower compare of its 16-bit saturation (``amdem_acquisition.sv``)
+     - cannot be seen at the pins
+   * - 9
+     - ``pass_index_zero`` cleared instead of held while the engine is idle (``amdem_engine.sv``)
+     - cannot be seen at the pins
+   * - 13
+     - the canceller's ``analog_left`` held at 1
+     - caught by ``fade``
+
+Survivor 13 shows only when a later symbol's last pass has an exponent under
+the analog carrier's and the next symbol has blanked samples, which is what
+``fade`` provides. The other three are explained under Faults that cannot be
+seen at the pins.
+
+Survivor 3 was first read as a bit of the slope's own saturation compare.
+The slope can pass 16 bits only in the direction of its correction, so when
+the level passes too, the level-held prediction gives the same limit as the
+branch where both pass. The slope's flag matters only when the slope passes
+16 bits while the corrected level stays inside with the opposite sign, at a
+neighbour one carrier away. No case reaches that branch, which stays
+uncovered, nor did any of 64 variants of ``saturation`` (channel phase and
+group shifts) run in the model.
+``saturation`` reaches the branch where both pass, on both sides, and checks
+the slope's own saturation, which was seen to fail with the slope wrapping at
+16 bits.
 
 The carry-save threshold tests and the parallel saturation cases of the
 acquisition's stages 3 and 4 were compared with the plain formulas on 3

@@ -64,7 +64,7 @@ class Symbol:
         self.impulses = []
 
 
-def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True):
+def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True, analog=1.0):
     """Returns a Symbol with 270 quantized samples and the data it carries."""
     symbol = Symbol()
     tones = np.zeros(model.N, dtype=complex)
@@ -82,7 +82,7 @@ def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True):
             tones[model.bin_of(-k)] = -np.conj(d) * unit
 
     # analog carrier and audio
-    tones[0] = channel.analog()
+    tones[0] = channel.analog() * analog
     if audio:
         for k in range(2, 9):
             a = 0.5 * channel.group_unit(model.TERTIARY) * rng.uniform(0, 1) * np.exp(1j * rng.uniform(0, 2 * math.pi))
@@ -574,8 +574,61 @@ def case_queue(rng):
                 "24 channels, one symbol each, then channels 0..9 again, full rate", strict=False)
 
 
+def case_fade(rng):
+    # After the first symbol the analog carrier drops by 10.5 dB, so eS falls two steps under eH and
+    # the last pass of the second symbol aligns bin 0 to the right. The bin 0 estimate that this pass
+    # writes is rebuilt in every iteration of the third symbol, whose impulses are blanked.
+    group_shift = 0x454
+    channels = [11, 20]
+    carrier = 0.3
+    symbols = {}
+    for channel in channels:
+        link = ChannelModel(rng, 30.0, group_shift)
+        symbols[channel] = [synth_symbol(rng, link),
+                            synth_symbol(rng, link, analog=carrier),
+                            synth_symbol(rng, link, impulses=random_impulses(rng, 2, 2), analog=carrier)]
+    entries = round_robin({channel: sum((symbol_entries(s) for s in symbols[channel]), [])
+                           for channel in channels})
+    registers = registers_for(1, 32, 10, 13, group_shift)
+    block, jobs, _, traces = simulate(Case("fade", registers, with_constant_gap(entries, 1), symbols, ""))
+    for gap in range(1, 256):
+        stream = with_constant_gap(entries, gap)
+        try:
+            check_schedule(stream, block, jobs, 1)
+            break
+        except AssertionError:
+            continue
+    else:
+        raise AssertionError("no pacing keeps the fade rings intact")
+    under = sum(1 for _, trace in traces if trace["passes"][-1]["ey"] < trace["eh"])
+    assert under == 4, "the faded symbols' last passes are not all under eH"
+    return Case("fade", registers, stream, symbols,
+                "2 channels, 3 symbols each, analog carrier x%.1f from symbol 2, impulses in symbol 3, "
+                "%d idle cycles between samples" % (carrier, gap))
+
+
+def case_saturation(rng):
+    # Every group is sent at the pilot's level while GROUP_SHIFT claims it 1,024 times under it, so the
+    # aligned data carriers stand far outside the 12-bit estimates. The acquisition's corrections then
+    # keep one sign along each chain, and its level and slope both pass 16 bits. The channels are half
+    # a turn apart, so that the chains pass the limits on both sides.
+    channels = [8, 15]
+    phases = [0.4, 0.4 + math.pi]
+    sequences = {}
+    symbols = {}
+    for channel, phase in zip(channels, phases):
+        link = ChannelModel(rng, 30.0, 0x000)
+        link.phase = phase
+        symbol = synth_symbol(rng, link)
+        symbols[channel] = [symbol]
+        sequences[channel] = symbol_entries(symbol)
+    stream = with_constant_gap(round_robin(sequences), 1)
+    return Case("saturation", registers_for(0, 32, 12, 16, 0xAAA), stream, symbols,
+                "2 channels, one symbol each, groups sent with 0x000 and demodulated with GROUP_SHIFT 0xAAA")
+
+
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
-         case_revisit, case_deadline, case_overscaled, case_queue]
+         case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 
 
 # TRANSFORM VECTORS

@@ -111,6 +111,12 @@ Function runs
      - 26 of 30, 20 of 20
      - 99.5%, 98.5%
      - 16,293
+   * - directed cases ``fade`` and ``saturation``
+     - feecb4e (RTL), bench of this commit
+     - 15 pass
+     - 27 of 30, 20 of 20 (the three survivors cannot be seen at the pins)
+     - 99.7%, 99.1%
+     - 16,293
 
 Studies
 -------
