@@ -75,7 +75,7 @@ made by reading and by read-only queries of the placed database.
    * - R12
      - the 2048x64 read path has 1.49 ns, not 1.8, and the 512x32 read was missing
      - minor
-     - budget corrected, each macro and its capture register on the free clock
+     - budget corrected, each macro behind the same clock gate as its capture registers, or with them on the free clock
      - placed slow-corner timing of every macro read path
    * - R13
      - blanker and equalizer both write the threshold word with masks tied high, so each can restore the other's stale fields

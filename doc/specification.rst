@@ -164,8 +164,10 @@ corner) ahead of the registers. The macros' data and mask inputs need about
 1.0 ns of hold at the slow corner and 0.4 ns at the fast one, so this skew
 pays that hold without delay cells, and it adds the same time to every read
 path. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
-``scan_en``) gate the datapath registers of a unit while it is idle. Macros
-and their capture registers stay on the free clock.
+``scan_en``) gate the datapath registers of a unit while it is idle. Each
+macro sits behind the same gate as its capture registers, or with them on
+the free clock: the threshold macro and its capture registers run on the
+blanker's gate, and the other eight macros and theirs on the free clock.
 
 The crossings are the APB request and acknowledge (two-flop synchronizers),
 the address, data and direction held stable by the requester, and the core's

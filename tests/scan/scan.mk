@@ -9,13 +9,14 @@ SCAN_MODELS := $(SCAN_BUILD)/cells.v tests/scan/scan_cells.v tests/scan/scan_shi
 .PHONY: scan-shift scan-shift-fault
 
 # CELL MODELS
-# Combinational cells come from the Liberty functions. The scan flops and the
-# clock gate are the models in scan_cells.v, whose Q lags the clock, and the
+# Combinational cells, the hold repair's delay cells among them, come from the
+# Liberty functions. Flops and latches are left out: the scan flops and the
+# clock gate are the models in scan_cells.v, whose Q lags the clock. The
 # memories are empty shells, since no chain passes through them.
-$(SCAN_BUILD)/cells.v:
+$(SCAN_BUILD)/cells.v: $(call stamp,tests/scan/scan.mk)
 	mkdir -p $(SCAN_BUILD)
 	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
-		delete sg13g2_sdf* sg13g2_df* sg13g2_dl* sg13g2_sighold; \
+		delete sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_sighold; \
 		write_verilog -noattr $@; \
 		design -reset; \
 		$(foreach lib,$(SCAN_SRAMS),read_liberty -lib $(lib);) \
