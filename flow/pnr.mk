@@ -110,7 +110,20 @@ $(PNR_DIR)/8_route.spef: $(PNR_DIR)/8_route.odb $(call stamp,$(PNR_SCRIPTS)/extr
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/8_route.spef $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl $(PNR_COMMON))
 	$(ROUTE_RUN) $(PNR_SCRIPTS)/eco.tcl 2>&1 | tee $(PNR_DIR)/9_eco.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/9_eco.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON))
+# MACRO INPUT SLEW
+# The ECO stage's own nets, extracted, and a buffer in front of each SRAM
+# input whose slew comes near its limit.
+.PHONY: pin-eco
+pin-eco: $(PNR_DIR)/9_2_pins.odb
+
+$(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb $(call stamp,$(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON))
+	EXTRACT_STAGE=9_eco $(PNR_RUN) $(PNR_SCRIPTS)/extract.tcl > $(PNR_DIR)/9_extract.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/9_extract.log; exit 1; }
+
+$(PNR_DIR)/9_2_pins.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/pin_eco.tcl $(PNR_COMMON))
+	$(ROUTE_RUN) $(PNR_SCRIPTS)/pin_eco.tcl 2>&1 | tee $(PNR_DIR)/9_2_pins.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/9_2_pins.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/final.tcl 2>&1 | tee $(PNR_DIR)/10_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS

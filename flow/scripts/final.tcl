@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 read_corners
-open_stage 9_eco
+open_stage 9_2_pins
 set block [ord::get_db_block]
 
 # CONNECTIONS

@@ -1,0 +1,119 @@
+source [file dirname [info script]]/setup.tcl
+read_corners
+open_stage 9_eco
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# EXTRACTED PARASITICS
+# The ECO stage's new and rerouted nets are read from their own extraction.
+read_spef -corner slow $out_dir/9_eco.spef
+read_spef -corner fast $out_dir/9_eco.spef
+
+# CELLS BEFORE THE REPAIR
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# MACRO INPUT SLEW
+# Every SRAM input allows 0.595 ns at the slow corner. Sign-off extracts that
+# corner with 12% more capacitance than the flow's nominal rules and derates
+# nets by 5%, and after the ECO stage it read 0.636 ns where this extraction
+# gives 0.571 ns. Each macro input over 75% of its limit here gets a buffer
+# of its own in front of its pin, just outside the pin keep-out.
+set slew_limit 0.5952
+set slew_threshold [expr {0.75 * $slew_limit}]
+set buffer_gap 45
+set dbu [$block getDbUnitsPerMicron]
+set pin_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $slew_threshold} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[$macro getOrient] eq "R0"} {
+      set y [expr {[$box yMin] - ($buffer_gap + 4) * $dbu}]
+    } else {
+      set y [expr {[$box yMax] + $buffer_gap * $dbu}]
+    }
+    incr pin_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name pin_buffer_$pin_buffers -net_name pin_net_$pin_buffers
+    puts [format "pin_eco: %s %.3f ns, buffered" $pin_name $slew]
+  }
+}
+puts "pin_eco: $pin_buffers macro inputs given a buffer of their own"
+
+# LEGALIZATION
+# Only the new buffers move. Every other cell is locked while they are
+# legalized and gets its own status back afterwards.
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])]} continue
+  lappend held $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {inst status} $held {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "pin_eco: $changed_cells cells new or moved, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/9_2_pins_congestion.rpt
+
+# ROUTE AND FILL
+set route_args [list -output_drc $out_dir/9_2_pins_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 3} {
+  incr round
+  puts "pin_eco: antenna repair round $round"
+  repair_antennas -ratio_margin 10
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $out_dir/9_2_pins.odb
+file copy -force $::env(PNR_SDC) $out_dir/9_2_pins.sdc
+
+check_antennas
+puts [format "pin_eco: runtime %d s" [expr {[clock seconds] - $start_time}]]
