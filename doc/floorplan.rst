@@ -345,6 +345,12 @@ runs on to the layout.
    * - ``9_eco.odb``
      - ``eco.tcl``
      - on the extracted layout: port buffers, a clock buffer for each long-slew register, slew and capacitance repair with 30% margins, hold repair, changed nets routed again
+   * - ``9_eco.spef``
+     - ``extract.tcl``
+     - the ECO layout extracted
+   * - ``9_2_pins.odb``
+     - ``pin_eco.tcl``
+     - a buffer in front of each macro input over 75% of its slew limit on that extraction, its nets routed again
    * - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - ``final.tcl``
      - supplies connected, extraction, reports

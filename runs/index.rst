@@ -81,6 +81,32 @@ Layout runs
      - 1.256
      - 53.0%
 
+   * - frozen RTL pass (RTL freeze, recomputed outline), first full sign-off
+     - c4aa699 (RTL of feecb4e)
+     - GDS after the ECO, full sign-off: electrical failed on one SRAM input
+     - +0.148 (sign-off, slow)
+     - 0
+     - +0.014 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.447
+     - 53.1% (42.3% over the core's bounding box)
+   * - frozen RTL pass, second full sign-off (``SIGNOFF PASS``)
+     - 6712a70 (RTL of feecb4e)
+     - GDS after the macro input stage, full sign-off
+     - +0.149 (sign-off, slow)
+     - 0
+     - +0.014 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.447
+     - 53.1% (42.3% over the core's bounding box)
+
+RTL freeze is declared on the RTL of commit feecb4e. The outline of the
+frozen RTL pass was recomputed from its placement (Floorplan, section
+Outline). Later RTL changes need a reason from a report, a review or a
+failing test.
+
 Function runs
 -------------
 

@@ -7,33 +7,36 @@ leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
 `drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros.
 
-<img src="runs/routed_pass/layout.png" width="360" alt="routed layout">
+<img src="runs/frozen_pass/layout.png" width="360" alt="final layout">
 
-The picture is the routed layout after the ECO stage (run record
-`runs/routed_pass.rst`).
+The picture is the final layout of the frozen RTL (run record
+`runs/frozen_pass.rst`).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 85 MHz (11.764 ns), slow and fast corners, extracted, 5% OCV | setup +0.462 ns after the ECO (+0.424 ns before it) | routed pass |
-| hold | met in both modes at every corner | +0.013 ns after the ECO (-0.051 ns func and -1.260 ns shift at `scan_out[7]` before it) | routed pass |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,293 with acquisition (16,007 in the routed pass) | bench of the current RTL |
-| cells | about 32,000 (ceiling 64,000) | 69,806 without buffers and ties, over the ceiling (58,970 in the routed pass) | synthesis of the current RTL |
-| utilization | 52% over the L-shaped core | 53.0% (own check; the sign-off command gives 42.2% over the core's bounding box) | routed pass |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.046% (0.56 mV) at 45.9 mW | routed pass |
-| max transition, capacitance | 1.2 ns and Liberty's pin limits | one SRAM input at 0.83 ns (limit 0.595), three SRAM outputs over 64 fF (pending) | routed pass, ECO |
-| hold buffers | under 8% of cell area | 0.67% | routed pass, ECO |
-| DRC, LVS | clean | clean before the ECO (extra rules included) | routed pass |
-| TopMetal2 | empty | no shape in the GDS | routed pass, ECO |
+| core clock | 85 MHz (11.764 ns), slow and fast corners, extracted, 5% OCV | setup +0.149 ns | frozen RTL pass, second full run |
+| hold | met in both modes at every corner | +0.014 ns | frozen RTL pass, second full run |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,293 | bench of the frozen RTL |
+| cells | about 32,000 (ceiling 64,000) | 69,806 without buffers and ties, over the ceiling | synthesis of the frozen RTL |
+| utilization | 52% over the L-shaped core | 51.6% placed, 53.1% final (own check; the sign-off command gives 42.3% over the core's bounding box) | frozen RTL pass |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.040% (0.48 mV) at 53.7 mW | frozen RTL pass |
+| max transition, capacitance, fanout | 1.2 ns, Liberty's pin limits, 8 | met (slowest SRAM input 0.476 ns of 0.595, largest SRAM output load 17.0 fF of 64) | frozen RTL pass |
+| hold buffers | under 8% of cell area | 0.64% | frozen RTL pass |
+| DRC, LVS | clean | clean (DRC without the kit's extra rules) | frozen RTL pass |
+| TopMetal2 | empty | no shape in the GDS | frozen RTL pass |
 
-The design is not signed off. The full sign-off run on the routed layout
-ended `SIGNOFF FAIL` with 24 checks passed and 5 failed; the ECO stage that
-followed cleared four of them and most of the fifth, and what remains is
-in `signoff/pending`. The block is one level, so flat timing across levels
-does not apply to it. The functional SDC sets no clock-path slew limit
-(`set_max_transition -clock_path`), so no clock-slew script of our own is
-needed; the sign-off command judges clock-pin slew at typical.
+The block is signed off: the full run `signoff run
+signoff/drayton_amdem.toml -j 8 --record` on the final layout ended
+`SIGNOFF PASS` with 29 checks passed and nothing pending, and the
+project's own checks pass on the same layout. The first full run on this
+layout, before the macro input stage, failed on one SRAM input's slew
+(0.636 ns against 0.595), which that stage repaired. The block is one
+level, so flat timing across levels does not apply to it. The functional
+SDC sets no clock-path slew limit (`set_max_transition -clock_path`), so no
+clock-slew script of our own is needed; the sign-off command judges
+clock-pin slew at typical.
 
 ## What is closed and what is open
 
@@ -49,8 +52,8 @@ Closed:
   branches, in CI
 - the flow from synthesis to GDS as the project's own OpenROAD stages:
   floorplan, macros, scan, pins, grid, placement, scan stitching, clock
-  tree, global route, detailed route, an ECO stage on the routed layout,
-  extraction and GDS (`runs/routed_pass.rst`)
+  tree, global route, detailed route, an ECO stage on the routed layout, a
+  macro input stage on its extraction, and GDS (`runs/frozen_pass.rst`)
 - the project's own checks on the final layout: hold buffers, utilization,
   TopMetal2, four-state and scan shift simulations (`make signoff`)
 - hand-off views (`make views`)
@@ -62,21 +65,18 @@ Closed:
 
 Open:
 
-- the layout of the frozen RTL on the recomputed outline is in progress;
-  the layout, the sign-off figures and `runs/signoff.csv` below are still
-  those of the routed pass on the previous RTL and outline
 - a carrier turned alone by a quarter turn still locks one grid position
-  off (R14). The model study `model/study_acquisition.py` fails on that case
-  and is a listed miss in `tests/known_misses`
+  off (R14). The case lies outside the specification's channel bounds, and
+  the bounds study passes, but `model/study_acquisition.py` fails on it and
+  stays a listed miss in `tests/known_misses`
 - the cell count: 69,806 without buffers and ties in synthesis of the
-  frozen RTL, over the 64,000 ceiling (58,970 before the acquisition)
+  frozen RTL, over the 64,000 ceiling (58,970 before the acquisition). The
+  record "Cell count study" (`runs/cell_count_study.rst`) measures where the
+  cells go and which changes would bring them under it; none is built
+- DRC of the final layout ran without the kit's extra rules
 - the acquisition's branch where the slope alone passes 16 bits is never
   reached by any bench case (`doc/verification.rst`, section Surviving
   mutants of the acquisition change)
-- one SRAM input's slew and three SRAM outputs' load (`signoff/pending`)
-- the ECO layout has had the timing, electrical and layout checks of the
-  sign-off command but not a full run; DRC and LVS are clean only on the
-  layout before the ECO
 
 ## Tools
 
@@ -98,7 +98,7 @@ Verilator 5, Icarus Verilog, KLayout with its Python module
 | `make check` | the floorplan check on the placed design |
 | `make congestion` | the global-route estimate of the placement |
 | `make stitch`, `make scan-shift` | scan chains, and the shift simulation through them |
-| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, final database and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make pin-eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, the macro input stage, final database and GDS |
 | `make signoff` | the full sign-off run on the GDS, then the project's own checks (hold buffers, utilization, TopMetal2, four-state, scan shift on the final netlist) |
 | `make views` | LEF, Liberty per corner, netlist, SPEF, GDS and SDCs for chip integration |
 | `make bench` | the bench under the sign-off command |
