@@ -41,9 +41,13 @@ unit: unit-transform unit-pass unit-front fourstate
 # shift on the final netlist. Every part runs, and any failure fails the target.
 -include scripts/own_checks.mk
 
-signoff: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml
+# SIGNOFF_FLAGS: --release for a release; --release --record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release
+signoff: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
 	status=0; \
-	signoff run signoff/drayton_amdem.toml -j 8 || status=1; \
+	signoff run signoff/drayton_amdem.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) correlation || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/pnr/final.v || status=1; \

@@ -126,6 +126,20 @@ $(PNR_DIR)/9_2_pins.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef $(call stamp
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/9_2_pins.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/final.tcl 2>&1 | tee $(PNR_DIR)/10_final.log; test $${PIPESTATUS[0]} -eq 0
 
+# FLOW'S LAST FIGURES
+# Setup, hold and the worst slew of the final layout for each mode and
+# corner, each in a session of its own on the corner's scaled extraction,
+# and their distance from sign-off's figures of the same layout.
+.PHONY: corner-timing correlation
+corner-timing: $(PNR_DIR)/timing/summary.txt
+$(PNR_DIR)/timing/summary.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
+		$(call stamp,flow/scripts/corner_timing.tcl scripts/corner_timing.sh constraints/func.sdc constraints/scan_ports.sdc constraints/shift.sdc)
+	scripts/corner_timing.sh $(PNR_DIR)/timing $(PNR_DIR)/final.odb $(PNR_DIR)/final \
+		"constraints/func.sdc constraints/scan_ports.sdc" constraints/shift.sdc
+
+correlation: $(PNR_DIR)/timing/summary.txt
+	python3 scripts/correlation.py $(PNR_DIR)/timing build/signoff/drayton_amdem --rst $(PNR_DIR)/timing/correlation.rst
+
 # GDS
 # The DEF is streamed with the cells' and the macros' own layouts. KLayout
 # reads the LEFs relative to the DEF's folder, so the technology file is

@@ -25,10 +25,9 @@ proc slack_summary {label} {
 
 # EXTRACTED PARASITICS
 # The repair works from the routed wires, extracted in a session of their
-# own. Nets that it changes fall back to the global-route estimate until they
-# are routed again.
-read_spef -corner slow $out_dir/8_route.spef
-read_spef -corner fast $out_dir/8_route.spef
+# own and scaled for each corner as sign-off scales them. Nets that it
+# changes fall back to the global-route estimate until they are routed again.
+read_corner_spefs 8_route
 slack_summary "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -86,13 +85,19 @@ puts "eco: antenna diodes taken out of [dict size $diode_nets] nets"
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Slew and capacitance first, then hold with the margin of the earlier
-# stages. The repair reads one extraction for both corners, where sign-off
-# extracts the slow corner with about 11% more resistance and capacitance and
-# adds the 5% net derate, so its margins are 30%. A single-strength buffer
+# stages. The margins of 30% cover the nets that the repair changes, which
+# it can only estimate until they are routed again. A single-strength buffer
 # that it placed on a new 450 um net reached 0.83 ns at an SRAM input once
 # routed, so the repair uses no sg13g2_buf_1.
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 30 -cap_margin 30
+# Setup is repaired only where the routed layout misses a margin of 50 ps at
+# the slow corner; it met it on the layouts so far, and the stage then
+# leaves setup alone.
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0.05} {
+  puts "eco: setup repair"
+  repair_timing -setup -setup_margin 0.05
+}
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

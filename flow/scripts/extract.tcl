@@ -7,3 +7,4 @@ open_stage $::env(EXTRACT_STAGE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/$::env(EXTRACT_STAGE).spef
+write_corner_spefs $::env(EXTRACT_STAGE)

@@ -17,15 +17,15 @@ write_verilog $out_dir/final.v
 file copy -force $::env(PNR_SDC) $out_dir/final.sdc
 
 # EXTRACTION
-# One extraction serves both corners, since the rule file has one model.
+# One extraction serves every corner, scaled for each as sign-off scales it.
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef -corner slow $out_dir/final.spef
-read_spef -corner fast $out_dir/final.spef
+write_corner_spefs final
+read_corner_spefs final
 
 # REPORTS
 foreach {corner side} {slow max fast min slow min} {

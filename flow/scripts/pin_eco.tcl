@@ -13,9 +13,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # EXTRACTED PARASITICS
-# The ECO stage's new and rerouted nets are read from their own extraction.
-read_spef -corner slow $out_dir/9_eco.spef
-read_spef -corner fast $out_dir/9_eco.spef
+# The ECO stage's new and rerouted nets are read from their own extraction,
+# scaled for each corner as sign-off scales it.
+read_corner_spefs 9_eco
 
 # CELLS BEFORE THE REPAIR
 foreach inst [$block getInsts] {
@@ -26,11 +26,9 @@ remove_fillers
 global_route -start_incremental
 
 # MACRO INPUT SLEW
-# Every SRAM input allows 0.595 ns at the slow corner. Sign-off extracts that
-# corner with 12% more capacitance than the flow's nominal rules and derates
-# nets by 5%, and after the ECO stage it read 0.636 ns where this extraction
-# gives 0.571 ns. Each macro input over 75% of its limit here gets a buffer
-# of its own in front of its pin, just outside the pin keep-out.
+# Every SRAM input allows 0.595 ns at the slow corner. Each macro input over
+# 75% of its limit on the extracted layout gets a buffer of its own in front
+# of its pin, just outside the pin keep-out.
 set slew_limit 0.5952
 set slew_threshold [expr {0.75 * $slew_limit}]
 set buffer_gap 45
