@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -7,6 +8,12 @@ TOLERANCE = 0.0005
 BEGIN_MARK = ".. pin-order-begin"
 END_MARK = ".. pin-order-end"
 DIRECTIONS = {"input": "in", "output": "out", "inout": "inout"}
+# Each interface's edge, in the order of the tables.
+INTERFACE_EDGES = [
+    ("notch west", ("smp_*", "clk", "rst_n")),
+    ("north", ("llr_*",)),
+    ("west", ("pclk", "presetn", "apb_*", "scan_en", "test_mode", "scan_in", "scan_out")),
+]
 
 
 # LEF
@@ -15,6 +22,7 @@ def read_lef(path, macro_name):
     size = None
     outline = None
     pins = {}
+    repeated = []
     pin = None
     layer = None
     section = None
@@ -41,6 +49,8 @@ def read_lef(path, macro_name):
                 size = (float(words[1]), float(words[3]))
             elif keyword == "PIN":
                 pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
+                if words[1] in pins:
+                    repeated.append(words[1])
                 pins[words[1]] = pin
                 section = "PIN"
             elif keyword == "PORT":
@@ -65,11 +75,12 @@ def read_lef(path, macro_name):
     if outline is None:
         width, height = size
         outline = [(0.0, 0.0), (width, 0.0), (width, height), (0.0, height)]
-    return size, outline, pins
+    return size, outline, pins, repeated
 
 
 # RTL
-def read_rtl_ports(path, module_name):
+def read_rtl_declarations(path, module_name):
+    """The top module's ports in declaration order as (name, direction, msb, lsb), msb None for a single bit."""
     with open(path) as rtl:
         text = rtl.read()
     text = re.sub(r"//[^\n]*", "", text)
@@ -77,9 +88,9 @@ def read_rtl_ports(path, module_name):
     match = re.search(r"\bmodule\s+" + module_name + r"\b\s*(#\s*\((?:[^()]|\([^()]*\))*\))?\s*\((.*?)\)\s*;", text, re.S)
     if not match:
         raise ValueError(f"{path}: no module {module_name}")
-    ports = {}
+    declarations = []
     direction = None
-    bits = [None]
+    width = (None, None)
     for item in match.group(2).split(","):
         declaration = re.match(
             r"\s*(?:(input|output|inout)\s+)?(?:(?:logic|wire|reg|var)\s+)?(?:signed\s+)?(?:\[(\d+)\s*:\s*(\d+)\]\s*)?(\w+)\s*$",
@@ -89,14 +100,32 @@ def read_rtl_ports(path, module_name):
         new_direction, msb, lsb, name = declaration.groups()
         if new_direction:
             direction = new_direction
-            bits = [None] if msb is None else list(range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1))
+            width = (None, None) if msb is None else (int(msb), int(lsb))
         elif msb is not None:
-            bits = list(range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1))
+            width = (int(msb), int(lsb))
         if direction is None:
             raise ValueError(f"{path}: port {name} has no direction")
-        for bit in bits:
-            ports[name if bit is None else f"{name}[{bit}]"] = direction
+        declarations.append((name, direction) + width)
+    return declarations
+
+
+def read_rtl_ports(path, module_name):
+    ports = {}
+    for name, direction, msb, lsb in read_rtl_declarations(path, module_name):
+        if msb is None:
+            ports[name] = direction
+        else:
+            for bit in range(min(msb, lsb), max(msb, lsb) + 1):
+                ports[f"{name}[{bit}]"] = direction
     return ports
+
+
+def interface_edge(name):
+    base = name.split("[")[0]
+    for edge, patterns in INTERFACE_EDGES:
+        if any(fnmatch.fnmatchcase(base, pattern) for pattern in patterns):
+            return edge
+    return None
 
 
 # OUTLINE
@@ -174,10 +203,10 @@ def main():
     parser.add_argument("--update", help="document whose pin-order block is replaced by the table")
     args = parser.parse_args()
 
-    size, outline, pins = read_lef(args.lef, args.module)
+    size, outline, pins, repeated = read_lef(args.lef, args.module)
     ports = read_rtl_ports(args.rtl, args.module)
     edges = edges_of(outline, size)
-    errors = []
+    errors = [f"pin {name} appears more than once in the LEF" for name in sorted(set(repeated), key=natural_key)]
 
     # PORTS AGAINST PINS
     for name in sorted(ports, key=natural_key):
@@ -185,6 +214,8 @@ def main():
             errors.append(f"port {name} of the RTL has no pin in the LEF")
         elif pins[name]["direction"] != ports[name]:
             errors.append(f"pin {name} is {pins[name]['direction']} in the LEF and {ports[name]} in the RTL")
+        if interface_edge(name) is None:
+            errors.append(f"port {name} of the RTL belongs to no interface with an edge")
     supplies = {name: pin for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
     for name in sorted(pins, key=natural_key):
         if name not in ports and name not in supplies:
@@ -205,7 +236,12 @@ def main():
         if edge is None or not inside_outline(x, y, outline):
             errors.append(f"pin {name} at ({x:.2f}, {y:.2f}) lies off the outline's edges")
             continue
-        rows.append((edge, y if vertical else x, name, DIRECTIONS[pin["direction"]], layer, x, y))
+        expected = interface_edge(name)
+        if expected is not None and edge != expected:
+            errors.append(f"pin {name} at ({x:.2f}, {y:.2f}) is on the {edge} edge, expected the {expected} edge")
+            continue
+        along, width = (y, y1 - y0) if vertical else (x, x1 - x0)
+        rows.append((edge, along, name, DIRECTIONS[pin["direction"]], layer, width))
     for name, pin in supplies.items():
         layers = sorted({shape[0] for shape in pin["shapes"]})
         if layers != ["TopMetal1"]:
@@ -218,17 +254,16 @@ def main():
         return 1
 
     # TEXT
-    edge_order = [edge[0] for edge in edges]
+    edge_order = [edge for edge, _ in INTERFACE_EDGES]
     rows.sort(key=lambda row: (edge_order.index(row[0]), row[1], natural_key(row[2])))
     lines = [f".. Generated by scripts/pin_order.py from {args.lef}, written from {args.source}.",
              ".. Regenerate it rather than edit it.", ""]
     summary = []
     for edge in edge_order:
         on_edge = [row for row in rows if row[0] == edge]
-        if on_edge:
-            along = [row[1] for row in on_edge]
-            summary.append((edge, len(on_edge), ", ".join(sorted({row[4] for row in on_edge})),
-                            f"{min(along):.2f}", f"{max(along):.2f}"))
+        along = [row[1] for row in on_edge]
+        summary.append((edge, len(on_edge), ", ".join(sorted({row[4] for row in on_edge})),
+                        f"{min(along):.3f}", f"{max(along):.3f}"))
     lines += simple_table(("edge", "pins", "layer", "first (um)", "last (um)"), summary)
     lines.append("")
     supply_rows = []
@@ -237,9 +272,18 @@ def main():
         width = min(shape[3] - shape[1] for shape in shapes)
         supply_rows.append((name, supplies[name]["use"].lower(), "TopMetal1", len(shapes), f"{width:.2f}"))
     lines += simple_table(("pin", "use", "layer", "shapes", "narrowest (um)"), supply_rows)
-    lines.append("")
-    lines += simple_table(("pin", "dir", "edge", "layer", "x (um)", "y (um)"),
-                          [(f"``{row[2]}``", row[3], row[0], row[4], f"{row[5]:.3f}", f"{row[6]:.3f}") for row in rows])
+
+    for edge in edge_order:
+        on_edge = [row for row in rows if row[0] == edge]
+        vertical, coordinate = next((vertical, coordinate) for name, vertical, coordinate, _, _ in edges if name == edge)
+        title = edge.replace("notch ", "notch's ")
+        if vertical:
+            heading = f"The {title} edge (x = {coordinate:.3f} um), from south to north:"
+        else:
+            heading = f"The {title} edge (y = {coordinate:.3f} um), from west to east:"
+        lines += ["", heading, ""]
+        lines += simple_table(("pin", "dir", "layer", "y (um)" if vertical else "x (um)", "width (um)"),
+                              [(f"``{row[2]}``", row[3], row[4], f"{row[1]:.3f}", f"{row[5]:.3f}") for row in on_edge])
 
     if args.output:
         with open(args.output, "w") as output:

@@ -123,30 +123,13 @@ if {$view eq "lef"} {
   exit
 }
 
-# CONSTRAINTS
-# The tree is built, so the SDC propagates the clocks and counts the port
-# budgets from the mean arrival at the registers.
-set ::clock_tree_built 1
+# CONSTRAINTS AND PARASITICS
+# The model is timed on the corner's standalone functional constraints and
+# the layout's extraction scaled for that corner.
 read_sdc $::env(VIEWS_SDC)
-
-# PARASITICS
-# Placement estimates serve only a trial on a database that is not routed,
-# and only when asked for by name.
-set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
-set estimate [expr {[info exists ::env(VIEWS_ESTIMATE)] ? $::env(VIEWS_ESTIMATE) : ""}]
-if {$spef ne "" && $estimate ne ""} {
-  error "views: VIEWS_SPEF and VIEWS_ESTIMATE are both set; give one"
-}
-if {$spef ne ""} {
-  read_spef $spef
-} elseif {$estimate eq "placement"} {
-  puts "views: WARNING no SPEF, the $view model is timed on placement estimates"
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-} else {
-  error "views: no SPEF given; set VIEWS_ESTIMATE=placement for a trial without one"
-}
+read_spef $::env(VIEWS_SPEF)
 
 # MODEL
-write_timing_model -library_name drayton_amdem_$view -cell_name drayton_amdem $output
+write_timing_model -library_name drayton_amdem_$view -cell_name drayton_amdem $output.tmp
+file rename -force $output.tmp $output
 puts "views: $output"
