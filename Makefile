@@ -36,21 +36,36 @@ unit: unit-transform unit-pass unit-front fourstate
 -include flow/views.mk
 
 # SIGN-OFF
-# The full run on the routed layout, then the checks that the sign-off command
-# does not make: hold buffers, utilization, TopMetal2, four-state and scan
-# shift on the final netlist. Every part runs, and any failure fails the target.
+# Both revisions: the full run on each routed layout, the flow's figures
+# against sign-off's, and the checks that the sign-off command does not
+# make: hold buffers, utilization, TopMetal2, four-state and scan shift on
+# each final netlist, and revision B's cells, macros and grid against
+# revision A's. Every part runs, and any failure fails the target.
 -include scripts/own_checks.mk
+-include flow/revb.mk
 
 # SIGNOFF_FLAGS: --release for a release; --release --record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?= --release
-signoff: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
+.PHONY: signoff-reva signoff-revb
+signoff: signoff-reva signoff-revb
+
+signoff-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
 	status=0; \
 	signoff run signoff/drayton_amdem.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) correlation || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/pnr/final.v || status=1; \
+	exit $$status
+
+signoff-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml build/revb/timing/summary.txt
+	status=0; \
+	signoff run signoff/drayton_amdem_revb.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) revb-correlation || status=1; \
+	$(MAKE) revb-compare || status=1; \
+	$(MAKE) own-checks FINAL_ODB=build/revb/final.odb FINAL_GDS=build/revb/final.gds OWN_CHECKS_DIR=build/own_checks_revb || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=build/revb/final.v SCAN_BUILD=build/scan_revb || status=1; \
 	exit $$status
 
 bench:
@@ -67,3 +82,10 @@ clean:
 
 test:
 	scripts/run_tests.sh
+
+# DRC WITH THE KIT'S EXTRA RULES
+# A release run leaves them out over 10,000 cells, so they run on revision
+# A's layout in a run of their own.
+.PHONY: drc-extra-rules
+drc-extra-rules: build/pnr/final.gds
+	signoff run signoff/drayton_amdem_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules

@@ -154,18 +154,19 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 
-$(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+# Pattern rules, so that revision B's folder streams the same way.
+%/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
-		--lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR) \
+		--lef-files $(GDS_LEFS) --reference-dir $* \
 		--map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/klayout.lyt
+%/final.gds: %/final.def %/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=drayton_amdem -rd in_def=$(PNR_DIR)/final.def \
+	klayout -zz -rd design_name=drayton_amdem -rd in_def=$*/final.def \
 		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.tmp.gds \
-		-rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PNR_DIR)/11_gds.log; \
+		-rd tech_file=$*/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $*/11_gds.log; \
 		test $${PIPESTATUS[0]} -eq 0 && mv $@.tmp.gds $@
 
 # FEED POINTS
@@ -174,5 +175,5 @@ signoff/drayton_amdem.power.toml: $(PNR_DIR)/3_pdn.odb $(call stamp,scripts/powe
 	python3 scripts/power_sources.py $< $@
 
 # PICTURE OF THE FINAL LAYOUT
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.def $(call stamp,$(PNR_SCRIPTS)/layout_png.py)
-	klayout -zz -r $(PNR_SCRIPTS)/layout_png.py -rd routed=1 -rd def_file=$(PNR_DIR)/final.def -rd png_file=$@
+%/final.png: %/final.def $(call stamp,$(PNR_SCRIPTS)/layout_png.py)
+	klayout -zz -r $(PNR_SCRIPTS)/layout_png.py -rd routed=1 -rd def_file=$*/final.def -rd png_file=$@

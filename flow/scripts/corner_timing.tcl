@@ -48,6 +48,31 @@ set_propagated_clock [all_clocks]
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::cmd_scene] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::cmd_scene] min]]
 puts "corner_timing: mode $mode corner $corner setup [format %.4f $setup] hold [format %.4f $hold]"
+puts "corner_timing: endpoints failing setup [sta::endpoint_violation_count max] hold [sta::endpoint_violation_count min], pins over their slew limit [sta::max_slew_violation_count]"
 report_check_types -max_slew -digits 4
+
+# MISSES AND THEIR PLACES
+# Each pin over its slew limit and each endpoint under hold, with the place
+# of its cell in um, for repair plans.
+proc place_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { return "port" }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [format "%.0f %.0f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set violators [sta::redirect_string_end]
+foreach line [split $violators \n] {
+  if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    puts "corner_timing: over_slew $pin $slew [place_of $pin]"
+  }
+}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  puts [format "corner_timing: under_hold %s %.4f %s" $pin [get_property $path slack] [place_of $pin]]
+}
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3

@@ -1,4 +1,4 @@
-SCAN_BUILD := build/scan
+SCAN_BUILD ?= build/scan
 SCAN_NETLIST ?= build/pnr/5_stitch.v
 SCAN_CHAINS ?= build/pnr/scan_chains.txt
 SCAN_ORDER := $(dir $(SCAN_CHAINS))scan_order.txt

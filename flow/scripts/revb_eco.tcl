@@ -1,0 +1,138 @@
+source [file dirname [info script]]/setup.tcl
+read_corners
+set start $::env(REVB_START)
+set stage $::env(REVB_STAGE)
+read_db $start.odb
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc slack_summary {label} {
+  foreach {corner side} {slow max fast min slow min} {
+    set scene [sta::find_scene $corner]
+    puts [format "revb: %s %s %s WNS %.3f TNS %.3f ns" $label $corner \
+      [expr {$side eq "max" ? "setup" : "hold"}] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  puts "revb: $label endpoints under hold [sta::endpoint_violation_count min],\
+    pins over their slew limit [sta::max_slew_violation_count]"
+}
+
+# PARASITICS OF THE START
+read_spef -corner slow $start.slow.spef
+read_spef -corner fast $start.fast.spef
+slack_summary "start"
+
+# CELLS OF THE START
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# CLOCK TREE
+# The tree stays as built: its nets and cells are untouchable for the repair.
+set clock_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    incr clock_cells
+  }
+}
+puts "revb: clock tree held, $clock_cells driving cells"
+
+# REPAIR
+# Transition first, then hold. The transition margin of 10% covers the
+# estimate of the nets that are routed again. Diodes stay in place, since a
+# repaired net is checked for antennas after routing. Hold is repaired with
+# delay cells and the smallest buffers, 15 ps over the new uncertainty.
+remove_fillers
+global_route -start_incremental
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 10 -cap_margin 10
+slack_summary "after transition repair"
+repair_timing -hold -hold_margin 0.015
+slack_summary "after hold repair"
+
+# LEGALIZATION
+# Only new and resized cells move. Every other cell is locked while they are
+# legalized and gets its own status back afterwards.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)]} continue
+  if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+  lappend held $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {inst status} $held {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[info exists before($name)] && $before($name) eq $now} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "revb: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
+
+# BUDGET
+# Revision B may change at most 4% of revision A's standard cells, fill,
+# taps and antenna diodes left out. A round that heads past it stops here.
+set counted 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(fill|decap|antennanp|tap)} $master]} continue
+  incr counted
+}
+if {$changed_cells > 0.04 * $counted} {
+  error "revb: $changed_cells changed cells are over 4% of $counted"
+}
+global_route -end_incremental -congestion_report_file $out_dir/${stage}_congestion.rpt
+
+# ROUTE AND FILL
+# A round that changed nothing only puts the fillers back.
+if {[dict size $changed_nets] > 0} {
+  set route_args [list -output_drc $out_dir/${stage}_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    incr round
+    puts "revb: antenna repair round $round"
+    repair_antennas -ratio_margin 10
+    check_placement -verbose
+    detailed_route {*}$route_args
+  }
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $out_dir/$stage.odb
+puts [format "revb: runtime %d s" [expr {[clock seconds] - $start_time}]]
