@@ -37,9 +37,10 @@ start = "build/pnr/final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "revision B only resizes and buffers revision A's routed layout for the tighter hold uncertainty and transition limit"
 
-# Added, resized and moved cells against 4% of revision A's standard cells
-# without fill, taps and antenna diodes (GOAL_PLACEHOLDER).
+# Added, resized and moved cells, at most 4% of revision A's 95,348
+# standard cells without fill, taps and antenna diodes (scripts/revb_compare.py
+# on revision A's final database).
 [[goal]]
 figure = "changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 2800
+max = 3813
