@@ -156,6 +156,7 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 
 # Pattern rules, so that revision B's folder streams the same way.
 %/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	mkdir -p $*
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 		--template $(PLATFORM_DIR)/sg13g2.lyt --output $@ \
 		--lef-files $(GDS_LEFS) --reference-dir $* \
