@@ -25,6 +25,9 @@ $(STAMPS)/%.sha: %
 -include tests/unit/front/front.mk
 -include tests/fourstate/fourstate.mk
 
+# MUTANT EQUIVALENCE
+-include tests/equivalence/equivalence.mk
+
 unit: unit-transform unit-pass unit-front fourstate
 
 # SCAN

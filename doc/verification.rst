@@ -543,7 +543,8 @@ Acquisition test plan
   ``tags``, ``queue``, ``tracking``, ``fade`` and the rest of ``workload``)
   the full chains.
 * ``saturation`` drives the level and the slope of the chains past 16 bits,
-  and ``overscaled`` the level alone.
+  and ``overscaled`` the level alone. No input takes the slope alone past 16
+  bits (see Slope-alone branch).
 * The pass unit test checks every estimate word after its run, the seeds
   included. Its first symbols have group shifts from 0 to 3, spectra of
   random level, a pilot at full scale (``m`` of -5), blanked and unblanked
@@ -560,6 +561,51 @@ Acquisition test plan
   down to 55 dB.
 * ``FIGURE symbol_cycles`` in the workload run, whose 24 symbols are all first
   symbols, must stay at or under 16,500.
+
+Slope-alone branch
+~~~~~~~~~~~~~~~~~~
+
+The acquisition's correction has a branch for a slope that passes 16 bits
+while the corrected level stays inside (``else if (slope_over)`` in
+``amdem_acquisition.sv``). No bench case reaches it, and
+``model/check_slope_branch.py`` shows that no input can. It models one
+component of one chain in SMT-LIB bit-vectors with the model's shifts,
+rounding and saturations. Every carrier's group, its step to the next carrier
+(1, 2 or 5) and its correction ``X`` are left free, with ``X`` bounded only by
+the arithmetic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - level and slope shifts
+     - largest ``|X|``
+   * - tertiary
+     - 5, 7
+     - 69,632
+   * - secondary
+     - 6, 7
+     - 233,472
+   * - primary
+     - 8, 9
+     - 659,456
+
+The bound is both spectrum components at -32,768 times the largest axis
+level, plus the largest ``|D|^2`` times a seed of -2,048, so it covers every
+spectrum and every decision. z3 finds that no four carriers from any chain
+state end in the branch, and that no chain of one to three carriers from its
+start (a 12-bit pilot seed and a zero slope) does either. The branch is
+therefore unreachable, and no case can be written for it. The reason is the
+ratio of the shifts. A correction moves the level at least twice as far as
+the slope, so a slope near its limit with the level still inside needs the
+level near the opposite limit just before, and no carrier leaves the chain in
+that state.
+
+The check runs in ``make model-check`` (about 2 s, with ``z3`` installed)
+and fails if the branch can be reached. It was seen to fail with
+``--window 3``, since three carriers from a free state can reach it. The
+branch stays on the coverage report's uncovered list. The coverage bar is met
+without it, so no exclusion is written.
 
 Tertiary estimate precision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -968,29 +1014,151 @@ Faults that cannot be seen at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four single-bit faults that the mutation check draws change nothing that the
-ports can show, so no test is written for them.
+ports can show, so no bench run can catch them. Three are proved equal to the
+RTL at the block's ports (see Mutant equivalence proofs). The fourth rests on
+the argument given here.
 
-* The reset of stage 13 of the pass's lane valid bits. The clock runs during
-  ``rst_n``, whose minimum length is about 7 ``clk`` periods, and stage 12 is
-  held clear, so stage 13 is cleared by its first edge in reset all the same.
-* Bit 4 of a candidate held at 0 in the load's peak compare. The load's peak
-  is used only for the first transform stage's shift, which compares it with
-  8,192 and 16,384. The kept peak is at least the largest candidate with bit 4
-  cleared and at most the largest candidate, and clearing bit 4 of a value of
-  8,192 or more leaves it on the same side of both limits, so the shift and
-  every output stay the same.
+* The reset of stage 13 of the pass's lane valid bits (proved,
+  ``lane_reset``). The clock runs during the core reset, which outlasts
+  ``rst_n`` by two ``clk`` edges in its synchronizer, and stage 12 is held
+  clear, so stage 13 is cleared by its first edge in reset all the same.
+* Bit 4 of a candidate held at 0 in the load's peak compare (argued, no
+  proof). The load's peak is used only for the first transform stage's shift,
+  which compares it with 8,192 and 16,384. The kept peak is at least the
+  largest candidate with bit 4 cleared and at most the largest candidate, and
+  clearing bit 4 of a value of 8,192 or more leaves it on the same side of
+  both limits, so the shift and every output stay the same.
 * Bit 6 of the level-held prediction inverted in the lower compare of its
-  16-bit saturation in the acquisition (``value < -20'sd32768``). On 20 bits
-  that compare is true exactly when bit 19 is set and bits 18:15 are not all
-  set, so no bit below 15 can change it. A check over all 2^20 values agrees.
-* ``pass_index_zero`` cleared instead of held while the engine is idle. The
-  two differ only from the end of a symbol whose last pass was pass 0 until
-  the next job is taken, which sets the bit in both. In those cycles the pass
-  is not busy, its lanes are empty and ``pass_start`` is low, so every use of
-  the bit, and of ``pass_last`` which follows it, is masked in the pass and
-  the engine. Only the canceller registers it, on the pass's gated clock,
-  which stops after the pass and runs again only once the next job has set
-  the bit.
+  16-bit saturation in the acquisition (``value < -20'sd32768``, proved,
+  ``level_held_compare``). On 20 bits that compare is true exactly when bit 19
+  is set and bits 18:15 are not all set, so no bit below 15 can change it.
+* ``pass_index_zero`` cleared instead of held while the engine is idle
+  (proved, ``index_zero_idle``). The two differ only from the end of a symbol
+  whose last pass was pass 0 until the next job is taken, which sets the bit
+  in both. In those cycles the pass is not busy, its lanes are empty and
+  ``pass_start`` is low, so every use of the bit, and of ``pass_last`` which
+  follows it, is masked in the pass and the engine. Only the canceller
+  registers it, on the pass's gated clock, which stops after the pass and runs
+  again only once the next job has set the bit.
+
+Mutant equivalence proofs
+-------------------------
+
+``make equivalence`` proves three surviving mutants equal to the RTL at the
+ports of ``drayton_amdem``. Each has a case file in ``tests/equivalence/``,
+and ``tests/equivalence/prove.py`` runs it in ``build/equivalence/NAME/``.
+CI runs the three at once (``make -j 3 equivalence`` in
+``scripts/run_tests.sh``), which takes about 95 s. A proof that is not
+complete fails the target, whether it ends in a counterexample, an undecided
+result or an error.
+
+The script never edits ``rtl/``. It writes a mutated copy of one RTL file by
+exact text replacements, each of which must match as often as the case file
+says, so a case that no longer fits the RTL fails. Both copies are read with
+``read_slang`` under the design's file list, flattened, and prepared alike:
+
+* Units away from the mutation are cut. Each cut instance becomes ports, its
+  outputs become inputs that both copies share and its inputs become outputs
+  that must agree. This is sound because a cut unit is the same in both
+  copies and starts in the same state, so it gives the same outputs as long
+  as its inputs are proved equal. The SRAM macros stay black boxes of the
+  kit's models.
+* Memories are mapped to registers, and every register becomes an output. All
+  registers are therefore compared in every cycle and start equal, except the
+  bits that a case names as the mutated register's own.
+* ``test_mode`` and ``scan_en`` are held at 0, as in functional use.
+
+Resets are modelled per ``clk`` cycle, so an asynchronous reset acts for
+whole cycles. That is exact here because the core reset leaves its
+synchronizer only on a ``clk`` edge, at least two edges after any assertion
+of ``rst_n``. ``rst_n`` is low in the first cycle and free afterwards, so a
+reset in mid-traffic, of any length, is covered too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - survivor
+     - mutated copy
+     - cut
+     - method
+     - result
+   * - ``lane_reset``
+     - 0
+     - stage 13 of ``lane_valid`` in a block of its own without reset, taking stage 12 at every edge
+     - every unit but the reset synchronizers, the engine's and the pass's own logic
+     - k-induction in SBY (``smtbmc z3``), depth 3
+     - proved, 77 s
+   * - ``index_zero_idle``
+     - 9
+     - ``pass_index_zero <= 1'b0`` when IDLE sees no job
+     - as ``lane_reset``
+     - k-induction in SBY (``smtbmc z3``), depth 3, with the invariants below
+     - proved, 69 s
+   * - ``level_held_compare``
+     - 3
+     - the real component's level-held prediction saturated by a copy of ``saturate_16`` with bit 6 of its lower compare's input inverted
+     - as ``lane_reset``, but the acquisition is kept
+     - register correspondence in ABC (``dprove``)
+     - proved, 25 s
+
+In ``lane_reset`` stage 13 starts free in each copy and is never compared.
+Stage 12 and stage 14 are, so the induction needs no other invariant. The
+lane valid bits are declared ``[0:21]`` and flattened with stage 0 on top, so
+stage 13 is bit 8 of the compared register. A wrong bit leaves stage 13
+compared and fails the proof, as the first attempt did.
+
+In ``index_zero_idle`` the bit itself is not compared, and these invariants
+hold it where it may differ:
+
+* the copies' bits agree, or the engine is in IDLE with the bit set in the
+  original and clear in the mutant
+* the pass is busy only in PASS
+* a pass that is not busy has no lane valid, is not issuing and is not
+  acquiring
+* ``pass_start`` is high only in PASS
+* ``pass_done`` is high only while the pass is not busy and ``pass_start`` is
+  low
+
+The canceller is a cut unit, and its ``index_zero`` input must agree only in
+cycles in which the pass is busy. Its outputs all come from its own
+registers, and its clock, gated by the pass's busy flag, ticks at the end of a
+cycle only when the pass was busy in it.
+
+``level_held_compare`` changes combinational logic only, so every register
+pair stays equal from the same start. ABC proves that correspondence by
+induction from the all-zero start of its AIGER model. The induction does not
+depend on that start.
+
+None of the three is a bounded result. Both k-induction proofs pass their
+base case and their induction step, so they hold in every cycle and not only
+in the first three.
+
+``make equivalence-selftest`` runs each case's bad edit, which changes the
+ports, and passes only when none of them is proved. Each was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bad edit
+     - outcome
+   * - ``lane_reset``
+     - stage 17 keeps its value through the reset (the lane bits not compared)
+     - base case fails in step 1 at the LLR FIFO's push, a beat from before the reset
+   * - ``index_zero_idle``
+     - a job starts with ``pass_index_zero`` clear (depth 6)
+     - base case fails in step 5, the bits disagree outside IDLE
+   * - ``level_held_compare``
+     - bit 15 in place of bit 6
+     - undecided after 161 s, not proved
+
+What the proofs leave out:
+
+* Scan. ``test_mode`` and ``scan_en`` are held at 0, and a reset in
+  ``test_mode`` bypasses the synchronizer.
+* Faults inside cut units. Those are left to the bench and the unit tests.
+* The load's peak compare (bit 4 of a candidate), which is argued only.
 
 Checks on the final layout
 --------------------------
@@ -1046,14 +1214,14 @@ general mutants and 20 of 20 in control logic.
      - fault
      - outcome
    * - 0
-     - the reset of the pass's lane valid bits
-     - cannot be seen at the pins
+     - the reset of stage 13 of the pass's lane valid bits (``amdem_pass.sv``)
+     - proved equal at the ports (``lane_reset``)
    * - 3
      - bit 6 of the level-held prediction inverted in the lower compare of its 16-bit saturation (``amdem_acquisition.sv``)
-     - cannot be seen at the pins
+     - proved equal at the ports (``level_held_compare``)
    * - 9
      - ``pass_index_zero`` cleared instead of held while the engine is idle (``amdem_engine.sv``)
-     - cannot be seen at the pins
+     - proved equal at the ports (``index_zero_idle``)
    * - 13
      - the canceller's ``analog_left`` held at 1
      - caught by ``fade``
@@ -1061,19 +1229,32 @@ general mutants and 20 of 20 in control logic.
 Survivor 13 shows only when a later symbol's last pass has an exponent under
 the analog carrier's and the next symbol has blanked samples, which is what
 ``fade`` provides. The other three are explained under Faults that cannot be
-seen at the pins.
+seen at the pins, and proved under Mutant equivalence proofs.
 
-Survivor 3 was first read as a bit of the slope's own saturation compare.
-The slope can pass 16 bits only in the direction of its correction, so when
-the level passes too, the level-held prediction gives the same limit as the
-branch where both pass. The slope's flag matters only when the slope passes
-16 bits while the corrected level stays inside with the opposite sign, at a
-neighbour one carrier away. No case reaches that branch, which stays
-uncovered, nor did any of 64 variants of ``saturation`` (channel phase and
-group shifts) run in the model.
+Survivor 3 lies in the branch where the level alone passes 16 bits, which
+``overscaled`` and ``saturation`` reach. It was once taken for a bit of the
+slope-alone branch, but that branch cannot be reached by any input (see
+Slope-alone branch), so no case is written for it. The mutated compare looks
+only at bits 19:15 of its input, and ``level_held_compare`` proves the block
+unchanged. A scratch copy of the RTL with the survivor's edit passed all 11
+bench runs. With bit 15 in place of bit 6 the copy failed ``+test=cases`` at
+the first beat of ``overscaled``, so the bench does check this branch.
 ``saturation`` reaches the branch where both pass, on both sides, and checks
 the slope's own saturation, which was seen to fail with the slope wrapping at
 16 bits.
+
+The run below was made with its own output folder after the proofs were
+added (``signoff run signoff/drayton_amdem.toml --only
+bench,coverage,mutants --out build/mutants_h -j 4``, 455 s)::
+
+   PASS  bench        15 of 15 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 110 s
+   PASS  mutants      2 of 2 items passed, 453 s
+
+It caught 27 of 30 general mutants (one more proved equivalent by the
+command) and 20 of 20 in control logic, and the three survivors are 0, 3 and
+9 as before. The bench cannot see them, so they stay survivors of the
+command's check. Coverage still lists the slope-alone branch as uncovered.
 
 The carry-save threshold tests and the parallel saturation cases of the
 acquisition's stages 3 and 4 were compared with the plain formulas on 3

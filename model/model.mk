@@ -13,6 +13,7 @@ model-cases:
 
 model-check: model-cases
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/test_model.py
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/check_slope_branch.py
 
 # Every study runs even after one fails, and the target fails if any did.
 model-study:

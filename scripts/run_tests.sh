@@ -49,6 +49,7 @@ step unit-transform make unit-transform
 step unit-pass make unit-pass
 step unit-front make unit-front
 step fourstate make fourstate
+step equivalence make -j 3 equivalence
 step bench signoff run signoff/drayton_amdem.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 wait $flow_job
