@@ -279,7 +279,12 @@ through narrow Metal4 straps. Stacked vias from Metal1 straight to TopMetal1
 were refused by the grid generator wherever a Metal5 strap lay near. Over the
 macros the Metal5 pitch is set by the array supply (``VDDARRAY!``), which
 covers only the upper 19 um of the 64x64 macro, so each net needs a strap at
-least every 19 um there. With their spacing the straps take about a quarter of
+least every 19 um there. The first level pair over the cells sits 6.3 um
+above the core's edge, in the 18.7 um strip of rows below the macros on the
+south edge. At 17.8 um it crossed their halos, the grid generator moved its
+pieces below them, and two pieces ended under a TopMetal1 ``VSS`` strap with
+too little overlap for a via (PDN-0110). The grid stage stops on any via
+that it leaves out. With their spacing the straps take about a quarter of
 the Metal5 tracks over the macros and a tenth over the cells, and the rest is
 left to signals. TopMetal1 straps stop at the notch's edges and carry
 the supply in from the chip's TopMetal2, which crosses them. The static drop
@@ -290,7 +295,7 @@ VDD and VSS pair every 180 um, with VDD at y = 45 + 180 n um and VSS 90 um
 above it in block coordinates. ``scripts/power_sources.py`` reads the
 block's TopMetal1 straps from the grid database and writes a feed point at
 every crossing of a strap with a chip strap of the same net into
-``signoff/drayton_amdem.power.toml`` (about 550 for VDD and 500 for VSS). A
+``signoff/drayton_amdem.power.toml`` (570 for VDD and 512 for VSS). A
 coarser chip grid feeds fewer points, so the chip must keep at least this
 density or repeat the analysis with its own grid.
 
