@@ -50,7 +50,8 @@ unit: unit-transform unit-pass unit-front fourstate
 # A release run compares its figures with runs/signoff.csv and can't write
 # it, so the record is renewed in runs of its own (make signoff-record), from
 # the checks that give the main figures. Revision B's comes first, since it
-# has no rows before.
+# has no rows before, and includes its frozen check, which gives the
+# changed-cell goal.
 SIGNOFF_FLAGS ?= --release
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
 .PHONY: signoff-reva signoff-revb signoff-record signoff-record-reva signoff-record-revb
@@ -61,7 +62,7 @@ signoff-record: signoff-record-reva signoff-record-revb
 signoff-record-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml
 	signoff run signoff/drayton_amdem.toml -j 8 --record --only $(RECORD_CHECKS) --out build/signoff/record_reva
 signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml
-	signoff run signoff/drayton_amdem_revb.toml -j 8 --record --only $(RECORD_CHECKS) --out build/signoff/record_revb
+	signoff run signoff/drayton_amdem_revb.toml -j 8 --record --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb
 
 signoff-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
 	status=0; \
