@@ -102,6 +102,27 @@ Layout runs
      - 1.447
      - 53.1% (42.3% over the core's bounding box)
 
+   * - revision A release build (``SIGNOFF PASS`` under ``--release``; release 1.0)
+     - 3a033be to f87a8b4 (RTL of feecb4e)
+     - GDS from a clean checkout, release run, DRC with the extra rules
+     - +0.130 (sign-off, slow)
+     - 0
+     - +0.015 (sign-off, fast, 40 ps uncertainty)
+     - 0 (global route)
+     - 0 (862 rules with the extra rules)
+     - 1.449
+     - 53.1% (42.3% over the core's bounding box)
+   * - revision B, timing ECO on revision A (release 1.0)
+     - f87a8b4 (RTL of feecb4e)
+     - GDS after two ECO rounds, release run
+     - +0.119 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast, 60 ps uncertainty)
+     - not run (ECO of a routed layout)
+     - 0
+     - 1.450
+     - 53.2% (42.4% over the core's bounding box)
+
 RTL freeze is declared on the RTL of commit feecb4e. The outline of the
 frozen RTL pass was recomputed from its placement (Floorplan, section
 Outline). Later RTL changes need a reason from a report, a review or a
@@ -141,6 +162,12 @@ Function runs
      - feecb4e (RTL), bench of this commit
      - 15 pass
      - 27 of 30, 20 of 20 (the three survivors cannot be seen at the pins)
+     - 99.7%, 99.1%
+     - 16,293
+   * - mutant equivalence proofs (``make equivalence``)
+     - feecb4e (RTL), proofs of 72c6065
+     - 15 pass
+     - 27 of 30, 20 of 20; the three survivors proved equal at the ports
      - 99.7%, 99.1%
      - 16,293
 

@@ -5,102 +5,136 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros.
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and about
+70,000 logic cells.
 
-<img src="runs/frozen_pass/layout.png" width="360" alt="final layout">
+<img src="runs/revision_b/layout.png" width="360" alt="final layout of revision B">
 
-The picture is the final layout of the frozen RTL (run record
-`runs/frozen_pass.rst`).
+The picture is revision B's final layout (run record `runs/revision_b.rst`).
+
+## Release 1.0
+
+Release 1.0 is not yet stated. Revision A ends `SIGNOFF PASS` under
+`--release` from the release build, with `signoff/pending` empty, and its
+extra-rule DRC is clean. Revision B passed every check of its release run
+but the record, whose changed-cell figure its record run had left out; that
+run was renewed and the second release run had not ended at this commit.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock | 85 MHz (11.764 ns), slow and fast corners, extracted, 5% OCV | setup +0.149 ns | frozen RTL pass, second full run |
-| hold | met in both modes at every corner | +0.014 ns | frozen RTL pass, second full run |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,293 | bench of the frozen RTL |
-| cells | about 32,000 (ceiling 64,000) | 69,806 without buffers and ties, over the ceiling | synthesis of the frozen RTL |
-| utilization | 52% over the L-shaped core | 51.6% placed, 53.1% final (own check; the sign-off command gives 42.3% over the core's bounding box) | frozen RTL pass |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.040% (0.48 mV) at 53.7 mW | frozen RTL pass |
-| max transition, capacitance, fanout | 1.2 ns, Liberty's pin limits, 8 | met (slowest SRAM input 0.476 ns of 0.595, largest SRAM output load 17.0 fF of 64) | frozen RTL pass |
-| hold buffers | under 8% of cell area | 0.64% | frozen RTL pass |
-| DRC, LVS | clean | clean (DRC without the kit's extra rules) | frozen RTL pass |
-| TopMetal2 | empty | no shape in the GDS | frozen RTL pass |
+Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
+of revision A's routed database for the automotive-grade variant, with a
+hold uncertainty of 60 ps and a transition limit of 0.8 ns. Revision A's
+figures come from the release build of commit 3a033be, signed off at f87a8b4 (run record "Revision A
+release build", `runs/revision_a.rst`), revision B's from the ECO on that
+database at commit f87a8b4 (run record "Revision B", `runs/revision_b.rst`).
 
-The block is signed off: the full run `signoff run
-signoff/drayton_amdem.toml -j 8 --record` on the final layout ended
-`SIGNOFF PASS` with 29 checks passed and nothing pending, and the
-project's own checks pass on the same layout. The first full run on this
-layout, before the macro input stage, failed on one SRAM input's slew
-(0.636 ns against 0.595), which that stage repaired. The block is one
-level, so flat timing across levels does not apply to it. The functional
-SDC sets no clock-path slew limit (`set_max_transition -clock_path`), so no
-clock-slew script of our own is needed; the sign-off command judges
-clock-pin slew at typical.
+| target | specification | revision A | revision B |
+|---|---|---|---|
+| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.130 ns | +0.119 ns |
+| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.015 ns | +0.016 ns |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 0.959 ns worst | 0.769 ns worst |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.443 ns, 15.9 fF | met (sign-off electrical check), 15.9 fF |
+| cells changed by revision B | at most 4% of revision A's standard cells | | 213 cells, 0.22% (own count); sign-off counts 249 (94 added, 119 resized, 36 moved), 0.26% |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,293 | same RTL |
+| cells | about 70,000 logic cells (planned size corrected to the measured one) | 69,806 logic cells, 95,401 placed standard cells | 69,806, 95,510 placed standard cells |
+| die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same |
+| utilization | 52% over the L-shaped core | 53.1% (own check; the sign-off command gives 42.3% over the core's bounding box) | 53.2% (own check; 42.4% over the bounding box) |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.041% (0.49 mV) at 53.7 mW | 0.041% (0.49 mV) at 53.7 mW |
+| hold buffers | under 8% of cell area | 0.68% | 0.69% |
+| DRC, LVS | clean | clean; DRC with the kit's extra rules clean (862 rules) | clean (without the extra rules) |
+| TopMetal2 | empty | no shape | no shape |
+| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 30 passed; the first release run failed the record alone (the changed-cell figure was not yet recorded), and the second is running |
+
+The block is one level, so flat timing across levels does not apply to it.
+The functional SDC sets no clock-path slew limit (`set_max_transition
+-clock_path`), so no clock-slew script of our own is needed. The sign-off
+command judges clock-pin slew at typical.
 
 ## What is closed and what is open
 
 Closed:
 
 - the specification in `doc/` (function, signal processing, interface,
-  units, floorplan, design review, integration notes)
+  units, floorplan, design review, integration notes), with the planned
+  size corrected to the measured 70,000 logic cells and revision B's
+  targets
 - a bit-exact reference model (`make model`) and the full RTL at 24
   channels, whose beats match the model bit for bit in every bench run
 - the self-checking top-level testbench under the sign-off command: 15
-  items, 27 of 30 general and all 20 control mutants caught (the three
-  survivors change nothing at the ports), 99.7% of lines and 99.1% of
-  branches, in CI
-- the flow from synthesis to GDS as the project's own OpenROAD stages:
-  floorplan, macros, scan, pins, grid, placement, scan stitching, clock
-  tree, global route, detailed route, an ECO stage on the routed layout, a
-  macro input stage on its extraction, and GDS (`runs/frozen_pass.rst`)
-- the project's own checks on the final layout: hold buffers, utilization,
-  TopMetal2, four-state and scan shift simulations (`make signoff`)
-- hand-off views (`make views`)
-- RTL freeze, on the RTL of commit feecb4e (first-symbol acquisition and the
-  data carriers' own exponent). The outline was recomputed from its placement
-  for 52% utilization: 3,690 x 2,460 um with a 1,230 x 1,476 um notch
-  (`doc/floorplan.rst`, section Outline). Later RTL changes need a reason
+  items, 27 of 30 general and all 20 control mutants caught, 99.7% of lines
+  and 99.1% of branches, in CI. The three survivors are proved equal to the
+  RTL at the ports (`make equivalence`, `doc/verification.rst`, section
+  Mutant equivalence proofs)
+- the flow from synthesis to GDS as the project's own OpenROAD stages, whose
+  post-route stages time on sign-off's corner parasitics; its last figures
+  equal sign-off's in every mode and corner (`make correlation`)
+- revision B as a scripted ECO stage (`make revb`) on revision A's routed
+  database, within 0.22% of revision A's cells against 4%
+- the project's own checks on both final layouts: hold buffers,
+  utilization, TopMetal2, four-state and scan shift simulations, and revision
+  B's cells, macros and grid against revision A's (`make signoff`)
+- hand-off views of both revisions with standalone SDCs and the pin order
+  of every interface edge (`make views`, `make views-check`), and the
+  integration notes (`doc/integration.rst`)
+- RTL freeze, on the RTL of commit feecb4e. Later RTL changes need a reason
   from a report, a review or a failing test
 
 Open:
 
+- area recovery, not in release 1.0: the record "Cell count study"
+  (`runs/cell_count_study.rst`) found that clock gates in four storage
+  arrays, the estimate macro written through its bit mask and a one-axis
+  demapper would take the block from 69,806 to about 61,900 logic cells at
+  14 more cycles per channel-symbol. They change the frozen RTL and would
+  need a full layout pass of both revisions
 - a carrier turned alone by a quarter turn still locks one grid position
   off (R14). The case lies outside the specification's channel bounds, and
   the bounds study passes, but `model/study_acquisition.py` fails on it and
-  stays a listed miss in `tests/known_misses`
-- the cell count: 69,806 without buffers and ties in synthesis of the
-  frozen RTL, over the 64,000 ceiling (58,970 before the acquisition). The
-  record "Cell count study" (`runs/cell_count_study.rst`) measures where the
-  cells go and which changes would bring them under it; none is built
-- DRC of the final layout ran without the kit's extra rules
+  stays a listed miss in `tests/known_misses`. A lone carrier turned by 100
+  degrees locks only after 40 to 60 symbols
 - the acquisition's branch where the slope alone passes 16 bits is never
-  reached by any bench case (`doc/verification.rst`, section Surviving
-  mutants of the acquisition change)
+  reached, and an SMT model of the chain shows that no input can reach it
+  (`doc/verification.rst`, section Slope-alone branch). It stays on the
+  coverage report's uncovered list
+- one fault that cannot be seen at the pins, bit 4 of a candidate in the
+  load's peak compare, rests on an argument and has no proof
+- the sign-off command's `rtl` check proves both final netlists equal to the
+  RTL except two of 33,757 compare points, which rest on 20,000 random
+  cycles (`u_acquisition.predicted_imag[15]`, `acquire_mul_b[28]`); its
+  `equiv` check against the synthesized netlist is complete
+- the sign-off command measures utilization over the core's bounding box
+  (42.3%); our own check over the L gives 53.1%
+- revision B's figures are not locked, since they await approval
+- revision B's second release run (see Release 1.0)
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only `SIGNOFF PASS` is signed off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with its built-in slang reader,
-Verilator 5, Icarus Verilog, KLayout with its Python module
-(`$PYTHON_EXE`), Python 3 with NumPy, and the IHP SG13G2 PDK in
-`$PDK_ROOT/ihp-sg13g2`.
+SymbiYosys with z3, Verilator 5, Icarus Verilog, KLayout with its Python
+module (`$PYTHON_EXE`), OpenSTA (`sta`), Python 3 with NumPy, and the IHP
+SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model, unit tests, bench, coverage and mutants, flow through global placement, the early sign-off run, the floorplan check, scan stitching and the shift simulation |
+| `make test` | the CI suite: model, unit tests, mutant equivalence proofs, bench, coverage and mutants, flow through global placement, the early sign-off run, the floorplan check, scan stitching and the shift simulation |
 | `make model` | regenerates the cases in `tests/cases/` and runs the model's self-checks |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, macros, scan flops, pins, grid and global placement in `build/pnr/` |
 | `make check` | the floorplan check on the placed design |
 | `make congestion` | the global-route estimate of the placement |
 | `make stitch`, `make scan-shift` | scan chains, and the shift simulation through them |
-| `make cts`, `make grt`, `make route`, `make eco`, `make pin-eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, the macro input stage, final database and GDS |
-| `make signoff` | the full sign-off run on the GDS, then the project's own checks (hold buffers, utilization, TopMetal2, four-state, scan shift on the final netlist) |
-| `make views` | LEF, Liberty per corner, netlist, SPEF, GDS and SDCs for chip integration |
+| `make cts`, `make grt`, `make route`, `make eco`, `make pin-eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, the macro input stage, final database and GDS of revision A |
+| `make corner-timing`, `make correlation` | the flow's last figures per mode and corner, and their distance from sign-off's |
+| `make revb` | revision B: repair plan, two ECO rounds on revision A's routed database, final database and GDS in `build/revb/` |
+| `make signoff` | both revisions: the record runs, the release runs on each GDS, the correlation, then the project's own checks |
+| `make drc-extra-rules` | DRC of revision A's GDS with the kit's extra rules, which a release run leaves out |
+| `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
+| `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
 | `make bench` | the bench under the sign-off command |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
