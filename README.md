@@ -131,7 +131,7 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 | `make cts`, `make grt`, `make route`, `make eco`, `make pin-eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, the macro input stage, final database and GDS of revision A |
 | `make corner-timing`, `make correlation` | the flow's last figures per mode and corner, and their distance from sign-off's |
 | `make revb` | revision B: repair plan, two ECO rounds on revision A's routed database, final database and GDS in `build/revb/` |
-| `make signoff` | both revisions: the record runs, the release runs on each GDS, the correlation, then the project's own checks |
+| `make signoff` | both revisions: revision B's record run, the release runs on each GDS, the flow against sign-off, then the project's own checks on each (`make signoff-record` renews both records) |
 | `make drc-extra-rules` | DRC of revision A's GDS with the kit's extra rules, which a release run leaves out |
 | `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
