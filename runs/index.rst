@@ -112,8 +112,8 @@ Layout runs
      - 0 (862 rules with the extra rules)
      - 1.449
      - 53.1% (42.3% over the core's bounding box)
-   * - revision B, timing ECO on revision A (release 1.0)
-     - f87a8b4 (RTL of feecb4e)
+   * - revision B, timing ECO on revision A (``SIGNOFF PASS`` under ``--release``; release 1.0)
+     - f87a8b4, signed off at bc3f9b2 (RTL of feecb4e)
      - GDS after two ECO rounds, release run
      - +0.119 (sign-off, slow)
      - 0
@@ -122,6 +122,9 @@ Layout runs
      - 0
      - 1.450
      - 53.2% (42.4% over the core's bounding box)
+
+Release 1.0 is the commit tagged ``release-1.0``, with both revisions
+signed off from one release build (README, section Release 1.0).
 
 RTL freeze is declared on the RTL of commit feecb4e. The outline of the
 frozen RTL pass was recomputed from its placement (Floorplan, section

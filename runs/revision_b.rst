@@ -273,8 +273,21 @@ had left out. The record targets now include the frozen check and the goals
 (``make signoff-record-revb``), and ``make signoff-revb`` runs the record and
 then the release run again.
 
-The second release run was started after the record was renewed and had
-not ended when this record was written.
+``make signoff-revb`` at commit bc3f9b2 renewed the record (15 figures,
+``changed_cells`` among them) and ran the release run again (76 minutes)::
+
+   PASS  frozen       5 of 5 items passed, 880 s
+   PASS  lvs          14 of 14 items passed, 3499 s
+   PASS  drc          3 of 3 items passed, 3597 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... setup_slack_ns=0.11868 hold_slack_ns=0.016159 ... changed_cells=249
+   SIGNOFF PASS drayton_amdem_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff/pending`` is empty. The correlation, the cell and grid
+comparison, the own checks and the shift simulation that follow it in the
+same target passed again.
 
 ``equiv`` proved revision B's netlist equal to the synthesized netlist
 completely. ``rtl`` proved it equal to the RTL except two of 33,757 compare
@@ -302,8 +315,9 @@ netlist's figures equal the flow's (``make views-check``,
 What failed or was not checked
 ------------------------------
 
-* The first release run failed on the record only, as described above. Its
-  figures are the ones in this record.
+* The first release run failed on the record only, as described above. The
+  figures in this record come from it; the second run read the same layout
+  and gave the same main figures.
 * DRC ran without the kit's extra rules, as a release run does over 10,000
   cells. The extra rules passed on revision A's release layout and were not
   run on revision B's, whose changes are 94 cells and 691 rerouted nets.

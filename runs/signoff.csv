@@ -15,6 +15,7 @@ drayton_amdem,timed_endpoints,43415
 drayton_amdem,wire_length_um,5.12929e+06
 drayton_amdem_revb,bench_symbol_cycles,16293
 drayton_amdem_revb,cell_area_um2,1.45045e+06
+drayton_amdem_revb,changed_cells,249
 drayton_amdem_revb,core_area_um2,8.94685e+06
 drayton_amdem_revb,die_area_um2,9.0774e+06
 drayton_amdem_revb,excepted_endpoints,1960

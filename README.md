@@ -14,20 +14,24 @@ The picture is revision B's final layout (run record `runs/revision_b.rst`).
 
 ## Release 1.0
 
-Release 1.0 is not yet stated. Revision A ends `SIGNOFF PASS` under
-`--release` from the release build, with `signoff/pending` empty, and its
-extra-rule DRC is clean. Revision B passed every check of its release run
-but the record, whose changed-cell figure its record run had left out; that
-run was renewed and the second release run had not ended at this commit.
+Release 1.0 is the commit tagged `release-1.0`. Both revisions end
+`SIGNOFF PASS` under `--release` with `signoff/pending` empty, from one
+release build: revision A rebuilt from a clean checkout into an empty build
+folder, and revision B by its ECO on that database. Revision A signed off
+with 30 checks passed and revision B with 31, and the project's own checks
+pass on both. The layouts were signed off at commit bc3f9b2, and no input
+of either layout changed after it. Revision A's GDS is also clean against
+the kit's extra DRC rules.
 
 ## Targets and results
 
 Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
 of revision A's routed database for the automotive-grade variant, with a
 hold uncertainty of 60 ps and a transition limit of 0.8 ns. Revision A's
-figures come from the release build of commit 3a033be, signed off at f87a8b4 (run record "Revision A
-release build", `runs/revision_a.rst`), revision B's from the ECO on that
-database at commit f87a8b4 (run record "Revision B", `runs/revision_b.rst`).
+figures come from the release build of commit 3a033be, signed off at
+f87a8b4 (run record "Revision A release build", `runs/revision_a.rst`), and
+revision B's from the ECO on that database at commit f87a8b4, signed off at
+bc3f9b2 (run record "Revision B", `runs/revision_b.rst`).
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
@@ -44,7 +48,7 @@ database at commit f87a8b4 (run record "Revision B", `runs/revision_b.rst`).
 | hold buffers | under 8% of cell area | 0.68% | 0.69% |
 | DRC, LVS | clean | clean; DRC with the kit's extra rules clean (862 rules) | clean (without the extra rules) |
 | TopMetal2 | empty | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 30 passed; the first release run failed the record alone (the changed-cell figure was not yet recorded), and the second is running |
+| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -106,7 +110,8 @@ Open:
 - the sign-off command measures utilization over the core's bounding box
   (42.3%); our own check over the L gives 53.1%
 - revision B's figures are not locked, since they await approval
-- revision B's second release run (see Release 1.0)
+- revision B's DRC ran without the kit's extra rules, as a release run
+  does over 10,000 cells; they ran on revision A's layout only
 
 ## Tools
 
