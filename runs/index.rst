@@ -123,7 +123,7 @@ Layout runs
      - 1.450
      - 53.2% (42.4% over the core's bounding box)
 
-Release 1.0 is the commit tagged ``release-1.0``, with both revisions
+Release 1.0 is commit e5c8413, with both revisions
 signed off from one release build (README, section Release 1.0).
 
 RTL freeze is declared on the RTL of commit feecb4e. The outline of the

@@ -14,7 +14,7 @@ The picture is revision B's final layout (run record `runs/revision_b.rst`).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Both revisions end
+Release 1.0 is commit e5c8413. Both revisions end
 `SIGNOFF PASS` under `--release` with `signoff/pending` empty, from one
 release build: revision A rebuilt from a clean checkout into an empty build
 folder, and revision B by its ECO on that database. Revision A signed off
@@ -136,8 +136,9 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 | `make cts`, `make grt`, `make route`, `make eco`, `make pin-eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, the macro input stage, final database and GDS of revision A |
 | `make corner-timing`, `make correlation` | the flow's last figures per mode and corner, and their distance from sign-off's |
 | `make revb` | revision B: repair plan, two ECO rounds on revision A's routed database, final database and GDS in `build/revb/` |
-| `make signoff` | both revisions: revision B's record run, the release runs on each GDS, the flow against sign-off, then the project's own checks on each (`make signoff-record` renews both records) |
-| `make drc-extra-rules` | DRC of revision A's GDS with the kit's extra rules, which a release run leaves out |
+| `make signoff` | both revisions: the release run on each GDS against the committed record, the flow against sign-off, then the project's own checks on each, each a target of its own (`signoff-release-reva`, `checks-own-reva` and so on); it never renews the record, and a dry run starts nothing |
+| `make signoff-record` | renews both revisions' records in `runs/signoff.csv` by runs of their own, after a change that moves the figures |
+| `make drc-extra-rules` | DRC of both revisions' GDS with the kit's extra rules, which a release run leaves out (`drc-extra-rules-reva`, `drc-extra-rules-revb`) |
 | `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
 | `make bench` | the bench under the sign-off command |
