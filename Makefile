@@ -63,16 +63,17 @@ signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amd
 # SIGN-OFF OF BOTH REVISIONS
 # Each part is a target of its own: the release run on each layout, and the
 # project's own checks (flow against sign-off, hold buffers, utilization,
-# TopMetal2, four-state, scan shift, and revision B's cells, macros and grid
-# against revision A's). A part that fails leaves a mark in
-# build/signoff/status and the others still run; make signoff fails at the
-# end when any part has failed. No recipe line holds both a sign-off run and
-# a call of make, so a dry run (make -n signoff) starts nothing. The parts
-# run one after another, since each release run takes 8 threads.
+# revision A's clock-net slew at the slow corner, TopMetal2, four-state,
+# scan shift, and revision B's cells, macros and grid against revision A's).
+# A part that fails leaves a mark in build/signoff/status and the others
+# still run; make signoff fails at the end when any part has failed. No
+# recipe line holds both a sign-off run and a call of make, so a dry run
+# (make -n signoff) starts nothing. The parts run one after another, since
+# each release run takes 8 threads.
 SIGNOFF_STATUS := build/signoff/status
 mark_failed = mkdir -p $(SIGNOFF_STATUS); touch $(SIGNOFF_STATUS)/$@.failed
 clear_mark = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$@.failed
-SIGNOFF_PARTS_A := signoff-release-reva checks-correlation-reva checks-own-reva checks-fourstate checks-scan-reva
+SIGNOFF_PARTS_A := signoff-release-reva checks-correlation-reva checks-own-reva checks-clock-reva checks-fourstate checks-scan-reva
 SIGNOFF_PARTS_B := signoff-release-revb checks-correlation-revb checks-compare-revb checks-own-revb checks-scan-revb
 .PHONY: signoff signoff-reva signoff-revb $(SIGNOFF_PARTS_A) $(SIGNOFF_PARTS_B)
 .NOTPARALLEL: signoff signoff-reva signoff-revb
@@ -93,6 +94,9 @@ checks-correlation-reva: signoff-release-reva
 checks-own-reva: signoff-release-reva
 	@$(clear_mark)
 	$(MAKE) own-checks || { $(mark_failed); }
+checks-clock-reva: signoff-release-reva
+	@$(clear_mark)
+	$(MAKE) clock-nets || { $(mark_failed); }
 checks-fourstate: signoff-release-reva
 	@$(clear_mark)
 	$(MAKE) fourstate || { $(mark_failed); }

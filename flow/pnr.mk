@@ -69,6 +69,47 @@ cts: $(PNR_DIR)/6_cts.odb
 $(PNR_DIR)/6_cts.odb: $(CTS_INPUT) $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/cts.tcl $(PNR_COMMON))
 	CTS_INPUT=$(CTS_INPUT) $(FLOW_RUN) $(PNR_SCRIPTS)/cts.tcl 2>&1 | tee $(PNR_DIR)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
 
+# CLOCK GATES AND CLOCK NETS
+# Each clock gate fires ahead of its registers, by its own delay and its
+# subtree's. Before the tree, every gate's enable is timed at the slow corner
+# with ideal clocks less that lead, taken as the largest of release 1.0's
+# gates (1.932 ns, the pass datapath gate on its final layout); the target
+# fails where an enable would miss. After the tree the same report uses
+# propagated clocks and measures each gate's lead. On the final layout every
+# pin of every clock net must stay under 0.72 ns at the slow corner, so that
+# revision B's 0.8 ns holds without touching the tree.
+CLOCK_RUN = openroad -exit -no_init -threads 1 $(PNR_SCRIPTS)/clock_report.tcl
+GATE_LEAD := 1.932
+CLOCK_SLEW_LIMIT := 0.72
+.PHONY: gate-enables clock-report clock-nets
+gate-enables: $(PNR_DIR)/4_place_gates.rpt
+clock-report: $(PNR_DIR)/6_cts_clock.rpt
+clock-nets: $(PNR_DIR)/timing/clock.slow.rpt
+
+$(PNR_DIR)/4_place_gates.rpt: $(PNR_DIR)/4_place.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/clock_report.tcl)
+	CLOCK_ODB=$< CLOCK_SPEF= CLOCK_CORNER=slow_1p08V_125C CLOCK_SDC="$(PNR_SDC)" CLOCK_IDEAL=1 \
+		CLOCK_LEAD=$(GATE_LEAD) CLOCK_SLEW_MAX=0 CLOCK_REPORT=$@.tmp $(CLOCK_RUN) > $(PNR_DIR)/4_place_gates.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/4_place_gates.log; exit 1; }
+	tail -1 $@.tmp
+	grep -q "^gates [1-9][0-9]*, enables failing 0," $@.tmp
+	mv $@.tmp $@
+
+# Fault run: with a lead as long as the period every enable must fail.
+.PHONY: gate-enables-fault
+gate-enables-fault: $(PNR_DIR)/4_place.odb
+	CLOCK_ODB=$< CLOCK_SPEF= CLOCK_CORNER=slow_1p08V_125C CLOCK_SDC="$(PNR_SDC)" CLOCK_IDEAL=1 \
+		CLOCK_LEAD=11.764 CLOCK_SLEW_MAX=0 CLOCK_REPORT=$(PNR_DIR)/4_place_gates_fault.rpt $(CLOCK_RUN) \
+		> $(PNR_DIR)/4_place_gates_fault.log 2>&1 || { tail -5 $(PNR_DIR)/4_place_gates_fault.log; exit 1; }
+	tail -1 $(PNR_DIR)/4_place_gates_fault.rpt
+	! grep -q "^gates [0-9]*, enables failing 0," $(PNR_DIR)/4_place_gates_fault.rpt
+
+$(PNR_DIR)/6_cts_clock.rpt: $(PNR_DIR)/6_cts.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/clock_report.tcl)
+	CLOCK_ODB=$< CLOCK_SPEF= CLOCK_CORNER=slow_1p08V_125C CLOCK_SDC="$(PNR_SDC)" CLOCK_IDEAL=0 \
+		CLOCK_LEAD=0 CLOCK_SLEW_MAX=$(CLOCK_SLEW_LIMIT) CLOCK_REPORT=$@.tmp $(CLOCK_RUN) > $(PNR_DIR)/6_cts_clock.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/6_cts_clock.log; exit 1; }
+	grep "^clock nets\|^clock pins over\|^gates" $@.tmp
+	mv $@.tmp $@
+
 # ROUTING
 # Global route, repair on its estimate, antenna diodes and filler cells, then
 # detailed routing with eight threads. Runs repeat exactly at a fixed count.
@@ -139,6 +180,27 @@ $(PNR_DIR)/timing/summary.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
 
 correlation: $(PNR_DIR)/timing/summary.txt
 	python3 scripts/correlation.py $(PNR_DIR)/timing build/signoff/drayton_amdem --rst $(PNR_DIR)/timing/correlation.rst
+
+$(PNR_DIR)/timing/clock.slow.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(call stamp,$(PNR_SDC) constraints/scan_ports.sdc $(PNR_SCRIPTS)/clock_report.tcl)
+	mkdir -p $(PNR_DIR)/timing
+	CLOCK_ODB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final.slow.spef CLOCK_CORNER=slow_1p08V_125C \
+		CLOCK_SDC="$(PNR_SDC) constraints/scan_ports.sdc" CLOCK_IDEAL=0 CLOCK_LEAD=0 CLOCK_SLEW_MAX=$(CLOCK_SLEW_LIMIT) \
+		CLOCK_REPORT=$@.tmp $(CLOCK_RUN) > $(PNR_DIR)/timing/clock.slow.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/timing/clock.slow.log; exit 1; }
+	grep "^clock nets\|^clock pins over\|^gates" $@.tmp
+	grep -q "^clock nets [1-9][0-9]*, pins [1-9][0-9]*," $@.tmp
+	grep -q "^clock pins over $(CLOCK_SLEW_LIMIT)0 ns: 0$$" $@.tmp
+	mv $@.tmp $@
+
+# Fault run: at a limit of 0.1 ns the clock pins must be reported over it.
+.PHONY: clock-nets-fault
+clock-nets-fault: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	CLOCK_ODB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final.slow.spef CLOCK_CORNER=slow_1p08V_125C \
+		CLOCK_SDC="$(PNR_SDC) constraints/scan_ports.sdc" CLOCK_IDEAL=0 CLOCK_LEAD=0 CLOCK_SLEW_MAX=0.1 \
+		CLOCK_REPORT=$(PNR_DIR)/timing/clock_fault.rpt $(CLOCK_RUN) > $(PNR_DIR)/timing/clock_fault.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/timing/clock_fault.log; exit 1; }
+	grep "^clock pins over" $(PNR_DIR)/timing/clock_fault.rpt | tail -1
+	! grep -q "^clock pins over 0.100 ns: 0$$" $(PNR_DIR)/timing/clock_fault.rpt
 
 # GDS
 # The DEF is streamed with the cells' and the macros' own layouts. KLayout

@@ -32,6 +32,7 @@ step() {
   step place make place
   step early signoff run signoff/drayton_amdem.toml --early build/pnr/4_place.odb --out build/signoff/early
   step floorplan make check
+  step gate-enables make gate-enables
   step stitch make stitch
   step scan-shift make scan-shift
   echo "$passed $failed ${failed_steps[*]}" >build/test/flow.result
