@@ -23,12 +23,13 @@ $(STAMPS)/%.sha: %
 -include tests/unit/transform/transform.mk
 -include tests/unit/pass/pass.mk
 -include tests/unit/front/front.mk
+-include tests/unit/arrays/arrays.mk
 -include tests/fourstate/fourstate.mk
 
 # MUTANT EQUIVALENCE
 -include tests/equivalence/equivalence.mk
 
-unit: unit-transform unit-pass unit-front fourstate
+unit: unit-transform unit-pass unit-front unit-arrays fourstate
 
 # SCAN
 -include tests/scan/scan.mk

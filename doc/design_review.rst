@@ -122,3 +122,65 @@ made by reading and by read-only queries of the placed database.
      - minor
      - fixed by accepting delay cells: the macros lead by 0.72 ns at the slow corner and 0.33 ns at the fast one, and hold repair at the clock tree, at global route and in the routed-layout ECO adds 515 hold buffers in all (0.67% of cell area). The sign-off hold checks pass in both modes at every corner after the ECO
      - run record "routed pass", sign-off slack check
+
+Release 1.1
+-----------
+
+Release 1.1 takes candidates 1, 3 and 4 of the record "Cell count study"
+into the RTL: clock gates in place of load enables in four storage arrays,
+the estimate macro written through its bit mask on primary carriers, and a
+demapper that takes one axis a cycle with two more lane stages in the pass.
+All three are bit-exact. Outline, pins, pin order, macro places, grid and
+feed points stay release 1.0's, and both revisions are laid out again. The
+plan for the change was reviewed by reading, against the requirements, the
+plan and the records of release 1.0. The rows below keep its findings in the
+form of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - the record ``runs/signoff.csv`` holds release 1.0's counts exactly and its other figures within 2%, while release 1.1 changes cells, area, power, endpoints and revision B's changed cells. The first clean release runs therefore end ``SIGNOFF FAIL`` on ``record``, and renewing the record inside ``make signoff`` would make the check compare the layout with itself
+     - serious
+     - the first release runs at a commit may fail on ``record`` alone. The record is renewed by its own target (``make signoff-record``) on those layouts and committed with the run records. A clean-checkout ``make signoff`` at that commit must then pass for both revisions, and that commit is the release
+     - the second clean-checkout ``make signoff``, with ``SIGNOFF PASS`` for both revisions (not yet run)
+   * - P2
+     - a storage gate fires ahead of its flops by its own delay and a leaf buffer, about 0.5 to 0.9 ns at the slow corner, while placement times with ideal clocks. The sample FIFO's entry enable comes through the 24-way lookup of the channel's sync flag and the blanker's pop, so it can pass at placement and fail after the tree
+     - serious
+     - each new gate's enable is timed from placement on with that lead modelled, and an enable that fails is driven from a register. The worst enable paths are reported again with propagated clocks after the tree
+     - placed and post-tree slow-corner timing of every new gate's enable, in the gate enable report (not yet run)
+   * - P3
+     - revision B holds every net to 0.8 ns, clock nets included, and keeps the tree untouched, while revision A builds its tree to 1.2 ns. A new gate whose output carries more than about 125 fF reaches 0.8 ns at the slow corner, and revision B has no legal repair for it
+     - serious
+     - revision A's tree is built and repaired so that every clock-net pin stays under 0.72 ns at the slow corner, and this is shown before revision B runs
+     - slow-corner slew at every clock-net pin on revision A's final layout, then revision B's sign-off (not yet run)
+   * - P4
+     - the locked bench never holds live data in a full sample FIFO. The rate rule keeps the backlog at 12 or fewer of 16, and ``burst`` checks only the overflow count, so an entry enable without the full term overwrites an accepted head sample and the bench still passes
+     - serious
+     - each gated array gets a unit test at its limits (full, push with and without pop at every pointer, against a queue model), written before its RTL and run in CI
+     - ``make unit-arrays`` (``tests/unit/arrays/``), seen to fail on an enable without the full term in ``make unit-arrays-faults``
+   * - P5
+     - revision B's goal of 3,813 changed cells is 4% of release 1.0's 95,348 standard cells. The new revision A has about 7,900 fewer, so the goal would pass up to about 4.4% and disagree with the project's own count
+     - serious
+     - the bound is recomputed from the new revision A's standard cells (fill, taps and antenna diodes left out) and committed before revision B runs
+     - revision B's ``goals`` and ``scripts/revb_compare.py`` on the same layout (not yet run)
+   * - P6
+     - if the one-axis demapper pushed each beat a cycle or more later, a beat would hold its reservation longer, the 10-entry reservation could fill with ``llr_ready`` high and a beat slot would be lost about every 11, some 18 cycles per last pass (16,325 rather than 16,307 cycles per channel-symbol)
+     - minor
+     - the reservation depth was checked against the new push stage. The beat is packed without a register, so it is still pushed at lane stage 17 and 10 entries still cover a beat in every slot (specification, Cycle budget). No change of depth
+     - ``FIGURE symbol_cycles`` of the locked bench: 16,297 on the release 1.1 RTL against 16,293 before, which is the two cycles of the last pass and two of the acquiring pass 0, with no credit stall
+   * - P7
+     - the plan allowed ``signoff/pending`` to hold listed misses in a ``--release`` run, which passes only with nothing open
+     - minor
+     - release 1.1 needs ``signoff/pending`` empty. A target that three attempts miss is listed, and release 1.1 is then not signed off
+     - the release runs of both revisions (not yet run)
+
+No requirement was eased. The estimate macro's 64 mask inputs are driven
+from registers from this release on, where they were tied high, so they join
+the data inputs among the macro input hold endpoints of R11 and R21.

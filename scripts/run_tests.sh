@@ -49,6 +49,9 @@ step model make model
 step unit-transform make unit-transform
 step unit-pass make unit-pass
 step unit-front make unit-front
+step unit-front-faults make unit-front-faults
+step unit-arrays make unit-arrays
+step unit-arrays-faults make unit-arrays-faults
 step fourstate make fourstate
 step equivalence make -j 3 equivalence
 step bench signoff run signoff/drayton_amdem.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
