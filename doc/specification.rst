@@ -8,14 +8,20 @@ transforms the symbol, cancels the leakage that blanking causes by iterating
 over its own decisions, equalizes, demaps, and sends soft bits to a
 deinterleaver. It is one flat block, ``drayton_amdem``, in IHP SG13G2 at
 85 MHz with nine SRAM macros. The plan estimated about 32,000 standard
-cells. The frozen RTL synthesizes to 69,806 logic cells without buffers and
-ties, and the planned size is corrected to that measured figure, about
-70,000, with nothing padded or cut. The size sits in the per-carrier
-datapath, so ``CHANNELS`` barely moves it (58,542 cells at 16 channels
-against 58,840 at 24, before first-symbol acquisition). The equalizer, the
-acquisition, the demapper and the complex multiplier hold about two thirds
-of it (record "Cell count study"). The sign-off command's size check
-allows 1.5 times the locked 64,000 cells and passes.
+cells. The frozen RTL of release 1.0 synthesized to 69,806 logic cells
+without buffers and ties, and the planned size was corrected to that
+measured figure, about 70,000, with nothing padded or cut. The size sits in
+the per-carrier datapath, so ``CHANNELS`` barely moves it (58,542 cells at
+16 channels against 58,840 at 24, before first-symbol acquisition). The
+equalizer, the acquisition, the demapper and the complex multiplier held
+about two thirds of it (record "Cell count study"). The sign-off command's
+size check allows 1.5 times the locked 64,000 cells and passes.
+
+Release 1.1 takes three bit-exact changes from that record: clock gates in
+place of load enables in four storage arrays, estimate writes through the
+macro's bit mask, and a demapper that takes one axis a cycle. Its RTL
+synthesizes to 61,665 logic cells without buffers and ties (``make synth``),
+under the locked 64,000, at 4 more cycles on a first symbol.
 
 The specification has five parts:
 
@@ -85,9 +91,19 @@ estimates.
 
 Each macro sits behind a wrapper that ties the BIST pins low and ``A_DLY``
 and ``B_DLY`` high, drives every input from a register, and captures
-``DOUT`` in a register with no logic ahead of it. The ring and mask macros
-write with bit masks. The others write whole words and have their masks tied
-high.
+``DOUT`` in a register with no logic ahead of it. The ring, mask and
+estimate macros write with bit masks. The others write whole words and have
+their masks tied high.
+
+The estimate macro uses its mask for the primary carriers only. A primary
+word holds carriers ``+k`` and ``-k``, which a pass updates in different
+slots, so each write enables only its own carrier's estimate and noise code
+(``Hp`` and ``Np`` for ``+k``, ``Hm`` and ``Nm`` for ``-k``). The equalizer
+therefore carries no copy of the other half from the read to the write, and
+only bin 0's four fraction bits on each axis travel with the estimate. Bin 0,
+the pair words and the acquisition write whole words. The mask inputs are
+driven from the wrapper's registers like the data inputs and need the same
+hold.
 
 SRAM contents survive ``rst_n``. Every channel is then unsynchronized, drops
 samples until ``smp_start``, writes its blanker state afresh, and acquires its
@@ -114,12 +130,12 @@ One channel-symbol with six iterations:
      - 258
    * - iterations 1 to 5: inverse 1,088, forward 1,088, pass 258
      - 12,170
-   * - iteration 6: inverse, forward, last pass 235
-     - 2,411
+   * - iteration 6: inverse, forward, last pass 237
+     - 2,413
    * - phase changes, 20 of at most 4
      - 80
    * - total
-     - 16,456 of 16,500
+     - 16,458 of 16,500
 
 A pass reads 153 carriers, one a cycle, and the shared multiplier forms one
 product per carrier (received times conjugate estimate). Channel power and
@@ -133,14 +149,44 @@ multiplier stage 2, add and subtract, scale and round, write register),
 against a limit of 8. The complex multiplier therefore has exactly two
 stages.
 
-At 24 channels the engine is busy 24 x 172.3 x 16,456 / 85e6 = 80.1% of the
-time. Later symbols of a channel need no acquisition and take 16,147 cycles
+At 24 channels the engine is busy 24 x 172.3 x 16,458 / 85e6 = 80.1% of the
+time. Later symbols of a channel need no acquisition and take 16,149 cycles
 (78.6%).
+
+The workload run of the testbench measures 16,297 cycles for a first symbol
+with acquisition and six iterations (``FIGURE symbol_cycles``), against
+16,293 before the one-axis demapper. The demapper adds two lane stages to the
+pass (Units page, Pass stages). They lengthen only the passes whose end waits
+for the lanes to drain, the last pass (235 to 237 cycles) and pass 0 with the
+acquisition (544 to 546). A rebuilding pass ends with the 256th write of the
+bank write port, and its lanes drain before that, so it keeps 258 cycles. A
+first symbol therefore takes 4 cycles more and a later symbol 2. The record
+"Cell count study" counted two cycles on each of the seven passes, 14 in all
+(16,307), and that figure no longer applies. In the budget above only the
+last pass grows, because the 309 + 258 cycles given to pass 0 of a first
+symbol already cover 546.
+
+The LLR FIFO has 10 entries, and the pass issues a slot with a beat only
+while fewer than 10 are reserved. An entry is reserved at the edge that
+issues the slot and returned at the edge that moves the beat into the output
+register. The beat is pushed at the end of lane stage 17, 18 cycles after its
+issue, and with ``llr_ready`` high it leaves the FIFO one cycle later, so a
+reservation lasts 19 cycles. The one-axis demapper packs the beat without a
+register, so the push stays at stage 17 as in release 1.0. Slots are two
+cycles apart and carry at most one beat, so a slot finds at most 9 earlier
+beats reserved and 10 entries let a beat issue in every slot. The margin is
+one cycle, since a reservation of 20 cycles would need 11 entries.
+
+The pass lengths and the reservation were measured on a copy of the pass
+unit test with a monitor added, on the model's vectors with ``llr_ready``
+always high, for the RTL before and after the change. Every beat took 18
+cycles from issue to push and 19 to the output register, at most 10 entries
+were reserved, and no slot was held back.
 
 Deadline. A symbol's ring words and mask bits are overwritten 242 samples
 after the symbol ends, 242 x 85e6 / 46,510 = 442,275 cycles. If all 24
 channels end a symbol together, the last starts after at most
-23 x 16,456 = 378,488 cycles (740 units of 512), even if every one is a first
+23 x 16,458 = 378,534 cycles (740 units of 512), even if every one is a first
 symbol, and would need 33 units, 773 in all, against the ``DEADLINE`` reset
 value of 863 units (441,856 cycles). The scheduler therefore cuts iterations
 only when the link stalls or the engine falls behind.
@@ -168,17 +214,102 @@ Clocks and resets
 corner) ahead of the registers. The macros' data and mask inputs need about
 1.0 ns of hold at the slow corner and 0.4 ns at the fast one, so this skew
 pays that hold without delay cells, and it adds the same time to every read
-path. Clock gates (``sg13g2_slgcp_1`` behind a wrapper, test enable from
-``scan_en``) gate the datapath registers of a unit while it is idle. Each
-macro sits behind the same gate as its capture registers, or with them on
-the free clock: the threshold macro and its capture registers run on the
-blanker's gate, and the other eight macros and theirs on the free clock.
+path.
 
 The crossings are the APB request and acknowledge (two-flop synchronizers),
 the address, data and direction held stable by the requester, and the core's
 reset state synchronized into ``pclk``. Paths between the domains are bounded
 by ``set_max_delay -ignore_clock_latency`` of 10 ns with
 ``set_false_path -hold``.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``sg13g2_slgcp_1`` behind ``amdem_clock_gate``, with
+its test enable on ``scan_en``, so every gated flop shifts in mode ``shift``.
+Unit gates stop the datapath registers of a unit while it is idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit gate
+     - enable
+   * - blanker
+     - a sample waiting in the FIFO, or one in flight
+   * - transform
+     - a transform starting or running
+   * - shared multiplier
+     - the engine outside its idle and load phases, or a transform running
+   * - pass datapath (canceller, equalizer, demapper)
+     - the pass busy
+
+Storage gates take the place of load enables. The kit has no flop with an
+enable, so a register that loads only now and then would otherwise need a
+multiplexer on every bit. Each storage gate clocks one entry or register
+group, and its enable is that group's write condition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - storage array
+     - module
+     - gates
+     - bits per gate
+     - enable
+   * - sample FIFO
+     - ``amdem_ingest``
+     - 16, one per entry
+     - 39
+     - push to that entry
+   * - symbol queue (channel, start, blanked count)
+     - ``amdem_scheduler``
+     - 32, one per entry
+     - 23
+     - push to that entry
+   * - LLR FIFO
+     - ``amdem_llr_out``
+     - 10, one per entry
+     - 49
+     - push to that entry
+   * - mask buffers
+     - ``amdem_loader``
+     - 2, one per buffer
+     - 32
+     - a mask word arriving for that buffer
+   * - held ring sample and its blank bit
+     - ``amdem_loader``
+     - 1
+     - 33
+     - a ring word arriving
+   * - bank write registers and window mask
+     - ``amdem_loader``
+     - 1
+     - 336
+     - a sample pair ready
+
+That makes 66 gates, 4 unit gates and 62 storage gates, as in the
+synthesized netlist, where release 1.0 had 5 (the LLR FIFO had one gate for
+all its entries). The queue's ages count on
+every tick and stay on the free clock. The sample FIFO and the symbol queue
+accept a push while full only when their head leaves in the same cycle. The
+LLR FIFO has no full term, because the pass reserves an entry for every beat
+that it issues, so a push never finds it full.
+
+A gate's enable comes from registers of the same cycle, and the gate fires
+ahead of its flops by its own delay and a leaf buffer, about 0.5 to 0.9 ns at
+the slow corner. Every enable is timed with that lead from placement on, and
+an enable that cannot meet it is driven from a register. The sample FIFO's
+enables pass through the 24-way lookup of the channel's sync flag and the
+blanker's pop.
+
+Each macro and its capture registers sit behind the same gate or none. The
+threshold macro and its wrapper run on the blanker's unit gate, and the other
+eight macros and their wrappers on the free clock. No storage gate clocks a
+wrapper.
+
+The tree is built so that every clock-net pin stays under 0.72 ns at the slow
+corner. Revision B holds every net to 0.8 ns, clock nets included, and keeps
+the tree as it is, so it could not repair a clock pin over that limit.
 
 Timing budget
 -------------
@@ -210,6 +341,8 @@ about 34 fF.
      - about 0.18 ns per path, counted from the first placement
    * - clock gate
      - a gated branch can be 0.3 ns off a free one after the tree
+   * - storage gate enable
+     - the gate's lead over its flops, about 0.5 to 0.9 ns, counted from placement on
 
 Floorplan summary
 -----------------

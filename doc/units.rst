@@ -16,17 +16,17 @@ Module list
    * - ``drayton_amdem``
      - top: reset synchronizers, units, scan ports (``scan_out`` tied 0)
    * - ``amdem_ingest``
-     - pin registers, tag check, sync flags, 16-entry FIFO
+     - pin registers, tag check, sync flags, 16-entry FIFO with a clock gate per entry
    * - ``amdem_blanker``
      - threshold read-modify-write with forwarding, envelope, running mean, ring and mask writes, symbol completion
    * - ``amdem_ring_store``
      - ring0..2 and mask wrappers, write and read ports, ingest priority
    * - ``amdem_scheduler``
-     - queue of completed symbols, ages, iteration cut, drops, estimate-valid flags
+     - queue of completed symbols with a clock gate per entry, ages, iteration cut, drops, estimate-valid flags
    * - ``amdem_engine``
      - phase sequencer, bank wrappers and their port multiplexers, shared multiplier
    * - ``amdem_loader``
-     - ring and mask reads for a window, bank writes in bit-reversed order, window mask register
+     - ring and mask reads for a window, bank writes in bit-reversed order, window mask register, clock gates for the mask buffers, the held sample and the write registers
    * - ``amdem_transform``
      - butterfly addressing, forward (decimation in time) and inverse (decimation in frequency), block floating point
    * - ``amdem_cmul``
@@ -40,11 +40,11 @@ Module list
    * - ``amdem_canceller``
      - combination of the stored and rebuilt spectra, alignment of each carrier to its estimate's exponent, rebuild input
    * - ``amdem_equalizer``
-     - channel power, decisions times estimate at ``eH`` for the rebuild input, error power, estimate and noise update
+     - channel power, decisions times estimate at ``eH`` for the rebuild input, error power, estimate and noise update, estimate write word and bit mask
    * - ``amdem_demapper``
-     - decisions and LLRs with CSI and blanked-fraction weights
+     - decisions and LLRs with CSI and blanked-fraction weights, one axis a cycle
    * - ``amdem_llr_out``
-     - beat FIFO and output register
+     - beat FIFO with a clock gate per entry, output register
    * - ``amdem_apb_slave``
      - APB3 in ``pclk``, holding registers, request and acknowledge
    * - ``amdem_regfile``
@@ -101,6 +101,41 @@ the pass, ``pass_chan``, ``pass_first_symbol``, ``pass_index_zero``,
 ``pass_mul_a`` (16+16), ``pass_mul_b`` (17+17) and ``mul_product`` (34+34,
 two cycles later).
 
+Scan enable. Every unit with a clock gate has a ``scan_en`` input, driven
+from the top-level port, for its gates' test enable. Release 1.1 added the
+port to ``amdem_ingest``, ``amdem_scheduler`` and ``amdem_loader``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - ``scan_en`` from
+     - gates
+   * - ``amdem_ingest``
+     - top (added in release 1.1)
+     - 16 sample FIFO entries
+   * - ``amdem_scheduler``
+     - top (added in release 1.1)
+     - 32 queue entries
+   * - ``amdem_loader``
+     - ``amdem_engine`` (added in release 1.1)
+     - 2 mask buffers, the held sample, the bank write registers with the window mask
+   * - ``amdem_blanker``
+     - top
+     - unit gate
+   * - ``amdem_engine``
+     - top
+     - shared multiplier
+   * - ``amdem_transform``
+     - ``amdem_engine``
+     - unit gate
+   * - ``amdem_pass``
+     - ``amdem_engine``
+     - datapath gate
+   * - ``amdem_llr_out``
+     - ``amdem_pass``
+     - 10 FIFO entries
+
 Bank mapping. Transform point ``x`` (0..255) lives in bank ``parity(x)`` at
 word ``x[7:1]``. Word bit 7 (the second transform slot) is held at 0, since
 one transform is in flight at a time. A butterfly's two points differ in one
@@ -144,13 +179,126 @@ Implementation notes
   writes in odd ones, so the single-port estimate memory never sees both in
   one cycle. The bank write port writes every cycle, carrier results when
   they arrive and zeros for the 103 empty bins in between. A rebuilding pass
-  takes 258 cycles and a last pass 235.
+  takes 258 cycles, set by the 256 writes, and a last pass 237, set by the
+  lanes draining.
 * The LLR FIFO has 10 entries, and a slot with a beat is issued only while
-  fewer than 10 entries are reserved.
+  fewer than 10 entries are reserved. The specification's cycle budget shows
+  that this never holds back a slot while ``llr_ready`` is high.
+* A primary carrier's estimate word also holds the carrier of opposite sign,
+  which the pass updates in another slot. Its write therefore goes through
+  the estimate macro's bit mask (``Hp`` and ``Np`` for ``+k``, ``Hm`` and
+  ``Nm`` for ``-k``), and the equalizer carries only bin 0's four fraction
+  bits on each axis from the read to the write. Pair carriers, bin 0 and the
+  acquisition write whole words.
 * Pass 0 of a channel's first symbol starts with the acquisition, which
   holds the prestep for 309 cycles and writes the empty bins' zeros in the
-  meantime. The pass then takes 544 cycles, whether it rebuilds or is the
+  meantime. The pass then takes 546 cycles, whether it rebuilds or is the
   last.
+
+Pass stages
+-----------
+
+A slot is issued at lane stage 0 and its carriers move one stage a cycle.
+The control lanes (``lane_valid``, ``lane_lead``, the carrier group and
+``lane_bin``) run through 24 stages, 0 to 23. Release 1.1 added two stages
+for the one-axis demapper. Every stage from the decisions on moved by 2,
+except the beat's push, which stays at 17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0
+     - work
+   * - 0
+     - 0
+     - bank read, spectrum read (passes after pass 0), estimate read of a lead carrier in an even cycle
+   * - 3
+     - 3
+     - read data arrive, estimate word selected, spectrum written (pass 0)
+   * - 4
+     - 4
+     - noise code for the CSI weight
+   * - 5
+     - 5
+     - alignment of the carrier to its estimate's exponent
+   * - 6 to 10
+     - 6 to 10
+     - products and powers, pair combining at 9
+   * - 10
+     - 10
+     - combined spectrum and power to the demapper, real axis first
+   * - 12
+     - 12
+     - carrier group for the decision thresholds
+   * - 15
+     - 13
+     - both decisions to the equalizer, decisions times estimate
+   * - 16
+     - 14
+     - rebuild value selected by carrier group
+   * - 17
+     - 15
+     - rebuild input written to the bank
+   * - 17
+     - 16 and 17
+     - beat packed and pushed into the LLR FIFO (packed at 16 and pushed from its register at 17 in release 1.0)
+   * - 19
+     - 17
+     - estimate and noise update
+   * - 22
+     - 20
+     - write word and bit mask assembled
+   * - 23
+     - 21
+     - estimate write of a lead carrier in an odd cycle (last pass only)
+
+Estimate reads fall in even cycles and writes 23 cycles later in odd ones, so
+the single port never sees both in one cycle. One added stage would have
+broken that, which is why the demapper takes two.
+
+Demapper
+--------
+
+A slot brings at most one carrier or combined pair every two cycles, so the
+demapper has one datapath for both axes: one normalizer, one weighting
+multiplier and three LLR shifters. The real axis goes through with the
+carrier and the imaginary axis one cycle behind it. ``carrier_lead`` marks a
+carrier at stage 10, and registers that serve both axes (the decision
+thresholds, the weighted power and the LLR shift) hold for the imaginary
+axis's cycle. By the carrier's stage, each axis registers at the end of the
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - real axis
+     - imaginary axis
+   * - 10
+     - normalized
+     - held
+   * - 11
+     - magnitude, sign and weighted value; decision thresholds
+     - normalized
+   * - 12
+     - decision; first LLR, weighted magnitude and weighted power
+     - magnitude, sign and weighted value
+   * - 13
+     - second LLR and the third's difference
+     - decision; first LLR and weighted magnitude
+   * - 14
+     - third LLR; both decisions registered for stage 15
+     - second LLR and the third's difference
+   * - 15
+     - shifted by the LLR shift
+     - third LLR
+   * - 16
+     - rounded and held
+     - shifted
+   * - 17
+     -
+     - rounded, and the beat is packed with the held real LLRs and pushed
 
 Acquisition
 -----------

@@ -868,9 +868,9 @@ every symbol is dropped.
 In ``queue`` with ``DEADLINE`` 4 a symbol of age 0 or 1 gets no iteration and
 any older one is dropped. The first symbol is dispatched at once, is counted
 as cut (no iteration of six) and takes about 1,460 cycles, so the other 23 of
-the first round wait 1,460 cycles or more. Each drop takes about 235 cycles, and the second round completes while
-the drops still run, so its 10 symbols wait at least 1,510 cycles. All 33 are
-dropped. The queue has 32 entries used in turn from ``rst_n``, so every entry
+the first round wait 1,460 cycles or more. Each drop takes about 237 cycles,
+and the second round completes while the drops still run, so its 10 symbols
+wait at least 1,510 cycles. All 33 are dropped. The queue has 32 entries used in turn from ``rst_n``, so every entry
 holds a symbol that only its age drops.
 
 The generator holds ``queue`` to neither the deadline margin nor the ring rule,
@@ -1041,6 +1041,96 @@ the argument given here.
   registers it, on the pass's gated clock, which stops after the pass and runs
   again only once the next job has set the bit.
 
+Unit tests
+----------
+
+Each unit test has a fault run, which passes only when the test fails on
+its fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - tests
+     - fault run
+   * - ``make unit-transform``
+     - the transform against the model's vectors, and the engine's jobs, load and exponents in Verilator and Icarus
+     - a transform with two more pipeline stages fails the turnaround check, inside the same target
+   * - ``make unit-pass``
+     - the pass against the model's passes with four ``llr_ready`` patterns, two seeds and a reset in mid-pass, in Verilator and Icarus, and the LLR output alone
+     - ``make unit-pass-selftest``: corrupted vectors, tightened limits and mutants of the pass, the acquisition and the LLR output
+   * - ``make unit-front``
+     - ingest, blanker and ring store, the APB slave with the register file, and the scheduler
+     - ``make unit-front-faults``: one forced or edited fault per test
+   * - ``make unit-arrays``
+     - the storage arrays at their limits (below)
+     - ``make unit-arrays-faults``
+   * - ``make fourstate``
+     - no control output unknown after reset (Icarus)
+     - ``make fourstate-fault``
+
+Storage arrays
+~~~~~~~~~~~~~~
+
+A storage gate loads its entry whenever its enable is high, so a wrong
+enable overwrites live data, and at a full array the top-level bench cannot
+show it. The rate rule keeps the sample FIFO's backlog at 12 or fewer of its 16
+entries, and ``burst`` checks only the overflow count, so an enable without
+the full term would overwrite an accepted head sample and still pass. The
+tests in ``tests/unit/arrays/`` therefore drive each gated array to its
+limits through its clock gates and compare what leaves it with a queue
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - array
+     - limits
+   * - sample FIFO (``amdem_ingest``)
+     - full, then a push with a pop and a push without one at every write pointer, 0 to 15
+   * - LLR FIFO (``amdem_llr_out``)
+     - full, with ``llr_ready`` low and then released
+   * - symbol queue (``amdem_scheduler``)
+     - 32 symbols queued, then a push with a job taken and one without
+   * - loader (``amdem_loader``)
+     - the mask buffers, the held sample and the bank write registers through window loads
+
+Each test keeps its queue model, compares every entry that leaves, and fails
+unless every write position was reached in each case at the limit. The LLR
+FIFO test runs three ``llr_ready`` patterns, and the loader test every first
+pointer offset of a mask word (0 to 31) under five ready patterns, plus
+windows at both ends of the ring, 176 loads in all.
+
+``make unit-arrays-faults`` builds six faulty copies of one RTL file each
+and passes only when the test fails on every copy:
+
+* the sample FIFO and the symbol queue with the entry enable without the
+  full term, so a push into a full array writes the head entry
+* the LLR FIFO with a full term added, so a push beside a pop at full is
+  lost (the FIFO itself has none, since the pass reserves an entry for every
+  beat it issues)
+* the loader with its two-words-held limit on mask reads removed, with both
+  mask buffers written on every arrival, and with the held sample loaded only
+  when a pair is ready
+
+The edits work on the storage with a gate per entry and on the storage with
+a load enable, so the tests ran on the RTL of release 1.0 before the gates
+were written: all four passed and all six faults were caught there, and the
+same holds on the gated RTL. The older tests miss most of these faults:
+``tb_front`` passes with the sample FIFO fault and ``tb_llr_out`` with the
+LLR FIFO fault, while ``tb_scheduler`` catches the queue fault once and the
+engine test in ``tests/unit/transform`` catches the three loader faults.
+
+Some limits are not tested here. The scheduler reloads its job outputs from
+the head every cycle, so a head overwritten by an overflow is invisible when
+the next pop follows at once, and the queue test holds pops off for two
+cycles after each overflow. Neither the LLR FIFO nor the sample FIFO guards
+itself: a push at a full LLR FIFO without a pop and a pop of an empty sample
+FIFO are outside their interfaces and are not driven. The runs are two-state
+(Verilator), so uninitialized storage would not show as unknown, and the
+gate model has no delay, so the enables' timing is left to the gate enable
+report of the flow.
+
 Mutant equivalence proofs
 -------------------------
 
@@ -1104,9 +1194,10 @@ reset in mid-traffic, of any length, is covered too.
 
 In ``lane_reset`` stage 13 starts free in each copy and is never compared.
 Stage 12 and stage 14 are, so the induction needs no other invariant. The
-lane valid bits are declared ``[0:21]`` and flattened with stage 0 on top, so
-stage 13 is bit 8 of the compared register. A wrong bit leaves stage 13
-compared and fails the proof, as the first attempt did.
+lane valid bits are declared ``[0:23]`` and flattened with stage 0 on top, so
+stage 13 is bit 10 of the compared register (bit 8 while the lanes had 22
+stages). A wrong bit leaves stage 13 compared and fails the proof, as the
+first attempt did.
 
 In ``index_zero_idle`` the bit itself is not compared, and these invariants
 hold it where it may differ:
@@ -1195,12 +1286,61 @@ input.
      - a pattern does not come out of a chain after its length
      - ``make scan-shift-fault``, two links of chain 3 swapped
 
-The functional constraints set no clock-path slew limit, so there is no
-clock-slew script. The sign-off command judges clock-pin slew at the typical
-corner.
+   * - ``make clock-nets``
+     - revision A's final database and its slow-corner extraction, every pin of every net from the clock ports through buffers and clock gates to the register and macro clock pins
+     - a clock-net pin is over 0.72 ns at the slow corner, or no clock net is found
+     - ``make clock-nets-fault``, the same layout at a limit of 0.1 ns
+   * - ``make gate-enables`` (CI, after placement)
+     - the placed database at the slow corner with ideal clocks; each clock gate's enable slack less 1.932 ns, the largest lead of release 1.0's gates
+     - an enable would miss, or no gate is found
+     - ``make gate-enables-fault``, a lead of one period
+
+The functional constraints set no clock-path slew limit. The 0.72 ns bound
+on revision A's clock nets leaves revision B, which keeps the tree and holds
+every net to 0.8 ns, a margin on every clock pin (design review, finding
+P3). The sign-off command judges clock-pin slew at the typical corner.
+
+Mutants of the release 1.1 RTL
+------------------------------
+
+The sign-off command's coverage and mutant checks on the release 1.1 RTL
+(``signoff run signoff/drayton_amdem.toml --only
+lock,design,bench,coverage,mutants -j 8``, bench 60 s, mutants 312 s) give,
+beside release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 RTL
+   * - general mutants caught
+     - 27 of 30
+     - 28 of 30
+   * - control mutants caught
+     - 20 of 20
+     - 20 of 20
+   * - lines
+     - 99.7%
+     - 99.7%
+   * - branches
+     - 99.1%
+     - 99.2%
+   * - ``FIGURE symbol_cycles``
+     - 16,293
+     - 16,297
+
+The draw follows each expression's text, so it changed with the RTL. The
+two survivors are mutant 0, the reset of stage 13 of the pass's lane valid
+bits, proved equal at the ports by ``lane_reset``, and mutant 2, bit 6 of
+the level-held prediction in the lower compare of its saturation, proved by
+``level_held_compare``. Survivor 9 of release 1.0 (``index_zero_idle``) is
+not drawn from the new RTL, and its proof is kept and still passes.
 
 Surviving mutants of the acquisition change
 -------------------------------------------
+
+This section is release 1.0's record.
 
 The mutation run of the sign-off command in CI (26 of 30 general mutants
 caught) left four survivors, and a run on the same RTL draws the same four.

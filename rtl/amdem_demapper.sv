@@ -1,22 +1,22 @@
-// Decisions and max-log LLRs with CSI and blanked-fraction weights.
+// Decisions and max-log LLRs with CSI and blanked-fraction weights, one axis a cycle.
 module amdem_demapper (
     input  logic        clk,
     input  logic [8:0]  blanked,
     input  logic [4:0]  z_shift,
     input  logic [4:0]  llr_shift,
     input  logic [7:0]  noise_code,           // stage 4
+    input  logic        carrier_lead,         // stage 10, a carrier or pair is here
     input  logic [29:0] combined_real,        // stage 10
     input  logic [29:0] combined_imag,
     input  logic [24:0] combined_power,
     input  logic        decide_tertiary,      // stage 12
     input  logic        decide_secondary,
-    output logic [3:0]  decision_real,        // sign and level, stage 13
+    output logic [3:0]  decision_real,        // sign and level, stage 15
     output logic [3:0]  decision_imag,
-    input  logic        llr_secondary,        // stage 13
-    input  logic        pack_tertiary,        // stage 16
+    input  logic        pack_tertiary,        // stage 17
     input  logic        pack_secondary,
     input  logic        pack_zero,
-    output logic [35:0] beat_data             // stage 17
+    output logic [35:0] beat_data             // stage 17, not registered
 );
 
   // HELPERS
@@ -101,10 +101,25 @@ module amdem_demapper (
     return rounded[5:0];
   endfunction
 
+  // AXIS ORDER
+  // A carrier or pair arrives at most every second cycle, so one datapath
+  // takes its real axis with the carrier and its imaginary axis one cycle
+  // later. lead[s] marks the cycle in which the carrier is at stage s, that
+  // is the imaginary axis at stage s - 1. Registers that serve both axes
+  // hold in that cycle.
+  logic lead [11:15];
+
+  always_ff @(posedge clk) begin
+    lead[11] <= carrier_lead;
+    for (int stage = 12; stage <= 15; stage++) begin
+      lead[stage] <= lead[stage-1];
+    end
+  end
+
   // CSI WEIGHT
   logic [8:0]  kept;
   logic [16:0] weight_product;
-  logic [7:0]  weight [5:11];
+  logic [7:0]  weight [5:12];
   logic [3:0]  noise_exponent [5:11];
 
   assign kept = 9'd256 - blanked;
@@ -117,136 +132,155 @@ module amdem_demapper (
       weight[stage] <= weight[stage-1];
       noise_exponent[stage] <= noise_exponent[stage-1];
     end
+    weight[12] <= weight[11];
   end
 
   // NORMALIZATION
   logic [4:0]         z_amount;
-  logic signed [19:0] u;
-  logic signed [19:0] w;
+  logic signed [29:0] imag_held;
+  logic signed [29:0] axis_value;
+  logic signed [19:0] v;
   logic [17:0]        q;
   logic [25:0]        power_shifted;
 
   assign z_amount = limit_shift({1'b0, z_shift});
   assign power_shifted = ((26'(combined_power) << 1) >> z_amount) + 26'd1;
+  assign axis_value = lead[11] ? imag_held : combined_real;
 
   always_ff @(posedge clk) begin
-    u <= normalize(combined_real, z_amount);
-    w <= normalize(combined_imag, z_amount);
+    imag_held <= combined_imag;
+    v <= normalize(axis_value, z_amount);
     q <= (power_shifted[25:1] > 25'((1 << 18) - 1)) ? 18'h3FFFF : power_shifted[18:1];
   end
 
   // DECISION INPUTS AND WEIGHTING
-  logic [19:0]        magnitude_u;
-  logic [19:0]        magnitude_w;
+  logic [7:0]         axis_weight;
+  logic [19:0]        magnitude_v;
   logic [20:0]        q2;
   logic [20:0]        q4;
   logic [20:0]        q6;
-  logic               sign_u;
-  logic               sign_w;
-  logic signed [28:0] weighted_u;
-  logic signed [28:0] weighted_w;
+  logic               sign_v;
+  logic signed [28:0] weighted_v;
   logic [25:0]        weighted_q;
   logic [4:0]         llr_amount [12:15];
 
+  assign axis_weight = lead[12] ? weight[12] : weight[11];
+
   always_ff @(posedge clk) begin
-    magnitude_u <= u[19] ? 20'(-u) : u;
-    magnitude_w <= w[19] ? 20'(-w) : w;
-    q2 <= 21'(q) << 1;
-    q4 <= 21'(q) << 2;
-    q6 <= (21'(q) << 2) + (21'(q) << 1);
-    sign_u <= u[19];
-    sign_w <= w[19];
-    weighted_u <= 29'(u) * 29'(signed'({1'b0, weight[11]}));
-    weighted_w <= 29'(w) * 29'(signed'({1'b0, weight[11]}));
+    magnitude_v <= v[19] ? 20'(-v) : v;
+    sign_v <= v[19];
+    weighted_v <= 29'(v) * 29'(signed'({1'b0, axis_weight}));
+    if (!lead[12]) begin
+      q2 <= 21'(q) << 1;
+      q4 <= 21'(q) << 2;
+      q6 <= (21'(q) << 2) + (21'(q) << 1);
+    end
     weighted_q <= 26'(q) * 26'(weight[11]);
     llr_amount[12] <= limit_shift(6'(noise_exponent[11]) + 6'(llr_shift));
-    for (int stage = 13; stage <= 15; stage++) begin
+    for (int stage = 13; stage <= 14; stage++) begin
       llr_amount[stage] <= llr_amount[stage-1];
+    end
+    if (!lead[15]) begin
+      llr_amount[15] <= llr_amount[14];
     end
   end
 
   // DECISIONS
+  // The real axis decides at stage 12 and the imaginary axis one cycle
+  // later, and both leave together at stage 15.
+  logic       tertiary_held;
+  logic       secondary_held;
+  logic       axis_tertiary;
+  logic       axis_secondary;
+  logic [3:0] axis_decision;
+  logic [3:0] real_decision;
+
+  assign axis_tertiary = lead[13] ? tertiary_held : decide_tertiary;
+  assign axis_secondary = lead[13] ? secondary_held : decide_secondary;
+
   always_ff @(posedge clk) begin
-    decision_real <= {sign_u, level(magnitude_u, q2, q4, q6, decide_tertiary, decide_secondary)};
-    decision_imag <= {sign_w, level(magnitude_w, q2, q4, q6, decide_tertiary, decide_secondary)};
+    tertiary_held <= decide_tertiary;
+    secondary_held <= decide_secondary;
+    axis_decision <= {sign_v, level(magnitude_v, q2, q4, q6, axis_tertiary, axis_secondary)};
+    real_decision <= axis_decision;
+    decision_real <= real_decision;
+    decision_imag <= axis_decision;
   end
 
   // LLRS
   // The weight g is never negative, so L g is formed from u g and Q g.
-  logic signed [29:0] l0_u [13:15];
-  logic signed [29:0] l0_w [13:15];
-  logic [26:0]        abs_u;
-  logic [26:0]        abs_w;
+  logic signed [29:0] l0 [13:15];
+  logic [26:0]        abs_v;
   logic [27:0]        q_weight_2 [13:14];
   logic [27:0]        q_weight_4;
-  logic signed [29:0] l1_u [14:15];
-  logic signed [29:0] l1_w [14:15];
-  logic signed [29:0] t_u;
-  logic signed [29:0] t_w;
-  logic signed [29:0] l2_u;
-  logic signed [29:0] l2_w;
+  logic               llr_secondary;
+  logic signed [29:0] l1 [14:15];
+  logic signed [29:0] t;
+  logic signed [29:0] l2;
 
   always_ff @(posedge clk) begin
-    l0_u[13] <= 30'(weighted_u);
-    l0_w[13] <= 30'(weighted_w);
-    abs_u <= weighted_u[28] ? 27'(-weighted_u) : 27'(weighted_u);
-    abs_w <= weighted_w[28] ? 27'(-weighted_w) : 27'(weighted_w);
-    q_weight_2[13] <= 28'(weighted_q) << 1;
-    q_weight_4 <= 28'(weighted_q) << 2;
-  end
-
-  always_ff @(posedge clk) begin
-    l0_u[14] <= l0_u[13];
-    l0_w[14] <= l0_w[13];
-    q_weight_2[14] <= q_weight_2[13];
-    if (llr_secondary) begin
-      l1_u[14] <= signed'(30'(q_weight_2[13])) - signed'(30'(abs_u));
-      l1_w[14] <= signed'(30'(q_weight_2[13])) - signed'(30'(abs_w));
-    end else begin
-      l1_u[14] <= signed'(30'(q_weight_4)) - signed'(30'(abs_u));
-      l1_w[14] <= signed'(30'(q_weight_4)) - signed'(30'(abs_w));
+    l0[13] <= 30'(weighted_v);
+    abs_v <= weighted_v[28] ? 27'(-weighted_v) : 27'(weighted_v);
+    llr_secondary <= axis_secondary;
+    if (!lead[13]) begin
+      q_weight_2[13] <= 28'(weighted_q) << 1;
+      q_weight_4 <= 28'(weighted_q) << 2;
     end
-    t_u <= signed'(30'(abs_u)) - signed'(30'(q_weight_4));
-    t_w <= signed'(30'(abs_w)) - signed'(30'(q_weight_4));
   end
 
   always_ff @(posedge clk) begin
-    l0_u[15] <= l0_u[14];
-    l0_w[15] <= l0_w[14];
-    l1_u[15] <= l1_u[14];
-    l1_w[15] <= l1_w[14];
-    l2_u <= signed'(30'(q_weight_2[14])) - (t_u[29] ? -t_u : t_u);
-    l2_w <= signed'(30'(q_weight_2[14])) - (t_w[29] ? -t_w : t_w);
+    l0[14] <= l0[13];
+    if (!lead[14]) begin
+      q_weight_2[14] <= q_weight_2[13];
+    end
+    if (llr_secondary) begin
+      l1[14] <= signed'(30'(q_weight_2[13])) - signed'(30'(abs_v));
+    end else begin
+      l1[14] <= signed'(30'(q_weight_4)) - signed'(30'(abs_v));
+    end
+    t <= signed'(30'(abs_v)) - signed'(30'(q_weight_4));
+  end
+
+  always_ff @(posedge clk) begin
+    l0[15] <= l0[14];
+    l1[15] <= l1[14];
+    l2 <= signed'(30'(q_weight_2[14])) - (t[29] ? -t : t);
   end
 
   // BEAT
-  logic [7:0] shifted [6];
-  logic [5:0] llr [6];
+  logic [7:0] shifted [3];
+  logic [5:0] llr [3];
+  logic [5:0] real_llr [3];
 
   always_ff @(posedge clk) begin
-    shifted[0] <= shift_llr(l0_u[15], llr_amount[15]);
-    shifted[1] <= shift_llr(l1_u[15], llr_amount[15]);
-    shifted[2] <= shift_llr(l2_u, llr_amount[15]);
-    shifted[3] <= shift_llr(l0_w[15], llr_amount[15]);
-    shifted[4] <= shift_llr(l1_w[15], llr_amount[15]);
-    shifted[5] <= shift_llr(l2_w, llr_amount[15]);
+    shifted[0] <= shift_llr(l0[15], llr_amount[15]);
+    shifted[1] <= shift_llr(l1[15], llr_amount[15]);
+    shifted[2] <= shift_llr(l2, llr_amount[15]);
   end
 
   always_comb begin
-    for (int index = 0; index < 6; index++) begin
+    for (int index = 0; index < 3; index++) begin
       llr[index] = round_llr(shifted[index]);
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int index = 0; index < 3; index++) begin
+      real_llr[index] <= llr[index];
+    end
+  end
+
+  // The beat goes straight into the FIFO entry, so that a beat is pushed at
+  // stage 17 as with two axes and the FIFO credit covers the same cycles.
+  always_comb begin
     if (pack_zero) begin
-      beat_data <= '0;
+      beat_data = '0;
     end else if (pack_tertiary) begin
-      beat_data <= {24'd0, llr[3], llr[0]};
+      beat_data = {24'd0, llr[0], real_llr[0]};
     end else if (pack_secondary) begin
-      beat_data <= {12'd0, llr[4], llr[3], llr[1], llr[0]};
+      beat_data = {12'd0, llr[1], llr[0], real_llr[1], real_llr[0]};
     end else begin
-      beat_data <= {llr[5], llr[4], llr[3], llr[2], llr[1], llr[0]};
+      beat_data = {llr[2], llr[1], llr[0], real_llr[2], real_llr[1], real_llr[0]};
     end
   end
 

@@ -281,6 +281,7 @@ module amdem_engine (
   amdem_loader u_loader (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .start(loader_start),
       .chan(pass_chan),
       .start_pointer(pass_start_pointer),

@@ -27,20 +27,20 @@ module amdem_equalizer (
     input  logic [23:0] square_seed,          // {imag, real}
     output logic [23:0] seed_power,           // next cycle
 
-    // Decisions times estimate (stages 13 to 15)
+    // Decisions times estimate (stages 15 to 17)
     input  logic [3:0]  decision_real,
     input  logic [3:0]  decision_imag,
     input  logic        apply_lead,
     input  logic        apply_negative,
     input  logic        apply_analog,
     input  logic        apply_reference,
-    input  logic        rebuild_analog,       // stage 14
+    input  logic        rebuild_analog,       // stage 16
     input  logic        rebuild_reference,
     input  logic        rebuild_tertiary,
     input  logic        rebuild_secondary,
     output logic [31:0] rebuild_value,
 
-    // Update and write word (stages 17 to 21)
+    // Update and write word (stages 19 to 23)
     input  logic        update_analog,
     input  logic        update_reference,
     input  logic        update_tertiary,
@@ -48,7 +48,8 @@ module amdem_equalizer (
     input  logic        assemble_analog,
     input  logic        assemble_primary,
     input  logic        assemble_negative,
-    output logic [63:0] write_word
+    output logic [63:0] write_word,
+    output logic [63:0] write_mask
 );
 
   // HELPERS
@@ -71,7 +72,7 @@ module amdem_equalizer (
   logic signed [15:0] select_imag;
   logic [7:0]         select_noise;
   logic [7:0]         select_csi;
-  logic [31:0]        select_other;
+  logic [7:0]         select_other;
   logic [7:0]         noise_plus;
   logic [7:0]         noise_minus;
 
@@ -97,24 +98,19 @@ module amdem_equalizer (
     end else begin
       select_csi = (noise_plus > noise_minus) ? noise_plus : noise_minus;
     end
-
-    // Bin 0 carries the four bits below its unit here.
-    if (read_analog) begin
-      select_other = {24'd0, estimate_word[23:20], estimate_word[3:0]};
-    end else if (read_negative) begin
-      select_other = {noise_plus, estimate_word[23:0]};
-    end else begin
-      select_other = {noise_minus, estimate_word[47:24]};
-    end
   end
 
+  // Bin 0 carries the four bits below its unit here. A primary carrier
+  // writes only its own half of the word, so the other half is not carried.
+  assign select_other = {estimate_word[23:20], estimate_word[3:0]};
+
   // LANES
-  logic signed [15:0] h_real [4:17];
-  logic signed [15:0] h_imag [4:17];
-  logic [7:0]         noise [4:15];
-  logic [31:0]        other [4:20];
-  logic signed [15:0] ya_real [7:14];
-  logic signed [15:0] ya_imag [7:14];
+  logic signed [15:0] h_real [4:19];
+  logic signed [15:0] h_imag [4:19];
+  logic [7:0]         noise [4:17];
+  logic [7:0]         other [4:19];
+  logic signed [15:0] ya_real [7:16];
+  logic signed [15:0] ya_imag [7:16];
 
   always_ff @(posedge clk) begin
     h_real[4] <= select_real;
@@ -122,19 +118,19 @@ module amdem_equalizer (
     noise[4] <= select_noise;
     noise_code <= select_csi;
     other[4] <= select_other;
-    for (int stage = 5; stage <= 17; stage++) begin
+    for (int stage = 5; stage <= 19; stage++) begin
       h_real[stage] <= h_real[stage-1];
       h_imag[stage] <= h_imag[stage-1];
     end
-    for (int stage = 5; stage <= 15; stage++) begin
+    for (int stage = 5; stage <= 17; stage++) begin
       noise[stage] <= noise[stage-1];
     end
-    for (int stage = 5; stage <= 20; stage++) begin
+    for (int stage = 5; stage <= 19; stage++) begin
       other[stage] <= other[stage-1];
     end
     ya_real[7] <= aligned[15:0];
     ya_imag[7] <= aligned[31:16];
-    for (int stage = 8; stage <= 14; stage++) begin
+    for (int stage = 8; stage <= 16; stage++) begin
       ya_real[stage] <= ya_real[stage-1];
       ya_imag[stage] <= ya_imag[stage-1];
     end
@@ -217,10 +213,10 @@ module amdem_equalizer (
   logic signed [19:0] part_ii;
   logic signed [19:0] part_ri;
   logic signed [19:0] part_ir;
-  logic               sign_real_q [14:16];
-  logic               sign_imag_q [14:16];
-  logic [2:0]         level_real_q [14:15];
-  logic [2:0]         level_imag_q [14:15];
+  logic               sign_real_q [16:18];
+  logic               sign_imag_q [16:18];
+  logic [2:0]         level_real_q [16:17];
+  logic [2:0]         level_imag_q [16:17];
   logic signed [19:0] term_rr;
   logic signed [19:0] term_ii;
   logic signed [19:0] term_ri;
@@ -231,27 +227,27 @@ module amdem_equalizer (
   logic signed [16:0] error_imag;
 
   always_ff @(posedge clk) begin
-    part_rr <= times_level(17'(h_real[13]), level_real);
-    part_ii <= times_level(17'(h_imag[13]), level_imag);
-    part_ri <= times_level(17'(h_imag[13]), level_real);
-    part_ir <= times_level(17'(h_real[13]), level_imag);
-    sign_real_q[14] <= sign_real;
-    sign_imag_q[14] <= sign_imag;
-    level_real_q[14] <= level_real;
-    level_imag_q[14] <= level_imag;
-    sign_real_q[15] <= sign_real_q[14];
-    sign_imag_q[15] <= sign_imag_q[14];
-    level_real_q[15] <= level_real_q[14];
-    level_imag_q[15] <= level_imag_q[14];
-    sign_real_q[16] <= sign_real_q[15];
-    sign_imag_q[16] <= sign_imag_q[15];
+    part_rr <= times_level(17'(h_real[15]), level_real);
+    part_ii <= times_level(17'(h_imag[15]), level_imag);
+    part_ri <= times_level(17'(h_imag[15]), level_real);
+    part_ir <= times_level(17'(h_real[15]), level_imag);
+    sign_real_q[16] <= sign_real;
+    sign_imag_q[16] <= sign_imag;
+    level_real_q[16] <= level_real;
+    level_imag_q[16] <= level_imag;
+    sign_real_q[17] <= sign_real_q[16];
+    sign_imag_q[17] <= sign_imag_q[16];
+    level_real_q[17] <= level_real_q[16];
+    level_imag_q[17] <= level_imag_q[16];
+    sign_real_q[18] <= sign_real_q[17];
+    sign_imag_q[18] <= sign_imag_q[17];
   end
 
   // Vr = Dr Hr - Di Hi, Vi = Dr Hi + Di Hr, E = Ya - V
-  assign term_rr = sign_real_q[14] ? -part_rr : part_rr;
-  assign term_ii = sign_imag_q[14] ? -part_ii : part_ii;
-  assign term_ri = sign_real_q[14] ? -part_ri : part_ri;
-  assign term_ir = sign_imag_q[14] ? -part_ir : part_ir;
+  assign term_rr = sign_real_q[16] ? -part_rr : part_rr;
+  assign term_ii = sign_imag_q[16] ? -part_ii : part_ii;
+  assign term_ri = sign_real_q[16] ? -part_ri : part_ri;
+  assign term_ir = sign_imag_q[16] ? -part_ir : part_ir;
   assign value_real = term_rr - term_ii;
   assign value_imag = term_ri + term_ir;
 
@@ -331,8 +327,8 @@ module amdem_equalizer (
   always_ff @(posedge clk) begin
     rebuild_value <= {rescale(value_imag[16:0], scale_left, scale_amount),
                       rescale(value_real[16:0], scale_left, scale_amount)};
-    error_real <= 17'(ya_real[14]) - 17'(value_real);
-    error_imag <= 17'(ya_imag[14]) - 17'(value_imag);
+    error_real <= 17'(ya_real[16]) - 17'(value_real);
+    error_imag <= 17'(ya_imag[16]) - 17'(value_imag);
   end
 
   // ERROR POWER AND STEP
@@ -355,11 +351,11 @@ module amdem_equalizer (
     error_square_imag <= 27'(signed'(error_imag[13:0]) * signed'(error_imag[13:0]));
     error_large <= (error_real[16:13] != {4{error_real[13]}})
                    || (error_imag[16:13] != {4{error_imag[13]}});
-    step_rr <= times_level(error_real, level_real_q[15]);
-    step_ii <= times_level(error_imag, level_imag_q[15]);
-    step_ri <= times_level(error_imag, level_real_q[15]);
-    step_ir <= times_level(error_real, level_imag_q[15]);
-    noise_value <= 20'({1'b1, noise[15][3:0]}) << noise[15][7:4];
+    step_rr <= times_level(error_real, level_real_q[17]);
+    step_ii <= times_level(error_imag, level_imag_q[17]);
+    step_ri <= times_level(error_imag, level_real_q[17]);
+    step_ir <= times_level(error_real, level_imag_q[17]);
+    noise_value <= 20'({1'b1, noise[17][3:0]}) << noise[17][7:4];
   end
 
   // A component outside 14 bits gives at least 2**26 and saturates the error
@@ -373,10 +369,10 @@ module amdem_equalizer (
     end else begin
       error_power <= error_sum[25:6];
     end
-    step_real <= 21'(sign_real_q[16] ? -step_rr : step_rr)
-               + 21'(sign_imag_q[16] ? -step_ii : step_ii);
-    step_imag <= 21'(sign_real_q[16] ? -step_ri : step_ri)
-               - 21'(sign_imag_q[16] ? -step_ir : step_ir);
+    step_real <= 21'(sign_real_q[18] ? -step_rr : step_rr)
+               + 21'(sign_imag_q[18] ? -step_ii : step_ii);
+    step_imag <= 21'(sign_real_q[18] ? -step_ri : step_ri)
+               - 21'(sign_imag_q[18] ? -step_ir : step_ir);
     noise_value_q <= noise_value;
   end
 
@@ -411,12 +407,12 @@ module amdem_equalizer (
     doubled_imag = {step_imag, 1'b0};
     rounded_real = ((doubled_real >>> step_shift) + 22'sd1) >>> 1;
     rounded_imag = ((doubled_imag >>> step_shift) + 22'sd1) >>> 1;
-    sum_real = 22'(h_real[17]) + rounded_real;
-    sum_imag = 22'(h_imag[17]) + rounded_imag;
+    sum_real = 22'(h_real[19]) + rounded_real;
+    sum_imag = 22'(h_imag[19]) + rounded_imag;
 
     // Bin 0 steps by rnd(16 E conj(D), 3), which is exactly 2 E conj(D), on its 20-bit word.
-    analog_sum_real = 24'(signed'({h_real[17], other[17][3:0]})) + (24'(step_real) <<< 1);
-    analog_sum_imag = 24'(signed'({h_imag[17], other[17][7:4]})) + (24'(step_imag) <<< 1);
+    analog_sum_real = 24'(signed'({h_real[19], other[19][3:0]})) + (24'(step_real) <<< 1);
+    analog_sum_imag = 24'(signed'({h_imag[19], other[19][7:4]})) + (24'(step_imag) <<< 1);
     if (analog_sum_real > 24'sd524287) begin
       analog_sum_real = 24'sd524287;
     end else if (analog_sum_real < -24'sd524288) begin
@@ -457,20 +453,20 @@ module amdem_equalizer (
     end
   endfunction
 
-  logic signed [15:0] h_next_real [18:19];
-  logic signed [15:0] h_next_imag [18:19];
-  logic [7:0]         fraction_next [18:20];
+  logic signed [15:0] h_next_real [20:21];
+  logic signed [15:0] h_next_imag [20:21];
+  logic [7:0]         fraction_next [20:22];
   logic [19:0]        noise_next;
   logic [7:0]         code_next;
 
   always_ff @(posedge clk) begin
-    h_next_real[18] <= h_new_real;
-    h_next_imag[18] <= h_new_imag;
-    fraction_next[18] <= {fraction_new_imag, fraction_new_real};
-    fraction_next[19] <= fraction_next[18];
+    h_next_real[20] <= h_new_real;
+    h_next_imag[20] <= h_new_imag;
+    fraction_next[20] <= {fraction_new_imag, fraction_new_real};
+    fraction_next[21] <= fraction_next[20];
     noise_next <= noise_new;
-    h_next_real[19] <= h_next_real[18];
-    h_next_imag[19] <= h_next_imag[18];
+    h_next_real[21] <= h_next_real[20];
+    h_next_imag[21] <= h_next_imag[20];
     code_next <= encode(noise_next);
   end
 
@@ -478,23 +474,34 @@ module amdem_equalizer (
   logic [39:0] half_lead;
   logic [39:0] half_current;
 
-  assign half_current = {code_next, h_next_imag[19], h_next_real[19]};
+  assign half_current = {code_next, h_next_imag[21], h_next_real[21]};
 
   always_ff @(posedge clk) begin
     half_lead <= half_current;
-    fraction_next[20] <= fraction_next[19];
+    fraction_next[22] <= fraction_next[21];
     if (assemble_analog) begin
       write_word <= {4'd0, data_exponent, estimate_exponent, half_lead[39:32], half_lead[31:16],
-                     fraction_next[20][7:4], half_lead[15:0], fraction_next[20][3:0]};
-    end else if (assemble_primary && assemble_negative) begin
-      write_word <= {half_lead[39:32], other[20][31:24], half_lead[27:16], half_lead[11:0],
-                     other[20][23:0]};
+                     fraction_next[22][7:4], half_lead[15:0], fraction_next[22][3:0]};
     end else if (assemble_primary) begin
-      write_word <= {other[20][31:24], half_lead[39:32], other[20][23:0], half_lead[27:16],
-                     half_lead[11:0]};
+      write_word <= {half_lead[39:32], half_lead[39:32], half_lead[27:16], half_lead[11:0],
+                     half_lead[27:16], half_lead[11:0]};
     end else begin
       write_word <= {half_current[39:32], half_lead[39:32], half_current[27:16],
                      half_current[11:0], half_lead[27:16], half_lead[11:0]};
+    end
+  end
+
+  // WRITE MASK
+  // A primary carrier shares its word with the carrier of opposite sign,
+  // which another slot of the pass updates, so only its own estimate and
+  // noise code are written.
+  always_ff @(posedge clk) begin
+    if (assemble_primary && assemble_negative) begin
+      write_mask <= {{8{1'b1}}, 8'd0, {24{1'b1}}, 24'd0};
+    end else if (assemble_primary) begin
+      write_mask <= {8'd0, {8{1'b1}}, 24'd0, {24{1'b1}}};
+    end else begin
+      write_mask <= {64{1'b1}};
     end
   end
 

@@ -4,6 +4,7 @@ module amdem_ingest #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        smp_valid,
     input  logic [15:0] smp_i,
     input  logic [15:0] smp_q,
@@ -96,14 +97,35 @@ module amdem_ingest #(
   assign fifo_full = count == 5'(DEPTH);
   assign fifo_valid = count != 5'd0;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_i[write_pointer] <= pin_i;
-      entry_q[write_pointer] <= pin_q;
-      entry_chan[write_pointer] <= pin_chan;
-      entry_start[write_pointer] <= pin_start;
-      entry_fresh[write_pointer] <= ~channel_synced;
+  // One clock gate per entry instead of a load enable
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [15:0] held_i;
+    logic [15:0] held_q;
+    logic [4:0]  held_chan;
+    logic        held_start;
+    logic        held_fresh;
+
+    amdem_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(push && write_pointer == 4'(entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held_i <= pin_i;
+      held_q <= pin_q;
+      held_chan <= pin_chan;
+      held_start <= pin_start;
+      held_fresh <= ~channel_synced;
     end
+
+    assign entry_i[entry] = held_i;
+    assign entry_q[entry] = held_q;
+    assign entry_chan[entry] = held_chan;
+    assign entry_start[entry] = held_start;
+    assign entry_fresh[entry] = held_fresh;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

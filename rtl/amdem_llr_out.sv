@@ -24,7 +24,6 @@ module amdem_llr_out #(
   logic [POINTER_WIDTH:0]   count;
   logic                     empty;
   logic                     load;
-  logic                     storage_clk;
   logic [48:0]              storage [DEPTH];
   logic [48:0]              head;
 
@@ -50,17 +49,24 @@ module amdem_llr_out #(
   end
 
   // STORAGE
-  amdem_clock_gate u_storage_gate (
-      .clk(clk),
-      .enable(push),
-      .test_enable(scan_en),
-      .gated_clk(storage_clk)
-  );
+  // Each entry has its own clock gate in place of a load enable, so its
+  // flops need no hold multiplexer.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [48:0] word;
 
-  always_ff @(posedge storage_clk) begin
-    if (push) begin
-      storage[write_pointer] <= {push_chan, push_carrier, push_data};
+    amdem_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(push && write_pointer == POINTER_WIDTH'(entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {push_chan, push_carrier, push_data};
     end
+
+    assign storage[entry] = word;
   end
 
   assign head = storage[read_pointer];

@@ -2,6 +2,7 @@
 module amdem_loader (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [4:0]  chan,
     input  logic [8:0]  start_pointer,
@@ -113,13 +114,27 @@ module amdem_loader (
   end
 
   // MASK BUFFER
+  // The buffers and the write registers below load through clock gates of
+  // their own rather than load enables.
   logic [31:0] mask_buffer [2];
   logic        mask_slot;
 
-  always_ff @(posedge clk) begin
-    if (mask_read_data_valid) begin
-      mask_buffer[mask_slot] <= mask_read_data;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_mask_slot
+    logic        slot_clk;
+    logic [31:0] word;
+
+    amdem_clock_gate u_mask_gate (
+        .clk(clk),
+        .enable(mask_read_data_valid && mask_slot == 1'(slot)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= mask_read_data;
     end
+
+    assign mask_buffer[slot] = word;
   end
 
   // RING DATA
@@ -152,11 +167,18 @@ module amdem_loader (
   assign pair_blank_even = odd ? held_blank : blank_low;
   assign pair_blank_odd = odd ? blank_low : blank_high;
 
-  always_ff @(posedge clk) begin
-    if (ring_read_data_valid) begin
-      held_sample <= sample_high;
-      held_blank <= blank_high;
-    end
+  logic arrive_clk;
+
+  amdem_clock_gate u_arrive_gate (
+      .clk(clk),
+      .enable(ring_read_data_valid),
+      .test_enable(scan_en),
+      .gated_clk(arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
+    held_sample <= sample_high;
+    held_blank <= blank_high;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,13 +234,20 @@ module amdem_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_ready) begin
-      bank0_write_address <= {1'b0, pair_parity, reversed[6:1]};
-      bank1_write_address <= {1'b0, ~pair_parity, reversed[6:1]};
-      bank0_write_data <= pair_parity ? pair_odd : pair_even;
-      bank1_write_data <= pair_parity ? pair_even : pair_odd;
-    end
+  logic pair_clk;
+
+  amdem_clock_gate u_pair_gate (
+      .clk(clk),
+      .enable(pair_ready),
+      .test_enable(scan_en),
+      .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    bank0_write_address <= {1'b0, pair_parity, reversed[6:1]};
+    bank1_write_address <= {1'b0, ~pair_parity, reversed[6:1]};
+    bank0_write_data <= pair_parity ? pair_odd : pair_even;
+    bank1_write_data <= pair_parity ? pair_even : pair_odd;
   end
 
   assign bank_write_en = write_valid;
@@ -227,10 +256,8 @@ module amdem_loader (
   // Bit n holds the blank bit of window sample n once the load has finished.
   logic [255:0] window_mask;
 
-  always_ff @(posedge clk) begin
-    if (pair_ready) begin
-      window_mask <= {pair_blank_odd, pair_blank_even, window_mask[255:2]};
-    end
+  always_ff @(posedge pair_clk) begin
+    window_mask <= {pair_blank_odd, pair_blank_even, window_mask[255:2]};
   end
 
   assign mask_pair = {window_mask[{1'b1, mask_index}], window_mask[{1'b0, mask_index}]};

@@ -40,7 +40,7 @@ module amdem_pass (
     output logic [7:0]  llr_carrier
 );
 
-  localparam int STAGES = 22;          // issue (0) to estimate write (21)
+  localparam int STAGES = 24;          // issue (0) to estimate write (23)
   localparam int PRESTEP = 8;
   localparam int FIFO_DEPTH = 10;      // beats reserved from issue to pop, 18 cycles
   localparam int ZERO_BINS = 103;
@@ -316,22 +316,23 @@ module amdem_pass (
   );
 
   // ESTIMATE MEMORY
-  // Leads read in even cycles and words are written 21 cycles later, so the
+  // Leads read in even cycles and words are written 23 cycles later, so the
   // single port never sees a read and a write together.
   logic        estimate_read;
   logic        estimate_write;
   logic [10:0] estimate_address;
   logic [63:0] estimate_word;
   logic [63:0] update_write_word;
+  logic [63:0] update_write_mask;
 
   assign estimate_read = exponent_read || (lane_valid[0] && lane_lead[0] && !pass_zero);
-  assign estimate_write = (lane_valid[21] && lane_lead[21] && update_on) || acquire_write_en;
+  assign estimate_write = (lane_valid[23] && lane_lead[23] && update_on) || acquire_write_en;
 
   logic [6:0] read_word_index;
   logic [6:0] write_word_index;
 
   assign read_word_index = lane_bin[0][7] ? 7'(-lane_bin[0]) : lane_bin[0][6:0];
-  assign write_word_index = lane_bin[21][7] ? 7'(-lane_bin[21]) : lane_bin[21][6:0];
+  assign write_word_index = lane_bin[23][7] ? 7'(-lane_bin[23]) : lane_bin[23][6:0];
 
   always_comb begin
     if (acquire_write_en) begin
@@ -352,7 +353,7 @@ module amdem_pass (
       .write_en(estimate_write),
       .address(estimate_address),
       .write_data(acquire_write_en ? acquire_write_word : update_write_word),
-      .write_mask({64{1'b1}}),
+      .write_mask(acquire_write_en ? {64{1'b1}} : update_write_mask),
       .read_data(estimate_word)
   );
 
@@ -361,7 +362,7 @@ module amdem_pass (
   // carry nothing are written with zero in the cycles between.
   logic carrier_write;
 
-  assign carrier_write = lane_valid[15] && rebuild_on;
+  assign carrier_write = lane_valid[17] && rebuild_on;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -384,7 +385,7 @@ module amdem_pass (
     if (pass_start) begin
       zero_bin <= 8'd27;
     end else if (carrier_write) begin
-      pass_bank_write_bin <= lane_bin[15];
+      pass_bank_write_bin <= lane_bin[17];
     end else if (busy && rebuild_on && zero_left != '0) begin
       pass_bank_write_bin <= zero_bin;
       case (zero_bin)
@@ -460,23 +461,24 @@ module amdem_pass (
       .seed_power(acquire_seed_power),
       .decision_real(decision_real),
       .decision_imag(decision_imag),
-      .apply_lead(lane_lead[13]),
-      .apply_negative(lane_negative[13]),
-      .apply_analog(lane_analog[13]),
-      .apply_reference(lane_reference[13]),
-      .rebuild_analog(lane_analog[14]),
-      .rebuild_reference(lane_reference[14]),
-      .rebuild_tertiary(lane_tertiary[14]),
-      .rebuild_secondary(lane_secondary[14]),
+      .apply_lead(lane_lead[15]),
+      .apply_negative(lane_negative[15]),
+      .apply_analog(lane_analog[15]),
+      .apply_reference(lane_reference[15]),
+      .rebuild_analog(lane_analog[16]),
+      .rebuild_reference(lane_reference[16]),
+      .rebuild_tertiary(lane_tertiary[16]),
+      .rebuild_secondary(lane_secondary[16]),
       .rebuild_value(rebuild_value),
-      .update_analog(lane_analog[17]),
-      .update_reference(lane_reference[17]),
-      .update_tertiary(lane_tertiary[17]),
-      .update_secondary(lane_secondary[17]),
-      .assemble_analog(lane_analog[20]),
-      .assemble_primary(lane_primary[20]),
-      .assemble_negative(lane_negative[20]),
-      .write_word(update_write_word)
+      .update_analog(lane_analog[19]),
+      .update_reference(lane_reference[19]),
+      .update_tertiary(lane_tertiary[19]),
+      .update_secondary(lane_secondary[19]),
+      .assemble_analog(lane_analog[22]),
+      .assemble_primary(lane_primary[22]),
+      .assemble_negative(lane_negative[22]),
+      .write_word(update_write_word),
+      .write_mask(update_write_mask)
   );
 
   // The acquisition borrows the shared multiplier before pass 0.
@@ -489,6 +491,7 @@ module amdem_pass (
       .z_shift(z_shift),
       .llr_shift(llr_shift),
       .noise_code(noise_code),
+      .carrier_lead(lane_valid[10] && lane_lead[10]),
       .combined_real(combined_real),
       .combined_imag(combined_imag),
       .combined_power(combined_power),
@@ -496,9 +499,8 @@ module amdem_pass (
       .decide_secondary(lane_secondary[12]),
       .decision_real(decision_real),
       .decision_imag(decision_imag),
-      .llr_secondary(lane_secondary[13]),
-      .pack_tertiary(lane_tertiary[16]),
-      .pack_secondary(lane_secondary[16]),
+      .pack_tertiary(lane_tertiary[17]),
+      .pack_secondary(lane_secondary[17]),
       .pack_zero(pass_zero),
       .beat_data(beat_data)
   );

@@ -4,6 +4,7 @@ module amdem_scheduler #(
 ) (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       symbol_push,
     input  logic [4:0] symbol_chan,
     input  logic [8:0] symbol_start,
@@ -58,12 +59,29 @@ module amdem_scheduler #(
   assign push = symbol_push & (~queue_full | pop);
   assign overflow = symbol_push & queue_full & ~pop;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_chan[write_pointer] <= symbol_chan;
-      entry_start[write_pointer] <= symbol_start;
-      entry_blanked[write_pointer] <= symbol_blanked;
+  // One clock gate per entry instead of a load enable
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic       entry_clk;
+    logic [4:0] held_chan;
+    logic [8:0] held_start;
+    logic [8:0] held_blanked;
+
+    amdem_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(push && write_pointer == 5'(entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held_chan <= symbol_chan;
+      held_start <= symbol_start;
+      held_blanked <= symbol_blanked;
     end
+
+    assign entry_chan[entry] = held_chan;
+    assign entry_start[entry] = held_start;
+    assign entry_blanked[entry] = held_blanked;
   end
 
   // Ages saturate, so a symbol held back for any length of time is still

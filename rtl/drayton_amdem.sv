@@ -83,6 +83,7 @@ module drayton_amdem #(
   ) u_ingest (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .smp_valid(smp_valid),
       .smp_i(smp_i),
       .smp_q(smp_q),
@@ -198,6 +199,7 @@ module drayton_amdem #(
   ) u_scheduler (
       .clk(clk),
       .rst_n(core_rst_n),
+      .scan_en(scan_en),
       .symbol_push(symbol_push),
       .symbol_chan(symbol_chan),
       .symbol_start(symbol_start),

@@ -17,7 +17,7 @@ FRONT_RTL := $(RTL)/amdem_ingest.sv $(RTL)/amdem_blanker.sv $(RTL)/amdem_ring_st
 	$(RTL)/amdem_sram_2048x64.sv $(RTL)/amdem_sram_512x32.sv $(RTL)/amdem_sram_64x64.sv \
 	$(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v
 APB_RTL := $(RTL)/amdem_apb_slave.sv $(RTL)/amdem_regfile.sv $(RTL)/amdem_sync2.sv $(RTL)/amdem_reset_sync.sv
-SCHEDULER_RTL := $(RTL)/amdem_scheduler.sv
+SCHEDULER_RTL := $(RTL)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v
 
 TESTS := tb_front tb_apb tb_scheduler
 

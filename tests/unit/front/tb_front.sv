@@ -59,6 +59,7 @@ module tb_front;
   ) u_ingest (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .smp_valid(smp_valid),
       .smp_i(smp_i),
       .smp_q(smp_q),

@@ -34,6 +34,7 @@ module tb_scheduler;
   ) u_scheduler (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .symbol_push(symbol_push),
       .symbol_chan(symbol_chan),
       .symbol_start(symbol_start),

@@ -108,7 +108,7 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/$$mutant/Vtb +ready_mode=$${run#*:},llr_out mutant $$mutant); \
 	done
 	sed 's/reserved < 5.(FIFO_DEPTH)/1'"'"'b1/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_credit.sv
-	sed 's/lane_valid\[21\] && lane_lead\[21\]/lane_valid[20] \&\& lane_lead[20]/' rtl/amdem_pass.sv \
+	sed 's/lane_valid\[23\] && lane_lead\[23\]/lane_valid[22] \&\& lane_lead[22]/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/early_write.sv
 	sed 's/4.d9 : 4.d7;/4'"'"'d9 : 4'"'"'d8;/' rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/slow_slope.sv
 	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/slow_slope -o Vtb \

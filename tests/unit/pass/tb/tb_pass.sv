@@ -138,12 +138,14 @@ module tb_pass;
   end
 
   // A change of ready after the edge must not reach valid in the same cycle.
+  // A reset asserted at this edge clears valid at once, which the reset check
+  // below covers, so that change is not counted here.
   logic valid_before;
 
   always @(negedge clk) begin
     valid_before = llr_valid;
     #1;
-    if (llr_valid !== valid_before) begin
+    if (rst_n && llr_valid !== valid_before) begin
       fail("llr_valid changed with llr_ready");
     end
   end
