@@ -42,7 +42,7 @@ flow_job=$!
 # CONFIGURATIONS
 # Revision B's and the extra-rule DRC run's sign-off files are read here;
 # their runs need the routed layouts.
-step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml; do signoff validate "$file" || exit 1; done'
+step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml signoff/drayton_amdem_revb_extra_rules.toml; do signoff validate "$file" || exit 1; done'
 
 # MODEL, UNITS, BENCH AND MUTANTS
 step model make model
