@@ -126,7 +126,10 @@ Layout runs
 Release 1.0 is commit e5c8413, with both revisions
 signed off from one release build (README, section Release 1.0).
 
-RTL freeze is declared on the RTL of commit feecb4e. The outline of the
+The RTL freeze of release 1.1 is declared on the RTL of commit 33a690b
+(clock-gated storage arrays, estimate writes through the bit mask, one-axis
+demapper; record "Release 1.1 trial to global route"). Release 1.0's RTL
+freeze was declared on the RTL of commit feecb4e. The outline of the
 frozen RTL pass was recomputed from its placement (Floorplan, section
 Outline). Later RTL changes need a reason from a report, a review or a
 failing test.
@@ -173,6 +176,12 @@ Function runs
      - 27 of 30, 20 of 20; the three survivors proved equal at the ports
      - 99.7%, 99.1%
      - 16,293
+   * - release 1.1 RTL, bench, coverage and mutants (Verification, section Mutants of the release 1.1 RTL)
+     - 33a690b
+     - 15 pass
+     - 28 of 30, 20 of 20; the two survivors proved equal at the ports
+     - 99.7%, 99.2%
+     - 16,297
 
 Studies
 -------
@@ -189,3 +198,6 @@ Studies
    * - Cell count study
      - feecb4e
      - 69,806 cells flat; five units hold 66%; clock gates for four storage arrays, the estimate macro's bit mask and a one-axis demapper would give about 61,900 at 14 more cycles (not built)
+   * - Release 1.1 trial to global route
+     - 33a690b (uncommitted in a worktree of 55082bd)
+     - 61,665 logic cells; every new gate's enable met with 1.932 ns of lead (least 4.304 ns at placement, 3.994 ns after the tree); register skew 0.777 ns against 1.0's 0.879; no overflow at global route
