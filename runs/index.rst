@@ -122,6 +122,16 @@ Layout runs
      - 0
      - 1.450
      - 53.2% (42.4% over the core's bounding box)
+   * - extra-rule DRC of release 1.0's revision B (record "Extra-rule DRC of release 1.0's revision B")
+     - 55082bd (layout of release 1.0)
+     - DRC only, with the kit's extra rules
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     -
+     -
 
 Release 1.0 is commit e5c8413, with both revisions
 signed off from one release build (README, section Release 1.0).

@@ -46,7 +46,7 @@ bc3f9b2 (run record "Revision B", `runs/revision_b.rst`).
 | utilization | 52% over the L-shaped core | 53.1% (own check; the sign-off command gives 42.3% over the core's bounding box) | 53.2% (own check; 42.4% over the bounding box) |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.041% (0.49 mV) at 53.7 mW | 0.041% (0.49 mV) at 53.7 mW |
 | hold buffers | under 8% of cell area | 0.68% | 0.69% |
-| DRC, LVS | clean | clean; DRC with the kit's extra rules clean (862 rules) | clean (without the extra rules) |
+| DRC, LVS | clean | clean; DRC with the kit's extra rules clean (862 rules) | clean; DRC with the kit's extra rules clean (862 rules, run of its own after the release) |
 | TopMetal2 | empty | no shape | no shape |
 | sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending |
 
@@ -110,8 +110,10 @@ Open:
 - the sign-off command measures utilization over the core's bounding box
   (42.3%); our own check over the L gives 53.1%
 - revision B's figures are not locked, since they await approval
-- revision B's DRC ran without the kit's extra rules, as a release run
-  does over 10,000 cells; they ran on revision A's layout only
+- revision B's release run leaves out the kit's extra DRC rules, as a
+  release run does over 10,000 cells. They ran afterwards on release 1.0's
+  revision B GDS in a run of their own, with no marker (record "Extra-rule
+  DRC of release 1.0's revision B", `runs/revision_b_extra_rules.rst`)
 
 ## Tools
 
