@@ -240,3 +240,17 @@ signoff/drayton_amdem.power.toml: $(PNR_DIR)/3_pdn.odb $(call stamp,scripts/powe
 # PICTURE OF THE FINAL LAYOUT
 %/final.png: %/final.def $(call stamp,$(PNR_SCRIPTS)/layout_png.py)
 	klayout -zz -r $(PNR_SCRIPTS)/layout_png.py -rd routed=1 -rd def_file=$*/final.def -rd png_file=$@
+
+# ESTIMATE MACRO MASK INPUTS
+# The bit-mask inputs of the estimate macro are driven from release 1.1 on.
+# Their slew and slack beside the data inputs', at the slow and fast corners.
+.PHONY: estimate-pins
+estimate-pins: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef
+	mkdir -p $(PNR_DIR)/timing
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  PINS_ODB=$(PNR_DIR)/final.odb PINS_SPEF=$(PNR_DIR)/final.$${corner%%_*}.spef PINS_CORNER=$$corner \
+	    PINS_SDC="$(PNR_SDC) constraints/scan_ports.sdc" openroad -exit -no_init -threads 1 \
+	    $(PNR_SCRIPTS)/estimate_pins.tcl > $(PNR_DIR)/timing/estimate_pins.$$corner.log 2>&1 || exit 1; \
+	  grep -q "^estimate_pins: $$corner mask 64 pins" $(PNR_DIR)/timing/estimate_pins.$$corner.log || exit 1; \
+	done
+	grep -h "^estimate_pins" $(PNR_DIR)/timing/estimate_pins.*.log
