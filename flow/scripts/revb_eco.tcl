@@ -38,7 +38,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # The tree stays as built: its nets and cells are untouchable for the repair.
+# Clock gates are left out of the untouchable cells, since the repair must
+# be able to buffer the enable nets in front of them. A gate has one size
+# and is not in the resizer's list, and its clock nets are untouchable, so
+# the gate itself cannot change.
 set clock_cells 0
+set clock_gates 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set_dont_touch [get_nets [$net getName]]
@@ -46,11 +51,15 @@ foreach net [$block getNets] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} continue
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      incr clock_gates
+      continue
+    }
     set_dont_touch [get_cells [$inst getName]]
     incr clock_cells
   }
 }
-puts "revb: clock tree held, $clock_cells driving cells"
+puts "revb: clock tree held, $clock_cells driving cells, $clock_gates clock gates open to enable repair"
 
 # REPAIR
 # Transition first, then hold. The transition margin of 10% covers the
