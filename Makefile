@@ -69,8 +69,9 @@ signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amd
 # A part that fails leaves a mark in build/signoff/status and the others
 # still run; make signoff fails at the end when any part has failed. No
 # recipe line holds both a sign-off run and a call of make, so a dry run
-# (make -n signoff) starts nothing. The parts run one after another, since
-# each release run takes 8 threads.
+# (make -n signoff) starts nothing. The parts run one after another in the
+# order listed, since each release run takes 8 threads, and each own check
+# can also be run alone (make checks-own-reva).
 SIGNOFF_STATUS := build/signoff/status
 mark_failed = mkdir -p $(SIGNOFF_STATUS); touch $(SIGNOFF_STATUS)/$@.failed
 clear_mark = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$@.failed
@@ -89,35 +90,35 @@ signoff-revb: $(SIGNOFF_PARTS_B)
 signoff-release-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
 	@$(clear_mark)
 	signoff run signoff/drayton_amdem.toml -j 8 $(SIGNOFF_FLAGS) || { $(mark_failed); }
-checks-correlation-reva: signoff-release-reva
+checks-correlation-reva:
 	@$(clear_mark)
 	$(MAKE) correlation || { $(mark_failed); }
-checks-own-reva: signoff-release-reva
+checks-own-reva:
 	@$(clear_mark)
 	$(MAKE) own-checks || { $(mark_failed); }
-checks-clock-reva: signoff-release-reva
+checks-clock-reva:
 	@$(clear_mark)
 	$(MAKE) clock-nets || { $(mark_failed); }
-checks-fourstate: signoff-release-reva
+checks-fourstate:
 	@$(clear_mark)
 	$(MAKE) fourstate || { $(mark_failed); }
-checks-scan-reva: signoff-release-reva
+checks-scan-reva:
 	@$(clear_mark)
 	$(MAKE) scan-shift SCAN_NETLIST=build/pnr/final.v || { $(mark_failed); }
 
 signoff-release-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml build/revb/timing/summary.txt
 	@$(clear_mark)
 	signoff run signoff/drayton_amdem_revb.toml -j 8 $(SIGNOFF_FLAGS) || { $(mark_failed); }
-checks-correlation-revb: signoff-release-revb
+checks-correlation-revb:
 	@$(clear_mark)
 	$(MAKE) revb-correlation || { $(mark_failed); }
-checks-compare-revb: signoff-release-revb
+checks-compare-revb:
 	@$(clear_mark)
 	$(MAKE) revb-compare || { $(mark_failed); }
-checks-own-revb: signoff-release-revb
+checks-own-revb:
 	@$(clear_mark)
 	$(MAKE) own-checks FINAL_ODB=build/revb/final.odb FINAL_GDS=build/revb/final.gds OWN_CHECKS_DIR=build/own_checks_revb || { $(mark_failed); }
-checks-scan-revb: signoff-release-revb
+checks-scan-revb:
 	@$(clear_mark)
 	$(MAKE) scan-shift SCAN_NETLIST=build/revb/final.v SCAN_BUILD=build/scan_revb || { $(mark_failed); }
 
