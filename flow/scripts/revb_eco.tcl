@@ -71,6 +71,42 @@ global_route -start_incremental
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 10 -cap_margin 10
 slack_summary "after transition repair"
+
+# LONG WIRES
+# repair_design leaves some long nets whose driver has no larger size, such
+# as two-pin nets of about 400 um from a nand2_2 at 0.85 ns. Each input pin
+# still over the limit less the margin gets a buffer of its own halfway
+# between its net's driver and itself.
+set slew_limit 0.8
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 4
+set violators [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set dbu [$block getDbUnitsPerMicron]
+set wire_buffers 0
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name slew]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {[$iterm getIoType] ne "INPUT"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT"} { set driver $other }
+  }
+  if {$driver eq ""} continue
+  lassign [$iterm getAvgXY] found load_x load_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+  set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+  incr wire_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $pin_name]] -location [list $x $y] \
+    -buffer_name wire_buffer_${stage}_$wire_buffers -net_name wire_net_${stage}_$wire_buffers
+  puts [format "revb: %s %.3f ns, buffered at (%.0f, %.0f)" $pin_name $slew $x $y]
+}
+puts "revb: $wire_buffers long-wire buffers"
+slack_summary "after long-wire buffers"
 repair_timing -hold -hold_margin 0.015
 slack_summary "after hold repair"
 
