@@ -122,6 +122,16 @@ Layout runs
      - 0
      - 1.450
      - 53.2% (42.4% over the core's bounding box)
+   * - release 1.1 revision A, first build (record "Release 1.1 revision A"; release run failed on ``record`` alone, record renewed)
+     - 33a690b, release run at f2a4e5a, record renewed at 206d6ba (RTL of 33a690b)
+     - GDS from a clean checkout, release run
+     - +0.480 (sign-off, slow)
+     - 0
+     - +0.017 (sign-off, fast, 40 ps uncertainty)
+     - 0 (global route)
+     - 0
+     - 1.347
+     - 51.7% (41.2% over the core's bounding box)
    * - extra-rule DRC of release 1.0's revision B (record "Extra-rule DRC of release 1.0's revision B")
      - 55082bd (layout of release 1.0)
      - DRC only, with the kit's extra rules

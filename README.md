@@ -12,6 +12,26 @@ demaps, and sends soft bits to a deinterleaver. It is one flat block,
 
 The picture is revision B's final layout (run record `runs/revision_b.rst`).
 
+## Release 1.1, in progress
+
+Release 1.1 recovers area and power with three bit-exact RTL changes
+(clock-gated storage arrays, estimate writes through the macro's bit mask, a
+one-axis demapper) on release 1.0's outline, pins, macro places, grid and
+feed points. Its RTL freeze is the RTL of commit 33a690b: 61,665 logic cells
+against the locked 64,000, 16,297 cycles per channel-symbol, the locked
+testbench passing with its cases unchanged.
+
+Release 1.1 is not signed off yet, and release 1.0 stays the signed-off
+release. The first build of both revisions from a clean checkout ran at
+commits 33a690b (revision A) and d9c2fcd (revision B, after two fixes to
+its ECO stage). Revision A's release run passed every check but `record`,
+which still held release 1.0's figures, and the record was renewed on that
+layout. Still to run: revision B's release run, the clean-checkout `make
+signoff` of the release commit, the extra-rule DRC of both GDS, and the
+views of both revisions. The figures so far are in the run records
+"Release 1.1 revision A" (`runs/release11_revision_a.rst`) and "Release 1.1
+revision B" (`runs/release11_revision_b.rst`).
+
 ## Release 1.0
 
 Release 1.0 is commit e5c8413. Both revisions end
