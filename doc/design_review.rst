@@ -154,12 +154,12 @@ form of the table above.
      - a storage gate fires ahead of its flops by its own delay and a leaf buffer, about 0.5 to 0.9 ns at the slow corner, while placement times with ideal clocks. The sample FIFO's entry enable comes through the 24-way lookup of the channel's sync flag and the blanker's pop, so it can pass at placement and fail after the tree
      - serious
      - each new gate's enable is timed from placement on with that lead modelled, and an enable that fails is driven from a register. The worst enable paths are reported again with propagated clocks after the tree
-     - placed and post-tree slow-corner timing of every new gate's enable, in the gate enable report (not yet run)
+     - ``make gate-enables`` after placement (in CI) and ``make clock-report`` after the tree: release 1.1's first build met every enable, least slack 4.304 ns placed with the modelled lead and 3.994 ns after the tree, 3.889 ns on the final layout; no enable needed a register (run record "Release 1.1 revision A")
    * - P3
      - revision B holds every net to 0.8 ns, clock nets included, and keeps the tree untouched, while revision A builds its tree to 1.2 ns. A new gate whose output carries more than about 125 fF reaches 0.8 ns at the slow corner, and revision B has no legal repair for it
      - serious
      - revision A's tree is built and repaired so that every clock-net pin stays under 0.72 ns at the slow corner, and this is shown before revision B runs
-     - slow-corner slew at every clock-net pin on revision A's final layout, then revision B's sign-off (not yet run)
+     - ``make clock-nets`` on revision A's final layout, part of ``make signoff``: 0.206 ns worst of 16,080 clock-net pins in release 1.1's first build; revision B's sign-off not yet run
    * - P4
      - the locked bench never holds live data in a full sample FIFO. The rate rule keeps the backlog at 12 or fewer of 16, and ``burst`` checks only the overflow count, so an entry enable without the full term overwrites an accepted head sample and the bench still passes
      - serious
@@ -169,7 +169,7 @@ form of the table above.
      - revision B's goal of 3,813 changed cells is 4% of release 1.0's 95,348 standard cells. The new revision A has about 7,900 fewer, so the goal would pass up to about 4.4% and disagree with the project's own count
      - serious
      - the bound is recomputed from the new revision A's standard cells (fill, taps and antenna diodes left out) and committed before revision B runs
-     - revision B's ``goals`` and ``scripts/revb_compare.py`` on the same layout (not yet run)
+     - bound recomputed from release 1.1's revision A (86,668 standard cells, 3,466) and committed before revision B ran; revision B's ``goals`` and ``scripts/revb_compare.py`` on the same layout
    * - P6
      - if the one-axis demapper pushed each beat a cycle or more later, a beat would hold its reservation longer, the 10-entry reservation could fill with ``llr_ready`` high and a beat slot would be lost about every 11, some 18 cycles per last pass (16,325 rather than 16,307 cycles per channel-symbol)
      - minor
