@@ -313,5 +313,7 @@ Not run or not met
 * The release run against the renewed record, and the clean-checkout
   ``make signoff`` of the release commit, have not run yet.
 * The kit's extra DRC rules have not run on this GDS.
-* ``make views`` and ``make views-check`` have not run on this layout, so the
-  integration notes' timing-model figures are still release 1.0's.
+* Revision A's views were built and read back on this layout (``make
+  views-reva views-check-reva`` at commit c582041, 9 minutes,
+  ``views_check: PASS``; model setup and hold in func slow +1.811 and
+  +0.413 ns). Revision B's views have not been built.
