@@ -151,3 +151,18 @@ Sign-off
 The release run (``make signoff-release-revb``, at commit 3fb5e1e) and the
 record run (the command of ``make signoff-record-revb``, with its frozen and
 goals checks) started on this layout side by side.
+
+The record run (12 minutes, commit 3fb5e1e, second checkout sharing the
+build folder) passed every check it holds, and wrote revision B's figures
+to ``runs/signoff.csv``::
+
+   PASS  frozen       5 of 5 items passed, 335 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+The frozen check found 0 changes in logic, pins, pin order, outline and
+clock tree, so the gates left open to the repair did not change. Sign-off
+counts 214 changed cells (80 added, 101 resized, 33 moved) against the goal
+of 3,466; our own count of 181 leaves out fill, taps and antenna diodes,
+where the moved cells are. Revision B has 86,821 placed cells, 1,347,989 um2
+of cell area and 41.9 mW on the workload.
