@@ -123,17 +123,28 @@ Closed:
 - hand-off views of both revisions with standalone SDCs and the pin order
   of every interface edge (`make views`, `make views-check`), and the
   integration notes (`doc/integration.rst`)
-- RTL freeze, on the RTL of commit feecb4e. Later RTL changes need a reason
+- RTL freeze of release 1.0 on the RTL of commit feecb4e, and of release
+  1.1 on the RTL of commit 33a690b (61,665 logic cells, 16,297 cycles, 28 of
+  30 and 20 of 20 mutants, 99.7% of lines and 99.2% of branches; the two
+  survivors proved equal at the ports). Later RTL changes need a reason
   from a report, a review or a failing test
+- unit tests of the four clock-gated storage arrays at their limits
+  (`make unit-arrays`, with six fault runs), the gate enable check after
+  placement (`make gate-enables`, in CI) and the clock-net slew check of
+  revision A (`make clock-nets`, in `make signoff`)
+- extra-rule DRC of release 1.0's revision B GDS, clean
 
 Open:
 
-- area recovery, not in release 1.0: the record "Cell count study"
-  (`runs/cell_count_study.rst`) found that clock gates in four storage
-  arrays, the estimate macro written through its bit mask and a one-axis
-  demapper would take the block from 69,806 to about 61,900 logic cells at
-  14 more cycles per channel-symbol. They change the frozen RTL and would
-  need a full layout pass of both revisions
+- release 1.1 is not signed off yet (section Release 1.1, in progress): the
+  clean-checkout `make signoff` of its release commit, the kit's extra DRC
+  rules on both GDS and revision B's views remain to run
+- on release 1.1's revision A the sign-off command's `rtl` check proves the
+  final netlist equal to the RTL except one of 32,515 compare points
+  (`u_equalizer.error_square_real[26]`), which rests on 20,000 random cycles
+- the placement model of a clock gate's enable (ideal clocks less 1.932 ns)
+  is not a bound: on one sample FIFO gate the tree took 0.57 ns more than the
+  model, with 3.994 ns left (record "Release 1.1 trial to global route")
 - a carrier turned alone by a quarter turn still locks one grid position
   off (R14). The case lies outside the specification's channel bounds, and
   the bounds study passes, but `model/study_acquisition.py` fails on it and
