@@ -166,3 +166,12 @@ counts 214 changed cells (80 added, 101 resized, 33 moved) against the goal
 of 3,466; our own count of 181 leaves out fill, taps and antenna diodes,
 where the moved cells are. Revision B has 86,821 placed cells, 1,347,989 um2
 of cell area and 41.9 mW on the workload.
+
+The project's own checks on this layout (``make checks-own-revb
+checks-scan-revb``; ``make revb-compare`` ran in the stage) passed::
+
+   hold buffers 964, 15742 um2 of 1347989 um2 in 86821 standard cells, 1.17% (limit 8%)
+   utilization 51.7% (target 52%, band 46 to 58%)
+   check_gds_layers: pass
+   scan-shift: 8 passed, 0 failed
+   revb_compare: PASS

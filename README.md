@@ -42,14 +42,14 @@ revision B: run record "Release 1.1 revision B", ECO at d9c2fcd; release
 | logic cells (locked 64,000) | 69,806 | 61,665 | 69,806 | 61,665 |
 | placed standard cells | 95,401 | 86,731 | 95,510 | 86,821 |
 | cell area | 1,448,982 um2 | 1,346,548 um2 | 1,450,450 um2 | 1,347,989 um2 |
-| utilization over the L (own check) | 53.1% | 51.7% | 53.2% | see the record |
+| utilization over the L (own check) | 53.1% | 51.7% | 53.2% | 51.7% |
 | power, sign-off workload | 53.7 mW | 41.9 mW | 53.7 mW | 41.9 mW |
 | setup WNS, slow | +0.130 ns | +0.480 ns | +0.119 ns | +0.483 ns (flow) |
 | hold WNS, fast | +0.015 ns (40 ps) | +0.017 ns | +0.016 ns (60 ps) | +0.015 ns (flow) |
 | worst transition, slow | 0.959 ns of 1.2 | 0.863 ns | 0.769 ns of 0.8 | 0.720 ns (flow) |
 | worst clock-net pin slew, slow | not measured | 0.206 ns | not measured | 0.209 ns |
 | register skew (sign-off) | 0.833 ns | 0.766 ns | same tree | same tree |
-| hold buffers | 0.68% | 1.15% | 0.69% | see the record |
+| hold buffers | 0.68% | 1.15% | 0.69% | 1.17% |
 | cells changed by revision B (4%) | | | 213 (0.22%) own count, 249 sign-off | 181 (0.21%) own count, 214 sign-off (goal 3,466) |
 | cycles per channel-symbol (16,500) | 16,293 | 16,297 | same RTL | same RTL |
 | sign-off | 30 passed | 29 passed, `record` failed on release 1.0's figures, record renewed | 31 passed | see the record |
