@@ -132,6 +132,16 @@ Layout runs
      - 0
      - 1.347
      - 51.7% (41.2% over the core's bounding box)
+   * - release 1.1 revision B, ECO on release 1.1's revision A (record "Release 1.1 revision B"; release run failed on ``record`` alone, record renewed)
+     - d9c2fcd, release run and record at 3fb5e1e (RTL of 33a690b)
+     - GDS after two ECO rounds, release run
+     - +0.483 (sign-off, slow)
+     - 0
+     - +0.015 (sign-off, fast, 60 ps uncertainty)
+     - not run (ECO of a routed layout)
+     - 0
+     - 1.348
+     - 51.7% (41.2% over the core's bounding box)
    * - extra-rule DRC of release 1.0's revision B (record "Extra-rule DRC of release 1.0's revision B")
      - 55082bd (layout of release 1.0)
      - DRC only, with the kit's extra rules

@@ -152,6 +152,30 @@ The release run (``make signoff-release-revb``, at commit 3fb5e1e) and the
 record run (the command of ``make signoff-record-revb``, with its frozen and
 goals checks) started on this layout side by side.
 
+The release run (``signoff run signoff/drayton_amdem_revb.toml -j 8
+--release``, 62 minutes) compared with the record as committed at 3fb5e1e,
+which still held release 1.0's figures::
+
+   PASS  electrical   19 of 19 items passed, 405 s
+   PASS  slack        39 of 39 items passed, 419 s
+   PASS  frozen       5 of 5 items passed, 728 s
+   PASS  rtl          7 of 7 items passed, 3200 s
+           note: not a full proof: 1 of 32515 compare points rest on 20000 random cycles (u_engine.u_pass.u_equalizer.error_square_real[26])
+   PASS  lvs          14 of 14 items passed, 3617 s
+   PASS  drc          3 of 3 items passed, 3680 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       9 of 17 items passed, 0 s
+           fail changed_cells: 214, recorded as 249 (within 4.98)
+           fail power_mw: 41.922, recorded as 53.708 (within 1.07)
+           fail setup_slack_ns: 0.48338, recorded as 0.11868 (within 0.235)
+           ... (cell area, excepted and timed endpoints, synthesized cells, wire length)
+   SIGNOFF FAIL drayton_amdem_revb (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check but ``record`` passed, the electrical check among them (0.8 ns on
+every net), and ``record`` failed only on release 1.0's figures (design
+review, finding P1). The kit's extra DRC rules were left out, as in every
+release run over 10,000 cells.
+
 The record run (12 minutes, commit 3fb5e1e, second checkout sharing the
 build folder) passed every check it holds, and wrote revision B's figures
 to ``runs/signoff.csv``::
@@ -175,3 +199,11 @@ checks-scan-revb``; ``make revb-compare`` ran in the stage) passed::
    check_gds_layers: pass
    scan-shift: 8 passed, 0 failed
    revb_compare: PASS
+
+Not run
+-------
+
+* A release run against the renewed record, and the clean-checkout ``make
+  signoff`` of the release commit.
+* The kit's extra DRC rules on this GDS, and revision B's views.
+* ``make revb-correlation`` (flow against this release run) was not run.

@@ -26,9 +26,10 @@ release. The first build of both revisions from a clean checkout ran at
 commits 33a690b (revision A) and d9c2fcd (revision B, after two fixes to
 its ECO stage). Revision A's release run passed every check but `record`,
 which still held release 1.0's figures, and the record was renewed on that
-layout. Still to run: revision B's release run, the clean-checkout `make
-signoff` of the release commit, the extra-rule DRC of both GDS, and the
-views of both revisions. The figures so far are in the run records
+layout. Revision B's release run likewise passed every check but `record`
+(30 passed), and its record was renewed. Still to run: the clean-checkout
+`make signoff` of the release commit against the renewed record, the
+extra-rule DRC of both GDS, and revision B's views. The figures so far are in the run records
 "Release 1.1 revision A" (`runs/release11_revision_a.rst`) and "Release 1.1
 revision B" (`runs/release11_revision_b.rst`).
 
@@ -52,7 +53,7 @@ revision B: run record "Release 1.1 revision B", ECO at d9c2fcd; release
 | hold buffers | 0.68% | 1.15% | 0.69% | 1.17% |
 | cells changed by revision B (4%) | | | 213 (0.22%) own count, 249 sign-off | 181 (0.21%) own count, 214 sign-off (goal 3,466) |
 | cycles per channel-symbol (16,500) | 16,293 | 16,297 | same RTL | same RTL |
-| sign-off | 30 passed | 29 passed, `record` failed on release 1.0's figures, record renewed | 31 passed | see the record |
+| sign-off | 30 passed | 29 passed, `record` failed on release 1.0's figures, record renewed | 31 passed | 30 passed, `record` failed on release 1.0's figures, record renewed |
 
 ## Release 1.0
 
