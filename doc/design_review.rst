@@ -71,7 +71,9 @@ made by reading and by read-only queries of the placed database.
      - about 1,150 macro input endpoints need hold buffers against the 8% limit and revision B's 4%
      - minor
      - macro clock pins about 0.7 ns early, bit masks tied high on whole-word macros, hold repaired with a 30 ps margin
-     - hold-buffer share script, sign-off hold at both corners (not yet run)
+     - hold-buffer share script and sign-off hold at every corner in both modes: release 1.0 0.68% (revision A) and
+       0.69% (revision B), release 1.1 1.15% and 1.17%, hold met in every release run (run records "Revision A
+       release build", "Revision B", "Release 1.1 revision A", "Release 1.1 revision B")
    * - R12
      - the 2048x64 read path has 1.49 ns, not 1.8, and the 512x32 read was missing
      - minor

@@ -49,8 +49,10 @@ Release 1.1 changes the block's RTL for area and power and lays both
 revisions out again. The figures below are revision A's first release 1.1
 build (run record "Release 1.1 revision A"). Revision A's views were rebuilt
 from it (``make views-reva``) and read back (``make views-check-reva``
-passes). Revision B's views of release 1.1 have not been built yet, and the
-section Revision A and revision B below still gives release 1.0's figures.
+passes), and so were revision B's from the ECO on it (``make views-revb``,
+``make views-check-revb``, run record "Release 1.1 revision B"). The section
+Revision A and revision B below gives release 1.1's figures beside release
+1.0's.
 
 Unchanged at the boundary: the outline and notch, every pin's place, layer
 and order, the macro places, the supply straps and the feed points, the
@@ -546,33 +548,51 @@ Revision B is a timing ECO of revision A for the automotive-grade variant.
 Both have the same outline, overlap polygon, pins and pin order, supply
 straps and feed points, macros and clock tree, and the same logic and scan
 chains. They differ only in repair cells and in the wiring of the nets on
-them.
+them. Release 1.1's figures are from its sign-off runs (run records "Release
+1.1 revision A" and "Release 1.1 revision B"), release 1.0's from the run
+records "Revision A release build" and "Revision B".
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - revision A
-     - revision B
+     - revision A, 1.1
+     - revision B, 1.1
+     - revision A, 1.0
+     - revision B, 1.0
    * - hold uncertainty, both modes
+     - 40 ps
+     - 60 ps
      - 40 ps
      - 60 ps
    * - transition limit on core nets
      - 1.2 ns
      - 0.8 ns
+     - 1.2 ns
+     - 0.8 ns
    * - setup slack, slow corner
+     - +0.480 ns
+     - +0.483 ns
      - +0.130 ns
      - +0.119 ns
    * - hold slack, fast corner
+     - +0.017 ns
+     - +0.015 ns
      - +0.015 ns
      - +0.016 ns
    * - worst transition on a core net, slow corner
+     - 0.863 ns
+     - 0.720 ns
      - 0.959 ns
      - 0.769 ns
    * - placed standard cells
+     - 86,731
+     - 86,821 (80 added, 101 resized)
      - 95,401
      - 95,510 (94 added, 119 resized)
    * - power on the workload at typical, static drop
+     - 41.9 mW, 0.042%
+     - 41.9 mW, 0.041%
      - 53.7 mW, 0.041%
      - 53.7 mW, 0.041%
 

@@ -200,10 +200,46 @@ checks-scan-revb``; ``make revb-compare`` ran in the stage) passed::
    scan-shift: 8 passed, 0 failed
    revb_compare: PASS
 
+Flow against sign-off
+---------------------
+
+``make revb-correlation`` (at commit a387ec4, on this layout and the
+release run above) compares the flow's last figures with sign-off's in
+every mode and corner. Every figure is equal to the picosecond::
+
+   mode   corner            setup flow / sign-off   hold flow / sign-off   worst slew flow / sign-off
+   func   slow_1p08V_125C   +0.483 / +0.483         +0.065 / +0.065        0.720 / 0.720
+   func   typ_1p20V_25C     +3.102 / +3.102         +0.046 / +0.046        0.285 / 0.285
+   func   fast_1p32V_m40C   +3.992 / +3.992         +0.015 / +0.015        0.168 / 0.168
+   shift  slow_1p08V_125C   +4.003 / +4.003         +0.065 / +0.065        0.720 / 0.720
+   shift  typ_1p20V_25C     +6.362 / +6.362         +0.046 / +0.046        0.285 / 0.285
+   shift  fast_1p32V_m40C   +7.714 / +7.714         +0.015 / +0.015        0.168 / 0.168
+   correlation: PASS (slack within 30 ps, slew within 2%)
+
+Views
+-----
+
+Revision B's views were built on this layout and read back (``make
+views-revb views-check-revb`` at commit a387ec4, 10 minutes at two
+threads). Each mode and corner ran in a fresh OpenSTA session on the views
+alone, and each timing model was written in a session with one corner
+loaded::
+
+   mode  corner setup  flow setup difference hold   flow hold difference model setup model hold
+   func  slow   0.4834 0.4834     +0.0000    0.0651 0.0651    +0.0000    1.8123      0.3934
+   func  fast   3.9921 3.9918     +0.0003    0.0146 0.0146    +0.0000    4.1190      0.1083
+   shift slow   4.0032 4.0032     +0.0000    0.0653 0.0653    +0.0000    9.9418      0.3934
+   shift fast   7.7139 7.7139     +0.0000    0.0146 0.0146    +0.0000    9.9883      0.1083
+   views_check: PASS
+
+The netlist read alone gives the flow's figures, except setup in the
+functional mode at the fast corner, 0.3 ps more than the flow's. The fast
+model's hold figure (0.108 ns) differs from the slow one's (0.393 ns), so
+the fast view carries the fast corner's delays.
+
 Not run
 -------
 
 * A release run against the renewed record, and the clean-checkout ``make
-  signoff`` of the release commit.
-* The kit's extra DRC rules on this GDS, and revision B's views.
-* ``make revb-correlation`` (flow against this release run) was not run.
+  signoff`` of the release commit (record "Release 1.1 release run").
+* The kit's extra DRC rules on this GDS (same record).
