@@ -161,7 +161,9 @@ form of the table above.
      - revision B holds every net to 0.8 ns, clock nets included, and keeps the tree untouched, while revision A builds its tree to 1.2 ns. A new gate whose output carries more than about 125 fF reaches 0.8 ns at the slow corner, and revision B has no legal repair for it
      - serious
      - revision A's tree is built and repaired so that every clock-net pin stays under 0.72 ns at the slow corner, and this is shown before revision B runs
-     - ``make clock-nets`` on revision A's final layout, part of ``make signoff``: 0.206 ns worst of 16,080 clock-net pins in release 1.1's first build; revision B's sign-off not yet run
+     - ``make clock-nets`` on revision A's final layout, part of ``make signoff``: 0.206 ns worst of 16,080 clock-net pins in release 1.1's first build, shown before revision B ran. On revision B the same
+       pins reach 0.209 ns, and its release run passed the electrical check at 0.8 ns on every net (worst 0.720 ns, a
+       data pin) with the tree unchanged (frozen check, run record "Release 1.1 revision B")
    * - P4
      - the locked bench never holds live data in a full sample FIFO. The rate rule keeps the backlog at 12 or fewer of 16, and ``burst`` checks only the overflow count, so an entry enable without the full term overwrites an accepted head sample and the bench still passes
      - serious
