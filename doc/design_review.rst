@@ -151,7 +151,7 @@ form of the table above.
      - the record ``runs/signoff.csv`` holds release 1.0's counts exactly and its other figures within 2%, while release 1.1 changes cells, area, power, endpoints and revision B's changed cells. The first clean release runs therefore end ``SIGNOFF FAIL`` on ``record``, and renewing the record inside ``make signoff`` would make the check compare the layout with itself
      - serious
      - the first release runs at a commit may fail on ``record`` alone. The record is renewed by its own target (``make signoff-record``) on those layouts and committed with the run records. A clean-checkout ``make signoff`` at that commit must then pass for both revisions, and that commit is the release
-     - the second clean-checkout ``make signoff``, with ``SIGNOFF PASS`` for both revisions (not yet run)
+     - the first release runs (release 1.1's first build) failed on ``record`` alone, and the record was renewed by ``make signoff-record``. The clean-checkout ``make signoff`` of commit a387ec4 then ended ``SIGNOFF PASS`` for both revisions, ``record`` passing on 14 and 15 figures, and a387ec4 is release 1.1 (run record "Release 1.1 release run")
    * - P2
      - a storage gate fires ahead of its flops by its own delay and a leaf buffer, about 0.5 to 0.9 ns at the slow corner, while placement times with ideal clocks. The sample FIFO's entry enable comes through the 24-way lookup of the channel's sync flag and the blanker's pop, so it can pass at placement and fail after the tree
      - serious
@@ -183,7 +183,7 @@ form of the table above.
      - the plan allowed ``signoff/pending`` to hold listed misses in a ``--release`` run, which passes only with nothing open
      - minor
      - release 1.1 needs ``signoff/pending`` empty. A target that three attempts miss is listed, and release 1.1 is then not signed off
-     - the release runs of both revisions (not yet run)
+     - ``signoff/pending`` is empty at commit a387ec4, and both release runs there passed under ``--release`` with nothing pending (30 and 31 checks, run record "Release 1.1 release run")
 
 No requirement was eased. The estimate macro's 64 mask inputs are driven
 from registers from this release on, where they were tied high, so they join

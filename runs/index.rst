@@ -152,9 +152,31 @@ Layout runs
      - 0 (862 rules)
      -
      -
+   * - release 1.1 revision A, release run (record "Release 1.1 release run"; ``SIGNOFF PASS`` under ``--release``; release 1.1)
+     - a387ec4 (RTL of 33a690b)
+     - GDS from a clean checkout by ``make signoff``, release run, own checks, DRC with the extra rules
+     - +0.480 (sign-off, slow)
+     - 0
+     - +0.017 (sign-off, fast, 40 ps uncertainty)
+     - 0 (global route)
+     - 0 (862 rules with the extra rules)
+     - 1.347
+     - 51.7% (41.2% over the core's bounding box)
+   * - release 1.1 revision B, release run (record "Release 1.1 release run"; ``SIGNOFF PASS`` under ``--release``; release 1.1)
+     - a387ec4 (RTL of 33a690b)
+     - GDS after two ECO rounds, release run, own checks, DRC with the extra rules
+     - +0.483 (sign-off, slow)
+     - 0
+     - +0.015 (sign-off, fast, 60 ps uncertainty)
+     - not run (ECO of a routed layout)
+     - 0 (862 rules with the extra rules)
+     - 1.348
+     - 51.7% (41.2% over the core's bounding box)
 
-Release 1.0 is commit e5c8413, with both revisions
-signed off from one release build (README, section Release 1.0).
+Release 1.1 is commit a387ec4, with both revisions built and signed off
+by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
+Release 1.0 is commit e5c8413, with both revisions signed off from one
+release build (README, section Release 1.0).
 
 The RTL freeze of release 1.1 is declared on the RTL of commit 33a690b
 (clock-gated storage arrays, estimate writes through the bit mask, one-axis

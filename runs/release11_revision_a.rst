@@ -225,8 +225,10 @@ expects (finding P1). The record was then renewed on this layout by a run of
 its own, the command of ``make signoff-record-reva`` (``--record --only
 lock,design,bench,size,placement,routing,power,slack,constrained,exceptions``),
 in a second checkout (commit 206d6ba) sharing the build folder, 12 minutes,
-and the renewed ``runs/signoff.csv`` is committed with this record. This layout has
-not yet had a release run against the renewed record.
+and the renewed ``runs/signoff.csv`` is committed with this record. The same
+layout, rebuilt from a clean checkout of a387ec4 with equal content stamps,
+then passed its release run against the renewed record (record "Release
+1.1 release run").
 
 Passed besides: lock, design, bench (15 items, 16,297 cycles), coverage,
 mutants (28 of 30 and 20 of 20), gatesim (22 items), size, equiv, rtl,
@@ -310,10 +312,11 @@ short hold paths. Clock latency grows by 0.40 ns, which the chip sees
 Not run or not met
 ------------------
 
-* The release run against the renewed record, and the clean-checkout
-  ``make signoff`` of the release commit, have not run yet.
-* The kit's extra DRC rules have not run on this GDS.
 * Revision A's views were built and read back on this layout (``make
   views-reva views-check-reva`` at commit c582041, 9 minutes,
   ``views_check: PASS``; model setup and hold in func slow +1.811 and
-  +0.413 ns). Revision B's views have not been built.
+  +0.413 ns).
+* Run after this record, in the record "Release 1.1 release run": the
+  release run against the renewed record from the clean-checkout ``make
+  signoff`` of commit a387ec4, the kit's extra DRC rules on this GDS (clean,
+  862 rules), and revision B's views.

@@ -240,6 +240,7 @@ the fast view carries the fast corner's delays.
 Not run
 -------
 
-* A release run against the renewed record, and the clean-checkout ``make
-  signoff`` of the release commit (record "Release 1.1 release run").
-* The kit's extra DRC rules on this GDS (same record).
+* Run after this record, in the record "Release 1.1 release run": the
+  release run against the renewed record from the clean-checkout ``make
+  signoff`` of commit a387ec4, and the kit's extra DRC rules on this GDS
+  (clean, 862 rules).

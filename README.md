@@ -5,14 +5,28 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and about
-70,000 logic cells.
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 61,665
+logic cells (release 1.1; release 1.0 had 69,806).
 
-<img src="runs/revision_b/layout.png" width="360" alt="final layout of revision B">
+<img src="runs/release11_b/layout.png" width="360" alt="final layout of revision B, release 1.1">
 
-The picture is revision B's final layout (run record `runs/revision_b.rst`).
+The picture is revision B's final layout of release 1.1 (run records
+"Release 1.1 revision B", `runs/release11_revision_b.rst`, and "Release 1.1
+release run", whose layout has the same content stamps).
 
-## Release 1.1, in progress
+## Release 1.1
+
+Release 1.1 is commit a387ec4. From a clean checkout of that commit and an
+empty build folder, `make signoff` built both revisions and signed them off
+under `--release` against the committed record, with `signoff/pending`
+empty: revision A ended `SIGNOFF PASS` with 30 checks passed and revision B
+with 31, and the project's own checks passed on both (run record
+"Release 1.1 release run", `runs/release11_release.rst`). Revision B's
+stage was started in the same checkout beside revision A's release run, to
+overlap an hour, and `make signoff` found it up to date. The layouts equal
+release 1.1's first build by content stamp. Both GDS are clean against the
+kit's extra DRC rules (862 rules), and the views of both revisions were
+built and read back (`make views views-check`).
 
 Release 1.1 recovers area and power with three bit-exact RTL changes
 (clock-gated storage arrays, estimate writes through the macro's bit mask, a
@@ -21,22 +35,10 @@ feed points. Its RTL freeze is the RTL of commit 33a690b: 61,665 logic cells
 against the locked 64,000, 16,297 cycles per channel-symbol, the locked
 testbench passing with its cases unchanged.
 
-Release 1.1 is not signed off yet, and release 1.0 stays the signed-off
-release. The first build of both revisions from a clean checkout ran at
-commits 33a690b (revision A) and d9c2fcd (revision B, after two fixes to
-its ECO stage). Revision A's release run passed every check but `record`,
-which still held release 1.0's figures, and the record was renewed on that
-layout. Revision B's release run likewise passed every check but `record`
-(30 passed), and its record was renewed. Still to run: the clean-checkout
-`make signoff` of the release commit against the renewed record, the
-extra-rule DRC of both GDS, and revision B's views. The figures so far are in the run records
-"Release 1.1 revision A" (`runs/release11_revision_a.rst`) and "Release 1.1
-revision B" (`runs/release11_revision_b.rst`).
-
-Release 1.1's first build beside release 1.0 (revision A: run record
-"Release 1.1 revision A", built at 33a690b, release run at f2a4e5a;
-revision B: run record "Release 1.1 revision B", ECO at d9c2fcd; release
-1.0's columns as in the table further down):
+Release 1.1 beside release 1.0 (release 1.1: release run at a387ec4, stage
+figures from the run records "Release 1.1 revision A" and "Release 1.1
+revision B"; release 1.0: commit e5c8413, run records "Revision A release
+build" and "Revision B"):
 
 | figure | A, 1.0 | A, 1.1 | B, 1.0 | B, 1.1 |
 |---|---|---|---|---|
@@ -45,15 +47,16 @@ revision B: run record "Release 1.1 revision B", ECO at d9c2fcd; release
 | cell area | 1,448,982 um2 | 1,346,548 um2 | 1,450,450 um2 | 1,347,989 um2 |
 | utilization over the L (own check) | 53.1% | 51.7% | 53.2% | 51.7% |
 | power, sign-off workload | 53.7 mW | 41.9 mW | 53.7 mW | 41.9 mW |
-| setup WNS, slow | +0.130 ns | +0.480 ns | +0.119 ns | +0.483 ns (flow) |
-| hold WNS, fast | +0.015 ns (40 ps) | +0.017 ns | +0.016 ns (60 ps) | +0.015 ns (flow) |
-| worst transition, slow | 0.959 ns of 1.2 | 0.863 ns | 0.769 ns of 0.8 | 0.720 ns (flow) |
+| setup WNS, slow | +0.130 ns | +0.480 ns | +0.119 ns | +0.483 ns |
+| hold WNS, fast | +0.015 ns (40 ps) | +0.017 ns (40 ps) | +0.016 ns (60 ps) | +0.015 ns (60 ps) |
+| worst transition, slow | 0.959 ns of 1.2 | 0.863 ns of 1.2 | 0.769 ns of 0.8 | 0.720 ns of 0.8 |
 | worst clock-net pin slew, slow | not measured | 0.206 ns | not measured | 0.209 ns |
-| register skew (sign-off) | 0.833 ns | 0.766 ns | same tree | same tree |
+| register skew (sign-off) | 0.833 ns | 0.766 ns | same tree | same tree (0.770 ns) |
+| mean `clk` arrival at the registers, slow | 2.90 ns | 3.30 ns | same tree | same tree |
 | hold buffers | 0.68% | 1.15% | 0.69% | 1.17% |
 | cells changed by revision B (4%) | | | 213 (0.22%) own count, 249 sign-off | 181 (0.21%) own count, 214 sign-off (goal 3,466) |
 | cycles per channel-symbol (16,500) | 16,293 | 16,297 | same RTL | same RTL |
-| sign-off | 30 passed | 29 passed, `record` failed on release 1.0's figures, record renewed | 31 passed | 30 passed, `record` failed on release 1.0's figures, record renewed |
+| sign-off under `--release` | 30 passed | 30 passed | 31 passed | 31 passed |
 
 ## Release 1.0
 
@@ -63,35 +66,40 @@ release build: revision A rebuilt from a clean checkout into an empty build
 folder, and revision B by its ECO on that database. Revision A signed off
 with 30 checks passed and revision B with 31, and the project's own checks
 pass on both. The layouts were signed off at commit bc3f9b2, and no input
-of either layout changed after it. Revision A's GDS is also clean against
-the kit's extra DRC rules.
+of either layout changed after it. Both GDS are also clean against the
+kit's extra DRC rules (revision B's run came after the release, record
+"Extra-rule DRC of release 1.0's revision B"). Release 1.0 stays buildable
+from its commit.
 
 ## Targets and results
 
 Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
 of revision A's routed database for the automotive-grade variant, with a
-hold uncertainty of 60 ps and a transition limit of 0.8 ns. Revision A's
-figures come from the release build of commit 3a033be, signed off at
-f87a8b4 (run record "Revision A release build", `runs/revision_a.rst`), and
-revision B's from the ECO on that database at commit f87a8b4, signed off at
-bc3f9b2 (run record "Revision B", `runs/revision_b.rst`).
+hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.1's
+figures come from its release run at commit a387ec4 (run record "Release
+1.1 release run", with the stages in "Release 1.1 revision A" and "Release
+1.1 revision B"). Release 1.0's come from the release build of commit
+3a033be, signed off at f87a8b4 (run record "Revision A release build",
+`runs/revision_a.rst`), and the ECO on that database, signed off at bc3f9b2
+(run record "Revision B", `runs/revision_b.rst`); release 1.0 is commit
+e5c8413.
 
-| target | specification | revision A | revision B |
-|---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.130 ns | +0.119 ns |
-| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.015 ns | +0.016 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 0.959 ns worst | 0.769 ns worst |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.443 ns, 15.9 fF | met (sign-off electrical check), 15.9 fF |
-| cells changed by revision B | at most 4% of revision A's standard cells | | 213 cells, 0.22% (own count); sign-off counts 249 (94 added, 119 resized, 36 moved), 0.26% |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,293 | same RTL |
-| cells | about 70,000 logic cells (planned size corrected to the measured one) | 69,806 logic cells, 95,401 placed standard cells | 69,806, 95,510 placed standard cells |
-| die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same |
-| utilization | 52% over the L-shaped core | 53.1% (own check; the sign-off command gives 42.3% over the core's bounding box) | 53.2% (own check; 42.4% over the bounding box) |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.041% (0.49 mV) at 53.7 mW | 0.041% (0.49 mV) at 53.7 mW |
-| hold buffers | under 8% of cell area | 0.68% | 0.69% |
-| DRC, LVS | clean | clean; DRC with the kit's extra rules clean (862 rules) | clean; DRC with the kit's extra rules clean (862 rules, run of its own after the release) |
-| TopMetal2 | empty | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending |
+| target | specification | revision A, 1.1 | revision B, 1.1 | release 1.0, A / B |
+|---|---|---|---|---|
+| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.480 ns | +0.483 ns | +0.130 / +0.119 ns |
+| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.017 ns | +0.015 ns | +0.015 / +0.016 ns |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 0.863 ns worst | 0.720 ns worst | 0.959 / 0.769 ns |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.445 ns, 17.5 fF | met (sign-off electrical check), 17.5 fF | 0.443 ns, 15.9 fF / met, 15.9 fF |
+| cells changed by revision B | at most 4% of revision A's standard cells | | 181 cells, 0.21% (own count); sign-off counts 214 (80 added, 101 resized, 33 moved) against a goal of 3,466 | 213 cells, 0.22% (own count), 249 by sign-off |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,297 | same RTL | 16,293 |
+| cells | at most 64,000 logic cells (the locked figure, release 1.1's target) | 61,665 logic cells, 86,731 placed standard cells | 61,665, 86,821 placed standard cells | 69,806 logic cells, 95,401 / 95,510 placed |
+| die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
+| utilization | 52% over the L-shaped core | 51.7% (own check; the sign-off command gives 41.2% over the core's bounding box) | 51.7% (own check; 41.2% over the bounding box) | 53.1% / 53.2% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.042% (0.50 mV) at 41.9 mW | 0.041% (0.49 mV) at 41.9 mW | 0.041% at 53.7 mW |
+| hold buffers | under 8% of cell area | 1.15% | 1.17% | 0.68% / 0.69% |
+| DRC, LVS | clean | clean; DRC with the kit's extra rules clean (862 rules, run of its own) | clean; DRC with the kit's extra rules clean (862 rules, run of its own) | clean; extra rules clean on both |
+| TopMetal2 | empty | no shape | no shape | no shape |
+| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending | 30 / 31 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -104,20 +112,22 @@ Closed:
 
 - the specification in `doc/` (function, signal processing, interface,
   units, floorplan, design review, integration notes), with the planned
-  size corrected to the measured 70,000 logic cells and revision B's
-  targets
+  size corrected to the measured 70,000 logic cells of release 1.0, release
+  1.1's 61,665, and revision B's targets
 - a bit-exact reference model (`make model`) and the full RTL at 24
   channels, whose beats match the model bit for bit in every bench run
 - the self-checking top-level testbench under the sign-off command: 15
-  items, 27 of 30 general and all 20 control mutants caught, 99.7% of lines
-  and 99.1% of branches, in CI. The three survivors are proved equal to the
-  RTL at the ports (`make equivalence`, `doc/verification.rst`, section
-  Mutant equivalence proofs)
+  items, locked with its cases since release 1.0. On release 1.1's RTL 28
+  of 30 general and all 20 control mutants are caught, with 99.7% of lines
+  and 99.2% of branches, in CI (release 1.0: 27 of 30, 99.1% of branches).
+  The survivors are proved equal to the RTL at the ports (`make
+  equivalence`, `doc/verification.rst`, section Mutant equivalence proofs)
 - the flow from synthesis to GDS as the project's own OpenROAD stages, whose
   post-route stages time on sign-off's corner parasitics; its last figures
   equal sign-off's in every mode and corner (`make correlation`)
 - revision B as a scripted ECO stage (`make revb`) on revision A's routed
-  database, within 0.22% of revision A's cells against 4%
+  database: 0.21% of revision A's cells in release 1.1, 0.22% in release
+  1.0, against 4%
 - the project's own checks on both final layouts: hold buffers,
   utilization, TopMetal2, four-state and scan shift simulations, and revision
   B's cells, macros and grid against revision A's (`make signoff`)
@@ -133,15 +143,20 @@ Closed:
   (`make unit-arrays`, with six fault runs), the gate enable check after
   placement (`make gate-enables`, in CI) and the clock-net slew check of
   revision A (`make clock-nets`, in `make signoff`)
+- release 1.1: both revisions `SIGNOFF PASS` under `--release` from one
+  clean-checkout `make signoff` of commit a387ec4, own checks passed, the
+  kit's extra DRC rules clean on both GDS, views of both built and read
+  back (record "Release 1.1 release run")
 - extra-rule DRC of release 1.0's revision B GDS, clean
 
 Open:
 
-- release 1.1 is not signed off yet (section Release 1.1, in progress): the
-  clean-checkout `make signoff` of its release commit, the kit's extra DRC
-  rules on both GDS and revision B's views remain to run
-- on release 1.1's revision A the sign-off command's `rtl` check proves the
-  final netlist equal to the RTL except one of 32,515 compare points
+- in release 1.1's release run, revision B's stage was started by hand in
+  the same checkout beside revision A's release run, to overlap an hour,
+  and `make signoff` found it up to date (record "Release 1.1 release
+  run"). A `make signoff` that runs every stage in turn has not been timed
+- on release 1.1 the sign-off command's `rtl` check proves both final
+  netlists equal to the RTL except one of 32,515 compare points
   (`u_equalizer.error_square_real[26]`), which rests on 20,000 random cycles
 - the placement model of a clock gate's enable (ideal clocks less 1.932 ns)
   is not a bound: on one sample FIFO gate the tree took 0.57 ns more than the
@@ -157,17 +172,20 @@ Open:
   coverage report's uncovered list
 - one fault that cannot be seen at the pins, bit 4 of a candidate in the
   load's peak compare, rests on an argument and has no proof
-- the sign-off command's `rtl` check proves both final netlists equal to the
-  RTL except two of 33,757 compare points, which rest on 20,000 random
-  cycles (`u_acquisition.predicted_imag[15]`, `acquire_mul_b[28]`); its
-  `equiv` check against the synthesized netlist is complete
+- on release 1.0 the sign-off command's `rtl` check proved both final
+  netlists equal to the RTL except two of 33,757 compare points, which rest
+  on 20,000 random cycles (`u_acquisition.predicted_imag[15]`,
+  `acquire_mul_b[28]`); its `equiv` check against the synthesized netlist is
+  complete in both releases
 - the sign-off command measures utilization over the core's bounding box
-  (42.3%); our own check over the L gives 53.1%
+  (41.2% in release 1.1, 42.3% in 1.0); our own check over the L gives 51.7%
+  (53.1%)
 - revision B's figures are not locked, since they await approval
-- revision B's release run leaves out the kit's extra DRC rules, as a
-  release run does over 10,000 cells. They ran afterwards on release 1.0's
-  revision B GDS in a run of their own, with no marker (record "Extra-rule
-  DRC of release 1.0's revision B", `runs/revision_b_extra_rules.rst`)
+- a release run leaves out the kit's extra DRC rules over 10,000 cells.
+  They run in runs of their own (`make drc-extra-rules`, about 2.5 hours a
+  revision): clean on both GDS of release 1.1 (record "Release 1.1 release
+  run") and of release 1.0 (records "Revision A release build" and
+  "Extra-rule DRC of release 1.0's revision B")
 
 ## Tools
 
