@@ -216,6 +216,7 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 | `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
 | `make bench` | the bench under the sign-off command |
+| `scripts/gds_stamp.py GDS` | sha256 of a GDS without the stream's date fields, to compare two builds of one layout |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
