@@ -28,15 +28,18 @@ parts ran in the Makefile's order: revision A built from synthesis to GDS
 run (05:29 to 06:20) and own checks (to 06:30), then revision B's release
 run and own checks.
 
-Revision B's stage was started by hand in the same checkout, beside
-revision A's release run, once revision A's final layout and corner timing
-existed (``make revb build/revb/timing/summary.txt``, 05:29 to 06:19), to
-overlap the hour. It ran the same rules that ``make signoff`` runs for it.
+Revision B's stage ran as a second make invocation in the same checkout,
+beside revision A's release run, once revision A's final layout and corner
+timing existed (``make revb build/revb/timing/summary.txt``, 05:29 to
+06:19), to overlap the hour. It ran the same rules that ``make signoff`` runs for it.
 ``make signoff`` found revision B's layout and timing up to date when it
 reached revision B's parts, and went from revision A's scan shift straight
 to revision B's release run. The threads were pinned as in every build:
 OpenROAD at four, detailed routing and the ECO stages at eight, each
-release run at eight.
+release run at eight. While the two overlapped, and the extra-rule DRC of
+revision B (three threads) ran on, the machine carried up to 19 threads on
+its 15 cores for about half an hour; the counts, and so the results, were
+not changed by that, as the content stamps below show.
 
 The checkout's tracked files were unchanged after the run (``git status``
 empty): the power sources file that the flow writes came out equal to the
@@ -225,9 +228,10 @@ Not run, and open
 -----------------
 
 * Revision B's stage ran beside revision A's release run in the same
-  checkout, started by hand (section What was run), not by ``make signoff``
-  itself. A ``make signoff`` that builds everything in turn takes about an
-  hour longer.
+  checkout, as a second make invocation (section What was run), not by
+  ``make signoff`` itself. A ``make signoff`` that builds every stage in
+  turn would take about 50 minutes longer by these stage times; it was not
+  timed.
 * The extra-rule DRC ran on the first build's GDS, equal to this run's by
   content stamp; it was not run again on this run's files.
 * The sign-off command's ``rtl`` check leaves one compare point of each

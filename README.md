@@ -151,8 +151,8 @@ Closed:
 
 Open:
 
-- in release 1.1's release run, revision B's stage was started by hand in
-  the same checkout beside revision A's release run, to overlap an hour,
+- in release 1.1's release run, revision B's stage ran as a second make
+  invocation in the same checkout beside revision A's release run, to overlap an hour,
   and `make signoff` found it up to date (record "Release 1.1 release
   run"). A `make signoff` that runs every stage in turn has not been timed
 - on release 1.1 the sign-off command's `rtl` check proves both final
