@@ -24,12 +24,17 @@ $(STAMPS)/%.sha: %
 -include tests/unit/pass/pass.mk
 -include tests/unit/front/front.mk
 -include tests/unit/arrays/arrays.mk
+-include tests/unit/regfile/regfile.mk
 -include tests/fourstate/fourstate.mk
 
 # MUTANT EQUIVALENCE
 -include tests/equivalence/equivalence.mk
 
-unit: unit-transform unit-pass unit-front unit-arrays fourstate
+unit: unit-transform unit-pass unit-front unit-arrays unit-regfile fourstate
+
+# COUNTER FIX
+# Patches of the metal-only change, applied to a copy in build/counter_fix.
+-include eco/counter_fix/counter_fix.mk
 
 # SCAN
 -include tests/scan/scan.mk
@@ -46,81 +51,158 @@ unit: unit-transform unit-pass unit-front unit-arrays fourstate
 # each final netlist, and revision B's cells, macros and grid against
 # revision A's. Every part runs, and any failure fails the target.
 -include scripts/own_checks.mk
+-include scripts/mask_compare.mk
 -include flow/revb.mk
+-include flow/counter_fix.mk
 
+# THREADS
+# make signoff runs up to three recipes side by side. Every recipe that runs
+# a tool on several threads first takes them from a pool of 14
+# (scripts/threads.sh), so two heavy runs and one single-thread check hold
+# at most the machine's 15 cores.
+export THREAD_CAP ?= 14
+THREADS := scripts/threads.sh
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+MAKEFLAGS += -j3
+endif
+
+# RECORD
 # A release run compares its figures with the committed runs/signoff.csv and
 # can't write it. The record is renewed only by a run of its own (make
 # signoff-record) after a change that moves the figures, and committed with
 # the run record that explains the change; make signoff never renews it.
 SIGNOFF_FLAGS ?= --release
+SIGNOFF_THREADS := 6
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
-.PHONY: signoff-record signoff-record-reva signoff-record-revb
-signoff-record: signoff-record-reva signoff-record-revb
+RECORD_RUN = $(THREADS) 8 signoff run -j 8 --record
+.PHONY: signoff-record signoff-record-reva signoff-record-revb signoff-record-counter-fix signoff-record-revb-counter-fix
+signoff-record: signoff-record-reva signoff-record-revb signoff-record-counter-fix signoff-record-revb-counter-fix
 signoff-record-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml
-	signoff run signoff/drayton_amdem.toml -j 8 --record --only $(RECORD_CHECKS) --out build/signoff/record_reva
+	$(RECORD_RUN) signoff/drayton_amdem.toml --only $(RECORD_CHECKS) --out build/signoff/record_reva
 signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml
-	signoff run signoff/drayton_amdem_revb.toml -j 8 --record --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb
+	$(RECORD_RUN) signoff/drayton_amdem_revb.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb
+signoff-record-counter-fix: build/counter_fix/final.gds build/counter_fix/final.v signoff/drayton_amdem.power.toml \
+		build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+	$(RECORD_RUN) signoff/drayton_amdem_counter_fix.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_counter_fix
+signoff-record-revb-counter-fix: build/revb_counter_fix/final.gds build/revb_counter_fix/final.v signoff/drayton_amdem.power.toml \
+		build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+	$(RECORD_RUN) signoff/drayton_amdem_revb_counter_fix.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb_counter_fix
 
-# SIGN-OFF OF BOTH REVISIONS
+# SIGN-OFF OF ALL FOUR LAYOUTS
 # Each part is a target of its own: the release run on each layout, and the
 # project's own checks (flow against sign-off, hold buffers, utilization,
-# revision A's clock-net slew at the slow corner, TopMetal2, four-state,
-# scan shift, and revision B's cells, macros and grid against revision A's).
-# A part that fails leaves a mark in build/signoff/status and the others
-# still run; make signoff fails at the end when any part has failed. No
-# recipe line holds both a sign-off run and a call of make, so a dry run
-# (make -n signoff) starts nothing. The parts run one after another in the
-# order listed, since each release run takes 8 threads, and each own check
-# can also be run alone (make checks-own-reva).
+# the clock-net slew at the slow corner, TopMetal2, four-state, scan shift,
+# revision B's cells, macros and grid against revision A's, and each fix's
+# changed masks against its base). A part that fails leaves a mark in
+# build/signoff/status and the others still run; make signoff fails at the
+# end when any part has failed. No recipe line holds both a sign-off run and
+# a call of make, so a dry run (make -n signoff) starts nothing.
+#
+# Each part names the files that it reads, so make starts it as soon as they
+# exist: revision A's release run beside revision B's stage, each fix beside
+# the other layouts' release runs, and the own checks in between, all under
+# the thread pool above. Each part can also be run alone (make
+# checks-own-reva).
 SIGNOFF_STATUS := build/signoff/status
 mark_failed = mkdir -p $(SIGNOFF_STATUS); touch $(SIGNOFF_STATUS)/$@.failed
 clear_mark = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$@.failed
 SIGNOFF_PARTS_A := signoff-release-reva checks-correlation-reva checks-own-reva checks-clock-reva checks-fourstate checks-scan-reva
 SIGNOFF_PARTS_B := signoff-release-revb checks-correlation-revb checks-compare-revb checks-own-revb checks-scan-revb
-.PHONY: signoff signoff-reva signoff-revb $(SIGNOFF_PARTS_A) $(SIGNOFF_PARTS_B)
-.NOTPARALLEL: signoff signoff-reva signoff-revb
-signoff: signoff-reva signoff-revb
+SIGNOFF_PARTS_FA := signoff-release-counter-fix checks-correlation-counter-fix checks-own-counter-fix \
+	checks-clock-counter-fix checks-scan-counter-fix checks-masks-counter-fix
+SIGNOFF_PARTS_FB := signoff-release-revb-counter-fix checks-correlation-revb-counter-fix checks-own-revb-counter-fix \
+	checks-scan-revb-counter-fix checks-masks-revb-counter-fix
+.PHONY: signoff signoff-reva signoff-revb signoff-counter-fix signoff-revb-counter-fix \
+	$(SIGNOFF_PARTS_A) $(SIGNOFF_PARTS_B) $(SIGNOFF_PARTS_FA) $(SIGNOFF_PARTS_FB)
+signoff: signoff-reva signoff-revb signoff-counter-fix signoff-revb-counter-fix
 signoff-reva: $(SIGNOFF_PARTS_A)
-	@test -z "$$(ls $(SIGNOFF_STATUS)/*reva.failed $(SIGNOFF_STATUS)/checks-fourstate.failed 2>/dev/null)" || \
-		{ echo "revision A: failed parts:"; ls $(SIGNOFF_STATUS)/*reva.failed $(SIGNOFF_STATUS)/checks-fourstate.failed 2>/dev/null; exit 1; }
+	@test -z "$$(ls $(SIGNOFF_STATUS)/*-reva.failed $(SIGNOFF_STATUS)/checks-fourstate.failed 2>/dev/null)" || \
+		{ echo "revision A: failed parts:"; ls $(SIGNOFF_STATUS)/*-reva.failed $(SIGNOFF_STATUS)/checks-fourstate.failed 2>/dev/null; exit 1; }
 signoff-revb: $(SIGNOFF_PARTS_B)
-	@test -z "$$(ls $(SIGNOFF_STATUS)/*revb.failed 2>/dev/null)" || \
-		{ echo "revision B: failed parts:"; ls $(SIGNOFF_STATUS)/*revb.failed; exit 1; }
+	@test -z "$$(ls $(SIGNOFF_STATUS)/*-revb.failed 2>/dev/null)" || \
+		{ echo "revision B: failed parts:"; ls $(SIGNOFF_STATUS)/*-revb.failed; exit 1; }
+signoff-counter-fix: $(SIGNOFF_PARTS_FA)
+	@test -z "$$(ls $(SIGNOFF_STATUS)/*[a-z]-counter-fix.failed 2>/dev/null | grep -v revb-counter-fix)" || \
+		{ echo "counter fix of revision A: failed parts:"; ls $(SIGNOFF_STATUS)/*-counter-fix.failed | grep -v revb-counter-fix; exit 1; }
+signoff-revb-counter-fix: $(SIGNOFF_PARTS_FB)
+	@test -z "$$(ls $(SIGNOFF_STATUS)/*-revb-counter-fix.failed 2>/dev/null)" || \
+		{ echo "counter fix of revision B: failed parts:"; ls $(SIGNOFF_STATUS)/*-revb-counter-fix.failed; exit 1; }
 
+# REVISION A
 signoff-release-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
 	@$(clear_mark)
-	signoff run signoff/drayton_amdem.toml -j 8 $(SIGNOFF_FLAGS) || { $(mark_failed); }
-checks-correlation-reva:
+	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+checks-correlation-reva: signoff-release-reva
 	@$(clear_mark)
 	$(MAKE) correlation || { $(mark_failed); }
-checks-own-reva:
+checks-own-reva: build/pnr/final.odb build/pnr/final.gds
 	@$(clear_mark)
 	$(MAKE) own-checks || { $(mark_failed); }
-checks-clock-reva:
+checks-clock-reva: build/pnr/final.odb build/pnr/final.spef
 	@$(clear_mark)
 	$(MAKE) clock-nets || { $(mark_failed); }
 checks-fourstate:
 	@$(clear_mark)
 	$(MAKE) fourstate || { $(mark_failed); }
-checks-scan-reva:
+checks-scan-reva: build/pnr/final.v build/pnr/scan_chains.txt
 	@$(clear_mark)
 	$(MAKE) scan-shift SCAN_NETLIST=build/pnr/final.v || { $(mark_failed); }
 
+# REVISION B
 signoff-release-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml build/revb/timing/summary.txt
 	@$(clear_mark)
-	signoff run signoff/drayton_amdem_revb.toml -j 8 $(SIGNOFF_FLAGS) || { $(mark_failed); }
-checks-correlation-revb:
+	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+checks-correlation-revb: signoff-release-revb
 	@$(clear_mark)
 	$(MAKE) revb-correlation || { $(mark_failed); }
-checks-compare-revb:
+checks-compare-revb: build/revb/final.odb build/pnr/final.odb
 	@$(clear_mark)
 	$(MAKE) revb-compare || { $(mark_failed); }
-checks-own-revb:
+checks-own-revb: build/revb/final.odb build/revb/final.gds
 	@$(clear_mark)
 	$(MAKE) own-checks FINAL_ODB=build/revb/final.odb FINAL_GDS=build/revb/final.gds OWN_CHECKS_DIR=build/own_checks_revb || { $(mark_failed); }
-checks-scan-revb:
+checks-scan-revb: build/revb/final.v build/pnr/scan_chains.txt
 	@$(clear_mark)
 	$(MAKE) scan-shift SCAN_NETLIST=build/revb/final.v SCAN_BUILD=build/scan_revb || { $(mark_failed); }
+
+# COUNTER FIX OF REVISION A
+signoff-release-counter-fix: build/counter_fix/final.gds build/counter_fix/final.v signoff/drayton_amdem.power.toml \
+		build/counter_fix/timing/summary.txt build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+	@$(clear_mark)
+	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+checks-correlation-counter-fix: signoff-release-counter-fix
+	@$(clear_mark)
+	$(MAKE) counter-fix-correlation || { $(mark_failed); }
+checks-own-counter-fix: build/counter_fix/final.odb build/counter_fix/final.gds
+	@$(clear_mark)
+	$(MAKE) own-checks FINAL_ODB=build/counter_fix/final.odb FINAL_GDS=build/counter_fix/final.gds OWN_CHECKS_DIR=build/own_checks_counter_fix || { $(mark_failed); }
+checks-clock-counter-fix: build/counter_fix/final.odb build/counter_fix/final.spef
+	@$(clear_mark)
+	$(MAKE) clock-nets PNR_DIR=build/counter_fix || { $(mark_failed); }
+checks-scan-counter-fix: build/counter_fix/final.v build/pnr/scan_chains.txt
+	@$(clear_mark)
+	$(MAKE) scan-shift SCAN_NETLIST=build/counter_fix/final.v SCAN_BUILD=build/scan_counter_fix || { $(mark_failed); }
+checks-masks-counter-fix: build/counter_fix/final.gds build/pnr/final.gds
+	@$(clear_mark)
+	$(MAKE) counter-fix-masks || { $(mark_failed); }
+
+# COUNTER FIX OF REVISION B
+signoff-release-revb-counter-fix: build/revb_counter_fix/final.gds build/revb_counter_fix/final.v signoff/drayton_amdem.power.toml \
+		build/revb_counter_fix/timing/summary.txt build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+	@$(clear_mark)
+	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+checks-correlation-revb-counter-fix: signoff-release-revb-counter-fix
+	@$(clear_mark)
+	$(MAKE) revb-counter-fix-correlation || { $(mark_failed); }
+checks-own-revb-counter-fix: build/revb_counter_fix/final.odb build/revb_counter_fix/final.gds
+	@$(clear_mark)
+	$(MAKE) own-checks FINAL_ODB=build/revb_counter_fix/final.odb FINAL_GDS=build/revb_counter_fix/final.gds OWN_CHECKS_DIR=build/own_checks_revb_counter_fix || { $(mark_failed); }
+checks-scan-revb-counter-fix: build/revb_counter_fix/final.v build/pnr/scan_chains.txt
+	@$(clear_mark)
+	$(MAKE) scan-shift SCAN_NETLIST=build/revb_counter_fix/final.v SCAN_BUILD=build/scan_revb_counter_fix || { $(mark_failed); }
+checks-masks-revb-counter-fix: build/revb_counter_fix/final.gds build/revb/final.gds
+	@$(clear_mark)
+	$(MAKE) revb-counter-fix-masks || { $(mark_failed); }
 
 bench:
 	signoff run signoff/drayton_amdem.toml --only lock,design,bench --out build/signoff/bench
@@ -130,6 +212,27 @@ early: build/pnr/4_place.odb
 
 check: build/pnr/4_place.odb
 	$(PYTHON_EXE) scripts/check_floorplan.py build/pnr/4_place.odb
+
+# Fault run: a copy of the placement in which one cluster has lost its buf_4
+# and one spare is neither fixed nor untouchable. The check must fail on
+# both.
+SPARES_FAULT_DIR ?= build/check_fault_spares
+.PHONY: check-fault-spares
+check-fault-spares: build/pnr/4_place.odb
+	mkdir -p $(SPARES_FAULT_DIR)
+	printf '%s\n' 'read_db build/pnr/4_place.odb' 'set block [ord::get_db_block]' \
+		'set tie [$$block findNet spare_001_high]' '$$tie setDoNotTouch 0' \
+		'set lost [$$block findInst spare_001_buf_4_0]' '$$lost setDoNotTouch 0' 'odb::dbInst_destroy $$lost' '$$tie setDoNotTouch 1' \
+		'set loose [$$block findInst spare_000_xor2_1_0]' '$$loose setDoNotTouch 0' '$$loose setPlacementStatus PLACED' \
+		'write_db $(SPARES_FAULT_DIR)/4_place.odb' > $(SPARES_FAULT_DIR)/fault.tcl
+	openroad -exit -no_init $(SPARES_FAULT_DIR)/fault.tcl > $(SPARES_FAULT_DIR)/fault.log 2>&1 \
+		|| { tail -5 $(SPARES_FAULT_DIR)/fault.log; exit 1; }
+	if $(PYTHON_EXE) scripts/check_floorplan.py $(SPARES_FAULT_DIR)/4_place.odb > $(SPARES_FAULT_DIR)/check.log 2>&1; then \
+		echo "spare faults not detected"; exit 1; fi
+	grep "^FAIL\|^check_floorplan" $(SPARES_FAULT_DIR)/check.log
+	grep -q "^FAIL cluster spare_001 holds 0 buf_4, planned 1$$" $(SPARES_FAULT_DIR)/check.log
+	grep -q "^FAIL spare spare_000_xor2_1_0 is PLACED, not fixed$$" $(SPARES_FAULT_DIR)/check.log
+	grep -q "^FAIL spare spare_000_xor2_1_0 is not do-not-touch$$" $(SPARES_FAULT_DIR)/check.log
 
 clean:
 	rm -rf build/*
@@ -143,6 +246,6 @@ test:
 .PHONY: drc-extra-rules drc-extra-rules-reva drc-extra-rules-revb
 drc-extra-rules: drc-extra-rules-reva drc-extra-rules-revb
 drc-extra-rules-reva: build/pnr/final.gds
-	signoff run signoff/drayton_amdem_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules
+	$(THREADS) 4 signoff run signoff/drayton_amdem_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules
 drc-extra-rules-revb: build/revb/final.gds
-	signoff run signoff/drayton_amdem_revb_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules_revb
+	$(THREADS) 4 signoff run signoff/drayton_amdem_revb_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules_revb

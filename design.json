@@ -4,6 +4,7 @@
     "rtl/amdem_sync2.sv",
     "rtl/amdem_reset_sync.sv",
     "rtl/amdem_clock_gate.sv",
+    "rtl/amdem_metal_revision.sv",
     "rtl/amdem_sram_2048x64.sv",
     "rtl/amdem_sram_512x32.sv",
     "rtl/amdem_sram_64x64.sv",

@@ -299,6 +299,113 @@ every crossing of a strap with a chip strap of the same net into
 coarser chip grid feeds fewer points, so the chip must keep at least this
 density or repeat the analysis with its own grid.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers hold spare cells, so that a functional fix
+after the base masks changes metal only. The spares are grouped in clusters
+of two rows. Each cluster holds the cells below (59 um wide, 223 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity of a rewired term
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - gating a term
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - and-or terms
+   * - ``sg13g2_a21o_2``, ``sg13g2_mux2_2``
+     - 1 each
+     - a term added into a register's next state, a selection
+   * - ``sg13g2_xor2_1``
+     - 1
+     - counters and parity
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long net
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a new register
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - the cluster's ties, 15 inputs each
+
+A spare cannot be resized, and revision B holds every net to 0.8 ns. The
+and-or cell, the multiplexer and the buffer are therefore the two- and
+four-drive sizes: an ``a21o_1`` into a 400 um net rises in about 0.8 ns at
+the slow corner. The spare register is an ``sg13g2_sdfrbp_1`` and not a
+``sdfrbpq``, because the stitching stage takes every ``sdfrbpq`` into the
+scan chains. Its D, scan input, scan enable and clock pin are tied low and its
+reset is tied inactive, so the tree gains no sink and the chains pass it by.
+The scan shift simulation has a model of it. A fix that needs a register
+connects it to a leaf buffer with fewer than eight sinks and checks the
+0.72 ns clock-pin limit again.
+
+Clusters stand on a lattice of 200 um over the rows of the L, and of 100 um
+over the control units (register file, APB slave, scheduler, ingest control,
+LLR output), where late fixes are most likely. A point of the rows is then at
+most 141 um from a lattice point, and a control unit's cell at most 71 um, so
+a fix's gates lie within about 100 um of the logic they join. The control
+areas cover where those units' cells stood in the release 1.1 layout and in a
+placement with spares, grown by about 50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - x (um)
+     - y (um)
+   * - register file and APB slave
+     - 10 to 700
+     - 840 to 1,445
+   * - scheduler
+     - 700 to 1,680
+     - 480 to 1,270
+   * - ingest
+     - 1,480 to 2,480
+     - 130 to 540
+   * - LLR output
+     - 2,420 to 2,990
+     - 2,110 to 2,450
+
+The lattice starts at (60, 61) um. ``spares.tcl`` places the clusters after
+the macros and the grid and before global placement. Each lattice point takes
+the nearest free two-row place within half a pitch, clear of macros,
+keep-outs and other clusters, and is dropped where there is none. The cells
+are fixed and marked untouchable, so that no repair, hold or tree step uses,
+sizes, moves or removes them, and their outputs are left open. An ECO script
+clears a spare's mark before it connects it.
+
+This gives 262 clusters (101 of 363 lattice points dropped on macros and
+keep-outs), 3,930 cells and 58,471 um2, 4.6% of the placed cell area. The
+plan's estimate was about 150 clusters and 33,000 um2. The difference is the
+control areas, which cover both placements, and every 200 um tile that is at
+least half rows has a cluster of its own. Utilization at placement is 50.8%
+with the spares. Synthesis is unchanged, and spares are counted apart from
+the logic: revision B's 4% bound, its stage's own 4% stop,
+``scripts/revb_compare.py``, the hold-buffer share and the cell counts leave
+them out and give them separately.
+
+The 16 tie cells of the metal revision field (interface page) are placed by
+the same script as one fixed block of two rows in the register file's area,
+each bit's high cell beside its low cell, so that a metal fix moves a bit's
+net by a few microns.
+
+``make check`` holds the placed database to this section: the mix of every
+cluster, a cluster in every 200 um tile that is at least half rows, every
+control-unit cell within 100 um of a cluster's centre, every spare fixed and
+untouchable, its inputs only on its own cluster's tie nets, no load on its
+outputs and no supply pin open. ``make check-fault-spares`` shows the check
+failing on a copy with one cluster's buffer removed and one spare neither
+fixed nor untouchable.
+
 Flow
 ----
 
@@ -329,6 +436,9 @@ runs on to the layout.
    * - ``3_pdn.odb``
      - ``pdn.tcl``
      - power grid, checked for connectivity
+   * - ``3_1_spares.odb``
+     - ``spares.tcl``
+     - spare clusters and the revision field's tie pairs, fixed and untouchable
    * - ``4_place.odb``, ``4_place.sdc``
      - ``place.tcl``
      - tie cells, capture registers at the macro pins, timing-driven global placement at both corners, electrical repair, legal placement
@@ -375,5 +485,5 @@ the banks moved and these constraints, took 409 hold buffers (0.53% of the
 cell area) against 769 before. The two changes were not run apart.
 ``scripts/check_floorplan.py`` holds the placed database to this page:
 outline, macro places, orientations and spacing, keep-outs, pin edges and
-layers, utilization, and signal layers up to Metal5 with nothing on
-TopMetal2.
+layers, utilization, the spare cells, and signal layers up to Metal5 with
+nothing on TopMetal2.

@@ -199,8 +199,9 @@ not listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x414D_0118
-     - design identifier, ``CHANNELS`` in bits 7:0
+     - 0x414D_0118 or 0x414D_0218
+     - design identifier, ``CHANNELS`` in bits 7:0, the metal revision in
+       bits 15:8 (1 in the base layers, 2 with the counter fix)
    * - 0x008
      - ``ITERATIONS``
      - RW
@@ -277,8 +278,8 @@ not listed read 0 and ignore writes.
      - 0
      - 15:0, cycles of the last channel-symbol from dispatch to its last beat
 
-RC counters saturate at 0xFFFF and are cleared by a write of any value.
-Any other address ends its access with ``apb_pslverr`` and reads 0.
+RC counters are described under Event counters below. Any other address
+ends its access with ``apb_pslverr`` and reads 0.
 
 When a register is written while it is in use:
 
@@ -292,8 +293,38 @@ When a register is written while it is in use:
 * ``BLANK_MULT`` is read for every sample. A write takes effect at a sample
   that reaches the blanker after the write has ended (``apb_pready``).
 * ``DEADLINE`` is read at every dispatch.
-* A counter write in the cycle of an event clears the counter, and the event
-  is lost.
+
+Event counters
+~~~~~~~~~~~~~~
+
+Each RC counter adds one for every ``clk`` cycle in which its event occurs,
+up to 0xFFFF, where it stays. An access acts on a counter in the one ``clk``
+cycle in which the core takes the request, and a read returns the count
+from before that cycle. What the access leaves in the counter depends on
+the metal revision in bits 15:8 of ``ID``. The base layers read 1, and the
+counter fix, a metal-only change, reads 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - revision 1
+     - revision 2
+   * - read
+     - returns the count, the counter goes on counting
+     - returns the count, the counter is loaded with the event of the
+       access cycle (0 or 1)
+   * - write of any value
+     - the counter is cleared to 0, and an event in the access cycle is lost
+     - the counter is loaded with the event of the access cycle (0 or 1)
+   * - read that ``presetn`` cuts short after the core has taken it
+     - no effect
+     - the count is not returned, and the counter is loaded with the event
+       of the access cycle (0 or 1)
+
+The load takes place at 0xFFFF as well. With revision 1 a host that reads a
+counter and then clears it by a write loses every event between the two
+access cycles. With revision 2 a host that only reads loses no event.
 
 APB accesses
 ------------
@@ -341,7 +372,10 @@ the core after the release.
 
 While ``presetn`` is asserted the core keeps running, and a request already
 in flight either completes with its own address and data or does not happen.
-No access to any other address or with other data can result. The length of
+No access to any other address or with other data can result. A request
+that the core has taken has its full effect there, even when ``presetn``
+ends its transfer without a response, so a counter read cut short this way
+still acts on the counter as given under Event counters. The length of
 ``presetn`` covers the core's synchronizer and its acknowledge (about three
 ``clk`` periods).
 

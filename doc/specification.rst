@@ -384,8 +384,50 @@ revision A's signed-off routed database, and its figures are not locked.
      -
      - at most 4% of revision A's
 
-The 4% counts revision A's final standard cells with fill, taps and
-antenna diodes left out, and takes (added + resized + moved) / that count.
+The 4% counts revision A's final standard cells with fill, taps, antenna
+diodes and spare cells left out, and takes (added + resized + moved) / that
+count. No spare may be added, moved, resized or used.
 RTL, synthesized netlist, macros, pins and their order, outline, grid and
 clock tree stay as in revision A. Revision B's constraints are revision A's
 with ``set_clock_uncertainty -hold 0.06`` and ``set_max_transition 0.8``.
+
+Spare cells and the counter fix
+-------------------------------
+
+From release 1.2 revision A's base layers hold 262 clusters of spare cells
+(floorplan page) and a metal revision field in bits 15:8 of ``ID``, built
+from tie-cell pairs (``amdem_metal_revision``). The base layers read 1, so
+``ID`` stays 0x414D_0118. Both revisions are then changed by one metal-only
+ECO, the counter fix, in which a read of an event counter clears it in the
+same cycle and the clearing cycle's event is kept (interface page, Event
+counters). The fix reads revision 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - base
+     - sign-off configuration
+     - build folder
+   * - revision A
+     - RTL
+     - ``drayton_amdem``
+     - ``build/pnr``
+   * - revision B
+     - revision A, timing ECO
+     - ``drayton_amdem_revb``
+     - ``build/revb``
+   * - counter fix of revision A
+     - revision A, metal only
+     - ``drayton_amdem_counter_fix``
+     - ``build/counter_fix``
+   * - counter fix of revision B
+     - revision B, metal only
+     - ``drayton_amdem_revb_counter_fix``
+     - ``build/revb_counter_fix``
+
+Each fix keeps its base revision's limits, and its base's cells, places,
+fill, pins, pin order, outline and clock tree. It adds, removes, moves and
+resizes no cell, and changes no layer below Metal1. The RTL, model and bench
+of the fix are patches in ``eco/counter_fix`` that make applies to a copy,
+so the base's RTL and locked bench stay as they are.

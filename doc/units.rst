@@ -49,6 +49,8 @@ Module list
      - APB3 in ``pclk``, holding registers, request and acknowledge
    * - ``amdem_regfile``
      - core side of the handshake, registers and counters
+   * - ``amdem_metal_revision``
+     - the metal revision field of ``ID``, eight pairs of tie cells with each bit's net on one cell of its pair
    * - ``amdem_sram_*``
      - macro wrappers (read data in the third cycle after ``read_en``)
    * - ``amdem_clock_gate``, ``amdem_sync2``, ``amdem_reset_sync``

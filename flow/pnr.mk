@@ -9,17 +9,18 @@ FLOW_SDC ?= constraints/flow.sdc
 PNR_SCRIPTS := flow/scripts
 PNR_COMMON := $(PNR_SCRIPTS)/setup.tcl
 PNR_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
-	openroad -exit -no_init -threads 4
+	$(THREADS) 4 openroad -exit -no_init -threads 4
 FLOW_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(FLOW_SDC) \
-	openroad -exit -no_init -threads 4
+	$(THREADS) 4 openroad -exit -no_init -threads 4
 
-.PHONY: floorplan macros scan pins pdn place stitch layout_png
+.PHONY: floorplan macros scan pins pdn spares place stitch layout_png
 
 floorplan: $(PNR_DIR)/1_1_floorplan.odb
 macros: $(PNR_DIR)/1_2_macros.odb
 scan: $(PNR_DIR)/2_1_scan.odb
 pins: $(PNR_DIR)/2_2_pins.odb
 pdn: $(PNR_DIR)/3_pdn.odb
+spares: $(PNR_DIR)/3_1_spares.odb
 place: $(PNR_DIR)/4_place.odb
 stitch: $(PNR_DIR)/5_stitch.odb
 layout_png: $(PNR_DIR)/4_place.png
@@ -40,7 +41,11 @@ $(PNR_DIR)/2_2_pins.odb: $(PNR_DIR)/2_1_scan.odb $(call stamp,$(PNR_SCRIPTS)/pin
 $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_2_pins.odb $(call stamp,$(PNR_SCRIPTS)/pdn.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/pdn.tcl 2>&1 | tee $(PNR_DIR)/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON))
+# Spare clusters, fixed before global placement.
+$(PNR_DIR)/3_1_spares.odb: $(PNR_DIR)/3_pdn.odb $(call stamp,$(PNR_SCRIPTS)/spares.tcl $(PNR_COMMON))
+	$(PNR_RUN) $(PNR_SCRIPTS)/spares.tcl 2>&1 | tee $(PNR_DIR)/3_1_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_1_spares.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON))
 	$(PNR_RUN) $(PNR_SCRIPTS)/place.tcl 2>&1 | tee $(PNR_DIR)/4_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # The netlist for simulation and the chain tables come from the same run.
@@ -114,7 +119,7 @@ $(PNR_DIR)/6_cts_clock.rpt: $(PNR_DIR)/6_cts.odb $(call stamp,$(PNR_SDC) $(PNR_S
 # Global route, repair on its estimate, antenna diodes and filler cells, then
 # detailed routing with eight threads. Runs repeat exactly at a fixed count.
 ROUTE_RUN = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(FLOW_SDC) \
-	openroad -exit -no_init -threads 8
+	$(THREADS) 8 openroad -exit -no_init -threads 8
 
 .PHONY: grt route final gds
 
@@ -175,7 +180,7 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sp
 corner-timing: $(PNR_DIR)/timing/summary.txt
 $(PNR_DIR)/timing/summary.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
 		$(call stamp,flow/scripts/corner_timing.tcl scripts/corner_timing.sh constraints/func.sdc constraints/scan_ports.sdc constraints/shift.sdc)
-	scripts/corner_timing.sh $(PNR_DIR)/timing $(PNR_DIR)/final.odb $(PNR_DIR)/final \
+	$(THREADS) 6 scripts/corner_timing.sh $(PNR_DIR)/timing $(PNR_DIR)/final.odb $(PNR_DIR)/final \
 		"constraints/func.sdc constraints/scan_ports.sdc" constraints/shift.sdc
 
 correlation: $(PNR_DIR)/timing/summary.txt

@@ -5,7 +5,7 @@
 REVB_DIR ?= build/revb
 REVB_SDC := constraints/revb/flow.sdc
 REVB_RUN = PNR_DIR=$(REVB_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(REVB_SDC) \
-	openroad -exit -no_init -threads 8
+	$(THREADS) 8 openroad -exit -no_init -threads 8
 
 .PHONY: revb revb-compare revb-correlation
 
@@ -20,7 +20,7 @@ $(REVB_DIR)/1_eco.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(REVB_DIR)/pl
 		2>&1 | tee $(REVB_DIR)/1_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(REVB_DIR)/1_eco.spef: $(REVB_DIR)/1_eco.odb $(call stamp,$(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON))
-	EXTRACT_STAGE=1_eco PNR_DIR=$(REVB_DIR) openroad -exit -no_init -threads 4 $(PNR_SCRIPTS)/extract.tcl \
+	EXTRACT_STAGE=1_eco PNR_DIR=$(REVB_DIR) $(THREADS) 4 openroad -exit -no_init -threads 4 $(PNR_SCRIPTS)/extract.tcl \
 		> $(REVB_DIR)/1_extract.log 2>&1 || { tail -5 $(REVB_DIR)/1_extract.log; exit 1; }
 
 $(REVB_DIR)/2_eco.odb: $(REVB_DIR)/1_eco.odb $(REVB_DIR)/1_eco.spef \
@@ -30,13 +30,13 @@ $(REVB_DIR)/2_eco.odb: $(REVB_DIR)/1_eco.odb $(REVB_DIR)/1_eco.spef \
 
 $(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v $(REVB_DIR)/final.spef &: $(REVB_DIR)/2_eco.odb \
 		$(call stamp,$(REVB_SDC) $(PNR_SCRIPTS)/revb_final.tcl $(PNR_COMMON))
-	PNR_DIR=$(REVB_DIR) PNR_SDC=$(REVB_SDC) openroad -exit -no_init -threads 4 $(PNR_SCRIPTS)/revb_final.tcl \
+	PNR_DIR=$(REVB_DIR) PNR_SDC=$(REVB_SDC) $(THREADS) 4 openroad -exit -no_init -threads 4 $(PNR_SCRIPTS)/revb_final.tcl \
 		2>&1 | tee $(REVB_DIR)/3_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # FLOW'S LAST FIGURES
 $(REVB_DIR)/timing/summary.txt: $(REVB_DIR)/final.odb $(REVB_DIR)/final.spef \
 		$(call stamp,flow/scripts/corner_timing.tcl scripts/corner_timing.sh constraints/revb/func.sdc constraints/revb/shift.sdc constraints/func.sdc constraints/scan_ports.sdc constraints/shift.sdc)
-	scripts/corner_timing.sh $(REVB_DIR)/timing $(REVB_DIR)/final.odb $(REVB_DIR)/final \
+	$(THREADS) 6 scripts/corner_timing.sh $(REVB_DIR)/timing $(REVB_DIR)/final.odb $(REVB_DIR)/final \
 		"constraints/revb/func.sdc constraints/scan_ports.sdc" constraints/revb/shift.sdc
 
 revb-correlation: $(REVB_DIR)/timing/summary.txt
@@ -48,7 +48,7 @@ revb-correlation: $(REVB_DIR)/timing/summary.txt
 # mode and corner, and where they lie.
 $(REVB_DIR)/plan/summary.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
 		$(call stamp,flow/scripts/corner_timing.tcl scripts/corner_timing.sh scripts/revb_plan.py constraints/revb/func.sdc constraints/revb/shift.sdc constraints/func.sdc constraints/scan_ports.sdc constraints/shift.sdc)
-	scripts/corner_timing.sh $(REVB_DIR)/plan $(PNR_DIR)/final.odb $(PNR_DIR)/final \
+	$(THREADS) 6 scripts/corner_timing.sh $(REVB_DIR)/plan $(PNR_DIR)/final.odb $(PNR_DIR)/final \
 		"constraints/revb/func.sdc constraints/scan_ports.sdc" constraints/revb/shift.sdc
 	python3 scripts/revb_plan.py $(REVB_DIR)/plan --rst $(REVB_DIR)/plan/plan.rst
 

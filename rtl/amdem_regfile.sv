@@ -40,7 +40,15 @@ module amdem_regfile #(
   localparam logic [9:0] ADDRESS_SYMBOL_CYCLES = 10'h018;
 
   localparam int COUNTERS = 8;
-  localparam logic [31:0] IDENTIFIER = {24'h414D01, 8'(CHANNELS)};
+
+  // IDENTIFIER
+  // Bits 15:8 are the metal revision, 1 in the base layers.
+  logic [7:0]  metal_revision;
+  logic [31:0] identifier;
+
+  amdem_metal_revision u_metal_revision (.revision(metal_revision));
+
+  assign identifier = {16'h414D, metal_revision, 8'(CHANNELS)};
 
   // REQUEST SYNCHRONIZER
   logic request_sync;
@@ -141,7 +149,7 @@ module amdem_regfile #(
   always_comb begin
     read_value = 32'd0;
     case (hold_address)
-      ADDRESS_ID: read_value = IDENTIFIER;
+      ADDRESS_ID: read_value = identifier;
       ADDRESS_ITERATIONS: read_value[2:0] = iterations;
       ADDRESS_BLANK_MULT: read_value[7:0] = blank_mult;
       ADDRESS_Z_SHIFT: read_value[4:0] = z_shift;

@@ -69,16 +69,22 @@ def read_netlist(path):
                 if match:
                     master = match.group(1).lstrip("\\")
                     current["children"].append((master, match.group(2).lstrip("\\")))
+    # Spares (spare_*) are counted apart from the unit's cells.
     for module in modules.values():
-        for master, _ in module["children"]:
-            if master not in modules:
+        module["spares"] = 0
+        for master, name in module["children"]:
+            if master in modules:
+                continue
+            if name.startswith("spare_"):
+                module["spares"] += 1
+            else:
                 module["cells"][master] = module["cells"].get(master, 0) + 1
         module["children"] = [child for child in module["children"] if child[0] in modules]
     return modules
 
 
 def own_counts(module, areas):
-    counts = {"flops": 0, "logic": 0, "buffers": 0, "ties": 0, "macros": 0, "area": 0.0}
+    counts = {"flops": 0, "logic": 0, "buffers": 0, "ties": 0, "macros": 0, "spares": module["spares"], "area": 0.0}
     for master, number in module["cells"].items():
         if master.startswith("RM_IHPSG13_"):
             counts["macros"] += number
@@ -142,9 +148,9 @@ def main():
                                                      total["flops"], total["logic"], cells, total["area"],
                                                      own["flops"] + own["logic"], total["buffers"]))
     total = top["total"]
-    print("total without buffers and ties %d (flops %d, logic %d), buffers %d, ties %d, macros %d"
+    print("total without buffers, ties and spares %d (flops %d, logic %d), buffers %d, ties %d, macros %d, spares %d"
           % (total["flops"] + total["logic"], total["flops"], total["logic"], total["buffers"],
-             total["ties"], total["macros"]))
+             total["ties"], total["macros"], total["spares"]))
 
 
 if __name__ == "__main__":

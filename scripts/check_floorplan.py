@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import glob
+import math
 import os
 import re
 import subprocess
@@ -48,6 +49,15 @@ SIDES = [
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
+SPARE_MIX = {
+    "inv_2": 2, "nand2_2": 2, "nor2_2": 2, "a21oi_1": 1, "o21ai_1": 1, "a21o_2": 1,
+    "mux2_2": 1, "xor2_1": 1, "buf_4": 1, "sdfrbp_1": 1, "tiehi": 1, "tielo": 1,
+}
+SPARE_ORIGIN = (60, 61)                             # lattice origin of the spare clusters
+SPARE_PITCH = 200.0                                 # over the standard-cell rows
+SPARE_ROW_SHARE = 0.5                               # of a tile, for the tile to need a cluster
+CONTROL_REACH = 100.0                               # from a control-unit cell to a cluster centre
+CONTROL_UNITS = ["u_regfile.", "u_apb_slave.", "u_scheduler.", "u_ingest.", "u_engine.u_pass.u_llr_out."]
 
 failures = {}
 
@@ -219,6 +229,129 @@ if not settings:
 for path, top in settings:
     if top not in SIGNAL_LAYERS:
         fail("%s routes signals up to %s" % (path, top))
+
+# SPARES
+# Clusters by name (spare_NNN_<kind>_<k>), each with its two tie nets.
+spare_name = re.compile(r"spare_(\d+)_(\w+)_(\d+)")
+clusters = {}
+for inst in cells:
+    if not inst.getName().startswith("spare_"):
+        continue
+    match = spare_name.fullmatch(inst.getName())
+    if not match or match.group(2) not in SPARE_MIX or inst.getMaster().getName() != "sg13g2_" + match.group(2):
+        fail("spare %s of %s is not in the cluster mix" % (inst.getName(), inst.getMaster().getName()), "spare mix")
+        continue
+    clusters.setdefault("spare_" + match.group(1), []).append((match.group(2), inst))
+spare_count = sum(len(members) for members in clusters.values())
+spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                 for members in clusters.values() for _, inst in members) / micron ** 2
+print("spares %d clusters, %d cells, %.0f um2 (%.1f%% of the cell area)"
+      % (len(clusters), spare_count, spare_area, 100 * spare_area / cell_area if cell_area else 0))
+if not clusters:
+    fail("no spare clusters")
+
+centres = []
+for cluster, members in sorted(clusters.items()):
+    for kind, number in SPARE_MIX.items():
+        found_kind = sum(1 for member, _ in members if member == kind)
+        if found_kind != number:
+            fail("cluster %s holds %d %s, planned %d" % (cluster, found_kind, kind, number), "spare mix")
+    boxes = [box_um(inst.getBBox()) for _, inst in members]
+    centres.append((cluster, (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                    (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2))
+
+    # Fixed and untouchable, inputs on the cluster's own tie nets, outputs open
+    ties = {"high": block.findNet(cluster + "_high"), "low": block.findNet(cluster + "_low")}
+    for side, net in ties.items():
+        if net is None:
+            fail("cluster %s has no tie net %s_%s" % (cluster, cluster, side), "spare ties")
+        elif not net.isDoNotTouch():
+            fail("tie net %s is not do-not-touch" % net.getName(), "spare ties")
+    own_nets = {net.getName() for net in ties.values() if net is not None}
+    own_insts = {inst.getName() for _, inst in members}
+    for net in ties.values():
+        if net is None:
+            continue
+        strangers = [iterm.getInst().getName() + "/" + iterm.getMTerm().getName()
+                     for iterm in net.getITerms() if iterm.getInst().getName() not in own_insts]
+        if strangers or list(net.getBTerms()):
+            fail("tie net %s reaches %s" % (net.getName(), ", ".join(strangers) or "a port"), "spare ties")
+        if net.getSigType() == "CLOCK":
+            fail("tie net %s is a clock net" % net.getName(), "spare ties")
+    for kind, inst in members:
+        if inst.getPlacementStatus() not in ("LOCKED", "FIRM"):
+            fail("spare %s is %s, not fixed" % (inst.getName(), inst.getPlacementStatus()), "spare status")
+        if not inst.isDoNotTouch():
+            fail("spare %s is not do-not-touch" % inst.getName(), "spare status")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                if net is None:
+                    fail("spare supply pin %s/%s is open" % (inst.getName(), iterm.getMTerm().getName()), "spare supply")
+                continue
+            pin = inst.getName() + "/" + iterm.getMTerm().getName()
+            if iterm.isInputSignal():
+                if net is None or net.getName() not in own_nets:
+                    fail("spare input %s on %s, not on its tie nets" % (pin, net.getName() if net else "nothing"), "spare pins")
+            elif kind in ("tiehi", "tielo"):
+                expected = cluster + ("_high" if kind == "tiehi" else "_low")
+                if net is None or net.getName() != expected:
+                    fail("tie %s drives %s, not %s" % (pin, net.getName() if net else "nothing", expected), "spare pins")
+            elif net is not None and (len(list(net.getITerms())) > 1 or list(net.getBTerms())):
+                fail("spare output %s drives net %s" % (pin, net.getName()), "spare pins")
+
+# Pitch over the rows. Each tile is centred on a point of the lattice, and
+# only rows outside macros and placement blockages count as its area.
+rows = [box_um(row.getBBox()) for row in block.getRows()]
+obstacles = [box_um(inst.getBBox()) for inst in macros] + [box_um(blockage.getBBox()) for blockage in block.getBlockages()]
+core_box = box_um(block.getCoreArea())
+half = SPARE_PITCH / 2
+tiles = 0
+empty_tiles = 0
+y = SPARE_ORIGIN[1]
+while y <= core_box[3]:
+    x = SPARE_ORIGIN[0]
+    while x <= core_box[2]:
+        tile = (x - half, y - half, x + half, y + half)
+        row_area = 0.0
+        for row in rows:
+            height = min(row[3], tile[3]) - max(row[1], tile[1])
+            if height <= 0:
+                continue
+            pieces = [(max(row[0], tile[0]), min(row[2], tile[2]))]
+            for box in obstacles:
+                if box[1] < row[3] and box[3] > row[1]:
+                    pieces = [piece for start, end in pieces
+                              for piece in ((start, min(end, box[0])), (max(start, box[2]), end))]
+            row_area += height * sum(end - start for start, end in pieces if end > start)
+        if row_area >= SPARE_ROW_SHARE * SPARE_PITCH ** 2:
+            tiles += 1
+            if not any(tile[0] <= cx <= tile[2] and tile[1] <= cy <= tile[3] for _, cx, cy in centres):
+                empty_tiles += 1
+                fail("tile at (%g, %g), %.0f%% rows, holds no spare cluster" % (x, y, 100 * row_area / SPARE_PITCH ** 2), "spare pitch")
+        x += SPARE_PITCH
+    y += SPARE_PITCH
+print("spare tiles of %g um at least %.0f%% rows: %d, without a cluster: %d"
+      % (SPARE_PITCH, 100 * SPARE_ROW_SHARE, tiles, empty_tiles))
+
+# Reach over the control units, from each cell's centre
+for unit in CONTROL_UNITS:
+    farthest = 0.0
+    unit_cells = 0
+    for inst in cells:
+        if not inst.getName().startswith(unit):
+            continue
+        unit_cells += 1
+        box = box_um(inst.getBBox())
+        cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min((math.hypot(cx - sx, cy - sy) for _, sx, sy in centres), default=float("inf"))
+        farthest = max(farthest, distance)
+        if distance > CONTROL_REACH:
+            fail("control cell %s is %.0f um from the nearest spare cluster" % (inst.getName(), distance), "reach of " + unit[:-1])
+    print("spares near %s: %d cells, farthest %.0f um from a cluster centre (limit %g um)"
+          % (unit[:-1], unit_cells, farthest, CONTROL_REACH))
+    if unit_cells == 0:
+        fail("control unit %s has no cells" % unit[:-1])
 
 if failures:
     for kind, messages in failures.items():

@@ -27,6 +27,7 @@ HOLD_AREA_LIMIT = 8.0                               # percent of standard-cell a
 HOLD_PREFIX = "hold"                                # repair_timing -hold names its buffers so
 FILL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_filler")
 FILL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
+SPARE_PREFIX = "spare_"                             # spare cells, counted apart
 
 
 def stop(message):
@@ -52,9 +53,12 @@ def area_um2(master):
 
 
 # CELL AREA
-# Fill, decap and tap cells carry no logic, and macros are counted apart.
+# Fill, decap and tap cells carry no logic, and macros and spares are counted
+# apart.
 cell_count = 0
 cell_area = 0.0
+spare_count = 0
+spare_area = 0.0
 hold_count = 0
 hold_area = 0.0
 hold_masters = {}
@@ -63,6 +67,10 @@ for inst in block.getInsts():
     if master.isBlock():
         continue
     if master.getName().startswith(FILL_PREFIXES) or master.getType() in FILL_TYPES:
+        continue
+    if inst.getName().startswith(SPARE_PREFIX):
+        spare_count += 1
+        spare_area += area_um2(master)
         continue
     cell_count += 1
     cell_area += area_um2(master)
@@ -79,6 +87,7 @@ for name in sorted(hold_masters):
     print("hold buffers of %s: %d" % (name, hold_masters[name]))
 print("hold buffers %d, %.0f um2 of %.0f um2 in %d standard cells, %.2f%% (limit %.0f%%)"
       % (hold_count, hold_area, cell_area, cell_count, share, HOLD_AREA_LIMIT))
+print("spares %d, %.0f um2, not counted" % (spare_count, spare_area))
 if share >= HOLD_AREA_LIMIT:
     print("FAIL hold buffers take %.2f%% of the standard-cell area" % share)
     print("check_hold_buffers: 1 violation")

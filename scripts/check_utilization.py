@@ -28,6 +28,7 @@ UTILIZATION_TARGET = 52.0
 UTILIZATION_BAND = 6.0
 FILL_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_filler")
 FILL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
+SPARE_PREFIX = "spare_"
 
 
 def stop(message):
@@ -117,9 +118,12 @@ die_area = polygon_area(die) / micron ** 2
 core_area = polygon_area(core) / micron ** 2
 
 # CELLS AND MACROS
-# Fill, decap and tap cells add no area to the design.
+# Fill, decap and tap cells add no area to the design. Spares are counted
+# apart from the standard cells, and their area is used.
 cell_count = 0
 cell_area = 0.0
+spare_count = 0
+spare_area = 0.0
 macro_count = 0
 macro_area = 0.0
 for inst in block.getInsts():
@@ -128,6 +132,9 @@ for inst in block.getInsts():
     if master.isBlock():
         macro_count += 1
         macro_area += area
+    elif inst.getName().startswith(SPARE_PREFIX):
+        spare_count += 1
+        spare_area += area
     elif not master.getName().startswith(FILL_PREFIXES) and master.getType() not in FILL_TYPES:
         cell_count += 1
         cell_area += area
@@ -135,10 +142,11 @@ if cell_count == 0:
     stop("%s holds no standard cells" % sys.argv[1])
 
 # REPORT
-utilization = 100 * (cell_area + macro_area) / core_area
+utilization = 100 * (cell_area + spare_area + macro_area) / core_area
 print("die %s um, %.0f um2" % ([(x / micron, y / micron) for x, y in die], die_area))
 print("core %s um, %.0f um2 in %d rows" % ([(x / micron, y / micron) for x, y in core], core_area, len(rows)))
-print("standard cells %d, %.0f um2, macros %d, %.0f um2" % (cell_count, cell_area, macro_count, macro_area))
+print("standard cells %d, %.0f um2, spares %d, %.0f um2, macros %d, %.0f um2"
+      % (cell_count, cell_area, spare_count, spare_area, macro_count, macro_area))
 print("utilization %.1f%% (target %.0f%%, band %.0f to %.0f%%)" % (
     utilization, UTILIZATION_TARGET, UTILIZATION_TARGET - UTILIZATION_BAND, UTILIZATION_TARGET + UTILIZATION_BAND))
 if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_BAND:

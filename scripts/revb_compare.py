@@ -3,11 +3,12 @@
     openroad -python -exit scripts/revb_compare.py A.odb B.odb OUT.rst [--counts-only]
 
 Counts the standard cells that revision B added, resized, moved or removed,
-against revision A's standard cells without fill, taps and antenna diodes,
-and holds every macro's master, place and orientation and every shape of
-the supply grid (wires and vias of VDD and VSS) equal to revision A's.
-Exit 1 on a macro or grid difference or more than 4% of cells changed,
-exit 2 if a database can't be read.
+against revision A's standard cells without fill, taps, antenna diodes and
+spares, and holds every macro's master, place and orientation, every spare's
+master, place, orientation and connections, and every shape of the supply
+grid (wires and vias of VDD and VSS) equal to revision A's. Exit 1 on a
+macro, spare or grid difference or more than 4% of cells changed, exit 2 if
+a database can't be read.
 """
 import os
 import sys
@@ -15,6 +16,7 @@ import sys
 import odb
 
 LEFT_OUT = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp", "sg13g2_tap")
+SPARE_PREFIX = "spare_"
 SHARE = 0.04
 
 
@@ -30,15 +32,19 @@ def load(path):
 
 
 def cells(block):
-    found, macros = {}, {}
+    found, macros, spares = {}, {}, {}
     for inst in block.getInsts():
         master = inst.getMaster()
         place = (*inst.getLocation(), inst.getOrient())
         if master.isBlock():
             macros[inst.getName()] = (master.getName(), *place)
+        elif inst.getName().startswith(SPARE_PREFIX):
+            pins = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName() if iterm.getNet() else "")
+                                for iterm in inst.getITerms()))
+            spares[inst.getName()] = (master.getName(), *place, pins)
         elif not master.getName().startswith(LEFT_OUT):
             found[inst.getName()] = (master.getName(), *place)
-    return found, macros
+    return found, macros, spares
 
 
 def grid(block):
@@ -61,8 +67,8 @@ def main(argv):
         print(__doc__)
         return 2
     block_a, block_b = load(argv[1]), load(argv[2])
-    cells_a, macros_a = cells(block_a)
-    cells_b, macros_b = cells(block_b)
+    cells_a, macros_a, spares_a = cells(block_a)
+    cells_b, macros_b, spares_b = cells(block_b)
     added = sorted(set(cells_b) - set(cells_a))
     removed = sorted(set(cells_a) - set(cells_b))
     common = set(cells_a) & set(cells_b)
@@ -75,6 +81,10 @@ def main(argv):
     for name in sorted(set(macros_a) | set(macros_b)):
         if macros_a.get(name) != macros_b.get(name):
             macro_faults.append(f"{name}: {macros_a.get(name)} -> {macros_b.get(name)}")
+    spare_faults = []
+    for name in sorted(set(spares_a) | set(spares_b)):
+        if spares_a.get(name) != spares_b.get(name):
+            spare_faults.append(f"spare {name}: {spares_a.get(name)} -> {spares_b.get(name)}")
     grid_a, grid_b = grid(block_a), grid(block_b)
     grid_faults = [f"only in A: {shape}" for shape in sorted(grid_a - grid_b)[:20]] + \
                   [f"only in B: {shape}" for shape in sorted(grid_b - grid_a)[:20]]
@@ -88,12 +98,14 @@ def main(argv):
         "",
         "   * - count",
         "     - cells",
-        f"   * - revision A's standard cells (fill, taps, antenna diodes left out)\n     - {len(cells_a):,}",
+        f"   * - revision A's standard cells (fill, taps, antenna diodes, spares left out)\n     - {len(cells_a):,}",
         f"   * - added\n     - {len(added):,}",
         f"   * - resized\n     - {len(resized):,}",
         f"   * - moved (same cell, new place or orientation)\n     - {len(moved):,}",
         f"   * - removed\n     - {len(removed):,}",
         f"   * - (added + resized + moved) / revision A's\n     - {share:.2%} (limit {SHARE:.0%})",
+        f"   * - spares in revision A, in revision B\n     - {len(spares_a):,}, {len(spares_b):,}",
+        f"   * - spares changed (cell, place or connections)\n     - {len(spare_faults):,}",
         "",
         "Added cells by master: " + ", ".join(f"{master} {count}" for master, count in sorted(added_masters.items())) + ".",
         "",
@@ -103,11 +115,11 @@ def main(argv):
     ]
     text = "\n".join(lines)
     print(text)
-    for fault in macro_faults + grid_faults:
+    for fault in macro_faults + spare_faults[:20] + grid_faults:
         print("revb_compare: " + fault)
     with open(argv[3], "w") as out:
         out.write(text)
-    failed = bool(macro_faults or grid_faults or share > SHARE or not macros_a or not grid_a)
+    failed = bool(macro_faults or spare_faults or grid_faults or share > SHARE or not macros_a or not grid_a)
     print(f"revb_compare: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 

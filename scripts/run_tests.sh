@@ -32,6 +32,7 @@ step() {
   step place make place
   step early signoff run signoff/drayton_amdem.toml --early build/pnr/4_place.odb --out build/signoff/early
   step floorplan make check
+  step floorplan-spares-fault make check-fault-spares
   step gate-enables make gate-enables
   step stitch make stitch
   step scan-shift make scan-shift
@@ -40,9 +41,9 @@ step() {
 flow_job=$!
 
 # CONFIGURATIONS
-# Revision B's and the extra-rule DRC run's sign-off files are read here;
-# their runs need the routed layouts.
-step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml signoff/drayton_amdem_revb_extra_rules.toml; do signoff validate "$file" || exit 1; done'
+# Revision B's, the counter fixes' and the extra-rule DRC runs' sign-off
+# files are read here; their runs need the routed layouts.
+step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml signoff/drayton_amdem_revb_extra_rules.toml signoff/drayton_amdem_counter_fix.toml signoff/drayton_amdem_revb_counter_fix.toml; do signoff validate "$file" || exit 1; done'
 
 # MODEL, UNITS, BENCH AND MUTANTS
 step model make model
@@ -52,6 +53,10 @@ step unit-front make unit-front
 step unit-front-faults make unit-front-faults
 step unit-arrays make unit-arrays
 step unit-arrays-faults make unit-arrays-faults
+step unit-regfile make unit-regfile
+step unit-regfile-fix make unit-regfile-fix
+step unit-regfile-fix-fault make unit-regfile-fix-fault
+step counter-fix-bench make counter-fix-bench
 step fourstate make fourstate
 step equivalence make -j 3 equivalence
 step bench signoff run signoff/drayton_amdem.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 read_corners
-open_stage 3_pdn
+open_stage 3_1_spares
 
 # CONSTRAINTS
 # Clocks are ideal until the tree is built.

@@ -32,8 +32,21 @@ read_spef -corner fast $start.fast.spef
 slack_summary "start"
 
 # CELLS OF THE START
+# Spares are kept apart with their connections, since a spare that the round
+# used would change only its nets.
+proc spare_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[string match spare_* [$inst getName]]} {
+    set spares_before([$inst getName]) [spare_state $inst]
+  }
 }
 
 # CLOCK TREE
@@ -134,6 +147,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[info exists before($name)] && $before($name) eq $now} continue
+  if {[string match spare_* $name]} continue
   incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -149,12 +163,27 @@ puts "revb: $changed_cells cells new, resized or moved, [dict size $changed_nets
 
 # BUDGET
 # Revision B may change at most 4% of revision A's standard cells, fill,
-# taps and antenna diodes left out. A round that heads past it stops here.
+# taps, antenna diodes and spares left out. A round that heads past it, or
+# that moved, resized or used a spare, stops here.
 set counted 0
+set spares 0
+set changed_spares {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(fill|decap|antennanp|tap)} $master]} continue
+  if {[string match spare_* $name]} {
+    incr spares
+    if {![info exists spares_before($name)] || $spares_before($name) ne [spare_state $inst]} {
+      lappend changed_spares $name
+    }
+    continue
+  }
   incr counted
+}
+puts "revb: $counted standard cells, $spares spares (start [array size spares_before]), [llength $changed_spares] spares changed"
+if {[llength $changed_spares] > 0 || $spares != [array size spares_before]} {
+  error "revb: spares changed or lost: [lrange $changed_spares 0 9]"
 }
 if {$changed_cells > 0.04 * $counted} {
   error "revb: $changed_cells changed cells are over 4% of $counted"

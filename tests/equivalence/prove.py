@@ -19,6 +19,7 @@ SRAM_MODULES = ["RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_
                 "RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
                 "RM_IHPSG13_2P_256x32_c2_bm_bist", "SRAM_1P_behavioral_bm_bist", "SRAM_2P_behavioral_bm_bist"]
 CLOCK_GATE_CELL = os.path.join(ROOT, "tests", "unit", "pass", "tb", "sg13g2_slgcp_1.sv")
+TIE_CELLS = os.path.join(ROOT, "tests", "equivalence", "sg13g2_tie_cells.sv")
 
 
 def fail(message):
@@ -56,7 +57,7 @@ def prepare(work, side, files, case):
     libraries = " ".join("-v %s" % os.path.join(sram, name) for name in SRAM_MODELS)
     boxes = " ".join("--blackboxed-module %s" % name for name in SRAM_MODULES + case["cut"])
     script = [
-        "read_slang %s -v %s --ignore-timing --top %s %s %s" % (libraries, CLOCK_GATE_CELL, case["top"], boxes,
+        "read_slang %s -v %s -v %s --ignore-timing --top %s %s %s" % (libraries, CLOCK_GATE_CELL, TIE_CELLS, case["top"], boxes,
                                                                " ".join(files)),
         "hierarchy -top %s" % case["top"],
         "proc",

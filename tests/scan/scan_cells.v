@@ -38,6 +38,27 @@ module sg13g2_sdfrbpq_2 (
 
 endmodule
 
+// Spare flop, with both outputs
+module sg13g2_sdfrbp_1 (
+    input  CLK,
+    input  D,
+    input  RESET_B,
+    input  SCD,
+    input  SCE,
+    output reg Q,
+    output Q_N
+);
+
+  always @(posedge CLK or negedge RESET_B)
+    if (!RESET_B)
+      Q <= #0.1 1'b0;
+    else
+      Q <= #0.1 (SCE ? SCD : D);
+
+  assign Q_N = ~Q;
+
+endmodule
+
 module sg13g2_slgcp_1 (
     input  CLK,
     input  GATE,

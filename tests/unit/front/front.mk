@@ -16,7 +16,11 @@ SRAM_MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 FRONT_RTL := $(RTL)/amdem_ingest.sv $(RTL)/amdem_blanker.sv $(RTL)/amdem_ring_store.sv \
 	$(RTL)/amdem_sram_2048x64.sv $(RTL)/amdem_sram_512x32.sv $(RTL)/amdem_sram_64x64.sv \
 	$(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v
-APB_RTL := $(RTL)/amdem_apb_slave.sv $(RTL)/amdem_regfile.sv $(RTL)/amdem_sync2.sv $(RTL)/amdem_reset_sync.sv
+APB_RTL := $(RTL)/amdem_apb_slave.sv $(RTL)/amdem_regfile.sv $(RTL)/amdem_metal_revision.sv \
+	$(RTL)/amdem_sync2.sv $(RTL)/amdem_reset_sync.sv
+# The revision field's tie cells come from the kit's models, read as a library.
+CELL_LIBRARY := -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCHEDULER_RTL := $(RTL)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v
 
 TESTS := tb_front tb_apb tb_scheduler
@@ -32,7 +36,7 @@ $(BUILD)/tb_front/Vtb_front: $(FRONT)/tb_front.sv $(FRONT_RTL)
 
 $(BUILD)/tb_apb/Vtb_apb: $(FRONT)/tb_apb.sv $(APB_RTL)
 	mkdir -p $(BUILD)
-	$(VERILATOR) $(VFLAGS) --top-module tb_apb -Mdir $(BUILD)/tb_apb -o Vtb_apb $(APB_RTL) $<
+	$(VERILATOR) $(VFLAGS) --top-module tb_apb -Mdir $(BUILD)/tb_apb -o Vtb_apb $(CELL_LIBRARY) $(APB_RTL) $<
 
 $(BUILD)/tb_scheduler/Vtb_scheduler: $(FRONT)/tb_scheduler.sv $(SCHEDULER_RTL)
 	mkdir -p $(BUILD)

@@ -217,6 +217,7 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
 | `make bench` | the bench under the sign-off command |
 | `scripts/gds_stamp.py GDS` | sha256 of a GDS without the stream's date fields, to compare two builds of one layout |
+| `make mask-compare-fault`, `scripts/mask_compare.py BASE.gds FIX.gds` | the layer-by-layer XOR of a metal-only fix against its base layout, which fails where a layer below Metal1 differs, and its fault run on two altered copies of `MASK_FAULT_BASE` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
