@@ -188,3 +188,57 @@ form of the table above.
 No requirement was eased. The estimate macro's 64 mask inputs are driven
 from registers from this release on, where they were tied high, so they join
 the data inputs among the macro input hold endpoints of R11 and R21.
+
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells and a metal revision field into revision A's
+base layers, lays both revisions out again, and then changes the event
+counters by a metal-only ECO on both. The plan was reviewed by reading,
+against the requirements, the plan, release 1.1's records and the sign-off
+command's help. The rows below keep its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - a fix that kept only the clearing write's own event still lost every event between a host's read and its clearing write (13 to 14 ``clk`` cycles through the handshake, and 85 more per microsecond between the accesses with an event every cycle), and both behaviours would have read the same ``ID``
+     - serious
+     - a read of a counter returns its value and clears it in the same cycle, a write still clears, and the clearing cycle's event is kept, at saturation too. Bits 15:8 of ``ID`` are a metal revision field of tie-cell pairs, 1 in the base layers and 2 with the fix
+     - ``make unit-regfile`` (base behaviour), ``make unit-regfile-fix`` (the patched RTL) and ``make unit-regfile-fix-fault`` (the fix's expectations fail on the base RTL), all in CI; the patched bench's register checks (``make counter-fix-bench``); ``equiv`` and ``rtl`` of both fixed layouts
+   * - S2
+     - with one ``a21o_1`` and one ``mux2_1`` per cluster and a 200 um grid, the counters' gates came from clusters up to 316 um away, and an ``a21o_1`` into a 400 um net rises in about 0.8 ns at the slow corner, past revision B's limit with no legal repair in metal
+     - serious
+     - stronger kinds in every cluster (``a21o_2``, ``mux2_2``, ``buf_4``), a lattice of 100 um over the control units, every control-unit cell within 100 um of a cluster (floorplan page, Spare cells)
+     - ``make check`` on every placement; the fix script's slew check of the touched nets against 0.8 ns on revision B before its route is accepted; ``drayton_amdem_revb_counter_fix``'s sign-off
+   * - S3
+     - about 130 spare ``sdfrbp_1`` in the stitched and final netlists while the shift simulation had models of ``sdfrbpq`` and the clock gate only, so Icarus stopped on an unknown module; a spare ``sdfrbpq`` would have been taken by the stitching stage
+     - serious
+     - spare flops are ``sdfrbp_1``, and the shift simulation's models include it
+     - ``make scan-shift`` in CI on the placed base with 262 spare flops, and in ``make signoff`` on all four layouts
+   * - S4
+     - the fix's ``[frozen]`` table listed the used spares under ``except``, but a reconnected spare changes only metal, no kept item reports it, and an exception that matches nothing fails, so both fixes would end ``SIGNOFF FAIL`` on correct layouts
+     - serious
+     - no ``except`` in the fixes' ``[frozen]`` tables
+     - the ``frozen`` check of both fixes
+   * - S5
+     - revision B's stage stopped at 4% of every standard cell but fill, decap, antenna and tap cells, so with spares its guard passed a round that the goal (4% of the cells without spares) failed
+     - minor
+     - spares are left out of every count that revision B's bound uses, and given apart; a spare that revision B's stage moves, resizes or uses stops it
+     - revision B's ``goals`` and ``scripts/revb_compare.py`` on the same layout
+   * - S6
+     - a fix that takes a spare flop onto the nearest leaf buffer finds it full (eight sinks, the kit's fanout limit), and the installed OpenROAD refuses to connect a pin of an untouchable instance (ODB-0369, seen when the spares stage first marked cells before tying them)
+     - minor
+     - a leaf with fewer than eight sinks and the 0.72 ns clock-pin limit checked again; the ECO script clears a spare's mark before it reconnects it, and restores it after
+     - the counter fix needs no flop; the script's own log of every mark cleared and restored
+   * - S7
+     - four layouts in series take about 8 hours, and ``make -j`` without a cap would put about 40 threads on 15 cores
+     - minor
+     - ``make signoff`` runs up to three recipes side by side, as the dependencies allow, and every recipe that runs a tool on several threads first takes them from a pool of 14 (``scripts/threads.sh``)
+     - the release run's record, with its wall time

@@ -138,6 +138,154 @@ proc choose_tap {root pin_x pin_y target} {
   return $best
 }
 
+# GATED BRANCHES
+# The builder balances the gated branches against the free registers only
+# coarsely. Each gate is therefore hung on the tap of the register tree that
+# brings its registers' mean arrival to the free registers' mean, as the
+# macros are below, and the builder's own tree of gates is pruned away.
+proc registers_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} { lappend pins {*}[registers_below $output] }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]
+              && ![string match sg13g2_*lgcp_* $master]} {
+      lappend pins [get_pins [$iterm getName /]]
+    }
+  }
+  return $pins
+}
+
+proc arrival_range {pins} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set time [clock_arrival $pin slow]
+    if {$time ne ""} { lappend times $time }
+  }
+  if {![llength $times]} { return "" }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# A buffer whose output lost its last load goes too, up the branch.
+proc prune {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set register_root [$block findNet clknet_0_clk_regs]
+if {$register_root eq "NULL"} { error "cts: no register tree root clknet_0_clk_regs" }
+lassign [arrival_range [registers_below $register_root]] free_low free_high free_mean
+puts [format "cts: free registers %.3f to %.3f ns, mean %.3f ns" $free_low $free_high $free_mean]
+
+set gate_moves {}
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set range [arrival_range [registers_below $output]]
+  if {$range eq ""} continue
+  set name [$gate getName]
+  set gate_arrival [clock_arrival [get_pins $name/CLK] slow]
+  lappend gate_moves [list $gate $output $range [expr {$gate_arrival + $free_mean - [lindex $range 2]}]]
+}
+foreach move $gate_moves {
+  lassign $move gate output range target
+  set name [$gate getName]
+  set clock_iterm [$gate findITerm CLK]
+  lassign [lrange [$clock_iterm getAvgXY] 1 2] pin_x pin_y
+  set best [choose_tap $register_root $pin_x $pin_y $target]
+  if {$best eq ""} { error "cts: no tap for gate $name" }
+  lassign $best error tap tap_xy arrival segments
+  lassign $tap_xy tap_x tap_y
+  set old_net [$clock_iterm getNet]
+  $clock_iterm disconnect
+  prune $old_net
+  set net $tap
+  for {set index 1} {$index <= $segments} {incr index} {
+    set fraction [expr {($index - 0.5) / $segments}]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] ${name}_clock_buffer_$index]
+    $buffer setLocation [expr {int($tap_x + $fraction * ($pin_x - $tap_x))}] \
+      [expr {int($tap_y + $fraction * ($pin_y - $tap_y))}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  $clock_iterm connect $net
+}
+estimate_parasitics -placement
+foreach move $gate_moves {
+  lassign $move gate output range target
+  puts [format "cts: gate %s, registers %.3f to %.3f ns (mean %.3f), now %.3f to %.3f (mean %.3f)" \
+    [$gate getName] {*}$range {*}[arrival_range [registers_below $output]]]
+}
+puts "cts: [llength $gate_moves] gates hung on the register tree"
+
+# ROOT DELAY
+# The builder pads the register tree's root with a chain of buffers that
+# each drive one buffer. With every gate on the register tree, every other
+# one of its first ten comes off, which moves all arrivals alike and brings
+# the mean insertion delay back under release 1.1's.
+set trim_buffers 5
+set root_chain {}
+set inst ""
+foreach iterm [$register_root getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT"} { set inst [$iterm getInst] }
+}
+if {$inst eq ""} { error "cts: no driver on [$register_root getName]" }
+while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+  set root_chain [linsert $root_chain 0 $inst]
+  set input [[$inst findITerm A] getNet]
+  set loads 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { incr loads }
+  }
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+  }
+  if {$loads != 1 || $driver eq ""} break
+  set inst $driver
+}
+set removed 0
+for {set index 1} {$index < [llength $root_chain] - 1 && $removed < $trim_buffers} {incr index 2} {
+  set buffer [lindex $root_chain $index]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr removed
+}
+estimate_parasitics -placement
+lassign [arrival_range [registers_below $register_root]] free_low free_high free_mean
+puts [format "cts: root chain of %d buffers, %d taken off; free registers now %.3f to %.3f ns, mean %.3f ns" \
+  [llength $root_chain] $removed $free_low $free_high $free_mean]
+
 dict for {inst pins} $macro_clocks {
   set name [$inst getName]
   set clock_pins {}
