@@ -172,6 +172,26 @@ Layout runs
      - 0 (862 rules with the extra rules)
      - 1.348
      - 51.7% (41.2% over the core's bounding box)
+   * - release 1.2 trial of the spare cells (record "Release 1.2 trial of the spare cells"): spares, the builder's tree, then gates re-hung and root trimmed on the same placement
+     - 23644ca, then ef38305 (tree stage)
+     - clock tree
+     - +0.034, then +0.142 (slow, after repair)
+     - 0
+     - +0.030 (fast, after repair)
+     - not run
+     - not run
+     - 1.282 (placed, with 0.058 of spares)
+     - 50.8% (placed)
+   * - release 1.2 trial layout, builder's tree, development base of the counter fix (records "Release 1.2 trial of the spare cells", "Release 1.2 counter fix on the trial layout")
+     - 23644ca
+     - final database and GDS; partial sign-off
+     - +0.300 (flow, slow)
+     - 0
+     - +0.017 (flow, fast)
+     - 0 (global route)
+     - not run (0 router violations)
+     - 1.391 with spares
+     - 52.3% (own check, spares counted)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

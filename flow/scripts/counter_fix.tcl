@@ -448,8 +448,38 @@ foreach gate $gates {
 if {$far > 0} { utl::error FLW 48 "counter_fix: $far gates have no spare within $reach um" }
 
 # CONNECTIONS OF THE SPARES
-# Clear and event nets have several copies behind buffers: each spare takes
-# the copy that passes nearest to it.
+# Clear and event nets have several copies behind buffers. Each spare takes,
+# of the copies that pass within 100 um of it, the one with the least slew at
+# the slow corner, since a spare's pin and wire add to a net that revision B
+# holds to 0.8 ns; where none passes that near, the nearest copy.
+# Slews come from the start's own extraction where it has one.
+if {[file exists $start.slow.spef] && [file exists $start.fast.spef]} {
+  read_spef -corner slow $start.slow.spef
+  read_spef -corner fast $start.fast.spef
+} else {
+  estimate_parasitics -placement
+}
+proc net_slew {net} {
+  set slew 0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+proc quiet_copy {nets point} {
+  set best [lindex [nearest $nets $point] 0]
+  set best_slew [net_slew $best]
+  foreach net $nets {
+    if {[net_distance $net $point] > 100} continue
+    set slew [net_slew $net]
+    if {$slew < $best_slew} {
+      set best $net
+      set best_slew $slew
+    }
+  }
+  return $best
+}
 proc cluster_high {inst} {
   return [$::block findNet [regsub {^(spare_[0-9]+)_.*} [$inst getName] {\1}]_high]
 }
@@ -459,8 +489,8 @@ foreach gate $gates {
   set here [list $x $y]
   if {$role eq "bit0"} {
     lassign $gate name role point d_iterm clear_nets event_nets
-    set clear_net [lindex [nearest $clear_nets $here] 0]
-    set event_net [lindex [nearest $event_nets $here] 0]
+    set clear_net [quiet_copy $clear_nets $here]
+    set event_net [quiet_copy $event_nets $here]
     set old [$d_iterm getNet]
     set out [odb::dbNet_create $block ${name}_d]
     if {$master eq "sg13g2_a21o_2"} {
@@ -472,7 +502,7 @@ foreach gate $gates {
     lappend plan $name $d_iterm $out
   } else {
     lassign $gate name role point not_saturated_net clear_nets
-    set clear_net [lindex [nearest $clear_nets $here] 0]
+    set clear_net [quiet_copy $clear_nets $here]
     set out [odb::dbNet_create $block ${name}_not_saturated]
     set driver_iterm [driver $not_saturated_net]
     foreach load [$not_saturated_net getITerms] {
@@ -484,6 +514,110 @@ foreach gate $gates {
       set pins [list A1 $not_saturated_net A2 [cluster_high $spare] B1 $clear_net X $out]
     }
     foreach {pin net} $pins { lappend plan $name [$spare findITerm $pin] $net }
+  }
+}
+
+# FANOUT
+# The kit allows eight loads on a net, and repair has split the counters'
+# clear terms into copies of exactly eight. Where the plan would take a net
+# past eight, the nearest free spare buffer takes the plan's new loads and,
+# ahead of them, the net's existing load nearest to it, so the net keeps
+# eight at most and the moved load gains one buffer's delay.
+set fanout_limit 8
+proc planned_loads {} {
+  set loads [dict create]
+  set moved [dict create]
+  foreach {label iterm net} $::plan {
+    if {![$iterm isInputSignal]} continue
+    dict set moved $iterm $net
+  }
+  foreach net [$::block getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $moved $iterm]} { incr count }
+    }
+    dict set loads [$net getName] $count
+  }
+  dict for {iterm net} $moved {
+    if {$net ne "NULL"} { dict incr loads [$net getName] }
+  }
+  return $loads
+}
+set relief 0
+set loads [planned_loads]
+foreach {label iterm net} $plan {
+  if {![$iterm isInputSignal] || $net eq "NULL"} continue
+  set name [$net getName]
+  if {[string match spare_* $name] || [dict get $loads $name] <= $fanout_limit} continue
+  set excess [expr {[dict get $loads $name] - $fanout_limit}]
+  # The plan's new loads on this net, and the point between them.
+  set added {}
+  set xs 0
+  set ys 0
+  foreach {label2 iterm2 net2} $plan {
+    if {$net2 eq $net && [$iterm2 isInputSignal] && [$iterm2 getNet] ne $net} {
+      lappend added $iterm2
+      lassign [location $iterm2] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+  }
+  set point [list [expr {$xs / [llength $added]}] [expr {$ys / [llength $added]}]]
+  set best ""
+  set best_distance 1e9
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_buf_4_* [$inst getName]] || [dict exists $used [$inst getName]]} continue
+    set d [distance [location [$inst findITerm A]] $point]
+    if {$d < $best_distance} {
+      set best $inst
+      set best_distance $d
+    }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    utl::error FLW 56 "counter_fix: no spare buffer within $reach um of the new loads of $name"
+  }
+  dict set used [$best getName] 1
+  set relief_name counter_fix_relief_$relief
+  lassign [location [$best findITerm A]] bx by
+  dict set assigned $relief_name [list $best sg13g2_buf_4 $bx $by $best_distance]
+  set out [odb::dbNet_create $block ${relief_name}_out]
+  # Existing loads nearest to the buffer, as many as the excess needs.
+  set planned_iterms {}
+  foreach {label2 iterm2 net2} $plan { lappend planned_iterms $iterm2 }
+  set existing {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [lsearch -exact $added $load] < 0 && [lsearch -exact $planned_iterms $load] < 0} {
+      lappend existing [list [distance [location $load] [list $bx $by]] $load]
+    }
+  }
+  set moving $added
+  set need [expr {$excess + 1 - [llength $added]}]
+  foreach pair [lsort -real -index 0 $existing] {
+    if {$need <= 0} break
+    lappend moving [lindex $pair 1]
+    incr need -1
+  }
+  set new_plan {}
+  foreach {label2 iterm2 net2} $plan {
+    if {$net2 eq $net && [lsearch -exact $moving $iterm2] >= 0} { set net2 $out }
+    lappend new_plan $label2 $iterm2 $net2
+  }
+  set plan $new_plan
+  foreach load $moving {
+    if {[$load getNet] eq $net} { lappend plan $relief_name $load $out }
+  }
+  lappend plan $relief_name [$best findITerm A] $net $relief_name [$best findITerm X] $out
+  puts [format "counter_fix: %s takes %s at %.1f um for %s (%d loads planned), %d loads moved behind it" \
+    $relief_name [$best getName] $best_distance $name [dict get $loads $name] [llength $moving]]
+  incr relief
+  set loads [planned_loads]
+}
+dict for {name count} $loads {
+  if {$count > $fanout_limit && ![string match spare_* $name]} {
+    set net [$block findNet $name]
+    set touched_here 0
+    foreach {label iterm planned} $plan { if {$planned eq $net} { set touched_here 1 } }
+    if {$touched_here} { utl::error FLW 57 "counter_fix: $name would drive $count loads" }
   }
 }
 
@@ -538,12 +672,6 @@ proc touched_slews {label} {
     set worst [expr {max($worst, $slew)}]
   }
   return $worst
-}
-if {[file exists $start.slow.spef] && [file exists $start.fast.spef]} {
-  read_spef -corner slow $start.slow.spef
-  read_spef -corner fast $start.fast.spef
-} else {
-  estimate_parasitics -placement
 }
 touched_slews before
 

@@ -58,6 +58,46 @@ build" and "Revision B"):
 | cycles per channel-symbol (16,500) | 16,293 | 16,297 | same RTL | same RTL |
 | sign-off under `--release` | 30 passed | 30 passed | 31 passed | 31 passed |
 
+## Release 1.2, in progress
+
+Release 1.2 puts spare cells and a metal revision field into revision A's
+base layers, lays both revisions out again, and then changes the event
+counters by a metal-only ECO on both revisions (the counter fix: a read of a
+counter clears it in the same cycle and keeps that cycle's event). It is
+not signed off. Release 1.1 (commit a387ec4) stays the signed-off release
+and stays buildable from its commit.
+
+What stands at this commit:
+
+- the base RTL with the revision field in `ID[15:8]` (`ID` still reads
+  0x414D_0118): 61,349 logic cells without buffers and ties, the locked
+  bench passing in 15 of 15 items with 16,297 cycles, 28 of 30 and 20 of 20
+  mutants caught, 99.7% of lines and 99.2% of branches
+- 262 spare clusters (3,930 cells, 58,471 um2) placed before global
+  placement by `flow/scripts/spares.tcl`, held by `make check` and its fault
+  run (Floorplan, section Spare cells)
+- a tree stage that hangs every clock gate on the register tree and takes
+  five delay buffers off the root: register skew 0.726 ns and mean insertion
+  delay 3.501 ns after the tree, against release 1.1's 0.777 and 3.632 at the
+  same stage, where the builder's own tree gave 0.884 and 3.770 with the
+  spares (record "Release 1.2 trial of the spare cells")
+- the counter fix as patches in `eco/counter_fix` with a unit test of the
+  register file that fails on the base RTL and passes on the patched copy, a
+  short patched bench, the ECO script `flow/scripts/counter_fix.tcl`, both
+  fixes' sign-off configurations and the mask comparison with its fault run.
+  On the trial layout the fix used 17 spares and routed clean, and sign-off's
+  `frozen`, `equiv`, `structure` and `antenna` passed (record "Release 1.2
+  counter fix on the trial layout")
+- `make signoff` over the four layouts, its parts overlapping under a pool
+  of 14 threads (`scripts/threads.sh`); not yet run
+
+Open for release 1.2: revision A's layout of this commit and its sign-off
+and record, revision B on it (with its bound recomputed without spares),
+both fixes on the signed-off bases and their run record "Counter fix", a
+clean-checkout `make signoff` of all four layouts under `--release` with its
+wall time, the extra-rule DRC of the four GDS, the views of all four, and
+the integration notes' figures.
+
 ## Release 1.0
 
 Release 1.0 is commit e5c8413. Both revisions end
@@ -210,12 +250,17 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 | `make cts`, `make grt`, `make route`, `make eco`, `make pin-eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, the macro input stage, final database and GDS of revision A |
 | `make corner-timing`, `make correlation` | the flow's last figures per mode and corner, and their distance from sign-off's |
 | `make revb` | revision B: repair plan, two ECO rounds on revision A's routed database, final database and GDS in `build/revb/` |
-| `make signoff` | both revisions: the release run on each GDS against the committed record, the flow against sign-off, then the project's own checks on each, each a target of its own (`signoff-release-reva`, `checks-own-reva` and so on); it never renews the record, and a dry run starts nothing |
-| `make signoff-record` | renews both revisions' records in `runs/signoff.csv` by runs of their own, after a change that moves the figures |
+| `make signoff` | all four layouts (both revisions and both counter fixes): the release run on each GDS against the committed record, the flow against sign-off, then the project's own checks on each, each a target of its own (`signoff-release-reva`, `checks-own-reva`, `checks-masks-counter-fix` and so on), side by side as their inputs allow under the thread pool; it never renews the record, and a dry run starts nothing |
+| `make signoff-record` | renews the four layouts' records in `runs/signoff.csv` by runs of their own, after a change that moves the figures |
 | `make drc-extra-rules` | DRC of both revisions' GDS with the kit's extra rules, which a release run leaves out (`drc-extra-rules-reva`, `drc-extra-rules-revb`) |
 | `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
 | `make bench` | the bench under the sign-off command |
+| `make spares`, `make check-fault-spares` | the spare clusters and the revision field's tie pairs before global placement, and the floorplan check's fault run on a copy with a spare removed and one spare loose |
+| `make unit-regfile`, `make unit-regfile-fix`, `make unit-regfile-fix-fault` | the register file's counters and `ID` on the base RTL, on the counter fix's patched copy, and the fix's expectations failing on the base |
+| `make counter-fix-src`, `make counter-fix-check`, `make counter-fix-bench`, `make counter-fix-synth` | the fix's patches applied to a copy in `build/counter_fix/src`, checked against the current files, a short patched bench, and the patched RTL synthesized |
+| `make counter-fix`, `make revb-counter-fix` | the metal-only counter fix of each revision's final database, in `build/counter_fix` and `build/revb_counter_fix` |
+| `scripts/threads.sh N COMMAND` | runs a command once N threads of the pool (`THREAD_CAP`, 14 under `make signoff`) are free |
 | `scripts/gds_stamp.py GDS` | sha256 of a GDS without the stream's date fields, to compare two builds of one layout |
 | `make mask-compare-fault`, `scripts/mask_compare.py BASE.gds FIX.gds` | the layer-by-layer XOR of a metal-only fix against its base layout, which fails where a layer below Metal1 differs, and its fault run on two altered copies of `MASK_FAULT_BASE` |
 
