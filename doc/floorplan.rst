@@ -447,7 +447,7 @@ runs on to the layout.
      - scan chains stitched by location, scan enable buffered
    * - ``6_cts.odb``
      - ``cts.tcl``
-     - clock tree with the early SRAM branch, setup and hold repair at both corners
+     - clock tree, every clock gate hung on the register tree at its registers' mean, five root delay buffers removed, the early SRAM branch, setup and hold repair at both corners
    * - ``7_grt.odb``
      - ``grt.tcl``
      - global route without overflow, slew and timing repair on its estimate, antenna diodes, filler cells
@@ -472,6 +472,14 @@ runs on to the layout.
    * - ``final.gds``
      - ``def2stream.py`` of the flow scripts
      - the DEF streamed with the cells' and the macros' layouts
+
+The tree builder balances the gated branches against the free registers
+only coarsely and pads its root with delay buffers. From release 1.2 the
+tree stage hangs each clock gate on the tap of the register tree that brings
+its registers' mean arrival to the free registers' mean, as it hangs the
+SRAM clock pins, and then takes five of the root chain's delay buffers off,
+every other one, which moves every arrival alike (record "Release 1.2
+trial of the spare cells"). The builder's own settings are release 1.1's.
 
 Scan flops go in before the grid is built, because ``scan_replace`` stops on
 this kit once a grid exists. The chains are stitched after placement.

@@ -137,10 +137,38 @@ The clear copy ``_112011_`` was at 0.794 ns before the change; on revision B
 its base is repaired to 0.72 ns, and the fix's own check holds every touched
 net to 0.8 ns there before its route is accepted.
 
+Sign-off
+--------
+
+``signoff run`` with a copy of ``signoff/drayton_amdem_counter_fix.toml``
+pointed at this layout and its base (``--only
+frozen,goals,equiv,structure,electrical,antenna,routing,drc,lvs``), on the
+rerun:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen (base layers, pins, pin order, outline, clock tree; no ``except``)
+     - PASS, 5 of 5
+   * - equiv (against the patched RTL synthesized again)
+     - PASS, 6 of 6
+   * - structure
+     - PASS, 7 of 7 (the base's entries only)
+   * - electrical
+     - PASS, 19 of 19
+   * - antenna, routing
+     - PASS, 1 of 1 and 6 of 6
+   * - drc, lvs
+     - PASS, 3 of 3 and 14 of 14 (the kit's extra rules not run, as in every release run over 10,000 cells)
+   * - goals
+     - ``changed_cells`` 0 (no cell added, removed, moved or resized); the locked goals ``bench_symbol_cycles`` and ``die_area_um2`` were not measured by this partial run, so the check ended ``ERROR``
+
 Not done
 --------
 
-* The full sign-off of the fix on this layout was not run; the partial run
-  is in the sign-off section below.
+* ``rtl``, the bench, gate simulation and the rest of a full run were not
+  run on this layout, and the changed masks were not compared here.
 * Neither fix has yet run on a release base, and revision B's fix has not
   run at all.

@@ -85,8 +85,9 @@ What stands at this commit:
   register file that fails on the base RTL and passes on the patched copy, a
   short patched bench, the ECO script `flow/scripts/counter_fix.tcl`, both
   fixes' sign-off configurations and the mask comparison with its fault run.
-  On the trial layout the fix used 17 spares and routed clean, and sign-off's
-  `frozen`, `equiv`, `structure` and `antenna` passed (record "Release 1.2
+  On the trial layout the fix used 12 spare gates and 5 spare buffers,
+  changed no cell, and passed sign-off's `frozen`, `equiv`, `structure`,
+  `electrical`, `antenna`, `routing`, `drc` and `lvs` (record "Release 1.2
   counter fix on the trial layout")
 - `make signoff` over the four layouts, its parts overlapping under a pool
   of 14 threads (`scripts/threads.sh`); not yet run
