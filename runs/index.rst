@@ -192,6 +192,16 @@ Layout runs
      - not run (0 router violations)
      - 1.391 with spares
      - 52.3% (own check, spares counted)
+   * - release 1.2 revision A, first build (record "Release 1.2 revision A"); sign-off running
+     - ef38305
+     - GDS from a clean checkout; own checks
+     - +0.335 (flow, slow)
+     - 0
+     - +0.029 (flow, fast)
+     - 0 (global route)
+     - not run yet (0 router violations)
+     - 1.383 with spares
+     - 52.2% (own check, spares counted)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

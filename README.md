@@ -92,8 +92,13 @@ What stands at this commit:
 - `make signoff` over the four layouts, its parts overlapping under a pool
   of 14 threads (`scripts/threads.sh`); not yet run
 
-Open for release 1.2: revision A's layout of this commit and its sign-off
-and record, revision B on it (with its bound recomputed without spares),
+- revision A laid out again from a clean checkout of commit ef38305:
+  setup +0.335 ns and hold +0.029 ns by the flow's extracted timing, 52.2%
+  utilization with the spares, 0.60% hold buffers, clock-net pins at most
+  0.250 ns (record "Release 1.2 revision A"); its sign-off had not ended at
+  this commit
+
+Open for release 1.2: revision A's sign-off and record, revision B on it (with its bound recomputed without spares),
 both fixes on the signed-off bases and their run record "Counter fix", a
 clean-checkout `make signoff` of all four layouts under `--release` with its
 wall time, the extra-rule DRC of the four GDS, the views of all four, and
