@@ -192,16 +192,16 @@ Layout runs
      - not run (0 router violations)
      - 1.391 with spares
      - 52.3% (own check, spares counted)
-   * - release 1.2 revision A, first build (record "Release 1.2 revision A"); sign-off running
+   * - release 1.2 revision A, first build (record "Release 1.2 revision A"; release run failed on ``record`` alone, record not yet renewed)
      - ef38305
-     - GDS from a clean checkout; own checks
-     - +0.335 (flow, slow)
+     - GDS from a clean checkout, release run, own checks
+     - +0.335 (sign-off, slow)
      - 0
-     - +0.029 (flow, fast)
+     - +0.029 (sign-off, fast, 40 ps uncertainty)
      - 0 (global route)
-     - not run yet (0 router violations)
+     - 0
      - 1.383 with spares
-     - 52.2% (own check, spares counted)
+     - 52.2% (41.6% over the core's bounding box)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

@@ -89,5 +89,56 @@ Own checks on the final layout
      - 86,668
      - 84,544 without fill, taps, antenna diodes and spares, so 3,381 for 4%
 
-The sign-off figures follow in the section Sign-off once the release run
-has ended.
+Sign-off
+--------
+
+``make -j2 signoff-reva`` ran the release run under ``--release`` and the
+own checks (the thread pool held it beside revision B's stage). The release
+run passed 29 checks and failed on ``record`` alone, as planned for the first
+release run of a changed layout::
+
+   fail cell_area_um2: 1.3829e+06, recorded as 1.3466e+06 (within 2.69e+04)
+   fail excepted_endpoints: 1970, recorded as 1968 (within 0.02)
+   SIGNOFF FAIL drayton_amdem (not signed off): 29 passed; failed: record
+
+The record has not been renewed yet (``make signoff-record-reva``). The
+correlation of the flow's figures with sign-off's passed (slack within
+30 ps, slew within 2%), and so did the own checks above, the four-state
+simulation and the scan shift through all eight chains.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup WNS, slow
+     - +0.480 ns
+     - +0.335 ns
+   * - hold WNS, fast
+     - +0.017 ns
+     - +0.029 ns
+   * - register skew (``clock_skew_ns``)
+     - 0.766 ns
+     - 0.650 ns
+   * - mean ``clk`` arrival at the registers, slow / typical / fast
+     - 3.30 / 2.07 / 1.38 ns
+     - 3.23 / 2.00 / 1.32 ns
+   * - power on the sign-off workload
+     - 41.9 mW
+     - 41.8 mW
+   * - static drop, worst rail
+     - 0.042%
+     - 0.039% (0.46 mV)
+   * - cell area (spares included)
+     - 1,346,548 um2
+     - 1,382,934 um2
+   * - placed cells
+     -
+     - 88,560
+   * - utilization over the core's bounding box
+     - 41.2%
+     - 41.6%
+
+Register skew and mean insertion delay are both under release 1.1's, as the
+release asks, measured by the same check.

@@ -92,17 +92,23 @@ What stands at this commit:
 - `make signoff` over the four layouts, its parts overlapping under a pool
   of 14 threads (`scripts/threads.sh`); not yet run
 
-- revision A laid out again from a clean checkout of commit ef38305:
-  setup +0.335 ns and hold +0.029 ns by the flow's extracted timing, 52.2%
-  utilization with the spares, 0.60% hold buffers, clock-net pins at most
-  0.250 ns (record "Release 1.2 revision A"); its sign-off had not ended at
-  this commit
+- revision A laid out again from a clean checkout of commit ef38305 (record
+  "Release 1.2 revision A"): its release run passed 29 checks and failed on
+  `record` alone (cell area and excepted endpoints moved, as planned for a
+  changed layout), with setup +0.335 ns, hold +0.029 ns, register skew
+  0.650 ns and mean `clk` arrival 3.23 ns at the slow corner (release 1.1:
+  0.766 and 3.30), 41.8 mW, 52.2% utilization with the spares, 0.60% hold
+  buffers, clock-net pins at most 0.250 ns
+- revision B by its stage on that layout: 0.32% of revision A's cells changed
+  (bound 3,381, recomputed without spares before it ran), no spare moved,
+  resized or used (`scripts/revb_compare.py`); not yet signed off
 
-Open for release 1.2: revision A's sign-off and record, revision B on it (with its bound recomputed without spares),
-both fixes on the signed-off bases and their run record "Counter fix", a
-clean-checkout `make signoff` of all four layouts under `--release` with its
-wall time, the extra-rule DRC of the four GDS, the views of all four, and
-the integration notes' figures.
+Open for release 1.2: the records of both revisions (`make
+signoff-record`), revision B's sign-off, both fixes' sign-off and mask
+comparison and their run record "Counter fix", a clean-checkout `make
+signoff` of all four layouts under `--release` with its wall time, the
+extra-rule DRC of the four GDS, the views of all four, and the integration
+notes' figures.
 
 ## Release 1.0
 
