@@ -202,6 +202,16 @@ Layout runs
      - 0
      - 1.383 with spares
      - 52.2% (41.6% over the core's bounding box)
+   * - release 1.2 revision B, ECO on release 1.2's revision A (record "Release 1.2 revision B"); not yet signed off
+     - b680220
+     - GDS after two ECO rounds, own compare
+     - +0.590 (flow, slow)
+     - 0
+     - +0.015 (flow, fast, 60 ps uncertainty)
+     - not run (ECO of a routed layout)
+     - not run
+     - 1.383 with spares
+     - not run
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
