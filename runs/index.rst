@@ -212,6 +212,26 @@ Layout runs
      - not run
      - 1.383 with spares
      - not run
+   * - counter fix of release 1.2's revision A (record "Counter fix"); not yet signed off
+     - b680220
+     - GDS after the metal-only fix, 69 nets routed again
+     - +0.335 (flow, slow)
+     - 0
+     - +0.029 (flow, fast)
+     - not run (metal-only ECO)
+     - not run (0 router violations)
+     - 1.383, no cell changed
+     - as revision A
+   * - counter fix of release 1.2's revision B (record "Counter fix"); not yet signed off
+     - b680220
+     - GDS after the metal-only fix, 69 nets routed again, touched nets at most 0.631 ns
+     - +0.590 (flow, slow)
+     - 0
+     - +0.015 (flow, fast, 60 ps uncertainty)
+     - not run (metal-only ECO)
+     - not run (0 router violations)
+     - 1.383, no cell changed
+     - as revision B
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

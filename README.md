@@ -103,9 +103,14 @@ What stands at this commit:
   (bound 3,381, recomputed without spares before it ran), no spare moved,
   resized or used (`scripts/revb_compare.py`); not yet signed off
 
+- the counter fix on both release 1.2 layouts by the same script (record
+  "Counter fix"): 12 spare gates and 5 spare buffers within 98 um, no cell
+  added, moved, resized or removed, 69 nets routed again with 0 router
+  violations, timing unchanged, touched nets at most 0.631 ns on revision B
+  (limit 0.8) and 0.900 ns on revision A (limit 1.2); not yet signed off
+
 Open for release 1.2: the records of both revisions (`make
-signoff-record`), revision B's sign-off, both fixes' sign-off and mask
-comparison and their run record "Counter fix", a clean-checkout `make
+signoff-record`), revision B's sign-off, both fixes' sign-off, a clean-checkout `make
 signoff` of all four layouts under `--release` with its wall time, the
 extra-rule DRC of the four GDS, the views of all four, and the integration
 notes' figures.
