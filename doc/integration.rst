@@ -42,6 +42,63 @@ once as the timing model alone, and fails on any warning or error.
    * - ``pin_order.rst``
      - the pin table below, checked against the RTL's port list
 
+Release 1.2 for the chip
+------------------------
+
+Release 1.2 is in progress and not signed off; release 1.1 stays the
+release to integrate. The figures below are those of release 1.2's revision
+A as first built (record "Release 1.2 revision A"), whose release run failed
+on ``record`` alone, and of the counter fix (record "Counter fix"). The views
+of release 1.2 have not been built.
+
+Unchanged at the boundary: the outline and notch, every pin's place, layer
+and order, the macro places, the supply straps and the feed points, the
+ports and their protocol, the port budgets and standalone constraints, the
+resets and their lengths, and the scan ports and modes. The counter fix
+changes metal only and keeps all of these too.
+
+* Revision field. Bits 15:8 of ``ID`` are a metal revision: 1 in the base
+  layers (``ID`` reads 0x414D_0118, as in release 1.1) and 2 with the
+  counter fix (0x414D_0218). Software tells the counters' behaviour apart by
+  it (Interface, section Event counters).
+* Counters. With revision 2 a read of an event counter clears it in the
+  access cycle and keeps that cycle's event, so a host that only reads loses
+  no event. A read that ``presetn`` cuts short after the core has taken it
+  clears the counter without returning the count.
+* Spare cells. 262 clusters of 15 cells (58,471 um2) stand fixed in the
+  base layers for later metal-only fixes (Floorplan, section Spare cells).
+  They add leakage and area, no switching.
+* Changed masks of the fix. Metal1 to Metal5 and Via1 to Via4 on both
+  revisions; TopVia1, TopMetal1 and every layer below Metal1 unchanged, by
+  the layer comparison of each fix's GDS with its base (record "Counter
+  fix").
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the chip sees
+     - release 1.1
+     - release 1.2, revision A
+   * - power on the sign-off workload at typical
+     - 41.9 mW
+     - 41.8 mW
+   * - static drop of the block, worst rail
+     - 0.042% (0.50 mV)
+     - 0.039% (0.46 mV)
+   * - mean ``clk`` arrival at the registers, slow / typical / fast
+     - 3.30 / 2.07 / 1.38 ns
+     - 3.23 / 2.00 / 1.32 ns
+   * - register skew of ``clk`` (sign-off)
+     - 0.77 ns
+     - 0.65 ns
+   * - mean ``pclk`` arrival, slow
+     - 0.39 ns
+     - 0.41 ns
+
+The chip's registers on the sample stream and the LLR link see a ``clk``
+arrival about 0.07 ns earlier at the slow corner than in release 1.1, and
+must be balanced again against release 1.2's views once they are built.
+
 Release 1.1 for the chip
 ------------------------
 

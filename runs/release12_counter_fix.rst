@@ -122,9 +122,24 @@ fix took 19 minutes.
 Changed masks
 -------------
 
-``make counter-fix-masks`` and ``make revb-counter-fix-masks`` compare each
-fix's GDS with its base's, layer by layer; their results follow below where
-they ended before this record was written.
+``make counter-fix-masks`` and ``make revb-counter-fix-masks`` compared each
+fix's GDS with its base's, layer by layer (``scripts/mask_compare.py``, a
+flat XOR per layer and datatype, 188 s each). Both passed with the same list
+of changed masks::
+
+   | changed metal layers: Metal1 (8/0), Metal2 (10/0), Metal3 (30/0), Metal4 (50/0), Metal5 (67/0), Via1 (19/0), Via2 (29/0), Via3 (49/0), Via4 (66/0)
+   | changed mark layers: none
+   | changed base layers: none
+   | changed unknown layers: none
+   mask_compare: pass
+
+The mask shop remakes nine masks, Metal1 to Metal5 and Via1 to Via4;
+TopVia1, TopMetal1 and every layer below Metal1 are unchanged. On revision
+A the XOR has 201 polygons on Metal1 (1.8 um2), 708 on Metal2 (619 um2), 343
+on Metal3 (948 um2), 61 on Metal4 and 13 on Metal5. Their extent runs from x
+43 to 2,995 um, far beyond the register file: the incremental detailed route
+also moved wires of nets that it was not given, as the router does when it
+clears its own violations. Those changes are metal only too.
 
 Not done
 --------

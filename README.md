@@ -107,7 +107,9 @@ What stands at this commit:
   "Counter fix"): 12 spare gates and 5 spare buffers within 98 um, no cell
   added, moved, resized or removed, 69 nets routed again with 0 router
   violations, timing unchanged, touched nets at most 0.631 ns on revision B
-  (limit 0.8) and 0.900 ns on revision A (limit 1.2); not yet signed off
+  (limit 0.8) and 0.900 ns on revision A (limit 1.2); the layer comparison
+  finds Metal1 to Metal5 and Via1 to Via4 changed and no base layer, on both
+  revisions; not yet signed off
 
 Open for release 1.2: the records of both revisions (`make
 signoff-record`), revision B's sign-off, both fixes' sign-off, a clean-checkout `make
