@@ -141,6 +141,15 @@ on Metal3 (948 um2), 61 on Metal4 and 13 on Metal5. Their extent runs from x
 also moved wires of nets that it was not given, as the router does when it
 clears its own violations. Those changes are metal only too.
 
+Own checks
+----------
+
+``make checks-own-counter-fix checks-scan-counter-fix
+checks-own-revb-counter-fix checks-scan-revb-counter-fix`` passed: hold
+buffers 0.60% (revision A's fix) and 0.61% (revision B's fix), unchanged
+from the bases; utilization 52.2%; no TopMetal2 shape; the scan shift
+simulation through all eight chains of each fixed netlist.
+
 Not done
 --------
 
@@ -148,5 +157,5 @@ Not done
   are not yet renewed. The partial sign-off of the same change on the trial
   layout passed ``frozen``, ``equiv``, ``structure``, ``electrical``,
   ``antenna``, ``routing``, ``drc`` and ``lvs``.
-* The project's own checks (hold buffers, utilization, scan shift,
-  correlation) have not run on the fixed layouts.
+* The correlation of the flow's figures with sign-off's needs the fixes'
+  sign-off runs and was not run.
