@@ -243,13 +243,15 @@ test:
 # DRC WITH THE KIT'S EXTRA RULES
 # A release run leaves them out over 10,000 cells, so they run on each of
 # the four layouts in runs of their own (about 2.5 hours each at 4 threads).
+# DRC_EXTRA_THREADS sets the threads of each run.
+DRC_EXTRA_THREADS ?= 4
 .PHONY: drc-extra-rules drc-extra-rules-reva drc-extra-rules-revb drc-extra-rules-counter-fix drc-extra-rules-revb-counter-fix
 drc-extra-rules: drc-extra-rules-reva drc-extra-rules-revb drc-extra-rules-counter-fix drc-extra-rules-revb-counter-fix
 drc-extra-rules-reva: build/pnr/final.gds
-	$(THREADS) 4 signoff run signoff/drayton_amdem_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules
+	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules
 drc-extra-rules-revb: build/revb/final.gds
-	$(THREADS) 4 signoff run signoff/drayton_amdem_revb_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules_revb
+	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_revb_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_revb
 drc-extra-rules-counter-fix: build/counter_fix/final.gds build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
-	$(THREADS) 4 signoff run signoff/drayton_amdem_counter_fix_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules_counter_fix
+	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_counter_fix_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_counter_fix
 drc-extra-rules-revb-counter-fix: build/revb_counter_fix/final.gds build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
-	$(THREADS) 4 signoff run signoff/drayton_amdem_revb_counter_fix_extra_rules.toml --only drc -j 4 --out build/signoff/drc_extra_rules_revb_counter_fix
+	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_revb_counter_fix
