@@ -46,8 +46,8 @@ views_scale_slow := 1.12
 views_scale_fast := 0.88
 
 VIEWS_COMMON := flow/scripts/setup.tcl
-VIEWS_RUN = PNR_DIR=$(VIEWS_DIR) openroad -exit -no_init -threads $(VIEWS_THREADS)
-VIEWS_STA = PNR_DIR=$(VIEWS_DIR) sta -no_init -exit -threads 1
+VIEWS_RUN = PNR_DIR=$(VIEWS_DIR) $(THREADS) $(VIEWS_THREADS) openroad -exit -no_init -threads $(VIEWS_THREADS)
+VIEWS_STA = PNR_DIR=$(VIEWS_DIR) $(THREADS) 1 sta -no_init -exit -threads 1
 
 views_files = $(addprefix $(VIEWS_DIR)/$(1)/,drayton_amdem.lef drayton_amdem.v drayton_amdem.spef \
 	drayton_amdem.gds pin_order.rst \
