@@ -62,6 +62,10 @@ unit: unit-transform unit-pass unit-front unit-arrays unit-regfile fourstate
 # at most the machine's 15 cores.
 export THREAD_CAP ?= 14
 THREADS := scripts/threads.sh
+# Synthesis runs the flow's make under the pool. It is called by name, not
+# as $(MAKE), so that a dry run (make -n) prints the line and neither
+# starts it nor creates the pool's folder.
+FLOW_MAKE := make
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -j3
 endif
@@ -82,10 +86,10 @@ signoff-record-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem
 signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml
 	$(RECORD_RUN) signoff/drayton_amdem_revb.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb
 signoff-record-counter-fix: build/counter_fix/final.gds build/counter_fix/final.v signoff/drayton_amdem.power.toml \
-		build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+		$(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	$(RECORD_RUN) signoff/drayton_amdem_counter_fix.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_counter_fix
 signoff-record-revb-counter-fix: build/revb_counter_fix/final.gds build/revb_counter_fix/final.v signoff/drayton_amdem.power.toml \
-		build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+		$(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	$(RECORD_RUN) signoff/drayton_amdem_revb_counter_fix.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb_counter_fix
 
 # SIGN-OFF OF ALL FOUR LAYOUTS
@@ -167,7 +171,7 @@ checks-scan-revb: build/revb/final.v build/pnr/scan_chains.txt
 
 # COUNTER FIX OF REVISION A
 signoff-release-counter-fix: build/counter_fix/final.gds build/counter_fix/final.v signoff/drayton_amdem.power.toml \
-		build/counter_fix/timing/summary.txt build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+		build/counter_fix/timing/summary.txt $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	@$(clear_mark)
 	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
 checks-correlation-counter-fix: signoff-release-counter-fix
@@ -188,7 +192,7 @@ checks-masks-counter-fix: build/counter_fix/final.gds build/pnr/final.gds
 
 # COUNTER FIX OF REVISION B
 signoff-release-revb-counter-fix: build/revb_counter_fix/final.gds build/revb_counter_fix/final.v signoff/drayton_amdem.power.toml \
-		build/revb_counter_fix/timing/summary.txt build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+		build/revb_counter_fix/timing/summary.txt $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	@$(clear_mark)
 	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
 checks-correlation-revb-counter-fix: signoff-release-revb-counter-fix
@@ -251,7 +255,7 @@ drc-extra-rules-reva: build/pnr/final.gds
 	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules
 drc-extra-rules-revb: build/revb/final.gds
 	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_revb_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_revb
-drc-extra-rules-counter-fix: build/counter_fix/final.gds build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+drc-extra-rules-counter-fix: build/counter_fix/final.gds $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_counter_fix_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_counter_fix
-drc-extra-rules-revb-counter-fix: build/revb_counter_fix/final.gds build/counter_fix/synth/drayton_amdem.v build/counter_fix/src/.applied
+drc-extra-rules-revb-counter-fix: build/revb_counter_fix/final.gds $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_revb_counter_fix

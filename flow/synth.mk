@@ -10,7 +10,7 @@ synth: $(synth_netlist) synth-count
 
 $(synth_netlist): $(call stamp,$(wildcard $(synth_root)/rtl/*.sv) $(synth_root)/constraints/func.sdc $(synth_root)/flow/config.mk)
 	$(MAKE) -C $(FLOW_HOME) $(synth_flow_args) clean_synth
-	$(THREADS) 4 $(MAKE) -C $(FLOW_HOME) $(synth_flow_args) synth
+	$(THREADS) 4 $(FLOW_MAKE) -C $(FLOW_HOME) $(synth_flow_args) synth
 	cp $(synth_results)/1_2_yosys.v $@
 
 # Buffers and ties are counted apart, since placement removes the buffers

@@ -134,6 +134,6 @@ counter-fix-synth: $(COUNTER_FIX_SYNTH)/drayton_amdem.v
 
 $(COUNTER_FIX_SYNTH)/drayton_amdem.v: $(COUNTER_FIX_SRC)/.applied $(call stamp,constraints/func.sdc flow/config.mk)
 	$(MAKE) -C $(FLOW_HOME) $(COUNTER_FIX_SYNTH_ARGS) clean_synth
-	$(THREADS) 4 $(MAKE) -C $(FLOW_HOME) $(COUNTER_FIX_SYNTH_ARGS) synth > $(COUNTER_FIX_BUILD)/synth.log 2>&1 \
+	$(THREADS) 4 $(FLOW_MAKE) -C $(FLOW_HOME) $(COUNTER_FIX_SYNTH_ARGS) synth > $(COUNTER_FIX_BUILD)/synth.log 2>&1 \
 		|| { tail -20 $(COUNTER_FIX_BUILD)/synth.log; exit 1; }
 	cp $(COUNTER_FIX_SYNTH)/results/ihp-sg13g2/drayton_amdem/base/1_2_yosys.v $@
