@@ -232,6 +232,16 @@ Layout runs
      - not run (0 router violations)
      - 1.383, no cell changed
      - as revision B
+   * - release 1.2 record of all four layouts (record "Release 1.2 record"), read from the layouts above
+     - 2010fc9
+     - record runs (``make signoff-record``), every check passed
+     - +0.335 (A, A's fix), +0.590 (B, B's fix), sign-off, slow
+     - 0
+     - +0.029 (A, A's fix), +0.015 (B, B's fix), sign-off, fast
+     - not run
+     - not run
+     - 1.383 (A), 1.385 (B)
+     - not run
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
