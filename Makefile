@@ -16,6 +16,19 @@ $(STAMPS)/%.sha: %
 	@mkdir -p $(dir $@)
 	@sha256sum $< > $@.tmp; if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
 
+# THREADS
+# Defined before the included makefiles, whose generated rules expand it.
+# make signoff runs up to three recipes side by side. Every recipe that runs
+# a tool on several threads first takes them from a pool of 14
+# (scripts/threads.sh), so two heavy runs and one single-thread check hold
+# at most the machine's 15 cores.
+export THREAD_CAP ?= 14
+THREADS := scripts/threads.sh
+# Synthesis runs the flow's make under the pool. It is called by name, not
+# as $(MAKE), so that a dry run (make -n) prints the line and neither
+# starts it nor creates the pool's folder.
+FLOW_MAKE := make
+
 # REFERENCE MODEL AND CASES
 -include model/model.mk
 
@@ -55,17 +68,6 @@ unit: unit-transform unit-pass unit-front unit-arrays unit-regfile fourstate
 -include flow/revb.mk
 -include flow/counter_fix.mk
 
-# THREADS
-# make signoff runs up to three recipes side by side. Every recipe that runs
-# a tool on several threads first takes them from a pool of 14
-# (scripts/threads.sh), so two heavy runs and one single-thread check hold
-# at most the machine's 15 cores.
-export THREAD_CAP ?= 14
-THREADS := scripts/threads.sh
-# Synthesis runs the flow's make under the pool. It is called by name, not
-# as $(MAKE), so that a dry run (make -n) prints the line and neither
-# starts it nor creates the pool's folder.
-FLOW_MAKE := make
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -j3
 endif
