@@ -242,6 +242,16 @@ Layout runs
      - not run
      - 1.383 (A), 1.385 (B)
      - not run
+   * - release 1.2 extra-rule DRC of the four GDS and views of the four layouts (record "Release 1.2 extra-rule DRC and views")
+     - e5a1581
+     - 862 KLayout rules on each GDS; views written and read back
+     - as the layouts
+     -
+     - as the layouts
+     - not run
+     - 0 on A and B; the fixes' runs were still running at the record's first commit
+     - as the layouts
+     - not run
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

@@ -111,11 +111,17 @@ What stands at this commit:
   finds Metal1 to Metal5 and Via1 to Via4 changed and no base layer, on both
   revisions; not yet signed off
 
-Open for release 1.2: the records of both revisions (`make
-signoff-record`), revision B's sign-off, both fixes' sign-off, a clean-checkout `make
-signoff` of all four layouts under `--release` with its wall time, the
-extra-rule DRC of the four GDS, the views of all four, and the integration
-notes' figures.
+- the record of all four layouts renewed by `make signoff-record`, every
+  check of the four record runs passing (record "Release 1.2 record")
+- the kit's extra DRC rules clean on revision A's and revision B's GDS (862
+  rules, no marker), and the views of all four layouts written and read
+  back, equal to the flow's timing within 0.5 ps (record "Release 1.2
+  extra-rule DRC and views")
+
+Open for release 1.2 at this commit: the clean-checkout `make signoff` of
+all four layouts under `--release` with its wall time (started at commit
+e5a1581), the extra-rule DRC of both fixes' GDS (running), and the
+integration notes' figures.
 
 ## Release 1.0
 
