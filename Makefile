@@ -184,7 +184,7 @@ checks-own-counter-fix: build/counter_fix/final.odb build/counter_fix/final.gds
 	$(MAKE) own-checks FINAL_ODB=build/counter_fix/final.odb FINAL_GDS=build/counter_fix/final.gds OWN_CHECKS_DIR=build/own_checks_counter_fix || { $(mark_failed); }
 checks-clock-counter-fix: build/counter_fix/final.odb build/counter_fix/final.spef
 	@$(clear_mark)
-	$(MAKE) clock-nets PNR_DIR=build/counter_fix || { $(mark_failed); }
+	$(MAKE) counter-fix-clock-nets || { $(mark_failed); }
 checks-scan-counter-fix: build/counter_fix/final.v build/pnr/scan_chains.txt
 	@$(clear_mark)
 	$(MAKE) scan-shift SCAN_NETLIST=build/counter_fix/final.v SCAN_BUILD=build/scan_counter_fix || { $(mark_failed); }

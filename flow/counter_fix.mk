@@ -45,6 +45,13 @@ counter-fix-correlation: $(FIX_DIR)/timing/summary.txt
 revb-counter-fix-correlation: $(REVB_FIX_DIR)/timing/summary.txt
 	python3 scripts/correlation.py $(REVB_FIX_DIR)/timing build/signoff/drayton_amdem_revb_counter_fix --rst $(REVB_FIX_DIR)/timing/correlation.rst
 
+# CLOCK NETS
+# Revision A's fix is held to the same 0.72 ns on every clock-net pin at the
+# slow corner, by the rule of flow/pnr.mk on the fix's own folder.
+.PHONY: counter-fix-clock-nets
+counter-fix-clock-nets: $(FIX_DIR)/timing/clock.slow.rpt
+$(eval $(call clock_nets_rule,$(FIX_DIR),$(PNR_SDC)))
+
 # CHANGED MASKS
 # Each fix's GDS against its base, layer by layer. A layer below Metal1 that
 # differs fails the target.

@@ -186,16 +186,22 @@ $(PNR_DIR)/timing/summary.txt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef \
 correlation: $(PNR_DIR)/timing/summary.txt
 	python3 scripts/correlation.py $(PNR_DIR)/timing build/signoff/drayton_amdem --rst $(PNR_DIR)/timing/correlation.rst
 
-$(PNR_DIR)/timing/clock.slow.rpt: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(call stamp,$(PNR_SDC) constraints/scan_ports.sdc $(PNR_SCRIPTS)/clock_report.tcl)
-	mkdir -p $(PNR_DIR)/timing
-	CLOCK_ODB=$(PNR_DIR)/final.odb CLOCK_SPEF=$(PNR_DIR)/final.slow.spef CLOCK_CORNER=slow_1p08V_125C \
-		CLOCK_SDC="$(PNR_SDC) constraints/scan_ports.sdc" CLOCK_IDEAL=0 CLOCK_LEAD=0 CLOCK_SLEW_MAX=$(CLOCK_SLEW_LIMIT) \
-		CLOCK_REPORT=$@.tmp $(CLOCK_RUN) > $(PNR_DIR)/timing/clock.slow.log 2>&1 \
-		|| { tail -5 $(PNR_DIR)/timing/clock.slow.log; exit 1; }
-	grep "^clock nets\|^clock pins over\|^gates" $@.tmp
-	grep -q "^clock nets [1-9][0-9]*, pins [1-9][0-9]*," $@.tmp
-	grep -q "^clock pins over $(CLOCK_SLEW_LIMIT)0 ns: 0$$" $@.tmp
-	mv $@.tmp $@
+# One rule for each final layout: $(1) is its folder, $(2) its flow SDC. A
+# metal-only fix of a layout is checked by the same rule on its own folder,
+# never by pointing PNR_DIR at it, which would rebuild the flow there.
+define clock_nets_rule
+$(1)/timing/clock.slow.rpt: $(1)/final.odb $(1)/final.spef $(call stamp,$(2) constraints/scan_ports.sdc $(PNR_SCRIPTS)/clock_report.tcl)
+	mkdir -p $(1)/timing
+	CLOCK_ODB=$(1)/final.odb CLOCK_SPEF=$(1)/final.slow.spef CLOCK_CORNER=slow_1p08V_125C \
+		CLOCK_SDC="$(2) constraints/scan_ports.sdc" CLOCK_IDEAL=0 CLOCK_LEAD=0 CLOCK_SLEW_MAX=$(CLOCK_SLEW_LIMIT) \
+		CLOCK_REPORT=$$@.tmp $(CLOCK_RUN) > $(1)/timing/clock.slow.log 2>&1 \
+		|| { tail -5 $(1)/timing/clock.slow.log; exit 1; }
+	grep "^clock nets\|^clock pins over\|^gates" $$@.tmp
+	grep -q "^clock nets [1-9][0-9]*, pins [1-9][0-9]*," $$@.tmp
+	grep -q "^clock pins over $(CLOCK_SLEW_LIMIT)0 ns: 0$$$$" $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(eval $(call clock_nets_rule,$(PNR_DIR),$(PNR_SDC)))
 
 # Fault run: at a limit of 0.1 ns the clock pins must be reported over it.
 .PHONY: clock-nets-fault
