@@ -252,6 +252,16 @@ Layout runs
      - 0 on A and B; the fixes' runs were still running at the record's first commit
      - as the layouts
      - not run
+   * - release 1.2 release run, one ``make signoff`` from a clean checkout (record "Release 1.2 release run"); revision A ``SIGNOFF PASS``, one own-check part of A's fix failed by a Makefile fault, the rest running at this row's commit
+     - e5a1581
+     - all four layouts built and signed off in one invocation
+     - +0.335 (A, sign-off, slow)
+     - 0
+     - +0.029 (A, sign-off, fast)
+     - 0 (global route)
+     - 0 (A)
+     - 1.383 (A)
+     - 52.2% (A, own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

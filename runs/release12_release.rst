@@ -10,7 +10,12 @@ against the record as committed at e5a1581 (renewed by the record runs of
 the run record "Release 1.2 record"), with the project's own checks.
 ``signoff/pending`` is empty at that commit.
 
-STATUS_PARAGRAPH
+Result at this record's first commit: the run was still going. Revision A
+ended ``SIGNOFF PASS`` with 30 checks passed and its own checks passed.
+One own-check part of revision A's fix failed by a fault of the Makefile
+(section Failed part): ``make signoff`` therefore cannot end with exit
+status 0 in this run, and release 1.2 is not named by it. The remaining
+levels are reported here as they end.
 
 .. image:: release12_a/layout.png
    :width: 600
@@ -36,12 +41,39 @@ each, from 19:02) ran outside the pool, so the machine carried up to 18
 threads on its 15 cores while they ran. The thread count of every tool is
 pinned by the Makefile, so none of this changed a result (section Repeat).
 
-TIMELINE
+Times (UTC): synthesis of the base and the patched RTL 16:46 to 16:50;
+revision A's flow to its final database 19:42 and GDS 19:44 (178 minutes,
+as in its first build); revision A's release run 19:45 to 20:52; revision
+A's fix 19:45 to 20:07; revision B's stage from 20:03 (two rounds) while
+revision A's release run and the fix's parts ran; the fix of revision A's
+release run from 21:05 after waiting for the pool.
 
 Repeat
 ------
 
-REPEAT
+Revision A and its fix in this run equal the first build of the run
+records "Release 1.2 revision A" and "Counter fix" (content stamps, sha256,
+first 16 digits; the GDS by ``scripts/gds_stamp.py``, which leaves out the
+stream's date fields):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - this run
+     - first build
+   * - revision A ``4_place.odb``, ``6_cts.odb``, ``7_grt.odb``, ``8_route.odb``
+     - 7457babb4334a48f, 2804a4116ed3643b, b1f387a3b26f30e8, 9551b42b7b62bee1
+     - equal
+   * - revision A ``final.odb``, ``final.v``
+     - a6ea958c171483af, e6d28960f354c666
+     - equal
+   * - revision A's fix ``final.odb``, ``final.v``
+     - 02c2aafc38c202b9, d6c31d21085c63ad
+     - equal
+
+The synthesized netlists differ from the first build's only in the source
+paths that Yosys writes into its attributes (the checkout's folder).
 
 Revision A
 ----------
@@ -81,4 +113,40 @@ endpoints, 1,382,934 um2 of cell area in 88,560 placed cells. Register skew
 
 Own checks of revision A, each a part of ``make signoff``::
 
-   OWN_A
+   correlation: PASS (slack within 30 ps, slew within 2%)
+   hold buffers 489, 7985 um2 of 1324463 um2 in 84630 standard cells, 0.60% (limit 8%)
+   utilization 52.2% (target 52%, band 46 to 58%)
+   TopMetal2 shapes: 0
+   clock nets 2692, pins 16105, worst slew 0.250 ns at u_blanker.u_threshold.u_macro_clock_buffer_1/A
+   fourstate: 14345 clk and 8438 pclk edges checked, 300 beats
+   PASS tb_fourstate
+   scan-shift: 8 passed, 0 failed
+
+Failed part
+-----------
+
+The part ``checks-clock-counter-fix`` ran ``make clock-nets
+PNR_DIR=build/counter_fix``. Pointing ``PNR_DIR`` at the fix's folder made
+every rule of the base flow apply there, and the fix's own rule for its
+final database became circular (``Circular build/counter_fix/final.odb <-
+build/counter_fix/final.odb dependency dropped``), so make began to build
+the base flow again in the fix's folder: floorplan to global route, 20:39 to
+21:05. The route stage was stopped at 21:25, while it waited for threads,
+before it reached any of the fix's final files: the fix's ``final.odb`` and
+``final.v`` still carry the stamps above, and the fix's release run reads
+only those, the GDS and the patched synthesis. The part is marked failed in
+``build/signoff/status``, so ``make signoff`` ends with a failure.
+
+The dry run of a fresh clone showed the stray stages (``PNR_DIR=build/counter_fix
+... route.tcl``) before the run and was not read for them. The fault is mended after
+this run: the clock-net rule is a template of ``flow/pnr.mk``, applied to
+revision A's folder and to the fix's (``make counter-fix-clock-nets``), and
+the part calls that target. A dry run of the mended Makefile in a fresh
+clone has no flow stage in the fix's folder. On the fix's layout of the first build
+(equal stamps), the mended target reports::
+
+   clock nets 2692, pins 16105, worst slew 0.250 ns at u_blanker.u_threshold.u_macro_clock_buffer_1/A
+   clock pins over 0.720 ns: 0
+   gates 66, enables failing 0, least slack 3.626 ns at u_scheduler.g_entry\[0\].u_entry_gate.u_cell
+
+This stands in for the failed part; it was not run by ``make signoff``.

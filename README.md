@@ -118,10 +118,20 @@ What stands at this commit:
   back, equal to the flow's timing within 0.5 ps (record "Release 1.2
   extra-rule DRC and views")
 
-Open for release 1.2 at this commit: the clean-checkout `make signoff` of
-all four layouts under `--release` with its wall time (started at commit
-e5a1581), the extra-rule DRC of both fixes' GDS (running), and the
-integration notes' figures.
+- a clean-checkout `make signoff` of all four layouts at commit e5a1581
+  (record "Release 1.2 release run"), running at this commit: revision A
+  ended `SIGNOFF PASS` under `--release` with 30 checks passed, its own
+  checks passed, and its layout equals the first build by content stamp.
+  One own-check part of revision A's fix failed by a fault of the Makefile
+  (the clock-net check pointed the flow's rules at the fix's folder and
+  began to rebuild the flow there; stopped before it reached the fix's
+  files). The fault is mended after that commit (`make
+  counter-fix-clock-nets`), so this run can't end with exit status 0 and
+  release 1.2 needs another clean-checkout run at a commit with the mend.
+
+Open for release 1.2 at this commit: a clean-checkout `make signoff` that
+ends with every part passed, the extra-rule DRC of both fixes' GDS
+(running), and the integration notes' figures.
 
 ## Release 1.0
 
