@@ -43,7 +43,7 @@ flow_job=$!
 # CONFIGURATIONS
 # Revision B's, the counter fixes' and the extra-rule DRC runs' sign-off
 # files are read here; their runs need the routed layouts.
-step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml signoff/drayton_amdem_revb_extra_rules.toml signoff/drayton_amdem_counter_fix.toml signoff/drayton_amdem_revb_counter_fix.toml; do signoff validate "$file" || exit 1; done'
+step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml signoff/drayton_amdem_revb_extra_rules.toml signoff/drayton_amdem_counter_fix.toml signoff/drayton_amdem_revb_counter_fix.toml signoff/drayton_amdem_counter_fix_extra_rules.toml signoff/drayton_amdem_revb_counter_fix_extra_rules.toml; do signoff validate "$file" || exit 1; done'
 
 # MODEL, UNITS, BENCH AND MUTANTS
 step model make model
