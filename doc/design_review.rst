@@ -241,4 +241,4 @@ command's help. The rows below keep its findings.
      - four layouts in series take about 8 hours, and ``make -j`` without a cap would put about 40 threads on 15 cores
      - minor
      - ``make signoff`` runs up to three recipes side by side, as the dependencies allow, and every recipe that runs a tool on several threads first takes them from a pool of 14 (``scripts/threads.sh``)
-     - the release run's record, with its wall time
+     - the release run's record, with its wall time. Release 1.2's first release run (record "Release 1.2 release run") found the cap incomplete: it holds threads, not memory, and a release run of a fix (about 14 GB) was killed for want of memory beside a fix stage, another release run and two DRC runs; open

@@ -15,7 +15,12 @@ Extra-rule DRC
 Each run is the Makefile's target with the thread count given on the
 command line (``DRC_EXTRA_THREADS``): three threads for the two bases,
 which ran beside the record runs and the release run's revision A build,
-and two for the two fixes, which ran beside the release run's heavier part.
+and two for the two fixes, which ran from 19:02 beside the release run's
+heavier part, outside the thread pool. The fixes' runs did not end: at 22:08
+the shell session that had started them ended, and with it both runs and
+the release run (record "Release 1.2 release run"). The extra-rule DRC of
+both fixes' GDS is therefore not done; it needs about 2.5 hours each and
+was not started again in this session.
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +43,13 @@ and two for the two fixes, which ran beside the release run's heavier part.
    * - counter fix of A
      - ``make drc-extra-rules-counter-fix``
      - 2
-     - running at this commit
-     -
+     - not finished: stopped at 22:08 with the shell session that started it, after 3 of its deck parts (wells, front, back); no verdict
+     - (3 h 6 min)
    * - counter fix of B
      - ``make drc-extra-rules-revb-counter-fix``
      - 2
-     - running at this commit
-     -
+     - not finished: stopped at 22:08 with the shell session that started it, after 3 of its deck parts (wells, front, back); no verdict
+     - (3 h 6 min)
 
 Excerpt of revision A's run (revision B's reads the same but for its
 name and 8,598 s)::

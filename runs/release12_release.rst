@@ -10,12 +10,18 @@ against the record as committed at e5a1581 (renewed by the record runs of
 the run record "Release 1.2 record"), with the project's own checks.
 ``signoff/pending`` is empty at that commit.
 
-Result at this record's first commit: the run was still going. Revision A
-ended ``SIGNOFF PASS`` with 30 checks passed and its own checks passed.
-One own-check part of revision A's fix failed by a fault of the Makefile
-(section Failed part): ``make signoff`` therefore cannot end with exit
-status 0 in this run, and release 1.2 is not named by it. The remaining
-levels are reported here as they end.
+Result: the run did not end. Revision A ended ``SIGNOFF PASS`` with 30
+checks passed and its own checks passed. Three faults stopped the rest
+(section Failed parts): the clock-net part of revision A's fix failed by a
+fault of the Makefile; the release run of revision A's fix was killed by
+the kernel for want of memory at 21:58, with revision B's fix stage and
+revision B's release run starting beside it; and at 22:08 every process of
+the run ended with the shell session that had started it, while the
+release runs of revision B and of revision B's fix were in their first
+checks. ``make signoff`` thus did not end, and release 1.2 is not named by
+this run. The three release runs that did not end were started again in
+the same checkout from 22:19 (section Resumed release runs); that is not a
+clean-checkout run of one invocation.
 
 .. image:: release12_a/layout.png
    :width: 600
@@ -51,8 +57,8 @@ release run from 21:05 after waiting for the pool.
 Repeat
 ------
 
-Revision A and its fix in this run equal the first build of the run
-records "Release 1.2 revision A" and "Counter fix" (content stamps, sha256,
+All four layouts of this run equal the first build of the run records
+"Release 1.2 revision A", "Release 1.2 revision B" and "Counter fix" (content stamps, sha256,
 first 16 digits; the GDS by ``scripts/gds_stamp.py``, which leaves out the
 stream's date fields):
 
@@ -71,7 +77,13 @@ stream's date fields):
    * - revision A's fix ``final.odb``, ``final.v``
      - 02c2aafc38c202b9, d6c31d21085c63ad
      - equal
-
+   * - revision B ``final.odb``, ``final.v``
+     - 18cdc4fb998c0f00, 29ec79240686c216
+     - equal
+   * - revision B's fix ``final.odb``, ``final.v``
+     - c221937df156b526, 9e59cc744b9acacc
+     - equal
+GDS_ROWS
 The synthesized netlists differ from the first build's only in the source
 paths that Yosys writes into its attributes (the checkout's folder).
 
@@ -122,8 +134,8 @@ Own checks of revision A, each a part of ``make signoff``::
    PASS tb_fourstate
    scan-shift: 8 passed, 0 failed
 
-Failed part
------------
+Failed parts
+------------
 
 The part ``checks-clock-counter-fix`` ran ``make clock-nets
 PNR_DIR=build/counter_fix``. Pointing ``PNR_DIR`` at the fix's folder made
@@ -150,3 +162,58 @@ clone has no flow stage in the fix's folder. On the fix's layout of the first bu
    gates 66, enables failing 0, least slack 3.626 ns at u_scheduler.g_entry\[0\].u_entry_gate.u_cell
 
 This stands in for the failed part; it was not run by ``make signoff``.
+
+Revision A's fix passed its other own checks in this run before its
+release run was killed::
+
+   hold buffers 489, 7985 um2 of 1324463 um2 in 84630 standard cells, 0.60% (limit 8%)
+   utilization 52.2% (target 52%, band 46 to 58%)
+   TopMetal2 shapes: 0
+   scan-shift: 8 passed, 0 failed
+   | changed metal layers: Metal1 (8/0), Metal2 (10/0), Metal3 (30/0), Metal4 (50/0), Metal5 (67/0), Via1 (19/0), Via2 (29/0), Via3 (49/0), Via4 (66/0)
+   | changed base layers: none
+   mask_compare: pass
+
+Memory. The release run of revision A's fix (``signoff run
+signoff/drayton_amdem_counter_fix.toml -j 6 --release``, from 21:05) was
+killed at 21:58 by the kernel's out-of-memory handler (``Out of memory:
+Killed process 3953 (python3) ... anon-rss:10099512kB``), after 17 of its
+checks had passed and none had failed. Beside it ran revision B's fix stage
+(OpenROAD, about 7 GB), the start of revision B's release run, and the two
+extra-rule DRC runs of the fixes outside the pool (about 3.6 GB each), on
+the machine's 47 GB. The thread pool caps threads, not memory, so the
+Makefile let these meet; finding S7's cap does not cover memory. The part
+``checks-correlation-counter-fix`` then failed for want of the killed run's
+report.
+
+End of the session's shell. At 22:08 the shell that had started the run
+ended, and with it the run and the two extra-rule DRC runs of the fixes:
+revision B's release run and revision B's fix's release run had passed
+their first checks (lock to ``frozen``), and revision B's own checks, and
+those of revision B's fix but its correlation, had passed::
+
+   revision B:
+   revision A's standard cells (fill, taps, antenna diodes, spares left out)   84,544
+   added 148, resized 123, moved 0, removed 0: 0.32% (limit 4%); spares changed 0
+   Macros compared: 9, differing: 0. Grid shapes compared: 135,950 in A, 135,950 in B, differing: 0.
+   revb_compare: PASS
+   hold buffers 495, 8083 um2 of 1326660 um2 in 84787 standard cells, 0.61% (limit 8%)
+   utilization 52.2% (target 52%, band 46 to 58%)
+   TopMetal2 shapes: 0
+   scan-shift: 8 passed, 0 failed
+   revision B's fix:
+   hold buffers 495, 8083 um2 of 1326660 um2 in 84787 standard cells, 0.61% (limit 8%)
+   utilization 52.2% (target 52%, band 46 to 58%)
+   TopMetal2 shapes: 0
+   scan-shift: 8 passed, 0 failed
+
+Resumed release runs
+--------------------
+
+From 22:19 the three release runs that had not ended ran again in the same
+checkout, three side by side at four threads each (``make -j3
+signoff-release-revb signoff-release-counter-fix
+signoff-release-revb-counter-fix SIGNOFF_THREADS=4``), with no other work
+on the machine, and started from their layouts as the run had built them.
+
+RESUMED

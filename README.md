@@ -119,19 +119,23 @@ What stands at this commit:
   extra-rule DRC and views")
 
 - a clean-checkout `make signoff` of all four layouts at commit e5a1581
-  (record "Release 1.2 release run"), running at this commit: revision A
-  ended `SIGNOFF PASS` under `--release` with 30 checks passed, its own
-  checks passed, and its layout equals the first build by content stamp.
-  One own-check part of revision A's fix failed by a fault of the Makefile
-  (the clock-net check pointed the flow's rules at the fix's folder and
-  began to rebuild the flow there; stopped before it reached the fix's
-  files). The fault is mended after that commit (`make
-  counter-fix-clock-nets`), so this run can't end with exit status 0 and
-  release 1.2 needs another clean-checkout run at a commit with the mend.
+  (record "Release 1.2 release run"). It built all four layouts equal to
+  their first build by content stamp, and revision A ended `SIGNOFF PASS`
+  under `--release` with 30 checks passed and its own checks passed. The
+  run did not end: the clock-net part of revision A's fix failed by a fault
+  of the Makefile (mended since: `make counter-fix-clock-nets`), the
+  release run of revision A's fix was killed by the kernel for want of
+  memory beside revision B's fix stage and release run (the thread pool
+  caps threads, not memory), and at 22:08 the shell session that had
+  started the run ended it. The release runs of revision B and both fixes
+  were started again in the same checkout (not one clean invocation);
+  their results are in the record.
 
 Open for release 1.2 at this commit: a clean-checkout `make signoff` that
-ends with every part passed, the extra-rule DRC of both fixes' GDS
-(running), and the integration notes' figures.
+ends with every part passed, under a cap that holds memory as well as
+threads; the extra-rule DRC of both fixes' GDS (stopped with the session,
+no verdict); the integration notes' figures. Release 1.2 is not signed
+off, and release 1.1 (commit a387ec4) stays the signed-off release.
 
 ## Release 1.0
 
