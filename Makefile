@@ -21,7 +21,9 @@ $(STAMPS)/%.sha: %
 # make signoff runs up to three recipes side by side. Every recipe that runs
 # a tool on several threads first takes them from a pool of 14
 # (scripts/threads.sh), so two heavy runs and one single-thread check hold
-# at most the machine's 15 cores.
+# at most the machine's 15 cores. The pool holds memory too: each recipe
+# names its share (one GB a thread unless given), under 85% of the
+# machine's memory.
 export THREAD_CAP ?= 14
 THREADS := scripts/threads.sh
 # Synthesis runs the flow's make under the pool. It is called by name, not
@@ -79,8 +81,14 @@ endif
 # the run record that explains the change; make signoff never renews it.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_THREADS := 6
+# A release run of the full block held 10 GB resident (14.6 GB virtual)
+# when the kernel killed it for want of memory, beside a flow stage, a
+# second release run and two DRC runs. Each release run therefore counts
+# 14 GB, so that the pool's memory cap (85% of the machine's 47 GB) lets at
+# most two run beside a flow stage.
+SIGNOFF_MEMORY_GB := 14
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
-RECORD_RUN = $(THREADS) 8 signoff run -j 8 --record
+RECORD_RUN = JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) 8 signoff run -j 8 --record
 .PHONY: signoff-record signoff-record-reva signoff-record-revb signoff-record-counter-fix signoff-record-revb-counter-fix
 signoff-record: signoff-record-reva signoff-record-revb signoff-record-counter-fix signoff-record-revb-counter-fix
 signoff-record-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml
@@ -137,7 +145,7 @@ signoff-revb-counter-fix: $(SIGNOFF_PARTS_FB)
 # REVISION A
 signoff-release-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
 	@$(clear_mark)
-	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+	JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
 checks-correlation-reva: signoff-release-reva
 	@$(clear_mark)
 	$(MAKE) correlation || { $(mark_failed); }
@@ -157,7 +165,7 @@ checks-scan-reva: build/pnr/final.v build/pnr/scan_chains.txt
 # REVISION B
 signoff-release-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml build/revb/timing/summary.txt
 	@$(clear_mark)
-	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+	JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
 checks-correlation-revb: signoff-release-revb
 	@$(clear_mark)
 	$(MAKE) revb-correlation || { $(mark_failed); }
@@ -175,7 +183,7 @@ checks-scan-revb: build/revb/final.v build/pnr/scan_chains.txt
 signoff-release-counter-fix: build/counter_fix/final.gds build/counter_fix/final.v signoff/drayton_amdem.power.toml \
 		build/counter_fix/timing/summary.txt $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	@$(clear_mark)
-	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+	JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
 checks-correlation-counter-fix: signoff-release-counter-fix
 	@$(clear_mark)
 	$(MAKE) counter-fix-correlation || { $(mark_failed); }
@@ -196,7 +204,7 @@ checks-masks-counter-fix: build/counter_fix/final.gds build/pnr/final.gds
 signoff-release-revb-counter-fix: build/revb_counter_fix/final.gds build/revb_counter_fix/final.v signoff/drayton_amdem.power.toml \
 		build/revb_counter_fix/timing/summary.txt $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
 	@$(clear_mark)
-	$(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
+	JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
 checks-correlation-revb-counter-fix: signoff-release-revb-counter-fix
 	@$(clear_mark)
 	$(MAKE) revb-counter-fix-correlation || { $(mark_failed); }
