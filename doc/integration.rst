@@ -47,9 +47,16 @@ Release 1.2 for the chip
 
 Release 1.2 is in progress and not signed off; release 1.1 stays the
 release to integrate. The figures below are those of release 1.2's revision
-A as first built (record "Release 1.2 revision A"), whose release run failed
-on ``record`` alone, and of the counter fix (record "Counter fix"). The views
-of release 1.2 have not been built.
+A (record "Release 1.2 revision A"; its clean-checkout release run, record
+"Release 1.2 release run", ended ``SIGNOFF PASS`` on a layout equal to it by
+content stamp) and of the counter fix (record "Counter fix"). The views of
+all four layouts were written and read back (``make views views-check``,
+record "Release 1.2 extra-rule DRC and views"): the pins and their order
+are the same in all four abstracts, and each fix's abstract differs from
+its base's only in obstructions of the changed metal. The fixes add one
+crossing path, from the held APB address into the counters' clear, with
+1.31 ns of slack under the crossing's 10 ns maximum delay at the slow
+corner.
 
 Unchanged at the boundary: the outline and notch, every pin's place, layer
 and order, the macro places, the supply straps and the feed points, the
