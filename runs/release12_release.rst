@@ -83,9 +83,14 @@ stream's date fields):
    * - revision B's fix ``final.odb``, ``final.v``
      - c221937df156b526, 9e59cc744b9acacc
      - equal
-GDS_ROWS
+   * - ``final.gds`` without dates: revision A, revision B, A's fix, B's fix
+     - 28b07f1ed05ff608, 4aa053621b4dd28d, f33978c5dcba22fd, d3e0202d5fbb714b
+     - equal
+
 The synthesized netlists differ from the first build's only in the source
-paths that Yosys writes into its attributes (the checkout's folder).
+paths that Yosys writes into its attributes (the checkout's folder). The
+extra-rule DRC and the views of the first build's layouts therefore stand
+for this run's too.
 
 Revision A
 ----------
