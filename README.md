@@ -132,8 +132,9 @@ What stands at this commit:
   their results are in the record.
 
 Open for release 1.2 at this commit: a clean-checkout `make signoff` that
-ends with every part passed, under a cap that holds memory as well as
-threads; the extra-rule DRC of both fixes' GDS (stopped with the session,
+ends with every part passed (the thread pool now holds memory as well,
+14 GB for each release run under 85% of the machine's memory; it has not
+served a full run yet); the extra-rule DRC of both fixes' GDS (stopped with the session,
 no verdict); the integration notes' figures. Release 1.2 is not signed
 off, and release 1.1 (commit a387ec4) stays the signed-off release.
 
