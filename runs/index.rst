@@ -252,7 +252,7 @@ Layout runs
      - 0 on A and B; the fixes' runs were still running at the record's first commit
      - as the layouts
      - not run
-   * - release 1.2 release run, one ``make signoff`` from a clean checkout (record "Release 1.2 release run"); all four layouts equal their first build, revision A ``SIGNOFF PASS``; did not end (a Makefile fault in the fix's clock-net part, the fix's release run killed for want of memory, the run ended with its shell session); B's and both fixes' release runs resumed in the same checkout
+   * - release 1.2 release run, one ``make signoff`` from a clean checkout (record "Release 1.2 release run"); all four layouts equal their first build, revision A ``SIGNOFF PASS``; did not end (a Makefile fault in the fix's clock-net part, the fix's release run killed for want of memory, the run ended with its shell session); B's and both fixes' release runs resumed in the same checkout: both fixes ``SIGNOFF PASS`` (31 passed each), B's stopped by hand for want of memory
      - e5a1581
      - all four layouts built and signed off in one invocation
      - +0.335 (A, sign-off, slow)

@@ -10,7 +10,10 @@ against the record as committed at e5a1581 (renewed by the record runs of
 the run record "Release 1.2 record"), with the project's own checks.
 ``signoff/pending`` is empty at that commit.
 
-Result: the run did not end. Revision A ended ``SIGNOFF PASS`` with 30
+Result: the run did not end; in its checkout, the resumed release runs of
+both counter fixes then ended ``SIGNOFF PASS`` with 31 checks passed each,
+and revision B's was stopped by hand for want of memory (section Resumed
+release runs). Revision A ended ``SIGNOFF PASS`` with 30
 checks passed and its own checks passed. Three faults stopped the rest
 (section Failed parts): the clock-net part of revision A's fix failed by a
 fault of the Makefile; the release run of revision A's fix was killed by
@@ -221,4 +224,79 @@ signoff-release-revb signoff-release-counter-fix
 signoff-release-revb-counter-fix SIGNOFF_THREADS=4``), with no other work
 on the machine, and started from their layouts as the run had built them.
 
-RESUMED
+At 23:05 the three runs together held all but 2 GB of the machine's
+memory (about 10 GB each, with their DRC tasks 3 to 4 GB more each), and
+the kernel had already killed one release run for want of memory in this
+session. Revision B's release run was stopped by hand then, so that the two
+fixes' runs could end. The three runs print into one log without their
+names, so the checks that revision B's run had passed by then can't be
+told apart; no line of the three reported a failure before the stop.
+Revision B's base is thus not signed off under ``--release`` in this
+release; its record run passed every check that it ran (record "Release
+1.2 record").
+
+revision A's fix (``signoff run signoff/drayton_amdem_counter_fix.toml -j 4 --release``)::
+
+   PASS  equiv        6 of 6 items passed, 565 s
+   PASS  rtl          7 of 7 items passed, 4106 s
+   PASS  frozen       5 of 5 items passed, 678 s
+   PASS  electrical   19 of 19 items passed, 601 s
+   PASS  slack        39 of 39 items passed, 614 s
+   PASS  drc          3 of 3 items passed, 4019 s
+   PASS  lvs          14 of 14 items passed, 3935 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS drayton_amdem_counter_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+   frozen base_layers: 0 changes
+   frozen pins: 0 changes
+   frozen pin_order: 0 changes
+   frozen outline: 0 changes
+   frozen clock_tree: 0 changes
+   goals bench_symbol_cycles: 16297 (at most 16500)
+   goals die_area_um2: 9.0774e+06 (at most 9.08e+06)
+   goals changed_cells: 0 (at most 0)
+   rtl: not a full proof: 2 of 32515 compare points rest on 20000 random cycles (u_engine.u_pass.u_equalizer.error_square_imag[26], u_engine.u_pass.
+   electrical slew/func/slow_1p08V_125C: 0 pins over; worst u_engine.u_loader.held_sample[13]$_DFF_P_/D 1.066 ns (at most 1.2)
+
+Figures: setup +0.3351 ns, hold +0.0288 ns, 41.818 mW, changed cells 0, register skew 0.651 ns.
+
+revision B's fix (``signoff run signoff/drayton_amdem_revb_counter_fix.toml -j 4 --release``)::
+
+   PASS  equiv        6 of 6 items passed, 462 s
+   PASS  rtl          7 of 7 items passed, 4114 s
+   PASS  frozen       5 of 5 items passed, 743 s
+   PASS  electrical   19 of 19 items passed, 1801 s
+   PASS  slack        39 of 39 items passed, 1901 s
+   PASS  drc          3 of 3 items passed, 3487 s
+   PASS  lvs          14 of 14 items passed, 3986 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS drayton_amdem_revb_counter_fix: 31 passed; not applicable: rebuilt, levels, faults
+
+   frozen base_layers: 0 changes
+   frozen pins: 0 changes
+   frozen pin_order: 0 changes
+   frozen outline: 0 changes
+   frozen clock_tree: 0 changes
+   goals bench_symbol_cycles: 16297 (at most 16500)
+   goals die_area_um2: 9.0774e+06 (at most 9.08e+06)
+   goals changed_cells: 0 (at most 0)
+   rtl: not a full proof: 2 of 32515 compare points rest on 20000 random cycles (u_engine.u_pass.u_equalizer.error_square_imag[26], u_engine.u_pass.
+   electrical slew/func/slow_1p08V_125C: 0 pins over; worst _157668_/B 0.7676 ns (at most 0.8)
+
+Figures: setup +0.5898 ns, hold +0.0154 ns, 41.831 mW, changed cells 0, register skew 0.651 ns.
+
+The fixes' correlation of the flow's figures with sign-off's, run in the
+same checkout after their release runs (``make counter-fix-correlation
+revb-counter-fix-correlation``), passed on both: slack within 30 ps, slew
+within 2%. Revision B's fix's mask comparison passed in the run (no base
+layer changed).
+
+So both counter fixes end ``SIGNOFF PASS`` under ``--release`` against the
+record, with no cell added, moved, resized or removed, equivalence with the
+patched RTL resynthesized (``equiv``) and with the patched RTL (``rtl``,
+2 of 32,515 compare points on random cycles), and the frozen base layers,
+pins, pin order, outline and clock tree. These runs were resumed in the run's
+checkout, not part of one clean invocation, so they do not make release
+1.2.

@@ -128,8 +128,12 @@ What stands at this commit:
   memory beside revision B's fix stage and release run (the thread pool
   caps threads, not memory), and at 22:08 the shell session that had
   started the run ended it. The release runs of revision B and both fixes
-  were started again in the same checkout (not one clean invocation);
-  their results are in the record.
+  were started again in the same checkout (not one clean invocation): both
+  counter fixes ended `SIGNOFF PASS` under `--release` with 31 checks
+  passed each (no cell changed, equal to the patched RTL, base layers and
+  clock tree frozen), and revision B's run was stopped by hand when the
+  three runs had nearly used up the memory, so revision B's base is not
+  signed off under `--release` in this release.
 
 Open for release 1.2 at this commit: a clean-checkout `make signoff` that
 ends with every part passed (the thread pool now holds memory as well,
