@@ -235,7 +235,7 @@ Revision B's base is thus not signed off under ``--release`` in this
 release; its record run passed every check that it ran (record "Release
 1.2 record").
 
-revision A's fix (``signoff run signoff/drayton_amdem_counter_fix.toml -j 4 --release``)::
+Revision A's fix (``signoff run signoff/drayton_amdem_counter_fix.toml -j 4 --release``)::
 
    PASS  equiv        6 of 6 items passed, 565 s
    PASS  rtl          7 of 7 items passed, 4106 s
@@ -261,7 +261,7 @@ revision A's fix (``signoff run signoff/drayton_amdem_counter_fix.toml -j 4 --re
 
 Figures: setup +0.3351 ns, hold +0.0288 ns, 41.818 mW, changed cells 0, register skew 0.651 ns.
 
-revision B's fix (``signoff run signoff/drayton_amdem_revb_counter_fix.toml -j 4 --release``)::
+Revision B's fix (``signoff run signoff/drayton_amdem_revb_counter_fix.toml -j 4 --release``)::
 
    PASS  equiv        6 of 6 items passed, 462 s
    PASS  rtl          7 of 7 items passed, 4114 s
