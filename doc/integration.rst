@@ -569,7 +569,10 @@ both are 1, and the tester drives ``clk`` and ``pclk`` with the same 25 MHz
 clock in phase. ``test_mode`` also bypasses the reset synchronizers, so the
 resets reach the flops straight from their pins and must stay released while
 the chains shift. In the shift mode ``scan_in`` and ``scan_out`` have 10 ns
-of input and output delay against ``clk`` (``constraints/shift.sdc``).
+of input and output delay against the mean arrival of their chain's clock
+(``constraints/shift.sdc``), ``clk`` for chains 0 to 6 and ``pclk`` for
+chain 7. At the slow corner ``pclk`` arrives about 2.5 ns before ``clk``, so
+chain 7 must be strobed against ``pclk``.
 
 Timing views
 ------------

@@ -75,7 +75,8 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 50 MHz, asynchronous to ``clk``, may be stopped between
+       accesses
    * - ``presetn``
      - in
      - 1
@@ -132,6 +133,9 @@ broken.
 
 A sample tagged ``CHANNELS`` or more (24 to 31) is dropped at the pins and
 counted in ``TAG_DROPS``. Nothing else is changed.
+
+Samples are taken from the fourth rising edge of ``clk`` after ``rst_n`` is
+released. One at the third edge may be lost.
 
 After ``rst_n`` every channel is unsynchronized. Such a channel drops its
 samples (uncounted) until one carries ``smp_start``. That sample starts the
@@ -206,7 +210,7 @@ not listed read 0 and ignore writes.
      - ``ITERATIONS``
      - RW
      - 6
-     - 2:0, a write above 6 stores 6
+     - 2:0, a field value of 7 stores 6
    * - 0x00C
      - ``BLANK_MULT``
      - RW
@@ -261,7 +265,8 @@ not listed read 0 and ignore writes.
      - ``SYMBOLS``
      - RC
      - 0
-     - 15:0, symbols whose last beat was offered
+     - 15:0, symbols whose last pass has ended (last beat in the output
+       FIFO)
    * - 0x058
      - ``BLANKED_SAMPLES``
      - RC
@@ -276,7 +281,8 @@ not listed read 0 and ignore writes.
      - ``SYMBOL_CYCLES``
      - RO
      - 0
-     - 15:0, cycles of the last channel-symbol from dispatch to its last beat
+     - 15:0, cycles of the last channel-symbol from dispatch to the end of
+       its last pass, saturating at 0xFFFF
 
 RC counters are described under Event counters below. Any other address
 ends its access with ``apb_pslverr`` and reads 0.

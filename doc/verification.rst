@@ -880,9 +880,11 @@ beats, which the bench replaces with zeros.
 Engine counters
 ~~~~~~~~~~~~~~~
 
-``SYMBOL_CYCLES`` runs from the last symbol's dispatch to its last beat, so it
-must lie between the last beat less the latest dispatch and the last beat less
-the earliest, with 2 cycles of margin.
+``SYMBOL_CYCLES`` runs from the last symbol's dispatch to the end of its last
+pass. The bench checks it only in runs with ``llr_ready`` held high, where
+that end lies within a few cycles of the last beat. It must lie between the
+last beat less the latest dispatch and the last beat less the earliest, with
+2 cycles of margin.
 
 A window load reads its channel's ring macro (channel ``c`` is in macro
 ``c / 8``) and at most 9 mask words, and a read is refused only in a cycle in
