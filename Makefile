@@ -47,10 +47,6 @@ FLOW_MAKE := make
 
 unit: unit-transform unit-pass unit-front unit-arrays unit-regfile fourstate
 
-# COUNTER FIX
-# Patches of the metal-only change, applied to a copy in build/counter_fix.
--include eco/counter_fix/counter_fix.mk
-
 # SCAN
 -include tests/scan/scan.mk
 
@@ -66,9 +62,7 @@ unit: unit-transform unit-pass unit-front unit-arrays unit-regfile fourstate
 # each final netlist, and revision B's cells, macros and grid against
 # revision A's. Every part runs, and any failure fails the target.
 -include scripts/own_checks.mk
--include scripts/mask_compare.mk
 -include flow/revb.mk
--include flow/counter_fix.mk
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 MAKEFLAGS += -j3
@@ -89,58 +83,39 @@ SIGNOFF_THREADS := 6
 SIGNOFF_MEMORY_GB := 14
 RECORD_CHECKS := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
 RECORD_RUN = JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) 8 signoff run -j 8 --record
-.PHONY: signoff-record signoff-record-reva signoff-record-revb signoff-record-counter-fix signoff-record-revb-counter-fix
-signoff-record: signoff-record-reva signoff-record-revb signoff-record-counter-fix signoff-record-revb-counter-fix
+.PHONY: signoff-record signoff-record-reva signoff-record-revb
+signoff-record: signoff-record-reva signoff-record-revb
 signoff-record-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml
 	$(RECORD_RUN) signoff/drayton_amdem.toml --only $(RECORD_CHECKS) --out build/signoff/record_reva
 signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amdem.power.toml
 	$(RECORD_RUN) signoff/drayton_amdem_revb.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb
-signoff-record-counter-fix: build/counter_fix/final.gds build/counter_fix/final.v signoff/drayton_amdem.power.toml \
-		$(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
-	$(RECORD_RUN) signoff/drayton_amdem_counter_fix.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_counter_fix
-signoff-record-revb-counter-fix: build/revb_counter_fix/final.gds build/revb_counter_fix/final.v signoff/drayton_amdem.power.toml \
-		$(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
-	$(RECORD_RUN) signoff/drayton_amdem_revb_counter_fix.toml --only $(RECORD_CHECKS),frozen,goals --out build/signoff/record_revb_counter_fix
 
-# SIGN-OFF OF ALL FOUR LAYOUTS
+# SIGN-OFF OF BOTH LAYOUTS
 # Each part is a target of its own: the release run on each layout, and the
 # project's own checks (flow against sign-off, hold buffers, utilization,
 # the clock-net slew at the slow corner, TopMetal2, four-state, scan shift,
-# revision B's cells, macros and grid against revision A's, and each fix's
-# changed masks against its base). A part that fails leaves a mark in
-# build/signoff/status and the others still run; make signoff fails at the
-# end when any part has failed. No recipe line holds both a sign-off run and
+# revision B's cells, macros and grid against revision A's). A part that
+# fails leaves a mark in build/signoff/status and the others still run; make
+# signoff fails at the end when any part has failed. No recipe line holds both a sign-off run and
 # a call of make, so a dry run (make -n signoff) starts nothing.
 #
 # Each part names the files that it reads, so make starts it as soon as they
-# exist: revision A's release run beside revision B's stage, each fix beside
-# the other layouts' release runs, and the own checks in between, all under
-# the thread pool above. Each part can also be run alone (make
-# checks-own-reva).
+# exist: revision A's release run beside revision B's stage, and the own
+# checks in between, all under the thread pool above. Each part can also be
+# run alone (make checks-own-reva).
 SIGNOFF_STATUS := build/signoff/status
 mark_failed = mkdir -p $(SIGNOFF_STATUS); touch $(SIGNOFF_STATUS)/$@.failed
 clear_mark = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$@.failed
 SIGNOFF_PARTS_A := signoff-release-reva checks-correlation-reva checks-own-reva checks-clock-reva checks-fourstate checks-scan-reva
 SIGNOFF_PARTS_B := signoff-release-revb checks-correlation-revb checks-compare-revb checks-own-revb checks-scan-revb
-SIGNOFF_PARTS_FA := signoff-release-counter-fix checks-correlation-counter-fix checks-own-counter-fix \
-	checks-clock-counter-fix checks-scan-counter-fix checks-masks-counter-fix
-SIGNOFF_PARTS_FB := signoff-release-revb-counter-fix checks-correlation-revb-counter-fix checks-own-revb-counter-fix \
-	checks-scan-revb-counter-fix checks-masks-revb-counter-fix
-.PHONY: signoff signoff-reva signoff-revb signoff-counter-fix signoff-revb-counter-fix \
-	$(SIGNOFF_PARTS_A) $(SIGNOFF_PARTS_B) $(SIGNOFF_PARTS_FA) $(SIGNOFF_PARTS_FB)
-signoff: signoff-reva signoff-revb signoff-counter-fix signoff-revb-counter-fix
+.PHONY: signoff signoff-reva signoff-revb $(SIGNOFF_PARTS_A) $(SIGNOFF_PARTS_B)
+signoff: signoff-reva signoff-revb
 signoff-reva: $(SIGNOFF_PARTS_A)
 	@test -z "$$(ls $(SIGNOFF_STATUS)/*-reva.failed $(SIGNOFF_STATUS)/checks-fourstate.failed 2>/dev/null)" || \
 		{ echo "revision A: failed parts:"; ls $(SIGNOFF_STATUS)/*-reva.failed $(SIGNOFF_STATUS)/checks-fourstate.failed 2>/dev/null; exit 1; }
 signoff-revb: $(SIGNOFF_PARTS_B)
 	@test -z "$$(ls $(SIGNOFF_STATUS)/*-revb.failed 2>/dev/null)" || \
 		{ echo "revision B: failed parts:"; ls $(SIGNOFF_STATUS)/*-revb.failed; exit 1; }
-signoff-counter-fix: $(SIGNOFF_PARTS_FA)
-	@test -z "$$(ls $(SIGNOFF_STATUS)/*[a-z]-counter-fix.failed 2>/dev/null | grep -v revb-counter-fix)" || \
-		{ echo "counter fix of revision A: failed parts:"; ls $(SIGNOFF_STATUS)/*-counter-fix.failed | grep -v revb-counter-fix; exit 1; }
-signoff-revb-counter-fix: $(SIGNOFF_PARTS_FB)
-	@test -z "$$(ls $(SIGNOFF_STATUS)/*-revb-counter-fix.failed 2>/dev/null)" || \
-		{ echo "counter fix of revision B: failed parts:"; ls $(SIGNOFF_STATUS)/*-revb-counter-fix.failed; exit 1; }
 
 # REVISION A
 signoff-release-reva: build/pnr/final.gds build/pnr/final.v signoff/drayton_amdem.power.toml build/pnr/timing/summary.txt
@@ -178,45 +153,6 @@ checks-own-revb: build/revb/final.odb build/revb/final.gds
 checks-scan-revb: build/revb/final.v build/pnr/scan_chains.txt
 	@$(clear_mark)
 	$(MAKE) scan-shift SCAN_NETLIST=build/revb/final.v SCAN_BUILD=build/scan_revb || { $(mark_failed); }
-
-# COUNTER FIX OF REVISION A
-signoff-release-counter-fix: build/counter_fix/final.gds build/counter_fix/final.v signoff/drayton_amdem.power.toml \
-		build/counter_fix/timing/summary.txt $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
-	@$(clear_mark)
-	JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
-checks-correlation-counter-fix: signoff-release-counter-fix
-	@$(clear_mark)
-	$(MAKE) counter-fix-correlation || { $(mark_failed); }
-checks-own-counter-fix: build/counter_fix/final.odb build/counter_fix/final.gds
-	@$(clear_mark)
-	$(MAKE) own-checks FINAL_ODB=build/counter_fix/final.odb FINAL_GDS=build/counter_fix/final.gds OWN_CHECKS_DIR=build/own_checks_counter_fix || { $(mark_failed); }
-checks-clock-counter-fix: build/counter_fix/final.odb build/counter_fix/final.spef
-	@$(clear_mark)
-	$(MAKE) counter-fix-clock-nets || { $(mark_failed); }
-checks-scan-counter-fix: build/counter_fix/final.v build/pnr/scan_chains.txt
-	@$(clear_mark)
-	$(MAKE) scan-shift SCAN_NETLIST=build/counter_fix/final.v SCAN_BUILD=build/scan_counter_fix || { $(mark_failed); }
-checks-masks-counter-fix: build/counter_fix/final.gds build/pnr/final.gds
-	@$(clear_mark)
-	$(MAKE) counter-fix-masks || { $(mark_failed); }
-
-# COUNTER FIX OF REVISION B
-signoff-release-revb-counter-fix: build/revb_counter_fix/final.gds build/revb_counter_fix/final.v signoff/drayton_amdem.power.toml \
-		build/revb_counter_fix/timing/summary.txt $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
-	@$(clear_mark)
-	JOB_MEMORY_GB=$(SIGNOFF_MEMORY_GB) $(THREADS) $(SIGNOFF_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || { $(mark_failed); }
-checks-correlation-revb-counter-fix: signoff-release-revb-counter-fix
-	@$(clear_mark)
-	$(MAKE) revb-counter-fix-correlation || { $(mark_failed); }
-checks-own-revb-counter-fix: build/revb_counter_fix/final.odb build/revb_counter_fix/final.gds
-	@$(clear_mark)
-	$(MAKE) own-checks FINAL_ODB=build/revb_counter_fix/final.odb FINAL_GDS=build/revb_counter_fix/final.gds OWN_CHECKS_DIR=build/own_checks_revb_counter_fix || { $(mark_failed); }
-checks-scan-revb-counter-fix: build/revb_counter_fix/final.v build/pnr/scan_chains.txt
-	@$(clear_mark)
-	$(MAKE) scan-shift SCAN_NETLIST=build/revb_counter_fix/final.v SCAN_BUILD=build/scan_revb_counter_fix || { $(mark_failed); }
-checks-masks-revb-counter-fix: build/revb_counter_fix/final.gds build/revb/final.gds
-	@$(clear_mark)
-	$(MAKE) revb-counter-fix-masks || { $(mark_failed); }
 
 bench:
 	signoff run signoff/drayton_amdem.toml --only lock,design,bench --out build/signoff/bench
@@ -256,16 +192,12 @@ test:
 
 # DRC WITH THE KIT'S EXTRA RULES
 # A release run leaves them out over 10,000 cells, so they run on each of
-# the four layouts in runs of their own (about 2.5 hours each at 4 threads).
+# both layouts in runs of their own (about 2.5 hours each at 4 threads).
 # DRC_EXTRA_THREADS sets the threads of each run.
 DRC_EXTRA_THREADS ?= 4
-.PHONY: drc-extra-rules drc-extra-rules-reva drc-extra-rules-revb drc-extra-rules-counter-fix drc-extra-rules-revb-counter-fix
-drc-extra-rules: drc-extra-rules-reva drc-extra-rules-revb drc-extra-rules-counter-fix drc-extra-rules-revb-counter-fix
+.PHONY: drc-extra-rules drc-extra-rules-reva drc-extra-rules-revb
+drc-extra-rules: drc-extra-rules-reva drc-extra-rules-revb
 drc-extra-rules-reva: build/pnr/final.gds
 	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules
 drc-extra-rules-revb: build/revb/final.gds
 	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_revb_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_revb
-drc-extra-rules-counter-fix: build/counter_fix/final.gds $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
-	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_counter_fix_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_counter_fix
-drc-extra-rules-revb-counter-fix: build/revb_counter_fix/final.gds $(COUNTER_FIX_SYNTH)/drayton_amdem.v $(COUNTER_FIX_SRC)/.applied
-	$(THREADS) $(DRC_EXTRA_THREADS) signoff run signoff/drayton_amdem_revb_counter_fix_extra_rules.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra_rules_revb_counter_fix

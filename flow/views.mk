@@ -1,10 +1,10 @@
 # HAND-OFF VIEWS
 # One set for each layout, from its final layout and its own constraints:
-# revision A, revision B (its timing ECO) and the counter fix of each, every
-# set in a folder of its own with the same file names. A trial writes to another VIEWS_DIR and may take a
-# revision's layout from another VIEWS_SOURCE_<revision>.
+# revision A and revision B (its timing ECO), each set in a folder of its
+# own with the same file names. A trial writes to another VIEWS_DIR and may
+# take a revision's layout from another VIEWS_SOURCE_<revision>.
 VIEWS_DIR ?= build/views
-VIEWS_REVISIONS := reva revb counter-fix revb-counter-fix
+VIEWS_REVISIONS := reva revb
 VIEWS_THREADS ?= 2
 
 VIEWS_SOURCE_reva ?= build/pnr
@@ -19,19 +19,6 @@ VIEWS_SDC_revb_shift ?= constraints/revb/shift.sdc
 # Revision B's constraints source revision A's.
 VIEWS_SOURCED_revb ?= constraints/func.sdc constraints/shift.sdc
 VIEWS_TIMING_revb ?= $(VIEWS_SOURCE_revb)/timing
-
-# The counter fixes change metal only and keep their base's constraints.
-VIEWS_SOURCE_counter-fix ?= build/counter_fix
-VIEWS_SDC_counter-fix_func ?= $(VIEWS_SDC_reva_func)
-VIEWS_SDC_counter-fix_shift ?= $(VIEWS_SDC_reva_shift)
-VIEWS_SOURCED_counter-fix ?= $(VIEWS_SOURCED_reva)
-VIEWS_TIMING_counter-fix ?= $(VIEWS_SOURCE_counter-fix)/timing
-
-VIEWS_SOURCE_revb-counter-fix ?= build/revb_counter_fix
-VIEWS_SDC_revb-counter-fix_func ?= $(VIEWS_SDC_revb_func)
-VIEWS_SDC_revb-counter-fix_shift ?= $(VIEWS_SDC_revb_shift)
-VIEWS_SOURCED_revb-counter-fix ?= $(VIEWS_SOURCED_revb)
-VIEWS_TIMING_revb-counter-fix ?= $(VIEWS_SOURCE_revb-counter-fix)/timing
 
 # CORNERS
 # The models' names, and the capacitance scale of each corner's SPEF as

@@ -41,9 +41,9 @@ step() {
 flow_job=$!
 
 # CONFIGURATIONS
-# Revision B's, the counter fixes' and the extra-rule DRC runs' sign-off
-# files are read here; their runs need the routed layouts.
-step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml signoff/drayton_amdem_revb_extra_rules.toml signoff/drayton_amdem_counter_fix.toml signoff/drayton_amdem_revb_counter_fix.toml signoff/drayton_amdem_counter_fix_extra_rules.toml signoff/drayton_amdem_revb_counter_fix_extra_rules.toml; do signoff validate "$file" || exit 1; done'
+# Revision B's and the extra-rule DRC runs' sign-off files are read here;
+# their runs need the routed layouts.
+step configurations bash -c 'for file in signoff/drayton_amdem.toml signoff/drayton_amdem_revb.toml signoff/drayton_amdem_extra_rules.toml signoff/drayton_amdem_revb_extra_rules.toml; do signoff validate "$file" || exit 1; done'
 
 # MODEL, UNITS, BENCH AND MUTANTS
 step model make model
@@ -54,9 +54,6 @@ step unit-front-faults make unit-front-faults
 step unit-arrays make unit-arrays
 step unit-arrays-faults make unit-arrays-faults
 step unit-regfile make unit-regfile
-step unit-regfile-fix make unit-regfile-fix
-step unit-regfile-fix-fault make unit-regfile-fix-fault
-step counter-fix-bench make counter-fix-bench
 step fourstate make fourstate
 step equivalence make -j 3 equivalence
 step bench signoff run signoff/drayton_amdem.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci

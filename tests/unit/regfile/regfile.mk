@@ -1,8 +1,6 @@
 REGFILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 REGFILE_DIR := $(REGFILE_ROOT)/tests/unit/regfile
 REGFILE_BUILD := $(REGFILE_ROOT)/build/unit_regfile
-REGFILE_FIX_BUILD := $(REGFILE_ROOT)/build/counter_fix/unit_regfile
-REGFILE_FIX_SRC := $(REGFILE_ROOT)/build/counter_fix/src
 REGFILE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 # The tie cells of the metal revision come from the kit's models, read as a
@@ -12,9 +10,8 @@ REGFILE_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-
 	-v $(REGFILE_CELLS)/sg13g2_udp.v -v $(REGFILE_CELLS)/sg13g2_stdcell.v
 REGFILE_UNITS := amdem_apb_slave.sv amdem_regfile.sv amdem_metal_revision.sv amdem_sync2.sv amdem_reset_sync.sv
 
-.PHONY: unit-regfile unit-regfile-fix unit-regfile-fix-fault
+.PHONY: unit-regfile
 
-# BASE LAYERS
 $(REGFILE_BUILD)/obj/Vtb_regfile: $(REGFILE_DIR)/tb_regfile.sv $(addprefix $(REGFILE_ROOT)/rtl/,$(REGFILE_UNITS))
 	mkdir -p $(REGFILE_BUILD)
 	$(REGFILE_VERILATOR) --top-module tb_regfile -Mdir $(REGFILE_BUILD)/obj -o Vtb_regfile \
@@ -26,21 +23,3 @@ unit-regfile: $(REGFILE_BUILD)/obj/Vtb_regfile
 	grep -v "^- " $(REGFILE_BUILD)/revision1.log | tail -3
 	grep -q "^PASS tb_regfile" $(REGFILE_BUILD)/revision1.log
 
-# The fix's expectations on the base layers must fail.
-unit-regfile-fix-fault: $(REGFILE_BUILD)/obj/Vtb_regfile
-	if $< +revision=2 > $(REGFILE_BUILD)/revision2_fault.log 2>&1; then \
-	  echo "revision 2 expectations on the base RTL: not detected"; exit 1; fi
-	grep -m 6 "^ERROR" $(REGFILE_BUILD)/revision2_fault.log
-	grep "^FAIL tb_regfile" $(REGFILE_BUILD)/revision2_fault.log
-
-# COUNTER FIX
-$(REGFILE_FIX_BUILD)/obj/Vtb_regfile: $(REGFILE_DIR)/tb_regfile.sv $(REGFILE_FIX_SRC)/.applied
-	mkdir -p $(REGFILE_FIX_BUILD)
-	$(REGFILE_VERILATOR) --top-module tb_regfile -Mdir $(REGFILE_FIX_BUILD)/obj -o Vtb_regfile \
-		$(addprefix $(REGFILE_FIX_SRC)/rtl/,$(REGFILE_UNITS)) $< \
-		> $(REGFILE_FIX_BUILD)/build.log 2>&1 || (tail -20 $(REGFILE_FIX_BUILD)/build.log; exit 1)
-
-unit-regfile-fix: $(REGFILE_FIX_BUILD)/obj/Vtb_regfile
-	$< +revision=2 > $(REGFILE_FIX_BUILD)/revision2.log 2>&1 || (tail -20 $(REGFILE_FIX_BUILD)/revision2.log; exit 1)
-	grep -v "^- " $(REGFILE_FIX_BUILD)/revision2.log | tail -3
-	grep -q "^PASS tb_regfile" $(REGFILE_FIX_BUILD)/revision2.log

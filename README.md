@@ -294,19 +294,24 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 | `make cts`, `make grt`, `make route`, `make eco`, `make pin-eco`, `make gds` | clock tree, global route, detailed route, the ECO on the routed layout, the macro input stage, final database and GDS of revision A |
 | `make corner-timing`, `make correlation` | the flow's last figures per mode and corner, and their distance from sign-off's |
 | `make revb` | revision B: repair plan, two ECO rounds on revision A's routed database, final database and GDS in `build/revb/` |
-| `make signoff` | all four layouts (both revisions and both counter fixes): the release run on each GDS against the committed record, the flow against sign-off, then the project's own checks on each, each a target of its own (`signoff-release-reva`, `checks-own-reva`, `checks-masks-counter-fix` and so on), side by side as their inputs allow under the thread pool; it never renews the record, and a dry run starts nothing |
-| `make signoff-record` | renews the four layouts' records in `runs/signoff.csv` by runs of their own, after a change that moves the figures |
+| `make signoff` | both revisions: the release run on each GDS against the committed record, the flow against sign-off, then the project's own checks on each, each a target of its own (`signoff-release-reva`, `checks-own-reva`, `checks-compare-revb` and so on), side by side as their inputs allow under the thread pool; it never renews the record, and a dry run starts nothing |
+| `make signoff-record` | renews both revisions' records in `runs/signoff.csv` by runs of their own, after a change that moves the figures |
 | `make drc-extra-rules` | DRC of both revisions' GDS with the kit's extra rules, which a release run leaves out (`drc-extra-rules-reva`, `drc-extra-rules-revb`) |
 | `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
 | `make bench` | the bench under the sign-off command |
 | `make spares`, `make check-fault-spares` | the spare clusters and the revision field's tie pairs before global placement, and the floorplan check's fault run on a copy with a spare removed and one spare loose |
-| `make unit-regfile`, `make unit-regfile-fix`, `make unit-regfile-fix-fault` | the register file's counters and `ID` on the base RTL, on the counter fix's patched copy, and the fix's expectations failing on the base |
-| `make counter-fix-src`, `make counter-fix-check`, `make counter-fix-bench`, `make counter-fix-synth` | the fix's patches applied to a copy in `build/counter_fix/src`, checked against the current files, a short patched bench, and the patched RTL synthesized |
-| `make counter-fix`, `make revb-counter-fix` | the metal-only counter fix of each revision's final database, in `build/counter_fix` and `build/revb_counter_fix` |
+| `make unit-regfile` | the register file's counters and `ID` |
 | `scripts/threads.sh N COMMAND` | runs a command once N threads of the pool (`THREAD_CAP`, 14 under `make signoff`) are free |
 | `scripts/gds_stamp.py GDS` | sha256 of a GDS without the stream's date fields, to compare two builds of one layout |
-| `make mask-compare-fault`, `scripts/mask_compare.py BASE.gds FIX.gds` | the layer-by-layer XOR of a metal-only fix against its base layout, which fails where a layer below Metal1 differs, and its fault run on two altered copies of `MASK_FAULT_BASE` |
+| `scripts/mask_compare.py BASE.gds FIX.gds` | the layer-by-layer XOR of a metal-only fix against its base layout, which fails where a layer below Metal1 differs |
+
+The counter fix of release 1.2 (the patches in `eco/counter_fix/`,
+`flow/counter_fix.mk`, `flow/scripts/counter_fix.tcl`, `scripts/mask_compare.mk`
+and its sign-off files) works on release 1.2's layouts and is outside the build
+and CI. Its targets (`make counter-fix`, `make revb-counter-fix`,
+`make counter-fix-bench`, `make unit-regfile-fix`, `make mask-compare-fault`)
+run at commit e503ce0.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files.
