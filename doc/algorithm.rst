@@ -58,18 +58,43 @@ Blanker
 -------
 
 For each accepted sample ``(i, q)`` of channel ``c``, with the channel's state
-word ``(mean, wp, start, count, blanked)``:
+word ``(mean, run, wp, start, count, blanked)``:
 
 * envelope ``e = |i| + |q|`` (17 bits, so ``|-32768| = 32768``)
 * threshold ``thr = (mult * (mean >> 5)) >> 3`` with ``mult`` the register
   ``BLANK_MULT``. ``mult = 0`` switches blanking off.
 * ``blank = (mult != 0) and (e > thr)``
-* ``mean`` holds 32 times the running mean (22 bits). When the sample is not
-  blanked, ``mean = mean + e - (mean >> 5)``.
+* ``mean`` holds 32 times the running mean (22 bits), and ``run`` counts the
+  channel's blanked samples in a row (4 bits).
+* When the sample is not blanked, ``mean = mean + e - (mean >> 5)`` and
+  ``run = 0``.
+* When it is blanked and ``run = 15``, so that it is the 16th blanked sample
+  in a row, ``mean = e << 5`` and ``run = 0``. The sample itself stays
+  blanked.
+* When it is blanked and ``run < 15``, ``mean`` is kept and
+  ``run = run + 1``.
 
 A sample that carries ``smp_start`` on a channel that is not synchronized
-(after ``rst_n``) writes the word fresh: ``mean = e << 5``, ``wp = 0``, and the
-sample is never blanked.
+(after ``rst_n``) writes the word fresh: ``mean = e << 5``, ``run = 0``,
+``wp = 0``, and the sample is never blanked.
+
+A run of 16 blanked samples is taken as a change of the channel's level, not
+as an impulse, and the mean starts again from the 16th sample as it does at a
+fresh start. This lets the blanker follow a station that comes on the air or
+rises by more than ``mult / 8`` times at once, and recover from a first sample
+far below the station (a first sample of ``(0, 0)`` gives ``thr = 0``). With
+``mult = 0`` no sample is blanked, so ``run`` stays 0 and every sample updates
+the mean.
+
+* The shift of 5 gives the mean a time constant of 32 samples, short against
+  a symbol and long against an impulse.
+* ``mult`` is in eighths, so that the threshold can be set from 1/8 to about
+  32 times the mean.
+* The run of 16 samples (344 us) is four times the longest impulse burst that
+  the blanker removes in the cases (4 samples), and a level step costs at
+  most 16 of a symbol's 256 window samples.
+* ``run`` never exceeds 15, so it takes 4 bits of the 64-bit threshold word,
+  which leaves 2 bits unused.
 
 Then:
 
