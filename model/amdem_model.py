@@ -12,6 +12,7 @@ PREFIX = 14
 CHANNELS = 24
 STRIDE = 48  # cycles in which at most SAMPLES_PER_STRIDE samples may arrive
 SAMPLES_PER_STRIDE = 24
+LEVEL_RUN = 16  # blanked samples in a row that restart the running mean
 
 # REGISTERS
 ID = 0x000
@@ -566,6 +567,7 @@ class ChannelState:
     def __init__(self):
         self.synchronized = False
         self.mean = 0
+        self.run = 0
         self.wp = 0
         self.start = 0
         self.count = 0
@@ -645,6 +647,7 @@ class Block:
                 return None
             state.synchronized = True
             state.mean = e << 5
+            state.run = 0
             state.wp = 0
             state.count = 0
             blank = False
@@ -654,6 +657,12 @@ class Block:
             blank = mult != 0 and e > threshold
             if not blank:
                 state.mean = state.mean + e - (state.mean >> 5)
+                state.run = 0
+            elif state.run == LEVEL_RUN - 1:
+                state.mean = e << 5
+                state.run = 0
+            else:
+                state.run += 1
         assert 0 <= state.mean < (1 << 22)
 
         state.ring[0, state.wp] = i

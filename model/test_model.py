@@ -323,6 +323,65 @@ def check_counters(bad_tag=False):
     return failures
 
 
+# BLANKER INPUTS
+def station_entries(rng, symbols, carrier=5907, impulses=None):
+    """Symbols of one station with its analog carrier at `carrier` and its pilots at 5% of it."""
+    link = make_cases.ChannelModel(rng, 0.05 * carrier / 2 ** model.group_shift_of(model.PRIMARY, 0x454), 0x454)
+    analog = carrier / link.analog()
+    entries = []
+    for s in range(symbols):
+        symbol = make_cases.synth_symbol(rng, link, impulses=(impulses or {}).get(s, ()), analog=analog)
+        entries += make_cases.symbol_entries(symbol)
+    return entries
+
+
+def noise_entries(rng, symbols, sigma=53):
+    return [(n % model.SYMBOL == 0, int(round(rng.normal(0, sigma))), int(round(rng.normal(0, sigma))))
+            for n in range(symbols * model.SYMBOL)]
+
+
+def blanker_inputs(seed=11):
+    """The level changes of the blanker's tests: a first sample of (0, 0) before six symbols of a
+    station, noise of rms 53 for two symbols before five of a station, and a station with impulse
+    bursts of 1 to 4 samples."""
+    rng = np.random.default_rng(seed)
+    small_start = [(True, 0, 0)] + station_entries(rng, 6)
+    on_air = noise_entries(rng, 2) + station_entries(rng, 5)
+    bursts = {s: make_cases.random_impulses(rng, 4, 4) for s in range(3)}
+    impulses = station_entries(rng, 3, impulses=bursts)
+    impulse_count = sum(1 for s in bursts.values() for position, length in s for n in range(length)
+                        if position + n >= model.PREFIX)
+    return {"small start": small_start, "on air": on_air, "impulses": impulses}, impulse_count
+
+
+def blanked_per_symbol(entries, blank_mult=32):
+    block = model.Block()
+    block.write_register(model.BLANK_MULT, blank_mult)
+    for start, i, q in entries:
+        block.sample(i, q, 0, start)
+    return [job.blanked for job in block.queue]
+
+
+def check_level_change():
+    failures = []
+    inputs, impulse_count = blanker_inputs()
+    for name, first in (("small start", 0), ("on air", 2)):
+        counts = blanked_per_symbol(inputs[name])
+        if counts[first] > 16 or any(counts[first + 1:]):
+            failures.append("%s: blanked per symbol %s" % (name, counts))
+    counts = blanked_per_symbol(inputs["impulses"])
+    if sum(counts) != impulse_count:
+        failures.append("impulses: %d blanked for %d impulse samples" % (sum(counts), impulse_count))
+    if any(blanked_per_symbol(inputs["small start"], blank_mult=0)):
+        failures.append("BLANK_MULT 0 blanks")
+    return failures
+
+
+def with_endless_run():
+    with corrupted("LEVEL_RUN", 1 << 30):
+        return check_level_change()
+
+
 def check_reset(skip_reset=False):
     case = make_cases.case_small(np.random.default_rng(1))
     block = model.Block()
@@ -419,6 +478,7 @@ CHECKS = [
     ("carrier order and beat count", check_beat_order, with_reversed_order),
     ("clean symbol LLR signs", check_clean_symbol, lambda: check_clean_symbol(negate=True)),
     ("blanker and counters", check_counters, lambda: check_counters(bad_tag=True)),
+    ("blanker follows a level change", check_level_change, with_endless_run),
     ("reset keeps no state", check_reset, lambda: check_reset(skip_reset=True)),
     ("rate rule", check_rate_rule, lambda: check_rate_rule([(0, 0, 0, 0, 0)] * 25)),
     ("noise codes", check_noise_codes, with_flat_encoder),
