@@ -29,11 +29,13 @@ module amdem_blanker (
 
   localparam logic [8:0] SYMBOL_LENGTH = 9'd270;
   localparam logic [8:0] WINDOW_FIRST = 9'd14;
+  localparam logic [3:0] RUN_LAST = 4'd15;  // the 16th blanked sample in a row restarts the mean
 
   // Threshold word: mean 21:0, write pointer 30:22, symbol start 39:31,
-  // sample count 48:40, blanked count 57:49.
+  // sample count 48:40, blanked count 57:49, blanked run 61:58.
   typedef struct packed {
-    logic [5:0]  spare;
+    logic [1:0]  spare;
+    logic [3:0]  run;
     logic [8:0]  blanked;
     logic [8:0]  count;
     logic [8:0]  start;
@@ -215,6 +217,7 @@ module amdem_blanker (
   state_t        state5;
   logic          blank5;
   logic   [22:0] mean_sum;
+  logic          restart;
   logic          in_symbol;
   logic          in_window;
   logic          completes;
@@ -231,6 +234,7 @@ module amdem_blanker (
   end
 
   assign mean_sum = {1'b0, state5.mean} + {6'd0, envelope5} - {6'd0, state5.mean[21:5]};
+  assign restart = blank5 & (state5.run == RUN_LAST);
   assign in_symbol = state5.count < SYMBOL_LENGTH;
   assign in_window = ~start5 & in_symbol & (state5.count >= WINDOW_FIRST);
   assign completes = ~start5 & (state5.count == SYMBOL_LENGTH - 9'd1);
@@ -238,10 +242,16 @@ module amdem_blanker (
 
   always_comb begin
     update_state = state5;
-    update_state.spare = 6'd0;
+    update_state.spare = 2'd0;
     update_state.pointer = state5.pointer + 9'd1;
     if (!blank5) begin
       update_state.mean = mean_sum[21:0];
+      update_state.run = 4'd0;
+    end else if (restart) begin
+      update_state.mean = {envelope5, 5'd0};
+      update_state.run = 4'd0;
+    end else begin
+      update_state.run = state5.run + 4'd1;
     end
     if (start5) begin
       update_state.start = state5.pointer;
