@@ -40,12 +40,13 @@ FLOW_MAKE := make
 -include tests/unit/front/front.mk
 -include tests/unit/arrays/arrays.mk
 -include tests/unit/regfile/regfile.mk
+-include tests/unit/blanker/blanker.mk
 -include tests/fourstate/fourstate.mk
 
 # MUTANT EQUIVALENCE
 -include tests/equivalence/equivalence.mk
 
-unit: unit-transform unit-pass unit-front unit-arrays unit-regfile fourstate
+unit: unit-transform unit-pass unit-front unit-arrays unit-regfile unit-blanker fourstate
 
 # COUNTER FIX
 # Patches of the metal-only change, applied to a copy in build/counter_fix.

@@ -56,6 +56,8 @@ step unit-arrays-faults make unit-arrays-faults
 step unit-regfile make unit-regfile
 step unit-regfile-fix make unit-regfile-fix
 step unit-regfile-fix-fault make unit-regfile-fix-fault
+step unit-blanker make unit-blanker
+step unit-blanker-fault make unit-blanker-fault
 step counter-fix-bench make counter-fix-bench
 step fourstate make fourstate
 step equivalence make -j 3 equivalence
