@@ -380,6 +380,8 @@ failed.
      - estimates of the wrong sign
    * - a crafted stream gives the expected counters, ring pointers and mask bits (unsynchronized samples, tags, a short symbol, blanks at window samples -1 and 0 and after the 270th)
      - a tag of 23 in place of 24
+   * - a first sample of ``(0, 0)`` before a station, and noise of rms 53 before a station, leave at most 16 blanked window samples in the station's first symbol and none after it, every impulse sample of bursts of 1 to 4 is blanked, and ``BLANK_MULT`` 0 blanks nothing
+     - a run of blanked samples that never restarts the mean
    * - a case run twice with ``rst_n`` between gives the same beats twice
      - the second run without ``rst_n``
    * - the rate rule
@@ -1062,6 +1064,9 @@ its fault.
    * - ``make unit-front``
      - ingest, blanker and ring store, the APB slave with the register file, and the scheduler
      - ``make unit-front-faults``: one forced or edited fault per test
+   * - ``make unit-blanker``
+     - ingest and blanker against the model's blank bits and blanked counts after ``rst_n``: a first sample of ``(0, 0)`` before a station, noise before a station, impulse bursts of 1 to 4 samples, bursts of 15 and 16 impulse samples each followed by a lone impulse, and ``BLANK_MULT`` 0
+     - ``make unit-blanker-fault``: the same test on a blanker, taken from an earlier commit, that keeps the mean through any run of blanked samples
    * - ``make unit-arrays``
      - the storage arrays at their limits (below)
      - ``make unit-arrays-faults``
