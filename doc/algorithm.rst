@@ -80,9 +80,9 @@ A sample that carries ``smp_start`` on a channel that is not synchronized
 
 A run of 16 blanked samples is taken as a change of the channel's level, not
 as an impulse, and the mean starts again from the 16th sample as it does at a
-fresh start. This lets the blanker follow a station that comes on the air or
-rises by more than ``mult / 8`` times at once, and recover from a first sample
-far below the station (a first sample of ``(0, 0)`` gives ``thr = 0``). With
+fresh start. This lets the blanker follow a station that comes on the air, or
+whose level steps above the threshold, and recover from a first sample far
+below the station (a first sample of ``(0, 0)`` gives ``thr = 0``). With
 ``mult = 0`` no sample is blanked, so ``run`` stays 0 and every sample updates
 the mean.
 
