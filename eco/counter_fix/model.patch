@@ -1,6 +1,6 @@
 --- a/model/amdem_model.py
 +++ b/model/amdem_model.py
-@@ -30,6 +30,7 @@
+@@ -31,6 +31,7 @@
  BLANKED_SAMPLES = 0x058
  RING_WAITS = 0x05C
  SYMBOL_CYCLES = 0x060
@@ -8,7 +8,7 @@
  
  REGISTER_RESET = {
      ITERATIONS: 6,
-@@ -619,6 +620,19 @@
+@@ -621,6 +622,19 @@
          elif address in self.counters:
              self.counters[address] = 0
  
