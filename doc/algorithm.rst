@@ -91,8 +91,9 @@ the mean.
 * ``mult`` is in eighths, so that the threshold can be set from 1/8 to about
   32 times the mean.
 * The run of 16 samples (344 us) is four times the longest impulse burst that
-  the blanker removes in the cases (4 samples), and a level step costs at
-  most 16 of a symbol's 256 window samples.
+  the blanker removes in the cases (4 samples), and short enough that a level
+  step blanks at most 16 of a symbol's 256 window samples before the mean
+  restarts.
 * ``run`` never exceeds 15, so it takes 4 bits of the 64-bit threshold word,
   which leaves 2 bits unused.
 
