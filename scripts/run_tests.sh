@@ -54,6 +54,8 @@ step unit-front-faults make unit-front-faults
 step unit-arrays make unit-arrays
 step unit-arrays-faults make unit-arrays-faults
 step unit-regfile make unit-regfile
+step unit-blanker make unit-blanker
+step unit-blanker-fault make unit-blanker-fault
 step fourstate make fourstate
 step equivalence make -j 3 equivalence
 step bench signoff run signoff/drayton_amdem.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
