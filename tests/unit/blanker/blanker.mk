@@ -11,7 +11,6 @@ BLANKER_RTL := $(BLANKER_ROOT)/rtl/amdem_ingest.sv $(BLANKER_ROOT)/rtl/amdem_sra
 	$(BLANKER_ROOT)/rtl/amdem_clock_gate.sv
 BLANKER_VECTORS := $(BLANKER_BUILD)/vectors
 
-
 .PHONY: unit-blanker unit-blanker-fault
 
 $(BLANKER_VECTORS)/summary.txt: $(BLANKER_DIR)/make_vectors.py $(BLANKER_ROOT)/model/amdem_model.py \
