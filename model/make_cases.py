@@ -1,4 +1,5 @@
 import argparse
+import copy
 import math
 import os
 import sys
@@ -64,9 +65,13 @@ class Symbol:
         self.impulses = []
 
 
-def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True, analog=1.0):
-    """Returns a Symbol with 270 quantized samples and the data it carries."""
+def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True, analog=1.0, noise=None, programme=None):
+    """Returns a Symbol with 270 quantized samples and the data it carries.
+
+    programme(rng) gives {bin: amplitude} of analog audio to add in place of the generator's own.
+    """
     symbol = Symbol()
+    noise = NOISE_SIGMA if noise is None else noise
     tones = np.zeros(model.N, dtype=complex)
 
     # data and pilots
@@ -83,7 +88,10 @@ def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True, analog=1.0):
 
     # analog carrier and audio
     tones[0] = channel.analog() * analog
-    if audio:
+    if programme is not None:
+        for b, a in programme(rng).items():
+            tones[b] += a
+    elif audio:
         for k in range(2, 9):
             a = 0.5 * channel.group_unit(model.TERTIARY) * rng.uniform(0, 1) * np.exp(1j * rng.uniform(0, 2 * math.pi))
             tones[model.bin_of(k)] += a
@@ -93,7 +101,7 @@ def synth_symbol(rng, channel, level=1.0, impulses=(), audio=True, analog=1.0):
     tones = tones * channel.response(carriers) * level
     window = np.fft.ifft(tones * model.N)
     samples = np.concatenate([window[-model.PREFIX:], window])
-    samples = samples + rng.normal(0, NOISE_SIGMA, model.SYMBOL) + 1j * rng.normal(0, NOISE_SIGMA, model.SYMBOL)
+    samples = samples + rng.normal(0, noise, model.SYMBOL) + 1j * rng.normal(0, noise, model.SYMBOL)
     i = np.round(samples.real).astype(np.int64)
     q = np.round(samples.imag).astype(np.int64)
     assert np.max(np.abs(np.concatenate([i, q]))) < 32767, "normal signal would clip"
@@ -231,13 +239,15 @@ def check_schedule(stream, block, jobs, iterations, deadline=863, strict=True):
 
 # CASE RUN
 class Case:
-    def __init__(self, name, registers, stream, symbols, note, strict=True):
+    def __init__(self, name, registers, stream, symbols, note, strict=True, scoring=None, held=None):
         self.name = name
         self.registers = registers
         self.stream = stream
         self.symbols = symbols  # {channel: [Symbol of each completed symbol]}
         self.note = note
         self.strict = strict
+        self.scoring = scoring  # [(channel, first, last, wrong per mille, live per mille)] for sent.hex
+        self.held = held  # symbols that complete while llr_ready is held low
 
 
 def registers_for(iterations, blank_mult, z_shift, llr_shift, group_shift):
@@ -281,6 +291,8 @@ def statistics(case, block, jobs, beats, traces):
         es_values.setdefault(job.channel, []).append(trace["es"])
         final = trace["passes"][-1]["decision"]
         for k, group, paired in model.BEAT_ORDER:
+            if k not in symbol.levels:
+                continue
             decisions += 1
             if complex(*final[model.bin_of(k)]) != symbol.levels[k]:
                 decision_errors += 1
@@ -288,7 +300,7 @@ def statistics(case, block, jobs, beats, traces):
     llrs = []
     bit_errors = 0
     for index, (channel, k, data) in enumerate(beats):
-        sent = symbol_of_job[index // 100].bits[k]
+        sent = symbol_of_job[index // 100].bits.get(k, [])
         for slot, bit in enumerate(sent):
             value = (data >> (6 * slot)) & 0x3F
             value = value - 64 if value & 0x20 else value
@@ -307,7 +319,7 @@ def statistics(case, block, jobs, beats, traces):
     }
 
 
-def write_case(root, case, block, beats):
+def write_case(root, case, block, jobs, beats):
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
     model.write_hex(os.path.join(folder, "samples.hex"),
@@ -317,6 +329,61 @@ def write_case(root, case, block, beats):
                     [model.register_word(address, data) for address, data in case.registers], 12, NOTE)
     counters = [model.register_word(address, value) for address, value in sorted(block.counters.items())]
     model.write_hex(os.path.join(folder, "counters.hex"), counters, 12, NOTE)
+    if case.scoring is not None:
+        model.write_hex(os.path.join(folder, "sent.hex"), sent_words(case, jobs), 14, NOTE)
+        model.write_hex(os.path.join(folder, "scoring.hex"), [scoring_word(*row) for row in case.scoring], 14, NOTE)
+    if case.held is not None:
+        model.write_hex(os.path.join(folder, "hold.hex"), [case.held], 4, NOTE)
+        model.write_hex(os.path.join(folder, "histories.hex"), history_words(case), 14, NOTE)
+
+
+def sent_words(case, jobs):
+    """The bits each beat carries, in link order, with the LLR slots that carry one."""
+    words = []
+    seen = {}
+    for job in jobs:
+        index = seen.get(job.channel, 0)
+        seen[job.channel] = index + 1
+        symbol = case.symbols[job.channel][index]
+        for k, group, paired in model.BEAT_ORDER:
+            bits = symbol.bits.get(k, [])
+            used = (1 << len(bits)) - 1
+            value = sum(bit << slot for slot, bit in enumerate(bits))
+            words.append((job.channel << 48) | ((k & 0xFF) << 36) | (used << 6) | value)
+    return words
+
+
+def scoring_word(channel, first, last, wrong, live):
+    return (channel << 48) | (first << 36) | (last << 24) | (wrong << 12) | live
+
+
+def history_words(case):
+    """Beats of every symbol for every choice of the channel's earlier symbols that were dropped.
+
+    A dropped symbol is sent as zeros and touches no estimate, so a later symbol of its channel is
+    demodulated as if it had never completed. Per channel, symbol j and pattern p (bit i set when
+    symbol i was demodulated) are written in that order, j in bits 55:53 and p in bits 47:44.
+    """
+    block = model.Block()
+    for address, data in case.registers:
+        block.write_register(address, data)
+    for (gap, start, channel, i, q), cycle in zip(case.stream, sample_cycles(case.stream)):
+        block.sample(i, q, channel, start, cycle)
+    jobs = list(block.queue)
+    block.queue = []
+    words = []
+    for channel in sorted(set(job.channel for job in jobs)):
+        states = {0: block}
+        for j, job in enumerate(job for job in jobs if job.channel == channel):
+            assert j < 4, "channel %d holds more than four symbols" % channel
+            following = {}
+            for pattern in range(1 << j):
+                demodulated = copy.deepcopy(states[pattern])
+                words += [(j << 53) | (pattern << 44) | model.beat_word(*beat) for beat in demodulated.run_job(job)]
+                following[pattern] = states[pattern]
+                following[pattern | (1 << j)] = demodulated
+            states = following
+    return words
 
 
 # CASES
@@ -627,8 +694,257 @@ def case_saturation(rng):
                 "2 channels, one symbol each, groups sent with 0x000 and demodulated with GROUP_SHIFT 0xAAA")
 
 
+# HELD LINK
+def hold_deadline(stream, block, jobs):
+    """The largest DEADLINE under which every symbol that is still dispatched finds its ring intact.
+
+    A dispatched symbol is at most DEADLINE - 3 units old, so it has waited under (DEADLINE - 2) x 512
+    cycles, and its load ends within 1,000 cycles of dispatch; 300 cycles are kept in hand.
+    """
+    cycles = sample_cycles(stream)
+    accepted = {}
+    position = {}
+    for index, (gap, start, channel, i, q) in enumerate(stream):
+        if channel < block.channels and (channel in accepted or start):
+            accepted.setdefault(channel, []).append(cycles[index])
+            position[index] = len(accepted[channel]) - 1
+    deadline = 863
+    for job in jobs:
+        overwrite = position[job.sample_index] + (model.RING - model.SYMBOL) + 1
+        if overwrite < len(accepted[job.channel]):
+            room = accepted[job.channel][overwrite] - cycles[job.sample_index] - 1300
+            deadline = min(deadline, room // 512 + 2)
+    return deadline
+
+
+def held_case(rng, name, channels, held):
+    """Symbols of channels 0, 1, 2, ... in turn, one after another, while llr_ready is held low, then
+    one more symbol of every channel paced for the engine once the link has drained."""
+    group_shift = 0x454
+    links = {channel: ChannelModel(rng, 30.0, group_shift) for channel in range(channels)}
+    symbols = {channel: [] for channel in range(channels)}
+    order = [index % channels for index in range(held)]
+    held_entries = []
+    following_entries = []
+    for index, channel in enumerate(order + list(range(channels))):
+        symbol = synth_symbol(rng, links[channel])
+        symbols[channel].append(symbol)
+        entries = [(start, channel, i, q) for start, i, q in symbol_entries(symbol)]
+        if index < held:
+            held_entries += entries
+        else:
+            following_entries += entries
+
+    # The testbench sends the following symbols only once every held one has left, so the deadline
+    # follows from the held symbols alone. Each following symbol takes longer to send than the
+    # pessimistic engine time of one pass.
+    held_stream = with_constant_gap(held_entries, 3)
+    registers = registers_for(0, 32, 10, 12, group_shift)
+    block = model.Block()
+    for address, data in registers:
+        block.write_register(address, data)
+    for (gap, start, channel, i, q), cycle in zip(held_stream, sample_cycles(held_stream)):
+        block.sample(i, q, channel, start, cycle)
+    deadline = hold_deadline(held_stream, block, list(block.queue))
+    assert deadline >= 10, "the held symbols leave too short a deadline for the following ones"
+    following_gap = -(-processing_bound(0) // model.SYMBOL)
+    stream = held_stream + with_constant_gap(following_entries, following_gap - 1, following_gap - 1)
+    return Case(name, registers + [(model.DEADLINE, deadline)], stream, symbols,
+                "%d channels, %d symbols in turn while llr_ready is low, then one symbol each, DEADLINE %d" % (
+                    channels, held, deadline), strict=False, held=held)
+
+
+def case_hold_24(rng):
+    return held_case(rng, "hold_24", 24, 40)
+
+
+def case_hold_16(rng):
+    return held_case(rng, "hold_16", 16, 48)
+
+
+# STATIONS
+STATION_NOISE = 1.5
+UNBOUNDED = 0xFFF
+LIVE = 500  # share of a symbol's LLR bits, per 1,000, that must be non-zero
+
+
+class Station(ChannelModel):
+    """A station of a given analog carrier and pilot share, delayed against the window."""
+
+    def __init__(self, rng, carrier, pilot_share, delay, group_shift=0x454):
+        primary = pilot_share * carrier / 2 ** model.group_shift_of(model.PRIMARY, group_shift)
+        super().__init__(rng, primary, group_shift)
+        self.gain = 1.0
+        self.slope = 0.0
+        self.rotation = 0.0
+        self.carrier = carrier
+        self.delay = delay
+
+    def analog(self):
+        return self.carrier
+
+    def response(self, k):
+        return np.exp(1j * (self.phase - 2 * math.pi * self.delay * np.asarray(k) / model.N))
+
+
+def station_symbols(rng, station, count, levels=None, programme=None):
+    levels = levels or [1.0] * count
+    return [synth_symbol(rng, station, level=levels[n], noise=STATION_NOISE, programme=programme) for n in range(count)]
+
+
+def noise_symbol(rng, sigma):
+    """A symbol of a station off the air: noise alone, carrying no data."""
+    symbol = Symbol()
+    i = np.round(rng.normal(0, sigma, model.SYMBOL)).astype(np.int64)
+    q = np.round(rng.normal(0, sigma, model.SYMBOL)).astype(np.int64)
+    symbol.samples = list(zip(i.tolist(), q.tolist()))
+    return symbol
+
+
+def paced(name, registers, symbols, fixed_gap=None):
+    """The channels' symbols in turn, spaced by the smallest gap that the pessimistic schedule allows."""
+    entries = round_robin({channel: sum((symbol_entries(s) for s in symbols[channel]), []) for channel in symbols})
+    iterations = dict(registers)[model.ITERATIONS]
+    first = fixed_gap or max(1, processing_bound(iterations) // model.SYMBOL - 1)
+    for gap in range(first, 256):
+        stream = with_constant_gap(entries, gap)
+        block = model.Block()
+        for address, data in registers:
+            block.write_register(address, data)
+        for (_, start, channel, i, q), cycle in zip(stream, sample_cycles(stream)):
+            block.sample(i, q, channel, start, cycle)
+        try:
+            check_schedule(stream, block, list(block.queue), iterations)
+            return stream, gap
+        except AssertionError:
+            continue
+    raise AssertionError("no pacing keeps the rings of %s intact" % name)
+
+
+def case_blank_start(rng):
+    # The channel's first sample after rst_n, which carries smp_start, is (0, 0), and the station
+    # follows from the next sample.
+    channel = 6
+    station = Station(rng, rng.uniform(3000, 9000), 0.05, rng.uniform(0, 1))
+    symbols = station_symbols(rng, station, 6)
+    symbols[0].samples[0] = (0, 0)
+    registers = registers_for(0, 32, 10, 12, 0x454)
+    stream, gap = paced("blank_start", registers, {channel: symbols}, 7)
+    return Case("blank_start", registers, stream, {channel: symbols},
+                "channel %d, first sample (0, 0), then a station of carrier %.0f, %d idle cycles between samples" % (
+                    channel, station.carrier, gap), scoring=[(channel, 1, 5, UNBOUNDED, 0)])
+
+
+def case_blank_onset(rng):
+    channel = 13
+    station = Station(rng, 5907.0, 0.05, rng.uniform(0, 1))
+    symbols = [noise_symbol(rng, 53.0) for _ in range(2)] + station_symbols(rng, station, 5)
+    registers = registers_for(0, 32, 10, 12, 0x454)
+    stream, gap = paced("blank_onset", registers, {channel: symbols}, 7)
+    return Case("blank_onset", registers, stream, {channel: symbols},
+                "channel %d, noise of rms 53 for two symbols, then a station of carrier 5907, %d idle cycles" % (
+                    channel, gap), scoring=[(channel, 3, 6, UNBOUNDED, 0)])
+
+
+def case_acq_impulse(rng):
+    channel = 2
+    station = Station(rng, rng.uniform(3000, 9000), 0.05, 1.2)
+    symbols = station_symbols(rng, station, 8)
+    symbols[0].samples[model.PREFIX + 100] = (32000, -32000)
+    symbols[0].impulses.append(model.PREFIX + 100)
+    registers = registers_for(6, 32, 10, 12, 0x454)
+    stream, gap = paced("acq_impulse", registers, {channel: symbols})
+    return Case("acq_impulse", registers, stream, {channel: symbols},
+                "channel %d, delay 1.2, window sample 100 of the first symbol (32000, -32000), %d idle cycles" % (
+                    channel, gap), scoring=[(channel, 4, 7, 0, LIVE)])
+
+
+def case_acq_onset(rng):
+    # Blanking is off, so that the station is demodulated whatever the running mean left by the noise.
+    channel = 9
+    station = Station(rng, rng.uniform(3000, 9000), 0.05, rng.uniform(0, 1))
+    symbols = [noise_symbol(rng, 60.0) for _ in range(2)] + station_symbols(rng, station, 7)
+    registers = registers_for(6, 0, 10, 12, 0x454)
+    stream, gap = paced("acq_onset", registers, {channel: symbols})
+    return Case("acq_onset", registers, stream, {channel: symbols},
+                "channel %d, noise of rms 60 for two symbols, then a station of carrier %.0f, %d idle cycles" % (
+                    channel, station.carrier, gap), scoring=[(channel, 5, 8, 0, LIVE)])
+
+
+def audio_programme(carrier):
+    """Tones on bins 2..20 of 0.12/k of the analog carrier each side, conjugate symmetric, random phases."""
+    def programme(rng):
+        tones = {}
+        for k in range(2, 21):
+            a = 0.12 / k * carrier * np.exp(1j * rng.uniform(0, 2 * math.pi))
+            tones[model.bin_of(k)] = a
+            tones[model.bin_of(-k)] = np.conj(a)
+        return tones
+    return programme
+
+
+def case_acq_audio(rng):
+    channels = [1, 8, 14, 22]
+    symbols = {}
+    for channel in channels:
+        station = Station(rng, rng.uniform(3000, 9000), rng.uniform(0.035, 0.07), rng.uniform(0, 1))
+        symbols[channel] = station_symbols(rng, station, 6, programme=audio_programme(station.carrier))
+    registers = registers_for(6, 32, 10, 12, 0x454)
+    stream, gap = paced("acq_audio", registers, symbols)
+    return Case("acq_audio", registers, stream, symbols,
+                "4 channels, delays under 1, audio on bins 2..20 at 0.12/k of the carrier, %d idle cycles" % gap,
+                scoring=[(channel, 3, 5, 10, LIVE) for channel in channels])
+
+
+# Seed of a first symbol at a delay of 1.74 samples that the acquisition, extrapolating in a straight
+# line from carrier 52 to 57, gets wrong on one primary side.
+WRONG_FIRST_SEED = 10
+
+
+def case_acq_delay(rng):
+    channels = [3, 10, 17, 20]
+    delays = [1.45, 1.55, 1.65, 1.74]
+    symbols = {}
+    for channel, delay in zip(channels, delays):
+        source = np.random.default_rng(WRONG_FIRST_SEED) if delay == 1.74 else rng
+        station = Station(source, source.uniform(3000, 9000), source.uniform(0.035, 0.07), delay)
+        symbols[channel] = station_symbols(source, station, 6)
+    registers = registers_for(2, 32, 10, 12, 0x454)
+    stream, gap = paced("acq_delay", registers, symbols)
+    return Case("acq_delay", registers, stream, symbols,
+                "4 channels, delays %s, %d idle cycles" % (", ".join("%.2f" % d for d in delays), gap),
+                scoring=[(channel, 3, 5, 0, LIVE) for channel in channels])
+
+
+def ramp(before, change, after, decibels):
+    """Levels of a station that changes by the given dB, in equal steps, over `change` symbols."""
+    steps = [decibels * (n + 1) / change for n in range(change)]
+    return [10 ** (db / 20) for db in [0.0] * before + steps + [decibels] * after]
+
+
+def case_acq_level(rng):
+    rising, falling = 4, 19
+    before, after = 2, 20
+    stations = {rising: Station(rng, 3000.0, 0.05, rng.uniform(0, 1)),
+                falling: Station(rng, 9000.0, 0.05, rng.uniform(0, 1))}
+    levels = {rising: ramp(before, 24, after, 12.0), falling: ramp(before, 10, after, -6.0)}
+    symbols = {channel: station_symbols(rng, stations[channel], len(levels[channel]), levels[channel])
+               for channel in (rising, falling)}
+    registers = registers_for(2, 32, 10, 12, 0x454)
+    stream, gap = paced("acq_level", registers, symbols)
+    scoring = []
+    for channel in (rising, falling):
+        changed = len(levels[channel]) - after
+        scoring += [(channel, 0, before - 1, 0, LIVE), (channel, changed + 3, len(levels[channel]) - 1, 0, LIVE)]
+    return Case("acq_level", registers, stream, symbols,
+                "channel %d rises 12 dB over 24 symbols, channel %d falls 6 dB over 10, %d idle cycles" % (
+                    rising, falling, gap), scoring=scoring)
+
+
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
+CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
+          case_acq_audio, case_acq_delay, case_acq_level]
 
 
 # TRANSFORM VECTORS
@@ -713,7 +1029,7 @@ def main(argv=None):
         iterations = dict(case.registers)[model.ITERATIONS]
         bound, worst_age, _ = check_schedule(case.stream, block, jobs, iterations, strict=case.strict)
         stats = statistics(case, block, jobs, beats, traces)
-        write_case(args.root, case, block, beats)
+        write_case(args.root, case, block, jobs, beats)
         lines.append("%-12s %7d %6d %7d %6d %8d %7.4f %7.4f %7.3f  %s" % (
             case.name, len(case.stream), len(beats), len(jobs), bound, worst_age,
             stats["decision_error_rate"], stats["llr_sign_error_rate"], stats["llr_saturated"], case.note))
