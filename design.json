@@ -76,7 +76,8 @@
       "+test=early_start",
       "+test=cases",
       "+test=deadline",
-      "+test=revisit"
+      "+test=revisit",
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",
