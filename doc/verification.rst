@@ -304,6 +304,121 @@ Each case folder also holds ``counters.hex``, the values of the counters at
 0x040 to 0x058 after the last beat, one 48-bit word per counter in the layout
 of ``registers.hex``.
 
+Station cases
+~~~~~~~~~~~~~
+
+Seven cases are judged by what the block makes of a station, beyond their
+beats. They use a station in place of the synthetic signal above: an analog
+carrier of a stated level, the pilot at a stated share of it, the groups at
+the levels of ``GROUP_SHIFT`` 0x454, a delay between the channel and the window
+(a phase slope of 1.41 degrees per carrier and sample of delay), no gain
+slope and 1.5 LSB rms of noise per component. Two more files go with them.
+
+``sent.hex``, one 56-bit word per beat in link order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 52:48
+     - ``llr_chan``
+   * - 43:36
+     - ``llr_carrier``
+   * - 11:6
+     - the LLRs that carry a bit, LLR 0 in bit 6
+   * - 5:0
+     - the bits sent, a positive LLR carrying 0
+
+``scoring.hex``, one 56-bit row per range of a channel's symbols, counted from
+0 per channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 52:48
+     - channel
+   * - 47:36, 35:24
+     - first and last symbol of the range
+   * - 23:12
+     - wrong LLR bits allowed per 1,000 non-zero ones (FFF for no bound)
+   * - 11:0
+     - share of the symbol's LLR bits, per 1,000, that must be exceeded by its non-zero ones
+
+A wrong LLR bit is a non-zero LLR whose sign disagrees with the bit sent. Every
+range of the acquisition cases also asks for more than half of the LLR bits to
+be non-zero, so that a symbol of zeros cannot pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stream
+     - ``ITERATIONS``, ``BLANK_MULT``
+     - bound
+   * - ``blank_start``
+     - channel 6, six symbols of a station (carrier 5,159, pilot 5%), whose first sample, with ``smp_start``, is (0, 0)
+     - 0, 32
+     - from symbol 1, ``BLANKED_SAMPLES`` does not grow and some LLR is non-zero
+   * - ``blank_onset``
+     - channel 13, two symbols of noise of 53 rms per component, then five symbols of a station (carrier 5,907, pilot 5%)
+     - 0, 32
+     - the same from symbol 3
+   * - ``acq_impulse``
+     - channel 2, delay 1.2 samples, window sample 100 of the first symbol set to (32000, -32000), then seven clean symbols
+     - 6, 32
+     - no wrong bit from symbol 4
+   * - ``acq_onset``
+     - channel 9, two symbols of noise of 60 rms, then seven symbols of a station
+     - 6, 0
+     - no wrong bit from symbol 5
+   * - ``acq_audio``
+     - channels 1, 8, 14 and 22, delays under 1 sample, pilots at 3.5 to 7%, audio tones on bins 2..20 at 0.12/k of the analog carrier on each side with random phases (13% rms), six symbols
+     - 6, 32
+     - at most 10 wrong bits per 1,000 from symbol 3
+   * - ``acq_delay``
+     - channels 3, 10, 17 and 20 at delays of 1.45, 1.55, 1.65 and 1.74 samples, six symbols. Channel 20's first symbol is one that an acquisition extrapolating in a straight line from carrier 52 to 57 gets wrong on one primary side
+     - 2, 32
+     - no wrong bit from symbol 3
+   * - ``acq_level``
+     - channel 4 from a carrier of 3,000, rising 12 dB in equal steps over symbols 2..25, and channel 19 from 9,000, falling 6 dB over symbols 2..11, each followed by 20 symbols at the new level
+     - 2, 32
+     - no wrong bit in symbols 0 and 1, nor from symbol 29 (channel 4) and 15 (channel 19)
+
+The bounds start at the fourth clean symbol after the event: after the
+impulse, after the station comes on and after the level change ends. In the
+blanker cases they start at the first symbol that lies wholly after the
+station's first sample, which in ``blank_onset`` is the symbol after the one
+that the station starts. ``acq_onset`` has blanking off, so that its station
+is demodulated whatever running mean the noise leaves.
+
+Held-link cases
+~~~~~~~~~~~~~~~
+
+``hold_24`` and ``hold_16`` send 40 symbols on channels 0..23 and 48 on
+channels 0..15, one symbol after another and channel after channel, one
+sample every 4 cycles, while the bench holds ``llr_ready`` low. Once every one
+of them has given its beats, one more symbol of each channel follows, one
+sample every 8 cycles, so that the engine keeps up. The block is built with
+24 channels and the bench sets no parameter, so ``hold_16`` uses 16 of them.
+``ITERATIONS`` is 0, and ``DEADLINE`` (49 and 33) is the largest under which
+every symbol that is still dispatched finds its ring intact. Such a symbol
+waits at most ``(DEADLINE - 2) x 512`` cycles and is loaded within 1,000
+cycles of its dispatch, and 300 cycles are kept in hand.
+
+Since the bench cannot tell which symbols the scheduler will drop, each case
+holds two more files. ``hold.hex`` holds the number of symbols that complete
+while the link is held (four digits). ``histories.hex`` holds, for each
+channel, each of its symbols j and each pattern p of its earlier symbols (bit
+i set when symbol i was demodulated), the 100 beats that symbol j gives after
+that history, in the layout of ``beats.hex`` with j in bits 55:53 and p in
+bits 47:44, ordered by channel, then j, then p. A dropped symbol touches no
+estimate, so a later symbol of its channel is demodulated as though the
+dropped one had not completed. ``beats.hex`` is the run in which no symbol is
+dropped.
+
 Transform vectors
 ~~~~~~~~~~~~~~~~~
 
@@ -816,6 +931,12 @@ Runs
    * - ``+test=revisit``
      - ``revisit``
      - as every run. A second symbol per channel reads the estimates of the first, and the loads run while another ring macro is written
+   * - ``+test=recovery``
+     - ``hold_24``, ``hold_16``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay`` and ``acq_level``
+     - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds
+
+``+test=hold``, ``+test=blanker`` and ``+test=acquisition`` run one part of
+``recovery``, and ``+only=NAME`` one case of it.
 
 Filler samples go only to channels whose symbol is complete, at most 200 to a
 channel, so they start no symbol and overwrite no ring word that a queued
@@ -998,6 +1119,15 @@ of the RTL, or with the bound of the check itself moved.
    * - beat comparison with saturated acquisition chains
      - the acquisition's slope wrapping at 16 bits instead of saturating (RTL)
      - ``cases``
+   * - held-link beats
+     - a completed symbol not queued at a full 32-entry queue (RTL), one data bit of a history flipped and ``DEADLINE`` 3 in copies of ``hold_24`` with 30 held symbols
+     - ``recovery``
+   * - ``BLANKED_SAMPLES`` growth
+     - the running mean set from a (0, 0) sample and moved only by samples that are not blanked (RTL)
+     - ``recovery``
+   * - wrong LLR bits
+     - estimates acquired only from a channel's first symbol after ``rst_n`` (RTL), a range's non-zero share raised to 999 and a range past the case's last symbol in copies of ``acq_level`` and ``acq_delay``
+     - ``recovery``
 
 What the bench leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1009,6 +1139,10 @@ What the bench leaves out
 * A symbol cut to a count of iterations other than its case's, or to none
   when the case has some, is not reached, since its beats are not modelled.
 * Scan and ``test_mode`` are held at 0.
+* The held link is driven at ``ITERATIONS`` 0 and with a fast stream. The
+  nominal workload (24 channels at 46.51 ksps, six iterations, a 6 ms hold)
+  would take about 1.9 million cycles, as long as every other run together.
+* A build with ``CHANNELS`` 16 is not simulated at the top level.
 
 Faults that cannot be seen at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
