@@ -160,11 +160,56 @@ for any time. While the output FIFO is full the last pass of the current
 symbol stalls, and no beat is lost or repeated.
 
 Each symbol gives 100 beats in increasing carrier order: -81..-57 (primary),
-2..26 (tertiary pairs), 28..52 (secondary pairs), 57..81 (primary). Symbols
-of all channels follow each other in the order they completed. A symbol that
-the scheduler has to drop (its ring samples would be overwritten before it
-could start) still gives its 100 beats, with ``llr_data`` 0, so that the
-deinterleaver keeps its place in every channel.
+2..26 (tertiary pairs), 28..52 (secondary pairs), 57..81 (primary). Every
+completed symbol gives its 100 beats, however long ``llr_ready`` is held low,
+and the symbols of one channel leave in the order they completed. A symbol
+that cannot be demodulated gives its beats with ``llr_data`` 0 (a zero
+symbol), so that the deinterleaver keeps its place in every channel. The only
+symbol that gives no beat is one lost at the limit given under Long hold.
+
+Completed symbols wait for the engine in a queue of 32, besides the symbol
+that the engine is working on. Symbols that join the queue when they
+complete leave in the order they completed, each demodulated or sent as
+zeros by the rule under Demodulation. While the link flows at the nominal
+workload the queue holds at most 23 symbols, so symbols of all channels
+leave in the order they completed.
+
+Long hold
+~~~~~~~~~
+
+While ``llr_ready`` is low, the engine stops in the last pass of its symbol
+once the output FIFO is full, and completed symbols collect in the queue. A
+symbol that completes while 32 symbols wait cannot join the queue, and is
+owed to its channel instead. So is a symbol that completes while its channel
+has owed symbols that have not yet joined the queue, so that the channel's
+order holds.
+
+* An owed symbol is a zero symbol, whatever ``DEADLINE`` and its age.
+* Owed symbols join the tail of the queue as places become free. A free
+  place is taken by a symbol that completes, if its channel has nothing
+  owed, or else by an owed symbol within ``CHANNELS`` cycles in which no
+  symbol completes, the channels being visited in turn.
+* A channel's owed symbols leave in their order, after every symbol of the
+  channel that joined the queue before them and before every later one.
+* Across channels the order is free. A channel's owed symbols can leave
+  before or after those of other channels, and before or after symbols of
+  other channels that completed later.
+
+For example, at 24 channels that end their symbols together, with
+``llr_ready`` held low from the first beat of a round until the next round
+has completed, the engine holds channel 0 of the first round, the queue takes
+channels 1 to 23 of the first round and 0 to 8 of the second, and channels 9
+to 23 of the second round are owed. After the hold the first round leaves
+(its late symbols as zeros), then channels 0 to 8 of the second round, then
+the 15 owed zero symbols, then the third round.
+
+A channel can be owed up to 4,095 symbols, 23.8 s of its symbols at 172.3
+symbols/s. A symbol that completes while its channel is owed 4,095 is lost.
+It gives no beat and is counted in ``DROPPED_SYMBOLS``, so the deinterleaver
+loses its place in that channel. The limit covers, at the nominal rate,
+every hold whose zero symbols ``DROPPED_SYMBOLS`` can still count. The
+register's 65,535 are 4,095 symbols a channel at 16 channels (23.8 s) and
+2,730 at 24 channels (15.8 s).
 
 Demodulation
 ------------
@@ -179,8 +224,14 @@ age plus its processing time would pass ``DEADLINE``. Ages and times are
 counted in units of 512 cycles. A symbol with ``n`` iterations is reckoned to
 take ``3 + 5n`` units. The largest ``n`` up to ``ITERATIONS`` that fits is
 used, and the symbol is counted in ``CUT_SYMBOLS`` if that is fewer than
-``ITERATIONS``. If not even ``n = 0`` fits, the symbol is dropped, counted in
-``DROPPED_SYMBOLS`` and sent as zeros.
+``ITERATIONS``. If not even ``n = 0`` fits, the symbol is dropped and sent as
+zeros.
+
+``DROPPED_SYMBOLS`` counts every zero symbol, dropped by this rule or owed
+under Long hold, when it is dispatched, and every symbol lost at the owed
+limit when it completes. ``SYMBOLS`` counts every symbol whose last beat is
+offered, zero symbols included, and ``CUT_SYMBOLS`` never counts a zero
+symbol.
 
 Registers
 ---------
@@ -251,7 +302,7 @@ not listed read 0 and ignore writes.
      - ``DROPPED_SYMBOLS``
      - RC
      - 0
-     - 15:0
+     - 15:0, zero symbols dispatched and symbols lost
    * - 0x050
      - ``CUT_SYMBOLS``
      - RC
@@ -355,7 +406,8 @@ synchronizers in their own domains. ``test_mode`` bypasses the synchronizers.
      - what keeps going
    * - ``rst_n``
      - 4 ``pclk`` periods (80 ns, about 7 ``clk`` periods)
-     - all ``clk`` logic: FIFO, channel states and flags, queue, engine,
+     - all ``clk`` logic: FIFO, channel states and flags, queue and owed
+       symbols, engine,
        LLR output, registers and counters, the core side of the APB handshake
      - SRAM contents (never used again before rewrite), the APB slave
    * - ``presetn``
