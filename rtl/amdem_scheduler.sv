@@ -1,4 +1,4 @@
-// Queue of completed symbols with ages, the iteration cut and the drop rule.
+// Queue of completed symbols with ages, owed zero symbols, the iteration cut and the drop rule.
 module amdem_scheduler #(
     parameter int CHANNELS = 24
 ) (
@@ -40,6 +40,46 @@ module amdem_scheduler #(
 
   assign tick = prescaler == 9'd511;
 
+  // OWED ZERO SYMBOLS
+  // A symbol that finds the queue full, or whose channel is already owed
+  // zero symbols, is counted here and later joins the queue as a zero
+  // symbol, so every channel keeps its order. One port serves the counts:
+  // a completing symbol takes it, and in every other cycle the drain visits
+  // the next channel.
+  localparam int OWED_WIDTH = 12;
+  localparam logic [OWED_WIDTH-1:0] OWED_LIMIT = '1;
+
+  logic [OWED_WIDTH-1:0] owed [CHANNELS];
+  logic [CHANNELS-1:0]   port_select;
+  logic [4:0]            drain_chan;
+  logic [4:0]            port_chan;
+  logic [OWED_WIDTH-1:0] port_owed;
+  logic [OWED_WIDTH-1:0] port_owed_next;
+  logic                  port_owes;
+  logic                  port_saturated;
+  logic                  owed_write;
+
+  assign port_chan = symbol_push ? symbol_chan : drain_chan;
+
+  always_comb begin
+    port_owed = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      port_owed = port_owed | (owed[c] & {OWED_WIDTH{port_select[c]}});
+    end
+  end
+
+  assign port_owes = port_owed != '0;
+  assign port_saturated = port_owed == OWED_LIMIT;
+  assign port_owed_next = symbol_push ? port_owed + 1'b1 : port_owed - 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_chan <= 5'd0;
+    end else if (!symbol_push) begin
+      drain_chan <= (drain_chan == 5'(CHANNELS - 1)) ? 5'd0 : drain_chan + 5'd1;
+    end
+  end
+
   // QUEUE
   logic [4:0]       entry_chan    [DEPTH];
   logic [8:0]       entry_start   [DEPTH];
@@ -51,13 +91,44 @@ module amdem_scheduler #(
   logic [5:0]       count;
   logic             queue_full;
   logic             pop;
+  logic             symbol_queued;
+  logic             symbol_owed;
+  logic             symbol_lost;
+  logic             zero_queued;
   logic             push;
-  logic             overflow;
 
   assign queue_full = count == 6'(DEPTH);
   assign pop = job_valid & job_ready;
-  assign push = symbol_push & (~queue_full | pop);
-  assign overflow = symbol_push & queue_full & ~pop;
+  assign symbol_queued = symbol_push & ~port_owes & (~queue_full | pop);
+  assign symbol_owed = symbol_push & ~symbol_queued;
+  assign symbol_lost = symbol_owed & port_saturated;
+  assign zero_queued = ~symbol_push & port_owes & ~queue_full;
+  assign push = symbol_queued | zero_queued;
+  assign owed_write = (symbol_owed & ~port_saturated) | zero_queued;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_owed
+    logic                  owed_clk;
+    logic [OWED_WIDTH-1:0] held_owed;
+
+    assign port_select[c] = port_chan == 5'(c);
+
+    amdem_clock_gate u_owed_gate (
+        .clk(clk),
+        .enable(owed_write && port_select[c]),
+        .test_enable(scan_en),
+        .gated_clk(owed_clk)
+    );
+
+    always_ff @(posedge owed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_owed <= '0;
+      end else begin
+        held_owed <= port_owed_next;
+      end
+    end
+
+    assign owed[c] = held_owed;
+  end
 
   // One clock gate per entry instead of a load enable
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -74,7 +145,7 @@ module amdem_scheduler #(
     );
 
     always_ff @(posedge entry_clk) begin
-      held_chan <= symbol_chan;
+      held_chan <= port_chan;
       held_start <= symbol_start;
       held_blanked <= symbol_blanked;
     end
@@ -85,11 +156,16 @@ module amdem_scheduler #(
   end
 
   // Ages saturate, so a symbol held back for any length of time is still
-  // seen as late.
+  // seen as late. An owed symbol joins at the limit, which no DEADLINE fits,
+  // so it is dropped.
+  logic [9:0] push_age;
+
+  assign push_age = zero_queued ? AGE_LIMIT : 10'd0;
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push && write_pointer == 5'(e)) begin
-        entry_age[e] <= 10'd0;
+        entry_age[e] <= push_age;
       end else if (tick && entry_age[e] != AGE_LIMIT) begin
         entry_age[e] <= entry_age[e] + 10'd1;
       end
@@ -131,8 +207,8 @@ module amdem_scheduler #(
 
   always_comb begin
     stay_age = entry_age[read_pointer];
-    if (symbol_push && !queue_full && write_pointer == read_pointer) begin
-      stay_age = 10'd0;
+    if (push && !queue_full && write_pointer == read_pointer) begin
+      stay_age = push_age;
     end else if (tick && stay_age != AGE_LIMIT) begin
       stay_age = stay_age + 10'd1;
     end
@@ -140,8 +216,8 @@ module amdem_scheduler #(
 
   always_comb begin
     advance_age = entry_age[successor_pointer];
-    if (symbol_push && write_pointer == successor_pointer) begin
-      advance_age = 10'd0;
+    if (push && write_pointer == successor_pointer) begin
+      advance_age = push_age;
     end else if (tick && advance_age != AGE_LIMIT) begin
       advance_age = advance_age + 10'd1;
     end
@@ -210,17 +286,22 @@ module amdem_scheduler #(
   // JOB REGISTER
   // The decision for the head is registered and withdrawn in the cycle after
   // a dispatch, so each job is judged on its own age and the flags it finds.
+  // A lost symbol that meets the dispatch of a zero symbol is counted in the
+  // next cycle, since the counter takes one event a cycle.
   logic job_cut;
+  logic lost_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
       cut_symbol <= 1'b0;
       dropped_symbol <= 1'b0;
+      lost_waiting <= 1'b0;
     end else begin
       job_valid <= (count != 6'd0) & ~pop;
       cut_symbol <= pop & job_cut;
-      dropped_symbol <= (pop & job_zero) | overflow;
+      dropped_symbol <= (pop & job_zero) | symbol_lost | lost_waiting;
+      lost_waiting <= symbol_lost & ((pop & job_zero) | lost_waiting);
     end
   end
 

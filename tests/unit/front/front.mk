@@ -23,7 +23,7 @@ CELL_LIBRARY := -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2
 	-v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCHEDULER_RTL := $(RTL)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v
 
-TESTS := tb_front tb_apb tb_scheduler
+TESTS := tb_front tb_apb tb_scheduler tb_scheduler_hold_24 tb_scheduler_hold_16
 
 .PHONY: unit-front unit-front-faults
 
@@ -42,9 +42,22 @@ $(BUILD)/tb_scheduler/Vtb_scheduler: $(FRONT)/tb_scheduler.sv $(SCHEDULER_RTL)
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_scheduler -Mdir $(BUILD)/tb_scheduler -o Vtb_scheduler $(SCHEDULER_RTL) $<
 
+# The owed-symbol test at each end of the channel range
+define hold_test
+$(BUILD)/tb_scheduler_hold_$(1)/Vtb_scheduler_hold_$(1): $(FRONT)/tb_scheduler_hold.sv $(SCHEDULER_RTL)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_scheduler_hold -GCHANNELS=$(1) -Mdir $$(@D) -o $$(@F) $(SCHEDULER_RTL) $$<
+
+$(BASE_BUILD)/tb_scheduler_hold_$(1)/Vtb_scheduler_hold_$(1): $(FRONT)/tb_scheduler_hold.sv $(BASE_BUILD)/amdem_scheduler.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_scheduler_hold -GCHANNELS=$(1) -Mdir $$(@D) -o $$(@F) \
+		$(BASE_BUILD)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v $$<
+endef
+
 $(BUILD)/tb_front.pass: $(BUILD)/tb_front/Vtb_front
 $(BUILD)/tb_apb.pass: $(BUILD)/tb_apb/Vtb_apb
 $(BUILD)/tb_scheduler.pass: $(BUILD)/tb_scheduler/Vtb_scheduler
+$(BUILD)/tb_scheduler_hold_24.pass: $(BUILD)/tb_scheduler_hold_24/Vtb_scheduler_hold_24
+$(BUILD)/tb_scheduler_hold_16.pass: $(BUILD)/tb_scheduler_hold_16/Vtb_scheduler_hold_16
 
 $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
 	rm -f $@
@@ -57,12 +70,35 @@ $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
 # passes only when the testbench reports a failure.
 FAULTS := tb_front:fault_forward tb_apb:fault_hold_reset tb_apb:fault_drop tb_scheduler:fault_deadline tb_scheduler:fault_first
 
-unit-front-faults: $(BUILD)/tb_front/Vtb_front $(BUILD)/tb_apb/Vtb_apb $(BUILD)/tb_scheduler/Vtb_scheduler
+# The owed-symbol test must also fail on the scheduler of release 1.2, taken
+# from the history.
+BASE_COMMIT := e503ce0beac5763e93cf3890e7dd0fe554faf814
+BASE_BUILD := $(BUILD)/base
+BASE_TESTS := tb_scheduler_hold_24 tb_scheduler_hold_16
+
+$(BASE_BUILD)/amdem_scheduler.sv:
+	mkdir -p $(@D)
+	git -C $(ROOT) show $(BASE_COMMIT):rtl/amdem_scheduler.sv > $@.part
+	mv $@.part $@
+
+$(foreach channels,24 16,$(eval $(call hold_test,$(channels))))
+
+unit-front-faults: $(BUILD)/tb_front/Vtb_front $(BUILD)/tb_apb/Vtb_apb $(BUILD)/tb_scheduler/Vtb_scheduler \
+		$(foreach test,$(BASE_TESTS),$(BASE_BUILD)/$(test)/V$(test))
 	@for item in $(FAULTS); do \
 	  test=$${item%%:*}; fault=$${item##*:}; \
 	  if $(BUILD)/$$test/V$$test +$$fault > $(BUILD)/$$test.$$fault.log 2>&1; then \
 	    echo "$$test +$$fault: not detected"; exit 1; \
 	  else \
 	    echo "$$test +$$fault: detected"; grep -m1 ERROR $(BUILD)/$$test.$$fault.log; \
+	  fi; \
+	done
+	@for test in $(BASE_TESTS); do \
+	  if $(BASE_BUILD)/$$test/V$$test > $(BASE_BUILD)/$$test.log 2>&1; then \
+	    echo "$$test on the release 1.2 RTL: not detected"; exit 1; \
+	  elif ! grep -q "^FAIL $${test%_[0-9]*}" $(BASE_BUILD)/$$test.log; then \
+	    echo "$$test on the release 1.2 RTL: stopped without a verdict"; tail -5 $(BASE_BUILD)/$$test.log; exit 1; \
+	  else \
+	    echo "$$test on the release 1.2 RTL: detected"; grep -m2 ERROR $(BASE_BUILD)/$$test.log; \
 	  fi; \
 	done

@@ -1,4 +1,4 @@
-// Scheduler queue order, iteration cut, drop rule, overflow and estimate-valid flags.
+// Scheduler queue order, iteration cut, drop rule, owed symbols and estimate-valid flags.
 `timescale 1ns / 1ps
 
 module tb_scheduler;
@@ -65,6 +65,7 @@ module tb_scheduler;
   } entry_t;
 
   entry_t queue [$];
+  int     owed [CHANNELS];
   bit     estimate_valid [CHANNELS];
   int     errors = 0;
   int     dispatched = 0;
@@ -112,7 +113,18 @@ module tb_scheduler;
       seen_cut += int'(cut_symbol);
       seen_dropped += int'(dropped_symbol);
       if (job_valid && job_ready) begin
-        if (queue.size() == 0) begin
+        // Owed symbols leave as zeros after every queued symbol, since no
+        // symbol completes while they wait.
+        if (queue.size() == 0 && job_zero && owed[job_chan] > 0) begin
+          owed[job_chan]--;
+          dispatched++;
+          zero_jobs++;
+          expected_dropped++;
+          if (job_iterations != 3'd0 || job_first) begin
+            $display("ERROR: owed job chan %0d iterations %0d first %0d", job_chan, job_iterations, job_first);
+            errors++;
+          end
+        end else if (queue.size() == 0) begin
           $display("ERROR: job with an empty queue");
           errors++;
         end else begin
@@ -156,7 +168,7 @@ module tb_scheduler;
       if (symbol_push) begin
         if (queue.size() == 32 && !(job_valid && job_ready)) begin
           overflows++;
-          expected_dropped++;
+          owed[int'(symbol_chan)]++;
         end else begin
           item.chan = int'(symbol_chan);
           item.start = int'(symbol_start);
@@ -191,6 +203,7 @@ module tb_scheduler;
   endtask
 
   task automatic run_phase(input int symbols, input int hold_units);
+    int waited;
     fork
       begin
         for (int k = 0; k < symbols; k++) begin
@@ -200,8 +213,14 @@ module tb_scheduler;
       end
       begin
         repeat (hold_units * 512) @(negedge clk);
-        while (queue.size() != 0 || symbol_push) begin
+        waited = 0;
+        while (queue.size() != 0 || symbol_push || owed.sum() != 0) begin
           @(negedge clk);
+          waited++;
+          if (waited > 4000000) begin
+            $display("ERROR: %0d symbols and %0d owed never left", queue.size(), owed.sum());
+            $fatal(1);
+          end
           job_ready = ($urandom % 4) == 0;
           if (($urandom % 200) == 0) begin
             job_ready = 1'b0;
@@ -219,6 +238,7 @@ module tb_scheduler;
     fault_first = $test$plusargs("fault_first");
     for (int c = 0; c < CHANNELS; c++) begin
       estimate_valid[c] = 0;
+      owed[c] = 0;
     end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -228,7 +248,7 @@ module tb_scheduler;
       run_phase(1 + int'($urandom % 20), int'($urandom % 30));
     end
 
-    // Overflow: 34 symbols with nothing taken
+    // Two symbols owed: 34 with nothing taken
     settle(6, 863);
     for (int k = 0; k < 34; k++) begin
       push_symbol();
