@@ -84,6 +84,7 @@ module amdem_scheduler #(
   logic [4:0]       entry_chan    [DEPTH];
   logic [8:0]       entry_start   [DEPTH];
   logic [8:0]       entry_blanked [DEPTH];
+  logic             entry_zero    [DEPTH];
   logic [9:0]       entry_age     [DEPTH];
   logic [4:0]       write_pointer;
   logic [4:0]       read_pointer;
@@ -136,6 +137,7 @@ module amdem_scheduler #(
     logic [4:0] held_chan;
     logic [8:0] held_start;
     logic [8:0] held_blanked;
+    logic       held_zero;
 
     amdem_clock_gate u_entry_gate (
         .clk(clk),
@@ -148,24 +150,21 @@ module amdem_scheduler #(
       held_chan <= port_chan;
       held_start <= symbol_start;
       held_blanked <= symbol_blanked;
+      held_zero <= zero_queued;
     end
 
     assign entry_chan[entry] = held_chan;
     assign entry_start[entry] = held_start;
     assign entry_blanked[entry] = held_blanked;
+    assign entry_zero[entry] = held_zero;
   end
 
   // Ages saturate, so a symbol held back for any length of time is still
-  // seen as late. An owed symbol joins at the limit, which no DEADLINE fits,
-  // so it is dropped.
-  logic [9:0] push_age;
-
-  assign push_age = zero_queued ? AGE_LIMIT : 10'd0;
-
+  // seen as late.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (push && write_pointer == 5'(e)) begin
-        entry_age[e] <= push_age;
+        entry_age[e] <= 10'd0;
       end else if (tick && entry_age[e] != AGE_LIMIT) begin
         entry_age[e] <= entry_age[e] + 10'd1;
       end
@@ -208,7 +207,7 @@ module amdem_scheduler #(
   always_comb begin
     stay_age = entry_age[read_pointer];
     if (push && !queue_full && write_pointer == read_pointer) begin
-      stay_age = push_age;
+      stay_age = 10'd0;
     end else if (tick && stay_age != AGE_LIMIT) begin
       stay_age = stay_age + 10'd1;
     end
@@ -217,7 +216,7 @@ module amdem_scheduler #(
   always_comb begin
     advance_age = entry_age[successor_pointer];
     if (push && write_pointer == successor_pointer) begin
-      advance_age = push_age;
+      advance_age = 10'd0;
     end else if (tick && advance_age != AGE_LIMIT) begin
       advance_age = advance_age + 10'd1;
     end
@@ -230,6 +229,7 @@ module amdem_scheduler #(
   // ITERATION CUT
   // A symbol with n iterations is reckoned to take 3 + 5n units. The largest
   // n up to ITERATIONS that keeps age plus time within DEADLINE is taken.
+  // An owed zero symbol is dropped whatever its age.
   logic [4:0]  head_chan;
   logic [10:0] finish [7];
   logic [6:0]  fits;
@@ -255,8 +255,8 @@ module amdem_scheduler #(
     end
   end
 
-  assign drop = ~fits[0];
-  assign cut = fits[0] & (chosen != iterations);
+  assign drop = ~fits[0] | entry_zero[read_pointer];
+  assign cut = ~drop & (chosen != iterations);
 
   // ESTIMATE VALID FLAGS
   logic [CHANNELS-1:0] estimate_valid;
