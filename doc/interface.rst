@@ -386,10 +386,28 @@ after ``apb_penable`` (typically 4 to 6 ``pclk`` cycles). Address, data and
 direction are held in ``pclk`` registers without reset from the setup phase
 until the core's acknowledge has fallen again.
 
-While ``rst_n`` is asserted (as seen through its synchronizer in the ``pclk``
-domain), every access ends in its first access cycle with ``apb_pslverr`` and
-reads 0, and a request that is waiting for the core is dropped and ends the
-same way.
+The APB slave sees the core's reset state through a two-flop synchronizer in
+the ``pclk`` domain, which neither reset clears, so every ``pclk`` register
+acts on the same value at both edges of ``rst_n``. While the slave sees the
+core in reset, every access ends in its first access cycle with
+``apb_pslverr`` and reads 0. A request that is waiting for the core then is
+dropped at the next ``pclk`` edge, and its access ends the same way. Nothing
+of a refused or dropped access reaches the core after the release, and
+``apb_pready`` rises only in an access phase.
+
+The slave sees the assertion of ``rst_n`` at the second rising ``pclk`` edge
+after it, or at the third when ``rst_n`` falls close to an edge. An access
+that is in flight then is handled as follows.
+
+* If the core has taken its request before ``rst_n`` asserted, the access
+  has had its effect in the core and is lost with the core's state. It ends
+  with its response, or with ``apb_pslverr`` and read data 0, whichever the
+  slave sees first.
+* Otherwise its request waits, since the core's side of the handshake is in
+  reset, and is dropped. The access ends with ``apb_pslverr`` and read data 0
+  at the latest at the fifth rising ``pclk`` edge after the assertion.
+* An access whose setup phase ends after the slave has seen the reset is
+  refused in its first access cycle.
 
 Resets
 ------
@@ -413,14 +431,17 @@ synchronizers in their own domains. ``test_mode`` bypasses the synchronizers.
    * - ``presetn``
      - 4 ``pclk`` periods (80 ns)
      - the APB slave and its side of the handshake
-     - all ``clk`` logic, including register values and traffic
+     - all ``clk`` logic, including register values and traffic, and the
+       APB slave's synchronizer of the core's reset state
 
 While ``rst_n`` is asserted samples are ignored, ``llr_valid`` is low and APB
-accesses end with an error. An APB request already taken by the core when
-``rst_n`` asserts is lost with the core's state. The length of ``rst_n``
+accesses end with an error, as APB accesses states. The length of ``rst_n``
 covers the ``pclk`` synchronizer of the reset state (two edges), the drop of a
-waiting request (one edge) and a spare edge, so no dropped request reaches
-the core after the release.
+waiting request (one edge) and a spare edge for a synchronizer that resolves
+late. These four rising ``pclk`` edges all fall within the 80 ns that follow
+the assertion, and the core leaves reset at the second rising ``clk`` edge
+after the release, at least one ``clk`` period later, so no dropped request
+reaches the core.
 
 While ``presetn`` is asserted the core keeps running, and a request already
 in flight either completes with its own address and data or does not happen.
@@ -431,5 +452,14 @@ still acts on the counter as given under Event counters. The length of
 ``presetn`` covers the core's synchronizer and its acknowledge (about three
 ``clk`` periods).
 
-The first access after either reset may start in the first cycle after the
-release has passed its synchronizer.
+The first access after a reset may start its setup phase as follows. An
+access that starts earlier after ``rst_n`` is refused in its first access
+cycle.
+
+* After ``presetn``, in the ``pclk`` cycle after the second rising ``pclk``
+  edge that follows the release.
+* After ``rst_n``, in the ``pclk`` cycle after the second rising ``pclk``
+  edge that follows the second rising ``clk`` edge after the release. The
+  core leaves reset at that ``clk`` edge, and the slave sees it at that
+  ``pclk`` edge, or one ``pclk`` edge later when the two edges nearly
+  coincide.

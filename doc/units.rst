@@ -22,7 +22,7 @@ Module list
    * - ``amdem_ring_store``
      - ring0..2 and mask wrappers, write and read ports, ingest priority
    * - ``amdem_scheduler``
-     - queue of completed symbols with a clock gate per entry, ages, iteration cut, drops, estimate-valid flags
+     - queue of completed symbols with a clock gate per entry, ages, owed zero symbols per channel with a clock gate per count, iteration cut, drops, estimate-valid flags
    * - ``amdem_engine``
      - phase sequencer, bank wrappers and their port multiplexers, shared multiplier
    * - ``amdem_loader``
@@ -46,7 +46,7 @@ Module list
    * - ``amdem_llr_out``
      - beat FIFO with a clock gate per entry, output register
    * - ``amdem_apb_slave``
-     - APB3 in ``pclk``, holding registers, request and acknowledge
+     - APB3 in ``pclk``, holding registers, request and acknowledge, synchronizer of the core's reset state
    * - ``amdem_regfile``
      - core side of the handshake, registers and counters
    * - ``amdem_metal_revision``
@@ -118,7 +118,7 @@ port to ``amdem_ingest``, ``amdem_scheduler`` and ``amdem_loader``.
      - 16 sample FIFO entries
    * - ``amdem_scheduler``
      - top (added in release 1.1)
-     - 32 queue entries
+     - 32 queue entries, ``CHANNELS`` owed counts
    * - ``amdem_loader``
      - ``amdem_engine`` (added in release 1.1)
      - 2 mask buffers, the held sample, the bank write registers with the window mask
@@ -183,6 +183,18 @@ Implementation notes
   they arrive and zeros for the 103 empty bins in between. A rebuilding pass
   takes 258 cycles, set by the 256 writes, and a last pass 237, set by the
   lanes draining.
+* The scheduler counts owed zero symbols in 12 bits per channel. The counts
+  share one read port and one incrementer, and each sits behind its own
+  clock gate, so the bank costs its 288 flip-flops, 24 clock gates, a 24-way
+  read multiplexer and one adder, rather than an incrementer and a load
+  enable in every channel. A completing symbol takes the port in its cycle. In every other cycle the
+  drain visits the next channel and, when the queue has room, moves one of
+  its owed symbols into the queue, where a flag beside the entry makes the
+  dispatch drop it.
+* The APB slave samples the synchronized core reset as the data of a
+  two-flop synchronizer whose reset is tied inactive. Every ``pclk``
+  register takes the core state from its output alone, so the request,
+  response and holding registers always agree on it.
 * The LLR FIFO has 10 entries, and a slot with a beat is issued only while
   fewer than 10 entries are reserved. The specification's cycle budget shows
   that this never holds back a slot while ``llr_ready`` is high.

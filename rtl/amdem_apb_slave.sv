@@ -21,8 +21,9 @@ module amdem_apb_slave (
 );
 
   // CROSSINGS
-  // The core reset clears its synchronizer at once and is seen released two
-  // pclk edges after the core leaves reset.
+  // The core reset state is sampled as data and not cleared by either reset,
+  // so both of its edges reach every pclk register through the two flops
+  // with one value, and an APB reset alone does not hide a core reset.
   logic acknowledge_sync;
   logic core_running;
 
@@ -35,8 +36,8 @@ module amdem_apb_slave (
 
   amdem_sync2 u_core_state_sync (
       .clk(pclk),
-      .rst_n(core_rst_n),
-      .d(1'b1),
+      .rst_n(1'b1),
+      .d(core_rst_n),
       .q(core_running)
   );
 

@@ -80,9 +80,10 @@ from = ["u_regfile.response_data", "u_regfile.response_error"]
 reason = "the response loads with the acknowledge and holds until the request falls, and the APB slave takes it only once the synchronized acknowledge is high"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset_sync.stage2"]
-reason = "the synchronized core reset clears u_apb_slave.u_core_state_sync at once and is released into pclk through its two flops"
+to = ["u_apb_slave.u_core_state_sync.stage1"]
+reason = "the synchronized core reset enters pclk only as the data of the two-flop synchronizer u_apb_slave.u_core_state_sync, which no reset clears, so both of its edges pass the two flops"
 
 # RESETS
 [[crossing]]

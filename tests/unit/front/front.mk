@@ -22,8 +22,15 @@ APB_RTL := $(RTL)/amdem_apb_slave.sv $(RTL)/amdem_regfile.sv $(RTL)/amdem_metal_
 CELL_LIBRARY := -v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	-v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCHEDULER_RTL := $(RTL)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v
+CORE_RESET_RTL := $(RTL)/amdem_regfile.sv $(RTL)/amdem_metal_revision.sv $(RTL)/amdem_sync2.sv \
+	$(RTL)/amdem_reset_sync.sv
 
-TESTS := tb_front tb_apb tb_scheduler tb_scheduler_hold_24 tb_scheduler_hold_16
+# Plain RTL simulation samples every flop in one delta cycle, so the core
+# reset test runs on a copy of the APB slave in which the core state reaches
+# the request and holding registers 0.3 ns after the response registers.
+SPLIT_EDIT := $(FRONT)/tb/split_core_state.sed
+
+TESTS := tb_front tb_apb tb_scheduler tb_scheduler_hold_24 tb_scheduler_hold_16 tb_core_reset
 
 .PHONY: unit-front unit-front-faults
 
@@ -53,11 +60,22 @@ $(BASE_BUILD)/tb_scheduler_hold_$(1)/Vtb_scheduler_hold_$(1): $(FRONT)/tb_schedu
 		$(BASE_BUILD)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v $$<
 endef
 
+$(BUILD)/split/amdem_apb_slave.sv: $(RTL)/amdem_apb_slave.sv $(SPLIT_EDIT)
+	mkdir -p $(@D)
+	sed -f $(SPLIT_EDIT) $< > $@
+	test $$(grep -c "request <= 1'b" $@) -eq 3 -a $$(grep -c "^    if (start_request_late) begin" $@) -eq 1 || { echo "$@: the edit did not match"; exit 1; }
+
+$(BUILD)/tb_core_reset/Vtb_core_reset: $(FRONT)/tb_core_reset.sv $(BUILD)/split/amdem_apb_slave.sv $(CORE_RESET_RTL)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_core_reset -Mdir $(@D) -o $(@F) $(CELL_LIBRARY) \
+		$(BUILD)/split/amdem_apb_slave.sv $(CORE_RESET_RTL) $<
+
 $(BUILD)/tb_front.pass: $(BUILD)/tb_front/Vtb_front
 $(BUILD)/tb_apb.pass: $(BUILD)/tb_apb/Vtb_apb
 $(BUILD)/tb_scheduler.pass: $(BUILD)/tb_scheduler/Vtb_scheduler
 $(BUILD)/tb_scheduler_hold_24.pass: $(BUILD)/tb_scheduler_hold_24/Vtb_scheduler_hold_24
 $(BUILD)/tb_scheduler_hold_16.pass: $(BUILD)/tb_scheduler_hold_16/Vtb_scheduler_hold_16
+$(BUILD)/tb_core_reset.pass: $(BUILD)/tb_core_reset/Vtb_core_reset
 
 $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
 	rm -f $@
@@ -70,18 +88,28 @@ $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
 # passes only when the testbench reports a failure.
 FAULTS := tb_front:fault_forward tb_apb:fault_hold_reset tb_apb:fault_drop tb_scheduler:fault_deadline tb_scheduler:fault_first
 
-# The owed-symbol test must also fail on the scheduler of release 1.2, taken
-# from the history.
+# The owed-symbol and core reset tests must also fail on the scheduler and
+# APB slave of release 1.2, taken from the history.
 BASE_COMMIT := e503ce0beac5763e93cf3890e7dd0fe554faf814
 BASE_BUILD := $(BUILD)/base
-BASE_TESTS := tb_scheduler_hold_24 tb_scheduler_hold_16
+BASE_TESTS := tb_scheduler_hold_24 tb_scheduler_hold_16 tb_core_reset
 
 $(BASE_BUILD)/amdem_scheduler.sv:
 	mkdir -p $(@D)
 	git -C $(ROOT) show $(BASE_COMMIT):rtl/amdem_scheduler.sv > $@.part
 	mv $@.part $@
 
+$(BASE_BUILD)/amdem_apb_slave.sv: $(SPLIT_EDIT)
+	mkdir -p $(@D)
+	git -C $(ROOT) show $(BASE_COMMIT):rtl/amdem_apb_slave.sv | sed -f $(SPLIT_EDIT) > $@.part
+	test $$(grep -c "request <= 1'b" $@.part) -eq 3 -a $$(grep -c "^    if (start_request_late) begin" $@.part) -eq 1 || { echo "$@: the edit did not match"; exit 1; }
+	mv $@.part $@
+
 $(foreach channels,24 16,$(eval $(call hold_test,$(channels))))
+
+$(BASE_BUILD)/tb_core_reset/Vtb_core_reset: $(FRONT)/tb_core_reset.sv $(BASE_BUILD)/amdem_apb_slave.sv $(CORE_RESET_RTL)
+	$(VERILATOR) $(VFLAGS) --top-module tb_core_reset -Mdir $(@D) -o $(@F) $(CELL_LIBRARY) \
+		$(BASE_BUILD)/amdem_apb_slave.sv $(CORE_RESET_RTL) $<
 
 unit-front-faults: $(BUILD)/tb_front/Vtb_front $(BUILD)/tb_apb/Vtb_apb $(BUILD)/tb_scheduler/Vtb_scheduler \
 		$(foreach test,$(BASE_TESTS),$(BASE_BUILD)/$(test)/V$(test))
