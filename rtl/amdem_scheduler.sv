@@ -203,10 +203,13 @@ module amdem_scheduler #(
   logic [9:0] stay_age;
   logic [9:0] advance_age;
   logic [9:0] head_age;
+  logic       push_with_room;  // push as it is when the queue has room
+
+  assign push_with_room = (symbol_push & ~port_owes) | zero_queued;
 
   always_comb begin
     stay_age = entry_age[read_pointer];
-    if (push && !queue_full && write_pointer == read_pointer) begin
+    if (push_with_room && !queue_full && write_pointer == read_pointer) begin
       stay_age = 10'd0;
     end else if (tick && stay_age != AGE_LIMIT) begin
       stay_age = stay_age + 10'd1;
@@ -215,7 +218,7 @@ module amdem_scheduler #(
 
   always_comb begin
     advance_age = entry_age[successor_pointer];
-    if (push && write_pointer == successor_pointer) begin
+    if (push_with_room && write_pointer == successor_pointer) begin
       advance_age = 10'd0;
     end else if (tick && advance_age != AGE_LIMIT) begin
       advance_age = advance_age + 10'd1;
