@@ -203,13 +203,14 @@ to 23 of the second round are owed. After the hold the first round leaves
 (its late symbols as zeros), then channels 0 to 8 of the second round, then
 the 15 owed zero symbols, then the third round.
 
-A channel can be owed up to 4,095 symbols, 23.8 s of its symbols at 172.3
-symbols/s. A symbol that completes while its channel is owed 4,095 is lost.
+A channel can be owed up to 1,023 symbols, 5.9 s of its symbols at 172.3
+symbols/s. A symbol that completes while its channel is owed 1,023 is lost.
 It gives no beat and is counted in ``DROPPED_SYMBOLS``, so the deinterleaver
-loses its place in that channel. The limit covers, at the nominal rate,
-every hold whose zero symbols ``DROPPED_SYMBOLS`` can still count. The
-register's 65,535 are 4,095 symbols a channel at 16 channels (23.8 s) and
-2,730 at 24 channels (15.8 s).
+loses its place in that channel. At the nominal workload the queue alone
+rides out a hold of about one symbol period (5.8 ms), and the owed counts
+extend that a thousandfold. We chose 10 bits, since each further bit would
+double that hold at the cost of 24 flip-flops and a share of the counts'
+read multiplexer.
 
 Demodulation
 ------------

@@ -183,9 +183,9 @@ Implementation notes
   they arrive and zeros for the 103 empty bins in between. A rebuilding pass
   takes 258 cycles, set by the 256 writes, and a last pass 237, set by the
   lanes draining.
-* The scheduler counts owed zero symbols in 12 bits per channel. The counts
+* The scheduler counts owed zero symbols in 10 bits per channel. The counts
   share one read port and one incrementer, and each sits behind its own
-  clock gate, so the bank costs its 288 flip-flops, 24 clock gates, a 24-way
+  clock gate, so the bank costs its 240 flip-flops, 24 clock gates, a 24-way
   read multiplexer and one adder, rather than an incrementer and a load
   enable in every channel. A completing symbol takes the port in its cycle. In every other cycle the
   drain visits the next channel and, when the queue has room, moves one of

@@ -46,7 +46,7 @@ module amdem_scheduler #(
   // symbol, so every channel keeps its order. One port serves the counts:
   // a completing symbol takes it, and in every other cycle the drain visits
   // the next channel.
-  localparam int OWED_WIDTH = 12;
+  localparam int OWED_WIDTH = 10;
   localparam logic [OWED_WIDTH-1:0] OWED_LIMIT = '1;
 
   logic [OWED_WIDTH-1:0] owed [CHANNELS];

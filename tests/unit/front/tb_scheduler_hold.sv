@@ -7,7 +7,7 @@ module tb_scheduler_hold #(
 
   localparam real PERIOD = 11.764;
   localparam int  DEPTH = 32;
-  localparam int  OWED_LIMIT = 4095;
+  localparam int  OWED_LIMIT = 1023;
   localparam int  WORK_CYCLES = 1500;  // a symbol at ITERATIONS 0
   localparam int  ZERO_WORK_CYCLES = 4;
   localparam int  SPACING = 600;
