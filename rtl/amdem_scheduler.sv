@@ -107,6 +107,7 @@ module amdem_scheduler #(
   assign push = symbol_queued | zero_queued;
   assign owed_write = (symbol_owed & ~port_saturated) | zero_queued;
 
+  // One clock gate per channel's count
   for (genvar c = 0; c < CHANNELS; c++) begin : g_owed
     logic                  owed_clk;
     logic [OWED_WIDTH-1:0] held_owed;
