@@ -164,11 +164,57 @@ for any time. While the output FIFO is full the last pass of the current
 symbol stalls, and no beat is lost or repeated.
 
 Each symbol gives 100 beats in increasing carrier order: -81..-57 (primary),
-2..26 (tertiary pairs), 28..52 (secondary pairs), 57..81 (primary). Symbols
-of all channels follow each other in the order they completed. A symbol that
-the scheduler has to drop (its ring samples would be overwritten before it
-could start) still gives its 100 beats, with ``llr_data`` 0, so that the
-deinterleaver keeps its place in every channel.
+2..26 (tertiary pairs), 28..52 (secondary pairs), 57..81 (primary). Every
+completed symbol gives its 100 beats, however long ``llr_ready`` is held low,
+and the symbols of one channel leave in the order they completed. A symbol
+that cannot be demodulated gives its beats with ``llr_data`` 0 (a zero
+symbol), so that the deinterleaver keeps its place in every channel. The only
+symbol that gives no beat is one lost at the limit given under Long hold.
+
+Completed symbols wait for the engine in a queue of 32, besides the symbol
+that the engine is working on. Symbols that join the queue when they
+complete leave in the order they completed, each demodulated or sent as
+zeros by the rule under Demodulation. While the link flows at the nominal
+workload the queue holds at most 23 symbols, so symbols of all channels
+leave in the order they completed.
+
+Long hold
+~~~~~~~~~
+
+While ``llr_ready`` is low, the engine stops in the last pass of its symbol
+once the output FIFO is full, and completed symbols collect in the queue. A
+symbol that completes while 32 symbols wait cannot join the queue, and is
+owed to its channel instead. So is a symbol that completes while its channel
+has owed symbols that have not yet joined the queue, so that the channel's
+order holds.
+
+* An owed symbol is a zero symbol, whatever ``DEADLINE`` and its age.
+* Owed symbols join the tail of the queue as places become free. A free
+  place is taken by a symbol that completes, if its channel has nothing
+  owed, or else by an owed symbol within ``CHANNELS`` cycles in which no
+  symbol completes, the channels being visited in turn.
+* A channel's owed symbols leave in their order, after every symbol of the
+  channel that joined the queue before them and before every later one.
+* Across channels the order is free. A channel's owed symbols can leave
+  before or after those of other channels, and before or after symbols of
+  other channels that completed later.
+
+For example, at 24 channels that end their symbols together, with
+``llr_ready`` held low from the first beat of a round until the next round
+has completed, the engine holds channel 0 of the first round, the queue takes
+channels 1 to 23 of the first round and 0 to 8 of the second, and channels 9
+to 23 of the second round are owed. After the hold the first round leaves
+(its late symbols as zeros), then channels 0 to 8 of the second round, then
+the 15 owed zero symbols, then the third round.
+
+A channel can be owed up to 1,023 symbols, 5.9 s of its symbols at 172.3
+symbols/s. A symbol that completes while its channel is owed 1,023 is lost.
+It gives no beat and is counted in ``DROPPED_SYMBOLS``, so the deinterleaver
+loses its place in that channel. At the nominal workload the queue alone
+rides out a hold of about one symbol period (5.8 ms), and the owed counts
+extend that a thousandfold. We chose 10 bits, since each further bit would
+double that hold at the cost of 24 flip-flops and a share of the counts'
+read multiplexer.
 
 Demodulation
 ------------
@@ -183,8 +229,14 @@ age plus its processing time would pass ``DEADLINE``. Ages and times are
 counted in units of 512 cycles. A symbol with ``n`` iterations is reckoned to
 take ``3 + 5n`` units. The largest ``n`` up to ``ITERATIONS`` that fits is
 used, and the symbol is counted in ``CUT_SYMBOLS`` if that is fewer than
-``ITERATIONS``. If not even ``n = 0`` fits, the symbol is dropped, counted in
-``DROPPED_SYMBOLS`` and sent as zeros.
+``ITERATIONS``. If not even ``n = 0`` fits, the symbol is dropped and sent as
+zeros.
+
+``DROPPED_SYMBOLS`` counts every zero symbol, dropped by this rule or owed
+under Long hold, when it is dispatched, and every symbol lost at the owed
+limit when it completes. ``SYMBOLS`` counts every symbol whose last beat is
+offered, zero symbols included, and ``CUT_SYMBOLS`` never counts a zero
+symbol.
 
 Registers
 ---------
@@ -255,7 +307,7 @@ not listed read 0 and ignore writes.
      - ``DROPPED_SYMBOLS``
      - RC
      - 0
-     - 15:0
+     - 15:0, zero symbols dispatched and symbols lost
    * - 0x050
      - ``CUT_SYMBOLS``
      - RC
@@ -341,10 +393,28 @@ after ``apb_penable`` (typically 4 to 6 ``pclk`` cycles). Address, data and
 direction are held in ``pclk`` registers without reset from the setup phase
 until the core's acknowledge has fallen again.
 
-While ``rst_n`` is asserted (as seen through its synchronizer in the ``pclk``
-domain), every access ends in its first access cycle with ``apb_pslverr`` and
-reads 0, and a request that is waiting for the core is dropped and ends the
-same way.
+The APB slave sees the core's reset state through a two-flop synchronizer in
+the ``pclk`` domain, which neither reset clears, so every ``pclk`` register
+acts on the same value at both edges of ``rst_n``. While the slave sees the
+core in reset, every access ends in its first access cycle with
+``apb_pslverr`` and reads 0. A request that is waiting for the core then is
+dropped at the next ``pclk`` edge, and its access ends the same way. Nothing
+of a refused or dropped access reaches the core after the release, and
+``apb_pready`` rises only in an access phase.
+
+The slave sees the assertion of ``rst_n`` at the second rising ``pclk`` edge
+after it, or at the third when ``rst_n`` falls close to an edge. An access
+that is in flight then is handled as follows.
+
+* If the core has taken its request before ``rst_n`` asserted, the access
+  has had its effect in the core and is lost with the core's state. It ends
+  with its response, or with ``apb_pslverr`` and read data 0, whichever the
+  slave sees first.
+* Otherwise its request waits, since the core's side of the handshake is in
+  reset, and is dropped. The access ends with ``apb_pslverr`` and read data 0
+  at the latest at the fifth rising ``pclk`` edge after the assertion.
+* An access whose setup phase ends after the slave has seen the reset is
+  refused in its first access cycle.
 
 Resets
 ------
@@ -361,20 +431,24 @@ synchronizers in their own domains. ``test_mode`` bypasses the synchronizers.
      - what keeps going
    * - ``rst_n``
      - 4 ``pclk`` periods (80 ns, about 7 ``clk`` periods)
-     - all ``clk`` logic: FIFO, channel states and flags, queue, engine,
+     - all ``clk`` logic: FIFO, channel states and flags, queue and owed
+       symbols, engine,
        LLR output, registers and counters, the core side of the APB handshake
      - SRAM contents (never used again before rewrite), the APB slave
    * - ``presetn``
      - 4 ``pclk`` periods (80 ns)
      - the APB slave and its side of the handshake
-     - all ``clk`` logic, including register values and traffic
+     - all ``clk`` logic, including register values and traffic, and the
+       APB slave's synchronizer of the core's reset state
 
 While ``rst_n`` is asserted samples are ignored, ``llr_valid`` is low and APB
-accesses end with an error. An APB request already taken by the core when
-``rst_n`` asserts is lost with the core's state. The length of ``rst_n``
+accesses end with an error, as APB accesses states. The length of ``rst_n``
 covers the ``pclk`` synchronizer of the reset state (two edges), the drop of a
-waiting request (one edge) and a spare edge, so no dropped request reaches
-the core after the release.
+waiting request (one edge) and a spare edge for a synchronizer that resolves
+late. These four rising ``pclk`` edges all fall within the 80 ns that follow
+the assertion, and the core leaves reset at the second rising ``clk`` edge
+after the release, at least one ``clk`` period later, so no dropped request
+reaches the core.
 
 While ``presetn`` is asserted the core keeps running, and a request already
 in flight either completes with its own address and data or does not happen.
@@ -385,5 +459,14 @@ still acts on the counter as given under Event counters. The length of
 ``presetn`` covers the core's synchronizer and its acknowledge (about three
 ``clk`` periods).
 
-The first access after either reset may start in the first cycle after the
-release has passed its synchronizer.
+The first access after a reset may start its setup phase as follows. An
+access that starts earlier after ``rst_n`` is refused in its first access
+cycle.
+
+* After ``presetn``, in the ``pclk`` cycle after the second rising ``pclk``
+  edge that follows the release.
+* After ``rst_n``, in the ``pclk`` cycle after the second rising ``pclk``
+  edge that follows the second rising ``clk`` edge after the release. The
+  core leaves reset at that ``clk`` edge, and the slave sees it at that
+  ``pclk`` edge, or one ``pclk`` edge later when the two edges nearly
+  coincide.
