@@ -269,6 +269,7 @@ class Estimates:
 
     def __init__(self):
         self.valid = False
+        self.retries = 0
         self.exponent = 0  # eH, bin 0 and the rebuild input
         self.data_exponent = 0  # eD, every other carrier
         self.h_re = np.zeros(N, dtype=np.int64)
@@ -393,7 +394,36 @@ def rebuild_input(decision, estimates, group_shift, include_bin0=True):
     return v
 
 
+RETRIES = 2  # acquisitions that a channel repeats in a row for its data carriers alone
+
+
+def judge(estimates, pilots_lost, data_lost, blanked):
+    """Decides after the update whether the channel's next symbol acquires its estimates again.
+
+    A channel whose data carriers are still lost after RETRIES more acquisitions is noise-limited rather
+    than wrongly acquired, so it keeps its estimates and their update until a symbol passes or its pilots
+    are lost. Acquisitions on blanked symbols hold the chains and are not counted.
+    """
+    if pilots_lost:
+        estimates.valid = False
+        estimates.retries = 0
+    elif not data_lost:
+        estimates.valid = True
+        estimates.retries = 0
+    elif blanked:
+        estimates.valid = False
+    elif estimates.retries < RETRIES:
+        estimates.valid = False
+        estimates.retries += 1
+    else:
+        estimates.valid = True
+
+
 def update_estimates(ya_re, ya_im, decision, estimates, first):
+    """Updates every estimate; returns whether the pilots and whether the data carriers have lost the channel."""
+    pilot_power = int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2
+    side_error = {1: 0, -1: 0}
+    pilot_error = 0
     for b, (dr, di) in decision.items():
         k = b if b < 128 else b - N
         group = carrier_group(k)
@@ -401,6 +431,10 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
         er = int(ya_re[b]) - (dr * hr - di * hi)
         ei = int(ya_im[b]) - (dr * hi + di * hr)
         err = min((er * er + ei * ei) >> 6, (1 << 20) - 1)
+        if group == PRIMARY:
+            side_error[1 if k > 0 else -1] += err
+        if group == REFERENCE:
+            pilot_error += err
         if first:
             estimates.noise[b] = noise_encode(err)
         else:
@@ -408,12 +442,16 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
             n = n + ((err - n) >> 3)
             estimates.noise[b] = noise_encode(n)
         mu = STEP_SIZE[group]
+        # an error the size of a QPSK point at the pilots' level is analog audio
+        if group == TERTIARY and err >= pilot_power >> 5:
+            continue
         if b == 0:
             estimates.h_re[0] = sat(int(estimates.h_re[0]) + rnd((er * dr + ei * di) << ANALOG_FRACTION, mu), 20)
             estimates.h_im[0] = sat(int(estimates.h_im[0]) + rnd((ei * dr - er * di) << ANALOG_FRACTION, mu), 20)
         else:
             estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
+    return pilot_error > pilot_power >> 10, max(side_error.values()) > pilot_power >> 3
 
 
 def carrier_shift(b, group_shift):
@@ -476,6 +514,19 @@ def acquire(s_re, s_im, level, slope, step, group, follow=True):
     return (hr, hi), (dr, di), level, slope
 
 
+def analog_audio(spectrum, pilots, power):
+    """True when a tertiary pair carries analog audio of more than a unit on an axis.
+
+    Each carrier is measured against its side's pilot seed. For a channel symmetric about bin 0 the
+    complementary data cancel in the sum and the audio, which is conjugate symmetric, adds.
+    """
+    (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
+    (pr, pi), (mr, mi) = pilots[1], pilots[-1]
+    s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
+    s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
+    return abs(s_re) >= 2 * power or abs(s_im) >= 2 * power
+
+
 def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trace=None):
     estimates.exponent = exponent
     estimates.data_exponent = exponent - data_shift(s_re, s_im)
@@ -497,15 +548,19 @@ def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trac
     # acquisition outward from the pilots
     chains = {1: ([int(estimates.h_re[plus]), int(estimates.h_im[plus])], [0, 0]),
               -1: ([int(estimates.h_re[minus]), int(estimates.h_im[minus])], [0, 0])}
+    pilots = {side: chains[side][0] for side in (1, -1)}
+    power = pilots[1][0] * pilots[1][0] + pilots[1][1] * pilots[1][1]
     for k, step in ACQUISITION_ORDER:
         group = carrier_group(k)
+        spectrum = {side: (int(aligned[0, bin_of(side * k)]), int(aligned[1, bin_of(side * k)])) for side in (1, -1)}
+        follow = blanked == 0
+        if group == TERTIARY:
+            follow = follow and not analog_audio(spectrum, pilots, power)
         for side in (1, -1):
-            b = bin_of(side * k)
             level, slope = chains[side]
-            seed, _, level, slope = acquire(int(aligned[0, b]), int(aligned[1, b]), level, slope, step, group,
-                                            blanked == 0)
+            seed, _, level, slope = acquire(*spectrum[side], level, slope, step, group, follow)
             chains[side] = (level, slope)
-            estimates.h_re[b], estimates.h_im[b] = seed
+            estimates.h_re[bin_of(side * k)], estimates.h_im[bin_of(side * k)] = seed
     for k in USED_CARRIERS:
         estimates.noise[bin_of(k)] = noise_encode(64)
 
@@ -552,8 +607,11 @@ def demodulate(window, window_mask, blanked, estimates, settings, include_bin0=T
             trace["passes"].append(record)
         if last:
             beats = pass_beats
-            update_estimates(ya[0], ya[1], decision, estimates, first)
-            estimates.valid = True
+            lost = update_estimates(ya[0], ya[1], decision, estimates, first)
+            if blanked == 0 or first:
+                judge(estimates, *lost, blanked != 0)
+            if trace is not None:
+                trace["lost"] = lost
         else:
             rebuild = rebuild_input(decision, estimates, settings.group_shift, include_bin0)
             if trace is not None:
@@ -605,6 +663,7 @@ class Block:
             state.count = 0
         for estimates in self.estimates:
             estimates.valid = False
+            estimates.retries = 0
         self.queue = []
         for address in self.counters:
             self.counters[address] = 0

@@ -1,5 +1,6 @@
 import argparse
 import math
+import multiprocessing
 import os
 import sys
 
@@ -17,6 +18,14 @@ QUARTER = math.radians(90.0)
 TURNED_CARRIER = 60
 CASES = ["flat", "slope", "single", "quarter"]
 LAST = 5
+
+# STATIONS
+# A station inside the channel bounds: a delay between the channel and the window, the groups at the
+# levels that GROUP_SHIFT states and little noise.
+STATION_NOISE = 1.0
+AUDIO_DEPTH = 0.12
+AUDIO_BINS = range(2, 21)
+JUDGED_FROM = 3  # the fourth clean symbol
 
 
 class Channel(make_cases.ChannelModel):
@@ -37,6 +46,91 @@ class Channel(make_cases.ChannelModel):
         if self.kind == "quarter":
             phase = phase + np.where(k == TURNED_CARRIER, QUARTER, 0.0)
         return self.gain * np.exp(1j * phase)
+
+
+class Station:
+    """A station of the specification's channel bounds seen through a delay."""
+
+    def __init__(self, rng, delay, analog=None):
+        self.analog = analog if analog is not None else rng.uniform(3000, 9000)
+        self.pilot = self.analog * rng.uniform(0.035, 0.07)
+        self.delay = delay
+        self.phase = rng.uniform(0, 2 * math.pi)
+
+    def unit(self, group):
+        if group == model.REFERENCE:
+            return self.pilot
+        return self.pilot / 2 ** model.group_shift_of(group, GROUP_SHIFT)
+
+    def response(self, k):
+        return np.exp(1j * (self.phase - 2 * math.pi * np.asarray(k) * self.delay / model.N))
+
+
+def station_window(rng, station, level=1.0, audio=0.0, on=True, noise=STATION_NOISE):
+    """One symbol's window of the station (or of noise alone) and the bits it carries."""
+    tones = np.zeros(model.N, dtype=complex)
+    bits = {}
+    for k, group, paired in model.BEAT_ORDER:
+        bits[k], d = make_cases.random_symbol(rng, group)
+        tones[model.bin_of(k)] = d * station.unit(group)
+        if paired:
+            tones[model.bin_of(-k)] = -np.conj(d) * station.unit(group)
+    tones[model.bin_of(1)] = station.pilot
+    tones[model.bin_of(-1)] = -station.pilot
+    tones[0] = station.analog
+    for k in AUDIO_BINS if audio else ():
+        tone = audio / k * station.analog * np.exp(1j * rng.uniform(0, 2 * math.pi))
+        tones[model.bin_of(k)] += tone
+        tones[model.bin_of(-k)] += np.conj(tone)
+    carriers = np.array([b if b < 128 else b - model.N for b in range(model.N)])
+    tones = tones * station.response(carriers) * level * on
+    samples = np.fft.ifft(tones * model.N) + rng.normal(0, noise, model.N) + 1j * rng.normal(0, noise, model.N)
+    window = np.array([np.round(samples.real), np.round(samples.imag)]).astype(np.int64)
+    assert np.max(np.abs(window)) < 32767, "station would clip"
+    return window, bits
+
+
+def wrong_bits(beats, bits):
+    """LLR bits whose sign disagrees with the data sent, and the non-zero LLR bits."""
+    wrong = 0
+    counted = 0
+    for k, data in beats:
+        for llr, bit in zip(signed_llrs(data, len(bits[k])), bits[k]):
+            if llr != 0:
+                counted += 1
+                wrong += (llr < 0) != (bit == 1)
+    return wrong, counted
+
+
+def run_station(seed, delay, symbols, iterations, levels=None, off=0, off_noise=50.0, impulse=False,
+                audio=0.0, analog=None):
+    """One channel from rst_n; returns (wrong, counted, acquired) per symbol."""
+    rng = np.random.default_rng(seed)
+    station = Station(rng, delay, analog)
+    estimates = model.Estimates()
+    settings = model.Settings(iterations, Z_SHIFT, 12, GROUP_SHIFT)
+    history = []
+    for n in range(symbols):
+        if n < off:
+            window, bits = station_window(rng, station, on=False, noise=off_noise)
+        else:
+            window, bits = station_window(rng, station, 1.0 if levels is None else levels[n], audio)
+        mask = np.zeros(model.N, dtype=bool)
+        blanked = 0
+        if impulse and n == 0:
+            position = int(rng.integers(0, model.N))
+            window[:, position] = (32000, -32000)
+            mask[position] = True
+            blanked = 1
+        acquired = not estimates.valid
+        beats = model.demodulate(window, mask, blanked, estimates, settings)
+        history.append(wrong_bits(beats, bits) + (acquired,))
+    return history
+
+
+def worst_after(history, event):
+    """Largest fraction of wrong LLR bits from the fourth clean symbol after the event."""
+    return max(wrong / max(counted, 1) for wrong, counted, _ in history[event + JUDGED_FROM:])
 
 
 class Carrier:
@@ -95,13 +189,89 @@ def group_fraction(histories, group, symbols):
     return sum(decisions) / len(decisions)
 
 
+# ACQUISITION AGAIN
+# Each run: (label, event, bound, keyword arguments of run_station). The event is the first clean
+# symbol at the station's final state, and from the fourth clean symbol on no symbol may have more
+# than the bound's fraction of its LLR bits wrong.
+def level_steps(db, symbols):
+    """Three symbols at the first level, then the change over the given symbols, then eight more."""
+    change = [10 ** (db * n / symbols / 20) for n in range(1, symbols + 1)]
+    return [1.0] * 3 + change + [change[-1]] * 8, 3 + symbols - 1
+
+
+def recovery_runs():
+    runs = []
+    for index, delay in enumerate([0.3, 0.6, 0.9, 1.2, 1.5, 1.8] * 2):
+        runs.append(("A", "impulse in the first symbol", 1, 0.0,
+                     dict(seed=2100 + index, delay=delay, symbols=8, iterations=6, impulse=True)))
+    for index, (noise, off) in enumerate([(20, 2), (53, 2), (100, 2), (20, 5), (53, 5), (100, 5)]):
+        runs.append(("B", "on after %d symbols of noise %d" % (off, noise), off, 0.0,
+                     dict(seed=2200 + index, delay=0.25 * index, symbols=off + 7, iterations=6, off=off,
+                          off_noise=float(noise))))
+    for index in range(8):
+        runs.append(("C", "analog audio on", 0, 0.01,
+                     dict(seed=2300 + index, delay=index / 7, symbols=8, iterations=6, audio=AUDIO_DEPTH)))
+    for index, (db, symbols) in enumerate([(12, 1), (12, 8), (12, 24), (12, 30), (12, 100),
+                                           (-6, 1), (-6, 8), (-6, 10), (-6, 30), (-6, 100)]):
+        levels, event = level_steps(db, symbols)
+        analog = 3000 + 250 * index if db > 0 else None
+        runs.append(("E", "%+d dB over %d symbols" % (db, symbols), event, 0.0,
+                     dict(seed=2400 + index, delay=0.2 * (index % 8), symbols=len(levels), iterations=2,
+                          levels=levels, analog=analog)))
+    return runs
+
+
+def recovery_run(run):
+    return run_station(**run[4])
+
+
+def right_from(history, event):
+    """Clean symbols after the event until every later symbol is right."""
+    wrong = [n for n, (count, _, _) in enumerate(history) if count and n >= event]
+    return wrong[-1] + 1 - event if wrong else 0
+
+
+def report_recovery(jobs):
+    runs = recovery_runs()
+    with multiprocessing.Pool(jobs) as pool:
+        results = pool.map(recovery_run, runs)
+    print("Acquisition again, %d channels: a station inside the channel bounds, GROUP_SHIFT 0x%03X, noise %.0f LSB" % (
+        len(runs), GROUP_SHIFT, STATION_NOISE))
+    print("rms per component. Wrong counts LLR bits whose sign disagrees with the data sent over the non-zero")
+    print("ones, in the first symbol and in the event's (the first clean symbol after the impulse, the first")
+    print("of the station, the first at the final level). Right counts the clean symbols from the event until")
+    print("every later one is right, late is the worst fraction wrong from the fourth clean symbol on, which")
+    print("must be 0 (0.01 with audio), and acquired counts the symbols that acquired the estimates.")
+    print()
+    print("%-4s %-32s %5s %7s %11s %11s %6s %6s %8s" % (
+        "case", "run", "delay", "symbols", "symbol 0", "event", "right", "late", "acquired"))
+    failed = []
+    for (label, name, event, bound, arguments), history in zip(runs, results):
+        late = worst_after(history, event)
+        print("%-4s %-32s %5.2f %7d %4d of %3d %4d of %3d %6d %6.3f %8d" % (
+            label, name, arguments["delay"], len(history), history[0][0], history[0][1], history[event][0],
+            history[event][1], right_from(history, event), late, sum(acquired for _, _, acquired in history)))
+        if late > bound:
+            failed.append("%s (%s, delay %.2f)" % (label, name, arguments["delay"]))
+    print()
+    if failed:
+        print("FAIL: symbols still wrong from the fourth clean one in %s" % ", ".join(failed))
+        return False
+    print("PASS: every channel right from its fourth clean symbol on")
+    return True
+
+
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="first-symbol acquisition on flat and turned channels")
+    parser = argparse.ArgumentParser(description="acquisition on flat and turned channels, and again after events")
     parser.add_argument("--symbols", type=int, default=20)
     parser.add_argument("--channels", type=int, default=4)
     parser.add_argument("--iterations", type=int, default=2)
     parser.add_argument("--llr-shift", type=int, default=12)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args(argv)
+
+    recovered = report_recovery(args.jobs)
+    print()
 
     histories = {kind: [run_channel(kind, args.symbols, args.iterations, args.llr_shift, 1400 + c)
                         for c in range(args.channels)] for kind in CASES}
@@ -168,9 +338,9 @@ def main(argv=None):
     print()
     if failed:
         print("FAIL: carriers locked wrong with confident LLRs on %s" % ", ".join(failed))
-        return 1
-    print("PASS: no carrier locked wrong")
-    return 0
+    else:
+        print("PASS: no carrier locked wrong")
+    return 0 if recovered and not failed else 1
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
 import argparse
 import math
+import multiprocessing
 import os
 import sys
 
@@ -85,13 +86,69 @@ def run_channel(shape, symbols, iterations, llr_shift, seed):
     return history
 
 
+# DELAYS AT THE BOUND
+# Clean first symbols of stations at delays up to the bound. A first symbol that acquires a side
+# wrong must be acquired again, so that no channel is still wrong from its fourth symbol on.
+NEAR_BOUND = (1.35, 1.8)
+DELAY_SYMBOLS = 6
+GOLDEN = 0.6180339887
+
+
+def delay_of(index, near):
+    low, high = NEAR_BOUND if near else (0.0, NEAR_BOUND[0])
+    return low + (high - low) * ((index * GOLDEN) % 1)
+
+
+def delay_run(job):
+    index, near = job
+    delay = delay_of(index, near)
+    history = study.run_station(20000 + index + (0 if near else 100000), delay, DELAY_SYMBOLS, 2)
+    return delay, [wrong for wrong, _, _ in history], sum(acquired for _, _, acquired in history)
+
+
+def report_delays(near, far, jobs):
+    with multiprocessing.Pool(jobs) as pool:
+        results = pool.map(delay_run, [(index, True) for index in range(near)]
+                           + [(index, False) for index in range(far)])
+    print("Clean first symbols of %d stations at delays of %.2f to %.2f samples and %d at 0 to %.2f, %d symbols" % (
+        near, NEAR_BOUND[0], NEAR_BOUND[1], far, NEAR_BOUND[0], DELAY_SYMBOLS))
+    print("each, 2 iterations, noise %.0f LSB rms. Wrong symbols have an LLR bit whose sign disagrees with the" % (
+        study.STATION_NOISE))
+    print("data sent.")
+    print()
+    print("%-12s %9s %10s %10s %10s %10s %12s" % ("delays", "channels", "symbol 0", "symbol 1", "symbol 2",
+                                                  "from 3", "acquired"))
+    late = []
+    for name, selected in (("near bound", results[:near]), ("below", results[near:])):
+        counts = [sum(1 for _, wrong, _ in selected if wrong[n]) for n in range(3)]
+        stuck = [(delay, wrong) for delay, wrong, _ in selected if any(wrong[3:])]
+        late += stuck
+        print("%-12s %9d %10d %10d %10d %10d %12d" % (name, len(selected), *counts, len(stuck),
+                                                        sum(acquired for _, _, acquired in selected)))
+    worst = sorted((wrong[0], delay) for delay, wrong, _ in results if wrong[0])[-3:]
+    print()
+    print("Largest first-symbol counts: %s" % ", ".join("%d bits at %.3f samples" % item for item in reversed(worst)))
+    print()
+    if late:
+        print("FAIL: %d channels still wrong from their fourth symbol, first at %.3f samples" % (len(late), late[0][0]))
+        return False
+    print("PASS: every channel right from its fourth symbol on")
+    return True
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="acquisition at and beyond the channel bounds")
     parser.add_argument("--symbols", type=int, default=100)
     parser.add_argument("--channels", type=int, default=4)
     parser.add_argument("--iterations", type=int, default=2)
     parser.add_argument("--llr-shift", type=int, default=12)
+    parser.add_argument("--near", type=int, default=2000)
+    parser.add_argument("--far", type=int, default=300)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args(argv)
+
+    delays_right = report_delays(args.near, args.far, args.jobs)
+    print()
 
     histories = {name: [run_channel(shape, args.symbols, args.iterations, args.llr_shift, 1400 + c)
                         for c in range(args.channels)] for name, _, shape in CASES}
@@ -159,7 +216,7 @@ def main(argv=None):
         return 1
     print("PASS: no carrier locked wrong inside the channel bounds, %d locked on %s" % (
         locked_cases[CONTROL], CONTROL))
-    return 0
+    return 0 if delays_right else 1
 
 
 if __name__ == "__main__":

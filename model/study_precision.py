@@ -8,6 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import amdem_model as model  # noqa: E402
 import make_cases  # noqa: E402
+import study_acquisition as study  # noqa: E402
 
 # the generator's analog carrier at 30 dB over 30-LSB primary units, held there as by the front end's gain control
 ANALOG_LEVEL = 10 ** (30.0 / 20) * math.sqrt(42) * 30.0
@@ -20,6 +21,7 @@ PAIR_SNR = 8
 Z_SHIFT = 10
 SEED_RATIO = math.sqrt(2)
 AUDIO_TOP = 8
+AUDIO_BINS = study.AUDIO_BINS
 TERTIARY_SIGNED = [sign * k for k in model.TERTIARY_CARRIERS for sign in (1, -1)]
 TERTIARY_BINS = [model.bin_of(k) for k in TERTIARY_SIGNED]
 
@@ -28,7 +30,8 @@ class Channel(make_cases.ChannelModel):
     """The generator's channel with the primary and tertiary levels set against the analog carrier.
 
     The pilot stands half a step of GROUP_SHIFT off a power of two over the tertiary unit, so that every
-    tertiary seed starts 41% high, the worst that the shift leaves.
+    tertiary seed starts 41% high, the worst that the shift leaves. The primary and secondary groups stand
+    at the levels that GROUP_SHIFT states, which the channel bounds ask for.
     """
 
     def __init__(self, rng, above_primary, below_analog):
@@ -38,6 +41,7 @@ class Channel(make_cases.ChannelModel):
         tertiary_field = min(15, max(0, round(math.log2(16 * self.primary_unit / self.tertiary_unit))))
         self.pilot = self.tertiary_unit * 2 ** tertiary_field * SEED_RATIO
         primary_field = min(14, max(0, round(math.log2(self.pilot / self.primary_unit))))
+        self.primary_unit = self.pilot / 2 ** primary_field
         self.group_shift = (tertiary_field << 8) | ((primary_field + 1) << 4) | primary_field
 
     def analog(self):
@@ -61,7 +65,19 @@ def ideal_wrong(ya, truth, k, level):
     return complex(1 if z.real >= 0 else -1, 1 if z.imag >= 0 else -1) != level
 
 
-def run_point(above_primary, below_analog, channels, symbols, iterations, seed, pair_snr=None):
+def audio_window(rng, channel, depth):
+    """The analog audio of the acquisition study's stations: tones of depth / k on bins 2 to 20."""
+    tones = np.zeros(model.N, dtype=complex)
+    for k in AUDIO_BINS:
+        tone = depth / k * channel.analog() * np.exp(1j * rng.uniform(0, 2 * math.pi))
+        tones[model.bin_of(k)] += tone
+        tones[model.bin_of(-k)] += np.conj(tone)
+    carriers = np.array([b if b < 128 else b - model.N for b in range(model.N)])
+    samples = np.fft.ifft(tones * channel.response(carriers) * model.N)
+    return np.array([np.round(samples.real), np.round(samples.imag)]).astype(np.int64)
+
+
+def run_point(above_primary, below_analog, channels, symbols, iterations, seed, pair_snr=None, audio=0.0):
     sizes = []
     errors = []
     wrong = 0
@@ -80,20 +96,20 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
         if pair_snr is not None:
             total = math.sqrt(512 / 10 ** (pair_snr / 10)) * channel.tertiary_unit * channel.gain
             extra = math.sqrt(max(total ** 2 - make_cases.NOISE_SIGMA ** 2, 0.0))
-        truth = None
+        carriers = np.array([b if b < 128 else b - model.N for b in range(model.N)])
         for _ in range(symbols):
-            symbol = make_cases.synth_symbol(rng, channel)
+            symbol = make_cases.synth_symbol(rng, channel, audio=not audio)
             window = np.array([[i for i, q in symbol.samples[model.PREFIX:]],
                                [q for i, q in symbol.samples[model.PREFIX:]]], dtype=np.int64)
+            if audio:
+                window = window + audio_window(rng, channel, audio)
             if extra:
                 window = np.clip(window + np.round(rng.normal(0, extra, window.shape)).astype(np.int64), -32768, 32767)
             trace = {}
             model.demodulate(window, mask, 0, estimates, settings, trace=trace)
-            if truth is None:
-                exponents.add(estimates.data_exponent)
-                carriers = np.array([b if b < 128 else b - model.N for b in range(model.N)])
-                scale = 2 ** (model.group_shift_of(model.TERTIARY, channel.group_shift) - estimates.data_exponent)
-                truth = channel.tertiary_unit * channel.response(carriers) * 256 * scale
+            exponents.add(estimates.data_exponent)
+            scale = 2 ** (model.group_shift_of(model.TERTIARY, channel.group_shift) - estimates.data_exponent)
+            truth = channel.tertiary_unit * channel.response(carriers) * 256 * scale
             final = trace["passes"][-1]["decision"]
             ya = trace["passes"][-1]["aligned"]
             for k in model.TERTIARY_CARRIERS:
@@ -105,7 +121,7 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
         sizes += list(np.abs(held))
         errors += list(np.abs(held - truth[TERTIARY_BINS]) / np.abs(truth[TERTIARY_BINS]))
     errors = np.array(errors)
-    quiet = np.array([abs(k) > AUDIO_TOP for k in TERTIARY_SIGNED] * channels)
+    quiet = np.array([abs(k) > (AUDIO_BINS[-1] if audio else AUDIO_TOP) for k in TERTIARY_SIGNED] * channels)
     return {
         "group_shift": group_shift,
         "exponents": sorted(exponents),
@@ -118,13 +134,13 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
     }
 
 
-def print_rows(rows, args, pair_snr, estimate_bar):
+def print_rows(rows, args, pair_snr, estimate_bar, channels, audio=0.0):
     print("%6s %6s %6s %4s %8s %8s %8s %8s %8s %8s  %s" % (
         "analog", "tert.", "shift", "eD", "|H| LSB", "rms err", "no audio", "worst", "dec.err", "ideal", "verdict"))
     misses = 0
     for above_primary, below_analog in rows:
-        row = run_point(above_primary, below_analog, args.channels, args.symbols, args.iterations,
-                        1700 + 10 * above_primary + below_analog, pair_snr)
+        row = run_point(above_primary, below_analog, channels, args.symbols, args.iterations,
+                        1700 + 10 * above_primary + below_analog, pair_snr, audio)
         passed = row["wrong"] <= DECISION_RATIO * row["ideal"] + DECISION_MARGIN
         if estimate_bar:
             passed = passed and row["rms_error"] < args.error_bar
@@ -140,6 +156,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="tertiary estimate precision against the analog carrier's level")
     parser.add_argument("--symbols", type=int, default=20)
     parser.add_argument("--channels", type=int, default=4)
+    parser.add_argument("--noisy-channels", type=int, default=16)
     parser.add_argument("--iterations", type=int, default=2)
     parser.add_argument("--error-bar", type=float, default=ERROR_BAR)
     parser.add_argument("--below-analog", type=int, nargs="+", default=TERTIARY_BELOW_ANALOG)
@@ -156,13 +173,21 @@ def main(argv=None):
     print("Front-end noise only (%.0f LSB rms per component); the rms estimate error must stay under %.0f%%." % (
         make_cases.NOISE_SIGMA, 100 * args.error_bar))
     rows = [(above, below) for above in ANALOG_ABOVE_PRIMARY for below in args.below_analog]
-    misses = print_rows(rows, args, None, True)
+    misses = print_rows(rows, args, None, True, args.channels)
     print()
-    print("Noise raised to a tertiary pair SNR of %d dB; decisions only, the update's own noise sets the" % PAIR_SNR)
-    print("estimate error here.")
+    print("Noise raised to a tertiary pair SNR of %d dB, %d channels per row; decisions only, the update's own" % (
+        PAIR_SNR, args.noisy_channels))
+    print("noise sets the estimate error here.")
     noisy = [(30, below) for below in args.below_analog]
-    misses += print_rows(noisy, args, PAIR_SNR, False)
-    rows += noisy
+    misses += print_rows(noisy, args, PAIR_SNR, False, args.noisy_channels)
+    print()
+    print("Front-end noise and the acquisition study's analog audio (%.2f / k of the analog carrier on bins %d" % (
+        study.AUDIO_DEPTH, AUDIO_BINS[0]))
+    print("to %d) in place of the generator's; the column without audio leaves out carriers up to %d." % (
+        AUDIO_BINS[-1], AUDIO_BINS[-1]))
+    audible = [(30, below) for below in args.below_analog]
+    misses += print_rows(audible, args, None, False, args.channels, study.AUDIO_DEPTH)
+    rows += noisy + audible
     print()
     if misses:
         print("FAIL: %d of %d rows miss the bar" % (misses, len(rows)))

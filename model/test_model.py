@@ -11,6 +11,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import amdem_model as model  # noqa: E402
 import make_cases  # noqa: E402
+import study_acquisition as study  # noqa: E402
+import study_acquisition_bounds as bounds  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -324,18 +326,86 @@ def check_counters(bad_tag=False):
 
 
 def check_reset(skip_reset=False):
-    case = make_cases.case_small(np.random.default_rng(1))
+    channel, symbol, window, mask = clean_symbol(2, flat=True)
+    stream = [(1, int(n == 0), 5, i, q) for n, (i, q) in enumerate(symbol.samples)]
+    registers = make_cases.registers_for(1, 32, 10, 13, 0x454)
     block = model.Block()
     runs = []
     for attempt in range(2):
         if attempt == 0 or not skip_reset:
             block.reset()
-        for address, data in case.registers:
+        for address, data in registers:
             block.write_register(address, data)
-        for gap, start, channel, i, q in case.stream:
-            block.sample(i, q, channel, start)
+        for gap, start, tag, i, q in stream:
+            block.sample(i, q, tag, start)
         runs.append(block.run())
     return [] if runs[0] == runs[1] else ["beats after rst_n differ from the first run"]
+
+
+# ACQUISITION AGAIN
+# Stations inside the channel bounds must be right from the fourth clean symbol after each event.
+def late_failures(runs):
+    failures = []
+    for label, name, event, bound, arguments in runs:
+        history = study.run_station(**arguments)
+        late = study.worst_after(history, event)
+        if late > bound:
+            failures.append("%s, delay %.2f: %.1f%% of the LLR bits wrong from the fourth clean symbol" % (
+                name, arguments["delay"], 100 * late))
+    return failures
+
+
+def selected_runs(label, names=None):
+    return [run for run in study.recovery_runs() if run[0] == label and (names is None or run[1] in names)]
+
+
+def check_impulse_first():
+    return late_failures([run for run in selected_runs("A") if run[4]["delay"] in (0.3, 1.2, 1.8)][:3])
+
+
+def check_station_on():
+    return late_failures(selected_runs("B", ["on after 2 symbols of noise 53", "on after 5 symbols of noise 20"]))
+
+
+def check_audio():
+    return late_failures(selected_runs("C")[::2])
+
+
+def check_level_change():
+    return late_failures(selected_runs("E", ["+12 dB over 24 symbols", "-6 dB over 10 symbols",
+                                             "+12 dB over 1 symbols", "-6 dB over 1 symbols"]))
+
+
+# Stations near the delay bound whose first symbol acquires a primary side wrong, and some that do not.
+DELAY_FAILING_FIRST = [53, 286, 307, 723, 744, 1117, 1202]
+
+
+def check_delay_bound():
+    failures = []
+    jobs = [(index, True) for index in DELAY_FAILING_FIRST + [5, 600, 1500]] + [(index, False) for index in range(3)]
+    for index, near in jobs:
+        delay, wrong, _ = bounds.delay_run((index, near))
+        if any(wrong[study.JUDGED_FROM:]):
+            failures.append("delay %.3f: wrong LLR bits %s" % (delay, wrong))
+        if not near and wrong[0]:
+            failures.append("clean first symbol at delay %.3f: %d wrong LLR bits" % (delay, wrong[0]))
+    return failures
+
+
+def keep_estimates(estimates, pilots_lost, data_lost, blanked):
+    estimates.valid = True
+
+
+def never_acquired_again(check):
+    def run():
+        with corrupted("judge", keep_estimates):
+            return check()
+    return run
+
+
+def without_audio_test():
+    with corrupted("analog_audio", lambda spectrum, pilots, power: False):
+        return check_audio()
 
 
 def check_rate_rule(stream=None):
@@ -422,6 +492,11 @@ CHECKS = [
     ("reset keeps no state", check_reset, lambda: check_reset(skip_reset=True)),
     ("rate rule", check_rate_rule, lambda: check_rate_rule([(0, 0, 0, 0, 0)] * 25)),
     ("noise codes", check_noise_codes, with_flat_encoder),
+    ("acquired again after an impulse in the first symbol", check_impulse_first, never_acquired_again(check_impulse_first)),
+    ("acquired again when the station comes on the air", check_station_on, never_acquired_again(check_station_on)),
+    ("acquired under analog audio", check_audio, without_audio_test),
+    ("acquired again near the delay bound", check_delay_bound, never_acquired_again(check_delay_bound)),
+    ("acquired again after a level change", check_level_change, never_acquired_again(check_level_change)),
     ("case files", check_case_files, bad_case_files),
 ]
 
