@@ -32,7 +32,8 @@ module amdem_acquisition (
 );
 
   localparam int STEPS = 75;
-  localparam int LAST_COUNT = 11 + 4 * (STEPS - 1);
+  localparam int TERTIARY_STEPS = 25;
+  localparam int LAST_COUNT = 15 + 4 * (STEPS - 1);
   localparam logic [7:0] SEED_NOISE = 8'h20;   // enc(64)
 
   // HELPERS
@@ -73,10 +74,12 @@ module amdem_acquisition (
   endfunction
 
   // SEQUENCE
-  // Reads of bins +1 and -1 in counts 1 and 2, exponents in 6, pilot seeds
-  // in 7, chain start in 8. Bin 0 is read in 6 and written in 9 without a
-  // holding register. Step n reads its carriers in 4n + 3 and 4n + 4 and
-  // runs them through four stages from 4n + 9 and 4n + 10.
+  // Reads of bins +1 and -1 in counts 1 and 2 and of bin 0 in 4, exponents
+  // in 6, pilot seeds in 7, word 0 in 7 and word 1 in 8, chain start in 12.
+  // Step n reads its carriers for the audio test in 4n + 5 and 4n + 6 and
+  // for the chain in 4n + 7 and 4n + 8, multiplies them by the pilot seeds
+  // in 4n + 11 and 4n + 12 and runs them through four stages from 4n + 13
+  // and 4n + 14.
   logic       busy;
   logic [8:0] count;
   logic       busy_next;
@@ -152,32 +155,62 @@ module amdem_acquisition (
   logic [8:0] next_word_offset;
   logic [6:0] next_word_step;
   logic       next_word_write;
+  logic [8:0] next_audio_offset;
+  logic [6:0] next_audio_step;
+  logic       next_audio_load_plus;
+  logic       next_audio_load_minus;
+  logic       next_audio_capture;
+  logic       next_audio_sum;
+  logic       next_audio_compare;
 
-  assign read_offset = count - 9'd3;
+  assign read_offset = count - 9'd5;
   assign read_step = read_offset[8:2];
 
-  assign next_read_offset = count_next - 9'd3;
+  // Reads for the audio test (offset bit 1 clear) are made for tertiary steps only.
+  assign next_read_offset = count_next - 9'd5;
   assign next_read_step = next_read_offset[8:2];
-  assign next_step_read = (count_next >= 9'd3) && !next_read_offset[1]
-                       && (next_read_step < 7'(STEPS));
+  assign next_step_read = (count_next >= 9'd5) && (next_read_step < 7'(STEPS))
+                       && (next_read_offset[1] || (next_read_step < 7'(TERTIARY_STEPS)));
   assign next_read_carrier = step_carrier(next_read_step);
 
-  assign next_loop_offset = count_next - 9'd9;
+  assign next_loop_offset = count_next - 9'd13;
   assign next_loop_step = next_loop_offset[8:2];
-  assign next_loop_valid = (count_next >= 9'd9) && !next_loop_offset[1]
+  assign next_loop_valid = (count_next >= 9'd13) && !next_loop_offset[1]
                         && (next_loop_step < 7'(STEPS));
 
-  assign next_word_offset = count_next - 9'd11;
+  assign next_word_offset = count_next - 9'd15;
   assign next_word_step = next_word_offset[8:2];
-  assign next_word_write = (count_next >= 9'd11) && (next_word_offset[1:0] == 2'd0)
+  assign next_word_write = (count_next >= 9'd15) && (next_word_offset[1:0] == 2'd0)
                         && (next_word_step < 7'(STEPS));
+
+  // Audio test of step n: the pilot seeds enter the seed register for
+  // 4n + 11 and 4n + 12, the products return in 4n + 13 and 4n + 14, and the
+  // result is registered in 4n + 15, ahead of both corrections of the step.
+  assign next_audio_offset = count_next - 9'd10;
+  assign next_audio_step = next_audio_offset[8:2];
+  assign next_audio_load_plus = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd0)
+                             && (next_audio_step < 7'(TERTIARY_STEPS));
+  assign next_audio_load_minus = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd1)
+                              && (next_audio_step < 7'(TERTIARY_STEPS));
+  assign next_audio_capture = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd3)
+                           && (next_audio_step < 7'(TERTIARY_STEPS));
+  assign next_audio_sum = (count_next >= 9'd14) && (next_audio_offset[1:0] == 2'd0)
+                       && (next_audio_step <= 7'(TERTIARY_STEPS));
+  assign next_audio_compare = (count_next >= 9'd14) && (next_audio_offset[1:0] == 2'd1)
+                           && (next_audio_step <= 7'(TERTIARY_STEPS));
 
   logic       at_4;
   logic       at_5;
   logic       at_6;
   logic       at_7;
   logic       at_8;
-  logic       at_9;
+  logic       at_12;
+  logic       at_13;
+  logic       audio_load_plus;
+  logic       audio_load_minus;
+  logic       audio_capture;
+  logic       audio_sum;
+  logic       audio_compare;
   logic       valid_1;
   logic       side_1;
   logic [1:0] group_1;                     // 0 tertiary, 1 secondary, 2 primary
@@ -191,7 +224,13 @@ module amdem_acquisition (
       at_6 <= 1'b0;
       at_7 <= 1'b0;
       at_8 <= 1'b0;
-      at_9 <= 1'b0;
+      at_12 <= 1'b0;
+      at_13 <= 1'b0;
+      audio_load_plus <= 1'b0;
+      audio_load_minus <= 1'b0;
+      audio_capture <= 1'b0;
+      audio_sum <= 1'b0;
+      audio_compare <= 1'b0;
       read_en <= 1'b0;
       write_en <= 1'b0;
       valid_1 <= 1'b0;
@@ -201,10 +240,16 @@ module amdem_acquisition (
       at_6 <= busy_next && (count_next == 9'd6);
       at_7 <= busy_next && (count_next == 9'd7);
       at_8 <= busy_next && (count_next == 9'd8);
-      at_9 <= busy_next && (count_next == 9'd9);
-      read_en <= busy_next && ((count_next == 9'd1) || (count_next == 9'd2) || (count_next == 9'd6)
+      at_12 <= busy_next && (count_next == 9'd12);
+      at_13 <= busy_next && (count_next == 9'd13);
+      audio_load_plus <= busy_next && next_audio_load_plus;
+      audio_load_minus <= busy_next && next_audio_load_minus;
+      audio_capture <= busy_next && next_audio_capture;
+      audio_sum <= busy_next && next_audio_sum;
+      audio_compare <= busy_next && next_audio_compare;
+      read_en <= busy_next && ((count_next == 9'd1) || (count_next == 9'd2) || (count_next == 9'd4)
                                || next_step_read);
-      write_en <= busy_next && ((count_next == 9'd8) || (count_next == 9'd9) || next_word_write);
+      write_en <= busy_next && ((count_next == 9'd7) || (count_next == 9'd8) || next_word_write);
       valid_1 <= busy_next && next_loop_valid;
     end
   end
@@ -213,7 +258,7 @@ module amdem_acquisition (
     case (count_next)
       9'd1:    read_bin <= 8'd1;
       9'd2:    read_bin <= 8'd255;
-      9'd6:    read_bin <= 8'd0;
+      9'd4:    read_bin <= 8'd0;
       default: read_bin <= next_read_offset[0] ? 8'(-next_read_carrier) : {1'b0, next_read_carrier};
     endcase
     word_index <= step_carrier(next_word_step);
@@ -329,13 +374,16 @@ module amdem_acquisition (
   logic signed [11:0] next_seed_imag;
   logic               valid_4;
 
+  // The audio test borrows the seed register in the two cycles of each step
+  // that no chain multiplies in, so the pilot seeds reach the multiplier and
+  // the squarers without a multiplexer in front of them.
   always_ff @(posedge clk) begin
-    if (at_8) begin
+    if (at_12) begin
       predicted_real <= 16'(pilot_plus_real);
       predicted_imag <= 16'(pilot_plus_imag);
       seed_real <= pilot_plus_real;
       seed_imag <= pilot_plus_imag;
-    end else if (at_9) begin
+    end else if (at_13) begin
       predicted_real <= 16'(pilot_minus_real);
       predicted_imag <= 16'(pilot_minus_imag);
       seed_real <= pilot_minus_real;
@@ -345,6 +393,12 @@ module amdem_acquisition (
       predicted_imag <= next_predicted_imag;
       seed_real <= next_seed_real;
       seed_imag <= next_seed_imag;
+    end else if (audio_load_plus) begin
+      seed_real <= pilot_plus_real;
+      seed_imag <= pilot_plus_imag;
+    end else if (audio_load_minus) begin
+      seed_real <= pilot_minus_real;
+      seed_imag <= pilot_minus_imag;
     end
   end
 
@@ -454,6 +508,36 @@ module amdem_acquisition (
   assign z_real = mul_product[62:34];
   assign z_imag = mul_product[28:0];
   assign power = seed_power;
+
+  // AUDIO TEST
+  // Sa(+k) conj(P+) + conj(Sa(-k) conj(P-)) holds twice the audio of a pair
+  // and none of its data. More than a unit of audio on an axis, against the
+  // plus pilot's power, leaves both chains uncorrected at the step.
+  logic signed [28:0] audio_plus_real;
+  logic signed [28:0] audio_plus_imag;
+  logic [23:0]        pilot_power;
+  logic signed [29:0] audio_sum_real;
+  logic signed [29:0] audio_sum_imag;
+  logic signed [31:0] audio_limit;
+  logic               audio;
+
+  assign audio_limit = 32'({pilot_power, 1'b0});
+
+  always_ff @(posedge clk) begin
+    if (audio_capture) begin
+      audio_plus_real <= z_real;
+      audio_plus_imag <= z_imag;
+      pilot_power <= power;
+    end
+    if (audio_sum) begin
+      audio_sum_real <= 30'(audio_plus_real) + 30'(z_real);
+      audio_sum_imag <= 30'(audio_plus_imag) - 30'(z_imag);
+    end
+    if (audio_compare) begin
+      audio <= (32'(audio_sum_real) >= audio_limit) || (32'(audio_sum_real) <= -audio_limit)
+            || (32'(audio_sum_imag) >= audio_limit) || (32'(audio_sum_imag) <= -audio_limit);
+    end
+  end
 
   // STAGE 3: DECISION AND ERROR
   // The flow maps a plain sum onto a ripple carry, which leaves no room for
@@ -748,10 +832,13 @@ module amdem_acquisition (
   logic signed [43:0] corrected_real;
   logic signed [43:0] corrected_imag;
 
+  logic follow_step;
+
+  assign follow_step = follow && !(audio && (group_4 == 2'd0));
   assign corrected_real = correct(x_real, predicted_real_4, slope_real[side_4], scaled_slope_real,
-                                  trend_real, level_shift, slope_shift, gap_4, follow);
+                                  trend_real, level_shift, slope_shift, gap_4, follow_step);
   assign corrected_imag = correct(x_imag, predicted_imag_4, slope_imag[side_4], scaled_slope_imag,
-                                  trend_imag, level_shift, slope_shift, gap_4, follow);
+                                  trend_imag, level_shift, slope_shift, gap_4, follow_step);
   assign next_predicted_real = corrected_real[27:12];
   assign next_predicted_imag = corrected_imag[27:12];
   assign next_seed_real = corrected_real[11:0];
@@ -770,7 +857,7 @@ module amdem_acquisition (
   end
 
   // ESTIMATE WORDS
-  // Word 1 in count 8, word 0 in count 9, word k of step n in count 4n + 11.
+  // Word 0 in count 7, word 1 in count 8, word k of step n in count 4n + 15.
   logic [23:0] held_seed;
 
   always_ff @(posedge clk) begin
@@ -780,7 +867,7 @@ module amdem_acquisition (
   end
 
   always_comb begin
-    if (at_9) begin
+    if (at_7) begin
       write_index = 7'd0;
       write_word = {4'd0, data_exponent, spectrum_exponent[5:0], SEED_NOISE, read_data[31:16], 4'd0,
                     read_data[15:0], 4'd0};

@@ -40,6 +40,11 @@ module amdem_equalizer (
     input  logic        rebuild_secondary,
     output logic [31:0] rebuild_value,
 
+    // Pilot power (stage 8) and the lock test's errors (stage 19)
+    input  logic        capture_pilot,
+    output logic [23:0] pilot_power,        // |H(+1)|^2 of the pass
+    output logic [19:0] error_power,
+
     // Update and write word (stages 19 to 23)
     input  logic        update_analog,
     input  logic        update_reference,
@@ -150,6 +155,14 @@ module amdem_equalizer (
   assign h6_real = acquiring ? square_seed[11:0] : h_real[6][11:0];
   assign h6_imag = acquiring ? square_seed[23:12] : h_imag[6][11:0];
   assign seed_power = power;
+
+  // The +1 pilot's power sets the thresholds of the tertiary update and of
+  // the lock test, which come later in the pass.
+  always_ff @(posedge clk) begin
+    if (capture_pilot) begin
+      pilot_power <= power;
+    end
+  end
 
   always_ff @(posedge clk) begin
     multiplier_b[16:0] <= 17'(h_real[5]);
@@ -341,7 +354,6 @@ module amdem_equalizer (
   logic signed [19:0] step_ir;
   logic [19:0]        noise_value;
   logic [19:0]        noise_value_q;
-  logic [19:0]        error_power;
   logic [27:0]        error_sum;
   logic signed [20:0] step_real;
   logic signed [20:0] step_imag;
@@ -392,6 +404,11 @@ module amdem_equalizer (
   logic signed [23:0] analog_sum_imag;
   logic signed [21:0] noise_delta;
   logic [19:0]        noise_new;
+  logic               keep_estimate;
+
+  // A tertiary error the size of a QPSK point at the pilots' level is analog
+  // audio, which the estimate must not follow.
+  assign keep_estimate = update_tertiary && (error_power >= 20'(pilot_power[23:5]));
 
   always_comb begin
     if (update_analog || update_reference) begin
@@ -429,6 +446,9 @@ module amdem_equalizer (
     if (update_analog) begin
       h_new_real = analog_sum_real[19:4];
       h_new_imag = analog_sum_imag[19:4];
+    end else if (keep_estimate) begin
+      h_new_real = h_real[19];
+      h_new_imag = h_imag[19];
     end else begin
       h_new_real = (sum_real > 22'sd2047) ? 16'sh07FF
                  : (sum_real < -22'sd2048) ? 16'shF800 : sum_real[15:0];

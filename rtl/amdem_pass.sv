@@ -19,6 +19,11 @@ module amdem_pass (
     input  logic [11:0] group_shift,
     output logic [15:0] pass_rebuild_peak,
 
+    // Lock test, with pass_done of a pass that updated the estimates
+    output logic        pass_judged,
+    output logic        pass_pilots_lost,
+    output logic        pass_data_lost,
+
     // Transform banks
     output logic        pass_bank_read_en,
     output logic [7:0]  pass_bank_read_bin,
@@ -135,8 +140,10 @@ module amdem_pass (
       carrier <= '0;
       minus_pending <= 1'b0;
       pass_done <= 1'b0;
+      pass_judged <= 1'b0;
     end else begin
       pass_done <= 1'b0;
+      pass_judged <= 1'b0;
       if (pass_start) begin
         busy <= 1'b1;
         issuing <= 1'b0;
@@ -166,6 +173,7 @@ module amdem_pass (
       end else if (busy && !acquiring && lanes_empty && (zero_left == '0 || !rebuild_on)) begin
         busy <= 1'b0;
         pass_done <= 1'b1;
+        pass_judged <= update_on;
       end
     end
   end
@@ -398,6 +406,52 @@ module amdem_pass (
     end
   end
 
+  // LOCK TEST
+  // The errors of the update pass are summed at stage 19: the two pilots,
+  // and each primary side from its first carrier (-81, +57) to its last
+  // (-57, +81). Each sum is compared in the cycle after its last carrier.
+  logic [23:0] pilot_power;
+  logic [19:0] error_power;
+  logic        judge_lane;
+  logic [20:0] pilot_error;
+  logic [24:0] side_error;
+  logic        pilot_check;
+  logic        side_check;
+
+  assign judge_lane = lane_valid[19] && update_on;
+
+  always_ff @(posedge clk) begin
+    if (judge_lane && lane_reference[19]) begin
+      pilot_error <= (lane_lead[19] ? 21'd0 : pilot_error) + 21'(error_power);
+    end
+    if (judge_lane && lane_primary[19]) begin
+      side_error <= ((lane_bin[19] == 8'hAF || lane_bin[19] == 8'd57) ? 25'd0 : side_error)
+                  + 25'(error_power);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_check <= 1'b0;
+      side_check <= 1'b0;
+      pass_pilots_lost <= 1'b0;
+      pass_data_lost <= 1'b0;
+    end else begin
+      pilot_check <= judge_lane && lane_reference[19] && !lane_lead[19];
+      side_check <= judge_lane && lane_primary[19] && (lane_bin[19] == 8'hC7 || lane_bin[19] == 8'd81);
+      if (pass_start) begin
+        pass_pilots_lost <= 1'b0;
+        pass_data_lost <= 1'b0;
+      end
+      if (pilot_check) begin
+        pass_pilots_lost <= pilot_error > 21'(pilot_power[23:10]);
+      end
+      if (side_check && side_error > 25'(pilot_power[23:3])) begin
+        pass_data_lost <= 1'b1;
+      end
+    end
+  end
+
   // DATAPATH
   logic [5:0]  estimate_exponent;
   logic [5:0]  data_exponent;
@@ -470,6 +524,9 @@ module amdem_pass (
       .rebuild_tertiary(lane_tertiary[16]),
       .rebuild_secondary(lane_secondary[16]),
       .rebuild_value(rebuild_value),
+      .capture_pilot(lane_valid[8] && lane_reference[8] && lane_lead[8]),
+      .pilot_power(pilot_power),
+      .error_power(error_power),
       .update_analog(lane_analog[19]),
       .update_reference(lane_reference[19]),
       .update_tertiary(lane_tertiary[19]),

@@ -19,6 +19,9 @@ module amdem_scheduler #(
     output logic [2:0] job_iterations,
     output logic       job_zero,
     output logic       job_first,
+    input  logic       estimate_judged,  // lock test of the job in the engine
+    input  logic       pilots_lost,
+    input  logic       data_lost,
     output logic       cut_symbol,
     output logic       dropped_symbol
 );
@@ -183,8 +186,16 @@ module amdem_scheduler #(
   assign cut = fits[0] & (chosen != iterations);
 
   // ESTIMATE VALID FLAGS
+  // A channel whose flag is clear acquires its estimates on its next job.
+  // The lock test at the end of each judged job sets or clears the flag,
+  // and a channel whose data carriers stay lost after two more acquisitions
+  // in a row keeps its estimates.
   logic [CHANNELS-1:0] estimate_valid;
+  logic [1:0]          retries [CHANNELS];
   logic                head_estimate_valid;
+  logic [4:0]          judged_chan;
+  logic                judged_blanked;
+  logic                judged_first;
 
   always_comb begin
     head_estimate_valid = 1'b0;
@@ -195,13 +206,39 @@ module amdem_scheduler #(
     end
   end
 
+  // The engine takes one job at a time, so the test that comes back is the
+  // last dispatched job's. A blanked job that read its estimates is not judged.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      judged_chan <= job_chan;
+      judged_blanked <= job_blanked != 9'd0;
+      judged_first <= job_first;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_valid <= '0;
-    end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (pop && !job_zero && job_chan == 5'(c)) begin
-          estimate_valid[c] <= 1'b1;
+        retries[c] <= 2'd0;
+      end
+    end else if (estimate_judged && (!judged_blanked || judged_first)) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (judged_chan == 5'(c)) begin
+          if (pilots_lost) begin
+            estimate_valid[c] <= 1'b0;
+            retries[c] <= 2'd0;
+          end else if (!data_lost) begin
+            estimate_valid[c] <= 1'b1;
+            retries[c] <= 2'd0;
+          end else if (judged_blanked) begin
+            estimate_valid[c] <= 1'b0;
+          end else if (retries[c] != 2'd2) begin
+            estimate_valid[c] <= 1'b0;
+            retries[c] <= retries[c] + 2'd1;
+          end else begin
+            estimate_valid[c] <= 1'b1;
+          end
         end
       end
     end

@@ -193,6 +193,9 @@ module drayton_amdem #(
   logic       job_zero;
   logic       job_first;
   logic       job_done;
+  logic       estimate_judged;
+  logic       pilots_lost;
+  logic       data_lost;
 
   amdem_scheduler #(
       .CHANNELS(CHANNELS)
@@ -214,6 +217,9 @@ module drayton_amdem #(
       .job_iterations(job_iterations),
       .job_zero(job_zero),
       .job_first(job_first),
+      .estimate_judged(estimate_judged),
+      .pilots_lost(pilots_lost),
+      .data_lost(data_lost),
       .cut_symbol(cut_symbol),
       .dropped_symbol(dropped_symbol)
   );
@@ -238,6 +244,9 @@ module drayton_amdem #(
       .job_done(job_done),
       .symbol_done(symbol_done),
       .symbol_cycles(symbol_cycles),
+      .estimate_judged(estimate_judged),
+      .pilots_lost(pilots_lost),
+      .data_lost(data_lost),
       .ring_wait(ring_wait),
       .ring_read_valid(ring_read_valid),
       .ring_read_ready(ring_read_ready),

@@ -11,6 +11,7 @@ import amdem_model as model  # noqa: E402
 
 CARRIED = [k for k in model.USED_CARRIERS]
 FIELD = {model.PRIMARY: 0, model.SECONDARY: 4, model.TERTIARY: 8}
+FLAT_CHANNELS = (0, 17)
 
 
 def sat(x, w):
@@ -68,8 +69,9 @@ def run_symbol(state, job, banks, exponents):
         decision, pass_beats = model.run_pass(ya[0], ya[1], estimates, settings, job["blanked"], last)
         if last:
             beats = [(chan, k & 255, data) for k, data in pass_beats]
-            model.update_estimates(ya[0], ya[1], decision, estimates, first)
-            estimates.valid = True
+            job["lost"] = model.update_estimates(ya[0], ya[1], decision, estimates, first)
+            if job["blanked"] == 0 or first:
+                model.judge(estimates, *job["lost"], job["blanked"] != 0)
         else:
             v = model.rebuild_input(decision, estimates, settings.group_shift)
             values = [(int(v[0, b]), int(v[1, b])) for b in range(256)]
@@ -100,12 +102,13 @@ def random_complex(rng, magnitude):
     return (rng.randint(-magnitude, magnitude), rng.randint(-magnitude, magnitude))
 
 
-def make_truth(rng, strong):
+def make_truth(rng, strong, flat=False):
+    """A channel of random carriers, or a flat one whose estimates pass the lock test."""
     pilot_level = 32000 if strong else rng.randint(400, 1800)
     truth = {"analog": rng.randint(8000, 30000) if not strong else 32767}
     truth["pilot_plus"] = random_complex(rng, pilot_level)
-    truth["pilot_minus"] = random_complex(rng, pilot_level)
-    truth["spread"] = {k: (1 + rng.uniform(-0.15, 0.15), rng.uniform(-0.15, 0.15))
+    truth["pilot_minus"] = truth["pilot_plus"] if flat else random_complex(rng, pilot_level)
+    truth["spread"] = {k: (1.0, 0.0) if flat else (1 + rng.uniform(-0.15, 0.15), rng.uniform(-0.15, 0.15))
                        for k in CARRIED}
     return truth
 
@@ -163,6 +166,12 @@ def make_jobs(rng):
         dict(chan=0, iterations=0, step=0, z_shift=0, llr_shift=0),
         dict(chan=9, iterations=1, blanked=0, group_shift=0x222, sent_shift=0x000),
         dict(chan=11, zero=True),
+        dict(chan=17, iterations=0, blanked=0),
+        dict(chan=17, iterations=0, blanked=0, step=1),
+        dict(chan=17, iterations=0, blanked=3),
+        dict(chan=9, iterations=0, blanked=0),
+        dict(chan=9, iterations=0, blanked=0),
+        dict(chan=9, iterations=0, blanked=0),
     ]
     jobs = []
     for entry in plan:
@@ -189,6 +198,9 @@ def pass_word(job, p, passes, exponent):
     word |= job["llr_shift"] << 31
     word |= job["group_shift"] << 36
     word |= int(job["zero"]) << 48
+    if p == passes - 1 and not job["zero"]:
+        word |= int(job["lost"][0]) << 49
+        word |= int(job["lost"][1]) << 50
     return word
 
 
@@ -208,7 +220,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", default="",
-                        choices=["", "beat", "carrier", "rebuild", "peak", "estimate", "untouched"])
+                        choices=["", "beat", "carrier", "rebuild", "peak", "estimate", "untouched", "lost"])
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
@@ -220,18 +232,19 @@ def main():
     bank_words = []
     rebuild_words = []
     beat_words = []
+    judged = []
     for job in make_jobs(rng):
         chan = job["chan"]
+        job["first"] = chan not in state or not state[chan].valid
         if job["zero"]:
-            job["first"] = chan not in started
             pass_words.append(pass_word(job, 0, 1, 0))
             _, beats = run_symbol(state, job, [], [])
             beat_words += [c << 48 | k << 36 | data for c, k, data in beats]
             continue
-        job["first"] = chan not in started
+        if chan not in started:
+            truths[chan] = make_truth(rng, job["strong"], chan in FLAT_CHANNELS)
         started.add(chan)
         if job["first"]:
-            truths[chan] = make_truth(rng, job["strong"])
             e_s = rng.randint(2, 10)
             e_h = e_s
         else:
@@ -252,6 +265,7 @@ def main():
         for p in range(passes):
             pass_words.append(pass_word(job, p, passes, exponents[p]))
             bank_words += [pack_complex(value) for value in banks[p]]
+        judged.append((chan, job["first"], job["blanked"], job["lost"]))
         for v, peak in rebuilds:
             rebuild_words += [pack_complex(value) for value in v]
             rebuild_words.append(peak)
@@ -261,6 +275,8 @@ def main():
     for chan in sorted(state):
         for address, word in sorted(estimate_words(chan, state[chan]).items()):
             estimate_lines.append(address << 64 | word)
+
+    lost_pass = max(index for index, word in enumerate(pass_words) if word >> 7 & 1 and not word >> 8 & 1)
 
     if args.corrupt == "beat":
         beat_words[7] ^= 1 << 3
@@ -275,6 +291,8 @@ def main():
 
     elif args.corrupt == "untouched":
         pass_words[0] |= 1 << 48
+    elif args.corrupt == "lost":
+        pass_words[lost_pass] ^= 1 << 50
 
     write_hex(os.path.join(args.out, "passes.hex"), pass_words, 16)
     write_hex(os.path.join(args.out, "banks.hex"), bank_words, 8)
@@ -283,6 +301,8 @@ def main():
     write_hex(os.path.join(args.out, "estimate.hex"), estimate_lines, 19)
     print(f"{len(pass_words)} passes, {len(beat_words)} beats, "
           f"{len(rebuild_words) // 257} rebuilds, {len(estimate_lines)} estimate words")
+    print("symbols (channel, acquired, blanked, pilots lost, data lost): " + ", ".join(
+        f"({chan}, {int(first)}, {blanked}, {int(lost[0])}, {int(lost[1])})" for chan, first, blanked, lost in judged))
 
 
 if __name__ == "__main__":

@@ -28,6 +28,9 @@ module tb_pass;
   logic [4:0]  llr_shift;
   logic [11:0] group_shift;
   logic [15:0] pass_rebuild_peak;
+  logic        pass_judged;
+  logic        pass_pilots_lost;
+  logic        pass_data_lost;
   logic        pass_bank_read_en;
   logic [7:0]  pass_bank_read_bin;
   logic [31:0] bank_read_data;
@@ -229,7 +232,7 @@ module tb_pass;
     end
     if (!$value$plusargs("ready_mode=%d", ready_mode)) ready_mode = 0;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit)) cycle_limit = 280;
-    if (!$value$plusargs("acquisition_limit=%d", acquisition_limit)) acquisition_limit = 312;
+    if (!$value$plusargs("acquisition_limit=%d", acquisition_limit)) acquisition_limit = 316;
     if (!$value$plusargs("beats_per_symbol=%d", beats_per_symbol)) beats_per_symbol = 100;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reset_pass=%d", reset_pass)) reset_pass = -1;
@@ -316,6 +319,14 @@ module tb_pass;
         beats_pushed = 0;
         held_valid = 1'b0;
         continue;
+      end
+
+      // lock test of a pass that updated the estimates
+      if (pass_judged !== (word[7] && !word[8])) begin
+        fail($sformatf("pass %0d: judged %0b at pass_done", p, pass_judged));
+      end else if (pass_judged && ({pass_pilots_lost, pass_data_lost} !== {word[49], word[50]})) begin
+        fail($sformatf("pass %0d: pilots lost %0b, data lost %0b, expected %0b, %0b", p, pass_pilots_lost,
+                       pass_data_lost, word[49], word[50]));
       end
 
       kind = word[8] ? 2 : word[7] ? 1 : 0;
