@@ -165,12 +165,13 @@ Spectrum of pass ``p``:
 Carrier ``k`` is equalized with its aligned spectrum
 ``Ya(k) = align(Y(k), eY, e(k))``.
 
-A channel's first symbol after ``rst_n`` (its estimates not yet valid) sets,
-before pass 0, ``eH = eS`` and ``eD = eS - m`` with ``m = 9 - floor(log2 p)``,
-where ``p`` is the largest of ``|re|`` and ``|im|`` over ``S(+1)`` and
-``S(-1)`` (``m = 9`` when ``p = 0``). The larger pilot's larger component
-then stands at 512 to 1024 in its estimate. Both exponents are kept in the
-channel's bin 0 estimate word.
+A symbol that acquires the channel's estimates (see Acquisition) sets, before
+pass 0, ``eH = eS`` and ``eD = eS - m`` with ``m = 9 - floor(log2 p)``, where
+``p`` is the largest of ``|re|`` and ``|im|`` over ``S(+1)`` and ``S(-1)``
+(``m = 9`` when ``p = 0``). The larger pilot's larger component then stands at
+512 to 1024 in its estimate. Both exponents are kept in the channel's bin 0
+estimate word until the channel acquires again, so a station whose level
+changes by more than the estimates follow gets exponents that fit it again.
 
 Estimates
 ---------
@@ -251,16 +252,41 @@ In the last pass of a symbol, with the final decisions and each carrier's
   for primary, 6 for secondary, 4 for tertiary and 3 for the reference pair
 * on bin 0, ``H0 = sat(H0 + rnd((E * conj(D)) << 4, 3), 20)``, which is
   ``H0 + 2E`` before saturation
+* a tertiary carrier with ``err >= P1 >> 5`` keeps its ``H`` (its ``N`` is
+  still updated), where ``P1 = Hr*Hr + Hi*Hi`` of the +1 pilot's estimate as
+  read for the pass. Such an error is at least the size of a QPSK point at
+  the pilots' level, which is analog audio rather than noise, and it would
+  walk the estimate off the channel.
 
 The update applies from the channel's next symbol. In the last pass of a
-channel's first symbol ``N`` is set to ``enc(err)`` instead of being filtered.
+symbol that acquired the estimates ``N`` is set to ``enc(err)`` instead of
+being filtered.
+
+The same pass tests whether the estimates still hold the channel. With the
+errors ``err`` of the pass:
+
+* the pilots are lost when ``err(+1) + err(-1) > P1 >> 10``, an error of
+  about a sixth of a pilot on each
+* the data carriers are lost when, on either side, the sum of ``err`` over
+  the 25 primary carriers passes ``P1 >> 3``, which is an error of about
+  half a unit on an average carrier. The 64-QAM carriers are the first to
+  go wrong, and the whole chain of the acquisition ends in them.
+
+The pilots' decisions are known, so their test measures the estimates' scale
+and phase whatever the data carry, and a level change of 1.5 dB or more fails
+it. A scale error of 3 dB on 64-QAM gives wrong decisions with only a moderate
+error against them, so the level changes that the pilots pass are left to
+the primary test, which fails for scale errors of about 1 dB. Acquisition
+uses both results.
 
 Acquisition
 -----------
 
-A channel's first symbol after ``rst_n`` has no estimates to read. Before
-pass 0 they are acquired from the first forward transform's output, aligned
-as pass 0 aligns it, ``Sa(k) = align(S(k), eS, e(k))``:
+A channel acquires its estimates on its first symbol after ``rst_n`` and on
+every symbol after one whose lock test asked for it. The exponents, every
+estimate and every noise estimate are then acquired afresh before pass 0
+from the first forward transform's output, aligned as pass 0 aligns it,
+``Sa(k) = align(S(k), eS, e(k))``:
 
 * ``H0 = S(0) << 4``, ``H(+1) = sat(Sa(+1), 12)``,
   ``H(-1) = sat(-Sa(-1), 12)`` (the pilots' decisions removed)
@@ -307,12 +333,73 @@ held at the pilots' level, the chain needs no rescaling where the groups
 change. Pass 0 then decides every carrier against these seeds as against any
 stored estimate.
 
-A first symbol with a blanked window sample (``blanked`` above 0) leaves both
-chains at their pilot: neither ``G`` nor ``T`` is corrected, so every data
-carrier is seeded with its side's pilot estimate. Each blanked sample spreads
-the analog carrier over every bin at about 0.8 primary units, so a few of them
-move the received points by more than the spacing of the 16-QAM and 64-QAM
-grids, and decisions on that spectrum would walk the chains off the channel.
+Analog audio. The programme's audio lies over the tertiary carriers, up to
+20 dB above them, and a chain corrected by it walks off before it reaches
+the secondary and primary carriers. The audio is conjugate symmetric about
+the analog carrier, while a pair carries ``d`` and ``-conj(d)``, so each
+tertiary pair ``k`` is measured against the pilot seeds ``P+ = H(+1)`` and
+``P- = H(-1)``:
+
+* ``a+ = Sr(+k)*P+r + Si(+k)*P+i``, ``b+ = Si(+k)*P+r - Sr(+k)*P+i``, the
+  components of ``Sa(+k) * conj(P+)``, and ``a-``, ``b-`` likewise from
+  ``Sa(-k)`` and ``P-``
+* ``sr = a+ + a-``, ``si = b+ - b-``, and ``Q1 = P+r*P+r + P+i*P+i``
+* the pair carries audio when ``|sr| >= 2 * Q1`` or ``|si| >= 2 * Q1``, that
+  is more than a unit of audio on an axis
+
+The sum is ``Sa(+k) * conj(P+) + conj(Sa(-k) * conj(P-))``, in which the
+complementary data cancel when the channel is symmetric about bin 0 (a delay
+is) and the audio adds. A pair with audio leaves both chains at their
+prediction: neither ``G`` nor ``T`` is corrected at that step, and both
+carriers are seeded with it. The estimate update keeps their estimates out of
+the audio as well (see Estimate update), and the demapper's pair combination
+cancels what is left.
+
+A symbol with a blanked window sample (``blanked`` above 0) that acquires
+leaves both chains at their pilot: neither ``G`` nor ``T`` is corrected, so
+every data carrier is seeded with its side's pilot estimate. Each blanked
+sample spreads the analog carrier over every bin at about 0.8 primary units,
+so a few of them move the received points by more than the spacing of the
+16-QAM and 64-QAM grids, and decisions on that spectrum would walk the chains
+off the channel.
+
+Acquiring again. Each channel has an acquire flag and a retry count ``r``
+(0 to 2), both set by ``rst_n`` to acquire and 0. After the last pass of a
+symbol that acquired or had no blanked window sample, and was not dropped,
+its lock test decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lock test
+     - next symbol
+     - ``r``
+   * - pilots lost
+     - acquires
+     - 0
+   * - pilots and data carriers held
+     - reads the estimates
+     - 0
+   * - data carriers lost, symbol blanked (it acquired)
+     - acquires
+     - kept
+   * - data carriers lost, ``r`` under 2
+     - acquires
+     - ``r + 1``
+   * - data carriers lost, ``r`` of 2
+     - reads the estimates
+     - 2
+
+A symbol with blanked samples that read its estimates changes neither. Its
+errors carry what the iterations left of the leakage, so it does not judge
+estimates that were right before it. A channel whose data carriers are still
+lost after two more acquisitions in a row is taken to be limited by noise
+rather than wrongly acquired, since another acquisition costs its update
+history and gains nothing there. It keeps its estimates and their update
+until one of its symbols passes the test or its pilots are lost. A station
+that comes on the air, changes its level or is acquired on an impulse or
+wrongly is therefore demodulated right within a few symbols of clean
+signal.
 
 Channel bounds. The chain extrapolates in a straight line, so a phase that
 turns by the same step from carrier to carrier is followed with a lag that
@@ -321,8 +408,15 @@ channel, as seen through the window that ``smp_start`` sets:
 
 * the phase may turn by at most 2.5 degrees from one carrier to the next,
   which is a delay of at most 1.8 samples between the channel and the window.
-  At 3 degrees every decision is still right, and at 3.5 degrees two thirds
-  of the primary decisions are wrong.
+  Above 1.35 samples about one first symbol in a hundred acquires one primary
+  side wrong across the step from carrier 52 to 57, where the chain's lag
+  meets five carriers of extrapolation. Its lock test fails on that symbol or
+  the next, and the acquisition that follows, with other data, is right. At
+  3.5 degrees two thirds of the primary decisions are wrong.
+* the primary and secondary groups stand at the levels that ``GROUP_SHIFT``
+  states. The tertiary group may stand half a step (41%) off, since QPSK
+  decisions do not depend on the scale. A 64-QAM group held 41% off is
+  decided wrong on its outer points, and its lock test keeps failing.
 * a single primary carrier may stand at most 10 degrees off the line through
   its inner neighbours, since its seed comes from them. At 15 degrees some of
   its decisions are still wrong after 20 symbols.

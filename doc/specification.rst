@@ -108,7 +108,8 @@ hold.
 SRAM contents survive ``rst_n``. Every channel is then unsynchronized, drops
 samples until ``smp_start``, writes its blanker state afresh, and acquires its
 channel estimates from its first symbol, outward from the pilots, so no stale
-word is ever used.
+word is ever used. A channel acquires again whenever the lock test of its
+estimates asks for it (signal-processing page, Acquisition).
 
 Cycle budget
 ------------
@@ -124,8 +125,8 @@ One channel-symbol with six iterations:
      - 140
    * - forward transform, 8 stages of 128 butterflies and 8 turnaround
      - 1,088
-   * - acquisition, on a channel's first symbol after ``rst_n`` only
-     - 309
+   * - acquisition, on a symbol that acquires the channel's estimates
+     - 313
    * - first pass (spectrum store, equalize, demap, rebuild input)
      - 258
    * - iterations 1 to 5: inverse 1,088, forward 1,088, pass 258
@@ -135,7 +136,7 @@ One channel-symbol with six iterations:
    * - phase changes, 20 of at most 4
      - 80
    * - total
-     - 16,458 of 16,500
+     - 16,462 of 16,500
 
 A pass reads 153 carriers, one a cycle, and the shared multiplier forms one
 product per carrier (received times conjugate estimate). Channel power and
@@ -149,22 +150,24 @@ multiplier stage 2, add and subtract, scale and round, write register),
 against a limit of 8. The complex multiplier therefore has exactly two
 stages.
 
-At 24 channels the engine is busy 24 x 172.3 x 16,458 / 85e6 = 80.1% of the
-time. Later symbols of a channel need no acquisition and take 16,149 cycles
-(78.6%).
+At 24 channels the engine is busy 24 x 172.3 x 16,462 / 85e6 = 80.1% of the
+time. Any symbol may acquire, so the budget counts the acquisition on every
+one. A symbol that reads its estimates takes 16,149 cycles (78.6%).
 
-The workload run of the testbench measures 16,297 cycles for a first symbol
-with acquisition and six iterations (``FIGURE symbol_cycles``), against
-16,293 before the one-axis demapper. The demapper adds two lane stages to the
+The workload run of the testbench measures 16,301 cycles for a symbol that
+acquires, with six iterations (``FIGURE symbol_cycles``). The acquisition's
+audio test reads each tertiary pair a second time, which starts the chains
+four cycles later than the 16,297 measured before it, and 16,293 were
+measured before the one-axis demapper. The demapper adds two lane stages to the
 pass (Units page, Pass stages). They lengthen only the passes whose end waits
 for the lanes to drain, the last pass (235 to 237 cycles) and pass 0 with the
-acquisition (544 to 546). A rebuilding pass ends with the 256th write of the
+acquisition (548 to 550). A rebuilding pass ends with the 256th write of the
 bank write port, and its lanes drain before that, so it keeps 258 cycles. A
 first symbol therefore takes 4 cycles more and a later symbol 2. The record
 "Cell count study" counted two cycles on each of the seven passes, 14 in all
 (16,307), and that figure no longer applies. In the budget above only the
-last pass grows, because the 309 + 258 cycles given to pass 0 of a first
-symbol already cover 546.
+last pass grows, because the 313 + 258 cycles given to pass 0 of a symbol
+that acquires already cover 550.
 
 The LLR FIFO has 10 entries, and the pass issues a slot with a beat only
 while fewer than 10 are reserved. An entry is reserved at the edge that

@@ -22,7 +22,7 @@ Module list
    * - ``amdem_ring_store``
      - ring0..2 and mask wrappers, write and read ports, ingest priority
    * - ``amdem_scheduler``
-     - queue of completed symbols with a clock gate per entry, ages, iteration cut, drops, estimate-valid flags
+     - queue of completed symbols with a clock gate per entry, ages, iteration cut, drops, estimate-valid flags and retry counts set by the lock test
    * - ``amdem_engine``
      - phase sequencer, bank wrappers and their port multiplexers, shared multiplier
    * - ``amdem_loader``
@@ -34,13 +34,13 @@ Module list
    * - ``amdem_twiddle``
      - quarter-wave table and twiddle selection
    * - ``amdem_pass``
-     - carrier order of a pass, spectrum and estimate wrappers
+     - carrier order of a pass, spectrum and estimate wrappers, lock test
    * - ``amdem_acquisition``
-     - a channel's first estimates: exponents, pilot seeds, and the data seeds extrapolated outward from the pilots, on the shared multiplier, the equalizer's squarers and the canceller's alignment
+     - a channel's estimates whenever it acquires: exponents, pilot seeds, the audio test of the tertiary pairs, and the data seeds extrapolated outward from the pilots, on the shared multiplier, the equalizer's squarers and the canceller's alignment
    * - ``amdem_canceller``
      - combination of the stored and rebuilt spectra, alignment of each carrier to its estimate's exponent, rebuild input
    * - ``amdem_equalizer``
-     - channel power, decisions times estimate at ``eH`` for the rebuild input, error power, estimate and noise update, estimate write word and bit mask
+     - channel power, the +1 pilot's power, decisions times estimate at ``eH`` for the rebuild input, error power, estimate and noise update, estimate write word and bit mask
    * - ``amdem_demapper``
      - decisions and LLRs with CSI and blanked-fraction weights, one axis a cycle
    * - ``amdem_llr_out``
@@ -86,17 +86,26 @@ Blanker to scheduler: ``symbol_push``, ``symbol_chan[4:0]``,
 
 Scheduler to engine: ``job_valid``, ``job_ready``, ``job_chan[4:0]``,
 ``job_start[8:0]``, ``job_blanked[8:0]``, ``job_iterations[2:0]``,
-``job_zero`` (send zeros), ``job_first`` (seed the estimates). The engine
+``job_zero`` (send zeros), ``job_first`` (acquire the estimates). The engine
 samples ``ITERATIONS``-independent register values (``Z_SHIFT``,
 ``LLR_SHIFT``, ``GROUP_SHIFT``) when the job moves. ``job_done`` pulses when
 the job's last beat has entered the output FIFO.
+
+Engine to scheduler: ``estimate_judged`` pulses at the end of a job's last
+pass when it updated the estimates, with ``pilots_lost`` and ``data_lost``
+from the lock test (signal-processing page, Estimate update). The scheduler
+applies them to the channel of the job it dispatched last, since the engine
+takes one job at a time. The pulse comes two cycles before the engine can
+take its next job, so that job's ``job_first`` already follows it.
 
 Engine to pass: ``pass_start`` (pulse), ``pass_done`` (pulse), and, held for
 the pass, ``pass_chan``, ``pass_first_symbol``, ``pass_index_zero``,
 ``pass_last``, ``pass_zero``, ``pass_blanked``, ``pass_bank_exponent[7:0]``
 (signed: ``eS`` for pass 0, else ``ei + ef - 8``), ``z_shift``, ``llr_shift``,
 ``group_shift``. The pass returns ``pass_rebuild_peak[15:0]`` with
-``pass_done``. It reads and writes the banks by natural bin index through
+``pass_done``, and ``pass_judged``, ``pass_pilots_lost`` and
+``pass_data_lost`` for the engine's ``estimate_judged``, ``pilots_lost`` and
+``data_lost``. It reads and writes the banks by natural bin index through
 ``pass_bank_read_en``, ``pass_bank_read_bin[7:0]``, ``bank_read_data[31:0]``
 (three cycles later) and ``pass_bank_write_en``, ``pass_bank_write_bin``,
 ``pass_bank_write_data``. It uses the shared multiplier through
@@ -192,10 +201,15 @@ Implementation notes
   ``Nm`` for ``-k``), and the equalizer carries only bin 0's four fraction
   bits on each axis from the read to the write. Pair carriers, bin 0 and the
   acquisition write whole words.
-* Pass 0 of a channel's first symbol starts with the acquisition, which
-  holds the prestep for 309 cycles and writes the empty bins' zeros in the
-  meantime. The pass then takes 546 cycles, whether it rebuilds or is the
+* Pass 0 of a symbol that acquires starts with the acquisition, which
+  holds the prestep for 313 cycles and writes the empty bins' zeros in the
+  meantime. The pass then takes 550 cycles, whether it rebuilds or is the
   last.
+* The lock test sums ``err`` at stage 19 of the update pass: the pilot pair,
+  and each primary side from its first carrier (-81, +57) to its last (-57,
+  +81). Each sum is compared with the +1 pilot's power, which the equalizer
+  registers at stage 8 of the pilot's slot, in the cycle after its last
+  carrier. The same power sets the tertiary carriers' limit at stage 19.
 
 Pass stages
 -----------
@@ -305,11 +319,11 @@ stage:
 Acquisition
 -----------
 
-The acquisition reads bins +1 and -1 in its cycles 1 and 2, finds ``m`` from
-the pilots in cycle 6, writes estimate word 1 in cycle 8, and reads bin 0 in
-cycle 6 to write word 0 in cycle 9 straight from the bank's read data. It then
-takes one carrier of each side per step of four cycles, 75 steps in all. The
-plus carrier of step ``n`` enters the chain in cycle ``4n + 9`` and the minus
+The acquisition reads bins +1 and -1 in its cycles 1 and 2, reads bin 0 in
+cycle 4, finds ``m`` from the pilots in cycle 6, writes word 0 in cycle 7
+straight from the bank's read data and word 1 in cycle 8. It then takes one
+carrier of each side per step of four cycles, 75 steps in all. The plus
+carrier of step ``n`` enters the chain in cycle ``4n + 13`` and the minus
 carrier one cycle later, and each runs through four stages:
 
 .. list-table::
@@ -328,7 +342,7 @@ carrier one cycle later, and each runs through four stages:
 
 A step's loop closes in exactly four cycles, because stage 4 writes the
 registers that stage 1 reads in the next cycle. Step 0 takes its prediction
-and seed from the pilots in cycles 8 and 9. The level is not kept apart, since
+and seed from the pilots in cycles 12 and 13. The level is not kept apart, since
 it enters only the next prediction. ``k`` is 1, except for the first carrier
 after a gap, where it is 2 (carrier 28) or 5 (carrier 57).
 
@@ -357,8 +371,18 @@ since no carrier is in the lanes then:
   ``align(S, eS, e(k))``. A left shift is capped at 17 there, which
   saturates every nonzero 16-bit value as the full shift would.
 
-The bank reads of step ``n`` therefore go out in cycles ``4n + 3`` and
-``4n + 4``, and ``Sa`` reaches the multiplier in stage 1. Word ``k`` of step
-``n`` is written in cycle ``4n + 11``, once both seeds are known. The pass's
+The bank reads of step ``n`` therefore go out in cycles ``4n + 7`` and
+``4n + 8``, and ``Sa`` reaches the multiplier in stage 1. Word ``k`` of step
+``n`` is written in cycle ``4n + 15``, once both seeds are known.
+
+The audio test of a tertiary step ``n`` reads the pair once more, in cycles
+``4n + 5`` and ``4n + 6``. Its products with the pilot seeds take the
+multiplier in cycles ``4n + 11`` and ``4n + 12``, the two of each step in
+which no chain multiplies, and the pilot seeds borrow the seed register
+there, so no multiplexer stands in front of the multiplier. The plus product
+is registered in ``4n + 13``, with the squarers' ``|P+|**2`` of the same
+seed, the sum in ``4n + 14`` and the comparison in ``4n + 15``, so the result
+is ready for both corrections of the step (cycles ``4n + 16`` and
+``4n + 17``), which it holds when it finds audio. The pass's
 estimate reads start only after the acquisition ends, so the single port
 never meets a read and a write together.

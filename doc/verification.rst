@@ -100,8 +100,8 @@ as follows.
 * In the last pass the decisions, the CSI weights and the LLRs use the
   estimates as read. The update written in that pass applies from the
   channel's next symbol.
-* ``eH`` and ``eD`` are set by the channel's first symbol after ``rst_n`` and
-  then kept for every later symbol.
+* ``eH`` and ``eD`` are set by each symbol that acquires the channel's
+  estimates and kept until the next such symbol.
 * A fresh start sets ``mean = e << 5`` and applies no running-mean update on
   top of it.
 * ``BLANKED_SAMPLES`` counts at the same event as the symbol's own blanked
@@ -196,7 +196,7 @@ requirement.
      - 617
      - 200
      - 10,639
-     - 43%
+     - 45.5%
    * - ``early_start``
      - channel 23: six samples before its first ``smp_start`` (dropped), 100 samples of an abandoned symbol, a full symbol with two impulse samples, and 20 samples without ``smp_start``
      - 1
@@ -228,7 +228,7 @@ requirement.
      - 12,960
      - 4,800
      - 113,310
-     - 30%
+     - 15%
    * - ``deadline``
      - channels 3 and 17, one symbol each, completing 2 cycles apart, then a second symbol of channel 3 with 20 idle cycles between samples
      - 1
@@ -274,7 +274,8 @@ The errors in ``revisit`` come from the samples under the threshold. Each is
 kept, as it must be, and is about four times the running mean, so it spreads
 over every bin of its symbol. Nothing is blanked there, so the acquisition
 follows the decisions on that spectrum and some data estimates run to the
-12-bit limit. In ``overscaled`` ``GROUP_SHIFT`` claims the groups 256 times
+12-bit limit. The lock test of each of these ten first symbols fails, so the
+channel's second symbol acquires again and has no wrong decision. In ``overscaled`` ``GROUP_SHIFT`` claims the groups 256 times
 under the pilot, while the signal keeps them 16 and 32 times under it, so
 every data estimate is held 8 to 16 times too large and saturates at 12 bits.
 ``Q`` then passes its 18-bit limit on 199 of the 200 carriers and 67% of the
@@ -282,11 +283,12 @@ LLRs saturate. The case exists for that limit and is not meant to demodulate.
 In ``saturation`` ``GROUP_SHIFT`` claims every group 1,024 times under the
 pilot while the signal sends them at its level, so the aligned data carriers
 stand far outside the 12-bit estimates and the acquisition's corrections keep
-one sign along each chain. Of the 600 corrections (two components of 150
-carriers on two channels), 136 take both the level and the slope past 16 bits
-and 132 the level alone. Every data estimate ends with a component at the
-12-bit limit, and 19% of the LLRs saturate. This case is not meant to
-demodulate either.
+one sign along each chain. The tertiary pairs look like analog audio to the
+acquisition, which holds both chains over them (200 of the 600 corrections,
+two components of 150 carriers on two channels). Of the other 400, 92 take
+both the level and the slope past 16 bits and 88 the level alone. Every
+secondary and primary estimate ends with a component at the 12-bit limit,
+and 8% of the LLRs saturate. This case is not meant to demodulate either.
 
 In ``fade`` the last pass of each faded symbol has ``eY`` of 6 against
 ``eH`` of 7, so bin 0 is aligned to the right before its estimate is
@@ -298,7 +300,8 @@ The errors in ``impulses`` come from the seeding. A first symbol with blanked
 samples is seeded from its pilots alone, and each blanked sample has spread
 the analog carrier over the pilot bins, so a first symbol with many blanked
 samples starts from poor pilot seeds. The iterations rebuild the leakage but
-do not revisit the seeds.
+do not revisit the seeds. The lock test fails on all three channels, so their
+next symbols, which the case does not send, would acquire again.
 
 Each case folder also holds ``counters.hex``, the values of the counters at
 0x040 to 0x058 after the last beat, one 48-bit word per counter in the layout
@@ -510,11 +513,98 @@ bounds leave it out.
 
 The study exits with 1 when any carrier is locked wrong, so it fails on the
 quarter case, and it stays listed as the miss ``study-acquisition`` in
-``tests/known_misses``. The bounds in the signal-processing section were
+``tests/known_misses``. It exits with 1 as well when a run of the next part
+misses its bar. The bounds in the signal-processing section were
 found with the same study and other turns: every decision is right at a slope
 of 3 degrees per carrier and two thirds of the primary ones are wrong at 3.5
 degrees, and a carrier turned alone by 10 degrees acquires while one at 15
 degrees keeps some decisions wrong after 20 symbols.
+
+Acquiring again
+~~~~~~~~~~~~~~~
+
+The first part of ``model/study_acquisition.py`` runs one channel each of 36
+stations through the events that the estimates must recover from. A station
+lies inside the channel bounds: an analog carrier of 3,000 to 9,000 (3,000 to
+5,250 for a rise), pilots at 3.5 to 7% of it, every group at the level that
+``GROUP_SHIFT`` 0x454 states, a delay between the channel and the window and
+noise of 1 LSB rms per component. The count is the LLR bits whose sign
+disagrees with the data sent, over the non-zero LLR bits of a symbol (about
+450). A run passes when no symbol from the fourth clean one after its event
+has such a bit, or at most 1% with analog audio.
+
+* A, an impulse of (32000, -32000) on a random window sample of the first
+  symbol, blanked, then seven clean symbols, delays 0.3 to 1.8 samples, six
+  iterations.
+* B, noise of rms 20, 53 or 100 per component alone for two or five symbols,
+  then the station, six iterations.
+* C, analog audio on every symbol: tones of 0.12/k of the analog carrier on
+  bins 2 to 20, conjugate symmetric with random phases (about 13% rms
+  modulation), delays up to 1 sample, six iterations.
+* E, three symbols at the first level, then a rise of 12 dB or a fall of
+  6 dB in equal steps over 1 (a step), 8, 10, 24, 30 or 100 symbols, then
+  eight symbols at the final level, two iterations. The event is the first
+  symbol at the final level.
+
+The delays near the bound (case D) are run by the bounds study below. The
+figures come from ``make model-study`` at commit 0e00cfd, and the ones before
+from the same study run against the reference model of the commit before it
+(e503ce0), which acquired only on the first symbol after ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - channels
+     - worst symbol from the fourth clean one, before
+     - after
+     - clean symbols until every later one is right, after
+     - acquisitions per channel, after
+   * - A, impulse in the first symbol
+     - 12
+     - 8.7 to 54% wrong
+     - 0
+     - 0 (the first clean symbol acquires)
+     - 2
+   * - B, on the air after noise
+     - 6
+     - 44 to 70%
+     - 0
+     - 0
+     - 3 or 5
+   * - C, analog audio
+     - 8
+     - 36 to 57%
+     - 0
+     - 0 (right from the first symbol)
+     - 1
+   * - E, rise of 12 dB over 1 to 100 symbols
+     - 5
+     - 7.7 to 21%
+     - 0
+     - 1 for the step, else 0
+     - 2 to 10
+   * - E, fall of 6 dB over 1 to 100 symbols
+     - 5
+     - 0 to 14%
+     - 0
+     - 1 for the step, else 0
+     - 1 to 5
+
+Each case acquires again at the latest on the symbol after its event. A
+blanked first symbol holds the chains at the pilots and its lock test fails,
+so the first clean symbol acquires. The noise symbols of B fail the test as
+well. After five of them the channel has acquired three times in a row,
+keeps its estimates for one symbol, and acquires again when the pilots' test
+fails on the changed noise, so the station's first symbol is acquired in
+every run. Under C the audio test holds the chains over the loudest tertiary
+pairs, and the first symbol is already right. During a rise or a fall the
+lock test fails whenever the scale has moved by about 1.5 dB (every two to
+four symbols on the ramps of 8 to 30 symbols) and the channel acquires at its
+new level. Only the ramp of 12 dB over 8 symbols, 1.5 dB a symbol, has wrong
+bits on the way (2 and 1), and a step leaves only the step's own symbol wrong
+(143 and 113 bits). Before, only the fall of 6 dB in one step and the one over
+100 symbols recovered, and the wrong symbols did not fall off.
 
 ``model/study_acquisition_bounds.py`` runs the same channels, model and test
 for a locked carrier for 100 symbols, four channels a case, and sorts its
@@ -529,38 +619,85 @@ a lone carrier turned by a quarter turn" no carrier inside the bounds locked, th
 10-degree carrier went unacquired with small LLRs in one channel of four,
 single locked 3 carriers and quarter 4, pair none, and notch got 99% of its
 primary decisions wrong. The study was seen to fail with the quarter case
-counted as inside the bounds and with its turn set to 0 degrees. It takes
-about 190 s on one thread, so it runs in ``make model-study`` and not in CI.
-The acquisition study itself keeps its pass rule and its listed miss.
+counted as inside the bounds and with its turn set to 0 degrees. The run of
+``make model-study`` at commit 0e00cfd gives the same: nothing locked inside
+the bounds, the 10-degree carrier unacquired with small LLRs in one channel
+of four, single 3 and quarter 4 locked, pair none, and notch 99% wrong.
+
+Its first part runs clean first symbols of 2,000 stations at delays of 1.35
+to 1.8 samples and 300 at 0 to 1.35 samples (the stations of Acquiring
+again, six symbols each, two iterations) and passes when no channel has a
+wrong LLR bit from its fourth symbol on. In the same run and against the
+reference model of commit e503ce0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delays
+     - channels
+     - wrong first symbol
+     - wrong second symbol, before / after
+     - wrong from the fourth symbol, before / after
+   * - 1.35 to 1.8 samples
+     - 2,000
+     - 24
+     - 25 / 1
+     - 25 / 0
+   * - 0 to 1.35 samples
+     - 300
+     - 0
+     - 0 / 0
+     - 0 / 0
+
+The 24 wrong first symbols (between 4 and 91 wrong bits, at 1.38 to 1.80
+samples) each acquired one primary side wrong across the step from carrier 52
+to 57, and before they stayed so. Now 23 fail their lock test at once and are
+right from the second symbol. The one at 4 bits passes its first test, its
+second symbol then fails with 39 wrong bits and acquires, and it is right from
+the third. The study takes about 5 minutes on four processes, so it runs in
+``make model-study`` and not in CI. The acquisition study itself keeps its
+pass rule and its listed miss.
 
 Acquisition test plan
 ~~~~~~~~~~~~~~~~~~~~~
 
-* ``make model`` regenerates every case with acquisition on each channel's
-  first symbol, so every bench run compares the RTL's acquisition with the
-  model's beat for beat. Blanked first symbols (``small``, ``impulses`` and
-  some of ``workload``) take the pilot seeds, unblanked ones (``revisit``,
-  ``tags``, ``queue``, ``tracking``, ``fade`` and the rest of ``workload``)
-  the full chains.
+* ``make model`` regenerates every case from the model, so every bench run
+  compares the RTL's acquisition and lock test with the model's beat for
+  beat. Blanked first symbols (``small``, ``impulses`` and some of
+  ``workload``) take the pilot seeds, unblanked ones (``revisit``, ``tags``,
+  ``queue``, ``tracking``, ``fade`` and the rest of ``workload``) the full
+  chains. In ``revisit`` ten first symbols fail their lock test and their
+  channels acquire again on the second symbol, and in ``tags`` and
+  ``saturation`` the audio test holds chains.
 * ``saturation`` drives the level and the slope of the chains past 16 bits,
   and ``overscaled`` the level alone. No input takes the slope alone past 16
   bits (see Slope-alone branch).
 * The pass unit test checks every estimate word after its run, the seeds
-  included. Its first symbols have group shifts from 0 to 3, spectra of
-  random level, a pilot at full scale (``m`` of -5), blanked and unblanked
-  windows, and one channel whose groups are sent 4 times stronger than
-  ``GROUP_SHIFT`` claims, so that its seeds reach the 12-bit limits. A
-  dropped first symbol must touch no memory. A first-symbol pass 0 may take
-  312 cycles more than another pass.
+  included, and the lock results of every pass that updated the estimates.
+  Its vectors come from the model, which also decides from those results
+  which symbols acquire. Its symbols have group shifts from 0 to 3, spectra
+  of random level, a pilot at full scale (``m`` of -5), blanked and unblanked
+  windows, one channel whose groups are sent 4 times stronger than
+  ``GROUP_SHIFT`` claims, so that its seeds reach the 12-bit limits, and two
+  flat channels whose estimates pass the lock test. Both tests fail on some
+  symbols, and channels acquire again blanked and unblanked and reach the
+  retry limit. A dropped first symbol must touch no memory. A pass 0 that
+  acquires may take 316 cycles more than another pass.
 * The unit test's self-check shows that a slope step of ``2**-8`` in place of
-  ``2**-7``, an acquisition on a dropped symbol, and an acquisition limit of
-  250 cycles each fail.
+  ``2**-7``, an acquisition on a dropped symbol, an acquisition limit of
+  250 cycles, a flipped lock result in the vectors and an acquisition without
+  its audio test each fail.
+* ``make model-check`` runs the cases of Acquiring again and of the delays
+  near the bound in small sets (``model/test_model.py``), each of which fails
+  with the model's acquisition again switched off or without the audio test.
 * ``make model-study`` runs the acquisition study above, which must show no
-  locked carrier on the flat, slope and single cases, the bounds study, which
-  must show none inside the channel bounds, and the precision study below
-  down to 55 dB.
-* ``FIGURE symbol_cycles`` in the workload run, whose 24 symbols are all first
-  symbols, must stay at or under 16,500.
+  locked carrier on the flat, slope and single cases and every run of
+  Acquiring again right, the bounds study, which must show none inside the
+  channel bounds and no channel near the delay bound still wrong from its
+  fourth symbol, and the precision study below down to 55 dB.
+* ``FIGURE symbol_cycles`` in the workload run, whose 24 symbols all acquire,
+  must stay at or under 16,500. A symbol that acquires again costs what a
+  first symbol costs.
 
 Slope-alone branch
 ~~~~~~~~~~~~~~~~~~
@@ -618,9 +755,12 @@ carrier 20, 30 or 40 dB above a primary carrier and a tertiary carrier 40, 45,
 50 or 55 dB below the analog carrier. ``eH`` is 7 in every row, and the table
 gives ``eD``. The pilot stands half a step off a power of two over the
 tertiary level, so that the tertiary estimates start from a level 41% high,
-the worst that ``GROUP_SHIFT`` leaves. Each row runs four channels for 20
-symbols from ``rst_n`` with two iterations and no blanking, and compares the
-50 tertiary estimates with the true channel at the estimates' scale.
+the worst that ``GROUP_SHIFT`` leaves. The primary and secondary groups stand
+at the levels that ``GROUP_SHIFT`` states, as the channel bounds ask, so the
+analog carrier stands within 1.5 dB of the row's level above a primary
+carrier. Each row runs four channels for 20 symbols from ``rst_n`` with two
+iterations and no blanking, and compares the 50 tertiary estimates with the
+true channel at the estimates' scale of each symbol.
 
 A row passes when:
 
@@ -635,6 +775,7 @@ A row passes when:
 With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
+The figures of this section come from ``make model-study`` at commit 0e00cfd.
 
 .. list-table::
    :header-rows: 1
@@ -647,26 +788,29 @@ without audio leaves out carriers 2..8, which the generator's audio disturbs.
      - worst estimate
    * - 20
      - 9 or 10
-     - 674, 563, 642, 501
-     - 3.6, 3.3, 3.3, 4.7%
-     - 1.3, 1.6, 2.2, 3.9%
-     - 16%
+     - 672, 562, 644, 502
+     - 3.6, 3.3, 3.3, 4.9%
+     - 1.3, 1.6, 2.3, 3.9%
+     - 15%
    * - 30
      - 7 or 8
-     - 722, 426, 464, 540
-     - 3.4, 3.2, 3.7, 4.6%
-     - 1.3, 1.7, 2.2, 3.3%
+     - 722, 426, 463, 541
+     - 3.3, 3.3, 3.7, 4.6%
+     - 1.3, 1.7, 2.3, 3.3%
      - 15%
    * - 40
      - 6 or 7
-     - 651, 557, 480, 518
+     - 651, 556, 479, 519
      - 3.9, 3.6, 4.0, 4.9%
-     - 1.4, 1.8, 2.1, 3.5%
+     - 1.5, 1.9, 2.1, 3.6%
      - 16%
 
 With the noise raised to a tertiary pair SNR of 8 dB (analog carrier 30 dB
 above a primary carrier), the update's own noise sets the estimate error, so
-only the decision bar applies there.
+only the decision bar applies there. These rows run 16 channels, since with
+four (2,000 decisions) the bar lies within a dozen decisions of the ideal
+rate's noise. The column before gives the reference model of commit e503ce0
+on the same 16 channels.
 
 .. list-table::
    :header-rows: 1
@@ -674,39 +818,79 @@ only the decision bar applies there.
    * - tertiary below analog (dB)
      - rms error
      - decision errors
+     - before
      - with the true channel
    * - 40
-     - 15.9%
-     - 0.0180
-     - 0.0125
-   * - 45
-     - 14.9%
-     - 0.0165
-     - 0.0140
-   * - 50
-     - 15.2%
-     - 0.0150
-     - 0.0120
-   * - 55
-     - 13.8%
-     - 0.0170
+     - 16.9%
+     - 0.0205
+     - 0.0168
      - 0.0130
+   * - 45
+     - 16.2%
+     - 0.0198
+     - 0.0150
+     - 0.0130
+   * - 50
+     - 16.7%
+     - 0.0182
+     - 0.0146
+     - 0.0123
+   * - 55
+     - 15.8%
+     - 0.0224
+     - 0.0170
+     - 0.0140
 
-Every row passes. The tertiary estimates now stand at 400 to 750 LSB in every
-row, against 27 to 93 LSB when the analog carrier set their scale, so the
-update's rounding no longer slows the last part of the convergence. Before,
-the 55 dB rows missed at 11 to 18% after 20 symbols. The rest of the error
-comes from the generator's audio on carriers 2..8, which the column without
-it leaves out. At 8 dB the decisions come closer to the bar than before
-(0.018 against 0.021 at 40 dB, 0.014 before), because the acquisition decides
-each carrier of a pair alone, 3 dB worse than the pair, and a few wrong
-decisions move the seeds of the first symbol. The bar was seen to fail with
-``--symbols 2``.
+Every row passes. At 8 dB the primary carriers cannot be acquired through
+the noisy tertiary chain, so their lock test fails. Each channel acquires
+three times in a row and then keeps its estimates, and the first symbols of
+each channel are decided on acquired seeds rather than on the update's. That
+costs about 20% more tertiary decision errors than before, which leaves every
+row under the bar of 1.5 times the ideal rate plus 0.002 (0.0205 against
+0.0215 at 40 dB). The bar was seen to fail with ``--symbols 2``.
+
+The last rows replace the generator's audio with the acquisition study's
+(0.12/k of the analog carrier on bins 2 to 20, 8 to 48 tertiary units on
+carrier 2), front-end noise only, four channels a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tertiary below analog (dB)
+     - rms error
+     - rms error without audio (carriers 21..26)
+     - worst estimate
+     - decision errors
+   * - 40
+     - 43%
+     - 2.1%
+     - 118%
+     - 0
+   * - 45
+     - 55%
+     - 2.2%
+     - 116%
+     - 0
+   * - 50
+     - 36%
+     - 2.5%
+     - 43%
+     - 0
+   * - 55
+     - 36%
+     - 3.9%
+     - 43%
+     - 0
+
+No decision is wrong. Under the loudest audio the acquisition holds its
+chains and the update keeps the estimates, so those carriers keep seeds that
+stand up to about a unit off, and the demapper's pair combination still
+cancels the audio on them. The estimate bar therefore applies only to the
+carriers above the audio, where it is met.
 
 The three studies run with ``make model-study``, which writes their output to
 ``build/model_study/`` and fails if any of them fails, at present on the
-acquisition study's quarter case. The tables above are from the run of
-2026-12-25.
+acquisition study's quarter case.
 
 Top-level testbench
 -------------------

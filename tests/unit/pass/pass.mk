@@ -78,7 +78,7 @@ define unit_pass_expect_fail
 endef
 
 unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_llr_out
-	for corrupt in beat carrier rebuild peak estimate untouched; do \
+	for corrupt in beat carrier rebuild peak estimate untouched lost; do \
 		python3 $(UNIT_PASS_DIR)/make_vectors.py --out $(UNIT_PASS_BUILD)/corrupt_$$corrupt \
 			--corrupt $$corrupt > /dev/null || exit 1; \
 		$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
@@ -117,6 +117,14 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
 	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/slow_slope/Vtb \
 		+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant slow_slope)
+	sed 's/assign follow_step = follow && .*;/assign follow_step = follow;/' rtl/amdem_acquisition.sv \
+		> $(UNIT_PASS_MUTANTS)/no_audio_test.sv
+	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/no_audio_test -o Vtb \
+		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/no_audio_test.sv \
+		$(filter-out rtl/amdem_acquisition.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
+		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
+	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/no_audio_test/Vtb \
+		+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant no_audio_test)
 	sed 's/ && pass_first_symbol && !pass_zero;/ \&\& pass_first_symbol;/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/zero_acquires.sv
 	for mutant in no_credit early_write zero_acquires; do \
