@@ -343,13 +343,15 @@ tertiary pair ``k`` is measured against the pilot seeds ``P+ = H(+1)`` and
 * ``a+ = Sr(+k)*P+r + Si(+k)*P+i``, ``b+ = Si(+k)*P+r - Sr(+k)*P+i``, the
   components of ``Sa(+k) * conj(P+)``, and ``a-``, ``b-`` likewise from
   ``Sa(-k)`` and ``P-``
-* ``sr = a+ + a-``, ``si = b+ - b-``, and ``Q1 = P+r*P+r + P+i*P+i``
-* the pair carries audio when ``|sr| >= 2 * Q1`` or ``|si| >= 2 * Q1``, that
-  is more than a unit of audio on an axis
+* ``sr = a+ + a-``, ``si = b+ - b-``, and
+  ``Qp = P+r*P+r + P+i*P+i + P-r*P-r + P-i*P-i``
+* the pair carries audio when ``|sr| >= Qp`` or ``|si| >= Qp``, that is
+  more than a unit of audio on an axis
 
-The sum is ``Sa(+k) * conj(P+) + conj(Sa(-k) * conj(P-))``, in which the
-complementary data cancel when the channel is symmetric about bin 0 (a delay
-is) and the audio adds. A pair with audio leaves both chains at their
+The sum is ``Sa(+k) * conj(P+) + conj(Sa(-k) * conj(P-))``, the demapper's
+pair combination with the opposite sign, in which the complementary data
+cancel when the channel is symmetric about bin 0 (a delay is) and the audio
+adds. A pair with audio leaves both chains at their
 prediction: neither ``G`` nor ``T`` is corrected at that step, and both
 carriers are seeded with it. The estimate update keeps their estimates out of
 the audio as well (see Estimate update), and the demapper's pair combination

@@ -205,11 +205,12 @@ Implementation notes
   holds the prestep for 313 cycles and writes the empty bins' zeros in the
   meantime. The pass then takes 550 cycles, whether it rebuilds or is the
   last.
-* The lock test sums ``err`` at stage 19 of the update pass: the pilot pair,
-  and each primary side from its first carrier (-81, +57) to its last (-57,
-  +81). Each sum is compared with the +1 pilot's power, which the equalizer
-  registers at stage 8 of the pilot's slot, in the cycle after its last
-  carrier. The same power sets the tertiary carriers' limit at stage 19.
+* The lock test sums ``err`` at stage 19 of the update pass, in one register
+  for its three sums in turn: the minus primary side from -81 to -57, the
+  pilot pair, and the plus side from +57 to +81. Each sum is compared with
+  the +1 pilot's power, which the equalizer registers at stage 8 of the
+  pilot's slot, in the cycle after its last carrier. The same power sets the
+  tertiary carriers' limit at stage 19.
 
 Pass stages
 -----------
@@ -379,10 +380,13 @@ The audio test of a tertiary step ``n`` reads the pair once more, in cycles
 ``4n + 5`` and ``4n + 6``. Its products with the pilot seeds take the
 multiplier in cycles ``4n + 11`` and ``4n + 12``, the two of each step in
 which no chain multiplies, and the pilot seeds borrow the seed register
-there, so no multiplexer stands in front of the multiplier. The plus product
-is registered in ``4n + 13``, with the squarers' ``|P+|**2`` of the same
-seed, the sum in ``4n + 14`` and the comparison in ``4n + 15``, so the result
-is ready for both corrections of the step (cycles ``4n + 16`` and
-``4n + 17``), which it holds when it finds audio. The pass's
+there, so no multiplexer stands in front of the multiplier. The products
+return in ``4n + 13`` and ``4n + 14``, and the equalizer's pair combination,
+which the acquisition forces on, forms their sum, difference and power sum at
+the end of ``4n + 14`` (the sum's sign is the opposite of the demapper's, so
+the acquisition takes ``Re(z+) + Re(z-)`` from the combination's imaginary
+part and ``Im(z+) - Im(z-)`` from its real part). The comparison is registered
+in ``4n + 15``, so the result is ready for both corrections of the step
+(cycles ``4n + 16`` and ``4n + 17``), which it holds when it finds audio. The pass's
 estimate reads start only after the acquisition ends, so the single port
 never meets a read and a write together.

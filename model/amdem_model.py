@@ -514,7 +514,7 @@ def acquire(s_re, s_im, level, slope, step, group, follow=True):
     return (hr, hi), (dr, di), level, slope
 
 
-def analog_audio(spectrum, pilots, power):
+def analog_audio(spectrum, pilots):
     """True when a tertiary pair carries analog audio of more than a unit on an axis.
 
     Each carrier is measured against its side's pilot seed. For a channel symmetric about bin 0 the
@@ -524,7 +524,8 @@ def analog_audio(spectrum, pilots, power):
     (pr, pi), (mr, mi) = pilots[1], pilots[-1]
     s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
     s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
-    return abs(s_re) >= 2 * power or abs(s_im) >= 2 * power
+    power = pr * pr + pi * pi + mr * mr + mi * mi
+    return abs(s_re) >= power or abs(s_im) >= power
 
 
 def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trace=None):
@@ -549,13 +550,12 @@ def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trac
     chains = {1: ([int(estimates.h_re[plus]), int(estimates.h_im[plus])], [0, 0]),
               -1: ([int(estimates.h_re[minus]), int(estimates.h_im[minus])], [0, 0])}
     pilots = {side: chains[side][0] for side in (1, -1)}
-    power = pilots[1][0] * pilots[1][0] + pilots[1][1] * pilots[1][1]
     for k, step in ACQUISITION_ORDER:
         group = carrier_group(k)
         spectrum = {side: (int(aligned[0, bin_of(side * k)]), int(aligned[1, bin_of(side * k)])) for side in (1, -1)}
         follow = blanked == 0
         if group == TERTIARY:
-            follow = follow and not analog_audio(spectrum, pilots, power)
+            follow = follow and not analog_audio(spectrum, pilots)
         for side in (1, -1):
             level, slope = chains[side]
             seed, _, level, slope = acquire(*spectrum[side], level, slope, step, group, follow)

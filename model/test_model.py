@@ -404,7 +404,7 @@ def never_acquired_again(check):
 
 
 def without_audio_test():
-    with corrupted("analog_audio", lambda spectrum, pilots, power: False):
+    with corrupted("analog_audio", lambda spectrum, pilots: False):
         return check_audio()
 
 

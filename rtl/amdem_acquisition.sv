@@ -28,7 +28,13 @@ module amdem_acquisition (
     output logic [33:0] mul_b,
     input  logic [67:0] mul_product,        // two cycles after the operands
     output logic [23:0] square_seed,
-    input  logic [23:0] seed_power          // one cycle after square_seed
+    input  logic [23:0] seed_power,         // one cycle after square_seed
+
+    // The equalizer's pair combination of the two products before, used by
+    // the audio test: Im(z+) - Im(z-), Re(z+) + Re(z-), |H+|^2 + |H-|^2
+    input  logic [29:0] pair_difference,
+    input  logic [29:0] pair_sum,
+    input  logic [24:0] pair_power
 );
 
   localparam int STEPS = 75;
@@ -159,8 +165,6 @@ module amdem_acquisition (
   logic [6:0] next_audio_step;
   logic       next_audio_load_plus;
   logic       next_audio_load_minus;
-  logic       next_audio_capture;
-  logic       next_audio_sum;
   logic       next_audio_compare;
 
   assign read_offset = count - 9'd5;
@@ -184,18 +188,15 @@ module amdem_acquisition (
                         && (next_word_step < 7'(STEPS));
 
   // Audio test of step n: the pilot seeds enter the seed register for
-  // 4n + 11 and 4n + 12, the products return in 4n + 13 and 4n + 14, and the
-  // result is registered in 4n + 15, ahead of both corrections of the step.
+  // 4n + 11 and 4n + 12, the products return in 4n + 13 and 4n + 14, the
+  // equalizer combines them at the end of 4n + 14, and the result is
+  // registered in 4n + 15, ahead of both corrections of the step.
   assign next_audio_offset = count_next - 9'd10;
   assign next_audio_step = next_audio_offset[8:2];
   assign next_audio_load_plus = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd0)
                              && (next_audio_step < 7'(TERTIARY_STEPS));
   assign next_audio_load_minus = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd1)
                               && (next_audio_step < 7'(TERTIARY_STEPS));
-  assign next_audio_capture = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd3)
-                           && (next_audio_step < 7'(TERTIARY_STEPS));
-  assign next_audio_sum = (count_next >= 9'd14) && (next_audio_offset[1:0] == 2'd0)
-                       && (next_audio_step <= 7'(TERTIARY_STEPS));
   assign next_audio_compare = (count_next >= 9'd14) && (next_audio_offset[1:0] == 2'd1)
                            && (next_audio_step <= 7'(TERTIARY_STEPS));
 
@@ -208,8 +209,6 @@ module amdem_acquisition (
   logic       at_13;
   logic       audio_load_plus;
   logic       audio_load_minus;
-  logic       audio_capture;
-  logic       audio_sum;
   logic       audio_compare;
   logic       valid_1;
   logic       side_1;
@@ -228,8 +227,6 @@ module amdem_acquisition (
       at_13 <= 1'b0;
       audio_load_plus <= 1'b0;
       audio_load_minus <= 1'b0;
-      audio_capture <= 1'b0;
-      audio_sum <= 1'b0;
       audio_compare <= 1'b0;
       read_en <= 1'b0;
       write_en <= 1'b0;
@@ -244,8 +241,6 @@ module amdem_acquisition (
       at_13 <= busy_next && (count_next == 9'd13);
       audio_load_plus <= busy_next && next_audio_load_plus;
       audio_load_minus <= busy_next && next_audio_load_minus;
-      audio_capture <= busy_next && next_audio_capture;
-      audio_sum <= busy_next && next_audio_sum;
       audio_compare <= busy_next && next_audio_compare;
       read_en <= busy_next && ((count_next == 9'd1) || (count_next == 9'd2) || (count_next == 9'd4)
                                || next_step_read);
@@ -511,31 +506,22 @@ module amdem_acquisition (
 
   // AUDIO TEST
   // Sa(+k) conj(P+) + conj(Sa(-k) conj(P-)) holds twice the audio of a pair
-  // and none of its data. More than a unit of audio on an axis, against the
-  // plus pilot's power, leaves both chains uncorrected at the step.
-  logic signed [28:0] audio_plus_real;
-  logic signed [28:0] audio_plus_imag;
-  logic [23:0]        pilot_power;
-  logic signed [29:0] audio_sum_real;
-  logic signed [29:0] audio_sum_imag;
+  // and none of its data. The equalizer's pair combination forms it from the
+  // two products, and more than a unit of audio on an axis, against the
+  // pilots' power, leaves both chains uncorrected at the step.
+  logic signed [31:0] audio_sum_real;
+  logic signed [31:0] audio_sum_imag;
   logic signed [31:0] audio_limit;
   logic               audio;
 
-  assign audio_limit = 32'({pilot_power, 1'b0});
+  assign audio_sum_real = 32'(signed'(pair_sum));
+  assign audio_sum_imag = 32'(signed'(pair_difference));
+  assign audio_limit = 32'(pair_power);
 
   always_ff @(posedge clk) begin
-    if (audio_capture) begin
-      audio_plus_real <= z_real;
-      audio_plus_imag <= z_imag;
-      pilot_power <= power;
-    end
-    if (audio_sum) begin
-      audio_sum_real <= 30'(audio_plus_real) + 30'(z_real);
-      audio_sum_imag <= 30'(audio_plus_imag) - 30'(z_imag);
-    end
     if (audio_compare) begin
-      audio <= (32'(audio_sum_real) >= audio_limit) || (32'(audio_sum_real) <= -audio_limit)
-            || (32'(audio_sum_imag) >= audio_limit) || (32'(audio_sum_imag) <= -audio_limit);
+      audio <= (audio_sum_real >= audio_limit) || (audio_sum_real <= -audio_limit)
+            || (audio_sum_imag >= audio_limit) || (audio_sum_imag <= -audio_limit);
     end
   end
 

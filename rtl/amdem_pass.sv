@@ -276,6 +276,9 @@ module amdem_pass (
   logic [33:0] acquire_mul_b;
   logic [23:0] acquire_square_seed;
   logic [23:0] acquire_seed_power;
+  logic [29:0] combined_real;          // the equalizer's pair combination
+  logic [29:0] combined_imag;
+  logic [24:0] combined_power;
 
   amdem_acquisition u_acquisition (
       .clk(clk),
@@ -298,7 +301,10 @@ module amdem_pass (
       .mul_b(acquire_mul_b),
       .mul_product(mul_product),
       .square_seed(acquire_square_seed),
-      .seed_power(acquire_seed_power)
+      .seed_power(acquire_seed_power),
+      .pair_difference(combined_real),
+      .pair_sum(combined_imag),
+      .pair_power(combined_power)
   );
 
   // BANK READ
@@ -407,28 +413,30 @@ module amdem_pass (
   end
 
   // LOCK TEST
-  // The errors of the update pass are summed at stage 19: the two pilots,
-  // and each primary side from its first carrier (-81, +57) to its last
-  // (-57, +81). Each sum is compared in the cycle after its last carrier.
+  // One sum of the update pass's errors at stage 19 serves the three tests
+  // in turn: the minus primary side from -81 to -57, the pilot pair, and the
+  // plus side from +57 to +81. Each is compared in the cycle after its last
+  // carrier, long before the next one starts.
   logic [23:0] pilot_power;
   logic [19:0] error_power;
   logic        judge_lane;
-  logic [20:0] pilot_error;
-  logic [24:0] side_error;
+  logic        judge_start;
+  logic [24:0] judged_error;
   logic        pilot_check;
   logic        side_check;
+  logic        judged_lost;
 
-  assign judge_lane = lane_valid[19] && update_on;
+  assign judge_lane = lane_valid[19] && update_on && (lane_reference[19] || lane_primary[19]);
+  assign judge_start = (lane_reference[19] && lane_lead[19])
+                    || (lane_bin[19] == 8'hAF) || (lane_bin[19] == 8'd57);
 
   always_ff @(posedge clk) begin
-    if (judge_lane && lane_reference[19]) begin
-      pilot_error <= (lane_lead[19] ? 21'd0 : pilot_error) + 21'(error_power);
-    end
-    if (judge_lane && lane_primary[19]) begin
-      side_error <= ((lane_bin[19] == 8'hAF || lane_bin[19] == 8'd57) ? 25'd0 : side_error)
-                  + 25'(error_power);
+    if (judge_lane) begin
+      judged_error <= (judge_start ? 25'd0 : judged_error) + 25'(error_power);
     end
   end
+
+  assign judged_lost = judged_error > 25'(pilot_check ? pilot_power[23:10] : pilot_power[23:3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -438,15 +446,15 @@ module amdem_pass (
       pass_data_lost <= 1'b0;
     end else begin
       pilot_check <= judge_lane && lane_reference[19] && !lane_lead[19];
-      side_check <= judge_lane && lane_primary[19] && (lane_bin[19] == 8'hC7 || lane_bin[19] == 8'd81);
+      side_check <= judge_lane && (lane_bin[19] == 8'hC7 || lane_bin[19] == 8'd81);
       if (pass_start) begin
         pass_pilots_lost <= 1'b0;
         pass_data_lost <= 1'b0;
       end
       if (pilot_check) begin
-        pass_pilots_lost <= pilot_error > 21'(pilot_power[23:10]);
+        pass_pilots_lost <= judged_lost;
       end
-      if (side_check && side_error > 25'(pilot_power[23:3])) begin
+      if (side_check && judged_lost) begin
         pass_data_lost <= 1'b1;
       end
     end
@@ -455,9 +463,6 @@ module amdem_pass (
   // DATAPATH
   logic [5:0]  estimate_exponent;
   logic [5:0]  data_exponent;
-  logic [29:0] combined_real;
-  logic [29:0] combined_imag;
-  logic [24:0] combined_power;
   logic [33:0] equalizer_mul_b;
   logic [7:0]  noise_code;
   logic [3:0]  decision_real;          // sign and magnitude
@@ -506,7 +511,7 @@ module amdem_pass (
       .aligned(aligned),
       .multiplier_b(equalizer_mul_b),
       .product(mul_product),
-      .combine_pair(!lane_primary[9]),
+      .combine_pair(acquiring || !lane_primary[9]),
       .combined_real(combined_real),
       .combined_imag(combined_imag),
       .combined_power(combined_power),

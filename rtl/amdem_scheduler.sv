@@ -216,29 +216,50 @@ module amdem_scheduler #(
     end
   end
 
+  // The next flag and count are formed once, from the judged channel's.
+  logic       judge;
+  logic [1:0] judged_retries;
+  logic       next_valid;
+  logic [1:0] next_retries;
+
+  assign judge = estimate_judged && (!judged_blanked || judged_first);
+
+  always_comb begin
+    judged_retries = 2'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (judged_chan == 5'(c)) begin
+        judged_retries = retries[c];
+      end
+    end
+    if (pilots_lost) begin
+      next_valid = 1'b0;
+      next_retries = 2'd0;
+    end else if (!data_lost) begin
+      next_valid = 1'b1;
+      next_retries = 2'd0;
+    end else if (judged_blanked) begin
+      next_valid = 1'b0;
+      next_retries = judged_retries;
+    end else if (judged_retries != 2'd2) begin
+      next_valid = 1'b0;
+      next_retries = judged_retries + 2'd1;
+    end else begin
+      next_valid = 1'b1;
+      next_retries = 2'd2;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_valid <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         retries[c] <= 2'd0;
       end
-    end else if (estimate_judged && (!judged_blanked || judged_first)) begin
+    end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (judged_chan == 5'(c)) begin
-          if (pilots_lost) begin
-            estimate_valid[c] <= 1'b0;
-            retries[c] <= 2'd0;
-          end else if (!data_lost) begin
-            estimate_valid[c] <= 1'b1;
-            retries[c] <= 2'd0;
-          end else if (judged_blanked) begin
-            estimate_valid[c] <= 1'b0;
-          end else if (retries[c] != 2'd2) begin
-            estimate_valid[c] <= 1'b0;
-            retries[c] <= retries[c] + 2'd1;
-          end else begin
-            estimate_valid[c] <= 1'b1;
-          end
+        if (judge && judged_chan == 5'(c)) begin
+          estimate_valid[c] <= next_valid;
+          retries[c] <= next_retries;
         end
       end
     end
