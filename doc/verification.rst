@@ -403,7 +403,8 @@ carriers fare when blanking spreads the analog carrier. Each row has 40
 symbols with the analog carrier 30 dB above a primary carrier, estimates equal
 to the channel, and 0 to 4 window samples blanked at random. The columns give
 the primary decision error rate after the first pass and after three
-iterations with and without bin 0 in the rebuild input.
+iterations with and without bin 0 in the rebuild input, from ``make
+model-study`` at commit 0ad941e.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +460,8 @@ size of its group on the flat channel (21 primary, 8 secondary and 15
 tertiary, so half is 10.5, 4 and 7.5). The last column counts the locked
 carriers whose noise code is no higher than any of the group's on the flat
 channel. The table gives the fraction of wrong decisions and counts carriers
-over all four channels (200 primary, 100 secondary and 100 tertiary per case).
+over all four channels (200 primary, 100 secondary and 100 tertiary per case),
+from ``make model-study`` at commit 0ad941e.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +549,7 @@ has such a bit, or at most 1% with analog audio.
   symbol at the final level.
 
 The delays near the bound (case D) are run by the bounds study below. The
-figures come from ``make model-study`` at commit 0e00cfd, and the ones before
+figures come from ``make model-study`` at commit 0ad941e, and the ones before
 from the same study run against the reference model of the commit before it
 (e503ce0), which acquired only on the first symbol after ``rst_n``.
 
@@ -620,7 +622,7 @@ a lone carrier turned by a quarter turn" no carrier inside the bounds locked, th
 single locked 3 carriers and quarter 4, pair none, and notch got 99% of its
 primary decisions wrong. The study was seen to fail with the quarter case
 counted as inside the bounds and with its turn set to 0 degrees. The run of
-``make model-study`` at commit 0e00cfd gives the same: nothing locked inside
+``make model-study`` at commit 0ad941e gives the same: nothing locked inside
 the bounds, the 10-degree carrier unacquired with small LLRs in one channel
 of four, single 3 and quarter 4 locked, pair none, and notch 99% wrong.
 
@@ -775,7 +777,7 @@ A row passes when:
 With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
-The figures of this section come from ``make model-study`` at commit 0e00cfd.
+The figures of this section come from ``make model-study`` at commit 0ad941e.
 
 .. list-table::
    :header-rows: 1
