@@ -371,27 +371,36 @@ module amdem_acquisition (
 
   // The audio test borrows the seed register in the two cycles of each step
   // that no chain multiplies in, so the pilot seeds reach the multiplier and
-  // the squarers without a multiplexer in front of them.
+  // the squarers without a multiplexer in front of them. The pilot loads
+  // never meet stage 4, which comes first so that its result passes a
+  // single multiplexer.
+  logic load_plus;
+  logic load_minus;
+
+  assign load_plus = at_12 || audio_load_plus;
+  assign load_minus = at_13 || audio_load_minus;
+
   always_ff @(posedge clk) begin
-    if (at_12) begin
+    if (valid_4) begin
+      predicted_real <= next_predicted_real;
+      predicted_imag <= next_predicted_imag;
+    end else if (at_12) begin
       predicted_real <= 16'(pilot_plus_real);
       predicted_imag <= 16'(pilot_plus_imag);
-      seed_real <= pilot_plus_real;
-      seed_imag <= pilot_plus_imag;
     end else if (at_13) begin
       predicted_real <= 16'(pilot_minus_real);
       predicted_imag <= 16'(pilot_minus_imag);
-      seed_real <= pilot_minus_real;
-      seed_imag <= pilot_minus_imag;
-    end else if (valid_4) begin
-      predicted_real <= next_predicted_real;
-      predicted_imag <= next_predicted_imag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_4) begin
       seed_real <= next_seed_real;
       seed_imag <= next_seed_imag;
-    end else if (audio_load_plus) begin
+    end else if (load_plus) begin
       seed_real <= pilot_plus_real;
       seed_imag <= pilot_plus_imag;
-    end else if (audio_load_minus) begin
+    end else if (load_minus) begin
       seed_real <= pilot_minus_real;
       seed_imag <= pilot_minus_imag;
     end

@@ -461,6 +461,15 @@ module amdem_pass (
   end
 
   // DATAPATH
+  // The pair combination is forced on while the acquisition runs, whose
+  // audio test takes its sums. The select is registered a stage early, so
+  // that a flop drives it as before.
+  logic        combine_pair;
+
+  always_ff @(posedge clk) begin
+    combine_pair <= acquiring || !lane_primary[8];
+  end
+
   logic [5:0]  estimate_exponent;
   logic [5:0]  data_exponent;
   logic [33:0] equalizer_mul_b;
@@ -511,7 +520,7 @@ module amdem_pass (
       .aligned(aligned),
       .multiplier_b(equalizer_mul_b),
       .product(mul_product),
-      .combine_pair(acquiring || !lane_primary[9]),
+      .combine_pair(combine_pair),
       .combined_real(combined_real),
       .combined_imag(combined_imag),
       .combined_power(combined_power),

@@ -16,6 +16,9 @@ module amdem_pass (
     input  logic [4:0]  llr_shift,
     input  logic [11:0] group_shift,
     output logic [15:0] pass_rebuild_peak,
+    output logic        pass_judged,
+    output logic        pass_pilots_lost,
+    output logic        pass_data_lost,
     output logic        pass_bank_read_en,
     output logic [7:0]  pass_bank_read_bin,
     input  logic [31:0] bank_read_data,
@@ -37,6 +40,9 @@ module amdem_pass (
   localparam int PASS_CYCLES = 265;
   localparam int ZERO_CYCLES = 100;
 
+  assign pass_judged = 1'b0;
+  assign pass_pilots_lost = 1'b0;
+  assign pass_data_lost = 1'b0;
   assign llr_valid = 1'b0;
   assign llr_data = 36'd0;
   assign llr_chan = 5'd0;
