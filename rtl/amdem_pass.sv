@@ -19,6 +19,11 @@ module amdem_pass (
     input  logic [11:0] group_shift,
     output logic [15:0] pass_rebuild_peak,
 
+    // Lock test, with pass_done of a pass that updated the estimates
+    output logic        pass_judged,
+    output logic        pass_pilots_lost,
+    output logic        pass_data_lost,
+
     // Transform banks
     output logic        pass_bank_read_en,
     output logic [7:0]  pass_bank_read_bin,
@@ -135,8 +140,10 @@ module amdem_pass (
       carrier <= '0;
       minus_pending <= 1'b0;
       pass_done <= 1'b0;
+      pass_judged <= 1'b0;
     end else begin
       pass_done <= 1'b0;
+      pass_judged <= 1'b0;
       if (pass_start) begin
         busy <= 1'b1;
         issuing <= 1'b0;
@@ -166,6 +173,7 @@ module amdem_pass (
       end else if (busy && !acquiring && lanes_empty && (zero_left == '0 || !rebuild_on)) begin
         busy <= 1'b0;
         pass_done <= 1'b1;
+        pass_judged <= update_on;
       end
     end
   end
@@ -268,6 +276,9 @@ module amdem_pass (
   logic [33:0] acquire_mul_b;
   logic [23:0] acquire_square_seed;
   logic [23:0] acquire_seed_power;
+  logic [29:0] combined_real;          // the equalizer's pair combination
+  logic [29:0] combined_imag;
+  logic [24:0] combined_power;
 
   amdem_acquisition u_acquisition (
       .clk(clk),
@@ -290,7 +301,10 @@ module amdem_pass (
       .mul_b(acquire_mul_b),
       .mul_product(mul_product),
       .square_seed(acquire_square_seed),
-      .seed_power(acquire_seed_power)
+      .seed_power(acquire_seed_power),
+      .pair_difference(combined_real),
+      .pair_sum(combined_imag),
+      .pair_power(combined_power)
   );
 
   // BANK READ
@@ -398,12 +412,66 @@ module amdem_pass (
     end
   end
 
+  // LOCK TEST
+  // One sum of the update pass's errors at stage 19 serves the three tests
+  // in turn: the minus primary side from -81 to -57, the pilot pair, and the
+  // plus side from +57 to +81. Each is compared in the cycle after its last
+  // carrier, long before the next one starts.
+  logic [23:0] pilot_power;
+  logic [19:0] error_power;
+  logic        judge_lane;
+  logic        judge_start;
+  logic [24:0] judged_error;
+  logic        pilot_check;
+  logic        side_check;
+  logic        judged_lost;
+
+  assign judge_lane = lane_valid[19] && update_on && (lane_reference[19] || lane_primary[19]);
+  assign judge_start = (lane_reference[19] && lane_lead[19])
+                    || (lane_bin[19] == 8'hAF) || (lane_bin[19] == 8'd57);
+
+  always_ff @(posedge clk) begin
+    if (judge_lane) begin
+      judged_error <= (judge_start ? 25'd0 : judged_error) + 25'(error_power);
+    end
+  end
+
+  assign judged_lost = judged_error > 25'(pilot_check ? pilot_power[23:10] : pilot_power[23:3]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_check <= 1'b0;
+      side_check <= 1'b0;
+      pass_pilots_lost <= 1'b0;
+      pass_data_lost <= 1'b0;
+    end else begin
+      pilot_check <= judge_lane && lane_reference[19] && !lane_lead[19];
+      side_check <= judge_lane && (lane_bin[19] == 8'hC7 || lane_bin[19] == 8'd81);
+      if (pass_start) begin
+        pass_pilots_lost <= 1'b0;
+        pass_data_lost <= 1'b0;
+      end
+      if (pilot_check) begin
+        pass_pilots_lost <= judged_lost;
+      end
+      if (side_check && judged_lost) begin
+        pass_data_lost <= 1'b1;
+      end
+    end
+  end
+
   // DATAPATH
+  // The pair combination is forced on while the acquisition runs, whose
+  // audio test takes its sums. The select is registered a stage early, so
+  // that a flop drives it as before.
+  logic        combine_pair;
+
+  always_ff @(posedge clk) begin
+    combine_pair <= acquiring || !lane_primary[8];
+  end
+
   logic [5:0]  estimate_exponent;
   logic [5:0]  data_exponent;
-  logic [29:0] combined_real;
-  logic [29:0] combined_imag;
-  logic [24:0] combined_power;
   logic [33:0] equalizer_mul_b;
   logic [7:0]  noise_code;
   logic [3:0]  decision_real;          // sign and magnitude
@@ -452,7 +520,7 @@ module amdem_pass (
       .aligned(aligned),
       .multiplier_b(equalizer_mul_b),
       .product(mul_product),
-      .combine_pair(!lane_primary[9]),
+      .combine_pair(combine_pair),
       .combined_real(combined_real),
       .combined_imag(combined_imag),
       .combined_power(combined_power),
@@ -470,6 +538,9 @@ module amdem_pass (
       .rebuild_tertiary(lane_tertiary[16]),
       .rebuild_secondary(lane_secondary[16]),
       .rebuild_value(rebuild_value),
+      .capture_pilot(lane_valid[8] && lane_reference[8] && lane_lead[8]),
+      .pilot_power(pilot_power),
+      .error_power(error_power),
       .update_analog(lane_analog[19]),
       .update_reference(lane_reference[19]),
       .update_tertiary(lane_tertiary[19]),

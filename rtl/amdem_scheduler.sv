@@ -19,6 +19,9 @@ module amdem_scheduler #(
     output logic [2:0] job_iterations,
     output logic       job_zero,
     output logic       job_first,
+    input  logic       estimate_judged,  // lock test of the job in the engine
+    input  logic       pilots_lost,
+    input  logic       data_lost,
     output logic       cut_symbol,
     output logic       dropped_symbol
 );
@@ -263,8 +266,16 @@ module amdem_scheduler #(
   assign cut = ~drop & (chosen != iterations);
 
   // ESTIMATE VALID FLAGS
+  // A channel whose flag is clear acquires its estimates on its next job.
+  // The lock test at the end of each judged job sets or clears the flag,
+  // and a channel whose data carriers stay lost after two more acquisitions
+  // in a row keeps its estimates.
   logic [CHANNELS-1:0] estimate_valid;
+  logic [1:0]          retries [CHANNELS];
   logic                head_estimate_valid;
+  logic [4:0]          judged_chan;
+  logic                judged_blanked;
+  logic                judged_first;
 
   always_comb begin
     head_estimate_valid = 1'b0;
@@ -275,13 +286,60 @@ module amdem_scheduler #(
     end
   end
 
+  // The engine takes one job at a time, so the test that comes back is the
+  // last dispatched job's. A blanked job that read its estimates is not judged.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      judged_chan <= job_chan;
+      judged_blanked <= job_blanked != 9'd0;
+      judged_first <= job_first;
+    end
+  end
+
+  // The next flag and count are formed once, from the judged channel's.
+  logic       judge;
+  logic [1:0] judged_retries;
+  logic       next_valid;
+  logic [1:0] next_retries;
+
+  assign judge = estimate_judged && (!judged_blanked || judged_first);
+
+  always_comb begin
+    judged_retries = 2'd0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (judged_chan == 5'(c)) begin
+        judged_retries = retries[c];
+      end
+    end
+    if (pilots_lost) begin
+      next_valid = 1'b0;
+      next_retries = 2'd0;
+    end else if (!data_lost) begin
+      next_valid = 1'b1;
+      next_retries = 2'd0;
+    end else if (judged_blanked) begin
+      next_valid = 1'b0;
+      next_retries = judged_retries;
+    end else if (judged_retries != 2'd2) begin
+      next_valid = 1'b0;
+      next_retries = judged_retries + 2'd1;
+    end else begin
+      next_valid = 1'b1;
+      next_retries = 2'd2;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_valid <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        retries[c] <= 2'd0;
+      end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (pop && !job_zero && job_chan == 5'(c)) begin
-          estimate_valid[c] <= 1'b1;
+        if (judge && judged_chan == 5'(c)) begin
+          estimate_valid[c] <= next_valid;
+          retries[c] <= next_retries;
         end
       end
     end
