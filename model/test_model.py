@@ -364,7 +364,7 @@ def blanked_per_symbol(entries, blank_mult=32):
     return [job.blanked for job in block.queue]
 
 
-def check_level_change():
+def check_blanker_level_change():
     failures = []
     inputs, impulse_count = blanker_inputs()
     for name, first in (("small start", 0), ("on air", 2)):
@@ -381,7 +381,7 @@ def check_level_change():
 
 def with_endless_run():
     with corrupted("LEVEL_RUN", 1 << 30):
-        return check_level_change()
+        return check_blanker_level_change()
 
 
 def check_reset(skip_reset=False):
@@ -548,7 +548,7 @@ CHECKS = [
     ("carrier order and beat count", check_beat_order, with_reversed_order),
     ("clean symbol LLR signs", check_clean_symbol, lambda: check_clean_symbol(negate=True)),
     ("blanker and counters", check_counters, lambda: check_counters(bad_tag=True)),
-    ("blanker follows a level change", check_level_change, with_endless_run),
+    ("blanker follows a level change", check_blanker_level_change, with_endless_run),
     ("reset keeps no state", check_reset, lambda: check_reset(skip_reset=True)),
     ("rate rule", check_rate_rule, lambda: check_rate_rule([(0, 0, 0, 0, 0)] * 25)),
     ("noise codes", check_noise_codes, with_flat_encoder),
