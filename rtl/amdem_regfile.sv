@@ -52,7 +52,6 @@ module amdem_regfile #(
 
   // REQUEST SYNCHRONIZER
   logic request_sync;
-  logic access;
 
   amdem_sync2 u_request_sync (
       .clk(clk),
@@ -61,7 +60,33 @@ module amdem_regfile #(
       .q(request_sync)
   );
 
+  // RELEASE FILTER
+  // With pclk stopped the APB slave can raise a request before it has seen
+  // rst_n, and drop it later. A request that is already high when the core
+  // leaves reset is therefore acknowledged with an error and not performed.
+  // The synchronizer shows a sample taken after the release from the second
+  // edge on, which is when its low output starts to count.
+  logic [1:0] release_stage;
+  logic       request_seen_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_stage <= 2'b00;
+      request_seen_low <= 1'b0;
+    end else begin
+      release_stage <= {release_stage[0], 1'b1};
+      if (release_stage[1] && !request_sync) begin
+        request_seen_low <= 1'b1;
+      end
+    end
+  end
+
+  // HANDSHAKE
+  logic access;
+  logic perform;
+
   assign access = request_sync & ~acknowledge;
+  assign perform = access & request_seen_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +119,7 @@ module amdem_regfile #(
     endcase
   end
 
-  assign register_write = access & hold_write;
+  assign register_write = perform & hold_write;
 
   // CONTROL REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,8 +192,8 @@ module amdem_regfile #(
 
   always_ff @(posedge clk) begin
     if (access) begin
-      response_data <= hold_write ? 32'd0 : read_value;
-      response_error <= ~address_known;
+      response_data <= (hold_write || !request_seen_low) ? 32'd0 : read_value;
+      response_error <= ~address_known | ~request_seen_low;
     end
   end
 

@@ -15,9 +15,22 @@ module tb_core_reset;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 
+  // pclk stops low at its next falling edge while pclk_stop is set, and
+  // restarts with a rising edge at pclk_restart.
+  bit   pclk_stop = 1'b0;
+  bit   pclk_stopping = 1'b0;  // set for the whole stopped-pclk sweep
+  event pclk_restart;
+
   initial begin
     #3.1;
-    forever #(PCLK_PERIOD / 2) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD / 2);
+      pclk = ~pclk;
+      if (pclk_stop && !pclk) begin
+        @(pclk_restart);
+        pclk = 1'b1;
+      end
+    end
   end
 
   // DEVICE UNDER TEST
@@ -121,13 +134,17 @@ module tb_core_reset;
   end
 
   always @(negedge clk) begin
-    if (core_rst_n && u_regfile.access && hold_write && hold_address == 10'h002) begin
+    if (core_rst_n && u_regfile.register_write && hold_address == 10'h002) begin
       writes_landed++;
     end
   end
 
+  int requests_at_release = 0;
+
   always @(posedge core_rst_n) begin
-    if (request) begin
+    if (request && pclk_stopping) begin
+      requests_at_release++;
+    end else if (request) begin
       $display("ERROR: %t the core leaves reset with a request raised (address %0h data %h)", $time, hold_address, hold_write_data);
       errors++;
     end
@@ -263,6 +280,71 @@ module tb_core_reset;
     end
   endtask
 
+  // RESET WHILE PCLK IS STOPPED
+  // pclk stops between accesses, the host presents the setup phase of a
+  // write, and rst_n falls for its minimum length. pclk restarts with the
+  // edge that ends the setup phase, at an offset from the release. The slave
+  // may raise the request before it has seen the reset. Whatever the
+  // offset, the access ends, a write that ends with apb_pslverr never
+  // reaches the core, and one that ends without it lands once.
+  task automatic stopped_clock_sweep();
+    real offset;
+    int  landed;
+    int  refused;
+    int  performed;
+    refused = 0;
+    performed = 0;
+    pclk_stopping = 1'b1;
+    for (int step = 0; step <= 240; step++) begin
+      offset = -75.0 + 0.55 * step;
+      landed = writes_landed;
+      repeat (8) @(posedge pclk);
+      #1;
+      pclk_stop = 1'b1;
+      @(negedge pclk);
+      #5;
+      apb_setup(12'h008, 32'd2, 1'b1);
+      fork
+        begin
+          rst_n = 1'b0;
+          #(RESET_LENGTH);
+          rst_n = 1'b1;
+        end
+        begin
+          #(RESET_LENGTH + offset);
+          pclk_stop = 1'b0;
+          ->pclk_restart;
+          #1;
+          apb_access();
+        end
+      join
+      repeat (2) @(posedge clk);
+      wait (u_apb_slave.core_running);
+      repeat (20) @(posedge pclk);
+      if (last_error) begin
+        refused++;
+        expect_iterations(6, $sformatf("pclk restarting %.2f ns from the release, write refused", offset));
+        if (writes_landed != landed) begin
+          $display("ERROR: %t pclk restarting %.2f ns from the release: the refused write reached the core", $time, offset);
+          errors++;
+        end
+      end else begin
+        performed++;
+        expect_iterations(2, $sformatf("pclk restarting %.2f ns from the release, write done", offset));
+        if (writes_landed != landed + 1) begin
+          $display("ERROR: %t pclk restarting %.2f ns from the release: the write landed %0d times", $time, offset, writes_landed - landed);
+          errors++;
+        end
+      end
+    end
+    pclk_stopping = 1'b0;
+    $display("stopped pclk: %0d writes refused, %0d done, %0d requests raised when the core left reset", refused, performed, requests_at_release);
+    if (refused < 50 || performed < 20 || requests_at_release < 10) begin
+      $display("ERROR: weak coverage of the stopped pclk");
+      errors++;
+    end
+  endtask
+
   initial begin
     #100;
     rst_n = 1'b1;
@@ -274,6 +356,7 @@ module tb_core_reset;
 
     first_access_check();
     assertion_sweep();
+    stopped_clock_sweep();
 
     $display("core reset: %0d writes reached the core", writes_landed);
     if (errors != 0) begin
