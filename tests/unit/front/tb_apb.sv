@@ -116,6 +116,7 @@ module tb_apb;
   int refused = 0;
   int abandoned = 0;
   int late_performed = 0;
+  int reads_over_reset = 0;
 
   logic [31:0] model [16];
 
@@ -161,18 +162,34 @@ module tb_apb;
     logic        write;
     bit          live;
     bit          landed;
+    logic [31:0] read_value;     // what the core read when it performed the read
+    bit          reset_after;    // rst_n asserted after the core performed it
   } transfer_t;
 
   transfer_t transfers [$];
 
+  // Counters are checked by the counter test, so a counter read has no
+  // expected value here.
+  function automatic logic [31:0] read_result(input logic [9:0] word);
+    if (word < 10'd16) begin
+      return model[word];
+    end
+    return word == 10'd24 ? 32'h1234 : 32'd0;
+  endfunction
+
+  function automatic bit counter_word(input logic [9:0] word);
+    return word[9:3] == 7'd2;
+  endfunction
+
   always @(negedge clk) begin
     bit found;
-    if (core_rst_n && u_regfile.access) begin
+    if (core_rst_n && u_regfile.perform) begin
       performed++;
       found = 0;
       foreach (transfers[k]) begin
         if (!found && transfers[k].live && !transfers[k].landed && transfers[k].word == hold_address && transfers[k].data == hold_write_data && transfers[k].write == hold_write) begin
           transfers[k].landed = 1;
+          transfers[k].read_value = read_result(hold_address);
           found = 1;
         end
       end
@@ -193,6 +210,9 @@ module tb_apb;
     model_reset();
     foreach (transfers[k]) begin
       transfers[k].live = 0;
+      if (transfers[k].landed) begin
+        transfers[k].reset_after = 1;
+      end
     end
   end
 
@@ -217,6 +237,8 @@ module tb_apb;
     item.write = write;
     item.live = 1;
     item.landed = 0;
+    item.read_value = '0;
+    item.reset_after = 0;
     transfers.push_back(item);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -260,6 +282,18 @@ module tb_apb;
       if (last_error && !transfers[$].landed) begin
         refused++;
       end
+      // A read ends with the data that the core read, or with an error and 0.
+      if (!write && last_error && last_read_data !== 32'd0) begin
+        $display("ERROR: %t read of word %0h ended with apb_pslverr and data %h", $time, address[11:2], last_read_data);
+        errors++;
+      end
+      if (!write && !last_error && transfers[$].landed && !counter_word(address[11:2]) && last_read_data !== transfers[$].read_value) begin
+        $display("ERROR: %t read of word %0h ended with %h, the core read %h", $time, address[11:2], last_read_data, transfers[$].read_value);
+        errors++;
+      end
+      if (!write && !last_error && transfers[$].reset_after) begin
+        reads_over_reset++;
+      end
       // Older abandoned transfers can no longer land.
       for (int k = 0; k < transfers.size() - 1; k++) begin
         transfers[k].live = 0;
@@ -300,15 +334,22 @@ module tb_apb;
   endfunction
 
   // RESET IN EVERY CYCLE OF A HANDSHAKE
+  // Every other step is a read of a register that has just been written
+  // away from its reset value.
   task automatic reset_sweep(input int which, input int steps);
     logic [11:0] address;
     logic [31:0] data;
+    logic        write;
     for (int step = 0; step < steps; step++) begin
       address = random_address();
       data = $urandom;
+      write = step % 2 == 0;
+      if (!write) begin
+        apb_transfer(address, ~data, 1'b1);
+      end
       fork
         begin
-          apb_transfer(address, data, 1'b1);
+          apb_transfer(address, data, write);
         end
         begin
           @(posedge pclk);
@@ -399,6 +440,16 @@ module tb_apb;
         end
       join_none
     end
+    if ($test$plusargs("fault_read_reset")) begin
+      fork
+        forever begin
+          @(negedge core_rst_n);
+          force u_regfile.response_data = 32'd0;
+          @(posedge core_rst_n);
+          release u_regfile.response_data;
+        end
+      join_none
+    end
     if ($test$plusargs("fault_drop")) begin
       force u_apb_slave.core_running = 1'b1;
     end
@@ -424,8 +475,8 @@ module tb_apb;
     reset_sweep(1, 160);
     reset_sweep(2, 160);
 
-    $display("apb: %0d core accesses, %0d refused, %0d abandoned", performed, refused, abandoned);
-    if (refused < 40 || abandoned < 100) begin
+    $display("apb: %0d core accesses, %0d refused, %0d abandoned, %0d reads ended after rst_n with their data", performed, refused, abandoned, reads_over_reset);
+    if (refused < 40 || abandoned < 100 || reads_over_reset < 5) begin
       $display("ERROR: weak coverage");
       errors++;
     end
