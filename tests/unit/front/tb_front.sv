@@ -149,6 +149,7 @@ module tb_front;
   int     pushes_seen = 0;
   int     shorts_seen = 0;
   int     blanked_seen = 0;
+  int     restarts_seen = 0;
   int     forwarded_pairs = 0;
   int     tag_drops_seen = 0;
   int     tag_drops_sent = 0;
@@ -160,6 +161,7 @@ module tb_front;
   int     model_start   [CHANNELS];
   int     model_count   [CHANNELS];
   int     model_blanked [CHANNELS];
+  int     model_run     [CHANNELS];
   int     last_cycle    [CHANNELS];
   int     cycle = 0;
 
@@ -191,6 +193,7 @@ module tb_front;
     end
     if (fresh) begin
       model_mean[chan] = longint'(envelope) << 5;
+      model_run[chan] = 0;
       model_pointer[chan] = 0;
       blank = 1'b0;
     end else begin
@@ -198,6 +201,13 @@ module tb_front;
       blank = blank_mult != 0 && longint'(envelope) > threshold;
       if (!blank) begin
         model_mean[chan] = model_mean[chan] + envelope - (model_mean[chan] >> 5);
+        model_run[chan] = 0;
+      end else if (model_run[chan] == 15) begin
+        model_mean[chan] = longint'(envelope) << 5;
+        model_run[chan] = 0;
+        restarts_seen++;
+      end else begin
+        model_run[chan]++;
       end
     end
     if (cycle - last_cycle[chan] <= 4) begin
@@ -373,6 +383,7 @@ module tb_front;
   int  channel_phase [CHANNELS];
   int  seed = 1;
   int  sent = 0;
+  int  level_gain = 1;
   bit  fault_forward;
 
   task automatic send(input int chan, input logic start, input logic [15:0] i, input logic [15:0] q);
@@ -402,7 +413,7 @@ module tb_front;
     int value;
     int impulse;
     impulse = ($urandom % 50) == 0 ? 20000 : 0;
-    value = 300 + 40 * chan + int'($urandom % 200) + impulse;
+    value = (300 + 40 * chan + int'($urandom % 200)) * level_gain + impulse;
     if ($urandom % 2 == 1) begin
       value = -value;
     end
@@ -481,6 +492,13 @@ module tb_front;
       burst(CHANNELS);
     end
 
+    // Level steps of 18 dB, each blanking 16 samples in a row
+    for (int b = 0; b < 200; b++) begin
+      level_gain = ((b / 25) % 2 == 1) ? 8 : 1;
+      burst(3);
+    end
+    level_gain = 1;
+
     // Blanking off, then a low threshold
     drain();
     blank_mult = 8'd0;
@@ -544,11 +562,11 @@ module tb_front;
       $display("ERROR: %0d tag drops counted, %0d sent", tag_drops_seen, tag_drops_sent);
       errors++;
     end
-    if (checked < 10000 || pushes_seen < 20 || shorts_seen == 0 || blanked_seen == 0 || forwarded_pairs < 1000 || reads_done < 1000 || reads_refused == 0) begin
-      $display("ERROR: weak coverage: checked %0d symbols %0d short %0d blanked %0d same-channel pairs %0d reads %0d refused %0d", checked, pushes_seen, shorts_seen, blanked_seen, forwarded_pairs, reads_done, reads_refused);
+    if (checked < 10000 || pushes_seen < 20 || shorts_seen == 0 || blanked_seen == 0 || restarts_seen < 10 || forwarded_pairs < 1000 || reads_done < 1000 || reads_refused == 0) begin
+      $display("ERROR: weak coverage: checked %0d symbols %0d short %0d blanked %0d restarts %0d same-channel pairs %0d reads %0d refused %0d", checked, pushes_seen, shorts_seen, blanked_seen, restarts_seen, forwarded_pairs, reads_done, reads_refused);
       errors++;
     end
-    $display("front: %0d overflows, %0d samples sent, %0d checked, %0d symbols, %0d short, %0d blanked, %0d close same-channel pairs, %0d ring reads, %0d refused, %0d tag drops", overflows_seen, sent, checked, pushes_seen, shorts_seen, blanked_seen, forwarded_pairs, reads_done, reads_refused, tag_drops_seen);
+    $display("front: %0d overflows, %0d samples sent, %0d checked, %0d symbols, %0d short, %0d blanked, %0d restarts, %0d close same-channel pairs, %0d ring reads, %0d refused, %0d tag drops", overflows_seen, sent, checked, pushes_seen, shorts_seen, blanked_seen, restarts_seen, forwarded_pairs, reads_done, reads_refused, tag_drops_seen);
     if (errors != 0) begin
       $display("FAIL tb_front: %0d errors", errors);
       $fatal(1);
