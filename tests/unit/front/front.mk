@@ -55,9 +55,9 @@ $(BUILD)/tb_scheduler_hold_$(1)/Vtb_scheduler_hold_$(1): $(FRONT)/tb_scheduler_h
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_scheduler_hold -GCHANNELS=$(1) -Mdir $$(@D) -o $$(@F) $(SCHEDULER_RTL) $$<
 
-$(BASE_BUILD)/tb_scheduler_hold_$(1)/Vtb_scheduler_hold_$(1): $(FRONT)/tb_scheduler_hold.sv $(BASE_BUILD)/amdem_scheduler.sv
+$(PATCHED)/tb_scheduler_hold_$(1)/Vtb_scheduler_hold_$(1): $(FRONT)/tb_scheduler_hold.sv $(PATCHED)/amdem_scheduler.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_scheduler_hold -GCHANNELS=$(1) -Mdir $$(@D) -o $$(@F) \
-		$(BASE_BUILD)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v $$<
+		$(PATCHED)/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v $$<
 endef
 
 $(BUILD)/split/amdem_apb_slave.sv: $(RTL)/amdem_apb_slave.sv $(SPLIT_EDIT)
@@ -84,35 +84,65 @@ $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
 	grep -q "^PASS" $(@:.pass=.log)
 	touch $@
 
+# FAULT RUNS
 # Every check must fail on a bad input. Each run below injects one fault and
 # passes only when the testbench reports a failure.
-FAULTS := tb_front:fault_forward tb_apb:fault_hold_reset tb_apb:fault_drop tb_scheduler:fault_deadline tb_scheduler:fault_first
+FAULTS := tb_front:fault_forward tb_apb:fault_hold_reset tb_apb:fault_drop tb_apb:fault_read_reset \
+	tb_scheduler:fault_deadline tb_scheduler:fault_first
 
-# The owed-symbol and core reset tests must also fail on the scheduler and
-# APB slave of release 1.2, taken from the history.
-BASE_COMMIT := e503ce0beac5763e93cf3890e7dd0fe554faf814
-BASE_BUILD := $(BUILD)/base
-BASE_TESTS := tb_scheduler_hold_24 tb_scheduler_hold_16 tb_core_reset
+# Each patch takes one repair out of a copy of the RTL, and the repair's test
+# must fail on that copy with the message of its fault. A hunk that needs fuzz
+# fails, so that a patch never lands on code that has moved.
+PATCHED := $(BUILD)/patched
+PATCH := patch --fuzz=0 --batch --no-backup-if-mismatch
 
-$(BASE_BUILD)/amdem_scheduler.sv:
+$(PATCHED)/amdem_scheduler.sv: $(RTL)/amdem_scheduler.sv $(FRONT)/no_owed.patch
 	mkdir -p $(@D)
-	git -C $(ROOT) show $(BASE_COMMIT):rtl/amdem_scheduler.sv > $@.part
+	$(PATCH) -o $@.part $< < $(FRONT)/no_owed.patch
 	mv $@.part $@
 
-$(BASE_BUILD)/amdem_apb_slave.sv: $(SPLIT_EDIT)
+$(PATCHED)/amdem_apb_slave.sv: $(RTL)/amdem_apb_slave.sv $(FRONT)/core_state_cleared.patch $(SPLIT_EDIT)
 	mkdir -p $(@D)
-	git -C $(ROOT) show $(BASE_COMMIT):rtl/amdem_apb_slave.sv | sed -f $(SPLIT_EDIT) > $@.part
+	$(PATCH) -o $@.cleared $< < $(FRONT)/core_state_cleared.patch
+	sed -f $(SPLIT_EDIT) $@.cleared > $@.part
 	test $$(grep -c "request <= 1'b" $@.part) -eq 3 -a $$(grep -c "^    if (start_request_late) begin" $@.part) -eq 1 || { echo "$@: the edit did not match"; exit 1; }
+	mv $@.part $@
+
+$(PATCHED)/amdem_regfile.sv: $(RTL)/amdem_regfile.sv $(FRONT)/no_release_filter.patch
+	mkdir -p $(@D)
+	$(PATCH) -o $@.part $< < $(FRONT)/no_release_filter.patch
+	mv $@.part $@
+
+$(PATCHED)/amdem_blanker.sv: $(RTL)/amdem_blanker.sv $(ROOT)/tests/unit/blanker/no_restart.patch
+	mkdir -p $(@D)
+	$(PATCH) -o $@.part $< < $(ROOT)/tests/unit/blanker/no_restart.patch
 	mv $@.part $@
 
 $(foreach channels,24 16,$(eval $(call hold_test,$(channels))))
 
-$(BASE_BUILD)/tb_core_reset/Vtb_core_reset: $(FRONT)/tb_core_reset.sv $(BASE_BUILD)/amdem_apb_slave.sv $(CORE_RESET_RTL)
+$(PATCHED)/tb_core_reset/Vtb_core_reset: $(FRONT)/tb_core_reset.sv $(PATCHED)/amdem_apb_slave.sv $(CORE_RESET_RTL)
 	$(VERILATOR) $(VFLAGS) --top-module tb_core_reset -Mdir $(@D) -o $(@F) $(CELL_LIBRARY) \
-		$(BASE_BUILD)/amdem_apb_slave.sv $(CORE_RESET_RTL) $<
+		$(PATCHED)/amdem_apb_slave.sv $(CORE_RESET_RTL) $<
+
+$(PATCHED)/tb_release_filter/Vtb_core_reset: $(FRONT)/tb_core_reset.sv $(BUILD)/split/amdem_apb_slave.sv \
+		$(PATCHED)/amdem_regfile.sv $(CORE_RESET_RTL)
+	$(VERILATOR) $(VFLAGS) --top-module tb_core_reset -Mdir $(@D) -o $(@F) $(CELL_LIBRARY) \
+		$(BUILD)/split/amdem_apb_slave.sv $(PATCHED)/amdem_regfile.sv $(filter-out $(RTL)/amdem_regfile.sv,$(CORE_RESET_RTL)) $<
+
+$(PATCHED)/tb_front/Vtb_front: $(FRONT)/tb_front.sv $(PATCHED)/amdem_blanker.sv $(FRONT_RTL)
+	$(VERILATOR) $(VFLAGS) --top-module tb_front -Mdir $(@D) -o $(@F) $(SRAM_MODELS) \
+		$(PATCHED)/amdem_blanker.sv $(filter-out $(RTL)/amdem_blanker.sv,$(FRONT_RTL)) $<
+
+# test, its binary on the patched copy, and the message that its fault gives
+PATCHED_RUNS := \
+	tb_scheduler_hold_24:tb_scheduler_hold_24/Vtb_scheduler_hold_24:gave.no.job \
+	tb_scheduler_hold_16:tb_scheduler_hold_16/Vtb_scheduler_hold_16:gave.no.job \
+	tb_core_reset:tb_core_reset/Vtb_core_reset:apb_pready.high.outside.an.access.phase \
+	tb_core_reset:tb_release_filter/Vtb_core_reset:from.the.release:.the.refused.write.reached.the.core \
+	tb_front:tb_front/Vtb_front:blank.1,.expected.chan
 
 unit-front-faults: $(BUILD)/tb_front/Vtb_front $(BUILD)/tb_apb/Vtb_apb $(BUILD)/tb_scheduler/Vtb_scheduler \
-		$(foreach test,$(BASE_TESTS),$(BASE_BUILD)/$(test)/V$(test))
+		$(foreach run,$(PATCHED_RUNS),$(PATCHED)/$(word 2,$(subst :, ,$(run))))
 	@for item in $(FAULTS); do \
 	  test=$${item%%:*}; fault=$${item##*:}; \
 	  if $(BUILD)/$$test/V$$test +$$fault > $(BUILD)/$$test.$$fault.log 2>&1; then \
@@ -121,12 +151,14 @@ unit-front-faults: $(BUILD)/tb_front/Vtb_front $(BUILD)/tb_apb/Vtb_apb $(BUILD)/
 	    echo "$$test +$$fault: detected"; grep -m1 ERROR $(BUILD)/$$test.$$fault.log; \
 	  fi; \
 	done
-	@for test in $(BASE_TESTS); do \
-	  if $(BASE_BUILD)/$$test/V$$test > $(BASE_BUILD)/$$test.log 2>&1; then \
-	    echo "$$test on the release 1.2 RTL: not detected"; exit 1; \
-	  elif ! grep -q "^FAIL $${test%_[0-9]*}" $(BASE_BUILD)/$$test.log; then \
-	    echo "$$test on the release 1.2 RTL: stopped without a verdict"; tail -5 $(BASE_BUILD)/$$test.log; exit 1; \
+	@for run in $(PATCHED_RUNS); do \
+	  test=$${run%%:*}; rest=$${run#*:}; binary=$${rest%%:*}; reason=$${rest#*:}; \
+	  log=$(PATCHED)/$$(dirname $$binary).log; \
+	  if $(PATCHED)/$$binary > $$log 2>&1; then \
+	    echo "$$test on $$(dirname $$binary)'s patched copy: not detected"; exit 1; \
+	  elif ! grep -q "^FAIL $${test%_[0-9]*}" $$log || ! grep -q "^ERROR: .*$$reason" $$log; then \
+	    echo "$$test on $$(dirname $$binary)'s patched copy: failed without its fault's message"; tail -5 $$log; exit 1; \
 	  else \
-	    echo "$$test on the release 1.2 RTL: detected"; grep -m2 ERROR $(BASE_BUILD)/$$test.log; \
+	    echo "$$test on $$(dirname $$binary)'s patched copy: detected"; grep -m1 "^ERROR: .*$$reason" $$log; \
 	  fi; \
 	done
