@@ -239,7 +239,7 @@ def check_schedule(stream, block, jobs, iterations, deadline=863, strict=True):
 
 # CASE RUN
 class Case:
-    def __init__(self, name, registers, stream, symbols, note, strict=True, scoring=None, held=None):
+    def __init__(self, name, registers, stream, symbols, note, strict=True, scoring=None, held=None, repeat=None):
         self.name = name
         self.registers = registers
         self.stream = stream
@@ -248,6 +248,14 @@ class Case:
         self.strict = strict
         self.scoring = scoring  # [(channel, first, last, wrong per mille, live per mille)] for sent.hex
         self.held = held  # symbols that complete while llr_ready is held low
+        self.repeat = repeat  # (count, length): the stream's first length samples are sent count times
+
+
+def played_stream(case):
+    if case.repeat is None:
+        return case.stream
+    count, length = case.repeat
+    return case.stream[:length] * count + case.stream[length:]
 
 
 def registers_for(iterations, blank_mult, z_shift, llr_shift, group_shift):
@@ -259,13 +267,18 @@ def simulate(case):
     block = model.Block()
     for address, data in case.registers:
         block.write_register(address, data)
-    cycles = sample_cycles(case.stream)
-    for (gap, start, channel, i, q), cycle in zip(case.stream, cycles):
+    stream = played_stream(case)
+    cycles = sample_cycles(stream)
+    for (gap, start, channel, i, q), cycle in zip(stream, cycles):
         block.sample(i, q, channel, start, cycle)
     assert block.rate_violations == 0, "%s breaks the rate rule" % case.name
 
     jobs = list(block.queue)
     block.queue = []
+    if case.repeat is not None:
+        # Only the first of the repeated symbols is demodulated. The others are zero symbols or lost,
+        # and touch no estimate.
+        jobs = jobs[:1] + jobs[case.repeat[0]:]
     beats = []
     traces = []
     for job in jobs:
@@ -332,6 +345,8 @@ def write_case(root, case, block, jobs, beats):
     if case.scoring is not None:
         model.write_hex(os.path.join(folder, "sent.hex"), sent_words(case, jobs), 14, NOTE)
         model.write_hex(os.path.join(folder, "scoring.hex"), [scoring_word(*row) for row in case.scoring], 14, NOTE)
+    if case.repeat is not None:
+        model.write_hex(os.path.join(folder, "hold.hex"), [case.repeat[0]], 4, NOTE)
     if case.held is not None:
         model.write_hex(os.path.join(folder, "hold.hex"), [case.held], 4, NOTE)
         model.write_hex(os.path.join(folder, "histories.hex"), history_words(case), 14, NOTE)
@@ -762,6 +777,26 @@ def case_hold_16(rng):
     return held_case(rng, "hold_16", 16, 48)
 
 
+# OWED LIMIT
+OWED_REPEATS = 1060  # one in the engine, 32 queued, 1,023 owed and 4 lost
+
+
+def case_owed_limit(rng):
+    """One symbol of channel 0, sent again and again while llr_ready is held low, then three symbols
+    paced for the engine, which the testbench sends once the link has drained."""
+    group_shift = 0x454
+    link = ChannelModel(rng, 30.0, group_shift)
+    symbols = [synth_symbol(rng, link) for _ in range(4)]
+    entries = [[(start, 0, i, q) for start, i, q in symbol_entries(symbol)] for symbol in symbols]
+    following_gap = -(-processing_bound(0) // model.SYMBOL)
+    stream = with_constant_gap(entries[0], 1, 1)
+    stream += with_constant_gap(sum(entries[1:], []), following_gap - 1, following_gap - 1)
+    registers = registers_for(0, 32, 10, 12, group_shift)
+    return Case("owed_limit", registers, stream, {0: symbols},
+                "channel 0 alone, its first symbol sent %d times while llr_ready is low, then 3 symbols" % OWED_REPEATS,
+                strict=False, repeat=(OWED_REPEATS, model.SYMBOL))
+
+
 # STATIONS
 STATION_NOISE = 1.5
 UNBOUNDED = 0xFFF
@@ -944,7 +979,7 @@ def case_acq_level(rng):
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
-          case_acq_audio, case_acq_delay, case_acq_level]
+          case_acq_audio, case_acq_delay, case_acq_level, case_owed_limit]
 
 
 # TRANSFORM VECTORS
@@ -1027,7 +1062,7 @@ def main(argv=None):
             continue
         block, jobs, beats, traces = simulate(case)
         iterations = dict(case.registers)[model.ITERATIONS]
-        bound, worst_age, _ = check_schedule(case.stream, block, jobs, iterations, strict=case.strict)
+        bound, worst_age, _ = check_schedule(played_stream(case), block, jobs, iterations, strict=case.strict)
         stats = statistics(case, block, jobs, beats, traces)
         write_case(args.root, case, block, jobs, beats)
         lines.append("%-12s %7d %6d %7d %6d %8d %7.4f %7.4f %7.3f  %s" % (
