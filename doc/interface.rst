@@ -157,7 +157,8 @@ LLR link
 
 A beat moves at a rising edge of ``clk`` with ``llr_valid`` and ``llr_ready``
 both high. Once ``llr_valid`` is high it stays high, with ``llr_data``,
-``llr_chan`` and ``llr_carrier`` unchanged, until the beat moves.
+``llr_chan`` and ``llr_carrier`` unchanged, until the beat moves or ``rst_n``
+is asserted.
 ``llr_valid`` does not wait for ``llr_ready``, and no path runs from
 ``llr_ready`` to ``llr_valid`` within a cycle. ``llr_ready`` may be held low
 for any time. While the output FIFO is full the last pass of the current
@@ -168,8 +169,11 @@ Each symbol gives 100 beats in increasing carrier order: -81..-57 (primary),
 completed symbol gives its 100 beats, however long ``llr_ready`` is held low,
 and the symbols of one channel leave in the order they completed. A symbol
 that cannot be demodulated gives its beats with ``llr_data`` 0 (a zero
-symbol), so that the deinterleaver keeps its place in every channel. The only
-symbol that gives no beat is one lost at the limit given under Long hold.
+symbol), so that the deinterleaver keeps its place in every channel. Apart
+from ``rst_n``, the only symbol that gives no beat is one lost at the limit
+given under Long hold. ``rst_n`` ends the engine's symbol after the beats it
+has given and discards every queued and owed symbol, so the deinterleaver
+must be reset together with the block.
 
 Completed symbols wait for the engine in a queue of 32, besides the symbol
 that the engine is working on. Symbols that join the queue when they
@@ -216,6 +220,16 @@ extend that a thousandfold. We chose 10 bits, since each further bit would
 double that hold at the cost of 24 flip-flops and a share of the counts'
 read multiplexer.
 
+``DROPPED_SYMBOLS`` counts lost symbols and zero symbols alike, so it does
+not show a loss. A host tells a loss by the owed limit instead. A channel is
+owed one more symbol for each of its symbol periods in which it finds the
+queue full or already owes symbols, so it loses a symbol only after 1,023
+such periods in a row (5.9 s). Once the link flows again the owed symbols
+join the queue as zero symbols of one pass each, which leave about every 240
+cycles (the ``owed_limit`` case of the testbench's ``recovery`` run). A hold
+that ends well before 5.9 s therefore loses no symbol, whatever the number
+of active channels.
+
 Demodulation
 ------------
 
@@ -230,13 +244,24 @@ counted in units of 512 cycles. A symbol with ``n`` iterations is reckoned to
 take ``3 + 5n`` units. The largest ``n`` up to ``ITERATIONS`` that fits is
 used, and the symbol is counted in ``CUT_SYMBOLS`` if that is fewer than
 ``ITERATIONS``. If not even ``n = 0`` fits, the symbol is dropped and sent as
-zeros.
+zeros. Ages saturate at 1,023 units, so a symbol that has waited that long
+is sent as zeros whatever ``DEADLINE`` holds.
+
+The rule protects the window load. Only the load reads a symbol's ring words
+and mask bits, and the engine keeps the window's mask bits for the
+iterations. The load ends well within the 3 units of ``n = 0``, so a symbol
+that fits is loaded before its ring words are overwritten, provided that
+``DEADLINE`` is at most its reset value. The reckoning of the iterations
+only keeps the end of the symbol near ``DEADLINE``. A symbol that acquires
+its estimates can end after it, which does no harm, since nothing reads the
+ring after the load.
 
 ``DROPPED_SYMBOLS`` counts every zero symbol, dropped by this rule or owed
 under Long hold, when it is dispatched, and every symbol lost at the owed
-limit when it completes. ``SYMBOLS`` counts every symbol whose last beat is
-offered, zero symbols included, and ``CUT_SYMBOLS`` never counts a zero
-symbol.
+limit when it completes. A loss in the cycle of a zero symbol's dispatch is
+counted one cycle later, so both are counted. ``SYMBOLS`` counts every symbol
+whose last beat is offered, zero symbols included, and ``CUT_SYMBOLS`` never
+counts a zero symbol.
 
 Registers
 ---------
@@ -334,7 +359,8 @@ not listed read 0 and ignore writes.
      - RO
      - 0
      - 15:0, cycles of the last channel-symbol from dispatch to the end of
-       its last pass, saturating at 0xFFFF
+       its last pass, saturating at 0xFFFF. A zero symbol loads it too, and
+       a last pass that waits for ``llr_ready`` counts the wait
 
 RC counters are described under Event counters below. Any other address
 ends its access with ``apb_pslverr`` and reads 0.
@@ -355,8 +381,8 @@ When a register is written while it is in use:
 Event counters
 ~~~~~~~~~~~~~~
 
-Each RC counter adds one for every ``clk`` cycle in which its event occurs,
-up to 0xFFFF, where it stays. An access acts on a counter in the one ``clk``
+Each RC counter adds one for each of its events, up to 0xFFFF, where it
+stays. An access acts on a counter in the one ``clk``
 cycle in which the core takes the request, and a read returns the count
 from before that cycle. What the access leaves in the counter depends on
 the metal revision in bits 15:8 of ``ID``. The base layers read 1, and the
@@ -402,6 +428,12 @@ dropped at the next ``pclk`` edge, and its access ends the same way. Nothing
 of a refused or dropped access reaches the core after the release, and
 ``apb_pready`` rises only in an access phase.
 
+The core takes a request only once it has seen the request line low after
+leaving reset. A request that is already high then is acknowledged with
+``apb_pslverr`` and read data 0 and has no effect in the core. Such a request
+can only come from a slave that raised it before it saw the reset, which
+happens when ``pclk`` was stopped while ``rst_n`` was asserted.
+
 The slave sees the assertion of ``rst_n`` at the second rising ``pclk`` edge
 after it, or at the third when ``rst_n`` falls close to an edge. An access
 that is in flight then is handled as follows.
@@ -409,7 +441,8 @@ that is in flight then is handled as follows.
 * If the core has taken its request before ``rst_n`` asserted, the access
   has had its effect in the core and is lost with the core's state. It ends
   with its response, or with ``apb_pslverr`` and read data 0, whichever the
-  slave sees first.
+  slave sees first. The response of a read holds the data read when the core
+  took the request, in a register that no reset clears.
 * Otherwise its request waits, since the core's side of the handshake is in
   reset, and is dropped. The access ends with ``apb_pslverr`` and read data 0
   at the latest at the fifth rising ``pclk`` edge after the assertion.
@@ -445,10 +478,12 @@ While ``rst_n`` is asserted samples are ignored, ``llr_valid`` is low and APB
 accesses end with an error, as APB accesses states. The length of ``rst_n``
 covers the ``pclk`` synchronizer of the reset state (two edges), the drop of a
 waiting request (one edge) and a spare edge for a synchronizer that resolves
-late. These four rising ``pclk`` edges all fall within the 80 ns that follow
-the assertion, and the core leaves reset at the second rising ``clk`` edge
-after the release, at least one ``clk`` period later, so no dropped request
-reaches the core.
+late. While ``pclk`` runs, these four rising ``pclk`` edges all fall within
+the 80 ns that follow the assertion, and the core leaves reset at the second
+rising ``clk`` edge after the release, at least one ``clk`` period later, so
+no dropped request reaches the core. While ``pclk`` is stopped the slave sees
+nothing of the reset, and a request that it raises on its old view is kept
+from the core by the rule under APB accesses.
 
 While ``presetn`` is asserted the core keeps running, and a request already
 in flight either completes with its own address and data or does not happen.
@@ -460,13 +495,14 @@ still acts on the counter as given under Event counters. The length of
 ``clk`` periods).
 
 The first access after a reset may start its setup phase as follows. An
-access that starts earlier after ``rst_n`` is refused in its first access
-cycle.
+access that starts earlier after ``rst_n`` is refused, in its first access
+cycle when ``pclk`` has run through the reset.
 
 * After ``presetn``, in the ``pclk`` cycle after the second rising ``pclk``
-  edge that follows the release.
-* After ``rst_n``, in the ``pclk`` cycle after the second rising ``pclk``
+  edge that follows the release. When the release nearly coincides with a
+  ``pclk`` edge, the slave leaves reset one edge later and the access takes
+  one ``pclk`` cycle longer.
+* After ``rst_n``, in the ``pclk`` cycle after the third rising ``pclk``
   edge that follows the second rising ``clk`` edge after the release. The
-  core leaves reset at that ``clk`` edge, and the slave sees it at that
-  ``pclk`` edge, or one ``pclk`` edge later when the two edges nearly
-  coincide.
+  core leaves reset at that ``clk`` edge, and the slave sees it at the second
+  ``pclk`` edge, or at the third when the two edges nearly coincide.

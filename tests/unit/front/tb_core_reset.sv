@@ -206,11 +206,13 @@ module tb_core_reset;
 
   // FIRST ACCESS AFTER THE RELEASE
   // Its setup phase may lie in the pclk cycle after two clk edges and then
-  // two pclk edges following the release. One cycle earlier it is refused.
+  // three pclk edges following the release, one cycle more than the slave
+  // needs unless its synchronizer resolves late. Two cycles earlier it is
+  // refused.
   task automatic release_and_wait(input bit early);
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
-    repeat (early ? 1 : 2) @(posedge pclk);
+    repeat (early ? 1 : 3) @(posedge pclk);
     #1;
   endtask
 
