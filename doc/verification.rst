@@ -419,6 +419,20 @@ estimate, so a later symbol of its channel is demodulated as though the
 dropped one had not completed. ``beats.hex`` is the run in which no symbol is
 dropped.
 
+``owed_limit`` reaches the owed limit on channel 0 alone, with ``ITERATIONS``
+0 and ``DEADLINE`` at its reset value. Its ``samples.hex`` holds four symbols,
+the first with one sample every second cycle and the others with one every 8
+cycles, and its ``hold.hex`` the number of times (1,060) that the bench sends
+the first symbol while ``llr_ready`` is low. The engine holds the first of
+them, 32 wait in the queue and are late by the time the link is released,
+the channel is owed the next 1,023, and the last 4 are lost. The bench sends
+the other three symbols once the 1,056 symbols have given their beats. The
+generator runs the whole stream through the model and demodulates the first
+symbol and the three later ones, since the others touch no estimate. The case
+takes about 10 s of the ``recovery`` run, which no shorter stream can avoid:
+1,060 symbols take 572,000 cycles at the rate rule, and the 1,055 symbols of
+zeros about 250,000 more to leave.
+
 Transform vectors
 ~~~~~~~~~~~~~~~~~
 
@@ -853,12 +867,14 @@ Stimulus
 * Both resets are applied for 80 ns, their minimum length, and assert at a
   seeded point inside a ``pclk`` cycle, clear of its edges.
 
-We take "the first cycle after the release has passed its synchronizer" as
-follows. After ``presetn`` the setup phase of the next access is in the
-``pclk`` cycle after the second ``pclk`` edge that follows the release. After
-``rst_n`` it is in the ``pclk`` cycle after two ``clk`` edges and then two
-``pclk`` edges, because the APB slave sees the core's reset state through a
-second synchronizer.
+The first access after a reset starts in the first cycle in which the RTL
+takes it. After ``presetn`` its setup phase is in the ``pclk`` cycle after
+the second ``pclk`` edge that follows the release, as the interface page
+allows. After ``rst_n`` it is in the ``pclk`` cycle after two ``clk`` edges
+and then two ``pclk`` edges, because the APB slave sees the core's reset
+state through a second synchronizer. The interface page allows it one
+``pclk`` cycle later, for a synchronizer that resolves late, which RTL
+simulation never shows.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -911,7 +927,7 @@ Runs
      - RW reads against the values written, every register at its reset value afterwards
    * - ``+test=reset_handshake``
      - a write to each RW register in turn, with a reset alone asserted in its setup cycle, in each access cycle up to the one with ``apb_pready`` and in the cycle after, at three points within the cycle, first ``rst_n`` then ``presetn``
-     - with ``rst_n`` the access ends, with ``apb_pslverr`` if the reset came in its setup cycle, and every register reads its reset value afterwards. With ``presetn`` the target reads its old or its written value (its old one if the reset came in the setup cycle) and every other register its old value. Then four times ``rst_n`` alone and a read of ``ID`` one ``pclk`` cycle before the first allowed access, which must end with ``apb_pslverr`` and read 0, and a read right after it that must succeed
+     - with ``rst_n`` the access ends, with ``apb_pslverr`` if the reset came in its setup cycle, and every register reads its reset value afterwards. With ``presetn`` the target reads its old or its written value (its old one if the reset came in the setup cycle) and every other register its old value. Then four times ``rst_n`` alone and a read of ``ID`` whose setup phase follows two ``clk`` edges and one ``pclk`` edge after the release, which must end with ``apb_pslverr`` and read 0, and a read right after it that must succeed
    * - ``+test=backpressure``
      - ``small`` and ``tracking`` with ``llr_ready`` random (30%), raised only after ``llr_valid`` is seen, stalled twice per symbol (up to 6,000 cycles in ``small``, 200 in ``tracking``) and nearly always high, a quarter of each symbol's beats each
      - beats waited for ``llr_ready``
@@ -934,8 +950,8 @@ Runs
      - ``revisit``
      - as every run. A second symbol per channel reads the estimates of the first, and the loads run while another ring macro is written
    * - ``+test=recovery``
-     - ``hold_24``, ``hold_16``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay`` and ``acq_level``
-     - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds
+     - ``hold_24``, ``hold_16``, ``owed_limit``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay`` and ``acq_level``
+     - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In ``owed_limit`` the first symbol gives the model's beats, the next 1,055 give ``llr_data`` 0 with the carriers of ``beats.hex``, the three later symbols follow with the model's beats and nothing follows them, ``DROPPED_SYMBOLS`` reads 1,059 (the 1,055 symbols of zeros and the 4 lost), ``SYMBOLS`` 1,059 and ``CUT_SYMBOLS`` 0. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds
 
 ``+test=hold``, ``+test=blanker`` and ``+test=acquisition`` run one part of
 ``recovery``, and ``+only=NAME`` one case of it.
@@ -1109,7 +1125,7 @@ of the RTL, or with the bound of the check itself moved.
      - the counters' hold at 0xFFFF removed (RTL)
      - ``tags``
    * - early access after ``rst_n``
-     - the first flop of the ``pclk`` synchronizer of the core's reset state not reset (RTL)
+     - the ``pclk`` synchronizer of the core's reset state cut to one flop (RTL copy)
      - ``reset_handshake``
    * - beat comparison in the new cases
      - the limit of ``Q`` removed, bit 6 of the envelope held at 1 in the threshold compare, channel 1's estimates always taken as unseeded (RTL)
@@ -1126,6 +1142,9 @@ of the RTL, or with the bound of the check itself moved.
    * - held-link beats
      - a completed symbol not queued at a full 32-entry queue (RTL), one data bit of a history flipped and ``DEADLINE`` 3 in copies of ``hold_24`` with 30 held symbols
      - ``recovery``
+   * - beats and counters at the owed limit
+     - the owed limit never seen, so a channel's owed count wraps from 1,023 to 0 (RTL copy): 36 of the 1,056 symbols give their beats and the link falls silent
+     - ``hold`` with ``owed_limit``
    * - ``BLANKED_SAMPLES`` growth
      - the running mean set from a (0, 0) sample and moved only by samples that are not blanked (RTL)
      - ``recovery``
@@ -1198,8 +1217,8 @@ its fault.
      - the pass against the model's passes with four ``llr_ready`` patterns, two seeds and a reset in mid-pass, in Verilator and Icarus, and the LLR output alone
      - ``make unit-pass-selftest``: corrupted vectors, tightened limits and mutants of the pass, the acquisition and the LLR output
    * - ``make unit-front``
-     - ingest, blanker and ring store, the APB slave with the register file, and the scheduler
-     - ``make unit-front-faults``: one forced or edited fault per test
+     - ingest, blanker and ring store with level steps that restart the running mean, the APB slave with the register file (each reset in every cycle of a handshake, reads and writes, the core reset near the setup edge with the two cones 0.3 ns apart, and ``rst_n`` while ``pclk`` is stopped), and the scheduler, also under a held link
+     - ``make unit-front-faults``: one forced fault per test, and the front, hold and core reset tests on copies of the RTL from which one patch takes one repair (the blanker's restart, the owed symbols, the core-state synchronizer's reset and the core's filter of a request high at its release)
    * - ``make unit-blanker``
      - ingest and blanker against the model's blank bits and blanked counts after ``rst_n``: a first sample of ``(0, 0)`` before a station, noise before a station, impulse bursts of 1 to 4 samples, bursts of 15 and 16 impulse samples each followed by a lone impulse, and ``BLANK_MULT`` 0
      - ``make unit-blanker-fault``: the same test on a copy of the blanker without the restart (``tests/unit/blanker/no_restart.patch``), which keeps the mean through any run of blanked samples
