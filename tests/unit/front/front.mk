@@ -88,7 +88,7 @@ $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
 # Every check must fail on a bad input. Each run below injects one fault and
 # passes only when the testbench reports a failure.
 FAULTS := tb_front:fault_forward tb_apb:fault_hold_reset tb_apb:fault_drop tb_apb:fault_read_reset \
-	tb_scheduler:fault_deadline tb_scheduler:fault_first
+	tb_scheduler:fault_deadline tb_scheduler:fault_first tb_scheduler:fault_retry
 
 # Each patch takes one repair out of a copy of the RTL, and the repair's test
 # must fail on that copy with the message of its fault. A hunk that needs fuzz

@@ -1,4 +1,4 @@
-// Scheduler queue order, iteration cut, drop rule, owed symbols and estimate-valid flags.
+// Scheduler queue order, iteration cut, drop rule, owed symbols, and estimate-valid flags set by the lock test.
 `timescale 1ns / 1ps
 
 module tb_scheduler;
@@ -28,6 +28,9 @@ module tb_scheduler;
   logic       job_first;
   logic       cut_symbol;
   logic       dropped_symbol;
+  logic       estimate_judged = 1'b0;
+  logic       pilots_lost = 1'b0;
+  logic       data_lost = 1'b0;
 
   amdem_scheduler #(
       .CHANNELS(CHANNELS)
@@ -49,6 +52,9 @@ module tb_scheduler;
       .job_iterations(job_iterations),
       .job_zero(job_zero),
       .job_first(job_first),
+      .estimate_judged(estimate_judged),
+      .pilots_lost(pilots_lost),
+      .data_lost(data_lost),
       .cut_symbol(cut_symbol),
       .dropped_symbol(dropped_symbol)
   );
@@ -67,6 +73,14 @@ module tb_scheduler;
   entry_t queue [$];
   int     owed [CHANNELS];
   bit     estimate_valid [CHANNELS];
+  int     retries [CHANNELS];
+  bit     judge_due;
+  int     judge_hold;
+  int     judge_chan;
+  bit     judge_blanked;
+  bit     judge_first;
+  int     judged_jobs = 0;
+  int     given_up = 0;
   int     errors = 0;
   int     dispatched = 0;
   int     expected_cut = 0;
@@ -80,6 +94,7 @@ module tb_scheduler;
   int     first_jobs = 0;
   bit     fault_deadline;
   bit     fault_first;
+  bit     fault_retry;
 
   function automatic void decide(input int age, output int chosen, output bit zero, output bit cut);
     bit fits;
@@ -108,6 +123,28 @@ module tb_scheduler;
     bit     tick;
     bit     want_first;
     if (rst_n) begin
+      // The lock test of the job in the engine sets or clears its channel's flag.
+      if (estimate_judged && (!judge_blanked || judge_first)) begin
+        judged_jobs++;
+        if (pilots_lost) begin
+          estimate_valid[judge_chan] = 0;
+          retries[judge_chan] = 0;
+        end else if (!data_lost) begin
+          estimate_valid[judge_chan] = 1;
+          retries[judge_chan] = 0;
+        end else if (judge_blanked) begin
+          estimate_valid[judge_chan] = 0;
+        end else if (retries[judge_chan] != (fault_retry ? 3 : 2)) begin
+          estimate_valid[judge_chan] = 0;
+          retries[judge_chan]++;
+        end else begin
+          estimate_valid[judge_chan] = 1;
+          given_up++;
+        end
+      end
+      if (estimate_judged) begin
+        judge_due = 0;
+      end
       tick = (cycles_since_reset % 512) == 511;
       cycles_since_reset++;
       seen_cut += int'(cut_symbol);
@@ -152,7 +189,10 @@ module tb_scheduler;
             errors++;
           end
           if (!job_zero) begin
-            estimate_valid[item.chan] = 1;
+            judge_due = 1;
+            judge_chan = item.chan;
+            judge_blanked = item.blanked != 0;
+            judge_first = job_first;
           end
           zero_jobs += int'(job_zero);
           cut_jobs += int'(!job_zero && job_iterations != iterations);
@@ -187,7 +227,7 @@ module tb_scheduler;
     symbol_push = 1'b1;
     symbol_chan = 5'($urandom % CHANNELS);
     symbol_start = 9'($urandom);
-    symbol_blanked = 9'($urandom % 257);
+    symbol_blanked = (($urandom % 2) == 0) ? 9'd0 : 9'($urandom % 257);
     @(negedge clk);
     symbol_push = 1'b0;
   endtask
@@ -221,7 +261,7 @@ module tb_scheduler;
             $display("ERROR: %0d symbols and %0d owed never left", queue.size(), owed.sum());
             $fatal(1);
           end
-          job_ready = ($urandom % 4) == 0;
+          job_ready = (($urandom % 4) == 0) && !judge_due && !estimate_judged && judge_hold == 0;
           if (($urandom % 200) == 0) begin
             job_ready = 1'b0;
             repeat (int'($urandom % 3000)) @(negedge clk);
@@ -233,11 +273,37 @@ module tb_scheduler;
     job_ready = 1'b0;
   endtask
 
+  // ENGINE'S LOCK TEST
+  // Each job that is not a zero symbol is judged a few cycles after its
+  // dispatch, and no job is taken until the flag is written.
+  initial begin
+    judge_hold = 0;
+    forever begin
+      @(negedge clk);
+      if (judge_hold > 0) begin
+        judge_hold--;
+      end
+      if (judge_due && !estimate_judged) begin
+        repeat (int'($urandom % 3)) @(negedge clk);
+        estimate_judged = 1'b1;
+        pilots_lost = ($urandom % 8) == 0;
+        data_lost = ($urandom % 3) != 0;
+        @(negedge clk);
+        estimate_judged = 1'b0;
+        pilots_lost = 1'b0;
+        data_lost = 1'b0;
+        judge_hold = 2;
+      end
+    end
+  end
+
   initial begin
     fault_deadline = $test$plusargs("fault_deadline");
     fault_first = $test$plusargs("fault_first");
+    fault_retry = $test$plusargs("fault_retry");
     for (int c = 0; c < CHANNELS; c++) begin
       estimate_valid[c] = 0;
+      retries[c] = 0;
       owed[c] = 0;
     end
     repeat (4) @(negedge clk);
@@ -266,8 +332,8 @@ module tb_scheduler;
       $display("ERROR: counted cut %0d dropped %0d, expected %0d %0d", seen_cut, seen_dropped, expected_cut, expected_dropped);
       errors++;
     end
-    $display("scheduler: %0d jobs, %0d zero, %0d cut, %0d first, %0d overflows", dispatched, zero_jobs, cut_jobs, first_jobs, overflows);
-    if (zero_jobs < 10 || cut_jobs < 10 || first_jobs < 10 || overflows != 2) begin
+    $display("scheduler: %0d jobs, %0d zero, %0d cut, %0d first, %0d overflows, %0d judged, %0d given up", dispatched, zero_jobs, cut_jobs, first_jobs, overflows, judged_jobs, given_up);
+    if (zero_jobs < 10 || cut_jobs < 10 || first_jobs < 10 || overflows != 2 || judged_jobs < 10 || given_up < 3) begin
       $display("ERROR: weak coverage");
       errors++;
     end
