@@ -262,6 +262,16 @@ Layout runs
      - 0 (A)
      - 1.383 (A)
      - 52.2% (A, own check)
+   * - trial layout of the repaired RTL (record "Trial layout of the repaired RTL"); an early state of the repairs, not the layout to sign off; sign-off 25 passed, failed on the checkout's stale cases and on ``record``
+     - a559c42 with bcf4c78 and 5189d0e merged
+     - final database and GDS; full sign-off run; own checks
+     - +0.590 (sign-off, slow)
+     - 0
+     - +0.030 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.460
+     - 53.3% (own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
