@@ -420,11 +420,34 @@ def judge(estimates, pilots_lost, data_lost, blanked):
         estimates.valid = True
 
 
+def pilot_pair_lost(ya_re, ya_im, estimates, pilot_power):
+    """Scale test of the pilot pair's combination, in which conjugate-symmetric audio cancels."""
+    plus_r, _, plus_power = equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, 1)
+    minus_r, _, minus_power = equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, -1)
+    return abs(plus_r - minus_r - plus_power - minus_power) > pilot_power >> 2
+
+
+def audio_error(group, err, pilot_power):
+    """A tertiary error the size of a QPSK point, or a pilot error of a third of the pilot, is analog audio."""
+    return group == TERTIARY and err >= pilot_power >> 5 or group == REFERENCE and err >= pilot_power >> 9
+
+
+def update_noise(estimates, b, err, first, held):
+    if held:
+        return
+    if first:
+        estimates.noise[b] = noise_encode(err)
+    else:
+        n = noise_decode(int(estimates.noise[b]))
+        n = n + ((err - n) >> 3)
+        estimates.noise[b] = noise_encode(n)
+
+
 def update_estimates(ya_re, ya_im, decision, estimates, first):
     """Updates every estimate; returns whether the pilots and whether the data carriers have lost the channel."""
     pilot_power = int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2
+    pilots_lost = pilot_pair_lost(ya_re, ya_im, estimates, pilot_power)
     side_error = {1: 0, -1: 0}
-    pilot_error = 0
     for b, (dr, di) in decision.items():
         k = b if b < 128 else b - N
         group = carrier_group(k)
@@ -434,25 +457,18 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
         err = min((er * er + ei * ei) >> 6, (1 << 20) - 1)
         if group == PRIMARY:
             side_error[1 if k > 0 else -1] += err
-        if group == REFERENCE:
-            pilot_error += err
-        if first:
-            estimates.noise[b] = noise_encode(err)
-        else:
-            n = noise_decode(int(estimates.noise[b]))
-            n = n + ((err - n) >> 3)
-            estimates.noise[b] = noise_encode(n)
-        mu = STEP_SIZE[group]
-        # an error the size of a QPSK point at the pilots' level is analog audio
-        if group == TERTIARY and err >= pilot_power >> 5:
+        held = audio_error(group, err, pilot_power)
+        update_noise(estimates, b, err, first, held)
+        if held:
             continue
+        mu = STEP_SIZE[group]
         if b == 0:
             estimates.h_re[0] = sat(int(estimates.h_re[0]) + rnd((er * dr + ei * di) << ANALOG_FRACTION, mu), 20)
             estimates.h_im[0] = sat(int(estimates.h_im[0]) + rnd((ei * dr - er * di) << ANALOG_FRACTION, mu), 20)
         else:
             estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
-    return pilot_error > pilot_power >> 10, max(side_error.values()) > pilot_power >> 3
+    return pilots_lost, max(side_error.values()) > pilot_power >> 3
 
 
 def carrier_shift(b, group_shift):

@@ -25,6 +25,7 @@ LAST = 5
 STATION_NOISE = 1.0
 AUDIO_DEPTH = 0.12
 AUDIO_BINS = range(2, 21)
+BASS_BINS = range(1, 21)  # the programme's bass adds bins +1 and -1, over the pilots
 JUDGED_FROM = 3  # the fourth clean symbol
 
 
@@ -66,7 +67,7 @@ class Station:
         return np.exp(1j * (self.phase - 2 * math.pi * np.asarray(k) * self.delay / model.N))
 
 
-def station_window(rng, station, level=1.0, audio=0.0, on=True, noise=STATION_NOISE):
+def station_window(rng, station, level=1.0, audio=0.0, on=True, noise=STATION_NOISE, bass=False):
     """One symbol's window of the station (or of noise alone) and the bits it carries."""
     tones = np.zeros(model.N, dtype=complex)
     bits = {}
@@ -78,7 +79,7 @@ def station_window(rng, station, level=1.0, audio=0.0, on=True, noise=STATION_NO
     tones[model.bin_of(1)] = station.pilot
     tones[model.bin_of(-1)] = -station.pilot
     tones[0] = station.analog
-    for k in AUDIO_BINS if audio else ():
+    for k in (BASS_BINS if bass else AUDIO_BINS) if audio else ():
         tone = audio / k * station.analog * np.exp(1j * rng.uniform(0, 2 * math.pi))
         tones[model.bin_of(k)] += tone
         tones[model.bin_of(-k)] += np.conj(tone)
@@ -103,8 +104,12 @@ def wrong_bits(beats, bits):
 
 
 def run_station(seed, delay, symbols, iterations, levels=None, off=0, off_noise=50.0, impulse=False,
-                audio=0.0, analog=None):
-    """One channel from rst_n; returns (wrong, counted, acquired) per symbol."""
+                audio=0.0, analog=None, audio_from=0, bass=False, llr_sizes=None):
+    """One channel from rst_n; returns (wrong, counted, acquired) per symbol.
+
+    The audio starts at symbol audio_from. A list given as llr_sizes receives each symbol's mean |LLR| over
+    the tertiary pairs under audio.
+    """
     rng = np.random.default_rng(seed)
     station = Station(rng, delay, analog)
     estimates = model.Estimates()
@@ -114,7 +119,8 @@ def run_station(seed, delay, symbols, iterations, levels=None, off=0, off_noise=
         if n < off:
             window, bits = station_window(rng, station, on=False, noise=off_noise)
         else:
-            window, bits = station_window(rng, station, 1.0 if levels is None else levels[n], audio)
+            window, bits = station_window(rng, station, 1.0 if levels is None else levels[n],
+                                          audio if n >= audio_from else 0.0, bass=bass)
         mask = np.zeros(model.N, dtype=bool)
         blanked = 0
         if impulse and n == 0:
@@ -125,6 +131,9 @@ def run_station(seed, delay, symbols, iterations, levels=None, off=0, off_noise=
         acquired = not estimates.valid
         beats = model.demodulate(window, mask, blanked, estimates, settings)
         history.append(wrong_bits(beats, bits) + (acquired,))
+        if llr_sizes is not None:
+            llr_sizes.append(float(np.mean([abs(llr) for k, data in beats if k in AUDIO_BINS
+                                            for llr in signed_llrs(data, 2)])))
     return history
 
 
@@ -211,6 +220,10 @@ def recovery_runs():
     for index in range(8):
         runs.append(("C", "analog audio on", 0, 0.01,
                      dict(seed=2300 + index, delay=index / 7, symbols=8, iterations=6, audio=AUDIO_DEPTH)))
+    for index in range(4):
+        runs.append(("C", "audio with bass after 3 symbols", 0, 0.0,
+                     dict(seed=2350 + index, delay=index / 3, symbols=10, iterations=6, audio=AUDIO_DEPTH,
+                          audio_from=3, bass=True)))
     for index, (db, symbols) in enumerate([(12, 1), (12, 8), (12, 24), (12, 30), (12, 100),
                                            (-6, 1), (-6, 8), (-6, 10), (-6, 30), (-6, 100)]):
         levels, event = level_steps(db, symbols)

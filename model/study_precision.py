@@ -17,6 +17,7 @@ TERTIARY_BELOW_ANALOG = [40, 45, 50, 55]
 ERROR_BAR = 0.10
 DECISION_RATIO = 1.5
 DECISION_MARGIN = 0.002
+LLR_RATIO = 0.5
 PAIR_SNR = 8
 Z_SHIFT = 10
 SEED_RATIO = math.sqrt(2)
@@ -85,6 +86,7 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
     decisions = 0
     group_shift = None
     exponents = set()
+    audible_llrs = []
     for c in range(channels):
         rng = np.random.default_rng(seed + c)
         channel = Channel(rng, above_primary, below_analog)
@@ -106,7 +108,9 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
             if extra:
                 window = np.clip(window + np.round(rng.normal(0, extra, window.shape)).astype(np.int64), -32768, 32767)
             trace = {}
-            model.demodulate(window, mask, 0, estimates, settings, trace=trace)
+            beats = model.demodulate(window, mask, 0, estimates, settings, trace=trace)
+            audible_llrs += [abs(llr) for k, data in beats if k in AUDIO_BINS
+                             for llr in study.signed_llrs(data, 2)]
             exponents.add(estimates.data_exponent)
             scale = 2 ** (model.group_shift_of(model.TERTIARY, channel.group_shift) - estimates.data_exponent)
             truth = channel.tertiary_unit * channel.response(carriers) * 256 * scale
@@ -131,25 +135,32 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
         "worst_error": float(np.max(errors)),
         "wrong": wrong / decisions,
         "ideal": ideal / decisions,
+        "llr": float(np.mean(audible_llrs)),
     }
 
 
-def print_rows(rows, args, pair_snr, estimate_bar, channels, audio=0.0):
-    print("%6s %6s %6s %4s %8s %8s %8s %8s %8s %8s  %s" % (
-        "analog", "tert.", "shift", "eD", "|H| LSB", "rms err", "no audio", "worst", "dec.err", "ideal", "verdict"))
+def print_rows(rows, args, pair_snr, estimate_bar, channels, audio=0.0, quiet_llrs=None):
+    """Prints one line per row and returns the misses and each row's mean |LLR| on the audible pairs."""
+    print("%6s %6s %6s %4s %8s %8s %8s %8s %8s %8s %6s  %s" % (
+        "analog", "tert.", "shift", "eD", "|H| LSB", "rms err", "no audio", "worst", "dec.err", "ideal", "|LLR|",
+        "verdict"))
     misses = 0
+    llrs = {}
     for above_primary, below_analog in rows:
         row = run_point(above_primary, below_analog, channels, args.symbols, args.iterations,
                         1700 + 10 * above_primary + below_analog, pair_snr, audio)
+        llrs[(above_primary, below_analog)] = row["llr"]
         passed = row["wrong"] <= DECISION_RATIO * row["ideal"] + DECISION_MARGIN
         if estimate_bar:
             passed = passed and row["rms_error"] < args.error_bar
+        if quiet_llrs is not None:
+            passed = passed and row["llr"] >= LLR_RATIO * quiet_llrs[(above_primary, below_analog)]
         misses += not passed
-        print("%6d %6d %6s %4s %8.1f %8.3f %8.3f %8.3f %8.4f %8.4f  %s" % (
+        print("%6d %6d %6s %4s %8.1f %8.3f %8.3f %8.3f %8.4f %8.4f %6.2f  %s" % (
             above_primary, -below_analog, "0x%03X" % row["group_shift"],
             "/".join(str(e) for e in row["exponents"]), row["size"], row["rms_error"], row["quiet_error"],
-            row["worst_error"], row["wrong"], row["ideal"], "pass" if passed else "MISS"))
-    return misses
+            row["worst_error"], row["wrong"], row["ideal"], row["llr"], "pass" if passed else "MISS"))
+    return misses, llrs
 
 
 def main(argv=None):
@@ -173,20 +184,21 @@ def main(argv=None):
     print("Front-end noise only (%.0f LSB rms per component); the rms estimate error must stay under %.0f%%." % (
         make_cases.NOISE_SIGMA, 100 * args.error_bar))
     rows = [(above, below) for above in ANALOG_ABOVE_PRIMARY for below in args.below_analog]
-    misses = print_rows(rows, args, None, True, args.channels)
+    misses, quiet_llrs = print_rows(rows, args, None, True, args.channels)
     print()
     print("Noise raised to a tertiary pair SNR of %d dB, %d channels per row; decisions only, the update's own" % (
         PAIR_SNR, args.noisy_channels))
     print("noise sets the estimate error here.")
     noisy = [(30, below) for below in args.below_analog]
-    misses += print_rows(noisy, args, PAIR_SNR, False, args.noisy_channels)
+    misses += print_rows(noisy, args, PAIR_SNR, False, args.noisy_channels)[0]
     print()
     print("Front-end noise and the acquisition study's analog audio (%.2f / k of the analog carrier on bins %d" % (
         study.AUDIO_DEPTH, AUDIO_BINS[0]))
-    print("to %d) in place of the generator's; the column without audio leaves out carriers up to %d." % (
+    print("to %d) in place of the generator's; the column without audio leaves out carriers up to %d. The" % (
         AUDIO_BINS[-1], AUDIO_BINS[-1]))
+    print("mean |LLR| of the pairs under audio must be at least %.1f of the same row's without it." % LLR_RATIO)
     audible = [(30, below) for below in args.below_analog]
-    misses += print_rows(audible, args, None, False, args.channels, study.AUDIO_DEPTH)
+    misses += print_rows(audible, args, None, False, args.channels, study.AUDIO_DEPTH, quiet_llrs)[0]
     rows += noisy + audible
     print()
     if misses:

@@ -435,6 +435,45 @@ def check_level_change():
                                              "+12 dB over 1 symbols", "-6 dB over 1 symbols"]))
 
 
+# A station locked during speech keeps its estimates when music with bass in bins +1 and -1 starts, and
+# the LLRs of its tertiary pairs under the audio keep at least half their size before it.
+def check_bass():
+    failures = late_failures(selected_runs("C", ["audio with bass after 3 symbols"]))
+    for run in selected_runs("C", ["audio with bass after 3 symbols"]):
+        sizes = []
+        history = study.run_station(**dict(run[4], llr_sizes=sizes))
+        arguments = run[4]
+        if sum(acquired for _, _, acquired in history[1:]):
+            failures.append("delay %.2f: acquired again under the bass" % arguments["delay"])
+        before = np.mean(sizes[1:arguments["audio_from"]])
+        after = min(sizes[arguments["audio_from"]:])
+        if after < 0.5 * before:
+            failures.append("delay %.2f: tertiary |LLR| %.2f under audio against %.2f before" % (
+                arguments["delay"], after, before))
+    return failures
+
+
+def pilots_apart(ya_re, ya_im, estimates, pilot_power):
+    error = 0
+    for k, d in ((1, 1), (-1, -1)):
+        b = model.bin_of(k)
+        er = int(ya_re[b]) - d * int(estimates.h_re[b])
+        ei = int(ya_im[b]) - d * int(estimates.h_im[b])
+        error += min((er * er + ei * ei) >> 6, (1 << 20) - 1)
+    return error > pilot_power >> 10
+
+
+def with_pilots_apart():
+    with corrupted("pilot_pair_lost", pilots_apart):
+        return check_bass()
+
+
+def with_noise_under_audio():
+    update = model.update_noise
+    with corrupted("update_noise", lambda estimates, b, err, first, held: update(estimates, b, err, first, False)):
+        return check_bass()
+
+
 # Stations near the delay bound whose first symbol acquires a primary side wrong, and some that do not.
 DELAY_FAILING_FIRST = [53, 286, 307, 723, 744, 1117, 1202]
 
@@ -555,6 +594,8 @@ CHECKS = [
     ("acquired again after an impulse in the first symbol", check_impulse_first, never_acquired_again(check_impulse_first)),
     ("acquired again when the station comes on the air", check_station_on, never_acquired_again(check_station_on)),
     ("acquired under analog audio", check_audio, without_audio_test),
+    ("locked through bass on the pilots", check_bass, with_pilots_apart),
+    ("tertiary LLRs kept under audio", check_bass, with_noise_under_audio),
     ("acquired again near the delay bound", check_delay_bound, never_acquired_again(check_delay_bound)),
     ("acquired again after a level change", check_level_change, never_acquired_again(check_level_change)),
     ("case files", check_case_files, bad_case_files),

@@ -406,9 +406,11 @@ module amdem_equalizer (
   logic [19:0]        noise_new;
   logic               keep_estimate;
 
-  // A tertiary error the size of a QPSK point at the pilots' level is analog
-  // audio, which the estimate must not follow.
-  assign keep_estimate = update_tertiary && (error_power >= 20'(pilot_power[23:5]));
+  // A tertiary error the size of a QPSK point at the pilots' level, or a
+  // pilot error of a third of the pilot, is analog audio. The estimate and
+  // its noise code must not follow it.
+  assign keep_estimate = (update_tertiary && (error_power >= 20'(pilot_power[23:5])))
+                      || (update_reference && (error_power >= 20'(pilot_power[23:9])));
 
   always_comb begin
     if (update_analog || update_reference) begin
@@ -456,7 +458,13 @@ module amdem_equalizer (
                  : (sum_imag < -22'sd2048) ? 16'shF800 : sum_imag[15:0];
     end
     noise_delta = (signed'(22'(error_power)) - signed'(22'(noise_value_q))) >>> 3;
-    noise_new = first_symbol ? error_power : 20'(signed'(22'(noise_value_q)) + noise_delta);
+    if (keep_estimate) begin
+      noise_new = noise_value_q;
+    end else if (first_symbol) begin
+      noise_new = error_power;
+    end else begin
+      noise_new = 20'(signed'(22'(noise_value_q)) + noise_delta);
+    end
   end
 
   // NOISE CODE

@@ -413,30 +413,43 @@ module amdem_pass (
   end
 
   // LOCK TEST
-  // One sum of the update pass's errors at stage 19 serves the three tests
-  // in turn: the minus primary side from -81 to -57, the pilot pair, and the
-  // plus side from +57 to +81. Each is compared in the cycle after its last
-  // carrier, long before the next one starts.
-  logic [23:0] pilot_power;
-  logic [19:0] error_power;
-  logic        judge_lane;
-  logic        judge_start;
-  logic [24:0] judged_error;
-  logic        pilot_check;
-  logic        side_check;
-  logic        judged_lost;
+  // The pilot test takes the pair's combination at stage 10, where the
+  // analog audio of bins +1 and -1 cancels, and compares it with the pair's
+  // power in the next cycle. One sum of the update pass's errors at stage
+  // 19 serves the two primary sides in turn, -81 to -57 and +57 to +81, each
+  // compared in the cycle after its last carrier.
+  logic [23:0]        pilot_power;
+  logic [19:0]        error_power;
+  logic               pilot_lane;
+  logic               pilot_check;
+  logic signed [30:0] pilot_error;       // Re(z+) - Re(z-) - P+ - P-
+  logic [30:0]        pilot_magnitude;   // |pilot_error|, less one when negative
+  logic               pilot_lost;
+  logic               judge_lane;
+  logic               judge_start;
+  logic [24:0]        judged_error;
+  logic               side_check;
 
-  assign judge_lane = lane_valid[19] && update_on && (lane_reference[19] || lane_primary[19]);
-  assign judge_start = (lane_reference[19] && lane_lead[19])
-                    || (lane_bin[19] == 8'hAF) || (lane_bin[19] == 8'd57);
+  assign pilot_lane = lane_valid[10] && lane_lead[10] && lane_reference[10] && update_on;
+
+  always_ff @(posedge clk) begin
+    if (pilot_lane) begin
+      pilot_error <= 31'(signed'(combined_real)) - 31'(combined_power);
+    end
+  end
+
+  assign pilot_magnitude = pilot_error[30] ? ~pilot_error : pilot_error;
+  assign pilot_lost = pilot_error[30] ? (pilot_magnitude >= 31'(pilot_power[23:2]))
+                                      : (pilot_magnitude > 31'(pilot_power[23:2]));
+
+  assign judge_lane = lane_valid[19] && update_on && lane_primary[19];
+  assign judge_start = (lane_bin[19] == 8'hAF) || (lane_bin[19] == 8'd57);
 
   always_ff @(posedge clk) begin
     if (judge_lane) begin
       judged_error <= (judge_start ? 25'd0 : judged_error) + 25'(error_power);
     end
   end
-
-  assign judged_lost = judged_error > 25'(pilot_check ? pilot_power[23:10] : pilot_power[23:3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -445,16 +458,16 @@ module amdem_pass (
       pass_pilots_lost <= 1'b0;
       pass_data_lost <= 1'b0;
     end else begin
-      pilot_check <= judge_lane && lane_reference[19] && !lane_lead[19];
+      pilot_check <= pilot_lane;
       side_check <= judge_lane && (lane_bin[19] == 8'hC7 || lane_bin[19] == 8'd81);
       if (pass_start) begin
         pass_pilots_lost <= 1'b0;
         pass_data_lost <= 1'b0;
       end
       if (pilot_check) begin
-        pass_pilots_lost <= judged_lost;
+        pass_pilots_lost <= pilot_lost;
       end
-      if (side_check && judged_lost) begin
+      if (side_check && judged_error > 25'(pilot_power[23:3])) begin
         pass_data_lost <= 1'b1;
       end
     end
