@@ -646,15 +646,17 @@ class ChannelState:
         self.start = 0
         self.count = 0
         self.blanked = 0
+        self.restarted = False
         self.ring = np.zeros((2, RING), dtype=np.int64)
         self.mask = np.zeros(RING, dtype=bool)
 
 
 class Job:
-    def __init__(self, channel, start, blanked, window, window_mask, sample_index):
+    def __init__(self, channel, start, blanked, window, window_mask, sample_index, restarted=False):
         self.channel = channel
         self.start = start
         self.blanked = blanked
+        self.restarted = restarted
         self.window = window
         self.window_mask = window_mask
         self.sample_index = sample_index
@@ -717,6 +719,7 @@ class Block:
             return None
         state = self.state[channel]
         e = abs(i) + abs(q)
+        restart = False
         if not state.synchronized:
             if not start:
                 return None
@@ -736,6 +739,7 @@ class Block:
             elif state.run == LEVEL_RUN - 1:
                 state.mean = e << 5
                 state.run = 0
+                restart = True
             else:
                 state.run += 1
         assert 0 <= state.mean < (1 << 22)
@@ -750,20 +754,26 @@ class Block:
             state.start = state.wp
             state.count = 1
             state.blanked = 0
-        elif state.count < SYMBOL:
-            if blank and state.count >= PREFIX:
-                state.blanked += 1
-                self.count(BLANKED_SAMPLES)
-            state.count += 1
-            if state.count == SYMBOL:
-                pointers = (state.start + PREFIX + np.arange(N)) % RING
-                job = Job(channel, state.start, state.blanked, state.ring[:, pointers].copy(),
-                          state.mask[pointers].copy(), index)
-                self.queue.append(job)
+            state.restarted = restart
+        else:
+            state.restarted = state.restarted or restart
+            if state.count < SYMBOL:
+                if blank and state.count >= PREFIX:
+                    state.blanked += 1
+                    self.count(BLANKED_SAMPLES)
+                state.count += 1
+                if state.count == SYMBOL:
+                    pointers = (state.start + PREFIX + np.arange(N)) % RING
+                    job = Job(channel, state.start, state.blanked, state.ring[:, pointers].copy(),
+                              state.mask[pointers].copy(), index, state.restarted)
+                    self.queue.append(job)
         state.wp = (state.wp + 1) % RING
         return job
 
     def run_job(self, job, include_bin0=True, trace=None):
+        # a restart of the running mean during the symbol is a level change, which the symbol acquires
+        if job.restarted:
+            self.estimates[job.channel].valid = False
         beats = demodulate(job.window, job.window_mask, job.blanked, self.estimates[job.channel],
                            self.settings(), include_bin0, trace)
         self.count(SYMBOLS)

@@ -941,10 +941,26 @@ def case_acq_level(rng):
                     rising, falling, gap), scoring=scoring)
 
 
+def case_acq_step(rng):
+    # The station steps up by 15 dB at window sample 100 of symbol 3, more than BLANK_MULT 32 allows, so
+    # the blanker restarts its mean inside that symbol and the symbol acquires.
+    channel = 7
+    station = Station(rng, 3000.0, 0.05, rng.uniform(0, 1))
+    levels = [1.0] * 3 + [5.6] * 4
+    symbols = station_symbols(rng, station, len(levels), levels)
+    before = station_symbols(rng, station, 1)[0]
+    symbols[3].samples[:model.PREFIX + 100] = before.samples[:model.PREFIX + 100]
+    registers = registers_for(2, 32, 10, 12, 0x454)
+    stream, gap = paced("acq_step", registers, {channel: symbols})
+    return Case("acq_step", registers, stream, {channel: symbols},
+                "channel %d, a step of 15 dB at window sample 100 of symbol 3, %d idle cycles" % (channel, gap),
+                scoring=[(channel, 0, 2, 0, LIVE), (channel, 4, 6, 0, LIVE)])
+
+
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
-          case_acq_audio, case_acq_delay, case_acq_level]
+          case_acq_audio, case_acq_delay, case_acq_level, case_acq_step]
 
 
 # TRANSFORM VECTORS

@@ -384,6 +384,44 @@ def with_endless_run():
         return check_blanker_level_change()
 
 
+# LEVEL STEP
+# A station locked at one level steps up by 15 dB at window sample 100 of its fourth symbol, more than the
+# threshold of BLANK_MULT 32, so the blanker restarts its mean inside that symbol.
+STEP_SYMBOL = 3
+
+
+def level_step_wrong(ignore_restart=False, seed=14):
+    rng = np.random.default_rng(seed)
+    link = make_cases.ChannelModel(rng, 0.05 * 3000 / 2 ** model.group_shift_of(model.PRIMARY, 0x454), 0x454)
+    analog = 3000 / link.analog()
+    symbols = []
+    for s in range(STEP_SYMBOL + 4):
+        symbol = make_cases.synth_symbol(rng, link, level=1.0 if s < STEP_SYMBOL else 5.6, analog=analog, noise=1.0)
+        if s == STEP_SYMBOL:
+            before = make_cases.synth_symbol(rng, link, analog=analog, noise=1.0)
+            symbol.samples[:model.PREFIX + 100] = before.samples[:model.PREFIX + 100]
+        symbols.append(symbol)
+    block = model.Block()
+    for address, data in make_cases.registers_for(2, 32, 10, 12, 0x454):
+        block.write_register(address, data)
+    for symbol in symbols:
+        for start, i, q in make_cases.symbol_entries(symbol):
+            block.sample(i, q, 0, start)
+    wrong = []
+    for job, symbol in zip(list(block.queue), symbols):
+        job.restarted = job.restarted and not ignore_restart
+        beats = [(k, data) for _, k, data in block.run_job(job)]
+        wrong.append(len(sign_failures(symbol, beats, "")))
+    return wrong, [job.restarted for job in block.queue]
+
+
+def check_level_step(ignore_restart=False):
+    wrong, _ = level_step_wrong(ignore_restart)
+    if any(wrong[:STEP_SYMBOL]) or any(wrong[STEP_SYMBOL + 1:]):
+        return ["wrong or zero LLR bits per symbol %s, the step in symbol %d" % (wrong, STEP_SYMBOL)]
+    return []
+
+
 def check_reset(skip_reset=False):
     channel, symbol, window, mask = clean_symbol(2, flat=True)
     stream = [(1, int(n == 0), 5, i, q) for n, (i, q) in enumerate(symbol.samples)]
@@ -589,6 +627,7 @@ CHECKS = [
     ("blanker and counters", check_counters, lambda: check_counters(bad_tag=True)),
     ("blanker follows a level change", check_blanker_level_change, with_endless_run),
     ("reset keeps no state", check_reset, lambda: check_reset(skip_reset=True)),
+    ("a level step acquires at once", check_level_step, lambda: check_level_step(ignore_restart=True)),
     ("rate rule", check_rate_rule, lambda: check_rate_rule([(0, 0, 0, 0, 0)] * 25)),
     ("noise codes", check_noise_codes, with_flat_encoder),
     ("acquired again after an impulse in the first symbol", check_impulse_first, never_acquired_again(check_impulse_first)),

@@ -23,6 +23,7 @@ module amdem_blanker (
     output logic [4:0]  symbol_chan,
     output logic [8:0]  symbol_start,
     output logic [8:0]  symbol_blanked,
+    output logic        symbol_restarted,   // the running mean restarted during the symbol
     output logic        short_symbol,
     output logic        blanked_sample
 );
@@ -32,9 +33,10 @@ module amdem_blanker (
   localparam logic [3:0] RUN_LAST = 4'd15;  // the 16th blanked sample in a row restarts the mean
 
   // Threshold word: mean 21:0, write pointer 30:22, symbol start 39:31,
-  // sample count 48:40, blanked count 57:49, blanked run 61:58.
+  // sample count 48:40, blanked count 57:49, blanked run 61:58, restart 62.
   typedef struct packed {
-    logic [1:0]  spare;
+    logic        spare;
+    logic        restarted;
     logic [3:0]  run;
     logic [8:0]  blanked;
     logic [8:0]  count;
@@ -242,7 +244,7 @@ module amdem_blanker (
 
   always_comb begin
     update_state = state5;
-    update_state.spare = 2'd0;
+    update_state.spare = 1'b0;
     update_state.pointer = state5.pointer + 9'd1;
     if (!blank5) begin
       update_state.mean = mean_sum[21:0];
@@ -257,7 +259,11 @@ module amdem_blanker (
       update_state.start = state5.pointer;
       update_state.count = 9'd1;
       update_state.blanked = 9'd0;
-    end else if (in_symbol) begin
+      update_state.restarted = restart;
+    end else begin
+      update_state.restarted = state5.restarted | restart;
+    end
+    if (!start5 && in_symbol) begin
       update_state.count = state5.count + 9'd1;
       if (blank5 && in_window) begin
         update_state.blanked = state5.blanked + 9'd1;
@@ -320,6 +326,7 @@ module amdem_blanker (
     mask_write_bit <= blank5;
     symbol_start <= update_state.start;
     symbol_blanked <= update_state.blanked;
+    symbol_restarted <= update_state.restarted;
   end
 
   assign ring_write_en = output_valid;

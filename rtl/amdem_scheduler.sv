@@ -9,6 +9,7 @@ module amdem_scheduler #(
     input  logic [4:0] symbol_chan,
     input  logic [8:0] symbol_start,
     input  logic [8:0] symbol_blanked,
+    input  logic       symbol_restarted,
     input  logic [2:0] iterations,
     input  logic [9:0] deadline,         // units of 512 cycles
     output logic       job_valid,
@@ -88,6 +89,7 @@ module amdem_scheduler #(
   logic [8:0]       entry_start   [DEPTH];
   logic [8:0]       entry_blanked [DEPTH];
   logic             entry_zero    [DEPTH];
+  logic             entry_restarted [DEPTH];
   logic [9:0]       entry_age     [DEPTH];
   logic [4:0]       write_pointer;
   logic [4:0]       read_pointer;
@@ -142,6 +144,7 @@ module amdem_scheduler #(
     logic [8:0] held_start;
     logic [8:0] held_blanked;
     logic       held_zero;
+    logic       held_restarted;
 
     amdem_clock_gate u_entry_gate (
         .clk(clk),
@@ -155,12 +158,14 @@ module amdem_scheduler #(
       held_start <= symbol_start;
       held_blanked <= symbol_blanked;
       held_zero <= zero_queued;
+      held_restarted <= symbol_restarted;
     end
 
     assign entry_chan[entry] = held_chan;
     assign entry_start[entry] = held_start;
     assign entry_blanked[entry] = held_blanked;
     assign entry_zero[entry] = held_zero;
+    assign entry_restarted[entry] = held_restarted;
   end
 
   // Ages saturate, so a symbol held back for any length of time is still
@@ -266,7 +271,8 @@ module amdem_scheduler #(
   assign cut = ~drop & (chosen != iterations);
 
   // ESTIMATE VALID FLAGS
-  // A channel whose flag is clear acquires its estimates on its next job.
+  // A channel whose flag is clear acquires its estimates on its next job,
+  // and so does a job in which the blanker restarted its running mean.
   // The lock test at the end of each judged job sets or clears the flag,
   // and a channel whose data carriers stay lost after two more acquisitions
   // in a row keeps its estimates.
@@ -373,7 +379,7 @@ module amdem_scheduler #(
     job_blanked <= entry_blanked[read_pointer];
     job_iterations <= drop ? 3'd0 : chosen;
     job_zero <= drop;
-    job_first <= ~drop & ~head_estimate_valid;
+    job_first <= ~drop & (~head_estimate_valid | entry_restarted[read_pointer]);
     job_cut <= cut;
   end
 

@@ -113,6 +113,7 @@ module drayton_amdem #(
   logic [4:0]  symbol_chan;
   logic [8:0]  symbol_start;
   logic [8:0]  symbol_blanked;
+  logic        symbol_restarted;
 
   amdem_blanker u_blanker (
       .clk(clk),
@@ -138,6 +139,7 @@ module drayton_amdem #(
       .symbol_chan(symbol_chan),
       .symbol_start(symbol_start),
       .symbol_blanked(symbol_blanked),
+      .symbol_restarted(symbol_restarted),
       .short_symbol(short_symbol),
       .blanked_sample(blanked_sample)
   );
@@ -207,6 +209,7 @@ module drayton_amdem #(
       .symbol_chan(symbol_chan),
       .symbol_start(symbol_start),
       .symbol_blanked(symbol_blanked),
+      .symbol_restarted(symbol_restarted),
       .iterations(iterations),
       .deadline(deadline),
       .job_valid(job_valid),

@@ -39,7 +39,7 @@ def interleave(streams):
 
 
 def expect(blank_mult, order):
-    """Blank bit of every sample and (channel, blanked) of every completed symbol, from the model."""
+    """Blank bit of every sample and (restarted, channel, blanked) of every completed symbol, from the model."""
     block = model.Block()
     block.write_register(model.BLANK_MULT, blank_mult)
     samples = []
@@ -49,7 +49,7 @@ def expect(blank_mult, order):
         block.sample(i, q, channel, start)
         blank = bool(state.mask[pointer])
         samples.append((int(blank) << 38) | (int(start) << 37) | (channel << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF))
-    symbols = [(job.channel << 9) | job.blanked for job in block.queue]
+    symbols = [(int(job.restarted) << 14) | (job.channel << 9) | job.blanked for job in block.queue]
     return samples, symbols, block.queue
 
 

@@ -44,6 +44,7 @@ module tb_blanker;
   logic [4:0]  symbol_chan;
   logic [8:0]  symbol_start;
   logic [8:0]  symbol_blanked;
+  logic        symbol_restarted;
   logic        short_symbol;
   logic        blanked_sample;
 
@@ -93,6 +94,7 @@ module tb_blanker;
       .symbol_chan(symbol_chan),
       .symbol_start(symbol_start),
       .symbol_blanked(symbol_blanked),
+      .symbol_restarted(symbol_restarted),
       .short_symbol(short_symbol),
       .blanked_sample(blanked_sample)
   );
@@ -176,9 +178,10 @@ module tb_blanker;
           report("symbol with none expected");
         end else begin
           symbol = symbol_words[symbol_next];
-          if (symbol_chan != symbol[13:9] || symbol_blanked != symbol[8:0]) begin
-            report($sformatf("symbol %0d channel %0d blanked %0d, expected channel %0d blanked %0d",
-                             symbol_next, symbol_chan, symbol_blanked, symbol[13:9], symbol[8:0]));
+          if (symbol_chan != symbol[13:9] || symbol_blanked != symbol[8:0] || symbol_restarted != symbol[14]) begin
+            report($sformatf("symbol %0d channel %0d blanked %0d restarted %0d, expected channel %0d blanked %0d restarted %0d",
+                             symbol_next, symbol_chan, symbol_blanked, symbol_restarted, symbol[13:9], symbol[8:0],
+                             symbol[14]));
           end
           symbol_next++;
         end
