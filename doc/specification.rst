@@ -187,9 +187,9 @@ cycles from issue to push and 19 to the output register, at most 10 entries
 were reserved, and no slot was held back.
 
 Deadline. A symbol's ring words and mask bits are overwritten 242 samples
-after the symbol ends, 242 x 85e6 / 46,510 = 442,275 cycles. If all 24
+after the symbol ends, 242 x 85e6 / 46,510 = 442,270 cycles. If all 24
 channels end a symbol together, the last starts after at most
-23 x 16,458 = 378,534 cycles (740 units of 512), even if every one is a first
+23 x 16,462 = 378,626 cycles (740 units of 512), even if every one is a first
 symbol, and would need 33 units, 773 in all, against the ``DEADLINE`` reset
 value of 863 units (441,856 cycles). The scheduler therefore cuts iterations
 only when the link stalls or the engine falls behind.

@@ -232,7 +232,7 @@ module tb_pass;
     end
     if (!$value$plusargs("ready_mode=%d", ready_mode)) ready_mode = 0;
     if (!$value$plusargs("cycle_limit=%d", cycle_limit)) cycle_limit = 280;
-    if (!$value$plusargs("acquisition_limit=%d", acquisition_limit)) acquisition_limit = 316;
+    if (!$value$plusargs("acquisition_limit=%d", acquisition_limit)) acquisition_limit = 313;
     if (!$value$plusargs("beats_per_symbol=%d", beats_per_symbol)) beats_per_symbol = 100;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("reset_pass=%d", reset_pass)) reset_pass = -1;
