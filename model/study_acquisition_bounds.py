@@ -136,6 +136,84 @@ def report_delays(near, far, jobs):
     return True
 
 
+# LOCK TESTS AGAINST NOISE AND BASS
+# A correct station of carrier 6000 and pilots of 300, acquired on two clean symbols and then received at
+# a primary Es/N0 (the pilots 24 dB over a primary unit), and the first symbol of a station under the
+# acquisition study's audio with a tone over the pilots.
+NOISE_LEVELS = [17, 19, 20, 21, 22, 23, 25]
+BASS_LEVELS = [0.0, 0.05, 0.1, 0.2, 0.3, 1.0]
+
+
+def noise_run(job):
+    decibels, seed = job
+    rng = np.random.default_rng(seed)
+    station = study.Station(rng, 0.5, analog=6000.0)
+    station.pilot = 300.0
+    sigma = math.sqrt(42 * 128 * station.unit(model.PRIMARY) ** 2 / 10 ** (decibels / 10))
+    estimates = model.Estimates()
+    settings = model.Settings(2, study.Z_SHIFT, 12, study.GROUP_SHIFT)
+    counts = [0, 0, 0, 0]  # symbols, pilots lost, data lost, acquired
+    for n in range(40):
+        window, _ = study.station_window(rng, station, noise=study.STATION_NOISE if n < 2 else sigma)
+        acquired = not estimates.valid
+        trace = {}
+        model.demodulate(window, np.zeros(model.N, dtype=bool), 0, estimates, settings, trace=trace)
+        if n >= 4:
+            counts = [counts[0] + 1, counts[1] + trace["lost"][0], counts[2] + trace["lost"][1],
+                      counts[3] + acquired]
+    return decibels, counts
+
+
+def bass_run(job):
+    bass, seed = job
+    rng = np.random.default_rng(seed)
+    station = study.Station(rng, (seed % 7) / 4)
+    window, bits = study.station_window(rng, station, audio=study.AUDIO_DEPTH)
+    tones = np.zeros(model.N, dtype=complex)
+    tones[model.bin_of(1)] = bass * station.pilot * np.exp(1j * rng.uniform(0, 2 * math.pi))
+    tones[model.bin_of(-1)] = np.conj(tones[model.bin_of(1)])
+    carriers = np.array([b if b < 128 else b - model.N for b in range(model.N)])
+    tone = np.fft.ifft(tones * station.response(carriers) * model.N)
+    window = window + np.array([np.round(tone.real), np.round(tone.imag)]).astype(np.int64)
+    settings = model.Settings(6, study.Z_SHIFT, 12, study.GROUP_SHIFT)
+    beats = model.demodulate(window, np.zeros(model.N, dtype=bool), 0, model.Estimates(), settings)
+    return bass, study.wrong_bits(beats, bits)[0] == 0
+
+
+def noise_channel_run(seed):
+    """Symbols that acquire, of 40, on a channel that carries noise of rms 50 alone."""
+    rng = np.random.default_rng(seed)
+    station = study.Station(rng, 0.5)
+    estimates = model.Estimates()
+    settings = model.Settings(2, study.Z_SHIFT, 12, study.GROUP_SHIFT)
+    acquired = 0
+    for _ in range(40):
+        window, _ = study.station_window(rng, station, on=False, noise=50.0)
+        acquired += not estimates.valid
+        model.demodulate(window, np.zeros(model.N, dtype=bool), 0, estimates, settings)
+    return acquired
+
+
+def report_lock_tests(jobs):
+    with multiprocessing.Pool(jobs) as pool:
+        noise = pool.map(noise_run, [(db, 7000 + c) for db in NOISE_LEVELS for c in range(3)])
+        bass = pool.map(bass_run, [(level, 5000 + c) for level in BASS_LEVELS for c in range(40)])
+        noise_only = pool.map(noise_channel_run, range(3))
+    print("Lock tests of a correct station against noise, 3 channels of 36 symbols per level, 2 iterations")
+    print("%8s %12s %10s %9s" % ("Es/N0", "pilots lost", "data lost", "acquired"))
+    for decibels in NOISE_LEVELS:
+        totals = np.sum([counts for level, counts in noise if level == decibels], axis=0)
+        print("%5d dB %12.2f %10.2f %9.2f" % (decibels, totals[1] / totals[0], totals[2] / totals[0],
+                                             totals[3] / totals[0]))
+    print("A channel of noise alone acquires on %s of 40 symbols" % ", ".join(str(n) for n in noise_only))
+    print()
+    print("First symbol under audio on bins 2 to 20 and a tone over the pilots, 40 stations per level")
+    print("%14s %14s" % ("tone / pilot", "first right"))
+    for level in BASS_LEVELS:
+        right = [ok for value, ok in bass if value == level]
+        print("%14.2f %8d of %d" % (level, sum(right), len(right)))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="acquisition at and beyond the channel bounds")
     parser.add_argument("--symbols", type=int, default=100)
@@ -148,6 +226,8 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     delays_right = report_delays(args.near, args.far, args.jobs)
+    print()
+    report_lock_tests(args.jobs)
     print()
 
     histories = {name: [run_channel(shape, args.symbols, args.iterations, args.llr_shift, 1400 + c)
