@@ -943,24 +943,38 @@ def case_acq_level(rng):
 
 def case_acq_step(rng):
     # The station steps up by 15 dB at window sample 100 of symbol 3, more than BLANK_MULT 32 allows, so
-    # the blanker restarts its mean inside that symbol and the symbol acquires.
+    # the blanker restarts its mean inside that symbol and the symbol acquires. It falls by 6 dB at the
+    # start of symbol 7, which blanks nothing, so symbol 7 reads its estimates and loses its pilots.
     channel = 7
     station = Station(rng, 3000.0, 0.05, rng.uniform(0, 1))
-    levels = [1.0] * 3 + [5.6] * 4
+    levels = [1.0] * 3 + [5.6] * 4 + [2.8] * 3
     symbols = station_symbols(rng, station, len(levels), levels)
     before = station_symbols(rng, station, 1)[0]
     symbols[3].samples[:model.PREFIX + 100] = before.samples[:model.PREFIX + 100]
     registers = registers_for(2, 32, 10, 12, 0x454)
     stream, gap = paced("acq_step", registers, {channel: symbols})
     return Case("acq_step", registers, stream, {channel: symbols},
-                "channel %d, a step of 15 dB at window sample 100 of symbol 3, %d idle cycles" % (channel, gap),
-                scoring=[(channel, 0, 2, 0, LIVE), (channel, 4, 6, 0, LIVE)])
+                "channel %d, a step of 15 dB up at window sample 100 of symbol 3 and of 6 dB down at symbol 7, "
+                "%d idle cycles" % (channel, gap),
+                scoring=[(channel, 0, 2, 0, LIVE), (channel, 4, 6, 0, LIVE), (channel, 8, 9, 0, LIVE)])
+
+
+def case_acq_noise(rng):
+    # A channel of noise alone fails its data test on every symbol, so it acquires three times in a row and
+    # then keeps its estimates at the retry limit until its pilots are lost.
+    channel = 22
+    symbols = [noise_symbol(rng, 50.0) for _ in range(8)]
+    registers = registers_for(2, 32, 10, 12, 0x454)
+    stream, gap = paced("acq_noise", registers, {channel: symbols})
+    return Case("acq_noise", registers, stream, {channel: symbols},
+                "channel %d, noise of rms 50 alone for eight symbols, %d idle cycles" % (channel, gap),
+                scoring=[(channel, 0, 7, UNBOUNDED, 0)])
 
 
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
-          case_acq_audio, case_acq_delay, case_acq_level, case_acq_step]
+          case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise]
 
 
 # TRANSFORM VECTORS
