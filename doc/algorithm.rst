@@ -58,7 +58,7 @@ Blanker
 -------
 
 For each accepted sample ``(i, q)`` of channel ``c``, with the channel's state
-word ``(mean, run, wp, start, count, blanked)``:
+word ``(mean, run, restarted, wp, start, count, blanked)``:
 
 * envelope ``e = |i| + |q|`` (17 bits, so ``|-32768| = 32768``)
 * threshold ``thr = (mult * (mean >> 5)) >> 3`` with ``mult`` the register
@@ -70,7 +70,7 @@ word ``(mean, run, wp, start, count, blanked)``:
   ``run = 0``.
 * When it is blanked and ``run = 15``, so that it is the 16th blanked sample
   in a row, ``mean = e << 5`` and ``run = 0``. The sample itself stays
-  blanked.
+  blanked, and it restarts the mean.
 * When it is blanked and ``run < 15``, ``mean`` is kept and
   ``run = run + 1``.
 
@@ -82,9 +82,10 @@ A run of 16 blanked samples is taken as a change of the channel's level, not
 as an impulse, and the mean starts again from the 16th sample as it does at a
 fresh start. This lets the blanker follow a station that comes on the air, or
 whose level steps above the threshold, and recover from a first sample far
-below the station (a first sample of ``(0, 0)`` gives ``thr = 0``). With
-``mult = 0`` no sample is blanked, so ``run`` stays 0 and every sample updates
-the mean.
+below the station (a first sample of ``(0, 0)`` gives ``thr = 0``). The
+symbol in which the mean restarts acquires the channel's estimates (see
+Acquisition), since they no longer fit its level. With ``mult = 0`` no sample
+is blanked, so ``run`` stays 0 and every sample updates the mean.
 
 * The shift of 5 gives the mean a time constant of 32 samples, short against
   a symbol and long against an impulse.
@@ -95,18 +96,29 @@ the mean.
   step blanks at most 16 of a symbol's 256 window samples before the mean
   restarts.
 * ``run`` never exceeds 15, so it takes 4 bits of the 64-bit threshold word,
-  which leaves 2 bits unused.
+  and ``restarted`` takes one more.
+
+Impulse bursts of up to 15 samples are blanked and rebuilt. The 16th sample
+of a longer burst restarts the mean at the impulse's level, about 60,000 for
+an impulse of 24,000 to 32,767 on each component. The rest of the burst is
+kept, and so is every impulse in the next 55 to 74 samples, while the mean
+falls back by 31/32 a sample. The burst's symbol therefore acquires, is
+decided wrong with confident LLRs and fails its lock test, so the next symbol
+acquires again, and a clean one is right.
 
 Then:
 
 * the sample is written to the ring at ``wp`` and its blank bit to the mask
   at ``wp``, and ``wp = (wp + 1) mod 512``
 * with ``smp_start``: ``start = wp`` (before the increment), ``count = 1``,
-  ``blanked = blank``-if-in-window (never, since ``n = 0``)
-* without: if ``count < 270``, ``blanked = blanked + 1`` when ``blank`` and
-  ``count >= 14``, then ``count = count + 1``
+  ``blanked = blank``-if-in-window (never, since ``n = 0``), and
+  ``restarted`` is set when this sample restarts the mean and cleared
+  otherwise
+* without: ``restarted`` is set when the sample restarts the mean and kept
+  otherwise, and if ``count < 270``, ``blanked = blanked + 1`` when ``blank``
+  and ``count >= 14``, then ``count = count + 1``
 * the sample that brings ``count`` to 270 completes the symbol, which is
-  queued with ``(c, start, blanked)``
+  queued with ``(c, start, blanked, restarted)``
 * a sample with ``smp_start`` while ``count`` is between 1 and 269 abandons
   the partial symbol, which is counted in ``SHORT_SYMBOLS``
 
@@ -278,32 +290,51 @@ In the last pass of a symbol, with the final decisions and each carrier's
   for primary, 6 for secondary, 4 for tertiary and 3 for the reference pair
 * on bin 0, ``H0 = sat(H0 + rnd((E * conj(D)) << 4, 3), 20)``, which is
   ``H0 + 2E`` before saturation
-* a tertiary carrier with ``err >= P1 >> 5`` keeps its ``H`` (its ``N`` is
-  still updated), where ``P1 = Hr*Hr + Hi*Hi`` of the +1 pilot's estimate as
-  read for the pass. Such an error is at least the size of a QPSK point at
-  the pilots' level, which is analog audio rather than noise, and it would
-  walk the estimate off the channel.
+* a tertiary carrier with ``err >= P1 >> 5``, and a pilot with
+  ``err >= P1 >> 9``, keeps its ``H`` and its ``N``, where
+  ``P1 = Hr*Hr + Hi*Hi`` of the +1 pilot's estimate as read for the pass.
+  Such an error is at least the size of a QPSK point at the pilots' level,
+  or about a third of the pilot, which is analog audio rather than noise. The
+  estimate would walk off the channel, and the noise estimate would rise
+  until every LLR of the pair rounds to 0, although the pair's combination
+  cancels the audio.
 
 The update applies from the channel's next symbol. In the last pass of a
 symbol that acquired the estimates ``N`` is set to ``enc(err)`` instead of
-being filtered.
+being filtered, except where the limit keeps it at ``enc(64)``. A pair under
+audio from its acquisition on therefore weights its LLRs with ``enc(64)``,
+and one whose audio starts later keeps the noise estimate it had before.
 
 The same pass tests whether the estimates still hold the channel. With the
+pass's ``z`` and ``P`` of the pilots, as the equalizer forms them, and the
 errors ``err`` of the pass:
 
-* the pilots are lost when ``err(+1) + err(-1) > P1 >> 10``, an error of
-  about a sixth of a pilot on each
+* the pilots are lost when ``|zr(+1) - zr(-1) - P(+1) - P(-1)| > P1 >> 2``.
+  This is the real part of the pair's combination ``z(+1) - conj(z(-1))``
+  less its power. Audio over the pilots is conjugate symmetric, so it cancels
+  there as it does in the demapper's pair combination while the two pilot
+  estimates have equal power. A scale error ``s`` of the estimates gives
+  ``2 s P1``, so a level change of more than 1.0 dB up or 1.2 dB down fails
+  the test.
 * the data carriers are lost when, on either side, the sum of ``err`` over
   the 25 primary carriers passes ``P1 >> 3``, which is an error of about
-  half a unit on an average carrier. The 64-QAM carriers are the first to
+  0.57 of a unit on an average carrier. The 64-QAM carriers are the first to
   go wrong, and the whole chain of the acquisition ends in them.
 
-The pilots' decisions are known, so their test measures the estimates' scale
-and phase whatever the data carry, and a level change of 1.5 dB or more fails
-it. A scale error of 3 dB on 64-QAM gives wrong decisions with only a moderate
-error against them, so the level changes that the pilots pass are left to
-the primary test, which fails for scale errors of about 1 dB. Acquisition
-uses both results.
+The pilots' test measures the estimates' scale whatever the data and the
+audio carry. It passes a turn of the channel of up to 29 degrees, because
+audio in quadrature over the pilots cannot be told from a turn there, and a
+turn is left to the primary test, which fails for a turn of 5 degrees or a
+scale error of 0.7 dB on an average carrier. Acquisition uses both results.
+
+A correct channel fails the primary test when the noise power of its primary
+carriers nears ``0.32 P1``, an Es/N0 of 21.2 dB on 64-QAM, and the estimates'
+own error adds to it. In the acquisition bounds study it fails on every
+symbol at 22 dB, on 44% of the symbols at 23 dB and on none at 25 dB. The
+pilots' test fails one correct symbol in a thousand at a pilot SNR of
+22.4 dB, the power ``P1`` over the noise power of a bin, which is a primary
+Es/N0 of 14.5 dB when the pilots stand 24 dB over a primary unit. In the
+study it fails on no symbol down to 17 dB.
 
 Acquisition
 -----------
@@ -392,9 +423,11 @@ so a few of them move the received points by more than the spacing of the
 off the channel.
 
 Acquiring again. Each channel has an acquire flag and a retry count ``r``
-(0 to 2), both set by ``rst_n`` to acquire and 0. After the last pass of a
-symbol that acquired or had no blanked window sample, and was not dropped,
-its lock test decides:
+(0 to 2), both set by ``rst_n`` to acquire and 0. A symbol acquires when its
+channel's flag is set or when the blanker restarted the running mean during
+the symbol (see Blanker), whatever the flag. After the last pass of a symbol
+that acquired or had no blanked window sample, and was not dropped, its lock
+test decides:
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +460,35 @@ history and gains nothing there. It keeps its estimates and their update
 until one of its symbols passes the test or its pilots are lost. A station
 that comes on the air, changes its level or is acquired on an impulse or
 wrongly is therefore demodulated right within a few symbols of clean
-signal.
+signal. A step of the level that restarts the blanker's mean costs only the
+symbol in which it falls.
+
+The acquisition has these limits, which the block does not detect:
+
+* The pilots are seeded each from its own bin, so audio over bins +1 and -1
+  in the acquiring symbol goes into the seeds. Under the acquisition study's
+  audio, the first symbol of a station is right in 26 of 40 runs without a
+  tone over the pilots, 6 of 40 with a tone of a tenth of the pilot and
+  none from three tenths (acquisition bounds study). A station acquired
+  during its programme therefore acquires again on each symbol until one
+  whose bass stays under about a tenth of the pilot. A station that is
+  locked keeps its estimates through the bass, since its lock test and its
+  pilots' update leave the audio out.
+* A symbol with a blanked window sample that acquires leaves its data seeds
+  at the pilots and fails its data test, so a channel acquires only from a
+  symbol whose window has no blanked sample. At ``f`` impulses a second a
+  window is clean with probability ``exp(-5.50 ms * f)``, so the acquisition
+  waits 1.7 symbols on average at 100 impulses a second, 16 at 500 and 246
+  (1.4 s) at 1,000. A locked channel is not judged on a symbol with blanked
+  samples that reads its estimates, so it keeps them at any rate.
+* An acquiring symbol weights its LLRs with every ``N`` at ``enc(64)``,
+  whatever the noise. Near the primary test's figure the true error power of
+  a primary carrier is 40 to 160 times 64 for pilot components of 512 to
+  1,024, so the LLRs of such a symbol stand up to 22 dB too high. A channel
+  of noise alone acquires on three symbols of four (acquisition bounds
+  study), and those symbols send LLRs of noise weighted the same way. Keeping
+  ``N`` over an acquisition would need the old ``eD`` and a read of every
+  estimate word, which the acquisition does not make.
 
 Channel bounds. The chain extrapolates in a straight line, so a phase that
 turns by the same step from carrier to carrier is followed with a lag that

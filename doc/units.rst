@@ -82,7 +82,9 @@ bits 8:5) and 32-bit ``mask_read_data``. A read is refused in a cycle in which
 the blanker writes the same macro.
 
 Blanker to scheduler: ``symbol_push``, ``symbol_chan[4:0]``,
-``symbol_start[8:0]``, ``symbol_blanked[8:0]``.
+``symbol_start[8:0]``, ``symbol_blanked[8:0]``, ``symbol_restarted`` (the
+running mean restarted during the symbol). The queue entry keeps
+``symbol_restarted``, and its job is offered with ``job_first``.
 
 Scheduler to engine: ``job_valid``, ``job_ready``, ``job_chan[4:0]``,
 ``job_start[8:0]``, ``job_blanked[8:0]``, ``job_iterations[2:0]``,
@@ -217,12 +219,15 @@ Implementation notes
   holds the prestep for 313 cycles and writes the empty bins' zeros in the
   meantime. The pass then takes 550 cycles, whether it rebuilds or is the
   last.
-* The lock test sums ``err`` at stage 19 of the update pass, in one register
-  for its three sums in turn: the minus primary side from -81 to -57, the
-  pilot pair, and the plus side from +57 to +81. Each sum is compared with
-  the +1 pilot's power, which the equalizer registers at stage 8 of the
-  pilot's slot, in the cycle after its last carrier. The same power sets the
-  tertiary carriers' limit at stage 19.
+* The lock test takes the pilot pair's combination from the equalizer at
+  stage 10 of the pilots' slot, subtracts the pair's power there and
+  compares the magnitude with the +1 pilot's power in the next cycle. It
+  sums ``err`` of the primary carriers at stage 19 of the update pass, in
+  one register for the minus side from -81 to -57 and then the plus side
+  from +57 to +81, and compares each sum in the cycle after its last
+  carrier. The +1 pilot's power is registered by the equalizer at stage 8
+  of the pilots' slot, and it also sets the limits of the tertiary carriers
+  and of the pilots at stage 19.
 
 Pass stages
 -----------

@@ -310,8 +310,9 @@ of ``registers.hex``.
 Station cases
 ~~~~~~~~~~~~~
 
-Seven cases are judged by what the block makes of a station, beyond their
-beats. They use a station in place of the synthetic signal above: an analog
+Nine cases are judged by what the block makes of a station or of noise,
+beyond their beats. They use a station in place of the synthetic signal
+above, or noise alone in ``acq_noise``: an analog
 carrier of a stated level, the pilot at a stated share of it, the groups at
 the levels of ``GROUP_SHIFT`` 0x454, a delay between the channel and the window
 (a phase slope of 1.41 degrees per carrier and sample of delay), no gain
@@ -389,9 +390,18 @@ be non-zero, so that a symbol of zeros cannot pass.
      - channel 4 from a carrier of 3,000, rising 12 dB in equal steps over symbols 2..25, and channel 19 from 9,000, falling 6 dB over symbols 2..11, each followed by 20 symbols at the new level
      - 2, 32
      - no wrong bit in symbols 0 and 1, nor from symbol 29 (channel 4) and 15 (channel 19)
+   * - ``acq_step``
+     - channel 7, a station of carrier 3,000 that steps up by 15 dB at window sample 100 of symbol 3, more than ``BLANK_MULT`` allows, so that the blanker restarts its mean inside that symbol, three symbols at the new level, then a fall of 6 dB at the start of symbol 7, which loses the pilots, and two more symbols
+     - 2, 32
+     - no wrong bit in symbols 0 to 2, 4 to 6 and 8 to 9
+   * - ``acq_noise``
+     - channel 22, noise of rms 50 alone for eight symbols, so that the channel acquires three times, keeps its estimates at the retry limit and acquires again when its pilots are lost, twice, while every other channel's retry count stays 0, so that a count read from another channel changes the outcome
+     - 2, 32
+     - none beyond the beats
 
 The bounds start at the fourth clean symbol after the event: after the
-impulse, after the station comes on and after the level change ends. In the
+impulse, after the station comes on and after the level change ends, except
+in ``acq_step``, whose symbol after each step must be right. In the
 blanker cases they start at the first symbol that lies wholly after the
 station's first sample, which in ``blank_onset`` is the symbol after the one
 that the station starts. ``acq_onset`` has blanking off, so that its station
@@ -502,10 +512,16 @@ failed.
      - a run of blanked samples that never restarts the mean
    * - a case run twice with ``rst_n`` between gives the same beats twice
      - the second run without ``rst_n``
+   * - a station locked at carrier 3,000 that steps up by 15 dB at window sample 100 of its fourth symbol has no wrong or zero LLR bit but in that symbol
+     - a restart of the mean that leaves the symbol reading its estimates
    * - the rate rule
      - 25 samples on consecutive cycles
    * - noise codes
      - an encoder that always gives ``enc(64)``
+   * - the bass runs of case C (Acquiring again) keep their estimates, with no wrong bit from the fourth symbol and no acquisition after the first
+     - the pilots tested one by one, their error sum against ``P1 >> 10``
+   * - the same runs keep the mean ``|LLR|`` of their tertiary pairs under the audio at half its size before it
+     - ``N`` following the audio where the limit keeps ``H``
    * - every case folder reproduces its ``beats.hex``
      - a copy of ``small`` with one LLR bit flipped
 
@@ -659,7 +675,10 @@ has such a bit, or at most 1% with analog audio.
   then the station, six iterations.
 * C, analog audio on every symbol: tones of 0.12/k of the analog carrier on
   bins 2 to 20, conjugate symmetric with random phases (about 13% rms
-  modulation), delays up to 1 sample, six iterations.
+  modulation), delays up to 1 sample, six iterations. Four more runs acquire
+  on three silent symbols and then take the same audio with bin 1 added,
+  0.12 of the carrier or 1.7 to 3.4 pilots over the pilots, for seven
+  symbols, and pass only with no wrong bit at all.
 * E, three symbols at the first level, then a rise of 12 dB or a fall of
   6 dB in equal steps over 1 (a step), 8, 10, 24, 30 or 100 symbols, then
   eight symbols at the final level, two iterations. The event is the first
@@ -668,7 +687,10 @@ has such a bit, or at most 1% with analog audio.
 The delays near the bound (case D) are run by the bounds study below. The
 figures come from ``make model-study`` at commit 0ad941e, and the ones before
 from the same study run against the reference model of the commit before it
-(e503ce0), which acquired only on the first symbol after ``rst_n``.
+(e503ce0), which acquired only on the first symbol after ``rst_n``. The run at
+commit 4e3a568 gives the same figures and adds the bass runs of C, whose
+figures before come from its study against the reference model of commit
+4d6fb29, which tested each pilot alone.
 
 .. list-table::
    :header-rows: 1
@@ -697,6 +719,12 @@ from the same study run against the reference model of the commit before it
      - 0
      - 0 (right from the first symbol)
      - 1
+   * - C, bass from symbol 3
+     - 4
+     - 54 to 58%
+     - 0
+     - 0
+     - 1, against 4 to 6 before
    * - E, rise of 12 dB over 1 to 100 symbols
      - 5
      - 7.7 to 21%
@@ -739,7 +767,7 @@ a lone carrier turned by a quarter turn" no carrier inside the bounds locked, th
 single locked 3 carriers and quarter 4, pair none, and notch got 99% of its
 primary decisions wrong. The study was seen to fail with the quarter case
 counted as inside the bounds and with its turn set to 0 degrees. The run of
-``make model-study`` at commit 0ad941e gives the same: nothing locked inside
+``make model-study`` at commits 0ad941e and 4e3a568 gives the same: nothing locked inside
 the bounds, the 10-degree carrier unacquired with small LLRs in one channel
 of four, single 3 and quarter 4 locked, pair none, and notch 99% wrong.
 
@@ -777,6 +805,43 @@ the third. The study takes about 5 minutes on four processes, so it runs in
 ``make model-study`` and not in CI. The acquisition study itself keeps its
 pass rule and its listed miss.
 
+The bounds study also reports the lock tests against noise and the
+acquisition under a tone over the pilots, with no bar of its own. A correct
+station (carrier 6,000, pilots of 300, 24 dB over a primary unit) acquires on
+two clean symbols and is then received at a primary Es/N0, three channels of
+36 symbols a level, two iterations. The figures give the signal-processing
+page's limits of the lock test and of the acquisition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0 (dB)
+     - 17 to 21
+     - 22
+     - 23
+     - 25
+   * - symbols whose data carriers are lost
+     - 100%
+     - 99%
+     - 44%
+     - 0
+   * - symbols whose pilots are lost
+     - 0
+     - 0
+     - 0
+     - 0
+   * - symbols that acquire
+     - 3%
+     - 6%
+     - 6%
+     - 0
+
+A channel of noise alone (rms 50) acquires on 30 of its 40 symbols. The
+first symbol of a station under the audio of case C, with a tone of random
+phase over bins +1 and -1, is right in 26 of 40 stations without the tone,
+22 with a tone of 0.05 of the pilot, 6 with 0.1, 1 with 0.2 and none with
+0.3 or 1.
+
 Acquisition test plan
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -801,7 +866,8 @@ Acquisition test plan
   flat channels whose estimates pass the lock test. Both tests fail on some
   symbols, and channels acquire again blanked and unblanked and reach the
   retry limit. A dropped first symbol must touch no memory. A pass 0 that
-  acquires may take 316 cycles more than another pass.
+  acquires may take the acquisition's cycles of the cycle budget
+  (Specification, Cycle budget) more than another pass.
 * The unit test's self-check shows that a slope step of ``2**-8`` in place of
   ``2**-7``, an acquisition on a dropped symbol, an acquisition limit of
   250 cycles, a flipped lock result in the vectors and an acquisition without
@@ -809,6 +875,13 @@ Acquisition test plan
 * ``make model-check`` runs the cases of Acquiring again and of the delays
   near the bound in small sets (``model/test_model.py``), each of which fails
   with the model's acquisition again switched off or without the audio test.
+  The bass runs of case C must keep their estimates and the mean ``|LLR|`` of
+  their tertiary pairs under the audio at half its size before it. They fail
+  with the pilots tested one by one (the error sum of both against
+  ``P1 >> 10``) and with ``N`` following the audio where ``H`` is kept. The
+  level step of ``acq_step``'s kind (15 dB at window sample 100) must leave
+  only the step's symbol wrong, and fails when the restart does not make the
+  symbol acquire.
 * ``make model-study`` runs the acquisition study above, which must show no
   locked carrier on the flat, slope and single cases and every run of
   Acquiring again right, the bounds study, which must show none inside the
@@ -894,7 +967,7 @@ A row passes when:
 With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
-The figures of this section come from ``make model-study`` at commit 0ad941e.
+The figures of this section come from ``make model-study`` at commit 4e3a568.
 
 .. list-table::
    :header-rows: 1
@@ -940,8 +1013,8 @@ on the same 16 channels.
      - before
      - with the true channel
    * - 40
-     - 16.9%
-     - 0.0205
+     - 17.2%
+     - 0.0203
      - 0.0168
      - 0.0130
    * - 45
@@ -965,12 +1038,17 @@ the noisy tertiary chain, so their lock test fails. Each channel acquires
 three times in a row and then keeps its estimates, and the first symbols of
 each channel are decided on acquired seeds rather than on the update's. That
 costs about 20% more tertiary decision errors than before, which leaves every
-row under the bar of 1.5 times the ideal rate plus 0.002 (0.0205 against
+row under the bar of 1.5 times the ideal rate plus 0.002 (0.0203 against
 0.0215 at 40 dB). The bar was seen to fail with ``--symbols 2``.
 
 The last rows replace the generator's audio with the acquisition study's
 (0.12/k of the analog carrier on bins 2 to 20, 8 to 48 tertiary units on
-carrier 2), front-end noise only, four channels a row.
+carrier 2), front-end noise only, four channels a row. They must also keep
+the mean ``|LLR|`` of the tertiary pairs under audio (2 to 20) at half or more
+of the same row's without it, so that a pair whose ``N`` follows the audio
+and erases its LLRs misses. The column before gives the reference model of
+the commit before the noise estimate was kept with its channel estimate
+(4d6fb29), which misses the bar in three rows of four.
 
 .. list-table::
    :header-rows: 1
@@ -980,32 +1058,45 @@ carrier 2), front-end noise only, four channels a row.
      - rms error without audio (carriers 21..26)
      - worst estimate
      - decision errors
+     - mean ``|LLR|`` under audio, before / after
+     - without audio
    * - 40
      - 43%
      - 2.1%
      - 118%
      - 0
+     - 1.65 / 4.27
+     - 5.27
    * - 45
      - 55%
      - 2.2%
      - 116%
      - 0
+     - 0.90 / 3.83
+     - 3.46
    * - 50
      - 36%
      - 2.5%
      - 43%
      - 0
+     - 0.42 / 4.57
+     - 1.88
    * - 55
      - 36%
      - 3.9%
      - 43%
      - 0
+     - 0.75 / 6.26
+     - 1.28
 
 No decision is wrong. Under the loudest audio the acquisition holds its
 chains and the update keeps the estimates, so those carriers keep seeds that
 stand up to about a unit off, and the demapper's pair combination still
 cancels the audio on them. The estimate bar therefore applies only to the
-carriers above the audio, where it is met.
+carriers above the audio, where it is met. A pair kept from its acquisition
+on weights its LLRs with the seed's ``enc(64)``, which at 50 and 55 dB lies
+under the true noise, so those rows' LLRs under audio stand above the rows'
+without it.
 
 The three studies run with ``make model-study``, which writes their output to
 ``build/model_study/`` and fails if any of them fails, at present on the
