@@ -310,9 +310,8 @@ of ``registers.hex``.
 Station cases
 ~~~~~~~~~~~~~
 
-Nine cases are judged by what the block makes of a station or of noise,
-beyond their beats. They use a station in place of the synthetic signal
-above, or noise alone in ``acq_noise``: an analog
+Eight cases are judged by what the block makes of a station, beyond their
+beats. They use a station in place of the synthetic signal above: an analog
 carrier of a stated level, the pilot at a stated share of it, the groups at
 the levels of ``GROUP_SHIFT`` 0x454, a delay between the channel and the window
 (a phase slope of 1.41 degrees per carrier and sample of delay), no gain
@@ -394,10 +393,6 @@ be non-zero, so that a symbol of zeros cannot pass.
      - channel 7, a station of carrier 3,000 that steps up by 15 dB at window sample 100 of symbol 3, more than ``BLANK_MULT`` allows, so that the blanker restarts its mean inside that symbol, three symbols at the new level, then a fall of 6 dB at the start of symbol 7, which loses the pilots, and two more symbols
      - 2, 32
      - no wrong bit in symbols 0 to 2, 4 to 6 and 8 to 9
-   * - ``acq_noise``
-     - channel 22, noise of rms 50 alone for eight symbols, so that the channel acquires three times, keeps its estimates at the retry limit and acquires again when its pilots are lost, twice, while every other channel's retry count stays 0, so that a count read from another channel changes the outcome
-     - 2, 32
-     - none beyond the beats
 
 The bounds start at the fourth clean symbol after the event: after the
 impulse, after the station comes on and after the level change ends, except
@@ -406,6 +401,13 @@ blanker cases they start at the first symbol that lies wholly after the
 station's first sample, which in ``blank_onset`` is the symbol after the one
 that the station starts. ``acq_onset`` has blanking off, so that its station
 is demodulated whatever running mean the noise leaves.
+
+``acq_noise`` goes with them in the recovery run and is judged by its beats
+alone. Channel 22 carries noise of rms 50 alone for eight symbols
+(``ITERATIONS`` 2, ``BLANK_MULT`` 32), so it acquires three times, keeps its
+estimates at the retry limit and acquires again when its pilots are lost,
+twice, while every other channel's retry count stays 0. A count read from
+another channel changes its beats.
 
 Held-link cases
 ~~~~~~~~~~~~~~~

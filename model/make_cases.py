@@ -967,8 +967,7 @@ def case_acq_noise(rng):
     registers = registers_for(2, 32, 10, 12, 0x454)
     stream, gap = paced("acq_noise", registers, {channel: symbols})
     return Case("acq_noise", registers, stream, {channel: symbols},
-                "channel %d, noise of rms 50 alone for eight symbols, %d idle cycles" % (channel, gap),
-                scoring=[(channel, 0, 7, UNBOUNDED, 0)])
+                "channel %d, noise of rms 50 alone for eight symbols, %d idle cycles" % (channel, gap))
 
 
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
