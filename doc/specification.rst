@@ -109,7 +109,8 @@ SRAM contents survive ``rst_n``. Every channel is then unsynchronized, drops
 samples until ``smp_start``, writes its blanker state afresh, and acquires its
 channel estimates from its first symbol, outward from the pilots, so no stale
 word is ever used. A channel acquires again whenever the lock test of its
-estimates asks for it (signal-processing page, Acquisition).
+estimates asks for it, and on a symbol in which the blanker restarted its
+running mean (signal-processing page, Acquisition).
 
 Cycle budget
 ------------
