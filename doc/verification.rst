@@ -403,11 +403,11 @@ that the station starts. ``acq_onset`` has blanking off, so that its station
 is demodulated whatever running mean the noise leaves.
 
 ``acq_noise`` goes with them in the recovery run and is judged by its beats
-alone. Channel 22 carries noise of rms 50 alone for eight symbols
-(``ITERATIONS`` 2, ``BLANK_MULT`` 32), so it acquires three times, keeps its
-estimates at the retry limit and acquires again when its pilots are lost,
-twice, while every other channel's retry count stays 0. A count read from
-another channel changes its beats.
+alone. Channels 0 and 22 carry noise of rms 50 alone for eight symbols
+(``ITERATIONS`` 2, ``BLANK_MULT`` 32), so each acquires three times, keeps
+its estimates at the retry limit and acquires again when its pilots are
+lost, twice, while the other channels' retry counts stay 0. A count read
+from another channel, below or above the judged one, changes the beats.
 
 Held-link cases
 ~~~~~~~~~~~~~~~

@@ -961,13 +961,14 @@ def case_acq_step(rng):
 
 def case_acq_noise(rng):
     # A channel of noise alone fails its data test on every symbol, so it acquires three times in a row and
-    # then keeps its estimates at the retry limit until its pilots are lost.
-    channel = 22
-    symbols = [noise_symbol(rng, 50.0) for _ in range(8)]
+    # then keeps its estimates at the retry limit until its pilots are lost. Channels 0 and 22 carry noise,
+    # so that each is judged while the other channels' retry counts differ from its own.
+    channels = [0, 22]
+    symbols = {channel: [noise_symbol(rng, 50.0) for _ in range(8)] for channel in channels}
     registers = registers_for(2, 32, 10, 12, 0x454)
-    stream, gap = paced("acq_noise", registers, {channel: symbols})
-    return Case("acq_noise", registers, stream, {channel: symbols},
-                "channel %d, noise of rms 50 alone for eight symbols, %d idle cycles" % (channel, gap))
+    stream, gap = paced("acq_noise", registers, symbols)
+    return Case("acq_noise", registers, stream, symbols,
+                "channels 0 and 22, noise of rms 50 alone for eight symbols, %d idle cycles" % gap)
 
 
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
