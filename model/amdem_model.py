@@ -420,11 +420,34 @@ def judge(estimates, pilots_lost, data_lost, blanked):
         estimates.valid = True
 
 
+def pilot_pair_lost(ya_re, ya_im, estimates, pilot_power):
+    """Scale test of the pilot pair's combination, in which conjugate-symmetric audio cancels."""
+    plus_r, _, plus_power = equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, 1)
+    minus_r, _, minus_power = equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, -1)
+    return abs(plus_r - minus_r - plus_power - minus_power) > pilot_power >> 2
+
+
+def audio_error(group, err, pilot_power):
+    """A tertiary error the size of a QPSK point, or a pilot error of a third of the pilot, is analog audio."""
+    return group == TERTIARY and err >= pilot_power >> 5 or group == REFERENCE and err >= pilot_power >> 9
+
+
+def update_noise(estimates, b, err, first, held):
+    if held:
+        return
+    if first:
+        estimates.noise[b] = noise_encode(err)
+    else:
+        n = noise_decode(int(estimates.noise[b]))
+        n = n + ((err - n) >> 3)
+        estimates.noise[b] = noise_encode(n)
+
+
 def update_estimates(ya_re, ya_im, decision, estimates, first):
     """Updates every estimate; returns whether the pilots and whether the data carriers have lost the channel."""
     pilot_power = int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2
+    pilots_lost = pilot_pair_lost(ya_re, ya_im, estimates, pilot_power)
     side_error = {1: 0, -1: 0}
-    pilot_error = 0
     for b, (dr, di) in decision.items():
         k = b if b < 128 else b - N
         group = carrier_group(k)
@@ -434,25 +457,18 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
         err = min((er * er + ei * ei) >> 6, (1 << 20) - 1)
         if group == PRIMARY:
             side_error[1 if k > 0 else -1] += err
-        if group == REFERENCE:
-            pilot_error += err
-        if first:
-            estimates.noise[b] = noise_encode(err)
-        else:
-            n = noise_decode(int(estimates.noise[b]))
-            n = n + ((err - n) >> 3)
-            estimates.noise[b] = noise_encode(n)
-        mu = STEP_SIZE[group]
-        # an error the size of a QPSK point at the pilots' level is analog audio
-        if group == TERTIARY and err >= pilot_power >> 5:
+        held = audio_error(group, err, pilot_power)
+        update_noise(estimates, b, err, first, held)
+        if held:
             continue
+        mu = STEP_SIZE[group]
         if b == 0:
             estimates.h_re[0] = sat(int(estimates.h_re[0]) + rnd((er * dr + ei * di) << ANALOG_FRACTION, mu), 20)
             estimates.h_im[0] = sat(int(estimates.h_im[0]) + rnd((ei * dr - er * di) << ANALOG_FRACTION, mu), 20)
         else:
             estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
-    return pilot_error > pilot_power >> 10, max(side_error.values()) > pilot_power >> 3
+    return pilots_lost, max(side_error.values()) > pilot_power >> 3
 
 
 def carrier_shift(b, group_shift):
@@ -630,15 +646,17 @@ class ChannelState:
         self.start = 0
         self.count = 0
         self.blanked = 0
+        self.restarted = False
         self.ring = np.zeros((2, RING), dtype=np.int64)
         self.mask = np.zeros(RING, dtype=bool)
 
 
 class Job:
-    def __init__(self, channel, start, blanked, window, window_mask, sample_index):
+    def __init__(self, channel, start, blanked, window, window_mask, sample_index, restarted=False):
         self.channel = channel
         self.start = start
         self.blanked = blanked
+        self.restarted = restarted
         self.window = window
         self.window_mask = window_mask
         self.sample_index = sample_index
@@ -701,6 +719,7 @@ class Block:
             return None
         state = self.state[channel]
         e = abs(i) + abs(q)
+        restart = False
         if not state.synchronized:
             if not start:
                 return None
@@ -720,6 +739,7 @@ class Block:
             elif state.run == LEVEL_RUN - 1:
                 state.mean = e << 5
                 state.run = 0
+                restart = True
             else:
                 state.run += 1
         assert 0 <= state.mean < (1 << 22)
@@ -734,20 +754,26 @@ class Block:
             state.start = state.wp
             state.count = 1
             state.blanked = 0
-        elif state.count < SYMBOL:
-            if blank and state.count >= PREFIX:
-                state.blanked += 1
-                self.count(BLANKED_SAMPLES)
-            state.count += 1
-            if state.count == SYMBOL:
-                pointers = (state.start + PREFIX + np.arange(N)) % RING
-                job = Job(channel, state.start, state.blanked, state.ring[:, pointers].copy(),
-                          state.mask[pointers].copy(), index)
-                self.queue.append(job)
+            state.restarted = restart
+        else:
+            state.restarted = state.restarted or restart
+            if state.count < SYMBOL:
+                if blank and state.count >= PREFIX:
+                    state.blanked += 1
+                    self.count(BLANKED_SAMPLES)
+                state.count += 1
+                if state.count == SYMBOL:
+                    pointers = (state.start + PREFIX + np.arange(N)) % RING
+                    job = Job(channel, state.start, state.blanked, state.ring[:, pointers].copy(),
+                              state.mask[pointers].copy(), index, state.restarted)
+                    self.queue.append(job)
         state.wp = (state.wp + 1) % RING
         return job
 
     def run_job(self, job, include_bin0=True, trace=None):
+        # a restart of the running mean during the symbol is a level change, which the symbol acquires
+        if job.restarted:
+            self.estimates[job.channel].valid = False
         beats = demodulate(job.window, job.window_mask, job.blanked, self.estimates[job.channel],
                            self.settings(), include_bin0, trace)
         self.count(SYMBOLS)

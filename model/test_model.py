@@ -384,6 +384,44 @@ def with_endless_run():
         return check_blanker_level_change()
 
 
+# LEVEL STEP
+# A station locked at one level steps up by 15 dB at window sample 100 of its fourth symbol, more than the
+# threshold of BLANK_MULT 32, so the blanker restarts its mean inside that symbol.
+STEP_SYMBOL = 3
+
+
+def level_step_wrong(ignore_restart=False, seed=14):
+    rng = np.random.default_rng(seed)
+    link = make_cases.ChannelModel(rng, 0.05 * 3000 / 2 ** model.group_shift_of(model.PRIMARY, 0x454), 0x454)
+    analog = 3000 / link.analog()
+    symbols = []
+    for s in range(STEP_SYMBOL + 4):
+        symbol = make_cases.synth_symbol(rng, link, level=1.0 if s < STEP_SYMBOL else 5.6, analog=analog, noise=1.0)
+        if s == STEP_SYMBOL:
+            before = make_cases.synth_symbol(rng, link, analog=analog, noise=1.0)
+            symbol.samples[:model.PREFIX + 100] = before.samples[:model.PREFIX + 100]
+        symbols.append(symbol)
+    block = model.Block()
+    for address, data in make_cases.registers_for(2, 32, 10, 12, 0x454):
+        block.write_register(address, data)
+    for symbol in symbols:
+        for start, i, q in make_cases.symbol_entries(symbol):
+            block.sample(i, q, 0, start)
+    wrong = []
+    for job, symbol in zip(list(block.queue), symbols):
+        job.restarted = job.restarted and not ignore_restart
+        beats = [(k, data) for _, k, data in block.run_job(job)]
+        wrong.append(len(sign_failures(symbol, beats, "")))
+    return wrong, [job.restarted for job in block.queue]
+
+
+def check_level_step(ignore_restart=False):
+    wrong, _ = level_step_wrong(ignore_restart)
+    if any(wrong[:STEP_SYMBOL]) or any(wrong[STEP_SYMBOL + 1:]):
+        return ["wrong or zero LLR bits per symbol %s, the step in symbol %d" % (wrong, STEP_SYMBOL)]
+    return []
+
+
 def check_reset(skip_reset=False):
     channel, symbol, window, mask = clean_symbol(2, flat=True)
     stream = [(1, int(n == 0), 5, i, q) for n, (i, q) in enumerate(symbol.samples)]
@@ -433,6 +471,45 @@ def check_audio():
 def check_level_change():
     return late_failures(selected_runs("E", ["+12 dB over 24 symbols", "-6 dB over 10 symbols",
                                              "+12 dB over 1 symbols", "-6 dB over 1 symbols"]))
+
+
+# A station locked during speech keeps its estimates when music with bass in bins +1 and -1 starts, and
+# the LLRs of its tertiary pairs under the audio keep at least half their size before it.
+def check_bass():
+    failures = late_failures(selected_runs("C", ["audio with bass after 3 symbols"]))
+    for run in selected_runs("C", ["audio with bass after 3 symbols"]):
+        sizes = []
+        history = study.run_station(**dict(run[4], llr_sizes=sizes))
+        arguments = run[4]
+        if sum(acquired for _, _, acquired in history[1:]):
+            failures.append("delay %.2f: acquired again under the bass" % arguments["delay"])
+        before = np.mean(sizes[1:arguments["audio_from"]])
+        after = min(sizes[arguments["audio_from"]:])
+        if after < 0.5 * before:
+            failures.append("delay %.2f: tertiary |LLR| %.2f under audio against %.2f before" % (
+                arguments["delay"], after, before))
+    return failures
+
+
+def pilots_apart(ya_re, ya_im, estimates, pilot_power):
+    error = 0
+    for k, d in ((1, 1), (-1, -1)):
+        b = model.bin_of(k)
+        er = int(ya_re[b]) - d * int(estimates.h_re[b])
+        ei = int(ya_im[b]) - d * int(estimates.h_im[b])
+        error += min((er * er + ei * ei) >> 6, (1 << 20) - 1)
+    return error > pilot_power >> 10
+
+
+def with_pilots_apart():
+    with corrupted("pilot_pair_lost", pilots_apart):
+        return check_bass()
+
+
+def with_noise_under_audio():
+    update = model.update_noise
+    with corrupted("update_noise", lambda estimates, b, err, first, held: update(estimates, b, err, first, False)):
+        return check_bass()
 
 
 # Stations near the delay bound whose first symbol acquires a primary side wrong, and some that do not.
@@ -550,11 +627,14 @@ CHECKS = [
     ("blanker and counters", check_counters, lambda: check_counters(bad_tag=True)),
     ("blanker follows a level change", check_blanker_level_change, with_endless_run),
     ("reset keeps no state", check_reset, lambda: check_reset(skip_reset=True)),
+    ("a level step acquires at once", check_level_step, lambda: check_level_step(ignore_restart=True)),
     ("rate rule", check_rate_rule, lambda: check_rate_rule([(0, 0, 0, 0, 0)] * 25)),
     ("noise codes", check_noise_codes, with_flat_encoder),
     ("acquired again after an impulse in the first symbol", check_impulse_first, never_acquired_again(check_impulse_first)),
     ("acquired again when the station comes on the air", check_station_on, never_acquired_again(check_station_on)),
     ("acquired under analog audio", check_audio, without_audio_test),
+    ("locked through bass on the pilots", check_bass, with_pilots_apart),
+    ("tertiary LLRs kept under audio", check_bass, with_noise_under_audio),
     ("acquired again near the delay bound", check_delay_bound, never_acquired_again(check_delay_bound)),
     ("acquired again after a level change", check_level_change, never_acquired_again(check_level_change)),
     ("case files", check_case_files, bad_case_files),
