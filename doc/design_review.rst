@@ -55,8 +55,8 @@ made by reading and by read-only queries of the placed database.
    * - R8
      - ``rst_n`` during a waiting APB request hangs the access and lands the write in reset registers
      - serious
-     - core reset state synchronized into ``pclk``, access ends with ``apb_pslverr``, waiting request dropped, ``rst_n`` at least four ``pclk`` periods
-     - bench run with ``rst_n`` in each cycle of a handshake
+     - core reset state synchronized into ``pclk`` on both edges (row F4), access ends with ``apb_pslverr``, waiting request dropped, ``rst_n`` at least four ``pclk`` periods, and the core performs only a request that it has seen low since it left reset (row F7)
+     - bench run with ``rst_n`` in each cycle of a handshake, unit test ``tb_core_reset``
    * - R9
      - ``presetn`` clears address and data while the core's synchronizer still presents the request
      - serious
@@ -87,7 +87,7 @@ made by reading and by read-only queries of the placed database.
    * - R14
      - the first symbol has no valid decisions for loading data-carrier estimates, and a rotated channel locks 64-QAM at a wrong quadrant
      - serious
-     - before pass 0 of a channel's first symbol, each side's data carriers are acquired outward from the pilots: a level-and-slope chain, held at the pilots' level, predicts each carrier's seed, the carrier is decided on that seed and the chain corrected (309 cycles, first symbols only). A first symbol with blanked samples is seeded from its pilots. The channel is bounded to a phase turn of 2.5 degrees per carrier and 10 degrees for a lone primary carrier. A carrier turned alone by a quarter turn locks one grid position off, since no decision can tell it from a carrier with other data. That case lies outside the bounds, which are not taken modulo a quarter turn, and no channel within the delay bound produces it
+     - before pass 0 of a channel's first symbol, each side's data carriers are acquired outward from the pilots: a level-and-slope chain, held at the pilots' level, predicts each carrier's seed, the carrier is decided on that seed and the chain corrected (313 cycles). Since the repairs of row F3 any symbol whose channel's lock test failed acquires again, and a symbol with blanked samples does not complete an acquisition. The channel is bounded to a phase turn of 2.5 degrees per carrier and 10 degrees for a lone primary carrier. A carrier turned alone by a quarter turn locks one grid position off, since no decision can tell it from a carrier with other data. That case lies outside the bounds, which are not taken modulo a quarter turn, and no channel within the delay bound produces it
      - model study ``model/study_acquisition.py`` (flat, slope and single pass, quarter fails and is the listed miss ``study-acquisition``), the bounds study ``model/study_acquisition_bounds.py`` (100 symbols, no lock inside the bounds), every bench case's first symbols, the pass unit test
    * - R15
      - an output register that loads only on ``llr_ready`` deadlocks against a receiver that raises ready after valid
@@ -97,8 +97,8 @@ made by reading and by read-only queries of the placed database.
    * - R16
      - a dropped symbol shifts every later symbol of its channel in the deinterleaver
      - serious
-     - a dropped symbol still sends its 100 beats, with zero LLRs, in order
-     - scheduler unit test of the drop rule
+     - a dropped symbol still sends its 100 beats, with zero LLRs, in order, and so does a symbol that completes behind a held link (row F1)
+     - scheduler unit tests of the drop rule and of the held link, bench cases ``hold_24``, ``hold_16`` and ``owed_limit``
    * - R17
      - 12-bit estimates with one shared exponent cannot hold both the analog carrier and the weakest data carriers; with bin 0 in its own word, the data carriers still took the analog carrier's block exponent, and a tertiary carrier 55 dB under it held 12 to 23 LSB and was 11 to 18% off after 20 symbols
      - serious
@@ -242,3 +242,135 @@ command's help. The rows below keep its findings.
      - minor
      - ``make signoff`` runs up to three recipes side by side, as the dependencies allow, and every recipe that runs a tool on several threads first takes them from a pool of 14 (``scripts/threads.sh``)
      - the release run's record, with its wall time. Release 1.2's first release run (record "Release 1.2 release run") found the cap incomplete: it holds threads, not memory, and a release run of a fix (about 14 GB) was killed for want of memory beside a fix stage, another release run and two DRC runs; open
+
+Repairs after release 1.2
+-------------------------
+
+Driving the block's ports against the requirements and the specification
+found four faults that every legal input could reach: a symbol that
+completes behind a long-held link gave no beat, the blanker locked up after
+a small first sample or a station's onset, a channel's estimates were
+acquired once after ``rst_n`` and never again, and the assertion of the core
+reset reached the APB slave's registers without its synchronizer. Rows F1 to
+F4 keep them. The repairs were then reviewed by reading the specification
+pages alone, against the requirements, with each finding worked through a
+concrete case. Rows F5 to F21 keep that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - 24 channels at the nominal workload, ``llr_ready`` held low for 6 ms: the 15 symbols that complete while 32 wait give no beat, and every later symbol of their channels lands one place early in the deinterleaver
+     - serious
+     - a symbol that finds the queue full, or whose channel owes symbols, is owed to its channel and sent as a zero symbol in the channel's order, up to 1,023 owed symbols a channel (Interface, Long hold)
+     - scheduler unit test ``tb_scheduler_hold`` at 24 and 16 channels and its fault run without the owed path; bench cases ``hold_24``, ``hold_16`` and ``owed_limit``
+   * - F2
+     - a first sample of ``(0, 0)``, or noise before a station comes on the air, blanks every later sample of the channel until ``rst_n``
+     - serious
+     - 16 blanked samples in a row restart the running mean from the 16th (Signal processing, Blanker)
+     - blanker unit test and its fault run without the restart, the front unit test's level steps, bench cases ``blank_start`` and ``blank_onset``, model check
+   * - F3
+     - an impulse in a channel's first symbol, a station coming on the air, analog audio over the tertiary carriers, a delay near the bound and level changes each leave 20 to 50% of the decisions wrong for good, since the estimates and exponents were acquired once
+     - serious
+     - a lock test after every judged symbol acquires the channel again, exponents included; a symbol with blanked samples does not complete an acquisition; the acquisition holds its chains on tertiary pairs under audio (Signal processing, Acquisition and Lock test)
+     - bench cases ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay`` and ``acq_level`` with the data sent; model checks; acquisition, bounds and precision studies
+   * - F4
+     - ``rst_n`` falls a few hundred ps before the ``pclk`` edge that ends a write's setup phase: the response registers refuse the access while the request register takes it, and the write lands after the release
+     - serious
+     - the core reset state reaches every ``pclk`` register through one synchronizer on both edges; the crossing entry covers the synchronizer alone
+     - unit test ``tb_core_reset`` with one cone delayed by 0.3 ns, and its fault run on a copy whose core-state synchronizer is cleared at once; sign-off ``crossings``
+   * - F5
+     - a locked station starts bass in bins +1 and -1; each pilot tested alone fails the lock test, and the channel acquires again from pilot seeds that carry the audio, 54 to 58% of its bits wrong from the fourth symbol
+     - serious
+     - the pilots' lock test takes the real part of their pair's combination, in which conjugate-symmetric audio cancels, and a pilot whose error reaches a third of it keeps its estimate and noise. An acquisition made while the bass lasts still seeds each pilot from its own bin and can fail; seeds in the analog carrier's frame would cost about 450 cells and 21 cycles, and the limit is stated instead (Signal processing, Acquisition)
+     - model check "locked through bass on the pilots", acquisition study's bass runs; acquisition under bass open
+   * - F6
+     - a tertiary pair under programme audio keeps its estimate by the update limit while its noise estimate follows the audio, so every LLR of pairs 2 to 20 rounds to 0
+     - serious
+     - a carrier that the audio limit holds keeps its noise estimate as well
+     - model check "tertiary LLRs kept under audio", the precision study's LLR-size bar (mean ``|LLR|`` of the pairs under audio 3.8 to 6.3, at least half of the quiet rows')
+   * - F7
+     - ``rst_n`` held its minimum length while ``pclk`` is stopped: the slave never sees the reset, a write whose setup phase ends at the first edge after ``pclk`` restarts is dropped with ``apb_pslverr``, and the core takes its request after the release
+     - serious
+     - the core performs a request only after it has seen the request line low since it left reset; a request already high then ends with an error acknowledge and is not performed
+     - ``tb_core_reset`` with ``pclk`` stopped through ``rst_n`` and restarted at 240 offsets around the release (54 steps let the write through before), and its fault run without the release filter
+   * - F8
+     - a level rise of more than ``BLANK_MULT``/8 blanks 16 samples before the mean restarts; the symbol counts as blanked, skips its lock test and writes its update, so the next clean symbol is decided on the old estimates as well
+     - minor
+     - a restart of the running mean during a symbol marks its queue entry, and the symbol acquires
+     - bench case ``acq_step`` (fails without the mark), the blanker unit test's per-symbol mark, model check of a 15 dB step
+   * - F9
+     - an impulse burst of 17 samples or more restarts the mean at the impulse's level, and the rest of the burst passes
+     - minor
+     - none beyond F8: bursts of up to 15 samples are blanked and rebuilt, and a longer one costs its own symbol (stated in Signal processing, Blanker)
+     - blanker unit test's bursts of 15 and 16 samples, model check
+   * - F10
+     - with impulses in every window, each acquiring symbol is blanked and does not complete its acquisition
+     - minor
+     - none: an acquisition needs a window without a blanked sample, which takes 1.7 symbols on average at 100 impulses a second, 16 at 500 and 246 (1.4 s) at 1,000, as stated
+     - acquisition bounds study
+   * - F11
+     - a correct weak station near the data test's threshold acquires at random, and each acquiring symbol weights its LLRs with the seed's noise code, up to 22 dB too confident
+     - minor
+     - none: the retry limit keeps acquisitions of such a station to 3 to 6% of its symbols; the specification states that a correct station fails its data test at 22 dB and below and its pilot test at no level down to 17 dB, and that an acquiring symbol's LLRs can be too confident; keeping the noise estimates across an acquisition needs a read of every estimate word, which the acquisition never makes
+     - acquisition bounds study's lock-test report
+   * - F12
+     - a read that the core has taken when ``rst_n`` asserts might end with reset-state data and no error
+     - minor
+     - none needed: the read response register has no reset and is loaded when the core takes the read; the interface page says so
+     - ``tb_apb``'s reset sweeps with reads, and its fault run that clears the register on reset
+   * - F13
+     - the first access allowed after a reset starts one ``pclk`` cycle too early when a synchronizer resolves late
+     - minor
+     - the first access after ``rst_n`` starts after the third ``pclk`` edge (Interface, Resets)
+     - ``tb_core_reset``'s first-access check at the third edge
+   * - F14
+     - ``rst_n`` during a long hold contradicts "``llr_valid`` stays high until the beat moves" and "every completed symbol gives its beats"
+     - minor
+     - ``rst_n`` is stated as the exception to both, and the deinterleaver is reset with the block
+     - interface page only
+   * - F15
+     - ``DROPPED_SYMBOLS`` counts lost and zero symbols alike, so a host cannot see a loss
+     - minor
+     - no counter added: a loss needs 1,023 symbol periods in a row with owed symbols (5.9 s), which the page states; a loss and a zero dispatch in one cycle are both counted
+     - bench case ``owed_limit``
+   * - F16
+     - no width is stated for a queued symbol's age, and a wrapped age would demodulate an overwritten ring
+     - minor
+     - none needed in the RTL: ages saturate at 1,023 units, so such a symbol is sent as zeros; the page says so
+     - scheduler unit test's saturated-age phase
+   * - F17
+     - whether a zero symbol loads ``SYMBOL_CYCLES``, and its saturation, were not stated where the counters are given
+     - minor
+     - stated: a zero symbol loads it, a last pass waiting for ``llr_ready`` counts the wait, and it saturates at 0xFFFF
+     - interface page only
+   * - F18
+     - ``3 + 5n`` units under-reckon a symbol that acquires by up to 246 cycles
+     - minor
+     - none needed: only the window load reads a symbol's ring words and mask bits, and the 3 units of ``n = 0`` cover it with ``DEADLINE`` at most its reset value; the page states what the rule protects
+     - bench run ``deadline``
+   * - F19
+     - the budget still gave the acquisition to first symbols only, the pass limit for an acquiring pass 0 was given twice (309 and 316 cycles), and the deadline was given as 442,275 cycles
+     - minor
+     - the budget counts the acquisition on every symbol (16,462 cycles), the pass limit (313 cycles) is given once, the deadline is 442,270 cycles
+     - pass unit test's acquisition allowance, bench workload figure
+   * - F20
+     - no run filled the queue or reached the owed limit, and no case blanked 16 samples in a row
+     - minor
+     - bench cases ``hold_24``, ``hold_16``, ``owed_limit``, ``blank_start``, ``blank_onset``, the blanker unit test's bursts of 15 and 16 samples
+     - the cases named
+   * - F21
+     - four rules stated twice and differently while the repairs stood in separate copies of the pages (the Blanker, the order across channels, a stopped ``pclk``, ``SYMBOLS`` and ``SYMBOL_CYCLES``)
+     - minor
+     - one copy of each in the merged pages
+     - reading of the merged pages
+
+No target was eased. The repairs add about 2,500 logic cells, which the
+flow's synthesis counts at 63,863 against the setting of 64,000, and 4
+cycles per channel-symbol (16,301 of 16,500).

@@ -157,16 +157,12 @@ one. A symbol that reads its estimates takes 16,149 cycles (78.6%).
 
 The workload run of the testbench measures 16,301 cycles for a symbol that
 acquires, with six iterations (``FIGURE symbol_cycles``). The acquisition's
-audio test reads each tertiary pair a second time, which starts the chains
-four cycles later than the 16,297 measured before it, and 16,293 were
-measured before the one-axis demapper. The demapper adds two lane stages to the
-pass (Units page, Pass stages). They lengthen only the passes whose end waits
-for the lanes to drain, the last pass (235 to 237 cycles) and pass 0 with the
-acquisition (548 to 550). A rebuilding pass ends with the 256th write of the
-bank write port, and its lanes drain before that, so it keeps 258 cycles. A
-first symbol therefore takes 4 cycles more and a later symbol 2. The record
-"Cell count study" counted two cycles on each of the seven passes, 14 in all
-(16,307), and that figure no longer applies. In the budget above only the
+audio test reads each tertiary pair a second time before the chains start.
+The demapper's two lane stages (Units page, Pass stages) lengthen only the
+passes whose end waits for the lanes to drain, the last pass (235 to 237
+cycles) and pass 0 with the acquisition (548 to 550). A rebuilding pass ends
+with the 256th write of the bank write port, and its lanes drain before
+that, so it keeps 258 cycles. In the budget above only the
 last pass grows, because the 313 + 258 cycles given to pass 0 of a symbol
 that acquires already cover 550.
 
