@@ -42,11 +42,37 @@ once as the timing model alone, and fails on any warning or error.
    * - ``pin_order.rst``
      - the pin table below, checked against the RTL's port list
 
+The repaired design for the chip
+--------------------------------
+
+The RTL of this commit repairs the held link, the blanker, the acquisition
+and the core reset (design review, rows F1 to F21). Its layout is not built
+yet, so it has no views, and release 1.1 stays the release to integrate.
+What the chip's logic sees change at the ports:
+
+* LLR link. Every completed symbol gives its 100 beats however long
+  ``llr_ready`` is held, a channel's symbols leave in their order, and after
+  a long hold the order across channels is free (Interface, Long hold). The
+  deinterleaver must keep its place per channel, not by the global order.
+* ``DROPPED_SYMBOLS`` counts the zero symbols sent after a hold as well as
+  those dropped by the deadline rule, and ``SYMBOLS`` counts both.
+* APB after ``rst_n``. The first access may start in the ``pclk`` cycle
+  after the third rising ``pclk`` edge that follows the core's release, one
+  edge later than before, and a request that is already high when the core
+  leaves reset ends with ``apb_pslverr`` and does nothing (Interface, APB
+  accesses and Resets). ``pclk`` may be stopped between accesses.
+* ``ID`` reads 0x414D_0118, as on release 1.2's base layers.
+
+A trial layout of an early state of the repairs drew 44.3 mW on the sign-off
+workload and put the mean ``clk`` arrival at the registers 0.47 ns later than
+release 1.2's revision A at the slow corner (record "Trial layout of the
+repaired RTL"). These are not the figures of the layout to come.
+
 Release 1.2 for the chip
 ------------------------
 
-Release 1.2 is in progress and not signed off; release 1.1 stays the
-release to integrate. The figures below are those of release 1.2's revision
+Release 1.2 is not signed off; release 1.1 stays the release to
+integrate. The figures below are those of release 1.2's revision
 A (record "Release 1.2 revision A"; its clean-checkout release run, record
 "Release 1.2 release run", ended ``SIGNOFF PASS`` on a layout equal to it by
 content stamp) and of the counter fix (record "Counter fix"). The views of

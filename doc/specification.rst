@@ -391,43 +391,19 @@ RTL, synthesized netlist, macros, pins and their order, outline, grid and
 clock tree stay as in revision A. Revision B's constraints are revision A's
 with ``set_clock_uncertainty -hold 0.06`` and ``set_max_transition 0.8``.
 
-Spare cells and the counter fix
--------------------------------
+Spare cells and the revision field
+----------------------------------
 
-From release 1.2 revision A's base layers hold 262 clusters of spare cells
-(floorplan page) and a metal revision field in bits 15:8 of ``ID``, built
-from tie-cell pairs (``amdem_metal_revision``). The base layers read 1, so
-``ID`` stays 0x414D_0118. Both revisions are then changed by one metal-only
-ECO, the counter fix, in which a read of an event counter clears it in the
-same cycle and the clearing cycle's event is kept (interface page, Event
-counters). The fix reads revision 2.
+Revision A's base layers hold 262 clusters of spare cells (floorplan page)
+and a metal revision field in bits 15:8 of ``ID``, built from tie-cell pairs
+(``amdem_metal_revision``). The base layers read 1, so ``ID`` reads
+0x414D_0118. A later functional change can then be made in metal alone, from
+the spares, and step the field. The layouts are revision A, from the RTL
+(``drayton_amdem``, ``build/pnr``), and revision B, its timing ECO
+(``drayton_amdem_revb``, ``build/revb``).
 
-.. list-table::
-   :header-rows: 1
-
-   * - layout
-     - base
-     - sign-off configuration
-     - build folder
-   * - revision A
-     - RTL
-     - ``drayton_amdem``
-     - ``build/pnr``
-   * - revision B
-     - revision A, timing ECO
-     - ``drayton_amdem_revb``
-     - ``build/revb``
-   * - counter fix of revision A
-     - revision A, metal only
-     - ``drayton_amdem_counter_fix``
-     - ``build/counter_fix``
-   * - counter fix of revision B
-     - revision B, metal only
-     - ``drayton_amdem_revb_counter_fix``
-     - ``build/revb_counter_fix``
-
-Each fix keeps its base revision's limits, and its base's cells, places,
-fill, pins, pin order, outline and clock tree. It adds, removes, moves and
-resizes no cell, and changes no layer below Metal1. The RTL, model and bench
-of the fix are patches in ``eco/counter_fix`` that make applies to a copy,
-so the base's RTL and locked bench stay as they are.
+Release 1.2's counter fix was such a change on release 1.2's layouts (a read
+of an event counter clears it in the same cycle, revision 2). Its patches in
+``eco/counter_fix``, its ECO script and its sign-off configurations
+(``drayton_amdem_counter_fix``, ``drayton_amdem_revb_counter_fix``) work on
+those layouts and are not part of the build of this RTL.

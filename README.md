@@ -5,14 +5,54 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 61,665
-logic cells (release 1.1; release 1.0 had 69,806).
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,863
+logic cells at this commit (release 1.1, the signed-off release: 61,665).
 
 <img src="runs/release11_b/layout.png" width="360" alt="final layout of revision B, release 1.1">
 
 The picture is revision B's final layout of release 1.1 (run records
 "Release 1.1 revision B", `runs/release11_revision_b.rst`, and "Release 1.1
 release run", whose layout has the same content stamps).
+
+## State at this commit
+
+The RTL at this commit repairs four faults that driving the block's ports
+against the requirements found in release 1.2's design (design review, rows
+F1 to F4):
+
+- a symbol that completes while 32 symbols wait behind a held `llr_ready` is
+  now owed to its channel and sent as a zero symbol in the channel's order,
+  up to 1,023 owed symbols a channel (Interface, Long hold)
+- the blanker restarts its running mean after 16 blanked samples in a row, so
+  it no longer locks up after a small first sample or a station's onset
+- a lock test after every judged symbol acquires a channel again, exponents
+  included, and the acquisition keeps analog audio out of its tertiary steps
+  (Signal processing, Acquisition)
+- both edges of the core reset reach the APB slave's `pclk` registers through
+  one synchronizer
+
+A review of the repairs by reading added rows F5 to F21, of which three more
+were mended in the design (the pilots' lock test under bass, the tertiary
+noise estimates under audio, and a request that the core sees high when it
+leaves reset) and the rest stated as bounds. The specification, the model and
+the RTL change together, and the cases are generated again by the model.
+
+At this commit (CI's figures): 63,863 logic cells after synthesis (release
+1.2: 61,349), 16,301 cycles per channel-symbol (budget 16,500), the bench's
+16 runs passing with the new `recovery` run (held link, blanker, acquisition
+cases with the data sent, owed limit, level step, retry limit), 26 of 30
+general and 20 of 20 control mutants caught, 99.70% of lines and 99.29% of
+branches.
+
+No layout of this RTL is built or signed off yet. A trial layout of an early
+state of the repairs (commit a559c42 with bcf4c78 and 5189d0e merged) went
+from synthesis to GDS in 103 minutes and passed 25 sign-off checks, among
+them `crossings`, `equiv`, `slack`, `drc`, `lvs` and `ir`, with setup
++0.590 ns, hold +0.030 ns and register skew 0.575 ns; its mean `clk` arrival
+is 0.47 ns later than release 1.2's, not yet traced (record "Trial layout of
+the repaired RTL"). The layout that counts, its sign-off and revision B by its
+stage on it are the next work. Release 1.1 (commit a387ec4) stays the
+signed-off release.
 
 ## Release 1.1
 
@@ -58,89 +98,18 @@ build" and "Revision B"):
 | cycles per channel-symbol (16,500) | 16,293 | 16,297 | same RTL | same RTL |
 | sign-off under `--release` | 30 passed | 30 passed | 31 passed | 31 passed |
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 puts spare cells and a metal revision field into revision A's
-base layers, lays both revisions out again, and then changes the event
-counters by a metal-only ECO on both revisions (the counter fix: a read of a
-counter clears it in the same cycle and keeps that cycle's event). It is
-not signed off. Release 1.1 (commit a387ec4) stays the signed-off release
-and stays buildable from its commit.
-
-What stands at this commit:
-
-- the base RTL with the revision field in `ID[15:8]` (`ID` still reads
-  0x414D_0118): 61,349 logic cells without buffers and ties, the locked
-  bench passing in 15 of 15 items with 16,297 cycles, 28 of 30 and 20 of 20
-  mutants caught, 99.7% of lines and 99.2% of branches
-- 262 spare clusters (3,930 cells, 58,471 um2) placed before global
-  placement by `flow/scripts/spares.tcl`, held by `make check` and its fault
-  run (Floorplan, section Spare cells)
-- a tree stage that hangs every clock gate on the register tree and takes
-  five delay buffers off the root: register skew 0.726 ns and mean insertion
-  delay 3.501 ns after the tree, against release 1.1's 0.777 and 3.632 at the
-  same stage, where the builder's own tree gave 0.884 and 3.770 with the
-  spares (record "Release 1.2 trial of the spare cells")
-- the counter fix as patches in `eco/counter_fix` with a unit test of the
-  register file that fails on the base RTL and passes on the patched copy, a
-  short patched bench, the ECO script `flow/scripts/counter_fix.tcl`, both
-  fixes' sign-off configurations and the mask comparison with its fault run.
-  On the trial layout the fix used 12 spare gates and 5 spare buffers,
-  changed no cell, and passed sign-off's `frozen`, `equiv`, `structure`,
-  `electrical`, `antenna`, `routing`, `drc` and `lvs` (record "Release 1.2
-  counter fix on the trial layout")
-- `make signoff` over the four layouts, its parts overlapping under a pool
-  of 14 threads (`scripts/threads.sh`); not yet run
-
-- revision A laid out again from a clean checkout of commit ef38305 (record
-  "Release 1.2 revision A"): its release run passed 29 checks and failed on
-  `record` alone (cell area and excepted endpoints moved, as planned for a
-  changed layout), with setup +0.335 ns, hold +0.029 ns, register skew
-  0.650 ns and mean `clk` arrival 3.23 ns at the slow corner (release 1.1:
-  0.766 and 3.30), 41.8 mW, 52.2% utilization with the spares, 0.60% hold
-  buffers, clock-net pins at most 0.250 ns
-- revision B by its stage on that layout: 0.32% of revision A's cells changed
-  (bound 3,381, recomputed without spares before it ran), no spare moved,
-  resized or used (`scripts/revb_compare.py`); not yet signed off
-
-- the counter fix on both release 1.2 layouts by the same script (record
-  "Counter fix"): 12 spare gates and 5 spare buffers within 98 um, no cell
-  added, moved, resized or removed, 69 nets routed again with 0 router
-  violations, timing unchanged, touched nets at most 0.631 ns on revision B
-  (limit 0.8) and 0.900 ns on revision A (limit 1.2); the layer comparison
-  finds Metal1 to Metal5 and Via1 to Via4 changed and no base layer, on both
-  revisions; not yet signed off
-
-- the record of all four layouts renewed by `make signoff-record`, every
-  check of the four record runs passing (record "Release 1.2 record")
-- the kit's extra DRC rules clean on revision A's and revision B's GDS (862
-  rules, no marker), and the views of all four layouts written and read
-  back, equal to the flow's timing within 0.5 ps (record "Release 1.2
-  extra-rule DRC and views")
-
-- a clean-checkout `make signoff` of all four layouts at commit e5a1581
-  (record "Release 1.2 release run"). It built all four layouts equal to
-  their first build by content stamp, and revision A ended `SIGNOFF PASS`
-  under `--release` with 30 checks passed and its own checks passed. The
-  run did not end: the clock-net part of revision A's fix failed by a fault
-  of the Makefile (mended since: `make counter-fix-clock-nets`), the
-  release run of revision A's fix was killed by the kernel for want of
-  memory beside revision B's fix stage and release run (the thread pool
-  caps threads, not memory), and at 22:08 the shell session that had
-  started the run ended it. The release runs of revision B and both fixes
-  were started again in the same checkout (not one clean invocation): both
-  counter fixes ended `SIGNOFF PASS` under `--release` with 31 checks
-  passed each (no cell changed, equal to the patched RTL, base layers and
-  clock tree frozen), and revision B's run was stopped by hand when the
-  three runs had nearly used up the memory, so revision B's base is not
-  signed off under `--release` in this release.
-
-Open for release 1.2 at this commit: a clean-checkout `make signoff` that
-ends with every part passed (the thread pool now holds memory as well,
-14 GB for each release run under 85% of the machine's memory; it has not
-served a full run yet); the extra-rule DRC of both fixes' GDS (stopped with the session,
-no verdict); the integration notes' figures. Release 1.2 is not signed
-off, and release 1.1 (commit a387ec4) stays the signed-off release.
+Release 1.2 put 262 spare clusters and a metal revision field into revision
+A's base layers, laid both revisions out again and changed the event
+counters by a metal-only ECO on both (records "Release 1.2 revision A",
+"Release 1.2 revision B", "Counter fix", "Release 1.2 record", "Release 1.2
+extra-rule DRC and views" and "Release 1.2 release run"). Its clean-checkout
+`make signoff` at commit e5a1581 built all four layouts and signed off
+revision A under `--release`, but did not end, so release 1.2 is not signed
+off. The repaired RTL above keeps the spares and the revision field, whose
+base reads 1, so `ID` reads 0x414D_0118 as in release 1.2's base layers.
+The counter fix's ECO works on release 1.2's layouts only.
 
 ## Release 1.0
 
@@ -200,12 +169,15 @@ Closed:
   1.1's 61,665, and revision B's targets
 - a bit-exact reference model (`make model`) and the full RTL at 24
   channels, whose beats match the model bit for bit in every bench run
-- the self-checking top-level testbench under the sign-off command: 15
-  items, locked with its cases since release 1.0. On release 1.1's RTL 28
-  of 30 general and all 20 control mutants are caught, with 99.7% of lines
-  and 99.2% of branches, in CI (release 1.0: 27 of 30, 99.1% of branches).
-  The survivors are proved equal to the RTL at the ports (`make
-  equivalence`, `doc/verification.rst`, section Mutant equivalence proofs)
+- the self-checking top-level testbench under the sign-off command: 16
+  items, its cases generated by the model (`make model`). On the RTL at
+  this commit 26 of 30 general and all 20 control mutants are caught, with
+  99.70% of lines and 99.29% of branches, in CI. Survivors 0, 10 and 26 are
+  proved equal to the RTL at the ports (`make equivalence`,
+  `doc/verification.rst`, section Mutant equivalence proofs)
+- the repairs of the held link, the blanker, the acquisition and the core
+  reset in specification, model and RTL, each with a test that fails on the
+  RTL before it (design review, rows F1 to F21)
 - the flow from synthesis to GDS as the project's own OpenROAD stages, whose
   post-route stages time on sign-off's corner parasitics; its last figures
   equal sign-off's in every mode and corner (`make correlation`)
@@ -235,6 +207,22 @@ Closed:
 
 Open:
 
+- no layout of the RTL at this commit is built or signed off. Its layout,
+  sign-off under `--release` with a renewed record, revision B by its stage
+  (its bound recomputed from the new cell count first), the views and the
+  extra-rule DRC are the next work. A trial of an early state of the repairs
+  reads the mean `clk` arrival 0.47 ns later than release 1.2, and the
+  least gate-enable slack at 0.859 ns against 3.626 ns, both not yet traced
+  (record "Trial layout of the repaired RTL")
+- an acquisition made while bass lies over the pilots can fail (row F5);
+  seeds in the analog carrier's frame would mend it for about 450 cells and
+  21 cycles. A locked station stays locked through bass
+- an acquiring symbol weights its LLRs with the seed's noise code, up to
+  22 dB too confident for a weak station (row F11)
+- the bench's runs take about 43 s in all, over the sign-off command's guide
+  of 40 s, which slows its gate-level simulation and mutants
+- `ID` reads 0x414D_0118 on the repaired RTL as on release 1.2's base
+  layers, so the two cannot be told apart by a register
 - in release 1.1's release run, revision B's stage ran as a second make
   invocation in the same checkout beside revision A's release run, to overlap an hour,
   and `make signoff` found it up to date (record "Release 1.1 release
