@@ -57,8 +57,8 @@ What the chip's logic sees change at the ports:
 * ``DROPPED_SYMBOLS`` counts the zero symbols sent after a hold as well as
   those dropped by the deadline rule, and ``SYMBOLS`` counts both.
 * APB after ``rst_n``. The first access may start in the ``pclk`` cycle
-  after the third rising ``pclk`` edge that follows the core's release, one
-  edge later than before, and a request that is already high when the core
+  after the third rising ``pclk`` edge that follows the core's release, and
+  a request that is already high when the core
   leaves reset ends with ``apb_pslverr`` and does nothing (Interface, APB
   accesses and Resets). ``pclk`` may be stopped between accesses.
 * ``ID`` reads 0x414D_0118, as on release 1.2's base layers.
