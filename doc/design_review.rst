@@ -372,5 +372,5 @@ concrete case. Rows F5 to F21 keep that review.
      - reading of the merged pages
 
 No target was eased. The repairs add about 2,500 logic cells, which the
-flow's synthesis counts at 63,863 against the setting of 64,000, and 4
+flow's synthesis counts at 63,822 against the setting of 64,000, and 4
 cycles per channel-symbol (16,301 of 16,500).

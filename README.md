@@ -5,7 +5,7 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,863
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,822
 logic cells at this commit (release 1.1, the signed-off release: 61,665).
 
 <img src="runs/release11_b/layout.png" width="360" alt="final layout of revision B, release 1.1">
@@ -37,8 +37,8 @@ noise estimates under audio, and a request that the core sees high when it
 leaves reset) and the rest stated as bounds. The specification, the model and
 the RTL change together, and the cases are generated again by the model.
 
-At this commit (CI's figures): 63,863 logic cells after synthesis (release
-1.2: 61,349), 16,301 cycles per channel-symbol (budget 16,500), the bench's
+At this commit: 63,822 logic cells without buffers and ties after `make
+synth` (release 1.2: 61,349), 16,301 cycles per channel-symbol (budget 16,500), the bench's
 16 runs passing with the new `recovery` run (held link, blanker, acquisition
 cases with the data sent, owed limit, level step, retry limit), 26 of 30
 general and 20 of 20 control mutants caught, 99.70% of lines and 99.29% of
