@@ -20,6 +20,7 @@ module tb_job_queue;
   logic [4:0] symbol_chan = '0;
   logic [8:0] symbol_start = '0;
   logic [8:0] symbol_blanked = '0;
+  logic       symbol_restarted = 1'b0;
   logic [2:0] iterations = 3'd6;
   logic [9:0] deadline = 10'd1023;
   logic       job_valid;
@@ -32,6 +33,9 @@ module tb_job_queue;
   logic       job_first;
   logic       cut_symbol;
   logic       dropped_symbol;
+  logic       estimate_judged = 1'b0;  // the lock test plays no part here
+  logic       pilots_lost = 1'b0;
+  logic       data_lost = 1'b0;
 
   amdem_scheduler #(
       .CHANNELS(CHANNELS)

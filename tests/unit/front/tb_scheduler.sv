@@ -42,6 +42,7 @@ module tb_scheduler;
       .symbol_chan(symbol_chan),
       .symbol_start(symbol_start),
       .symbol_blanked(symbol_blanked),
+      .symbol_restarted(1'b0),
       .iterations(iterations),
       .deadline(deadline),
       .job_valid(job_valid),
