@@ -1,4 +1,4 @@
-// Scheduler queue held full, against a queue model.
+// Scheduler queue held full with owed symbols, against a queue model.
 `timescale 1ns / 1ps
 
 module tb_job_queue;
@@ -15,7 +15,7 @@ module tb_job_queue;
   // DEVICE UNDER TEST
   // With DEADLINE at 1023 units and six iterations a symbol is cut only past
   // an age of 990 units (about 507,000 cycles), far beyond this run, so every
-  // job must carry six iterations.
+  // demodulated job must carry six iterations.
   logic       symbol_push = 1'b0;
   logic [4:0] symbol_chan = '0;
   logic [8:0] symbol_start = '0;
@@ -33,7 +33,7 @@ module tb_job_queue;
   logic       job_first;
   logic       cut_symbol;
   logic       dropped_symbol;
-  logic       estimate_judged = 1'b0;  // the lock test plays no part here
+  logic       estimate_judged = 1'b0;  // no lock test, so every job acquires
   logic       pilots_lost = 1'b0;
   logic       data_lost = 1'b0;
 
@@ -42,22 +42,33 @@ module tb_job_queue;
   ) u_scheduler (.*);
 
   // QUEUE MODEL
+  // Owed symbols are modelled by channel with the count's drain, which
+  // visits the channels in turn from channel 0 after rst_n and moves on in
+  // every cycle in which no symbol completes.
   typedef struct packed {
+    logic       zero;
     logic [4:0] chan;
     logic [8:0] start;
     logic [8:0] blanked;
   } symbol_t;
 
+  localparam int OWED_LIMIT = 1023;
+
   symbol_t queue [$];
-  bit      estimate_valid [CHANNELS];
+  int      owed [CHANNELS];
+  int      drain_chan = 0;
   bit      valid_expected = 1'b0;
   bit      dropped_expected = 1'b0;
   int      write_position = 0;
   int      cycles = 0;
   int      errors = 0;
   int      dispatched = 0;
+  int      zero_jobs = 0;
   int      first_jobs = 0;
+  int      dropped_pulses = 0;
   int      overflows = 0;
+  int      owed_behind = 0;
+  int      owed_symbols = 0;
   bit      full_push_pop [DEPTH];
   bit      full_overflow [DEPTH];
   bit      push_to_full [DEPTH];
@@ -88,60 +99,109 @@ module tb_job_queue;
       if (dropped_symbol !== dropped_expected) begin
         fail($sformatf("dropped_symbol %0b, expected %0b", dropped_symbol, dropped_expected));
       end
+      dropped_pulses += int'(dropped_symbol === 1'b1);
       if (cut_symbol !== 1'b0) begin
         fail("cut_symbol raised");
       end
 
       // Pop and compare
+      dropped_expected = 1'b0;
       if (pop) begin
         item = queue.pop_front();
-        if ({job_chan, job_start, job_blanked} !== item) begin
-          fail($sformatf("job %0d is chan %0d start %0d blanked %0d, expected %0d %0d %0d",
-                         dispatched, job_chan, job_start, job_blanked, item.chan, item.start,
-                         item.blanked));
+        if (item.zero) begin
+          if (job_chan !== item.chan || job_zero !== 1'b1 || job_iterations !== 3'd0 ||
+              job_first !== 1'b0) begin
+            fail($sformatf("job %0d is chan %0d zero %0b iterations %0d first %0b, expected an owed zero job of chan %0d",
+                           dispatched, job_chan, job_zero, job_iterations, job_first, item.chan));
+          end
+          dropped_expected = 1'b1;
+          zero_jobs++;
+        end else begin
+          if ({job_chan, job_start, job_blanked} !== {item.chan, item.start, item.blanked}) begin
+            fail($sformatf("job %0d is chan %0d start %0d blanked %0d, expected %0d %0d %0d",
+                           dispatched, job_chan, job_start, job_blanked, item.chan, item.start,
+                           item.blanked));
+          end
+          if (job_iterations !== 3'd6 || job_zero !== 1'b0) begin
+            fail($sformatf("job %0d has %0d iterations, zero %0b", dispatched, job_iterations,
+                           job_zero));
+          end
+
+          // No lock test comes back, so every demodulated job acquires
+          if (job_first !== 1'b1) begin
+            fail($sformatf("job %0d first %0b, expected 1", dispatched, job_first));
+          end
+          first_jobs += int'(job_first === 1'b1);
         end
-        if (job_iterations !== 3'd6 || job_zero !== 1'b0) begin
-          fail($sformatf("job %0d has %0d iterations, zero %0b", dispatched, job_iterations,
-                         job_zero));
-        end
-        if (job_first !== !estimate_valid[item.chan]) begin
-          fail($sformatf("job %0d first %0b, expected %0b", dispatched, job_first,
-                         !estimate_valid[item.chan]));
-        end
-        estimate_valid[item.chan] = 1'b1;
-        first_jobs += int'(job_first === 1'b1);
         dispatched++;
       end
 
-      // Push, or overflow
-      dropped_expected = symbol_push && full && !pop;
+      // Push, owe, or let an owed symbol join
       if (symbol_push) begin
-        if (full && pop) begin
-          full_push_pop[write_position] = 1'b1;
-        end else if (full) begin
-          full_overflow[write_position] = 1'b1;
-          overflows++;
-        end else if (queue.size() == DEPTH - 1 && !pop) begin
-          push_to_full[write_position] = 1'b1;
-        end
-        if (!full || pop) begin
-          queue.push_back('{chan: symbol_chan, start: symbol_start, blanked: symbol_blanked});
+        if (owed[symbol_chan] == 0 && (!full || pop)) begin
+          if (full) begin
+            full_push_pop[write_position] = 1'b1;
+          end else if (held == DEPTH - 1 && !pop) begin
+            push_to_full[write_position] = 1'b1;
+          end
+          queue.push_back('{zero: 1'b0, chan: symbol_chan, start: symbol_start,
+                            blanked: symbol_blanked});
           write_position = (write_position + 1) % DEPTH;
+        end else begin
+          if (full && !pop) begin
+            full_overflow[write_position] = 1'b1;
+            overflows++;
+          end else begin
+            owed_behind++;
+          end
+          if (owed[symbol_chan] == OWED_LIMIT) begin
+            fail($sformatf("chan %0d reached the owed limit", symbol_chan));
+          end
+          owed[symbol_chan]++;
+          owed_symbols++;
         end
+      end else begin
+        if (owed[drain_chan] != 0 && !full) begin
+          queue.push_back('{zero: 1'b1, chan: 5'(drain_chan), start: '0, blanked: '0});
+          write_position = (write_position + 1) % DEPTH;
+          owed[drain_chan]--;
+        end
+        drain_chan = (drain_chan + 1) % CHANNELS;
       end
       valid_expected = held != 0 && !pop;
     end
   end
 
   // STIMULUS
-  // A job is taken in a call with ready only while job_valid is high.
-  task automatic cycle(input bit want_push, input bit ready);
+  // A job is taken in a call with ready only while job_valid is high. The
+  // directed steps keep the two halves of the channels apart: symbols meant
+  // to be queued come from the upper half, which never owes, and symbols
+  // meant to overflow from the lower half.
+  localparam int HALF = CHANNELS / 2;
+
+  typedef enum {
+    ANY,
+    QUEUED,
+    OWED,
+    STREAM
+  } pick_t;
+
+  task automatic cycle(input bit want_push, input bit ready, input pick_t pick = ANY);
     @(negedge clk);
     symbol_push = want_push;
-    symbol_chan = 5'($urandom % CHANNELS);
     symbol_start = 9'($urandom);
     symbol_blanked = 9'($urandom % 257);
     job_ready = ready;
+
+    // Streaming: a push meets a pop exactly when job_valid is high now
+    if (pick == STREAM) begin
+      pick = job_valid === 1'b1 && ready ? QUEUED : OWED;
+    end
+    case (pick)
+      QUEUED: symbol_chan = 5'(HALF + $urandom % (CHANNELS - HALF));
+      OWED: symbol_chan = 5'($urandom % HALF);
+      default: symbol_chan = 5'($urandom % CHANNELS);
+    endcase
   endtask
 
   task automatic idle(input int count);
@@ -158,14 +218,14 @@ module tb_job_queue;
 
   task automatic fill();
     while (queue.size() + int'(symbol_push) < DEPTH) begin
-      cycle(1'b1, 1'b0);
+      cycle(1'b1, 1'b0, QUEUED);
     end
     idle(1);
     expect_level(DEPTH, "fill");
   endtask
 
   task automatic drain();
-    while (queue.size() != 0 || symbol_push) begin
+    while (queue.size() != 0 || symbol_push || owed.sum() != 0) begin
       cycle(1'b0, 1'b1);
     end
     idle(2);
@@ -181,20 +241,21 @@ module tb_job_queue;
     // the same position and an overflow in the next cycle
     fill();
     for (int round = 0; round < DEPTH; round++) begin
-      cycle(1'b1, 1'b0);
+      cycle(1'b1, 1'b0, OWED);
       idle(2);
-      cycle(1'b1, 1'b1);
-      cycle(1'b1, 1'b0);
+      cycle(1'b1, 1'b1, QUEUED);
+      cycle(1'b1, 1'b0, OWED);
       idle(2);
       expect_level(DEPTH, "push with pop at full");
     end
 
     // One job taken, then a push alone fills the queue at each write
-    // position, followed at once by an overflow
+    // position, followed at once by an overflow. No owed symbol joins in the
+    // cycle of the pop, since the queue is full in it.
     for (int round = 0; round < DEPTH; round++) begin
       cycle(1'b0, 1'b1);
-      cycle(1'b1, 1'b0);
-      cycle(1'b1, 1'b0);
+      cycle(1'b1, 1'b0, QUEUED);
+      cycle(1'b1, 1'b0, OWED);
       idle(2);
       expect_level(DEPTH, "push to full");
     end
@@ -202,17 +263,24 @@ module tb_job_queue;
     // A push in every cycle with ready held high: a job leaves in every
     // second cycle, and the pushes between overflow
     for (int k = 0; k < 2 * DEPTH; k++) begin
-      cycle(1'b1, 1'b1);
+      cycle(1'b1, 1'b1, STREAM);
     end
     idle(2);
     expect_level(DEPTH, "streaming at full");
+
+    // The owed symbols join behind the queue and leave as zero jobs
     drain();
 
-    // Random traffic
+    // Random traffic, a push in every third cycle on average. The engine
+    // takes fewer in the first quarter, so the queue fills and owes, and
+    // more in the last two, so the owed symbols join and leave.
     for (int k = 0; k < 4000; k++) begin
-      cycle(($urandom % 2) == 0, ($urandom % 4) < 1 + (k / 1000));
+      cycle(($urandom % 3) == 0, ($urandom % 4) < 1 + (k / 1000));
     end
     drain();
+
+    // Room for a count the model has not seen to join and show
+    idle(2 * CHANNELS);
 
     if (cycles > 900 * 512) begin
       fail("the run is long enough for ages to matter");
@@ -224,11 +292,23 @@ module tb_job_queue;
                        push_to_full[position]));
       end
     end
-    if (queue.size() != 0 || job_valid) begin
-      fail($sformatf("%0d jobs left after the drain", queue.size()));
+    if (queue.size() != 0 || owed.sum() != 0 || job_valid) begin
+      fail($sformatf("%0d jobs and %0d owed left after the drain", queue.size(), owed.sum()));
     end
-    $display("scheduler queue: %0d jobs compared, %0d first, %0d overflows", dispatched,
-             first_jobs, overflows);
+
+    // Totals
+    if (zero_jobs != owed_symbols || dropped_pulses != zero_jobs) begin
+      fail($sformatf("%0d symbols owed, %0d zero jobs, %0d dropped_symbol pulses", owed_symbols,
+                     zero_jobs, dropped_pulses));
+    end
+    if (first_jobs + zero_jobs != dispatched) begin
+      fail($sformatf("%0d jobs, %0d first, %0d zero", dispatched, first_jobs, zero_jobs));
+    end
+    if (owed_behind == 0) begin
+      fail("no symbol was owed behind its channel with room in the queue");
+    end
+    $display("scheduler queue: %0d jobs compared, %0d first, %0d zero, %0d overflows, %0d owed behind their channel",
+             dispatched, first_jobs, zero_jobs, overflows, owed_behind);
     if (errors != 0) begin
       $display("FAIL tb_job_queue: %0d errors", errors);
       $fatal(1);
