@@ -221,7 +221,7 @@ command's help. The rows below keep its findings.
      - about 130 spare ``sdfrbp_1`` in the stitched and final netlists while the shift simulation had models of ``sdfrbpq`` and the clock gate only, so Icarus stopped on an unknown module; a spare ``sdfrbpq`` would have been taken by the stitching stage
      - serious
      - spare flops are ``sdfrbp_1``, and the shift simulation's models include it
-     - ``make scan-shift`` in CI on the placed base with 262 spare flops, and in ``make signoff`` on all four layouts
+     - ``make scan-shift`` in CI on the placed base with its spare flops, and in ``make signoff`` on every layout
    * - S4
      - the fix's ``[frozen]`` table listed the used spares under ``except``, but a reconnected spare changes only metal, no kept item reports it, and an exception that matches nothing fails, so both fixes would end ``SIGNOFF FAIL`` on correct layouts
      - serious

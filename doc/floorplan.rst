@@ -366,8 +366,8 @@ placement with spares, grown by about 50 um.
      - 10 to 700
      - 840 to 1,445
    * - scheduler
-     - 700 to 1,680
-     - 480 to 1,270
+     - 480 to 2,000
+     - 380 to 1,270
    * - ingest
      - 1,480 to 2,480
      - 130 to 540
@@ -383,12 +383,13 @@ are fixed and marked untouchable, so that no repair, hold or tree step uses,
 sizes, moves or removes them, and their outputs are left open. An ECO script
 clears a spare's mark before it connects it.
 
-This gives 262 clusters (101 of 363 lattice points dropped on macros and
-keep-outs), 3,930 cells and 58,471 um2, 4.6% of the placed cell area. The
-plan's estimate was about 150 clusters and 33,000 um2. The difference is the
-control areas, which cover both placements, and every 200 um tile that is at
-least half rows has a cluster of its own. Utilization at placement is 50.8%
-with the spares. Synthesis is unchanged, and spares are counted apart from
+This gives 288 clusters (105 of 393 lattice points dropped on macros and
+keep-outs), 4,320 cells and 64,273 um2, 4.8% of the placed cell area, on the
+placement that CI made of commit 4a9be4d. The plan's estimate was about 150
+clusters and 33,000 um2. The difference is the control areas, which cover
+both placements and the wider spread of the repaired scheduler, and every
+200 um tile that is at least half rows has a cluster of its own. Utilization
+at placement is 51.7% with the spares. Synthesis is unchanged, and spares are counted apart from
 the logic: revision B's 4% bound, its stage's own 4% stop,
 ``scripts/revb_compare.py``, the hold-buffer share and the cell counts leave
 them out and give them separately.

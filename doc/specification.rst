@@ -394,7 +394,7 @@ with ``set_clock_uncertainty -hold 0.06`` and ``set_max_transition 0.8``.
 Spare cells and the revision field
 ----------------------------------
 
-Revision A's base layers hold 262 clusters of spare cells (floorplan page)
+Revision A's base layers hold 288 clusters of spare cells (floorplan page)
 and a metal revision field in bits 15:8 of ``ID``, built from tie-cell pairs
 (``amdem_metal_revision``). The base layers read 1, so ``ID`` reads
 0x414D_0118. A later functional change can then be made in metal alone, from
