@@ -334,6 +334,12 @@ Function runs
      - 28 of 30, 20 of 20; the two survivors proved equal at the ports
      - 99.7%, 99.2%
      - 16,297
+   * - repaired RTL, bench, coverage and mutants (CI on a fresh clone)
+     - fc5bef4
+     - 16 pass
+     - 27 of 30, 20 of 20; survivors 0 and 26 proved equal at the ports, survivor 2 open
+     - 99.70%, 99.29%
+     - 16,301
 
 Studies
 -------
