@@ -1449,10 +1449,10 @@ What the bench leaves out
 Faults that cannot be seen at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four single-bit faults that the mutation check draws change nothing that the
+Five single-bit faults that the mutation check draws change nothing that the
 ports can show, so no bench run can catch them. Three are proved equal to the
-RTL at the block's ports (see Mutant equivalence proofs). The fourth rests on
-the argument given here.
+RTL at the block's ports (see Mutant equivalence proofs). The other two rest
+on the arguments given here.
 
 * The reset of stage 13 of the pass's lane valid bits (proved,
   ``lane_reset``). The clock runs during the core reset, which outlasts
@@ -1476,6 +1476,24 @@ the argument given here.
   follows it, is masked in the pass and the engine. Only the canceller
   registers it, on the pass's gated clock, which stops after the pass and runs
   again only once the next job has set the bit.
+* ``at_13`` held at 1 in the acquisition's ``load_minus`` (argued, no proof).
+  The seed register then loads the minus pilot seed in every cycle in which
+  neither stage 4 nor the plus pilot loads it, where it would hold. The chain
+  uses the seed only in the cycle after a stage 4 or pilot load, the audio
+  test only in the cycle after one of its own loads, and the estimate words
+  take it from those cycles, so the level, the slope, the audio flag and every
+  estimate word are unchanged. The other seeds reach the shared multiplier and
+  the equalizer's squarers only while the pass is acquiring (counts 0 to 10,
+  and from count 111 the two cycles of each step that the tertiary steps give
+  the audio test). Their products and powers enter only free-running registers
+  of the equalizer, the demapper and the canceller, which later cycles
+  overwrite, and the first lane is issued eight prestep cycles after the
+  acquisition. A reset in mid-acquisition stops those registers with other
+  values, and the next pass overwrites them in the same way before its first
+  lane. A proof with the acquisition kept and the datapath cut (k-induction in
+  SBY, ``smtbmc z3``, depth 8, the two cut inputs compared outside those
+  cycles) passed its base case in 10.5 minutes, and its induction step was
+  stopped undecided after 20 minutes, so it is not among the proofs.
 
 Unit tests
 ----------
