@@ -1491,9 +1491,9 @@ on the arguments given here.
   acquisition. A reset in mid-acquisition stops those registers with other
   values, and the next pass overwrites them in the same way before its first
   lane. A proof with the acquisition kept and the datapath cut (k-induction in
-  SBY, ``smtbmc z3``, depth 8, the two cut inputs compared outside those
-  cycles) passed its base case in 10.5 minutes, and its induction step was
-  stopped undecided after 20 minutes, so it is not among the proofs.
+  SBY, ``smtbmc z3``, the two cut inputs compared outside those cycles)
+  passed its base case at depths 8 and 5, but its induction step was stopped
+  undecided after 20 minutes at either depth, so it is not among the proofs.
 
 Unit tests
 ----------
