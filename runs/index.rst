@@ -337,7 +337,7 @@ Function runs
    * - repaired RTL, bench, coverage and mutants (CI on a fresh clone)
      - fc5bef4
      - 16 pass
-     - 27 of 30, 20 of 20; survivors 0 and 26 proved equal at the ports, survivor 2 open
+     - 27 of 30, 20 of 20; survivors 0 and 26 proved equal at the ports, survivor 2 argued unobservable without a proof
      - 99.70%, 99.29%
      - 16,301
 

@@ -220,6 +220,10 @@ Open:
   21 cycles. A locked station stays locked through bass
 - an acquiring symbol weights its LLRs with the seed's noise code, up to
   22 dB too confident for a weak station (row F11)
+- mutant survivor 2 (the acquisition's minus-pilot seed load held at 1)
+  cannot reach the ports by the argument in `doc/verification.rst` (Faults
+  that cannot be seen at the pins); its k-induction proof was stopped
+  undecided, so it rests on the argument alone
 - the bench's runs take about 43 s in all, over the sign-off command's guide
   of 40 s, which slows its gate-level simulation and mutants
 - `ID` reads 0x414D_0118 on the repaired RTL as on release 1.2's base
