@@ -396,14 +396,17 @@ def rebuild_input(decision, estimates, group_shift, include_bin0=True):
 
 
 RETRIES = 2  # acquisitions that a channel repeats in a row for its data carriers alone
+PRIMARY_MARGIN = 7  # bits of a primary side's errors over the pilots' noise, less 2 g
+SECONDARY_MARGIN = 8  # the same for the 50 secondary carriers
 
 
-def judge(estimates, pilots_lost, data_lost, blanked):
+def judge(estimates, pilots_lost, data_lost, above_noise, blanked, acquired):
     """Decides after the update whether the channel's next symbol acquires its estimates again.
 
-    A channel whose data carriers are still lost after RETRIES more acquisitions is noise-limited rather
-    than wrongly acquired, so it keeps its estimates and their update until a symbol passes or its pilots
-    are lost. Acquisitions on blanked symbols hold the chains and are not counted.
+    A channel whose data carriers are still lost after RETRIES more acquisitions keeps its estimates and
+    their update while its data carriers' errors stand within what the pilots' noise explains. A symbol that
+    read its estimates with errors far above that noise acquires again. Acquisitions on blanked symbols hold
+    the chains and are not counted.
     """
     if pilots_lost:
         estimates.valid = False
@@ -417,7 +420,7 @@ def judge(estimates, pilots_lost, data_lost, blanked):
         estimates.valid = False
         estimates.retries += 1
     else:
-        estimates.valid = True
+        estimates.valid = acquired or not above_noise
 
 
 def pilot_pair_lost(ya_re, ya_im, estimates, pilot_power):
@@ -443,11 +446,36 @@ def update_noise(estimates, b, err, first, held):
         estimates.noise[b] = noise_encode(n)
 
 
-def update_estimates(ya_re, ya_im, decision, estimates, first):
-    """Updates every estimate; returns whether the pilots and whether the data carriers have lost the channel."""
+def far_above(error, group, pilot_noise, margin):
+    """A sum of errors whose bit length passes the pilots' noise's by 2 g + margin: errors at least about
+    2**margin times what the pilots' noise explains in the group."""
+    return error.bit_length() > pilot_noise.bit_length() + 2 * group + margin
+
+
+def lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift):
+    """Returns whether the data carriers are lost, and whether their errors stand far above the pilots' noise.
+
+    The data carriers are lost when a primary side's errors pass P1 >> 3, or when the secondary pairs' errors
+    pass P1 and stand far above the pilots' noise, which a side turned against the other gives.
+    """
+    gp = group_shift_of(PRIMARY, group_shift)
+    gs = group_shift_of(SECONDARY, group_shift)
+    secondary_above = far_above(secondary_error, gs, pilot_noise, SECONDARY_MARGIN)
+    turned = secondary_error > pilot_power and secondary_above
+    data_lost = max(side_error.values()) > pilot_power >> 3 or turned
+    above = secondary_above or any(far_above(side_error[side], gp, pilot_noise, PRIMARY_MARGIN)
+                                   for side in (1, -1))
+    return data_lost, above
+
+
+def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
+    """Updates every estimate; returns whether the pilots and the data carriers have lost the channel, and
+    whether the data carriers' errors stand far above the pilots' noise."""
     pilot_power = int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2
     pilots_lost = pilot_pair_lost(ya_re, ya_im, estimates, pilot_power)
     side_error = {1: 0, -1: 0}
+    secondary_error = 0
+    pilot_noise = 0
     for b, (dr, di) in decision.items():
         k = b if b < 128 else b - N
         group = carrier_group(k)
@@ -457,6 +485,10 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
         err = min((er * er + ei * ei) >> 6, (1 << 20) - 1)
         if group == PRIMARY:
             side_error[1 if k > 0 else -1] += err
+        elif group == SECONDARY:
+            secondary_error += err
+        elif group == REFERENCE:
+            pilot_noise += err
         held = audio_error(group, err, pilot_power)
         update_noise(estimates, b, err, first, held)
         if held:
@@ -468,7 +500,7 @@ def update_estimates(ya_re, ya_im, decision, estimates, first):
         else:
             estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
-    return pilots_lost, max(side_error.values()) > pilot_power >> 3
+    return (pilots_lost,) + lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
 
 
 def carrier_shift(b, group_shift):
@@ -532,7 +564,7 @@ def acquire(s_re, s_im, level, slope, step, group, follow=True):
 
 
 def analog_audio(spectrum, pilots):
-    """True when a tertiary pair carries analog audio of more than a unit on an axis.
+    """True when a tertiary pair carries analog audio of half a unit or more on an axis.
 
     Each carrier is measured against its side's pilot seed. For a channel symmetric about bin 0 the
     complementary data cancel in the sum and the audio, which is conjugate symmetric, adds.
@@ -541,8 +573,8 @@ def analog_audio(spectrum, pilots):
     (pr, pi), (mr, mi) = pilots[1], pilots[-1]
     s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
     s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
-    power = pr * pr + pi * pi + mr * mr + mi * mi
-    return abs(s_re) >= power or abs(s_im) >= power
+    half = (pr * pr + pi * pi + mr * mr + mi * mi) >> 1
+    return abs(s_re) >= half or abs(s_im) >= half
 
 
 def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trace=None):
@@ -624,9 +656,9 @@ def demodulate(window, window_mask, blanked, estimates, settings, include_bin0=T
             trace["passes"].append(record)
         if last:
             beats = pass_beats
-            lost = update_estimates(ya[0], ya[1], decision, estimates, first)
+            lost = update_estimates(ya[0], ya[1], decision, estimates, first, settings.group_shift)
             if blanked == 0 or first:
-                judge(estimates, *lost, blanked != 0)
+                judge(estimates, *lost, blanked != 0, first)
             if trace is not None:
                 trace["lost"] = lost
         else:

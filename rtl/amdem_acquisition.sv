@@ -516,8 +516,8 @@ module amdem_acquisition (
   // AUDIO TEST
   // Sa(+k) conj(P+) + conj(Sa(-k) conj(P-)) holds twice the audio of a pair
   // and none of its data. The equalizer's pair combination forms it from the
-  // two products, and more than a unit of audio on an axis, against the
-  // pilots' power, leaves both chains uncorrected at the step.
+  // two products, and half a unit of audio or more on an axis, against half
+  // the pilots' power, leaves both chains uncorrected at the step.
   logic signed [31:0] audio_sum_real;
   logic signed [31:0] audio_sum_imag;
   logic signed [31:0] audio_limit;
@@ -525,7 +525,7 @@ module amdem_acquisition (
 
   assign audio_sum_real = 32'(signed'(pair_sum));
   assign audio_sum_imag = 32'(signed'(pair_difference));
-  assign audio_limit = 32'(pair_power);
+  assign audio_limit = 32'(pair_power[24:1]);
 
   always_ff @(posedge clk) begin
     if (audio_compare) begin

@@ -23,6 +23,7 @@ module amdem_pass (
     output logic        pass_judged,
     output logic        pass_pilots_lost,
     output logic        pass_data_lost,
+    output logic        pass_above_noise,
 
     // Transform banks
     output logic        pass_bank_read_en,
@@ -416,8 +417,11 @@ module amdem_pass (
   // The pilot test takes the pair's combination at stage 10, where the
   // analog audio of bins +1 and -1 cancels, and compares it with the pair's
   // power in the next cycle. One sum of the update pass's errors at stage
-  // 19 serves the two primary sides in turn, -81 to -57 and +57 to +81, each
-  // compared in the cycle after its last carrier.
+  // 19 serves, in lane order, the primary side -81 to -57, the two pilots,
+  // the 50 secondary carriers and the primary side +57 to +81, each judged
+  // in the cycle after its last carrier. The pilots' sum is kept as its bit
+  // length, against which each other sum's length tells whether its errors
+  // stand far above the pilots' noise.
   logic [23:0]        pilot_power;
   logic [19:0]        error_power;
   logic               pilot_lane;
@@ -427,8 +431,21 @@ module amdem_pass (
   logic               pilot_lost;
   logic               judge_lane;
   logic               judge_start;
-  logic [24:0]        judged_error;
+  logic [25:0]        judged_error;      // 50 carriers of up to 2^20 - 1
+  logic [4:0]         error_length;      // bit length of judged_error
   logic               side_check;
+  logic               pilots_check;
+  logic               secondary_check;
+  logic               last_check;
+  logic [23:0]        judged_limit;
+  logic               judged_over;
+  logic [4:0]         pilot_length;
+  logic [4:0]         low_length;
+  logic [3:0]         judged_group;
+  logic [5:0]         noise_limit;       // pilot_length + 2 g + 7, or + 8 for the secondary sum
+  logic               low_above;
+  logic               secondary_above;
+  logic               sum_above;
 
   assign pilot_lane = lane_valid[10] && lane_lead[10] && lane_reference[10] && update_on;
 
@@ -442,12 +459,44 @@ module amdem_pass (
   assign pilot_lost = pilot_error[30] ? (pilot_magnitude >= 31'(pilot_power[23:2]))
                                       : (pilot_magnitude > 31'(pilot_power[23:2]));
 
-  assign judge_lane = lane_valid[19] && update_on && lane_primary[19];
-  assign judge_start = (lane_bin[19] == 8'hAF) || (lane_bin[19] == 8'd57);
+  assign judge_lane = lane_valid[19] && update_on
+                      && (lane_primary[19] || lane_reference[19] || lane_secondary[19]);
+  assign judge_start = lane_lead[19] && ((lane_bin[19] == 8'hAF) || (lane_bin[19] == 8'd1)
+                                         || (lane_bin[19] == 8'd28) || (lane_bin[19] == 8'd57));
 
   always_ff @(posedge clk) begin
     if (judge_lane) begin
-      judged_error <= (judge_start ? 25'd0 : judged_error) + 25'(error_power);
+      judged_error <= (judge_start ? 26'd0 : judged_error) + 26'(error_power);
+    end
+  end
+
+  always_comb begin
+    error_length = 5'd0;
+    for (int bit_index = 0; bit_index < 26; bit_index++) begin
+      if (judged_error[bit_index]) begin
+        error_length = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  // The low side is judged against the pilots once their sum is in.
+  assign judged_limit = secondary_check ? pilot_power : 24'(pilot_power[23:3]);
+  assign judged_over = 26'(judged_error) > 26'(judged_limit);
+  assign judged_group = secondary_check ? group_shift[7:4] : group_shift[3:0];
+  assign noise_limit = (pilots_check ? 6'(error_length) : 6'(pilot_length)) + {1'b0, judged_group, 1'b0}
+                       + (secondary_check ? 6'd8 : 6'd7);
+  assign sum_above = 6'(pilots_check ? low_length : error_length) > noise_limit;
+
+  always_ff @(posedge clk) begin
+    if (side_check && !last_check) begin
+      low_length <= error_length;
+    end
+    if (pilots_check) begin
+      pilot_length <= error_length;
+      low_above <= sum_above;
+    end
+    if (secondary_check) begin
+      secondary_above <= sum_above;
     end
   end
 
@@ -455,20 +504,31 @@ module amdem_pass (
     if (!rst_n) begin
       pilot_check <= 1'b0;
       side_check <= 1'b0;
+      pilots_check <= 1'b0;
+      secondary_check <= 1'b0;
+      last_check <= 1'b0;
       pass_pilots_lost <= 1'b0;
       pass_data_lost <= 1'b0;
+      pass_above_noise <= 1'b0;
     end else begin
       pilot_check <= pilot_lane;
       side_check <= judge_lane && (lane_bin[19] == 8'hC7 || lane_bin[19] == 8'd81);
+      pilots_check <= judge_lane && (lane_bin[19] == 8'hFF);
+      secondary_check <= judge_lane && (lane_bin[19] == 8'hCC);
+      last_check <= judge_lane && (lane_bin[19] == 8'd81);
       if (pass_start) begin
         pass_pilots_lost <= 1'b0;
         pass_data_lost <= 1'b0;
+        pass_above_noise <= 1'b0;
       end
       if (pilot_check) begin
         pass_pilots_lost <= pilot_lost;
       end
-      if (side_check && judged_error > 25'(pilot_power[23:3])) begin
+      if ((side_check || (secondary_check && sum_above)) && judged_over) begin
         pass_data_lost <= 1'b1;
+      end
+      if (last_check) begin
+        pass_above_noise <= low_above || secondary_above || sum_above;
       end
     end
   end

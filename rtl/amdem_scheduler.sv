@@ -23,6 +23,7 @@ module amdem_scheduler #(
     input  logic       estimate_judged,  // lock test of the job in the engine
     input  logic       pilots_lost,
     input  logic       data_lost,
+    input  logic       above_noise,      // data carriers' errors far above the pilots' noise
     output logic       cut_symbol,
     output logic       dropped_symbol
 );
@@ -273,9 +274,10 @@ module amdem_scheduler #(
   // ESTIMATE VALID FLAGS
   // A channel whose flag is clear acquires its estimates on its next job,
   // and so does a job in which the blanker restarted its running mean.
-  // The lock test at the end of each judged job sets or clears the flag,
-  // and a channel whose data carriers stay lost after two more acquisitions
-  // in a row keeps its estimates.
+  // The lock test at the end of each judged job sets or clears the flag.
+  // A channel whose data carriers stay lost after two more acquisitions in
+  // a row keeps its estimates, and acquires again after a job that read them
+  // with errors far above the pilots' noise.
   logic [CHANNELS-1:0] estimate_valid;
   logic [1:0]          retries [CHANNELS];
   logic                head_estimate_valid;
@@ -330,7 +332,7 @@ module amdem_scheduler #(
       next_valid = 1'b0;
       next_retries = judged_retries + 2'd1;
     end else begin
-      next_valid = 1'b1;
+      next_valid = judged_first || !above_noise;
       next_retries = 2'd2;
     end
   end

@@ -198,6 +198,7 @@ module drayton_amdem #(
   logic       estimate_judged;
   logic       pilots_lost;
   logic       data_lost;
+  logic       above_noise;
 
   amdem_scheduler #(
       .CHANNELS(CHANNELS)
@@ -223,6 +224,7 @@ module drayton_amdem #(
       .estimate_judged(estimate_judged),
       .pilots_lost(pilots_lost),
       .data_lost(data_lost),
+      .above_noise(above_noise),
       .cut_symbol(cut_symbol),
       .dropped_symbol(dropped_symbol)
   );
@@ -250,6 +252,7 @@ module drayton_amdem #(
       .estimate_judged(estimate_judged),
       .pilots_lost(pilots_lost),
       .data_lost(data_lost),
+      .above_noise(above_noise),
       .ring_wait(ring_wait),
       .ring_read_valid(ring_read_valid),
       .ring_read_ready(ring_read_ready),
