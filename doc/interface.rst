@@ -260,7 +260,7 @@ ring after the load.
 under Long hold, when it is dispatched, and every symbol lost at the owed
 limit when it completes. A loss in the cycle of a zero symbol's dispatch is
 counted one cycle later, so both are counted. ``SYMBOLS`` counts every symbol
-whose last beat is offered, zero symbols included, and ``CUT_SYMBOLS`` never
+whose last pass ends, zero symbols included, and ``CUT_SYMBOLS`` never
 counts a zero symbol.
 
 Registers
@@ -420,8 +420,9 @@ acts on the same value at both edges of ``rst_n``. While the slave sees the
 core in reset, every access ends in its first access cycle with
 ``apb_pslverr`` and reads 0. A request that is waiting for the core then is
 dropped at the next ``pclk`` edge, and its access ends the same way. Nothing
-of a refused or dropped access reaches the core after the release, and
-``apb_pready`` rises only in an access phase.
+of a refused or dropped access that keeps the first-access time under Resets
+reaches the core after the release, and ``apb_pready`` rises only in an
+access phase.
 
 The core takes a request only once it has seen the request line low after
 leaving reset. A request that is already high then is acknowledged with
@@ -476,9 +477,11 @@ waiting request (one edge) and a spare edge for a synchronizer that resolves
 late. While ``pclk`` runs, these four rising ``pclk`` edges all fall within
 the 80 ns that follow the assertion, and the core leaves reset at the second
 rising ``clk`` edge after the release, at least one ``clk`` period later, so
-no dropped request reaches the core. While ``pclk`` is stopped the slave sees
-nothing of the reset, and a request that it raises on its old view is kept
-from the core by the rule under APB accesses.
+no dropped request reaches the core. A request that the slave raises while
+``rst_n`` is still asserted is kept from the core by the rule under APB
+accesses. With ``pclk`` stopped through ``rst_n``, the first access after
+``pclk`` starts again waits as after the release. One that starts earlier can
+end with ``apb_pslverr`` and still take effect.
 
 While ``presetn`` is asserted the core keeps running, and a request already
 in flight either completes with its own address and data or does not happen.
@@ -490,8 +493,7 @@ still acts on the counter as given under Event counters. The length of
 ``clk`` periods).
 
 The first access after a reset may start its setup phase as follows. An
-access that starts earlier after ``rst_n`` is refused, in its first access
-cycle when ``pclk`` has run through the reset.
+access that starts earlier after ``rst_n`` may be refused.
 
 * After ``presetn``, in the ``pclk`` cycle after the second rising ``pclk``
   edge that follows the release. When the release nearly coincides with a
