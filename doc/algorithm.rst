@@ -320,6 +320,23 @@ errors ``err`` of the pass:
   the 25 primary carriers passes ``P1 >> 3``, which is an error of about
   0.57 of a unit on an average carrier. The 64-QAM carriers are the first to
   go wrong, and the whole chain of the acquisition ends in them.
+* the data carriers are also lost when the sum ``Es`` of ``err`` over the 50
+  secondary carriers passes ``P1`` and stands far above the pilots' noise
+  (below). The 16-QAM and 64-QAM grids map onto themselves under a quarter
+  or half turn, so a side whose estimates are turned from some carrier on
+  keeps small errors on its primary carriers. The secondary pairs are
+  decided on both sides' combination, which a turn of one side against the
+  other breaks, so their errors grow to several units.
+
+The pilots' noise is ``n = err(+1) + err(-1)`` of the pass, which holds no
+decision. A sum ``X`` of errors over the carriers of a group with shift
+``g`` stands far above it when ``len(X) > len(n) + 2g + m``, where ``len``
+is the bit length (0 for 0) and the margin ``m`` is 7 for one primary side
+and 8 for the secondary sum. In white noise the sum stands about 12.5 times
+(primary side) or 25 times (secondary) ``4**g`` above ``n``, so the margin
+is a factor of about 10 over what the noise explains, within the factor of
+two that bit lengths give. Errors that far above the pilots' noise come from
+wrong decisions, not from noise on the carriers.
 
 The pilots' test measures the estimates' scale whatever the data and the
 audio carry. It passes a turn of the channel of up to 29 degrees, because
@@ -402,8 +419,8 @@ tertiary pair ``k`` is measured against the pilot seeds ``P+ = H(+1)`` and
   ``Sa(-k)`` and ``P-``
 * ``sr = a+ + a-``, ``si = b+ - b-``, and
   ``Qp = P+r*P+r + P+i*P+i + P-r*P-r + P-i*P-i``
-* the pair carries audio when ``|sr| >= Qp`` or ``|si| >= Qp``, that is
-  more than a unit of audio on an axis
+* the pair carries audio when ``|sr| >= Qp >> 1`` or ``|si| >= Qp >> 1``,
+  that is half a unit of audio or more on an axis
 
 The sum is ``Sa(+k) * conj(P+) + conj(Sa(-k) * conj(P-))``, the demapper's
 pair combination with the opposite sign, in which the complementary data
@@ -447,21 +464,34 @@ test decides:
    * - data carriers lost, ``r`` under 2
      - acquires
      - ``r + 1``
-   * - data carriers lost, ``r`` of 2
+   * - data carriers lost, ``r`` of 2, symbol acquired
+     - reads the estimates
+     - 2
+   * - data carriers lost, ``r`` of 2, symbol read its estimates, errors far
+       above the pilots' noise
+     - acquires
+     - 2
+   * - data carriers lost, ``r`` of 2, symbol read its estimates, errors
+       within the pilots' noise
      - reads the estimates
      - 2
 
 A symbol with blanked samples that read its estimates changes neither. Its
 errors carry what the iterations left of the leakage, so it does not judge
 estimates that were right before it. A channel whose data carriers are still
-lost after two more acquisitions in a row is taken to be limited by noise
-rather than wrongly acquired, since another acquisition costs its update
-history and gains nothing there. It keeps its estimates and their update
-until one of its symbols passes the test or its pilots are lost. A station
-that comes on the air, changes its level or is acquired on an impulse or
-wrongly is therefore demodulated right within a few symbols of clean
-signal. A step of the level that restarts the blanker's mean costs only the
-symbol in which it falls.
+lost after two more acquisitions in a row, with errors within the pilots'
+noise, is taken to be limited by noise rather than wrongly acquired, since
+another acquisition costs its update history and gains nothing there. It
+keeps its estimates and their update until one of its symbols passes the
+test or its pilots are lost. Errors far above the pilots' noise (a primary
+side or the secondary sum, see Estimate update) on a symbol that read the
+estimates mean wrong decisions on a clean station, so its next symbol
+acquires again, and so on until an acquisition passes. An acquiring symbol
+is not judged so, because its pilots' errors are nearly zero against seeds
+taken from its own bins. A station that comes on the air, changes its level
+or is acquired on an impulse or wrongly is therefore demodulated right
+within a few symbols of clean signal. A step of the level that restarts the
+blanker's mean costs only the symbol in which it falls.
 
 The acquisition has these limits, which the block does not detect:
 

@@ -94,8 +94,8 @@ samples ``ITERATIONS``-independent register values (``Z_SHIFT``,
 the job's last beat has entered the output FIFO.
 
 Engine to scheduler: ``estimate_judged`` pulses at the end of a job's last
-pass when it updated the estimates, with ``pilots_lost`` and ``data_lost``
-from the lock test (signal-processing page, Estimate update). The scheduler
+pass when it updated the estimates, with ``pilots_lost``, ``data_lost`` and
+``above_noise`` from the lock test (signal-processing page, Estimate update). The scheduler
 applies them to the channel of the job it dispatched last, since the engine
 takes one job at a time. The pulse comes two cycles before the engine can
 take its next job, so that job's ``job_first`` already follows it.
@@ -222,10 +222,14 @@ Implementation notes
 * The lock test takes the pilot pair's combination from the equalizer at
   stage 10 of the pilots' slot, subtracts the pair's power there and
   compares the magnitude with the +1 pilot's power in the next cycle. It
-  sums ``err`` of the primary carriers at stage 19 of the update pass, in
-  one register for the minus side from -81 to -57 and then the plus side
-  from +57 to +81, and compares each sum in the cycle after its last
-  carrier. The +1 pilot's power is registered by the equalizer at stage 8
+  sums ``err`` at stage 19 of the update pass in one register, in lane
+  order: the minus side from -81 to -57, the two pilots, the 50 secondary
+  carriers and the plus side from +57 to +81. Each primary side and the
+  secondary sum are compared with their limits in the cycle after their
+  last carrier. The sums' bit lengths are registered, and each is judged
+  against the pilots' length a cycle later (the minus side once the pilots
+  are in), so ``above_noise`` is ready two cycles after carrier +81, before
+  ``pass_done``. The +1 pilot's power is registered by the equalizer at stage 8
   of the pilots' slot, and it also sets the limits of the tertiary carriers
   and of the pilots at stage 19.
 

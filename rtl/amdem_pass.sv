@@ -437,8 +437,6 @@ module amdem_pass (
   logic               pilots_check;
   logic               secondary_check;
   logic               last_check;
-  logic [23:0]        judged_limit;
-  logic               judged_over;
   logic [4:0]         pilot_length;
   logic [4:0]         low_length;
   logic [3:0]         judged_group;
@@ -472,30 +470,43 @@ module amdem_pass (
 
   always_comb begin
     error_length = 5'd0;
-    for (int bit_index = 0; bit_index < 26; bit_index++) begin
-      if (judged_error[bit_index]) begin
+    for (int bit_index = 25; bit_index >= 0; bit_index--) begin
+      if (error_length == 5'd0 && judged_error[bit_index]) begin
         error_length = 5'(bit_index + 1);
       end
     end
   end
 
-  // The low side is judged against the pilots once their sum is in.
-  assign judged_limit = secondary_check ? pilot_power : 24'(pilot_power[23:3]);
-  assign judged_over = 26'(judged_error) > 26'(judged_limit);
-  assign judged_group = secondary_check ? group_shift[7:4] : group_shift[3:0];
-  assign noise_limit = (pilots_check ? 6'(error_length) : 6'(pilot_length)) + {1'b0, judged_group, 1'b0}
-                       + (secondary_check ? 6'd8 : 6'd7);
-  assign sum_above = 6'(pilots_check ? low_length : error_length) > noise_limit;
+  // The sums' bit lengths are registered, so each is judged against the
+  // pilots' noise a cycle after its own check.
+  logic [4:0] length_q;
+  logic       side_late;
+  logic       pilots_late;
+  logic       secondary_late;
+  logic       last_late;
+  logic       secondary_over;
 
   always_ff @(posedge clk) begin
-    if (side_check && !last_check) begin
-      low_length <= error_length;
+    length_q <= error_length;
+    if (secondary_check) begin
+      secondary_over <= judged_error > 26'(pilot_power);
     end
-    if (pilots_check) begin
-      pilot_length <= error_length;
+  end
+
+  assign judged_group = secondary_late ? group_shift[7:4] : group_shift[3:0];
+  assign noise_limit = (pilots_late ? 6'(length_q) : 6'(pilot_length)) + {1'b0, judged_group, 1'b0}
+                       + (secondary_late ? 6'd8 : 6'd7);
+  assign sum_above = 6'(pilots_late ? low_length : length_q) > noise_limit;
+
+  always_ff @(posedge clk) begin
+    if (side_late && !last_late) begin
+      low_length <= length_q;
+    end
+    if (pilots_late) begin
+      pilot_length <= length_q;
       low_above <= sum_above;
     end
-    if (secondary_check) begin
+    if (secondary_late) begin
       secondary_above <= sum_above;
     end
   end
@@ -507,6 +518,10 @@ module amdem_pass (
       pilots_check <= 1'b0;
       secondary_check <= 1'b0;
       last_check <= 1'b0;
+      side_late <= 1'b0;
+      pilots_late <= 1'b0;
+      secondary_late <= 1'b0;
+      last_late <= 1'b0;
       pass_pilots_lost <= 1'b0;
       pass_data_lost <= 1'b0;
       pass_above_noise <= 1'b0;
@@ -516,6 +531,10 @@ module amdem_pass (
       pilots_check <= judge_lane && (lane_bin[19] == 8'hFF);
       secondary_check <= judge_lane && (lane_bin[19] == 8'hCC);
       last_check <= judge_lane && (lane_bin[19] == 8'd81);
+      side_late <= side_check;
+      pilots_late <= pilots_check;
+      secondary_late <= secondary_check;
+      last_late <= last_check;
       if (pass_start) begin
         pass_pilots_lost <= 1'b0;
         pass_data_lost <= 1'b0;
@@ -524,10 +543,10 @@ module amdem_pass (
       if (pilot_check) begin
         pass_pilots_lost <= pilot_lost;
       end
-      if ((side_check || (secondary_check && sum_above)) && judged_over) begin
+      if ((side_check && judged_error > 26'(pilot_power[23:3])) || (secondary_late && sum_above && secondary_over)) begin
         pass_data_lost <= 1'b1;
       end
-      if (last_check) begin
+      if (last_late) begin
         pass_above_noise <= low_above || secondary_above || sum_above;
       end
     end
