@@ -36,6 +36,7 @@ module tb_job_queue;
   logic       estimate_judged = 1'b0;  // no lock test, so every job acquires
   logic       pilots_lost = 1'b0;
   logic       data_lost = 1'b0;
+  logic       above_noise = 1'b0;
 
   amdem_scheduler #(
       .CHANNELS(CHANNELS)

@@ -45,6 +45,7 @@ module tb_scheduler_hold #(
       .symbol_chan(symbol_chan),
       .symbol_start(symbol_start),
       .symbol_blanked(symbol_blanked),
+      .symbol_restarted(1'b0),
       .iterations(iterations),
       .deadline(deadline),
       .job_valid(job_valid),
@@ -55,6 +56,10 @@ module tb_scheduler_hold #(
       .job_iterations(job_iterations),
       .job_zero(job_zero),
       .job_first(job_first),
+      .estimate_judged(1'b0),  // no lock test
+      .pilots_lost(1'b0),
+      .data_lost(1'b0),
+      .above_noise(1'b0),
       .cut_symbol(cut_symbol),
       .dropped_symbol(dropped_symbol)
   );

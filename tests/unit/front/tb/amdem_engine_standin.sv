@@ -17,6 +17,10 @@ module amdem_engine (
     output logic        job_done,
     output logic        symbol_done,
     output logic [15:0] symbol_cycles,
+    output logic        estimate_judged,
+    output logic        pilots_lost,
+    output logic        data_lost,
+    output logic        above_noise,
     output logic        ring_wait,
     output logic        ring_read_valid,
     input  logic        ring_read_ready,
@@ -50,6 +54,12 @@ module amdem_engine (
   logic [35:0] checksum;
   logic        zero;
   logic [15:0] cycles;
+
+  // No lock test, so every job acquires
+  assign estimate_judged = 1'b0;
+  assign pilots_lost = 1'b0;
+  assign data_lost = 1'b0;
+  assign above_noise = 1'b0;
 
   assign job_ready = phase == IDLE;
   assign ring_read_valid = phase == READ && reads_left != 8'd0;

@@ -19,6 +19,7 @@ module amdem_pass (
     output logic        pass_judged,
     output logic        pass_pilots_lost,
     output logic        pass_data_lost,
+    output logic        pass_above_noise,
     output logic        pass_bank_read_en,
     output logic [7:0]  pass_bank_read_bin,
     input  logic [31:0] bank_read_data,
@@ -43,6 +44,7 @@ module amdem_pass (
   assign pass_judged = 1'b0;
   assign pass_pilots_lost = 1'b0;
   assign pass_data_lost = 1'b0;
+  assign pass_above_noise = 1'b0;
   assign llr_valid = 1'b0;
   assign llr_data = 36'd0;
   assign llr_chan = 5'd0;
