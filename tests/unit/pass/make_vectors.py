@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import random
 import sys
@@ -11,7 +12,14 @@ import amdem_model as model  # noqa: E402
 
 CARRIED = [k for k in model.USED_CARRIERS]
 FIELD = {model.PRIMARY: 0, model.SECONDARY: 4, model.TERTIARY: 8}
-FLAT_CHANNELS = (0, 17)
+FLAT_CHANNELS = (0, 5, 7, 12, 13, 14, 17)
+NOISE = 0.05  # of a carrier's level
+
+# Audio on tertiary pairs as a fraction of the pilot seeds and its angle, so that
+# the audio test's sum is that fraction of the pilots' power on one axis. The
+# pairs at 0.6 and 0.9 carry audio from half a unit but not from a whole one,
+# and those at 0.3 and 1.3 lie outside that band on either side.
+AUDIO = {4: (0.6, 0.0), 9: (0.9, 90.0), 15: (0.3, 0.0), 22: (1.3, 90.0)}
 
 
 def sat(x, w):
@@ -69,9 +77,11 @@ def run_symbol(state, job, banks, exponents):
         decision, pass_beats = model.run_pass(ya[0], ya[1], estimates, settings, job["blanked"], last)
         if last:
             beats = [(chan, k & 255, data) for k, data in pass_beats]
-            job["lost"] = model.update_estimates(ya[0], ya[1], decision, estimates, first)
+            job["lost"] = model.update_estimates(ya[0], ya[1], decision, estimates, first,
+                                                 settings.group_shift)
+            job["retries"] = estimates.retries
             if job["blanked"] == 0 or first:
-                model.judge(estimates, *job["lost"], job["blanked"] != 0)
+                model.judge(estimates, *job["lost"], job["blanked"] != 0, first)
         else:
             v = model.rebuild_input(decision, estimates, settings.group_shift)
             values = [(int(v[0, b]), int(v[1, b])) for b in range(256)]
@@ -95,6 +105,62 @@ def estimate_words(chan, estimates):
     return words
 
 
+# REACH OF THE JOBS
+# The model's lock test and audio test are wrapped to record what each job
+# reached, so that the run can show the jobs reach every term of both.
+lock_tests = []
+audio_tests = []
+model_lock_test = model.lock_test
+model_analog_audio = model.analog_audio
+
+
+def recorded_lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift):
+    result = model_lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
+    lock_tests.append(((dict(side_error), secondary_error, pilot_noise, pilot_power, group_shift), result))
+    return result
+
+
+def recorded_analog_audio(spectrum, pilots):
+    """Also records whether the pair lies between half a unit and a whole one."""
+    audio = model_analog_audio(spectrum, pilots)
+    (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
+    (pr, pi), (mr, mi) = pilots[1], pilots[-1]
+    s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
+    s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
+    power = pr * pr + pi * pi + mr * mr + mi * mi
+    audio_tests.append(audio and max(abs(s_re), abs(s_im)) < power)
+    return audio
+
+
+model.lock_test = recorded_lock_test
+model.analog_audio = recorded_analog_audio
+
+
+def lengths(lock):
+    side_error, secondary_error, pilot_noise, pilot_power, group_shift = lock
+    return (side_error[1].bit_length(), side_error[-1].bit_length(), secondary_error.bit_length(),
+            pilot_noise.bit_length(), group_shift & 15, group_shift >> 4 & 15)
+
+
+def at_margin(boundary, lock):
+    """A sum one bit over its margin, or at it for the secondary pairs, with every other sum well clear."""
+    side_error, secondary_error, pilot_noise, pilot_power, _ = lock
+    high, low, secondary, noise, gp, gs = lengths(lock)
+    if pilot_noise == 0:
+        return False
+    if boundary == "secondary":
+        return (secondary == noise + 2 * gs + 8 and secondary_error > pilot_power
+                and max(high, low) <= noise + 2 * gp + 6 and max(side_error.values()) <= pilot_power >> 3)
+    side, other = (high, low) if boundary == "high side" else (low, high)
+    return side == noise + 2 * gp + 8 and other <= noise + 2 * gp + 6 and secondary <= noise + 2 * gs + 6
+
+
+# Carriers that a boundary job disturbs, and the disturbances that it tries
+BOUNDARY_CARRIERS = {"high side": lambda k: k >= 57, "low side": lambda k: k <= -57,
+                     "secondary": lambda k: 28 <= abs(k) <= 52}
+DISTURBANCES = [0.01 * 1.04 ** n for n in range(130)]
+
+
 # STIMULUS
 
 
@@ -111,6 +177,17 @@ def make_truth(rng, strong, flat=False):
     truth["spread"] = {k: (1.0, 0.0) if flat else (1 + rng.uniform(-0.15, 0.15), rng.uniform(-0.15, 0.15))
                        for k in CARRIED}
     return truth
+
+
+def add_audio(value, truth, k, group_shift):
+    """Adds f e^(j a) P+ at +k and f e^(-j a) P- at -k, the pilots' estimates taken at the tertiary level."""
+    fraction, angle = AUDIO[abs(k)]
+    side = 1 if k > 0 else -1
+    pilot = truth["pilot_plus"] if k > 0 else truth["pilot_minus"]
+    a, b = truth["spread"][side]
+    p = complex(pilot[0] * a - pilot[1] * b, pilot[0] * b + pilot[1] * a)
+    audio = fraction * np.exp(1j * side * np.radians(angle)) * p / (1 << ((group_shift >> 8) & 15))
+    return (value[0] + audio.real, value[1] + audio.imag)
 
 
 def make_spectrum(rng, truth, job, scale):
@@ -142,8 +219,18 @@ def make_spectrum(rng, truth, job, scale):
             h = (pilot[0] * a - pilot[1] * b, pilot[0] * b + pilot[1] * a)
             h = (h[0] / (1 << shift), h[1] / (1 << shift))
             d = symbol[k]
-        noise = max(abs(h[0]), abs(h[1]), 64) * 0.05
+        noise = max(abs(h[0]), abs(h[1]), 64) * NOISE
+        # white noise, a fraction of the pilots' level
+        if "noise" in job and k != 0:
+            noise = max(abs(x) for x in truth["pilot_plus"] + truth["pilot_minus"]) * job["noise"]
         value = (d[0] * h[0] - d[1] * h[1], d[0] * h[1] + d[1] * h[0])
+        if job.get("turned") and k <= -2:
+            value = (-value[1], value[0])
+        if job.get("audio") and abs(k) in AUDIO:
+            value = add_audio(value, truth, k, gs)
+        if "boundary" in job and BOUNDARY_CARRIERS[job["boundary"]](k):
+            f = job["disturbance"]
+            value = (value[0] - f * value[1], value[1] + f * value[0])
         value = (value[0] * scale + rng.gauss(0, noise * scale),
                  value[1] * scale + rng.gauss(0, noise * scale))
         bank[k & 255] = (sat(int(round(value[0])), 16), sat(int(round(value[1])), 16))
@@ -172,6 +259,28 @@ def make_jobs(rng):
         dict(chan=9, iterations=0, blanked=0),
         dict(chan=9, iterations=0, blanked=0),
         dict(chan=9, iterations=0, blanked=0),
+
+        # audio at the acquisition, then the minus side turned by a quarter turn
+        dict(chan=5, iterations=1, blanked=0, group_shift=0x121, audio=True),
+        dict(chan=5, iterations=0, blanked=0, group_shift=0x121),
+        dict(chan=5, iterations=0, blanked=0, group_shift=0x121, turned=True),
+        dict(chan=5, iterations=0, blanked=0, group_shift=0x121),
+
+        # data carriers lost in noise at the retry limit, then turned
+        dict(chan=7, iterations=0, blanked=0, group_shift=0x213, noise=0.08),
+        dict(chan=7, iterations=0, blanked=0, group_shift=0x213, noise=0.08),
+        dict(chan=7, iterations=0, blanked=0, group_shift=0x213, noise=0.08),
+        dict(chan=7, iterations=0, blanked=0, group_shift=0x213, noise=0.08),
+        dict(chan=7, iterations=0, blanked=0, group_shift=0x213, noise=0.08, turned=True),
+        dict(chan=7, iterations=0, blanked=0, group_shift=0x213, noise=0.08),
+
+        # each sum of the lock test at its margin over the pilots' noise
+        dict(chan=12, iterations=0, blanked=0, group_shift=0x121),
+        dict(chan=12, iterations=0, blanked=0, group_shift=0x121, boundary="high side"),
+        dict(chan=13, iterations=0, blanked=0, group_shift=0x121),
+        dict(chan=13, iterations=0, blanked=0, group_shift=0x121, boundary="low side"),
+        dict(chan=14, iterations=0, blanked=0, group_shift=0x230),
+        dict(chan=14, iterations=0, blanked=0, group_shift=0x230, boundary="secondary"),
     ]
     jobs = []
     for entry in plan:
@@ -201,6 +310,7 @@ def pass_word(job, p, passes, exponent):
     if p == passes - 1 and not job["zero"]:
         word |= int(job["lost"][0]) << 49
         word |= int(job["lost"][1]) << 50
+        word |= int(job["lost"][2]) << 51
     return word
 
 
@@ -215,12 +325,26 @@ def pack_complex(value):
     return (value[0] & 0xFFFF) | (value[1] & 0xFFFF) << 16
 
 
+def boundary_disturbance(rng, state, truth, job, scale, e_s):
+    """The first disturbance that puts the job's sum at its margin, tried on copies with the same noise."""
+    assert not job["first"] and job["iterations"] == 0
+    saved = rng.getstate()
+    for f in DISTURBANCES:
+        trial = dict(job, disturbance=f)
+        run_symbol(copy.deepcopy(state), trial, [make_spectrum(rng, truth, trial, scale)], [e_s])
+        rng.setstate(saved)
+        if at_margin(job["boundary"], lock_tests[-1][0]):
+            return f
+    sys.exit(f"no disturbance puts channel {job['chan']}'s {job['boundary']} at its margin")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", default="",
-                        choices=["", "beat", "carrier", "rebuild", "peak", "estimate", "untouched", "lost"])
+                        choices=["", "beat", "carrier", "rebuild", "peak", "estimate", "untouched", "lost",
+                                 "above"])
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
@@ -233,6 +357,11 @@ def main():
     rebuild_words = []
     beat_words = []
     judged = []
+    reached = {name: 0 for name in ("data lost by the secondary pairs alone", "far above the pilots' noise",
+                                    "within the pilots' noise", "data lost within the pilots' noise",
+                                    "audio from half a unit, under a whole one",
+                                    "acquired again at the retry limit", "high side at its margin",
+                                    "low side at its margin", "secondary at its margin")}
     for job in make_jobs(rng):
         chan = job["chan"]
         job["first"] = chan not in state or not state[chan].valid
@@ -252,6 +381,9 @@ def main():
             e_s = max(0, min(16, e_h + job["step"]))
         scale = 2.0 ** (e_h - e_s)
         passes = job["iterations"] + 1
+        if "boundary" in job:
+            job["disturbance"] = boundary_disturbance(rng, state, truths[chan], job, scale, e_s)
+        audio_count = len(audio_tests)
         banks = [make_spectrum(rng, truths[chan], job, scale)]
         exponents = [e_s]
         for p in range(1, passes):
@@ -266,6 +398,17 @@ def main():
             pass_words.append(pass_word(job, p, passes, exponents[p]))
             bank_words += [pack_complex(value) for value in banks[p]]
         judged.append((chan, job["first"], job["blanked"], job["lost"]))
+        lock, (data_lost, above) = lock_tests[-1]
+        reached["data lost by the secondary pairs alone"] += data_lost and max(lock[0].values()) <= lock[3] >> 3
+        reached["far above the pilots' noise" if above else "within the pilots' noise"] += 1
+        reached["data lost within the pilots' noise"] += data_lost and not above
+        reached["audio from half a unit, under a whole one"] += sum(audio_tests[audio_count:])
+        if not job["first"] and job["retries"] == model.RETRIES and data_lost and not state[chan].valid:
+            reached["acquired again at the retry limit"] += 1
+        if "boundary" in job:
+            reached[job["boundary"] + " at its margin"] += at_margin(job["boundary"], lock)
+            print("channel %d, %s disturbed by %.3f: bit lengths high %d, low %d, secondary %d, pilots %d, "
+                  "groups %d, %d" % ((chan, job["boundary"], job["disturbance"]) + lengths(lock)))
         for v, peak in rebuilds:
             rebuild_words += [pack_complex(value) for value in v]
             rebuild_words.append(peak)
@@ -293,6 +436,8 @@ def main():
         pass_words[0] |= 1 << 48
     elif args.corrupt == "lost":
         pass_words[lost_pass] ^= 1 << 50
+    elif args.corrupt == "above":
+        pass_words[lost_pass] ^= 1 << 51
 
     write_hex(os.path.join(args.out, "passes.hex"), pass_words, 16)
     write_hex(os.path.join(args.out, "banks.hex"), bank_words, 8)
@@ -301,8 +446,13 @@ def main():
     write_hex(os.path.join(args.out, "estimate.hex"), estimate_lines, 19)
     print(f"{len(pass_words)} passes, {len(beat_words)} beats, "
           f"{len(rebuild_words) // 257} rebuilds, {len(estimate_lines)} estimate words")
-    print("symbols (channel, acquired, blanked, pilots lost, data lost): " + ", ".join(
-        f"({chan}, {int(first)}, {blanked}, {int(lost[0])}, {int(lost[1])})" for chan, first, blanked, lost in judged))
+    print("symbols (channel, acquired, blanked, pilots lost, data lost, above noise): " + ", ".join(
+        f"({chan}, {int(first)}, {blanked}, {int(lost[0])}, {int(lost[1])}, {int(lost[2])})"
+        for chan, first, blanked, lost in judged))
+    print("reached: " + ", ".join(f"{name} {count}" for name, count in reached.items()))
+    missed = [name for name, count in reached.items() if count == 0]
+    if missed:
+        sys.exit("the jobs reach no case of: " + ", ".join(missed))
 
 
 if __name__ == "__main__":

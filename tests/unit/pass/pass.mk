@@ -77,8 +77,9 @@ define unit_pass_expect_fail
 	fi
 endef
 
-unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_llr_out
-	for corrupt in beat carrier rebuild peak estimate untouched lost; do \
+unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_llr_out \
+		$(UNIT_PASS_BUILD)/vectors/passes.hex
+	for corrupt in beat carrier rebuild peak estimate untouched lost above; do \
 		python3 $(UNIT_PASS_DIR)/make_vectors.py --out $(UNIT_PASS_BUILD)/corrupt_$$corrupt \
 			--corrupt $$corrupt > /dev/null || exit 1; \
 		$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
@@ -125,9 +126,36 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
 	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/no_audio_test/Vtb \
 		+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant no_audio_test)
+	sed 's/pair_power\[24:1\]/pair_power/' rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/whole_unit_audio.sv
+	! cmp -s rtl/amdem_acquisition.sv $(UNIT_PASS_MUTANTS)/whole_unit_audio.sv
+	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/whole_unit_audio -o Vtb \
+		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/whole_unit_audio.sv \
+		$(filter-out rtl/amdem_acquisition.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
+		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
+	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/whole_unit_audio/Vtb \
+		+vectors=$(UNIT_PASS_BUILD)/vectors,acquisition mutant whole_unit_audio)
 	sed 's/ && pass_first_symbol && !pass_zero;/ \&\& pass_first_symbol;/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/zero_acquires.sv
-	for mutant in no_credit early_write zero_acquires; do \
+	sed 's/(side_check || (secondary_check && sum_above)) && judged_over/side_check \&\& judged_over/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_secondary_test.sv
+	sed 's/(secondary_check && sum_above)) && judged_over/secondary_check) \&\& judged_over/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/secondary_over_alone.sv
+	sed 's/\(secondary_check ? 6.d8 : 6.d\)7/\18/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/primary_margin.sv
+	sed 's/\(secondary_check ? 6.d\)8/\17/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/secondary_margin.sv
+	sed 's/{\(1.b0\), judged_group, 1.b0}/{\1, \1, judged_group}/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/single_group.sv
+	sed 's/<= low_above || secondary_above || sum_above;/<= secondary_above || sum_above;/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/no_low_side.sv
+	sed 's/<= low_above || secondary_above || sum_above;/<= low_above || secondary_above;/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/no_high_side.sv
+	sed 's/<= low_above || secondary_above || sum_above;/<= low_above || sum_above;/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/no_secondary_above.sv
+	for mutant in no_secondary_test secondary_over_alone primary_margin secondary_margin single_group \
+			no_low_side no_high_side no_secondary_above; do \
+		if cmp -s rtl/amdem_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
+	done
+	for mutant in no_credit early_write zero_acquires no_secondary_test secondary_over_alone primary_margin \
+			secondary_margin single_group no_low_side no_high_side no_secondary_above; do \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
 			$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \

@@ -31,6 +31,7 @@ module tb_pass;
   logic        pass_judged;
   logic        pass_pilots_lost;
   logic        pass_data_lost;
+  logic        pass_above_noise;
   logic        pass_bank_read_en;
   logic [7:0]  pass_bank_read_bin;
   logic [31:0] bank_read_data;
@@ -324,9 +325,10 @@ module tb_pass;
       // lock test of a pass that updated the estimates
       if (pass_judged !== (word[7] && !word[8])) begin
         fail($sformatf("pass %0d: judged %0b at pass_done", p, pass_judged));
-      end else if (pass_judged && ({pass_pilots_lost, pass_data_lost} !== {word[49], word[50]})) begin
-        fail($sformatf("pass %0d: pilots lost %0b, data lost %0b, expected %0b, %0b", p, pass_pilots_lost,
-                       pass_data_lost, word[49], word[50]));
+      end else if (pass_judged && ({pass_pilots_lost, pass_data_lost, pass_above_noise}
+                                   !== {word[49], word[50], word[51]})) begin
+        fail($sformatf("pass %0d: pilots lost %0b, data lost %0b, above noise %0b, expected %0b, %0b, %0b", p,
+                       pass_pilots_lost, pass_data_lost, pass_above_noise, word[49], word[50], word[51]));
       end
 
       kind = word[8] ? 2 : word[7] ? 1 : 0;
