@@ -88,7 +88,7 @@ $(addprefix $(BUILD)/,$(addsuffix .pass,$(TESTS))):
 # Every check must fail on a bad input. Each run below injects one fault and
 # passes only when the testbench reports a failure.
 FAULTS := tb_front:fault_forward tb_apb:fault_hold_reset tb_apb:fault_drop tb_apb:fault_read_reset \
-	tb_scheduler:fault_deadline tb_scheduler:fault_first tb_scheduler:fault_retry
+	tb_scheduler:fault_deadline tb_scheduler:fault_first tb_scheduler:fault_retry tb_scheduler:fault_again
 
 # Each patch takes one repair out of a copy of the RTL, and the repair's test
 # must fail on that copy with the message of its fault. A hunk that needs fuzz
@@ -99,6 +99,11 @@ PATCH := patch --fuzz=0 --batch --no-backup-if-mismatch
 $(PATCHED)/amdem_scheduler.sv: $(RTL)/amdem_scheduler.sv $(FRONT)/no_owed.patch
 	mkdir -p $(@D)
 	$(PATCH) -o $@.part $< < $(FRONT)/no_owed.patch
+	mv $@.part $@
+
+$(PATCHED)/no_retry_acquisition/amdem_scheduler.sv: $(RTL)/amdem_scheduler.sv $(FRONT)/no_retry_acquisition.patch
+	mkdir -p $(@D)
+	$(PATCH) -o $@.part $< < $(FRONT)/no_retry_acquisition.patch
 	mv $@.part $@
 
 $(PATCHED)/amdem_apb_slave.sv: $(RTL)/amdem_apb_slave.sv $(FRONT)/core_state_cleared.patch $(SPLIT_EDIT)
@@ -120,6 +125,10 @@ $(PATCHED)/amdem_blanker.sv: $(RTL)/amdem_blanker.sv $(ROOT)/tests/unit/blanker/
 
 $(foreach channels,24 16,$(eval $(call hold_test,$(channels))))
 
+$(PATCHED)/tb_scheduler/Vtb_scheduler: $(FRONT)/tb_scheduler.sv $(PATCHED)/no_retry_acquisition/amdem_scheduler.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_scheduler -Mdir $(@D) -o $(@F) \
+		$(PATCHED)/no_retry_acquisition/amdem_scheduler.sv $(RTL)/amdem_clock_gate.sv $(FRONT)/tb/sg13g2_slgcp_1.v $<
+
 $(PATCHED)/tb_core_reset/Vtb_core_reset: $(FRONT)/tb_core_reset.sv $(PATCHED)/amdem_apb_slave.sv $(CORE_RESET_RTL)
 	$(VERILATOR) $(VFLAGS) --top-module tb_core_reset -Mdir $(@D) -o $(@F) $(CELL_LIBRARY) \
 		$(PATCHED)/amdem_apb_slave.sv $(CORE_RESET_RTL) $<
@@ -137,6 +146,7 @@ $(PATCHED)/tb_front/Vtb_front: $(FRONT)/tb_front.sv $(PATCHED)/amdem_blanker.sv 
 PATCHED_RUNS := \
 	tb_scheduler_hold_24:tb_scheduler_hold_24/Vtb_scheduler_hold_24:gave.no.job \
 	tb_scheduler_hold_16:tb_scheduler_hold_16/Vtb_scheduler_hold_16:gave.no.job \
+	tb_scheduler:tb_scheduler/Vtb_scheduler:first.0,.expected.1 \
 	tb_core_reset:tb_core_reset/Vtb_core_reset:apb_pready.high.outside.an.access.phase \
 	tb_core_reset:tb_release_filter/Vtb_core_reset:from.the.release:.the.refused.write.reached.the.core \
 	tb_front:tb_front/Vtb_front:blank.1,.expected.chan

@@ -31,6 +31,7 @@ module tb_scheduler;
   logic       estimate_judged = 1'b0;
   logic       pilots_lost = 1'b0;
   logic       data_lost = 1'b0;
+  logic       above_noise = 1'b0;
 
   amdem_scheduler #(
       .CHANNELS(CHANNELS)
@@ -56,6 +57,7 @@ module tb_scheduler;
       .estimate_judged(estimate_judged),
       .pilots_lost(pilots_lost),
       .data_lost(data_lost),
+      .above_noise(above_noise),
       .cut_symbol(cut_symbol),
       .dropped_symbol(dropped_symbol)
   );
@@ -81,7 +83,9 @@ module tb_scheduler;
   bit     judge_blanked;
   bit     judge_first;
   int     judged_jobs = 0;
-  int     given_up = 0;
+  int     read_on_at_limit = 0;
+  int     acquired_at_limit = 0;
+  int     again_at_limit = 0;
   int     errors = 0;
   int     dispatched = 0;
   int     expected_cut = 0;
@@ -96,6 +100,7 @@ module tb_scheduler;
   bit     fault_deadline;
   bit     fault_first;
   bit     fault_retry;
+  bit     fault_again;
 
   function automatic void decide(input int age, output int chosen, output bit zero, output bit cut);
     bit fits;
@@ -138,9 +143,13 @@ module tb_scheduler;
         end else if (retries[judge_chan] != (fault_retry ? 3 : 2)) begin
           estimate_valid[judge_chan] = 0;
           retries[judge_chan]++;
-        end else begin
+        end else if (judge_first || !above_noise || fault_again) begin
           estimate_valid[judge_chan] = 1;
-          given_up++;
+          read_on_at_limit += int'(!judge_first);
+          acquired_at_limit += int'(judge_first);
+        end else begin
+          estimate_valid[judge_chan] = 0;
+          again_at_limit++;
         end
       end
       if (estimate_judged) begin
@@ -223,10 +232,12 @@ module tb_scheduler;
   end
 
   // STIMULUS
+  int symbol_channels = CHANNELS;
+
   task automatic push_symbol();
     @(negedge clk);
     symbol_push = 1'b1;
-    symbol_chan = 5'($urandom % CHANNELS);
+    symbol_chan = 5'($urandom % symbol_channels);
     symbol_start = 9'($urandom);
     symbol_blanked = (($urandom % 2) == 0) ? 9'd0 : 9'($urandom % 257);
     @(negedge clk);
@@ -289,10 +300,12 @@ module tb_scheduler;
         estimate_judged = 1'b1;
         pilots_lost = ($urandom % 8) == 0;
         data_lost = ($urandom % 3) != 0;
+        above_noise = ($urandom % 2) == 0;
         @(negedge clk);
         estimate_judged = 1'b0;
         pilots_lost = 1'b0;
         data_lost = 1'b0;
+        above_noise = 1'b0;
         judge_hold = 2;
       end
     end
@@ -302,6 +315,7 @@ module tb_scheduler;
     fault_deadline = $test$plusargs("fault_deadline");
     fault_first = $test$plusargs("fault_first");
     fault_retry = $test$plusargs("fault_retry");
+    fault_again = $test$plusargs("fault_again");
     for (int c = 0; c < CHANNELS; c++) begin
       estimate_valid[c] = 0;
       retries[c] = 0;
@@ -314,6 +328,14 @@ module tb_scheduler;
       settle(int'($urandom % 7), 12 + int'($urandom % 40));
       run_phase(1 + int'($urandom % 20), int'($urandom % 30));
     end
+
+    // Two channels, which reach the retry limit often
+    symbol_channels = 2;
+    for (int phase = 0; phase < 20; phase++) begin
+      settle(int'($urandom % 7), 12 + int'($urandom % 40));
+      run_phase(1 + int'($urandom % 20), int'($urandom % 30));
+    end
+    symbol_channels = CHANNELS;
 
     // Two symbols owed: 34 with nothing taken
     settle(6, 863);
@@ -333,8 +355,10 @@ module tb_scheduler;
       $display("ERROR: counted cut %0d dropped %0d, expected %0d %0d", seen_cut, seen_dropped, expected_cut, expected_dropped);
       errors++;
     end
-    $display("scheduler: %0d jobs, %0d zero, %0d cut, %0d first, %0d overflows, %0d judged, %0d given up", dispatched, zero_jobs, cut_jobs, first_jobs, overflows, judged_jobs, given_up);
-    if (zero_jobs < 10 || cut_jobs < 10 || first_jobs < 10 || overflows != 2 || judged_jobs < 10 || given_up < 3) begin
+    $display("scheduler: %0d jobs, %0d zero, %0d cut, %0d first, %0d overflows, %0d judged, at the retry limit %0d acquired, %0d read on, %0d acquired again",
+             dispatched, zero_jobs, cut_jobs, first_jobs, overflows, judged_jobs, acquired_at_limit, read_on_at_limit, again_at_limit);
+    if (zero_jobs < 10 || cut_jobs < 10 || first_jobs < 10 || overflows != 2 || judged_jobs < 10 || acquired_at_limit < 3
+        || read_on_at_limit < 3 || again_at_limit < 3) begin
       $display("ERROR: weak coverage");
       errors++;
     end
