@@ -528,7 +528,7 @@ def check_delay_bound():
     return failures
 
 
-def keep_estimates(estimates, pilots_lost, data_lost, blanked):
+def keep_estimates(estimates, pilots_lost, data_lost, above_noise, blanked, acquired):
     estimates.valid = True
 
 
@@ -542,6 +542,222 @@ def never_acquired_again(check):
 def without_audio_test():
     with corrupted("analog_audio", lambda spectrum, pilots: False):
         return check_audio()
+
+
+# LOCK TEST
+# Literal cases of the pilots' noise rule: bit lengths of the sums, 2 g of the group and the margin.
+FAR_ABOVE_CASES = [  # error, group shift, pilots' noise, margin, far above
+    (255, 0, 1, 7, False), (256, 0, 1, 7, True),
+    (127, 0, 0, 7, False), (128, 0, 0, 7, True),
+    ((1 << 13) - 1, 2, 3, 7, False), (1 << 13, 2, 3, 7, True),
+    ((1 << 21) - 1, 3, 100, 8, False), (1 << 21, 3, 100, 8, True),
+]
+
+
+def check_far_above():
+    return ["far_above(%d, %d, %d, %d) is %s" % (error, group, noise, margin, not expected)
+            for error, group, noise, margin, expected in FAR_ABOVE_CASES
+            if model.far_above(error, group, noise, margin) != expected]
+
+
+def with_far_above_from_equal_lengths():
+    rule = lambda error, group, noise, margin: error.bit_length() >= noise.bit_length() + 2 * group + margin
+    with corrupted("far_above", rule):
+        return check_far_above()
+
+
+P1 = 1 << 20
+LOCK_TEST_CASES = [  # primary sides +, -, secondary pairs, pilots' noise, P1, GROUP_SHIFT, data lost, far above
+    ("clean", 1000, 1000, 2000, 100, P1, 0x000, False, False),
+    ("primary side in noise", P1 // 8 + 1, 1000, 2000, 1 << 12, P1, 0x000, True, False),
+    ("primary side at P1 >> 3", P1 // 8, 1000, 2000, 1 << 12, P1, 0x000, False, False),
+    ("side turned", 1000, 1000, 3 * P1, 100, P1, 0x000, True, True),
+    ("secondary pairs over P1 in noise", 1000, 1000, 3 * P1, 1 << 14, P1, 0x000, False, False),
+    ("secondary pairs at P1", 1000, 1000, P1, 100, P1, 0x000, False, True),
+    ("primary side far above", 1000, 100000, 2000, 2, P1, 0x000, False, True),
+    ("secondary at its margin, g 2", 0, 0, 1 << 16, 1, 1 << 15, 0x020, True, True),
+    ("secondary at its margin, g 4", 0, 0, 1 << 16, 1, 1 << 15, 0x040, False, False),
+    ("primary at its margin, g 2", 1 << 13, 0, 0, 1, P1, 0x002, False, True),
+    ("primary at its margin, g 3", 0, 1 << 13, 0, 1, P1, 0x003, False, False),
+    ("primary over its margin, g 3", 0, 1 << 14, 0, 1, P1, 0x003, False, True),
+]
+
+
+def check_lock_test():
+    failures = []
+    for name, plus, minus, secondary, noise, power, group_shift, lost, above in LOCK_TEST_CASES:
+        result = model.lock_test({1: plus, -1: minus}, secondary, noise, power, group_shift)
+        if result != (lost, above):
+            failures.append("%s: data lost %s, far above %s" % (name, *result))
+    return failures
+
+
+def with_secondary_margin_of_primary():
+    with corrupted("SECONDARY_MARGIN", model.PRIMARY_MARGIN):
+        return check_lock_test()
+
+
+def without_secondary_test():
+    rule = model.lock_test
+
+    def primary_sides_alone(side_error, secondary_error, pilot_noise, pilot_power, group_shift):
+        _, above = rule(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
+        return max(side_error.values()) > pilot_power >> 3, above
+    with corrupted("lock_test", primary_sides_alone):
+        return check_lock_test()
+
+
+# Rows of the retry rule: retries before, pilots lost, data lost, far above, blanked, acquired, then the
+# flag and retries after.
+JUDGE_CASES = [
+    (1, True, True, True, False, False, False, 0),
+    (2, False, False, True, False, False, True, 0),
+    (1, False, True, True, True, True, False, 1),
+    (0, False, True, True, False, True, False, 1),
+    (1, False, True, False, False, True, False, 2),
+    (2, False, True, True, False, True, True, 2),
+    (2, False, True, False, False, True, True, 2),
+    (2, False, True, False, False, False, True, 2),
+    (2, False, True, True, False, False, False, 2),
+]
+
+
+def check_judge():
+    failures = []
+    for retries, pilots_lost, data_lost, above, blanked, acquired, valid, retries_after in JUDGE_CASES:
+        estimates = model.Estimates()
+        estimates.valid = not acquired
+        estimates.retries = retries
+        model.judge(estimates, pilots_lost, data_lost, above, blanked, acquired)
+        if (estimates.valid, estimates.retries) != (valid, retries_after):
+            failures.append("r %d, pilots lost %s, data lost %s, above %s, blanked %s, acquired %s: flag %s, r %d" % (
+                retries, pilots_lost, data_lost, above, blanked, acquired, estimates.valid, estimates.retries))
+    return failures
+
+
+def judge_keeping_at_limit(estimates, pilots_lost, data_lost, above_noise, blanked, acquired):
+    estimates.valid = not (pilots_lost or data_lost) or (not blanked and estimates.retries >= model.RETRIES)
+    if pilots_lost or not data_lost:
+        estimates.retries = 0
+    elif not blanked and estimates.retries < model.RETRIES:
+        estimates.retries += 1
+
+
+def with_judge_keeping_at_limit():
+    with corrupted("judge", judge_keeping_at_limit):
+        return check_judge()
+
+
+def station_windows(seed, symbols):
+    rng = np.random.default_rng(seed)
+    channel = make_cases.ChannelModel(rng, 30.0, 0x454)
+    windows = []
+    for _ in range(symbols):
+        symbol = make_cases.synth_symbol(rng, channel, audio=False, noise=1.0)
+        window = np.array([[i for i, q in symbol.samples[14:]], [q for i, q in symbol.samples[14:]]], dtype=np.int64)
+        windows.append((symbol, window))
+    return windows
+
+
+# A channel at its retry limit whose minus side turns by a quarter turn against its estimates fails the
+# secondary pairs' test far above the pilots' noise, acquires again and is right on the symbol after.
+def check_turned_at_limit():
+    failures = []
+    settings = model.Settings(0, 10, 12, 0x454)
+    mask = np.zeros(model.N, dtype=bool)
+    for seed in range(3):
+        windows = station_windows(20 + seed, 4)
+        estimates = model.Estimates()
+        trace = {}
+        for index, (symbol, window) in enumerate(windows):
+            if index == 1:
+                estimates.retries = model.RETRIES
+                for k in range(-81, -1):
+                    b = model.bin_of(k)
+                    estimates.h_re[b], estimates.h_im[b] = -estimates.h_im[b], estimates.h_re[b]
+            if index == 2 and estimates.valid:
+                failures.append("seed %d: the symbol after the turn reads its estimates" % seed)
+            beats = model.demodulate(window, mask, 0, estimates, settings, trace=trace)
+            if index == 1 and tuple(trace["lost"]) != (False, True, True):
+                failures.append("seed %d: lock test of the turned side %s" % (seed, trace["lost"]))
+            if index >= 2:
+                failures += sign_failures(symbol, beats, "seed %d, symbol %d" % (seed, index))[:3]
+    return failures
+
+
+def with_turned_judge_keeping():
+    with corrupted("judge", judge_keeping_at_limit):
+        return check_turned_at_limit()
+
+
+# AUDIO TEST
+# Pilot seeds P+ (600, 0) and P- (800, 0) give Qp 1,000,000, and half a unit on an axis is 500,000.
+AUDIO_PILOTS = {1: (600, 0), -1: (800, 0)}
+AUDIO_CASES = [  # S(+k), S(-k), audio
+    ((500, 0), (250, 0), True),
+    ((500, 0), (249, 0), False),
+    ((0, 500), (0, -250), True),
+    ((0, 500), (0, -249), False),
+    ((-500, 0), (-250, 0), True),
+    ((1000, 0), (0, 0), True),
+    ((1600, 0), (50, 0), True),
+]
+
+
+def check_audio_limit():
+    failures = ["S(+k) %s, S(-k) %s: audio %s" % (plus, minus, not audio) for plus, minus, audio in AUDIO_CASES
+                if model.analog_audio({1: plus, -1: minus}, AUDIO_PILOTS) != audio]
+
+    # a pair's data alone cancels, and half a unit of audio over it counts
+    pilots = {1: (700, 0), -1: (700, 0)}
+    data = {1: (2100, 700), -1: (-2100, 700)}
+    audio = {side: (r + 350, i) for side, (r, i) in data.items()}
+    if model.analog_audio(data, pilots) or not model.analog_audio(audio, pilots):
+        failures.append("a pair's data or its data with half a unit of audio judged wrong")
+    return failures
+
+
+def audio_from_a_whole_unit(spectrum, pilots):
+    (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
+    (pr, pi), (mr, mi) = pilots[1], pilots[-1]
+    s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
+    s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
+    power = pr * pr + pi * pi + mr * mr + mi * mi
+    return abs(s_re) >= power or abs(s_im) >= power
+
+
+def with_audio_from_a_whole_unit(check):
+    def run():
+        with corrupted("analog_audio", audio_from_a_whole_unit):
+            return check()
+    return run
+
+
+# Audio of 0.6 to 0.9 of a tertiary unit over every tertiary pair, on alternate axes, in the acquiring
+# symbol of a flat channel: every LLR bit of the symbol must be right.
+def check_acquired_under_audio():
+    failures = []
+    settings = model.Settings(0, 10, 12, 0x454)
+    for fraction in (0.6, 0.75, 0.9):
+        for seed in range(4):
+            rng = np.random.default_rng(seed)
+            channel = make_cases.ChannelModel(rng, 30.0, 0x454)
+            channel.slope = 0.0
+            channel.rotation = 0.0
+
+            def programme(rng):
+                tones = {}
+                for k in model.TERTIARY_CARRIERS:
+                    a = fraction * channel.group_unit(model.TERTIARY) * (1 if k % 2 else 1j)
+                    tones[model.bin_of(k)] = a
+                    tones[model.bin_of(-k)] = np.conj(a)
+                return tones
+            symbol = make_cases.synth_symbol(rng, channel, programme=programme)
+            window = np.array([[i for i, q in symbol.samples[14:]], [q for i, q in symbol.samples[14:]]],
+                              dtype=np.int64)
+            beats = model.demodulate(window, np.zeros(model.N, dtype=bool), 0, model.Estimates(), settings)
+            failures += sign_failures(symbol, beats, "audio %.2f, seed %d" % (fraction, seed))[:2]
+    return failures
 
 
 def check_rate_rule(stream=None):
@@ -637,6 +853,14 @@ CHECKS = [
     ("tertiary LLRs kept under audio", check_bass, with_noise_under_audio),
     ("acquired again near the delay bound", check_delay_bound, never_acquired_again(check_delay_bound)),
     ("acquired again after a level change", check_level_change, never_acquired_again(check_level_change)),
+    ("far above the pilots' noise", check_far_above, with_far_above_from_equal_lengths),
+    ("lock test margins", check_lock_test, with_secondary_margin_of_primary),
+    ("lock test of the secondary pairs", check_lock_test, without_secondary_test),
+    ("retry rule", check_judge, with_judge_keeping_at_limit),
+    ("acquired again at the retry limit after a turn", check_turned_at_limit, with_turned_judge_keeping),
+    ("audio test from half a unit", check_audio_limit, with_audio_from_a_whole_unit(check_audio_limit)),
+    ("acquired under half a unit of audio or more", check_acquired_under_audio,
+     with_audio_from_a_whole_unit(check_acquired_under_audio)),
     ("case files", check_case_files, bad_case_files),
 ]
 
@@ -646,6 +870,11 @@ def run(check):
         return check()
     except Exception:
         return ["raised: " + traceback.format_exc().strip().splitlines()[-1]]
+
+
+def broken(caught):
+    """A wrong input that fails on a call, rather than on a result, has not been judged."""
+    return bool(caught) and caught[0].startswith(("raised: TypeError", "raised: NameError", "raised: AttributeError"))
 
 
 def main():
@@ -664,6 +893,9 @@ def main():
         elif not caught:
             failed += 1
             print("FAIL %s: the wrong input passed too" % name)
+        elif broken(caught):
+            failed += 1
+            print("FAIL %s: the wrong input was not judged, %s" % (name, caught[0]))
         else:
             print("PASS %s (wrong input caught: %s)" % (name, caught[0]))
     print("%d of %d checks failed" % (failed, len(selected)) if failed else "all %d checks passed" % len(selected))
