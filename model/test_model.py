@@ -575,9 +575,9 @@ LOCK_TEST_CASES = [  # primary sides +, -, secondary pairs, pilots' noise, P1, G
     ("secondary pairs over P1 in noise", 1000, 1000, 3 * P1, 1 << 14, P1, 0x000, False, False),
     ("secondary pairs at P1", 1000, 1000, P1, 100, P1, 0x000, False, True),
     ("primary side far above", 1000, 100000, 2000, 2, P1, 0x000, False, True),
-    ("secondary at its margin, g 2", 0, 0, 1 << 16, 1, 1 << 15, 0x020, True, True),
+    ("secondary over its margin, g 2", 0, 0, 1 << 16, 1, 1 << 15, 0x020, True, True),
     ("secondary at its margin, g 4", 0, 0, 1 << 16, 1, 1 << 15, 0x040, False, False),
-    ("primary at its margin, g 2", 1 << 13, 0, 0, 1, P1, 0x002, False, True),
+    ("primary over its margin, g 2", 1 << 13, 0, 0, 1, P1, 0x002, False, True),
     ("primary at its margin, g 3", 0, 1 << 13, 0, 1, P1, 0x003, False, False),
     ("primary over its margin, g 3", 0, 1 << 14, 0, 1, P1, 0x003, False, True),
 ]
@@ -635,17 +635,16 @@ def check_judge():
     return failures
 
 
-def judge_keeping_at_limit(estimates, pilots_lost, data_lost, above_noise, blanked, acquired):
-    estimates.valid = not (pilots_lost or data_lost) or (not blanked and estimates.retries >= model.RETRIES)
-    if pilots_lost or not data_lost:
-        estimates.retries = 0
-    elif not blanked and estimates.retries < model.RETRIES:
-        estimates.retries += 1
+# The rule before the pilots' noise came in: a channel at its retry limit keeps its estimates.
+def with_judge_keeping_at_limit(check):
+    def run():
+        rule = model.judge
 
-
-def with_judge_keeping_at_limit():
-    with corrupted("judge", judge_keeping_at_limit):
-        return check_judge()
+        def keeping(estimates, pilots_lost, data_lost, above_noise, blanked, acquired):
+            rule(estimates, pilots_lost, data_lost, False, blanked, acquired)
+        with corrupted("judge", keeping):
+            return check()
+    return run
 
 
 def station_windows(seed, symbols):
@@ -683,11 +682,6 @@ def check_turned_at_limit():
             if index >= 2:
                 failures += sign_failures(symbol, beats, "seed %d, symbol %d" % (seed, index))[:3]
     return failures
-
-
-def with_turned_judge_keeping():
-    with corrupted("judge", judge_keeping_at_limit):
-        return check_turned_at_limit()
 
 
 # AUDIO TEST
@@ -856,8 +850,9 @@ CHECKS = [
     ("far above the pilots' noise", check_far_above, with_far_above_from_equal_lengths),
     ("lock test margins", check_lock_test, with_secondary_margin_of_primary),
     ("lock test of the secondary pairs", check_lock_test, without_secondary_test),
-    ("retry rule", check_judge, with_judge_keeping_at_limit),
-    ("acquired again at the retry limit after a turn", check_turned_at_limit, with_turned_judge_keeping),
+    ("retry rule", check_judge, with_judge_keeping_at_limit(check_judge)),
+    ("acquired again at the retry limit after a turn", check_turned_at_limit,
+     with_judge_keeping_at_limit(check_turned_at_limit)),
     ("audio test from half a unit", check_audio_limit, with_audio_from_a_whole_unit(check_audio_limit)),
     ("acquired under half a unit of audio or more", check_acquired_under_audio,
      with_audio_from_a_whole_unit(check_acquired_under_audio)),
