@@ -822,9 +822,9 @@ class Station(ChannelModel):
         return np.exp(1j * (self.phase - 2 * math.pi * self.delay * np.asarray(k) / model.N))
 
 
-def station_symbols(rng, station, count, levels=None, programme=None):
+def station_symbols(rng, station, count, levels=None, programme=None, noise=STATION_NOISE):
     levels = levels or [1.0] * count
-    return [synth_symbol(rng, station, level=levels[n], noise=STATION_NOISE, programme=programme) for n in range(count)]
+    return [synth_symbol(rng, station, level=levels[n], noise=noise, programme=programme) for n in range(count)]
 
 
 def noise_symbol(rng, sigma):
@@ -1006,10 +1006,108 @@ def case_acq_noise(rng):
                 "channels 0 and 22, noise of rms 50 alone for eight symbols, %d idle cycles" % gap)
 
 
+# LOCK AFTER ACQUISITION
+def lock_station(rng, group_shift=None):
+    """A clean station with quiet programme audio: carrier 3,000 to 9,000, pilots at 3.5 to 7% of it,
+    primary groups 2 to 4, secondary 3 to 5 and tertiary 3 to 4 steps under the pilots unless group_shift
+    is given, delay under a sample either way and noise of 0.3 to 1.5 rms."""
+    carrier = rng.uniform(3000, 9000)
+    share = rng.uniform(0.035, 0.07)
+    drawn = int(rng.integers(2, 5)) | int(rng.integers(3, 6)) << 4 | int(rng.integers(3, 5)) << 8
+    station = Station(rng, carrier, share, rng.uniform(-1, 1), drawn if group_shift is None else group_shift)
+    station.noise = rng.uniform(0.3, 1.5)
+    return station
+
+
+def lock_symbols(seed, count, group_shift=None):
+    rng = np.random.default_rng(seed)
+    station = lock_station(rng, group_shift)
+    symbols = station_symbols(rng, station, count, programme=audio_programme(station.carrier), noise=station.noise)
+    return station, symbols
+
+
+# Seeds of lock_symbols for stations that the acquisition and lock test before their mend left locked
+# wrong: at the retry limit with wrong estimates (lock_retry), or with one side a quarter turn off while
+# the lock test passed (lock_turn). Their drawn group shifts agree within each of these cases, and the
+# stations of lock_four are drawn with LOCK_FOUR_SHIFT, as these seeds also draw it.
+LOCK_RETRY_SEEDS = {12: 38, 20: 2370}
+LOCK_TURN_SEEDS = {7: 12, 16: 2432}
+LOCK_FOUR_SEEDS = {2: 115, 9: 273, 15: 341, 21: 2397}
+LOCK_FOUR_SHIFT = 0x342
+LOCK_SYMBOLS = 4
+LOCK_SCORED = 2  # first symbol of each station held to the data sent
+LOCK_WRONG = 5  # per 1,000 non-zero LLR bits: one tertiary pair wrong on both axes, from 400 non-zero bits
+
+
+def lock_case(name, iterations, seeds, together, group_shift=None):
+    """The stations of seeds {channel: seed}, one after another or all together.
+
+    The first symbol of each station that starts the stream goes at the full rate, while the engine is idle.
+    Every later symbol of the stations that send takes as long as the engine's pessimistic time for all of
+    them, so each symbol is demodulated before the next of its channel completes.
+    """
+    symbols = {}
+    stations = {}
+    for channel, seed in seeds.items():
+        stations[channel], symbols[channel] = lock_symbols(seed, LOCK_SYMBOLS, group_shift)
+    shifts = {station.group_shift for station in stations.values()}
+    assert len(shifts) == 1, "the stations of %s need one GROUP_SHIFT" % name
+    shift = shifts.pop()
+    registers = registers_for(iterations, 32, 8, 12, shift)
+
+    sequences = {channel: sum((symbol_entries(symbol) for symbol in symbols[channel]), []) for channel in seeds}
+    if together:
+        entries = round_robin(sequences)
+    else:
+        entries = [(start, channel, i, q) for channel in seeds for start, i, q in sequences[channel]]
+    gap = -(-processing_bound(iterations) // model.SYMBOL) - 1
+    first = model.SYMBOL * (len(seeds) if together else 1)
+    stream = with_constant_gap(entries[:first], 1) + with_constant_gap(entries[first:], gap, gap)
+    block = model.Block()
+    for address, data in registers:
+        block.write_register(address, data)
+    for (_, start, channel, i, q), cycle in zip(stream, sample_cycles(stream)):
+        block.sample(i, q, channel, start, cycle)
+    check_schedule(stream, block, list(block.queue), iterations)
+
+    # one symbol of a channel at a time
+    cycles = sample_cycles(stream)
+    engine_free = 0
+    demodulated = {}
+    for job in block.queue:
+        done = cycles[job.sample_index]
+        assert demodulated.get(job.channel, 0) < done, "%s completes a symbol while the one ahead of it waits" % name
+        engine_free = max(done + 20, engine_free) + processing_bound(iterations)
+        demodulated[job.channel] = engine_free
+    assert block.counters[model.BLANKED_SAMPLES] == 0 and not any(job.restarted for job in block.queue), \
+        "%s blanks a sample" % name
+
+    described = ", ".join("channel %d carrier %.0f pilots %.0f delay %.2f noise %.2f" % (
+        channel, station.carrier, station.group_unit(model.REFERENCE), station.delay, station.noise)
+        for channel, station in stations.items())
+    return Case(name, registers, stream, symbols,
+                "%s %s, GROUP_SHIFT 0x%03X, audio on bins 2..20 at 0.12/k of the carrier, "
+                "%d idle cycles after the first symbol" % (described, "together" if together else "in turn", shift, gap),
+                scoring=[(channel, LOCK_SCORED, LOCK_SYMBOLS - 1, LOCK_WRONG, LIVE) for channel in seeds])
+
+
+def case_lock_retry(rng):
+    return lock_case("lock_retry", 2, LOCK_RETRY_SEEDS, False)
+
+
+def case_lock_turn(rng):
+    return lock_case("lock_turn", 2, LOCK_TURN_SEEDS, False)
+
+
+def case_lock_four(rng):
+    return lock_case("lock_four", 6, LOCK_FOUR_SEEDS, True, LOCK_FOUR_SHIFT)
+
+
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
           case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise, case_owed_limit]
+CASES += [case_lock_retry, case_lock_turn, case_lock_four]
 
 
 # TRANSFORM VECTORS
