@@ -52,16 +52,17 @@ class Channel(make_cases.ChannelModel):
 class Station:
     """A station of the specification's channel bounds seen through a delay."""
 
-    def __init__(self, rng, delay, analog=None):
+    def __init__(self, rng, delay, analog=None, group_shift=GROUP_SHIFT):
         self.analog = analog if analog is not None else rng.uniform(3000, 9000)
         self.pilot = self.analog * rng.uniform(0.035, 0.07)
         self.delay = delay
         self.phase = rng.uniform(0, 2 * math.pi)
+        self.group_shift = group_shift
 
     def unit(self, group):
         if group == model.REFERENCE:
             return self.pilot
-        return self.pilot / 2 ** model.group_shift_of(group, GROUP_SHIFT)
+        return self.pilot / 2 ** model.group_shift_of(group, self.group_shift)
 
     def response(self, k):
         return np.exp(1j * (self.phase - 2 * math.pi * np.asarray(k) * self.delay / model.N))
@@ -89,6 +90,12 @@ def station_window(rng, station, level=1.0, audio=0.0, on=True, noise=STATION_NO
     window = np.array([np.round(samples.real), np.round(samples.imag)]).astype(np.int64)
     assert np.max(np.abs(window)) < 32767, "station would clip"
     return window, bits
+
+
+def sent_level(bits, group):
+    """The constellation point that a carrier's bits were sent on."""
+    per_axis = model.LLRS_PER_AXIS[group]
+    return complex(make_cases.axis_level(bits[:per_axis], group), make_cases.axis_level(bits[per_axis:], group))
 
 
 def wrong_bits(beats, bits):
@@ -201,7 +208,12 @@ def group_fraction(histories, group, symbols):
 # ACQUISITION AGAIN
 # Each run: (label, event, bound, keyword arguments of run_station). The event is the first clean
 # symbol at the station's final state, and from the fourth clean symbol on no symbol may have more
-# than the bound's fraction of its LLR bits wrong.
+# than the bound's fraction of its LLR bits wrong. Under audio the bound leaves room for a stray
+# tertiary decision, which is not a lost acquisition; the clean stations study counts those.
+AUDIO_BOUND = 0.01
+AUDIO_SEEDS = 1000  # added to a silent run's seed for its run under audio
+
+
 def level_steps(db, symbols):
     """Three symbols at the first level, then the change over the given symbols, then eight more."""
     change = [10 ** (db * n / symbols / 20) for n in range(1, symbols + 1)]
@@ -218,7 +230,7 @@ def recovery_runs():
                      dict(seed=2200 + index, delay=0.25 * index, symbols=off + 7, iterations=6, off=off,
                           off_noise=float(noise))))
     for index in range(8):
-        runs.append(("C", "analog audio on", 0, 0.01,
+        runs.append(("C", "analog audio on", 0, AUDIO_BOUND,
                      dict(seed=2300 + index, delay=index / 7, symbols=8, iterations=6, audio=AUDIO_DEPTH)))
     for index in range(4):
         runs.append(("C", "audio with bass after 3 symbols", 0, 0.0,
@@ -231,6 +243,9 @@ def recovery_runs():
         runs.append(("E", "%+d dB over %d symbols" % (db, symbols), event, 0.0,
                      dict(seed=2400 + index, delay=0.2 * (index % 8), symbols=len(levels), iterations=2,
                           levels=levels, analog=analog)))
+    runs += [(label, name + " under audio", event, AUDIO_BOUND,
+              dict(arguments, seed=arguments["seed"] + AUDIO_SEEDS, audio=AUDIO_DEPTH))
+             for label, name, event, bound, arguments in runs if label in "ABE"]
     return runs
 
 
@@ -256,21 +271,24 @@ def report_recovery(jobs):
     print("every later one is right, late is the worst fraction wrong from the fourth clean symbol on, which")
     print("must be 0 (0.01 with audio), and acquired counts the symbols that acquired the estimates.")
     print()
-    print("%-4s %-32s %5s %7s %11s %11s %6s %6s %8s" % (
+    print("%-4s %-44s %5s %7s %11s %11s %6s %6s %8s" % (
         "case", "run", "delay", "symbols", "symbol 0", "event", "right", "late", "acquired"))
     failed = []
+    stray = 0
     for (label, name, event, bound, arguments), history in zip(runs, results):
         late = worst_after(history, event)
-        print("%-4s %-32s %5.2f %7d %4d of %3d %4d of %3d %6d %6.3f %8d" % (
+        print("%-4s %-44s %5.2f %7d %4d of %3d %4d of %3d %6d %6.3f %8d" % (
             label, name, arguments["delay"], len(history), history[0][0], history[0][1], history[event][0],
             history[event][1], right_from(history, event), late, sum(acquired for _, _, acquired in history)))
         if late > bound:
             failed.append("%s (%s, delay %.2f)" % (label, name, arguments["delay"]))
+        elif late:
+            stray += 1
     print()
     if failed:
         print("FAIL: symbols still wrong from the fourth clean one in %s" % ", ".join(failed))
         return False
-    print("PASS: every channel right from its fourth clean symbol on")
+    print("PASS: every channel within its bound from the fourth clean symbol on, %d under audio with wrong bits" % stray)
     return True
 
 
