@@ -167,10 +167,16 @@ def report_delays(near, far, jobs):
     for name, results in (("silence", silent), ("audio", audio)):
         worst = sorted((wrong[0], delay) for delay, wrong, _, _ in results if wrong[0])[-3:]
         print("Largest first-symbol counts in %s: %s" % (
-            name, ", ".join("%d bits at %.3f samples" % item for item in reversed(worst))))
+            name, ", ".join("%d bits at %.3f samples" % item for item in reversed(worst)) or "none"))
+    for name, bound, selected in (("wrong from the fourth symbol", 0.0, audio),
+                                  ("over the bound", study.AUDIO_BOUND, audio)):
+        delays = [delay for delay, wrong, _, worst in selected if any(wrong[3:]) and worst > bound]
+        if delays:
+            print("Smallest delay of a channel %s under audio: %.3f samples" % (name, min(delays)))
     print()
     if late:
-        print("FAIL: %d channels still wrong from their fourth symbol, first at %.3f samples" % (len(late), late[0][0]))
+        print("FAIL: %d channels still wrong from their fourth symbol, the nearest to 0 at %.3f samples" % (
+            len(late), min(delay for delay, _ in late)))
         return False
     print("PASS: every channel within its bound from its fourth symbol on")
     return True
