@@ -82,6 +82,7 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
     sizes = []
     errors = []
     wrong = 0
+    acquired = 0
     ideal = 0
     decisions = 0
     group_shift = None
@@ -108,6 +109,7 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
             if extra:
                 window = np.clip(window + np.round(rng.normal(0, extra, window.shape)).astype(np.int64), -32768, 32767)
             trace = {}
+            acquired += not estimates.valid
             beats = model.demodulate(window, mask, 0, estimates, settings, trace=trace)
             audible_llrs += [abs(llr) for k, data in beats if k in AUDIO_BINS
                              for llr in study.signed_llrs(data, 2)]
@@ -136,14 +138,15 @@ def run_point(above_primary, below_analog, channels, symbols, iterations, seed, 
         "wrong": wrong / decisions,
         "ideal": ideal / decisions,
         "llr": float(np.mean(audible_llrs)),
+        "acquired": acquired / (channels * symbols),
     }
 
 
 def print_rows(rows, args, pair_snr, estimate_bar, channels, audio=0.0, quiet_llrs=None):
     """Prints one line per row and returns the misses and each row's mean |LLR| on the audible pairs."""
-    print("%6s %6s %6s %4s %8s %8s %8s %8s %8s %8s %6s  %s" % (
+    print("%6s %6s %6s %4s %8s %8s %8s %8s %8s %8s %6s %6s  %s" % (
         "analog", "tert.", "shift", "eD", "|H| LSB", "rms err", "no audio", "worst", "dec.err", "ideal", "|LLR|",
-        "verdict"))
+        "acq.", "verdict"))
     misses = 0
     llrs = {}
     for above_primary, below_analog in rows:
@@ -156,10 +159,11 @@ def print_rows(rows, args, pair_snr, estimate_bar, channels, audio=0.0, quiet_ll
         if quiet_llrs is not None:
             passed = passed and row["llr"] >= LLR_RATIO * quiet_llrs[(above_primary, below_analog)]
         misses += not passed
-        print("%6d %6d %6s %4s %8.1f %8.3f %8.3f %8.3f %8.4f %8.4f %6.2f  %s" % (
+        print("%6d %6d %6s %4s %8.1f %8.3f %8.3f %8.3f %8.4f %8.4f %6.2f %6.3f  %s" % (
             above_primary, -below_analog, "0x%03X" % row["group_shift"],
             "/".join(str(e) for e in row["exponents"]), row["size"], row["rms_error"], row["quiet_error"],
-            row["worst_error"], row["wrong"], row["ideal"], row["llr"], "pass" if passed else "MISS"))
+            row["worst_error"], row["wrong"], row["ideal"], row["llr"], row["acquired"],
+            "pass" if passed else "MISS"))
     return misses, llrs
 
 
@@ -180,6 +184,7 @@ def main(argv=None):
     print("carriers 2..%d. Errors are against the true channel, and the ideal decisions use the true" % AUDIO_TOP)
     print("channel on the same aligned spectrum. Decisions pass at most %.1f times the ideal rate plus %.3f." % (
         DECISION_RATIO, DECISION_MARGIN))
+    print("acq. is the fraction of symbols that acquired the estimates.")
     print()
     print("Front-end noise only (%.0f LSB rms per component); the rms estimate error must stay under %.0f%%." % (
         make_cases.NOISE_SIGMA, 100 * args.error_bar))
