@@ -553,7 +553,7 @@ symbols with the analog carrier 30 dB above a primary carrier, estimates equal
 to the channel, and 0 to 4 window samples blanked at random. The columns give
 the primary decision error rate after the first pass and after three
 iterations with and without bin 0 in the rebuild input, from ``make
-model-study`` at commit 0ad941e.
+model-study`` at commits 0ad941e and e57d30c.
 
 .. list-table::
    :header-rows: 1
@@ -605,12 +605,13 @@ the channel is one of:
 
 A carrier is locked wrong when every decision of its last five symbols is
 wrong and the median size of its wrong LLRs is at least half the median LLR
-size of its group on the flat channel (21 primary, 8 secondary and 15
-tertiary, so half is 10.5, 4 and 7.5). The last column counts the locked
+size of its group on the flat channel (21 primary, 8 secondary and 16
+tertiary, so half is 10.5, 4 and 8). The last column counts the locked
 carriers whose noise code is no higher than any of the group's on the flat
 channel. The table gives the fraction of wrong decisions and counts carriers
 over all four channels (200 primary, 100 secondary and 100 tertiary per case),
-from ``make model-study`` at commit 0ad941e.
+from ``make model-study`` at commit e57d30c. These cases keep the generator's
+audio. The bounds study runs its inside cases under programme audio as well.
 
 .. list-table::
    :header-rows: 1
@@ -665,8 +666,9 @@ bounds leave it out.
 The study exits with 1 when any carrier is locked wrong, so it fails on the
 quarter case, and it stays listed as the miss ``study-acquisition`` in
 ``tests/known_misses``. It exits with 1 as well when a run of the next part
-misses its bar. The bounds in the signal-processing section were
-found with the same study and other turns: every decision is right at a slope
+misses its bar, which six runs under audio do. The bounds in the
+signal-processing section were found with the same study and other turns:
+every decision is right at a slope
 of 3 degrees per carrier and two thirds of the primary ones are wrong at 3.5
 degrees, and a carrier turned alone by 10 degrees acquires while one at 15
 degrees keeps some decisions wrong after 20 symbols.
@@ -674,15 +676,18 @@ degrees keeps some decisions wrong after 20 symbols.
 Acquiring again
 ~~~~~~~~~~~~~~~
 
-The first part of ``model/study_acquisition.py`` runs one channel each of 36
-stations through the events that the estimates must recover from. A station
+The first part of ``model/study_acquisition.py`` runs one channel each of 40
+stations through the events that the estimates must recover from, and 28 more
+through the same events under programme audio. A station
 lies inside the channel bounds: an analog carrier of 3,000 to 9,000 (3,000 to
 5,250 for a rise), pilots at 3.5 to 7% of it, every group at the level that
 ``GROUP_SHIFT`` 0x454 states, a delay between the channel and the window and
 noise of 1 LSB rms per component. The count is the LLR bits whose sign
 disagrees with the data sent, over the non-zero LLR bits of a symbol (about
 450). A run passes when no symbol from the fourth clean one after its event
-has such a bit, or at most 1% with analog audio.
+has such a bit, or at most 1% under audio. The 1% leaves room for a stray
+tertiary decision, which is not a lost acquisition (a lost one costs tens of
+bits). The clean stations study below counts the stray decisions.
 
 * A, an impulse of (32000, -32000) on a random window sample of the first
   symbol, blanked, then seven clean symbols, delays 0.3 to 1.8 samples, six
@@ -699,14 +704,15 @@ has such a bit, or at most 1% with analog audio.
   6 dB in equal steps over 1 (a step), 8, 10, 24, 30 or 100 symbols, then
   eight symbols at the final level, two iterations. The event is the first
   symbol at the final level.
+* A, B and E again, with other seeds and the audio of C on every symbol of
+  the station.
 
 The delays near the bound (case D) are run by the bounds study below. The
-figures come from ``make model-study`` at commit 0ad941e, and the ones before
-from the same study run against the reference model of the commit before it
-(e503ce0), which acquired only on the first symbol after ``rst_n``. The run at
-commit 4e3a568 gives the same figures and adds the bass runs of C, whose
-figures before come from its study against the reference model of commit
-4d6fb29, which tested each pilot alone.
+figures come from ``make model-study`` at commit e57d30c. In silence they are
+those of the runs at commits 0ad941e and 4e3a568, and the ones before come
+from the same study run against the reference model of commit e503ce0, which
+acquired only on the first symbol after ``rst_n``, and for the bass runs of C
+of commit 4d6fb29, which tested each pilot alone.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +775,64 @@ bits on the way (2 and 1), and a step leaves only the step's own symbol wrong
 (143 and 113 bits). Before, only the fall of 6 dB in one step and the one over
 100 symbols recovered, and the wrong symbols did not fall off.
 
+Under audio the figures before come from the same study run against the
+reference model of commit a1f52eb, the one before the acquisition and lock
+test were mended (99dfbfd).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case, under audio
+     - channels
+     - worst symbol from the fourth clean one, before / after
+     - runs over 1%, before / after
+     - acquisitions per channel, after
+   * - A, delays 0.3 to 0.9 samples
+     - 6
+     - 0 / 0
+     - 0 / 0
+     - 2
+   * - A, delays 1.2 to 1.8 samples
+     - 6
+     - 0.2 to 50% / 0.2 to 50%
+     - 5 / 5
+     - 2 to 6
+   * - B, delays 0 to 1 sample
+     - 5
+     - 0 / 0
+     - 0 / 0
+     - 3 or 5
+   * - B, delay 1.25 samples
+     - 1
+     - 27% / 47%
+     - 1 / 1
+     - 8
+   * - E, rise of 12 dB
+     - 5
+     - 0 / 0
+     - 0 / 0
+     - 2 to 9
+   * - E, fall of 6 dB
+     - 5
+     - 0 to 32% / 0 to 0.3%
+     - 1 / 0
+     - 1 to 7
+
+Up to a delay of 1 sample every run under audio is right from its fourth
+clean symbol, as in silence. From 1.2 samples on six runs of nine miss (five
+of the six A runs and B at 1.25 samples), before the mend as after it, while
+one A run at 1.2 samples (0.2%) and the falls at 1.2 and 1.4 samples (0.2 and
+0.3%) stay within the bar. The audio test holds both chains over every pair
+under audio (2 to 20 at ``GROUP_SHIFT`` 0x454), so the chains' slope stays 0
+there, and at carrier 21 the prediction lags the channel by 28 degrees for
+each sample of delay. The bounds study below finds the same limit. The fall
+at 1.2 samples missed before with 32%. The mended model with the audio
+test's old threshold gives the same verdicts and late figures in every run,
+so the new lock test and retry rule brought that fall back.
+
+The study fails on those six runs under audio and on the quarter case of
+First-symbol acquisition.
+
 ``model/study_acquisition_bounds.py`` runs the same channels, model and test
 for a locked carrier for 100 symbols, four channels a case, and sorts its
 cases by the specification's bounds. Inside them are flat, a slope of 2.5
@@ -776,22 +840,31 @@ degrees per carrier, carrier +60 turned alone by 10 degrees, and an echo (a
 second path at 1.8 samples and 0.45 of the first, notched at carrier +60).
 Outside them are single, quarter, pair (carrier +40, one side of a secondary
 pair, alone by 90 degrees) and notch (a second path at 2.13 samples and 0.95
-of the first). A case inside the bounds that locks a carrier fails the study,
-and so does a quarter case that locks none. In the run of the record "Acquisition:
-a lone carrier turned by a quarter turn" no carrier inside the bounds locked, the
-10-degree carrier went unacquired with small LLRs in one channel of four,
-single locked 3 carriers and quarter 4, pair none, and notch got 99% of its
-primary decisions wrong. The study was seen to fail with the quarter case
-counted as inside the bounds and with its turn set to 0 degrees. The run of
-``make model-study`` at commits 0ad941e and 4e3a568 gives the same: nothing locked inside
-the bounds, the 10-degree carrier unacquired with small LLRs in one channel
-of four, single 3 and quarter 4 locked, pair none, and notch 99% wrong.
+of the first). The inside cases run again with the programme audio of
+Acquiring again in place of the generator's. A case inside the bounds that
+locks a carrier fails the study, and so does a quarter case that locks none.
+The study was seen to fail with the quarter case counted as inside the bounds
+and with its turn set to 0 degrees (record "Acquisition: a lone carrier turned
+by a quarter turn").
+
+In the run of ``make model-study`` at commit e57d30c no carrier inside the
+bounds locked without programme audio, the 10-degree carrier went unacquired
+with small LLRs in one channel of four, single locked 3 carriers, quarter 4,
+pair none and notch 5 (99% of its primary decisions wrong), as at commits
+0ad941e and 4e3a568. Under audio, flat, lone and echo lock no carrier, and
+2.6 to 7.6% of their tertiary decisions in the last five symbols are wrong with
+small LLRs. The slope case, whose 2.5 degrees per carrier is the delay bound
+of 1.8 samples, locks every primary and secondary carrier of its four channels
+and 24 tertiary ones (196, 100 and 24), against the reference model of
+commit a1f52eb as well. The study therefore fails, and it stays listed as
+the miss ``study-acquisition-bounds``.
 
 Its first part runs clean first symbols of 2,000 stations at delays of 1.35
 to 1.8 samples and 300 at 0 to 1.35 samples (the stations of Acquiring
-again, six symbols each, two iterations) and passes when no channel has a
-wrong LLR bit from its fourth symbol on. In the same run and against the
-reference model of commit e503ce0:
+again, six symbols each, two iterations), in silence and again, with other
+seeds, under programme audio. It passes when no channel has a wrong LLR bit
+from its fourth symbol on in silence, and no symbol over 1% under audio. In
+the same run, and in silence against the reference model of commit e503ce0:
 
 .. list-table::
    :header-rows: 1
@@ -817,46 +890,225 @@ samples) each acquired one primary side wrong across the step from carrier 52
 to 57, and before they stayed so. Now 23 fail their lock test at once and are
 right from the second symbol. The one at 4 bits passes its first test, its
 second symbol then fails with 39 wrong bits and acquires, and it is right from
-the third. The study takes about 5 minutes on four processes, so it runs in
-``make model-study`` and not in CI. The acquisition study itself keeps its
-pass rule and its listed miss.
+the third.
+
+Under audio the figures are the same against the reference model of commit
+a1f52eb, except the acquisitions (3,874 and 383 before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - delays, under audio
+     - channels
+     - wrong first symbol
+     - wrong from the fourth symbol
+     - over 1% from the fourth symbol
+     - acquisitions
+   * - 1.35 to 1.8 samples
+     - 2,000
+     - 1,986
+     - 1,807
+     - 1,590
+     - 4,626
+   * - 0 to 1.35 samples
+     - 300
+     - 62
+     - 40
+     - 26
+     - 410
+
+The nearest channel to 0 that is still wrong from its fourth symbol stands at
+1.067 samples. Under audio the acquisition therefore holds to a delay of about
+1 sample rather than 1.8, for the reason given under Acquiring again. The
+slope case above shows that such a channel can pass its lock test and lock
+wrong with confident LLRs. The study takes about 6 minutes on four processes,
+so it runs in ``make model-study`` and not in CI.
 
 The bounds study also reports the lock tests against noise and the
 acquisition under a tone over the pilots, with no bar of its own. A correct
 station (carrier 6,000, pilots of 300, 24 dB over a primary unit) acquires on
-two clean symbols and is then received at a primary Es/N0, three channels of
-36 symbols a level, two iterations. The figures give the signal-processing
-page's limits of the lock test and of the acquisition.
+two clean symbols and is then received at a primary Es/N0 under white noise,
+eight channels of 36 symbols a level and ``GROUP_SHIFT``, two iterations, no
+audio. ``GROUP_SHIFT`` 0x444, 0x454 and 0x464 put the secondary group 0, 1
+and 2 steps under the primary one. The secondary test is the one that the
+mend added (the secondary pairs' errors over ``P1`` and far above the pilots'
+noise). Far above counts, of the symbols that read their estimates at a retry
+count of 2 with their data carriers lost, those whose errors stood far above
+the pilots' noise, so that the next symbol acquired. The acquisitions before
+come from the same study against the reference model of commit a1f52eb, which
+has neither test.
 
 .. list-table::
    :header-rows: 1
 
    * - Es/N0 (dB)
-     - 17 to 21
-     - 22
-     - 23
-     - 25
-   * - symbols whose data carriers are lost
+     - data carriers lost, 0x454
+     - secondary test failed, 0x444 / 0x454 / 0x464
+     - far above at r of 2, 0x444 / 0x454 / 0x464
+     - symbols that acquire, 0x444 / 0x454 / 0x464
+     - before
+   * - 17
      - 100%
-     - 99%
-     - 44%
+     - 6.6 / 8.3 / 12.5%
+     - 3.3 / 5.3 / 11.1%
+     - 5.9 / 7.6 / 12.5%
+     - 2.8%
+   * - 19
+     - 100%
+     - 4.5 / 11.8 / 13.5%
+     - 4.5 / 9.4 / 12.4%
+     - 6.9 / 11.1 / 13.5%
+     - 2.8%
+   * - 20
+     - 100%
+     - 3.8 / 16.0 / 15.6%
+     - 5.7 / 15.1 / 15.2%
+     - 8.0 / 14.9 / 15.3%
+     - 2.8%
+   * - 21
+     - 100%
+     - 2.4 / 13.9 / 22.6%
+     - 6.7 / 12.0 / 25.1%
+     - 10.1 / 13.2 / 22.6%
+     - 3.1 to 4.2%
+   * - 22
+     - 98.6%
+     - 2.8 / 17.4 / 24.3%
+     - 9.3 / 18.7 / 33.0%
+     - 14.6 / 19.1 / 27.1%
+     - 4.5 to 6.6%
+   * - 23
+     - 51%
+     - 0.3 / 12.2 / 9.0%
+     - 10.4 / 29.0 / 23.8%
+     - 11.8 / 13.9 / 13.2%
+     - 4.9 to 6.9%
+   * - 24
      - 0
-   * - symbols whose pilots are lost
+     - 0 / 0 / 3.5%
+     - none / none / 37% of 19
+     - 0 / 0 / 3.1%
+     - 0
+   * - 25
      - 0
      - 0
+     - none
      - 0
      - 0
-   * - symbols that acquire
-     - 3%
-     - 6%
-     - 6%
-     - 0
+
+The pilots' test failed on no symbol. The secondary test failed on a single
+symbol of 6,912 whose primary test passed (0x464 at 24 dB), so on a correct
+station it costs almost nothing by itself. The retry rule's test does. A
+noise-limited channel at its retry limit acquires again after 3 to 37% of the
+symbols that read its estimates, where before it kept them, and the more so
+the further the secondary group stands under the primary one. We take the
+cause to be the pilots' noise, which is the error of two bins alone and so
+varies widely from symbol to symbol.
+
+A station whose primary carriers alone carry noise, at a primary Es/N0 of 15,
+18 or 21 dB with everything else clean (``GROUP_SHIFT`` 0x454, the same eight
+channels a level), loses its data carriers on every symbol and acquires on
+every second symbol (50.0, 50.0 and 50.3% of the symbols, 2.8 to 4.9%
+before). Its primary decisions are wrong about as often as before (61, 40 and
+13% against 63, 38 and 17%), and on the acquiring symbols 62, 40 and 14%
+against 69, 42 and 21%, but every acquiring symbol weights its LLRs with
+``enc(64)`` and starts the noise estimates again.
 
 A channel of noise alone (rms 50) acquires on 30 of its 40 symbols. The
 first symbol of a station under the audio of case C, with a tone of random
 phase over bins +1 and -1, is right in 26 of 40 stations without the tone,
 22 with a tone of 0.05 of the pilot, 6 with 0.1, 1 with 0.2 and none with
-0.3 or 1.
+0.3 or 1. These stations stand at delays of 0 to 1.5 samples. Both figures
+are the same as before the mend.
+
+Clean stations under programme audio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/study_clean_stations.py`` runs 800 clean stations from ``rst_n``, one
+channel at a time, 12 symbols each. Each station draws an analog carrier of
+3,000 to 9,000, pilots at 3.5 to 7% of it, ``GROUP_SHIFT`` fields of 2 to 4
+(primary), 3 to 5 (secondary) and 3 to 4 (tertiary), a delay of -1 to 1
+sample, a phase, and noise of 0.3 to 1.5 LSB rms per component. It carries
+the programme audio of Acquiring again on every symbol (0.12/k of the analog
+carrier on bins 2 to 20, a random phase per bin and symbol, the conjugate on
+-k, nothing on the pilots). Even seeds run two iterations and odd ones six,
+with ``Z_SHIFT`` 8, ``LLR_SHIFT`` 12 and no blanking. A decision is wrong when
+the final decision of a carrier or pair is not the point sent (100 decisions
+a symbol).
+
+The specification promises that a station is demodulated right within a few
+symbols of clean signal. The study reads that as no wrong decision from the
+fourth symbol on and fails otherwise. It passes with ``--audio 0`` (800
+channels right from their first symbol) and fails against the reference model
+before the mend.
+
+The figures after come from ``make model-study`` at commit e57d30c, the ones
+before from the same study against the reference model of commit a1f52eb, and
+the middle column from the model of commit 99dfbfd with the audio test's old
+threshold (``|sr|`` or ``|si|`` against ``Qp`` instead of ``Qp >> 1``), which
+has the new lock test and retry rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 800 channels
+     - before
+     - old audio threshold
+     - after
+   * - right on the first symbol
+     - 698
+     - 698
+     - 797
+   * - wrong on the first symbol, each with a wrong primary or secondary
+       decision
+     - 102
+     - 102
+     - 3
+   * - of them right from symbol 4 at the latest
+     - 82
+     - 86
+     - 3
+   * - of them still wrong in symbol 12
+     - 19
+     - 9
+     - 0
+   * - wrong from the fourth symbol (channels, decisions)
+     - 45, 5,327
+     - 41, 1,978
+     - 25, 42
+   * - of them with a wrong primary or secondary decision
+     - 21
+     - 17
+     - 0
+   * - wrong in symbols 9 to 12 (channels, decisions)
+     - 44, 2,355
+     - 34, 386
+     - 24, 35
+   * - acquisitions per channel
+     - 1 on 708, 2 on 65, 3 on 27
+     - 1 on 703, 2 on 64, 3 on 24, 4 to 7 on 9
+     - 1 on 797, 2 on 2, 3 on 1
+
+After the mend the three wrong first symbols fail their lock test and are
+right from the second symbol (two) or the third (one), and no primary or
+secondary decision is wrong after that. The study still fails. In 25 channels
+42 single decisions are wrong from the fourth symbol, 35 of them in symbols 9
+to 12 in 24 channels. Each falls on a tertiary pair from 14 to 20 (30 on 19
+and 20), never more than one in a symbol, in channels with a delay of 0.58 to
+1 sample, and none on the first three symbols. In three channels traced with
+the model (seeds 1011, 1224 and 1369) the wrong pair is one whose estimates
+the update still moves from symbol to symbol under the audio, while the
+louder pairs below it keep theirs. The study stays listed as the miss
+``study-clean-stations``.
+
+The whole gain on the first symbol comes from the audio test's half unit (698
+right with the old threshold). It matters where the tertiary field is 3, where
+the audio on the upper pairs can stand between half a unit and a unit. With
+the old threshold the lock test and the retry rule recover 10 of the 19
+channels that stayed wrongly acquired before (93 of the 102 are right by
+symbol 12, against 83), at up to seven acquisitions a channel, and 9 are still
+wrong on a primary or secondary carrier in symbol 12. The study takes about a
+minute on four processes.
 
 Acquisition test plan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -900,9 +1152,11 @@ Acquisition test plan
   symbol acquire.
 * ``make model-study`` runs the acquisition study above, which must show no
   locked carrier on the flat, slope and single cases and every run of
-  Acquiring again right, the bounds study, which must show none inside the
-  channel bounds and no channel near the delay bound still wrong from its
-  fourth symbol, and the precision study below down to 55 dB.
+  Acquiring again right, in silence and under programme audio, the bounds
+  study, which must show none inside the channel bounds and no channel near
+  the delay bound still wrong from its fourth symbol, in silence and under
+  audio, the clean stations study, which must show every channel right from
+  its fourth symbol, and the precision study below down to 55 dB.
 * ``FIGURE symbol_cycles`` in the workload run, whose 24 symbols all acquire,
   must stay at or under 16,500. A symbol that acquires again costs what a
   first symbol costs.
@@ -983,7 +1237,9 @@ A row passes when:
 With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
-The figures of this section come from ``make model-study`` at commit 4e3a568.
+The figures of this section come from ``python3 model/study_precision.py`` at
+commit 06508c2, which gives those of ``make model-study`` at commit e57d30c and
+adds the acquisitions.
 
 .. list-table::
    :header-rows: 1
@@ -1009,53 +1265,59 @@ The figures of this section come from ``make model-study`` at commit 4e3a568.
    * - 40
      - 6 or 7
      - 651, 556, 479, 519
-     - 3.9, 3.6, 4.0, 4.9%
-     - 1.5, 1.9, 2.1, 3.6%
-     - 16%
+     - 3.9, 3.6, 4.0, 5.1%
+     - 1.5, 1.9, 2.1, 3.7%
+     - 17%
 
 With the noise raised to a tertiary pair SNR of 8 dB (analog carrier 30 dB
 above a primary carrier), the update's own noise sets the estimate error, so
 only the decision bar applies there. These rows run 16 channels, since with
 four (2,000 decisions) the bar lies within a dozen decisions of the ideal
-rate's noise. The column before gives the reference model of commit e503ce0
-on the same 16 channels.
+rate's noise. The columns before give the reference model of commit a1f52eb,
+the one before the acquisition and lock test were mended, on the same 16
+channels.
 
 .. list-table::
    :header-rows: 1
 
    * - tertiary below analog (dB)
-     - rms error
-     - decision errors
-     - before
-     - with the true channel
+     - rms error, before / after
+     - decision errors, before / after
+     - bar
+     - symbols that acquire, before / after
    * - 40
-     - 17.2%
-     - 0.0203
-     - 0.0168
-     - 0.0130
+     - 17.2 / 18.1%
+     - 0.0203 / 0.0187
+     - 0.0215
+     - 16.9 / 20.3%
    * - 45
-     - 16.2%
-     - 0.0198
-     - 0.0150
-     - 0.0130
+     - 16.2 / 22.0%
+     - 0.0198 / 0.0184
+     - 0.0215
+     - 15.0 / 28.1%
    * - 50
-     - 16.7%
-     - 0.0182
-     - 0.0146
-     - 0.0123
+     - 16.7 / 25.8%
+     - 0.0182 / 0.0203
+     - 0.02045
+     - 15.0 / 43.8%
    * - 55
-     - 15.8%
-     - 0.0224
-     - 0.0170
-     - 0.0140
+     - 15.8 / 29.0%
+     - 0.0224 / 0.0234
+     - 0.0230
+     - 15.6 / 42.2%
 
-Every row passes. At 8 dB the primary carriers cannot be acquired through
-the noisy tertiary chain, so their lock test fails. Each channel acquires
-three times in a row and then keeps its estimates, and the first symbols of
-each channel are decided on acquired seeds rather than on the update's. That
-costs about 20% more tertiary decision errors than before, which leaves every
-row under the bar of 1.5 times the ideal rate plus 0.002 (0.0203 against
-0.0215 at 40 dB). The bar was seen to fail with ``--symbols 2``.
+The bar is 1.5 times the rate with the true channel (0.0130, 0.0130, 0.0123
+and 0.0140) plus 0.002. At 8 dB the primary carriers cannot be acquired
+through the noisy tertiary chain, so their lock test fails. Each channel
+acquires three times in a row. Before the mend it then kept its estimates.
+Now the retry rule's test finds the errors far above the pilots' noise on
+many of the symbols that read them, and the next symbol acquires again, on
+up to 44% of the symbols where the tertiary group stands 50 or 55 dB under the
+analog carrier. Each such symbol decides on seeds rather than on the update's
+estimates, so the rms error rises to 29% and the row at 55 dB misses its bar
+(0.0234 against 0.0230), which it met before with 0.0224. The study stays
+listed as the miss ``study-precision``. The bar was seen to fail with
+``--symbols 2``.
 
 The last rows replace the generator's audio with the acquisition study's
 (0.12/k of the analog carrier on bins 2 to 20, 8 to 48 tertiary units on
@@ -1078,17 +1340,17 @@ the commit before the noise estimate was kept with its channel estimate
      - without audio
    * - 40
      - 43%
-     - 2.1%
+     - 2.3%
      - 118%
      - 0
-     - 1.65 / 4.27
+     - 1.65 / 4.24
      - 5.27
    * - 45
      - 55%
-     - 2.2%
+     - 2.3%
      - 116%
      - 0
-     - 0.90 / 3.83
+     - 0.90 / 3.77
      - 3.46
    * - 50
      - 36%
@@ -1114,9 +1376,16 @@ on weights its LLRs with the seed's ``enc(64)``, which at 50 and 55 dB lies
 under the true noise, so those rows' LLRs under audio stand above the rows'
 without it.
 
-The three studies run with ``make model-study``, which writes their output to
-``build/model_study/`` and fails if any of them fails, at present on the
-acquisition study's quarter case.
+The five studies run with ``make model-study``, which writes their output to
+``build/model_study/`` and fails if any of them fails. At commit e57d30c four
+fail, each listed in ``tests/known_misses``:
+
+* the acquisition study, on the quarter case and on six runs under audio at
+  delays of 1.2 samples or more
+* the bounds study, on the delays of 1.07 samples or more and on the slope
+  case under audio
+* the clean stations study, on 42 stray tertiary decisions in 25 channels
+* the precision study, on the noisy row at 55 dB
 
 Top-level testbench
 -------------------
