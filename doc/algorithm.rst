@@ -331,12 +331,14 @@ errors ``err`` of the pass:
 The pilots' noise is ``n = err(+1) + err(-1)`` of the pass, which holds no
 decision. A sum ``X`` of errors over the carriers of a group with shift
 ``g`` stands far above it when ``len(X) > len(n) + 2g + m``, where ``len``
-is the bit length (0 for 0) and the margin ``m`` is 7 for one primary side
-and 8 for the secondary sum. In white noise the sum stands about 12.5 times
-(primary side) or 25 times (secondary) ``4**g`` above ``n``, so the margin
-is a factor of about 10 over what the noise explains, within the factor of
-two that bit lengths give. Errors that far above the pilots' noise come from
-wrong decisions, not from noise on the carriers.
+is the bit length (0 for 0) and the margin ``m`` is 10 for one primary side
+and for the secondary sum. In white noise alone a primary side stands about
+12.5 times ``4**g`` above ``n``, and the estimates' own errors add to it.
+On stations limited by white noise at their retry limit the acquisition
+bounds study finds a primary side 4 to 7 bit lengths over ``len(n) + 2g``
+on most symbols and 10 on about one in a hundred, so a margin of 10 keeps
+them reading their estimates. A clean station's pilots have ``n`` of 0, and
+a wrongly acquired side there stands 10 to 17 bit lengths over ``2g``.
 
 The pilots' test measures the estimates' scale whatever the data and the
 audio carry. It passes a turn of the channel of up to 29 degrees, because

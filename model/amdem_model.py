@@ -396,8 +396,8 @@ def rebuild_input(decision, estimates, group_shift, include_bin0=True):
 
 
 RETRIES = 2  # acquisitions that a channel repeats in a row for its data carriers alone
-PRIMARY_MARGIN = 7  # bits of a primary side's errors over the pilots' noise, less 2 g
-SECONDARY_MARGIN = 8  # the same for the 50 secondary carriers
+PRIMARY_MARGIN = 10  # bits of a primary side's errors over the pilots' noise, less 2 g
+SECONDARY_MARGIN = 10  # the same for the 50 secondary carriers
 
 
 def judge(estimates, pilots_lost, data_lost, above_noise, blanked, acquired):

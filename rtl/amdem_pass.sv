@@ -50,6 +50,8 @@ module amdem_pass (
   localparam int PRESTEP = 8;
   localparam int FIFO_DEPTH = 10;      // beats reserved from issue to pop, 18 cycles
   localparam int ZERO_BINS = 103;
+  localparam logic [5:0] PRIMARY_MARGIN = 6'd10;    // bits over the pilots' noise, less 2 g
+  localparam logic [5:0] SECONDARY_MARGIN = 6'd10;
 
   // PASS STATE
   logic       busy;
@@ -440,7 +442,7 @@ module amdem_pass (
   logic [4:0]         pilot_length;
   logic [4:0]         low_length;
   logic [3:0]         judged_group;
-  logic [5:0]         noise_limit;       // pilot_length + 2 g + 7, or + 8 for the secondary sum
+  logic [5:0]         noise_limit;       // pilot_length + 2 g
   logic               low_above;
   logic               secondary_above;
   logic               sum_above;
@@ -494,9 +496,8 @@ module amdem_pass (
   end
 
   assign judged_group = secondary_late ? group_shift[7:4] : group_shift[3:0];
-  assign noise_limit = (pilots_late ? 6'(length_q) : 6'(pilot_length)) + {1'b0, judged_group, 1'b0}
-                       + (secondary_late ? 6'd8 : 6'd7);
-  assign sum_above = 6'(pilots_late ? low_length : length_q) > noise_limit;
+  assign noise_limit = (pilots_late ? 6'(length_q) : 6'(pilot_length)) + {1'b0, judged_group, 1'b0};
+  assign sum_above = 7'(pilots_late ? low_length : length_q) > 7'(noise_limit) + 7'(secondary_late ? SECONDARY_MARGIN : PRIMARY_MARGIN);
 
   always_ff @(posedge clk) begin
     if (side_late && !last_late) begin

@@ -140,8 +140,8 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_secondary_test.sv
 	sed 's/(secondary_late && sum_above && secondary_over)/(secondary_late \&\& secondary_over)/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/secondary_over_alone.sv
-	sed 's/\(secondary_late ? 6.d8 : 6.d\)7/\18/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/primary_margin.sv
-	sed 's/\(secondary_late ? 6.d\)8/\17/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/secondary_margin.sv
+	sed 's/\(PRIMARY_MARGIN = 6.d\)10;/\111;/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/primary_margin.sv
+	sed 's/\(SECONDARY_MARGIN = 6.d\)10;/\19;/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/secondary_margin.sv
 	sed 's/{\(1.b0\), judged_group, 1.b0}/{\1, \1, judged_group}/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/single_group.sv
 	sed 's/<= low_above || secondary_above || sum_above;/<= secondary_above || sum_above;/' rtl/amdem_pass.sv \
