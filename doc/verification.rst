@@ -553,7 +553,7 @@ symbols with the analog carrier 30 dB above a primary carrier, estimates equal
 to the channel, and 0 to 4 window samples blanked at random. The columns give
 the primary decision error rate after the first pass and after three
 iterations with and without bin 0 in the rebuild input, from ``make
-model-study`` at commits 0ad941e and e57d30c.
+model-study`` at commits 0ad941e, e57d30c and d0f03d6.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +610,9 @@ tertiary, so half is 10.5, 4 and 8). The last column counts the locked
 carriers whose noise code is no higher than any of the group's on the flat
 channel. The table gives the fraction of wrong decisions and counts carriers
 over all four channels (200 primary, 100 secondary and 100 tertiary per case),
-from ``make model-study`` at commit e57d30c. These cases keep the generator's
-audio. The bounds study runs its inside cases under programme audio as well.
+from ``make model-study`` at commits e57d30c and d0f03d6. These cases keep the
+generator's audio. The bounds study runs its inside cases under programme audio
+as well.
 
 .. list-table::
    :header-rows: 1
@@ -708,7 +709,7 @@ bits). The clean stations study below counts the stray decisions.
   the station.
 
 The delays near the bound (case D) are run by the bounds study below. The
-figures come from ``make model-study`` at commit e57d30c. In silence they are
+figures come from ``make model-study`` at commit d0f03d6. In silence they are
 those of the runs at commits 0ad941e and 4e3a568, and the ones before come
 from the same study run against the reference model of commit e503ce0, which
 acquired only on the first symbol after ``rst_n``, and for the bass runs of C
@@ -828,7 +829,10 @@ there, and at carrier 21 the prediction lags the channel by 28 degrees for
 each sample of delay. The bounds study below finds the same limit. The fall
 at 1.2 samples missed before with 32%. The mended model with the audio
 test's old threshold gives the same verdicts and late figures in every run,
-so the new lock test and retry rule brought that fall back.
+at commit 99dfbfd and at d0f03d6, so the new lock test and retry rule brought
+that fall back. The margins of 10 of commit d0f03d6 changed one run against
+those of 7 and 8 (commit e57d30c): the first A run at 1.2 samples misses with
+20% after 4 acquisitions, where it missed with 42% after 6.
 
 The study fails on those six runs under audio and on the quarter case of
 First-symbol acquisition.
@@ -847,8 +851,8 @@ The study was seen to fail with the quarter case counted as inside the bounds
 and with its turn set to 0 degrees (record "Acquisition: a lone carrier turned
 by a quarter turn").
 
-In the run of ``make model-study`` at commit e57d30c no carrier inside the
-bounds locked without programme audio, the 10-degree carrier went unacquired
+In the runs of ``make model-study`` at commits e57d30c and d0f03d6 no carrier
+inside the bounds locked without programme audio, the 10-degree carrier went unacquired
 with small LLRs in one channel of four, single locked 3 carriers, quarter 4,
 pair none and notch 5 (99% of its primary decisions wrong), as at commits
 0ad941e and 4e3a568. Under audio, flat, lone and echo lock no carrier, and
@@ -892,8 +896,8 @@ right from the second symbol. The one at 4 bits passes its first test, its
 second symbol then fails with 39 wrong bits and acquires, and it is right from
 the third.
 
-Under audio the figures are the same against the reference model of commit
-a1f52eb, except the acquisitions (3,874 and 383 before):
+Under audio the figures before come from the reference model of commit
+a1f52eb:
 
 .. list-table::
    :header-rows: 1
@@ -901,25 +905,25 @@ a1f52eb, except the acquisitions (3,874 and 383 before):
    * - delays, under audio
      - channels
      - wrong first symbol
-     - wrong from the fourth symbol
-     - over 1% from the fourth symbol
-     - acquisitions
+     - wrong from the fourth symbol, before / after
+     - over 1% from the fourth symbol, before / after
+     - acquisitions, before / after
    * - 1.35 to 1.8 samples
      - 2,000
      - 1,986
-     - 1,807
-     - 1,590
-     - 4,626
+     - 1,807 / 1,806
+     - 1,590 / 1,588
+     - 3,874 / 4,553
    * - 0 to 1.35 samples
      - 300
      - 62
-     - 40
-     - 26
-     - 410
+     - 40 / 40
+     - 26 / 25
+     - 383 / 403
 
 The nearest channel to 0 that is still wrong from its fourth symbol stands at
-1.067 samples. Under audio the acquisition therefore holds to a delay of about
-1 sample rather than 1.8, for the reason given under Acquiring again. The
+1.067 samples, and the nearest over 1% at 1.069. Under audio the acquisition
+therefore holds to a delay of about 1 sample rather than 1.8, for the reason given under Acquiring again. The
 slope case above shows that such a channel can pass its lock test and lock
 wrong with confident LLRs. The study takes about 6 minutes on four processes,
 so it runs in ``make model-study`` and not in CI.
@@ -934,9 +938,10 @@ and 2 steps under the primary one. The secondary test is the one that the
 mend added (the secondary pairs' errors over ``P1`` and far above the pilots'
 noise). Far above counts, of the symbols that read their estimates at a retry
 count of 2 with their data carriers lost, those whose errors stood far above
-the pilots' noise, so that the next symbol acquired. The acquisitions before
-come from the same study against the reference model of commit a1f52eb, which
-has neither test.
+the pilots' noise, so that the next symbol acquired. The figures come from
+``make model-study`` at commit d0f03d6, with margins of 10 over the pilots'
+noise, and the acquisitions before from the same study against the reference
+model of commit a1f52eb, which has neither test.
 
 .. list-table::
    :header-rows: 1
@@ -949,70 +954,70 @@ has neither test.
      - before
    * - 17
      - 100%
-     - 6.6 / 8.3 / 12.5%
-     - 3.3 / 5.3 / 11.1%
-     - 5.9 / 7.6 / 12.5%
+     - 2.4 / 1.7 / 0.7%
+     - 0.4 / 0.4 / 0.7%
+     - 3.1 / 3.1 / 3.5%
      - 2.8%
    * - 19
      - 100%
-     - 4.5 / 11.8 / 13.5%
-     - 4.5 / 9.4 / 12.4%
-     - 6.9 / 11.1 / 13.5%
+     - 1.7 / 1.4 / 1.0%
+     - 0 / 0.7 / 1.4%
+     - 2.8 / 3.5 / 4.2%
      - 2.8%
    * - 20
      - 100%
-     - 3.8 / 16.0 / 15.6%
-     - 5.7 / 15.1 / 15.2%
-     - 8.0 / 14.9 / 15.3%
+     - 1.0 / 1.0 / 1.0%
+     - 0 / 0.4 / 1.1%
+     - 2.8 / 3.1 / 3.8%
      - 2.8%
    * - 21
      - 100%
-     - 2.4 / 13.9 / 22.6%
-     - 6.7 / 12.0 / 25.1%
-     - 10.1 / 13.2 / 22.6%
+     - 0.7 / 1.7 / 1.4%
+     - 0 / 0.4 / 1.5%
+     - 4.2 / 3.5 / 4.5%
      - 3.1 to 4.2%
    * - 22
      - 98.6%
-     - 2.8 / 17.4 / 24.3%
-     - 9.3 / 18.7 / 33.0%
-     - 14.6 / 19.1 / 27.1%
+     - 1.0 / 1.7 / 1.0%
+     - 0.8 / 2.3 / 2.3%
+     - 6.6 / 6.9 / 6.6%
      - 4.5 to 6.6%
    * - 23
      - 51%
-     - 0.3 / 12.2 / 9.0%
-     - 10.4 / 29.0 / 23.8%
-     - 11.8 / 13.9 / 13.2%
+     - 0 / 1.7 / 0%
+     - 1.6 / 3.3 / 0.8%
+     - 7.6 / 6.2 / 5.2%
      - 4.9 to 6.9%
-   * - 24
-     - 0
-     - 0 / 0 / 3.5%
-     - none / none / 37% of 19
-     - 0 / 0 / 3.1%
-     - 0
-   * - 25
+   * - 24, 25
      - 0
      - 0
      - none
      - 0
      - 0
 
-The pilots' test failed on no symbol. The secondary test failed on a single
-symbol of 6,912 whose primary test passed (0x464 at 24 dB), so on a correct
-station it costs almost nothing by itself. The retry rule's test does. A
-noise-limited channel at its retry limit acquires again after 3 to 37% of the
-symbols that read its estimates, where before it kept them, and the more so
-the further the secondary group stands under the primary one. We take the
-cause to be the pilots' noise, which is the error of two bins alone and so
-varies widely from symbol to symbol.
+The pilots' test failed on no symbol, and the secondary test on none whose
+primary test passed, so on a correct station it costs nothing by itself. Of
+the 4,474 symbols that read their estimates at the retry limit with their
+data carriers lost, 40 stood far above the pilots' noise (5, 15 and 20 at
+0x444, 0x454 and 0x464), and a noise-limited channel acquires on 2.8 to 7.6%
+of its symbols, against 2.8 to 6.9% before the mend. With the margins of 7
+(primary side) and 8 (secondary sum) of commit e57d30c, 3 to 37% of those
+reads stood far above and up to 27% of the symbols acquired, and the
+secondary test failed on up to 24% of the symbols. The pilots' noise is the
+error of two bins alone and so varies widely from symbol to symbol, which
+the margin has to cover.
 
 A station whose primary carriers alone carry noise, at a primary Es/N0 of 15,
 18 or 21 dB with everything else clean (``GROUP_SHIFT`` 0x454, the same eight
-channels a level), loses its data carriers on every symbol and acquires on
-every second symbol (50.0, 50.0 and 50.3% of the symbols, 2.8 to 4.9%
-before). Its primary decisions are wrong about as often as before (61, 40 and
-13% against 63, 38 and 17%), and on the acquiring symbols 62, 40 and 14%
-against 69, 42 and 21%, but every acquiring symbol weights its LLRs with
-``enc(64)`` and starts the noise estimates again.
+channels a level), loses its data carriers on 100, 100 and 98.6% of its
+symbols and acquires on 14.6, 14.6 and 10.8% of them, against 2.8 to 4.9%
+before the mend and every second symbol at margins of 7 and 8. Its pilots
+carry only the front end's noise, so its primary sides often stand far above
+the pilots' noise, and the retry rule cannot tell that from a wrong
+acquisition. Its primary decisions are wrong about as often as before
+(65, 39 and 16% against 63, 38 and 17%), and on the acquiring symbols 61, 41
+and 15% against 69, 42 and 21%, but every acquiring symbol weights its LLRs
+with ``enc(64)`` and starts the noise estimates again.
 
 A channel of noise alone (rms 50) acquires on 30 of its 40 symbols. The
 first symbol of a station under the audio of case C, with a tone of random
@@ -1042,11 +1047,13 @@ fourth symbol on and fails otherwise. It passes with ``--audio 0`` (800
 channels right from their first symbol) and fails against the reference model
 before the mend.
 
-The figures after come from ``make model-study`` at commit e57d30c, the ones
-before from the same study against the reference model of commit a1f52eb, and
-the middle column from the model of commit 99dfbfd with the audio test's old
-threshold (``|sr|`` or ``|si|`` against ``Qp`` instead of ``Qp >> 1``), which
-has the new lock test and retry rule.
+The figures after come from ``make model-study`` at commits e57d30c and
+d0f03d6, which give the same, the ones before from the same study against the
+reference model of commit a1f52eb, and the middle column from the model of
+commit 99dfbfd with the audio test's old threshold (``|sr|`` or ``|si|``
+against ``Qp`` instead of ``Qp >> 1``), which has the new lock test and retry
+rule. The model of commit d0f03d6 with the old threshold, at margins of 10,
+gives the same middle column.
 
 .. list-table::
    :header-rows: 1
@@ -1100,6 +1107,13 @@ the model (seeds 1011, 1224 and 1369) the wrong pair is one whose estimates
 the update still moves from symbol to symbol under the audio, while the
 louder pairs below it keep theirs. The study stays listed as the miss
 ``study-clean-stations``.
+
+The study run on 2,400 further stations (``--first-seed 1800 --channels
+2400``) at commit d0f03d6 has 2,384 channels right on the first symbol and 67
+wrong from the fourth symbol (100 decisions). Four of them keep primary or
+secondary decisions wrong there, at delays of 0.58 to 0.96 samples: carrier
++58 in one channel (3 decisions) and secondary pairs 28 to 42 in three
+(14), each a carrier or two at a time that the lock test passes.
 
 The whole gain on the first symbol comes from the audio test's half unit (698
 right with the old threshold). It matters where the tertiary field is 3, where
@@ -1237,9 +1251,9 @@ A row passes when:
 With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
-The figures of this section come from ``python3 model/study_precision.py`` at
-commit 06508c2, which gives those of ``make model-study`` at commit e57d30c and
-adds the acquisitions.
+The figures of this section come from ``make model-study`` at commit d0f03d6.
+Of the rows without added noise, only the one 55 dB below at 40 dB moved from
+the run at commit e57d30c (519 LSB, 5.1% and 3.7% there).
 
 .. list-table::
    :header-rows: 1
@@ -1264,10 +1278,10 @@ adds the acquisitions.
      - 15%
    * - 40
      - 6 or 7
-     - 651, 556, 479, 519
-     - 3.9, 3.6, 4.0, 5.1%
-     - 1.5, 1.9, 2.1, 3.7%
-     - 17%
+     - 651, 556, 479, 515
+     - 3.9, 3.6, 4.0, 5.2%
+     - 1.5, 1.9, 2.1, 3.8%
+     - 18%
 
 With the noise raised to a tertiary pair SNR of 8 dB (analog carrier 30 dB
 above a primary carrier), the update's own noise sets the estimate error, so
@@ -1286,38 +1300,37 @@ channels.
      - bar
      - symbols that acquire, before / after
    * - 40
-     - 17.2 / 18.1%
-     - 0.0203 / 0.0187
+     - 17.2 / 17.3%
+     - 0.0203 / 0.0198
      - 0.0215
-     - 16.9 / 20.3%
+     - 16.9 / 17.2%
    * - 45
-     - 16.2 / 22.0%
-     - 0.0198 / 0.0184
+     - 16.2 / 17.4%
+     - 0.0198 / 0.0189
      - 0.0215
-     - 15.0 / 28.1%
+     - 15.0 / 15.9%
    * - 50
-     - 16.7 / 25.8%
-     - 0.0182 / 0.0203
+     - 16.7 / 16.8%
+     - 0.0182 / 0.0155
      - 0.02045
-     - 15.0 / 43.8%
+     - 15.0 / 19.1%
    * - 55
-     - 15.8 / 29.0%
-     - 0.0224 / 0.0234
+     - 15.8 / 16.0%
+     - 0.0224 / 0.0192
      - 0.0230
-     - 15.6 / 42.2%
+     - 15.6 / 16.9%
 
 The bar is 1.5 times the rate with the true channel (0.0130, 0.0130, 0.0123
-and 0.0140) plus 0.002. At 8 dB the primary carriers cannot be acquired
-through the noisy tertiary chain, so their lock test fails. Each channel
-acquires three times in a row. Before the mend it then kept its estimates.
-Now the retry rule's test finds the errors far above the pilots' noise on
-many of the symbols that read them, and the next symbol acquires again, on
-up to 44% of the symbols where the tertiary group stands 50 or 55 dB under the
-analog carrier. Each such symbol decides on seeds rather than on the update's
-estimates, so the rms error rises to 29% and the row at 55 dB misses its bar
-(0.0234 against 0.0230), which it met before with 0.0224. The study stays
-listed as the miss ``study-precision``. The bar was seen to fail with
-``--symbols 2``.
+and 0.0140) plus 0.002, and every row meets it. At 8 dB the primary carriers
+cannot be acquired through the noisy tertiary chain, so their lock test
+fails. Each channel acquires three times in a row and then keeps its
+estimates, as before the mend, and the retry rule's test sends only a few of
+the symbols that read them back to acquisition (16 to 19% of the symbols
+acquire, against 15 to 17% before). With the margins of 7 and 8 of commit
+e57d30c that test fired on many of those symbols, up to 44% of the symbols
+acquired, each deciding on seeds rather than on the update's estimates, the
+rms error rose to 29% and the row at 55 dB missed its bar with 0.0234. The
+bar was seen to fail with ``--symbols 2``.
 
 The last rows replace the generator's audio with the acquisition study's
 (0.12/k of the analog carrier on bins 2 to 20, 8 to 48 tertiary units on
@@ -1377,15 +1390,17 @@ under the true noise, so those rows' LLRs under audio stand above the rows'
 without it.
 
 The five studies run with ``make model-study``, which writes their output to
-``build/model_study/`` and fails if any of them fails. At commit e57d30c four
-fail, each listed in ``tests/known_misses``:
+``build/model_study/`` and fails if any of them fails. At commit d0f03d6
+three fail, each listed in ``tests/known_misses``:
 
 * the acquisition study, on the quarter case and on six runs under audio at
   delays of 1.2 samples or more
 * the bounds study, on the delays of 1.07 samples or more and on the slope
   case under audio
 * the clean stations study, on 42 stray tertiary decisions in 25 channels
-* the precision study, on the noisy row at 55 dB
+
+The precision study, which failed at commit e57d30c on its noisy row at
+55 dB, passes.
 
 Top-level testbench
 -------------------
