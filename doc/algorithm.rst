@@ -334,11 +334,16 @@ decision. A sum ``X`` of errors over the carriers of a group with shift
 is the bit length (0 for 0) and the margin ``m`` is 10 for one primary side
 and for the secondary sum. In white noise alone a primary side stands about
 12.5 times ``4**g`` above ``n``, and the estimates' own errors add to it.
-On stations limited by white noise at their retry limit the acquisition
-bounds study finds a primary side 4 to 7 bit lengths over ``len(n) + 2g``
-on most symbols and 10 on about one in a hundred, so a margin of 10 keeps
-them reading their estimates. A clean station's pilots have ``n`` of 0, and
-a wrongly acquired side there stands 10 to 17 bit lengths over ``2g``.
+On the symbols that stations limited by white noise read at their retry
+limit (acquisition bounds study, 19 to 25 dB) the larger primary side
+stands a median of 6 bit lengths over ``len(n) + 2g``, 10 at the 99th
+percentile and at most 13, and the secondary sum 5, 9 and 11, so a margin of
+10 keeps 99 in 100 of them reading their estimates. A clean station's pilots
+have ``n`` of 0. On clean stations acquired wrong (with the audio test's old
+whole-unit threshold, which acquires some wrong) the larger of the two
+margins stood 12 to 18 bit lengths over ``2g`` in the clean stations study's
+800 stations, and 8 to 17 in 2,400 more, where 10 of 78 such symbols stood at
+8 to 10 and kept their estimates (Verification, Lock-test margins).
 
 The pilots' test measures the estimates' scale whatever the data and the
 audio carry. It passes a turn of the channel of up to 29 degrees, because

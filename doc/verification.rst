@@ -1005,7 +1005,7 @@ of its symbols, against 2.8 to 6.9% before the mend. With the margins of 7
 reads stood far above and up to 27% of the symbols acquired, and the
 secondary test failed on up to 24% of the symbols. The pilots' noise is the
 error of two bins alone and so varies widely from symbol to symbol, which
-the margin has to cover.
+the margin has to cover (see Lock-test margins below).
 
 A station whose primary carriers alone carry noise, at a primary Es/N0 of 15,
 18 or 21 dB with everything else clean (``GROUP_SHIFT`` 0x454, the same eight
@@ -1123,6 +1123,72 @@ channels that stayed wrongly acquired before (93 of the 102 are right by
 symbol 12, against 83), at up to seven acquisitions a channel, and 9 are still
 wrong on a primary or secondary carrier in symbol 12. The study takes about a
 minute on four processes.
+
+Lock-test margins
+~~~~~~~~~~~~~~~~~
+
+The retry rule judges the symbols that read their estimates at a retry count
+of 2 with their data carriers lost. We recorded the lock test's sums on those
+symbols with the model of commit d0f03d6, and took as a symbol's margin the
+larger of ``len(X) - len(n) - 2g`` over its two primary sides, and the same
+for its secondary sum with the secondary ``g``. Either margin above 10 sends
+the next symbol to acquisition. The noise-limited symbols are those of the
+bounds study's white-noise stations from 19 to 25 dB at the three
+``GROUP_SHIFT`` values, on the same seeds. The model as it is reads no symbol
+at the retry limit on 3,200 clean stations (the study's 800 and 2,400 more,
+seeds 1800 to 4199), so the clean stations acquired wrong come from a copy of
+the model with the audio test's old whole-unit threshold, which acquires some
+of them wrong. The last row takes the bounds study's stations near the delay
+bound under audio, on the model as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbols at the retry limit
+     - symbols (channels)
+     - primary sides, median / 99th percentile / largest
+     - secondary sum, median / 99th percentile / largest
+     - larger of the two, smallest
+     - over 10
+   * - white noise, 19 to 25 dB
+     - 3,638 (118)
+     - 6 / 10 / 13
+     - 5 / 9 / 11
+     - 3
+     - 36
+   * - clean, acquired wrong with the old threshold, seeds 1000 to 1799
+     - 25 (9)
+     - 15 / 18 / 18
+     - 12 / 15 / 15
+     - 12
+     - 25
+   * - the same, seeds 1800 to 4199
+     - 78 (39)
+     - 12 / 17 / 17
+     - 11 / 17 / 17
+     - 8
+     - 68
+   * - near the delay bound under audio
+     - 1,329 (684)
+     - 11 / 13 / 14
+     - 10 / 13 / 14
+     - 9
+     - 1,061
+
+The two kinds stand apart on the pilots' noise. On a noise-limited station
+``n`` is above 0 on almost every symbol (21 of 3,638 had 0), and the sums stand
+a median 6 (primary) and 5 (secondary) bit lengths over ``len(n) + 2g``, so
+a margin of 10 lies at their 99th percentile and one symbol in a hundred
+acquires again. On every clean symbol acquired wrong ``n`` was 0, so its
+sums count from ``2g`` alone, and in the study's 800 stations a wrong side
+stood 12 to 18 over it. The tails meet, however. On the 2,400 further
+stations 10 of the 78 symbols stood at 8 to 10 in three channels, and one of
+them (seed 2347, ``GROUP_SHIFT`` 0x354, delay 0.86 samples) still has 15
+wrong primary and secondary decisions in symbol 12, where margins of 7 and 8
+would have sent it to acquisition. Near the delay bound 268 of the 1,329
+symbols stood at 9 or 10 and kept their estimates. Those stations acquire
+wrong again whatever the margin (1,806 stay wrong from the fourth symbol at
+margins of 10, 1,807 at 7 and 8).
 
 Acquisition test plan
 ~~~~~~~~~~~~~~~~~~~~~
