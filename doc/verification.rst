@@ -1190,6 +1190,84 @@ symbols stood at 9 or 10 and kept their estimates. Those stations acquire
 wrong again whatever the margin (1,806 stay wrong from the fourth symbol at
 margins of 10, 1,807 at 7 and 8).
 
+Finding: the chains' slope under audio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under programme audio the audio test holds both chains at their prediction
+over every tertiary pair under audio, and there the chains' slope ``T`` is
+still 0, as the acquisition starts it. A delay turns the channel by 1.4
+degrees a carrier for each sample, so a chain held flat up to carrier 21 lags
+it by 28 degrees a sample, and stations with a delay above about 1 sample
+acquire wrong, as Acquiring again and the bounds study show.
+
+The block does not contain the following change, and its figures are a model
+measurement, not a study of the design. On a copy of the model of commit
+d0f03d6 each chain starts from the pilot pair's slope, ``T+ = (H(+1) - H(-1))
+>> 1`` for the plus side and ``T- = (H(-1) - H(+1)) >> 1`` for the minus side,
+per component, in place of 0. The first 100 stations of the clean stations
+study (seeds 1000 to 1099) run with their delay set to ``D`` or ``-D``, 12
+symbols each, under the study's audio and in silence, on the model as it is
+and on the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay ``D`` (samples)
+     - under audio, first symbol right, now / with the slope
+     - under audio, right from the fourth symbol, now / with the slope
+     - in silence, first symbol right, now / with the slope
+     - in silence, right from the fourth symbol, now / with the slope
+   * - 0.5
+     - 100 / 100
+     - 100 / 100
+     - 100 / 100
+     - 100 / 100
+   * - 1.0
+     - 89 / 100
+     - 85 / 100
+     - 100 / 100
+     - 100 / 100
+   * - 1.2
+     - 6 / 100
+     - 1 / 100
+     - 100 / 100
+     - 100 / 100
+   * - 1.4
+     - 1 / 98
+     - 0 / 100
+     - 100 / 100
+     - 100 / 100
+   * - 1.6
+     - 1 / 75
+     - 0 / 92
+     - 99 / 100
+     - 100 / 100
+   * - 1.8
+     - 0 / 44
+     - 0 / 42
+     - 98 / 100
+     - 100 / 100
+
+With the slope from the pilots every station under audio is right from its
+fourth symbol up to 1.4 samples, 92 at 1.6 and 42 at 1.8. The studies run
+against the same copy agree. The clean stations study passes, with all 800
+channels right from their first symbol (797 now, and 25 channels with stray
+tertiary decisions), and every run of Acquiring again under audio is right
+from its fourth clean symbol, while the quarter case still locks. In the
+bounds study no inside case locks under audio, the slope case included, and
+76 of the 2,000 stations near the delay bound stay wrong from their fourth
+symbol under audio (27 over 1%, the nearest at 1.565 samples), against 1,806
+now. In silence its delays near the bound pass as now.
+
+The slope costs a station with bass over the pilots. Both pilot bins enter
+the slope, so a tone there tilts the chains as well as moving their start.
+In the bounds study's runs with a tone over the pilots the first symbol is
+right in 40 of 40 stations without the tone (26 now), 13 with a tone of 0.05
+of the pilot (22 now) and none from 0.1 (6 now). A symbol with a blanked
+sample that acquires would also seed its data carriers along the pilots'
+slope, not at the pilot estimates. The change's area and timing in the
+acquisition were not looked at.
+
 Acquisition test plan
 ~~~~~~~~~~~~~~~~~~~~~
 
