@@ -526,6 +526,29 @@ The acquisition has these limits, which the block does not detect:
   study), and those symbols send LLRs of noise weighted the same way. Keeping
   ``N`` over an acquisition would need the old ``eD`` and a read of every
   estimate word, which the acquisition does not make.
+* The audio test holds both chains at their prediction over every tertiary
+  pair under audio, where the slope ``T`` is still 0, so at the first pair
+  without audio the prediction lags the channel by about 28 degrees for each
+  sample of delay. Under the studies' programme audio a station whose delay
+  passes about 1 sample acquires wrong on every try while the audio lasts
+  (acquisition bounds study: 1,806 of 2,000 stations at 1.35 to 1.8 samples
+  still wrong from their fourth symbol, the nearest at 1.067 samples). The
+  delay bound of 1.8 samples under Channel bounds holds in silence.
+* A locked station's tertiary estimates take the part of the audio that
+  stays under the update's limit, and decisions made with them feed the
+  update, so wrong tertiary decisions grow over tens of symbols under audio
+  (tertiary drift study: a wrong tertiary decision in 44% of the symbols 41
+  to 80 of clean stations, none in silence). Primary and secondary
+  decisions stay right, and only the outer code corrects the tertiary ones.
+* A station at its retry limit acquires again when a symbol that read its
+  estimates has errors far above the pilots' noise. Noise or interference on
+  the data carriers that the pilots do not share therefore makes it acquire
+  more often: with noise on its primary carriers alone it acquires on 11 to
+  15% of its symbols (acquisition bounds study). Stations limited by white
+  noise acquire on 2.8 to 7.6% of their symbols.
+* The secondary test sees one side turned against the other. Both sides
+  turned by opposite quarter turns at once keep the pairs' combination and
+  pass it.
 
 Channel bounds. The chain extrapolates in a straight line, so a phase that
 turns by the same step from carrier to carrier is followed with a lag that

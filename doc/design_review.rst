@@ -318,7 +318,7 @@ concrete case. Rows F5 to F21 keep that review.
    * - F11
      - a correct weak station near the data test's threshold acquires at random, and each acquiring symbol weights its LLRs with the seed's noise code, up to 22 dB too confident
      - minor
-     - none: the retry limit keeps acquisitions of such a station to 3 to 6% of its symbols; the specification states that a correct station fails its data test at 22 dB and below and its pilot test at no level down to 17 dB, and that an acquiring symbol's LLRs can be too confident; keeping the noise estimates across an acquisition needs a read of every estimate word, which the acquisition never makes
+     - none: the retry limit keeps acquisitions of such a station to 2.8 to 7.6% of its symbols; the specification states that a correct station fails its data test at 22 dB and below and its pilot test at no level down to 17 dB, and that an acquiring symbol's LLRs can be too confident; keeping the noise estimates across an acquisition needs a read of every estimate word, which the acquisition never makes
      - acquisition bounds study's lock-test report
    * - F12
      - a read that the core has taken when ``rst_n`` asserts might end with reset-state data and no error
@@ -370,7 +370,32 @@ concrete case. Rows F5 to F21 keep that review.
      - minor
      - one copy of each in the merged pages
      - reading of the merged pages
+   * - F22
+     - a clean station with quiet programme audio: audio under a unit on an axis corrects the tertiary steps of the chains, and about one first symbol in eight acquires wrong
+     - serious
+     - the audio test holds both chains from half a unit of audio on an axis (Signal processing, Acquisition)
+     - clean-stations study, model check of acquisitions under 0.6 to 0.9 units, pass unit test's half-unit jobs, bench case ``lock_four``
+   * - F23
+     - three wrong acquisitions in a row take a clean station for a noise-limited one, which then keeps its wrong estimates until ``rst_n``
+     - serious
+     - at the retry limit a symbol that read its estimates with errors far above the pilots' noise makes the next symbol acquire again (Signal processing, Estimate update and Acquisition)
+     - bench case ``lock_retry``, scheduler unit test and its fault run, model checks, acquisition bounds study's re-acquisitions
+   * - F24
+     - one side's estimates turned by a quarter turn from the end of the tertiary carriers on pass the pilots' test and the primary data test, since the 16-QAM and 64-QAM grids map onto themselves
+     - serious
+     - the data test also fails when the secondary pairs' errors pass ``P1`` and stand far above the pilots' noise, which a side turned against the other gives
+     - bench case ``lock_turn``, pass unit test's turned side, model check
+   * - F25
+     - under programme audio the chains hold their slope of 0 over every tertiary pair with audio, so a station whose delay passes about 1 sample acquires wrong on every try while the audio lasts
+     - serious
+     - none in this release: a slope started from the pilot pair's difference mends it in the model (verification notes) but does not fit the 64,000-cell limit beside the other mends. The limit is stated (Signal processing, Acquisition)
+     - acquisition and bounds studies under audio, listed misses
+   * - F26
+     - a locked station's tertiary estimates follow the part of the audio under the update's limit, and decisions made on them feed the update back, so wrong tertiary decisions grow over tens of symbols
+     - serious
+     - none in this release: a lower limit only slows it. The limit is stated (Signal processing, Acquisition)
+     - tertiary drift study, a listed miss
 
-No target was eased. The repairs add about 2,500 logic cells, which the
-flow's synthesis counts at 63,822 against the setting of 64,000, and 4
-cycles per channel-symbol (16,301 of 16,500).
+No target was eased. With the mends of F22 to F24 the flow's synthesis
+counts 63,955 logic cells against the setting of 64,000, at 16,301 cycles
+per channel-symbol (16,500).

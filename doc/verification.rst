@@ -1124,6 +1124,56 @@ symbol 12, against 83), at up to seven acquisitions a channel, and 9 are still
 wrong on a primary or secondary carrier in symbol 12. The study takes about a
 minute on four processes.
 
+Tertiary estimates over many symbols
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/study_tertiary_drift.py`` runs 100 of the clean stations above
+(seeds 7000 to 7099) for 80 symbols each, under the same audio and in
+silence, and fails on any wrong decision from the fourth symbol on. It fails
+under audio. The figures come from the study at commit d0f03d6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - audio
+     - symbols
+     - with a tertiary decision wrong
+     - with three or more
+     - with a primary or secondary decision wrong
+   * - 0.12/k
+     - 1 to 10
+     - 0.0%
+     - 0.0%
+     - 0.00%
+   * - 0.12/k
+     - 11 to 40
+     - 20.7%
+     - 0.9%
+     - 0.00%
+   * - 0.12/k
+     - 41 to 80
+     - 44.0%
+     - 5.1%
+     - 0.00%
+   * - none
+     - 1 to 80
+     - 0.0%
+     - 0.0%
+     - 0.00%
+
+The tertiary pairs under audio below the update's limit (``err`` under
+``P1 >> 5``) take part of the audio into their estimates, and once an
+estimate has moved, decisions made with it feed the update further. The
+reference model of commit a1f52eb, before the acquisition mend, shows the
+same growth (43.7% of the symbols 41 to 80), and 1.0% of its symbols are
+also wrong on a primary or secondary carrier, from its stations locked wrong.
+On a scratch copy of the model a limit of ``P1 >> 7`` only
+slowed it (1.0% of the symbols 41 to 80 and 6.5% of the symbols 161 to 300
+with a tertiary decision wrong) and raised the precision study's decision
+errors at a tertiary SNR of 8 dB from 0.0198 to 0.0221, so the limit was left
+as it is. The study is listed as the miss ``study-tertiary-drift``. It takes
+about two minutes on four processes.
+
 Lock-test margins
 ~~~~~~~~~~~~~~~~~
 
