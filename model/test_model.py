@@ -547,10 +547,10 @@ def without_audio_test():
 # LOCK TEST
 # Literal cases of the pilots' noise rule: bit lengths of the sums, 2 g of the group and the margin.
 FAR_ABOVE_CASES = [  # error, group shift, pilots' noise, margin, far above
-    (255, 0, 1, 7, False), (256, 0, 1, 7, True),
-    (127, 0, 0, 7, False), (128, 0, 0, 7, True),
-    ((1 << 13) - 1, 2, 3, 7, False), (1 << 13, 2, 3, 7, True),
-    ((1 << 21) - 1, 3, 100, 8, False), (1 << 21, 3, 100, 8, True),
+    ((1 << 11) - 1, 0, 1, 10, False), (1 << 11, 0, 1, 10, True),
+    ((1 << 10) - 1, 0, 0, 10, False), (1 << 10, 0, 0, 10, True),
+    ((1 << 16) - 1, 2, 3, 10, False), (1 << 16, 2, 3, 10, True),
+    ((1 << 23) - 1, 3, 100, 10, False), (1 << 23, 3, 100, 10, True),
 ]
 
 
@@ -575,11 +575,13 @@ LOCK_TEST_CASES = [  # primary sides +, -, secondary pairs, pilots' noise, P1, G
     ("secondary pairs over P1 in noise", 1000, 1000, 3 * P1, 1 << 14, P1, 0x000, False, False),
     ("secondary pairs at P1", 1000, 1000, P1, 100, P1, 0x000, False, True),
     ("primary side far above", 1000, 100000, 2000, 2, P1, 0x000, False, True),
-    ("secondary over its margin, g 2", 0, 0, 1 << 16, 1, 1 << 15, 0x020, True, True),
-    ("secondary at its margin, g 4", 0, 0, 1 << 16, 1, 1 << 15, 0x040, False, False),
-    ("primary over its margin, g 2", 1 << 13, 0, 0, 1, P1, 0x002, False, True),
-    ("primary at its margin, g 3", 0, 1 << 13, 0, 1, P1, 0x003, False, False),
-    ("primary over its margin, g 3", 0, 1 << 14, 0, 1, P1, 0x003, False, True),
+    ("secondary over its margin, g 2", 0, 0, 1 << 15, 1, 1 << 14, 0x020, True, True),
+    ("secondary at its margin, g 2", 0, 0, (1 << 15) - 1, 1, 1 << 14, 0x020, False, False),
+    ("secondary at its margin, g 3", 0, 0, 1 << 16, 1, 1 << 14, 0x030, False, False),
+    ("primary over its margin, g 2", 1 << 15, 0, 0, 1, P1, 0x002, False, True),
+    ("primary at its margin, g 2", (1 << 15) - 1, 0, 0, 1, P1, 0x002, False, False),
+    ("primary at its margin, g 3, pilots' noise 0", 0, 1 << 15, 0, 0, P1, 0x003, False, False),
+    ("primary over its margin, g 3, pilots' noise 0", 0, 1 << 16, 0, 0, P1, 0x003, False, True),
 ]
 
 
@@ -592,9 +594,11 @@ def check_lock_test():
     return failures
 
 
-def with_secondary_margin_of_primary():
-    with corrupted("SECONDARY_MARGIN", model.PRIMARY_MARGIN):
-        return check_lock_test()
+def with_margin(name, step):
+    def run():
+        with corrupted(name, getattr(model, name) + step):
+            return check_lock_test()
+    return run
 
 
 def without_secondary_test():
@@ -848,7 +852,10 @@ CHECKS = [
     ("acquired again near the delay bound", check_delay_bound, never_acquired_again(check_delay_bound)),
     ("acquired again after a level change", check_level_change, never_acquired_again(check_level_change)),
     ("far above the pilots' noise", check_far_above, with_far_above_from_equal_lengths),
-    ("lock test margins", check_lock_test, with_secondary_margin_of_primary),
+    ("lock test margins, primary one lower", check_lock_test, with_margin("PRIMARY_MARGIN", -1)),
+    ("lock test margins, primary one higher", check_lock_test, with_margin("PRIMARY_MARGIN", 1)),
+    ("lock test margins, secondary one lower", check_lock_test, with_margin("SECONDARY_MARGIN", -1)),
+    ("lock test margins, secondary one higher", check_lock_test, with_margin("SECONDARY_MARGIN", 1)),
     ("lock test of the secondary pairs", check_lock_test, without_secondary_test),
     ("retry rule", check_judge, with_judge_keeping_at_limit(check_judge)),
     ("acquired again at the retry limit after a turn", check_turned_at_limit,
