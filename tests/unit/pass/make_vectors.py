@@ -148,17 +148,19 @@ def at_margin(boundary, lock):
     high, low, secondary, noise, gp, gs = lengths(lock)
     if pilot_noise == 0:
         return False
+    primary_limit = noise + 2 * gp + model.PRIMARY_MARGIN
+    secondary_limit = noise + 2 * gs + model.SECONDARY_MARGIN
     if boundary == "secondary":
-        return (secondary == noise + 2 * gs + 8 and secondary_error > pilot_power
-                and max(high, low) <= noise + 2 * gp + 6 and max(side_error.values()) <= pilot_power >> 3)
+        return (secondary == secondary_limit and secondary_error > pilot_power
+                and max(high, low) < primary_limit and max(side_error.values()) <= pilot_power >> 3)
     side, other = (high, low) if boundary == "high side" else (low, high)
-    return side == noise + 2 * gp + 8 and other <= noise + 2 * gp + 6 and secondary <= noise + 2 * gs + 6
+    return side == primary_limit + 1 and other < primary_limit and secondary < secondary_limit
 
 
 # Carriers that a boundary job disturbs, and the disturbances that it tries
 BOUNDARY_CARRIERS = {"high side": lambda k: k >= 57, "low side": lambda k: k <= -57,
                      "secondary": lambda k: 28 <= abs(k) <= 52}
-DISTURBANCES = [0.01 * 1.04 ** n for n in range(130)]
+DISTURBANCES = [0.01 * 1.04 ** n for n in range(160)]
 
 
 # STIMULUS
