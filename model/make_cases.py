@@ -1019,10 +1019,25 @@ def lock_station(rng, group_shift=None):
     return station
 
 
-def lock_symbols(seed, count, group_shift=None):
+def with_interferer(programme, carriers, amplitude):
+    """programme with a tone of the given amplitude and a random phase added on each of the carriers."""
+    def disturbed(rng):
+        tones = programme(rng)
+        for k in carriers:
+            b = model.bin_of(k)
+            tones[b] = tones.get(b, 0) + amplitude * np.exp(1j * rng.uniform(0, 2 * math.pi))
+        return tones
+    return disturbed
+
+
+def lock_symbols(seed, count, group_shift=None, disturbed=0):
+    """The station of seed and its count symbols, of which the first `disturbed` carry the interferer."""
     rng = np.random.default_rng(seed)
     station = lock_station(rng, group_shift)
-    symbols = station_symbols(rng, station, count, programme=audio_programme(station.carrier), noise=station.noise)
+    programme = audio_programme(station.carrier)
+    interfered = with_interferer(programme, INTERFERER_CARRIERS, INTERFERER_LEVEL * station.group_unit(model.PRIMARY))
+    symbols = [synth_symbol(rng, station, noise=station.noise, programme=interfered if n < disturbed else programme)
+               for n in range(count)]
     return station, symbols
 
 
@@ -1038,9 +1053,20 @@ LOCK_SYMBOLS = 4
 LOCK_SCORED = 2  # first symbol of each station held to the data sent
 LOCK_WRONG = 5  # per 1,000 non-zero LLR bits: one tertiary pair wrong on both axes, from 400 non-zero bits
 
+# Seed of a station whose first INTERFERER_SYMBOLS symbols carry an interferer on the first primary
+# carriers of the high side. Each of them acquires and loses its data carriers with its pilots held, so
+# the channel reaches its retry limit with that side's estimates wrong, and the first clean symbol reads
+# them with errors far above the pilots' noise.
+LOCK_INTERFERER_SEEDS = {5: 15}
+INTERFERER_CARRIERS = range(57, 63)
+INTERFERER_LEVEL = 16  # primary units on each carrier
+INTERFERER_SYMBOLS = 3
+INTERFERER_CLEAN = 4  # clean symbols after them
 
-def lock_case(name, iterations, seeds, together, group_shift=None):
-    """The stations of seeds {channel: seed}, one after another or all together.
+
+def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SYMBOLS, scored=LOCK_SCORED, disturbed=0):
+    """count symbols of each of the stations of seeds {channel: seed}, one station after another or all
+    together, each held to the data sent from its symbol `scored` on.
 
     The first symbol of each station that starts the stream goes at the full rate, while the engine is idle.
     Every later symbol of the stations that send takes as long as the engine's pessimistic time for all of
@@ -1049,7 +1075,7 @@ def lock_case(name, iterations, seeds, together, group_shift=None):
     symbols = {}
     stations = {}
     for channel, seed in seeds.items():
-        stations[channel], symbols[channel] = lock_symbols(seed, LOCK_SYMBOLS, group_shift)
+        stations[channel], symbols[channel] = lock_symbols(seed, count, group_shift, disturbed)
     shifts = {station.group_shift for station in stations.values()}
     assert len(shifts) == 1, "the stations of %s need one GROUP_SHIFT" % name
     shift = shifts.pop()
@@ -1088,7 +1114,7 @@ def lock_case(name, iterations, seeds, together, group_shift=None):
     return Case(name, registers, stream, symbols,
                 "%s %s, GROUP_SHIFT 0x%03X, audio on bins 2..20 at 0.12/k of the carrier, "
                 "%d idle cycles after the first symbol" % (described, "together" if together else "in turn", shift, gap),
-                scoring=[(channel, LOCK_SCORED, LOCK_SYMBOLS - 1, LOCK_WRONG, LIVE) for channel in seeds])
+                scoring=[(channel, scored, count - 1, LOCK_WRONG, LIVE) for channel in seeds])
 
 
 def case_lock_retry(rng):
@@ -1103,11 +1129,51 @@ def case_lock_four(rng):
     return lock_case("lock_four", 6, LOCK_FOUR_SEEDS, True, LOCK_FOUR_SHIFT)
 
 
+def retry_path(case):
+    """Per channel and symbol: whether it acquired, its retry count before it, and its lock test
+    (pilots lost, data lost, errors far above the pilots' noise)."""
+    block = model.Block()
+    for address, data in case.registers:
+        block.write_register(address, data)
+    for (_, start, channel, i, q), cycle in zip(case.stream, sample_cycles(case.stream)):
+        block.sample(i, q, channel, start, cycle)
+    path = {}
+    for job in block.queue:
+        estimates = block.estimates[job.channel]
+        acquired = job.restarted or not estimates.valid
+        retries = estimates.retries
+        trace = {}
+        block.run_job(job, trace=trace)
+        path.setdefault(job.channel, []).append((acquired, retries) + tuple(bool(flag) for flag in trace["lost"]))
+    return path
+
+
+def case_lock_interferer(rng):
+    # The retry rule's path is checked on the model, so that the case cannot stop taking it unnoticed.
+    read = INTERFERER_SYMBOLS
+    case = lock_case("lock_interferer", 2, LOCK_INTERFERER_SEEDS, False, count=read + INTERFERER_CLEAN,
+                     scored=read + 1, disturbed=read)
+    for channel, steps in retry_path(case).items():
+        for symbol, (acquired, _, pilots_lost, data_lost, _) in enumerate(steps[:read]):
+            assert acquired and not pilots_lost and data_lost, \
+                "lock_interferer channel %d symbol %d: acquired %s, pilots lost %s, data lost %s" % (
+                    channel, symbol, acquired, pilots_lost, data_lost)
+        assert steps[read] == (False, model.RETRIES, False, True, True), \
+            "lock_interferer channel %d symbol %d does not read its estimates at the retry limit with its data " \
+            "carriers lost far above the pilots' noise: %s" % (channel, read, steps[read])
+        assert steps[read + 1][0] and not steps[read + 1][3], \
+            "lock_interferer channel %d symbol %d: acquired %s, data lost %s" % (
+                channel, read + 1, steps[read + 1][0], steps[read + 1][3])
+    case.note += ", primary carriers %d to %d at %d primary units in the first %d symbols" % (
+        INTERFERER_CARRIERS[0], INTERFERER_CARRIERS[-1], INTERFERER_LEVEL, read)
+    return case
+
+
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
           case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise, case_owed_limit]
-CASES += [case_lock_retry, case_lock_turn, case_lock_four]
+CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer]
 
 
 # TRANSFORM VECTORS

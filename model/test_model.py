@@ -688,6 +688,13 @@ def check_turned_at_limit():
     return failures
 
 
+# The generator of lock_interferer asserts that its station reads its estimates at the retry limit with
+# errors far above the pilots' noise and acquires again on the next symbol.
+def check_interferer_case():
+    make_cases.case_lock_interferer(None)
+    return []
+
+
 # AUDIO TEST
 # Pilot seeds P+ (600, 0) and P- (800, 0) give Qp 1,000,000, and half a unit on an axis is 500,000.
 AUDIO_PILOTS = {1: (600, 0), -1: (800, 0)}
@@ -860,6 +867,8 @@ CHECKS = [
     ("retry rule", check_judge, with_judge_keeping_at_limit(check_judge)),
     ("acquired again at the retry limit after a turn", check_turned_at_limit,
      with_judge_keeping_at_limit(check_turned_at_limit)),
+    ("lock_interferer acquires again at the retry limit", check_interferer_case,
+     with_judge_keeping_at_limit(check_interferer_case)),
     ("audio test from half a unit", check_audio_limit, with_audio_from_a_whole_unit(check_audio_limit)),
     ("acquired under half a unit of audio or more", check_acquired_under_audio,
      with_audio_from_a_whole_unit(check_acquired_under_audio)),
