@@ -75,10 +75,13 @@ foreach net [$block getNets] {
 puts "revb: clock tree held, $clock_cells driving cells, $clock_gates clock gates open to enable repair"
 
 # REPAIR
-# Transition first, then hold. The transition margin of 10% covers the
-# estimate of the nets that are routed again. Diodes stay in place, since a
-# repaired net is checked for antennas after routing. Hold is repaired with
-# delay cells and the smallest buffers, 15 ps over the new uncertainty.
+# Transition first, then setup, then hold. The transition margin of 10%
+# covers the estimate of the nets that are routed again. Diodes stay in
+# place, since a repaired net is checked for antennas after routing. Setup
+# is repaired in each round, since the second round times the nets that the
+# first routed again as extracted, where a path can lose what the estimate
+# gave it. Hold is repaired with delay cells and the smallest buffers, 15 ps
+# over the new uncertainty.
 remove_fillers
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
@@ -120,6 +123,8 @@ foreach line [split $violators \n] {
 }
 puts "revb: $wire_buffers long-wire buffers"
 slack_summary "after long-wire buffers"
+repair_timing -setup
+slack_summary "after setup repair"
 repair_timing -hold -hold_margin 0.015
 slack_summary "after hold repair"
 
