@@ -42,65 +42,64 @@ once as the timing model alone, and fails on any warning or error.
    * - ``pin_order.rst``
      - the pin table below, checked against the RTL's port list
 
-Release 1.3 for the chip
+Release 1.4 for the chip
 ------------------------
 
-Release 1.3 repairs the held link, the blanker, the acquisition and the
-core reset (design review, rows F1 to F21) and lays both revisions out
-again on release 1.2's outline, pins, macro places, supply straps and feed
-points (records "Release 1.3 revision A" and "Release 1.3 revision B").
-Both revisions end ``SIGNOFF PASS`` under ``--release``, and their views
-were written and read back (``make views views-check``): release 1.3 is the
-release to integrate. What the chip's logic sees change at the ports:
+Release 1.4 mends the acquisition and the lock test under programme audio
+(design review, rows F22 to F24) and lays both revisions out again on
+release 1.3's outline, pins, macro places, supply straps, feed points and
+spare clusters (records "Release 1.4 revision A" and "Release 1.4 revision
+B"). Both revisions end ``SIGNOFF PASS`` under ``--release``, and their
+views were written and read back (``make views views-check``): release 1.4
+is the release to integrate. Nothing changes at the ports or in the
+register map. What the chip's logic sees:
 
-* LLR link. Every completed symbol gives its 100 beats however long
-  ``llr_ready`` is held, a channel's symbols leave in their order, and after
-  a long hold the order across channels is free (Interface, Long hold). The
-  deinterleaver must keep its place per channel, not by the global order.
-* ``DROPPED_SYMBOLS`` counts the zero symbols sent after a hold as well as
-  those dropped by the deadline rule, and ``SYMBOLS`` counts both.
-* APB after ``rst_n``. The first access may start in the ``pclk`` cycle
-  after the third rising ``pclk`` edge that follows the core's release, and
-  a request that is already high when the core
-  leaves reset ends with ``apb_pslverr`` and does nothing (Interface, APB
-  accesses and Resets). ``pclk`` may be stopped between accesses.
-* ``ID`` reads 0x414D_0118, as on release 1.2's base layers, so software
-  cannot tell release 1.3 from release 1.2's base layers by a register.
-* Spare cells: 288 clusters of 15 cells (64,273 um2), against release 1.2's
-  262, fixed in the base layers for later metal-only fixes (Floorplan,
-  section Spare cells). The counter fix of release 1.2 does not apply to
-  release 1.3's layouts.
+* Acquisition. A clean station with quiet programme audio is demodulated
+  right within a few symbols, and a channel at its retry limit acquires
+  again when its errors stand far above the pilots' noise (Signal
+  processing, Acquisition, with the limits listed there).
+* ``ID`` reads 0x414D_0118, as on release 1.3 and release 1.2's base
+  layers, so software cannot tell the releases apart by a register.
+* Release 1.3's repairs are kept: every completed symbol gives its 100
+  beats however long ``llr_ready`` is held, a channel's symbols leave in
+  their order and the order across channels after a long hold is free
+  (Interface, Long hold), ``DROPPED_SYMBOLS`` and ``SYMBOLS`` count the zero
+  symbols, and the first APB access after ``rst_n`` may start in the
+  ``pclk`` cycle after the third rising ``pclk`` edge that follows the
+  core's release (Interface, Resets).
+* Spare cells: 288 clusters of 15 cells (64,273 um2), as in release 1.3.
+  The counter fix of release 1.2 does not apply to release 1.4's layouts.
 
-The chip's registers on the sample stream and the LLR link see a ``clk``
-arrival 0.57 ns earlier at the slow corner than in release 1.2, and must be
-balanced again against release 1.3's views.
+The chip's registers on the sample stream and the LLR link see the same
+mean ``clk`` arrival as in release 1.3 within 0.01 ns, but the layout is
+new, so the chip's balance must be redone against release 1.4's views.
 
 .. list-table::
    :header-rows: 1
 
    * - what the chip sees
-     - release 1.2, revision A
      - release 1.3, revision A
+     - release 1.4, revision A
    * - power on the sign-off workload at typical
-     - 41.8 mW
      - 44.6 mW
+     - 44.9 mW
    * - static drop of the block, worst rail
-     - 0.039% (0.46 mV)
      - 0.062% (0.75 mV)
+     - 0.049% (0.59 mV)
    * - mean ``clk`` arrival at the registers, slow / typical / fast
-     - 3.23 / 2.00 / 1.32 ns
      - 2.66 / 1.66 / 1.10 ns
+     - 2.66 / 1.65 / 1.09 ns
    * - register skew of ``clk`` (sign-off)
-     - 0.65 ns
      - 0.60 ns
+     - 0.59 ns
    * - mean ``pclk`` arrival, slow
-     - 0.41 ns
      - 0.43 ns
+     - 0.40 ns
 
 Release 1.2 for the chip
 ------------------------
 
-Release 1.2 is not signed off, and release 1.3 replaces it. The figures below are those of release 1.2's revision
+Release 1.2 is not signed off, and releases 1.3 and 1.4 replace it. The figures below are those of release 1.2's revision
 A (record "Release 1.2 revision A"; its clean-checkout release run, record
 "Release 1.2 release run", ended ``SIGNOFF PASS`` on a layout equal to it by
 content stamp) and of the counter fix (record "Counter fix"). The views of
@@ -239,7 +238,7 @@ The script fails when a port of the RTL's top module has no pin or more than
 one, when a pin is no port, when the directions differ, or when a pin lies
 off its interface's edge. ``make
 integration-pins`` refreshes the table here from the views. The current table
-was refreshed from release 1.3's revision A (record "Release 1.3 revision
+was refreshed from release 1.4's revision A (record "Release 1.4 revision
 A") and is unchanged from release 1.0's revision A. Revision B keeps every pin, which its sign-off holds (pins and pin
 order frozen), so the table serves both revisions.
 

@@ -292,6 +292,27 @@ Layout runs
      - 0
      - 1.457
      - 53.2% (own check)
+   * - release 1.4 trial, margins of 7 and 8 (record "Release 1.4 revision A", section Trial layout); dropped for margins of 10, not signed off
+     - 8f5d7ab
+     - final database and GDS
+     - +0.169 (flow, slow)
+     - 0
+     - +0.020 (flow, fast)
+     - 0 (global route)
+     - not run
+     - 1.455 (after the tree)
+     - not measured
+   * - release 1.4 revision A (record "Release 1.4 revision A"); record renewed by its own run, then the release run ``SIGNOFF PASS`` (30 passed); extra-rule DRC clean
+     - d0f03d6 (layout), 404205e (record)
+     - final database and GDS; release run; own checks; views
+     - +0.078 (sign-off, slow)
+     - 0
+     - +0.027 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.461
+     - 53.3% (own check)
+@@ROWB@@
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
