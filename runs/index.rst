@@ -312,7 +312,16 @@ Layout runs
      - 0
      - 1.461
      - 53.3% (own check)
-@@ROWB@@
+   * - release 1.4 revision B, ECO on release 1.4's revision A (record "Release 1.4 revision B"); the stage's first run missed setup by 0.042 ns, setup repair added to each round and the stage run again; record renewed by its own run, then the release run ``SIGNOFF PASS`` (31 passed)
+     - 89442fa (layout), 39b3102 (record)
+     - final database and GDS; release run; own checks; views
+     - +0.113 (sign-off, slow)
+     - 0
+     - +0.017 (sign-off, fast, 60 ps)
+     - 0 (global route of A)
+     - 0
+     - 1.463
+     - 53.3% (own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

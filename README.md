@@ -5,68 +5,69 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,822
-logic cells (release 1.3).
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,955
+logic cells (release 1.4).
 
-<img src="runs/release13_b/layout.png" width="360" alt="final layout of revision B, release 1.3">
+<img src="runs/release14_b/layout.png" width="360" alt="final layout of revision B, release 1.4">
 
-The picture is revision B's final layout of release 1.3 (run record
-"Release 1.3 revision B", `runs/release13_revision_b.rst`).
+The picture is revision B's final layout of release 1.4 (run record
+"Release 1.4 revision B", `runs/release14_revision_b.rst`).
+
+## Release 1.4
+
+Release 1.4 mends the acquisition of clean stations with quiet programme
+audio, which release 1.3 left locked wrong on about one station in fifty
+(design review, rows F22 to F24; Signal processing, Estimate update and
+Acquisition):
+
+- the audio test holds the acquisition's chains from half a unit of audio on
+  an axis (was a whole unit)
+- the data test also fails when the secondary pairs' errors pass `P1` and
+  stand far above the pilots' noise, which a side turned a quarter turn
+  against the other gives
+- a channel at its retry limit acquires again after a symbol that read its
+  estimates with errors far above the pilots' noise, so a clean station
+  acquired wrong three times is no longer kept so
+
+The specification, the model and the RTL changed together, and the cases
+were generated again. The bench's lock cases (`lock_retry`, `lock_turn`,
+`lock_four`, `lock_interferer`) fail on release 1.3's RTL and pass. In the
+clean-stations study 797 of 800 stations are right on their first symbol
+(698 before) and none keeps a wrong primary or secondary decision after its
+second symbol (45 before). The studies also found limits that this release
+does not mend (rows F25 and F26): under the programme audio a station whose
+delay passes about 1 sample still acquires wrong, and a locked station's
+tertiary estimates drift under the audio over tens of symbols.
+
+Both revisions were laid out again from this RTL on release 1.3's outline,
+pins, macro places, grid, spare clusters and tree stage (records "Release
+1.4 revision A" and "Release 1.4 revision B"). A first layout with lock-test
+margins of 7 and 8 bit lengths was dropped when the studies showed that
+noise-limited stations acquired again too often; with margins of 10 the RTL
+synthesizes to 63,955 logic cells. Revision B's stage now repairs setup in
+each round: its first run ended 0.042 ns short, after routing had taken a
+path that the first round's estimate had met.
+
+Revision A ended `SIGNOFF PASS` under `--release` with 30 checks passed,
+and revision B with 31, each on its record renewed by its own
+record run. `signoff/pending` is empty. The project's own checks passed
+(flow against sign-off, hold buffers, utilization and TopMetal2 on both
+layouts, scan shift through all eight chains of both netlists, revision A's
+clock-net slew, the four-state simulation, and revision B's cells, macros
+and grid against revision A's), and the views of both were written and read back (`make views
+views-check`). The release runs ran in the main checkout's build folder,
+revision B's from a second work tree of the same commit on the same build
+folder, and the own checks as their separate targets, not as one `make
+signoff`. The kit's extra DRC rules (862) ran clean on revision A's GDS;
+revision B's run had not ended when this was written.
+
 
 ## Release 1.3
 
-Release 1.3 repairs four faults that driving the block's ports against the
-requirements found in release 1.2's design (design review, rows F1 to F4):
-
-- a symbol that completes while 32 symbols wait behind a held `llr_ready` is
-  now owed to its channel and sent as a zero symbol in the channel's order,
-  up to 1,023 owed symbols a channel (Interface, Long hold)
-- the blanker restarts its running mean after 16 blanked samples in a row, so
-  it no longer locks up after a small first sample or a station's onset
-- a lock test after every judged symbol acquires a channel again, exponents
-  included, and the acquisition keeps analog audio out of its tertiary steps
-  (Signal processing, Acquisition)
-- both edges of the core reset reach the APB slave's `pclk` registers through
-  one synchronizer
-
-A review of the repairs by reading added rows F5 to F21, of which three more
-were mended in the design (the pilots' lock test under bass, the tertiary
-noise estimates under audio, and a request that the core sees high when it
-leaves reset) and the rest stated as bounds. The specification, the model and
-the RTL change together, and the cases are generated again by the model.
-
-The RTL has 63,822 logic cells without buffers and ties after `make synth`
-(release 1.2: 61,349), takes 16,301 cycles per channel-symbol (budget
-16,500), passes the bench's 16 runs with the new `recovery` run (held link,
-blanker, acquisition cases with the data sent, owed limit, level step, retry
-limit), and catches 27 of 30 general and 20 of 20 control mutants, with
-99.70% of lines and 99.29% of branches covered (CI on a fresh clone with an
-empty `HOME`, 21 steps, 18 minutes).
-
-Both revisions were laid out again from this RTL on release 1.2's outline,
-pins, macro places and grid, with the spare clusters widened over the
-scheduler's control area (288 clusters) and the tree stage built without the
-tree builder's latency balancing, which took the mean `clk` arrival at the
-registers from 3.23 ns (release 1.2) to 2.66 ns at the slow corner (records
-"Clock tree of the repaired RTL", "Release 1.3 revision A" and "Release 1.3
-revision B").
-
-Revision A ended `SIGNOFF PASS` under `--release` with 30 checks passed,
-on the record renewed by `make signoff-record-reva` after its first release
-run had failed on `record` alone. Revision B ended `SIGNOFF PASS` with 31
-checks passed, on the record renewed by `make signoff-record-revb`.
-`signoff/pending` is empty. The project's own checks passed (flow against
-sign-off, hold buffers, utilization and TopMetal2 on both layouts, scan
-shift through all eight chains of both netlists, revision A's clock-net
-slew, the four-state simulation, and revision B's cells, macros and grid
-against revision
-A's), and the views of both were written and read back (`make views
-views-check`). The release runs ran in the main checkout on its build
-folder; a clone of commit dd56f21 with an empty build folder rebuilt
-revision A to the same GDS stamp, DEF and netlist (record "Release 1.3
-revision A", section Reproduction), and then revision B by its stage to the
-same GDS stamp, DEF and netlist (record "Release 1.3 revision B"). The kit's
-extra DRC rules were not run on release 1.3's GDS.
+Release 1.3 is commit a1f52eb. It repaired the held link, the blanker, the
+acquisition and the core reset (design review, rows F1 to F21), and both
+revisions ended `SIGNOFF PASS` under `--release` (records "Release 1.3
+revision A" and "Release 1.3 revision B").
 
 ## Release 1.1
 
@@ -142,27 +143,25 @@ from its commit.
 
 Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
 of revision A's routed database for the automotive-grade variant, with a
-hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.3's
-figures come from its release runs in the main checkout (run records
-"Release 1.3 revision A" and "Release 1.3 revision B"). Release 1.1's come
-from its release run at commit a387ec4 (run record "Release 1.1 release
-run"); release 1.0's are in its records ("Revision A release build",
-"Revision B").
+hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.4's
+figures come from its release runs (run records "Release 1.4 revision A"
+and "Release 1.4 revision B"), release 1.3's from its records at commit
+a1f52eb.
 
-| target | specification | revision A, 1.3 | revision B, 1.3 | release 1.1, A / B |
+| target | specification | revision A, 1.4 | revision B, 1.4 | release 1.3, A / B |
 |---|---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.086 ns | +0.213 ns | +0.480 / +0.483 ns |
-| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.030 ns | +0.016 ns | +0.017 / +0.015 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 1.061 ns worst | 0.720 ns worst | 0.863 / 0.720 ns |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.495 ns, 17.1 fF | met (sign-off electrical check), 17.1 fF | 0.445 ns, 17.5 fF / met, 17.5 fF |
-| cells changed by revision B | at most 4% of revision A's standard cells | | 203 cells, 0.23% (own count); sign-off counts 237 against a goal of 3,528 | 181 cells, 0.21% (own count), 214 by sign-off |
-| cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,297 |
-| cells | at most 64,000 logic cells (the locked figure) | 63,822 logic cells, 88,282 placed standard cells and 4,320 spares | 63,822, 88,385 placed standard cells and 4,320 spares | 61,665 logic cells, 86,731 / 86,821 placed |
+| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.078 ns | +0.113 ns | +0.086 / +0.213 ns |
+| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.027 ns | +0.017 ns | +0.030 / +0.016 ns |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 0.924 ns worst | 0.718 ns worst | 1.061 / 0.720 ns |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.454 ns, 16.9 fF | met (sign-off electrical check), 16.9 fF | 0.495 ns, 17.1 fF / met |
+| cells changed by revision B | at most 4% of revision A's standard cells | | 198 cells, 0.22% (own count); sign-off counts 230 against a goal of 3,542 | 203 (0.23%) own count, 237 sign-off |
+| cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
+| cells | at most 64,000 logic cells (the locked figure) | 63,955 logic cells, 88,627 placed standard cells and 4,320 spares | 63,955, 88,733 placed standard cells and 4,320 spares | 63,822 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
-| utilization | 52% over the L-shaped core | 53.2% (own check, spares counted; the sign-off command gives 42.4% over the core's bounding box) | 53.2% (own check) | 51.7% / 51.7% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.062% (0.75 mV) at 44.6 mW | 0.062% (0.75 mV) at 44.6 mW | 0.042% at 41.9 mW |
-| hold buffers | under 8% of cell area | 0.88% | 0.89% | 1.15% / 1.17% |
-| DRC, LVS | clean | clean; the kit's extra rules not run on release 1.3 | clean; extra rules not run | clean; extra rules clean on both |
+| utilization | 52% over the L-shaped core | 53.3% (own check, spares counted) | 53.3% (own check) | 53.2% / 53.2% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.049% (0.59 mV) at 44.9 mW | 0.049% (0.58 mV) at 44.9 mW | 0.062% at 44.6 mW |
+| hold buffers | under 8% of cell area | 0.57% | 0.57% | 0.88% / 0.89% |
+| DRC, LVS | clean | clean; the kit's extra rules clean (862 rules) | clean; the kit's extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
 | sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending | 30 / 31 passed |
 
@@ -189,7 +188,9 @@ Closed:
   `doc/verification.rst`, section Mutant equivalence proofs)
 - the repairs of the held link, the blanker, the acquisition and the core
   reset in specification, model and RTL, each with a test that fails on the
-  RTL before it (design review, rows F1 to F21)
+  RTL before it (design review, rows F1 to F21), and release 1.4's mends of
+  the acquisition and lock test under quiet programme audio (rows F22 to
+  F24), with the bench's lock cases failing on release 1.3's RTL
 - the flow from synthesis to GDS as the project's own OpenROAD stages, whose
   post-route stages time on sign-off's corner parasitics; its last figures
   equal sign-off's in every mode and corner (`make correlation`)
@@ -217,34 +218,47 @@ Closed:
   back (record "Release 1.1 release run")
 - extra-rule DRC of release 1.0's revision B GDS, clean
 - release 1.3: both revisions laid out from the repaired RTL and signed
-  off under `--release` (`SIGNOFF PASS`, 30 and 31 checks passed,
-  `signoff/pending` empty), own checks passed on both, views of both built
-  and read back (records "Release 1.3 revision A" and "Release
+  off under `--release` (records "Release 1.3 revision A" and "Release
   1.3 revision B"); the mean `clk` arrival traced to the tree builder's
   latency balancing and brought 0.57 ns under release 1.2's (record "Clock
   tree of the repaired RTL")
+- release 1.4: both revisions laid out from the mended RTL, signed off under
+  `--release` (`SIGNOFF PASS`, 30 and 31 checks passed, `signoff/pending`
+  empty), own checks passed on both, views of both built and read back,
+  the kit's extra DRC rules clean on revision A's GDS (records "Release 1.4
+  revision A" and "Release 1.4 revision B")
 
 Open:
 
-- the kit's extra DRC rules have not been run on release 1.3's GDS
-  (`make drc-extra-rules`, about 2.5 hours a revision at four threads):
-  revision A's run was stopped before a result to give the release runs
-  the cores
-- release 1.3 was not signed off by one clean-checkout `make signoff`: its
-  release runs ran in the main checkout's build folder. A clean clone
-  rebuilt both revisions from an empty folder to the same GDS stamps, but
-  no release run ran on that clone's layouts
-- revision A meets setup by +0.086 ns (release 1.2: +0.335). Its routed
-  layout missed by 0.312 ns before the ECO stage, and the worst path runs
-  from the engine's `z_shift_job[0]` across the die into the demapper with
-  0.25 ns of launch-to-capture skew (record "Release 1.3 revision A"); not
-  mended
-- the tree builder leaves a late region in the free register tree (leaves
-  `clkbuf_leaf_289` to `309` and `448` to `464`, up to 0.4 ns after the
-  mean at the slow corner); not changed
-- a comment in the tree stage's script was edited while the stage ran, so
-  the stages after it were marked current by `make -t` instead of built
-  again; the clean clone above confirms the result
+- under the programme audio a station whose delay passes about 1 sample
+  acquires wrong on every try while the audio lasts (row F25): the delay
+  bound of 1.8 samples holds in silence only. A chain slope started from
+  the pilot pair's difference mends it in the model (verification notes,
+  Finding: the chains' slope under audio) but did not fit the 64,000-cell
+  limit beside this release's mends, which leave 45 cells
+- a locked station's tertiary estimates drift under the audio, so wrong
+  tertiary decisions grow over tens of symbols (row F26, tertiary drift
+  study, a listed miss); a lower update limit only slows it
+- a station at its retry limit with noise or interference on its data
+  carriers that the pilots do not share acquires more often (11 to 15% of
+  its symbols with noise on the primary carriers alone), and the secondary
+  test does not see both sides turned by opposite quarter turns at once
+  (Signal processing, Acquisition). On 2,400 further clean stations with
+  the old audio threshold, 10 of 78 wrongly acquired symbols at the retry
+  limit stood under the margin and kept their estimates
+- the bench's lock cases take the far-above test only with a pilots' noise
+  of 0; the pass unit test covers a non-zero one
+- the kit's extra DRC rules have no result on release 1.4's revision B
+  (its run had not ended when this was written), and both extra-rule runs
+  leave density unchecked and the kit's macros as black boxes
+- release 1.4 was not signed off by one clean-checkout `make signoff`: the
+  release runs ran in the main checkout's build folder (revision B's from a
+  second work tree on it), the own checks as separate targets, and no clean
+  clone rebuilt the layouts
+- `ID` reads 0x414D_0118 on release 1.4 as on release 1.3 and on release
+  1.2's base layers, so software cannot tell them apart by a register
+- the mutant-equivalence selftest counts an undecided proof of a bad edit
+  as caught (`level_held_compare` came out undecided, not disproved)
 - an acquisition made while bass lies over the pilots can fail (row F5);
   seeds in the analog carrier's frame would mend it for about 450 cells and
   21 cycles. A locked station stays locked through bass
@@ -254,10 +268,13 @@ Open:
   cannot reach the ports by the argument in `doc/verification.rst` (Faults
   that cannot be seen at the pins); its k-induction proof was stopped
   undecided, so it rests on the argument alone
-- the bench's runs take about 43 s in all, over the sign-off command's guide
-  of 40 s, which slows its gate-level simulation and mutants
-- `ID` reads 0x414D_0118 on the repaired RTL as on release 1.2's base
-  layers, so the two cannot be told apart by a register
+- the bench's runs take 49 s in all in release 1.4's release run, over the
+  sign-off command's guide of 40 s, which slows its gate-level simulation
+  and mutants
+- the tree builder left a late region in the free register tree of
+  release 1.3 (leaves `clkbuf_leaf_289` to `309` and `448` to `464`, up to
+  0.4 ns after the mean at the slow corner); not traced again on release
+  1.4's tree
 - in release 1.1's release run, revision B's stage ran as a second make
   invocation in the same checkout beside revision A's release run, to overlap an hour,
   and `make signoff` found it up to date (record "Release 1.1 release
@@ -270,7 +287,7 @@ Open:
   model, with 3.994 ns left (record "Release 1.1 trial to global route")
 - a carrier turned alone by a quarter turn still locks one grid position
   off (R14). The case lies outside the specification's channel bounds, and
-  the bounds study passes, but `model/study_acquisition.py` fails on it and
+  `model/study_acquisition.py` fails on it and
   stays a listed miss in `tests/known_misses`. A lone carrier turned by 100
   degrees locks only after 40 to 60 symbols
 - the acquisition's branch where the slope alone passes 16 bits is never
