@@ -407,6 +407,14 @@ outputs and no supply pin open. ``make check-fault-spares`` shows the check
 failing on a copy with one cluster's buffer removed and one spare neither
 fixed nor untouchable.
 
+Release 1.4's placement fails the check. Seven of the scheduler's retry-count
+registers stand at x 2,100 to 2,117 um and y 748 to 779 um, east of the
+scheduler's control area, 101 to 116 um from the nearest cluster's centre,
+since the retry rule now reads the pass's lock test. The lattice was kept
+from release 1.3, so a metal fix there reaches about 15 um further than the
+section allows. The check stays a listed miss (``floorplan``) until the
+scheduler's area is widened in a later layout.
+
 Flow
 ----
 

@@ -167,5 +167,10 @@ not checked, as in earlier releases.
      - 5.006 m
      - 5.050 m
 
-What was not run: no clean clone rebuilt this layout, and the release run
-ran as a command rather than through ``make signoff``.
+The floorplan check (``make check``, in CI and not part of ``make
+signoff``) fails on this placement: seven of the scheduler's retry-count
+registers stand 101 to 116 um from the nearest spare cluster's centre, over
+its 100 um (Floorplan, Spare cells). It was first seen in CI after the
+sign-off, so the layout was not changed for it, and it is a listed miss.
+
+The release run ran as a command rather than through ``make signoff``.

@@ -162,5 +162,6 @@ the rest is not traced).
      - 93,053
 
 The extra-rule DRC of revision B's GDS (``signoff run
-signoff/drayton_amdem_revb_extra_rules.toml --only drc -j 4``) started at
-22:16 and had not ended when this record was written.
+signoff/drayton_amdem_revb_extra_rules.toml --only drc -j 4``, 22:14 to
+23:16) ran 862 rules and passed, with the kit's macros as black boxes and
+density not checked.

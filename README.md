@@ -58,8 +58,7 @@ and grid against revision A's), and the views of both were written and read back
 views-check`). The release runs ran in the main checkout's build folder,
 revision B's from a second work tree of the same commit on the same build
 folder, and the own checks as their separate targets, not as one `make
-signoff`. The kit's extra DRC rules (862) ran clean on revision A's GDS;
-revision B's run had not ended when this was written.
+signoff`. The kit's extra DRC rules (862) ran clean on both GDS.
 
 ## Release 1.3
 
@@ -160,7 +159,7 @@ a1f52eb.
 | utilization | 52% over the L-shaped core | 53.3% (own check, spares counted) | 53.3% (own check) | 53.2% / 53.2% |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.049% (0.59 mV) at 44.9 mW | 0.049% (0.58 mV) at 44.9 mW | 0.062% at 44.6 mW |
 | hold buffers | under 8% of cell area | 0.57% | 0.57% | 0.88% / 0.89% |
-| DRC, LVS | clean | clean; the kit's extra rules clean (862 rules) | clean; the kit's extra rules not run | clean; extra rules not run |
+| DRC, LVS | clean | clean; the kit's extra rules clean (862 rules) | clean; the kit's extra rules clean (862 rules) | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
 | sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending | 30 / 31 passed |
 
@@ -225,7 +224,7 @@ Closed:
 - release 1.4: both revisions laid out from the mended RTL, signed off under
   `--release` (`SIGNOFF PASS`, 30 and 31 checks passed, `signoff/pending`
   empty), own checks passed on both, views of both built and read back,
-  the kit's extra DRC rules clean on revision A's GDS (records "Release 1.4
+  the kit's extra DRC rules clean on both GDS (records "Release 1.4
   revision A" and "Release 1.4 revision B")
 
 Open:
@@ -248,13 +247,19 @@ Open:
   limit stood under the margin and kept their estimates
 - the bench's lock cases take the far-above test only with a pilots' noise
   of 0; the pass unit test covers a non-zero one
-- the kit's extra DRC rules have no result on release 1.4's revision B
-  (its run had not ended when this was written), and both extra-rule runs
-  leave density unchecked and the kit's macros as black boxes
+- the floorplan check fails on release 1.4's placement and is a listed
+  miss: seven of the scheduler's retry-count registers stand 101 to 116 um
+  from the nearest spare cluster, over the 100 um that the floorplan page
+  sets, east of the scheduler's control area (Floorplan, Spare cells)
+- both extra-rule DRC runs leave density unchecked and the kit's macros as
+  black boxes
 - release 1.4 was not signed off by one clean-checkout `make signoff`: the
   release runs ran in the main checkout's build folder (revision B's from a
   second work tree on it), the own checks as separate targets, and no clean
   clone rebuilt the layouts
+- sign-off counts 230 cells changed by revision B where
+  `scripts/revb_compare.py` counts 198; 5 antenna diodes that the rounds
+  added explain part of it, the rest is not traced
 - `ID` reads 0x414D_0118 on release 1.4 as on release 1.3 and on release
   1.2's base layers, so software cannot tell them apart by a register
 - the mutant-equivalence selftest counts an undecided proof of a bad edit
@@ -306,8 +311,8 @@ Open:
   (53.1%)
 - revision B's figures are not locked, since they await approval
 - a release run leaves out the kit's extra DRC rules over 10,000 cells.
-  They run in runs of their own (`make drc-extra-rules`, about 2.5 hours a
-  revision): clean on both GDS of release 1.1 (record "Release 1.1 release
+  They run in runs of their own (`make drc-extra-rules`, 1 h 18 min for
+  release 1.4's revision A at four threads): clean on both GDS of release 1.1 (record "Release 1.1 release
   run") and of release 1.0 (records "Revision A release build" and
   "Extra-rule DRC of release 1.0's revision B")
 
