@@ -58,7 +58,11 @@ and grid against revision A's), and the views of both were written and read back
 views-check`). The release runs ran in the main checkout's build folder,
 revision B's from a second work tree of the same commit on the same build
 folder, and the own checks as their separate targets, not as one `make
-signoff`. The kit's extra DRC rules (862) ran clean on both GDS.
+signoff`. The kit's extra DRC rules (862) ran clean on both GDS. CI
+(`.ci/run`) on a fresh clone of commit 3b81be7 with an empty `HOME` ran its
+21 steps in 17 minutes: 20 passed, and the floorplan check failed on the
+placement (seven scheduler registers too far from a spare cluster), which
+is now a listed miss and was not run again.
 
 ## Release 1.3
 
