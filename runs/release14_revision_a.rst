@@ -174,3 +174,14 @@ its 100 um (Floorplan, Spare cells). It was first seen in CI after the
 sign-off, so the layout was not changed for it, and it is a listed miss.
 
 The release run ran as a command rather than through ``make signoff``.
+
+Reproduction
+------------
+
+A clone of commit 72096a6 with an empty build folder (``make gds
+THREAD_CAP=8``, 22:16 to 23:29, beside the sign-off runs) rebuilt revision A
+from synthesis. Its final DEF and final netlist equal this build's byte for
+byte, and its GDS has the same stamp without the stream's date fields
+(``scripts/gds_stamp.py``: b3dfe27d...947fcf, 10,944,389 records). The
+synthesized netlists differ only in their header line. Revision B was not
+rebuilt in the clone.

@@ -259,8 +259,10 @@ Open:
   black boxes
 - release 1.4 was not signed off by one clean-checkout `make signoff`: the
   release runs ran in the main checkout's build folder (revision B's from a
-  second work tree on it), the own checks as separate targets, and no clean
-  clone rebuilt the layouts
+  second work tree on it) and the own checks as separate targets. A clean
+  clone of commit 72096a6 with an empty build folder rebuilt revision A to
+  the same GDS stamp, DEF and netlist (record "Release 1.4 revision A");
+  revision B was not rebuilt there
 - sign-off counts 230 cells changed by revision B where
   `scripts/revb_compare.py` counts 198; 5 antenna diodes that the rounds
   added explain part of it, the rest is not traced
