@@ -183,5 +183,5 @@ THREAD_CAP=8``, 22:16 to 23:29, beside the sign-off runs) rebuilt revision A
 from synthesis. Its final DEF and final netlist equal this build's byte for
 byte, and its GDS has the same stamp without the stream's date fields
 (``scripts/gds_stamp.py``: b3dfe27d...947fcf, 10,944,389 records). The
-synthesized netlists differ only in their header line. Revision B was not
+synthesized netlists differ only in the checkout path of their source attributes. Revision B was not
 rebuilt in the clone.
