@@ -37,3 +37,8 @@ export ABC_AREA = 1
 # ABC leaves about one buffer for every logic cell. They are removed ahead of
 # the first sizing, so cells are counted without them.
 export REMOVE_ABC_BUFFERS = 1
+
+# Synthesis maps every carry chain as a Kogge-Stone tree unless this is set,
+# and then passes these arguments instead. Naming the top again leaves
+# Yosys's own Brent-Kung map, with fewer cells and a deeper carry tree.
+export SYNTH_OPERATIONS_ARGS = -top $(DESIGN_NAME)
