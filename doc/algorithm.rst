@@ -287,17 +287,33 @@ In the last pass of a symbol, with the final decisions and each carrier's
 * error ``E = Ya - D*H``, ``err = min((Er*Er + Ei*Ei) >> 6, 2**20 - 1)``
 * ``N`` decoded to ``n``, then ``n = n + ((err - n) >> 3)``, and ``N = enc(n)``
 * ``H = sat(H + rnd(E * conj(D), mu), 12)`` per component, where ``mu`` is 8
-  for primary, 6 for secondary, 4 for tertiary and 3 for the reference pair
+  for primary, 6 for secondary and 3 for the reference pair
 * on bin 0, ``H0 = sat(H0 + rnd((E * conj(D)) << 4, 3), 20)``, which is
   ``H0 + 2E`` before saturation
-* a tertiary carrier with ``err >= P1 >> 5``, and a pilot with
-  ``err >= P1 >> 9``, keeps its ``H`` and its ``N``, where
+* a tertiary carrier steps from its pair's signs instead,
+  ``H = sat(H + rnd(X, 4), 12)`` per component, with ``X`` of the
+  acquisition's tertiary steps (see Acquisition): ``sr`` and ``si`` from the
+  pass's ``Ya(+k)``, ``Ya(-k)`` and the pair's two estimates as read, and
+  ``X`` from the carrier's own estimate, turned the opposite way on the
+  minus side
+* a tertiary carrier with ``err >= P1 >> 5`` keeps its ``N``, and a pilot
+  with ``err >= P1 >> 9`` keeps its ``H`` and its ``N``, where
   ``P1 = Hr*Hr + Hi*Hi`` of the +1 pilot's estimate as read for the pass.
   Such an error is at least the size of a QPSK point at the pilots' level,
-  or about a third of the pilot, which is analog audio rather than noise. The
-  estimate would walk off the channel, and the noise estimate would rise
-  until every LLR of the pair rounds to 0, although the pair's combination
-  cancels the audio.
+  or about a third of the pilot, which is analog audio rather than noise.
+  The noise estimate would rise until every LLR of the pair rounds to 0,
+  although the pair's combination cancels the audio, and a pilot's estimate
+  would walk off the channel.
+
+The programme's audio lies over the tertiary pairs, up to 20 dB above them.
+An update from each carrier's own error would take the part of it under any
+limit into the estimates, and decisions made with those feed the update back.
+The pair's signs see only the pair's common scale and the opposite turn of
+its two estimates, in which the audio cancels, so a tertiary estimate moves
+by ``1/16`` of its size in scale or ``1/16`` radian in phase each symbol,
+toward the channel, whatever the audio. A turn of both estimates of a pair
+the same way is not seen, and the pair's combination does not depend on it
+until it is large. The estimates keep the turn they were acquired with.
 
 The update applies from the channel's next symbol. In the last pass of a
 symbol that acquired the estimates ``N`` is set to ``enc(err)`` instead of
@@ -327,6 +343,23 @@ errors ``err`` of the pass:
   keeps small errors on its primary carriers. The secondary pairs are
   decided on both sides' combination, which a turn of one side against the
   other breaks, so their errors grow to several units.
+* the data carriers are lost, with errors far above the pilots' noise, when
+  two neighbouring carriers of a side have new estimates more than one
+  octant apart. The neighbours of a side are taken in the chains' order
+  (pilot, 2 to 26, 28 to 52, 57 to 81), and the octant of ``(re, im)`` is
+  ``2 q + u``, with the quadrant ``q`` of 0 to 3 counted anticlockwise from
+  the positive real axis (``re >= 0`` and ``im >= 0`` is 0, ``re < 0`` and
+  ``im >= 0`` is 1, both below 0 is 2, ``re >= 0`` and ``im < 0`` is 3) and
+  ``u`` 1 when ``|im| > |re|`` in quadrants 0 and 2 and when ``|re| > |im|``
+  in quadrants 1 and 3. Two octants ``a`` and ``b`` are more than one apart
+  when ``(b - a) mod 8`` is 2 to 6. Both sides turned oppositely by a
+  quarter turn from some carrier on keep the pairs' combination and every
+  grid, so they pass the other tests, but the channel bounds hold
+  neighbours within 2.5 degrees (12.5 across the gap from 52 to 57) and a
+  lone carrier within 10, so the turn stands between two neighbours as soon
+  as their estimates have settled on either side of it. Estimates a quarter
+  turn apart are always two octants apart, and estimates under 45 degrees
+  apart never are.
 
 The pilots' noise is ``n = err(+1) + err(-1)`` of the pass, which holds no
 decision. A sum ``X`` of errors over the carriers of a group with shift
@@ -398,8 +431,8 @@ at ``G = H(-1)``, both with ``T = 0``. Each chain takes the carriers 2 to 26,
      - ``a``
      - ``b``
    * - tertiary
-     - 5
-     - 7
+     - 6
+     - 8
    * - secondary
      - 6
      - 7
@@ -417,26 +450,40 @@ stored estimate.
 Analog audio. The programme's audio lies over the tertiary carriers, up to
 20 dB above them, and a chain corrected by it walks off before it reaches
 the secondary and primary carriers. The audio is conjugate symmetric about
-the analog carrier, while a pair carries ``d`` and ``-conj(d)``, so each
-tertiary pair ``k`` is measured against the pilot seeds ``P+ = H(+1)`` and
-``P- = H(-1)``:
+the analog carrier, while a pair carries ``d`` and ``-conj(d)``, so the
+tertiary steps correct both chains from the pair's combination, in which the
+audio cancels, rather than from each carrier alone. At a tertiary step both
+chains predict and seed as above, and each pair is then measured against its
+two seeds ``H+`` and ``H-``:
 
-* ``a+ = Sr(+k)*P+r + Si(+k)*P+i``, ``b+ = Si(+k)*P+r - Sr(+k)*P+i``, the
-  components of ``Sa(+k) * conj(P+)``, and ``a-``, ``b-`` likewise from
-  ``Sa(-k)`` and ``P-``
-* ``sr = a+ + a-``, ``si = b+ - b-``, and
-  ``Qp = P+r*P+r + P+i*P+i + P-r*P-r + P-i*P-i``
-* the pair carries audio when ``|sr| >= Qp >> 1`` or ``|si| >= Qp >> 1``,
-  that is half a unit of audio or more on an axis
+* ``zr = Re(Sa(+k) * conj(H+)) - Re(Sa(-k) * conj(H-))`` and
+  ``zi = Im(Sa(+k) * conj(H+)) + Im(Sa(-k) * conj(H-))``, the demapper's pair
+  combination, and ``Q = |H+|**2 + |H-|**2``
+* the pair's decision ``D = (dr, di)``, with ``dr = +1`` when ``zr >= 0``,
+  else ``-1``, and ``di`` likewise from ``zi``
+* ``er = zr * dr + zi * di - 2 Q`` and ``ei = zi * dr - zr * di``, the pair's
+  error ``z * conj(D) - |D|**2 * Q``, and their signs ``sr`` and ``si``
+  (``+1`` for a value at or above 0, else ``-1``)
 
-The sum is ``Sa(+k) * conj(P+) + conj(Sa(-k) * conj(P-))``, the demapper's
-pair combination with the opposite sign, in which the complementary data
-cancel when the channel is symmetric about bin 0 (a delay is) and the audio
-adds. A pair with audio leaves both chains at their
-prediction: neither ``G`` nor ``T`` is corrected at that step, and both
-carriers are seeded with it. The estimate update keeps their estimates out of
-the audio as well (see Estimate update), and the demapper's pair combination
-cancels what is left.
+The next tertiary step takes its correction from these signs, with its own
+seeds, instead of ``X`` from a decision:
+
+* plus side ``X = (sr * Hr - si * Hi, sr * Hi + si * Hr)``
+* minus side ``X = (sr * Hr + si * Hi, sr * Hi - si * Hr)``
+
+and ``G`` and ``T`` follow from ``X`` with the tertiary ``a`` and ``b`` as
+above. The first tertiary step (carrier 2) has no pair before it and is not
+corrected, and the signs of the last pair (carrier 26) are not used.
+
+To first order in the estimates' errors, ``er`` holds the common scale error
+of the two chains and ``ei`` their opposite turn, the error that a delay
+gives. The audio enters neither, and nor does a common turn, which the
+combination does not see. A correction scales the level by ``1/64`` and
+turns it by ``1/64`` radian, each in the direction of its sign, and moves the
+slope by a quarter of that, so the chains follow the channel's phase across
+the tertiary carriers whatever the audio. A correction waits a step because
+the pair's minus carrier is measured after the plus carrier's chain closes
+its step (Units, Acquisition).
 
 A symbol with a blanked window sample (``blanked`` above 0) that acquires
 leaves both chains at their pilot: neither ``G`` nor ``T`` is corrected, so

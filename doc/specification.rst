@@ -159,8 +159,7 @@ time. Any symbol may acquire, so the budget counts the acquisition on every
 one. A symbol that reads its estimates takes 16,149 cycles (78.6%).
 
 The workload run of the testbench measures 16,301 cycles for a symbol that
-acquires, with six iterations (``FIGURE symbol_cycles``). The acquisition's
-audio test reads each tertiary pair a second time before the chains start.
+acquires, with six iterations (``FIGURE symbol_cycles``).
 The demapper's two lane stages (Units page, Pass stages) lengthen only the
 passes whose end waits for the lanes to drain, the last pass (235 to 237
 cycles) and pass 0 with the acquisition (548 to 550). A rebuilding pass ends

@@ -36,7 +36,7 @@ Module list
    * - ``amdem_pass``
      - carrier order of a pass, spectrum and estimate wrappers, lock test
    * - ``amdem_acquisition``
-     - a channel's estimates whenever it acquires: exponents, pilot seeds, the audio test of the tertiary pairs, and the data seeds extrapolated outward from the pilots, on the shared multiplier, the equalizer's squarers and the canceller's alignment
+     - a channel's estimates whenever it acquires: exponents, pilot seeds, the pair signs of the tertiary pairs, and the data seeds extrapolated outward from the pilots, on the shared multiplier, the equalizer's squarers and the canceller's alignment
    * - ``amdem_canceller``
      - combination of the stored and rebuilt spectra, alignment of each carrier to its estimate's exponent, rebuild input
    * - ``amdem_equalizer``
@@ -397,17 +397,19 @@ The bank reads of step ``n`` therefore go out in cycles ``4n + 7`` and
 ``4n + 8``, and ``Sa`` reaches the multiplier in stage 1. Word ``k`` of step
 ``n`` is written in cycle ``4n + 15``, once both seeds are known.
 
-The audio test of a tertiary step ``n`` reads the pair once more, in cycles
-``4n + 5`` and ``4n + 6``. Its products with the pilot seeds take the
-multiplier in cycles ``4n + 11`` and ``4n + 12``, the two of each step in
-which no chain multiplies, and the pilot seeds borrow the seed register
-there, so no multiplexer stands in front of the multiplier. The products
-return in ``4n + 13`` and ``4n + 14``, and the equalizer's pair combination,
-which the acquisition forces on, forms their sum, difference and power sum at
-the end of ``4n + 14`` (the sum's sign is the opposite of the demapper's, so
-the acquisition takes ``Re(z+) + Re(z-)`` from the combination's imaginary
-part and ``Im(z+) - Im(z-)`` from its real part). The comparison is registered
-in ``4n + 15``, so the result is ready for both corrections of the step
-(cycles ``4n + 16`` and ``4n + 17``), which it holds when it finds audio. The pass's
-estimate reads start only after the acquisition ends, so the single port
-never meets a read and a write together.
+A tertiary step takes no decision of its own carriers. Its pair signs come
+from the two chain products of the step, which return in ``4n + 15`` and
+``4n + 16``. The equalizer's pair combination, which the acquisition forces
+on, takes the second product negated while the acquisition runs, so at the
+end of ``4n + 16`` its real part is ``Im(z+) + Im(z-) = zi``, its imaginary
+part ``Re(z+) - Re(z-) = zr`` and its power sum ``Q``. Cycle ``4n + 17``
+forms ``|zr| + |zi| - 2Q`` and ``zi dr - zr di`` with carry-save rows and a
+log-depth carry and registers their signs, which step ``n + 1`` reads from
+its stage 3 (``4n + 19`` and ``4n + 20``). There stage 2 holds the seed in
+place of ``Sa`` and no energy, and the decision is ``(sr, -si)`` on the plus
+side and ``(sr, si)`` on the minus side, so the X formation of the other
+groups gives that side's turn of its seed. Step 0 has no pair before it
+and leaves both chains at their prediction.
+
+The pass's estimate reads start only after the acquisition ends, so the
+single port never meets a read and a write together.

@@ -476,6 +476,10 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
     side_error = {1: 0, -1: 0}
     secondary_error = 0
     pilot_noise = 0
+    signs = {}
+    for k in TERTIARY_CARRIERS:
+        signs[k] = pair_signs({side: (int(ya_re[bin_of(side * k)]), int(ya_im[bin_of(side * k)])) for side in (1, -1)},
+                              {side: tuple(int(v) for v in estimates.carrier(bin_of(side * k))) for side in (1, -1)})
     for b, (dr, di) in decision.items():
         k = b if b < 128 else b - N
         group = carrier_group(k)
@@ -491,16 +495,49 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
             pilot_noise += err
         held = audio_error(group, err, pilot_power)
         update_noise(estimates, b, err, first, held)
+        mu = STEP_SIZE[group]
+        if group == TERTIARY:
+            xr, xi = pair_correction((hr, hi), signs[abs(k)], 1 if k > 0 else -1)
+            estimates.h_re[b] = sat(hr + rnd(xr, mu), 12)
+            estimates.h_im[b] = sat(hi + rnd(xi, mu), 12)
+            continue
         if held:
             continue
-        mu = STEP_SIZE[group]
         if b == 0:
             estimates.h_re[0] = sat(int(estimates.h_re[0]) + rnd((er * dr + ei * di) << ANALOG_FRACTION, mu), 20)
             estimates.h_im[0] = sat(int(estimates.h_im[0]) + rnd((ei * dr - er * di) << ANALOG_FRACTION, mu), 20)
         else:
             estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
-    return (pilots_lost,) + lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
+    data_lost, above = lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
+    broken = side_broken(estimates)
+    return pilots_lost, data_lost or broken, above or broken
+
+
+def octant(re, im):
+    """Octant 0 to 7 of a complex value, counted anticlockwise from the positive real axis."""
+    quadrant = (0 if im >= 0 else 3) if re >= 0 else (1 if im >= 0 else 2)
+    upper = abs(im) > abs(re) if quadrant % 2 == 0 else abs(re) > abs(im)
+    return 2 * quadrant + int(upper)
+
+
+# Carriers of one side in the order of the acquisition's chains, from the pilot outward.
+SIDE_CARRIERS = [1] + TERTIARY_CARRIERS + SECONDARY_CARRIERS + PRIMARY_HIGH
+
+
+CONTINUITY_SPAN = 4  # places along SIDE_CARRIERS between the two estimates compared
+
+
+def side_broken(estimates):
+    """True when two carriers of a side CONTINUITY_SPAN places apart have estimates more than one octant
+    apart."""
+    for side in (1, -1):
+        octants = [octant(int(estimates.h_re[bin_of(side * k)]), int(estimates.h_im[bin_of(side * k)]))
+                   for k in SIDE_CARRIERS]
+        if any((after - before) % 8 not in (7, 0, 1)
+               for before, after in zip(octants, octants[CONTINUITY_SPAN:])):
+            return True
+    return False
 
 
 def carrier_shift(b, group_shift):
@@ -540,8 +577,8 @@ def data_shift(s_re, s_im):
 # Outward order of acquisition: carrier and its distance from the carrier acquired before it.
 ACQUISITION_ORDER = ([(k, 1) for k in TERTIARY_CARRIERS] + [(28, 2)] + [(k, 1) for k in SECONDARY_CARRIERS[1:]]
                      + [(57, 5)] + [(k, 1) for k in PRIMARY_HIGH[1:]])
-ACQUISITION_STEP = {TERTIARY: 5, SECONDARY: 6, PRIMARY: 8}
-ACQUISITION_SLOPE = {TERTIARY: 7, SECONDARY: 7, PRIMARY: 9}
+ACQUISITION_STEP = {TERTIARY: 6, SECONDARY: 6, PRIMARY: 8}
+ACQUISITION_SLOPE = {TERTIARY: 8, SECONDARY: 7, PRIMARY: 9}
 
 
 def acquire(s_re, s_im, level, slope, step, group, follow=True):
@@ -563,18 +600,33 @@ def acquire(s_re, s_im, level, slope, step, group, follow=True):
     return (hr, hi), (dr, di), level, slope
 
 
-def analog_audio(spectrum, pilots):
-    """True when a tertiary pair carries analog audio of half a unit or more on an axis.
+def pair_signs(spectrum, seeds):
+    """Signs of a tertiary pair's error against the chains' seeds, in the demapper's pair combination.
 
-    Each carrier is measured against its side's pilot seed. For a channel symmetric about bin 0 the
-    complementary data cancel in the sum and the audio, which is conjugate symmetric, adds.
+    The combination z = z(+k) - conj(z(-k)) cancels the conjugate-symmetric audio. With the pair's QPSK
+    decision D, z conj(D) - |D|**2 Q holds the chains' common scale error in its real part and their opposite
+    turn, which a delay gives, in its imaginary part. A sign is +1 for a component at or above 0, else -1.
     """
     (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
-    (pr, pi), (mr, mi) = pilots[1], pilots[-1]
-    s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
-    s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
-    half = (pr * pr + pi * pi + mr * mr + mi * mi) >> 1
-    return abs(s_re) >= half or abs(s_im) >= half
+    (hr, hi), (mr, mi) = seeds[1], seeds[-1]
+    zr = (ar * hr + ai * hi) - (br * mr + bi * mi)
+    zi = (ai * hr - ar * hi) + (bi * mr - br * mi)
+    q = hr * hr + hi * hi + mr * mr + mi * mi
+    dr = 1 if zr >= 0 else -1
+    di = 1 if zi >= 0 else -1
+    er = zr * dr + zi * di - 2 * q
+    ei = zi * dr - zr * di
+    return (1 if er >= 0 else -1), (1 if ei >= 0 else -1)
+
+
+def pair_correction(seed, signs, side):
+    """X of a tertiary step: the seed turned and scaled by the previous pair's signs, oppositely on the
+    minus side."""
+    if signs is None:
+        return 0, 0
+    hr, hi = seed
+    sr, si = signs[0], signs[1] * side
+    return sr * hr - si * hi, sr * hi + si * hr
 
 
 def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trace=None):
@@ -598,13 +650,24 @@ def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trac
     # acquisition outward from the pilots
     chains = {1: ([int(estimates.h_re[plus]), int(estimates.h_im[plus])], [0, 0]),
               -1: ([int(estimates.h_re[minus]), int(estimates.h_im[minus])], [0, 0])}
-    pilots = {side: chains[side][0] for side in (1, -1)}
+    signs = None
     for k, step in ACQUISITION_ORDER:
         group = carrier_group(k)
         spectrum = {side: (int(aligned[0, bin_of(side * k)]), int(aligned[1, bin_of(side * k)])) for side in (1, -1)}
         follow = blanked == 0
-        if group == TERTIARY:
-            follow = follow and not analog_audio(spectrum, pilots)
+        if group == TERTIARY and follow:
+            seeds = {}
+            for side in (1, -1):
+                level, slope = chains[side]
+                prediction = [sat(level[c] + step * slope[c], 16) for c in range(2)]
+                seeds[side] = (sat(prediction[0], 12), sat(prediction[1], 12))
+                xr, xi = pair_correction(seeds[side], signs, side)
+                level = [sat(prediction[c] + rnd(x, ACQUISITION_STEP[group]), 16) for c, x in enumerate((xr, xi))]
+                slope = [sat(slope[c] + rnd(x, ACQUISITION_SLOPE[group]), 16) for c, x in enumerate((xr, xi))]
+                chains[side] = (level, slope)
+                estimates.h_re[bin_of(side * k)], estimates.h_im[bin_of(side * k)] = seeds[side]
+            signs = pair_signs(spectrum, seeds)
+            continue
         for side in (1, -1):
             level, slope = chains[side]
             seed, _, level, slope = acquire(*spectrum[side], level, slope, step, group, follow)

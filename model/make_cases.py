@@ -1007,14 +1007,17 @@ def case_acq_noise(rng):
 
 
 # LOCK AFTER ACQUISITION
-def lock_station(rng, group_shift=None):
+def lock_station(rng, group_shift=None, delays=(0.0, 1.0)):
     """A clean station with quiet programme audio: carrier 3,000 to 9,000, pilots at 3.5 to 7% of it,
     primary groups 2 to 4, secondary 3 to 5 and tertiary 3 to 4 steps under the pilots unless group_shift
-    is given, delay under a sample either way and noise of 0.3 to 1.5 rms."""
+    is given, a delay whose magnitude lies within delays (a sample at most by default) either way, and
+    noise of 0.3 to 1.5 rms."""
     carrier = rng.uniform(3000, 9000)
     share = rng.uniform(0.035, 0.07)
     drawn = int(rng.integers(2, 5)) | int(rng.integers(3, 6)) << 4 | int(rng.integers(3, 5)) << 8
-    station = Station(rng, carrier, share, rng.uniform(-1, 1), drawn if group_shift is None else group_shift)
+    draw = rng.uniform(-1, 1)
+    delay = math.copysign(delays[0] + (delays[1] - delays[0]) * abs(draw), draw)
+    station = Station(rng, carrier, share, delay, drawn if group_shift is None else group_shift)
     station.noise = rng.uniform(0.3, 1.5)
     return station
 
@@ -1030,10 +1033,10 @@ def with_interferer(programme, carriers, amplitude):
     return disturbed
 
 
-def lock_symbols(seed, count, group_shift=None, disturbed=0):
+def lock_symbols(seed, count, group_shift=None, disturbed=0, delays=(0.0, 1.0)):
     """The station of seed and its count symbols, of which the first `disturbed` carry the interferer."""
     rng = np.random.default_rng(seed)
-    station = lock_station(rng, group_shift)
+    station = lock_station(rng, group_shift, delays)
     programme = audio_programme(station.carrier)
     interfered = with_interferer(programme, INTERFERER_CARRIERS, INTERFERER_LEVEL * station.group_unit(model.PRIMARY))
     symbols = [synth_symbol(rng, station, noise=station.noise, programme=interfered if n < disturbed else programme)
@@ -1063,8 +1066,24 @@ INTERFERER_LEVEL = 16  # primary units on each carrier
 INTERFERER_SYMBOLS = 3
 INTERFERER_CLEAN = 4  # clean symbols after them
 
+# Seeds of lock_symbols, each case's stations drawing its one group shift. The stations of lock_delay lie
+# at 1.1 to 1.8 samples of delay, where chains held at their prediction over the pairs under audio seed
+# one primary side a quarter turn off and the other three quarters off, which the pilots' and data tests
+# pass. In those of lock_drift, under half a sample, tertiary estimates updated carrier by carrier follow
+# the audio until some pairs are decided wrong from about symbol 20 on.
+LOCK_DELAY_SEEDS = {1: 38, 6: 42, 12: 193, 19: 268}
+LOCK_DELAY_RANGE = (1.1, 1.8)
+LOCK_DELAY_SYMBOLS = 10
+LOCK_DELAY_SCORED = 3
+LOCK_DRIFT_SEEDS = {4: 143, 11: 544, 16: 1031}
+LOCK_DRIFT_RANGE = (0.0, 0.5)
+LOCK_DRIFT_SYMBOLS = 40
+LOCK_DRIFT_SCORED = 24
+LOCK_DRIFT_WRONG = 0  # one non-zero LLR bit against the data sent, a single tertiary axis, fails its symbol
 
-def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SYMBOLS, scored=LOCK_SCORED, disturbed=0):
+
+def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SYMBOLS, scored=LOCK_SCORED, disturbed=0,
+              delays=(0.0, 1.0), wrong=LOCK_WRONG):
     """count symbols of each of the stations of seeds {channel: seed}, one station after another or all
     together, each held to the data sent from its symbol `scored` on.
 
@@ -1075,7 +1094,7 @@ def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SY
     symbols = {}
     stations = {}
     for channel, seed in seeds.items():
-        stations[channel], symbols[channel] = lock_symbols(seed, count, group_shift, disturbed)
+        stations[channel], symbols[channel] = lock_symbols(seed, count, group_shift, disturbed, delays)
     shifts = {station.group_shift for station in stations.values()}
     assert len(shifts) == 1, "the stations of %s need one GROUP_SHIFT" % name
     shift = shifts.pop()
@@ -1114,7 +1133,7 @@ def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SY
     return Case(name, registers, stream, symbols,
                 "%s %s, GROUP_SHIFT 0x%03X, audio on bins 2..20 at 0.12/k of the carrier, "
                 "%d idle cycles after the first symbol" % (described, "together" if together else "in turn", shift, gap),
-                scoring=[(channel, scored, count - 1, LOCK_WRONG, LIVE) for channel in seeds])
+                scoring=[(channel, scored, count - 1, wrong, LIVE) for channel in seeds])
 
 
 def case_lock_retry(rng):
@@ -1127,6 +1146,16 @@ def case_lock_turn(rng):
 
 def case_lock_four(rng):
     return lock_case("lock_four", 6, LOCK_FOUR_SEEDS, True, LOCK_FOUR_SHIFT)
+
+
+def case_lock_delay(rng):
+    return lock_case("lock_delay", 6, LOCK_DELAY_SEEDS, True, count=LOCK_DELAY_SYMBOLS, scored=LOCK_DELAY_SCORED,
+                     delays=LOCK_DELAY_RANGE)
+
+
+def case_lock_drift(rng):
+    return lock_case("lock_drift", 2, LOCK_DRIFT_SEEDS, True, count=LOCK_DRIFT_SYMBOLS, scored=LOCK_DRIFT_SCORED,
+                     delays=LOCK_DRIFT_RANGE, wrong=LOCK_DRIFT_WRONG)
 
 
 def retry_path(case):
@@ -1173,7 +1202,7 @@ CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_star
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
           case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise, case_owed_limit]
-CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer]
+CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer, case_lock_delay, case_lock_drift]
 
 
 # TRANSFORM VECTORS

@@ -539,11 +539,6 @@ def never_acquired_again(check):
     return run
 
 
-def without_audio_test():
-    with corrupted("analog_audio", lambda spectrum, pilots: False):
-        return check_audio()
-
-
 # LOCK TEST
 # Literal cases of the pilots' noise rule: bit lengths of the sums, 2 g of the group and the margin.
 FAR_ABOVE_CASES = [  # error, group shift, pilots' noise, margin, far above
@@ -695,47 +690,118 @@ def check_interferer_case():
     return []
 
 
-# AUDIO TEST
-# Pilot seeds P+ (600, 0) and P- (800, 0) give Qp 1,000,000, and half a unit on an axis is 500,000.
-AUDIO_PILOTS = {1: (600, 0), -1: (800, 0)}
-AUDIO_CASES = [  # S(+k), S(-k), audio
-    ((500, 0), (250, 0), True),
-    ((500, 0), (249, 0), False),
-    ((0, 500), (0, -250), True),
-    ((0, 500), (0, -249), False),
-    ((-500, 0), (-250, 0), True),
-    ((1000, 0), (0, 0), True),
-    ((1600, 0), (50, 0), True),
+# PAIR SIGNS
+# Seeds H+ (600, 0) and H- (800, 0) give Q 1,000,000. A pair that carries d = 1 + j or -1 + j over
+# exactly these seeds has zr and zi of 1,000,000 in size, so both errors are 0, and one unit more on
+# a component of S(+k) moves the scale error or the turn by 600.
+PAIR_SEEDS = {1: (600, 0), -1: (800, 0)}
+PAIR_SIGN_CASES = [  # S(+k), S(-k), (sr, si)
+    ((600, 600), (-800, 800), (1, 1)),
+    ((-600, 600), (800, 800), (1, 1)),
+    ((599, 600), (-800, 800), (-1, 1)),
+    ((601, 600), (-800, 800), (1, -1)),
+    ((600, 599), (-800, 800), (-1, -1)),
+    ((-600, 601), (800, 800), (1, -1)),
+    ((-601, 600), (800, 800), (1, 1)),
+    ((600, -600), (-800, -800), (1, 1)),
+    ((0, 0), (0, 0), (-1, 1)),
 ]
 
 
-def check_audio_limit():
-    failures = ["S(+k) %s, S(-k) %s: audio %s" % (plus, minus, not audio) for plus, minus, audio in AUDIO_CASES
-                if model.analog_audio({1: plus, -1: minus}, AUDIO_PILOTS) != audio]
+def pair_signs_with(power=2, at_zero=1, minus=-1):
+    """Pair signs against power times Q, with at_zero the sign of a zero error and minus the sign
+    of the minus carrier's term in z."""
+    def rule(spectrum, seeds):
+        (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
+        (hr, hi), (mr, mi) = seeds[1], seeds[-1]
+        zr = (ar * hr + ai * hi) + minus * (br * mr + bi * mi)
+        zi = (ai * hr - ar * hi) - minus * (bi * mr - br * mi)
+        q = hr * hr + hi * hi + mr * mr + mi * mi
+        dr = 1 if zr >= 0 else -1
+        di = 1 if zi >= 0 else -1
+        er = zr * dr + zi * di - power * q
+        ei = zi * dr - zr * di
+        return tuple((1 if e > 0 else -1) if e else at_zero for e in (er, ei))
+    return rule
 
-    # a pair's data alone cancels, and half a unit of audio over it counts
-    pilots = {1: (700, 0), -1: (700, 0)}
-    data = {1: (2100, 700), -1: (-2100, 700)}
-    audio = {side: (r + 350, i) for side, (r, i) in data.items()}
-    if model.analog_audio(data, pilots) or not model.analog_audio(audio, pilots):
-        failures.append("a pair's data or its data with half a unit of audio judged wrong")
+
+# In z(+k) + conj(z(-k)) the audio adds and the data cancel.
+def with_signs_of_the_sum(check):
+    def run():
+        with corrupted("pair_signs", pair_signs_with(minus=1)):
+            return check()
+    return run
+
+
+def check_pair_signs():
+    failures = ["S(+k) %s, S(-k) %s: signs %s, expected %s" % (plus, minus, model.pair_signs(
+        {1: plus, -1: minus}, PAIR_SEEDS), signs) for plus, minus, signs in PAIR_SIGN_CASES
+        if model.pair_signs({1: plus, -1: minus}, PAIR_SEEDS) != signs]
+
+    # audio whose products with the seeds are conjugate on the two sides cancels in the combination
+    audio = {1: (400, 200), -1: (300, -150)}
+    for plus, minus, signs in PAIR_SIGN_CASES:
+        heard = {1: (plus[0] + audio[1][0], plus[1] + audio[1][1]),
+                 -1: (minus[0] + audio[-1][0], minus[1] + audio[-1][1])}
+        if model.pair_signs(heard, PAIR_SEEDS) != signs:
+            failures.append("S(+k) %s, S(-k) %s under audio: signs %s" % (plus, minus, model.pair_signs(
+                heard, PAIR_SEEDS)))
     return failures
 
 
-def audio_from_a_whole_unit(spectrum, pilots):
-    (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
-    (pr, pi), (mr, mi) = pilots[1], pilots[-1]
-    s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
-    s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
-    power = pr * pr + pi * pi + mr * mr + mi * mi
-    return abs(s_re) >= power or abs(s_im) >= power
+def check_pair_signs_literal():
+    rng = np.random.default_rng(8)
+    failures = []
+    literal = pair_signs_with()
+    for _ in range(20000):
+        spectrum = {side: tuple(int(x) for x in rng.integers(-32768, 32768, 2)) for side in (1, -1)}
+        seeds = {side: tuple(int(x) for x in rng.integers(-2048, 2048, 2)) for side in (1, -1)}
+        if model.pair_signs(spectrum, seeds) != literal(spectrum, seeds):
+            failures.append("S %s, H %s: signs %s" % (spectrum, seeds, model.pair_signs(spectrum, seeds)))
+    return failures
 
 
-def with_audio_from_a_whole_unit(check):
+def with_pair_signs(rule, check):
     def run():
-        with corrupted("analog_audio", audio_from_a_whole_unit):
+        with corrupted("pair_signs", rule):
             return check()
     return run
+
+
+# Seed (100, 30): the plus side turns it by sr + j si, the minus side by sr - j si.
+PAIR_CORRECTION_CASES = [  # signs, side, X
+    (None, 1, (0, 0)),
+    (None, -1, (0, 0)),
+    ((1, 1), 1, (70, 130)),
+    ((1, 1), -1, (130, -70)),
+    ((-1, 1), 1, (-130, 70)),
+    ((-1, 1), -1, (-70, -130)),
+    ((1, -1), 1, (130, -70)),
+    ((-1, -1), -1, (-130, 70)),
+]
+
+
+def check_pair_correction():
+    return ["signs %s, side %+d: X %s, expected %s" % (signs, side, model.pair_correction((100, 30), signs, side), x)
+            for signs, side, x in PAIR_CORRECTION_CASES if model.pair_correction((100, 30), signs, side) != x]
+
+
+def with_pair_correction(rule, check):
+    def run():
+        with corrupted("pair_correction", rule):
+            return check()
+    return run
+
+
+model_pair_correction = model.pair_correction
+
+
+def correction_of_one_turn(seed, signs, side):
+    return model_pair_correction(seed, signs, 1)
+
+
+def correction_dropped(seed, signs, side):
+    return 0, 0
 
 
 # Audio of 0.6 to 0.9 of a tertiary unit over every tertiary pair, on alternate axes, in the acquiring
@@ -853,7 +919,9 @@ CHECKS = [
     ("noise codes", check_noise_codes, with_flat_encoder),
     ("acquired again after an impulse in the first symbol", check_impulse_first, never_acquired_again(check_impulse_first)),
     ("acquired again when the station comes on the air", check_station_on, never_acquired_again(check_station_on)),
-    ("acquired under analog audio", check_audio, without_audio_test),
+    ("acquired under analog audio", check_audio, with_signs_of_the_sum(check_audio)),
+    ("acquired under analog audio by the pair correction", check_audio,
+     with_pair_correction(correction_dropped, check_audio)),
     ("locked through bass on the pilots", check_bass, with_pilots_apart),
     ("tertiary LLRs kept under audio", check_bass, with_noise_under_audio),
     ("acquired again near the delay bound", check_delay_bound, never_acquired_again(check_delay_bound)),
@@ -869,9 +937,18 @@ CHECKS = [
      with_judge_keeping_at_limit(check_turned_at_limit)),
     ("lock_interferer acquires again at the retry limit", check_interferer_case,
      with_judge_keeping_at_limit(check_interferer_case)),
-    ("audio test from half a unit", check_audio_limit, with_audio_from_a_whole_unit(check_audio_limit)),
-    ("acquired under half a unit of audio or more", check_acquired_under_audio,
-     with_audio_from_a_whole_unit(check_acquired_under_audio)),
+    ("pair signs against the literal rule", check_pair_signs_literal,
+     with_pair_signs(pair_signs_with(power=1), check_pair_signs_literal)),
+    ("pair signs at a zero error", check_pair_signs, with_pair_signs(pair_signs_with(at_zero=-1), check_pair_signs)),
+    ("pair signs against twice the seeds' power", check_pair_signs,
+     with_pair_signs(pair_signs_with(power=1), check_pair_signs)),
+    ("pair signs under audio", check_pair_signs, with_signs_of_the_sum(check_pair_signs)),
+    ("pair correction of each side", check_pair_correction,
+     with_pair_correction(correction_of_one_turn, check_pair_correction)),
+    ("acquired under audio over every tertiary pair", check_acquired_under_audio,
+     with_signs_of_the_sum(check_acquired_under_audio)),
+    ("acquired near the delay bound, each side turned by its own sign", check_delay_bound,
+     with_pair_correction(correction_of_one_turn, check_delay_bound)),
     ("case files", check_case_files, bad_case_files),
 ]
 

@@ -30,11 +30,10 @@ module amdem_acquisition (
     output logic [23:0] square_seed,
     input  logic [23:0] seed_power,         // one cycle after square_seed
 
-    // The equalizer's pair combination of the two products before, used by
-    // the audio test: Im(z+) - Im(z-), Re(z+) + Re(z-), |H+|^2 + |H-|^2
-    input  logic [29:0] pair_difference,
-    input  logic [29:0] pair_sum,
-    input  logic [24:0] pair_power
+    // Signs of the pair error in the equalizer's combination of the two
+    // products before
+    input  logic        pair_scale_low,       // sr = -1
+    input  logic        pair_turn_low         // si = -1
 );
 
   localparam int STEPS = 75;
@@ -79,13 +78,51 @@ module amdem_acquisition (
     return value[15] ? 16'(-value) : value;
   endfunction
 
+  // The flow maps a plain sum onto a ripple carry, which leaves stage 3 no
+  // room for the decision and X in one cycle. Its sums, and those of the
+  // pair signs, are therefore reduced with 3:2 rows and finished by a
+  // log-depth carry.
+  function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second,
+                                           input logic [31:0] third);
+    logic [31:0] sum;
+    logic [31:0] carry;
+    sum = first ^ second ^ third;
+    carry = (first & second) | (first & third) | (second & third);
+    return {carry[30:0], 1'b0, sum};
+  endfunction
+
+  function automatic logic [31:0] prefix_add(input logic [63:0] row, input logic carry_in);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    logic [31:0] next_generate;
+    logic [31:0] next_propagate;
+    generate_bits = row[63:32] & row[31:0];
+    propagate_bits = row[63:32] ^ row[31:0];
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 32; span = span * 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int index = span; index < 32; index++) begin
+        next_generate[index] = group_generate[index]
+                             | (group_propagate[index] & group_generate[index-span]);
+        next_propagate[index] = group_propagate[index] & group_propagate[index-span];
+      end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
+    end
+    return propagate_bits ^ {group_generate[30:0], carry_in};
+  endfunction
+
   // SEQUENCE
   // Reads of bins +1 and -1 in counts 1 and 2 and of bin 0 in 4, exponents
   // in 6, pilot seeds in 7, word 0 in 7 and word 1 in 8, chain start in 12.
-  // Step n reads its carriers for the audio test in 4n + 5 and 4n + 6 and
-  // for the chain in 4n + 7 and 4n + 8, multiplies them by the pilot seeds
-  // in 4n + 11 and 4n + 12 and runs them through four stages from 4n + 13
-  // and 4n + 14.
+  // Step n reads its carriers in 4n + 7 and 4n + 8 and runs them through
+  // four stages from 4n + 13 and 4n + 14. A tertiary step's pair signs are
+  // registered in 4n + 17.
   logic       busy;
   logic [8:0] count;
   logic       busy_next;
@@ -161,20 +198,16 @@ module amdem_acquisition (
   logic [8:0] next_word_offset;
   logic [6:0] next_word_step;
   logic       next_word_write;
-  logic [8:0] next_audio_offset;
-  logic [6:0] next_audio_step;
-  logic       next_audio_load_plus;
-  logic       next_audio_load_minus;
-  logic       next_audio_compare;
+  logic [8:0] next_pair_offset;
+  logic [6:0] next_pair_step;
+  logic       next_pair_measure;
 
   assign read_offset = count - 9'd5;
   assign read_step = read_offset[8:2];
 
-  // Reads for the audio test (offset bit 1 clear) are made for tertiary steps only.
   assign next_read_offset = count_next - 9'd5;
   assign next_read_step = next_read_offset[8:2];
-  assign next_step_read = (count_next >= 9'd5) && (next_read_step < 7'(STEPS))
-                       && (next_read_offset[1] || (next_read_step < 7'(TERTIARY_STEPS)));
+  assign next_step_read = (count_next >= 9'd5) && next_read_offset[1] && (next_read_step < 7'(STEPS));
   assign next_read_carrier = step_carrier(next_read_step);
 
   assign next_loop_offset = count_next - 9'd13;
@@ -187,18 +220,13 @@ module amdem_acquisition (
   assign next_word_write = (count_next >= 9'd15) && (next_word_offset[1:0] == 2'd0)
                         && (next_word_step < 7'(STEPS));
 
-  // Audio test of step n: the pilot seeds enter the seed register for
-  // 4n + 11 and 4n + 12, the products return in 4n + 13 and 4n + 14, the
-  // equalizer combines them at the end of 4n + 14, and the result is
-  // registered in 4n + 15, ahead of both corrections of the step.
-  assign next_audio_offset = count_next - 9'd10;
-  assign next_audio_step = next_audio_offset[8:2];
-  assign next_audio_load_plus = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd0)
-                             && (next_audio_step < 7'(TERTIARY_STEPS));
-  assign next_audio_load_minus = (count_next >= 9'd10) && (next_audio_offset[1:0] == 2'd1)
-                              && (next_audio_step < 7'(TERTIARY_STEPS));
-  assign next_audio_compare = (count_next >= 9'd14) && (next_audio_offset[1:0] == 2'd1)
-                           && (next_audio_step <= 7'(TERTIARY_STEPS));
+  // Pair signs of tertiary step n: the products return in 4n + 15 and
+  // 4n + 16, the equalizer combines them at the end of 4n + 16, and the signs
+  // are registered in 4n + 17, ahead of both corrections of step n + 1.
+  assign next_pair_offset = count_next - 9'd17;
+  assign next_pair_step = next_pair_offset[8:2];
+  assign next_pair_measure = (count_next >= 9'd17) && (next_pair_offset[1:0] == 2'd0)
+                          && (next_pair_step < 7'(TERTIARY_STEPS));
 
   logic       at_4;
   logic       at_5;
@@ -207,9 +235,7 @@ module amdem_acquisition (
   logic       at_8;
   logic       at_12;
   logic       at_13;
-  logic       audio_load_plus;
-  logic       audio_load_minus;
-  logic       audio_compare;
+  logic       pair_measure;
   logic       valid_1;
   logic       side_1;
   logic [1:0] group_1;                     // 0 tertiary, 1 secondary, 2 primary
@@ -225,9 +251,7 @@ module amdem_acquisition (
       at_8 <= 1'b0;
       at_12 <= 1'b0;
       at_13 <= 1'b0;
-      audio_load_plus <= 1'b0;
-      audio_load_minus <= 1'b0;
-      audio_compare <= 1'b0;
+      pair_measure <= 1'b0;
       read_en <= 1'b0;
       write_en <= 1'b0;
       valid_1 <= 1'b0;
@@ -239,9 +263,7 @@ module amdem_acquisition (
       at_8 <= busy_next && (count_next == 9'd8);
       at_12 <= busy_next && (count_next == 9'd12);
       at_13 <= busy_next && (count_next == 9'd13);
-      audio_load_plus <= busy_next && next_audio_load_plus;
-      audio_load_minus <= busy_next && next_audio_load_minus;
-      audio_compare <= busy_next && next_audio_compare;
+      pair_measure <= busy_next && next_pair_measure;
       read_en <= busy_next && ((count_next == 9'd1) || (count_next == 9'd2) || (count_next == 9'd4)
                                || next_step_read);
       write_en <= busy_next && ((count_next == 9'd7) || (count_next == 9'd8) || next_word_write);
@@ -325,7 +347,7 @@ module amdem_acquisition (
   end
 
   // SPECTRUM OF THE STEP
-  // Sa is ready in stage 1 for the shared multiplier and held for stage 2.
+  // Sa is ready in stage 1 for the shared multiplier.
   logic signed [15:0] spectrum_real;
   logic signed [15:0] spectrum_imag;
   logic signed [15:0] spectrum_real_2;
@@ -350,11 +372,6 @@ module amdem_acquisition (
   assign spectrum_real = spectrum[15:0];
   assign spectrum_imag = spectrum[31:16];
 
-  always_ff @(posedge clk) begin
-    spectrum_real_2 <= spectrum_real;
-    spectrum_imag_2 <= spectrum_imag;
-  end
-
   // STAGE 1: SEED
   // The prediction G + n T and its seed are registered by stage 4 of the
   // side's previous step, or from the pilots for step 0, so the shared
@@ -369,38 +386,22 @@ module amdem_acquisition (
   logic signed [11:0] next_seed_imag;
   logic               valid_4;
 
-  // The audio test borrows the seed register in the two cycles of each step
-  // that no chain multiplies in, so the pilot seeds reach the multiplier and
-  // the squarers without a multiplexer in front of them. The pilot loads
-  // never meet stage 4, which comes first so that its result passes a
-  // single multiplexer.
-  logic load_plus;
-  logic load_minus;
-
-  assign load_plus = at_12 || audio_load_plus;
-  assign load_minus = at_13 || audio_load_minus;
-
+  // The pilot loads never meet stage 4, which comes first so that its result
+  // passes a single multiplexer.
   always_ff @(posedge clk) begin
     if (valid_4) begin
       predicted_real <= next_predicted_real;
       predicted_imag <= next_predicted_imag;
+      seed_real <= next_seed_real;
+      seed_imag <= next_seed_imag;
     end else if (at_12) begin
       predicted_real <= 16'(pilot_plus_real);
       predicted_imag <= 16'(pilot_plus_imag);
+      seed_real <= pilot_plus_real;
+      seed_imag <= pilot_plus_imag;
     end else if (at_13) begin
       predicted_real <= 16'(pilot_minus_real);
       predicted_imag <= 16'(pilot_minus_imag);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_4) begin
-      seed_real <= next_seed_real;
-      seed_imag <= next_seed_imag;
-    end else if (load_plus) begin
-      seed_real <= pilot_plus_real;
-      seed_imag <= pilot_plus_imag;
-    end else if (load_minus) begin
       seed_real <= pilot_minus_real;
       seed_imag <= pilot_minus_imag;
     end
@@ -411,6 +412,13 @@ module amdem_acquisition (
   assign mul_a = {spectrum_real, spectrum_imag};
   assign mul_b = {17'(seed_imag), 17'(seed_real)};
   assign square_seed = {seed_imag, seed_real};
+
+  // Stage 2 holds Sa for the odd multiples, or the seed on a tertiary step,
+  // whose X is formed from it.
+  always_ff @(posedge clk) begin
+    spectrum_real_2 <= (group_1 == 2'd0) ? 16'(seed_real) : spectrum_real;
+    spectrum_imag_2 <= (group_1 == 2'd0) ? 16'(seed_imag) : spectrum_imag;
+  end
 
   logic               valid_2;
   logic               side_2;
@@ -505,6 +513,11 @@ module amdem_acquisition (
       seed_real_times[index] <= seed_real_squares[18*index +: 18];
       seed_imag_times[index] <= seed_imag_squares[18*index +: 18];
     end
+    // no energy in a tertiary X
+    if (group_2 == 2'd0) begin
+      seed_real_times[0] <= '0;
+      seed_imag_times[0] <= '0;
+    end
   end
 
   // The shared multiplier and the squarers deliver at the end of stage 2.
@@ -513,66 +526,25 @@ module amdem_acquisition (
   assign z_imag = mul_product[28:0];
   assign power = seed_power;
 
-  // AUDIO TEST
-  // Sa(+k) conj(P+) + conj(Sa(-k) conj(P-)) holds twice the audio of a pair
-  // and none of its data. The equalizer's pair combination forms it from the
-  // two products, and half a unit of audio or more on an axis, against half
-  // the pilots' power, leaves both chains uncorrected at the step.
-  logic signed [31:0] audio_sum_real;
-  logic signed [31:0] audio_sum_imag;
-  logic signed [31:0] audio_limit;
-  logic               audio;
+  // PAIR SIGNS
+  // The equalizer forms the signs from its pair combination, which holds the
+  // step's two products at the end of 4n + 16.
+  logic        pair_measured;          // signs held for the next tertiary step
+  logic        sign_negative_real;     // sr = -1
+  logic        sign_negative_imag;     // si = -1
 
-  assign audio_sum_real = 32'(signed'(pair_sum));
-  assign audio_sum_imag = 32'(signed'(pair_difference));
-  assign audio_limit = 32'(pair_power[24:1]);
-
+  // Step 0 has no pair before it, so its chains take no correction.
   always_ff @(posedge clk) begin
-    if (audio_compare) begin
-      audio <= (audio_sum_real >= audio_limit) || (audio_sum_real <= -audio_limit)
-            || (audio_sum_imag >= audio_limit) || (audio_sum_imag <= -audio_limit);
+    if (at_8) begin
+      pair_measured <= 1'b0;
+    end else if (pair_measure) begin
+      pair_measured <= 1'b1;
+      sign_negative_real <= pair_scale_low;
+      sign_negative_imag <= pair_turn_low;
     end
   end
 
   // STAGE 3: DECISION AND ERROR
-  // The flow maps a plain sum onto a ripple carry, which leaves no room for
-  // the decision and X in one cycle. Both are therefore reduced with 3:2
-  // rows and finished by a log-depth carry.
-  function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second,
-                                           input logic [31:0] third);
-    logic [31:0] sum;
-    logic [31:0] carry;
-    sum = first ^ second ^ third;
-    carry = (first & second) | (first & third) | (second & third);
-    return {carry[30:0], 1'b0, sum};
-  endfunction
-
-  function automatic logic [31:0] prefix_add(input logic [63:0] row, input logic carry_in);
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-    logic [31:0] group_generate;
-    logic [31:0] group_propagate;
-    logic [31:0] next_generate;
-    logic [31:0] next_propagate;
-    generate_bits = row[63:32] & row[31:0];
-    propagate_bits = row[63:32] ^ row[31:0];
-    group_generate = generate_bits;
-    group_propagate = propagate_bits;
-    group_generate[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int span = 1; span < 32; span = span * 2) begin
-      next_generate = group_generate;
-      next_propagate = group_propagate;
-      for (int index = span; index < 32; index++) begin
-        next_generate[index] = group_generate[index]
-                             | (group_propagate[index] & group_generate[index-span]);
-        next_propagate[index] = group_propagate[index] & group_propagate[index-span];
-      end
-      group_generate = next_generate;
-      group_propagate = next_propagate;
-    end
-    return propagate_bits ^ {group_generate[30:0], carry_in};
-  endfunction
-
   // Each axis is decided on the full product against 2, 4 and 6 times the
   // seed's power. With m = z or ~z and s the sign, |z| >= kq is tested as
   // m + s - kq >= 0, so no magnitude is formed ahead of the comparison.
@@ -670,8 +642,13 @@ module amdem_acquisition (
 
   assign index_real = level_index(z_real, power, group_3);
   assign index_imag = level_index(z_imag, power, group_3);
-  assign negative_real = z_real[28];
-  assign negative_imag = z_imag[28];
+
+  // A tertiary carrier is decided by the previous pair's signs, (sr, -si) on
+  // the plus side and (sr, si) on the minus side. Stages 1 and 2 have put H
+  // in place of Sa and left out the energy, so X is the seed turned by the
+  // signs.
+  assign negative_real = (group_3 == 2'd0) ? sign_negative_real : z_real[28];
+  assign negative_imag = (group_3 == 2'd0) ? (sign_negative_imag ^ !side_3) : z_imag[28];
   assign side_slope_real_3 = times_gap(slope_real[side_3], gap_3);
   assign side_slope_imag_3 = times_gap(slope_imag[side_3], gap_3);
 
@@ -708,13 +685,12 @@ module amdem_acquisition (
   logic [3:0] level_shift;
   logic [3:0] slope_shift;
 
-  assign level_shift = (group_4 == 2'd0) ? 4'd5 : (group_4 == 2'd1) ? 4'd6 : 4'd8;
-  assign slope_shift = (group_4 == 2'd2) ? 4'd9 : 4'd7;
+  assign level_shift = (group_4 == 2'd2) ? 4'd8 : 4'd6;
+  assign slope_shift = (group_4 == 2'd0) ? 4'd8 : (group_4 == 2'd1) ? 4'd7 : 4'd9;
 
   function automatic logic signed [19:0] shift_down(input logic signed [21:0] value,
                                                     input logic [3:0] amount);
     case (amount)
-      4'd5:    return 20'(value >>> 5);
       4'd6:    return 20'(value >>> 6);
       4'd7:    return 20'(value >>> 7);
       4'd8:    return 20'(value >>> 8);
@@ -724,7 +700,6 @@ module amdem_acquisition (
 
   function automatic logic round_bit(input logic signed [21:0] value, input logic [3:0] amount);
     case (amount)
-      4'd5:    return value[4];
       4'd6:    return value[5];
       4'd7:    return value[6];
       4'd8:    return value[7];
@@ -829,7 +804,7 @@ module amdem_acquisition (
 
   logic follow_step;
 
-  assign follow_step = follow && !(audio && (group_4 == 2'd0));
+  assign follow_step = follow && (pair_measured || (group_4 != 2'd0));
   assign corrected_real = correct(x_real, predicted_real_4, slope_real[side_4], scaled_slope_real,
                                   trend_real, level_shift, slope_shift, gap_4, follow_step);
   assign corrected_imag = correct(x_imag, predicted_imag_4, slope_imag[side_4], scaled_slope_imag,

@@ -21,6 +21,8 @@ module amdem_equalizer (
     output logic [29:0] combined_real,
     output logic [29:0] combined_imag,
     output logic [24:0] combined_power,
+    output logic        pair_scale_low,       // sr = -1, from the combination
+    output logic        pair_turn_low,        // si = -1
 
     // Squarers lent to the acquisition
     input  logic        acquiring,
@@ -45,7 +47,9 @@ module amdem_equalizer (
     output logic [23:0] pilot_power,        // |H(+1)|^2 of the pass
     output logic [19:0] error_power,
 
-    // Update and write word (stages 19 to 23)
+    // Update and write word (stages 18 to 23)
+    input  logic        step_tertiary,        // stage 18
+    input  logic        step_lead,
     input  logic        update_analog,
     input  logic        update_reference,
     input  logic        update_tertiary,
@@ -54,7 +58,8 @@ module amdem_equalizer (
     input  logic        assemble_primary,
     input  logic        assemble_negative,
     output logic [63:0] write_word,
-    output logic [63:0] write_mask
+    output logic [63:0] write_mask,
+    output logic [2:0]  update_octant       // of the new estimate, stage 21
 );
 
   // HELPERS
@@ -176,10 +181,25 @@ module amdem_equalizer (
   end
 
   // PAIR COMBINING
+  // While the acquisition runs, the second product enters negated and the two
+  // sums are registered swapped, since its products hold Im(Sa conj(H)) in the
+  // real slot. Both uses then find Re(z+) - Re(z-) in combined_real. A
+  // subtracted product is complemented, and its carry enters below bit 0, so
+  // that one adder forms each sum.
+  logic [30:0] pair_sum_real;
+  logic [30:0] pair_sum_imag;
+
+  assign pair_sum_real = {z_plus_real, 1'b1} + {product[29:0] ^ {30{!acquiring}}, !acquiring};
+  assign pair_sum_imag = {z_plus_imag, 1'b1} + {product[63:34] ^ {30{acquiring}}, acquiring};
+
   always_ff @(posedge clk) begin
-    if (combine_pair) begin
-      combined_real <= z_plus_real - signed'(product[29:0]);
-      combined_imag <= z_plus_imag + signed'(product[63:34]);
+    if (combine_pair && acquiring) begin
+      combined_real <= pair_sum_imag[30:1];
+      combined_imag <= pair_sum_real[30:1];
+      combined_power <= 25'(power_plus) + 25'(power);
+    end else if (combine_pair) begin
+      combined_real <= pair_sum_real[30:1];
+      combined_imag <= pair_sum_imag[30:1];
       combined_power <= 25'(power_plus) + 25'(power);
     end else begin
       combined_real <= z_plus_real;
@@ -199,6 +219,37 @@ module amdem_equalizer (
   always_ff @(posedge clk) begin
     decision_real_held <= decision_real;
     decision_imag_held <= decision_imag;
+  end
+
+  // PAIR SIGNS
+  // The pair's decision takes the signs of zr and zi, so the scale error
+  // Re(z conj(D)) - |D|^2 Q is |zr| + |zi| - 2Q and the turn Im(z conj(D)) is
+  // zi dr - zr di. The acquisition registers them for its next tertiary step.
+  // In a pass the combination holds a pair while its lead is at stage 10, so
+  // the lane from there brings the pair's signs to the update of both
+  // carriers.
+  logic signed [31:0] turn_part_real;
+  logic signed [31:0] turn_part_imag;
+  logic signed [32:0] scale_error;
+  logic signed [31:0] turn_error;
+  logic [19:11]       scale_lane;
+  logic [19:11]       turn_lane;
+
+  assign turn_part_real = combined_real[29] ? -32'(signed'(combined_real)) : 32'(signed'(combined_real));
+  assign turn_part_imag = combined_imag[29] ? -32'(signed'(combined_imag)) : 32'(signed'(combined_imag));
+  assign scale_error = 33'(turn_part_real) + 33'(turn_part_imag) - 33'({combined_power, 1'b0});
+  assign turn_error = (combined_real[29] ? -32'(signed'(combined_imag)) : 32'(signed'(combined_imag)))
+                    - (combined_imag[29] ? -32'(signed'(combined_real)) : 32'(signed'(combined_real)));
+  assign pair_scale_low = scale_error[32];
+  assign pair_turn_low = turn_error[31];
+
+  always_ff @(posedge clk) begin
+    scale_lane[11] <= pair_scale_low;
+    turn_lane[11] <= pair_turn_low;
+    for (int stage = 12; stage <= 19; stage++) begin
+      scale_lane[stage] <= scale_lane[stage-1];
+      turn_lane[stage] <= turn_lane[stage-1];
+    end
   end
 
   // The minus carrier of a pair uses -conj(d), one cycle after its lead.
@@ -374,6 +425,22 @@ module amdem_equalizer (
   // power, so 14-bit squarers are enough.
   assign error_sum = 28'(error_square_real) + 28'(error_square_imag);
 
+  // A tertiary carrier steps by H (sr + j si) on the plus side and by
+  // H (sr - j si) on the minus side, from its pair's signs.
+  logic               scale_low;
+  logic               turn_low;
+  logic signed [12:0] scaled_real;
+  logic signed [12:0] scaled_imag;
+  logic signed [12:0] turned_real;
+  logic signed [12:0] turned_imag;
+
+  assign scale_low = step_lead ? scale_lane[18] : scale_lane[19];
+  assign turn_low = step_lead ? turn_lane[18] : !turn_lane[19];
+  assign scaled_real = scale_low ? -13'(h_real[18]) : 13'(h_real[18]);
+  assign scaled_imag = scale_low ? -13'(h_imag[18]) : 13'(h_imag[18]);
+  assign turned_real = turn_low ? -13'(h_real[18]) : 13'(h_real[18]);
+  assign turned_imag = turn_low ? -13'(h_imag[18]) : 13'(h_imag[18]);
+
   // E conj(D): real Er Dr + Ei Di, imaginary Ei Dr - Er Di
   always_ff @(posedge clk) begin
     if (error_large || error_sum[27:26] != 2'd0) begin
@@ -381,10 +448,15 @@ module amdem_equalizer (
     end else begin
       error_power <= error_sum[25:6];
     end
-    step_real <= 21'(sign_real_q[18] ? -step_rr : step_rr)
-               + 21'(sign_imag_q[18] ? -step_ii : step_ii);
-    step_imag <= 21'(sign_real_q[18] ? -step_ri : step_ri)
-               - 21'(sign_imag_q[18] ? -step_ir : step_ir);
+    if (step_tertiary) begin
+      step_real <= 21'(scaled_real) - 21'(turned_imag);
+      step_imag <= 21'(scaled_imag) + 21'(turned_real);
+    end else begin
+      step_real <= 21'(sign_real_q[18] ? -step_rr : step_rr)
+                 + 21'(sign_imag_q[18] ? -step_ii : step_ii);
+      step_imag <= 21'(sign_real_q[18] ? -step_ri : step_ri)
+                 - 21'(sign_imag_q[18] ? -step_ir : step_ir);
+    end
     noise_value_q <= noise_value;
   end
 
@@ -405,12 +477,14 @@ module amdem_equalizer (
   logic signed [21:0] noise_delta;
   logic [19:0]        noise_new;
   logic               keep_estimate;
+  logic               keep_noise;
 
   // A tertiary error the size of a QPSK point at the pilots' level, or a
-  // pilot error of a third of the pilot, is analog audio. The estimate and
-  // its noise code must not follow it.
-  assign keep_estimate = (update_tertiary && (error_power >= 20'(pilot_power[23:5])))
-                      || (update_reference && (error_power >= 20'(pilot_power[23:9])));
+  // pilot error of a third of the pilot, is analog audio. The noise codes and
+  // the pilot's estimate must not follow it. A tertiary estimate steps from
+  // its pair's signs, which the audio does not enter.
+  assign keep_estimate = update_reference && (error_power >= 20'(pilot_power[23:9]));
+  assign keep_noise = keep_estimate || (update_tertiary && (error_power >= 20'(pilot_power[23:5])));
 
   always_comb begin
     if (update_analog || update_reference) begin
@@ -458,7 +532,7 @@ module amdem_equalizer (
                  : (sum_imag < -22'sd2048) ? 16'shF800 : sum_imag[15:0];
     end
     noise_delta = (signed'(22'(error_power)) - signed'(22'(noise_value_q))) >>> 3;
-    if (keep_estimate) begin
+    if (keep_noise) begin
       noise_new = noise_value_q;
     end else if (first_symbol) begin
       noise_new = error_power;
@@ -496,6 +570,25 @@ module amdem_equalizer (
     h_next_real[21] <= h_next_real[20];
     h_next_imag[21] <= h_next_imag[20];
     code_next <= encode(noise_next);
+  end
+
+  // OCTANT OF THE NEW ESTIMATE
+  // Counted anticlockwise from the positive real axis. Within a quadrant the
+  // upper half is the one nearer the next axis.
+  logic [11:0] size_real;
+  logic [11:0] size_imag;
+  logic        negative_real;
+  logic        negative_imag;
+
+  assign negative_real = h_next_real[20][11];
+  assign negative_imag = h_next_imag[20][11];
+  assign size_real = negative_real ? 12'(-h_next_real[20]) : h_next_real[20][11:0];
+  assign size_imag = negative_imag ? 12'(-h_next_imag[20]) : h_next_imag[20][11:0];
+
+  always_ff @(posedge clk) begin
+    update_octant[2] <= negative_imag;
+    update_octant[1] <= negative_real ^ negative_imag;
+    update_octant[0] <= (negative_real ^ negative_imag) ? (size_real > size_imag) : (size_imag > size_real);
   end
 
   // WRITE WORD

@@ -282,6 +282,8 @@ module amdem_pass (
   logic [29:0] combined_real;          // the equalizer's pair combination
   logic [29:0] combined_imag;
   logic [24:0] combined_power;
+  logic        pair_scale_low;
+  logic        pair_turn_low;
 
   amdem_acquisition u_acquisition (
       .clk(clk),
@@ -305,9 +307,8 @@ module amdem_pass (
       .mul_product(mul_product),
       .square_seed(acquire_square_seed),
       .seed_power(acquire_seed_power),
-      .pair_difference(combined_real),
-      .pair_sum(combined_imag),
-      .pair_power(combined_power)
+      .pair_scale_low(pair_scale_low),
+      .pair_turn_low(pair_turn_low)
   );
 
   // BANK READ
@@ -479,6 +480,64 @@ module amdem_pass (
     end
   end
 
+  // SIDE CONTINUITY
+  // Along each side, from the pilot outward, two new estimates four carriers
+  // apart must lie within an octant of each other. The pass meets the minus
+  // side's primary carriers first, from -81 inward, so the octants of -57 to
+  // -60 are kept for -49 to -52.
+  logic [2:0] update_octant;
+  logic [2:0] plus_octants [4];        // newest first
+  logic [2:0] minus_octants [4];
+  logic [2:0] edge_octants [4];        // -57, -58, -59, -60
+  logic [2:0] plus_filled;
+  logic [2:0] minus_filled;
+  logic [2:0] span_step;
+  logic [2:0] edge_step;
+  logic       continuity_lane;
+  logic       side_start;
+  logic       span_full;
+  logic       edge_lane;
+  logic [1:0] edge_index;
+  logic       side_jump;
+  logic       jump_seen;
+
+  function automatic logic octants_apart(input logic [2:0] step);
+    return (step != 3'd7) && (step[2:1] != 2'd0);
+  endfunction
+
+  assign continuity_lane = lane_valid[21] && update_on && !lane_analog[21];
+  assign side_start = (lane_bin[21] == 8'hAF) || (lane_bin[21] == 8'd1) || (lane_bin[21] == 8'hFF);
+  assign span_full = lane_negative[21] ? (minus_filled == 3'd4) : (plus_filled == 3'd4);
+  assign span_step = update_octant - (lane_negative[21] ? minus_octants[3] : plus_octants[3]);
+  assign edge_lane = (lane_bin[21] >= 8'hCC) && (lane_bin[21] <= 8'hCF);
+  assign edge_index = 2'(8'hCF - lane_bin[21]);
+  assign edge_step = update_octant - edge_octants[edge_index];
+  assign side_jump = continuity_lane && !side_start
+                     && ((span_full && octants_apart(span_step)) || (edge_lane && octants_apart(edge_step)));
+
+  always_ff @(posedge clk) begin
+    if (continuity_lane && lane_negative[21]) begin
+      minus_octants[0] <= update_octant;
+      for (int place = 1; place < 4; place++) begin
+        minus_octants[place] <= minus_octants[place-1];
+      end
+      minus_filled <= side_start ? 3'd1 : (minus_filled == 3'd4) ? 3'd4 : minus_filled + 3'd1;
+    end
+    if (continuity_lane && !lane_negative[21]) begin
+      plus_octants[0] <= update_octant;
+      for (int place = 1; place < 4; place++) begin
+        plus_octants[place] <= plus_octants[place-1];
+      end
+      plus_filled <= side_start ? 3'd1 : (plus_filled == 3'd4) ? 3'd4 : plus_filled + 3'd1;
+    end
+    if (continuity_lane && (lane_bin[21] == 8'hC7)) begin
+      edge_octants[0] <= update_octant;
+      for (int place = 1; place < 4; place++) begin
+        edge_octants[place] <= minus_octants[place-1];
+      end
+    end
+  end
+
   // The sums' bit lengths are registered, so each is judged against the
   // pilots' noise a cycle after its own check.
   logic [4:0] length_q;
@@ -526,6 +585,7 @@ module amdem_pass (
       pass_pilots_lost <= 1'b0;
       pass_data_lost <= 1'b0;
       pass_above_noise <= 1'b0;
+      jump_seen <= 1'b0;
     end else begin
       pilot_check <= pilot_lane;
       side_check <= judge_lane && (lane_bin[19] == 8'hC7 || lane_bin[19] == 8'd81);
@@ -540,22 +600,30 @@ module amdem_pass (
         pass_pilots_lost <= 1'b0;
         pass_data_lost <= 1'b0;
         pass_above_noise <= 1'b0;
+        jump_seen <= 1'b0;
+      end
+      if (side_jump) begin
+        jump_seen <= 1'b1;
       end
       if (pilot_check) begin
         pass_pilots_lost <= pilot_lost;
       end
-      if ((side_check && judged_error > 26'(pilot_power[23:3])) || (secondary_late && sum_above && secondary_over)) begin
+      if ((side_check && judged_error > 26'(pilot_power[23:3])) || (secondary_late && sum_above && secondary_over)
+          || side_jump) begin
         pass_data_lost <= 1'b1;
       end
       if (last_late) begin
-        pass_above_noise <= low_above || secondary_above || sum_above;
+        pass_above_noise <= low_above || secondary_above || sum_above || jump_seen;
+      end
+      if (side_jump) begin
+        pass_above_noise <= 1'b1;
       end
     end
   end
 
   // DATAPATH
   // The pair combination is forced on while the acquisition runs, whose
-  // audio test takes its sums. The select is registered a stage early, so
+  // pair signs take its sums. The select is registered a stage early, so
   // that a flop drives it as before.
   logic        combine_pair;
 
@@ -617,6 +685,8 @@ module amdem_pass (
       .combined_real(combined_real),
       .combined_imag(combined_imag),
       .combined_power(combined_power),
+      .pair_scale_low(pair_scale_low),
+      .pair_turn_low(pair_turn_low),
       .acquiring(acquiring),
       .square_seed(acquire_square_seed),
       .seed_power(acquire_seed_power),
@@ -634,6 +704,8 @@ module amdem_pass (
       .capture_pilot(lane_valid[8] && lane_reference[8] && lane_lead[8]),
       .pilot_power(pilot_power),
       .error_power(error_power),
+      .step_tertiary(lane_tertiary[18]),
+      .step_lead(lane_lead[18]),
       .update_analog(lane_analog[19]),
       .update_reference(lane_reference[19]),
       .update_tertiary(lane_tertiary[19]),
@@ -642,7 +714,8 @@ module amdem_pass (
       .assemble_primary(lane_primary[22]),
       .assemble_negative(lane_negative[22]),
       .write_word(update_write_word),
-      .write_mask(update_write_mask)
+      .write_mask(update_write_mask),
+      .update_octant(update_octant)
   );
 
   // The acquisition borrows the shared multiplier before pass 0.

@@ -15,10 +15,9 @@ FIELD = {model.PRIMARY: 0, model.SECONDARY: 4, model.TERTIARY: 8}
 FLAT_CHANNELS = (0, 5, 7, 12, 13, 14, 17)
 NOISE = 0.05  # of a carrier's level
 
-# Audio on tertiary pairs as a fraction of the pilot seeds and its angle, so that
-# the audio test's sum is that fraction of the pilots' power on one axis. The
-# pairs at 0.6 and 0.9 carry audio from half a unit but not from a whole one,
-# and those at 0.3 and 1.3 lie outside that band on either side.
+# Audio on tertiary pairs as a fraction of the pilots and an angle, negated on
+# the minus side. The acquisition's pair signs measure these pairs with the
+# audio over their data.
 AUDIO = {4: (0.6, 0.0), 9: (0.9, 90.0), 15: (0.3, 0.0), 22: (1.3, 90.0)}
 
 
@@ -106,12 +105,12 @@ def estimate_words(chan, estimates):
 
 
 # REACH OF THE JOBS
-# The model's lock test and audio test are wrapped to record what each job
+# The model's lock test and pair signs are wrapped to record what each job
 # reached, so that the run can show the jobs reach every term of both.
 lock_tests = []
-audio_tests = []
+pair_signs = []
 model_lock_test = model.lock_test
-model_analog_audio = model.analog_audio
+model_pair_signs = model.pair_signs
 
 
 def recorded_lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift):
@@ -120,20 +119,19 @@ def recorded_lock_test(side_error, secondary_error, pilot_noise, pilot_power, gr
     return result
 
 
-def recorded_analog_audio(spectrum, pilots):
-    """Also records whether the pair lies between half a unit and a whole one."""
-    audio = model_analog_audio(spectrum, pilots)
+def recorded_pair_signs(spectrum, seeds):
+    """Also records the decision's signs, those of zr and zi, beside the pair's signs."""
+    signs = model_pair_signs(spectrum, seeds)
     (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
-    (pr, pi), (mr, mi) = pilots[1], pilots[-1]
-    s_re = (ar * pr + ai * pi) + (br * mr + bi * mi)
-    s_im = (ai * pr - ar * pi) - (bi * mr - br * mi)
-    power = pr * pr + pi * pi + mr * mr + mi * mi
-    audio_tests.append(audio and max(abs(s_re), abs(s_im)) < power)
-    return audio
+    (hr, hi), (mr, mi) = seeds[1], seeds[-1]
+    zr = (ar * hr + ai * hi) - (br * mr + bi * mi)
+    zi = (ai * hr - ar * hi) + (bi * mr - br * mi)
+    pair_signs.append((zr >= 0, zi >= 0) + signs)
+    return signs
 
 
 model.lock_test = recorded_lock_test
-model.analog_audio = recorded_analog_audio
+model.pair_signs = recorded_pair_signs
 
 
 def lengths(lock):
@@ -361,7 +359,9 @@ def main():
     judged = []
     reached = {name: 0 for name in ("data lost by the secondary pairs alone", "far above the pilots' noise",
                                     "within the pilots' noise", "data lost within the pilots' noise",
-                                    "audio from half a unit, under a whole one",
+                                    "pair signs used, scale low", "pair signs used, scale high",
+                                    "pair signs used, turned +", "pair signs used, turned -",
+                                    "pair signs used, each quadrant of D",
                                     "acquired again at the retry limit", "high side at its margin",
                                     "low side at its margin", "secondary at its margin")}
     for job in make_jobs(rng):
@@ -385,7 +385,7 @@ def main():
         passes = job["iterations"] + 1
         if "boundary" in job:
             job["disturbance"] = boundary_disturbance(rng, state, truths[chan], job, scale, e_s)
-        audio_count = len(audio_tests)
+        pair_count = len(pair_signs)
         banks = [make_spectrum(rng, truths[chan], job, scale)]
         exponents = [e_s]
         for p in range(1, passes):
@@ -404,7 +404,13 @@ def main():
         reached["data lost by the secondary pairs alone"] += data_lost and max(lock[0].values()) <= lock[3] >> 3
         reached["far above the pilots' noise" if above else "within the pilots' noise"] += 1
         reached["data lost within the pilots' noise"] += data_lost and not above
-        reached["audio from half a unit, under a whole one"] += sum(audio_tests[audio_count:])
+        # the signs of carrier 26 are never used
+        used = [signs for index, signs in enumerate(pair_signs[pair_count:]) if index % 25 != 24]
+        reached["pair signs used, scale low"] += sum(1 for signs in used if signs[2] < 0)
+        reached["pair signs used, scale high"] += sum(1 for signs in used if signs[2] > 0)
+        reached["pair signs used, turned +"] += sum(1 for signs in used if signs[3] > 0)
+        reached["pair signs used, turned -"] += sum(1 for signs in used if signs[3] < 0)
+        reached["pair signs used, each quadrant of D"] += len(set(signs[:2] for signs in used)) == 4
         if not job["first"] and job["retries"] == model.RETRIES and data_lost and not state[chan].valid:
             reached["acquired again at the retry limit"] += 1
         if "boundary" in job:

@@ -118,22 +118,32 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
 	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/slow_slope/Vtb \
 		+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant slow_slope)
-	sed 's/assign follow_step = follow && .*;/assign follow_step = follow;/' rtl/amdem_acquisition.sv \
-		> $(UNIT_PASS_MUTANTS)/no_audio_test.sv
-	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/no_audio_test -o Vtb \
-		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/no_audio_test.sv \
-		$(filter-out rtl/amdem_acquisition.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
+	sed 's/assign follow_step = follow \&\& (pair_measured || /assign follow_step = follow \&\& (/' \
+		rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/no_pair_correction.sv
+	sed 's/(sign_negative_imag ^ !side_3)/sign_negative_imag/' rtl/amdem_acquisition.sv \
+		> $(UNIT_PASS_MUTANTS)/same_turn.sv
+	sed 's/~32.({pair_power, 1.b0})/~32'"'"'(pair_power)/' rtl/amdem_acquisition.sv \
+		> $(UNIT_PASS_MUTANTS)/single_power.sv
+	sed 's/^      sign_negative_real <= scale_error\[31\];/      sign_negative_real <= !scale_error[31];/' \
+		rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/scale_inverted.sv
+	for mutant in no_pair_correction same_turn single_power scale_inverted; do \
+		if cmp -s rtl/amdem_acquisition.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
+		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
+			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
+			$(filter-out rtl/amdem_acquisition.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
+			$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1; \
+		$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/$$mutant/Vtb \
+			+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant $$mutant); \
+	done
+	sed '/assign pair_sum_\(real\|imag\) = /s/acquiring/1'"'"'b0/g' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/plain_combination.sv
+	! cmp -s rtl/amdem_equalizer.sv $(UNIT_PASS_MUTANTS)/plain_combination.sv
+	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/plain_combination -o Vtb \
+		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/plain_combination.sv \
+		$(filter-out rtl/amdem_equalizer.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
 		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
-	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/no_audio_test/Vtb \
-		+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant no_audio_test)
-	sed 's/pair_power\[24:1\]/pair_power/' rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/whole_unit_audio.sv
-	! cmp -s rtl/amdem_acquisition.sv $(UNIT_PASS_MUTANTS)/whole_unit_audio.sv
-	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/whole_unit_audio -o Vtb \
-		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/whole_unit_audio.sv \
-		$(filter-out rtl/amdem_acquisition.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
-		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
-	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/whole_unit_audio/Vtb \
-		+vectors=$(UNIT_PASS_BUILD)/vectors,acquisition mutant whole_unit_audio)
+	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/plain_combination/Vtb \
+		+vectors=$(UNIT_PASS_BUILD)/vectors,equalizer mutant plain_combination)
 	sed 's/ && pass_first_symbol && !pass_zero;/ \&\& pass_first_symbol;/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/zero_acquires.sv
 	sed 's/ || (secondary_late && sum_above && secondary_over)) begin/) begin/' \
