@@ -25,16 +25,17 @@ set tie_low_pins {
 # units. Their areas cover where the release 1.1 placement and a trial
 # placement with spares put those units' cells, grown by about 50 um, and the
 # scheduler's the wider spread of its owed counts and lock-test flags. Its
-# entry ages reach as far west as x 350 um and its retry counts, which read
-# the pass's lock test, as far east as x 2,163 um in trial placements, so its
-# area runs from x 360 to 2,230 um. A lattice point that
-# falls on a macro, a keep-out or a row end moves to the nearest free place
-# within half a pitch, and is dropped if there is none.
+# entry ages reach as far west as x 328 um and its retry counts, which read
+# the pass's lock test, as far east as x 2,163 um in trial placements, and
+# the sample FIFO's entries as far north as y 578 um, so the scheduler's area
+# runs from x 260 to 2,230 um and the ingest's up to y 640 um. A lattice
+# point that falls on a macro, a keep-out or a row end moves to the nearest
+# free place within half a pitch, and is dropped if there is none.
 set lattice_origin {60 61}
 set control_areas {
   {regfile_apb  10  840  700 1445}
-  {scheduler  360  380 2230 1270}
-  {ingest    1480  130 2480  540}
+  {scheduler  260  380 2230 1270}
+  {ingest    1480  130 2480  640}
   {llr_out   2420 2110 2990 2450}
 }
 
