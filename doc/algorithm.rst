@@ -551,13 +551,13 @@ The acquisition has these limits, which the block does not detect:
 
 * The pilots are seeded each from its own bin, so audio over bins +1 and -1
   in the acquiring symbol goes into the seeds. Under the acquisition study's
-  audio, the first symbol of a station is right in 26 of 40 runs without a
-  tone over the pilots, 6 of 40 with a tone of a tenth of the pilot and
-  none from three tenths (acquisition bounds study). A station acquired
-  during its programme therefore acquires again on each symbol until one
-  whose bass stays under about a tenth of the pilot. A station that is
-  locked keeps its estimates through the bass, since its lock test and its
-  pilots' update leave the audio out.
+  audio, the first symbol of a station is right in 40 of 40 runs without a
+  tone over the pilots, 35 of 40 with a tone of 0.05 of the pilot, 11 of 40
+  with a tenth and none from two tenths (acquisition bounds study). A
+  station acquired during its programme therefore acquires again on each
+  symbol until one whose bass stays under about a tenth of the pilot. A
+  station that is locked keeps its estimates through the bass, since its
+  lock test and its pilots' update leave the audio out.
 * A symbol with a blanked window sample that acquires leaves its data seeds
   at the pilots and fails its data test, so a channel acquires only from a
   symbol whose window has no blanked sample. At ``f`` impulses a second a
@@ -573,29 +573,21 @@ The acquisition has these limits, which the block does not detect:
   study), and those symbols send LLRs of noise weighted the same way. Keeping
   ``N`` over an acquisition would need the old ``eD`` and a read of every
   estimate word, which the acquisition does not make.
-* The audio test holds both chains at their prediction over every tertiary
-  pair under audio, where the slope ``T`` is still 0, so at the first pair
-  without audio the prediction lags the channel by about 28 degrees for each
-  sample of delay. Under the studies' programme audio a station whose delay
-  passes about 1 sample acquires wrong on every try while the audio lasts
-  (acquisition bounds study: 1,806 of 2,000 stations at 1.35 to 1.8 samples
-  still wrong from their fourth symbol, the nearest at 1.067 samples). The
-  delay bound of 1.8 samples under Channel bounds holds in silence.
-* A locked station's tertiary estimates take the part of the audio that
-  stays under the update's limit, and decisions made with them feed the
-  update, so wrong tertiary decisions grow over tens of symbols under audio
-  (tertiary drift study: a wrong tertiary decision in 44% of the symbols 41
-  to 80 of clean stations, none in silence). Primary and secondary
-  decisions stay right, and only the outer code corrects the tertiary ones.
 * A station at its retry limit acquires again when a symbol that read its
   estimates has errors far above the pilots' noise. Noise or interference on
   the data carriers that the pilots do not share therefore makes it acquire
-  more often: with noise on its primary carriers alone it acquires on 11 to
+  more often: with noise on its primary carriers alone it acquires on 10 to
   15% of its symbols (acquisition bounds study). Stations limited by white
-  noise acquire on 2.8 to 7.6% of their symbols.
-* The secondary test sees one side turned against the other. Both sides
-  turned by opposite quarter turns at once keep the pairs' combination and
-  pass it.
+  noise acquire on 3.1 to 8.0% of their symbols.
+* The tertiary estimates follow a turn of the channel only where it is
+  opposite on the two sides of bin 0, as a delay turns it. A turn common to
+  a pair, such as a slow drift of the channel's phase, stays in them until
+  the channel acquires again, and under audio the part of the audio that
+  the pair combination then leaks grows with it.
+* The continuity test sees a turn of a side's estimates once it stands
+  between two carriers four apart. A turn spread over more than about eight
+  carriers shows there only as the estimates settle on either side of it,
+  which the tertiary estimates do at ``1/16`` radian a symbol.
 
 Channel bounds. The chain extrapolates in a straight line, so a phase that
 turns by the same step from carrier to carrier is followed with a lag that
@@ -604,11 +596,12 @@ channel, as seen through the window that ``smp_start`` sets:
 
 * the phase may turn by at most 2.5 degrees from one carrier to the next,
   which is a delay of at most 1.8 samples between the channel and the window.
-  Above 1.35 samples about one first symbol in a hundred acquires one primary
-  side wrong across the step from carrier 52 to 57, where the chain's lag
-  meets five carriers of extrapolation. Its lock test fails on that symbol or
-  the next, and the acquisition that follows, with other data, is right. At
-  3.5 degrees two thirds of the primary decisions are wrong.
+  Above 1.35 samples a few first symbols in a thousand have wrong bits
+  (acquisition bounds study: 2 of 2,000 in silence and 4 of 2,000 under
+  audio), where the chain's lag meets the five carriers of extrapolation
+  from carrier 52 to 57. The lock test fails on that symbol or the next, and
+  the acquisition that follows, with other data, is right. At 3.5 degrees
+  two thirds of the primary decisions are wrong.
 * the primary and secondary groups stand at the levels that ``GROUP_SHIFT``
   states. The tertiary group may stand half a step (41%) off, since QPSK
   decisions do not depend on the scale. A 64-QAM group held 41% off is

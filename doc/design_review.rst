@@ -388,14 +388,20 @@ concrete case. Rows F5 to F21 keep that review.
    * - F25
      - under programme audio the chains hold their slope of 0 over every tertiary pair with audio, so a station whose delay passes about 1 sample acquires wrong on every try while the audio lasts
      - serious
-     - none in this release: a slope started from the pilot pair's difference mends it in the model (verification notes) but does not fit the 64,000-cell limit beside the other mends. The limit is stated (Signal processing, Acquisition)
-     - acquisition and bounds studies under audio, listed misses
+     - every tertiary step corrects both chains from the signs of the previous pair's error in the pair combination, in which the audio cancels, and the audio test is gone (Signal processing, Acquisition)
+     - bench case ``lock_delay``, acquisition and bounds studies under audio, pass unit test's pair-sign vectors and mutants, model checks of the pair signs and corrections
    * - F26
      - a locked station's tertiary estimates follow the part of the audio under the update's limit, and decisions made on them feed the update back, so wrong tertiary decisions grow over tens of symbols
      - serious
-     - none in this release: a lower limit only slows it. The limit is stated (Signal processing, Acquisition)
-     - tertiary drift study, a listed miss
+     - a tertiary estimate steps from its pair's signs instead of its own error, and the audio limit holds only its noise code (Signal processing, Estimate update)
+     - bench case ``lock_drift``, tertiary drift study
+   * - F27
+     - both sides' estimates turned oppositely by a quarter turn from some carrier on keep the pair combinations and every grid, so the lock test passes and the channel keeps them for good
+     - serious
+     - the data carriers are also lost, far above the pilots' noise, when two new estimates four carriers apart along a side lie more than one octant apart (Signal processing, Estimate update)
+     - pass unit test's continuity vectors and mutants, model checks of the octants and the continuity test
 
-No target was eased. With the mends of F22 to F24 the flow's synthesis
-counts 63,955 logic cells against the setting of 64,000, at 16,301 cycles
-per channel-symbol (16,500).
+No target was eased. With the mends of F22 to F27 the flow's synthesis,
+which maps carries with Yosys's own Brent-Kung tree, counts 63,638
+logic cells against the setting of 64,000, at 16,301 cycles per
+channel-symbol (16,500).

@@ -366,11 +366,11 @@ placement with spares, grown by about 50 um.
      - 10 to 700
      - 840 to 1,445
    * - scheduler
-     - 480 to 2,000
+     - 260 to 2,230
      - 380 to 1,270
    * - ingest
      - 1,480 to 2,480
-     - 130 to 540
+     - 130 to 640
    * - LLR output
      - 2,420 to 2,990
      - 2,110 to 2,450
@@ -383,16 +383,17 @@ are fixed and marked untouchable, so that no repair, hold or tree step uses,
 sizes, moves or removes them, and their outputs are left open. An ECO script
 clears a spare's mark before it connects it.
 
-This gives 288 clusters (105 of 393 lattice points dropped on macros and
-keep-outs), 4,320 cells and 64,273 um2, 4.8% of the placed cell area, on the
-placement that CI made of commit 4a9be4d. The plan's estimate was about 150
-clusters and 33,000 um2. The difference is the control areas, which cover
-both placements and the wider spread of the repaired scheduler, and every
-200 um tile that is at least half rows has a cluster of its own. Utilization
-at placement is 51.7% with the spares. Synthesis is unchanged, and spares are counted apart from
-the logic: revision B's 4% bound, its stage's own 4% stop,
-``scripts/revb_compare.py``, the hold-buffer share and the cell counts leave
-them out and give them separately.
+This gives 307 clusters (109 of 416 lattice points dropped on macros and
+keep-outs), 4,605 cells and 68,514 um2, 5.0% of the placed cell area, on
+release 1.5's placement of revision A (run record "Release 1.5 revision A").
+The plan's estimate was about 150 clusters and 33,000 um2. The difference is
+the control areas, which cover where placements of the repaired and mended
+RTL put those units' cells, and every 200 um tile that is at least half rows
+has a cluster of its own. Utilization at placement is 51.9% with the spares.
+Synthesis is unchanged, and spares are counted apart from the logic: revision
+B's 4% bound, its stage's own 4% stop, ``scripts/revb_compare.py``, the
+hold-buffer share and the cell counts leave them out and give them
+separately.
 
 The 16 tie cells of the metal revision field (interface page) are placed by
 the same script as one fixed block of two rows in the register file's area,
@@ -407,13 +408,8 @@ outputs and no supply pin open. ``make check-fault-spares`` shows the check
 failing on a copy with one cluster's buffer removed and one spare neither
 fixed nor untouchable.
 
-Release 1.4's placement fails the check. Seven of the scheduler's retry-count
-registers stand at x 2,100 to 2,117 um and y 748 to 779 um, east of the
-scheduler's control area, 101 to 116 um from the nearest cluster's centre,
-since the retry rule now reads the pass's lock test. The lattice was kept
-from release 1.3, so a metal fix there reaches about 15 um further than the
-section allows. The check stays a listed miss (``floorplan``) until the
-scheduler's area is widened in a later layout.
+On that placement the farthest control cell stands 96 um from a cluster's
+centre (LLR output), the scheduler's 70 um and the ingest's 68 um.
 
 Flow
 ----

@@ -21,10 +21,11 @@ Release 1.1 takes three bit-exact changes from that record: clock gates in
 place of load enables in four storage arrays, estimate writes through the
 macro's bit mask, and a demapper that takes one axis a cycle. Its RTL
 synthesizes to 61,665 logic cells without buffers and ties (``make synth``),
-under the locked 64,000, at 4 more cycles on a first symbol. With the
-repairs of release 1.3 and the acquisition mends of release 1.4 the count is
-63,955, 45 under the limit, so a later change of the RTL needs an area
-recovery beside it (record "Cell count study" lists the candidates).
+under the locked 64,000, at 4 more cycles on a first symbol. Synthesis maps
+carries with Yosys's own Brent-Kung tree rather than a Kogge-Stone tree
+(candidate 6 of that record), and with the repairs and mends since then the
+count is 63,638, 362 under the limit (record "Cell count study" lists the
+other candidates).
 
 The specification has five parts:
 

@@ -232,6 +232,19 @@ Implementation notes
   ``pass_done``. The +1 pilot's power is registered by the equalizer at stage 8
   of the pilots' slot, and it also sets the limits of the tertiary carriers
   and of the pilots at stage 19.
+* The equalizer's pair combination holds a pair while its lead is at stage
+  10, and the pair signs formed from it run in a lane of their own to stage
+  18, where the lead takes them and its minus carrier, a cycle behind, takes
+  them from stage 19. There a tertiary carrier's step ``H (sr + j si)``, or
+  ``H (sr - j si)`` on the minus side, replaces ``E conj(D)`` ahead of the
+  update's rounding at stage 19.
+* The continuity test takes the octant of each new estimate at stage 21 and
+  keeps the last four octants of each side, so each carrier is compared with
+  the one four places before it on its side. The minus side's primary
+  carriers come first, from -81 inward, so the octants of -57 to -60 are
+  kept and compared with -49 to -52 when those come. A jump sets the data
+  carriers lost and ``above_noise``, also after carrier +81, before
+  ``pass_done``.
 
 Pass stages
 -----------
@@ -400,11 +413,12 @@ The bank reads of step ``n`` therefore go out in cycles ``4n + 7`` and
 A tertiary step takes no decision of its own carriers. Its pair signs come
 from the two chain products of the step, which return in ``4n + 15`` and
 ``4n + 16``. The equalizer's pair combination, which the acquisition forces
-on, takes the second product negated while the acquisition runs, so at the
-end of ``4n + 16`` its real part is ``Im(z+) + Im(z-) = zi``, its imaginary
-part ``Re(z+) - Re(z-) = zr`` and its power sum ``Q``. Cycle ``4n + 17``
-forms ``|zr| + |zi| - 2Q`` and ``zi dr - zr di`` with carry-save rows and a
-log-depth carry and registers their signs, which step ``n + 1`` reads from
+on, takes the second product negated while the acquisition runs and
+registers the two sums swapped, so at the end of ``4n + 16`` it holds
+``zr = Re(z+) - Re(z-)``, ``zi = Im(z+) + Im(z-)`` and the power sum ``Q``,
+as it does for a pair in a pass. The equalizer forms ``|zr| + |zi| - 2Q``
+and ``zi dr - zr di`` from these registers, and the acquisition registers
+their signs in cycle ``4n + 17``, which step ``n + 1`` reads from
 its stage 3 (``4n + 19`` and ``4n + 20``). There stage 2 holds the seed in
 place of ``Sa`` and no energy, and the decision is ``(sr, -si)`` on the plus
 side and ``(sr, si)`` on the minus side, so the X formation of the other
