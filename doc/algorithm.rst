@@ -601,7 +601,8 @@ channel, as seen through the window that ``smp_start`` sets:
   audio), where the chain's lag meets the five carriers of extrapolation
   from carrier 52 to 57. The lock test fails on that symbol or the next, and
   the acquisition that follows, with other data, is right. At 3.5 degrees
-  two thirds of the primary decisions are wrong.
+  11% of the primary decisions of a station's first symbol are wrong
+  (verification notes, First-symbol acquisition).
 * the primary and secondary groups stand at the levels that ``GROUP_SHIFT``
   states. The tertiary group may stand half a step (41%) off, since QPSK
   decisions do not depend on the scale. A 64-QAM group held 41% off is

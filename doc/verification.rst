@@ -151,7 +151,8 @@ Cases
 Samples and beats are counted without the comment and end lines. The cycle
 bound is the pessimistic schedule's end and can serve as a testbench timeout.
 The decision error column gives the share of last-pass decisions that differ
-from the data sent. It shows that the cases demodulate and is not a
+from the data sent, from the generator's summary (``build/model/cases.txt`` of
+``make model``). It shows that the cases demodulate and is not a
 requirement.
 
 .. list-table::
@@ -228,7 +229,7 @@ requirement.
      - 12,960
      - 4,800
      - 113,310
-     - 15%
+     - 16%
    * - ``deadline``
      - channels 3 and 17, one symbol each, completing 2 cycles apart, then a second symbol of channel 3 with 20 idle cycles between samples
      - 1
@@ -244,7 +245,7 @@ requirement.
      - 540
      - 200
      - 5,370
-     - 60%
+     - 64.5%
    * - ``queue``
      - channels 0..23, one symbol each, then a second symbol on channels 0..9, one sample every second cycle
      - 0
@@ -268,7 +269,7 @@ requirement.
      - 540
      - 200
      - 5,370
-     - 59.5%
+     - 60%
 
 The errors in ``revisit`` come from the samples under the threshold. Each is
 kept, as it must be, and is about four times the running mean, so it spreads
@@ -278,17 +279,19 @@ follows the decisions on that spectrum and some data estimates run to the
 channel's second symbol acquires again and has no wrong decision. In ``overscaled`` ``GROUP_SHIFT`` claims the groups 256 times
 under the pilot, while the signal keeps them 16 and 32 times under it, so
 every data estimate is held 8 to 16 times too large and saturates at 12 bits.
-``Q`` then passes its 18-bit limit on 199 of the 200 carriers and 67% of the
-LLRs saturate. The case exists for that limit and is not meant to demodulate.
+``Q`` then passes its 18-bit limit on 199 of the 200 carriers, and 68% of the
+LLRs saturate (generator's summary). The case exists for that limit and is
+not meant to demodulate.
 In ``saturation`` ``GROUP_SHIFT`` claims every group 1,024 times under the
 pilot while the signal sends them at its level, so the aligned data carriers
-stand far outside the 12-bit estimates and the acquisition's corrections keep
-one sign along each chain. The tertiary pairs look like analog audio to the
-acquisition, which holds both chains over them (200 of the 600 corrections,
-two components of 150 carriers on two channels). Of the other 400, 92 take
-both the level and the slope past 16 bits and 88 the level alone. Every
-secondary and primary estimate ends with a component at the 12-bit limit,
-and 8% of the LLRs saturate. This case is not meant to demodulate either.
+stand far outside the 12-bit estimates and the secondary and primary
+corrections keep one sign along each chain. Of the 600 corrections of its two
+acquisitions (two components of 150 carriers on two channels), counted on the
+model, the 200 tertiary ones move the chains by 1/64 of the seed from the pair
+signs and none passes 16 bits. Of the other 400, 92 take both the level and
+the slope past 16 bits and 88 the level alone. Every secondary and primary
+estimate ends with a component at the 12-bit limit, and 10% of the LLRs
+saturate (generator's summary). This case is not meant to demodulate either.
 
 In ``fade`` the last pass of each faded symbol has ``eY`` of 6 against
 ``eH`` of 7, so bin 0 is aligned to the right before its estimate is
@@ -537,12 +540,32 @@ failed.
    * - the bass runs of case C (Acquiring again) keep their estimates, with no wrong bit from the fourth symbol and no acquisition after the first
      - the pilots tested one by one, their error sum against ``P1 >> 10``
    * - the same runs keep the mean ``|LLR|`` of their tertiary pairs under the audio at half its size before it
-     - ``N`` following the audio where the limit keeps ``H``
+     - ``N`` following the audio where the audio limit holds it
+   * - every other run of case C has no wrong bit from the fourth symbol
+     - the pair signs taken from ``z(+k) + conj(z(-k))``, in which the audio adds, and no pair correction
+   * - the pair signs equal a literal rule on 20,000 random spectra and seeds, and literal pairs give their signs, also under conjugate-symmetric audio
+     - the error against ``Q`` in place of ``2Q``, a zero error signed -1, the signs of the sum
+   * - the pair correction turns the plus side's seed by ``sr + j si`` and the minus side's by ``sr - j si``
+     - the minus side turned as the plus side
+   * - a flat channel's acquiring symbol with 0.6 to 0.9 of a tertiary unit of audio over every tertiary pair gives every LLR sign right
+     - the signs of the sum
+   * - stations near the delay bound are right from their fourth symbol
+     - no acquisition again, and both sides turned by the plus side's signs
    * - every case folder reproduces its ``beats.hex``
      - a copy of ``small`` with one LLR bit flipped
 
-The tolerances were set from the worst errors seen on full-scale, small,
-constant and single-point inputs, with margin.
+The table leaves out the checks of acquisition again after an impulse, an
+onset and a level change, and those of the lock test and the retry rule. The
+tolerances were set from the worst errors seen on full-scale, small, constant
+and single-point inputs, with margin.
+
+Of the 38 checks, 37 pass in a run of ``model/test_model.py`` on commit
+703b778. "Acquired again at the retry limit after a turn" fails and is listed
+as the miss ``model`` in ``tests/known_misses``: on its multipath channel at
+30 dB and ``Z_SHIFT`` 10, the symbol after the acquisition that the turned
+side causes has LLRs of 0 on three bits of primary carrier 59, while every
+decision is right and the lock test and the retry path behave as the check
+asks.
 
 Blanked analog carrier
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -553,7 +576,7 @@ symbols with the analog carrier 30 dB above a primary carrier, estimates equal
 to the channel, and 0 to 4 window samples blanked at random. The columns give
 the primary decision error rate after the first pass and after three
 iterations with and without bin 0 in the rebuild input, from ``make
-model-study`` at commits 0ad941e, e57d30c and d0f03d6.
+model-study`` on the model of commit d228687.
 
 .. list-table::
    :header-rows: 1
@@ -605,12 +628,12 @@ the channel is one of:
 
 A carrier is locked wrong when every decision of its last five symbols is
 wrong and the median size of its wrong LLRs is at least half the median LLR
-size of its group on the flat channel (21 primary, 8 secondary and 16
-tertiary, so half is 10.5, 4 and 8). The last column counts the locked
+size of its group on the flat channel (20 primary, 8 secondary and 7
+tertiary, so half is 10, 4 and 3.5). The last column counts the locked
 carriers whose noise code is no higher than any of the group's on the flat
 channel. The table gives the fraction of wrong decisions and counts carriers
 over all four channels (200 primary, 100 secondary and 100 tertiary per case),
-from ``make model-study`` at commits e57d30c and d0f03d6. These cases keep the
+from ``make model-study`` on the model of commit d228687. These cases keep the
 generator's audio. The bounds study runs its inside cases under programme audio
 as well.
 
@@ -648,31 +671,30 @@ as well.
      - 0
      - 0
 
-Before the acquisition, the seeds of the slope case stood 46 to 136 degrees
-off and every primary decision was wrong. Acquired outward from the pilots,
-the slope case is right from its first symbol. In the two single-carrier
-cases the turned carrier is the only wrong one (4 of 200). At 100 degrees it
-settles one quadrant off, 10 degrees from its nearest grid, so its error
-power keeps its noise code at 103 to 150 against at most 63 on the flat
-channel, and the median of its wrong LLRs is at most 2. The CSI marks it only
-for the study's 20 symbols: traced further, its estimate turns toward the
-carrier, and between symbols 40 and 60 its noise code falls under 40 in three
-of four channels, after which it is locked like the quarter case. At
-90 degrees the grid fits the turned carrier exactly, its noise code stays at
-12 to 39, its wrong LLRs have a median of 6 to 17, and three of the four
-count as locked. No estimate drawn from the neighbours can tell that case
-apart from a carrier that carries other data, so the specification's channel
-bounds leave it out.
+Acquired outward from the pilots, the slope case is right from its first
+symbol. In the two single-carrier cases the turned carrier is the only wrong
+one (4 of 200). At 100 degrees it settles one quadrant off, 10 degrees from
+its nearest grid, so its error power keeps its noise code high (106 on the
+worst channel, against at most 63 on the flat channel) and its wrong LLRs
+small (median 2). The CSI marks it only for a while: over the 100 symbols of
+the bounds study below the single case locks 3 carriers, like the quarter
+case. At 90 degrees the grid fits the turned carrier exactly, its noise code
+stays low (34 on the worst channel), its wrong LLRs have a median of 14 there,
+and three of the four count as locked. No estimate drawn from the neighbours
+can tell that case apart from a carrier that carries other data, so the
+specification's channel bounds leave it out. Its estimate follows its
+neighbours, so the continuity test does not see it either.
 
 The study exits with 1 when any carrier is locked wrong, so it fails on the
-quarter case, and it stays listed as the miss ``study-acquisition`` in
-``tests/known_misses``. It exits with 1 as well when a run of the next part
-misses its bar, which six runs under audio do. The bounds in the
-signal-processing section were found with the same study and other turns:
-every decision is right at a slope
-of 3 degrees per carrier and two thirds of the primary ones are wrong at 3.5
-degrees, and a carrier turned alone by 10 degrees acquires while one at 15
-degrees keeps some decisions wrong after 20 symbols.
+quarter case, which is listed as the miss ``study-acquisition`` in
+``tests/known_misses``. It exits with 1 as well when a run of Acquiring again
+misses its bar, which none does. The bounds in the signal-processing section
+rest on the same study with other turns. In runs of its four channels of 20
+symbols on the model of commit d228687, every decision is right at a slope of
+3 degrees per carrier, while at 3.5 degrees 11% of the primary decisions of
+the first symbol are wrong and 0.1% of those of the last five. Carrier +60
+turned alone by 10 degrees has wrong decisions in its last five symbols in two
+channels of four, and at 15 degrees in all four.
 
 Acquiring again
 ~~~~~~~~~~~~~~~
@@ -709,54 +731,63 @@ bits). The clean stations study below counts the stray decisions.
   the station.
 
 The delays near the bound (case D) are run by the bounds study below. The
-figures come from ``make model-study`` at commit d0f03d6. In silence they are
-those of the runs at commits 0ad941e and 4e3a568, and the ones before come
-from the same study run against the reference model of commit e503ce0, which
-acquired only on the first symbol after ``rst_n``, and for the bass runs of C
-of commit 4d6fb29, which tested each pilot alone.
+figures come from ``make model-study`` on the model of commit d228687.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - channels
-     - worst symbol from the fourth clean one, before
-     - after
-     - clean symbols until every later one is right, after
-     - acquisitions per channel, after
+     - worst symbol from the fourth clean one
+     - clean symbols until every later one is right
+     - acquisitions per channel
    * - A, impulse in the first symbol
      - 12
-     - 8.7 to 54% wrong
      - 0
      - 0 (the first clean symbol acquires)
      - 2
    * - B, on the air after noise
      - 6
-     - 44 to 70%
      - 0
      - 0
      - 3 or 5
    * - C, analog audio
      - 8
-     - 36 to 57%
      - 0
      - 0 (right from the first symbol)
      - 1
    * - C, bass from symbol 3
      - 4
-     - 54 to 58%
      - 0
      - 0
-     - 1, against 4 to 6 before
+     - 1
    * - E, rise of 12 dB over 1 to 100 symbols
      - 5
-     - 7.7 to 21%
      - 0
      - 1 for the step, else 0
      - 2 to 10
    * - E, fall of 6 dB over 1 to 100 symbols
      - 5
-     - 0 to 14%
+     - 0
+     - 1 for the step, else 0
+     - 1 to 5
+   * - A under audio, delays 0.3 to 1.8 samples
+     - 12
+     - 0
+     - 0 (the first clean symbol acquires)
+     - 2
+   * - B under audio, delays 0 to 1.25 samples
+     - 6
+     - 0
+     - 0
+     - 3 or 5
+   * - E under audio, rise of 12 dB
+     - 5
+     - 0
+     - 1 for the step, else 0
+     - 2 to 9
+   * - E under audio, fall of 6 dB
+     - 5
      - 0
      - 1 for the step, else 0
      - 1 to 5
@@ -767,75 +798,14 @@ so the first clean symbol acquires. The noise symbols of B fail the test as
 well. After five of them the channel has acquired three times in a row,
 keeps its estimates for one symbol, and acquires again when the pilots' test
 fails on the changed noise, so the station's first symbol is acquired in
-every run. Under C the audio test holds the chains over the loudest tertiary
-pairs, and the first symbol is already right. During a rise or a fall the
-lock test fails whenever the scale has moved by about 1.5 dB (every two to
-four symbols on the ramps of 8 to 30 symbols) and the channel acquires at its
-new level. Only the ramp of 12 dB over 8 symbols, 1.5 dB a symbol, has wrong
-bits on the way (2 and 1), and a step leaves only the step's own symbol wrong
-(143 and 113 bits). Before, only the fall of 6 dB in one step and the one over
-100 symbols recovered, and the wrong symbols did not fall off.
-
-Under audio the figures before come from the same study run against the
-reference model of commit a1f52eb, the one before the acquisition and lock
-test were mended (99dfbfd).
-
-.. list-table::
-   :header-rows: 1
-
-   * - case, under audio
-     - channels
-     - worst symbol from the fourth clean one, before / after
-     - runs over 1%, before / after
-     - acquisitions per channel, after
-   * - A, delays 0.3 to 0.9 samples
-     - 6
-     - 0 / 0
-     - 0 / 0
-     - 2
-   * - A, delays 1.2 to 1.8 samples
-     - 6
-     - 0.2 to 50% / 0.2 to 50%
-     - 5 / 5
-     - 2 to 6
-   * - B, delays 0 to 1 sample
-     - 5
-     - 0 / 0
-     - 0 / 0
-     - 3 or 5
-   * - B, delay 1.25 samples
-     - 1
-     - 27% / 47%
-     - 1 / 1
-     - 8
-   * - E, rise of 12 dB
-     - 5
-     - 0 / 0
-     - 0 / 0
-     - 2 to 9
-   * - E, fall of 6 dB
-     - 5
-     - 0 to 32% / 0 to 0.3%
-     - 1 / 0
-     - 1 to 7
-
-Up to a delay of 1 sample every run under audio is right from its fourth
-clean symbol, as in silence. From 1.2 samples on six runs of nine miss (five
-of the six A runs and B at 1.25 samples), before the mend as after it, while
-one A run at 1.2 samples (0.2%) and the falls at 1.2 and 1.4 samples (0.2 and
-0.3%) stay within the bar. The audio test holds both chains over every pair
-under audio (2 to 20 at ``GROUP_SHIFT`` 0x454), so the chains' slope stays 0
-there, and at carrier 21 the prediction lags the channel by 28 degrees for
-each sample of delay. The bounds study below finds the same limit. The fall
-at 1.2 samples missed before with 32%. The mended model with the audio
-test's old threshold gives the same verdicts and late figures in every run,
-at commit 99dfbfd and at d0f03d6, so the new lock test and retry rule brought
-that fall back. The margins of 10 of commit d0f03d6 changed one run against
-those of 7 and 8 (commit e57d30c): the first A run at 1.2 samples misses with
-20% after 4 acquisitions, where it missed with 42% after 6.
-
-The study fails on those six runs under audio and on the quarter case of
-First-symbol acquisition.
+every run. Under C the tertiary steps correct the chains from the pair signs,
+in which the audio cancels, and the first symbol has no wrong bit in any run.
+During a rise or a fall the lock test fails every two to four symbols on the
+ramps of 8 to 30 symbols, and the channel acquires at its new level. A step
+leaves only the step's own symbol wrong (142 bits for the rise and 114 for
+the fall, in silence and under audio). Under audio every run is right from
+its fourth clean symbol up to the delay bound of 1.8 samples, as in silence,
+so the study fails only on the quarter case of First-symbol acquisition.
 
 ``model/study_acquisition_bounds.py`` runs the same channels, model and test
 for a locked carrier for 100 symbols, four channels a case, and sorts its
@@ -851,82 +821,48 @@ The study was seen to fail with the quarter case counted as inside the bounds
 and with its turn set to 0 degrees (record "Acquisition: a lone carrier turned
 by a quarter turn").
 
-In the runs of ``make model-study`` at commits e57d30c and d0f03d6 no carrier
-inside the bounds locked without programme audio, the 10-degree carrier went unacquired
-with small LLRs in one channel of four, single locked 3 carriers, quarter 4,
-pair none and notch 5 (99% of its primary decisions wrong), as at commits
-0ad941e and 4e3a568. Under audio, flat, lone and echo lock no carrier, and
-2.6 to 7.6% of their tertiary decisions in the last five symbols are wrong with
-small LLRs. The slope case, whose 2.5 degrees per carrier is the delay bound
-of 1.8 samples, locks every primary and secondary carrier of its four channels
-and 24 tertiary ones (196, 100 and 24), against the reference model of
-commit a1f52eb as well. The study therefore fails, and it stays listed as
-the miss ``study-acquisition-bounds``.
+In the run of ``make model-study`` on the model of commit d228687 no carrier
+inside the bounds locks, in silence or under audio, and the study passes. In
+silence the 10-degree carrier keeps 4 of its last 5 decisions wrong in one
+channel of four, with wrong LLRs of median 0, and under audio none. Outside
+the bounds single locks 3 carriers and quarter 4. Pair locks none, its turned
+carrier wrong with wrong LLRs of median 2, and notch none, with 99% of its
+primary decisions wrong and wrong LLRs of median 9, under the bar of 12.
 
 Its first part runs clean first symbols of 2,000 stations at delays of 1.35
 to 1.8 samples and 300 at 0 to 1.35 samples (the stations of Acquiring
 again, six symbols each, two iterations), in silence and again, with other
 seeds, under programme audio. It passes when no channel has a wrong LLR bit
 from its fourth symbol on in silence, and no symbol over 1% under audio. In
-the same run, and in silence against the reference model of commit e503ce0:
+the same run:
 
 .. list-table::
    :header-rows: 1
 
    * - delays
      - channels
-     - wrong first symbol
-     - wrong second symbol, before / after
-     - wrong from the fourth symbol, before / after
+     - wrong first symbol, in silence / under audio
+     - wrong second symbol
+     - wrong from the fourth symbol
+     - acquisitions, in silence / under audio
    * - 1.35 to 1.8 samples
      - 2,000
-     - 24
-     - 25 / 1
-     - 25 / 0
-   * - 0 to 1.35 samples
-     - 300
-     - 0
+     - 2 / 4
      - 0 / 0
      - 0 / 0
-
-The 24 wrong first symbols (between 4 and 91 wrong bits, at 1.38 to 1.80
-samples) each acquired one primary side wrong across the step from carrier 52
-to 57, and before they stayed so. Now 23 fail their lock test at once and are
-right from the second symbol. The one at 4 bits passes its first test, its
-second symbol then fails with 39 wrong bits and acquires, and it is right from
-the third.
-
-Under audio the figures before come from the reference model of commit
-a1f52eb:
-
-.. list-table::
-   :header-rows: 1
-
-   * - delays, under audio
-     - channels
-     - wrong first symbol
-     - wrong from the fourth symbol, before / after
-     - over 1% from the fourth symbol, before / after
-     - acquisitions, before / after
-   * - 1.35 to 1.8 samples
-     - 2,000
-     - 1,986
-     - 1,807 / 1,806
-     - 1,590 / 1,588
-     - 3,874 / 4,553
+     - 2,002 / 2,004
    * - 0 to 1.35 samples
      - 300
-     - 62
-     - 40 / 40
-     - 26 / 25
-     - 383 / 403
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+     - 300 / 300
 
-The nearest channel to 0 that is still wrong from its fourth symbol stands at
-1.067 samples, and the nearest over 1% at 1.069. Under audio the acquisition
-therefore holds to a delay of about 1 sample rather than 1.8, for the reason given under Acquiring again. The
-slope case above shows that such a channel can pass its lock test and lock
-wrong with confident LLRs. The study takes about 6 minutes on four processes,
-so it runs in ``make model-study`` and not in CI.
+In silence the two wrong first symbols have 49 and 35 wrong bits (at 1.727
+and 1.419 samples), and under audio the three largest have 77, 71 and 29 (at
+1.764, 1.637 and 1.717 samples). Each fails its lock test, and the next
+symbol acquires again and is right. The study takes about 6 minutes on four
+processes, so it runs in ``make model-study`` and not in CI.
 
 The bounds study also reports the lock tests against noise and the
 acquisition under a tone over the pilots, with no bar of its own. A correct
@@ -934,14 +870,12 @@ station (carrier 6,000, pilots of 300, 24 dB over a primary unit) acquires on
 two clean symbols and is then received at a primary Es/N0 under white noise,
 eight channels of 36 symbols a level and ``GROUP_SHIFT``, two iterations, no
 audio. ``GROUP_SHIFT`` 0x444, 0x454 and 0x464 put the secondary group 0, 1
-and 2 steps under the primary one. The secondary test is the one that the
-mend added (the secondary pairs' errors over ``P1`` and far above the pilots'
-noise). Far above counts, of the symbols that read their estimates at a retry
-count of 2 with their data carriers lost, those whose errors stood far above
-the pilots' noise, so that the next symbol acquired. The figures come from
-``make model-study`` at commit d0f03d6, with margins of 10 over the pilots'
-noise, and the acquisitions before from the same study against the reference
-model of commit a1f52eb, which has neither test.
+and 2 steps under the primary one. The secondary test is the secondary pairs'
+errors over ``P1`` and far above the pilots' noise. Far above counts, of the
+symbols that read their estimates at a retry count of 2 with their data
+carriers lost, those whose errors stood far above the pilots' noise, so that
+the next symbol acquired. The figures come from the same run, with margins of
+10 over the pilots' noise.
 
 .. list-table::
    :header-rows: 1
@@ -951,80 +885,66 @@ model of commit a1f52eb, which has neither test.
      - secondary test failed, 0x444 / 0x454 / 0x464
      - far above at r of 2, 0x444 / 0x454 / 0x464
      - symbols that acquire, 0x444 / 0x454 / 0x464
-     - before
    * - 17
      - 100%
-     - 2.4 / 1.7 / 0.7%
-     - 0.4 / 0.4 / 0.7%
-     - 3.1 / 3.1 / 3.5%
-     - 2.8%
+     - 3.5 / 3.1 / 0.7%
+     - 1.8 / 1.8 / 1.4%
+     - 4.5 / 4.5 / 4.2%
    * - 19
      - 100%
-     - 1.7 / 1.4 / 1.0%
-     - 0 / 0.7 / 1.4%
-     - 2.8 / 3.5 / 4.2%
-     - 2.8%
+     - 2.1 / 1.7 / 1.7%
+     - 1.4 / 2.9 / 2.6%
+     - 4.2 / 5.6 / 5.2%
    * - 20
      - 100%
-     - 1.0 / 1.0 / 1.0%
-     - 0 / 0.4 / 1.1%
-     - 2.8 / 3.1 / 3.8%
-     - 2.8%
+     - 0.3 / 2.8 / 1.4%
+     - 0.7 / 2.9 / 2.9%
+     - 3.5 / 5.6 / 5.6%
    * - 21
      - 100%
-     - 0.7 / 1.7 / 1.4%
-     - 0 / 0.4 / 1.5%
-     - 4.2 / 3.5 / 4.5%
-     - 3.1 to 4.2%
+     - 0.7 / 1.7 / 1.7%
+     - 0 / 2.6 / 4.1%
+     - 3.1 / 5.6 / 6.6%
    * - 22
-     - 98.6%
-     - 1.0 / 1.7 / 1.0%
-     - 0.8 / 2.3 / 2.3%
-     - 6.6 / 6.9 / 6.6%
-     - 4.5 to 6.6%
+     - 99.0%
+     - 1.0 / 2.1 / 1.0%
+     - 1.2 / 3.1 / 4.2%
+     - 6.9 / 6.9 / 8.0%
    * - 23
-     - 51%
-     - 0 / 1.7 / 0%
-     - 1.6 / 3.3 / 0.8%
-     - 7.6 / 6.2 / 5.2%
-     - 4.9 to 6.9%
+     - 56.6%
+     - 0.3 / 2.1 / 0.3%
+     - 1.0 / 4.4 / 3.2%
+     - 6.2 / 6.9 / 6.2%
    * - 24, 25
      - 0
      - 0
      - none
      - 0
-     - 0
 
 The pilots' test failed on no symbol, and the secondary test on none whose
 primary test passed, so on a correct station it costs nothing by itself. Of
-the 4,474 symbols that read their estimates at the retry limit with their
-data carriers lost, 40 stood far above the pilots' noise (5, 15 and 20 at
-0x444, 0x454 and 0x464), and a noise-limited channel acquires on 2.8 to 7.6%
-of its symbols, against 2.8 to 6.9% before the mend. With the margins of 7
-(primary side) and 8 (secondary sum) of commit e57d30c, 3 to 37% of those
-reads stood far above and up to 27% of the symbols acquired, and the
-secondary test failed on up to 24% of the symbols. The pilots' noise is the
-error of two bins alone and so varies widely from symbol to symbol, which
-the margin has to cover (see Lock-test margins below).
+the 4,421 symbols that read their estimates at the retry limit with their
+data carriers lost, 102 stood far above the pilots' noise (15, 42 and 45 at
+0x444, 0x454 and 0x464), and a noise-limited channel acquires on 3.1 to 8.0%
+of its symbols. The pilots' noise is the error of two bins alone and so
+varies widely from symbol to symbol, which the margin has to cover (see
+Lock-test margins below).
 
 A station whose primary carriers alone carry noise, at a primary Es/N0 of 15,
 18 or 21 dB with everything else clean (``GROUP_SHIFT`` 0x454, the same eight
 channels a level), loses its data carriers on 100, 100 and 98.6% of its
-symbols and acquires on 14.6, 14.6 and 10.8% of them, against 2.8 to 4.9%
-before the mend and every second symbol at margins of 7 and 8. Its pilots
-carry only the front end's noise, so its primary sides often stand far above
-the pilots' noise, and the retry rule cannot tell that from a wrong
-acquisition. Its primary decisions are wrong about as often as before
-(65, 39 and 16% against 63, 38 and 17%), and on the acquiring symbols 61, 41
-and 15% against 69, 42 and 21%, but every acquiring symbol weights its LLRs
+symbols and acquires on 14.6, 14.6 and 10.4% of them. Its pilots carry only
+the front end's noise, so its primary sides often stand far above the
+pilots' noise, and the retry rule cannot tell that from a wrong acquisition.
+Its primary decisions are wrong on 62, 41 and 15% of all symbols and on 61,
+43 and 15% of the acquiring ones, but every acquiring symbol weights its LLRs
 with ``enc(64)`` and starts the noise estimates again.
 
 A channel of noise alone (rms 50) acquires on 30 of its 40 symbols. The
 first symbol of a station under the audio of case C, with a tone of random
-phase over bins +1 and -1, is right in 26 of 40 stations without the tone,
-22 with a tone of 0.05 of the pilot, 6 with 0.1, 1 with 0.2 and none with
-0.3 or 1. These stations stand at delays of 0 to 1.5 samples. Both figures
-are the same as before the mend.
+phase over bins +1 and -1, is right in 40 of 40 stations without the tone,
+35 with a tone of 0.05 of the pilot, 11 with 0.1 and none from 0.2. These
+stations stand at delays of 0 to 1.5 samples.
 
 Clean stations under programme audio
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1043,153 +963,48 @@ a symbol).
 
 The specification promises that a station is demodulated right within a few
 symbols of clean signal. The study reads that as no wrong decision from the
-fourth symbol on and fails otherwise. It passes with ``--audio 0`` (800
-channels right from their first symbol) and fails against the reference model
-before the mend.
-
-The figures after come from ``make model-study`` at commits e57d30c and
-d0f03d6, which give the same, the ones before from the same study against the
-reference model of commit a1f52eb, and the middle column from the model of
-commit 99dfbfd with the audio test's old threshold (``|sr|`` or ``|si|``
-against ``Qp`` instead of ``Qp >> 1``), which has the new lock test and retry
-rule. The model of commit d0f03d6 with the old threshold, at margins of 10,
-gives the same middle column.
-
-.. list-table::
-   :header-rows: 1
-
-   * - 800 channels
-     - before
-     - old audio threshold
-     - after
-   * - right on the first symbol
-     - 698
-     - 698
-     - 797
-   * - wrong on the first symbol, each with a wrong primary or secondary
-       decision
-     - 102
-     - 102
-     - 3
-   * - of them right from symbol 4 at the latest
-     - 82
-     - 86
-     - 3
-   * - of them still wrong in symbol 12
-     - 19
-     - 9
-     - 0
-   * - wrong from the fourth symbol (channels, decisions)
-     - 45, 5,327
-     - 41, 1,978
-     - 25, 42
-   * - of them with a wrong primary or secondary decision
-     - 21
-     - 17
-     - 0
-   * - wrong in symbols 9 to 12 (channels, decisions)
-     - 44, 2,355
-     - 34, 386
-     - 24, 35
-   * - acquisitions per channel
-     - 1 on 708, 2 on 65, 3 on 27
-     - 1 on 703, 2 on 64, 3 on 24, 4 to 7 on 9
-     - 1 on 797, 2 on 2, 3 on 1
-
-After the mend the three wrong first symbols fail their lock test and are
-right from the second symbol (two) or the third (one), and no primary or
-secondary decision is wrong after that. The study still fails. In 25 channels
-42 single decisions are wrong from the fourth symbol, 35 of them in symbols 9
-to 12 in 24 channels. Each falls on a tertiary pair from 14 to 20 (30 on 19
-and 20), never more than one in a symbol, in channels with a delay of 0.58 to
-1 sample, and none on the first three symbols. In three channels traced with
-the model (seeds 1011, 1224 and 1369) the wrong pair is one whose estimates
-the update still moves from symbol to symbol under the audio, while the
-louder pairs below it keep theirs. The study stays listed as the miss
-``study-clean-stations``.
-
-The study run on 2,400 further stations (``--first-seed 1800 --channels
-2400``) at commit d0f03d6 has 2,384 channels right on the first symbol and 67
-wrong from the fourth symbol (100 decisions). Four of them keep primary or
-secondary decisions wrong there, at delays of 0.58 to 0.96 samples: carrier
-+58 in one channel (3 decisions) and secondary pairs 28 to 42 in three
-(14), each a carrier or two at a time that the lock test passes.
-
-The whole gain on the first symbol comes from the audio test's half unit (698
-right with the old threshold). It matters where the tertiary field is 3, where
-the audio on the upper pairs can stand between half a unit and a unit. With
-the old threshold the lock test and the retry rule recover 10 of the 19
-channels that stayed wrongly acquired before (93 of the 102 are right by
-symbol 12, against 83), at up to seven acquisitions a channel, and 9 are still
-wrong on a primary or secondary carrier in symbol 12. The study takes about a
-minute on four processes.
+fourth symbol on and fails otherwise. In the run of ``make model-study`` on
+the model of commit d228687 it passes: all 800 channels are right on their
+first symbol and from their fourth, and each acquires once. On
+release 1.4's model (commit d0f03d6) it fails, with 42 tertiary decisions
+wrong from the fourth symbol in 25 channels. The study takes about a minute
+on four processes.
 
 Tertiary estimates over many symbols
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``model/study_tertiary_drift.py`` runs 100 of the clean stations above
 (seeds 7000 to 7099) for 80 symbols each, under the same audio and in
-silence, and fails on any wrong decision from the fourth symbol on. It fails
-under audio. The figures come from the study at commit d0f03d6.
-
-.. list-table::
-   :header-rows: 1
-
-   * - audio
-     - symbols
-     - with a tertiary decision wrong
-     - with three or more
-     - with a primary or secondary decision wrong
-   * - 0.12/k
-     - 1 to 10
-     - 0.0%
-     - 0.0%
-     - 0.00%
-   * - 0.12/k
-     - 11 to 40
-     - 20.7%
-     - 0.9%
-     - 0.00%
-   * - 0.12/k
-     - 41 to 80
-     - 44.0%
-     - 5.1%
-     - 0.00%
-   * - none
-     - 1 to 80
-     - 0.0%
-     - 0.0%
-     - 0.00%
-
-The tertiary pairs under audio below the update's limit (``err`` under
-``P1 >> 5``) take part of the audio into their estimates, and once an
-estimate has moved, decisions made with it feed the update further. The
-reference model of commit a1f52eb, before the acquisition mend, shows the
-same growth (43.7% of the symbols 41 to 80), and 1.0% of its symbols are
-also wrong on a primary or secondary carrier, from its stations locked wrong.
-On a scratch copy of the model a limit of ``P1 >> 7`` only
-slowed it (1.0% of the symbols 41 to 80 and 6.5% of the symbols 161 to 300
-with a tertiary decision wrong) and raised the precision study's decision
-errors at a tertiary SNR of 8 dB from 0.0198 to 0.0221, so the limit was left
-as it is. The study is listed as the miss ``study-tertiary-drift``. It takes
-about two minutes on four processes.
+silence, and fails on any wrong decision from the fourth symbol on. In the
+run of ``make model-study`` on the model of commit d228687 no decision is
+wrong in any of the 8,000 station-symbols under audio or the 8,000 in
+silence, and the study passes. A tertiary estimate steps by ``rnd(X, 4)``
+from its pair's signs, in which the audio cancels, so the audio does not
+enter the estimates. On release 1.4's model (commit d0f03d6), whose tertiary
+estimates stepped by their own errors under the limit ``P1 >> 5``, the study
+fails with a wrong tertiary decision in 20.7% of the symbols 11 to 40 and
+44.0% of the symbols 41 to 80 under audio. It takes about two minutes on four
+processes.
 
 Lock-test margins
 ~~~~~~~~~~~~~~~~~
 
+This section is the record of the choice of the margins of 10, measured on
+release 1.4's model (commit d0f03d6), whose acquisition held the chains over
+tertiary pairs with audio.
+
 The retry rule judges the symbols that read their estimates at a retry count
 of 2 with their data carriers lost. We recorded the lock test's sums on those
-symbols with the model of commit d0f03d6, and took as a symbol's margin the
-larger of ``len(X) - len(n) - 2g`` over its two primary sides, and the same
-for its secondary sum with the secondary ``g``. Either margin above 10 sends
-the next symbol to acquisition. The noise-limited symbols are those of the
-bounds study's white-noise stations from 19 to 25 dB at the three
-``GROUP_SHIFT`` values, on the same seeds. The model as it is reads no symbol
-at the retry limit on 3,200 clean stations (the study's 800 and 2,400 more,
-seeds 1800 to 4199), so the clean stations acquired wrong come from a copy of
-the model with the audio test's old whole-unit threshold, which acquires some
-of them wrong. The last row takes the bounds study's stations near the delay
-bound under audio, on the model as it is.
+symbols and took as a symbol's margin the larger of ``len(X) - len(n) - 2g``
+over its two primary sides, and the same for its secondary sum with the
+secondary ``g``. Either margin above 10 sends the next symbol to acquisition.
+The noise-limited symbols are those of the bounds study's white-noise
+stations from 19 to 25 dB at the three ``GROUP_SHIFT`` values, on the same
+seeds. That model read no symbol at the retry limit on 3,200 clean stations
+(the clean stations study's 800 and 2,400 more, seeds 1800 to 4199), so the
+clean stations acquired wrong come from a copy of it with a threshold of a
+whole unit of audio in place of half a unit, which acquires some of them
+wrong.
 
 .. list-table::
    :header-rows: 1
@@ -1206,7 +1021,7 @@ bound under audio, on the model as it is.
      - 5 / 9 / 11
      - 3
      - 36
-   * - clean, acquired wrong with the old threshold, seeds 1000 to 1799
+   * - clean, acquired wrong with the whole-unit threshold, seeds 1000 to 1799
      - 25 (9)
      - 15 / 18 / 18
      - 12 / 15 / 15
@@ -1218,12 +1033,6 @@ bound under audio, on the model as it is.
      - 11 / 17 / 17
      - 8
      - 68
-   * - near the delay bound under audio
-     - 1,329 (684)
-     - 11 / 13 / 14
-     - 10 / 13 / 14
-     - 9
-     - 1,061
 
 The two kinds stand apart on the pilots' noise. On a noise-limited station
 ``n`` is above 0 on almost every symbol (21 of 3,638 had 0), and the sums stand
@@ -1235,88 +1044,7 @@ stood 12 to 18 over it. The tails meet, however. On the 2,400 further
 stations 10 of the 78 symbols stood at 8 to 10 in three channels, and one of
 them (seed 2347, ``GROUP_SHIFT`` 0x354, delay 0.86 samples) still has 15
 wrong primary and secondary decisions in symbol 12, where margins of 7 and 8
-would have sent it to acquisition. Near the delay bound 268 of the 1,329
-symbols stood at 9 or 10 and kept their estimates. Those stations acquire
-wrong again whatever the margin (1,806 stay wrong from the fourth symbol at
-margins of 10, 1,807 at 7 and 8).
-
-Finding: the chains' slope under audio
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Under programme audio the audio test holds both chains at their prediction
-over every tertiary pair under audio, and there the chains' slope ``T`` is
-still 0, as the acquisition starts it. A delay turns the channel by 1.4
-degrees a carrier for each sample, so a chain held flat up to carrier 21 lags
-it by 28 degrees a sample, and stations with a delay above about 1 sample
-acquire wrong, as Acquiring again and the bounds study show.
-
-The block does not contain the following change, and its figures are a model
-measurement, not a study of the design. On a copy of the model of commit
-d0f03d6 each chain starts from the pilot pair's slope, ``T+ = (H(+1) - H(-1))
->> 1`` for the plus side and ``T- = (H(-1) - H(+1)) >> 1`` for the minus side,
-per component, in place of 0. The first 100 stations of the clean stations
-study (seeds 1000 to 1099) run with their delay set to ``D`` or ``-D``, 12
-symbols each, under the study's audio and in silence, on the model as it is
-and on the copy:
-
-.. list-table::
-   :header-rows: 1
-
-   * - delay ``D`` (samples)
-     - under audio, first symbol right, now / with the slope
-     - under audio, right from the fourth symbol, now / with the slope
-     - in silence, first symbol right, now / with the slope
-     - in silence, right from the fourth symbol, now / with the slope
-   * - 0.5
-     - 100 / 100
-     - 100 / 100
-     - 100 / 100
-     - 100 / 100
-   * - 1.0
-     - 89 / 100
-     - 85 / 100
-     - 100 / 100
-     - 100 / 100
-   * - 1.2
-     - 6 / 100
-     - 1 / 100
-     - 100 / 100
-     - 100 / 100
-   * - 1.4
-     - 1 / 98
-     - 0 / 100
-     - 100 / 100
-     - 100 / 100
-   * - 1.6
-     - 1 / 75
-     - 0 / 92
-     - 99 / 100
-     - 100 / 100
-   * - 1.8
-     - 0 / 44
-     - 0 / 42
-     - 98 / 100
-     - 100 / 100
-
-With the slope from the pilots every station under audio is right from its
-fourth symbol up to 1.4 samples, 92 at 1.6 and 42 at 1.8. The studies run
-against the same copy agree. The clean stations study passes, with all 800
-channels right from their first symbol (797 now, and 25 channels with stray
-tertiary decisions), and every run of Acquiring again under audio is right
-from its fourth clean symbol, while the quarter case still locks. In the
-bounds study no inside case locks under audio, the slope case included, and
-76 of the 2,000 stations near the delay bound stay wrong from their fourth
-symbol under audio (27 over 1%, the nearest at 1.565 samples), against 1,806
-now. In silence its delays near the bound pass as now.
-
-The slope costs a station with bass over the pilots. Both pilot bins enter
-the slope, so a tone there tilts the chains as well as moving their start.
-In the bounds study's runs with a tone over the pilots the first symbol is
-right in 40 of 40 stations without the tone (26 now), 13 with a tone of 0.05
-of the pilot (22 now) and none from 0.1 (6 now). A symbol with a blanked
-sample that acquires would also seed its data carriers along the pilots'
-slope, not at the pilot estimates. The change's area and timing in the
-acquisition were not looked at.
+would have sent it to acquisition.
 
 Acquisition test plan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1326,9 +1054,9 @@ Acquisition test plan
   beat. Blanked first symbols (``small``, ``impulses`` and some of
   ``workload``) take the pilot seeds, unblanked ones (``revisit``, ``tags``,
   ``queue``, ``tracking``, ``fade`` and the rest of ``workload``) the full
-  chains. In ``revisit`` ten first symbols fail their lock test and their
-  channels acquire again on the second symbol, and in ``tags`` and
-  ``saturation`` the audio test holds chains.
+  chains, whose tertiary steps take the pair signs, under programme audio in
+  the station and lock cases. In ``revisit`` ten first symbols fail their
+  lock test and their channels acquire again on the second symbol.
 * ``saturation`` drives the level and the slope of the chains past 16 bits,
   and ``overscaled`` the level alone. No input takes the slope alone past 16
   bits (see Slope-alone branch).
@@ -1344,30 +1072,77 @@ Acquisition test plan
   retry limit. A dropped first symbol must touch no memory. A pass 0 that
   acquires may take the acquisition's cycles of the cycle budget
   (Specification, Cycle budget) more than another pass.
-* The unit test's self-check shows that a slope step of ``2**-8`` in place of
-  ``2**-7``, an acquisition on a dropped symbol, an acquisition limit of
-  250 cycles, a flipped lock result in the vectors and an acquisition without
-  its audio test each fail.
+* The vectors put audio of 0.3 to 1.3 of the pilots, negated on the minus
+  side, over tertiary pairs 4, 9, 15 and 22, and the generator fails unless
+  the pair signs used take each sign of the scale and of the turn and every
+  quadrant of the pair's decision.
+* The unit test's self-check (``make unit-pass-selftest``) must see the
+  test fail on corrupted vectors (a flipped lock result among them), an
+  acquisition limit of 250 cycles, ``slow_slope`` (a slope shift of 8 in
+  place of 7), five mutants of the pair signs and mutants of the pass, an
+  acquisition on a dropped symbol among them. The pair-sign mutants are
+  ``no_pair_correction`` (tertiary steps left uncorrected), ``same_turn`` (the
+  minus side turned as the plus side), ``single_power`` (the pair's error
+  against ``Q`` in place of ``2Q``), ``scale_inverted`` (the scale sign
+  inverted) and ``plain_combination`` (the equalizer's pair combination as in
+  a pass, in which the audio adds). The edits of ``slow_slope``,
+  ``single_power`` and ``scale_inverted`` match no text of
+  ``amdem_acquisition.sv``, whose slope shifts read ``4'd7 : 4'd9`` and whose
+  pair error the equalizer forms. In a run on commit 703b778 the self-check
+  therefore fails at ``slow_slope``, which leaves the RTL as it is, after the
+  corrupted vectors and the limit have each failed the test, and the mutants
+  after it are not run. Built alone on the same vectors, ``no_pair_correction``,
+  ``same_turn`` and ``plain_combination`` each fail the test at the first
+  rebuild of pass 0.
 * ``make model-check`` runs the cases of Acquiring again and of the delays
   near the bound in small sets (``model/test_model.py``), each of which fails
-  with the model's acquisition again switched off or without the audio test.
-  The bass runs of case C must keep their estimates and the mean ``|LLR|`` of
-  their tertiary pairs under the audio at half its size before it. They fail
-  with the pilots tested one by one (the error sum of both against
-  ``P1 >> 10``) and with ``N`` following the audio where ``H`` is kept. The
-  level step of ``acq_step``'s kind (15 dB at window sample 100) must leave
-  only the step's symbol wrong, and fails when the restart does not make the
-  symbol acquire.
+  with the model's acquisition again switched off. The runs under audio also
+  fail with the pair signs taken from ``z(+k) + conj(z(-k))``, in which the
+  audio adds, and with the pair correction dropped, and the delays near the
+  bound with both sides turned by the plus side's signs. The bass runs of
+  case C must keep their estimates and the mean ``|LLR|`` of their tertiary
+  pairs under the audio at half its size before it. They fail with the
+  pilots tested one by one (the error sum of both against ``P1 >> 10``) and
+  with ``N`` following the audio where the audio limit holds it. The level
+  step of ``acq_step``'s kind (15 dB at window sample 100) must leave only the
+  step's symbol wrong, and fails when the restart does not make the symbol
+  acquire.
 * ``make model-study`` runs the acquisition study above, which must show no
   locked carrier on the flat, slope and single cases and every run of
   Acquiring again right, in silence and under programme audio, the bounds
   study, which must show none inside the channel bounds and no channel near
   the delay bound still wrong from its fourth symbol, in silence and under
-  audio, the clean stations study, which must show every channel right from
-  its fourth symbol, and the precision study below down to 55 dB.
+  audio, the clean stations study and the tertiary drift study, which must
+  show every channel right from its fourth symbol, and the precision study
+  below down to 55 dB.
 * ``FIGURE symbol_cycles`` in the workload run, whose 24 symbols all acquire,
-  must stay at or under 16,500. A symbol that acquires again costs what a
-  first symbol costs.
+  must stay at or under 16,500 (16,301 in the sign-off bench run). A symbol
+  that acquires again costs what a first symbol costs.
+
+Continuity test coverage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The continuity test (Signal processing, Estimate update) is compared with
+the model wherever the model's beats or lock results depend on it. We
+counted where it fires with a wrapped copy of the model of commit d228687.
+
+* Bench. Over the beats of every case it fires on 8 symbols, all of them
+  noise before or instead of a station (5 in ``acq_noise``, 2 in
+  ``blank_onset``, 1 in ``acq_onset``), whose data carriers the other tests
+  already find lost. ``model/make_cases.py`` on the model without the test
+  writes the same files for every case, so no bench run can see it.
+* Pass unit test. It sets the far-above result of 2 symbols of the vectors
+  of seed 1 and 6 of seed 2, all with their pilots lost, where the other
+  tests leave it clear. The vectors without the test differ in those lock
+  results, which the unit test compares, so a continuity test that never
+  fires fails there. No job loses its data carriers by the continuity test
+  alone.
+* ``model/test_model.py`` has no check of the octants or of the continuity
+  test, and no mutant of the self-checks touches it.
+
+A station with both sides turned oppositely by a quarter turn, the case the
+test is for, is therefore driven neither at the pins, nor in the unit test,
+nor in the model checks.
 
 Slope-alone branch
 ~~~~~~~~~~~~~~~~~~
@@ -1388,7 +1163,7 @@ the arithmetic:
      - level and slope shifts
      - largest ``|X|``
    * - tertiary
-     - 5, 7
+     - 6, 8
      - 69,632
    * - secondary
      - 6, 7
@@ -1399,7 +1174,8 @@ the arithmetic:
 
 The bound is both spectrum components at -32,768 times the largest axis
 level, plus the largest ``|D|^2`` times a seed of -2,048, so it covers every
-spectrum and every decision. z3 finds that no four carriers from any chain
+spectrum and every decision, and the tertiary steps' ``X`` from the pair
+signs, at most 4,096. z3 finds that no four carriers from any chain
 state end in the branch, and that no chain of one to three carriers from its
 start (a 12-bit pilot seed and a zero slope) does either. The branch is
 therefore unreachable, and no case can be written for it. The reason is the
@@ -1445,9 +1221,9 @@ A row passes when:
 With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
-The figures of this section come from ``make model-study`` at commit d0f03d6.
-Of the rows without added noise, only the one 55 dB below at 40 dB moved from
-the run at commit e57d30c (519 LSB, 5.1% and 3.7% there).
+The figures of this section come from ``make model-study`` on the model of
+commit d228687. Every row meets the estimate bar, the closest with 9.3% (40 dB
+above a primary carrier, 55 dB below the analog carrier).
 
 .. list-table::
    :header-rows: 1
@@ -1460,80 +1236,75 @@ the run at commit e57d30c (519 LSB, 5.1% and 3.7% there).
      - worst estimate
    * - 20
      - 9 or 10
-     - 672, 562, 644, 502
-     - 3.6, 3.3, 3.3, 4.9%
-     - 1.3, 1.6, 2.3, 3.9%
-     - 15%
+     - 659, 552, 632, 507
+     - 6.7, 6.4, 6.7, 8.8%
+     - 7.1, 6.6, 7.0, 8.8%
+     - 22%
    * - 30
      - 7 or 8
-     - 722, 426, 463, 541
-     - 3.3, 3.3, 3.7, 4.6%
-     - 1.3, 1.7, 2.3, 3.3%
-     - 15%
+     - 730, 423, 458, 540
+     - 6.1, 8.8, 8.7, 9.2%
+     - 6.3, 9.6, 9.0, 9.4%
+     - 25%
    * - 40
      - 6 or 7
-     - 651, 556, 479, 515
-     - 3.9, 3.6, 4.0, 5.2%
-     - 1.5, 1.9, 2.1, 3.8%
-     - 18%
+     - 638, 561, 475, 520
+     - 6.6, 7.9, 8.0, 9.3%
+     - 6.9, 8.4, 8.3, 9.6%
+     - 31%
 
 With the noise raised to a tertiary pair SNR of 8 dB (analog carrier 30 dB
 above a primary carrier), the update's own noise sets the estimate error, so
 only the decision bar applies there. These rows run 16 channels, since with
 four (2,000 decisions) the bar lies within a dozen decisions of the ideal
-rate's noise. The columns before give the reference model of commit a1f52eb,
-the one before the acquisition and lock test were mended, on the same 16
-channels.
+rate's noise.
 
 .. list-table::
    :header-rows: 1
 
    * - tertiary below analog (dB)
-     - rms error, before / after
-     - decision errors, before / after
+     - rms error
+     - decision errors
      - bar
-     - symbols that acquire, before / after
+     - symbols that acquire
    * - 40
-     - 17.2 / 17.3%
-     - 0.0203 / 0.0198
+     - 18.2%
+     - 0.0261
      - 0.0215
-     - 16.9 / 17.2%
+     - 18.4%
    * - 45
-     - 16.2 / 17.4%
-     - 0.0198 / 0.0189
+     - 19.7%
+     - 0.0179
      - 0.0215
-     - 15.0 / 15.9%
+     - 19.1%
    * - 50
-     - 16.7 / 16.8%
-     - 0.0182 / 0.0155
+     - 18.6%
+     - 0.0211
      - 0.02045
-     - 15.0 / 19.1%
+     - 20.6%
    * - 55
-     - 15.8 / 16.0%
-     - 0.0224 / 0.0192
+     - 16.7%
+     - 0.0199
      - 0.0230
-     - 15.6 / 16.9%
+     - 18.1%
 
 The bar is 1.5 times the rate with the true channel (0.0130, 0.0130, 0.0123
-and 0.0140) plus 0.002, and every row meets it. At 8 dB the primary carriers
-cannot be acquired through the noisy tertiary chain, so their lock test
-fails. Each channel acquires three times in a row and then keeps its
-estimates, as before the mend, and the retry rule's test sends only a few of
-the symbols that read them back to acquisition (16 to 19% of the symbols
-acquire, against 15 to 17% before). With the margins of 7 and 8 of commit
-e57d30c that test fired on many of those symbols, up to 44% of the symbols
-acquired, each deciding on seeds rather than on the update's estimates, the
-rms error rose to 29% and the row at 55 dB missed its bar with 0.0234. The
-bar was seen to fail with ``--symbols 2``.
+and 0.0140) plus 0.002. The rows at 40 and 50 dB miss it, so the study
+fails, and it is listed as the miss ``study-precision`` in
+``tests/known_misses``. Release 1.4's model (commit d0f03d6), whose tertiary
+chains and update followed each carrier's own error, met the bar there with
+0.0198 and 0.0155. The cause is not known. At 8 dB the primary carriers cannot
+be acquired through the noisy tertiary chain, so their lock test fails. Each
+channel acquires three times in a row and then keeps its estimates, and the
+retry rule's test sends a few of the symbols that read them back to
+acquisition (18 to 21% of the symbols acquire).
 
 The last rows replace the generator's audio with the acquisition study's
 (0.12/k of the analog carrier on bins 2 to 20, 8 to 48 tertiary units on
 carrier 2), front-end noise only, four channels a row. They must also keep
 the mean ``|LLR|`` of the tertiary pairs under audio (2 to 20) at half or more
-of the same row's without it, so that a pair whose ``N`` follows the audio
-and erases its LLRs misses. The column before gives the reference model of
-the commit before the noise estimate was kept with its channel estimate
-(4d6fb29), which misses the bar in three rows of four.
+of the same row's in the first table, so that a pair whose ``N`` follows the
+audio and erases its LLRs misses. The estimate bar does not apply to them.
 
 .. list-table::
    :header-rows: 1
@@ -1543,58 +1314,53 @@ the commit before the noise estimate was kept with its channel estimate
      - rms error without audio (carriers 21..26)
      - worst estimate
      - decision errors
-     - mean ``|LLR|`` under audio, before / after
-     - without audio
+     - mean ``|LLR|`` under audio
+     - the same row, first table
    * - 40
-     - 43%
-     - 2.3%
-     - 118%
+     - 6.7%
+     - 8.4%
+     - 16%
      - 0
-     - 1.65 / 4.24
-     - 5.27
+     - 3.77
+     - 3.75
    * - 45
-     - 55%
-     - 2.3%
-     - 116%
+     - 9.0%
+     - 11.8%
+     - 28%
      - 0
-     - 0.90 / 3.77
-     - 3.46
+     - 3.38
+     - 2.50
    * - 50
-     - 36%
-     - 2.5%
-     - 43%
+     - 9.6%
+     - 11.9%
+     - 23%
      - 0
-     - 0.42 / 4.57
-     - 1.88
+     - 3.25
+     - 1.55
    * - 55
-     - 36%
-     - 3.9%
-     - 43%
+     - 8.6%
+     - 7.3%
+     - 26%
      - 0
-     - 0.75 / 6.26
-     - 1.28
+     - 4.47
+     - 1.15
 
-No decision is wrong. Under the loudest audio the acquisition holds its
-chains and the update keeps the estimates, so those carriers keep seeds that
-stand up to about a unit off, and the demapper's pair combination still
-cancels the audio on them. The estimate bar therefore applies only to the
-carriers above the audio, where it is met. A pair kept from its acquisition
-on weights its LLRs with the seed's ``enc(64)``, which at 50 and 55 dB lies
-under the true noise, so those rows' LLRs under audio stand above the rows'
-without it.
+No decision is wrong, and the rms error over every tertiary carrier (6.7 to
+9.6%) is no larger than over the carriers above the audio (7.3 to 11.9%),
+since the pair signs that move the estimates do not see the audio. The audio
+limit holds the noise codes of the pairs under the loudest audio at their
+acquisition's ``enc(64)``, which at 50 and 55 dB lies under the true noise, so
+those rows' LLRs under audio stand above the first table's.
 
-The five studies run with ``make model-study``, which writes their output to
-``build/model_study/`` and fails if any of them fails. At commit d0f03d6
-three fail, each listed in ``tests/known_misses``:
+The six studies run with ``make model-study``, which writes their output to
+``build/model_study/`` and fails if any of them fails. On the model of commit
+d228687 two fail, each listed in ``tests/known_misses``:
 
-* the acquisition study, on the quarter case and on six runs under audio at
-  delays of 1.2 samples or more
-* the bounds study, on the delays of 1.07 samples or more and on the slope
-  case under audio
-* the clean stations study, on 42 stray tertiary decisions in 25 channels
+* the acquisition study, on the quarter case, outside the channel bounds
+* the precision study, on two of its four rows at a tertiary pair SNR of 8 dB
 
-The precision study, which failed at commit e57d30c on its noisy row at
-55 dB, passes.
+The blanked analog carrier, bounds, clean stations and tertiary drift studies
+pass.
 
 Top-level testbench
 -------------------
@@ -1707,23 +1473,29 @@ Runs
      - ``revisit``
      - as every run. A second symbol per channel reads the estimates of the first, and the loads run while another ring macro is written
    * - ``+test=recovery``
-     - ``hold_24``, ``hold_16``, ``owed_limit``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay``, ``acq_level``, ``acq_step``, ``acq_noise``, then the lock cases ``lock_retry``, ``lock_turn``, ``lock_four`` and ``lock_interferer``
-     - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In ``owed_limit`` the first symbol gives the model's beats, the next 1,055 give ``llr_data`` 0 with the carriers of ``beats.hex``, the three later symbols follow with the model's beats and nothing follows them, ``DROPPED_SYMBOLS`` reads 1,059 (the 1,055 symbols of zeros and the 4 lost), ``SYMBOLS`` 1,059 and ``CUT_SYMBOLS`` 0. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds. In the lock cases every symbol from the case's first scored one (the third of each station, the fifth in ``lock_interferer``) may have at most 5 of every 1,000 non-zero LLR bits disagree with the data sent, with at least half of its bits non-zero
+     - ``hold_24``, ``hold_16``, ``owed_limit``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay``, ``acq_level``, ``acq_step``, ``acq_noise``, then the lock cases ``lock_retry``, ``lock_turn``, ``lock_four``, ``lock_interferer``, ``lock_delay`` and ``lock_drift``
+     - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In ``owed_limit`` the first symbol gives the model's beats, the next 1,055 give ``llr_data`` 0 with the carriers of ``beats.hex``, the three later symbols follow with the model's beats and nothing follows them, ``DROPPED_SYMBOLS`` reads 1,059 (the 1,055 symbols of zeros and the 4 lost), ``SYMBOLS`` 1,059 and ``CUT_SYMBOLS`` 0. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds. In the lock cases every symbol from the case's first scored one (the third of each station, the fourth in ``lock_delay``, the fifth in ``lock_interferer``) may have at most 5 of every 1,000 non-zero LLR bits disagree with the data sent, and in ``lock_drift`` none from the 25th, with at least half of its bits non-zero
 
 ``+test=hold``, ``+test=blanker``, ``+test=acquisition`` and ``+test=lock``
 run one part of ``recovery``, and ``+only=NAME`` one case of it.
 
+The sign-off command's bench on the mended RTL (``signoff run
+signoff/drayton_amdem.toml --only lock,design,bench``) passes all 16 runs,
+with ``FIGURE symbol_cycles`` at 16,301. Its runs took 78 s in all, over the
+40 s above which the command warns that its gate-level simulation and mutant
+checks grow slow. ``lock_drift`` has the largest cycle bound of any case
+(876,284 cycles, generator's summary).
+
 The lock cases hold clean stations with quiet programme audio (0.12/k of the
-analog carrier on bins 2 to 20), generated by the model, that the
-acquisition and lock test of release 1.3 left locked wrong. ``lock_retry``
-holds two stations at the retry limit with wrong estimates and ``lock_turn``
-two with one side a quarter turn off while the lock test passed, each
-station alone in turn at ``ITERATIONS`` 2, and ``lock_four`` four stations
-together at ``ITERATIONS`` 6 and ``GROUP_SHIFT`` 0x342. The model before the
+analog carrier on bins 2 to 20), generated by the model. The first three hold
+stations that the acquisition and lock test of release 1.3 left locked wrong.
+``lock_retry`` holds two stations at the retry limit with wrong estimates and
+``lock_turn`` two with one side a quarter turn off while the lock test
+passed, each station alone in turn at ``ITERATIONS`` 2, and ``lock_four``
+four stations together at ``ITERATIONS`` 6 and ``GROUP_SHIFT`` 0x342. The model before the
 mend gives 116 to 445 wrong bits per 1,000 in their scored symbols, and on
 the RTL of release 1.3 the run fails at beat 0 (and, with that model's
-beats in place, on the data sent at symbol 2). These stations recover
-through the audio test's half unit alone. ``lock_interferer`` takes the
+beats in place, on the data sent at symbol 2). ``lock_interferer`` takes the
 retry rule's new path: a clean station on channel 5 (``GROUP_SHIFT`` 0x342,
 ``ITERATIONS`` 2) whose first three symbols carry an interferer of 16
 primary units on each of carriers 57 to 62, so that each acquisition loses
@@ -1733,9 +1505,9 @@ them with that side's errors 7 bit lengths over the far-above bound, so
 symbol 4 acquires again and is right. The generator asserts this path on
 the model. With the old retry rule, which keeps the estimates at the limit,
 the block stays wrong (57 of 446 bits from symbol 4) and the run fails at
-beat 400. The pilots' noise of these stations is 0, so no case takes the
-far-above test with a non-zero pilots' noise, which the pass unit test
-covers.
+beat 400. The pilots' noise of these stations is 0, so none of these four
+cases takes the far-above test with a non-zero pilots' noise, which the pass
+unit test covers. ``lock_delay`` and ``lock_drift`` are described below.
 
 Filler samples go only to channels whose symbol is complete, at most 200 to a
 channel, so they start no symbol and overwrite no ring word that a queued
@@ -1753,6 +1525,47 @@ The bound on ``FIFO_OVERFLOW`` follows from the FIFO alone. At least 16 of
 the 64 samples are stored, and the blanker takes at most one every two
 cycles, so between 64 - 16 - 32 - 3 and 64 - 16 are lost, with 3 cycles of
 margin for the pipeline ahead of the FIFO.
+
+Delay under audio (``lock_delay``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lock_delay`` holds the acquisition's tertiary steps to the pair signs near
+the delay bound under programme audio. Four stations of the lock cases'
+kind (channels 1, 6, 12 and 19, seeds 38, 42, 193 and 268 in
+``model/make_cases.py``) stand at delays of 1.71, -1.67, -1.71 and 1.63
+samples, ``GROUP_SHIFT`` 0x353, and run together at ``ITERATIONS`` 6 for 10
+symbols each. From the fourth symbol of each station at most 5 of every
+1,000 non-zero LLR bits may disagree with the data sent.
+
+The seeds were drawn at delays of 1.1 to 1.8 samples and kept where the
+design before the mend fails. There the chains, held at their prediction over
+the pairs under audio, seed one primary side a quarter turn off and the other
+three quarters off, which the pilots' and data tests pass, so every symbol
+stays wrong. Scored against the case's ``sent.hex``, release 1.4's model
+(commit d0f03d6) has 179 to 227 wrong bits of about 447 in every scored
+symbol, and the model of commit d228687 none in any symbol. The lock run on
+release 1.4's RTL fails at channel 1's fourth symbol (179 of 448). A copy of
+the model of commit d228687 with release 1.4's tertiary update passes too, so
+the case holds the acquisition rather than the update.
+
+Tertiary drift (``lock_drift``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lock_drift`` holds the tertiary update to the pair signs over many symbols.
+Three stations of the same kind (channels 4, 11 and 16, seeds 143, 544 and
+1031) stand at delays of 0.21, -0.10 and -0.30 samples, ``GROUP_SHIFT``
+0x442, and run together at ``ITERATIONS`` 2 for 40 symbols each. From the
+25th symbol of each station no non-zero LLR bit may disagree with the data
+sent, so a single wrong tertiary axis fails its symbol.
+
+The seeds were drawn under half a sample of delay and chosen on the model
+with the pair-sign acquisition but release 1.4's tertiary update, whose
+estimates follow the audio under the update's limit until some pairs are
+decided wrong, so that the case holds the update. Scored against the case's
+``sent.hex``, a copy of the model of commit d228687 with that update has one
+wrong bit in each of 9 scored symbols, on all three channels, release 1.4's
+model (commit d0f03d6) in each of 8, on channels 4 and 16, and the model of
+commit d228687 none in any symbol.
 
 Dispatch times
 ~~~~~~~~~~~~~~
@@ -1978,24 +1791,13 @@ on the arguments given here.
   follows it, is masked in the pass and the engine. Only the canceller
   registers it, on the pass's gated clock, which stops after the pass and runs
   again only once the next job has set the bit.
-* ``at_13`` held at 1 in the acquisition's ``load_minus`` (argued, no proof).
-  The seed register then loads the minus pilot seed in every cycle in which
-  neither stage 4 nor the plus pilot loads it, where it would hold. The chain
-  uses the seed only in the cycle after a stage 4 or pilot load, the audio
-  test only in the cycle after one of its own loads, and the estimate words
-  take it from those cycles, so the level, the slope, the audio flag and every
-  estimate word are unchanged. The other seeds reach the shared multiplier and
-  the equalizer's squarers only while the pass is acquiring (counts 0 to 10,
-  and from count 111 the two cycles of each step that the tertiary steps give
-  the audio test). Their products and powers enter only free-running registers
-  of the equalizer, the demapper and the canceller, which later cycles
-  overwrite, and the first lane is issued eight prestep cycles after the
-  acquisition. A reset in mid-acquisition stops those registers with other
-  values, and the next pass overwrites them in the same way before its first
-  lane. A proof with the acquisition kept and the datapath cut (k-induction in
-  SBY, ``smtbmc z3``, the two cut inputs compared outside those cycles)
-  passed its base case at depths 8 and 5, but its induction step was stopped
-  undecided after 20 minutes at either depth, so it is not among the proofs.
+* ``at_13`` held at 1 in ``load_minus`` of release 1.4's acquisition (argued,
+  no proof). There the seed register loaded the minus pilot seed in every
+  cycle in which neither stage 4 nor the plus pilot loaded it, and every use
+  of the seed fell in a cycle after one of those loads. The mended
+  acquisition has no ``load_minus``: ``at_13`` loads the minus pilot into the
+  prediction and the seed registers together, and no test borrows the seed
+  register, so the argument does not carry over to it.
 
 Unit tests
 ----------
