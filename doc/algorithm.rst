@@ -344,8 +344,8 @@ errors ``err`` of the pass:
   decided on both sides' combination, which a turn of one side against the
   other breaks, so their errors grow to several units.
 * the data carriers are lost, with errors far above the pilots' noise, when
-  two neighbouring carriers of a side have new estimates more than one
-  octant apart. The neighbours of a side are taken in the chains' order
+  two carriers four places apart along a side have new estimates more than
+  one octant apart. The places of a side are taken in the chains' order
   (pilot, 2 to 26, 28 to 52, 57 to 81), and the octant of ``(re, im)`` is
   ``2 q + u``, with the quadrant ``q`` of 0 to 3 counted anticlockwise from
   the positive real axis (``re >= 0`` and ``im >= 0`` is 0, ``re < 0`` and
@@ -354,12 +354,12 @@ errors ``err`` of the pass:
   in quadrants 1 and 3. Two octants ``a`` and ``b`` are more than one apart
   when ``(b - a) mod 8`` is 2 to 6. Both sides turned oppositely by a
   quarter turn from some carrier on keep the pairs' combination and every
-  grid, so they pass the other tests, but the channel bounds hold
-  neighbours within 2.5 degrees (12.5 across the gap from 52 to 57) and a
-  lone carrier within 10, so the turn stands between two neighbours as soon
-  as their estimates have settled on either side of it. Estimates a quarter
-  turn apart are always two octants apart, and estimates under 45 degrees
-  apart never are.
+  grid, so they pass the other tests. The channel bounds hold four places
+  within 10 degrees (20 across the gap from 52 to 57) and a lone carrier
+  within 10 more, while estimates a quarter turn apart are always two
+  octants apart and estimates under 45 degrees apart never are. A turn
+  made within four places therefore shows at once, and one spread wider
+  shows as the estimates settle on either side of it.
 
 The pilots' noise is ``n = err(+1) + err(-1)`` of the pass, which holds no
 decision. A sum ``X`` of errors over the carriers of a group with shift

@@ -804,6 +804,240 @@ def correction_dropped(seed, signs, side):
     return 0, 0
 
 
+# OCTANTS
+# The axes fall by the quadrant's sign rule: +re and -im open quadrants 0 and 3, +im and -re close
+# quadrants 0 and 1. Each diagonal is a tie of the two halves and lies in the lower half of its quadrant.
+OCTANT_CASES = [  # re, im, octant
+    (0, 0, 0), (500, 0, 0), (0, 500, 1), (-500, 0, 3), (0, -500, 6),
+    (500, 500, 0), (-500, 500, 2), (-500, -500, 4), (500, -500, 6),
+    (2, 1, 0), (1, 2, 1), (-1, 2, 2), (-2, 1, 3), (-2, -1, 4), (-1, -2, 5), (1, -2, 6), (2, -1, 7),
+    (-2048, 0, 3), (0, -2048, 6), (-2048, -2048, 4), (2047, -2048, 6), (-2048, 2047, 3), (2047, 2047, 0),
+]
+
+
+def check_octant():
+    return ["octant(%d, %d) is %d, expected %d" % (re, im, model.octant(re, im), octant)
+            for re, im, octant in OCTANT_CASES if model.octant(re, im) != octant]
+
+
+def octant_with(upper_ties=False, turned_quadrant=None, axis_in_quadrant=False):
+    """The octant with ties of the halves taken upper, one quadrant's halves swapped, or re = 0 counted
+    with the left half-plane."""
+    def rule(re, im):
+        right = re > 0 if axis_in_quadrant else re >= 0
+        quadrant = (0 if im >= 0 else 3) if right else (1 if im >= 0 else 2)
+        larger, smaller = (abs(im), abs(re)) if quadrant % 2 == 0 else (abs(re), abs(im))
+        upper = larger >= smaller if upper_ties else larger > smaller
+        if quadrant == turned_quadrant:
+            upper = not upper
+        return 2 * quadrant + int(upper)
+    return rule
+
+
+def with_octant(rule, check):
+    def run():
+        with corrupted("octant", rule):
+            return check()
+    return run
+
+
+# SIDE CONTINUITY
+# Hand-built estimates of 700 along each side, at an angle per carrier in degrees. Places count along
+# SIDE_CARRIERS from the pilot, so 52 and 57 are neighbours. A quarter turn spread over four places
+# leaves every neighbour 22.5 degrees from the next, and 56 degrees over four places leaves three places
+# 42 degrees apart. The ramp of 90 degrees over eight places holds each pair four apart 45 degrees apart,
+# 5 degrees inside their octants. The legal channel turns 2.5 degrees a carrier, so 12.5 from 52 to 57,
+# with carrier 57 another 10 degrees off its line on each side.
+def continuity_estimates(plus, minus):
+    estimates = model.Estimates()
+    for side, angle in ((1, plus), (-1, minus)):
+        for k in model.SIDE_CARRIERS:
+            value = 700 * np.exp(1j * np.radians(angle(k)))
+            b = model.bin_of(side * k)
+            estimates.h_re[b] = int(round(value.real))
+            estimates.h_im[b] = int(round(value.imag))
+    return estimates
+
+
+def turned_from(first, start, step, places):
+    """start up to carrier first, then step degrees a place for the next places, then held."""
+    origin = model.SIDE_CARRIERS.index(first)
+    return lambda k: start + step * min(places, max(0, model.SIDE_CARRIERS.index(k) - origin))
+
+
+def held_at(angle):
+    return lambda k: angle
+
+
+def legal_channel(start, turn):
+    return lambda k: start + turn * k + (4 * turn if k == 57 else 0)
+
+
+CONTINUITY_CASES = [  # name, plus side, minus side, broken
+    ("a quarter turn over 36 to 40", turned_from(36, 15.0, 22.5, 4), held_at(20.0), True),
+    ("a quarter turn over -66 to -70", held_at(20.0), turned_from(66, 15.0, 22.5, 4), True),
+    ("a quarter turn over 49 to 57", turned_from(49, 100.0, 22.5, 4), held_at(20.0), True),
+    ("a quarter turn over -1 to -5", held_at(20.0), turned_from(1, 200.0, 22.5, 4), True),
+    ("56 degrees over 40 to 44", turned_from(40, 39.5, 14.0, 4), held_at(20.0), True),
+    ("90 degrees over 30 to 38", turned_from(30, 5.0, 11.25, 8), held_at(20.0), False),
+    ("90 degrees over -60 to -68", held_at(20.0), turned_from(60, 185.0, 11.25, 8), False),
+    ("2.5 degrees a carrier, 57 off by 10", legal_channel(3.0, 2.5), legal_channel(100.0, -2.5), False),
+]
+
+
+def check_side_broken():
+    failures = []
+    for name, plus, minus, broken in CONTINUITY_CASES:
+        if model.side_broken(continuity_estimates(plus, minus)) != broken:
+            failures.append("%s: broken %s" % (name, not broken))
+    return failures
+
+
+def with_span(span):
+    def run():
+        with corrupted("CONTINUITY_SPAN", span):
+            return check_side_broken()
+    return run
+
+
+def broken_when(apart, sides=(1, -1)):
+    """side_broken with octants apart when their step is in apart, on the given sides."""
+    def rule(estimates):
+        for side in sides:
+            octants = [model.octant(int(estimates.h_re[model.bin_of(side * k)]),
+                                    int(estimates.h_im[model.bin_of(side * k)])) for k in model.SIDE_CARRIERS]
+            if any((after - before) % 8 in apart
+                   for before, after in zip(octants, octants[model.CONTINUITY_SPAN:])):
+                return True
+        return False
+    return rule
+
+
+def with_side_broken(rule):
+    def run():
+        with corrupted("side_broken", rule):
+            return check_side_broken()
+    return run
+
+
+# TERTIARY UPDATE
+# One pass over four tertiary pairs whose seeds are conjugate, the first near saturation. Each is
+# received as d H (1 + s) e^(j t) on the plus carrier and -conj(d) H (1 + s) e^(-j t) on the minus
+# carrier, so the pair's signs are those of s and t. Conjugate audio of 2,000 on both carriers cancels in
+# the pair's combination, and its error passes P1 >> 5 with the pilots at (1000, 0).
+TERTIARY_PAIRS = [  # k, plus seed, decision, s, t, signs
+    (3, (2040, 90), (1, 1), 0.05, 0.05, (1, 1)),
+    (7, (-350, 480), (-1, 1), 0.05, -0.05, (1, -1)),
+    (12, (130, -610), (1, -1), -0.05, 0.05, (-1, 1)),
+    (20, (600, 200), (-1, -1), -0.05, -0.05, (-1, -1)),
+]
+TERTIARY_NOISE = model.noise_encode(4096)
+
+
+def literal_tertiary(seed, signs, side):
+    hr, hi = seed
+    sr, si = signs
+    x = (sr * hr - si * hi, sr * hi + si * hr) if side > 0 else (sr * hr + si * hi, sr * hi - si * hr)
+    return tuple(max(-2048, min(2047, h + ((v + 8) >> 4))) for h, v in zip(seed, x))
+
+
+def tertiary_pass(audio):
+    estimates = model.Estimates()
+    ya_re = np.zeros(model.N, dtype=np.int64)
+    ya_im = np.zeros(model.N, dtype=np.int64)
+    decision = {}
+    for side in (1, -1):
+        b = model.bin_of(side)
+        estimates.h_re[b] = 1000
+        ya_re[b] = side * 1000
+        decision[b] = (side, 0)
+    for k, (hr, hi), (dr, di), scale, turn, _ in TERTIARY_PAIRS:
+        for side, seed, d in ((1, (hr, hi), (dr, di)), (-1, (hr, -hi), (-dr, di))):
+            b = model.bin_of(side * k)
+            estimates.h_re[b], estimates.h_im[b] = seed
+            estimates.noise[b] = TERTIARY_NOISE
+            y = complex(*d) * complex(*seed) * (1 + scale) * np.exp(side * 1j * turn)
+            y += 2000 * np.exp(side * 1j) if audio else 0
+            ya_re[b], ya_im[b] = int(round(y.real)), int(round(y.imag))
+            decision[b] = d
+    model.update_estimates(ya_re, ya_im, decision, estimates, False, 0)
+    return estimates
+
+
+def tertiary_failures(estimates, audio):
+    failures = []
+    for k, (hr, hi), _, _, _, signs in TERTIARY_PAIRS:
+        for side, seed in ((1, (hr, hi)), (-1, (hr, -hi))):
+            b = model.bin_of(side * k)
+            expected = literal_tertiary(seed, signs, side)
+            if (int(estimates.h_re[b]), int(estimates.h_im[b])) != expected:
+                failures.append("carrier %+d%s: H (%d, %d), expected (%d, %d)" % (
+                    side * k, " under audio" if audio else "", estimates.h_re[b], estimates.h_im[b], *expected))
+            if (int(estimates.noise[b]) == TERTIARY_NOISE) != audio:
+                failures.append("carrier %+d%s: N 0x%02X from 0x%02X" % (
+                    side * k, " under audio" if audio else "", estimates.noise[b], TERTIARY_NOISE))
+    return failures
+
+
+def check_tertiary_step():
+    return tertiary_failures(tertiary_pass(False), False)
+
+
+def check_tertiary_under_audio():
+    return tertiary_failures(tertiary_pass(True), True)
+
+
+def with_tertiary_step(mu):
+    def run():
+        with corrupted("STEP_SIZE", dict(model.STEP_SIZE, **{model.TERTIARY: mu})):
+            return check_tertiary_step()
+    return run
+
+
+model_pair_signs = model.pair_signs
+
+
+def signs_of_scale_inverted(spectrum, seeds):
+    sr, si = model_pair_signs(spectrum, seeds)
+    return -sr, si
+
+
+model_update_estimates = model.update_estimates
+
+
+def update_holding_audio(ya_re, ya_im, decision, estimates, first, group_shift):
+    """The update before the pair's signs: a tertiary error at the audio limit also keeps H."""
+    pilot_power = int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2
+    kept = {}
+    for b, (dr, di) in decision.items():
+        hr, hi = estimates.carrier(b)
+        er = int(ya_re[b]) - (dr * hr - di * hi)
+        ei = int(ya_im[b]) - (dr * hi + di * hr)
+        k = b if b < model.N // 2 else b - model.N
+        if model.carrier_group(k) == model.TERTIARY and (er * er + ei * ei) >> 6 >= pilot_power >> 5:
+            kept[b] = (hr, hi)
+    result = model_update_estimates(ya_re, ya_im, decision, estimates, first, group_shift)
+    for b, (hr, hi) in kept.items():
+        estimates.h_re[b], estimates.h_im[b] = hr, hi
+    return result
+
+
+def with_update(rule, check):
+    def run():
+        with corrupted("update_estimates", rule):
+            return check()
+    return run
+
+
+def with_noise_followed(check):
+    def run():
+        update = model.update_noise
+        with corrupted("update_noise", lambda estimates, b, err, first, held: update(estimates, b, err, first,
+                                                                                      False)):
+            return check()
+    return run
+
+
 # Audio of 0.6 to 0.9 of a tertiary unit over every tertiary pair, on alternate axes, in the acquiring
 # symbol of a flat channel: every LLR bit of the symbol must be right.
 def check_acquired_under_audio():
@@ -949,6 +1183,27 @@ CHECKS = [
      with_signs_of_the_sum(check_acquired_under_audio)),
     ("acquired near the delay bound, each side turned by its own sign", check_delay_bound,
      with_pair_correction(correction_of_one_turn, check_delay_bound)),
+    ("octants of the axes and diagonals", check_octant, with_octant(octant_with(upper_ties=True), check_octant)),
+    ("octants of the axes and diagonals, quadrant 1 turned", check_octant,
+     with_octant(octant_with(turned_quadrant=1), check_octant)),
+    ("octants of the axes and diagonals, +im in quadrant 1", check_octant,
+     with_octant(octant_with(axis_in_quadrant=True), check_octant)),
+    ("continuity over four carriers, neighbours alone", check_side_broken, with_span(1)),
+    ("continuity over four carriers, span of three", check_side_broken, with_span(3)),
+    ("continuity over four carriers, span of five", check_side_broken, with_span(5)),
+    ("continuity with neighbours one octant apart", check_side_broken, with_side_broken(broken_when(range(1, 8)))),
+    ("continuity of the minus side", check_side_broken, with_side_broken(broken_when((2, 3, 4, 5, 6), (1,)))),
+    ("continuity with octants turned in quadrant 1", check_side_broken,
+     with_octant(octant_with(turned_quadrant=1), check_side_broken)),
+    ("tertiary step from the pair's signs, minus side turned the other way", check_tertiary_step,
+     with_pair_correction(correction_of_one_turn, check_tertiary_step)),
+    ("tertiary step of rnd(X, 4)", check_tertiary_step, with_tertiary_step(3)),
+    ("tertiary step with the scale's sign", check_tertiary_step,
+     with_pair_signs(signs_of_scale_inverted, check_tertiary_step)),
+    ("tertiary estimates step under audio", check_tertiary_under_audio,
+     with_update(update_holding_audio, check_tertiary_under_audio)),
+    ("tertiary noise kept under audio", check_tertiary_under_audio,
+     with_noise_followed(check_tertiary_under_audio)),
     ("case files", check_case_files, bad_case_files),
 ]
 

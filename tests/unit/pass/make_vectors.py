@@ -133,6 +133,77 @@ def recorded_pair_signs(spectrum, seeds):
 model.lock_test = recorded_lock_test
 model.pair_signs = recorded_pair_signs
 
+# The update's tertiary steps, its tertiary errors at the audio limit and the
+# octants of the new estimates are recorded the same way.
+tertiary_steps = []
+audio_limits = []
+continuity = []
+updating = [False]
+model_update_estimates = model.update_estimates
+model_pair_correction = model.pair_correction
+model_audio_error = model.audio_error
+model_side_broken = model.side_broken
+
+
+def recorded_update_estimates(*arguments):
+    updating[0] = True
+    try:
+        return model_update_estimates(*arguments)
+    finally:
+        updating[0] = False
+
+
+def recorded_pair_correction(seed, signs, side):
+    if updating[0] and signs is not None:
+        tertiary_steps.append((side,) + tuple(signs))
+    return model_pair_correction(seed, signs, side)
+
+
+def recorded_audio_error(group, err, pilot_power):
+    held = model_audio_error(group, err, pilot_power)
+    if updating[0] and group == model.TERTIARY and held:
+        audio_limits.append(err)
+    return held
+
+
+def recorded_side_broken(estimates):
+    broken = model_side_broken(estimates)
+    octants = {side: [model.octant(int(estimates.h_re[model.bin_of(side * k)]),
+                                   int(estimates.h_im[model.bin_of(side * k)])) for k in model.SIDE_CARRIERS]
+               for side in (1, -1)}
+    continuity.append((broken, octants))
+    return broken
+
+
+model.update_estimates = recorded_update_estimates
+model.pair_correction = recorded_pair_correction
+model.audio_error = recorded_audio_error
+model.side_broken = recorded_side_broken
+
+
+def continuity_pairs(octants):
+    """(side, inner carrier, outer carrier, octant step) of every pair that the continuity test compares."""
+    span = model.CONTINUITY_SPAN
+    return [(side, model.SIDE_CARRIERS[i], model.SIDE_CARRIERS[i + span], (row[i + span] - row[i]) % 8)
+            for side, row in octants.items() for i in range(len(row) - span)]
+
+
+def jumps(octants):
+    return {(side, inner, outer) for side, inner, outer, step in continuity_pairs(octants)
+            if step not in (7, 0, 1)}
+
+
+# Where a broken pair lies. The pass meets the minus side's primary carriers
+# from -81 inward and keeps the octants of -57 to -60 for -49 to -52.
+def jump_place(side, inner, outer):
+    across_gap = 49 <= inner <= 52 and 57 <= outer <= 60
+    if side > 0:
+        return "across the plus side's gap" if across_gap else "at the plus side's last pair" if outer == 81 \
+            else "on the plus side"
+    if across_gap:
+        return "across the minus side's gap"
+    return "on the minus side's primary run" if inner >= 57 else "on the minus side from the pilot to 52"
+
 
 def lengths(lock):
     side_error, secondary_error, pilot_noise, pilot_power, group_shift = lock
@@ -237,6 +308,118 @@ def make_spectrum(rng, truth, job, scale):
     return bank
 
 
+# CRAFTED ESTIMATES
+# A crafted job writes its channel's estimate words before its pass, each
+# carrier's estimate at a chosen angle along its side, and sends a spectrum
+# made from those estimates. The continuity test then meets a known geometry:
+# a turn across four carriers that a span of three passes, a ramp that only a
+# span of five breaks, turns across the gap of each side, exact diagonals, and
+# ramps through every quadrant that keep neighbours one octant apart.
+CRAFTED_LEVEL = 600
+CRAFTED_NOISE = 0.02  # of a carrier's level
+CRAFTED_EXPONENT = 6
+CRAFTED_ANALOG = 20000
+
+
+def steps(*points):
+    """Angle in degrees, or an exact estimate, of each carrier along a side: each (carrier, angle) holds
+    from that carrier outward until the next."""
+    starts = {model.SIDE_CARRIERS.index(k): angle for k, angle in points}
+
+    def angle(place):
+        return starts[max(start for start in starts if start <= place)]
+    return angle
+
+
+def sweep(start, step):
+    """Held at start up to carrier 26, then turning by step at each carrier outward."""
+    first = model.SIDE_CARRIERS.index(28)
+    return lambda place: start + step * max(0, place - first + 1)
+
+
+# plus side, minus side, the pairs that the test must find broken (side, inner, outer), noise off
+CRAFTED = {
+    "plus side turned over four carriers": (
+        steps((1, 84.5), (37, 98.5), (38, 112.5), (39, 126.5), (40, 140.5)), steps((1, 200.0)),
+        {(1, 36, 40)}, False),
+    "minus primary run turned over four carriers": (
+        steps((1, 30.0)), steps((1, 219.5), (67, 233.5), (68, 247.5), (69, 261.5), (70, 275.5)),
+        {(-1, 66, 70)}, False),
+    "minus primary run turned over five carriers": (
+        steps((1, 30.0)), steps((1, 311.0), (63, 321.5), (64, 332.0), (65, 342.5), (66, 353.0), (67, 363.5)),
+        set(), False),
+    "both sides turning through every quadrant": (
+        sweep(10.5, 7.0), sweep(250.5, -7.0), set(), False),
+    "minus side, -52 against -60": (
+        steps((1, 300.0)),
+        steps((1, 127.5), (49, 157.5), (52, 127.5), (57, 157.5), (60, 187.5), (61, 157.5), (64, 187.5)),
+        {(-1, 52, 60)}, False),
+    "plus side, 52 against 60": (
+        steps((1, 307.5), (49, 337.5), (52, 307.5), (57, 337.5), (60, 367.5), (61, 337.5), (64, 367.5)),
+        steps((1, 100.0)), {(1, 52, 60)}, False),
+    "plus side, 77 against 81": (
+        steps((1, 217.5), (81, 277.5)), steps((1, 150.0)), {(1, 77, 81)}, False),
+    "minus pilot against -5": (
+        steps((1, 330.0)), steps((1, 37.5), (2, 67.5), (5, 97.5)), {(-1, 1, 5)}, False),
+    "plus side, a diagonal at 135 degrees two octants from 66": (
+        steps((1, 200.0), (67, 170.0), (70, complex(-500, 500)), (71, 120.0)), steps((1, 60.0)),
+        {(1, 66, 70)}, True),
+    "minus side, a diagonal at 225 degrees beside 160": (
+        steps((1, 20.0)), steps((1, 160.0), (57, complex(-500, -500)), (58, 160.0)), set(), True),
+    "loud audio over tertiary pairs": (
+        steps((1, 20.0)), steps((1, 340.0)), set(), False),
+}
+
+# Audio over some tertiary pairs, in multiples of the plus carrier's estimate
+# turned by a quarter turn and conjugate at the minus carrier, whose errors
+# pass the audio limit.
+LOUD_AUDIO = {3: 2.5, 8: 3.0, 14: 2.5, 20: 3.5}
+
+
+def crafted_estimates(profile):
+    plus, minus, _, _ = CRAFTED[profile]
+    estimates = model.Estimates()
+    estimates.valid = True
+    estimates.exponent = CRAFTED_EXPONENT
+    estimates.data_exponent = CRAFTED_EXPONENT
+    estimates.h_re[0] = CRAFTED_ANALOG << model.ANALOG_FRACTION
+    for side, angle in ((1, plus), (-1, minus)):
+        for place, k in enumerate(model.SIDE_CARRIERS):
+            value = angle(place)
+            if not isinstance(value, complex):
+                value = CRAFTED_LEVEL * np.exp(1j * np.radians(value))
+            b = model.bin_of(side * k)
+            estimates.h_re[b] = int(round(value.real))
+            estimates.h_im[b] = int(round(value.imag))
+    for k in model.USED_CARRIERS:
+        estimates.noise[model.bin_of(k)] = model.noise_encode(64)
+    return estimates
+
+
+def crafted_spectrum(rng, estimates, job):
+    """Each carrier's decision times its estimate, at GROUP_SHIFT 0 and the estimates' exponent."""
+    quiet = CRAFTED[job["profile"]][3]
+    bank = [random_complex(rng, 2000) for _ in range(256)]
+    for kind, k in slot_list():
+        if kind in (model.ANALOG, model.REFERENCE):
+            d = (1, 0)
+        else:
+            top = {model.TERTIARY: 1, model.SECONDARY: 3, model.PRIMARY: 7}[kind]
+            d = (rng.choice(range(-top, top + 1, 2)), rng.choice(range(-top, top + 1, 2)))
+        sides = [(k, d)] if kind in (model.ANALOG, model.PRIMARY) else [(k, d), (-k, (-d[0], d[1]))]
+        audio = 0j
+        if job["profile"] == "loud audio over tertiary pairs" and k in LOUD_AUDIO:
+            audio = LOUD_AUDIO[k] * 1j * complex(*estimates.carrier(model.bin_of(k)))
+        for carrier, (dr, di) in sides:
+            hr, hi = estimates.carrier(model.bin_of(carrier))
+            heard = audio if carrier > 0 else audio.conjugate()
+            value = (dr * hr - di * hi + heard.real, dr * hi + di * hr + heard.imag)
+            noise = 0.0 if quiet else max(abs(hr), abs(hi), 64) * CRAFTED_NOISE
+            bank[model.bin_of(carrier)] = (sat(int(round(value[0] + rng.gauss(0, noise))), 16),
+                                           sat(int(round(value[1] + rng.gauss(0, noise))), 16))
+    return bank
+
+
 def make_jobs(rng):
     plan = [
         dict(chan=3, iterations=2, blanked=0),
@@ -281,11 +464,28 @@ def make_jobs(rng):
         dict(chan=13, iterations=0, blanked=0, group_shift=0x121, boundary="low side"),
         dict(chan=14, iterations=0, blanked=0, group_shift=0x230),
         dict(chan=14, iterations=0, blanked=0, group_shift=0x230, boundary="secondary"),
+
+        # crafted estimates before a read symbol
+        dict(chan=1, profile="plus side turned over four carriers"),
+        dict(chan=2, profile="minus primary run turned over four carriers"),
+        dict(chan=4, profile="minus primary run turned over five carriers"),
+        dict(chan=6, profile="both sides turning through every quadrant"),
+        dict(chan=8, profile="minus side, -52 against -60"),
+        dict(chan=10, profile="plus side, 52 against 60"),
+        dict(chan=15, profile="plus side, 77 against 81"),
+        dict(chan=16, profile="minus pilot against -5"),
+        dict(chan=18, profile="plus side, a diagonal at 135 degrees two octants from 66"),
+        dict(chan=19, profile="minus side, a diagonal at 225 degrees beside 160"),
+        dict(chan=20, profile="loud audio over tertiary pairs"),
     ]
     jobs = []
     for entry in plan:
         job = dict(first=False, zero=False, strong=False, step=0)
         job.update(entry)
+        if "profile" in entry:
+            job.update(iterations=0, blanked=0, group_shift=0, z_shift=10, llr_shift=9)
+            jobs.append(job)
+            continue
         job.setdefault("blanked", rng.randint(0, 40))
         job.setdefault("z_shift", rng.randint(6, 14))
         job.setdefault("llr_shift", rng.randint(4, 12))
@@ -344,7 +544,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--corrupt", default="",
                         choices=["", "beat", "carrier", "rebuild", "peak", "estimate", "untouched", "lost",
-                                 "above"])
+                                 "above", "preload"])
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
@@ -356,6 +556,7 @@ def main():
     bank_words = []
     rebuild_words = []
     beat_words = []
+    preload_lines = []
     judged = []
     reached = {name: 0 for name in ("data lost by the secondary pairs alone", "far above the pilots' noise",
                                     "within the pilots' noise", "data lost within the pilots' noise",
@@ -364,8 +565,31 @@ def main():
                                     "pair signs used, each quadrant of D",
                                     "acquired again at the retry limit", "high side at its margin",
                                     "low side at its margin", "secondary at its margin")}
+    minimum = {name: 1 for name in reached}
+    # jobs whose lock test is set by the continuity test alone, each with every broken pair in one place
+    for place, count in (("on the plus side", 4), ("across the plus side's gap", 1),
+                         ("at the plus side's last pair", 1), ("on the minus side from the pilot to 52", 1),
+                         ("on the minus side's primary run", 1), ("across the minus side's gap", 1)):
+        reached["continuity alone " + place] = 0
+        minimum["continuity alone " + place] = count
+    for name in ("one octant up", "one octant down"):
+        reached["neighbours " + name + " without a jump"] = 0
+        minimum["neighbours " + name + " without a jump"] = 3
+    for side in ("plus", "minus"):
+        for sr in (1, -1):
+            for si in (1, -1):
+                name = "tertiary steps of the %s side with sr %+d si %+d" % (side, sr, si)
+                reached[name] = 0
+                minimum[name] = 50
+    reached["tertiary errors at the audio limit"] = 0
+    minimum["tertiary errors at the audio limit"] = 8
     for job in make_jobs(rng):
         chan = job["chan"]
+        if "profile" in job:
+            state[chan] = crafted_estimates(job["profile"])
+            started.add(chan)
+            preload_lines += [len(pass_words) << 76 | address << 64 | word
+                              for address, word in sorted(estimate_words(chan, state[chan]).items())]
         job["first"] = chan not in state or not state[chan].valid
         if job["zero"]:
             pass_words.append(pass_word(job, 0, 1, 0))
@@ -386,7 +610,12 @@ def main():
         if "boundary" in job:
             job["disturbance"] = boundary_disturbance(rng, state, truths[chan], job, scale, e_s)
         pair_count = len(pair_signs)
-        banks = [make_spectrum(rng, truths[chan], job, scale)]
+        step_count = len(tertiary_steps)
+        limit_count = len(audio_limits)
+        if "profile" in job:
+            banks = [crafted_spectrum(rng, state[chan], job)]
+        else:
+            banks = [make_spectrum(rng, truths[chan], job, scale)]
         exponents = [e_s]
         for p in range(1, passes):
             bits = rng.randint(4, 15)
@@ -413,6 +642,35 @@ def main():
         reached["pair signs used, each quadrant of D"] += len(set(signs[:2] for signs in used)) == 4
         if not job["first"] and job["retries"] == model.RETRIES and data_lost and not state[chan].valid:
             reached["acquired again at the retry limit"] += 1
+        for side, sr, si in tertiary_steps[step_count:]:
+            name = "tertiary steps of the %s side with sr %+d si %+d" % ("plus" if side > 0 else "minus", sr, si)
+            reached[name] += 1
+        reached["tertiary errors at the audio limit"] += len(audio_limits) - limit_count
+
+        broken, octants = continuity[-1]
+        broken_pairs = jumps(octants)
+        assert broken == bool(broken_pairs)
+        test_alone = not job["lost"][0] and (data_lost, above) == (False, False)
+        if broken and test_alone:
+            places = {jump_place(*pair) for pair in broken_pairs}
+            if len(places) == 1:
+                reached["continuity alone " + next(iter(places))] += 1
+            if places != {"on the plus side"} and all(side > 0 for side, _, _ in broken_pairs):
+                reached["continuity alone on the plus side"] += 1
+        steps_seen = {step for _, _, _, step in continuity_pairs(octants)}
+        if not job["lost"][1]:
+            reached["neighbours one octant up without a jump"] += 1 in steps_seen
+            reached["neighbours one octant down without a jump"] += 7 in steps_seen
+        if "profile" in job:
+            _, _, designed, _ = CRAFTED[job["profile"]]
+            wrong = broken_pairs != designed or job["lost"][:2] != (False, bool(designed))
+            wrong = wrong or bool(designed) and not test_alone
+            if job["profile"] == "loud audio over tertiary pairs":
+                wrong = wrong or len(audio_limits) - limit_count < 2 * len(LOUD_AUDIO)
+            if wrong:
+                sys.exit("crafted job %s: broken pairs %s, lock test %s" % (
+                    job["profile"], sorted(broken_pairs), job["lost"]))
+
         if "boundary" in job:
             reached[job["boundary"] + " at its margin"] += at_margin(job["boundary"], lock)
             print("channel %d, %s disturbed by %.3f: bit lengths high %d, low %d, secondary %d, pilots %d, "
@@ -446,21 +704,26 @@ def main():
         pass_words[lost_pass] ^= 1 << 50
     elif args.corrupt == "above":
         pass_words[lost_pass] ^= 1 << 51
+    elif args.corrupt == "preload":
+        preload_lines[100] ^= 1 << 5
 
     write_hex(os.path.join(args.out, "passes.hex"), pass_words, 16)
     write_hex(os.path.join(args.out, "banks.hex"), bank_words, 8)
     write_hex(os.path.join(args.out, "rebuild.hex"), rebuild_words, 8)
     write_hex(os.path.join(args.out, "beats.hex"), beat_words, 14)
     write_hex(os.path.join(args.out, "estimate.hex"), estimate_lines, 19)
+    write_hex(os.path.join(args.out, "preload.hex"), preload_lines, 21)
     print(f"{len(pass_words)} passes, {len(beat_words)} beats, "
-          f"{len(rebuild_words) // 257} rebuilds, {len(estimate_lines)} estimate words")
+          f"{len(rebuild_words) // 257} rebuilds, {len(estimate_lines)} estimate words, "
+          f"{len(preload_lines)} crafted estimate words")
     print("symbols (channel, acquired, blanked, pilots lost, data lost, above noise): " + ", ".join(
         f"({chan}, {int(first)}, {blanked}, {int(lost[0])}, {int(lost[1])}, {int(lost[2])})"
         for chan, first, blanked, lost in judged))
     print("reached: " + ", ".join(f"{name} {count}" for name, count in reached.items()))
-    missed = [name for name, count in reached.items() if count == 0]
+    missed = [f"{name} ({count} of {minimum[name]})" for name, count in reached.items()
+              if count < minimum[name]]
     if missed:
-        sys.exit("the jobs reach no case of: " + ", ".join(missed))
+        sys.exit("the jobs reach too few cases of: " + ", ".join(missed))
 
 
 if __name__ == "__main__":

@@ -79,7 +79,7 @@ endef
 
 unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_llr_out \
 		$(UNIT_PASS_BUILD)/vectors/passes.hex
-	for corrupt in beat carrier rebuild peak estimate untouched lost above; do \
+	for corrupt in beat carrier rebuild peak estimate untouched lost above preload; do \
 		python3 $(UNIT_PASS_DIR)/make_vectors.py --out $(UNIT_PASS_BUILD)/corrupt_$$corrupt \
 			--corrupt $$corrupt > /dev/null || exit 1; \
 		$(call unit_pass_expect_fail,$(UNIT_PASS_BUILD)/pass/Vtb_pass \
@@ -111,22 +111,13 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 	sed 's/reserved < 5.(FIFO_DEPTH)/1'"'"'b1/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_credit.sv
 	sed 's/lane_valid\[23\] && lane_lead\[23\]/lane_valid[22] \&\& lane_lead[22]/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/early_write.sv
-	sed 's/4.d9 : 4.d7;/4'"'"'d9 : 4'"'"'d8;/' rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/slow_slope.sv
-	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/slow_slope -o Vtb \
-		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/slow_slope.sv \
-		$(filter-out rtl/amdem_acquisition.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
-		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
-	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/slow_slope/Vtb \
-		+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,acquisition mutant slow_slope)
+	sed 's/(group_4 == 2.d1) ? 4.d7 : 4.d9;/(group_4 == 2'"'"'d1) ? 4'"'"'d8 : 4'"'"'d9;/' rtl/amdem_acquisition.sv \
+		> $(UNIT_PASS_MUTANTS)/slow_slope.sv
 	sed 's/assign follow_step = follow \&\& (pair_measured || /assign follow_step = follow \&\& (/' \
 		rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/no_pair_correction.sv
 	sed 's/(sign_negative_imag ^ !side_3)/sign_negative_imag/' rtl/amdem_acquisition.sv \
 		> $(UNIT_PASS_MUTANTS)/same_turn.sv
-	sed 's/~32.({pair_power, 1.b0})/~32'"'"'(pair_power)/' rtl/amdem_acquisition.sv \
-		> $(UNIT_PASS_MUTANTS)/single_power.sv
-	sed 's/^      sign_negative_real <= scale_error\[31\];/      sign_negative_real <= !scale_error[31];/' \
-		rtl/amdem_acquisition.sv > $(UNIT_PASS_MUTANTS)/scale_inverted.sv
-	for mutant in no_pair_correction same_turn single_power scale_inverted; do \
+	for mutant in slow_slope no_pair_correction same_turn; do \
 		if cmp -s rtl/amdem_acquisition.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
@@ -137,16 +128,43 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 	done
 	sed '/assign pair_sum_\(real\|imag\) = /s/acquiring/1'"'"'b0/g' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/plain_combination.sv
-	! cmp -s rtl/amdem_equalizer.sv $(UNIT_PASS_MUTANTS)/plain_combination.sv
-	$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/plain_combination -o Vtb \
-		$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/plain_combination.sv \
-		$(filter-out rtl/amdem_equalizer.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
-		$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1
-	$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/plain_combination/Vtb \
-		+vectors=$(UNIT_PASS_BUILD)/vectors,equalizer mutant plain_combination)
+	sed 's/33.({combined_power, 1.b0})/33'"'"'(combined_power)/' rtl/amdem_equalizer.sv \
+		> $(UNIT_PASS_MUTANTS)/single_power.sv
+	sed 's/assign pair_scale_low = scale_error\[32\];/assign pair_scale_low = !scale_error[32];/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/scale_inverted.sv
+	sed 's/assign turn_low = step_lead ? turn_lane\[18\] : !turn_lane\[19\];/assign turn_low = step_lead ? turn_lane[18] : turn_lane[19];/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/minus_turn_same.sv
+	sed 's/assign scale_low = step_lead ? scale_lane\[18\] : scale_lane\[19\];/assign scale_low = step_lead ? !scale_lane[18] : !scale_lane[19];/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/step_scale_inverted.sv
+	sed '/assign \(scale\|turn\)_low = step_lead/s/_lane\[19\];/_lane[18];/' rtl/amdem_equalizer.sv \
+		> $(UNIT_PASS_MUTANTS)/minus_signs_early.sv
+	sed 's/step_imag <= 21.(scaled_imag) + 21.(turned_real);/step_imag <= 21'"'"'(scaled_imag) - 21'"'"'(turned_real);/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/step_turn_negated.sv
+	sed 's/step_shift = 4.d4;/step_shift = 4'"'"'d5;/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/tertiary_shift_five.sv
+	sed 's/^\(  assign keep_estimate = update_reference && (error_power >= 20.(pilot_power\[23:9\]))\);/\1\n                         || update_tertiary \&\& (error_power >= 20'"'"'(pilot_power[23:5]));/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/tertiary_held.sv
+	sed 's/update_octant\[0\] <= (negative_real ^ negative_imag) ?/update_octant[0] <= (negative_real \&\& !negative_imag) ? (size_imag > size_real)\n                       : (negative_real ^ negative_imag) ?/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/octant_quadrant_one.sv
+	sed 's/update_octant\[1\] <= negative_real ^ negative_imag;/update_octant[1] <= negative_real;/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/octant_quadrants.sv
+	sed 's/? (size_real > size_imag) :/? (size_real >= size_imag) :/' rtl/amdem_equalizer.sv \
+		> $(UNIT_PASS_MUTANTS)/octant_tie_odd.sv
+	sed 's/: (size_imag > size_real);/: (size_imag >= size_real);/' rtl/amdem_equalizer.sv \
+		> $(UNIT_PASS_MUTANTS)/octant_tie_even.sv
+	for mutant in plain_combination single_power scale_inverted minus_turn_same step_scale_inverted \
+			minus_signs_early step_turn_negated tertiary_shift_five tertiary_held octant_quadrant_one \
+			octant_quadrants octant_tie_odd octant_tie_even; do \
+		if cmp -s rtl/amdem_equalizer.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
+		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
+			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
+			$(filter-out rtl/amdem_equalizer.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
+			$(UNIT_PASS_MACROS) > /dev/null 2>&1 || exit 1; \
+		$(call unit_pass_expect_fail,$(UNIT_PASS_MUTANTS)/$$mutant/Vtb \
+			+vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=3,equalizer mutant $$mutant); \
+	done
 	sed 's/ && pass_first_symbol && !pass_zero;/ \&\& pass_first_symbol;/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/zero_acquires.sv
-	sed 's/ || (secondary_late && sum_above && secondary_over)) begin/) begin/' \
+	sed 's/ || (secondary_late && sum_above && secondary_over)$$//' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_secondary_test.sv
 	sed 's/(secondary_late && sum_above && secondary_over)/(secondary_late \&\& secondary_over)/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/secondary_over_alone.sv
@@ -154,18 +172,41 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 	sed 's/\(SECONDARY_MARGIN = 6.d\)10;/\19;/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/secondary_margin.sv
 	sed 's/{\(1.b0\), judged_group, 1.b0}/{\1, \1, judged_group}/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/single_group.sv
-	sed 's/<= low_above || secondary_above || sum_above;/<= secondary_above || sum_above;/' rtl/amdem_pass.sv \
-		> $(UNIT_PASS_MUTANTS)/no_low_side.sv
-	sed 's/<= low_above || secondary_above || sum_above;/<= low_above || secondary_above;/' rtl/amdem_pass.sv \
-		> $(UNIT_PASS_MUTANTS)/no_high_side.sv
-	sed 's/<= low_above || secondary_above || sum_above;/<= low_above || sum_above;/' rtl/amdem_pass.sv \
-		> $(UNIT_PASS_MUTANTS)/no_secondary_above.sv
+	sed 's/<= low_above || secondary_above || sum_above || jump_seen;/<= secondary_above || sum_above || jump_seen;/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_low_side.sv
+	sed 's/<= low_above || secondary_above || sum_above || jump_seen;/<= low_above || secondary_above || jump_seen;/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_high_side.sv
+	sed 's/<= low_above || secondary_above || sum_above || jump_seen;/<= low_above || sum_above || jump_seen;/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_secondary_above.sv
+	sed 's/minus_octants\[3\] : plus_octants\[3\]/minus_octants[2] : plus_octants[2]/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/span_three.sv
+	sed 's/^  logic \[2:0\] \(plus\|minus\)_octants \[4\];/  logic [2:0] \1_octants [5];/; s/minus_octants\[3\] : plus_octants\[3\]/minus_octants[4] : plus_octants[4]/; /_filled/s/3.d4/3'"'"'d5/g; /\(minus\|plus\)_octants\[0\] <= update_octant;/,/end/s/place < 4/place < 5/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/span_five.sv
+	sed 's/ || (edge_lane \&\& octants_apart(edge_step))//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_edge.sv
+	sed 's/assign edge_index = 2.(8.hCF - lane_bin\[21\]);/assign edge_index = 2'"'"'(lane_bin[21] - 8'"'"'hCC);/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/edge_reversed.sv
+	sed 's/edge_octants\[place\] <= minus_octants\[place-1\];/edge_octants[place] <= minus_octants[place];/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/edge_shifted.sv
+	sed 's/return (step != 3.d7) \&\& (step\[2:1\] != 2.d0);/return step != 3'"'"'d0;/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/one_apart_jump.sv
+	sed 's/ || side_jump) begin/) begin/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_lost.sv
+	sed 's/ || sum_above || jump_seen;/ || sum_above;/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_above.sv
+	sed '/^      if (side_jump) begin$$/{N;/pass_above_noise <= 1.b1;/{N;d}}' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/last_jump_not_above.sv
+	sed '/^        jump_seen <= 1.b0;$$/d' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_kept.sv
+	sed 's/(lane_bin\[21\] == 8.hAF) || //' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_run_start.sv
+	sed 's/ || (lane_bin\[21\] == 8.d1)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_plus_start.sv
+	sed 's/ || (lane_bin\[21\] == 8.hFF)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_minus_start.sv
 	for mutant in no_secondary_test secondary_over_alone primary_margin secondary_margin single_group \
-			no_low_side no_high_side no_secondary_above; do \
+			no_low_side no_high_side no_secondary_above span_three span_five no_edge edge_reversed edge_shifted \
+			one_apart_jump jump_not_lost jump_not_above last_jump_not_above jump_kept no_run_start \
+			no_plus_start no_minus_start; do \
 		if cmp -s rtl/amdem_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 	done
 	for mutant in no_credit early_write zero_acquires no_secondary_test secondary_over_alone primary_margin \
-			secondary_margin single_group no_low_side no_high_side no_secondary_above; do \
+			secondary_margin single_group no_low_side no_high_side no_secondary_above span_three span_five \
+			no_edge edge_reversed edge_shifted one_apart_jump jump_not_lost jump_not_above last_jump_not_above \
+			jump_kept no_run_start no_plus_start no_minus_start; do \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
 			$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \

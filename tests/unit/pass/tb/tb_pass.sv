@@ -63,6 +63,7 @@ module tb_pass;
   logic [31:0] rebuild_words [0:65535];
   logic [55:0] beat_words [0:8191];
   logic [75:0] estimate_lines [0:4095];
+  logic [83:0] preload_lines [0:4095];   // pass, address and word of a crafted estimate
 
   int errors = 0;
 
@@ -241,11 +242,13 @@ module tb_pass;
     for (int i = 0; i < 256; i++) pass_words[i] = '1;
     for (int i = 0; i < 8192; i++) beat_words[i] = '1;
     for (int i = 0; i < 4096; i++) estimate_lines[i] = '1;
+    for (int i = 0; i < 4096; i++) preload_lines[i] = '1;
     $readmemh({vectors, "/passes.hex"}, pass_words);
     $readmemh({vectors, "/banks.hex"}, bank_words);
     $readmemh({vectors, "/rebuild.hex"}, rebuild_words);
     $readmemh({vectors, "/beats.hex"}, beat_words);
     $readmemh({vectors, "/estimate.hex"}, estimate_lines);
+    $readmemh({vectors, "/preload.hex"}, preload_lines);
     beats_expected = 0;
     while (beat_words[beats_expected] != '1) beats_expected++;
     if (pass_words[0] == '1 || beats_expected == 0) begin
@@ -286,6 +289,13 @@ module tb_pass;
       if (!word[8]) begin
         for (int b = 0; b < 256; b++) bank[b] = bank_words[bank_index + b];
         bank_index += 256;
+      end
+      // crafted estimates of the pass's channel
+      for (int i = 0; preload_lines[i] != '1; i++) begin
+        if (int'(preload_lines[i][83:76]) == p) begin
+          dut.u_estimate.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[preload_lines[i][74:64]]
+              = preload_lines[i][63:0];
+        end
       end
       for (int b = 0; b < 256; b++) writes_seen[b] = 0;
       bank_reads = 0;
