@@ -156,9 +156,10 @@ $(PNR_DIR)/8_route.spef: $(PNR_DIR)/8_route.odb $(call stamp,$(PNR_SCRIPTS)/extr
 $(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_DIR)/8_route.spef $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl $(PNR_COMMON))
 	$(ROUTE_RUN) $(PNR_SCRIPTS)/eco.tcl 2>&1 | tee $(PNR_DIR)/9_eco.log; test $${PIPESTATUS[0]} -eq 0
 
-# MACRO INPUT SLEW
-# The ECO stage's own nets, extracted, and a buffer in front of each SRAM
-# input whose slew comes near its limit.
+# MACRO INPUT SLEW AND LAST SETUP
+# The ECO stage's own nets, extracted, a buffer in front of each SRAM input
+# whose slew comes near its limit, and setup repaired once more where the
+# ECO stage's changes took it under its margin.
 .PHONY: pin-eco
 pin-eco: $(PNR_DIR)/9_2_pins.odb
 

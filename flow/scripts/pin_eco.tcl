@@ -59,12 +59,27 @@ foreach macro [$block getInsts] {
 }
 puts "pin_eco: $pin_buffers macro inputs given a buffer of their own"
 
+# LAST SETUP
+# The ECO stage's hold repair and its rerouted nets can take back setup that
+# the routed layout had, and the ECO stage checks setup only before them.
+# Setup is therefore repaired once more here, on the ECO stage's own
+# extraction, wherever the slow corner misses 50 ps, and hold after it with
+# the ECO stage's margin.
+set_dont_use sg13g2_buf_1
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0.05} {
+  puts "pin_eco: setup repair"
+  repair_timing -setup -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.03
+}
+
 # LEGALIZATION
-# Only the new buffers move. Every other cell is locked while they are
-# legalized and gets its own status back afterwards.
+# Only the new and resized cells move. Every other cell is locked while they
+# are legalized and gets its own status back afterwards.
 set held {}
 foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])]} continue
+  set name [$inst getName]
+  if {![info exists before($name)]} continue
+  if {[lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
   lappend held $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
@@ -92,7 +107,7 @@ dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "pin_eco: $changed_cells cells new or moved, [dict size $changed_nets] nets to route again"
+puts "pin_eco: $changed_cells cells new, resized or moved, [dict size $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/9_2_pins_congestion.rpt
 
 # ROUTE AND FILL
