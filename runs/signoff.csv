@@ -1,18 +1,18 @@
 name,figure,value
 drayton_amdem,bench_symbol_cycles,16301
-drayton_amdem,cell_area_um2,1.46139e+06
+drayton_amdem,cell_area_um2,1.47225e+06
 drayton_amdem,core_area_um2,8.94685e+06
 drayton_amdem,die_area_um2,9.0774e+06
-drayton_amdem,excepted_endpoints,2580
+drayton_amdem,excepted_endpoints,2578
 drayton_amdem,exceptions,16
-drayton_amdem,hold_slack_ns,0.027068
+drayton_amdem,hold_slack_ns,0.032688
 drayton_amdem,max_delays_ns,10
 drayton_amdem,period_ns,11.764
-drayton_amdem,power_mw,44.9307
-drayton_amdem,setup_slack_ns,0.078345
-drayton_amdem,synth_cells,130219
-drayton_amdem,timed_endpoints,44306
-drayton_amdem,wire_length_um,5.04987e+06
+drayton_amdem,power_mw,44.5524
+drayton_amdem,setup_slack_ns,0.130108
+drayton_amdem,synth_cells,129744
+drayton_amdem,timed_endpoints,44560
+drayton_amdem,wire_length_um,4.93796e+06
 drayton_amdem_counter_fix,bench_symbol_cycles,16297
 drayton_amdem_counter_fix,cell_area_um2,1.38293e+06
 drayton_amdem_counter_fix,changed_cells,0
