@@ -314,6 +314,11 @@ by ``1/16`` of its size in scale or ``1/16`` radian in phase each symbol,
 toward the channel, whatever the audio. A turn of both estimates of a pair
 the same way is not seen, and the pair's combination does not depend on it
 until it is large. The estimates keep the turn they were acquired with.
+Each step moves the estimate whatever the size of the error, so a clean
+pair's estimates dither by about ``1/16`` each symbol, and its noise
+estimates take the dither: on the acquisition bounds study's clean flat
+stations the median tertiary ``|LLR|`` is 6 in silence and 10 under audio,
+where the per-carrier update gave 22 and 15 in a trial of the same study.
 
 The update applies from the channel's next symbol. In the last pass of a
 symbol that acquired the estimates ``N`` is set to ``enc(err)`` instead of

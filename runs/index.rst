@@ -322,6 +322,36 @@ Layout runs
      - 0
      - 1.463
      - 53.3% (own check)
+   * - release 1.5 revision A, first two runs (record "Release 1.5 revision A", section Runs): stopped for the floorplan check, then 0.033 ns short of setup after the ECO stage
+     - d228687, 9d98e59
+     - final database and GDS of the second run
+     - -0.033 (flow, slow)
+     - -0.042
+     - +0.026 (flow, fast)
+     - 0 (global route)
+     - not run
+     - 1.472
+     - 53.5% (own check)
+   * - release 1.5 revision A (record "Release 1.5 revision A"); macro input stage repairs setup; record renewed by its own run, then the release run ``SIGNOFF PASS`` (30 passed)
+     - be667f7 (layout), fd921cb (record)
+     - final database and GDS; release run; own checks; views
+     - +0.130 (sign-off, slow)
+     - 0
+     - +0.033 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.472
+     - 53.5% (own check)
+   * - release 1.5 revision B, ECO on release 1.5's revision A (record "Release 1.5 revision B"); record renewed by its own run, then the release run failed on its ``rtl`` check alone (30 passed): not signed off
+     - be667f7 (layout), f6998a0 (record)
+     - final database and GDS; release run; own checks; views
+     - +0.130 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast, 60 ps)
+     - 0 (global route of A)
+     - 0
+     - 1.474
+     - 53.5% (own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

@@ -5,13 +5,72 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,955
-logic cells (release 1.4).
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,638
+logic cells (release 1.5).
 
-<img src="runs/release14_b/layout.png" width="360" alt="final layout of revision B, release 1.4">
+<img src="runs/release15_a/layout.png" width="360" alt="final layout of revision A, release 1.5">
 
-The picture is revision B's final layout of release 1.4 (run record
-"Release 1.4 revision B", `runs/release14_revision_b.rst`).
+The picture is revision A's final layout of release 1.5 (run record
+"Release 1.5 revision A", `runs/release15_revision_a.rst`).
+
+## Release 1.5
+
+Release 1.5 mends the demodulation of hybrid stations under their quiet
+programme audio, which release 1.4 left wrong in two ways (design review,
+rows F25 to F27; Signal processing, Estimate update and Acquisition):
+
+- the acquisition's tertiary steps correct both chains from the signs of the
+  previous pair's error in the pair combination, in which the audio
+  cancels, rather than holding them at their prediction where an audio test
+  found audio. Stations up to the 1.8-sample delay bound are now acquired
+  right under the audio (acquisition bounds study: 4 of 2,000 first symbols
+  near the bound with wrong bits, none from the second symbol on)
+- a tertiary estimate steps from its pair's signs instead of its own error,
+  so the audio no longer enters it (tertiary drift study: no wrong decision
+  in 8,000 station-symbols under audio)
+- the lock test also fails, with errors far above the pilots' noise, when
+  two new estimates four carriers apart along a side lie more than one
+  octant apart, which catches both sides turned oppositely by a quarter turn
+
+Synthesis now maps carries with Yosys's own Brent-Kung tree instead of a
+Kogge-Stone tree (record "Cell count study", candidate 6): with the mends
+the RTL synthesizes to 63,638 logic cells, 362 under the 64,000 limit. The
+spare-cell areas of the scheduler and the ingest were widened, so the
+floorplan check passes again (307 clusters, 4,605 cells).
+
+The specification, the model and the RTL changed together, and every case
+was generated again. The new bench cases `lock_delay` (four stations at 1.1
+to 1.8 samples of delay) and `lock_drift` (three stations over 40 symbols)
+fail on release 1.4's RTL and pass.
+
+Both revisions were laid out again from this RTL on release 1.4's outline,
+pins, macro places, grid and tree stage (records "Release 1.5 revision A"
+and "Release 1.5 revision B"). The first layout left setup 0.033 ns short
+after the ECO stage, which checks setup only before its own changes, so the
+macro input stage now repairs setup once more on the ECO stage's
+extraction; revision A ends at +0.130 ns setup and +0.033 ns hold.
+Revision A ended `SIGNOFF PASS` under `--release` with 30 checks passed,
+on its record renewed by its own record run. Revision B's release run
+passed 30 checks and failed on `rtl` alone, which found 1,384 of the RTL's
+registers without a partner in the netlist although they carry revision A's
+names there, and whose folder of the RTL read holds two of its six files:
+revision B is not signed off at this commit (record "Release 1.5 revision
+B"). Its frozen check holds its logic equal to revision A's, and its
+gate-level simulation passed.
+The project's own checks passed on both layouts (revision A's flow against
+sign-off, hold buffers, utilization, TopMetal2, revision A's clock-net slew, the
+four-state simulation, scan shift through all eight chains of both
+netlists, and revision B's cells, macros and grid against revision A's);
+revision B's flow against sign-off was not run.
+The release runs ran as commands in the main checkout's build folder and the
+own checks as their separate targets, not as one clean-checkout `make
+signoff`, and no clean clone rebuilt the layouts. The kit's extra DRC rules
+(862) ran clean on revision A's GDS and were not run on revision B's. CI
+(`.ci/run`) on a fresh clone of commit f6998a0 with an empty `HOME` ran its
+21 steps in 24 minutes beside the sign-off runs: 20 passed, and the model
+step failed on its listed miss. No metal fix
+applies to these layouts; the counter fix of release 1.2 stays outside the
+build (section Use).
 
 ## Release 1.4
 
@@ -145,27 +204,27 @@ from its commit.
 
 Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
 of revision A's routed database for the automotive-grade variant, with a
-hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.4's
-figures come from its release runs (run records "Release 1.4 revision A"
-and "Release 1.4 revision B"), release 1.3's from its records at commit
-a1f52eb.
+hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.5's
+figures come from its release runs and own checks (run records "Release 1.5
+revision A" and "Release 1.5 revision B"), release 1.4's from its records
+at commit 5ec3ce9.
 
-| target | specification | revision A, 1.4 | revision B, 1.4 | release 1.3, A / B |
+| target | specification | revision A, 1.5 | revision B, 1.5 | release 1.4, A / B |
 |---|---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.078 ns | +0.113 ns | +0.086 / +0.213 ns |
-| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.027 ns | +0.017 ns | +0.030 / +0.016 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 0.924 ns worst | 0.718 ns worst | 1.061 / 0.720 ns |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.454 ns, 16.9 fF | met (sign-off electrical check), 16.9 fF | 0.495 ns, 17.1 fF / met |
-| cells changed by revision B | at most 4% of revision A's standard cells | | 198 cells, 0.22% (own count); sign-off counts 230 against a goal of 3,542 | 203 (0.23%) own count, 237 sign-off |
+| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.130 ns | +0.130 ns | +0.078 / +0.113 ns |
+| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.033 ns | +0.016 ns | +0.027 / +0.017 ns |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (flow, every mode and corner) | 0.7194 ns worst | 0.924 / 0.718 ns worst |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.438 ns, 17.1 fF | met (sign-off macros check), 17.05 fF | 0.454 ns, 16.9 fF / met |
+| cells changed by revision B | at most 4% of revision A's standard cells | | 191 cells, 0.22% (own count); sign-off counts 226 against a goal of 3,526 | 198 (0.22%) own count, 230 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
-| cells | at most 64,000 logic cells (the locked figure) | 63,955 logic cells, 88,627 placed standard cells and 4,320 spares | 63,955, 88,733 placed standard cells and 4,320 spares | 63,822 logic cells |
+| cells | at most 64,000 logic cells (the locked figure) | 63,638 logic cells, 88,212 placed standard cells and 4,605 spares | 63,638, 88,319 placed standard cells and 4,605 spares | 63,955 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
-| utilization | 52% over the L-shaped core | 53.3% (own check, spares counted) | 53.3% (own check) | 53.2% / 53.2% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.049% (0.59 mV) at 44.9 mW | 0.049% (0.58 mV) at 44.9 mW | 0.062% at 44.6 mW |
-| hold buffers | under 8% of cell area | 0.57% | 0.57% | 0.88% / 0.89% |
-| DRC, LVS | clean | clean; the kit's extra rules clean (862 rules) | clean; the kit's extra rules clean (862 rules) | clean; extra rules not run |
+| utilization | 52% over the L-shaped core | 53.5% (own check, spares counted) | 53.5% (own check) | 53.3% / 53.3% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.059% (0.71 mV) at 44.6 mW | 0.059% (0.71 mV) at 44.6 mW | 0.049% at 44.9 mW |
+| hold buffers | under 8% of cell area | 0.61% | 0.61% | 0.57% / 0.57% |
+| DRC, LVS | clean | clean; the kit's extra rules clean (862 rules) | clean; extra rules not run | clean; extra rules clean |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending | 30 / 31 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 30 passed, `rtl` failed: not signed off | 30 / 31 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -184,15 +243,19 @@ Closed:
   channels, whose beats match the model bit for bit in every bench run
 - the self-checking top-level testbench under the sign-off command: 16
   items, its cases generated by the model (`make model`). On the RTL at
-  this commit 27 of 30 general and all 20 control mutants are caught, with
-  99.70% of lines and 99.30% of branches (release 1.4's release run). Survivors 0 and 26 are
-  proved equal to the RTL at the ports (`make equivalence`,
-  `doc/verification.rst`, section Mutant equivalence proofs)
+  this commit 27 of 30 general and 19 of 20 control mutants are caught,
+  with 99.71% of lines and 99.34% of branches (release 1.5's revision A
+  release run). Survivor 0 is proved equal to the RTL at the ports (`make
+  equivalence`, `doc/verification.rst`, section Mutant equivalence proofs);
+  survivors 2, 10 and 92 are open (below)
 - the repairs of the held link, the blanker, the acquisition and the core
   reset in specification, model and RTL, each with a test that fails on the
   RTL before it (design review, rows F1 to F21), and release 1.4's mends of
   the acquisition and lock test under quiet programme audio (rows F22 to
-  F24), with the bench's lock cases failing on release 1.3's RTL
+  F24), with the bench's lock cases failing on release 1.3's RTL, and
+  release 1.5's mends of the acquisition's tertiary steps, the tertiary
+  update and the lock test (rows F25 to F27), with the bench cases
+  `lock_delay` and `lock_drift` failing on release 1.4's RTL
 - the flow from synthesis to GDS as the project's own OpenROAD stages, whose
   post-route stages time on sign-off's corner parasitics; its last figures
   equal sign-off's in every mode and corner (`make correlation`)
@@ -225,6 +288,11 @@ Closed:
   1.3 revision B"); the mean `clk` arrival traced to the tree builder's
   latency balancing and brought 0.57 ns under release 1.2's (record "Clock
   tree of the repaired RTL")
+- release 1.5: both revisions laid out from the mended RTL; revision A
+  signed off under `--release` (`SIGNOFF PASS`, 30 checks), own checks
+  passed on both, views of both built and read back, the kit's extra DRC
+  rules clean on revision A's GDS (records "Release 1.5 revision A" and
+  "Release 1.5 revision B")
 - release 1.4: both revisions laid out from the mended RTL, signed off under
   `--release` (`SIGNOFF PASS`, 30 and 31 checks passed, `signoff/pending`
   empty), own checks passed on both, views of both built and read back,
@@ -233,41 +301,69 @@ Closed:
 
 Open:
 
-- under the programme audio a station whose delay passes about 1 sample
-  acquires wrong on every try while the audio lasts (row F25): the delay
-  bound of 1.8 samples holds in silence only. A chain slope started from
-  the pilot pair's difference mends it in the model (verification notes,
-  Finding: the chains' slope under audio) but did not fit the 64,000-cell
-  limit beside this release's mends, which leave 45 cells
-- a locked station's tertiary estimates drift under the audio, so wrong
-  tertiary decisions grow over tens of symbols (row F26, tertiary drift
-  study, a listed miss); a lower update limit only slows it
 - a station at its retry limit with noise or interference on its data
-  carriers that the pilots do not share acquires more often (11 to 15% of
-  its symbols with noise on the primary carriers alone), and the secondary
-  test does not see both sides turned by opposite quarter turns at once
-  (Signal processing, Acquisition). On 2,400 further clean stations with
-  the old audio threshold, 10 of 78 wrongly acquired symbols at the retry
-  limit stood under the margin and kept their estimates
+  carriers that the pilots do not share acquires more often (10 to 15% of
+  its symbols with noise on the primary carriers alone; Signal processing,
+  Acquisition)
+- the tertiary estimates follow only a turn of the channel that is opposite
+  on the two sides of bin 0, as a delay gives; a turn common to a pair, such
+  as a slow drift of the channel's phase, stays in them until the channel
+  acquires again (Signal processing, Estimate update)
+- the tertiary step from the pair's signs moves every estimate by 1/16 each
+  symbol, so a clean pair's noise estimate takes the dither and its LLRs
+  stand lower (median tertiary |LLR| 6 in silence and 10 under audio on the
+  acquisition bounds study's clean stations, where the per-carrier update
+  gave 22 and 15 in a trial of the same study); under a channel phase that
+  turns with time
+  the tertiary estimates follow only through re-acquisitions. Taking the
+  carrier's own step where its error is under `P1 >> 7` and the pair's step
+  above it mends both in a trial of the model (no RTL, not laid out)
+- the continuity test sees a turn of a side's estimates at once only when
+  it is made within four carriers; a turn spread wider shows as the
+  estimates settle, which the tertiary ones do at 1/16 radian a symbol. No
+  bench case drives the continuity test; the pass unit test's crafted jobs
+  and the model checks do
+- one model check fails and is listed (`model`): after a re-acquisition on
+  its multipath channel at Z_SHIFT 10, three LLRs of the next symbol round to
+  0. The pair-sign chain reaches the secondary carriers with a less exact
+  slope in silence than the per-carrier chain did. A slope started from the
+  pilots mended it in a trial of the model but cost acquisitions under bass
+  over the pilots, so it was not taken
+- the precision study misses two of its 20 rows at a tertiary pair SNR of
+  8 dB (listed `study-precision`); a smaller tertiary step did not help and
+  the cause was not found
+- candidate 2 of the cell count study (the scheduler's ages from a stamp,
+  739 cells measured with a lockstep run against the present scheduler) was
+  not taken, since the carry map's saving was enough and the lockstep run
+  left the stale fields of a reset queue and the scan shift unchecked
 - the bench's lock cases take the far-above test only with a pilots' noise
   of 0; the pass unit test covers a non-zero one
-- the floorplan check fails on release 1.4's placement and is a listed
-  miss: seven of the scheduler's retry-count registers stand 101 to 116 um
-  from the nearest spare cluster, over the 100 um that the floorplan page
-  sets, east of the scheduler's control area (Floorplan, Spare cells)
 - both extra-rule DRC runs leave density unchecked and the kit's macros as
   black boxes
-- release 1.4 was not signed off by one clean-checkout `make signoff`: the
-  release runs ran in the main checkout's build folder (revision B's from a
-  second work tree on it) and the own checks as separate targets. A clean
-  clone of commit 72096a6 with an empty build folder rebuilt revision A to
-  the same GDS stamp, DEF and netlist (record "Release 1.4 revision A");
-  revision B was not rebuilt there
-- sign-off counts 230 cells changed by revision B where
-  `scripts/revb_compare.py` counts 198; 5 antenna diodes that the rounds
-  added explain part of it, the rest is not traced
-- `ID` reads 0x414D_0118 on release 1.4 as on release 1.3 and on release
-  1.2's base layers, so software cannot tell them apart by a register
+- release 1.5's revision B is not signed off: its release run failed on the
+  `rtl` check alone (1,384 RTL registers without a partner although the
+  netlist keeps revision A's names, the check's RTL read folder incomplete),
+  and the check was not run again before landing; its extra-rule DRC and its
+  flow-against-sign-off check were not run
+- release 1.5 was not signed off by one clean-checkout `make signoff`: the
+  release runs ran as commands in the main checkout's build folder and the
+  own checks as separate targets, and no clean clone rebuilt the layouts.
+  Revision A's release run read `runs/signoff.csv` at its end after
+  revision B's record run had rewritten it in the same checkout (revision
+  A's rows were unchanged)
+- sign-off counts 226 cells changed by revision B where
+  `scripts/revb_compare.py` counts 191 (release 1.4: 230 and 198); antenna
+  diodes that the rounds add explain part of it, the rest is not traced
+- release 1.5's mutants check draws new mutants on the changed RTL: besides
+  survivor 0 (proved equal at the ports), general survivors 2 (a bit of the
+  acquisition's level saturation compare) and 10 (the engine's
+  `pass_index_zero` at a job's start) and control survivor 92 (the
+  secondary sum's `P1` compare never latched, which the continuity test
+  masks in every bench case that turns a side) are not argued, proved or
+  given a better test
+- `ID` reads 0x414D_0118 on release 1.5 as on releases 1.4 and 1.3 and on
+  release 1.2's base layers, so software cannot tell them apart by a
+  register
 - the mutant-equivalence selftest counts an undecided proof of a bad edit
   as caught (`level_held_compare` came out undecided, not disproved)
 - an acquisition made while bass lies over the pilots can fail (row F5);
@@ -275,13 +371,10 @@ Open:
   21 cycles. A locked station stays locked through bass
 - an acquiring symbol weights its LLRs with the seed's noise code, up to
   22 dB too confident for a weak station (row F11)
-- mutant survivor 2 (the acquisition's minus-pilot seed load held at 1)
-  cannot reach the ports by the argument in `doc/verification.rst` (Faults
-  that cannot be seen at the pins); its k-induction proof was stopped
-  undecided, so it rests on the argument alone
-- the bench's runs take 49 s in all in release 1.4's release run, over the
-  sign-off command's guide of 40 s, which slows its gate-level simulation
-  and mutants
+- the bench's runs take 58 s in all in release 1.5's record run (49 s in
+  release 1.4's), over the sign-off command's guide of 40 s, which slows its
+  gate-level simulation and mutants; the two new lock cases take most of
+  the growth
 - the tree builder left a late region in the free register tree of
   release 1.3 (leaves `clkbuf_leaf_289` to `309` and `448` to `464`, up to
   0.4 ns after the mean at the slow corner); not traced again on release
@@ -297,7 +390,8 @@ Open:
   is not a bound: on one sample FIFO gate the tree took 0.57 ns more than the
   model, with 3.994 ns left (record "Release 1.1 trial to global route")
 - a carrier turned alone by a quarter turn still locks one grid position
-  off (R14). The case lies outside the specification's channel bounds, and
+  off (R14), and the continuity test does not see it, since its estimate
+  follows its neighbours. The case lies outside the specification's channel bounds, and
   `model/study_acquisition.py` fails on it and
   stays a listed miss in `tests/known_misses`. A lone carrier turned by 100
   degrees locks only after 40 to 60 symbols
