@@ -113,8 +113,18 @@ that the check found without a partner are in the netlist under the same
 names as in revision A's (``u_scheduler.read_pointer[0]$_DFFE_PN0P_`` in
 both), and the check's folder of the optimised RTL read holds only two of
 the six files that revision A's holds, so the read looks cut short rather
-than the netlist changed. That was not shown: the check was not run again
-before this record.
+than the netlist changed. The check run again alone (``signoff run
+signoff/drayton_amdem_revb.toml --only rtl -j 6 --out
+build/signoff/revb_rtl15``, 05:25 to 05:33) read the RTL in full and
+passed::
+
+   PASS  rtl          7 of 7 items passed, 464 s
+           note: not a full proof: 2 of 34254 compare points rest on 20000 random cycles (u_engine.u_pass.u_equalizer.error_square_imag[26], u_engine.u_pass.u_equalizer.error_square_real[26])
+   SIGNOFF PARTIAL drayton_amdem_revb (not signed off): 1 passed
+
+A check run alone signs nothing off, so revision B needs a whole release
+run that passes. One was started at 05:27 and had not ended when this
+record was written.
 
 .. list-table:: Sign-off figures of the failed run
    :header-rows: 1

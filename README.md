@@ -53,10 +53,11 @@ Revision A ended `SIGNOFF PASS` under `--release` with 30 checks passed,
 on its record renewed by its own record run. Revision B's release run
 passed 30 checks and failed on `rtl` alone, which found 1,384 of the RTL's
 registers without a partner in the netlist although they carry revision A's
-names there, and whose folder of the RTL read holds two of its six files:
-revision B is not signed off at this commit (record "Release 1.5 revision
-B"). Its frozen check holds its logic equal to revision A's, and its
-gate-level simulation passed.
+names there, and whose folder of the RTL read holds two of its six files.
+Run again alone, the `rtl` check read the RTL in full and passed (7 of 7),
+but a check run alone signs nothing off: revision B is not signed off at
+this commit (record "Release 1.5 revision B"). Its frozen check holds its
+logic equal to revision A's, and its gate-level simulation passed.
 The project's own checks passed on both layouts (revision A's flow against
 sign-off, hold buffers, utilization, TopMetal2, revision A's clock-net slew, the
 four-state simulation, scan shift through all eight chains of both
@@ -342,9 +343,10 @@ Open:
   black boxes
 - release 1.5's revision B is not signed off: its release run failed on the
   `rtl` check alone (1,384 RTL registers without a partner although the
-  netlist keeps revision A's names, the check's RTL read folder incomplete),
-  and the check was not run again before landing; its extra-rule DRC and its
-  flow-against-sign-off check were not run
+  netlist keeps revision A's names, the check's RTL read folder incomplete);
+  run again alone it passed, and a whole release run that passes is still
+  needed; its extra-rule DRC and its flow-against-sign-off check were not
+  run
 - release 1.5 was not signed off by one clean-checkout `make signoff`: the
   release runs ran as commands in the main checkout's build folder and the
   own checks as separate targets, and no clean clone rebuilt the layouts.
