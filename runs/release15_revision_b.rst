@@ -123,8 +123,7 @@ passed::
    SIGNOFF PARTIAL drayton_amdem_revb (not signed off): 1 passed
 
 A check run alone signs nothing off, so revision B needs a whole release
-run that passes. One was started at 05:27 and had not ended when this
-record was written.
+run that passes, and none was completed in this session.
 
 .. list-table:: Sign-off figures of the failed run
    :header-rows: 1
