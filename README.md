@@ -214,8 +214,8 @@ at commit 5ec3ce9.
 |---|---|---|---|---|
 | core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.130 ns | +0.130 ns | +0.078 / +0.113 ns |
 | hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.033 ns | +0.016 ns | +0.027 / +0.017 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (flow, every mode and corner) | 0.7194 ns worst | 0.924 / 0.718 ns worst |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.438 ns, 17.1 fF | met (sign-off macros check), 17.05 fF | 0.454 ns, 16.9 fF / met |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (flow, every mode and corner) | 0.719 ns worst (sign-off, in the failed run) | 0.924 / 0.718 ns worst |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.438 ns, 17.1 fF | met (sign-off macros check), 17.1 fF | 0.454 ns, 16.9 fF / met |
 | cells changed by revision B | at most 4% of revision A's standard cells | | 191 cells, 0.22% (own count); sign-off counts 226 against a goal of 3,526 | 198 (0.22%) own count, 230 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
 | cells | at most 64,000 logic cells (the locked figure) | 63,638 logic cells, 88,212 placed standard cells and 4,605 spares | 63,638, 88,319 placed standard cells and 4,605 spares | 63,955 logic cells |
