@@ -48,12 +48,11 @@ Release 1.5 for the chip
 Release 1.5 mends the demodulation of hybrid stations under their programme
 audio (design review, rows F25 to F27) and lays both revisions out again on
 release 1.4's outline, pins, macro places, supply straps and feed points
-(records "Release 1.5 revision A" and "Release 1.5 revision B"). Revision
-A ends ``SIGNOFF PASS`` under ``--release``. Revision B's release run failed
-on its ``rtl`` check alone, so revision B is not signed off at this commit.
-The views of both were written and read back (``make views views-check``).
-Nothing changes at the ports or in the register map. What the chip's logic
-sees:
+(records "Release 1.5 revision A" and "Release 1.5 revision B"). Both
+revisions end ``SIGNOFF PASS`` under ``--release``, and their views were
+written and read back (``make views views-check``): release 1.5 is the
+release to integrate. Nothing changes at the ports or in the register map.
+What the chip's logic sees:
 
 * Demodulation. A station inside the channel bounds, up to 1.8 samples of
   delay, is acquired right under its programme audio, its tertiary

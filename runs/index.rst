@@ -342,7 +342,7 @@ Layout runs
      - 0
      - 1.472
      - 53.5% (own check)
-   * - release 1.5 revision B, ECO on release 1.5's revision A (record "Release 1.5 revision B"); record renewed by its own run, then the release run failed on its ``rtl`` check alone (30 passed): not signed off
+   * - release 1.5 revision B, ECO on release 1.5's revision A (record "Release 1.5 revision B"); record renewed by its own run, the first release run failed on its ``rtl`` check alone (30 passed), the second ``SIGNOFF PASS`` (31 passed)
      - be667f7 (layout), f6998a0 (record)
      - final database and GDS; release run; own checks; views
      - +0.130 (sign-off, slow)

@@ -122,8 +122,14 @@ passed::
            note: not a full proof: 2 of 34254 compare points rest on 20000 random cycles (u_engine.u_pass.u_equalizer.error_square_imag[26], u_engine.u_pass.u_equalizer.error_square_real[26])
    SIGNOFF PARTIAL drayton_amdem_revb (not signed off): 1 passed
 
-A check run alone signs nothing off, so revision B needs a whole release
-run that passes, and none was completed in this session.
+A check run alone signs nothing off, so the whole release run ran again on
+the same commit and layout (05:27 to 06:21) and passed::
+
+   PASS  gatesim      24 of 24 items passed, 3223 s
+   PASS  rtl          7 of 7 items passed, 3285 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS drayton_amdem_revb: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table:: Sign-off figures of the failed run
    :header-rows: 1

@@ -50,14 +50,13 @@ after the ECO stage, which checks setup only before its own changes, so the
 macro input stage now repairs setup once more on the ECO stage's
 extraction; revision A ends at +0.130 ns setup and +0.033 ns hold.
 Revision A ended `SIGNOFF PASS` under `--release` with 30 checks passed,
-on its record renewed by its own record run. Revision B's release run
+on its record renewed by its own record run. Revision B's first release run
 passed 30 checks and failed on `rtl` alone, which found 1,384 of the RTL's
 registers without a partner in the netlist although they carry revision A's
 names there, and whose folder of the RTL read holds two of its six files.
 Run again alone, the `rtl` check read the RTL in full and passed (7 of 7),
-but a check run alone signs nothing off: revision B is not signed off at
-this commit (record "Release 1.5 revision B"). Its frozen check holds its
-logic equal to revision A's, and its gate-level simulation passed.
+and the whole release run, run again on the same layout, ended `SIGNOFF
+PASS` with 31 checks passed (record "Release 1.5 revision B").
 The project's own checks passed on both layouts (revision A's flow against
 sign-off, hold buffers, utilization, TopMetal2, revision A's clock-net slew, the
 four-state simulation, scan shift through all eight chains of both
@@ -225,7 +224,7 @@ at commit 5ec3ce9.
 | hold buffers | under 8% of cell area | 0.61% | 0.61% | 0.57% / 0.57% |
 | DRC, LVS | clean | clean; the kit's extra rules clean (862 rules) | clean; extra rules not run | clean; extra rules clean |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 30 passed, `rtl` failed: not signed off | 30 / 31 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending (second release run; the first failed on `rtl`) | 30 / 31 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -289,8 +288,8 @@ Closed:
   1.3 revision B"); the mean `clk` arrival traced to the tree builder's
   latency balancing and brought 0.57 ns under release 1.2's (record "Clock
   tree of the repaired RTL")
-- release 1.5: both revisions laid out from the mended RTL; revision A
-  signed off under `--release` (`SIGNOFF PASS`, 30 checks), own checks
+- release 1.5: both revisions laid out from the mended RTL and signed off
+  under `--release` (`SIGNOFF PASS`, 30 and 31 checks), own checks
   passed on both, views of both built and read back, the kit's extra DRC
   rules clean on revision A's GDS (records "Release 1.5 revision A" and
   "Release 1.5 revision B")
@@ -341,12 +340,11 @@ Open:
   of 0; the pass unit test covers a non-zero one
 - both extra-rule DRC runs leave density unchecked and the kit's macros as
   black boxes
-- release 1.5's revision B is not signed off: its release run failed on the
-  `rtl` check alone (1,384 RTL registers without a partner although the
-  netlist keeps revision A's names, the check's RTL read folder incomplete);
-  run again alone it passed, and a whole release run that passes is still
-  needed; its extra-rule DRC and its flow-against-sign-off check were not
-  run
+- release 1.5's revision B: its first release run failed on the `rtl` check
+  alone (1,384 RTL registers without a partner although the netlist keeps
+  revision A's names, the check's RTL read folder incomplete), which was not
+  traced further; the second passed. Its extra-rule DRC and its
+  flow-against-sign-off check were not run
 - release 1.5 was not signed off by one clean-checkout `make signoff`: the
   release runs ran as commands in the main checkout's build folder and the
   own checks as separate targets, and no clean clone rebuilt the layouts.
