@@ -77,7 +77,8 @@
       "+test=cases",
       "+test=deadline",
       "+test=revisit",
-      "+test=recovery"
+      "+test=recovery",
+      "+test=rotation"
     ]
   },
   "spec": "doc/specification.rst",

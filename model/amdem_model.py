@@ -65,6 +65,10 @@ BEAT_ORDER = (
 )
 
 STEP_SIZE = {PRIMARY: 8, SECONDARY: 6, TERTIARY: 4, REFERENCE: 3, ANALOG: 3}
+TERTIARY_OWN_LIMIT = 7  # a tertiary carrier whose err is under P1 >> 7 steps by its own error
+TERTIARY_PAIR_STEP = 5  # shift of a tertiary step by the pair's signs
+TERTIARY_TURN_STEP = 7  # shift of a tertiary step by the pair's turn
+TURN_DROP = 12  # low bits of z(-k) that the pair's turn leaves out
 ANALOG_FRACTION = 4  # bits of the bin 0 estimate below its exponent's unit
 LLRS_PER_AXIS = {PRIMARY: 3, SECONDARY: 2, TERTIARY: 1}
 
@@ -477,9 +481,12 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
     secondary_error = 0
     pilot_noise = 0
     signs = {}
+    turns = {}
     for k in TERTIARY_CARRIERS:
-        signs[k] = pair_signs({side: (int(ya_re[bin_of(side * k)]), int(ya_im[bin_of(side * k)])) for side in (1, -1)},
-                              {side: tuple(int(v) for v in estimates.carrier(bin_of(side * k))) for side in (1, -1)})
+        spectrum = {side: (int(ya_re[bin_of(side * k)]), int(ya_im[bin_of(side * k)])) for side in (1, -1)}
+        seeds = {side: tuple(int(v) for v in estimates.carrier(bin_of(side * k))) for side in (1, -1)}
+        signs[k] = pair_signs(spectrum, seeds)
+        turns[k] = pair_turn(spectrum, seeds)
     for b, (dr, di) in decision.items():
         k = b if b < 128 else b - N
         group = carrier_group(k)
@@ -496,10 +503,16 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
         held = audio_error(group, err, pilot_power)
         update_noise(estimates, b, err, first, held)
         mu = STEP_SIZE[group]
+        if group == TERTIARY and err >= pilot_power >> TERTIARY_OWN_LIMIT:
+            turn = turns[abs(k)]
+            xr, xi = pair_step((hr, hi), signs[abs(k)], turn, 1 if k > 0 else -1)
+            shift = TERTIARY_TURN_STEP if turn else TERTIARY_PAIR_STEP
+            estimates.h_re[b] = sat(hr + rnd(xr, shift), 12)
+            estimates.h_im[b] = sat(hi + rnd(xi, shift), 12)
+            continue
         if group == TERTIARY:
-            xr, xi = pair_correction((hr, hi), signs[abs(k)], 1 if k > 0 else -1)
-            estimates.h_re[b] = sat(hr + rnd(xr, mu), 12)
-            estimates.h_im[b] = sat(hi + rnd(xi, mu), 12)
+            estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
+            estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
             continue
         if held:
             continue
@@ -617,6 +630,49 @@ def pair_signs(spectrum, seeds):
     er = zr * dr + zi * di - 2 * q
     ei = zi * dr - zr * di
     return (1 if er >= 0 else -1), (1 if ei >= 0 else -1)
+
+
+def pair_turn(spectrum, seeds):
+    """Direction -1, 0 or +1 in which to turn both estimates of a tertiary pair, from the audio that a common
+    turn of the two leaks into the pair combination.
+
+    With both estimates turned by t from the channel, the error of the combination z = z(+k) - conj(z(-k))
+    holds -2 j A t, A being the audio on the plus bin, and conj(z(-k)) holds A - l d. The error rotated by the
+    pair's decision D, (er, ei) as in pair_signs, is then -j t times v = conj(z(-k)) conj(D), so that
+    sgn(ei) sgn(vr) and -sgn(er) sgn(vi) are both -sgn(t) while the audio stands above the data and the noise.
+    The result is their half sum, 0 where they disagree. v is taken from z(-k) without its TURN_DROP low bits:
+    with c = conj(z(-k)), P = cr + ci and M = cr - ci, sgn(vr) = dr sgn(P) and sgn(vi) = -dr sgn(M) where dr di
+    is +1, and sgn(vr) = dr sgn(M) and sgn(vi) = dr sgn(P) where it is -1.
+    """
+    (ar, ai), (br, bi) = spectrum[1], spectrum[-1]
+    (hr, hi), (mr, mi) = seeds[1], seeds[-1]
+    zr = (ar * hr + ai * hi) - (br * mr + bi * mi)
+    zi = (ai * hr - ar * hi) + (bi * mr - br * mi)
+    q = hr * hr + hi * hi + mr * mr + mi * mi
+    dr = 1 if zr >= 0 else -1
+    di = 1 if zi >= 0 else -1
+    er = zr * dr + zi * di - 2 * q
+    ei = zi * dr - zr * di
+
+    def sign(x):
+        return 1 if x >= 0 else -1
+    cr = (br * mr + bi * mi) >> TURN_DROP
+    ci = -((bi * mr - br * mi) >> TURN_DROP)
+    plus = sign(cr + ci)
+    minus = sign(cr - ci)
+    if dr == di:
+        real, imag = dr * plus, -dr * minus
+    else:
+        real, imag = dr * minus, dr * plus
+    return (sign(ei) * real - sign(er) * imag) // 2
+
+
+def pair_step(seed, signs, turn, side):
+    """X of a tertiary pair step, H (sr + j m): m is the pair's turn on both sides where it has one, and
+    otherwise its sign si, opposite on the minus side. Each m keeps the two estimates' sizes equal."""
+    hr, hi = seed
+    sr, si = signs[0], turn if turn else signs[1] * side
+    return sr * hr - si * hi, sr * hi + si * hr
 
 
 def pair_correction(seed, signs, side):

@@ -1081,32 +1081,52 @@ LOCK_DRIFT_SYMBOLS = 40
 LOCK_DRIFT_SCORED = 24
 LOCK_DRIFT_WRONG = 0  # one non-zero LLR bit against the data sent, a single tertiary axis, fails its symbol
 
+# Stations of lock_rotation, whose channel phase turns by ROTATION_STEP a symbol, alike on every bin. A
+# tertiary step from the pair signs alone cannot see a turn common to both estimates of a pair, so under
+# audio such a station decides some tertiary pairs wrong.
+ROTATION_STATIONS = {  # channel: carrier, pilots, delay, start phase, noise
+    0: (7906.0, 421.0, 0.490, 3.036, 0.76),
+    1: (8319.0, 325.0, 0.058, 6.281, 0.47),
+    2: (4728.0, 322.0, -0.432, 2.160, 1.34),
+    3: (8685.0, 393.0, -0.049, 3.387, 0.38),
+}
+ROTATION_SEED = 2600
+ROTATION_SHIFT = 0x332
+ROTATION_STEP = math.radians(0.25)
+ROTATION_SYMBOLS = 80
+ROTATION_SCORED = 20
+
 
 def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SYMBOLS, scored=LOCK_SCORED, disturbed=0,
               delays=(0.0, 1.0), wrong=LOCK_WRONG):
     """count symbols of each of the stations of seeds {channel: seed}, one station after another or all
-    together, each held to the data sent from its symbol `scored` on.
+    together, each held to the data sent from its symbol `scored` on."""
+    symbols = {}
+    stations = {}
+    for channel, seed in seeds.items():
+        stations[channel], symbols[channel] = lock_symbols(seed, count, group_shift, disturbed, delays)
+    return station_case(name, iterations, stations, symbols, together, scored, wrong)
+
+
+def station_case(name, iterations, stations, symbols, together, scored, wrong):
+    """The symbols of stations {channel: Station}, held to the data sent from symbol `scored` on.
 
     The first symbol of each station that starts the stream goes at the full rate, while the engine is idle.
     Every later symbol of the stations that send takes as long as the engine's pessimistic time for all of
     them, so each symbol is demodulated before the next of its channel completes.
     """
-    symbols = {}
-    stations = {}
-    for channel, seed in seeds.items():
-        stations[channel], symbols[channel] = lock_symbols(seed, count, group_shift, disturbed, delays)
     shifts = {station.group_shift for station in stations.values()}
     assert len(shifts) == 1, "the stations of %s need one GROUP_SHIFT" % name
     shift = shifts.pop()
     registers = registers_for(iterations, 32, 8, 12, shift)
 
-    sequences = {channel: sum((symbol_entries(symbol) for symbol in symbols[channel]), []) for channel in seeds}
+    sequences = {channel: sum((symbol_entries(symbol) for symbol in symbols[channel]), []) for channel in stations}
     if together:
         entries = round_robin(sequences)
     else:
-        entries = [(start, channel, i, q) for channel in seeds for start, i, q in sequences[channel]]
+        entries = [(start, channel, i, q) for channel in stations for start, i, q in sequences[channel]]
     gap = -(-processing_bound(iterations) // model.SYMBOL) - 1
-    first = model.SYMBOL * (len(seeds) if together else 1)
+    first = model.SYMBOL * (len(stations) if together else 1)
     stream = with_constant_gap(entries[:first], 1) + with_constant_gap(entries[first:], gap, gap)
     block = model.Block()
     for address, data in registers:
@@ -1133,7 +1153,7 @@ def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SY
     return Case(name, registers, stream, symbols,
                 "%s %s, GROUP_SHIFT 0x%03X, audio on bins 2..20 at 0.12/k of the carrier, "
                 "%d idle cycles after the first symbol" % (described, "together" if together else "in turn", shift, gap),
-                scoring=[(channel, scored, count - 1, wrong, LIVE) for channel in seeds])
+                scoring=[(channel, scored, len(symbols[channel]) - 1, wrong, LIVE) for channel in stations])
 
 
 def case_lock_retry(rng):
@@ -1156,6 +1176,25 @@ def case_lock_delay(rng):
 def case_lock_drift(rng):
     return lock_case("lock_drift", 2, LOCK_DRIFT_SEEDS, True, count=LOCK_DRIFT_SYMBOLS, scored=LOCK_DRIFT_SCORED,
                      delays=LOCK_DRIFT_RANGE, wrong=LOCK_DRIFT_WRONG)
+
+
+def case_lock_rotation(rng):
+    rng = np.random.default_rng(ROTATION_SEED)
+    stations = {}
+    symbols = {}
+    for channel, (carrier, pilots, delay, phase, noise) in ROTATION_STATIONS.items():
+        station = Station(rng, carrier, pilots / carrier, delay, ROTATION_SHIFT)
+        station.noise = noise
+        programme = audio_programme(carrier)
+        symbols[channel] = []
+        for n in range(ROTATION_SYMBOLS):
+            station.phase = phase + ROTATION_STEP * n
+            symbols[channel].append(synth_symbol(rng, station, noise=noise, programme=programme))
+        stations[channel] = station
+    case = station_case("lock_rotation", 2, stations, symbols, True, ROTATION_SCORED, LOCK_DRIFT_WRONG)
+    case.note += ", phase turning %.2f degree a symbol from %s rad" % (
+        math.degrees(ROTATION_STEP), "/".join("%.3f" % row[3] for row in ROTATION_STATIONS.values()))
+    return case
 
 
 def retry_path(case):
@@ -1202,7 +1241,8 @@ CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_star
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
           case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise, case_owed_limit]
-CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer, case_lock_delay, case_lock_drift]
+CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer, case_lock_delay, case_lock_drift,
+          case_lock_rotation]
 
 
 # TRANSFORM VECTORS

@@ -49,14 +49,17 @@ def iterations_of(seed):
 
 
 def run_station(job):
-    """One channel from rst_n; returns its station and, per symbol, the wrong carriers and whether it acquired."""
-    seed, audio, symbols = job
+    """One channel from rst_n whose phase turns by degrees a symbol on every bin; returns its station and, per
+    symbol, the wrong carriers and whether it acquired."""
+    seed, audio, symbols, degrees = job
     rng = np.random.default_rng(seed)
     station = Station(rng)
     estimates = model.Estimates()
     settings = model.Settings(iterations_of(seed), Z_SHIFT, LLR_SHIFT, station.group_shift)
+    start = station.phase
     history = []
-    for _ in range(symbols):
+    for n in range(symbols):
+        station.phase = start + math.radians(degrees * n)
         window, bits = study.station_window(rng, station, audio=audio, noise=station.noise)
         acquired = not estimates.valid
         trace = {}
@@ -99,7 +102,7 @@ def main(argv=None):
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args(argv)
 
-    jobs = [(seed, args.audio, args.symbols) for seed in range(args.first_seed, args.first_seed + args.channels)]
+    jobs = [(seed, args.audio, args.symbols, 0.0) for seed in range(args.first_seed, args.first_seed + args.channels)]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(run_station, jobs)
 

@@ -243,12 +243,42 @@ module amdem_equalizer (
   assign pair_scale_low = scale_error[32];
   assign pair_turn_low = turn_error[31];
 
+  // PAIR TURN
+  // A turn t of both estimates leaks the audio A into the combination's
+  // error as -2jAt, and conj(z-) holds A - ld. With v = conj(z-) conj(D),
+  // the sign products sgn(ei) sgn(vr) and -sgn(er) sgn(vi) are both -sgn(t)
+  // under audio, and a turn is taken only where they agree. With
+  // c = conj(z-), P = cr + ci and M = cr - ci: for dr di = +1,
+  // sgn(vr) = dr sgn(P) and sgn(vi) = -dr sgn(M); for dr di = -1,
+  // sgn(vr) = dr sgn(M) and sgn(vi) = dr sgn(P). Only signs are used, so the
+  // sums leave out the twelve low bits.
+  logic signed [18:0] audio_plus;     // P
+  logic signed [18:0] audio_minus;    // M
+  logic               same_signs;
+  logic               rotated_real_negative;
+  logic               rotated_imag_negative;
+  logic               common_negative;
+  logic               common_on;
+  logic [19:11]       common_on_lane;
+
+  // While the combination holds a pair, z_plus holds the minus carrier's z-.
+  assign audio_plus = 19'(signed'(z_plus_real[29:12])) - 19'(signed'(z_plus_imag[29:12]));
+  assign audio_minus = 19'(signed'(z_plus_real[29:12])) + 19'(signed'(z_plus_imag[29:12]));
+  assign same_signs = combined_real[29] == combined_imag[29];
+  assign rotated_real_negative = combined_real[29] ^ (same_signs ? audio_plus[18] : audio_minus[18]);
+  assign rotated_imag_negative = same_signs ? !(combined_real[29] ^ audio_minus[18])
+                                            : combined_real[29] ^ audio_plus[18];
+  assign common_negative = turn_error[31] ^ rotated_real_negative;
+  assign common_on = common_negative != (scale_error[32] ^ rotated_imag_negative);
+
   always_ff @(posedge clk) begin
     scale_lane[11] <= pair_scale_low;
-    turn_lane[11] <= pair_turn_low;
+    turn_lane[11] <= common_on ? common_negative : pair_turn_low;
+    common_on_lane[11] <= common_on;
     for (int stage = 12; stage <= 19; stage++) begin
       scale_lane[stage] <= scale_lane[stage-1];
       turn_lane[stage] <= turn_lane[stage-1];
+      common_on_lane[stage] <= common_on_lane[stage-1];
     end
   end
 
@@ -425,21 +455,34 @@ module amdem_equalizer (
   // power, so 14-bit squarers are enough.
   assign error_sum = 28'(error_square_real) + 28'(error_square_imag);
 
-  // A tertiary carrier steps by H (sr + j si) on the plus side and by
-  // H (sr - j si) on the minus side, from its pair's signs.
+  // A tertiary carrier whose error is under P1 >> 7 steps by its own error.
+  // The others step by H (sr + j m), where m is the pair's turn t where
+  // there is one, on both sides, at shift 7, and otherwise si on the plus
+  // side and -si on the minus side, at shift 5.
   logic               scale_low;
   logic               turn_low;
+  logic               common_step;
+  logic               own_step;
+  logic               pair_step;
+  logic               pair_step_q;
+  logic               common_step_q;
   logic signed [12:0] scaled_real;
   logic signed [12:0] scaled_imag;
   logic signed [12:0] turned_real;
   logic signed [12:0] turned_imag;
 
   assign scale_low = step_lead ? scale_lane[18] : scale_lane[19];
-  assign turn_low = step_lead ? turn_lane[18] : !turn_lane[19];
+  assign common_step = step_lead ? common_on_lane[18] : common_on_lane[19];
+  assign turn_low = step_lead ? turn_lane[18] : turn_lane[19] ^ !common_on_lane[19];
   assign scaled_real = scale_low ? -13'(h_real[18]) : 13'(h_real[18]);
   assign scaled_imag = scale_low ? -13'(h_imag[18]) : 13'(h_imag[18]);
   assign turned_real = turn_low ? -13'(h_real[18]) : 13'(h_real[18]);
   assign turned_imag = turn_low ? -13'(h_imag[18]) : 13'(h_imag[18]);
+
+  // The error power saturates where a component leaves 14 bits, as below.
+  assign own_step = !error_large && error_sum[27:26] == 2'd0
+                    && error_sum[25:6] < 20'(pilot_power[23:7]);
+  assign pair_step = step_tertiary && !own_step;
 
   // E conj(D): real Er Dr + Ei Di, imaginary Ei Dr - Er Di
   always_ff @(posedge clk) begin
@@ -448,7 +491,9 @@ module amdem_equalizer (
     end else begin
       error_power <= error_sum[25:6];
     end
-    if (step_tertiary) begin
+    pair_step_q <= pair_step;
+    common_step_q <= common_step;
+    if (pair_step) begin
       step_real <= 21'(scaled_real) - 21'(turned_imag);
       step_imag <= 21'(scaled_imag) + 21'(turned_real);
     end else begin
@@ -481,14 +526,17 @@ module amdem_equalizer (
 
   // A tertiary error the size of a QPSK point at the pilots' level, or a
   // pilot error of a third of the pilot, is analog audio. The noise codes and
-  // the pilot's estimate must not follow it. A tertiary estimate steps from
-  // its pair's signs, which the audio does not enter.
+  // the pilot's estimate must not follow it.
   assign keep_estimate = update_reference && (error_power >= 20'(pilot_power[23:9]));
   assign keep_noise = keep_estimate || (update_tertiary && (error_power >= 20'(pilot_power[23:5])));
 
   always_comb begin
     if (update_analog || update_reference) begin
       step_shift = 4'd3;
+    end else if (update_tertiary && pair_step_q && common_step_q) begin
+      step_shift = 4'd7;
+    end else if (update_tertiary && pair_step_q) begin
+      step_shift = 4'd5;
     end else if (update_tertiary) begin
       step_shift = 4'd4;
     end else if (update_secondary) begin

@@ -136,27 +136,31 @@ model.pair_signs = recorded_pair_signs
 # The update's tertiary steps, its tertiary errors at the audio limit and the
 # octants of the new estimates are recorded the same way.
 tertiary_steps = []
+own_steps = []
 audio_limits = []
 continuity = []
 updating = [False]
 model_update_estimates = model.update_estimates
-model_pair_correction = model.pair_correction
+model_pair_step = model.pair_step
 model_audio_error = model.audio_error
 model_side_broken = model.side_broken
 
 
 def recorded_update_estimates(*arguments):
     updating[0] = True
+    before = len(tertiary_steps)
     try:
         return model_update_estimates(*arguments)
     finally:
         updating[0] = False
+        decided = sum(1 for b in arguments[2] if model.carrier_group(b if b < 128 else b - model.N) == model.TERTIARY)
+        own_steps.append(decided - (len(tertiary_steps) - before))
 
 
-def recorded_pair_correction(seed, signs, side):
-    if updating[0] and signs is not None:
-        tertiary_steps.append((side,) + tuple(signs))
-    return model_pair_correction(seed, signs, side)
+def recorded_pair_step(seed, signs, turn, side):
+    if updating[0]:
+        tertiary_steps.append((side,) + tuple(signs) + (turn,))
+    return model_pair_step(seed, signs, turn, side)
 
 
 def recorded_audio_error(group, err, pilot_power):
@@ -176,7 +180,7 @@ def recorded_side_broken(estimates):
 
 
 model.update_estimates = recorded_update_estimates
-model.pair_correction = recorded_pair_correction
+model.pair_step = recorded_pair_step
 model.audio_error = recorded_audio_error
 model.side_broken = recorded_side_broken
 
@@ -368,7 +372,17 @@ CRAFTED = {
         steps((1, 20.0)), steps((1, 160.0), (57, complex(-500, -500)), (58, 160.0)), set(), True),
     "loud audio over tertiary pairs": (
         steps((1, 20.0)), steps((1, 340.0)), set(), False),
+    "tertiary pairs off the channel under audio": (
+        steps((1, 20.0)), steps((1, 340.0)), set(), False),
 }
+
+# Channel of each tertiary pair against its estimates in the profile above:
+# scale, common turn and opposite turn in degrees, cycled over the pairs so
+# that the pair steps take every sign of sr, si and t on both sides, under
+# audio of a random phase at OFF_CHANNEL_AUDIO times the plus estimate.
+OFF_CHANNEL = [(0.8, 8.0, 5.0), (0.8, 0.0, -5.0), (1.25, 8.0, -5.0), (0.8, -8.0, 5.0),
+               (0.8, 0.0, 5.0), (1.25, -8.0, 5.0), (0.8, 0.0, -5.0), (1.25, 0.0, 5.0), (0.8, 0.0, 5.0)]
+OFF_CHANNEL_AUDIO = 2.5
 
 # Audio over some tertiary pairs, in multiples of the plus carrier's estimate
 # turned by a quarter turn and conjugate at the minus carrier, whose errors
@@ -410,9 +424,17 @@ def crafted_spectrum(rng, estimates, job):
         audio = 0j
         if job["profile"] == "loud audio over tertiary pairs" and k in LOUD_AUDIO:
             audio = LOUD_AUDIO[k] * 1j * complex(*estimates.carrier(model.bin_of(k)))
+        off = job["profile"] == "tertiary pairs off the channel under audio" and kind == model.TERTIARY
+        if off:
+            audio = OFF_CHANNEL_AUDIO * np.exp(1j * rng.uniform(0, 2 * np.pi))
         for carrier, (dr, di) in sides:
             hr, hi = estimates.carrier(model.bin_of(carrier))
             heard = audio if carrier > 0 else audio.conjugate()
+            if off:
+                scale, common, opposite = OFF_CHANNEL[(k + job["cycle"]) % len(OFF_CHANNEL)]
+                h = complex(hr, hi) * scale * np.exp(1j * np.radians(common + opposite * (1 if carrier > 0 else -1)))
+                hr, hi = h.real, h.imag
+                heard = heard * h
             value = (dr * hr - di * hi + heard.real, dr * hi + di * hr + heard.imag)
             noise = 0.0 if quiet else max(abs(hr), abs(hi), 64) * CRAFTED_NOISE
             bank[model.bin_of(carrier)] = (sat(int(round(value[0] + rng.gauss(0, noise))), 16),
@@ -477,6 +499,19 @@ def make_jobs(rng):
         dict(chan=18, profile="plus side, a diagonal at 135 degrees two octants from 66"),
         dict(chan=19, profile="minus side, a diagonal at 225 degrees beside 160"),
         dict(chan=20, profile="loud audio over tertiary pairs"),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=0),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=3),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=5),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=1),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=2),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=4),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=6),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=8),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=7),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=1),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=3),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=5),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=0),
     ]
     jobs = []
     for entry in plan:
@@ -581,6 +616,12 @@ def main():
                 name = "tertiary steps of the %s side with sr %+d si %+d" % (side, sr, si)
                 reached[name] = 0
                 minimum[name] = 50
+        for turn in (1, -1):
+            name = "tertiary steps of the %s side with t %+d" % (side, turn)
+            reached[name] = 0
+            minimum[name] = 50
+    reached["tertiary steps by the carrier's own error"] = 0
+    minimum["tertiary steps by the carrier's own error"] = 50
     reached["tertiary errors at the audio limit"] = 0
     minimum["tertiary errors at the audio limit"] = 8
     for job in make_jobs(rng):
@@ -611,6 +652,7 @@ def main():
             job["disturbance"] = boundary_disturbance(rng, state, truths[chan], job, scale, e_s)
         pair_count = len(pair_signs)
         step_count = len(tertiary_steps)
+        own_count = len(own_steps)
         limit_count = len(audio_limits)
         if "profile" in job:
             banks = [crafted_spectrum(rng, state[chan], job)]
@@ -642,9 +684,13 @@ def main():
         reached["pair signs used, each quadrant of D"] += len(set(signs[:2] for signs in used)) == 4
         if not job["first"] and job["retries"] == model.RETRIES and data_lost and not state[chan].valid:
             reached["acquired again at the retry limit"] += 1
-        for side, sr, si in tertiary_steps[step_count:]:
-            name = "tertiary steps of the %s side with sr %+d si %+d" % ("plus" if side > 0 else "minus", sr, si)
-            reached[name] += 1
+        for side, sr, si, turn in tertiary_steps[step_count:]:
+            place = "plus" if side > 0 else "minus"
+            if turn:
+                reached["tertiary steps of the %s side with t %+d" % (place, turn)] += 1
+            else:
+                reached["tertiary steps of the %s side with sr %+d si %+d" % (place, sr, si)] += 1
+        reached["tertiary steps by the carrier's own error"] += sum(own_steps[own_count:])
         reached["tertiary errors at the audio limit"] += len(audio_limits) - limit_count
 
         broken, octants = continuity[-1]

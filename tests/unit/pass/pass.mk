@@ -132,7 +132,7 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		> $(UNIT_PASS_MUTANTS)/single_power.sv
 	sed 's/assign pair_scale_low = scale_error\[32\];/assign pair_scale_low = !scale_error[32];/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/scale_inverted.sv
-	sed 's/assign turn_low = step_lead ? turn_lane\[18\] : !turn_lane\[19\];/assign turn_low = step_lead ? turn_lane[18] : turn_lane[19];/' \
+	sed 's/assign turn_low = step_lead ? turn_lane\[18\] : turn_lane\[19\] ^ !common_on_lane\[19\];/assign turn_low = step_lead ? turn_lane[18] : turn_lane[19];/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/minus_turn_same.sv
 	sed 's/assign scale_low = step_lead ? scale_lane\[18\] : scale_lane\[19\];/assign scale_low = step_lead ? !scale_lane[18] : !scale_lane[19];/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/step_scale_inverted.sv
@@ -141,6 +141,22 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 	sed 's/step_imag <= 21.(scaled_imag) + 21.(turned_real);/step_imag <= 21'"'"'(scaled_imag) - 21'"'"'(turned_real);/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/step_turn_negated.sv
 	sed 's/step_shift = 4.d4;/step_shift = 4'"'"'d5;/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/tertiary_shift_five.sv
+	sed 's/step_shift = 4.d5;/step_shift = 4'"'"'d4;/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pair_shift_four.sv
+	sed 's/^  assign common_on = .*/  assign common_on = 1'"'"'b0;/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/common_turn_off.sv
+	sed 's/^  assign common_negative = /  assign common_negative = !/' rtl/amdem_equalizer.sv \
+		> $(UNIT_PASS_MUTANTS)/common_turn_negated.sv
+	sed 's/turn_lane\[19\] ^ !common_on_lane\[19\];/!turn_lane[19];/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/common_minus_opposite.sv
+	sed 's/turn_lane\[11\] <= common_on ? common_negative : pair_turn_low;/turn_lane[11] <= pair_turn_low;/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/common_sign_dropped.sv
+	sed '/assign audio_plus = /s/)) - 19/)) + 19/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/audio_plus_summed.sv
+	sed 's/same_signs ? !(combined_real\[29\] ^ audio_minus/same_signs ? (combined_real[29] ^ audio_minus/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/rotated_imag_inverted.sv
+	sed 's/step_shift = 4.d7;/step_shift = 4'"'"'d6;/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/turn_shift_six.sv
+	sed 's/assign pair_step = step_tertiary \&\& !own_step;/assign pair_step = step_tertiary;/' rtl/amdem_equalizer.sv \
+		> $(UNIT_PASS_MUTANTS)/own_step_never.sv
+	sed 's/error_sum\[25:6\] < 20.(pilot_power\[23:7\])/error_sum[25:6] < 20'"'"'(pilot_power[23:6])/' rtl/amdem_equalizer.sv \
+		> $(UNIT_PASS_MUTANTS)/own_limit_doubled.sv
 	sed 's/^\(  assign keep_estimate = update_reference && (error_power >= 20.(pilot_power\[23:9\]))\);/\1\n                         || update_tertiary \&\& (error_power >= 20'"'"'(pilot_power[23:5]));/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/tertiary_held.sv
 	sed 's/update_octant\[0\] <= (negative_real ^ negative_imag) ?/update_octant[0] <= (negative_real \&\& !negative_imag) ? (size_imag > size_real)\n                       : (negative_real ^ negative_imag) ?/' \
@@ -152,8 +168,10 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 	sed 's/: (size_imag > size_real);/: (size_imag >= size_real);/' rtl/amdem_equalizer.sv \
 		> $(UNIT_PASS_MUTANTS)/octant_tie_even.sv
 	for mutant in plain_combination single_power scale_inverted minus_turn_same step_scale_inverted \
-			minus_signs_early step_turn_negated tertiary_shift_five tertiary_held octant_quadrant_one \
-			octant_quadrants octant_tie_odd octant_tie_even; do \
+			minus_signs_early step_turn_negated tertiary_shift_five pair_shift_four common_turn_off \
+			common_turn_negated common_minus_opposite common_sign_dropped audio_plus_summed \
+			rotated_imag_inverted turn_shift_six own_step_never own_limit_doubled \
+			tertiary_held octant_quadrant_one octant_quadrants octant_tie_odd octant_tie_even; do \
 		if cmp -s rtl/amdem_equalizer.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
