@@ -804,6 +804,163 @@ def correction_dropped(seed, signs, side):
     return 0, 0
 
 
+# PAIR TURN
+# Both estimates of a pair stand turned by the same angle from a channel of equal power on the two
+# carriers, under audio at angles away from the axes of the decision. The audio leaks into the combination
+# as -2 j A sin t, and conj(z(-k)) holds A - d. Where the audio is 6 or 9 QPSK units, well above the data
+# and still too small to move the decision, the turn must come out against the estimates' turn. At 1.5 and
+# 3 units one sign product can disagree with the other, so the turn may be 0 but never the wrong way.
+PAIR_TURN_CHANNELS = [
+    {1: (600, 200), -1: (-520, 360)},
+    {1: (300, -700), -1: (700, 300)},
+    {1: (240, 70), -1: (-150, 200)},
+]
+PAIR_TURN_LOUD = [6.0, 9.0]
+PAIR_TURN_QUIET = [1.5, 3.0]
+PAIR_TURN_ANGLES = [20, 65, 110, 200, 290]
+PAIR_TURN_DEGREES = [-4, -1, 1, 4]
+
+
+def turned_pair(channel, d, audio, degrees):
+    """Spectrum and seeds of a pair that carries d under audio, both seeds turned by degrees."""
+    spectrum = {}
+    seeds = {}
+    for side in (1, -1):
+        h = complex(*channel[side])
+        sent = d + audio if side > 0 else -np.conj(d) + np.conj(audio)
+        y = sent * h
+        seed = h * np.exp(1j * np.radians(degrees))
+        spectrum[side] = (int(round(y.real)), int(round(y.imag)))
+        seeds[side] = (int(round(seed.real)), int(round(seed.imag)))
+    return spectrum, seeds
+
+
+def check_pair_turn():
+    failures = []
+    for channel in PAIR_TURN_CHANNELS:
+        for d in (1 + 1j, -1 + 1j, -1 - 1j, 1 - 1j):
+            for size in PAIR_TURN_LOUD + PAIR_TURN_QUIET:
+                for angle in PAIR_TURN_ANGLES:
+                    audio = size * np.exp(1j * np.radians(angle))
+                    for degrees in PAIR_TURN_DEGREES:
+                        turn = model.pair_turn(*turned_pair(channel, d, audio, degrees))
+                        against = -1 if degrees > 0 else 1
+                        allowed = (against,) if size in PAIR_TURN_LOUD else (against, 0)
+                        if turn not in allowed:
+                            failures.append("H+ %s, d %s, audio %.1f at %d degrees, seeds turned %+d: turn %+d" % (
+                                channel[1], d, size, angle, degrees, turn))
+    return failures
+
+
+def pair_turn_with(power=2, drop=12, conjugate_first=False, minus_conjugate=True):
+    """Pair turn from complex products: the error against power times Q, and v = c conj(D) with c the
+    conjugate of z(-k) floored by drop bits. The variants conjugate before the floor, or take z(-k) as it is."""
+    def sign(x):
+        return 1 if x >= 0 else -1
+
+    def rule(spectrum, seeds):
+        plus = complex(*spectrum[1]) * complex(*seeds[1]).conjugate()
+        minus = complex(*spectrum[-1]) * complex(*seeds[-1]).conjugate()
+        z = plus - minus.conjugate()
+        q = sum(h ** 2 for seed in seeds.values() for h in seed)
+        dr, di = sign(z.real), sign(z.imag)
+        e = z * complex(dr, -di) - power * q
+
+        # c = conj(z(-k)) without its low bits
+        re, im = int(minus.real), int(minus.imag)
+        if not minus_conjugate:
+            c = (re >> drop, im >> drop)
+        elif conjugate_first:
+            c = (re >> drop, -im >> drop)
+        else:
+            c = (re >> drop, -(im >> drop))
+
+        # signs of v = c conj(D) by P = cr + ci and M = cr - ci
+        p, m = sign(c[0] + c[1]), sign(c[0] - c[1])
+        vr, vi = (dr * p, -dr * m) if dr == di else (dr * m, dr * p)
+        return (sign(e.imag) * vr - sign(e.real) * vi) // 2
+    return rule
+
+
+# Products stay under 2**31, so the complex arithmetic is exact. Draws of the middle size put z(-k) within
+# a few units of 4096, where the number of dropped bits moves the signs of P and M. Small draws hit zero
+# errors, ties of P and M, and negative parts of z(-k) under 4096, where the floor gives -1.
+PAIR_TURN_DRAWS = [(32768, 2048), (128, 64), (3, 3)]  # spectrum and seed limits
+
+
+def check_pair_turn_literal():
+    rng = np.random.default_rng(9)
+    failures = []
+    literal = pair_turn_with()
+    for index in range(30000):
+        top, seed_top = PAIR_TURN_DRAWS[index % 3]
+        spectrum = {side: tuple(int(x) for x in rng.integers(-top, top, 2)) for side in (1, -1)}
+        seeds = {side: tuple(int(x) for x in rng.integers(-seed_top, seed_top, 2)) for side in (1, -1)}
+        if model.pair_turn(spectrum, seeds) != literal(spectrum, seeds):
+            failures.append("S %s, H %s: turn %+d" % (spectrum, seeds, model.pair_turn(spectrum, seeds)))
+    return failures
+
+
+def with_pair_turn(rule, check):
+    def run():
+        with corrupted("pair_turn", rule):
+            return check()
+    return run
+
+
+def turn_dropped(spectrum, seeds):
+    return 0
+
+
+# PAIR STEP
+# Seed (100, 30) times sr + j m: m is the pair's turn on both sides where it has one, and otherwise si,
+# opposite on the minus side.
+PAIR_STEP_CASES = [  # signs, turn, side, X
+    ((1, 1), 0, 1, (70, 130)),
+    ((1, 1), 0, -1, (130, -70)),
+    ((1, -1), 0, 1, (130, -70)),
+    ((-1, 1), 0, -1, (-70, -130)),
+    ((1, 1), 1, 1, (70, 130)),
+    ((1, 1), 1, -1, (70, 130)),
+    ((1, 1), -1, -1, (130, -70)),
+    ((1, -1), 1, -1, (70, 130)),
+    ((-1, -1), 1, 1, (-130, 70)),
+    ((-1, 1), -1, 1, (-70, -130)),
+    ((-1, -1), -1, -1, (-70, -130)),
+]
+
+
+def check_pair_step():
+    failures = []
+    for signs, turn, side, x in PAIR_STEP_CASES:
+        got = model.pair_step((100, 30), signs, turn, side)
+        if got != x:
+            failures.append("signs %s, turn %+d, side %+d: X %s, expected %s" % (signs, turn, side, got, x))
+    return failures
+
+
+def with_pair_step(rule, check):
+    def run():
+        with corrupted("pair_step", rule):
+            return check()
+    return run
+
+
+model_pair_step = model.pair_step
+
+
+def step_turned_by_side(seed, signs, turn, side):
+    return model_pair_step(seed, signs, side * turn, side)
+
+
+def step_of_signs_alone(seed, signs, turn, side):
+    return model_pair_step(seed, signs, 0, side)
+
+
+def step_of_one_turn(seed, signs, turn, side):
+    return model_pair_step(seed, signs, turn, 1)
+
+
 # OCTANTS
 # The axes fall by the quadrant's sign rule: +re and -im open quadrants 0 and 3, +im and -re close
 # quadrants 0 and 1. Each diagonal is a tie of the two halves and lies in the lower half of its quadrant.
@@ -921,27 +1078,34 @@ def with_side_broken(rule):
 
 
 # TERTIARY UPDATE
-# One pass over four tertiary pairs whose seeds are conjugate, the first near saturation. Each is
-# received as d H (1 + s) e^(j t) on the plus carrier and -conj(d) H (1 + s) e^(-j t) on the minus
-# carrier, so the pair's signs are those of s and t. Conjugate audio of 2,000 on both carriers cancels in
-# the pair's combination, and its error passes P1 >> 5 with the pilots at (1000, 0).
-TERTIARY_PAIRS = [  # k, plus seed, decision, s, t, signs
-    (3, (2040, 90), (1, 1), 0.05, 0.05, (1, 1)),
-    (7, (-350, 480), (-1, 1), 0.05, -0.05, (1, -1)),
-    (12, (130, -610), (1, -1), -0.05, 0.05, (-1, 1)),
-    (20, (600, 200), (-1, -1), -0.05, -0.05, (-1, -1)),
+# One pass over four tertiary pairs whose seeds are conjugate, the first near saturation, beside pilots at
+# (1000, 0), so P1 is 1,000,000. Each is received as d H (1 + s) e^(j t) on the plus carrier and
+# -conj(d) H (1 + s) e^(-j t) on the minus carrier, so the pair's signs are those of s and t. In silence
+# every error stays under P1 >> 7 and each carrier takes its own step. Conjugate audio of 2,000 on both
+# carriers cancels in the pair's combination and passes P1 >> 5, so both take the pair step and keep N.
+# Under that audio pair 7 has no turn and steps at shift 5, the others turn and step at shift 7.
+TERTIARY_PAIRS = [  # k, plus seed, decision, s, t, signs, turn under audio
+    (3, (2040, 90), (1, 1), 0.05, 0.05, (1, 1), -1),
+    (7, (-350, 480), (-1, 1), 0.05, -0.05, (1, -1), 0),
+    (12, (130, -610), (1, -1), -0.05, 0.05, (-1, 1), -1),
+    (20, (600, 200), (-1, -1), -0.05, -0.05, (-1, -1), 1),
 ]
 TERTIARY_NOISE = model.noise_encode(4096)
+TERTIARY_OWN_ERROR = 7812  # P1 >> 7
 
 
-def literal_tertiary(seed, signs, side):
-    hr, hi = seed
-    sr, si = signs
-    x = (sr * hr - si * hi, sr * hi + si * hr) if side > 0 else (sr * hr + si * hi, sr * hi - si * hr)
-    return tuple(max(-2048, min(2047, h + ((v + 8) >> 4))) for h, v in zip(seed, x))
+def tertiary_carriers(audio):
+    carriers = {}
+    for k, (hr, hi), (dr, di), scale, turn, _, _ in TERTIARY_PAIRS:
+        for side, seed, d in ((1, (hr, hi), (dr, di)), (-1, (hr, -hi), (-dr, di))):
+            y = complex(*d) * complex(*seed) * (1 + scale) * np.exp(side * 1j * turn)
+            y += 2000 * np.exp(side * 1j) if audio else 0
+            carriers[side * k] = (seed, d, (int(round(y.real)), int(round(y.imag))))
+    return carriers
 
 
-def tertiary_pass(audio):
+def tertiary_update(carriers):
+    """One update of the pilots and the given tertiary carriers, {k: (seed, decision, received)}."""
     estimates = model.Estimates()
     ya_re = np.zeros(model.N, dtype=np.int64)
     ya_im = np.zeros(model.N, dtype=np.int64)
@@ -951,46 +1115,118 @@ def tertiary_pass(audio):
         estimates.h_re[b] = 1000
         ya_re[b] = side * 1000
         decision[b] = (side, 0)
-    for k, (hr, hi), (dr, di), scale, turn, _ in TERTIARY_PAIRS:
-        for side, seed, d in ((1, (hr, hi), (dr, di)), (-1, (hr, -hi), (-dr, di))):
-            b = model.bin_of(side * k)
-            estimates.h_re[b], estimates.h_im[b] = seed
-            estimates.noise[b] = TERTIARY_NOISE
-            y = complex(*d) * complex(*seed) * (1 + scale) * np.exp(side * 1j * turn)
-            y += 2000 * np.exp(side * 1j) if audio else 0
-            ya_re[b], ya_im[b] = int(round(y.real)), int(round(y.imag))
-            decision[b] = d
+    for k, (seed, d, received) in carriers.items():
+        b = model.bin_of(k)
+        estimates.h_re[b], estimates.h_im[b] = seed
+        estimates.noise[b] = TERTIARY_NOISE
+        ya_re[b], ya_im[b] = received
+        decision[b] = d
     model.update_estimates(ya_re, ya_im, decision, estimates, False, 0)
     return estimates
 
 
-def tertiary_failures(estimates, audio):
+def pair_of(carriers, k):
+    spectrum = {side: carriers[side * abs(k)][2] for side in (1, -1)}
+    seeds = {side: carriers[side * abs(k)][0] for side in (1, -1)}
+    return spectrum, seeds
+
+
+def literal_tertiary(carriers, k, signs, turn):
+    """Carrier k after its own step rnd(E conj(D), 4) when its error is under P1 >> 7, else after
+    rnd(H (sr + j m), 7) with m = t where the pair turns, or rnd(H (sr + j si side), 5) where it does not."""
+    (hr, hi), (dr, di), (yr, yi) = carriers[k]
+    er = yr - (dr * hr - di * hi)
+    ei = yi - (dr * hi + di * hr)
+    if (er * er + ei * ei) >> 6 < TERTIARY_OWN_ERROR:
+        step = "own"
+        x = (er * dr + ei * di, ei * dr - er * di)
+        shift = 4
+    else:
+        sr, si = signs
+        m = turn if turn else si * (1 if k > 0 else -1)
+        step = "turn" if turn else "pair"
+        product = complex(hr, hi) * complex(sr, m)
+        x = (int(product.real), int(product.imag))
+        shift = 7 if turn else 5
+    h = tuple(max(-2048, min(2047, h + ((v + (1 << (shift - 1))) >> shift))) for h, v in zip((hr, hi), x))
+    return h, step
+
+
+def tertiary_failures(audio):
     failures = []
-    for k, (hr, hi), _, _, _, signs in TERTIARY_PAIRS:
-        for side, seed in ((1, (hr, hi)), (-1, (hr, -hi))):
+    carriers = tertiary_carriers(audio)
+    estimates = tertiary_update(carriers)
+    label = " under audio" if audio else ""
+    for k, _, _, _, _, signs, turn in TERTIARY_PAIRS:
+        if audio and pair_turn_with()(*pair_of(carriers, k)) != turn:
+            failures.append("pair %d%s: the case's pair turn is not %+d" % (k, label, turn))
+        for side in (1, -1):
             b = model.bin_of(side * k)
-            expected = literal_tertiary(seed, signs, side)
-            if (int(estimates.h_re[b]), int(estimates.h_im[b])) != expected:
-                failures.append("carrier %+d%s: H (%d, %d), expected (%d, %d)" % (
-                    side * k, " under audio" if audio else "", estimates.h_re[b], estimates.h_im[b], *expected))
+            expected, step = literal_tertiary(carriers, side * k, signs, turn)
+            if step != (("turn" if turn else "pair") if audio else "own"):
+                failures.append("carrier %+d%s: the case's error leads to the %s step" % (side * k, label, step))
+            got = (int(estimates.h_re[b]), int(estimates.h_im[b]))
+            if got != expected:
+                failures.append("carrier %+d%s: H %s, expected %s by its %s step" % (
+                    side * k, label, got, expected, step))
             if (int(estimates.noise[b]) == TERTIARY_NOISE) != audio:
                 failures.append("carrier %+d%s: N 0x%02X from 0x%02X" % (
-                    side * k, " under audio" if audio else "", estimates.noise[b], TERTIARY_NOISE))
+                    side * k, label, estimates.noise[b], TERTIARY_NOISE))
     return failures
 
 
 def check_tertiary_step():
-    return tertiary_failures(tertiary_pass(False), False)
+    return tertiary_failures(False)
 
 
 def check_tertiary_under_audio():
-    return tertiary_failures(tertiary_pass(True), True)
+    return tertiary_failures(True)
+
+
+# Errors on either side of P1 >> 7 with the pilots at (1000, 0). An error E with |E|**2 of 499,949 gives
+# err 7,811 and its own step, one of 499,970 gives err 7,812 and a pair step. Pairs 9 and 23 turn, so
+# their pair steps are at shift 7, and pairs 4 and 16 do not, so theirs are at shift 5.
+TERTIARY_SWITCH = [  # k, plus seed, minus seed, decision, plus error, minus error, steps
+    (4, (600, 200), (600, -200), (1, 1), (707, 10), (707, 11), ("own", "pair")),
+    (9, (-300, 500), (-280, -520), (-1, 1), (11, -707), (-10, 707), ("turn", "own")),
+    (16, (900, -100), (850, 150), (1, -1), (-707, -11), (10, -707), ("pair", "own")),
+    (23, (150, 700), (160, -690), (-1, -1), (-10, 707), (-707, -11), ("own", "turn")),
+]
+
+
+def check_tertiary_switch():
+    carriers = {}
+    for k, plus_seed, minus_seed, (dr, di), plus_error, minus_error, _ in TERTIARY_SWITCH:
+        for side, (hr, hi), (pr, pi), (er, ei) in ((1, plus_seed, (dr, di), plus_error),
+                                                     (-1, minus_seed, (-dr, di), minus_error)):
+            carriers[side * k] = ((hr, hi), (pr, pi), (pr * hr - pi * hi + er, pr * hi + pi * hr + ei))
+    estimates = tertiary_update(carriers)
+    failures = []
+    for k, _, _, _, _, _, steps in TERTIARY_SWITCH:
+        signs = pair_signs_with()(*pair_of(carriers, k))
+        turn = pair_turn_with()(*pair_of(carriers, k))
+        for side, wanted in zip((1, -1), steps):
+            b = model.bin_of(side * k)
+            expected, step = literal_tertiary(carriers, side * k, signs, turn)
+            if step != wanted:
+                failures.append("carrier %+d: the case's error leads to the %s step" % (side * k, step))
+            got = (int(estimates.h_re[b]), int(estimates.h_im[b]))
+            if got != expected:
+                failures.append("carrier %+d: H %s, expected %s by its %s step" % (side * k, got, expected, step))
+    return failures
 
 
 def with_tertiary_step(mu):
     def run():
         with corrupted("STEP_SIZE", dict(model.STEP_SIZE, **{model.TERTIARY: mu})):
             return check_tertiary_step()
+    return run
+
+
+def with_constant(name, value, check):
+    def run():
+        with corrupted(name, value):
+            return check()
     return run
 
 
@@ -1063,6 +1299,59 @@ def check_acquired_under_audio():
             beats = model.demodulate(window, np.zeros(model.N, dtype=bool), 0, model.Estimates(), settings)
             failures += sign_failures(symbol, beats, "audio %.2f, seed %d" % (fraction, seed))[:2]
     return failures
+
+
+# TURNING CHANNEL
+# A station locked under programme audio whose channel turns by the same angle on every bin, 0.25 degree
+# a symbol, keeps its estimates and every decision right from the fourth symbol over 60 symbols
+# (15 degrees). Steps by the pair's signs alone cannot see such a common turn of a pair's estimates.
+TURNING_SEEDS = range(4)
+TURNING_DEGREES = 0.25
+TURNING_SYMBOLS = 60
+
+
+def turning_failures(seed):
+    rng = np.random.default_rng(seed)
+    station = study.Station(rng, rng.uniform(-0.5, 0.5))
+    estimates = model.Estimates()
+    settings = model.Settings(2, study.Z_SHIFT, 12, study.GROUP_SHIFT)
+    start = station.phase
+    failures = []
+    for n in range(TURNING_SYMBOLS):
+        station.phase = start + math.radians(TURNING_DEGREES * n)
+        window, bits = study.station_window(rng, station, audio=study.AUDIO_DEPTH)
+        acquired = not estimates.valid
+        trace = {}
+        model.demodulate(window, np.zeros(model.N, dtype=bool), 0, estimates, settings, trace=trace)
+        decision = trace["passes"][-1]["decision"]
+        wrong = [k for k, group, _ in model.BEAT_ORDER
+                 if complex(*decision[model.bin_of(k)]) != study.sent_level(bits[k], group)]
+        tertiary = sum(model.carrier_group(k) == model.TERTIARY for k in wrong)
+        if n > 0 and acquired:
+            failures.append("seed %d, symbol %d: acquired again" % (seed, n + 1))
+        if n >= study.JUDGED_FROM and wrong:
+            failures.append("seed %d, symbol %d, turned %.2f degrees: %d tertiary and %d other decisions wrong" % (
+                seed, n + 1, TURNING_DEGREES * n, tertiary, len(wrong) - tertiary))
+    return failures
+
+
+def check_turning_channel():
+    failures = []
+    for seed in TURNING_SEEDS:
+        found = turning_failures(seed)
+        if found:
+            failures.append("%s (%d failures over %d symbols)" % (found[0], len(found), TURNING_SYMBOLS))
+    return failures
+
+
+# Release 1.5's update: every tertiary carrier steps by rnd(H (sr + j si side), 4) of the pair's signs. A
+# limit shift of 63 puts every error at or over it, and with no turn pair_step is that step.
+def with_release_update(check):
+    def run():
+        with corrupted("TERTIARY_OWN_LIMIT", 63), corrupted("TERTIARY_PAIR_STEP", 4), \
+                corrupted("pair_turn", turn_dropped):
+            return check()
+    return run
 
 
 def check_rate_rule(stream=None):
@@ -1195,15 +1484,51 @@ CHECKS = [
     ("continuity of the minus side", check_side_broken, with_side_broken(broken_when((2, 3, 4, 5, 6), (1,)))),
     ("continuity with octants turned in quadrant 1", check_side_broken,
      with_octant(octant_with(turned_quadrant=1), check_side_broken)),
-    ("tertiary step from the pair's signs, minus side turned the other way", check_tertiary_step,
-     with_pair_correction(correction_of_one_turn, check_tertiary_step)),
-    ("tertiary step of rnd(X, 4)", check_tertiary_step, with_tertiary_step(3)),
-    ("tertiary step with the scale's sign", check_tertiary_step,
-     with_pair_signs(signs_of_scale_inverted, check_tertiary_step)),
+    ("pair turn against the literal rule", check_pair_turn_literal,
+     with_pair_turn(pair_turn_with(power=1), check_pair_turn_literal)),
+    ("pair turn from z(-k) without its 12 low bits, one fewer", check_pair_turn_literal,
+     with_pair_turn(pair_turn_with(drop=11), check_pair_turn_literal)),
+    ("pair turn from z(-k) without its 12 low bits, one more", check_pair_turn_literal,
+     with_pair_turn(pair_turn_with(drop=13), check_pair_turn_literal)),
+    ("pair turn from z(-k) floored before its conjugate", check_pair_turn_literal,
+     with_pair_turn(pair_turn_with(conjugate_first=True), check_pair_turn_literal)),
+    ("pair turn of two estimates turned together under audio", check_pair_turn,
+     with_pair_turn(pair_turn_with(minus_conjugate=False), check_pair_turn)),
+    ("pair step by the turn, the same on both sides", check_pair_step,
+     with_pair_step(step_turned_by_side, check_pair_step)),
+    ("pair step by the turn where the pair has one", check_pair_step,
+     with_pair_step(step_of_signs_alone, check_pair_step)),
+    ("pair step by the signs, minus side turned the other way", check_pair_step,
+     with_pair_step(step_of_one_turn, check_pair_step)),
+    ("tertiary own step of rnd(E conj(D), 4)", check_tertiary_step, with_tertiary_step(3)),
+    ("tertiary own step under P1 >> 7, shift one lower", check_tertiary_switch,
+     with_constant("TERTIARY_OWN_LIMIT", model.TERTIARY_OWN_LIMIT - 1, check_tertiary_switch)),
+    ("tertiary own step under P1 >> 7, shift one higher", check_tertiary_switch,
+     with_constant("TERTIARY_OWN_LIMIT", model.TERTIARY_OWN_LIMIT + 1, check_tertiary_switch)),
+    ("tertiary pair step without a turn at shift 5, one lower", check_tertiary_under_audio,
+     with_constant("TERTIARY_PAIR_STEP", model.TERTIARY_PAIR_STEP - 1, check_tertiary_under_audio)),
+    ("tertiary pair step without a turn at shift 5, one higher", check_tertiary_under_audio,
+     with_constant("TERTIARY_PAIR_STEP", model.TERTIARY_PAIR_STEP + 1, check_tertiary_under_audio)),
+    ("tertiary pair step with a turn at shift 7, one lower", check_tertiary_under_audio,
+     with_constant("TERTIARY_TURN_STEP", model.TERTIARY_TURN_STEP - 1, check_tertiary_under_audio)),
+    ("tertiary pair step with a turn at shift 7, one higher", check_tertiary_under_audio,
+     with_constant("TERTIARY_TURN_STEP", model.TERTIARY_TURN_STEP + 1, check_tertiary_under_audio)),
+    ("tertiary steps beside the switch, a turn at shift 7", check_tertiary_switch,
+     with_constant("TERTIARY_TURN_STEP", model.TERTIARY_PAIR_STEP, check_tertiary_switch)),
+    ("tertiary pair step, minus side turned the other way", check_tertiary_under_audio,
+     with_pair_step(step_of_one_turn, check_tertiary_under_audio)),
+    ("tertiary pair step with the scale's sign", check_tertiary_under_audio,
+     with_pair_signs(signs_of_scale_inverted, check_tertiary_under_audio)),
+    ("tertiary pair step with the pair's turn", check_tertiary_under_audio,
+     with_pair_turn(turn_dropped, check_tertiary_under_audio)),
     ("tertiary estimates step under audio", check_tertiary_under_audio,
      with_update(update_holding_audio, check_tertiary_under_audio)),
     ("tertiary noise kept under audio", check_tertiary_under_audio,
      with_noise_followed(check_tertiary_under_audio)),
+    ("locked under audio through a channel turning 0.25 degree a symbol", check_turning_channel,
+     with_release_update(check_turning_channel)),
+    ("locked through a turning channel by the pair's turn", check_turning_channel,
+     with_pair_turn(turn_dropped, check_turning_channel)),
     ("case files", check_case_files, bad_case_files),
 ]
 
