@@ -290,12 +290,22 @@ In the last pass of a symbol, with the final decisions and each carrier's
   for primary, 6 for secondary and 3 for the reference pair
 * on bin 0, ``H0 = sat(H0 + rnd((E * conj(D)) << 4, 3), 20)``, which is
   ``H0 + 2E`` before saturation
-* a tertiary carrier steps from its pair's signs instead,
-  ``H = sat(H + rnd(X, 4), 12)`` per component, with ``X`` of the
-  acquisition's tertiary steps (see Acquisition): ``sr`` and ``si`` from the
-  pass's ``Ya(+k)``, ``Ya(-k)`` and the pair's two estimates as read, and
-  ``X`` from the carrier's own estimate, turned the opposite way on the
-  minus side
+* a tertiary carrier with ``err < P1 >> 7`` steps by its own error as
+  above, with ``mu`` 4
+* any other tertiary carrier steps from its pair instead,
+  ``H = sat(H + rnd(H * (sr + j*m), s), 12)`` per component, from the
+  pass's ``Ya(+k)``, ``Ya(-k)`` and the pair's two estimates as read. ``sr``
+  and ``si`` are the pair's signs of the acquisition's tertiary steps (see
+  Acquisition) and ``t`` is the pair's turn below. Where ``t`` is not 0,
+  ``m = t`` on both carriers and ``s = 7``. Otherwise ``m = si`` on the plus
+  carrier and ``-si`` on the minus carrier, and ``s = 5``.
+* the pair's turn takes ``c = conj(z(-k))`` without its 12 low bits,
+  ``cr = zr(-k) >> 12`` and ``ci = -(zi(-k) >> 12)``, with
+  ``P = cr + ci`` and ``M = cr - ci``. With the pair's decision signs
+  ``dr`` and ``di``, ``gr = dr*sgn(P)`` and ``gi = -dr*sgn(M)`` where
+  ``dr = di``, and ``gr = dr*sgn(M)`` and ``gi = dr*sgn(P)`` otherwise, and
+  ``t = (sgn(ei)*gr - sgn(er)*gi) / 2`` with the pair signs' ``er`` and
+  ``ei``. ``sgn(x)`` is +1 for ``x >= 0`` and -1 below.
 * a tertiary carrier with ``err >= P1 >> 5`` keeps its ``N``, and a pilot
   with ``err >= P1 >> 9`` keeps its ``H`` and its ``N``, where
   ``P1 = Hr*Hr + Hi*Hi`` of the +1 pilot's estimate as read for the pass.
@@ -306,19 +316,34 @@ In the last pass of a symbol, with the final decisions and each carrier's
   would walk off the channel.
 
 The programme's audio lies over the tertiary pairs, up to 20 dB above them.
-An update from each carrier's own error would take the part of it under any
-limit into the estimates, and decisions made with those feed the update back.
-The pair's signs see only the pair's common scale and the opposite turn of
-its two estimates, in which the audio cancels, so a tertiary estimate moves
-by ``1/16`` of its size in scale or ``1/16`` radian in phase each symbol,
-toward the channel, whatever the audio. A turn of both estimates of a pair
-the same way is not seen, and the pair's combination does not depend on it
-until it is large. The estimates keep the turn they were acquired with.
-Each step moves the estimate whatever the size of the error, so a clean
-pair's estimates dither by about ``1/16`` each symbol, and its noise
-estimates take the dither: on the acquisition bounds study's clean flat
-stations the median tertiary ``|LLR|`` is 6 in silence and 10 under audio,
-where the per-carrier update gave 22 and 15 in a trial of the same study.
+An update from each carrier's own error would take the audio into the
+estimates, and decisions made with those feed the update back. A carrier
+whose error stays under half a QPSK point at the pilots' level (``P1 >> 7``)
+carries no audio to speak of, in silence or on the higher pairs, and its own
+error follows the channel as in the other groups. Under audio the pair's
+signs see the pair's common scale and the opposite turn of its two
+estimates, in which the audio cancels. A turn ``t`` of both estimates the
+same way leaks the audio ``A`` into the combination's error as ``-2jAt``,
+while ``conj(z(-k))`` holds ``A - l*d``. The rotated error ``e*conj(D)`` is
+then ``-jt`` times ``v = conj(z(-k))*conj(D)``, so both sign products in
+``t`` are ``-sgn(t)`` while the audio stands above the data and the noise,
+and they disagree, giving no turn, about as often as not once the estimates
+hold the channel. Every ``m`` keeps the two estimates' sizes equal, so the
+steps do not pull the sides apart. The turn steps by ``1/128`` radian, fine
+enough that the dither of a locked pair stays well inside the QPSK decision
+at the lowest pair with audio 28 dB over its point, and a channel whose
+phase turns by up to ``1/128`` radian (0.45 degree) a symbol is followed
+under audio.
+
+The tertiary drift study holds these figures. On 100 clean stations over 80
+symbols, with audio and in silence, no decision is wrong from the fourth
+symbol on. With the channel's phase turning alike on every bin, 40 stations
+keep every decision right at 0.1 and 0.25 degree a symbol, in silence and
+under audio. At 0.5 degree a symbol under audio the turn outruns the step,
+and 1,165 of 3,080 station-symbols have a wrong tertiary decision. At 1
+degree a symbol every station acquires again about every 10 symbols, in
+silence as under audio, because its primary estimates lag the turn by 4 to
+6 degrees and a primary side's errors pass ``P1 >> 3``.
 
 The update applies from the channel's next symbol. In the last pass of a
 symbol that acquired the estimates ``N`` is set to ``enc(err)`` instead of
@@ -584,15 +609,14 @@ The acquisition has these limits, which the block does not detect:
   more often: with noise on its primary carriers alone it acquires on 10 to
   15% of its symbols (acquisition bounds study). Stations limited by white
   noise acquire on 3.1 to 8.0% of their symbols.
-* The tertiary estimates follow a turn of the channel only where it is
-  opposite on the two sides of bin 0, as a delay turns it. A turn common to
-  a pair, such as a slow drift of the channel's phase, stays in them until
-  the channel acquires again, and under audio the part of the audio that
-  the pair combination then leaks grows with it.
+* A channel whose phase turns faster than the tertiary turn step, 0.45
+  degree a symbol, leaves the tertiary estimates behind under audio, and
+  the pair combination leaks the audio as they fall behind. At 1 degree a
+  symbol the primary estimates lag too, and the lock test makes the channel
+  acquire again about every 10 symbols.
 * The continuity test sees a turn of a side's estimates once it stands
   between two carriers four apart. A turn spread over more than about eight
-  carriers shows there only as the estimates settle on either side of it,
-  which the tertiary estimates do at ``1/16`` radian a symbol.
+  carriers shows there only as the estimates settle on either side of it.
 
 Channel bounds. The chain extrapolates in a straight line, so a phase that
 turns by the same step from carrier to carrier is followed with a lag that

@@ -400,8 +400,18 @@ concrete case. Rows F5 to F21 keep that review.
      - serious
      - the data carriers are also lost, far above the pilots' noise, when two new estimates four carriers apart along a side lie more than one octant apart (Signal processing, Estimate update)
      - pass unit test's continuity vectors and mutants, model checks of the octants and the continuity test
+   * - F28
+     - a locked station whose channel phase turns slowly decides tertiary pairs wrong under its audio, since the pair signs cannot see a turn common to both estimates of a pair and the audio leaks into the combination as the turn grows
+     - serious
+     - a tertiary carrier under ``P1 >> 7`` steps by its own error, and the others step by the pair's turn, the sign-sign correlation of the pair's error with ``conj(z(-k))``, where it has one (Signal processing, Estimate update)
+     - bench case ``lock_rotation``, tertiary drift study's turning stations, pass unit test's off-channel pairs and mutants, model checks of the turn and the step
+   * - F29
+     - near the delay bound the acquisition can seed one primary carrier next to the gap a grid position off, its own decisions then hold it there, and the lock test does not see a single carrier; about one clean station in 30,000 drawn at 1.35 to 1.8 samples keeps such a carrier wrong for hundreds of symbols
+     - not serious
+     - open
+     - none yet
 
-No target was eased. With the mends of F22 to F27 the flow's synthesis,
-which maps carries with Yosys's own Brent-Kung tree, counts 63,638
+No target was eased. With the mends of F22 to F28 the flow's synthesis,
+which maps carries with Yosys's own Brent-Kung tree, counts 63,958
 logic cells against the setting of 64,000, at 16,301 cycles per
 channel-symbol (16,500).

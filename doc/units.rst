@@ -233,11 +233,15 @@ Implementation notes
   of the pilots' slot, and it also sets the limits of the tertiary carriers
   and of the pilots at stage 19.
 * The equalizer's pair combination holds a pair while its lead is at stage
-  10, and the pair signs formed from it run in a lane of their own to stage
-  18, where the lead takes them and its minus carrier, a cycle behind, takes
-  them from stage 19. There a tertiary carrier's step ``H (sr + j si)``, or
-  ``H (sr - j si)`` on the minus side, replaces ``E conj(D)`` ahead of the
-  update's rounding at stage 19.
+  10, and its ``z_plus`` register then holds the minus carrier's ``z(-)``.
+  The pair signs and the pair's turn formed from these registers run in
+  lanes of their own to stage 18, where the lead takes them and its minus
+  carrier, a cycle behind, takes them from stage 19. The turn lane carries
+  the sign of ``m`` for the lead and whether the pair has a turn. At stage
+  18 the error power's sum is compared with ``P1 >> 7``, and a tertiary
+  carrier at or above it takes the step ``H (sr + j m)`` in place of
+  ``E conj(D)``. Stage 19 rounds it by 5, or by 7 where the pair has a turn,
+  and rounds a carrier's own step by 4.
 * The continuity test takes the octant of each new estimate at stage 21 and
   keeps the last four octants of each side, so each carrier is compared with
   the one four places before it on its side. The minus side's primary

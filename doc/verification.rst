@@ -1076,6 +1076,18 @@ Acquisition test plan
   side, over tertiary pairs 4, 9, 15 and 22, and the generator fails unless
   the pair signs used take each sign of the scale and of the turn and every
   quadrant of the pair's decision.
+* Crafted jobs preload estimates and send tertiary pairs whose channel
+  stands off them in scale (0.8 or 1.25), common turn (0 or 8 degrees
+  either way) and opposite turn (5 degrees either way), under audio of 2.5
+  times the plus estimate at a random phase. The generator fails unless the
+  tertiary steps of each side take every sign pair of ``sr`` and ``si``
+  without a turn and each turn ``t`` of +1 and -1, 50 times each, and unless
+  50 carriers take their own step. The self-check's equalizer mutants of the
+  update all fail the test: the own step's shift at 5, the pair step's at
+  4, the turn step's at 6, no turn, the turn negated, the turn opposite on
+  the minus side, the turn's sign dropped from the lane, ``P`` summed where
+  it is a difference, the sign of ``vi`` inverted, no own step, and the own
+  step's limit at ``P1 >> 6`` (run of commit 0ca3087).
 * The unit test's self-check (``make unit-pass-selftest``) must see the
   test fail on corrupted vectors (a flipped lock result among them), an
   acquisition limit of 250 cycles, ``slow_slope`` (a slope shift of 8 in
@@ -1354,13 +1366,14 @@ those rows' LLRs under audio stand above the first table's.
 
 The six studies run with ``make model-study``, which writes their output to
 ``build/model_study/`` and fails if any of them fails. On the model of commit
-d228687 two fail, each listed in ``tests/known_misses``:
+0ca3087 two fail, each listed in ``tests/known_misses``:
 
 * the acquisition study, on the quarter case, outside the channel bounds
-* the precision study, on two of its four rows at a tertiary pair SNR of 8 dB
+* the precision study, on one of its four rows at a tertiary pair SNR of 8 dB
 
 The blanked analog carrier, bounds, clean stations and tertiary drift studies
-pass.
+pass. The tertiary drift study judges its turning stations up to 0.25 degree
+a symbol and reports the faster turns (Signal processing, Estimate update).
 
 Top-level testbench
 -------------------
@@ -1475,6 +1488,9 @@ Runs
    * - ``+test=recovery``
      - ``hold_24``, ``hold_16``, ``owed_limit``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay``, ``acq_level``, ``acq_step``, ``acq_noise``, then the lock cases ``lock_retry``, ``lock_turn``, ``lock_four``, ``lock_interferer``, ``lock_delay`` and ``lock_drift``
      - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In ``owed_limit`` the first symbol gives the model's beats, the next 1,055 give ``llr_data`` 0 with the carriers of ``beats.hex``, the three later symbols follow with the model's beats and nothing follows them, ``DROPPED_SYMBOLS`` reads 1,059 (the 1,055 symbols of zeros and the 4 lost), ``SYMBOLS`` 1,059 and ``CUT_SYMBOLS`` 0. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds. In the lock cases every symbol from the case's first scored one (the third of each station, the fourth in ``lock_delay``, the fifth in ``lock_interferer``) may have at most 5 of every 1,000 non-zero LLR bits disagree with the data sent, and in ``lock_drift`` none from the 25th, with at least half of its bits non-zero
+   * - ``+test=rotation``
+     - ``lock_rotation``
+     - as in the lock cases, from the 21st symbol of each station none of its non-zero LLR bits may disagree with the data sent, with at least half of its bits non-zero
 
 ``+test=hold``, ``+test=blanker``, ``+test=acquisition`` and ``+test=lock``
 run one part of ``recovery``, and ``+only=NAME`` one case of it.
@@ -1551,7 +1567,7 @@ the case holds the acquisition rather than the update.
 Tertiary drift (``lock_drift``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``lock_drift`` holds the tertiary update to the pair signs over many symbols.
+``lock_drift`` holds the tertiary update under audio over many symbols.
 Three stations of the same kind (channels 4, 11 and 16, seeds 143, 544 and
 1031) stand at delays of 0.21, -0.10 and -0.30 samples, ``GROUP_SHIFT``
 0x442, and run together at ``ITERATIONS`` 2 for 40 symbols each. From the
@@ -1566,6 +1582,26 @@ decided wrong, so that the case holds the update. Scored against the case's
 wrong bit in each of 9 scored symbols, on all three channels, release 1.4's
 model (commit d0f03d6) in each of 8, on channels 4 and 16, and the model of
 commit d228687 none in any symbol.
+
+Turning channel (``lock_rotation``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lock_rotation`` holds the tertiary update to a channel whose phase turns
+with time. Four stations under audio (channels 0 to 3, carriers of 7,906,
+8,319, 4,728 and 8,685, pilots of 421, 325, 322 and 393, delays of 0.490,
+0.058, -0.432 and -0.049 samples, noise of 0.76, 0.47, 1.34 and 0.38 rms,
+data from seed 2600) run together at ``ITERATIONS`` 2 and ``GROUP_SHIFT``
+0x332 for 80 symbols each, and the phase of every bin of a station turns by
+0.25 degree a symbol from its start phase. From the 21st symbol of each
+station no non-zero LLR bit may disagree with the data sent.
+
+The model of release 1.5 (commit ddec070), whose tertiary step takes the
+pair signs alone, gives 295 wrong bits of 107,980 non-zero ones in symbols
+21 to 80, in 141 of the 240 symbols, all on tertiary carriers 2 to 9. On
+release 1.5's RTL with that model's case the run fails at channel 3's
+symbol 21, counted from 0 (1 of 450 bits). The model and RTL of the mend give no wrong bit. The
+case has 2,334,763 cycles in its bound and runs for about 33 s, as a run of
+its own so that it runs beside the others.
 
 Dispatch times
 ~~~~~~~~~~~~~~
