@@ -77,8 +77,7 @@
       "+test=cases",
       "+test=deadline",
       "+test=revisit",
-      "+test=recovery",
-      "+test=rotation"
+      "+test=recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1486,11 +1486,8 @@ Runs
      - ``revisit``
      - as every run. A second symbol per channel reads the estimates of the first, and the loads run while another ring macro is written
    * - ``+test=recovery``
-     - ``hold_24``, ``hold_16``, ``owed_limit``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay``, ``acq_level``, ``acq_step``, ``acq_noise``, then the lock cases ``lock_retry``, ``lock_turn``, ``lock_four``, ``lock_interferer``, ``lock_delay`` and ``lock_drift``
-     - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In ``owed_limit`` the first symbol gives the model's beats, the next 1,055 give ``llr_data`` 0 with the carriers of ``beats.hex``, the three later symbols follow with the model's beats and nothing follows them, ``DROPPED_SYMBOLS`` reads 1,059 (the 1,055 symbols of zeros and the 4 lost), ``SYMBOLS`` 1,059 and ``CUT_SYMBOLS`` 0. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds. In the lock cases every symbol from the case's first scored one (the third of each station, the fourth in ``lock_delay``, the fifth in ``lock_interferer``) may have at most 5 of every 1,000 non-zero LLR bits disagree with the data sent, and in ``lock_drift`` none from the 25th, with at least half of its bits non-zero
-   * - ``+test=rotation``
-     - ``lock_rotation``
-     - as in the lock cases, from the 21st symbol of each station none of its non-zero LLR bits may disagree with the data sent, with at least half of its bits non-zero
+     - ``hold_24``, ``hold_16``, ``owed_limit``, ``blank_start``, ``blank_onset``, ``acq_impulse``, ``acq_onset``, ``acq_audio``, ``acq_delay``, ``acq_level``, ``acq_step``, ``acq_noise``, then the lock cases ``lock_retry``, ``lock_turn``, ``lock_four``, ``lock_interferer``, ``lock_delay``, ``lock_drift`` and ``lock_rotation``
+     - in the held-link cases, ``llr_ready`` low from the case's start until 100 cycles after its held symbols have completed, then high. Each beat joins the next symbol due on its channel, which must have completed and must give its 100 beats either as ``histories.hex`` has them for the channel's dropped symbols so far or with ``llr_data`` 0 throughout. Every held symbol gives its beats before the link is silent for 40,000 cycles, the symbols sent after the drain are demodulated, ``DROPPED_SYMBOLS`` counts the symbols of zeros, ``SYMBOLS`` every symbol and ``CUT_SYMBOLS`` none. In ``owed_limit`` the first symbol gives the model's beats, the next 1,055 give ``llr_data`` 0 with the carriers of ``beats.hex``, the three later symbols follow with the model's beats and nothing follows them, ``DROPPED_SYMBOLS`` reads 1,059 (the 1,055 symbols of zeros and the 4 lost), ``SYMBOLS`` 1,059 and ``CUT_SYMBOLS`` 0. In the blanker cases ``BLANKED_SAMPLES``, read 16 cycles after each symbol completes while the next one is still in its cyclic prefix, and the LLRs are held to their bounds. In the acquisition cases each symbol's wrong bits are held to their bounds. In the lock cases every symbol from the case's first scored one (the third of each station, the fourth in ``lock_delay``, the fifth in ``lock_interferer``) may have at most 5 of every 1,000 non-zero LLR bits disagree with the data sent, and in ``lock_drift`` none from the 25th and in ``lock_rotation`` none from the 21st, with at least half of its bits non-zero
 
 ``+test=hold``, ``+test=blanker``, ``+test=acquisition`` and ``+test=lock``
 run one part of ``recovery``, and ``+only=NAME`` one case of it.
@@ -1600,8 +1597,9 @@ pair signs alone, gives 295 wrong bits of 107,980 non-zero ones in symbols
 21 to 80, in 141 of the 240 symbols, all on tertiary carriers 2 to 9. On
 release 1.5's RTL with that model's case the run fails at channel 3's
 symbol 21, counted from 0 (1 of 450 bits). The model and RTL of the mend give no wrong bit. The
-case has 2,334,763 cycles in its bound and runs for about 33 s, as a run of
-its own so that it runs beside the others.
+case has 2,334,763 cycles in its bound and runs for about 33 s, in the
+``recovery`` run, since the sign-off command's design check allows at most
+12 bench runs.
 
 Dispatch times
 ~~~~~~~~~~~~~~
