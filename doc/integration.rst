@@ -42,55 +42,70 @@ once as the timing model alone, and fails on any warning or error.
    * - ``pin_order.rst``
      - the pin table below, checked against the RTL's port list
 
-Release 1.5 for the chip
+Release 1.6 for the chip
 ------------------------
 
-Release 1.5 mends the demodulation of hybrid stations under their programme
-audio (design review, rows F25 to F27) and lays both revisions out again on
-release 1.4's outline, pins, macro places, supply straps and feed points
-(records "Release 1.5 revision A" and "Release 1.5 revision B"). Both
-revisions end ``SIGNOFF PASS`` under ``--release``, and their views were
-written and read back (``make views views-check``): release 1.5 is the
-release to integrate. Nothing changes at the ports or in the register map.
-What the chip's logic sees:
+Release 1.6 mends the tertiary estimates of a locked station whose channel
+phase turns slowly under its programme audio (design review, row F28) and
+lays both revisions out again on release 1.5's outline, pins, macro places,
+supply straps, feed points and spare lattice (records "Release 1.6 revision
+A" and "Release 1.6 revision B"). Revision A ends ``SIGNOFF PASS`` under ``--release``, revision B's record is
+renewed and its release run had not ended when this was written, and the
+views of both were written and read back (``make views views-check``).
+Nothing changes at the ports
+or in the register map. What the chip's logic sees:
 
-* Demodulation. A station inside the channel bounds, up to 1.8 samples of
-  delay, is acquired right under its programme audio, its tertiary
-  decisions no longer drift under the audio, and estimates turned
-  oppositely on the two sides make the channel acquire again (Signal
-  processing, Acquisition and Estimate update, with the limits listed
-  there). A clean station's tertiary LLRs stand lower than in release 1.4
-  (median 6 against 22 in silence in the acquisition bounds study).
-* ``ID`` reads 0x414D_0118, as on releases 1.4 and 1.3 and release 1.2's
-  base layers, so software cannot tell the releases apart by a register.
-* Spare cells: 307 clusters of 15 cells (68,514 um2) on wider control
-  areas. The counter fix of release 1.2 does not apply to release 1.5's
-  layouts.
+* Demodulation. A locked clean station is decided right under its
+  programme audio while its channel's phase turns by up to 0.25 degree a
+  symbol (0.12 Hz at the symbol rate), as in silence. Faster turns leave
+  the tertiary decisions of the low pairs wrong under audio. From about
+  0.65 degree a symbol the primary estimates lag enough for the lock test to
+  make some channels acquire again, and at 1 degree every station acquires
+  again about every 10 symbols (Signal processing, Estimate update). A clean station's
+  tertiary LLRs stand as high as in release 1.4 again (median 22 in silence
+  and 15 under audio in the acquisition bounds study, against 6 and 10 in
+  release 1.5).
+* ``ID`` reads 0x414D_0118, as on releases 1.5, 1.4 and 1.3 and release
+  1.2's base layers, so software cannot tell the releases apart by a
+  register.
+* Spare cells: 307 clusters of 15 cells (68,514 um2), as in release 1.5. The
+  counter fix of release 1.2 does not apply to release 1.6's layouts.
 
 The layout is new, so the chip's balance must be redone against release
-1.5's views.
+1.6's views.
 
 .. list-table::
    :header-rows: 1
 
    * - what the chip sees
-     - release 1.4, revision A
      - release 1.5, revision A
+     - release 1.6, revision A
    * - power on the sign-off workload at typical
-     - 44.9 mW
      - 44.6 mW
+     - 44.9 mW
    * - static drop of the block, worst rail
-     - 0.049% (0.59 mV)
      - 0.059% (0.71 mV)
+     - 0.054% (0.64 mV)
    * - mean ``clk`` arrival at the registers, slow / typical / fast
-     - 2.66 / 1.65 / 1.09 ns
      - 2.66 / 1.66 / 1.10 ns
+     - 2.68 / 1.67 / 1.11 ns
    * - register skew of ``clk`` (sign-off)
-     - 0.59 ns
      - 0.57 ns
+     - 0.46 ns
    * - mean ``pclk`` arrival, slow
-     - 0.40 ns
      - 0.52 ns
+     - 0.49 ns
+
+Release 1.5 for the chip
+------------------------
+
+Release 1.5 mended the demodulation of hybrid stations under their
+programme audio (design review, rows F25 to F27) and laid both revisions out
+again on release 1.4's outline (records "Release 1.5 revision A" and
+"Release 1.5 revision B"). Both revisions ended ``SIGNOFF PASS`` under
+``--release``. Release 1.6 replaces it. Its tertiary decisions went wrong
+under audio on a channel whose phase turns slowly (row F28), and its
+tertiary LLRs stood lower than release 1.4's.
 
 Release 1.4 for the chip
 ------------------------
@@ -288,7 +303,7 @@ The script fails when a port of the RTL's top module has no pin or more than
 one, when a pin is no port, when the directions differ, or when a pin lies
 off its interface's edge. ``make
 integration-pins`` refreshes the table here from the views. The table
-generated from release 1.5's revision A (record "Release 1.5 revision A")
+generated from release 1.6's revision A (record "Release 1.6 revision A")
 is the one here, unchanged from release 1.0's revision A. Revision B keeps every pin, which its sign-off holds (pins and pin
 order frozen), so the table serves both revisions.
 

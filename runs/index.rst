@@ -352,6 +352,26 @@ Layout runs
      - 0
      - 1.474
      - 53.5% (own check)
+   * - release 1.6 revision A (record "Release 1.6 revision A"); one ``make gds`` in a fresh clone; record renewed by its own run, then the release run ``SIGNOFF PASS`` (29 passed)
+     - 0ca3087 (layout), cfd8230 (record)
+     - final database and GDS; release run; own checks; views
+     - +0.298 (sign-off, slow)
+     - 0
+     - +0.030 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.481
+     - 53.6% (own check)
+   * - release 1.6 revision B, ECO on release 1.6's revision A (record "Release 1.6 revision B"); record renewed by its own run, the release run not ended when recorded
+     - 0ca3087 (layout), cfd8230 (record)
+     - final database and GDS; release run; own checks; views
+     - +0.292 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast, 60 ps)
+     - 0 (global route of A)
+     - 0
+     - 1.484
+     - 53.6% (own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

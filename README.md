@@ -5,72 +5,73 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,638
-logic cells (release 1.5).
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,958
+logic cells (release 1.6).
 
-<img src="runs/release15_a/layout.png" width="360" alt="final layout of revision A, release 1.5">
+<img src="runs/release16_a/layout.png" width="360" alt="final layout of revision A, release 1.6">
 
-The picture is revision A's final layout of release 1.5 (run record
-"Release 1.5 revision A", `runs/release15_revision_a.rst`).
+The picture is revision A's final layout of release 1.6 (run record
+"Release 1.6 revision A", `runs/release16_revision_a.rst`).
+
+## Release 1.6
+
+Release 1.6 mends the tertiary estimates of a locked station whose channel
+phase turns slowly under its programme audio (design review, row F28;
+Signal processing, Estimate update). Release 1.5's tertiary step took the
+pair's signs alone, which cannot see a turn common to both estimates of a
+pair, so the audio leaked into the pair combination as the channel turned,
+and at 0.1 to 0.5 degree a symbol a quarter to two thirds of the
+station-symbols under audio had a wrong tertiary decision. Now:
+
+- a tertiary carrier whose error is under `P1 >> 7` steps by its own error,
+  as the other groups do, so in silence and on the higher pairs the
+  estimates follow the channel and the noise estimates no longer take a
+  dither (median tertiary |LLR| 22 in silence and 15 under audio in the
+  acquisition bounds study, against 6 and 10 in release 1.5)
+- the others step from the pair: by its signs at 1/32, or by the pair's
+  turn at 1/128 radian on both carriers where the sign-sign correlation of
+  the pair's error with `conj(z(-k))` finds one, which keeps the two
+  estimates' sizes equal
+
+The tertiary drift study now judges turning channels too: no wrong decision
+from the fourth symbol on in 8,000 station-symbols without a turn and in
+3,080 at each of 0.1 and 0.25 degree a symbol, under audio and in silence.
+Faster turns remain open (below). The specification, the model and the RTL
+changed together, and every case was generated again. The new bench case
+`lock_rotation` (four stations turning 0.25 degree a symbol over 80 symbols)
+fails on release 1.5's RTL and passes. The RTL synthesizes to 63,958 logic
+cells, 42 under the 64,000 limit, at 16,301 cycles per channel-symbol.
+Fault F29 (one primary carrier held a grid position off near the delay
+bound) is not mended in this release.
+
+Both revisions were laid out again from this RTL by one `make gds` and one
+`make revb` in a fresh clone with an empty build folder, on release 1.5's
+outline, pins, macro places, grid, spare lattice and tree stage, with no
+flow change (records "Release 1.6 revision A" and "Release 1.6 revision
+B"). Revision A ends at +0.298 ns setup and +0.030 ns hold, revision B at
++0.292 ns and +0.016 ns (60 ps) with 285 cells changed (0.32%).
+Revision A ended `SIGNOFF PASS` under `--release` with 29 checks passed
+on its record renewed by its own record run (its `lock` check is not
+applicable in the clone's folder and passed in the main checkout), and the
+flow against sign-off and the project's own checks passed on both layouts
+(hold buffers, utilization, TopMetal2, revision A's clock-net slew, the
+four-state simulation, scan shift through all eight chains of both
+netlists, and revision B's cells, macros and grid against revision A's).
+Revision B's record was renewed by its own run (11 checks passed); its
+release run had passed every check up to `mutants` when this was written
+and had not ended. The views of both revisions were written and read back
+(`make views views-check`), and the pin table is unchanged. The kit's extra
+DRC rules were not run on either GDS. CI (`.ci/run`) on a fresh clone of
+commit 35cdcf5 with an empty `HOME` ran its 21 steps in 22 minutes beside
+the sign-off runs: 20 passed, and the model step failed on its listed miss.
 
 ## Release 1.5
 
-Release 1.5 mends the demodulation of hybrid stations under their quiet
-programme audio, which release 1.4 left wrong in two ways (design review,
-rows F25 to F27; Signal processing, Estimate update and Acquisition):
-
-- the acquisition's tertiary steps correct both chains from the signs of the
-  previous pair's error in the pair combination, in which the audio
-  cancels, rather than holding them at their prediction where an audio test
-  found audio. Stations up to the 1.8-sample delay bound are now acquired
-  right under the audio (acquisition bounds study: 4 of 2,000 first symbols
-  near the bound with wrong bits, none from the second symbol on)
-- a tertiary estimate steps from its pair's signs instead of its own error,
-  so the audio no longer enters it (tertiary drift study: no wrong decision
-  in 8,000 station-symbols under audio)
-- the lock test also fails, with errors far above the pilots' noise, when
-  two new estimates four carriers apart along a side lie more than one
-  octant apart, which catches both sides turned oppositely by a quarter turn
-
-Synthesis now maps carries with Yosys's own Brent-Kung tree instead of a
-Kogge-Stone tree (record "Cell count study", candidate 6): with the mends
-the RTL synthesizes to 63,638 logic cells, 362 under the 64,000 limit. The
-spare-cell areas of the scheduler and the ingest were widened, so the
-floorplan check passes again (307 clusters, 4,605 cells).
-
-The specification, the model and the RTL changed together, and every case
-was generated again. The new bench cases `lock_delay` (four stations at 1.1
-to 1.8 samples of delay) and `lock_drift` (three stations over 40 symbols)
-fail on release 1.4's RTL and pass.
-
-Both revisions were laid out again from this RTL on release 1.4's outline,
-pins, macro places, grid and tree stage (records "Release 1.5 revision A"
-and "Release 1.5 revision B"). The first layout left setup 0.033 ns short
-after the ECO stage, which checks setup only before its own changes, so the
-macro input stage now repairs setup once more on the ECO stage's
-extraction; revision A ends at +0.130 ns setup and +0.033 ns hold.
-Revision A ended `SIGNOFF PASS` under `--release` with 30 checks passed,
-on its record renewed by its own record run. Revision B's first release run
-passed 30 checks and failed on `rtl` alone, which found 1,384 of the RTL's
-registers without a partner in the netlist although they carry revision A's
-names there, and whose folder of the RTL read holds two of its six files.
-Run again alone, the `rtl` check read the RTL in full and passed (7 of 7),
-and the whole release run, run again on the same layout, ended `SIGNOFF
-PASS` with 31 checks passed (record "Release 1.5 revision B").
-The project's own checks passed on both layouts (revision A's flow against
-sign-off, hold buffers, utilization, TopMetal2, revision A's clock-net slew, the
-four-state simulation, scan shift through all eight chains of both
-netlists, and revision B's cells, macros and grid against revision A's);
-revision B's flow against sign-off was not run.
-The release runs ran as commands in the main checkout's build folder and the
-own checks as their separate targets, not as one clean-checkout `make
-signoff`, and no clean clone rebuilt the layouts. The kit's extra DRC rules
-(862) ran clean on revision A's GDS and were not run on revision B's. CI
-(`.ci/run`) on a fresh clone of commit f6998a0 with an empty `HOME` ran its
-21 steps in 24 minutes beside the sign-off runs: 20 passed, and the model
-step failed on its listed miss. No metal fix
-applies to these layouts; the counter fix of release 1.2 stays outside the
-build (section Use).
+Release 1.5 is commit ddec070. It mended the acquisition's tertiary steps,
+the tertiary update and the lock test under programme audio (design
+review, rows F25 to F27), and both revisions ended `SIGNOFF PASS` under
+`--release` (records "Release 1.5 revision A" and "Release 1.5 revision
+B").
 
 ## Release 1.4
 
@@ -204,27 +205,27 @@ from its commit.
 
 Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
 of revision A's routed database for the automotive-grade variant, with a
-hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.5's
-figures come from its release runs and own checks (run records "Release 1.5
-revision A" and "Release 1.5 revision B"), release 1.4's from its records
-at commit 5ec3ce9.
+hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.6's
+figures come from its record and release runs and own checks (run records
+"Release 1.6 revision A" and "Release 1.6 revision B"), release 1.5's from
+its records at commit ddec070.
 
-| target | specification | revision A, 1.5 | revision B, 1.5 | release 1.4, A / B |
+| target | specification | revision A, 1.6 | revision B, 1.6 | release 1.5, A / B |
 |---|---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.130 ns | +0.130 ns | +0.078 / +0.113 ns |
-| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.033 ns | +0.016 ns | +0.027 / +0.017 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (flow, every mode and corner) | 0.719 ns worst (sign-off, in the failed run) | 0.924 / 0.718 ns worst |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | 0.438 ns, 17.1 fF | met (sign-off macros check), 17.1 fF | 0.454 ns, 16.9 fF / met |
-| cells changed by revision B | at most 4% of revision A's standard cells | | 191 cells, 0.22% (own count); sign-off counts 226 against a goal of 3,526 | 198 (0.22%) own count, 230 sign-off |
+| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.298 ns | +0.292 ns | +0.130 / +0.130 ns |
+| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.030 ns | +0.016 ns | +0.033 / +0.016 ns |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 1.057 ns worst (sign-off, slow) | release run not ended | no pin over / 0.719 ns worst |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros check), 16.5 fF | release run not ended | 0.438 ns, 17.1 fF / met |
+| cells changed by revision B | at most 4% of revision A's standard cells | | 285 cells, 0.32% (own count); sign-off counts 329 against a goal of 3,556 | 191 (0.22%) own count, 226 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
-| cells | at most 64,000 logic cells (the locked figure) | 63,638 logic cells, 88,212 placed standard cells and 4,605 spares | 63,638, 88,319 placed standard cells and 4,605 spares | 63,955 logic cells |
+| cells | at most 64,000 logic cells (the locked figure) | 63,958 logic cells, 88,972 placed standard cells and 4,605 spares | 63,958, 89,141 placed standard cells and 4,605 spares | 63,638 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
-| utilization | 52% over the L-shaped core | 53.5% (own check, spares counted) | 53.5% (own check) | 53.3% / 53.3% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.059% (0.71 mV) at 44.6 mW | 0.059% (0.71 mV) at 44.6 mW | 0.049% at 44.9 mW |
-| hold buffers | under 8% of cell area | 0.61% | 0.61% | 0.57% / 0.57% |
-| DRC, LVS | clean | clean; the kit's extra rules clean (862 rules) | clean; extra rules not run | clean; extra rules clean |
+| utilization | 52% over the L-shaped core | 53.6% (own check, spares counted) | 53.6% (own check) | 53.5% / 53.5% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.054% (0.64 mV) at 44.9 mW | release run not ended | 0.059% at 44.6 mW |
+| hold buffers | under 8% of cell area | 0.74% | 0.75% | 0.61% / 0.61% |
+| DRC, LVS | clean | clean; the kit's extra rules not run | release run not ended; extra rules not run | clean; extra rules clean on A, not run on B |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 30 passed, nothing pending | 31 passed, nothing pending (second release run; the first failed on `rtl`) | 30 / 31 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | record run 11 passed; release run not ended | 30 / 31 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -243,11 +244,11 @@ Closed:
   channels, whose beats match the model bit for bit in every bench run
 - the self-checking top-level testbench under the sign-off command: 16
   items, its cases generated by the model (`make model`). On the RTL at
-  this commit 27 of 30 general and 19 of 20 control mutants are caught,
-  with 99.71% of lines and 99.34% of branches (release 1.5's revision A
+  this commit 28 of 30 general and 19 of 20 control mutants are caught,
+  with 99.71% of lines and 99.35% of branches (release 1.6's revision A
   release run). Survivor 0 is proved equal to the RTL at the ports (`make
   equivalence`, `doc/verification.rst`, section Mutant equivalence proofs);
-  survivors 2, 10 and 92 are open (below)
+  survivors 2 and 92 are open (below)
 - the repairs of the held link, the blanker, the acquisition and the core
   reset in specification, model and RTL, each with a test that fails on the
   RTL before it (design review, rows F1 to F21), and release 1.4's mends of
@@ -255,7 +256,9 @@ Closed:
   F24), with the bench's lock cases failing on release 1.3's RTL, and
   release 1.5's mends of the acquisition's tertiary steps, the tertiary
   update and the lock test (rows F25 to F27), with the bench cases
-  `lock_delay` and `lock_drift` failing on release 1.4's RTL
+  `lock_delay` and `lock_drift` failing on release 1.4's RTL, and release
+  1.6's tertiary update that follows a turning channel under audio (row
+  F28), with the bench case `lock_rotation` failing on release 1.5's RTL
 - the flow from synthesis to GDS as the project's own OpenROAD stages, whose
   post-route stages time on sign-off's corner parasitics; its last figures
   equal sign-off's in every mode and corner (`make correlation`)
@@ -288,6 +291,11 @@ Closed:
   1.3 revision B"); the mean `clk` arrival traced to the tree builder's
   latency balancing and brought 0.57 ns under release 1.2's (record "Clock
   tree of the repaired RTL")
+- release 1.6: both revisions laid out from the mended RTL in a fresh
+  clone, revision A signed off under `--release` (`SIGNOFF PASS`, 29
+  checks), own checks passed on both, views of both built and read back
+  (records "Release 1.6 revision A" and "Release 1.6 revision B"); revision
+  B's release run is open (below)
 - release 1.5: both revisions laid out from the mended RTL and signed off
   under `--release` (`SIGNOFF PASS`, 30 and 31 checks), own checks
   passed on both, views of both built and read back, the kit's extra DRC
@@ -305,64 +313,63 @@ Open:
   carriers that the pilots do not share acquires more often (10 to 15% of
   its symbols with noise on the primary carriers alone; Signal processing,
   Acquisition)
-- the tertiary estimates follow only a turn of the channel that is opposite
-  on the two sides of bin 0, as a delay gives; a turn common to a pair, such
-  as a slow drift of the channel's phase, stays in them until the channel
-  acquires again (Signal processing, Estimate update)
-- the tertiary step from the pair's signs moves every estimate by 1/16 each
-  symbol, so a clean pair's noise estimate takes the dither and its LLRs
-  stand lower (median tertiary |LLR| 6 in silence and 10 under audio on the
-  acquisition bounds study's clean stations, where the per-carrier update
-  gave 22 and 15 in a trial of the same study); under a channel phase that
-  turns with time
-  the tertiary estimates follow only through re-acquisitions. Taking the
-  carrier's own step where its error is under `P1 >> 7` and the pair's step
-  above it mends both in a trial of the model (no RTL, not laid out)
+- a channel whose phase turns faster than the tertiary turn step, 1/128
+  radian (0.45 degree) a symbol, leaves its tertiary estimates behind under
+  audio: at 0.5 degree a symbol 1,165 of 3,080 station-symbols have a wrong
+  tertiary decision (tertiary drift study, which judges up to 0.25 degree).
+  At 1 degree a symbol every station acquires again about every 10 symbols,
+  in silence too, since its primary estimates lag the turn by 4 to 6 degrees
+  and a primary side's errors pass `P1 >> 3` (Signal processing, Estimate
+  update)
+- near the delay bound the acquisition can seed one primary carrier next to
+  the gap a grid position off, which its own decisions then hold there while
+  the lock test passes; about one clean station in 30,000 drawn at 1.35 to
+  1.8 samples keeps such a carrier wrong for hundreds of symbols (design
+  review, row F29). Not mended: the RTL stands 42 cells under the 64,000
+  limit, and no mend was written
 - the continuity test sees a turn of a side's estimates at once only when
   it is made within four carriers; a turn spread wider shows as the
-  estimates settle, which the tertiary ones do at 1/16 radian a symbol. No
-  bench case drives the continuity test; the pass unit test's crafted jobs
-  and the model checks do
+  estimates settle. No bench case drives the continuity test; the pass unit
+  test's crafted jobs and the model checks do
 - one model check fails and is listed (`model`): after a re-acquisition on
   its multipath channel at Z_SHIFT 10, three LLRs of the next symbol round to
   0. The pair-sign chain reaches the secondary carriers with a less exact
   slope in silence than the per-carrier chain did. A slope started from the
   pilots mended it in a trial of the model but cost acquisitions under bass
   over the pilots, so it was not taken
-- the precision study misses two of its 20 rows at a tertiary pair SNR of
-  8 dB (listed `study-precision`); a smaller tertiary step did not help and
-  the cause was not found
-- candidate 2 of the cell count study (the scheduler's ages from a stamp,
-  739 cells measured with a lockstep run against the present scheduler) was
-  not taken, since the carry map's saving was enough and the lockstep run
-  left the stale fields of a reset queue and the scan shift unchecked
+- the precision study misses one of its 20 rows at a tertiary pair SNR of
+  8 dB (listed `study-precision`, 0.0254 against 0.0215 at `GROUP_SHIFT`
+  0x354); a smaller tertiary step did not help and the cause was not found
+- the RTL synthesizes to 63,958 logic cells, 42 under the 64,000 limit, so
+  any further mend needs cells found elsewhere. Candidate 2 of the cell
+  count study (the scheduler's ages from a stamp, 739 cells measured with a
+  lockstep run against the scheduler of release 1.5) was not taken, and its
+  lockstep run left the stale fields of a reset queue and the scan shift
+  unchecked
 - the bench's lock cases take the far-above test only with a pilots' noise
   of 0; the pass unit test covers a non-zero one
 - both extra-rule DRC runs leave density unchecked and the kit's macros as
   black boxes
-- release 1.5's revision B: its first release run failed on the `rtl` check
-  alone (1,384 RTL registers without a partner although the netlist keeps
-  revision A's names, the check's RTL read folder incomplete), which was not
-  traced further; the second passed. Its extra-rule DRC and its
-  flow-against-sign-off check were not run
-- release 1.5 was not signed off by one clean-checkout `make signoff`: the
-  release runs ran as commands in the main checkout's build folder and the
-  own checks as separate targets, and no clean clone rebuilt the layouts.
-  Revision A's release run read `runs/signoff.csv` at its end after
-  revision B's record run had rewritten it in the same checkout (revision
-  A's rows were unchanged)
-- sign-off counts 226 cells changed by revision B where
-  `scripts/revb_compare.py` counts 191 (release 1.4: 230 and 198); antenna
+- release 1.6 was not signed off by one clean-checkout `make signoff`: the
+  layouts were built by `make gds` and `make revb` in a fresh clone with an
+  empty build folder, and the record and release runs ran there as
+  commands beside those stages, with the own checks as their separate
+  targets. The kit's extra DRC rules were not run on either GDS of release
+  1.6 (revision A's of release 1.5 was clean)
+- sign-off counts 329 cells changed by revision B where
+  `scripts/revb_compare.py` counts 285 (release 1.5: 226 and 191); antenna
   diodes that the rounds add explain part of it, the rest is not traced
-- release 1.5's mutants check draws new mutants on the changed RTL: besides
-  survivor 0 (proved equal at the ports), general survivors 2 (a bit of the
-  acquisition's level saturation compare) and 10 (the engine's
-  `pass_index_zero` at a job's start) and control survivor 92 (the
+- release 1.5's first release run of revision B failed on the `rtl` check
+  alone, with the check's read of the RTL cut short; that was not traced,
+  and it did not recur in release 1.6's runs
+- the mutants check on release 1.6 leaves general survivor 2 (a bit of the
+  acquisition's level saturation compare) and control survivor 92 (the
   secondary sum's `P1` compare never latched, which the continuity test
-  masks in every bench case that turns a side) are not argued, proved or
-  given a better test
-- `ID` reads 0x414D_0118 on release 1.5 as on releases 1.4 and 1.3 and on
-  release 1.2's base layers, so software cannot tell them apart by a
+  masks in every bench case that turns a side) besides survivor 0 (proved
+  equal at the ports); 2 and 92 are not argued, proved or given a better
+  test. Mutant 10 of release 1.5 is now set aside by the check's own rule
+- `ID` reads 0x414D_0118 on release 1.6 as on releases 1.5, 1.4 and 1.3 and
+  on release 1.2's base layers, so software cannot tell them apart by a
   register
 - the mutant-equivalence selftest counts an undecided proof of a bad edit
   as caught (`level_held_compare` came out undecided, not disproved)
@@ -371,10 +378,11 @@ Open:
   21 cycles. A locked station stays locked through bass
 - an acquiring symbol weights its LLRs with the seed's noise code, up to
   22 dB too confident for a weak station (row F11)
-- the bench's runs take 58 s in all in release 1.5's record run (49 s in
-  release 1.4's), over the sign-off command's guide of 40 s, which slows its
-  gate-level simulation and mutants; the two new lock cases take most of
-  the growth
+- the bench's runs take 125 s in all in release 1.6's record run of
+  revision A (58 s in release 1.5's, on a machine less loaded), over the
+  sign-off command's guide of 40 s, which slows its gate-level simulation
+  and mutants; `lock_rotation` adds about 33 s, all in the `recovery` run,
+  since the command allows at most 12 bench runs
 - the tree builder left a late region in the free register tree of
   release 1.3 (leaves `clkbuf_leaf_289` to `309` and `448` to `464`, up to
   0.4 ns after the mean at the slow corner); not traced again on release
