@@ -49,9 +49,9 @@ Release 1.6 mends the tertiary estimates of a locked station whose channel
 phase turns slowly under its programme audio (design review, row F28) and
 lays both revisions out again on release 1.5's outline, pins, macro places,
 supply straps, feed points and spare lattice (records "Release 1.6 revision
-A" and "Release 1.6 revision B"). Revision A ends ``SIGNOFF PASS`` under ``--release``, revision B's record is
-renewed and its release run had not ended when this was written, and the
-views of both were written and read back (``make views views-check``).
+A" and "Release 1.6 revision B"). Both revisions end ``SIGNOFF PASS`` under ``--release``, and their views
+were written and read back (``make views views-check``): release 1.6 is the
+release to integrate.
 Nothing changes at the ports
 or in the register map. What the chip's logic sees:
 

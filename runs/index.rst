@@ -362,7 +362,7 @@ Layout runs
      - 0
      - 1.481
      - 53.6% (own check)
-   * - release 1.6 revision B, ECO on release 1.6's revision A (record "Release 1.6 revision B"); record renewed by its own run, the release run not ended when recorded
+   * - release 1.6 revision B, ECO on release 1.6's revision A (record "Release 1.6 revision B"); record renewed by its own run, then the release run ``SIGNOFF PASS`` (30 passed)
      - 0ca3087 (layout), cfd8230 (record)
      - final database and GDS; release run; own checks; views
      - +0.292 (sign-off, slow)

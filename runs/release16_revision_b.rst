@@ -79,6 +79,24 @@ the recipe of ``make signoff-record-revb`` run as a command in the clone,
 wrote revision B's figures to ``runs/signoff.csv`` (commit cfd8230).
 
 The release run (``signoff run signoff/drayton_amdem_revb.toml -j 6
---release``, from 21:04, beside revision A's release run, the views and CI)
-had passed every check up to ``mutants`` (3,157 s) when this record was
-written, and had not ended.
+--release``, the recipe of ``make signoff-release-revb`` run as a command in
+the clone, 21:04 to 22:34, beside revision A's release run, the views and
+CI) passed::
+
+   PASS  mutants      2 of 2 items passed, 3157 s
+   PASS  gatesim      24 of 24 items passed, 5159 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS drayton_amdem_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its ``lock`` check passed in the main checkout (2 of 2). The flow against
+sign-off (``scripts/correlation.py``, the recipe of ``make
+revb-correlation``) passed (slack within 30 ps, slew within 2%). The worst
+transition is 0.734 ns at the slow corner (``_211288_/A``) against 0.8 ns,
+the worst macro output load 16.5 fF, and the static drop 0.054% (0.64 mV)
+at 44.9 mW. Setup stands at +0.292 ns and hold at +0.016 ns with the 60 ps
+uncertainty. The gate-level runs took most of the time, since the
+``recovery`` run now holds ``lock_rotation``.
+
+Not run or not checked: the kit's extra DRC rules on this GDS, density, and
+the insides of the kit's macros.

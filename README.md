@@ -57,9 +57,9 @@ flow against sign-off and the project's own checks passed on both layouts
 (hold buffers, utilization, TopMetal2, revision A's clock-net slew, the
 four-state simulation, scan shift through all eight chains of both
 netlists, and revision B's cells, macros and grid against revision A's).
-Revision B's record was renewed by its own run (11 checks passed); its
-release run had passed every check up to `mutants` when this was written
-and had not ended. The views of both revisions were written and read back
+Revision B ended `SIGNOFF PASS` under `--release` with 30 checks passed on
+its record renewed by its own run (its `lock` check likewise passed in the
+main checkout), and its flow against sign-off passed too. The views of both revisions were written and read back
 (`make views views-check`), and the pin table is unchanged. The kit's extra
 DRC rules were not run on either GDS. CI (`.ci/run`) on a fresh clone of
 commit 35cdcf5 with an empty `HOME` ran its 21 steps in 22 minutes beside
@@ -214,18 +214,18 @@ its records at commit ddec070.
 |---|---|---|---|---|
 | core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.298 ns | +0.292 ns | +0.130 / +0.130 ns |
 | hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.030 ns | +0.016 ns | +0.033 / +0.016 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 1.057 ns worst (sign-off, slow) | release run not ended | no pin over / 0.719 ns worst |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros check), 16.5 fF | release run not ended | 0.438 ns, 17.1 fF / met |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 1.057 ns worst (sign-off, slow) | 0.734 ns worst (sign-off, slow) | no pin over / 0.719 ns worst |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros check), 16.5 fF | met (sign-off macros check), 16.5 fF | 0.438 ns, 17.1 fF / met |
 | cells changed by revision B | at most 4% of revision A's standard cells | | 285 cells, 0.32% (own count); sign-off counts 329 against a goal of 3,556 | 191 (0.22%) own count, 226 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
 | cells | at most 64,000 logic cells (the locked figure) | 63,958 logic cells, 88,972 placed standard cells and 4,605 spares | 63,958, 89,141 placed standard cells and 4,605 spares | 63,638 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
 | utilization | 52% over the L-shaped core | 53.6% (own check, spares counted) | 53.6% (own check) | 53.5% / 53.5% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.054% (0.64 mV) at 44.9 mW | release run not ended | 0.059% at 44.6 mW |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.054% (0.64 mV) at 44.9 mW | 0.054% (0.64 mV) at 44.9 mW | 0.059% at 44.6 mW |
 | hold buffers | under 8% of cell area | 0.74% | 0.75% | 0.61% / 0.61% |
-| DRC, LVS | clean | clean; the kit's extra rules not run | release run not ended; extra rules not run | clean; extra rules clean on A, not run on B |
+| DRC, LVS | clean | clean; the kit's extra rules not run | clean; extra rules not run | clean; extra rules clean on A, not run on B |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | record run 11 passed; release run not ended | 30 / 31 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | 30 passed (lock passed in the main checkout), nothing pending | 30 / 31 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -295,7 +295,7 @@ Closed:
   clone, revision A signed off under `--release` (`SIGNOFF PASS`, 29
   checks), own checks passed on both, views of both built and read back
   (records "Release 1.6 revision A" and "Release 1.6 revision B"); revision
-  B's release run is open (below)
+  B `SIGNOFF PASS` under `--release` (30 checks)
 - release 1.5: both revisions laid out from the mended RTL and signed off
   under `--release` (`SIGNOFF PASS`, 30 and 31 checks), own checks
   passed on both, views of both built and read back, the kit's extra DRC
