@@ -59,9 +59,9 @@ unit: unit-transform unit-pass unit-front unit-arrays unit-regfile unit-blanker 
 # SIGN-OFF
 # Both revisions: the full run on each routed layout, the flow's figures
 # against sign-off's, and the checks that the sign-off command does not
-# make: hold buffers, utilization, TopMetal2, four-state and scan shift on
-# each final netlist, and revision B's cells, macros and grid against
-# revision A's. Every part runs, and any failure fails the target.
+# make: hold buffers, utilization, TopMetal2, the strict antenna check of
+# each GDS, four-state and scan shift on each final netlist, and revision
+# B's cells, macros and grid against revision A's. Every part runs, and any failure fails the target.
 -include scripts/own_checks.mk
 -include flow/revb.mk
 
@@ -94,8 +94,9 @@ signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amd
 # SIGN-OFF OF BOTH LAYOUTS
 # Each part is a target of its own: the release run on each layout, and the
 # project's own checks (flow against sign-off, hold buffers, utilization,
-# the clock-net slew at the slow corner, TopMetal2, four-state, scan shift,
-# revision B's cells, macros and grid against revision A's). A part that
+# the strict antenna check, the clock-net slew at the slow corner,
+# TopMetal2, four-state, scan shift, revision B's cells, macros and grid
+# against revision A's). A part that
 # fails leaves a mark in build/signoff/status and the others still run; make
 # signoff fails at the end when any part has failed. No recipe line holds both a sign-off run and
 # a call of make, so a dry run (make -n signoff) starts nothing.
@@ -107,8 +108,8 @@ signoff-record-revb: build/revb/final.gds build/revb/final.v signoff/drayton_amd
 SIGNOFF_STATUS := build/signoff/status
 mark_failed = mkdir -p $(SIGNOFF_STATUS); touch $(SIGNOFF_STATUS)/$@.failed
 clear_mark = mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$@.failed
-SIGNOFF_PARTS_A := signoff-release-reva checks-correlation-reva checks-own-reva checks-clock-reva checks-fourstate checks-scan-reva
-SIGNOFF_PARTS_B := signoff-release-revb checks-correlation-revb checks-compare-revb checks-own-revb checks-scan-revb
+SIGNOFF_PARTS_A := signoff-release-reva checks-correlation-reva checks-own-reva checks-antenna-reva checks-clock-reva checks-fourstate checks-scan-reva
+SIGNOFF_PARTS_B := signoff-release-revb checks-correlation-revb checks-compare-revb checks-own-revb checks-antenna-revb checks-scan-revb
 .PHONY: signoff signoff-reva signoff-revb $(SIGNOFF_PARTS_A) $(SIGNOFF_PARTS_B)
 signoff: signoff-reva signoff-revb
 signoff-reva: $(SIGNOFF_PARTS_A)
@@ -128,6 +129,9 @@ checks-correlation-reva: signoff-release-reva
 checks-own-reva: build/pnr/final.odb build/pnr/final.gds
 	@$(clear_mark)
 	$(MAKE) own-checks || { $(mark_failed); }
+checks-antenna-reva: build/pnr/final.gds
+	@$(clear_mark)
+	$(MAKE) antenna-strict || { $(mark_failed); }
 checks-clock-reva: build/pnr/final.odb build/pnr/final.spef
 	@$(clear_mark)
 	$(MAKE) clock-nets || { $(mark_failed); }
@@ -151,6 +155,9 @@ checks-compare-revb: build/revb/final.odb build/pnr/final.odb
 checks-own-revb: build/revb/final.odb build/revb/final.gds
 	@$(clear_mark)
 	$(MAKE) own-checks FINAL_ODB=build/revb/final.odb FINAL_GDS=build/revb/final.gds OWN_CHECKS_DIR=build/own_checks_revb || { $(mark_failed); }
+checks-antenna-revb: build/revb/final.gds
+	@$(clear_mark)
+	$(MAKE) antenna-strict ANTENNA_GDS=build/revb/final.gds ANTENNA_DIR=build/antenna_revb || { $(mark_failed); }
 checks-scan-revb: build/revb/final.v build/pnr/scan_chains.txt
 	@$(clear_mark)
 	$(MAKE) scan-shift SCAN_NETLIST=build/revb/final.v SCAN_BUILD=build/scan_revb || { $(mark_failed); }

@@ -128,7 +128,7 @@ route: $(PNR_DIR)/8_route.odb
 final: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/grt.tcl $(PNR_COMMON))
+$(PNR_DIR)/7_grt.odb: $(PNR_DIR)/6_cts.odb $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/grt.tcl $(PNR_SCRIPTS)/macro_diodes.tcl $(PNR_COMMON))
 	$(FLOW_RUN) $(PNR_SCRIPTS)/grt.tcl 2>&1 | tee $(PNR_DIR)/7_grt.log; test $${PIPESTATUS[0]} -eq 0
 
 # The global route's use of each tile, as a picture for the run record.
@@ -167,7 +167,7 @@ $(PNR_DIR)/9_eco.spef: $(PNR_DIR)/9_eco.odb $(call stamp,$(PNR_SCRIPTS)/extract.
 	EXTRACT_STAGE=9_eco $(PNR_RUN) $(PNR_SCRIPTS)/extract.tcl > $(PNR_DIR)/9_extract.log 2>&1 \
 		|| { tail -5 $(PNR_DIR)/9_extract.log; exit 1; }
 
-$(PNR_DIR)/9_2_pins.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/pin_eco.tcl $(PNR_COMMON))
+$(PNR_DIR)/9_2_pins.odb: $(PNR_DIR)/9_eco.odb $(PNR_DIR)/9_eco.spef $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/pin_eco.tcl $(PNR_SCRIPTS)/macro_diodes.tcl $(PNR_COMMON))
 	$(ROUTE_RUN) $(PNR_SCRIPTS)/pin_eco.tcl 2>&1 | tee $(PNR_DIR)/9_2_pins.log; test $${PIPESTATUS[0]} -eq 0
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef &: $(PNR_DIR)/9_2_pins.odb $(call stamp,$(PNR_SDC) $(PNR_SCRIPTS)/final.tcl $(PNR_COMMON))

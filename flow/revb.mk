@@ -15,7 +15,7 @@ revb: $(REVB_DIR)/final.gds $(REVB_DIR)/final.v $(REVB_DIR)/final.png
 # the first round's own, where the nets that it routed again are no longer
 # estimates.
 $(REVB_DIR)/1_eco.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(REVB_DIR)/plan/summary.txt \
-		$(call stamp,$(REVB_SDC) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/revb_eco.tcl $(PNR_COMMON))
+		$(call stamp,$(REVB_SDC) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/revb_eco.tcl $(PNR_SCRIPTS)/macro_diodes.tcl $(PNR_COMMON))
 	REVB_START=$(PNR_DIR)/final REVB_STAGE=1_eco $(REVB_RUN) $(PNR_SCRIPTS)/revb_eco.tcl \
 		2>&1 | tee $(REVB_DIR)/1_eco.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -24,7 +24,7 @@ $(REVB_DIR)/1_eco.spef: $(REVB_DIR)/1_eco.odb $(call stamp,$(PNR_SCRIPTS)/extrac
 		> $(REVB_DIR)/1_extract.log 2>&1 || { tail -5 $(REVB_DIR)/1_extract.log; exit 1; }
 
 $(REVB_DIR)/2_eco.odb: $(REVB_DIR)/1_eco.odb $(REVB_DIR)/1_eco.spef \
-		$(call stamp,$(REVB_SDC) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/revb_eco.tcl $(PNR_COMMON))
+		$(call stamp,$(REVB_SDC) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/revb_eco.tcl $(PNR_SCRIPTS)/macro_diodes.tcl $(PNR_COMMON))
 	REVB_START=$(REVB_DIR)/1_eco REVB_STAGE=2_eco $(REVB_RUN) $(PNR_SCRIPTS)/revb_eco.tcl \
 		2>&1 | tee $(REVB_DIR)/2_eco.log; test $${PIPESTATUS[0]} -eq 0
 

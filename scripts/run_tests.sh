@@ -33,6 +33,7 @@ step() {
   step early signoff run signoff/drayton_amdem.toml --early build/pnr/4_place.odb --out build/signoff/early
   step floorplan make check
   step floorplan-spares-fault make check-fault-spares
+  step antenna-strict-fault make antenna-strict-fault
   step gate-enables make gate-enables
   step stitch make stitch
   step scan-shift make scan-shift

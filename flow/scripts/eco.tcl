@@ -68,11 +68,16 @@ puts "eco: $clock_buffers registers given a clock buffer of their own"
 # ANTENNA DIODES
 # The resizer counts a diode as a load against the fanout limit of 8, which
 # sign-off does not, and buffered five such nets badly (1.57 ns of slew). The
-# diodes are taken out here, their nets routed again, and the antenna repair
-# after routing puts back what the new wires need.
+# antenna repair's diodes are taken out here, their nets routed again, and
+# the antenna repair after routing puts back what the new wires need. The
+# diodes of the macro pins and of the cells on macro outputs stay, and their
+# nets with over 8 inputs are held while repair_design runs
+# (flow/scripts/macro_diodes.tcl).
+source [file dirname [info script]]/macro_diodes.tcl
 set diode_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+  if {[string match macro_diode_* [$inst getName]]} continue
   set net [[$inst findITerm A] getNet]
   if {$net ne "NULL"} { dict set diode_nets [$net getName] $net }
   odb::dbInst_destroy $inst
@@ -90,7 +95,9 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 # that it placed on a new 450 um net reached 0.83 ns at an SRAM input once
 # routed, so the repair uses no sg13g2_buf_1.
 set_dont_use sg13g2_buf_1
+macro_diodes::hold_wide_nets 1
 repair_design -slew_margin 30 -cap_margin 30
+macro_diodes::hold_wide_nets 0
 # Setup is repaired only where the routed layout misses a margin of 50 ps at
 # the slow corner; it met it on the layouts so far, and the stage then
 # leaves setup alone.

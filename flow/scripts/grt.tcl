@@ -49,6 +49,8 @@ slack_summary "global route"
 # again with a margin, and timing only where the route estimate comes within
 # the margins of the clock tree stage.
 # Every move is routed again incrementally.
+# Each macro input, and each cell input on a macro output, then gets an
+# antenna diode (flow/scripts/macro_diodes.tcl).
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 if {[worst slow max] < 0.05} {
@@ -57,7 +59,10 @@ if {[worst slow max] < 0.05} {
 if {[worst fast min] < 0.03 || [worst slow min] < 0.03} {
   repair_timing -hold -hold_margin 0.03
 }
+source [file dirname [info script]]/macro_diodes.tcl
+macro_diodes::insert
 detailed_placement
+macro_diodes::report
 global_route -end_incremental -congestion_report_file $out_dir/7_congestion_repair.rpt
 estimate_parasitics -global_routing
 slack_summary "after repair"

@@ -72,6 +72,12 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0.0
   repair_timing -hold -hold_margin 0.03
 }
 
+# MACRO DIODES
+# A pin buffer, or a cell that the repair put on a macro output's net, has no
+# diode yet (flow/scripts/macro_diodes.tcl).
+source [file dirname [info script]]/macro_diodes.tcl
+macro_diodes::insert
+
 # LEGALIZATION
 # Only the new and resized cells move. Every other cell is locked while they
 # are legalized and gets its own status back afterwards.
@@ -88,6 +94,7 @@ foreach {inst status} $held {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
+macro_diodes::report
 
 # CHANGED NETS
 set changed_nets {}

@@ -85,7 +85,10 @@ puts "revb: clock tree held, $clock_cells driving cells, $clock_gates clock gate
 remove_fillers
 global_route -start_incremental
 set_dont_use sg13g2_buf_1
+source [file dirname [info script]]/macro_diodes.tcl
+macro_diodes::hold_wide_nets 1
 repair_design -slew_margin 10 -cap_margin 10
+macro_diodes::hold_wide_nets 0
 slack_summary "after transition repair"
 
 # LONG WIRES
@@ -128,6 +131,12 @@ slack_summary "after setup repair"
 repair_timing -hold -hold_margin 0.015
 slack_summary "after hold repair"
 
+# MACRO DIODES
+# A cell that the repair put on a macro pin's net gets a diode
+# (flow/scripts/macro_diodes.tcl). The nets of macro diodes with over 8
+# inputs were held while repair_design ran.
+macro_diodes::insert
+
 # LEGALIZATION
 # Only new and resized cells move. Every other cell is locked while they are
 # legalized and gets its own status back afterwards.
@@ -144,6 +153,7 @@ foreach {inst status} $held {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
+macro_diodes::report
 
 # CHANGED NETS
 set changed_nets {}
