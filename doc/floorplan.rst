@@ -191,6 +191,36 @@ held there while the rest is placed. On the frozen RTL that is 442 registers,
 every macro output that is used, and after legalization the farthest lies
 58 um from its pin.
 
+Antenna diodes
+--------------
+
+The sign-off command's antenna check runs ``check_antennas``, which sees an
+SRAM pin only through the figures of its LEF. In the GDS, the gate behind an
+SRAM input also gathers the macro's own wire to it (up to 41% of the kit's
+cumulative limit of 200), and the cells on an SRAM output are joined to the
+macro's driver only through the macro's own metal. Release 1.6's GDS broke
+the cumulative limit on three SRAM address nets (245, 224 and 222) while
+sign-off passed.
+
+Every SRAM input therefore has a diode (``sg13g2_antennanp``) of its own,
+placed just outside its pin keep-out in line with its pin, and every cell
+input that an SRAM output drives has one beside its cell: 2,356 and 447
+diodes. They go in at the global-route stage, after its repair and before
+detailed placement, so that detailed routing joins each to its pin
+(``flow/scripts/macro_diodes.tcl``). Each records the pin it serves. The
+ECO stage keeps them, and holds their nets with over eight inputs while
+``repair_design`` runs, since the resizer counts a diode against the cells'
+fanout limit of 8 and sign-off does not. The macro input stage and revision
+B's stage add a diode wherever a new buffer or cell lacks one. Each of these
+stages fails when a pin has no diode of its own on its net within 80 um
+(SRAM input) or 20 um (cell on an SRAM output).
+
+``make antenna-strict`` runs each final GDS through a copy of the kit's
+antenna deck, written at run time, in which a driver or diode protects a
+gate only from the metal layer that joins it, and fails on a cumulative
+ratio over 1.1 times the limit or on any item of the other antenna rules
+(``scripts/antenna_strict.sh``, ``scripts/antenna_report.py``).
+
 Pins
 ----
 
@@ -455,7 +485,7 @@ runs on to the layout.
      - clock tree without the builder's latency balancing, every clock gate hung on the tree at its registers' mean by a buffer chain that starts at its tap, the early SRAM branch, setup and hold repair at both corners
    * - ``7_grt.odb``
      - ``grt.tcl``
-     - global route without overflow, slew and timing repair on its estimate, antenna diodes, filler cells
+     - global route without overflow, slew and timing repair on its estimate, a diode for each SRAM input and each cell on an SRAM output, antenna diodes, filler cells
    * - ``8_route.odb``
      - ``route.tcl``
      - detailed route, antenna repair rounds
@@ -464,13 +494,13 @@ runs on to the layout.
      - extraction in a session of its own, since it rewrites the wires it reads
    * - ``9_eco.odb``
      - ``eco.tcl``
-     - on the extracted layout: port buffers, a clock buffer for each long-slew register, slew and capacitance repair with 30% margins, hold repair, changed nets routed again
+     - on the extracted layout: the antenna repair's diodes taken out (the SRAM diodes stay), port buffers, a clock buffer for each long-slew register, slew and capacitance repair with 30% margins, hold repair, changed nets routed again
    * - ``9_eco.spef``
      - ``extract.tcl``
      - the ECO layout extracted
    * - ``9_2_pins.odb``
      - ``pin_eco.tcl``
-     - a buffer in front of each macro input over 75% of its slew limit on that extraction, its nets routed again
+     - a buffer in front of each macro input over 75% of its slew limit on that extraction, a diode for each SRAM pin and cell that lacks one, the nets routed again
    * - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - ``final.tcl``
      - supplies connected, extraction, reports

@@ -143,6 +143,14 @@ $(PNR_DIR)/7_congestion.png: $(PNR_DIR)/7_grt.odb $(call stamp,$(PNR_SCRIPTS)/co
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_grt.odb $(call stamp,$(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/route.tcl $(PNR_COMMON))
 	$(ROUTE_RUN) $(PNR_SCRIPTS)/route.tcl 2>&1 | tee $(PNR_DIR)/8_route.log; test $${PIPESTATUS[0]} -eq 0
 
+# Fault run of the SRAM diode check: on the tree's database with the diodes
+# placed, one removed and one moved 200 um must fail the check.
+.PHONY: macro-diodes-fault
+macro-diodes-fault: $(PNR_DIR)/6_cts.odb
+	$(PNR_RUN) $(PNR_SCRIPTS)/macro_diodes_fault.tcl > $(PNR_DIR)/macro_diodes_fault.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/macro_diodes_fault.log; exit 1; }
+	grep "^macro_diodes" $(PNR_DIR)/macro_diodes_fault.log
+
 # ECO ON THE ROUTED LAYOUT
 # The last slew, fanout and hold misses and long clock-pin slews, repaired on
 # the extracted layout and routed again incrementally.

@@ -1,18 +1,18 @@
 name,figure,value
 drayton_amdem,bench_symbol_cycles,16301
-drayton_amdem,cell_area_um2,1.48148e+06
+drayton_amdem,cell_area_um2,1.49849e+06
 drayton_amdem,core_area_um2,8.94685e+06
 drayton_amdem,die_area_um2,9.0774e+06
 drayton_amdem,excepted_endpoints,2578
 drayton_amdem,exceptions,16
-drayton_amdem,hold_slack_ns,0.029624
+drayton_amdem,hold_slack_ns,0.028333
 drayton_amdem,max_delays_ns,10
 drayton_amdem,period_ns,11.764
-drayton_amdem,power_mw,44.919
-drayton_amdem,setup_slack_ns,0.298161
+drayton_amdem,power_mw,44.9529
+drayton_amdem,setup_slack_ns,0.296819
 drayton_amdem,synth_cells,130371
 drayton_amdem,timed_endpoints,44604
-drayton_amdem,wire_length_um,5.10624e+06
+drayton_amdem,wire_length_um,5.13094e+06
 drayton_amdem_counter_fix,bench_symbol_cycles,16297
 drayton_amdem_counter_fix,cell_area_um2,1.38293e+06
 drayton_amdem_counter_fix,changed_cells,0
@@ -29,20 +29,20 @@ drayton_amdem_counter_fix,synth_cells,125082
 drayton_amdem_counter_fix,timed_endpoints,41586
 drayton_amdem_counter_fix,wire_length_um,4.70248e+06
 drayton_amdem_revb,bench_symbol_cycles,16301
-drayton_amdem_revb,cell_area_um2,1.48389e+06
-drayton_amdem_revb,changed_cells,329
+drayton_amdem_revb,cell_area_um2,1.50061e+06
+drayton_amdem_revb,changed_cells,307
 drayton_amdem_revb,core_area_um2,8.94685e+06
 drayton_amdem_revb,die_area_um2,9.0774e+06
 drayton_amdem_revb,excepted_endpoints,2578
 drayton_amdem_revb,exceptions,16
-drayton_amdem_revb,hold_slack_ns,0.015741
+drayton_amdem_revb,hold_slack_ns,0.015284
 drayton_amdem_revb,max_delays_ns,10
 drayton_amdem_revb,period_ns,11.764
-drayton_amdem_revb,power_mw,44.9294
-drayton_amdem_revb,setup_slack_ns,0.291632
+drayton_amdem_revb,power_mw,44.9623
+drayton_amdem_revb,setup_slack_ns,0.280131
 drayton_amdem_revb,synth_cells,130371
 drayton_amdem_revb,timed_endpoints,44604
-drayton_amdem_revb,wire_length_um,5.10928e+06
+drayton_amdem_revb,wire_length_um,5.13253e+06
 drayton_amdem_revb_counter_fix,bench_symbol_cycles,16297
 drayton_amdem_revb_counter_fix,cell_area_um2,1.38513e+06
 drayton_amdem_revb_counter_fix,changed_cells,0
