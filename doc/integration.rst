@@ -42,6 +42,45 @@ once as the timing model alone, and fails on any warning or error.
    * - ``pin_order.rst``
      - the pin table below, checked against the RTL's port list
 
+Release 1.7 for the chip
+------------------------
+
+Release 1.7 is release 1.6's RTL laid out again with an antenna diode for
+every SRAM input and every cell input that an SRAM output drives
+(Floorplan, section Antenna diodes), on release 1.6's outline, pins, macro
+places, supply straps, feed points and spare lattice (records "Release 1.7
+revision A" and "Release 1.7 revision B"). Release 1.6's GDS broke the
+kit's cumulative antenna limit on three SRAM address nets, counted with the
+metal and gates inside the macros; release 1.7's passes the strict antenna
+check. INTEGRATE_17
+Nothing changes at the ports, in the register map or in what the chip's
+logic sees (release 1.6, below).
+
+The layout is new, so the chip's balance must be redone against release
+1.7's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the chip sees
+     - release 1.6, revision A
+     - release 1.7, revision A
+   * - power on the sign-off workload at typical
+     - 44.9 mW
+     - POWER17
+   * - static drop of the block, worst rail
+     - 0.054% (0.64 mV)
+     - IR17
+   * - mean ``clk`` arrival at the registers, slow / typical / fast
+     - 2.68 / 1.67 / 1.11 ns
+     - CLK17
+   * - register skew of ``clk`` (sign-off)
+     - 0.46 ns
+     - SKEW17
+   * - mean ``pclk`` arrival, slow
+     - 0.49 ns
+     - PCLK17
+
 Release 1.6 for the chip
 ------------------------
 
@@ -49,11 +88,10 @@ Release 1.6 mends the tertiary estimates of a locked station whose channel
 phase turns slowly under its programme audio (design review, row F28) and
 lays both revisions out again on release 1.5's outline, pins, macro places,
 supply straps, feed points and spare lattice (records "Release 1.6 revision
-A" and "Release 1.6 revision B"). Both revisions end ``SIGNOFF PASS`` under ``--release``, and their views
-were written and read back (``make views views-check``): release 1.6 is the
-release to integrate.
-Nothing changes at the ports
-or in the register map. What the chip's logic sees:
+A" and "Release 1.6 revision B"). Both revisions ended ``SIGNOFF PASS``
+under ``--release``. Release 1.7 replaces its layouts: its GDS breaks the
+kit's antenna rules at three SRAM address pins. Nothing changes at the ports
+or in the register map. What the chip's logic sees, in release 1.6 and 1.7:
 
 * Demodulation. A locked clean station is decided right under its
   programme audio while its channel's phase turns by up to 0.25 degree a
@@ -69,7 +107,8 @@ or in the register map. What the chip's logic sees:
   1.2's base layers, so software cannot tell the releases apart by a
   register.
 * Spare cells: 307 clusters of 15 cells (68,514 um2), as in release 1.5. The
-  counter fix of release 1.2 does not apply to release 1.6's layouts.
+  counter fix of release 1.2 does not apply to release 1.6's or 1.7's
+  layouts.
 
 The layout is new, so the chip's balance must be redone against release
 1.6's views.

@@ -6,14 +6,55 @@ channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
 `drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,958
-logic cells (release 1.6).
+logic cells (release 1.7).
 
-<img src="runs/release16_a/layout.png" width="360" alt="final layout of revision A, release 1.6">
+<img src="runs/release17_a/layout.png" width="360" alt="final layout of revision A, release 1.7">
 
-The picture is revision A's final layout of release 1.6 (run record
-"Release 1.6 revision A", `runs/release16_revision_a.rst`).
+The picture is revision A's final layout of release 1.7 (run record
+"Release 1.7 revision A", `runs/release17_revision_a.rst`).
+
+## Release 1.7
+
+Release 1.7 is release 1.6's RTL laid out again so that the GDS meets the
+kit's antenna rules at the SRAM pins. Release 1.6's GDS broke the cumulative
+antenna limit of 200 on three SRAM address nets (245, 224 and 222), counted
+with the metal and gates inside the macros, while sign-off passed: the
+sign-off command's antenna check runs `check_antennas`, which sees a macro
+only through its LEF. Now:
+
+- every SRAM input has an antenna diode of its own just outside its pin
+  keep-out, and every cell input that an SRAM output drives has one beside
+  its cell (2,916 diodes in revision A), placed before detailed routing;
+  each stage that can change these nets adds what is missing and fails
+  when a pin has no diode within 80 um (SRAM input) or 20 um (cell)
+  (Floorplan, section Antenna diodes; `make macro-diodes-fault` shows the
+  check failing on a removed and a moved diode)
+- `make antenna-strict` runs each final GDS through a run-time copy of the
+  kit's antenna deck in which a driver or diode protects a gate only from
+  the metal that joins it, and fails on a ratio over 1.1 times the limit.
+  It stands in for the sign-off command where that command cannot see the
+  macros' insides, and is part of `make signoff`. On release 1.6's GDS it
+  fails on the three nets above; on both revisions of release 1.7 it
+  passes, with two cell-to-cell nets at 200.9 and 200.2 standing within
+  the allowance.
+  `make antenna-strict-fault` (in CI) shows it failing on an unguarded
+  wire and passing with a diode
+
+Both revisions were laid out again in a fresh clone (records "Release 1.7
+revision A" and "Release 1.7 revision B"); the stages up to the clock tree,
+whose inputs did not change, came from a fresh clone of release 1.6's
+commit. Revision A ends at +0.297 ns setup and +0.028 ns hold, revision B
+at +0.280 ns and +0.015 ns (60 ps) with 261 cells changed (0.29%). The SRAM
+diodes double the loads of 39 nets into five to eight SRAM pins; the stage
+that buffers SRAM inputs near their slew limit gave 84 pins a buffer,
+against 4 in release 1.6.
+RELEASE_RESULTS
 
 ## Release 1.6
+
+Release 1.6 is commit 8550d55. Its GDS breaks the kit's antenna rules on
+three SRAM address nets (above), and release 1.7 replaces it. What follows
+is its record.
 
 Release 1.6 mends the tertiary estimates of a locked station whose channel
 phase turns slowly under its programme audio (design review, row F28;
@@ -205,12 +246,12 @@ from its commit.
 
 Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
 of revision A's routed database for the automotive-grade variant, with a
-hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.6's
+hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.7's
 figures come from its record and release runs and own checks (run records
-"Release 1.6 revision A" and "Release 1.6 revision B"), release 1.5's from
-its records at commit ddec070.
+"Release 1.7 revision A" and "Release 1.7 revision B"), release 1.6's from
+its records at commit 8550d55.
 
-| target | specification | revision A, 1.6 | revision B, 1.6 | release 1.5, A / B |
+| target | specification | revision A, 1.7 | revision B, 1.7 | release 1.6, A / B |
 |---|---|---|---|---|
 | core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.298 ns | +0.292 ns | +0.130 / +0.130 ns |
 | hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.030 ns | +0.016 ns | +0.033 / +0.016 ns |
@@ -267,8 +308,9 @@ Closed:
   rounds: 0.22% of revision A's cells in release 1.4, 0.23% in release 1.3,
   0.21% in release 1.1, 0.22% in release 1.0, against 4%
 - the project's own checks on both final layouts: hold buffers,
-  utilization, TopMetal2, four-state and scan shift simulations, and revision
-  B's cells, macros and grid against revision A's (`make signoff`)
+  utilization, TopMetal2, the strict antenna check of each GDS, four-state
+  and scan shift simulations, and revision B's cells, macros and grid
+  against revision A's (`make signoff`)
 - hand-off views of both revisions with standalone SDCs and the pin order
   of every interface edge (`make views`, `make views-check`), and the
   integration notes (`doc/integration.rst`)
@@ -291,6 +333,7 @@ Closed:
   1.3 revision B"); the mean `clk` arrival traced to the tree builder's
   latency balancing and brought 0.57 ns under release 1.2's (record "Clock
   tree of the repaired RTL")
+RELEASE17_CLOSED
 - release 1.6: both revisions laid out from the mended RTL in a fresh
   clone, revision A signed off under `--release` (`SIGNOFF PASS`, 29
   checks), own checks passed on both, views of both built and read back
@@ -350,14 +393,23 @@ Open:
   of 0; the pass unit test covers a non-zero one
 - both extra-rule DRC runs leave density unchecked and the kit's macros as
   black boxes
-- release 1.6 was not signed off by one clean-checkout `make signoff`: the
+- release 1.7 was not signed off by one clean-checkout `make signoff`: the
   layouts were built by `make gds` and `make revb` in a fresh clone with an
-  empty build folder, and the record and release runs ran there as
-  commands beside those stages, with the own checks as their separate
-  targets. The kit's extra DRC rules were not run on either GDS of release
-  1.6 (revision A's of release 1.5 was clean)
-- sign-off counts 329 cells changed by revision B where
-  `scripts/revb_compare.py` counts 285 (release 1.5: 226 and 191); antenna
+  empty build folder (from the global-route stage on, with the earlier
+  stages' databases from a fresh clone of release 1.6's commit, whose
+  inputs are the same), and the record and release runs and own checks
+  ran there as their separate targets. The kit's extra DRC rules were not
+  run on either GDS of release 1.7 or 1.6 (revision A's of release 1.5 was
+  clean)
+- the strict antenna check allows a cumulative ratio up to 1.1 times the
+  limit of 200, as the sign-off command's guidance on this deck allows; two
+  cell-to-cell nets stand at 200.9 and 200.2 in both revisions
+- holding the SRAM diodes' nets of over 8 inputs through the ECO stage's
+  `repair_design` also keeps their slew from being repaired there; 78 of
+  the 84 SRAM inputs that the macro input stage buffered lie on those nets.
+  Splitting these nets before the diodes go in was not tried
+- sign-off counts 307 cells changed by revision B where
+  `scripts/revb_compare.py` counts 261 (release 1.6: 329 and 285); antenna
   diodes that the rounds add explain part of it, the rest is not traced
 - release 1.5's first release run of revision B failed on the `rtl` check
   alone, with the check's read of the RTL cut short; that was not traced,
@@ -433,11 +485,17 @@ SymbiYosys with z3, Verilator 5, Icarus Verilog, KLayout with its Python
 module (`$PYTHON_EXE`), OpenSTA (`sta`), Python 3 with NumPy, and the IHP
 SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 
+The sign-off command's antenna check runs `check_antennas`, which sees the
+SRAMs only through their LEF views. For the metal and gates inside them, the
+project's strict antenna check of each GDS (`make antenna-strict`, a
+run-time copy of the kit's antenna deck) stands in, as part of `make
+signoff`.
+
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the CI suite: model, unit tests, mutant equivalence proofs, bench, coverage and mutants, flow through global placement, the early sign-off run, the floorplan check, scan stitching and the shift simulation |
+| `make test` | the CI suite: model, unit tests, mutant equivalence proofs, bench, coverage and mutants, flow through global placement, the early sign-off run, the floorplan check, the strict antenna check's fault run, scan stitching and the shift simulation |
 | `make model` | regenerates the cases in `tests/cases/` and runs the model's self-checks |
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, macros, scan flops, pins, grid and global placement in `build/pnr/` |
@@ -449,6 +507,8 @@ SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`.
 | `make revb` | revision B: repair plan, two ECO rounds on revision A's routed database, final database and GDS in `build/revb/` |
 | `make signoff` | both revisions: the release run on each GDS against the committed record, the flow against sign-off, then the project's own checks on each, each a target of its own (`signoff-release-reva`, `checks-own-reva`, `checks-compare-revb` and so on), side by side as their inputs allow under the thread pool; it never renews the record, and a dry run starts nothing |
 | `make signoff-record` | renews both revisions' records in `runs/signoff.csv` by runs of their own, after a change that moves the figures |
+| `make antenna-strict`, `make antenna-strict-fault` | the strict antenna check of revision A's GDS (`ANTENNA_GDS`, `ANTENNA_DIR` for another), and its fault run on two small layouts |
+| `make macro-diodes-fault` | the SRAM diode check's fault run on the clock tree stage's database |
 | `make drc-extra-rules` | DRC of both revisions' GDS with the kit's extra rules, which a release run leaves out (`drc-extra-rules-reva`, `drc-extra-rules-revb`) |
 | `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
