@@ -26,38 +26,65 @@ remove_fillers
 global_route -start_incremental
 
 # MACRO INPUT SLEW
-# Every SRAM input allows 0.595 ns at the slow corner. Each macro input over
-# 75% of its limit on the extracted layout gets a buffer of its own in front
-# of its pin, just outside the pin keep-out.
+# Every SRAM input allows 0.595 ns at the slow corner. Each net with an SRAM
+# input over 75% of that limit on the extracted layout gives every SRAM
+# input on it a buffer of its own in front of its pin, just outside the pin
+# keep-out, so that no SRAM input stays on a net that also drives the new
+# buffers. The SRAM diode of a buffered pin moves with the pin to its new
+# net (flow/scripts/macro_diodes.tcl).
 set slew_limit 0.5952
 set slew_threshold [expr {0.75 * $slew_limit}]
 set buffer_gap 45
 set dbu [$block getDbUnitsPerMicron]
-set pin_buffers 0
+set over_nets {}
+set sram_inputs {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
-  set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
     if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
     set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} continue
     set slew [get_property $pin slew_max]
-    if {$slew <= $slew_threshold} continue
-    lassign [$iterm getAvgXY] found x y
-    if {[$macro getOrient] eq "R0"} {
-      set y [expr {[$box yMin] - ($buffer_gap + 4) * $dbu}]
-    } else {
-      set y [expr {[$box yMax] + $buffer_gap * $dbu}]
+    lappend sram_inputs [list $macro $iterm $pin_name $slew]
+    if {$slew > $slew_threshold} {
+      dict set over_nets [[$iterm getNet] getName] 1
     }
-    incr pin_buffers
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name pin_buffer_$pin_buffers -net_name pin_net_$pin_buffers
-    puts [format "pin_eco: %s %.3f ns, buffered" $pin_name $slew]
   }
 }
-puts "pin_eco: $pin_buffers macro inputs given a buffer of their own"
+set pin_diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+  set property [odb::dbStringProperty_find $inst macro_pin]
+  if {$property ne "NULL"} { dict set pin_diodes [$property getValue] $inst }
+}
+set pin_buffers 0
+set moved_diodes 0
+foreach entry $sram_inputs {
+  lassign $entry macro iterm pin_name slew
+  if {![dict exists $over_nets [[$iterm getNet] getName]]} continue
+  set box [$macro getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {[$macro getOrient] eq "R0"} {
+    set y [expr {[$box yMin] - ($buffer_gap + 4) * $dbu}]
+  } else {
+    set y [expr {[$box yMax] + $buffer_gap * $dbu}]
+  }
+  incr pin_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $pin_name]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name pin_buffer_$pin_buffers -net_name pin_net_$pin_buffers
+  if {[dict exists $pin_diodes $pin_name]} {
+    set diode_pin [[dict get $pin_diodes $pin_name] findITerm A]
+    if {[$diode_pin getNet] ne [$iterm getNet]} {
+      $diode_pin disconnect
+      $diode_pin connect [$iterm getNet]
+      incr moved_diodes
+    }
+  }
+  puts [format "pin_eco: %s %.3f ns, buffered" $pin_name $slew]
+}
+puts "pin_eco: $pin_buffers macro inputs on [dict size $over_nets] nets given a buffer of their own, $moved_diodes diodes moved with them"
 
 # LAST SETUP
 # The ECO stage's hold repair and its rerouted nets can take back setup that
