@@ -198,9 +198,8 @@ The sign-off command's antenna check runs ``check_antennas``, which sees an
 SRAM pin only through the figures of its LEF. In the GDS, the gate behind an
 SRAM input also gathers the macro's own wire to it (up to 41% of the kit's
 cumulative limit of 200), and the cells on an SRAM output are joined to the
-macro's driver only through the macro's own metal. Release 1.6's GDS broke
-the cumulative limit on three SRAM address nets (245, 224 and 222) while
-sign-off passed.
+macro's driver only through the macro's own metal, so such a net can break
+the limit in the GDS while sign-off passes.
 
 Every SRAM input therefore has a diode (``sg13g2_antennanp``) of its own,
 placed just outside its pin keep-out in line with its pin, and every cell
@@ -210,8 +209,9 @@ detailed placement, so that detailed routing joins each to its pin
 (``flow/scripts/macro_diodes.tcl``). Each records the pin it serves. The
 ECO stage keeps them, and holds their nets with over eight inputs while
 ``repair_design`` runs, since the resizer counts a diode against the cells'
-fanout limit of 8 and sign-off does not. The macro input stage and revision
-B's stage add a diode wherever a new buffer or cell lacks one. Each of these
+fanout limit of 8 and sign-off does not. The macro input stage moves a
+buffered SRAM input's diode to the pin's new net, and it and revision B's
+stage add a diode wherever a new buffer or cell lacks one. Each of these
 stages fails when a pin has no diode of its own on its net within 80 um
 (SRAM input) or 20 um (cell on an SRAM output).
 
@@ -500,7 +500,7 @@ runs on to the layout.
      - the ECO layout extracted
    * - ``9_2_pins.odb``
      - ``pin_eco.tcl``
-     - a buffer in front of each macro input over 75% of its slew limit on that extraction, a diode for each SRAM pin and cell that lacks one, the nets routed again
+     - a buffer in front of every SRAM input on a net that has one over 75% of its slew limit on that extraction, the pin's diode moved with it, a diode for each SRAM pin and cell that lacks one, the nets routed again
    * - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - ``final.tcl``
      - supplies connected, extraction, reports
