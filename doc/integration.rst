@@ -342,7 +342,7 @@ The script fails when a port of the RTL's top module has no pin or more than
 one, when a pin is no port, when the directions differ, or when a pin lies
 off its interface's edge. ``make
 integration-pins`` refreshes the table here from the views. The table
-generated from release 1.6's revision A (record "Release 1.6 revision A")
+generated from release 1.7's revision A (record "Release 1.7 revision A")
 is the one here, unchanged from release 1.0's revision A. Revision B keeps every pin, which its sign-off holds (pins and pin
 order frozen), so the table serves both revisions.
 

@@ -27,6 +27,17 @@ stage on (14:43 to 15:56); the stamps of every earlier input compared equal,
 so make started no earlier stage. The clock tree stage's figures are
 therefore release 1.6's.
 
+That first layout of release 1.7 failed its release run's transition check
+on 9 SRAM mask inputs of ring 0 (0.649 ns against 0.595 ns at the slow
+corner; the run was stopped there). The macro input stage had buffered the
+other pins of their nets, so that the 9 stayed on nets that now drove up to
+ten new buffers and the buffered pins' old diodes besides. The stage now
+buffers every SRAM input of a net that has one over 75% of the limit, and
+moves each buffered pin's diode to the pin's new net (commit 263280a).
+``make gds`` ran again in the same clone from that stage on (18:04 to
+18:31). The figures below are of that second layout, with the first one's
+macro input stage beside them.
+
 .. list-table::
    :header-rows: 1
 
@@ -56,22 +67,22 @@ therefore release 1.6's.
      - setup met its margin, hold repaired; 39 nets of SRAM diodes with over 8 inputs held through ``repair_design``; 714 cells new, resized or moved, 1,432 nets routed again; 38 minutes
    * - macro input stage
      - 4 macro inputs buffered
-     - 84 macro inputs buffered
-     - see below; 113 diodes added for the buffered pins and for pins whose net the ECO stage had split; 9 minutes
+     - 130 SRAM inputs on 23 nets buffered (first layout: 84 pins over the threshold)
+     - see below; 130 diodes moved with their pins, 29 added for pins whose net the ECO stage had split; 9 minutes
    * - final, setup / hold WNS
      - +0.298 / +0.030 ns
-     - +0.297 / +0.028 ns
-     - slow hold +0.078 ns (flow, extracted, each corner in a session of its own)
+     - +0.299 / +0.028 ns
+     - slow hold +0.078 ns; worst SRAM input slew 0.443 ns at the slow corner (flow, extracted, each corner in a session of its own)
 
-The macro input stage buffered 84 SRAM inputs against release 1.6's 4, at
-0.447 to 0.618 ns of slew on the ECO stage's extraction (limit 0.595 ns,
-threshold 75%). Of the 84, 78 lie on the 39 nets that the ECO stage held
-through ``repair_design``: nets into five, seven or eight SRAM mask or data
-pins whose diodes double their loads, so that ``repair_design`` would have
-split them for the diodes' fanout, and holding them also kept their slew
-from being repaired there. The macro input stage then gave each such pin a
-buffer of its own. The layout carries 2,916 SRAM diodes and 52 of the
-antenna repair (release 1.6: 69).
+On the ECO stage's extraction, 84 SRAM inputs stood over 75% of their slew
+limit (0.447 to 0.618 ns against 0.595 ns), against 4 in release 1.6. Of
+the 84, 78 lie on the 39 nets that the ECO stage held through
+``repair_design``: nets into five, seven or eight SRAM mask or data pins
+whose diodes double their loads, so that ``repair_design`` would have split
+them for the diodes' fanout, and holding them also kept their slew from
+being repaired there. The macro input stage gave every SRAM input on the 23
+nets with such a pin a buffer of its own, 130 in all. The layout carries
+2,832 SRAM diodes and 52 of the antenna repair (release 1.6: 69).
 
 Own checks on the final layout
 ------------------------------
@@ -84,10 +95,10 @@ Own checks on the final layout
      - release 1.7
    * - strict antenna check of the GDS (``make antenna-strict``)
      - not run
-     - passed: no net over 1.1 times the limit; 2 nets over 200 within it (200.9 on a scan flop's input, 200.2 on an ``o21ai`` input, both cell-to-cell nets); 27 minutes at four threads
+     - ANTENNA_A2; on the first layout: passed, no net over 1.1 times the limit, 2 nets over 200 within it (200.9 on a scan flop's input, 200.2 on an ``o21ai`` input, both cell-to-cell nets), 27 minutes at four threads
    * - hold buffers (``scripts/check_hold_buffers.py``)
      - 637, 0.74%
-     - 629, 0.72% of 1,429,972 um2 in 91,963 standard cells; spares apart
+     - 629, 0.72% of 1,430,183 um2 in 91,925 standard cells; spares apart
    * - utilization over the L (``scripts/check_utilization.py``)
      - 53.6%
      - 53.8%, spares counted, band 46 to 58%
@@ -96,7 +107,7 @@ Own checks on the final layout
      - no shape
    * - standard cells for revision B's bound
      - 88,903, so 3,556 for 4%
-     - 88,995 without fill, taps, antenna diodes and spares, so 3,559 for 4% (commit 8168430)
+     - 89,041 without fill, taps, antenna diodes and spares, so 3,561 for 4% (commit 773830c)
 
 Strict antenna check of release 1.6's GDS
 -----------------------------------------

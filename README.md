@@ -24,7 +24,7 @@ only through its LEF. Now:
 
 - every SRAM input has an antenna diode of its own just outside its pin
   keep-out, and every cell input that an SRAM output drives has one beside
-  its cell (2,916 diodes in revision A), placed before detailed routing;
+  its cell (2,832 diodes in revision A), placed before detailed routing;
   each stage that can change these nets adds what is missing and fails
   when a pin has no diode within 80 um (SRAM input) or 20 um (cell)
   (Floorplan, section Antenna diodes; `make macro-diodes-fault` shows the
@@ -43,11 +43,14 @@ only through its LEF. Now:
 Both revisions were laid out again in a fresh clone (records "Release 1.7
 revision A" and "Release 1.7 revision B"); the stages up to the clock tree,
 whose inputs did not change, came from a fresh clone of release 1.6's
-commit. Revision A ends at +0.297 ns setup and +0.028 ns hold, revision B
-at +0.280 ns and +0.015 ns (60 ps) with 261 cells changed (0.29%). The SRAM
-diodes double the loads of 39 nets into five to eight SRAM pins; the stage
-that buffers SRAM inputs near their slew limit gave 84 pins a buffer,
-against 4 in release 1.6.
+commit. Revision A ends at +0.299 ns setup and +0.028 ns hold, revision B
+at +0.260 ns and +0.015 ns (60 ps) with 252 cells changed (0.28%). The SRAM
+diodes double the loads of 39 nets into five to eight SRAM pins. The stage
+that buffers SRAM inputs near their slew limit now buffers every SRAM input
+of such a net and moves its diode with it: 130 pins on 23 nets, against 4
+pins in release 1.6. A first layout that buffered only the pins over the
+threshold failed sign-off's transition check on 9 SRAM inputs left on those
+nets (0.649 ns against 0.595 ns), and was set aside with its revision B.
 RELEASE_RESULTS
 
 ## Release 1.6
@@ -402,14 +405,14 @@ Open:
   run on either GDS of release 1.7 or 1.6 (revision A's of release 1.5 was
   clean)
 - the strict antenna check allows a cumulative ratio up to 1.1 times the
-  limit of 200, as the sign-off command's guidance on this deck allows; two
-  cell-to-cell nets stand at 200.9 and 200.2 in both revisions
+  limit of 200, as the sign-off command's guidance on this deck allows;
+  STANDING_NETS
 - holding the SRAM diodes' nets of over 8 inputs through the ECO stage's
-  `repair_design` also keeps their slew from being repaired there; 78 of
-  the 84 SRAM inputs that the macro input stage buffered lie on those nets.
-  Splitting these nets before the diodes go in was not tried
-- sign-off counts 307 cells changed by revision B where
-  `scripts/revb_compare.py` counts 261 (release 1.6: 329 and 285); antenna
+  `repair_design` also keeps their slew from being repaired there, and the
+  macro input stage then buffers 130 SRAM inputs. Splitting these nets
+  before the diodes go in was not tried
+- sign-off counts 297 cells changed by revision B where
+  `scripts/revb_compare.py` counts 252 (release 1.6: 329 and 285); antenna
   diodes that the rounds add explain part of it, the rest is not traced
 - release 1.5's first release run of revision B failed on the `rtl` check
   alone, with the check's read of the RTL cut short; that was not traced,
