@@ -52,7 +52,10 @@ places, supply straps, feed points and spare lattice (records "Release 1.7
 revision A" and "Release 1.7 revision B"). Release 1.6's GDS broke the
 kit's cumulative antenna limit on three SRAM address nets, counted with the
 metal and gates inside the macros; release 1.7's passes the strict antenna
-check. INTEGRATE_17
+check. Its views of both revisions were written and read back (``make views
+views-check``), and the pin table below is unchanged. The release runs
+had not ended at this commit: no release is signed off for integration
+until they pass, since release 1.6's GDS breaks the antenna rules.
 Nothing changes at the ports, in the register map or in what the chip's
 logic sees (release 1.6, below).
 
@@ -67,19 +70,19 @@ The layout is new, so the chip's balance must be redone against release
      - release 1.7, revision A
    * - power on the sign-off workload at typical
      - 44.9 mW
-     - POWER17
+     - 44.95 mW (record run)
    * - static drop of the block, worst rail
      - 0.054% (0.64 mV)
-     - IR17
+     - 0.053% (0.64 mV)
    * - mean ``clk`` arrival at the registers, slow / typical / fast
      - 2.68 / 1.67 / 1.11 ns
-     - CLK17
+     - not read at this commit
    * - register skew of ``clk`` (sign-off)
      - 0.46 ns
-     - SKEW17
+     - not read at this commit
    * - mean ``pclk`` arrival, slow
      - 0.49 ns
-     - PCLK17
+     - not read at this commit
 
 Release 1.6 for the chip
 ------------------------

@@ -95,7 +95,7 @@ Own checks on the final layout
      - release 1.7
    * - strict antenna check of the GDS (``make antenna-strict``)
      - not run
-     - ANTENNA_A2; on the first layout: passed, no net over 1.1 times the limit, 2 nets over 200 within it (200.9 on a scan flop's input, 200.2 on an ``o21ai`` input, both cell-to-cell nets), 27 minutes at four threads
+     - passed: no net over 1.1 times the limit; 2 nets over 200 within it (200.9 on a scan flop's input, 200.2 on an ``o21ai`` input, both cell-to-cell nets), as on the first layout; 26 minutes at four threads
    * - hold buffers (``scripts/check_hold_buffers.py``)
      - 637, 0.74%
      - 629, 0.72% of 1,430,183 um2 in 91,925 standard cells; spares apart
@@ -141,3 +141,21 @@ added)::
 
    macro_diodes: farthest diode 207.8 um from its macro input (limit 80), 15.1 um from its cell on a macro output (limit 20), 2 pins without one within the limit
    fault found: macro_diodes: 2 pins without a diode: {u_blanker.u_threshold.u_macro/A_BIST_BM[33] (none)} {u_engine.u_bank0.u_macro/A_BM[19] (207.8 um)}
+
+Sign-off
+--------
+
+The record run (``signoff run -j 8 --record signoff/drayton_amdem.toml
+--only lock,design,bench,size,placement,routing,power,slack,constrained,exceptions``,
+the recipe of ``make signoff-record-reva`` in the clone, 18:39 to 18:49)
+passed its 9 checks and wrote revision A's figures to ``runs/signoff.csv``.
+Its first start, at 18:31, stopped at once when it and two other ``make``
+runs in the same build folder wrote the same content stamp's temporary
+file. Its ``lock`` check was not applicable in the clone's folder; run in
+the main checkout it passed (3 of 3).
+
+The release run (``signoff run signoff/drayton_amdem.toml -j 6
+--release``, run as a command in the clone from 18:50, after ``make
+build/pnr/timing/summary.txt``) had not ended at this commit. By then its
+``electrical`` check had passed (19 of 19), with the SRAM inputs that
+failed it on the first layout.

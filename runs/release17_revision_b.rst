@@ -59,7 +59,7 @@ Own checks
    * - check
      - release 1.7 revision B
    * - strict antenna check of the GDS (``make antenna-strict``)
-     - ANTENNA_B2; on the first revision B: passed, no net over 1.1 times the limit, the same 2 cell-to-cell nets as revision A over 200 within it (200.9 and 200.2), 26 minutes at four threads
+     - passed: no net over 1.1 times the limit; the same 2 cell-to-cell nets as revision A over 200 within it (200.9 and 200.2), as on the first revision B; 27 minutes at four threads
    * - cells, macros and grid against revision A (``make revb-compare``)
      - passed
 
@@ -72,4 +72,6 @@ the recipe of ``make signoff-record-revb`` in the clone, 19:06 to 19:16)
 passed its 11 checks, ``frozen`` and ``goals`` among them (297 changed cells
 against 3,561), and wrote revision B's figures to ``runs/signoff.csv``.
 
-RELEASE_B
+The release run (``signoff run signoff/drayton_amdem_revb.toml -j 6
+--release`` after the corner timing of ``make signoff-release-revb``, run
+as a command in the clone from 19:16) had not ended at this commit.

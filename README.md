@@ -51,7 +51,15 @@ of such a net and moves its diode with it: 130 pins on 23 nets, against 4
 pins in release 1.6. A first layout that buffered only the pins over the
 threshold failed sign-off's transition check on 9 SRAM inputs left on those
 nets (0.649 ns against 0.595 ns), and was set aside with its revision B.
-RELEASE_RESULTS
+The views of both final layouts were written and read back (`make views
+views-check`), and the pin table is unchanged. The release runs of both
+revisions (`--release`) had not ended at this commit; on the first layout,
+revision A's stopped at the transition check described above. CI
+(`.ci/run`) on a fresh clone of commit e0d065f with an empty `HOME` ran its
+22 steps in 29 minutes beside the layout runs: 21 passed, and the model
+step failed on its listed miss. The later commits change the macro input
+stage, which CI does not run, revision B's bound (read by `signoff
+validate`) and documents.
 
 ## Release 1.6
 
@@ -256,20 +264,21 @@ its records at commit 8550d55.
 
 | target | specification | revision A, 1.7 | revision B, 1.7 | release 1.6, A / B |
 |---|---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.298 ns | +0.292 ns | +0.130 / +0.130 ns |
-| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.030 ns | +0.016 ns | +0.033 / +0.016 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | 1.057 ns worst (sign-off, slow) | 0.734 ns worst (sign-off, slow) | no pin over / 0.719 ns worst |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros check), 16.5 fF | met (sign-off macros check), 16.5 fF | 0.438 ns, 17.1 fF / met |
-| cells changed by revision B | at most 4% of revision A's standard cells | | 285 cells, 0.32% (own count); sign-off counts 329 against a goal of 3,556 | 191 (0.22%) own count, 226 sign-off |
+| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.299 ns | +0.260 ns | +0.298 / +0.292 ns |
+| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.028 ns | +0.015 ns | +0.030 / +0.016 ns |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | met (sign-off electrical check) | met (sign-off electrical check) | 1.057 / 0.734 ns worst (sign-off, slow) |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks); 0.443 ns worst input slew (flow, slow) | met (sign-off macros and electrical checks) | met / met |
+| antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.9 worst: 2 cell-to-cell nets over 200, within the strict check's allowance of 220 (open, below) | the same 2 nets | 244.3 worst, 3 nets over 220 (strict check on a rebuild of release 1.6's revision A) / not run |
+| cells changed by revision B | at most 4% of revision A's standard cells | | 252 cells, 0.28% (own count); sign-off counts 297 against a goal of 3,561 | 285 own count, 329 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
-| cells | at most 64,000 logic cells (the locked figure) | 63,958 logic cells, 88,972 placed standard cells and 4,605 spares | 63,958, 89,141 placed standard cells and 4,605 spares | 63,638 logic cells |
+| cells | at most 64,000 logic cells (the locked figure) | 63,958 logic cells, 91,925 placed standard cells (2,884 antenna diodes among them) and 4,605 spares | 63,958, 92,061 placed standard cells and 4,605 spares | 63,958 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
-| utilization | 52% over the L-shaped core | 53.6% (own check, spares counted) | 53.6% (own check) | 53.5% / 53.5% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.054% (0.64 mV) at 44.9 mW | 0.054% (0.64 mV) at 44.9 mW | 0.059% at 44.6 mW |
-| hold buffers | under 8% of cell area | 0.74% | 0.75% | 0.61% / 0.61% |
-| DRC, LVS | clean | clean; the kit's extra rules not run | clean; extra rules not run | clean; extra rules clean on A, not run on B |
+| utilization | 52% over the L-shaped core | 53.8% (own check, spares counted) | 53.9% (own check) | 53.6% / 53.6% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.053% (0.64 mV) | not read at this commit | 0.054% / 0.054% |
+| hold buffers | under 8% of cell area | 0.72% | 0.72% | 0.74% / 0.75% |
+| DRC, LVS | clean | clean (sign-off drc and lvs); the kit's extra rules not run | LVS clean; DRC not ended at this commit; extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | 30 passed (lock passed in the main checkout), nothing pending | 30 / 31 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | release run not ended at this commit | release run not ended at this commit | 29 / 30 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -336,7 +345,11 @@ Closed:
   1.3 revision B"); the mean `clk` arrival traced to the tree builder's
   latency balancing and brought 0.57 ns under release 1.2's (record "Clock
   tree of the repaired RTL")
-RELEASE17_CLOSED
+- release 1.7: both revisions laid out with the SRAM antenna diodes, the
+  strict antenna check passed on both GDS and failed on release 1.6's, the
+  records renewed, views of both built and read back (records "Release 1.7
+  revision A" and "Release 1.7 revision B"); their release runs had not
+  ended at this commit
 - release 1.6: both revisions laid out from the mended RTL in a fresh
   clone, revision A signed off under `--release` (`SIGNOFF PASS`, 29
   checks), own checks passed on both, views of both built and read back
@@ -406,7 +419,7 @@ Open:
   clean)
 - the strict antenna check allows a cumulative ratio up to 1.1 times the
   limit of 200, as the sign-off command's guidance on this deck allows;
-  STANDING_NETS
+  two cell-to-cell nets stand at 200.9 and 200.2 in both revisions
 - holding the SRAM diodes' nets of over 8 inputs through the ECO stage's
   `repair_design` also keeps their slew from being repaired there, and the
   macro input stage then buffers 130 SRAM inputs. Splitting these nets
