@@ -372,6 +372,36 @@ Layout runs
      - 0
      - 1.484
      - 53.6% (own check)
+   * - release 1.7 revision A, first layout (record "Release 1.7 revision A"); the macro input stage left 9 SRAM inputs on nets that it had loaded with buffers; its release run failed the transition check (0.649 ns against 0.595 ns) and was stopped; set aside with its revision B
+     - 304d2a4
+     - final database and GDS; record run; strict antenna check passed
+     - +0.297 (sign-off, slow)
+     - 0
+     - +0.028 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.499
+     - 53.8% (own check)
+   * - release 1.7 revision A (record "Release 1.7 revision A"); SRAM antenna diodes; the macro input stage buffers every SRAM input of a net with one near its limit; record renewed by its own run; release run not ended at this commit
+     - 263280a (layout), 773830c (record)
+     - final database and GDS; release run; own checks; strict antenna check; views
+     - +0.299 (sign-off, slow)
+     - 0
+     - +0.028 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.499
+     - 53.8% (own check)
+   * - release 1.7 revision B, ECO on release 1.7's revision A (record "Release 1.7 revision B"); record renewed by its own run; release run not ended at this commit
+     - 263280a (layout), a2a88d9 (record)
+     - final database and GDS; release run; own checks; strict antenna check; views
+     - +0.260 (sign-off, slow)
+     - 0
+     - +0.015 (sign-off, fast, 60 ps)
+     - 0 (global route of A)
+     - 0
+     - 1.501
+     - 53.9% (own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
