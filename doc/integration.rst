@@ -70,19 +70,19 @@ The layout is new, so the chip's balance must be redone against release
      - release 1.7, revision A
    * - power on the sign-off workload at typical
      - 44.9 mW
-     - 44.95 mW (record run)
+     - 45.0 mW
    * - static drop of the block, worst rail
      - 0.054% (0.64 mV)
      - 0.053% (0.64 mV)
    * - mean ``clk`` arrival at the registers, slow / typical / fast
      - 2.68 / 1.67 / 1.11 ns
-     - not read at this commit
+     - 2.68 / 1.67 / 1.11 ns
    * - register skew of ``clk`` (sign-off)
      - 0.46 ns
-     - not read at this commit
+     - 0.51 ns
    * - mean ``pclk`` arrival, slow
      - 0.49 ns
-     - not read at this commit
+     - 0.49 ns
 
 Release 1.6 for the chip
 ------------------------

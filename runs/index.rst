@@ -382,7 +382,7 @@ Layout runs
      - 0
      - 1.499
      - 53.8% (own check)
-   * - release 1.7 revision A (record "Release 1.7 revision A"); SRAM antenna diodes; the macro input stage buffers every SRAM input of a net with one near its limit; record renewed by its own run; release run not ended at this commit
+   * - release 1.7 revision A (record "Release 1.7 revision A"); SRAM antenna diodes; the macro input stage buffers every SRAM input of a net with one near its limit; record renewed by its own run, then the release run ``SIGNOFF PASS`` (29 passed)
      - 263280a (layout), 773830c (record)
      - final database and GDS; release run; own checks; strict antenna check; views
      - +0.299 (sign-off, slow)

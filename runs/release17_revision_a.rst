@@ -155,7 +155,64 @@ file. Its ``lock`` check was not applicable in the clone's folder; run in
 the main checkout it passed (3 of 3).
 
 The release run (``signoff run signoff/drayton_amdem.toml -j 6
---release``, run as a command in the clone from 18:50, after ``make
-build/pnr/timing/summary.txt``) had not ended at this commit. By then its
-``electrical`` check had passed (19 of 19), with the SRAM inputs that
-failed it on the first layout.
+--release``, run as a command in the clone, 18:50 to 20:29, after ``make
+build/pnr/timing/summary.txt``, beside revision B's stage, record run and
+release run and the views) passed::
+
+   PASS  electrical   19 of 19 items passed, 852 s
+   PASS  antenna      1 of 1 items passed, 174 s
+   PASS  mutants      2 of 2 items passed, 4005 s
+   PASS  gatesim      24 of 24 items passed, 5926 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS drayton_amdem: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its transition check's worst pin against its limit is an SRAM input at
+0.443 ns of 0.595 ns (slow corner), and the worst SRAM output load 20.4 fF
+of 64 fF. The bench's runs took 101 s in all under the machine's load. Its
+mutants check caught 28 of 30 general mutants (93%) and 19 of 20 control
+mutants (95%), with the same survivors as release 1.6 (0 proved equal at the
+ports; 2 and 92 not argued, proved or given a better test); mutants 6 and
+10 were set aside by the check's own rule and drawn again. Coverage stands
+at 99.71% of lines and 99.35% of branches. The flow's corner timing of this
+layout gives setup +0.2986 and hold +0.0283 ns against sign-off's +0.299
+and +0.028 ns; ``make correlation`` itself was not run.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - setup WNS, slow
+     - +0.298 ns
+     - +0.299 ns
+   * - hold WNS, fast
+     - +0.030 ns
+     - +0.028 ns
+   * - register skew (``clock_skew_ns``)
+     - 0.456 ns
+     - 0.514 ns
+   * - mean ``clk`` arrival at the registers, slow / typical / fast
+     - 2.68 / 1.67 / 1.11 ns
+     - 2.68 / 1.67 / 1.11 ns
+   * - mean ``pclk`` arrival, slow
+     - 0.49 ns
+     - 0.49 ns
+   * - power on the sign-off workload
+     - 44.9 mW (clock network 17.4 mW)
+     - 45.0 mW (clock network 17.4 mW)
+   * - static drop, worst rail
+     - 0.054% (0.64 mV)
+     - 0.053% (0.64 mV)
+   * - cell area (spares included)
+     - 1,481,480 um2
+     - 1,498,700 um2
+   * - wire length
+     - 5.106 m
+     - 5.132 m
+
+Not run or not checked: the kit's extra DRC rules (a release run leaves
+them out over 10,000 cells, and ``make drc-extra-rules-reva`` was not run
+for this layout), density, and the insides of the kit's macros beyond the
+strict antenna check. The release run ran as a command rather than through
+``make signoff``.

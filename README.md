@@ -52,9 +52,11 @@ pins in release 1.6. A first layout that buffered only the pins over the
 threshold failed sign-off's transition check on 9 SRAM inputs left on those
 nets (0.649 ns against 0.595 ns), and was set aside with its revision B.
 The views of both final layouts were written and read back (`make views
-views-check`), and the pin table is unchanged. The release runs of both
-revisions (`--release`) had not ended at this commit; on the first layout,
-revision A's stopped at the transition check described above. CI
+views-check`), and the pin table is unchanged. Revision A ended `SIGNOFF
+PASS` under `--release` with 29 checks passed on its record renewed by its
+own record run (its `lock` check is not applicable in the clone's folder and
+passed in the main checkout), and the project's own checks passed on it.
+Revision B's release run had not ended at this commit. CI
 (`.ci/run`) on a fresh clone of commit e0d065f with an empty `HOME` ran its
 22 steps in 29 minutes beside the layout runs: 21 passed, and the model
 step failed on its listed miss. The later commits change the macro input
@@ -266,7 +268,7 @@ its records at commit 8550d55.
 |---|---|---|---|---|
 | core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.299 ns | +0.260 ns | +0.298 / +0.292 ns |
 | hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.028 ns | +0.015 ns | +0.030 / +0.016 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | met (sign-off electrical check) | met (sign-off electrical check) | 1.057 / 0.734 ns worst (sign-off, slow) |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit; the nearest an SRAM input at 0.443 of 0.595 ns (sign-off, slow) | met (sign-off electrical check) | 1.057 / 0.734 ns worst (sign-off, slow) |
 | SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks); 0.443 ns worst input slew (flow, slow) | met (sign-off macros and electrical checks) | met / met |
 | antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.9 worst: 2 cell-to-cell nets over 200, within the strict check's allowance of 220 (open, below) | the same 2 nets | 244.3 worst, 3 nets over 220 (strict check on a rebuild of release 1.6's revision A) / not run |
 | cells changed by revision B | at most 4% of revision A's standard cells | | 252 cells, 0.28% (own count); sign-off counts 297 against a goal of 3,561 | 285 own count, 329 sign-off |
@@ -276,9 +278,9 @@ its records at commit 8550d55.
 | utilization | 52% over the L-shaped core | 53.8% (own check, spares counted) | 53.9% (own check) | 53.6% / 53.6% |
 | static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.053% (0.64 mV) | not read at this commit | 0.054% / 0.054% |
 | hold buffers | under 8% of cell area | 0.72% | 0.72% | 0.74% / 0.75% |
-| DRC, LVS | clean | clean (sign-off drc and lvs); the kit's extra rules not run | LVS clean; DRC not ended at this commit; extra rules not run | clean; extra rules not run |
+| DRC, LVS | clean | clean; the kit's extra rules not run | LVS clean; DRC not ended at this commit; extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | release run not ended at this commit | release run not ended at this commit | 29 / 30 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | release run not ended at this commit | 29 / 30 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -348,8 +350,9 @@ Closed:
 - release 1.7: both revisions laid out with the SRAM antenna diodes, the
   strict antenna check passed on both GDS and failed on release 1.6's, the
   records renewed, views of both built and read back (records "Release 1.7
-  revision A" and "Release 1.7 revision B"); their release runs had not
-  ended at this commit
+  revision A" and "Release 1.7 revision B"); revision A `SIGNOFF PASS`
+  under `--release` (29 checks); revision B's release run had not ended at
+  this commit
 - release 1.6: both revisions laid out from the mended RTL in a fresh
   clone, revision A signed off under `--release` (`SIGNOFF PASS`, 29
   checks), own checks passed on both, views of both built and read back
