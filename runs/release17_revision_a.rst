@@ -105,6 +105,15 @@ Own checks on the final layout
    * - TopMetal2
      - no shape
      - no shape
+   * - clock-net pin slew, slow (``make clock-nets``)
+     - 0.220 ns
+     - 0.257 ns worst of 17,442 pins; 90 gate enables met, least slack 1.073 ns
+   * - four-state simulation (``make fourstate``)
+     - passed
+     - passed
+   * - scan shift through the final netlist (``make scan-shift``)
+     - 8 chains passed
+     - 8 chains passed
    * - standard cells for revision B's bound
      - 88,903, so 3,556 for 4%
      - 89,041 without fill, taps, antenna diodes and spares, so 3,561 for 4% (commit 773830c)
@@ -175,7 +184,9 @@ ports; 2 and 92 not argued, proved or given a better test); mutants 6 and
 10 were set aside by the check's own rule and drawn again. Coverage stands
 at 99.71% of lines and 99.35% of branches. The flow's corner timing of this
 layout gives setup +0.2986 and hold +0.0283 ns against sign-off's +0.299
-and +0.028 ns; ``make correlation`` itself was not run.
+and +0.028 ns, and the flow against sign-off (``make correlation``, after
+the release run) passed (slack within 30 ps, slew within 2% in every mode
+and corner).
 
 .. list-table:: Sign-off figures
    :header-rows: 1

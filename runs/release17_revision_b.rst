@@ -62,6 +62,14 @@ Own checks
      - passed: no net over 1.1 times the limit; the same 2 cell-to-cell nets as revision A over 200 within it (200.9 and 200.2), as on the first revision B; 27 minutes at four threads
    * - cells, macros and grid against revision A (``make revb-compare``)
      - passed
+   * - hold buffers (``scripts/check_hold_buffers.py``)
+     - 635, 0.72% of 1,432,130 um2 in 92,061 standard cells
+   * - utilization over the L
+     - 53.9% of the band 46 to 58%
+   * - TopMetal2
+     - no shape
+   * - scan shift through the final netlist
+     - 8 chains passed
 
 Sign-off
 --------

@@ -55,7 +55,12 @@ The views of both final layouts were written and read back (`make views
 views-check`), and the pin table is unchanged. Revision A ended `SIGNOFF
 PASS` under `--release` with 29 checks passed on its record renewed by its
 own record run (its `lock` check is not applicable in the clone's folder and
-passed in the main checkout), and the project's own checks passed on it.
+passed in the main checkout). The flow against sign-off and the project's
+own checks passed on it (hold buffers, utilization, TopMetal2, the strict
+antenna check, the clock-net slew, the four-state simulation and scan shift
+through all eight chains), and on revision B the strict antenna check,
+hold buffers, utilization, TopMetal2, scan shift and its cells, macros and
+grid against revision A's.
 Revision B's release run had not ended at this commit. CI
 (`.ci/run`) on a fresh clone of commit e0d065f with an empty `HOME` ran its
 22 steps in 29 minutes beside the layout runs: 21 passed, and the model
