@@ -53,9 +53,9 @@ revision A" and "Release 1.7 revision B"). Release 1.6's GDS broke the
 kit's cumulative antenna limit on three SRAM address nets, counted with the
 metal and gates inside the macros; release 1.7's passes the strict antenna
 check. Its views of both revisions were written and read back (``make views
-views-check``), and the pin table below is unchanged. The release runs
-had not ended at this commit: no release is signed off for integration
-until they pass, since release 1.6's GDS breaks the antenna rules.
+views-check``), and the pin table below is unchanged. Both revisions end
+``SIGNOFF PASS`` under ``--release``: release 1.7 is the release to
+integrate.
 Nothing changes at the ports, in the register map or in what the chip's
 logic sees (release 1.6, below).
 

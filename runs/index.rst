@@ -392,7 +392,7 @@ Layout runs
      - 0
      - 1.499
      - 53.8% (own check)
-   * - release 1.7 revision B, ECO on release 1.7's revision A (record "Release 1.7 revision B"); record renewed by its own run; release run not ended at this commit
+   * - release 1.7 revision B, ECO on release 1.7's revision A (record "Release 1.7 revision B"); record renewed by its own run, then the release run ``SIGNOFF PASS`` (30 passed)
      - 263280a (layout), a2a88d9 (record)
      - final database and GDS; release run; own checks; strict antenna check; views
      - +0.260 (sign-off, slow)

@@ -82,4 +82,24 @@ against 3,561), and wrote revision B's figures to ``runs/signoff.csv``.
 
 The release run (``signoff run signoff/drayton_amdem_revb.toml -j 6
 --release`` after the corner timing of ``make signoff-release-revb``, run
-as a command in the clone from 19:16) had not ended at this commit.
+as a command in the clone, 19:16 to 21:02, beside revision A's release run,
+the strict antenna checks and the views) passed::
+
+   PASS  antenna      1 of 1 items passed, 253 s
+   PASS  frozen       5 of 5 items passed, 420 s
+   PASS  electrical   19 of 19 items passed, 1103 s
+   PASS  mutants      2 of 2 items passed, 4625 s
+   PASS  gatesim      24 of 24 items passed, 6170 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS drayton_amdem_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its ``lock`` check passed in the main checkout. The flow against sign-off
+(``make revb-correlation``) passed (slack within 30 ps, slew within 2%).
+The worst transition is 0.72 ns at the slow corner (``_229463_/A``) against
+0.8 ns, the worst SRAM output load 20.4 fF, and the static drop 0.053%
+(0.64 mV) at 45.0 mW. Setup stands at +0.260 ns and hold at +0.015 ns with
+the 60 ps uncertainty.
+
+Not run or not checked: the kit's extra DRC rules on this GDS, density, and
+the insides of the kit's macros beyond the strict antenna check.

@@ -17,7 +17,8 @@ The picture is revision A's final layout of release 1.7 (run record
 
 Release 1.7 is release 1.6's RTL laid out again so that the GDS meets the
 kit's antenna rules at the SRAM pins. Release 1.6's GDS broke the cumulative
-antenna limit of 200 on three SRAM address nets (245, 224 and 222), counted
+antenna limit of 200 on three SRAM address nets (244.3, 223.2 and 221.3 by
+the strict check below), counted
 with the metal and gates inside the macros, while sign-off passed: the
 sign-off command's antenna check runs `check_antennas`, which sees a macro
 only through its LEF. Now:
@@ -60,8 +61,10 @@ own checks passed on it (hold buffers, utilization, TopMetal2, the strict
 antenna check, the clock-net slew, the four-state simulation and scan shift
 through all eight chains), and on revision B the strict antenna check,
 hold buffers, utilization, TopMetal2, scan shift and its cells, macros and
-grid against revision A's.
-Revision B's release run had not ended at this commit. CI
+grid against revision A's. Revision B ended `SIGNOFF PASS` under
+`--release` with 30 checks passed on its record renewed by its own run (its
+`lock` check likewise passed in the main checkout), and its flow against
+sign-off passed too. CI
 (`.ci/run`) on a fresh clone of commit e0d065f with an empty `HOME` ran its
 22 steps in 29 minutes beside the layout runs: 21 passed, and the model
 step failed on its listed miss. The later commits change the macro input
@@ -273,7 +276,7 @@ its records at commit 8550d55.
 |---|---|---|---|---|
 | core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.299 ns | +0.260 ns | +0.298 / +0.292 ns |
 | hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.028 ns | +0.015 ns | +0.030 / +0.016 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit; the nearest an SRAM input at 0.443 of 0.595 ns (sign-off, slow) | met (sign-off electrical check) | 1.057 / 0.734 ns worst (sign-off, slow) |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit; the nearest an SRAM input at 0.443 of 0.595 ns (sign-off, slow) | 0.720 ns worst (sign-off, slow) | 1.057 / 0.734 ns worst (sign-off, slow) |
 | SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks); 0.443 ns worst input slew (flow, slow) | met (sign-off macros and electrical checks) | met / met |
 | antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.9 worst: 2 cell-to-cell nets over 200, within the strict check's allowance of 220 (open, below) | the same 2 nets | 244.3 worst, 3 nets over 220 (strict check on a rebuild of release 1.6's revision A) / not run |
 | cells changed by revision B | at most 4% of revision A's standard cells | | 252 cells, 0.28% (own count); sign-off counts 297 against a goal of 3,561 | 285 own count, 329 sign-off |
@@ -281,11 +284,11 @@ its records at commit 8550d55.
 | cells | at most 64,000 logic cells (the locked figure) | 63,958 logic cells, 91,925 placed standard cells (2,884 antenna diodes among them) and 4,605 spares | 63,958, 92,061 placed standard cells and 4,605 spares | 63,958 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
 | utilization | 52% over the L-shaped core | 53.8% (own check, spares counted) | 53.9% (own check) | 53.6% / 53.6% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.053% (0.64 mV) | not read at this commit | 0.054% / 0.054% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.053% (0.64 mV) | 0.053% (0.64 mV) | 0.054% / 0.054% |
 | hold buffers | under 8% of cell area | 0.72% | 0.72% | 0.74% / 0.75% |
-| DRC, LVS | clean | clean; the kit's extra rules not run | LVS clean; DRC not ended at this commit; extra rules not run | clean; extra rules not run |
+| DRC, LVS | clean | clean; the kit's extra rules not run | clean; extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | release run not ended at this commit | 29 / 30 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | 30 passed (lock passed in the main checkout), nothing pending | 29 / 30 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -355,9 +358,8 @@ Closed:
 - release 1.7: both revisions laid out with the SRAM antenna diodes, the
   strict antenna check passed on both GDS and failed on release 1.6's, the
   records renewed, views of both built and read back (records "Release 1.7
-  revision A" and "Release 1.7 revision B"); revision A `SIGNOFF PASS`
-  under `--release` (29 checks); revision B's release run had not ended at
-  this commit
+  revision A" and "Release 1.7 revision B"); both `SIGNOFF PASS` under
+  `--release` (29 and 30 checks)
 - release 1.6: both revisions laid out from the mended RTL in a fresh
   clone, revision A signed off under `--release` (`SIGNOFF PASS`, 29
   checks), own checks passed on both, views of both built and read back
