@@ -18,10 +18,9 @@ The picture is revision A's final layout of release 1.7 (run record
 Release 1.7 is release 1.6's RTL laid out again so that the GDS meets the
 kit's antenna rules at the SRAM pins. Release 1.6's GDS broke the cumulative
 antenna limit of 200 on three SRAM address nets (244.3, 223.2 and 221.3 by
-the strict check below), counted
-with the metal and gates inside the macros, while sign-off passed: the
-sign-off command's antenna check runs `check_antennas`, which sees a macro
-only through its LEF. Now:
+the strict check below), counted with the metal and gates inside the
+macros, while sign-off passed: the sign-off command's antenna check runs
+`check_antennas`, which sees a macro only through its LEF. Now:
 
 - every SRAM input has an antenna diode of its own just outside its pin
   keep-out, and every cell input that an SRAM output drives has one beside
