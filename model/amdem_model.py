@@ -69,6 +69,8 @@ TERTIARY_OWN_LIMIT = 7  # a tertiary carrier whose err is under P1 >> 7 steps by
 TERTIARY_PAIR_STEP = 5  # shift of a tertiary step by the pair's signs
 TERTIARY_TURN_STEP = 7  # shift of a tertiary step by the pair's turn
 TURN_DROP = 12  # low bits of z(-k) that the pair's turn leaves out
+CARRIER_LOST_LIMIT = 7  # a primary carrier whose new noise value reaches P1 >> 7 after its acquiring symbol is lost
+COMMON_TURN_STEP = 7  # shift of every tertiary carrier's common turn, taken from the +1 pilot
 ANALOG_FRACTION = 4  # bits of the bin 0 estimate below its exponent's unit
 LLRS_PER_AXIS = {PRIMARY: 3, SECONDARY: 2, TERTIARY: 1}
 
@@ -440,14 +442,16 @@ def audio_error(group, err, pilot_power):
 
 
 def update_noise(estimates, b, err, first, held):
+    """Returns the carrier's new noise value n before its coding, or None where it keeps its code."""
     if held:
-        return
+        return None
     if first:
-        estimates.noise[b] = noise_encode(err)
+        n = err
     else:
         n = noise_decode(int(estimates.noise[b]))
         n = n + ((err - n) >> 3)
-        estimates.noise[b] = noise_encode(n)
+    estimates.noise[b] = noise_encode(n)
+    return n
 
 
 def far_above(error, group, pilot_noise, margin):
@@ -477,9 +481,11 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
     whether the data carriers' errors stand far above the pilots' noise."""
     pilot_power = int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2
     pilots_lost = pilot_pair_lost(ya_re, ya_im, estimates, pilot_power)
+    steps = common_turn(ya_re, ya_im, estimates, pilot_power)
     side_error = {1: 0, -1: 0}
     secondary_error = 0
     pilot_noise = 0
+    carrier_lost = False
     signs = {}
     turns = {}
     for k in TERTIARY_CARRIERS:
@@ -501,18 +507,22 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
         elif group == REFERENCE:
             pilot_noise += err
         held = audio_error(group, err, pilot_power)
-        update_noise(estimates, b, err, first, held)
+        noise = update_noise(estimates, b, err, first, held)
+        if group == PRIMARY and not first and noise >= pilot_power >> CARRIER_LOST_LIMIT:
+            carrier_lost = True
         mu = STEP_SIZE[group]
         if group == TERTIARY and err >= pilot_power >> TERTIARY_OWN_LIMIT:
             turn = turns[abs(k)]
             xr, xi = pair_step((hr, hi), signs[abs(k)], turn, 1 if k > 0 else -1)
             shift = TERTIARY_TURN_STEP if turn else TERTIARY_PAIR_STEP
-            estimates.h_re[b] = sat(hr + rnd(xr, shift), 12)
-            estimates.h_im[b] = sat(hi + rnd(xi, shift), 12)
+            cr, ci = common_step((hr, hi), steps)
+            estimates.h_re[b] = sat(hr + rnd(xr, shift) + cr, 12)
+            estimates.h_im[b] = sat(hi + rnd(xi, shift) + ci, 12)
             continue
         if group == TERTIARY:
-            estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu), 12)
-            estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
+            cr, ci = common_step((hr, hi), steps)
+            estimates.h_re[b] = sat(hr + rnd(er * dr + ei * di, mu) + cr, 12)
+            estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu) + ci, 12)
             continue
         if held:
             continue
@@ -524,7 +534,7 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
     data_lost, above = lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
     broken = side_broken(estimates)
-    return pilots_lost, data_lost or broken, above or broken
+    return pilots_lost, data_lost or broken or carrier_lost, above or broken
 
 
 def octant(re, im):
@@ -665,6 +675,27 @@ def pair_turn(spectrum, seeds):
     else:
         real, imag = dr * minus, dr * plus
     return (sign(ei) * real - sign(er) * imag) // 2
+
+
+def common_turn(ya_re, ya_im, estimates, pilot_power):
+    """Step of 1/128 radian, -1, 0 or 1, by which every tertiary estimate turns with the channel's common phase.
+
+    The +1 pilot's estimate lags a channel that turns by w a symbol by about 8 w, and steps by an eighth of
+    its lag, so that 16 zi / P1 of z = Ya(+1) conj(H(+1)) is its turn in steps of 1/128 radian. The result is
+    1 with the sign of zi where that turn reaches half a step, |zi| >= P1 >> 5, and 0 below; a negative zi is
+    sized as -zi - 1.
+    """
+    _, zi, _ = equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, 1)
+    size = zi if zi >= 0 else -zi - 1
+    if size < pilot_power >> 5:
+        return 0
+    return 1 if zi >= 0 else -1
+
+
+def common_step(seed, steps):
+    """The common turn of one tertiary estimate, rnd(j m H, 7) per component."""
+    hr, hi = seed
+    return rnd(-steps * hi, COMMON_TURN_STEP), rnd(steps * hr, COMMON_TURN_STEP)
 
 
 def pair_step(seed, signs, turn, side):

@@ -1097,6 +1097,23 @@ ROTATION_SYMBOLS = 80
 ROTATION_SCORED = 20
 
 
+# Stations of lock_turning, the same kind of station turning faster, by TURNING_STEP a symbol. The pair's
+# turn alone moves a pair's estimates by at most 1/128 radian a symbol, and less where its sign products
+# disagree, so under audio these stations decide tertiary pairs wrong from about symbol 55 on; each
+# tertiary estimate's common turn from the +1 pilot follows such a channel.
+TURNING_STATIONS = {  # channel: carrier, pilots, delay, start phase, noise
+    0: (8090.0, 522.0, 0.408, 3.598, 1.06),
+    1: (4607.0, 184.0, -0.183, 3.894, 0.66),
+    2: (3685.0, 212.0, 0.331, 1.908, 1.19),
+    3: (3887.0, 260.0, -0.088, 1.369, 0.42),
+}
+TURNING_SEED = 4300
+TURNING_SHIFT = 0x344
+TURNING_STEP = math.radians(0.5)
+TURNING_SYMBOLS = 80
+TURNING_SCORED = 20
+
+
 def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SYMBOLS, scored=LOCK_SCORED, disturbed=0,
               delays=(0.0, 1.0), wrong=LOCK_WRONG):
     """count symbols of each of the stations of seeds {channel: seed}, one station after another or all
@@ -1197,6 +1214,25 @@ def case_lock_rotation(rng):
     return case
 
 
+def case_lock_turning(rng):
+    rng = np.random.default_rng(TURNING_SEED)
+    stations = {}
+    symbols = {}
+    for channel, (carrier, pilots, delay, phase, noise) in TURNING_STATIONS.items():
+        station = Station(rng, carrier, pilots / carrier, delay, TURNING_SHIFT)
+        station.noise = noise
+        programme = audio_programme(carrier)
+        symbols[channel] = []
+        for n in range(TURNING_SYMBOLS):
+            station.phase = phase + TURNING_STEP * n
+            symbols[channel].append(synth_symbol(rng, station, noise=noise, programme=programme))
+        stations[channel] = station
+    case = station_case("lock_turning", 2, stations, symbols, True, TURNING_SCORED, LOCK_DRIFT_WRONG)
+    case.note += ", phase turning %.2f degree a symbol from %s rad" % (
+        math.degrees(TURNING_STEP), "/".join("%.3f" % row[3] for row in TURNING_STATIONS.values()))
+    return case
+
+
 def retry_path(case):
     """Per channel and symbol: whether it acquired, its retry count before it, and its lock test
     (pilots lost, data lost, errors far above the pilots' noise)."""
@@ -1242,7 +1278,7 @@ CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_star
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
           case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise, case_owed_limit]
 CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer, case_lock_delay, case_lock_drift,
-          case_lock_rotation]
+          case_lock_rotation, case_lock_turning]
 
 
 # TRANSFORM VECTORS

@@ -15,8 +15,8 @@ FIRST_SEED = 7000
 SYMBOLS = 80
 WINDOWS = [(0, 10), (10, 40), (40, 80)]
 TURNING_CHANNELS = 40
-TURNS = [0.1, 0.25, 0.5, 1.0]  # degrees a symbol, the same on every bin
-JUDGED_TURN = 0.25  # the fastest turn that must leave every decision right
+TURNS = [0.1, 0.25, 0.4, 0.5, 0.6, 0.75, 1.0]  # degrees a symbol, the same on every bin
+JUDGED_TURN = 0.6  # the fastest turn that must leave every decision right
 
 
 def window_row(results, first, last):

@@ -13,6 +13,7 @@ import amdem_model as model  # noqa: E402
 import make_cases  # noqa: E402
 import study_acquisition as study  # noqa: E402
 import study_acquisition_bounds as bounds  # noqa: E402
+import study_clean_stations as clean  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -1310,7 +1311,7 @@ TURNING_DEGREES = 0.25
 TURNING_SYMBOLS = 60
 
 
-def turning_failures(seed):
+def turning_failures(seed, degrees=TURNING_DEGREES):
     rng = np.random.default_rng(seed)
     station = study.Station(rng, rng.uniform(-0.5, 0.5))
     estimates = model.Estimates()
@@ -1318,7 +1319,7 @@ def turning_failures(seed):
     start = station.phase
     failures = []
     for n in range(TURNING_SYMBOLS):
-        station.phase = start + math.radians(TURNING_DEGREES * n)
+        station.phase = start + math.radians(degrees * n)
         window, bits = study.station_window(rng, station, audio=study.AUDIO_DEPTH)
         acquired = not estimates.valid
         trace = {}
@@ -1331,17 +1332,179 @@ def turning_failures(seed):
             failures.append("seed %d, symbol %d: acquired again" % (seed, n + 1))
         if n >= study.JUDGED_FROM and wrong:
             failures.append("seed %d, symbol %d, turned %.2f degrees: %d tertiary and %d other decisions wrong" % (
-                seed, n + 1, TURNING_DEGREES * n, tertiary, len(wrong) - tertiary))
+                seed, n + 1, degrees * n, tertiary, len(wrong) - tertiary))
     return failures
 
 
-def check_turning_channel():
+def check_turning_channel(degrees=TURNING_DEGREES):
     failures = []
     for seed in TURNING_SEEDS:
-        found = turning_failures(seed)
+        found = turning_failures(seed, degrees)
         if found:
             failures.append("%s (%d failures over %d symbols)" % (found[0], len(found), TURNING_SYMBOLS))
     return failures
+
+
+def check_fast_turning_channel():
+    return check_turning_channel(FAST_TURNING_DEGREES)
+
+
+FAST_TURNING_DEGREES = 0.5
+
+
+# COMMON TURN
+# The +1 pilot's channel turned by phi from its estimate, at four angles of the estimate: the common turn
+# is one step with the sign of phi from 16 sin(phi) = 1/2 (1.79 degrees) on, and none below. The angles keep
+# clear of that edge.
+COMMON_TURN_CASES = [(-10.0, -1), (-3.5, -1), (-2.2, -1), (-1.4, 0), (0.0, 0), (1.4, 0), (2.2, 1), (3.5, 1),
+                     (10.0, 1)]
+
+
+def check_common_turn():
+    failures = []
+    for angle in (20, 110, 200, 290):
+        for phi, expected in COMMON_TURN_CASES:
+            estimates = model.Estimates()
+            h = 600 * np.exp(1j * np.radians(angle))
+            estimates.h_re[1], estimates.h_im[1] = int(round(h.real)), int(round(h.imag))
+            h = complex(int(estimates.h_re[1]), int(estimates.h_im[1]))
+            y = h * np.exp(1j * np.radians(phi))
+            ya_re = np.zeros(model.N, dtype=np.int64)
+            ya_im = np.zeros(model.N, dtype=np.int64)
+            ya_re[1], ya_im[1] = int(round(y.real)), int(round(y.imag))
+            power = int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2
+            steps = model.common_turn(ya_re, ya_im, estimates, power)
+            if steps != expected:
+                failures.append("pilot estimate at %d degrees, channel turned %+.1f: %+d steps, expected %+d" % (
+                    angle, phi, steps, expected))
+    return failures
+
+
+def with_common_turn(rule, check):
+    def run():
+        with corrupted("common_turn", rule):
+            return check()
+    return run
+
+
+model_common_turn = model.common_turn
+
+
+def common_turn_dropped(ya_re, ya_im, estimates, pilot_power):
+    return 0
+
+
+def common_turn_from_one_step(ya_re, ya_im, estimates, pilot_power):
+    """The step taken only where the pilot's turn reaches a whole step, |zi| >= P1 >> 4."""
+    steps = model_common_turn(ya_re, ya_im, estimates, pilot_power >> 1 << 1)
+    _, zi, _ = model.equalize(ya_re, ya_im, estimates.h_re, estimates.h_im, 1)
+    return steps if abs(zi) >= pilot_power >> 4 else 0
+
+
+# LOST PRIMARY CARRIER
+# A locked clean station in silence whose estimate of one primary carrier is made 1.15 times too large
+# and turned by 10 degrees, as a carrier that its own decisions hold a grid position off. Its noise value
+# must pass P1 >> 7 and the channel acquire again within LOST_WITHIN symbols, after which every decision is
+# right to the end.
+LOST_SEEDS = range(8000, 8004)
+LOST_CARRIERS = (-58, -70)
+LOST_WITHIN = 20
+LOST_SYMBOLS = 40
+
+
+def lost_carrier_failures(seed, carrier):
+    rng = np.random.default_rng(seed)
+    station = clean.Station(rng)
+    station.delay = rng.uniform(-0.5, 0.5)
+    estimates = model.Estimates()
+    settings = model.Settings(2, study.Z_SHIFT, 12, station.group_shift)
+    acquired_at = None
+    last_wrong = None
+    for n in range(10 + LOST_SYMBOLS):
+        if n == 10:
+            b = model.bin_of(carrier)
+            h = complex(int(estimates.h_re[b]), int(estimates.h_im[b])) * 1.15 * np.exp(1j * np.radians(10.0))
+            estimates.h_re[b], estimates.h_im[b] = int(round(h.real)), int(round(h.imag))
+        window, bits = study.station_window(rng, station, audio=0.0, noise=station.noise)
+        acquired = not estimates.valid
+        trace = {}
+        model.demodulate(window, np.zeros(model.N, dtype=bool), 0, estimates, settings, trace=trace)
+        decision = trace["passes"][-1]["decision"]
+        wrong = [k for k, group, _ in model.BEAT_ORDER
+                 if complex(*decision[model.bin_of(k)]) != study.sent_level(bits[k], group)]
+        if n > 10 and acquired and acquired_at is None:
+            acquired_at = n - 10
+        if wrong:
+            last_wrong = n - 10
+    if acquired_at is None or acquired_at > LOST_WITHIN:
+        return ["seed %d, carrier %+d: no acquisition within %d symbols (wrong up to symbol %s)" % (
+            seed, carrier, LOST_WITHIN, last_wrong)]
+    if last_wrong is not None and last_wrong >= acquired_at:
+        return ["seed %d, carrier %+d: acquired again at symbol %d, wrong at symbol %d" % (
+            seed, carrier, acquired_at, last_wrong)]
+    return []
+
+
+# Near the delay bound: a station whose acquisition seeds one primary carrier a grid position off, which
+# its own decisions then held there in release 1.7's rules (carrier -58 from symbol 2 on, carrier 59 on
+# symbols 2 to 7). The draws were found by a search of 40,000 draws of this station. The lock test must
+# fail on the symbol after the acquiring one, and every decision of the symbols after the acquisition
+# that follows must be right.
+OFF_SEED_STATION = dict(analog=7797, pilot=409, group_shift=0x442, delay=-1.476, phase=3.661, noise=1.15)
+OFF_SEED_DRAWS = (31661, 39899)
+OFF_SEED_SYMBOLS = 12
+
+
+class OffSeedStation:
+    def __init__(self):
+        self.__dict__.update(OFF_SEED_STATION)
+
+    def unit(self, group):
+        if group == model.REFERENCE:
+            return self.pilot
+        return self.pilot / 2 ** model.group_shift_of(group, self.group_shift)
+
+    def response(self, k):
+        return np.exp(1j * (self.phase - 2 * math.pi * np.asarray(k) * self.delay / model.N))
+
+
+def check_off_seed():
+    failures = []
+    for draw in OFF_SEED_DRAWS:
+        rng = np.random.default_rng(draw)
+        station = OffSeedStation()
+        estimates = model.Estimates()
+        settings = model.Settings(0, study.Z_SHIFT, 12, station.group_shift)
+        acquisitions = []
+        wrong_after = []
+        for n in range(OFF_SEED_SYMBOLS):
+            window, bits = study.station_window(rng, station, audio=0.0, noise=station.noise)
+            if not estimates.valid:
+                acquisitions.append(n)
+            trace = {}
+            model.demodulate(window, np.zeros(model.N, dtype=bool), 0, estimates, settings, trace=trace)
+            decision = trace["passes"][-1]["decision"]
+            wrong = [k for k, group, _ in model.BEAT_ORDER
+                     if complex(*decision[model.bin_of(k)]) != study.sent_level(bits[k], group)]
+            if len(acquisitions) > 1 and n > acquisitions[-1] and wrong:
+                wrong_after.append((n, wrong))
+        if acquisitions[:2] != [0, 2] or len(acquisitions) != 2:
+            failures.append("draw %d: acquired on symbols %s, expected 0 and 2" % (draw, acquisitions))
+        elif wrong_after:
+            failures.append("draw %d: symbol %d wrong on %s after acquiring again" % ((draw,) + wrong_after[0]))
+    return failures
+
+
+def with_lost_limit(limit, check):
+    def run():
+        with corrupted("CARRIER_LOST_LIMIT", limit):
+            return check()
+    return run
+
+
+def check_lost_carrier():
+    return [failure for seed in LOST_SEEDS for carrier in LOST_CARRIERS
+            for failure in lost_carrier_failures(seed, carrier)]
 
 
 # Release 1.5's update: every tertiary carrier steps by rnd(H (sr + j si side), 4) of the pair's signs. A
@@ -1529,6 +1692,14 @@ CHECKS = [
      with_release_update(check_turning_channel)),
     ("locked through a turning channel by the pair's turn", check_turning_channel,
      with_pair_turn(turn_dropped, check_turning_channel)),
+    ("common turn of the tertiary estimates from the +1 pilot", check_common_turn,
+     with_common_turn(common_turn_from_one_step, check_common_turn)),
+    ("locked under audio through a channel turning 0.5 degree a symbol", check_fast_turning_channel,
+     with_common_turn(common_turn_dropped, check_fast_turning_channel)),
+    ("a primary carrier held off the channel makes the channel acquire again (wrong input: limit P1)", check_lost_carrier,
+     with_lost_limit(0, check_lost_carrier)),
+    ("near the delay bound a carrier seeded off makes the next symbol acquire (wrong input: limit P1)",
+     check_off_seed, with_lost_limit(0, check_off_seed)),
     ("case files", check_case_files, bad_case_files),
 ]
 

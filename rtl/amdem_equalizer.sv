@@ -44,6 +44,7 @@ module amdem_equalizer (
 
     // Pilot power (stage 8) and the lock test's errors (stage 19)
     input  logic        capture_pilot,
+    input  logic        capture_common,       // +1 pilot's lead at stage 9
     output logic [23:0] pilot_power,        // |H(+1)|^2 of the pass
     output logic [19:0] error_power,
 
@@ -54,12 +55,14 @@ module amdem_equalizer (
     input  logic        update_reference,
     input  logic        update_tertiary,
     input  logic        update_secondary,
+    input  logic        update_primary,
     input  logic        assemble_analog,
     input  logic        assemble_primary,
     input  logic        assemble_negative,
     output logic [63:0] write_word,
     output logic [63:0] write_mask,
-    output logic [2:0]  update_octant       // of the new estimate, stage 21
+    output logic [2:0]  update_octant,      // of the new estimate, stage 21
+    output logic        carrier_lost        // primary carrier's new noise value >= P1 >> 7, stage 20
 );
 
   // HELPERS
@@ -178,6 +181,26 @@ module amdem_equalizer (
     power_plus <= power;
     z_plus_real <= product[29:0];
     z_plus_imag <= product[63:34];
+  end
+
+  // COMMON TURN
+  // The +1 pilot's estimate steps by an eighth of its lag, which zi / P1 of
+  // its z = Ya conj(H) measures, so 16 zi / P1 is the pilot's turn in steps
+  // of 1/128 radian. Every tertiary estimate of the pass turns by one such
+  // step, with the sign of zi, where zi reaches P1 >> 5, half a step. While
+  // the pilot's lead is at stage 9, z_plus holds its z and pilot_power its
+  // P1. A negative zi is sized as its complement, -zi - 1.
+  logic [28:0] common_size;
+  logic        common_turn_on;
+  logic        common_turn_negative;
+
+  assign common_size = z_plus_imag[29] ? ~z_plus_imag[28:0] : z_plus_imag[28:0];
+
+  always_ff @(posedge clk) begin
+    if (capture_common) begin
+      common_turn_on <= common_size >= 29'(pilot_power[23:5]);
+      common_turn_negative <= z_plus_imag[29];
+    end
   end
 
   // PAIR COMBINING
@@ -484,6 +507,37 @@ module amdem_equalizer (
                     && error_sum[25:6] < 20'(pilot_power[23:7]);
   assign pair_step = step_tertiary && !own_step;
 
+  // Every tertiary estimate also turns by the common turn m, rnd(j m H, 7)
+  // per component. It enters the step moved up by the step's shift, which
+  // adds it to the rounded step exactly.
+  logic signed [12:0] common_real_in;    // -m Hi
+  logic signed [12:0] common_imag_in;    // m Hr
+  logic signed [5:0]  common_real;
+  logic signed [5:0]  common_imag;
+  logic signed [12:0] common_real_rounded;
+  logic signed [12:0] common_imag_rounded;
+  logic signed [20:0] common_real_step;
+  logic signed [20:0] common_imag_step;
+
+  always_comb begin
+    common_real_in = common_turn_negative ? 13'(h_imag[18]) : -13'(h_imag[18]);
+    common_imag_in = common_turn_negative ? -13'(h_real[18]) : 13'(h_real[18]);
+    common_real_rounded = (common_real_in + 13'sd64) >>> 7;
+    common_imag_rounded = (common_imag_in + 13'sd64) >>> 7;
+    common_real = (step_tertiary && common_turn_on) ? common_real_rounded[5:0] : 6'sd0;
+    common_imag = (step_tertiary && common_turn_on) ? common_imag_rounded[5:0] : 6'sd0;
+    if (pair_step && common_step) begin
+      common_real_step = 21'(common_real) <<< 7;
+      common_imag_step = 21'(common_imag) <<< 7;
+    end else if (pair_step) begin
+      common_real_step = 21'(common_real) <<< 5;
+      common_imag_step = 21'(common_imag) <<< 5;
+    end else begin
+      common_real_step = 21'(common_real) <<< 4;
+      common_imag_step = 21'(common_imag) <<< 4;
+    end
+  end
+
   // E conj(D): real Er Dr + Ei Di, imaginary Ei Dr - Er Di
   always_ff @(posedge clk) begin
     if (error_large || error_sum[27:26] != 2'd0) begin
@@ -494,13 +548,13 @@ module amdem_equalizer (
     pair_step_q <= pair_step;
     common_step_q <= common_step;
     if (pair_step) begin
-      step_real <= 21'(scaled_real) - 21'(turned_imag);
-      step_imag <= 21'(scaled_imag) + 21'(turned_real);
+      step_real <= 21'(scaled_real) - 21'(turned_imag) + common_real_step;
+      step_imag <= 21'(scaled_imag) + 21'(turned_real) + common_imag_step;
     end else begin
       step_real <= 21'(sign_real_q[18] ? -step_rr : step_rr)
-                 + 21'(sign_imag_q[18] ? -step_ii : step_ii);
+                 + 21'(sign_imag_q[18] ? -step_ii : step_ii) + common_real_step;
       step_imag <= 21'(sign_real_q[18] ? -step_ri : step_ri)
-                 - 21'(sign_imag_q[18] ? -step_ir : step_ir);
+                 - 21'(sign_imag_q[18] ? -step_ir : step_ir) + common_imag_step;
     end
     noise_value_q <= noise_value;
   end
@@ -587,6 +641,14 @@ module amdem_equalizer (
     end else begin
       noise_new = 20'(signed'(22'(noise_value_q)) + noise_delta);
     end
+  end
+
+  // CARRIER LOST
+  // A primary carrier whose new noise value reaches P1 >> 7 is decided wrong
+  // in a good part of its symbols, which the side's sum of errors can hide.
+  // An acquiring symbol's noise value is one symbol's error and is not judged.
+  always_ff @(posedge clk) begin
+    carrier_lost <= update_primary && !first_symbol && (noise_new >= 20'(pilot_power[23:7]));
   end
 
   // NOISE CODE

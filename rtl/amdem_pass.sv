@@ -486,6 +486,7 @@ module amdem_pass (
   // side's primary carriers first, from -81 inward, so the octants of -57 to
   // -60 are kept for -49 to -52.
   logic [2:0] update_octant;
+  logic       carrier_lost;            // primary carrier at stage 20, see the equalizer
   logic [2:0] plus_octants [4];        // newest first
   logic [2:0] minus_octants [4];
   logic [2:0] edge_octants [4];        // -57, -58, -59, -60
@@ -609,7 +610,7 @@ module amdem_pass (
         pass_pilots_lost <= pilot_lost;
       end
       if ((side_check && judged_error > 26'(pilot_power[23:3])) || (secondary_late && sum_above && secondary_over)
-          || side_jump) begin
+          || side_jump || (carrier_lost && update_on)) begin
         pass_data_lost <= 1'b1;
       end
       if (last_late) begin
@@ -702,6 +703,7 @@ module amdem_pass (
       .rebuild_secondary(lane_secondary[16]),
       .rebuild_value(rebuild_value),
       .capture_pilot(lane_valid[8] && lane_reference[8] && lane_lead[8]),
+      .capture_common(lane_valid[9] && lane_reference[9] && lane_lead[9]),
       .pilot_power(pilot_power),
       .error_power(error_power),
       .step_tertiary(lane_tertiary[18]),
@@ -710,12 +712,14 @@ module amdem_pass (
       .update_reference(lane_reference[19]),
       .update_tertiary(lane_tertiary[19]),
       .update_secondary(lane_secondary[19]),
+      .update_primary(lane_valid[19] && lane_primary[19]),
       .assemble_analog(lane_analog[22]),
       .assemble_primary(lane_primary[22]),
       .assemble_negative(lane_negative[22]),
       .write_word(update_write_word),
       .write_mask(update_write_mask),
-      .update_octant(update_octant)
+      .update_octant(update_octant),
+      .carrier_lost(carrier_lost)
   );
 
   // The acquisition borrows the shared multiplier before pass 0.

@@ -179,6 +179,17 @@ def recorded_side_broken(estimates):
     return broken
 
 
+common_turns = []
+model_common_turn = model.common_turn
+
+
+def recorded_common_turn(*arguments):
+    steps = model_common_turn(*arguments)
+    common_turns.append(steps)
+    return steps
+
+
+model.common_turn = recorded_common_turn
 model.update_estimates = recorded_update_estimates
 model.pair_step = recorded_pair_step
 model.audio_error = recorded_audio_error
@@ -374,7 +385,20 @@ CRAFTED = {
         steps((1, 20.0)), steps((1, 340.0)), set(), False),
     "tertiary pairs off the channel under audio": (
         steps((1, 20.0)), steps((1, 340.0)), set(), False),
+    "primary carrier -58 off its estimate": (
+        steps((1, 20.0)), steps((1, 340.0)), set(), False),
+    "primary carrier -58 on its estimate": (
+        steps((1, 20.0)), steps((1, 340.0)), set(), False),
 }
+
+# A primary carrier held off the channel by its own decisions: the channel of
+# carrier -58 is its estimate divided by 1.15 and turned back by 10 degrees,
+# and its noise value stands just under P1 >> 7, as after several symbols of
+# such decisions. On its estimate, the same carrier's noise value falls.
+LOST_CARRIER = -58
+LOST_CARRIER_CHANNEL = 1 / (1.15 * np.exp(1j * np.radians(10.0)))
+LOST_CARRIER_NOISE = 2700  # P1 >> 7 is 2812 at CRAFTED_LEVEL
+LOST_CARRIER_POINT = (3, 3)  # decided as sent but 0.2 - 1.0j estimates off, err about 2 P1 >> 7
 
 # Channel of each tertiary pair against its estimates in the profile above:
 # scale, common turn and opposite turn in degrees, cycled over the pairs so
@@ -407,6 +431,8 @@ def crafted_estimates(profile):
             estimates.h_im[b] = int(round(value.imag))
     for k in model.USED_CARRIERS:
         estimates.noise[model.bin_of(k)] = model.noise_encode(64)
+    if profile.startswith("primary carrier -58"):
+        estimates.noise[model.bin_of(LOST_CARRIER)] = model.noise_encode(LOST_CARRIER_NOISE)
     return estimates
 
 
@@ -420,6 +446,8 @@ def crafted_spectrum(rng, estimates, job):
         else:
             top = {model.TERTIARY: 1, model.SECONDARY: 3, model.PRIMARY: 7}[kind]
             d = (rng.choice(range(-top, top + 1, 2)), rng.choice(range(-top, top + 1, 2)))
+        if job["profile"].startswith("primary carrier -58") and k == LOST_CARRIER:
+            d = LOST_CARRIER_POINT
         sides = [(k, d)] if kind in (model.ANALOG, model.PRIMARY) else [(k, d), (-k, (-d[0], d[1]))]
         audio = 0j
         if job["profile"] == "loud audio over tertiary pairs" and k in LOUD_AUDIO:
@@ -430,13 +458,20 @@ def crafted_spectrum(rng, estimates, job):
         for carrier, (dr, di) in sides:
             hr, hi = estimates.carrier(model.bin_of(carrier))
             heard = audio if carrier > 0 else audio.conjugate()
+            if job["profile"] == "primary carrier -58 off its estimate" and carrier == LOST_CARRIER:
+                h = complex(hr, hi) * LOST_CARRIER_CHANNEL
+                hr, hi = h.real, h.imag
+            if kind == model.REFERENCE and job.get("pilot_turn"):
+                h = complex(hr, hi) * np.exp(1j * np.radians(job["pilot_turn"]))
+                hr, hi = h.real, h.imag
             if off:
                 scale, common, opposite = OFF_CHANNEL[(k + job["cycle"]) % len(OFF_CHANNEL)]
                 h = complex(hr, hi) * scale * np.exp(1j * np.radians(common + opposite * (1 if carrier > 0 else -1)))
                 hr, hi = h.real, h.imag
                 heard = heard * h
             value = (dr * hr - di * hi + heard.real, dr * hi + di * hr + heard.imag)
-            noise = 0.0 if quiet else max(abs(hr), abs(hi), 64) * CRAFTED_NOISE
+            pilot_turned = kind == model.REFERENCE and "pilot_turn" in job
+            noise = 0.0 if quiet or pilot_turned else max(abs(hr), abs(hi), 64) * CRAFTED_NOISE
             bank[model.bin_of(carrier)] = (sat(int(round(value[0] + rng.gauss(0, noise))), 16),
                                            sat(int(round(value[1] + rng.gauss(0, noise))), 16))
     return bank
@@ -512,6 +547,25 @@ def make_jobs(rng):
         dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=3),
         dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=5),
         dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=0),
+
+        # the pilots' channel turned from their estimates, which sets the common turn of every tertiary
+        # estimate: 3.5 and 8.5 degrees each give one step, either way, and 1 degree none
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=2, pilot_turn=3.5),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=4, pilot_turn=-3.5),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=6, pilot_turn=8.5),
+        dict(chan=22, profile="tertiary pairs off the channel under audio", cycle=8, pilot_turn=-8.5),
+        dict(chan=20, profile="loud audio over tertiary pairs", pilot_turn=8.5),
+        dict(chan=19, profile="both sides turning through every quadrant", pilot_turn=-3.5),
+        dict(chan=20, profile="loud audio over tertiary pairs", pilot_turn=3.5),
+        dict(chan=19, profile="both sides turning through every quadrant", pilot_turn=-8.5),
+        dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=1, pilot_turn=1.0),
+
+        # one primary carrier held off the channel, then the same carrier on it
+        dict(chan=11, profile="primary carrier -58 off its estimate"),
+        dict(chan=11, profile="primary carrier -58 on its estimate"),
+
+        # data carriers lost without noise at the retry limit, far above the pilots' noise
+        dict(chan=7, iterations=0, blanked=0, group_shift=0x213, turned=True),
     ]
     jobs = []
     for entry in plan:
@@ -624,6 +678,11 @@ def main():
     minimum["tertiary steps by the carrier's own error"] = 50
     reached["tertiary errors at the audio limit"] = 0
     minimum["tertiary errors at the audio limit"] = 8
+    for steps in (-1, 1):
+        reached["common turn of %+d steps" % steps] = 0
+        minimum["common turn of %+d steps" % steps] = 4
+    reached["data lost by one primary carrier alone"] = 0
+    minimum["data lost by one primary carrier alone"] = 1
     for job in make_jobs(rng):
         chan = job["chan"]
         if "profile" in job:
@@ -692,6 +751,8 @@ def main():
                 reached["tertiary steps of the %s side with sr %+d si %+d" % (place, sr, si)] += 1
         reached["tertiary steps by the carrier's own error"] += sum(own_steps[own_count:])
         reached["tertiary errors at the audio limit"] += len(audio_limits) - limit_count
+        if common_turns[-1]:
+            reached["common turn of %+d steps" % common_turns[-1]] += 1
 
         broken, octants = continuity[-1]
         broken_pairs = jumps(octants)
@@ -713,6 +774,16 @@ def main():
             wrong = wrong or bool(designed) and not test_alone
             if job["profile"] == "loud audio over tertiary pairs":
                 wrong = wrong or len(audio_limits) - limit_count < 2 * len(LOUD_AUDIO)
+            if "pilot_turn" in job:
+                expected = min(1, max(-1, round(16 * np.sin(np.radians(job["pilot_turn"])))))
+                if common_turns[-1] != expected:
+                    sys.exit("crafted job %s: pilots turned by %.1f degrees give a common turn of %d steps, not %d" % (
+                        job["profile"], job["pilot_turn"], common_turns[-1], expected))
+            if job["profile"].startswith("primary carrier -58"):
+                off = job["profile"] == "primary carrier -58 off its estimate"
+                side = lock[0][-1] > lock[3] >> 3
+                wrong = bool(broken_pairs) or job["lost"][:2] != (False, off) or side
+                reached["data lost by one primary carrier alone"] += off and job["lost"][1] and not side
             if wrong:
                 sys.exit("crafted job %s: broken pairs %s, lock test %s" % (
                     job["profile"], sorted(broken_pairs), job["lost"]))

@@ -167,11 +167,29 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		> $(UNIT_PASS_MUTANTS)/octant_tie_odd.sv
 	sed 's/: (size_imag > size_real);/: (size_imag >= size_real);/' rtl/amdem_equalizer.sv \
 		> $(UNIT_PASS_MUTANTS)/octant_tie_even.sv
+	sed "s/      common_turn_on <= common_size >= 29'(pilot_power\[23:5\]);/      common_turn_on <= 1'b0;/" \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_off.sv
+	sed 's/      common_turn_negative <= z_plus_imag\[29\];/      common_turn_negative <= !z_plus_imag[29];/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_negated.sv
+	sed "s/      common_turn_on <= common_size >= 29'(pilot_power\[23:5\]);/      common_turn_on <= common_size >= 29'(pilot_power[23:4]);/" \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_whole_step.sv
+	sed "s/    common_real_rounded = (common_real_in + 13'sd64) >>> 7;/    common_real_rounded = common_real_in >>> 7;/" \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_floored.sv
+	sed 's/(step_tertiary \&\& common_turn_on) ? common_\(real\|imag\)_rounded/(pair_step \&\& common_turn_on) ? common_\1_rounded/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_pairs_only.sv
+	sed "s/      common_real_step = 21'(common_real) <<< 5;/      common_real_step = 21'(common_real) <<< 7;/" \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_pair_shift.sv
+	sed "s/    carrier_lost <= update_primary \&\& !first_symbol \&\& /    carrier_lost <= update_primary \&\& /" \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_first.sv
+	sed "s/(noise_new >= 20'(pilot_power\[23:7\]))/(noise_new >= 20'(pilot_power[23:6]))/" \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_limit.sv
 	for mutant in plain_combination single_power scale_inverted minus_turn_same step_scale_inverted \
 			minus_signs_early step_turn_negated tertiary_shift_five pair_shift_four common_turn_off \
 			common_turn_negated common_minus_opposite common_sign_dropped audio_plus_summed \
 			rotated_imag_inverted turn_shift_six own_step_never own_limit_doubled \
-			tertiary_held octant_quadrant_one octant_quadrants octant_tie_odd octant_tie_even; do \
+			tertiary_held octant_quadrant_one octant_quadrants octant_tie_odd octant_tie_even \
+			pilot_turn_off pilot_turn_negated pilot_turn_whole_step pilot_turn_floored pilot_turn_pairs_only \
+			pilot_turn_pair_shift carrier_lost_first carrier_lost_limit; do \
 		if cmp -s rtl/amdem_equalizer.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
@@ -212,19 +230,25 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 	sed '/^      if (side_jump) begin$$/{N;/pass_above_noise <= 1.b1;/{N;d}}' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/last_jump_not_above.sv
 	sed '/^        jump_seen <= 1.b0;$$/d' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_kept.sv
+	sed 's/ || (carrier_lost \&\& update_on)) begin/) begin/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_ignored.sv
+	sed 's/      .capture_common(lane_valid\[9\] \&\& lane_reference\[9\] \&\& lane_lead\[9\]),/      .capture_common(lane_valid[10] \&\& lane_reference[10] \&\& lane_lead[10]),/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_late.sv
+	sed 's/      .update_primary(lane_valid\[19\] \&\& lane_primary\[19\]),/      .update_primary(lane_valid[19] \&\& !lane_analog[19]),/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_any_group.sv
 	sed 's/(lane_bin\[21\] == 8.hAF) || //' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_run_start.sv
 	sed 's/ || (lane_bin\[21\] == 8.d1)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_plus_start.sv
 	sed 's/ || (lane_bin\[21\] == 8.hFF)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_minus_start.sv
 	for mutant in no_secondary_test secondary_over_alone primary_margin secondary_margin single_group \
 			no_low_side no_high_side no_secondary_above span_three span_five no_edge edge_reversed edge_shifted \
 			one_apart_jump jump_not_lost jump_not_above last_jump_not_above jump_kept no_run_start \
-			no_plus_start no_minus_start; do \
+			no_plus_start no_minus_start carrier_lost_ignored pilot_turn_late carrier_lost_any_group; do \
 		if cmp -s rtl/amdem_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 	done
 	for mutant in no_credit early_write zero_acquires no_secondary_test secondary_over_alone primary_margin \
 			secondary_margin single_group no_low_side no_high_side no_secondary_above span_three span_five \
 			no_edge edge_reversed edge_shifted one_apart_jump jump_not_lost jump_not_above last_jump_not_above \
-			jump_kept no_run_start no_plus_start no_minus_start; do \
+			jump_kept no_run_start no_plus_start no_minus_start carrier_lost_ignored pilot_turn_late \
+			carrier_lost_any_group; do \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
 			$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
