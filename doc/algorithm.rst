@@ -306,6 +306,13 @@ In the last pass of a symbol, with the final decisions and each carrier's
   ``dr = di``, and ``gr = dr*sgn(M)`` and ``gi = dr*sgn(P)`` otherwise, and
   ``t = (sgn(ei)*gr - sgn(er)*gi) / 2`` with the pair signs' ``er`` and
   ``ei``. ``sgn(x)`` is +1 for ``x >= 0`` and -1 below.
+* every tertiary carrier, whichever step it takes, also turns by the
+  pilot's common turn ``m``: its new estimate is
+  ``sat(H + rnd(X, s) + rnd(j*m*H, 7), 12)`` per component, with ``X`` and
+  ``s`` of its step above and ``rnd`` of each component of ``j*m*H``. With
+  ``zi = yi*hr - yr*hi`` of the +1 pilot's ``Ya`` and estimate as read for
+  the pass, ``m`` is ``sgn(zi)`` where ``zi >= P1 >> 5`` or
+  ``-zi - 1 >= P1 >> 5``, and 0 otherwise.
 * a tertiary carrier with ``err >= P1 >> 5`` keeps its ``N``, and a pilot
   with ``err >= P1 >> 9`` keeps its ``H`` and its ``N``, where
   ``P1 = Hr*Hr + Hi*Hi`` of the +1 pilot's estimate as read for the pass.
@@ -331,19 +338,28 @@ and they disagree, giving no turn, about as often as not once the estimates
 hold the channel. Every ``m`` keeps the two estimates' sizes equal, so the
 steps do not pull the sides apart. The turn steps by ``1/128`` radian, fine
 enough that the dither of a locked pair stays well inside the QPSK decision
-at the lowest pair with audio 28 dB over its point, and a channel whose
-phase turns by up to ``1/128`` radian (0.45 degree) a symbol is followed
-under audio.
+at the lowest pair with audio 28 dB over its point.
+
+The pair's turn alone moves a pair by at most ``1/128`` radian a symbol, and
+by nothing on a symbol where its two sign products disagree, so a channel
+that turns every bin alike by 0.4 degree a symbol or more gains on the
+tertiary estimates until the audio leaks past the QPSK decision. The common
+turn takes that turn from the pilots, which follow it: the +1 pilot's
+estimate lags such a channel by about 8 times its turn a symbol and steps by
+an eighth of its lag, so ``16 zi / P1`` is the pilot's own turn in steps of
+``1/128`` radian. Every tertiary estimate takes one step the same way where
+that turn reaches half a step, which leaves the pair's turn a rest of at most
+half a step a symbol up to a turn of 1.5 steps (0.67 degree) a symbol. The
+pilots stand in silence on a clean station, so ``m`` dithers only with the
+pilots' noise.
 
 The tertiary drift study holds these figures. On 100 clean stations over 80
 symbols, with audio and in silence, no decision is wrong from the fourth
 symbol on. With the channel's phase turning alike on every bin, 40 stations
-keep every decision right at 0.1 and 0.25 degree a symbol, in silence and
-under audio. At 0.5 degree a symbol under audio the turn outruns the step,
-and 1,165 of 3,080 station-symbols have a wrong tertiary decision. At 1
-degree a symbol every station acquires again about every 10 symbols, in
-silence as under audio, because its primary estimates lag the turn by 4 to
-6 degrees and a primary side's errors pass ``P1 >> 3``.
+keep every decision right at 0.1, 0.25, 0.4, 0.5 and 0.6 degree a symbol, in
+silence and under audio. At 0.75 degree a symbol the primary estimates lag
+the turn and the stations acquire again about every 25 symbols (see
+Acquisition), and at 1 degree a symbol about every 10 symbols.
 
 The update applies from the channel's next symbol. In the last pass of a
 symbol that acquired the estimates ``N`` is set to ``enc(err)`` instead of
@@ -373,6 +389,14 @@ errors ``err`` of the pass:
   keeps small errors on its primary carriers. The secondary pairs are
   decided on both sides' combination, which a turn of one side against the
   other breaks, so their errors grow to several units.
+* the data carriers are also lost when one primary carrier's new noise
+  value ``n``, before its coding, reaches ``P1 >> 7``, on any symbol but
+  an acquiring one. A carrier that its own decisions hold a grid position
+  off, as an acquisition near the delay bound can seed it, keeps errors of
+  a fraction of a unit that the side's sum of 25 hides, but its ``n`` stands
+  at about ``P1 >> 7`` and above, where a carrier in noise alone stands
+  there only when the side's sum nears its own limit. An acquiring symbol's
+  ``n`` is one symbol's error and is not judged.
 * the data carriers are lost, with errors far above the pilots' noise, when
   two carriers four places apart along a side have new estimates more than
   one octant apart. The places of a side are taken in the chains' order
@@ -609,11 +633,16 @@ The acquisition has these limits, which the block does not detect:
   more often: with noise on its primary carriers alone it acquires on 10 to
   15% of its symbols (acquisition bounds study). Stations limited by white
   noise acquire on 3.1 to 8.0% of their symbols.
-* A channel whose phase turns faster than the tertiary turn step, 0.45
-  degree a symbol, leaves the tertiary estimates behind under audio, and
-  the pair combination leaks the audio as they fall behind. At 1 degree a
-  symbol the primary estimates lag too, and the lock test makes the channel
-  acquire again about every 10 symbols.
+* A channel whose phase turns alike on every bin by more than 0.6 degree a
+  symbol leaves its primary estimates behind, so some primary decisions go
+  wrong and the lock test makes the channel acquire again: 123 of 3,080
+  station-symbols at 0.75 degree a symbol in silence and 128 under audio,
+  and about one in ten at 1 degree (tertiary drift study).
+* A carrier held off the channel while the channel is locked, with its
+  estimate 1.15 times too large and turned by 10 degrees, is decided wrong
+  on some symbols until its noise value reaches ``P1 >> 7``, and the channel
+  then acquires again, within 20 symbols in each of the eight cases of the
+  model check of a carrier held off the channel.
 * The continuity test sees a turn of a side's estimates once it stands
   between two carriers four apart. A turn spread over more than about eight
   carriers shows there only as the estimates settle on either side of it.
@@ -627,9 +656,15 @@ channel, as seen through the window that ``smp_start`` sets:
   which is a delay of at most 1.8 samples between the channel and the window.
   Above 1.35 samples a few first symbols in a thousand have wrong bits
   (acquisition bounds study: 2 of 2,000 in silence and 4 of 2,000 under
-  audio), where the chain's lag meets the five carriers of extrapolation
+  audio, and in silence one third symbol, the first of an acquisition that
+  followed), where the chain's lag meets the five carriers of extrapolation
   from carrier 52 to 57. The lock test fails on that symbol or the next, and
-  the acquisition that follows, with other data, is right. At 3.5 degrees
+  the acquisition that follows, with other data, is right. Where such a
+  seed holds a single primary carrier a grid position off, the carrier's
+  noise value fails the test on the next symbol. The same test makes about
+  one station in nine near the bound acquire once more in its first six
+  symbols while the seeds next to the gap settle (2,229 acquisitions of
+  2,000 stations in silence, 2,002 without the test). At 3.5 degrees
   11% of the primary decisions of a station's first symbol are wrong
   (verification notes, First-symbol acquisition).
 * the primary and secondary groups stand at the levels that ``GROUP_SHIFT``

@@ -403,13 +403,13 @@ concrete case. Rows F5 to F21 keep that review.
    * - F28
      - a locked station whose channel phase turns slowly decides tertiary pairs wrong under its audio, since the pair signs cannot see a turn common to both estimates of a pair and the audio leaks into the combination as the turn grows
      - serious
-     - a tertiary carrier under ``P1 >> 7`` steps by its own error, and the others step by the pair's turn, the sign-sign correlation of the pair's error with ``conj(z(-k))``, where it has one (Signal processing, Estimate update)
-     - bench case ``lock_rotation``, tertiary drift study's turning stations, pass unit test's off-channel pairs and mutants, model checks of the turn and the step
+     - a tertiary carrier under ``P1 >> 7`` steps by its own error, and the others step by the pair's turn, the sign-sign correlation of the pair's error with ``conj(z(-k))``, where it has one; every tertiary estimate also turns by the +1 pilot's turn, one step of 1/128 radian where ``Im(Ya(+1) conj(H(+1)))`` reaches ``P1 >> 5``, since the pair's turn alone falls behind a channel turning at 0.4 degree a symbol or more (Signal processing, Estimate update)
+     - bench cases ``lock_rotation`` and ``lock_turning`` (0.5 degree a symbol), tertiary drift study's turning stations up to 0.5 degree a symbol, pass unit test's off-channel pairs, turned pilots and mutants, model checks of the turn, the step and the common turn
    * - F29
      - near the delay bound the acquisition can seed one primary carrier next to the gap a grid position off, its own decisions then hold it there, and the lock test does not see a single carrier; about one clean station in 30,000 drawn at 1.35 to 1.8 samples keeps such a carrier wrong for hundreds of symbols
      - not serious
-     - open
-     - none yet
+     - the data carriers are also lost when one primary carrier's new noise value reaches ``P1 >> 7`` on a symbol after the acquiring one, so such a carrier makes the channel acquire again, with other data (Signal processing, Estimate update)
+     - pass unit test's crafted carrier -58 off and on its estimate and mutants, model checks of a carrier held off the channel and of two draws of a station at 1.48 samples that release 1.7's rules held wrong
 
 No target was eased. With the mends of F22 to F28 the flow's synthesis,
 which maps carries with Yosys's own Brent-Kung tree, counts 63,958

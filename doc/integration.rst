@@ -96,13 +96,10 @@ under ``--release``. Release 1.7 replaces its layouts: its GDS breaks the
 kit's antenna rules at three SRAM address pins. Nothing changes at the ports
 or in the register map. What the chip's logic sees, in release 1.6 and 1.7:
 
-* Demodulation. A locked clean station is decided right under its
-  programme audio while its channel's phase turns by up to 0.25 degree a
-  symbol (0.12 Hz at the symbol rate), as in silence. Faster turns leave
-  the tertiary decisions of the low pairs wrong under audio. From about
-  0.65 degree a symbol the primary estimates lag enough for the lock test to
-  make some channels acquire again, and at 1 degree every station acquires
-  again about every 10 symbols (Signal processing, Estimate update). A clean station's
+* Demodulation. Under its programme audio a locked clean station whose
+  channel's phase turns alike on every bin by 0.4 degree a symbol or more
+  has tertiary decisions of the low pairs wrong in releases 1.6 and 1.7,
+  which release 1.8 mends (Release 1.8 for the chip). A clean station's
   tertiary LLRs stand as high as in release 1.4 again (median 22 in silence
   and 15 under audio in the acquisition bounds study, against 6 and 10 in
   release 1.5).

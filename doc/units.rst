@@ -242,6 +242,17 @@ Implementation notes
   carrier at or above it takes the step ``H (sr + j m)`` in place of
   ``E conj(D)``. Stage 19 rounds it by 5, or by 7 where the pair has a turn,
   and rounds a carrier's own step by 4.
+* The common turn is taken once a pass, while the +1 pilot's lead is at
+  stage 9: ``z_plus`` then holds the pilot's ``z`` and the equalizer's
+  ``pilot_power`` its ``P1``, so two flops keep whether ``|zi|`` reaches
+  ``P1 >> 5`` and the sign of ``zi``. At stage 18 every tertiary carrier forms
+  ``rnd(j m H, 7)`` from its estimate as read and adds it to its step moved
+  up by the step's shift (4, 5 or 7), which adds it to the rounded step
+  exactly. The pilot comes before the first tertiary carrier in every pass.
+* The primary carrier test compares each primary carrier's new noise value
+  with ``P1 >> 7`` at stage 19 of the update pass, on a symbol that did not
+  acquire, and registers the result, which sets the data carriers lost at
+  stage 20.
 * The continuity test takes the octant of each new estimate at stage 21 and
   keeps the last four octants of each side, so each carrier is compared with
   the one four places before it on its side. The minus side's primary

@@ -1088,6 +1088,20 @@ Acquisition test plan
   the minus side, the turn's sign dropped from the lane, ``P`` summed where
   it is a difference, the sign of ``vi`` inverted, no own step, and the own
   step's limit at ``P1 >> 6`` (run of commit 0ca3087).
+* Eight more crafted jobs turn the pilots' channel from their estimates by
+  1, 3.5 or 8.5 degrees either way, over off-channel pairs, loud audio or
+  turning sides, so that the common turn takes each sign at least four
+  times and none at 1 degree; the generator fails unless each job's common
+  turn is the one its angle gives. Two jobs set carrier -58's noise value
+  just under ``P1 >> 7``: in one its channel stands 1.15 times and 10
+  degrees off its estimate, with the point (3, 3) sent, and the data
+  carriers must be lost with the side's sum under its limit; in the other
+  it stands on its estimate and they must not be. The self-check's mutants
+  of these all fail the test: no common turn, its sign inverted, its limit
+  at ``P1 >> 4``, its rounding dropped, on the pair steps alone, at shift 7
+  on the pair steps without a turn, taken a stage late, and the primary
+  carrier test ignored, judged on acquiring symbols, at ``P1 >> 6`` or on
+  every group (``make unit-pass-selftest`` of release 1.8).
 * The unit test's self-check (``make unit-pass-selftest``) must see the
   test fail on corrupted vectors (a flipped lock result among them), an
   acquisition limit of 250 cycles, ``slow_slope`` (a slope shift of 8 in
@@ -1370,9 +1384,13 @@ The six studies run with ``make model-study``, which writes their output to
 
 * the acquisition study, on the quarter case, outside the channel bounds
 * the precision study, on one of its four rows at a tertiary pair SNR of 8 dB
+  and, since release 1.8, on the estimate bar of its row with the weakest
+  primary carriers (analog 40 dB over them, tertiary 55 dB under the
+  analog), whose channels acquire on 34% of their symbols as the primary
+  carrier test fires on their noise
 
 The blanked analog carrier, bounds, clean stations and tertiary drift studies
-pass. The tertiary drift study judges its turning stations up to 0.25 degree
+pass. The tertiary drift study judges its turning stations up to 0.6 degree
 a symbol and reports the faster turns (Signal processing, Estimate update).
 
 Top-level testbench
@@ -1600,6 +1618,21 @@ symbol 21, counted from 0 (1 of 450 bits). The model and RTL of the mend give no
 case has 2,334,763 cycles in its bound and runs for about 33 s, in the
 ``recovery`` run, since the sign-off command's design check allows at most
 12 bench runs.
+
+``lock_turning`` holds the tertiary update to a channel that turns faster
+than the pair's turn follows alone. Four stations under audio (channels 0 to
+3, carriers of 8,090, 4,607, 3,685 and 3,887, pilots of 522, 184, 212 and
+260, delays of 0.408, -0.183, 0.331 and -0.088 samples, start phases of
+3.598, 3.894, 1.908 and 1.369 rad, noise of 1.06, 0.66, 1.19 and 0.42 rms,
+data from seed 4300) run together at ``ITERATIONS`` 2 and ``GROUP_SHIFT``
+0x344 for 80 symbols each, and the phase of every bin of a station turns by
+0.5 degree a symbol. From the 21st symbol of each station no non-zero LLR
+bit may disagree with the data sent. The case made by release 1.7's model
+(commit 4ba43b1) has a decision error rate of 0.0012 and an LLR sign error
+rate of 0.0003 over its symbols, and on release 1.7's RTL with that case the
+run fails at channel 1's symbol 42, counted from 0 (1 of 450 bits). The
+model and RTL with the common turn give no wrong bit. The case runs in the
+``recovery`` run too.
 
 Dispatch times
 ~~~~~~~~~~~~~~

@@ -138,7 +138,7 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/step_scale_inverted.sv
 	sed '/assign \(scale\|turn\)_low = step_lead/s/_lane\[19\];/_lane[18];/' rtl/amdem_equalizer.sv \
 		> $(UNIT_PASS_MUTANTS)/minus_signs_early.sv
-	sed 's/step_imag <= 21.(scaled_imag) + 21.(turned_real);/step_imag <= 21'"'"'(scaled_imag) - 21'"'"'(turned_real);/' \
+	sed 's/step_imag <= 21.(scaled_imag) + 21.(turned_real) +/step_imag <= 21'"'"'(scaled_imag) - 21'"'"'(turned_real) +/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/step_turn_negated.sv
 	sed 's/step_shift = 4.d4;/step_shift = 4'"'"'d5;/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/tertiary_shift_five.sv
 	sed 's/step_shift = 4.d5;/step_shift = 4'"'"'d4;/' rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pair_shift_four.sv
@@ -225,7 +225,7 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/edge_shifted.sv
 	sed 's/return (step != 3.d7) \&\& (step\[2:1\] != 2.d0);/return step != 3'"'"'d0;/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/one_apart_jump.sv
-	sed 's/ || side_jump) begin/) begin/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_lost.sv
+	sed 's/ || side_jump || (carrier_lost/ || (carrier_lost/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_lost.sv
 	sed 's/ || sum_above || jump_seen;/ || sum_above;/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_above.sv
 	sed '/^      if (side_jump) begin$$/{N;/pass_above_noise <= 1.b1;/{N;d}}' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/last_jump_not_above.sv

@@ -381,20 +381,22 @@ Open:
   carriers that the pilots do not share acquires more often (10 to 15% of
   its symbols with noise on the primary carriers alone; Signal processing,
   Acquisition)
-- a channel whose phase turns faster than the tertiary turn step, 1/128
-  radian (0.45 degree) a symbol, leaves its tertiary estimates behind under
-  audio: at 0.5 degree a symbol 1,165 of 3,080 station-symbols have a wrong
-  tertiary decision (tertiary drift study, which judges up to 0.25 degree).
-  At 1 degree a symbol every station acquires again about every 10 symbols,
-  in silence too, since its primary estimates lag the turn by 4 to 6 degrees
-  and a primary side's errors pass `P1 >> 3` (Signal processing, Estimate
-  update)
-- near the delay bound the acquisition can seed one primary carrier next to
-  the gap a grid position off, which its own decisions then hold there while
-  the lock test passes; about one clean station in 30,000 drawn at 1.35 to
-  1.8 samples keeps such a carrier wrong for hundreds of symbols (design
-  review, row F29). Not mended: the RTL stands 42 cells under the 64,000
-  limit, and no mend was written
+- a channel whose phase turns alike on every bin by more than 0.6 degree a
+  symbol leaves its primary estimates behind, so some primary decisions go
+  wrong and the lock test makes it acquire again: 123 of 3,080
+  station-symbols at 0.75 degree a symbol in silence and 128 under audio,
+  with 9 tertiary decisions wrong there under audio, and about one in ten
+  at 1 degree (tertiary drift study, which judges up to 0.6 degree; Signal
+  processing, Acquisition)
+- the primary carrier test that mends F29 also fires while seeds settle:
+  near the delay bound about one station in nine acquires once more in its
+  first six symbols (2,229 acquisitions of 2,000 stations in silence, 2,002
+  without the test), and in white noise the lock test fails a little sooner
+  (at 23 dB on 51% of the symbols of `GROUP_SHIFT` 0x444 against 43%;
+  acquisition bounds study). A carrier held off the channel while the
+  channel is locked is decided wrong on some symbols before its noise value
+  reaches the test's limit (within 20 symbols in each case of the model
+  check)
 - the continuity test sees a turn of a side's estimates at once only when
   it is made within four carriers; a turn spread wider shows as the
   estimates settle. No bench case drives the continuity test; the pass unit
@@ -405,12 +407,19 @@ Open:
   slope in silence than the per-carrier chain did. A slope started from the
   pilots mended it in a trial of the model but cost acquisitions under bass
   over the pilots, so it was not taken
-- the precision study misses one of its 20 rows at a tertiary pair SNR of
-  8 dB (listed `study-precision`, 0.0254 against 0.0215 at `GROUP_SHIFT`
-  0x354); a smaller tertiary step did not help and the cause was not found
-- the RTL synthesizes to 63,958 logic cells, 42 under the 64,000 limit, so
-  any further mend needs cells found elsewhere. Candidate 2 of the cell
-  count study (the scheduler's ages from a stamp, 739 cells measured with a
+- the precision study misses two of its 20 rows (listed `study-precision`):
+  at a tertiary pair SNR of 8 dB (0.0254 against 0.0215 at `GROUP_SHIFT`
+  0x354), where a smaller tertiary step did not help and the cause was not
+  found, and since release 1.8 the estimate bar of the row with weak primary
+  carriers (analog 40 dB over them, tertiary 55 dB under the analog): rms
+  error 0.112 against 0.10 (release 1.7: 0.057), as the primary carrier
+  test fires on their noise and the channels acquire on 34% of their
+  symbols against 15%
+- the RTL synthesizes to 63,585 logic cells, 415 under the 64,000 limit.
+  Nearby forms of this release's mend synthesized to between 63,585 and
+  64,447 cells, since the mapping moves by a few hundred cells with small
+  changes, so a further mend needs cells found elsewhere. Candidate 2 of
+  the cell count study (the scheduler's ages from a stamp, 739 cells measured with a
   lockstep run against the scheduler of release 1.5) was not taken, and its
   lockstep run left the stale fields of a reset queue and the scan shift
   unchecked
