@@ -69,7 +69,9 @@ TERTIARY_OWN_LIMIT = 7  # a tertiary carrier whose err is under P1 >> 7 steps by
 TERTIARY_PAIR_STEP = 5  # shift of a tertiary step by the pair's signs
 TERTIARY_TURN_STEP = 7  # shift of a tertiary step by the pair's turn
 TURN_DROP = 12  # low bits of z(-k) that the pair's turn leaves out
-CARRIER_LOST_LIMIT = 7  # a primary carrier whose new noise value reaches P1 >> 7 after its acquiring symbol is lost
+CARRIER_LOST_LIMIT = 7  # a primary carrier whose rising noise value reaches P1 >> 7 in a settled acquisition is lost
+SETTLED_AGE = 8  # symbols after its acquisition from which a channel's primary carriers are judged alone
+AGE_LIMIT = 15  # the age held in the bin 0 estimate word saturates here
 COMMON_TURN_STEP = 7  # shift of every tertiary carrier's common turn, taken from the +1 pilot
 ANALOG_FRACTION = 4  # bits of the bin 0 estimate below its exponent's unit
 LLRS_PER_AXIS = {PRIMARY: 3, SECONDARY: 2, TERTIARY: 1}
@@ -277,6 +279,7 @@ class Estimates:
     def __init__(self):
         self.valid = False
         self.retries = 0
+        self.age = 0  # update passes since the acquisition, up to AGE_LIMIT, bits 63:60 of the bin 0 word
         self.exponent = 0  # eH, bin 0 and the rebuild input
         self.data_exponent = 0  # eD, every other carrier
         self.h_re = np.zeros(N, dtype=np.int64)
@@ -285,7 +288,8 @@ class Estimates:
 
     def words(self):
         """Packed view of the 82 words: bin 0 then (Hp, Hm, Np, Nm) for j = 1..81."""
-        words = [(int(self.h_re[0]), int(self.h_im[0]), int(self.noise[0]), self.exponent, self.data_exponent)]
+        words = [(int(self.h_re[0]), int(self.h_im[0]), int(self.noise[0]), self.exponent, self.data_exponent,
+                  self.age)]
         for j in range(1, 82):
             plus = bin_of(j)
             minus = bin_of(-j)
@@ -442,16 +446,19 @@ def audio_error(group, err, pilot_power):
 
 
 def update_noise(estimates, b, err, first, held):
-    """Returns the carrier's new noise value n before its coding, or None where it keeps its code."""
+    """Returns the carrier's new noise value n before its coding, or None where it keeps its code, and whether
+    the error reaches the noise value that it updates (err >= n before the update)."""
     if held:
-        return None
+        return None, False
     if first:
         n = err
+        rising = False
     else:
         n = noise_decode(int(estimates.noise[b]))
+        rising = err >= n
         n = n + ((err - n) >> 3)
     estimates.noise[b] = noise_encode(n)
-    return n
+    return n, rising
 
 
 def far_above(error, group, pilot_noise, margin):
@@ -485,7 +492,8 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
     side_error = {1: 0, -1: 0}
     secondary_error = 0
     pilot_noise = 0
-    carrier_lost = False
+    carrier_peak = None  # the largest noise value of a primary carrier judged alone
+    settled = estimates.age >= SETTLED_AGE
     signs = {}
     turns = {}
     for k in TERTIARY_CARRIERS:
@@ -507,9 +515,9 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
         elif group == REFERENCE:
             pilot_noise += err
         held = audio_error(group, err, pilot_power)
-        noise = update_noise(estimates, b, err, first, held)
-        if group == PRIMARY and not first and noise >= pilot_power >> CARRIER_LOST_LIMIT:
-            carrier_lost = True
+        noise, rising = update_noise(estimates, b, err, first, held)
+        if group == PRIMARY and settled and rising:
+            carrier_peak = noise if carrier_peak is None else max(carrier_peak, noise)
         mu = STEP_SIZE[group]
         if group == TERTIARY and err >= pilot_power >> TERTIARY_OWN_LIMIT:
             turn = turns[abs(k)]
@@ -534,6 +542,8 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
     data_lost, above = lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
     broken = side_broken(estimates)
+    carrier_lost = carrier_peak is not None and carrier_peak >= pilot_power >> CARRIER_LOST_LIMIT
+    estimates.age = min(estimates.age + 1, AGE_LIMIT)
     return pilots_lost, data_lost or broken or carrier_lost, above or broken
 
 
@@ -719,6 +729,7 @@ def pair_correction(seed, signs, side):
 def seed_estimates(s_re, s_im, exponent, estimates, group_shift, blanked=0, trace=None):
     estimates.exponent = exponent
     estimates.data_exponent = exponent - data_shift(s_re, s_im)
+    estimates.age = 0
     estimates.h_re[:] = 0
     estimates.h_im[:] = 0
     estimates.h_re[0] = int(s_re[0]) << ANALOG_FRACTION

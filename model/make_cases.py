@@ -1114,6 +1114,51 @@ TURNING_SYMBOLS = 80
 TURNING_SCORED = 20
 
 
+# Stations of lock_noise, limited by white noise at a primary Es/N0 of 35 dB (the mean 64-QAM power of 42
+# primary units over the noise of a bin), with the secondary 16-QAM carriers two steps under the primary ones
+# near 17 dB, and no audio. An acquisition from such a symbol seeds the primary carriers next to the gap off
+# the channel, and the seeds settle over the next symbols with every decision right; the primary carrier
+# test must not take that for a carrier held a grid position off.
+NOISE_STATIONS = {  # channel: carrier, pilots, delay, phase, noise
+    0: (3799.0, 246.0, 0.711, 3.921, 80.21),
+    1: (7622.0, 452.0, -0.917, 1.437, 147.39),
+    2: (7882.0, 522.0, -0.242, 5.598, 170.05),
+    3: (3123.0, 154.0, -0.363, 6.108, 50.30),
+}
+NOISE_SEED = 4716
+NOISE_SHIFT = 0x342
+NOISE_SYMBOLS = 40
+NOISE_JUDGED = 6  # acquisitions are counted from this symbol on
+NOISE_ACQUISITIONS = 8  # per cent of the symbols judged, the page's bound for stations limited by white noise
+
+# Stations of lock_own_power, demodulated in one pass each (ITERATIONS 0) with their jobs alternating: a weak
+# station whose primary carrier -70 alone is turned by OWN_POWER_TURN against the rest of its channel, and a
+# clean station 12 dB stronger. The weak station's carrier test judges -70, which the minus side's lanes carry
+# before the +1 pilot, against its own P1 >> 7 and fails; against the stronger station's it would pass.
+OWN_POWER_STATIONS = {  # channel: carrier, pilots, delay, phase, noise
+    0: (3000.0, 150.0, 0.3, 1.0, 1.0),
+    1: (12000.0, 600.0, -0.2, 4.0, 1.0),
+}
+OWN_POWER_SEED = 4701
+OWN_POWER_SHIFT = 0x342
+OWN_POWER_TURN = math.radians(20)
+OWN_POWER_CARRIER = -70
+OWN_POWER_SYMBOLS = 20
+
+
+class TurnedCarrierStation(Station):
+    """A station whose carrier `carrier` alone is turned by `turn` against the rest of the channel."""
+
+    def __init__(self, rng, carrier, pilot_share, delay, group_shift, turned, turn):
+        super().__init__(rng, carrier, pilot_share, delay, group_shift)
+        self.turned = turned
+        self.turn = turn
+
+    def response(self, k):
+        k = np.asarray(k)
+        return super().response(k) * np.where(k == self.turned, np.exp(1j * self.turn), 1.0)
+
+
 def lock_case(name, iterations, seeds, together, group_shift=None, count=LOCK_SYMBOLS, scored=LOCK_SCORED, disturbed=0,
               delays=(0.0, 1.0), wrong=LOCK_WRONG):
     """count symbols of each of the stations of seeds {channel: seed}, one station after another or all
@@ -1273,12 +1318,73 @@ def case_lock_interferer(rng):
     return case
 
 
+def case_lock_noise(rng):
+    rng = np.random.default_rng(NOISE_SEED)
+    stations = {}
+    symbols = {}
+    for channel, (carrier, pilots, delay, phase, noise) in NOISE_STATIONS.items():
+        station = Station(rng, carrier, pilots / carrier, delay, NOISE_SHIFT)
+        station.phase = phase
+        station.noise = noise
+        symbols[channel] = [synth_symbol(rng, station, audio=False, noise=noise) for _ in range(NOISE_SYMBOLS)]
+        stations[channel] = station
+    # The rows bound nothing: the case holds the RTL to the model's beats, and the model to the acquisitions.
+    case = station_case("lock_noise", 2, stations, symbols, True, NOISE_JUDGED, UNBOUNDED)
+    case.scoring = [(channel, NOISE_JUDGED, NOISE_SYMBOLS - 1, UNBOUNDED, 0) for channel in stations]
+    acquisitions = sum(acquired for steps in retry_path(case).values() for acquired, *_ in steps[NOISE_JUDGED:])
+    judged = len(stations) * (NOISE_SYMBOLS - NOISE_JUDGED)
+    assert acquisitions * 100 <= NOISE_ACQUISITIONS * judged, \
+        "lock_noise acquires on %d of %d symbols" % (acquisitions, judged)
+    case.note = case.note.replace(", audio on bins 2..20 at 0.12/k of the carrier", ", no audio")
+    case.note += ", white noise at a primary Es/N0 of 35 dB, acquiring on %d of its %d symbols from symbol %d" % (
+        acquisitions, judged, NOISE_JUDGED)
+    return case
+
+
+def case_lock_own_power(rng):
+    rng = np.random.default_rng(OWN_POWER_SEED)
+    stations = {}
+    symbols = {}
+    for channel, (carrier, pilots, delay, phase, noise) in OWN_POWER_STATIONS.items():
+        turn = OWN_POWER_TURN if channel == 0 else 0.0
+        station = TurnedCarrierStation(rng, carrier, pilots / carrier, delay, OWN_POWER_SHIFT, OWN_POWER_CARRIER,
+                                       turn)
+        station.phase = phase
+        station.noise = noise
+        symbols[channel] = [synth_symbol(rng, station, audio=False, noise=noise) for _ in range(OWN_POWER_SYMBOLS)]
+        stations[channel] = station
+    case = station_case("lock_own_power", 0, stations, symbols, True, 0, UNBOUNDED)
+    case.scoring = [(channel, 0, OWN_POWER_SYMBOLS - 1, UNBOUNDED, 0) for channel in stations]
+    # The weak station's lock test must fail on its carrier test alone: without the test its path differs.
+    path = retry_path(case)
+    with carrier_test_off():
+        quiet = retry_path(case)
+    fired = [n for n, (steps, plain) in enumerate(zip(path[0], quiet[0])) if steps[3] and not plain[3]]
+    assert fired and path[0][:fired[0]] == quiet[0][:fired[0]], \
+        "lock_own_power: the weak station's carrier test does not fail (%s)" % fired
+    case.note = case.note.replace(", audio on bins 2..20 at 0.12/k of the carrier", ", no audio")
+    case.note += ", channel 0's carrier %d turned by %.0f degrees, its carrier test failing first on symbol %d" % (
+        OWN_POWER_CARRIER, math.degrees(OWN_POWER_TURN), fired[0])
+    return case
+
+
+class carrier_test_off:
+    """Sets the carrier test's limit to P1 itself, which no noise value of a carrier reaches."""
+
+    def __enter__(self):
+        self.limit = model.CARRIER_LOST_LIMIT
+        model.CARRIER_LOST_LIMIT = 0
+
+    def __exit__(self, *args):
+        model.CARRIER_LOST_LIMIT = self.limit
+
+
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
           case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise, case_owed_limit]
 CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer, case_lock_delay, case_lock_drift,
-          case_lock_rotation, case_lock_turning]
+          case_lock_rotation, case_lock_turning, case_lock_noise, case_lock_own_power]
 
 
 # TRANSFORM VECTORS

@@ -1447,12 +1447,14 @@ def lost_carrier_failures(seed, carrier):
 
 # Near the delay bound: a station whose acquisition seeds one primary carrier a grid position off, which
 # its own decisions then held there in release 1.7's rules (carrier -58 from symbol 2 on, carrier 59 on
-# symbols 2 to 7). The draws were found by a search of 40,000 draws of this station. The lock test must
-# fail on the symbol after the acquiring one, and every decision of the symbols after the acquisition
-# that follows must be right.
+# symbols 2 to 7). The draws were found by a search of 40,000 draws of this station. The carrier test
+# judges a channel from the eighth symbol after its acquisition, so the lock test must fail by OFF_SEED_LATEST,
+# the channel must acquire exactly once more, and every decision of the symbols after that acquisition must
+# be right.
 OFF_SEED_STATION = dict(analog=7797, pilot=409, group_shift=0x442, delay=-1.476, phase=3.661, noise=1.15)
 OFF_SEED_DRAWS = (31661, 39899)
-OFF_SEED_SYMBOLS = 12
+OFF_SEED_SYMBOLS = 24
+OFF_SEED_LATEST = model.SETTLED_AGE + 2  # the latest symbol of the second acquisition
 
 
 class OffSeedStation:
@@ -1488,11 +1490,46 @@ def check_off_seed():
                      if complex(*decision[model.bin_of(k)]) != study.sent_level(bits[k], group)]
             if len(acquisitions) > 1 and n > acquisitions[-1] and wrong:
                 wrong_after.append((n, wrong))
-        if acquisitions[:2] != [0, 2] or len(acquisitions) != 2:
-            failures.append("draw %d: acquired on symbols %s, expected 0 and 2" % (draw, acquisitions))
+        if len(acquisitions) != 2 or acquisitions[0] != 0 or not 2 <= acquisitions[1] <= OFF_SEED_LATEST:
+            failures.append("draw %d: acquired on symbols %s, expected 0 and one of 2 to %d" % (
+                draw, acquisitions, OFF_SEED_LATEST))
         elif wrong_after:
             failures.append("draw %d: symbol %d wrong on %s after acquiring again" % ((draw,) + wrong_after[0]))
     return failures
+
+
+# Stations limited by white noise (bench case lock_noise): an acquisition from a symbol with noise seeds the
+# primary carriers next to the gap off the channel, and the seeds settle with every decision right. The
+# case's generator asserts that the stations acquire on at most NOISE_ACQUISITIONS per cent of symbols 6 to
+# 39. Release 1.8's carrier test judged every carrier on every symbol after the acquiring one, rising or not.
+def check_noise_case():
+    try:
+        make_cases.case_lock_noise(None)
+    except AssertionError as error:
+        return [str(error)]
+    return []
+
+
+def with_carrier_test_of_release18(check):
+    def run():
+        rule = model.update_noise
+
+        def always_rising(estimates, b, err, first, held):
+            noise, _ = rule(estimates, b, err, first, held)
+            return noise, True
+        with corrupted("SETTLED_AGE", 1), corrupted("update_noise", always_rising):
+            return check()
+    return run
+
+
+# Bench case lock_own_power: the weak station's carrier -70, turned against its channel, fails the carrier
+# test against its own P1 >> 7 (the generator asserts it), where the stronger station's would pass it.
+def check_own_power_case():
+    try:
+        make_cases.case_lock_own_power(None)
+    except AssertionError as error:
+        return [str(error)]
+    return []
 
 
 def with_lost_limit(limit, check):
@@ -1698,8 +1735,12 @@ CHECKS = [
      with_common_turn(common_turn_dropped, check_fast_turning_channel)),
     ("a primary carrier held off the channel makes the channel acquire again (wrong input: limit P1)", check_lost_carrier,
      with_lost_limit(0, check_lost_carrier)),
-    ("near the delay bound a carrier seeded off makes the next symbol acquire (wrong input: limit P1)",
+    ("near the delay bound a carrier seeded off makes the channel acquire again (wrong input: limit P1)",
      check_off_seed, with_lost_limit(0, check_off_seed)),
+    ("stations limited by white noise keep a right acquisition (wrong input: release 1.8's carrier test)",
+     check_noise_case, with_carrier_test_of_release18(check_noise_case)),
+    ("a carrier judged against its own pass's P1 (wrong input: limit P1)", check_own_power_case,
+     with_lost_limit(0, check_own_power_case)),
     ("case files", check_case_files, bad_case_files),
 ]
 

@@ -56,13 +56,16 @@ module amdem_equalizer (
     input  logic        update_tertiary,
     input  logic        update_secondary,
     input  logic        update_primary,
+    input  logic        settled,              // the channel's acquisition is 8 symbols old or more
+    input  logic        peak_start,           // carrier -81, the pass's first primary carrier, at stage 19
+    input  logic [3:0]  age_next,             // acquisition age written to the bin 0 word
     input  logic        assemble_analog,
     input  logic        assemble_primary,
     input  logic        assemble_negative,
     output logic [63:0] write_word,
     output logic [63:0] write_mask,
     output logic [2:0]  update_octant,      // of the new estimate, stage 21
-    output logic        carrier_lost        // primary carrier's new noise value >= P1 >> 7, stage 20
+    output logic        carrier_lost        // a judged primary carrier's noise value >= P1 >> 7, after carrier 81
 );
 
   // HELPERS
@@ -644,12 +647,38 @@ module amdem_equalizer (
   end
 
   // CARRIER LOST
-  // A primary carrier whose new noise value reaches P1 >> 7 is decided wrong
-  // in a good part of its symbols, which the side's sum of errors can hide.
-  // An acquiring symbol's noise value is one symbol's error and is not judged.
+  // A primary carrier whose noise value stays at P1 >> 7 or above is decided
+  // wrong in a good part of its symbols, which the side's sum of errors can
+  // hide. A carrier is judged once its channel's acquisition is 8 symbols old
+  // (settled), while the seeds next to the gap settle before, and only on a
+  // symbol whose error reaches its noise value (err >= n, the sign of
+  // noise_delta), while a seed that settles brings its error down. The pass
+  // keeps the largest judged noise value, saturated at 2**17, and compares it
+  // with its own P1 >> 7 after carrier 81: carriers -81 to -57 pass stage 19
+  // before the +1 pilot reaches stage 8, where pilot_power is captured.
+  // peak_start reloads the peak on carrier -81 in every pass, so no value of
+  // an earlier pass, job or power-up reaches the result.
+  logic [17:0] carrier_peak;
+  logic        carrier_judged;
+  logic [17:0] noise_clamped;
+  logic        carrier_rising;
+
+  assign noise_clamped = (|noise_new[19:17]) ? 18'h20000 : {1'b0, noise_new[16:0]};
+  assign carrier_rising = settled && !noise_delta[21];
+
   always_ff @(posedge clk) begin
-    carrier_lost <= update_primary && !first_symbol && (noise_new >= 20'(pilot_power[23:7]));
+    if (update_primary) begin
+      if (peak_start) begin
+        carrier_judged <= carrier_rising;
+        carrier_peak <= noise_clamped;
+      end else if (carrier_rising && (!carrier_judged || noise_clamped > carrier_peak)) begin
+        carrier_judged <= 1'b1;
+        carrier_peak <= noise_clamped;
+      end
+    end
   end
+
+  assign carrier_lost = carrier_judged && (carrier_peak >= {1'b0, pilot_power[23:7]});
 
   // NOISE CODE
   function automatic logic [7:0] encode(input logic [19:0] value);
@@ -711,7 +740,7 @@ module amdem_equalizer (
     half_lead <= half_current;
     fraction_next[22] <= fraction_next[21];
     if (assemble_analog) begin
-      write_word <= {4'd0, data_exponent, estimate_exponent, half_lead[39:32], half_lead[31:16],
+      write_word <= {age_next, data_exponent, estimate_exponent, half_lead[39:32], half_lead[31:16],
                      fraction_next[22][7:4], half_lead[15:0], fraction_next[22][3:0]};
     end else if (assemble_primary) begin
       write_word <= {half_lead[39:32], half_lead[39:32], half_lead[27:16], half_lead[11:0],

@@ -375,6 +375,19 @@ module amdem_pass (
       .read_data(estimate_word)
   );
 
+  // The bin 0 word's bits 63:60 hold the channel's acquisition age: the
+  // acquisition writes 0 and each update pass writes one more, up to 15.
+  logic [3:0]  symbol_age;
+  logic [3:0]  age_next;
+
+  always_ff @(posedge datapath_clk) begin
+    if (capture_exponents) begin
+      symbol_age <= estimate_word[63:60];
+    end
+  end
+
+  assign age_next = symbol_age + {3'd0, symbol_age != 4'd15};
+
   // REBUILD WRITES
   // Carrier results take the write port when they arrive and the bins that
   // carry nothing are written with zero in the cycles between.
@@ -486,7 +499,7 @@ module amdem_pass (
   // side's primary carriers first, from -81 inward, so the octants of -57 to
   // -60 are kept for -49 to -52.
   logic [2:0] update_octant;
-  logic       carrier_lost;            // primary carrier at stage 20, see the equalizer
+  logic       carrier_lost;            // after carrier 81, see the equalizer
   logic [2:0] plus_octants [4];        // newest first
   logic [2:0] minus_octants [4];
   logic [2:0] edge_octants [4];        // -57, -58, -59, -60
@@ -610,7 +623,7 @@ module amdem_pass (
         pass_pilots_lost <= pilot_lost;
       end
       if ((side_check && judged_error > 26'(pilot_power[23:3])) || (secondary_late && sum_above && secondary_over)
-          || side_jump || (carrier_lost && update_on)) begin
+          || side_jump || (last_check && carrier_lost)) begin
         pass_data_lost <= 1'b1;
       end
       if (last_late) begin
@@ -713,6 +726,9 @@ module amdem_pass (
       .update_tertiary(lane_tertiary[19]),
       .update_secondary(lane_secondary[19]),
       .update_primary(lane_valid[19] && lane_primary[19]),
+      .settled(symbol_age[3]),
+      .peak_start(lane_valid[19] && lane_bin[19] == 8'hAF),
+      .age_next(age_next),
       .assemble_analog(lane_analog[22]),
       .assemble_primary(lane_primary[22]),
       .assemble_negative(lane_negative[22]),
