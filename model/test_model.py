@@ -1448,13 +1448,12 @@ def lost_carrier_failures(seed, carrier):
 # Near the delay bound: a station whose acquisition seeds one primary carrier a grid position off, which
 # its own decisions then held there in release 1.7's rules (carrier -58 from symbol 2 on, carrier 59 on
 # symbols 2 to 7). The draws were found by a search of 40,000 draws of this station. The carrier test
-# judges a channel from the eighth symbol after its acquisition, so the lock test must fail by OFF_SEED_LATEST,
-# the channel must acquire exactly once more, and every decision of the symbols after that acquisition must
-# be right.
+# judges a channel once its acquisition age reaches its limit of 15 symbols, so each draw may acquire once
+# more, by symbol OFF_SEED_LATEST, and every decision after that symbol must be right.
 OFF_SEED_STATION = dict(analog=7797, pilot=409, group_shift=0x442, delay=-1.476, phase=3.661, noise=1.15)
 OFF_SEED_DRAWS = (31661, 39899)
-OFF_SEED_SYMBOLS = 24
-OFF_SEED_LATEST = model.SETTLED_AGE + 2  # the latest symbol of the second acquisition
+OFF_SEED_SYMBOLS = 32
+OFF_SEED_LATEST = model.SETTLED_AGE + 3  # the latest symbol of a second acquisition
 
 
 class OffSeedStation:
@@ -1478,7 +1477,7 @@ def check_off_seed():
         estimates = model.Estimates()
         settings = model.Settings(0, study.Z_SHIFT, 12, station.group_shift)
         acquisitions = []
-        wrong_after = []
+        wrong_late = []
         for n in range(OFF_SEED_SYMBOLS):
             window, bits = study.station_window(rng, station, audio=0.0, noise=station.noise)
             if not estimates.valid:
@@ -1488,13 +1487,13 @@ def check_off_seed():
             decision = trace["passes"][-1]["decision"]
             wrong = [k for k, group, _ in model.BEAT_ORDER
                      if complex(*decision[model.bin_of(k)]) != study.sent_level(bits[k], group)]
-            if len(acquisitions) > 1 and n > acquisitions[-1] and wrong:
-                wrong_after.append((n, wrong))
-        if len(acquisitions) != 2 or acquisitions[0] != 0 or not 2 <= acquisitions[1] <= OFF_SEED_LATEST:
-            failures.append("draw %d: acquired on symbols %s, expected 0 and one of 2 to %d" % (
+            if n > OFF_SEED_LATEST and wrong:
+                wrong_late.append((n, wrong))
+        if acquisitions[0] != 0 or len(acquisitions) > 2 or acquisitions[-1] > OFF_SEED_LATEST:
+            failures.append("draw %d: acquired on symbols %s, expected 0 and at most one more by %d" % (
                 draw, acquisitions, OFF_SEED_LATEST))
-        elif wrong_after:
-            failures.append("draw %d: symbol %d wrong on %s after acquiring again" % ((draw,) + wrong_after[0]))
+        elif wrong_late:
+            failures.append("draw %d: symbol %d wrong on %s" % ((draw,) + wrong_late[0]))
     return failures
 
 

@@ -56,7 +56,7 @@ module amdem_equalizer (
     input  logic        update_tertiary,
     input  logic        update_secondary,
     input  logic        update_primary,
-    input  logic        settled,              // the channel's acquisition is 8 symbols old or more
+    input  logic        settled,              // the channel's acquisition age is at its limit, 15
     input  logic        peak_start,           // carrier -81, the pass's first primary carrier, at stage 19
     input  logic [3:0]  age_next,             // acquisition age written to the bin 0 word
     input  logic        assemble_analog,
@@ -649,10 +649,11 @@ module amdem_equalizer (
   // CARRIER LOST
   // A primary carrier whose noise value stays at P1 >> 7 or above is decided
   // wrong in a good part of its symbols, which the side's sum of errors can
-  // hide. A carrier is judged once its channel's acquisition is 8 symbols old
-  // (settled), while the seeds next to the gap settle before, and only on a
-  // symbol whose error reaches its noise value (err >= n, the sign of
-  // noise_delta), while a seed that settles brings its error down. The pass
+  // hide. A carrier is judged once its channel's acquisition age has reached
+  // its limit of 15 symbols (settled), while the seeds next to the gap settle
+  // before, and only on a symbol whose error reaches its noise value
+  // (err >= n, the sign of noise_delta), while a seed that settles brings its
+  // error down. The pass
   // keeps the largest judged noise value, saturated at 2**17, and compares it
   // with its own P1 >> 7 after carrier 81: carriers -81 to -57 pass stage 19
   // before the +1 pilot reaches stage 8, where pilot_power is captured.

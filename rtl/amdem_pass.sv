@@ -726,7 +726,7 @@ module amdem_pass (
       .update_tertiary(lane_tertiary[19]),
       .update_secondary(lane_secondary[19]),
       .update_primary(lane_valid[19] && lane_primary[19]),
-      .settled(symbol_age[3]),
+      .settled(symbol_age == 4'd15),
       .peak_start(lane_valid[19] && lane_bin[19] == 8'hAF),
       .age_next(age_next),
       .assemble_analog(lane_analog[22]),
