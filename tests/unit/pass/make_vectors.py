@@ -94,9 +94,9 @@ def estimate_words(chan, estimates):
     words = {}
     for j, word in enumerate(estimates.words()):
         if j == 0:
-            h_re, h_im, noise, exponent, data_exponent = word
+            h_re, h_im, noise, exponent, data_exponent, age = word
             words[base] = ((h_re & 0xFFFFF) | (h_im & 0xFFFFF) << 20 | noise << 40
-                           | (exponent & 63) << 48 | (data_exponent & 63) << 54)
+                           | (exponent & 63) << 48 | (data_exponent & 63) << 54 | age << 60)
         elif j in CARRIED:
             hp_re, hp_im, hm_re, hm_im, noise_plus, noise_minus = word
             words[base + j] = ((hp_re & 0xFFF) | (hp_im & 0xFFF) << 12 | (hm_re & 0xFFF) << 24
@@ -140,14 +140,18 @@ own_steps = []
 audio_limits = []
 continuity = []
 updating = [False]
+ages = []
+noise_updates = []
 model_update_estimates = model.update_estimates
 model_pair_step = model.pair_step
 model_audio_error = model.audio_error
+model_update_noise = model.update_noise
 model_side_broken = model.side_broken
 
 
 def recorded_update_estimates(*arguments):
     updating[0] = True
+    ages.append(arguments[3].age)
     before = len(tertiary_steps)
     try:
         return model_update_estimates(*arguments)
@@ -161,6 +165,13 @@ def recorded_pair_step(seed, signs, turn, side):
     if updating[0]:
         tertiary_steps.append((side,) + tuple(signs) + (turn,))
     return model_pair_step(seed, signs, turn, side)
+
+
+def recorded_update_noise(estimates, b, err, first, held):
+    noise, rising = model_update_noise(estimates, b, err, first, held)
+    if updating[0]:
+        noise_updates.append((b if b < 128 else b - model.N, noise, rising))
+    return noise, rising
 
 
 def recorded_audio_error(group, err, pilot_power):
@@ -193,6 +204,7 @@ model.common_turn = recorded_common_turn
 model.update_estimates = recorded_update_estimates
 model.pair_step = recorded_pair_step
 model.audio_error = recorded_audio_error
+model.update_noise = recorded_update_noise
 model.side_broken = recorded_side_broken
 
 
@@ -385,20 +397,40 @@ CRAFTED = {
         steps((1, 20.0)), steps((1, 340.0)), set(), False),
     "tertiary pairs off the channel under audio": (
         steps((1, 20.0)), steps((1, 340.0)), set(), False),
-    "primary carrier -58 off its estimate": (
-        steps((1, 20.0)), steps((1, 340.0)), set(), False),
-    "primary carrier -58 on its estimate": (
-        steps((1, 20.0)), steps((1, 340.0)), set(), False),
 }
 
-# A primary carrier held off the channel by its own decisions: the channel of
-# carrier -58 is its estimate divided by 1.15 and turned back by 10 degrees,
-# and its noise value stands just under P1 >> 7, as after several symbols of
-# such decisions. On its estimate, the same carrier's noise value falls.
-LOST_CARRIER = -58
+# PRIMARY CARRIERS JUDGED ALONE
+# Each job holds some primary carriers at LOST_CARRIER_POINT with a chosen
+# noise value, off the channel or on it. Off the channel, the carrier's
+# channel is its estimate divided by 1.15 and turned back by 10 degrees, so
+# that it is decided as sent with an error of about 2 P1 >> 7, as after
+# several symbols of such decisions. The channel's age and the carrier's
+# noise value then place it on each side of the test's conditions.
+for name in ("primary carrier -58 off its estimate", "primary carrier -58 on its estimate",
+             "primary carrier -58 off its estimate under a higher noise value",
+             "primary carriers on their estimates", "primary carrier -70 off its estimate",
+             "primary carriers -81 and +70 off their estimates", "primary carrier +81 off its estimate",
+             "primary carrier -81 off its estimate under a higher noise value",
+             "secondary carrier 40 off its estimate"):
+    CRAFTED[name] = (steps((1, 20.0)), steps((1, 340.0)), set(), False)
+
 LOST_CARRIER_CHANNEL = 1 / (1.15 * np.exp(1j * np.radians(10.0)))
 LOST_CARRIER_NOISE = 2700  # P1 >> 7 is 2812 at CRAFTED_LEVEL
-LOST_CARRIER_POINT = (3, 3)  # decided as sent but 0.2 - 1.0j estimates off, err about 2 P1 >> 7
+LOST_CARRIER_POINT = (3, 3)
+SETTLED = model.SETTLED_AGE
+WEAK_LEVEL = 400  # P1 >> 7 is 1250
+STRONG_LEVEL = 1600  # P1 >> 7 is 20000
+
+# What each job shows, checked on the model's noise values before its outcome
+CARRIER_CASES = {
+    "judged": "a settled carrier's rising noise value reaches P1 >> 7",
+    "unsettled": "a rising noise value reaches P1 >> 7 before the channel settles",
+    "falling": "a settled carrier's noise value reaches P1 >> 7 while its error stays under it",
+    "own power": "the outcome differs with the previous job's P1",
+    "no stale peak": "no carrier reaches P1 >> 7 after a job whose peak reaches this job's P1 >> 7",
+    "largest kept": "the largest judged value reaches P1 >> 7 and a later judged one does not",
+    "other group": "a settled secondary carrier's rising noise value reaches P1 >> 7",
+}
 
 # Channel of each tertiary pair against its estimates in the profile above:
 # scale, common turn and opposite turn in degrees, cycled over the pairs so
@@ -414,10 +446,12 @@ OFF_CHANNEL_AUDIO = 2.5
 LOUD_AUDIO = {3: 2.5, 8: 3.0, 14: 2.5, 20: 3.5}
 
 
-def crafted_estimates(profile):
-    plus, minus, _, _ = CRAFTED[profile]
+def crafted_estimates(job):
+    plus, minus, _, _ = CRAFTED[job["profile"]]
+    level = job.get("level", CRAFTED_LEVEL)
     estimates = model.Estimates()
     estimates.valid = True
+    estimates.age = job.get("age", 0)
     estimates.exponent = CRAFTED_EXPONENT
     estimates.data_exponent = CRAFTED_EXPONENT
     estimates.h_re[0] = CRAFTED_ANALOG << model.ANALOG_FRACTION
@@ -425,20 +459,21 @@ def crafted_estimates(profile):
         for place, k in enumerate(model.SIDE_CARRIERS):
             value = angle(place)
             if not isinstance(value, complex):
-                value = CRAFTED_LEVEL * np.exp(1j * np.radians(value))
+                value = level * np.exp(1j * np.radians(value))
             b = model.bin_of(side * k)
             estimates.h_re[b] = int(round(value.real))
             estimates.h_im[b] = int(round(value.imag))
     for k in model.USED_CARRIERS:
         estimates.noise[model.bin_of(k)] = model.noise_encode(64)
-    if profile.startswith("primary carrier -58"):
-        estimates.noise[model.bin_of(LOST_CARRIER)] = model.noise_encode(LOST_CARRIER_NOISE)
+    for k, (noise, _) in job.get("carriers", {}).items():
+        estimates.noise[model.bin_of(k)] = model.noise_encode(noise)
     return estimates
 
 
 def crafted_spectrum(rng, estimates, job):
     """Each carrier's decision times its estimate, at GROUP_SHIFT 0 and the estimates' exponent."""
     quiet = CRAFTED[job["profile"]][3]
+    held = job.get("carriers", {})
     bank = [random_complex(rng, 2000) for _ in range(256)]
     for kind, k in slot_list():
         if kind in (model.ANALOG, model.REFERENCE):
@@ -446,7 +481,7 @@ def crafted_spectrum(rng, estimates, job):
         else:
             top = {model.TERTIARY: 1, model.SECONDARY: 3, model.PRIMARY: 7}[kind]
             d = (rng.choice(range(-top, top + 1, 2)), rng.choice(range(-top, top + 1, 2)))
-        if job["profile"].startswith("primary carrier -58") and k == LOST_CARRIER:
+        if k in held:
             d = LOST_CARRIER_POINT
         sides = [(k, d)] if kind in (model.ANALOG, model.PRIMARY) else [(k, d), (-k, (-d[0], d[1]))]
         audio = 0j
@@ -458,7 +493,7 @@ def crafted_spectrum(rng, estimates, job):
         for carrier, (dr, di) in sides:
             hr, hi = estimates.carrier(model.bin_of(carrier))
             heard = audio if carrier > 0 else audio.conjugate()
-            if job["profile"] == "primary carrier -58 off its estimate" and carrier == LOST_CARRIER:
+            if carrier in held and held[carrier][1]:
                 h = complex(hr, hi) * LOST_CARRIER_CHANNEL
                 hr, hi = h.real, h.imag
             if kind == model.REFERENCE and job.get("pilot_turn"):
@@ -475,6 +510,40 @@ def crafted_spectrum(rng, estimates, job):
             bank[model.bin_of(carrier)] = (sat(int(round(value[0] + rng.gauss(0, noise))), 16),
                                            sat(int(round(value[1] + rng.gauss(0, noise))), 16))
     return bank
+
+
+def carrier_case(job, carriers, settled, peak, pilot_power, previous):
+    """What keeps a primary carrier job from showing its case, or None."""
+    limit = pilot_power >> model.CARRIER_LOST_LIMIT
+    held = {k: carriers[k] for k in job.get("carriers", {})}
+    reaching = [k for k, (noise, _) in held.items() if noise >= limit]
+    rising = [k for k, (_, up) in held.items() if up]
+    case = job["case"]
+    if (case == "unsettled") == settled:
+        return "the channel is %ssettled" % ("" if settled else "not ")
+    if case in ("judged", "unsettled", "largest kept", "other group") and not set(reaching) & set(rising):
+        return "no held carrier's rising noise value reaches P1 >> 7 (%d): %s" % (limit, held)
+    if case == "own power" and not rising:
+        return "no held carrier's noise value is rising: %s" % held
+    if case == "falling" and (not reaching or rising):
+        return "the held carriers %s do not reach P1 >> 7 (%d) with a falling error" % (held, limit)
+    if case == "own power":
+        if previous is None or previous[0] == job["chan"]:
+            return "the previous job is not another channel's"
+        if (peak >= previous[1] >> model.CARRIER_LOST_LIMIT) == (peak >= limit):
+            return "the peak %d gives the same outcome with the previous job's P1 %d" % (peak, previous[1])
+    if case == "no stale peak":
+        if previous is None or previous[0] == job["chan"] or previous[2] is None or previous[2] < limit:
+            return "the previous job %s leaves no peak at P1 >> 7 (%d) of another channel" % (previous, limit)
+    primary = all(model.carrier_group(k) == model.PRIMARY for k in held)
+    if primary == (case == "other group"):
+        return "the held carriers %s are %sprimary carriers" % (list(held), "" if primary else "not all ")
+    if case == "largest kept":
+        largest = max(held, key=lambda k: held[k][0])
+        if not any(k > largest and up and noise < limit and model.carrier_group(k) == model.PRIMARY
+                   for k, (noise, up) in carriers.items()):
+            return "no judged carrier after %d stays under P1 >> 7 (%d)" % (largest, limit)
+    return None
 
 
 def make_jobs(rng):
@@ -522,6 +591,41 @@ def make_jobs(rng):
         dict(chan=14, iterations=0, blanked=0, group_shift=0x230),
         dict(chan=14, iterations=0, blanked=0, group_shift=0x230, boundary="secondary"),
 
+        # primary carriers judged alone, on channels that the crafted jobs below write again, except
+        # channel 11, whose last job keeps its age at the limit
+        dict(chan=11, profile="primary carrier -58 off its estimate", age=SETTLED,
+             carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="judged"),
+        dict(chan=1, profile="primary carriers on their estimates", age=SETTLED, carrier_lost=False,
+             case="no stale peak"),
+        dict(chan=11, profile="primary carrier -58 off its estimate", age=SETTLED - 1,
+             carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=False, case="unsettled"),
+        dict(chan=11, profile="primary carrier -58 off its estimate", age=8,
+             carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=False, case="unsettled"),
+        dict(chan=11, profile="primary carrier -58 off its estimate under a higher noise value", age=SETTLED,
+             carriers={-58: (8000, True)}, carrier_lost=False, case="falling"),
+        # a weak and a strong channel in turn, their P1 16 times apart
+        dict(chan=2, profile="primary carrier -70 off its estimate", age=SETTLED, level=WEAK_LEVEL,
+             carriers={-70: (1300, True)}, carrier_lost=True, case="judged"),
+        dict(chan=4, profile="primary carrier -70 off its estimate", age=SETTLED, level=STRONG_LEVEL,
+             carriers={-70: (9000, True)}, carrier_lost=False, case="own power"),
+        dict(chan=2, profile="primary carrier -70 off its estimate", age=SETTLED, level=WEAK_LEVEL,
+             carriers={-70: (1300, True)}, carrier_lost=True, case="own power"),
+        dict(chan=4, profile="primary carrier -70 off its estimate", age=SETTLED, level=STRONG_LEVEL,
+             carriers={-70: (9000, True)}, carrier_lost=False, case="own power"),
+
+        # the pass's first and last primary carriers, and a secondary carrier, which the test leaves out
+        dict(chan=6, profile="primary carriers -81 and +70 off their estimates", age=SETTLED,
+             carriers={-81: (LOST_CARRIER_NOISE, True), 70: (500, True)}, carrier_lost=True,
+             case="largest kept"),
+        dict(chan=8, profile="primary carrier -81 off its estimate under a higher noise value", age=SETTLED,
+             carriers={-81: (8000, True)}, carrier_lost=False, case="falling"),
+        dict(chan=15, profile="secondary carrier 40 off its estimate", age=SETTLED,
+             carriers={40: (LOST_CARRIER_NOISE, True)}, carrier_lost=False, case="other group"),
+        dict(chan=10, profile="primary carrier +81 off its estimate", age=SETTLED,
+             carriers={81: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="judged"),
+        dict(chan=11, profile="primary carrier -58 on its estimate", age=model.AGE_LIMIT,
+             carriers={-58: (LOST_CARRIER_NOISE, False)}, carrier_lost=False, case="no stale peak"),
+
         # crafted estimates before a read symbol
         dict(chan=1, profile="plus side turned over four carriers"),
         dict(chan=2, profile="minus primary run turned over four carriers"),
@@ -559,10 +663,6 @@ def make_jobs(rng):
         dict(chan=20, profile="loud audio over tertiary pairs", pilot_turn=3.5),
         dict(chan=19, profile="both sides turning through every quadrant", pilot_turn=-8.5),
         dict(chan=21, profile="tertiary pairs off the channel under audio", cycle=1, pilot_turn=1.0),
-
-        # one primary carrier held off the channel, then the same carrier on it
-        dict(chan=11, profile="primary carrier -58 off its estimate"),
-        dict(chan=11, profile="primary carrier -58 on its estimate"),
 
         # data carriers lost without noise at the retry limit, far above the pilots' noise
         dict(chan=7, iterations=0, blanked=0, group_shift=0x213, turned=True),
@@ -683,10 +783,17 @@ def main():
         minimum["common turn of %+d steps" % steps] = 4
     reached["data lost by one primary carrier alone"] = 0
     minimum["data lost by one primary carrier alone"] = 1
+    for case in CARRIER_CASES:
+        reached["carrier test, " + case] = 0
+        minimum["carrier test, " + case] = 1
+    reached["age kept at its limit in the checked words"] = 0
+    minimum["age kept at its limit in the checked words"] = 1
+    last_age = {}
+    previous = None  # channel, P1 and judged peak of the last job that ran the lanes
     for job in make_jobs(rng):
         chan = job["chan"]
         if "profile" in job:
-            state[chan] = crafted_estimates(job["profile"])
+            state[chan] = crafted_estimates(job)
             started.add(chan)
             preload_lines += [len(pass_words) << 76 | address << 64 | word
                               for address, word in sorted(estimate_words(chan, state[chan]).items())]
@@ -710,6 +817,7 @@ def main():
         if "boundary" in job:
             job["disturbance"] = boundary_disturbance(rng, state, truths[chan], job, scale, e_s)
         pair_count = len(pair_signs)
+        noise_count = len(noise_updates)
         step_count = len(tertiary_steps)
         own_count = len(own_steps)
         limit_count = len(audio_limits)
@@ -731,6 +839,13 @@ def main():
             bank_words += [pack_complex(value) for value in banks[p]]
         judged.append((chan, job["first"], job["blanked"], job["lost"]))
         lock, (data_lost, above) = lock_tests[-1]
+        last_age[chan] = ages[-1]
+        pilot_power = lock[3]
+        carriers = {k: (noise, rising) for k, noise, rising in noise_updates[noise_count:]}
+        rising_values = [noise for k, (noise, rising) in carriers.items()
+                         if rising and model.carrier_group(k) == model.PRIMARY]
+        settled = ages[-1] >= model.SETTLED_AGE
+        peak = max(rising_values) if settled and rising_values else None
         reached["data lost by the secondary pairs alone"] += data_lost and max(lock[0].values()) <= lock[3] >> 3
         reached["far above the pilots' noise" if above else "within the pilots' noise"] += 1
         reached["data lost within the pilots' noise"] += data_lost and not above
@@ -779,11 +894,13 @@ def main():
                 if common_turns[-1] != expected:
                     sys.exit("crafted job %s: pilots turned by %.1f degrees give a common turn of %d steps, not %d" % (
                         job["profile"], job["pilot_turn"], common_turns[-1], expected))
-            if job["profile"].startswith("primary carrier -58"):
-                off = job["profile"] == "primary carrier -58 off its estimate"
-                side = lock[0][-1] > lock[3] >> 3
-                wrong = bool(broken_pairs) or job["lost"][:2] != (False, off) or side
-                reached["data lost by one primary carrier alone"] += off and job["lost"][1] and not side
+            if "carrier_lost" in job:
+                problem = carrier_case(job, carriers, settled, peak, pilot_power, previous)
+                if problem:
+                    sys.exit("crafted job %s, age %d: %s" % (job["profile"], ages[-1], problem))
+                reached["carrier test, " + job["case"]] += 1
+                wrong = bool(broken_pairs) or data_lost or job["lost"][:2] != (False, job["carrier_lost"])
+                reached["data lost by one primary carrier alone"] += job["lost"][1] and not wrong
             if wrong:
                 sys.exit("crafted job %s: broken pairs %s, lock test %s" % (
                     job["profile"], sorted(broken_pairs), job["lost"]))
@@ -792,11 +909,14 @@ def main():
             reached[job["boundary"] + " at its margin"] += at_margin(job["boundary"], lock)
             print("channel %d, %s disturbed by %.3f: bit lengths high %d, low %d, secondary %d, pilots %d, "
                   "groups %d, %d" % ((chan, job["boundary"], job["disturbance"]) + lengths(lock)))
-        for v, peak in rebuilds:
+        previous = (chan, pilot_power, peak)
+        for v, rebuild_peak in rebuilds:
             rebuild_words += [pack_complex(value) for value in v]
-            rebuild_words.append(peak)
+            rebuild_words.append(rebuild_peak)
         beat_words += [c << 48 | k << 36 | data for c, k, data in beats]
 
+    reached["age kept at its limit in the checked words"] = sum(
+        1 for chan, age in last_age.items() if age == model.AGE_LIMIT and state[chan].age == model.AGE_LIMIT)
     estimate_lines = []
     for chan in sorted(state):
         for address, word in sorted(estimate_words(chan, state[chan]).items()):
@@ -822,7 +942,7 @@ def main():
     elif args.corrupt == "above":
         pass_words[lost_pass] ^= 1 << 51
     elif args.corrupt == "preload":
-        preload_lines[100] ^= 1 << 5
+        preload_lines[-100] ^= 1 << 5
 
     write_hex(os.path.join(args.out, "passes.hex"), pass_words, 16)
     write_hex(os.path.join(args.out, "banks.hex"), bank_words, 8)

@@ -10,7 +10,7 @@ UNIT_PASS_MACROS := $(UNIT_PASS_SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 	$(UNIT_PASS_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 UNIT_PASS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 UNIT_PASS_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-	+define+FUNCTIONAL
+	--x-initial unique +define+FUNCTIONAL
 
 .PHONY: unit-pass unit-pass-llr unit-pass-pass unit-pass-icarus unit-pass-selftest
 
@@ -64,6 +64,11 @@ unit-pass-pass: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/vectors/pass
 	for pass in 5 14; do \
 		$(UNIT_PASS_BUILD)/pass/Vtb_pass +vectors=$(UNIT_PASS_BUILD)/vectors \
 			+ready_mode=3 +reset_pass=$$pass || exit 1; \
+	done
+	# every flop and memory word starts random
+	for seed in 1 2 3; do \
+		$(UNIT_PASS_BUILD)/pass/Vtb_pass +vectors=$(UNIT_PASS_BUILD)/vectors +ready_mode=$$seed \
+			+seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed || exit 1; \
 	done
 
 # Each check must fail on a bad input: corrupted vectors, tighter limits and RTL mutants.
@@ -179,17 +184,28 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_pairs_only.sv
 	sed "s/      common_real_step = 21'(common_real) <<< 5;/      common_real_step = 21'(common_real) <<< 7;/" \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_pair_shift.sv
-	sed "s/    carrier_lost <= update_primary \&\& !first_symbol \&\& /    carrier_lost <= update_primary \&\& /" \
-		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_first.sv
-	sed "s/(noise_new >= 20'(pilot_power\[23:7\]))/(noise_new >= 20'(pilot_power[23:6]))/" \
+	sed 's/assign carrier_rising = settled \&\& !noise_delta\[21\];/assign carrier_rising = settled;/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_rising_ignored.sv
+	sed 's/ \&\& (!carrier_judged || noise_clamped > carrier_peak)) begin/) begin/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_peak_last.sv
+	sed 's/        carrier_judged <= carrier_rising;/        carrier_judged <= 1'"'"'b1;/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_start_judged.sv
+	sed 's/(carrier_peak >= {1.b0, pilot_power\[23:7\]})/(carrier_peak >= {1'"'"'b0, pilot_power[23:6]})/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_limit.sv
+	sed 's/(carrier_peak >= {1.b0, pilot_power\[23:7\]})/(carrier_peak >= {1'"'"'b0, pilot_power[23:8]})/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_limit_half.sv
+	sed 's/carrier_judged <= carrier_rising;/carrier_judged <= carrier_rising \&\& (noise_clamped >= {1'"'"'b0, pilot_power[23:7]});/; s/carrier_judged <= 1.b1;/carrier_judged <= carrier_judged || (noise_clamped >= {1'"'"'b0, pilot_power[23:7]});/; s/^  assign carrier_lost = carrier_judged \&\& .*/  assign carrier_lost = carrier_judged;/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_per_lane.sv
+	sed 's/write_word <= {age_next, data_exponent,/write_word <= {4'"'"'d0, data_exponent,/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/age_not_written.sv
 	for mutant in plain_combination single_power scale_inverted minus_turn_same step_scale_inverted \
 			minus_signs_early step_turn_negated tertiary_shift_five pair_shift_four common_turn_off \
 			common_turn_negated common_minus_opposite common_sign_dropped audio_plus_summed \
 			rotated_imag_inverted turn_shift_six own_step_never own_limit_doubled \
 			tertiary_held octant_quadrant_one octant_quadrants octant_tie_odd octant_tie_even \
 			pilot_turn_off pilot_turn_negated pilot_turn_whole_step pilot_turn_floored pilot_turn_pairs_only \
-			pilot_turn_pair_shift carrier_lost_first carrier_lost_limit; do \
+			pilot_turn_pair_shift carrier_rising_ignored carrier_peak_last carrier_start_judged \
+			carrier_lost_limit carrier_lost_limit_half carrier_lost_per_lane age_not_written; do \
 		if cmp -s rtl/amdem_equalizer.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
@@ -225,30 +241,48 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/edge_shifted.sv
 	sed 's/return (step != 3.d7) \&\& (step\[2:1\] != 2.d0);/return step != 3'"'"'d0;/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/one_apart_jump.sv
-	sed 's/ || side_jump || (carrier_lost/ || (carrier_lost/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_lost.sv
+	sed 's/ || side_jump || (last_check/ || (last_check/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_lost.sv
 	sed 's/ || sum_above || jump_seen;/ || sum_above;/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_above.sv
 	sed '/^      if (side_jump) begin$$/{N;/pass_above_noise <= 1.b1;/{N;d}}' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/last_jump_not_above.sv
 	sed '/^        jump_seen <= 1.b0;$$/d' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_kept.sv
-	sed 's/ || (carrier_lost \&\& update_on)) begin/) begin/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_ignored.sv
+	sed 's/ || (last_check \&\& carrier_lost)) begin/) begin/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/carrier_lost_ignored.sv
 	sed 's/      .capture_common(lane_valid\[9\] \&\& lane_reference\[9\] \&\& lane_lead\[9\]),/      .capture_common(lane_valid[10] \&\& lane_reference[10] \&\& lane_lead[10]),/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_late.sv
 	sed 's/      .update_primary(lane_valid\[19\] \&\& lane_primary\[19\]),/      .update_primary(lane_valid[19] \&\& !lane_analog[19]),/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_any_group.sv
+	sed 's/      .settled(symbol_age == 4.d15),/      .settled(1'"'"'b1),/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/settled_always.sv
+	sed 's/      .settled(symbol_age == 4.d15),/      .settled(symbol_age >= 4'"'"'d14),/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/settled_at_fourteen.sv
+	sed 's/      .settled(symbol_age == 4.d15),/      .settled(symbol_age[3]),/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/settled_at_eight.sv
+	sed 's/      .peak_start(lane_valid\[19\] \&\& lane_bin\[19\] == 8.hAF),/      .peak_start(1'"'"'b0),/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/peak_kept.sv
+	sed 's/      .peak_start(lane_valid\[19\] \&\& lane_bin\[19\] == 8.hAF),/      .peak_start(lane_valid[19] \&\& lane_bin[19] == 8'"'"'hB0),/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/peak_start_late.sv
+	sed 's/ || (last_check \&\& carrier_lost)) begin/ || (judge_lane \&\& lane_bin[19] == 8'"'"'d81 \&\& carrier_lost)) begin/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_early.sv
+	sed 's/assign age_next = symbol_age + {3.d0, symbol_age != 4.d15};/assign age_next = symbol_age + 4'"'"'d1;/' \
+		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/age_wraps.sv
 	sed 's/(lane_bin\[21\] == 8.hAF) || //' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_run_start.sv
 	sed 's/ || (lane_bin\[21\] == 8.d1)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_plus_start.sv
 	sed 's/ || (lane_bin\[21\] == 8.hFF)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_minus_start.sv
 	for mutant in no_secondary_test secondary_over_alone primary_margin secondary_margin single_group \
 			no_low_side no_high_side no_secondary_above span_three span_five no_edge edge_reversed edge_shifted \
 			one_apart_jump jump_not_lost jump_not_above last_jump_not_above jump_kept no_run_start \
-			no_plus_start no_minus_start carrier_lost_ignored pilot_turn_late carrier_lost_any_group; do \
+			no_plus_start no_minus_start carrier_lost_ignored pilot_turn_late carrier_lost_any_group \
+			settled_always settled_at_fourteen settled_at_eight peak_kept peak_start_late carrier_lost_early \
+			age_wraps; do \
 		if cmp -s rtl/amdem_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 	done
 	for mutant in no_credit early_write zero_acquires no_secondary_test secondary_over_alone primary_margin \
 			secondary_margin single_group no_low_side no_high_side no_secondary_above span_three span_five \
 			no_edge edge_reversed edge_shifted one_apart_jump jump_not_lost jump_not_above last_jump_not_above \
 			jump_kept no_run_start no_plus_start no_minus_start carrier_lost_ignored pilot_turn_late \
-			carrier_lost_any_group; do \
+			carrier_lost_any_group settled_always settled_at_fourteen settled_at_eight peak_kept peak_start_late \
+			carrier_lost_early age_wraps; do \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
 			$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \

@@ -61,9 +61,9 @@ module tb_pass;
   logic [63:0] pass_words [0:255];
   logic [31:0] bank_words [0:65535];
   logic [31:0] rebuild_words [0:65535];
-  logic [55:0] beat_words [0:8191];
+  logic [55:0] beat_words [0:16383];
   logic [75:0] estimate_lines [0:4095];
-  logic [83:0] preload_lines [0:4095];   // pass, address and word of a crafted estimate
+  logic [83:0] preload_lines [0:8191];   // pass, address and word of a crafted estimate
 
   int errors = 0;
 
@@ -240,9 +240,9 @@ module tb_pass;
     if (!$value$plusargs("reset_pass=%d", reset_pass)) reset_pass = -1;
     void'($urandom(seed));
     for (int i = 0; i < 256; i++) pass_words[i] = '1;
-    for (int i = 0; i < 8192; i++) beat_words[i] = '1;
+    for (int i = 0; i < 16384; i++) beat_words[i] = '1;
     for (int i = 0; i < 4096; i++) estimate_lines[i] = '1;
-    for (int i = 0; i < 4096; i++) preload_lines[i] = '1;
+    for (int i = 0; i < 8192; i++) preload_lines[i] = '1;
     $readmemh({vectors, "/passes.hex"}, pass_words);
     $readmemh({vectors, "/banks.hex"}, bank_words);
     $readmemh({vectors, "/rebuild.hex"}, rebuild_words);
