@@ -1,7 +1,7 @@
 PYTHON ?= python3
 MODEL_BUILD := build/model
 STUDY_BUILD := build/model_study
-STUDIES := bin0 acquisition acquisition_bounds clean_stations tertiary_drift precision
+STUDIES := bin0 acquisition acquisition_bounds clean_stations tertiary_drift precision white_noise
 
 .PHONY: model model-cases model-check model-study
 
