@@ -318,7 +318,7 @@ concrete case. Rows F5 to F21 keep that review.
    * - F11
      - a correct weak station near the data test's threshold acquires at random, and each acquiring symbol weights its LLRs with the seed's noise code, up to 22 dB too confident
      - minor
-     - none: the retry limit keeps acquisitions of such a station to 2.8 to 7.6% of its symbols; the specification states that a correct station fails its data test at 22 dB and below and its pilot test at no level down to 17 dB, and that an acquiring symbol's LLRs can be too confident; keeping the noise estimates across an acquisition needs a read of every estimate word, which the acquisition never makes
+     - none: the retry limit keeps acquisitions of such a station to 3.1 to 8.0% of its symbols (acquisition bounds study), and the primary carrier test judges a channel only once its acquisition is 15 symbols old; the specification states that a correct station fails its data test at 22 dB and below and its pilot test at no level down to 17 dB, and that an acquiring symbol's LLRs can be too confident; keeping the noise estimates across an acquisition needs a read of every estimate word, which the acquisition never makes
      - acquisition bounds study's lock-test report
    * - F12
      - a read that the core has taken when ``rst_n`` asserts might end with reset-state data and no error
@@ -408,10 +408,10 @@ concrete case. Rows F5 to F21 keep that review.
    * - F29
      - near the delay bound the acquisition can seed one primary carrier next to the gap a grid position off, its own decisions then hold it there, and the lock test does not see a single carrier; about one clean station in 30,000 drawn at 1.35 to 1.8 samples keeps such a carrier wrong for hundreds of symbols
      - not serious
-     - the data carriers are also lost when one primary carrier's new noise value reaches ``P1 >> 7`` on a symbol after the acquiring one, so such a carrier makes the channel acquire again, with other data (Signal processing, Estimate update)
-     - pass unit test's crafted carrier -58 off and on its estimate and mutants, model checks of a carrier held off the channel and of two draws of a station at 1.48 samples that release 1.7's rules held wrong
+     - the data carriers are also lost when a primary carrier's new noise value reaches ``P1 >> 7`` on a symbol whose error reaches the noise value that it updates, once the channel's acquisition age has reached its limit of 15 symbols, so such a carrier makes the channel acquire again, with other data; the seeds next to the gap that an acquisition from a symbol with noise sets off the channel settle before, with falling errors. The pass keeps its largest judged noise value and compares it with its own ``P1 >> 7`` after carrier 81, and the channel's age is kept in the bin 0 estimate word (Signal processing, Estimate update)
+     - bench cases ``lock_noise`` (four stations under white noise) and ``lock_own_power`` (a weak and a strong station alternating in single passes), ``make bench-init`` (the bench with every unreset flop at 1 or at random, and its fault run), pass unit test's crafted carrier jobs and mutants, model checks of a carrier held off the channel, of two draws of a station at 1.48 samples that release 1.7's rules held wrong and of both cases, white noise study
 
-No target was eased. With the mends of F22 to F28 the flow's synthesis,
-which maps carries with Yosys's own Brent-Kung tree, counts 63,958
+No target was eased. With the mends of F22 to F29 the flow's synthesis,
+which maps carries with Yosys's own Brent-Kung tree, counts 63,891
 logic cells against the setting of 64,000, at 16,301 cycles per
 channel-symbol (16,500).

@@ -70,7 +70,7 @@ Memories
      - 512 samples of 32 bits per channel, two a word, eight channels a macro
    * - estimate
      - RM_IHPSG13_1P_2048x64_c2_bm_bist
-     - 82 words per channel (1,968 words): bin 0 with both exponents, then one word per carrier pair
+     - 82 words per channel (1,968 words): bin 0 with both exponents and the channel's acquisition age, then one word per carrier pair
    * - mask
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - one blanking bit per ring sample, 16 words per channel

@@ -174,7 +174,7 @@ Word layouts
    * - mask word
      - bit ``i`` is pointer ``{word, i}``
    * - estimate word 0
-     - H0 real 19:0, H0 imaginary 39:20, N0 47:40, eH 53:48, eD 59:54
+     - H0 real 19:0, H0 imaginary 39:20, N0 47:40, eH 53:48, eD 59:54, age 63:60
    * - estimate words 1 to 81
      - Hp real 11:0, Hp imaginary 23:12, Hm real 35:24, Hm imaginary 47:36, Np 55:48, Nm 63:56
 
@@ -249,10 +249,18 @@ Implementation notes
   ``rnd(j m H, 7)`` from its estimate as read and adds it to its step moved
   up by the step's shift (4, 5 or 7), which adds it to the rounded step
   exactly. The pilot comes before the first tertiary carrier in every pass.
-* The primary carrier test compares each primary carrier's new noise value
-  with ``P1 >> 7`` at stage 19 of the update pass, on a symbol that did not
-  acquire, and registers the result, which sets the data carriers lost at
-  stage 20.
+* The primary carrier test keeps, at stage 19 of every pass, the largest
+  new noise value of the primary carriers that it judges, saturated at
+  ``2**17``, with a flop that says whether any was judged. Carrier -81, the
+  pass's first primary carrier, reloads both, so no value of an earlier
+  pass, job or power-up reaches a result. A carrier is judged where the
+  channel is settled (its age, captured from bits 63:60 of the bin 0 word
+  with the exponents before pass 0, is at its limit of 15) and the sign of its
+  ``err - n`` is not negative. In the cycle after carrier 81 leaves stage 19
+  of the update pass, the peak is compared with the pass's own
+  ``P1 >> 7``, captured from the +1 pilot at stage 8 after carriers -81 to
+  -57, and a peak at or above it sets the data carriers lost. The bin 0
+  word is written back with the age plus one, held at 15.
 * The continuity test takes the octant of each new estimate at stage 21 and
   keeps the last four octants of each side, so each carrier is compared with
   the one four places before it on its side. The minus side's primary
