@@ -42,6 +42,7 @@ FLOW_MAKE := make
 -include tests/unit/regfile/regfile.mk
 -include tests/unit/blanker/blanker.mk
 -include tests/fourstate/fourstate.mk
+-include tests/bench_init/bench_init.mk
 
 # MUTANT EQUIVALENCE
 -include tests/equivalence/equivalence.mk

@@ -1092,16 +1092,38 @@ Acquisition test plan
   1, 3.5 or 8.5 degrees either way, over off-channel pairs, loud audio or
   turning sides, so that the common turn takes each sign at least four
   times and none at 1 degree; the generator fails unless each job's common
-  turn is the one its angle gives. Two jobs set carrier -58's noise value
-  just under ``P1 >> 7``: in one its channel stands 1.15 times and 10
-  degrees off its estimate, with the point (3, 3) sent, and the data
-  carriers must be lost with the side's sum under its limit; in the other
-  it stands on its estimate and they must not be. The self-check's mutants
-  of these all fail the test: no common turn, its sign inverted, its limit
-  at ``P1 >> 4``, its rounding dropped, on the pair steps alone, at shift 7
-  on the pair steps without a turn, taken a stage late, and the primary
-  carrier test ignored, judged on acquiring symbols, at ``P1 >> 6`` or on
-  every group (``make unit-pass-selftest`` of release 1.8).
+  turn is the one its angle gives. The self-check's mutants of these all
+  fail the test: no common turn, its sign inverted, its limit at
+  ``P1 >> 4``, its rounding dropped, on the pair steps alone, at shift 7 on
+  the pair steps without a turn, and taken a stage late.
+* Crafted jobs hold the primary carrier test. Their estimates carry the
+  channel's age, and the generator stops unless the model's noise values,
+  rising flags and lock result are the ones each job is made for: carrier
+  -58 1.15 times and 10 degrees off its estimate, with the point (3, 3)
+  sent, at age 15 (lost, with the side's sum under its limit), at ages 14
+  and 8 (not lost: not settled) and with a stored noise value above its
+  error (not lost: not rising); two channels whose single passes alternate,
+  with ``P1`` 16 times apart and carrier -70 off so that its noise value
+  lies between the two limits (the weak one lost, the strong one not); a
+  settled job with nothing off right after one that failed the test (not
+  lost); carriers -81 and +70 off (the larger kept), -81 off but falling,
+  a secondary carrier off (not lost), +81 off (lost), and carrier -58 on
+  its estimate, whose job writes back an age of 15. The self-check's
+  mutants of the test all fail it: the test ignored or judged on every
+  group, settled always, from age 14 or from age 8, the rising condition
+  ignored, the peak never reloaded, reloaded on carrier -80, or holding
+  the last judged value, carrier -81 judged on reload whatever its error,
+  the limit at ``P1 >> 6`` or ``P1 >> 8``, each carrier compared at stage
+  19 with the pilot power held then (the earlier rule), the result taken a
+  cycle before carrier 81 reaches the peak, the age wrapping after 15 and
+  the age not written (``make unit-pass-selftest`` on the RTL of commit
+  c2f78b6). The generator's other seeds are not used: seeds 3 to 7 stop on
+  the random jobs' reach of a data test failed by the secondary pairs
+  alone, before the crafted jobs.
+* ``make unit-pass`` also runs the pass with every flop and memory word
+  started at random (``+verilator+rand+reset+2``, three seeds). A mutant
+  with unreset lanes, which passes from a zero start, fails on two of the
+  three.
 * The unit test's self-check (``make unit-pass-selftest``) must see the
   test fail on corrupted vectors (a flipped lock result among them), an
   acquisition limit of 250 cycles, ``slow_slope`` (a slope shift of 8 in
@@ -1247,37 +1269,40 @@ A row passes when:
 With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
-The figures of this section come from ``make model-study`` on the model of
-commit d228687. Every row meets the estimate bar, the closest with 9.3% (40 dB
-above a primary carrier, 55 dB below the analog carrier).
+Every figure of this section comes from ``make model-study`` on the model of
+commit c2f78b6, which the RTL of release 1.9 matches. Every row meets the
+estimate bar, the closest with 7.4% (40 dB above a primary carrier, 50 dB
+below the analog carrier). The row at 40 and 55 dB, which missed the bar
+under release 1.8's carrier test (11.2%, its channels acquiring on 34% of
+their symbols), stands at 5.7% with 15% of its symbols acquiring.
 
 .. list-table::
    :header-rows: 1
 
    * - analog above primary (dB)
      - ``eD``
-     - median estimate (LSB), 40, 45, 50, 55 dB below
+     - estimate size (LSB), 40, 45, 50, 55 dB below
      - rms error
      - rms error without audio
      - worst estimate
    * - 20
      - 9 or 10
-     - 659, 552, 632, 507
-     - 6.7, 6.4, 6.7, 8.8%
-     - 7.1, 6.6, 7.0, 8.8%
-     - 22%
+     - 672, 564, 637, 504
+     - 3.9, 3.5, 3.7, 5.0%
+     - 1.8, 2.0, 2.9, 4.0%
+     - 16%
    * - 30
      - 7 or 8
-     - 730, 423, 458, 540
-     - 6.1, 8.8, 8.7, 9.2%
-     - 6.3, 9.6, 9.0, 9.4%
-     - 25%
+     - 723, 427, 463, 539
+     - 3.7, 3.4, 4.7, 4.7%
+     - 1.8, 1.9, 3.2, 3.5%
+     - 19%
    * - 40
      - 6 or 7
-     - 638, 561, 475, 520
-     - 6.6, 7.9, 8.0, 9.3%
-     - 6.9, 8.4, 8.3, 9.6%
-     - 31%
+     - 647, 562, 486, 516
+     - 4.4, 4.1, 7.4, 5.7%
+     - 2.3, 2.6, 5.9, 4.4%
+     - 27%
 
 With the noise raised to a tertiary pair SNR of 8 dB (analog carrier 30 dB
 above a primary carrier), the update's own noise sets the estimate error, so
@@ -1294,36 +1319,36 @@ rate's noise.
      - bar
      - symbols that acquire
    * - 40
-     - 18.2%
-     - 0.0261
+     - 20.2%
+     - 0.0254
      - 0.0215
-     - 18.4%
+     - 18.1%
    * - 45
-     - 19.7%
-     - 0.0179
+     - 21.0%
+     - 0.0177
      - 0.0215
      - 19.1%
    * - 50
-     - 18.6%
-     - 0.0211
+     - 20.3%
+     - 0.0196
      - 0.02045
      - 20.6%
    * - 55
-     - 16.7%
-     - 0.0199
+     - 16.9%
+     - 0.0191
      - 0.0230
      - 18.1%
 
 The bar is 1.5 times the rate with the true channel (0.0130, 0.0130, 0.0123
-and 0.0140) plus 0.002. The rows at 40 and 50 dB miss it, so the study
-fails, and it is listed as the miss ``study-precision`` in
-``tests/known_misses``. Release 1.4's model (commit d0f03d6), whose tertiary
-chains and update followed each carrier's own error, met the bar there with
-0.0198 and 0.0155. The cause is not known. At 8 dB the primary carriers cannot
-be acquired through the noisy tertiary chain, so their lock test fails. Each
-channel acquires three times in a row and then keeps its estimates, and the
-retry rule's test sends a few of the symbols that read them back to
-acquisition (18 to 21% of the symbols acquire).
+and 0.0140) plus 0.002. The row at 40 dB misses it, so the study fails, and
+it is listed as the miss ``study-precision`` in ``tests/known_misses``.
+Release 1.4's model (commit d0f03d6), whose tertiary chains and update
+followed each carrier's own error, met the bar there with 0.0198. The cause
+is not known. At 8 dB the primary carriers cannot be acquired through the
+noisy tertiary chain, so their lock test fails. Each channel acquires three
+times in a row and then keeps its estimates, and the retry rule's test sends
+a few of the symbols that read them back to acquisition (18 to 21% of the
+symbols acquire).
 
 The last rows replace the generator's audio with the acquisition study's
 (0.12/k of the analog carrier on bins 2 to 20, 8 to 48 tertiary units on
@@ -1343,55 +1368,95 @@ audio and erases its LLRs misses. The estimate bar does not apply to them.
      - mean ``|LLR|`` under audio
      - the same row, first table
    * - 40
-     - 6.7%
-     - 8.4%
+     - 17.4%
+     - 2.7%
+     - 50%
+     - 0
+     - 3.98
+     - 4.96
+   * - 45
+     - 5.1%
+     - 2.4%
      - 16%
      - 0
-     - 3.77
-     - 3.75
-   * - 45
-     - 9.0%
-     - 11.8%
-     - 28%
-     - 0
-     - 3.38
-     - 2.50
+     - 3.41
+     - 3.01
    * - 50
-     - 9.6%
-     - 11.9%
-     - 23%
+     - 4.9%
+     - 2.9%
+     - 18%
      - 0
-     - 3.25
-     - 1.55
+     - 3.32
+     - 1.67
    * - 55
-     - 8.6%
-     - 7.3%
-     - 26%
+     - 6.1%
+     - 3.8%
+     - 16%
      - 0
-     - 4.47
-     - 1.15
+     - 4.59
+     - 1.23
 
-No decision is wrong, and the rms error over every tertiary carrier (6.7 to
-9.6%) is no larger than over the carriers above the audio (7.3 to 11.9%),
-since the pair signs that move the estimates do not see the audio. The audio
-limit holds the noise codes of the pairs under the loudest audio at their
-acquisition's ``enc(64)``, which at 50 and 55 dB lies under the true noise, so
-those rows' LLRs under audio stand above the first table's.
+No decision is wrong. Over every tertiary carrier the rms error is 4.9 to
+17.4%, against 2.4 to 3.8% over the carriers above the audio; the row at 40
+dB, whose audio stands lowest against its pairs, holds the largest error
+(17.4%, worst estimate 50%), which was not traced. The audio limit holds the
+noise codes of the pairs under the loudest audio at their acquisition's
+``enc(64)``, which at 50 and 55 dB lies under the true noise, so those rows'
+LLRs under audio stand above the first table's.
 
-The six studies run with ``make model-study``, which writes their output to
-``build/model_study/`` and fails if any of them fails. On the model of commit
-0ca3087 two fail, each listed in ``tests/known_misses``:
+The seven studies run with ``make model-study``, which writes their output
+to ``build/model_study/`` and fails if any of them fails. On the model of
+commit c2f78b6 two fail, each listed in ``tests/known_misses``:
 
 * the acquisition study, on the quarter case, outside the channel bounds
 * the precision study, on one of its four rows at a tertiary pair SNR of 8 dB
-  and, since release 1.8, on the estimate bar of its row with the weakest
-  primary carriers (analog 40 dB over them, tertiary 55 dB under the
-  analog), whose channels acquire on 34% of their symbols as the primary
-  carrier test fires on their noise
 
-The blanked analog carrier, bounds, clean stations and tertiary drift studies
-pass. The tertiary drift study judges its turning stations up to 0.6 degree
-a symbol and reports the faster turns (Signal processing, Estimate update).
+The blanked analog carrier, bounds, clean stations, tertiary drift and white
+noise studies pass. The tertiary drift study judges its turning stations up
+to 0.6 degree a symbol and reports the faster turns (Signal processing,
+Estimate update). The white noise study runs 40 stations a row under white
+noise at a primary Es/N0 of 35 and 38 dB, each with the primary carrier test
+and without it, and fails a row whose stations acquire on more than 8.0% of
+symbols 6 to 40:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GROUP_SHIFT``, Es/N0
+     - acquired, with the test
+     - wrong decisions, with the test
+     - acquired, without
+     - wrong decisions, without
+   * - 0x342, 35 dB
+     - 3.1%
+     - 4,308
+     - 2.8%
+     - 4,033
+   * - 0x453, 35 dB
+     - 2.9%
+     - 3,535
+     - 2.9%
+     - 3,535
+   * - 0x564, 35 dB
+     - 1.7%
+     - 4,263
+     - 1.5%
+     - 4,068
+   * - 0x342, 38 dB
+     - 0.1%
+     - 15
+     - 0.1%
+     - 15
+   * - 0x453, 38 dB
+     - 0.0%
+     - 0
+     - 0.0%
+     - 0
+   * - 0x564, 38 dB
+     - 0.2%
+     - 929
+     - 0.1%
+     - 938
 
 Top-level testbench
 -------------------
@@ -1633,6 +1698,47 @@ rate of 0.0003 over its symbols, and on release 1.7's RTL with that case the
 run fails at channel 1's symbol 42, counted from 0 (1 of 450 bits). The
 model and RTL with the common turn give no wrong bit. The case runs in the
 ``recovery`` run too.
+
+Primary carrier test (``lock_noise``, ``lock_own_power``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lock_noise`` holds the carrier test to stations limited by white noise.
+Four stations without audio (channels 0 to 3, carriers of 3,799, 7,622,
+7,882 and 3,123, pilots of 246, 452, 522 and 154, delays of 0.711, -0.917,
+-0.242 and -0.363 samples, phases of 3.921, 1.437, 5.598 and 6.108 rad,
+data and noise from seed 4716) run together at ``ITERATIONS`` 2 and
+``GROUP_SHIFT`` 0x342 for 40 symbols each, with white noise at a primary
+Es/N0 of 35 dB (80.21, 147.39, 170.05 and 50.30 LSB rms), which puts the
+secondary 16-QAM carriers near 17 dB. The generator asserts that the model
+acquires on at most 8% of symbols 6 to 39 (3 of 136); with release 1.8's
+rule, every carrier judged on every symbol after the acquiring one, the
+model acquires on 36, and a model check fails on it. Release 1.8's RTL
+(commit 0cb0fda) with this case and release 1.8's other cases fails the
+``recovery`` run at ``lock_noise``'s beat 800 (channel 0, carrier -81).
+
+``lock_own_power`` holds the test to each pass's own ``P1``. Two stations
+without audio alternate single passes (``ITERATIONS`` 0, ``GROUP_SHIFT``
+0x342, 20 symbols each, seed 4701): channel 0 at a carrier of 3,000 and
+pilots of 150 with carrier -70 alone turned by 20 degrees against its
+channel, and channel 1 at 12,000 and 600, 12 dB stronger. The generator
+asserts that channel 0's lock test fails by the carrier test alone (first
+on symbol 15); against channel 1's ``P1 >> 7`` it would pass. Both cases
+run in the ``recovery`` run, and their scoring rows bound nothing: the case
+holds the RTL to the model's beats.
+
+``make bench-init`` builds the same bench with Verilator apart from the
+sign-off command, whose bench starts every flop without a reset at 0, and
+runs ``hold_24`` (clean stations in single passes, so each channel's first
+update pass is its acquiring one) with every such flop at 1 and at random
+(two seeds), and ``lock_own_power`` with every such flop at 1.
+``make bench-init-fault`` builds it with an equalizer whose carrier -81
+leaves the carrier test's peak as it stands, and its run with every flop
+at 1 must fail. On the RTL of commit c2f78b6 the four runs end
+``BENCH PASS``, and the fault run fails at ``hold_24``'s channel 0, symbol
+1, beat 0, with the LLRs of a second acquisition where the model has none:
+the failure that release 1.8's gate-level simulation showed with its flops
+started at 1 or at random. A build of the full bench takes about 50 minutes
+of one core, so these runs are not a CI step.
 
 Dispatch times
 ~~~~~~~~~~~~~~
