@@ -402,6 +402,26 @@ Layout runs
      - 0
      - 1.501
      - 53.9% (own check)
+   * - release 1.8 revision A (record "Release 1.8 revision A"); the tertiary common turn and the first form of the primary carrier test; record renewed by its own run; the release run ``SIGNOFF FAIL`` (gatesim: the carrier test's unreset flag failed the recovery run from a start at 1 or at random); set aside
+     - a815ae8 (layout), a52ff93 (record)
+     - final database and GDS; record run; release run; own checks; strict antenna check; views
+     - +0.172 (sign-off, slow)
+     - 0
+     - +0.025 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.502
+     - 53.9% (own check)
+   * - release 1.8 revision B, ECO on release 1.8's revision A (record "Release 1.8 revision B"); record renewed by its own run; its release run did not finish; set aside
+     - a815ae8 (layout), 0cb0fda (record)
+     - final database and GDS; record run; own checks but the strict antenna check; views
+     - +0.165 (sign-off, slow)
+     - 0
+     - +0.015 (sign-off, fast, 60 ps)
+     - 0 (global route of A)
+     - 0
+     - 1.503
+     - 53.9% (own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
