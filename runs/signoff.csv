@@ -1,18 +1,18 @@
 name,figure,value
 drayton_amdem,bench_symbol_cycles,16301
-drayton_amdem,cell_area_um2,1.50164e+06
+drayton_amdem,cell_area_um2,1.50073e+06
 drayton_amdem,core_area_um2,8.94685e+06
 drayton_amdem,die_area_um2,9.0774e+06
 drayton_amdem,excepted_endpoints,2578
 drayton_amdem,exceptions,16
-drayton_amdem,hold_slack_ns,0.024999
+drayton_amdem,hold_slack_ns,0.03074
 drayton_amdem,max_delays_ns,10
 drayton_amdem,period_ns,11.764
-drayton_amdem,power_mw,45.4409
-drayton_amdem,setup_slack_ns,0.171624
-drayton_amdem,synth_cells,129630
-drayton_amdem,timed_endpoints,44616
-drayton_amdem,wire_length_um,5.11103e+06
+drayton_amdem,power_mw,44.644
+drayton_amdem,setup_slack_ns,0.316758
+drayton_amdem,synth_cells,130471
+drayton_amdem,timed_endpoints,44704
+drayton_amdem,wire_length_um,5.10379e+06
 drayton_amdem_counter_fix,bench_symbol_cycles,16297
 drayton_amdem_counter_fix,cell_area_um2,1.38293e+06
 drayton_amdem_counter_fix,changed_cells,0
