@@ -1737,7 +1737,9 @@ at 1 must fail. On the RTL of commit c2f78b6 the four runs end
 ``BENCH PASS``, and the fault run fails at ``hold_24``'s channel 0, symbol
 1, beat 0, with the LLRs of a second acquisition where the model has none:
 the failure that release 1.8's gate-level simulation showed with its flops
-started at 1 or at random. A build of the full bench takes about 50 minutes
+started at 1 or at random. Built from release 1.8's RTL (commit 0cb0fda),
+the run of ``hold_24`` with every such flop at 1 fails at the same beat. A
+build of the full bench takes about 50 minutes
 of one core, so these runs are not a CI step.
 
 Dispatch times
