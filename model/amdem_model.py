@@ -69,8 +69,8 @@ TERTIARY_OWN_LIMIT = 7  # a tertiary carrier whose err is under P1 >> 7 steps by
 TERTIARY_PAIR_STEP = 5  # shift of a tertiary step by the pair's signs
 TERTIARY_TURN_STEP = 7  # shift of a tertiary step by the pair's turn
 TURN_DROP = 12  # low bits of z(-k) that the pair's turn leaves out
-CARRIER_LOST_LIMIT = 7  # a primary carrier whose rising noise value reaches P1 >> 7 in a settled acquisition is lost
-SETTLED_AGE = 15  # age from which a channel's primary carriers are judged alone: the age at its limit
+CARRIER_LOST_LIMIT = 7  # a primary carrier whose rising noise value passes P1 >> 7 is lost (see update_estimates)
+SETTLED_AGE = 15  # age from which the carrier test needs no errors far above the pilots' noise: the age at its limit
 AGE_LIMIT = 15  # the age held in the bin 0 estimate word saturates here
 COMMON_TURN_STEP = 7  # shift of every tertiary carrier's common turn, taken from the +1 pilot
 ANALOG_FRACTION = 4  # bits of the bin 0 estimate below its exponent's unit
@@ -492,7 +492,7 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
     side_error = {1: 0, -1: 0}
     secondary_error = 0
     pilot_noise = 0
-    carrier_peak = None  # the largest noise value of a primary carrier judged alone
+    carrier_peak = None  # the largest rising noise value of a primary carrier
     settled = estimates.age >= SETTLED_AGE
     signs = {}
     turns = {}
@@ -516,7 +516,7 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
             pilot_noise += err
         held = audio_error(group, err, pilot_power)
         noise, rising = update_noise(estimates, b, err, first, held)
-        if group == PRIMARY and settled and rising:
+        if group == PRIMARY and rising:
             carrier_peak = noise if carrier_peak is None else max(carrier_peak, noise)
         mu = STEP_SIZE[group]
         if group == TERTIARY and err >= pilot_power >> TERTIARY_OWN_LIMIT:
@@ -542,7 +542,11 @@ def update_estimates(ya_re, ya_im, decision, estimates, first, group_shift):
             estimates.h_im[b] = sat(hi + rnd(ei * dr - er * di, mu), 12)
     data_lost, above = lock_test(side_error, secondary_error, pilot_noise, pilot_power, group_shift)
     broken = side_broken(estimates)
-    carrier_lost = carrier_peak is not None and carrier_peak >= pilot_power >> CARRIER_LOST_LIMIT
+    # A primary carrier whose rising noise value passes P1 >> 7 is lost where the channel has settled, or,
+    # before that, where the data carriers' errors stand far above the pilots' noise. The seeds next to the
+    # gap that an acquisition from a symbol with noise sets off the channel settle within that noise.
+    carrier_lost = (carrier_peak is not None and carrier_peak > pilot_power >> CARRIER_LOST_LIMIT
+                    and (settled or above or broken))
     estimates.age = min(estimates.age + 1, AGE_LIMIT)
     return pilots_lost, data_lost or broken or carrier_lost, above or broken
 

@@ -1447,13 +1447,12 @@ def lost_carrier_failures(seed, carrier):
 
 # Near the delay bound: a station whose acquisition seeds one primary carrier a grid position off, which
 # its own decisions then held there in release 1.7's rules (carrier -58 from symbol 2 on, carrier 59 on
-# symbols 2 to 7). The draws were found by a search of 40,000 draws of this station. The carrier test
-# judges a channel once its acquisition age reaches its limit of 15 symbols, so each draw may acquire once
-# more, by symbol OFF_SEED_LATEST, and every decision after that symbol must be right.
+# symbols 2 to 7). The draws were found by a search of 40,000 draws of this station. The lock test must
+# fail on the symbol after the acquiring one, and every decision of the symbols after the acquisition
+# that follows must be right.
 OFF_SEED_STATION = dict(analog=7797, pilot=409, group_shift=0x442, delay=-1.476, phase=3.661, noise=1.15)
 OFF_SEED_DRAWS = (31661, 39899)
 OFF_SEED_SYMBOLS = 32
-OFF_SEED_LATEST = model.SETTLED_AGE + 3  # the latest symbol of a second acquisition
 
 
 class OffSeedStation:
@@ -1477,7 +1476,7 @@ def check_off_seed():
         estimates = model.Estimates()
         settings = model.Settings(0, study.Z_SHIFT, 12, station.group_shift)
         acquisitions = []
-        wrong_late = []
+        wrong_after = []
         for n in range(OFF_SEED_SYMBOLS):
             window, bits = study.station_window(rng, station, audio=0.0, noise=station.noise)
             if not estimates.valid:
@@ -1487,14 +1486,22 @@ def check_off_seed():
             decision = trace["passes"][-1]["decision"]
             wrong = [k for k, group, _ in model.BEAT_ORDER
                      if complex(*decision[model.bin_of(k)]) != study.sent_level(bits[k], group)]
-            if n > OFF_SEED_LATEST and wrong:
-                wrong_late.append((n, wrong))
-        if acquisitions[0] != 0 or len(acquisitions) > 2 or acquisitions[-1] > OFF_SEED_LATEST:
-            failures.append("draw %d: acquired on symbols %s, expected 0 and at most one more by %d" % (
-                draw, acquisitions, OFF_SEED_LATEST))
-        elif wrong_late:
-            failures.append("draw %d: symbol %d wrong on %s" % ((draw,) + wrong_late[0]))
+            if len(acquisitions) > 1 and n > acquisitions[-1] and wrong:
+                wrong_after.append((n, wrong))
+        if acquisitions != [0, 2]:
+            failures.append("draw %d: acquired on symbols %s, expected 0 and 2" % (draw, acquisitions))
+        elif wrong_after:
+            failures.append("draw %d: symbol %d wrong on %s after acquiring again" % ((draw,) + wrong_after[0]))
     return failures
+
+
+# Release 1.9's carrier test: a channel judged only once settled, as where no errors stand far above the
+# pilots' noise.
+def with_nothing_far_above(check):
+    def run():
+        with corrupted("far_above", lambda error, group, pilot_noise, margin: False):
+            return check()
+    return run
 
 
 # Stations limited by white noise (bench case lock_noise): an acquisition from a symbol with noise seeds the
@@ -1515,7 +1522,7 @@ def with_carrier_test_of_release18(check):
 
         def always_rising(estimates, b, err, first, held):
             noise, _ = rule(estimates, b, err, first, held)
-            return noise, True
+            return noise, not first
         with corrupted("SETTLED_AGE", 1), corrupted("update_noise", always_rising):
             return check()
     return run
@@ -1736,6 +1743,8 @@ CHECKS = [
      with_lost_limit(0, check_lost_carrier)),
     ("near the delay bound a carrier seeded off makes the channel acquire again (wrong input: limit P1)",
      check_off_seed, with_lost_limit(0, check_off_seed)),
+    ("near the delay bound a carrier seeded off fails the lock test on the next symbol (wrong input: no errors far "
+     "above the pilots' noise)", check_off_seed, with_nothing_far_above(check_off_seed)),
     ("stations limited by white noise keep a right acquisition (wrong input: release 1.8's carrier test)",
      check_noise_case, with_carrier_test_of_release18(check_noise_case)),
     ("a carrier judged against its own pass's P1 (wrong input: limit P1)", check_own_power_case,

@@ -56,7 +56,6 @@ module amdem_equalizer (
     input  logic        update_tertiary,
     input  logic        update_secondary,
     input  logic        update_primary,
-    input  logic        settled,              // the channel's acquisition age is at its limit, 15
     input  logic        peak_start,           // carrier -81, the pass's first primary carrier, at stage 19
     input  logic [3:0]  age_next,             // acquisition age written to the bin 0 word
     input  logic        assemble_analog,
@@ -647,39 +646,36 @@ module amdem_equalizer (
   end
 
   // CARRIER LOST
-  // A primary carrier whose noise value stays at P1 >> 7 or above is decided
+  // A primary carrier whose noise value stays above P1 >> 7 is decided
   // wrong in a good part of its symbols, which the side's sum of errors can
-  // hide. A carrier is judged once its channel's acquisition age has reached
-  // its limit of 15 symbols (settled), while the seeds next to the gap settle
-  // before, and only on a symbol whose error reaches its noise value
-  // (err >= n, the sign of noise_delta), while a seed that settles brings its
-  // error down. The pass
-  // keeps the largest judged noise value, saturated at 2**17, and compares it
-  // with its own P1 >> 7 after carrier 81: carriers -81 to -57 pass stage 19
-  // before the +1 pilot reaches stage 8, where pilot_power is captured.
-  // peak_start reloads the peak on carrier -81 in every pass, so no value of
-  // an earlier pass, job or power-up reaches the result.
+  // hide. A carrier is judged on an update symbol after the acquiring one
+  // whose error reaches its noise value (err >= n, the sign of noise_delta),
+  // while a seed that settles brings its error down. The pass keeps the
+  // largest judged noise value, saturated at 2**17, and compares it with its
+  // own P1 >> 7 after carrier 81: carriers -81 to -57 pass stage 19 before
+  // the +1 pilot reaches stage 8, where pilot_power is captured. The pass
+  // unit takes the result as a loss where the channel's acquisition age is
+  // at its limit or the data carriers' errors stand far above the pilots'
+  // noise. peak_start reloads the peak on carrier -81 in every pass, so no
+  // value of an earlier pass, job or power-up reaches the result.
   logic [17:0] carrier_peak;
-  logic        carrier_judged;
   logic [17:0] noise_clamped;
   logic        carrier_rising;
 
   assign noise_clamped = (|noise_new[19:17]) ? 18'h20000 : {1'b0, noise_new[16:0]};
-  assign carrier_rising = settled && !noise_delta[21];
+  assign carrier_rising = !first_symbol && !noise_delta[21];
 
   always_ff @(posedge clk) begin
     if (update_primary) begin
       if (peak_start) begin
-        carrier_judged <= carrier_rising;
-        carrier_peak <= noise_clamped;
-      end else if (carrier_rising && (!carrier_judged || noise_clamped > carrier_peak)) begin
-        carrier_judged <= 1'b1;
+        carrier_peak <= carrier_rising ? noise_clamped : 18'd0;
+      end else if (carrier_rising && noise_clamped > carrier_peak) begin
         carrier_peak <= noise_clamped;
       end
     end
   end
 
-  assign carrier_lost = carrier_judged && (carrier_peak >= {1'b0, pilot_power[23:7]});
+  assign carrier_lost = carrier_peak > {1'b0, pilot_power[23:7]};
 
   // NOISE CODE
   function automatic logic [7:0] encode(input logic [19:0] value);

@@ -500,6 +500,7 @@ module amdem_pass (
   // -60 are kept for -49 to -52.
   logic [2:0] update_octant;
   logic       carrier_lost;            // after carrier 81, see the equalizer
+  logic       carrier_held;            // carrier_lost, kept for the plus side's far-above test
   logic [2:0] plus_octants [4];        // newest first
   logic [2:0] minus_octants [4];
   logic [2:0] edge_octants [4];        // -57, -58, -59, -60
@@ -563,6 +564,9 @@ module amdem_pass (
 
   always_ff @(posedge clk) begin
     length_q <= error_length;
+    if (last_check) begin
+      carrier_held <= carrier_lost;
+    end
     if (secondary_check) begin
       secondary_over <= judged_error > 26'(pilot_power);
     end
@@ -623,7 +627,8 @@ module amdem_pass (
         pass_pilots_lost <= pilot_lost;
       end
       if ((side_check && judged_error > 26'(pilot_power[23:3])) || (secondary_late && sum_above && secondary_over)
-          || side_jump || (last_check && carrier_lost)) begin
+          || side_jump || (last_late && carrier_held
+                           && (symbol_age == 4'd15 || low_above || secondary_above || sum_above))) begin
         pass_data_lost <= 1'b1;
       end
       if (last_late) begin
@@ -726,7 +731,6 @@ module amdem_pass (
       .update_tertiary(lane_tertiary[19]),
       .update_secondary(lane_secondary[19]),
       .update_primary(lane_valid[19] && lane_primary[19]),
-      .settled(symbol_age == 4'd15),
       .peak_start(lane_valid[19] && lane_bin[19] == 8'hAF),
       .age_next(age_next),
       .assemble_analog(lane_analog[22]),
