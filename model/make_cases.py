@@ -1145,6 +1145,21 @@ OWN_POWER_TURN = math.radians(20)
 OWN_POWER_CARRIER = -70
 OWN_POWER_SYMBOLS = 20
 
+# Station of lock_held, the station of the model's check of seeds off the channel near the delay bound, in a
+# draw of this generator: demodulated in one pass (ITERATIONS 0) with no audio, its acquisition on symbol 0 seeds
+# primary carrier HELD_CARRIER a grid position off, and its own decisions hold the carrier there. The carrier
+# test must fail on symbol 1, where the data carriers' errors stand far above the pilots' noise, so that the
+# channel acquires again on symbol 2. Judged only at the acquisition age limit, the carrier stays wrong on at
+# least HELD_WRONG symbols and the channel acquires again no earlier than symbol SETTLED_AGE.
+HELD_CHANNEL = 0
+HELD_STATION = (7797.0, 409.0, -1.476, 3.661, 1.15)  # carrier, pilots, delay, phase, noise
+HELD_SEED = 129467
+HELD_SHIFT = 0x442
+HELD_CARRIER = -64
+HELD_SYMBOLS = 30
+HELD_SCORED = 3  # the symbol after the second acquisition
+HELD_WRONG = 10
+
 
 class TurnedCarrierStation(Station):
     """A station whose carrier `carrier` alone is turned by `turn` against the rest of the channel."""
@@ -1379,12 +1394,89 @@ class carrier_test_off:
         model.CARRIER_LOST_LIMIT = self.limit
 
 
+def symbol_scores(case):
+    """Per channel and symbol: the carriers decided off the level sent, and whether the symbol's LLR bits fail
+    a scoring row of the case as the testbench counts them."""
+    _, _, beats, traces = simulate(case)
+    scores = {}
+    for index, (job, trace) in enumerate(traces):
+        n = len(scores.setdefault(job.channel, []))
+        symbol = case.symbols[job.channel][n]
+        final = trace["passes"][-1]["decision"]
+        off = [k for k in symbol.levels if complex(*final[model.bin_of(k)]) != symbol.levels[k]]
+        wrong = live = sent = 0
+        for _, k, data in beats[100 * index:100 * (index + 1)]:
+            for slot, bit in enumerate(symbol.bits.get(k, [])):
+                value = (data >> (6 * slot)) & 0x3F
+                value = value - 64 if value & 0x20 else value
+                sent += 1
+                live += value != 0
+                wrong += value != 0 and (value < 0) != (bit == 1)
+        failed = any(channel == job.channel and first <= n <= last
+                     and ((bound != UNBOUNDED and wrong * 1000 > bound * live) or live * 1000 <= share * sent)
+                     for channel, first, last, bound, share in case.scoring or [])
+        scores[job.channel].append((off, failed))
+    return scores
+
+
+def case_lock_held(rng):
+    rng = np.random.default_rng(HELD_SEED)
+    carrier, pilots, delay, phase, noise = HELD_STATION
+    station = Station(rng, carrier, pilots / carrier, delay, HELD_SHIFT)
+    station.phase = phase
+    station.noise = noise
+    symbols = [synth_symbol(rng, station, audio=False, noise=noise) for _ in range(HELD_SYMBOLS)]
+    case = station_case("lock_held", 0, {HELD_CHANNEL: station}, {HELD_CHANNEL: symbols}, True, HELD_SCORED,
+                        LOCK_DRIFT_WRONG)
+
+    # The case must fail its scoring where the carrier is judged only at the age limit, or it tests nothing.
+    path = retry_path(case)[HELD_CHANNEL]
+    scores = symbol_scores(case)[HELD_CHANNEL]
+    with carrier_test_settled():
+        settled_path = retry_path(case)[HELD_CHANNEL]
+        settled_scores = symbol_scores(case)[HELD_CHANNEL]
+    acquired = [n for n, steps in enumerate(path) if steps[0]]
+    assert acquired == [0, 2] and path[1][2:] == (False, True, True), \
+        "lock_held: acquired on symbols %s, symbol 1's lock test (pilots lost, data lost, far above) %s" % (
+            acquired, path[1][2:])
+    wrong = [(n, off) for n, (off, failed) in enumerate(scores) if failed or (n >= HELD_SCORED and off)]
+    assert not wrong, "lock_held: symbol %d decided wrong on %s or failing its scoring" % wrong[0]
+    again = [n for n, steps in enumerate(settled_path) if steps[0]][1:]
+    held = [n for n, (off, _) in enumerate(settled_scores) if HELD_CARRIER in off]
+    failing = [n for n, (_, failed) in enumerate(settled_scores) if failed]
+    assert not settled_path[1][3] and (not again or again[0] >= model.SETTLED_AGE) and len(held) >= HELD_WRONG \
+        and failing, "lock_held judged at the age limit alone: acquired again on %s, carrier %d wrong on %s, " \
+        "scoring failed on %s" % (again, HELD_CARRIER, held, failing)
+    case.note = case.note.replace(", audio on bins 2..20 at 0.12/k of the carrier", ", no audio")
+    case.note += ", phase %.3f, carrier %d seeded off and the lock test failing on symbol 1; judged at the age " \
+        "limit alone, the carrier is wrong on symbols %s, the scoring fails on symbols %s and the channel " \
+        "acquires again on symbol %s" % (phase, HELD_CARRIER, ",".join(map(str, held)), ",".join(map(str, failing)),
+                                         again[0] if again else "none")
+    return case
+
+
+class carrier_test_settled:
+    """Judges a primary carrier's rising noise value only where the channel's acquisition age is at its limit,
+    whatever the data carriers' errors."""
+
+    def __enter__(self):
+        self.rule = model.update_noise
+
+        def judged(estimates, b, err, first, held):
+            noise, rising = self.rule(estimates, b, err, first, held)
+            return noise, rising and estimates.age >= model.SETTLED_AGE
+        model.update_noise = judged
+
+    def __exit__(self, *args):
+        model.update_noise = self.rule
+
+
 CASES = [case_workload, case_tracking, case_impulses, case_tags, case_early_start, case_burst, case_small,
          case_revisit, case_deadline, case_overscaled, case_queue, case_fade, case_saturation]
 CASES += [case_hold_24, case_hold_16, case_blank_start, case_blank_onset, case_acq_impulse, case_acq_onset,
           case_acq_audio, case_acq_delay, case_acq_level, case_acq_step, case_acq_noise, case_owed_limit]
 CASES += [case_lock_retry, case_lock_turn, case_lock_four, case_lock_interferer, case_lock_delay, case_lock_drift,
-          case_lock_rotation, case_lock_turning, case_lock_noise, case_lock_own_power]
+          case_lock_rotation, case_lock_turning, case_lock_noise, case_lock_own_power, case_lock_held]
 
 
 # TRANSFORM VECTORS

@@ -14,6 +14,7 @@ CARRIED = [k for k in model.USED_CARRIERS]
 FIELD = {model.PRIMARY: 0, model.SECONDARY: 4, model.TERTIARY: 8}
 FLAT_CHANNELS = (0, 5, 7, 12, 13, 14, 17)
 NOISE = 0.05  # of a carrier's level
+OUTSIDE_POINT = 8  # a primary carrier sent at (8, 8) is decided as (7, 7), its error about P1 >> 5 at g = 0
 
 # Audio on tertiary pairs as a fraction of the pilots and an angle, negated on
 # the minus side. The acquisition's pair signs measure these pairs with the
@@ -170,7 +171,7 @@ def recorded_pair_step(seed, signs, turn, side):
 def recorded_update_noise(estimates, b, err, first, held):
     noise, rising = model_update_noise(estimates, b, err, first, held)
     if updating[0]:
-        noise_updates.append((b if b < 128 else b - model.N, noise, rising))
+        noise_updates.append((b if b < 128 else b - model.N, noise, rising, err))
     return noise, rising
 
 
@@ -316,7 +317,7 @@ def make_spectrum(rng, truth, job, scale):
             a, b = truth["spread"][k]
             h = (pilot[0] * a - pilot[1] * b, pilot[0] * b + pilot[1] * a)
             h = (h[0] / (1 << shift), h[1] / (1 << shift))
-            d = symbol[k]
+            d = (OUTSIDE_POINT, OUTSIDE_POINT) if k in job.get("outside", ()) else symbol[k]
         noise = max(abs(h[0]), abs(h[1]), 64) * NOISE
         # white noise, a fraction of the pilots' level
         if "noise" in job and k != 0:
@@ -399,38 +400,59 @@ CRAFTED = {
         steps((1, 20.0)), steps((1, 340.0)), set(), False),
 }
 
-# PRIMARY CARRIERS JUDGED ALONE
+# PRIMARY CARRIER TEST
 # Each job holds some primary carriers at LOST_CARRIER_POINT with a chosen
 # noise value, off the channel or on it. Off the channel, the carrier's
 # channel is its estimate divided by 1.15 and turned back by 10 degrees, so
 # that it is decided as sent with an error of about 2 P1 >> 7, as after
-# several symbols of such decisions. The channel's age and the carrier's
-# noise value then place it on each side of the test's conditions.
+# several symbols of such decisions. The channel's age, the carrier's noise
+# value and the pilots' noise then place it on each side of the test's
+# conditions.
 for name in ("primary carrier -58 off its estimate", "primary carrier -58 on its estimate",
              "primary carrier -58 off its estimate under a higher noise value",
-             "primary carriers on their estimates", "primary carrier -70 off its estimate",
+             "primary carrier -58 with its noise value landing on P1 >> 7", "primary carriers on their estimates",
+             "primary carrier -70 off its estimate", "primary carrier -70 off its estimate, secondary carriers turned",
              "primary carriers -81 and +70 off their estimates", "primary carrier +81 off its estimate",
              "primary carrier -81 off its estimate under a higher noise value",
              "secondary carrier 40 off its estimate"):
     CRAFTED[name] = (steps((1, 20.0)), steps((1, 340.0)), set(), False)
 
 LOST_CARRIER_CHANNEL = 1 / (1.15 * np.exp(1j * np.radians(10.0)))
-LOST_CARRIER_NOISE = 2700  # P1 >> 7 is 2812 at CRAFTED_LEVEL
+LOST_CARRIER_NOISE = 2700  # P1 >> 7 is 2813 at CRAFTED_LEVEL
 LOST_CARRIER_POINT = (3, 3)
 SETTLED = model.SETTLED_AGE
-WEAK_LEVEL = 400  # P1 >> 7 is 1250
-STRONG_LEVEL = 1600  # P1 >> 7 is 20000
+WEAK_LEVEL = 400  # P1 >> 7 is 1251
+STRONG_LEVEL = 1600  # P1 >> 7 is 20009
 
-# What each job shows, checked on the model's noise values before its outcome
+# The pilots are sent without noise, the +1 pilot scaled by 1 + f and the -1
+# pilot by 1 - f, which sets the pilots' noise and leaves their pair test and
+# the common turn alone. At CRAFTED_LEVEL, f = 0.05 gives a noise of 28, under
+# which a side that holds one carrier off its estimate stays within the
+# margin, and f = 0 gives none, over which that side stands far above.
+PILOTS_NOISY = 0.05
+PILOTS_QUIET = 0.0
+SECONDARY_TURN = 10.8  # degrees; the secondary pairs' errors far above a pilots' noise of 28, and under P1
+
+# What each job shows, checked on the model's values before its outcome
 CARRIER_CASES = {
-    "judged": "a settled carrier's rising noise value reaches P1 >> 7",
-    "unsettled": "a rising noise value reaches P1 >> 7 before the channel settles",
-    "falling": "a settled carrier's noise value reaches P1 >> 7 while its error stays under it",
+    "settled": "a settled carrier's rising noise value passes P1 >> 7 with every sum within the pilots' noise",
+    "at the limit": "a settled carrier's rising noise value lands exactly on P1 >> 7 and is the peak",
+    "unsettled": "a rising noise value passes P1 >> 7 before the channel settles, every sum within the noise",
+    "minus side above": "the same with the minus primary side alone far above the pilots' noise",
+    "plus side above": "the same with the plus primary side alone far above, which carrier 81 sets",
+    "secondary above": "the same with the secondary pairs alone far above the pilots' noise",
+    "acquiring": "a primary carrier's error passes P1 >> 7 and reaches its seed's noise value in an "
+                 "acquisition far above the pilots' noise",
+    "falling": "a settled carrier's noise value passes P1 >> 7 while its error stays under it",
     "own power": "the outcome differs with the previous job's P1",
-    "no stale peak": "no carrier reaches P1 >> 7 after a job whose peak reaches this job's P1 >> 7",
-    "largest kept": "the largest judged value reaches P1 >> 7 and a later judged one does not",
-    "other group": "a settled secondary carrier's rising noise value reaches P1 >> 7",
+    "no stale peak": "no carrier passes P1 >> 7 after a job whose peak passes this job's P1 >> 7",
+    "largest kept": "the largest judged value passes P1 >> 7 and a later judged one does not",
+    "other group": "a settled secondary carrier's rising noise value passes P1 >> 7",
 }
+SETTLED_CASES = ("settled", "at the limit", "falling", "own power", "no stale peak", "largest kept",
+                 "other group")
+ABOVE_CASES = {"minus side above": "low side", "plus side above": "high side",
+               "secondary above": "secondary"}
 
 # Channel of each tertiary pair against its estimates in the profile above:
 # scale, common turn and opposite turn in degrees, cycled over the pairs so
@@ -499,49 +521,109 @@ def crafted_spectrum(rng, estimates, job):
             if kind == model.REFERENCE and job.get("pilot_turn"):
                 h = complex(hr, hi) * np.exp(1j * np.radians(job["pilot_turn"]))
                 hr, hi = h.real, h.imag
+            if kind == model.REFERENCE and "pilots" in job:
+                h = complex(hr, hi) * (1 + job["pilots"] * (1 if carrier > 0 else -1))
+                hr, hi = h.real, h.imag
+            if kind == model.SECONDARY and "secondary_turn" in job:
+                h = complex(hr, hi) * np.exp(1j * np.radians(job["secondary_turn"]))
+                hr, hi = h.real, h.imag
             if off:
                 scale, common, opposite = OFF_CHANNEL[(k + job["cycle"]) % len(OFF_CHANNEL)]
                 h = complex(hr, hi) * scale * np.exp(1j * np.radians(common + opposite * (1 if carrier > 0 else -1)))
                 hr, hi = h.real, h.imag
                 heard = heard * h
             value = (dr * hr - di * hi + heard.real, dr * hi + di * hr + heard.imag)
-            pilot_turned = kind == model.REFERENCE and "pilot_turn" in job
-            noise = 0.0 if quiet or pilot_turned else max(abs(hr), abs(hi), 64) * CRAFTED_NOISE
+            exact = kind == model.REFERENCE and ("pilot_turn" in job or "pilots" in job)
+            if carrier == job.get("tie"):
+                value = tie_value(estimates, carrier, (dr, di))
+                exact = True
+            noise = 0.0 if quiet or exact else max(abs(hr), abs(hi), 64) * CRAFTED_NOISE
             bank[model.bin_of(carrier)] = (sat(int(round(value[0] + rng.gauss(0, noise))), 16),
                                            sat(int(round(value[1] + rng.gauss(0, noise))), 16))
     return bank
 
 
-def carrier_case(job, carriers, settled, peak, pilot_power, previous):
-    """What keeps a primary carrier job from showing its case, or None."""
+def tie_value(estimates, carrier, point):
+    """A received value of the carrier, decided as sent, whose error moves its stored noise value n exactly onto
+    P1 >> 7: an err of n + 8 (P1 >> 7 - n) or up to 7 more."""
+    b = model.bin_of(carrier)
+    limit = (int(estimates.h_re[1]) ** 2 + int(estimates.h_im[1]) ** 2) >> model.CARRIER_LOST_LIMIT
+    n = model.noise_decode(int(estimates.noise[b]))
+    low = n + 8 * (limit - n)
+    hr, hi = estimates.carrier(b)
+    sent = complex(point[0] * hr - point[1] * hi, point[0] * hi + point[1] * hr)
+    error = -sent / abs(sent) * np.sqrt(64 * (low + 4))
+    for er in range(int(round(error.real)) - 4, int(round(error.real)) + 5):
+        for ei in range(int(round(error.imag)) - 4, int(round(error.imag)) + 5):
+            if low <= (er * er + ei * ei) >> 6 <= low + 7:
+                return (sent.real + er, sent.imag + ei)
+    sys.exit("no error of carrier %d lands its noise value on P1 >> 7 (%d)" % (carrier, limit))
+
+
+def sums_above(lock):
+    """Names of the lock test's sums that stand far above the pilots' noise."""
+    side_error, secondary_error, pilot_noise, _, group_shift = lock
+    gp = model.group_shift_of(model.PRIMARY, group_shift)
+    gs = model.group_shift_of(model.SECONDARY, group_shift)
+    far = {"low side": model.far_above(side_error[-1], gp, pilot_noise, model.PRIMARY_MARGIN),
+           "high side": model.far_above(side_error[1], gp, pilot_noise, model.PRIMARY_MARGIN),
+           "secondary": model.far_above(secondary_error, gs, pilot_noise, model.SECONDARY_MARGIN)}
+    return {name for name, above in far.items() if above}
+
+
+def carrier_case(job, carriers, settled, peak, lock, previous):
+    """What keeps a carrier job from showing its case, or None."""
+    pilot_power = lock[3]
     limit = pilot_power >> model.CARRIER_LOST_LIMIT
-    held = {k: carriers[k] for k in job.get("carriers", {})}
-    reaching = [k for k, (noise, _) in held.items() if noise >= limit]
-    rising = [k for k, (_, up) in held.items() if up]
     case = job["case"]
-    if (case == "unsettled") == settled:
+    above = sums_above(lock)
+    if job["first"] != (case == "acquiring"):
+        return "the job %s" % ("acquires" if job["first"] else "does not acquire")
+    if case == "acquiring":
+        seed = model.noise_decode(model.noise_encode(64))
+        if not any(model.carrier_group(k) == model.PRIMARY and err > limit and err >= seed
+                   for k, (_, _, err) in carriers.items()):
+            return "no primary carrier's error passes P1 >> 7 (%d) and reaches the seeds' noise value %d" % (
+                limit, seed)
+        if not above:
+            return "no sum stands far above the pilots' noise"
+        return None
+    held = {k: carriers[k] for k in job.get("carriers", {})}
+    reaching = [k for k, (noise, _, _) in held.items() if noise > limit]
+    rising = [k for k, (_, up, _) in held.items() if up]
+    if (case in SETTLED_CASES) != settled:
         return "the channel is %ssettled" % ("" if settled else "not ")
-    if case in ("judged", "unsettled", "largest kept", "other group") and not set(reaching) & set(rising):
-        return "no held carrier's rising noise value reaches P1 >> 7 (%d): %s" % (limit, held)
+    if above != ({ABOVE_CASES[case]} if case in ABOVE_CASES else set()):
+        return "the sums far above the pilots' noise are %s" % (sorted(above) or "none")
+    if case == "plus side above":
+        side_error, _, pilot_noise, _, group_shift = lock
+        gp = model.group_shift_of(model.PRIMARY, group_shift)
+        if model.far_above(side_error[1] - carriers[81][2], gp, pilot_noise, model.PRIMARY_MARGIN):
+            return "the plus side stands far above the pilots' noise without carrier 81"
+    if (case in ("settled", "unsettled", "largest kept", "other group") or case in ABOVE_CASES) \
+            and not set(reaching) & set(rising):
+        return "no held carrier's rising noise value passes P1 >> 7 (%d): %s" % (limit, held)
+    if case == "at the limit" and (peak != limit or not any(up and noise == limit for noise, up, _ in held.values())):
+        return "the peak %s is not a held carrier's rising noise value at P1 >> 7 (%d): %s" % (peak, limit, held)
     if case == "own power" and not rising:
         return "no held carrier's noise value is rising: %s" % held
     if case == "falling" and (not reaching or rising):
-        return "the held carriers %s do not reach P1 >> 7 (%d) with a falling error" % (held, limit)
+        return "the held carriers %s do not pass P1 >> 7 (%d) with a falling error" % (held, limit)
     if case == "own power":
         if previous is None or previous[0] == job["chan"]:
             return "the previous job is not another channel's"
-        if (peak >= previous[1] >> model.CARRIER_LOST_LIMIT) == (peak >= limit):
+        if (peak > previous[1] >> model.CARRIER_LOST_LIMIT) == (peak > limit):
             return "the peak %d gives the same outcome with the previous job's P1 %d" % (peak, previous[1])
     if case == "no stale peak":
-        if previous is None or previous[0] == job["chan"] or previous[2] is None or previous[2] < limit:
-            return "the previous job %s leaves no peak at P1 >> 7 (%d) of another channel" % (previous, limit)
+        if previous is None or previous[0] == job["chan"] or previous[2] is None or previous[2] <= limit:
+            return "the previous job %s leaves no peak above P1 >> 7 (%d) of another channel" % (previous, limit)
     primary = all(model.carrier_group(k) == model.PRIMARY for k in held)
     if primary == (case == "other group"):
         return "the held carriers %s are %sprimary carriers" % (list(held), "" if primary else "not all ")
     if case == "largest kept":
         largest = max(held, key=lambda k: held[k][0])
-        if not any(k > largest and up and noise < limit and model.carrier_group(k) == model.PRIMARY
-                   for k, (noise, up) in carriers.items()):
+        if not any(k > largest and up and noise <= limit and model.carrier_group(k) == model.PRIMARY
+                   for k, (noise, up, _) in carriers.items()):
             return "no judged carrier after %d stays under P1 >> 7 (%d)" % (largest, limit)
     return None
 
@@ -591,39 +673,50 @@ def make_jobs(rng):
         dict(chan=14, iterations=0, blanked=0, group_shift=0x230),
         dict(chan=14, iterations=0, blanked=0, group_shift=0x230, boundary="secondary"),
 
-        # primary carriers judged alone, on channels that the crafted jobs below write again, except
-        # channel 11, whose last job keeps its age at the limit
-        dict(chan=11, profile="primary carrier -58 off its estimate", age=SETTLED,
-             carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="judged"),
-        dict(chan=1, profile="primary carriers on their estimates", age=SETTLED, carrier_lost=False,
-             case="no stale peak"),
-        dict(chan=11, profile="primary carrier -58 off its estimate", age=SETTLED - 1,
+        # the primary carrier test, on channels that the crafted jobs below write again, except channel 11,
+        # whose last job keeps its age at the limit
+        dict(chan=11, profile="primary carrier -58 off its estimate", age=SETTLED, pilots=PILOTS_NOISY,
+             carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="settled"),
+        dict(chan=1, profile="primary carriers on their estimates", age=SETTLED, pilots=PILOTS_NOISY,
+             carrier_lost=False, case="no stale peak"),
+        dict(chan=11, profile="primary carrier -58 off its estimate", age=SETTLED - 1, pilots=PILOTS_NOISY,
              carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=False, case="unsettled"),
-        dict(chan=11, profile="primary carrier -58 off its estimate", age=8,
+        dict(chan=11, profile="primary carrier -58 off its estimate", age=8, pilots=PILOTS_NOISY,
              carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=False, case="unsettled"),
         dict(chan=11, profile="primary carrier -58 off its estimate under a higher noise value", age=SETTLED,
-             carriers={-58: (8000, True)}, carrier_lost=False, case="falling"),
+             pilots=PILOTS_NOISY, carriers={-58: (8000, True)}, carrier_lost=False, case="falling"),
+        dict(chan=20, profile="primary carrier -58 with its noise value landing on P1 >> 7", age=SETTLED,
+             pilots=PILOTS_NOISY, carriers={-58: (LOST_CARRIER_NOISE, False)}, tie=-58, carrier_lost=False,
+             case="at the limit"),
+        # the data carriers' errors far above the pilots' noise on one sum alone, before the channel settles
+        dict(chan=16, profile="primary carrier -58 off its estimate", age=3, pilots=PILOTS_QUIET,
+             carriers={-58: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="minus side above"),
+        dict(chan=18, profile="primary carrier +81 off its estimate", age=SETTLED - 1, pilots=PILOTS_QUIET,
+             carriers={81: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="plus side above"),
+        dict(chan=19, profile="primary carrier -70 off its estimate, secondary carriers turned", age=0,
+             pilots=PILOTS_NOISY, secondary_turn=SECONDARY_TURN, carriers={-70: (LOST_CARRIER_NOISE, True)},
+             carrier_lost=True, case="secondary above"),
         # a weak and a strong channel in turn, their P1 16 times apart
         dict(chan=2, profile="primary carrier -70 off its estimate", age=SETTLED, level=WEAK_LEVEL,
-             carriers={-70: (1300, True)}, carrier_lost=True, case="judged"),
+             pilots=PILOTS_NOISY, carriers={-70: (1300, True)}, carrier_lost=True, case="settled"),
         dict(chan=4, profile="primary carrier -70 off its estimate", age=SETTLED, level=STRONG_LEVEL,
-             carriers={-70: (9000, True)}, carrier_lost=False, case="own power"),
+             pilots=PILOTS_NOISY, carriers={-70: (9000, True)}, carrier_lost=False, case="own power"),
         dict(chan=2, profile="primary carrier -70 off its estimate", age=SETTLED, level=WEAK_LEVEL,
-             carriers={-70: (1300, True)}, carrier_lost=True, case="own power"),
+             pilots=PILOTS_NOISY, carriers={-70: (1300, True)}, carrier_lost=True, case="own power"),
         dict(chan=4, profile="primary carrier -70 off its estimate", age=SETTLED, level=STRONG_LEVEL,
-             carriers={-70: (9000, True)}, carrier_lost=False, case="own power"),
+             pilots=PILOTS_NOISY, carriers={-70: (9000, True)}, carrier_lost=False, case="own power"),
 
         # the pass's first and last primary carriers, and a secondary carrier, which the test leaves out
         dict(chan=6, profile="primary carriers -81 and +70 off their estimates", age=SETTLED,
-             carriers={-81: (LOST_CARRIER_NOISE, True), 70: (500, True)}, carrier_lost=True,
-             case="largest kept"),
+             pilots=PILOTS_NOISY, carriers={-81: (LOST_CARRIER_NOISE, True), 70: (500, True)},
+             carrier_lost=True, case="largest kept"),
         dict(chan=8, profile="primary carrier -81 off its estimate under a higher noise value", age=SETTLED,
-             carriers={-81: (8000, True)}, carrier_lost=False, case="falling"),
-        dict(chan=15, profile="secondary carrier 40 off its estimate", age=SETTLED,
+             pilots=PILOTS_NOISY, carriers={-81: (8000, True)}, carrier_lost=False, case="falling"),
+        dict(chan=15, profile="secondary carrier 40 off its estimate", age=SETTLED, pilots=PILOTS_NOISY,
              carriers={40: (LOST_CARRIER_NOISE, True)}, carrier_lost=False, case="other group"),
-        dict(chan=10, profile="primary carrier +81 off its estimate", age=SETTLED,
-             carriers={81: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="judged"),
-        dict(chan=11, profile="primary carrier -58 on its estimate", age=model.AGE_LIMIT,
+        dict(chan=10, profile="primary carrier +81 off its estimate", age=SETTLED, pilots=PILOTS_NOISY,
+             carriers={81: (LOST_CARRIER_NOISE, True)}, carrier_lost=True, case="settled"),
+        dict(chan=11, profile="primary carrier -58 on its estimate", age=model.AGE_LIMIT, pilots=PILOTS_NOISY,
              carriers={-58: (LOST_CARRIER_NOISE, False)}, carrier_lost=False, case="no stale peak"),
 
         # crafted estimates before a read symbol
@@ -666,12 +759,15 @@ def make_jobs(rng):
 
         # data carriers lost without noise at the retry limit, far above the pilots' noise
         dict(chan=7, iterations=0, blanked=0, group_shift=0x213, turned=True),
+
+        # an acquisition whose carrier 81 is sent past the corner of its constellation
+        dict(chan=17, acquire=True, outside=(81,), carrier_lost=False, case="acquiring"),
     ]
     jobs = []
     for entry in plan:
         job = dict(first=False, zero=False, strong=False, step=0)
         job.update(entry)
-        if "profile" in entry:
+        if "profile" in entry or "case" in entry:
             job.update(iterations=0, blanked=0, group_shift=0, z_shift=10, llr_shift=9)
             jobs.append(job)
             continue
@@ -797,6 +893,8 @@ def main():
             started.add(chan)
             preload_lines += [len(pass_words) << 76 | address << 64 | word
                               for address, word in sorted(estimate_words(chan, state[chan]).items())]
+        if job.get("acquire"):
+            state[chan].valid = False
         job["first"] = chan not in state or not state[chan].valid
         if job["zero"]:
             pass_words.append(pass_word(job, 0, 1, 0))
@@ -841,11 +939,11 @@ def main():
         lock, (data_lost, above) = lock_tests[-1]
         last_age[chan] = ages[-1]
         pilot_power = lock[3]
-        carriers = {k: (noise, rising) for k, noise, rising in noise_updates[noise_count:]}
-        rising_values = [noise for k, (noise, rising) in carriers.items()
+        carriers = {k: (noise, rising, err) for k, noise, rising, err in noise_updates[noise_count:]}
+        rising_values = [noise for k, (noise, rising, _) in carriers.items()
                          if rising and model.carrier_group(k) == model.PRIMARY]
         settled = ages[-1] >= model.SETTLED_AGE
-        peak = max(rising_values) if settled and rising_values else None
+        peak = max(rising_values) if rising_values else None
         reached["data lost by the secondary pairs alone"] += data_lost and max(lock[0].values()) <= lock[3] >> 3
         reached["far above the pilots' noise" if above else "within the pilots' noise"] += 1
         reached["data lost within the pilots' noise"] += data_lost and not above
@@ -883,6 +981,7 @@ def main():
         if not job["lost"][1]:
             reached["neighbours one octant up without a jump"] += 1 in steps_seen
             reached["neighbours one octant down without a jump"] += 7 in steps_seen
+        wrong = False
         if "profile" in job:
             _, _, designed, _ = CRAFTED[job["profile"]]
             wrong = broken_pairs != designed or job["lost"][:2] != (False, bool(designed))
@@ -894,16 +993,16 @@ def main():
                 if common_turns[-1] != expected:
                     sys.exit("crafted job %s: pilots turned by %.1f degrees give a common turn of %d steps, not %d" % (
                         job["profile"], job["pilot_turn"], common_turns[-1], expected))
-            if "carrier_lost" in job:
-                problem = carrier_case(job, carriers, settled, peak, pilot_power, previous)
-                if problem:
-                    sys.exit("crafted job %s, age %d: %s" % (job["profile"], ages[-1], problem))
-                reached["carrier test, " + job["case"]] += 1
-                wrong = bool(broken_pairs) or data_lost or job["lost"][:2] != (False, job["carrier_lost"])
-                reached["data lost by one primary carrier alone"] += job["lost"][1] and not wrong
-            if wrong:
-                sys.exit("crafted job %s: broken pairs %s, lock test %s" % (
-                    job["profile"], sorted(broken_pairs), job["lost"]))
+        if "case" in job:
+            problem = carrier_case(job, carriers, settled, peak, lock, previous)
+            if problem:
+                sys.exit("carrier job of channel %d, %s, age %d: %s" % (chan, job["case"], ages[-1], problem))
+            reached["carrier test, " + job["case"]] += 1
+            wrong = bool(broken_pairs) or data_lost or job["lost"][:2] != (False, job["carrier_lost"])
+            reached["data lost by one primary carrier alone"] += job["lost"][1] and not wrong
+        if wrong:
+            sys.exit("crafted job of channel %d, %s: broken pairs %s, lock test %s" % (
+                chan, job.get("profile", job.get("case")), sorted(broken_pairs), job["lost"]))
 
         if "boundary" in job:
             reached[job["boundary"] + " at its margin"] += at_margin(job["boundary"], lock)

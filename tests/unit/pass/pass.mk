@@ -184,17 +184,23 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_pairs_only.sv
 	sed "s/      common_real_step = 21'(common_real) <<< 5;/      common_real_step = 21'(common_real) <<< 7;/" \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_pair_shift.sv
-	sed 's/assign carrier_rising = settled \&\& !noise_delta\[21\];/assign carrier_rising = settled;/' \
+	sed 's/assign carrier_rising = !first_symbol \&\& !noise_delta\[21\];/assign carrier_rising = !first_symbol;/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_rising_ignored.sv
-	sed 's/ \&\& (!carrier_judged || noise_clamped > carrier_peak)) begin/) begin/' \
+	sed 's/assign carrier_rising = !first_symbol \&\& /assign carrier_rising = /' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_acquisition_judged.sv
+	sed 's/end else if (carrier_rising \&\& noise_clamped > carrier_peak) begin/end else if (carrier_rising) begin/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_peak_last.sv
-	sed 's/        carrier_judged <= carrier_rising;/        carrier_judged <= 1'"'"'b1;/' \
+	sed 's/carrier_peak <= carrier_rising ? noise_clamped : 18.d0;/carrier_peak <= noise_clamped;/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_start_judged.sv
-	sed 's/(carrier_peak >= {1.b0, pilot_power\[23:7\]})/(carrier_peak >= {1'"'"'b0, pilot_power[23:6]})/' \
+	sed 's/carrier_peak <= carrier_rising ? noise_clamped : 18.d0;/carrier_peak <= carrier_rising ? noise_clamped : carrier_peak;/' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_peak_not_cleared.sv
+	sed 's/assign carrier_lost = carrier_peak > {1.b0, pilot_power\[23:7\]};/assign carrier_lost = carrier_peak > {1'"'"'b0, pilot_power[23:6]};/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_limit.sv
-	sed 's/(carrier_peak >= {1.b0, pilot_power\[23:7\]})/(carrier_peak >= {1'"'"'b0, pilot_power[23:8]})/' \
+	sed 's/assign carrier_lost = carrier_peak > {1.b0, pilot_power\[23:7\]};/assign carrier_lost = carrier_peak > {1'"'"'b0, pilot_power[23:8]};/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_limit_half.sv
-	sed 's/carrier_judged <= carrier_rising;/carrier_judged <= carrier_rising \&\& (noise_clamped >= {1'"'"'b0, pilot_power[23:7]});/; s/carrier_judged <= 1.b1;/carrier_judged <= carrier_judged || (noise_clamped >= {1'"'"'b0, pilot_power[23:7]});/; s/^  assign carrier_lost = carrier_judged \&\& .*/  assign carrier_lost = carrier_judged;/' \
+	sed 's/assign carrier_lost = carrier_peak > /assign carrier_lost = carrier_peak >= /' \
+		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_at_limit.sv
+	sed 's/carrier_peak <= carrier_rising ? noise_clamped : 18.d0;/carrier_peak <= {carrier_rising \&\& noise_clamped > {1'"'"'b0, pilot_power[23:7]}, 17'"'"'d0};/; s/end else if (carrier_rising \&\& noise_clamped > carrier_peak) begin/end else if (carrier_rising \&\& noise_clamped > {1'"'"'b0, pilot_power[23:7]}) begin/; s/^        carrier_peak <= noise_clamped;/        carrier_peak <= 18'"'"'h20000;/; s/^  assign carrier_lost = .*/  assign carrier_lost = carrier_peak[17];/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_per_lane.sv
 	sed 's/write_word <= {age_next, data_exponent,/write_word <= {4'"'"'d0, data_exponent,/' \
 		rtl/amdem_equalizer.sv > $(UNIT_PASS_MUTANTS)/age_not_written.sv
@@ -204,8 +210,9 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 			rotated_imag_inverted turn_shift_six own_step_never own_limit_doubled \
 			tertiary_held octant_quadrant_one octant_quadrants octant_tie_odd octant_tie_even \
 			pilot_turn_off pilot_turn_negated pilot_turn_whole_step pilot_turn_floored pilot_turn_pairs_only \
-			pilot_turn_pair_shift carrier_rising_ignored carrier_peak_last carrier_start_judged \
-			carrier_lost_limit carrier_lost_limit_half carrier_lost_per_lane age_not_written; do \
+			pilot_turn_pair_shift carrier_rising_ignored carrier_acquisition_judged carrier_peak_last \
+			carrier_start_judged carrier_peak_not_cleared carrier_lost_limit carrier_lost_limit_half \
+			carrier_lost_at_limit carrier_lost_per_lane age_not_written; do \
 		if cmp -s rtl/amdem_equalizer.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
@@ -241,48 +248,56 @@ unit-pass-selftest: $(UNIT_PASS_BUILD)/pass/Vtb_pass $(UNIT_PASS_BUILD)/llr/Vtb_
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/edge_shifted.sv
 	sed 's/return (step != 3.d7) \&\& (step\[2:1\] != 2.d0);/return step != 3'"'"'d0;/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/one_apart_jump.sv
-	sed 's/ || side_jump || (last_check/ || (last_check/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_lost.sv
+	sed 's/ || side_jump || (last_late/ || (last_late/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_lost.sv
 	sed 's/ || sum_above || jump_seen;/ || sum_above;/' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_not_above.sv
 	sed '/^      if (side_jump) begin$$/{N;/pass_above_noise <= 1.b1;/{N;d}}' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/last_jump_not_above.sv
 	sed '/^        jump_seen <= 1.b0;$$/d' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/jump_kept.sv
-	sed 's/ || (last_check \&\& carrier_lost)) begin/) begin/' rtl/amdem_pass.sv \
+	sed 's/(last_late \&\& carrier_held$$/(1'"'"'b0 \&\& carrier_held/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/carrier_lost_ignored.sv
 	sed 's/      .capture_common(lane_valid\[9\] \&\& lane_reference\[9\] \&\& lane_lead\[9\]),/      .capture_common(lane_valid[10] \&\& lane_reference[10] \&\& lane_lead[10]),/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/pilot_turn_late.sv
 	sed 's/      .update_primary(lane_valid\[19\] \&\& lane_primary\[19\]),/      .update_primary(lane_valid[19] \&\& !lane_analog[19]),/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_any_group.sv
-	sed 's/      .settled(symbol_age == 4.d15),/      .settled(1'"'"'b1),/' rtl/amdem_pass.sv \
+	sed 's/(symbol_age == 4.d15 || low_above/(1'"'"'b1 || low_above/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/settled_always.sv
-	sed 's/      .settled(symbol_age == 4.d15),/      .settled(symbol_age >= 4'"'"'d14),/' rtl/amdem_pass.sv \
+	sed 's/(symbol_age == 4.d15 || low_above/(symbol_age >= 4'"'"'d14 || low_above/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/settled_at_fourteen.sv
-	sed 's/      .settled(symbol_age == 4.d15),/      .settled(symbol_age[3]),/' rtl/amdem_pass.sv \
+	sed 's/(symbol_age == 4.d15 || low_above/(symbol_age[3] || low_above/' rtl/amdem_pass.sv \
 		> $(UNIT_PASS_MUTANTS)/settled_at_eight.sv
+	sed 's/(symbol_age == 4.d15 || low_above/(low_above/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/settled_never.sv
+	sed 's/(symbol_age == 4.d15 || low_above || /(symbol_age == 4'"'"'d15 || /' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/carrier_low_side_within.sv
+	sed 's/ || secondary_above || sum_above))) begin/ || sum_above))) begin/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/carrier_secondary_within.sv
+	sed 's/ || secondary_above || sum_above))) begin/ || secondary_above))) begin/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/carrier_high_side_within.sv
+	# carrier_lost read directly at last_late would be no mutant: no lane reaches stage 8 or 19 in
+	# between, so it equals carrier_held there.
+	sed 's/^    if (last_check) begin$$/    if (last_late) begin/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/carrier_held_late.sv
+	sed 's/(last_late \&\& carrier_held$$/(last_check \&\& carrier_lost/' rtl/amdem_pass.sv \
+		> $(UNIT_PASS_MUTANTS)/carrier_decided_at_check.sv
 	sed 's/      .peak_start(lane_valid\[19\] \&\& lane_bin\[19\] == 8.hAF),/      .peak_start(1'"'"'b0),/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/peak_kept.sv
 	sed 's/      .peak_start(lane_valid\[19\] \&\& lane_bin\[19\] == 8.hAF),/      .peak_start(lane_valid[19] \&\& lane_bin[19] == 8'"'"'hB0),/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/peak_start_late.sv
-	sed 's/ || (last_check \&\& carrier_lost)) begin/ || (judge_lane \&\& lane_bin[19] == 8'"'"'d81 \&\& carrier_lost)) begin/' \
+	sed 's/(last_late \&\& carrier_held$$/(judge_lane \&\& lane_bin[19] == 8'"'"'d81 \&\& carrier_lost/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/carrier_lost_early.sv
 	sed 's/assign age_next = symbol_age + {3.d0, symbol_age != 4.d15};/assign age_next = symbol_age + 4'"'"'d1;/' \
 		rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/age_wraps.sv
 	sed 's/(lane_bin\[21\] == 8.hAF) || //' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_run_start.sv
 	sed 's/ || (lane_bin\[21\] == 8.d1)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_plus_start.sv
 	sed 's/ || (lane_bin\[21\] == 8.hFF)//' rtl/amdem_pass.sv > $(UNIT_PASS_MUTANTS)/no_minus_start.sv
-	for mutant in no_secondary_test secondary_over_alone primary_margin secondary_margin single_group \
-			no_low_side no_high_side no_secondary_above span_three span_five no_edge edge_reversed edge_shifted \
-			one_apart_jump jump_not_lost jump_not_above last_jump_not_above jump_kept no_run_start \
-			no_plus_start no_minus_start carrier_lost_ignored pilot_turn_late carrier_lost_any_group \
-			settled_always settled_at_fourteen settled_at_eight peak_kept peak_start_late carrier_lost_early \
-			age_wraps; do \
-		if cmp -s rtl/amdem_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
-	done
 	for mutant in no_credit early_write zero_acquires no_secondary_test secondary_over_alone primary_margin \
 			secondary_margin single_group no_low_side no_high_side no_secondary_above span_three span_five \
 			no_edge edge_reversed edge_shifted one_apart_jump jump_not_lost jump_not_above last_jump_not_above \
 			jump_kept no_run_start no_plus_start no_minus_start carrier_lost_ignored pilot_turn_late \
-			carrier_lost_any_group settled_always settled_at_fourteen settled_at_eight peak_kept peak_start_late \
-			carrier_lost_early age_wraps; do \
+			carrier_lost_any_group settled_always settled_at_fourteen settled_at_eight settled_never \
+			carrier_low_side_within carrier_secondary_within carrier_high_side_within carrier_held_late \
+			carrier_decided_at_check peak_kept peak_start_late carrier_lost_early age_wraps; do \
+		if cmp -s rtl/amdem_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv; then echo "selftest: $$mutant matched nothing"; exit 1; fi; \
 		$(UNIT_PASS_VERILATOR) --top-module tb_pass --Mdir $(UNIT_PASS_MUTANTS)/$$mutant -o Vtb \
 			$(UNIT_PASS_DIR)/tb/tb_pass.sv $(UNIT_PASS_MUTANTS)/$$mutant.sv \
 			$(filter-out rtl/amdem_pass.sv,$(UNIT_PASS_RTL)) $(UNIT_PASS_DIR)/tb/sg13g2_slgcp_1.sv \
