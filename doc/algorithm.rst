@@ -390,27 +390,31 @@ errors ``err`` of the pass:
   decided on both sides' combination, which a turn of one side against the
   other breaks, so their errors grow to several units.
 * the data carriers are also lost when a primary carrier that the test
-  judges has a new noise value ``n``, before its coding, of ``P1 >> 7`` or
-  more. A carrier is judged once its channel's acquisition age has reached
-  its limit of 15 symbols, and only on a symbol whose error reaches the
-  noise value that it updates (``err >= n`` before the update). A carrier
-  that its own decisions hold a grid position off, as an acquisition near
-  the delay bound can seed it, keeps errors of a fraction of a unit that the
-  side's sum of 25 hides; its ``n`` stands at about ``P1 >> 7`` and above
-  for hundreds of symbols, and its errors keep reaching it. A carrier in
-  noise alone stands there only when the side's sum nears its own limit.
-  After an acquisition from a symbol with noise, the seeds next to the gap
-  from 52 to 57 stand off the channel, and the noise values of carriers 57
-  to 62, started from the acquiring symbol's errors, stand at the limit for
-  some symbols while every decision is right and the update (``mu`` 8)
-  brings the seeds in, at a pace that depends on the points sent, since the
-  error grows with ``|D|**2`` (2 to 98). Such a carrier's error falls under
-  its noise value, and the test waits for the noise value to follow.
-  Carriers -81 to -57 pass before the pilots in the pass, so the test keeps
-  the largest judged noise value and compares it with the pass's own
-  ``P1 >> 7`` after carrier 81. The channel's age, the update passes since its
-  acquisition, is kept in the bin 0 estimate word: the acquisition sets it
-  to 0 and each update pass adds one, up to 15.
+  judges has a new noise value ``n``, before its coding, above ``P1 >> 7``,
+  where the channel has settled (its acquisition age has reached its limit
+  of 15 symbols) or the data carriers' errors stand far above the pilots'
+  noise (below). A carrier is judged on every update symbol after the
+  acquiring one whose error reaches the noise value that it updates
+  (``err >= n`` before the update). A carrier that its own decisions hold a
+  grid position off, as an acquisition near the delay bound can seed it,
+  keeps errors of a fraction of a unit that the side's sum of 25 hides; its
+  ``n`` stands at about ``P1 >> 7`` and above for hundreds of symbols, and
+  its errors keep reaching it. On a clean station those errors stand far
+  above the pilots' noise, so the test fails on the symbol after the
+  acquiring one. After an acquisition from a symbol with noise, the seeds
+  next to the gap from 52 to 57 stand off the channel, and the noise values
+  of carriers 57 to 62, started from the acquiring symbol's errors, stand at
+  the limit for some symbols while the update (``mu`` 8) brings the seeds
+  in, at a pace that depends on the points sent, since the error grows with
+  ``|D|**2`` (2 to 98). Those errors stand within the pilots' noise, which
+  the same noise raises, so such seeds are judged only once the channel has
+  settled. A carrier in noise alone stands above ``P1 >> 7`` only when the
+  side's sum nears its own limit. Carriers -81 to -57 pass before the
+  pilots in the pass, so the test keeps the largest judged noise value,
+  compares it with the pass's own ``P1 >> 7`` after carrier 81 and takes
+  the result with the far-above results. The channel's age, the update
+  passes since its acquisition, is kept in the bin 0 estimate word: the
+  acquisition sets it to 0 and each update pass adds one, up to 15.
 * the data carriers are lost, with errors far above the pilots' noise, when
   two carriers four places apart along a side have new estimates more than
   one octant apart. The places of a side are taken in the chains' order
@@ -657,16 +661,14 @@ The acquisition has these limits, which the block does not detect:
   on some symbols until its noise value reaches ``P1 >> 7``, and the channel
   then acquires again, within 20 symbols in each of the eight cases of the
   model check of a carrier held off the channel.
-* The primary carrier test judges a channel only once its acquisition is 15
-  symbols old, so a carrier that an acquisition holds a grid position off
-  stays wrong for at least 15 symbols (symbols 2 to 17 in the model check's
-  draw at 1.48 samples). Under white noise, where such a carrier is also
-  held off by the noise of the acquiring symbol, the test makes stations
-  acquire a little more often, and some of those acquisitions are wrong: at
-  a primary Es/N0 of 35 dB, 3.1% of the symbols against 2.8% without the
-  test with ``GROUP_SHIFT`` 0x342 and 4,308 wrong decisions against 4,033
-  over 40 stations, and 1.7% against 1.5% with 0x564; at 38 dB 0.0 to 0.2%
-  against 0.0 to 0.1% (white noise study).
+* Under white noise the primary carrier test judges a channel only once
+  its acquisition is 15 symbols old, and a carrier that the noise of the
+  acquiring symbol holds off then fails it, so stations acquire a little
+  more often, and some of those acquisitions are wrong: at a primary Es/N0
+  of 35 dB, 3.1% of the symbols against 2.8% without the test with
+  ``GROUP_SHIFT`` 0x342 and 4,308 wrong decisions against 4,033 over 40
+  stations, and 1.7% against 1.5% with 0x564; at 38 dB 0.0 to 0.2% against
+  0.0 to 0.1% (white noise study).
 * The continuity test sees a turn of a side's estimates once it stands
   between two carriers four apart. A turn spread over more than about eight
   carriers shows there only as the estimates settle on either side of it.
@@ -685,14 +687,13 @@ channel, as seen through the window that ``smp_start`` sets:
   from carrier 52 to 57. The lock test fails on that symbol or the next, and
   the acquisition that follows, with other data, is right. Where such a
   seed holds a single primary carrier a grid position off, the carrier's
-  noise value fails the primary carrier test once the acquisition is 15
-  symbols old (Estimate update), and the acquisition that follows is right:
-  of the two draws of a station at 1.48 samples that release 1.7's rules
-  held wrong, one fails the test on its symbol 17 and is right from symbol
-  19, and the other, wrong on symbols 2 to 7 only, is right from symbol 8
-  (model check). The test judges no symbol while the seeds next to the gap
-  settle, so it adds no acquisition to the study's six symbols a station
-  (2,002 acquisitions of 2,000 stations in silence, as without the test). At 3.5 degrees
+  noise value fails the primary carrier test on the next symbol (Estimate
+  update), and the acquisition that follows is right: the two draws of a
+  station at 1.48 samples that release 1.7's rules held wrong fail the test
+  on their second symbol and are right from their third (model check). The
+  test adds no acquisition to the study's six symbols a station in silence
+  (2,002 acquisitions of 2,000 stations, as without the test; 2,004 under
+  audio). At 3.5 degrees
   11% of the primary decisions of a station's first symbol are wrong
   (verification notes, First-symbol acquisition).
 * the primary and secondary groups stand at the levels that ``GROUP_SHIFT``

@@ -408,10 +408,10 @@ concrete case. Rows F5 to F21 keep that review.
    * - F29
      - near the delay bound the acquisition can seed one primary carrier next to the gap a grid position off, its own decisions then hold it there, and the lock test does not see a single carrier; about one clean station in 30,000 drawn at 1.35 to 1.8 samples keeps such a carrier wrong for hundreds of symbols
      - not serious
-     - the data carriers are also lost when a primary carrier's new noise value reaches ``P1 >> 7`` on a symbol whose error reaches the noise value that it updates, once the channel's acquisition age has reached its limit of 15 symbols, so such a carrier makes the channel acquire again, with other data; the seeds next to the gap that an acquisition from a symbol with noise sets off the channel settle before, with falling errors. The pass keeps its largest judged noise value and compares it with its own ``P1 >> 7`` after carrier 81, and the channel's age is kept in the bin 0 estimate word (Signal processing, Estimate update)
-     - bench cases ``lock_noise`` (four stations under white noise) and ``lock_own_power`` (a weak and a strong station alternating in single passes), ``make bench-init`` (the bench with every unreset flop at 1 or at random, and its fault run), pass unit test's crafted carrier jobs and mutants, model checks of a carrier held off the channel, of two draws of a station at 1.48 samples that release 1.7's rules held wrong and of both cases, white noise study
+     - the data carriers are also lost when a primary carrier's new noise value passes ``P1 >> 7`` on a symbol after the acquiring one whose error reaches the noise value that it updates, where the channel's acquisition age has reached its limit of 15 symbols or the data carriers' errors stand far above the pilots' noise, so such a carrier fails the lock test on the symbol after the seeded one and the channel acquires again, with other data; the seeds next to the gap that an acquisition from a symbol with noise sets off the channel settle within the pilots' noise. The pass keeps its largest judged noise value, compares it with its own ``P1 >> 7`` after carrier 81 and takes the result with the far-above results a cycle later, and the channel's age is kept in the bin 0 estimate word (Signal processing, Estimate update)
+     - bench cases ``lock_held`` (the station at 1.48 samples from power-up), ``lock_noise`` (four stations under white noise) and ``lock_own_power`` (a weak and a strong station alternating in single passes), ``make bench-init`` (the bench with every unreset flop at 1 or at random, and its fault run), pass unit test's crafted carrier jobs and mutants, model checks of a carrier held off the channel, of two draws of a station at 1.48 samples that release 1.7's rules held wrong and of both cases, white noise study
 
 No target was eased. With the mends of F22 to F29 the flow's synthesis,
-which maps carries with Yosys's own Brent-Kung tree, counts 63,891
+which maps carries with Yosys's own Brent-Kung tree, counts 63,963
 logic cells against the setting of 64,000, at 16,301 cycles per
 channel-symbol (16,500).

@@ -24,7 +24,7 @@ synthesizes to 61,665 logic cells without buffers and ties (``make synth``),
 under the locked 64,000, at 4 more cycles on a first symbol. Synthesis maps
 carries with Yosys's own Brent-Kung tree rather than a Kogge-Stone tree
 (candidate 6 of that record), and with the repairs and mends since then the
-count is 63,958, 42 under the limit (record "Cell count study" lists the
+count is 63,963, 37 under the limit (record "Cell count study" lists the
 other candidates).
 
 The specification has five parts:

@@ -251,16 +251,19 @@ Implementation notes
   exactly. The pilot comes before the first tertiary carrier in every pass.
 * The primary carrier test keeps, at stage 19 of every pass, the largest
   new noise value of the primary carriers that it judges, saturated at
-  ``2**17``, with a flop that says whether any was judged. Carrier -81, the
-  pass's first primary carrier, reloads both, so no value of an earlier
-  pass, job or power-up reaches a result. A carrier is judged where the
-  channel is settled (its age, captured from bits 63:60 of the bin 0 word
-  with the exponents before pass 0, is at its limit of 15) and the sign of its
-  ``err - n`` is not negative. In the cycle after carrier 81 leaves stage 19
-  of the update pass, the peak is compared with the pass's own
-  ``P1 >> 7``, captured from the +1 pilot at stage 8 after carriers -81 to
-  -57, and a peak at or above it sets the data carriers lost. The bin 0
-  word is written back with the age plus one, held at 15.
+  ``2**17``, and 0 where none was judged. Carrier -81, the pass's first
+  primary carrier, reloads it, so no value of an earlier pass, job or
+  power-up reaches a result. A carrier is judged in every pass but an
+  acquiring one where the sign of its ``err - n`` is not negative. In the
+  cycle after carrier 81 leaves stage 19 of the update pass, the peak is
+  compared with the pass's own ``P1 >> 7``, captured from the +1 pilot at
+  stage 8 after carriers -81 to -57, and the result is kept a cycle, until
+  the plus side's far-above result is known. A peak above ``P1 >> 7`` then
+  sets the data carriers lost where the channel is settled (its age,
+  captured from bits 63:60 of the bin 0 word with the exponents before
+  pass 0, is at its limit of 15) or where the minus side's, the secondary
+  carriers' or the plus side's errors stand far above the pilots' noise.
+  The bin 0 word is written back with the age plus one, held at 15.
 * The continuity test takes the octant of each new estimate at stage 21 and
   keeps the last four octants of each side, so each carrier is compared with
   the one four places before it on its side. The minus side's primary

@@ -1097,29 +1097,45 @@ Acquisition test plan
   ``P1 >> 4``, its rounding dropped, on the pair steps alone, at shift 7 on
   the pair steps without a turn, and taken a stage late.
 * Crafted jobs hold the primary carrier test. Their estimates carry the
-  channel's age, and the generator stops unless the model's noise values,
-  rising flags and lock result are the ones each job is made for: carrier
-  -58 1.15 times and 10 degrees off its estimate, with the point (3, 3)
-  sent, at age 15 (lost, with the side's sum under its limit), at ages 14
-  and 8 (not lost: not settled) and with a stored noise value above its
-  error (not lost: not rising); two channels whose single passes alternate,
+  channel's age, some send the pilots without noise and scaled by 1 + f and 1 - f
+  (f of 0.05 gives a pilots' noise of 28, within which one carrier off its
+  estimate stays, and f of 0 none), and the generator stops unless the
+  model's noise values, rising flags, far-above results and lock result are
+  the ones each job is made for: carrier -58 1.15 times and 10 degrees off
+  its estimate, with the point (3, 3) sent, at age 15 (lost, with the
+  side's sum under its limit), at ages 14 and 8 within the pilots' noise
+  (not lost: not settled), with the minus side far above the pilots' noise
+  at age 8 (lost), carrier +81 off at age 14 with only the plus side's sum
+  far above (lost, which the plus side's result a cycle after carrier 81
+  decides), the secondary carriers turned by 10.8 degrees far above (lost),
+  a noise value exactly at ``P1 >> 7`` (not lost), and a stored noise value
+  above its error (not lost: not rising); carrier 81 sent at (8, 8) in an
+  acquiring pass (not judged); two channels whose single passes alternate,
   with ``P1`` 16 times apart and carrier -70 off so that its noise value
   lies between the two limits (the weak one lost, the strong one not); a
   settled job with nothing off right after one that failed the test (not
   lost); carriers -81 and +70 off (the larger kept), -81 off but falling,
   a secondary carrier off (not lost), +81 off (lost), and carrier -58 on
   its estimate, whose job writes back an age of 15. The self-check's
-  mutants of the test all fail it: the test ignored or judged on every
-  group, settled always, from age 14 or from age 8, the rising condition
-  ignored, the peak never reloaded, reloaded on carrier -80, or holding
-  the last judged value, carrier -81 judged on reload whatever its error,
-  the limit at ``P1 >> 6`` or ``P1 >> 8``, each carrier compared at stage
-  19 with the pilot power held then (the earlier rule), the result taken a
-  cycle before carrier 81 reaches the peak, the age wrapping after 15 and
-  the age not written (``make unit-pass-selftest`` on the RTL of commit
-  c2f78b6). The generator's other seeds are not used: seeds 3 to 7 stop on
-  the random jobs' reach of a data test failed by the secondary pairs
-  alone, before the crafted jobs.
+  mutants of the test all fail it, each caught by its own crafted job: the
+  settled term dropped, always true, from age 14 or from age 8; the minus
+  side's, the plus side's or the secondary carriers' far-above result
+  dropped; the result decided at the cycle after carrier 81 with the plus
+  side's partial sum; the kept result taken a cycle late; the acquiring
+  pass judged; the limit taken at ``>=``, at ``P1 >> 6`` or at
+  ``P1 >> 8``; the peak not cleared where carrier -81 is not judged, never
+  reloaded, reloaded on carrier -80, or holding the last judged value;
+  carrier -81 judged on reload whatever its error; the rising condition
+  ignored; each carrier compared at stage 19 with the pilot power held
+  then; the age wrapping after 15 and the age not written (``make
+  unit-pass-selftest``, 101 of 101 checks, on the RTL of commit c93e938).
+  One edit is equal to the RTL and stays out of the self-check: the
+  carrier result read at once a cycle after carrier 81 in place of the
+  kept one, since no lane reaches stage 19 or the +1 pilot's stage 8 in
+  that cycle. It is argued, not proved, and it passed five runs of the unit
+  test. The generator's other seeds are not used: seeds 3 to 6 stop on the
+  random jobs' reach of a data test failed by the secondary pairs alone,
+  before the crafted jobs.
 * ``make unit-pass`` also runs the pass with every flop and memory word
   started at random (``+verilator+rand+reset+2``, three seeds). A mutant
   with unreset lanes, which passes from a zero start, fails on two of the
@@ -1270,7 +1286,7 @@ With the front end's noise alone (12 LSB rms), no tertiary decision was wrong
 in any row, with the design's estimates or with the true channel. The column
 without audio leaves out carriers 2..8, which the generator's audio disturbs.
 Every figure of this section comes from ``make model-study`` on the model of
-commit c2f78b6, which the RTL of release 1.9 matches. Every row meets the
+commit c93e938, which the RTL of release 1.10 matches. Every row meets the
 estimate bar, the closest with 7.4% (40 dB above a primary carrier, 50 dB
 below the analog carrier). The row at 40 and 55 dB, which missed the bar
 under release 1.8's carrier test (11.2%, its channels acquiring on 34% of
@@ -1406,7 +1422,7 @@ LLRs under audio stand above the first table's.
 
 The seven studies run with ``make model-study``, which writes their output
 to ``build/model_study/`` and fails if any of them fails. On the model of
-commit c2f78b6 two fail, each listed in ``tests/known_misses``:
+commit c93e938 two fail, each listed in ``tests/known_misses``:
 
 * the acquisition study, on the quarter case, outside the channel bounds
 * the precision study, on one of its four rows at a tertiary pair SNR of 8 dB
@@ -1699,8 +1715,31 @@ run fails at channel 1's symbol 42, counted from 0 (1 of 450 bits). The
 model and RTL with the common turn give no wrong bit. The case runs in the
 ``recovery`` run too.
 
-Primary carrier test (``lock_noise``, ``lock_own_power``)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Primary carrier test (``lock_held``, ``lock_noise``, ``lock_own_power``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lock_held`` holds the test to a clean station near the delay bound whose
+acquisition seeds one primary carrier a grid position off. One channel from
+power-up runs 30 symbols at ``ITERATIONS`` 0 and ``GROUP_SHIFT`` 0x442
+without audio: a carrier of 7,797, pilots of 409, a delay of -1.48
+samples, a phase of 3.661 rad and noise of 1.15 LSB rms, the station of the
+model check at 1.48 samples. Data and noise come from seed 129467, the one
+of about 141,000 seeds of the case generator's own draw that holds a
+carrier off (the generator draws the cyclic prefix's noise as well, so the
+model check's draws do not carry over). The generator asserts on the model
+that the channel acquires on symbols 0 and 2 alone (counted from 0), that
+symbol 1's lock test loses the data carriers with errors far above the
+pilots' noise, and that no decision is wrong from symbol 3 on; and that
+with the test judging a channel only at its age limit, as release 1.9's did,
+symbol 1 passes, the channel acquires again only on symbol 18, carrier -64
+is wrong on 14 symbols and the scoring fails. Its scoring row allows no
+wrong non-zero LLR bit from symbol 3 on. Release 1.9's RTL (commit dd50783)
+with this case fails the ``recovery`` run at ``lock_held``'s beat 200,
+the first beat of symbol 2, where it does not acquire again; with release
+1.9's model beats in place of the case's, the same run fails the scoring on
+symbol 10. The scoring is thin: of carrier -64's 14 wrong symbols under
+release 1.9's rule, most carry their wrong bit with an LLR that rounds to
+0, and only symbols 10, 13, 14 and 16 fail it. The beats hold the rest.
 
 ``lock_noise`` holds the carrier test to stations limited by white noise.
 Four stations without audio (channels 0 to 3, carriers of 3,799, 7,622,

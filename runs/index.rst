@@ -422,6 +422,16 @@ Layout runs
      - 0
      - 1.503
      - 53.9% (own check)
+   * - release 1.9 revision A (record "Release 1.9 revision A"); the carrier test judged from an acquisition age of 15; record renewed by its own run; its release run stopped unfinished; no revision B finished; set aside
+     - c2f78b6 (layout), 0467916 (record)
+     - final database and GDS; record run; part of the release run
+     - +0.317 (sign-off, slow)
+     - 0
+     - +0.031 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.501
+     - not run
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").
