@@ -37,11 +37,11 @@ start = "build/pnr/final.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 reason = "revision B only resizes and buffers revision A's routed layout for the tighter hold uncertainty and transition limit"
 
-# Added, resized and moved cells, at most 4% of revision A's 90,643
+# Added, resized and moved cells, at most 4% of revision A's 90,413
 # standard cells without fill, taps, antenna diodes and spares
 # (the cell filter of scripts/revb_compare.py on revision A's final
-# database of release 1.9).
+# database of release 1.10).
 [[goal]]
 figure = "changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 3625
+max = 3616
