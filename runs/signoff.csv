@@ -1,18 +1,18 @@
 name,figure,value
 drayton_amdem,bench_symbol_cycles,16301
-drayton_amdem,cell_area_um2,1.50073e+06
+drayton_amdem,cell_area_um2,1.49882e+06
 drayton_amdem,core_area_um2,8.94685e+06
 drayton_amdem,die_area_um2,9.0774e+06
-drayton_amdem,excepted_endpoints,2578
+drayton_amdem,excepted_endpoints,2590
 drayton_amdem,exceptions,16
-drayton_amdem,hold_slack_ns,0.03074
+drayton_amdem,hold_slack_ns,0.026496
 drayton_amdem,max_delays_ns,10
 drayton_amdem,period_ns,11.764
-drayton_amdem,power_mw,44.644
-drayton_amdem,setup_slack_ns,0.316758
-drayton_amdem,synth_cells,130471
-drayton_amdem,timed_endpoints,44704
-drayton_amdem,wire_length_um,5.10379e+06
+drayton_amdem,power_mw,44.7816
+drayton_amdem,setup_slack_ns,0.250387
+drayton_amdem,synth_cells,130410
+drayton_amdem,timed_endpoints,44710
+drayton_amdem,wire_length_um,5.14563e+06
 drayton_amdem_counter_fix,bench_symbol_cycles,16297
 drayton_amdem_counter_fix,cell_area_um2,1.38293e+06
 drayton_amdem_counter_fix,changed_cells,0
