@@ -1771,10 +1771,18 @@ runs ``hold_24`` (clean stations in single passes, so each channel's first
 update pass is its acquiring one) with every such flop at 1 and at random
 (two seeds), and ``lock_own_power`` with every such flop at 1.
 ``make bench-init-fault`` builds it with an equalizer whose carrier -81
-leaves the carrier test's peak as it stands, and its run with every flop
-at 1 must fail. On the RTL of commit c2f78b6 the four runs end
-``BENCH PASS``, and the fault run fails at ``hold_24``'s channel 0, symbol
-1, beat 0, with the LLRs of a second acquisition where the model has none:
+leaves the carrier test's peak as it stands, and its run of
+``lock_own_power`` with every flop at 1 must fail. A stale peak reaches a
+result only on a settled channel or with errors far above the pilots'
+noise, which ``lock_own_power``'s turned carrier gives; ``hold_24``'s clean
+channels stop short of both, and its fault run passed on release 1.10's
+RTL, so the fault run moved to ``lock_own_power``. On the RTL of commit
+c93e938 the four runs end ``BENCH PASS``, and the fault run fails at
+``lock_own_power``'s beat 203 (channel 0, symbol 1, carrier -78): the
+power-up peak reached channel 0's first lock test, whose outcome then
+differs from the model's. On the RTL of commit
+c2f78b6 the fault run of ``hold_24`` failed at its channel 0, symbol 1,
+beat 0, with the LLRs of a second acquisition where the model has none:
 the failure that release 1.8's gate-level simulation showed with its flops
 started at 1 or at random. Built from release 1.8's RTL (commit 0cb0fda),
 the run of ``hold_24`` with every such flop at 1 fails at the same beat. A

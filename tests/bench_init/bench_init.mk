@@ -51,10 +51,13 @@ bench-init: $(BENCH_INIT_BUILD)/good/Vdrayton_amdem_tb
 	  else echo "bench-init $$name: FAIL"; tail -5 $(BENCH_INIT_BUILD)/good/$$name.log; status=1; fi; \
 	done; exit $$status
 
-# The fault build must fail its run with every flop at 1.
+# The fault build must fail its run with every flop at 1. A stale peak
+# reaches a result only on a settled channel or with errors far above the
+# pilots' noise, so the run is lock_own_power, whose channels reach the age
+# limit; hold_24's clean channels stop short of it.
 bench-init-fault: $(BENCH_INIT_BUILD)/fault/Vdrayton_amdem_tb
-	timeout 1800 $< +test=hold +only=hold_24 +verilator+rand+reset+1 +cases=tests/cases \
-		> $(BENCH_INIT_BUILD)/fault/ones_hold.log 2>&1; \
-	if grep -q "^BENCH PASS" $(BENCH_INIT_BUILD)/fault/ones_hold.log; then \
+	timeout 1800 $< +test=lock +only=lock_own_power +verilator+rand+reset+1 +cases=tests/cases \
+		> $(BENCH_INIT_BUILD)/fault/ones_own_power.log 2>&1; \
+	if grep -q "^BENCH PASS" $(BENCH_INIT_BUILD)/fault/ones_own_power.log; then \
 	  echo "bench-init-fault: the peak that is never reloaded passed"; exit 1; \
-	else echo "bench-init-fault: failed as it must"; grep -m3 -i "fail" $(BENCH_INIT_BUILD)/fault/ones_hold.log; fi
+	else echo "bench-init-fault: failed as it must"; grep -m3 -i "fail" $(BENCH_INIT_BUILD)/fault/ones_own_power.log; fi
