@@ -11,9 +11,10 @@ REVB_RUN = PNR_DIR=$(REVB_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(REVB_SDC) \
 
 revb: $(REVB_DIR)/final.gds $(REVB_DIR)/final.v $(REVB_DIR)/final.png
 
-# Two rounds: the first repairs on revision A's extraction, the second on
-# the first round's own, where the nets that it routed again are no longer
-# estimates.
+# Three rounds: the first repairs on revision A's extraction, each later one
+# on the round before's own, where the nets that it routed again are no
+# longer estimates. A second round's new buffers can still lose on their
+# routed nets what the estimate gave them, which the third repairs.
 $(REVB_DIR)/1_eco.odb: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(REVB_DIR)/plan/summary.txt \
 		$(call stamp,$(REVB_SDC) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/revb_eco.tcl $(PNR_SCRIPTS)/macro_diodes.tcl $(PNR_COMMON))
 	REVB_START=$(PNR_DIR)/final REVB_STAGE=1_eco $(REVB_RUN) $(PNR_SCRIPTS)/revb_eco.tcl \
@@ -28,10 +29,19 @@ $(REVB_DIR)/2_eco.odb: $(REVB_DIR)/1_eco.odb $(REVB_DIR)/1_eco.spef \
 	REVB_START=$(REVB_DIR)/1_eco REVB_STAGE=2_eco $(REVB_RUN) $(PNR_SCRIPTS)/revb_eco.tcl \
 		2>&1 | tee $(REVB_DIR)/2_eco.log; test $${PIPESTATUS[0]} -eq 0
 
-$(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v $(REVB_DIR)/final.spef &: $(REVB_DIR)/2_eco.odb \
+$(REVB_DIR)/2_eco.spef: $(REVB_DIR)/2_eco.odb $(call stamp,$(PNR_SCRIPTS)/extract.tcl $(PNR_COMMON))
+	EXTRACT_STAGE=2_eco PNR_DIR=$(REVB_DIR) $(THREADS) 4 openroad -exit -no_init -threads 4 $(PNR_SCRIPTS)/extract.tcl \
+		> $(REVB_DIR)/2_extract.log 2>&1 || { tail -5 $(REVB_DIR)/2_extract.log; exit 1; }
+
+$(REVB_DIR)/3_eco.odb: $(REVB_DIR)/2_eco.odb $(REVB_DIR)/2_eco.spef \
+		$(call stamp,$(REVB_SDC) $(FLOW_SDC) $(PNR_SDC) $(PNR_SCRIPTS)/revb_eco.tcl $(PNR_SCRIPTS)/macro_diodes.tcl $(PNR_COMMON))
+	REVB_START=$(REVB_DIR)/2_eco REVB_STAGE=3_eco $(REVB_RUN) $(PNR_SCRIPTS)/revb_eco.tcl \
+		2>&1 | tee $(REVB_DIR)/3_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(REVB_DIR)/final.odb $(REVB_DIR)/final.def $(REVB_DIR)/final.v $(REVB_DIR)/final.spef &: $(REVB_DIR)/3_eco.odb \
 		$(call stamp,$(REVB_SDC) $(PNR_SCRIPTS)/revb_final.tcl $(PNR_COMMON))
 	PNR_DIR=$(REVB_DIR) PNR_SDC=$(REVB_SDC) $(THREADS) 4 openroad -exit -no_init -threads 4 $(PNR_SCRIPTS)/revb_final.tcl \
-		2>&1 | tee $(REVB_DIR)/3_final.log; test $${PIPESTATUS[0]} -eq 0
+		2>&1 | tee $(REVB_DIR)/4_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # FLOW'S LAST FIGURES
 $(REVB_DIR)/timing/summary.txt: $(REVB_DIR)/final.odb $(REVB_DIR)/final.spef \

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 read_corners
-open_stage 2_eco
+open_stage 3_eco
 
 # CONNECTIONS
 global_connect
