@@ -29,20 +29,20 @@ drayton_amdem_counter_fix,synth_cells,125082
 drayton_amdem_counter_fix,timed_endpoints,41586
 drayton_amdem_counter_fix,wire_length_um,4.70248e+06
 drayton_amdem_revb,bench_symbol_cycles,16301
-drayton_amdem_revb,cell_area_um2,1.50332e+06
-drayton_amdem_revb,changed_cells,264
+drayton_amdem_revb,cell_area_um2,1.50053e+06
+drayton_amdem_revb,changed_cells,259
 drayton_amdem_revb,core_area_um2,8.94685e+06
 drayton_amdem_revb,die_area_um2,9.0774e+06
-drayton_amdem_revb,excepted_endpoints,2578
+drayton_amdem_revb,excepted_endpoints,2590
 drayton_amdem_revb,exceptions,16
-drayton_amdem_revb,hold_slack_ns,0.015421
+drayton_amdem_revb,hold_slack_ns,0.016333
 drayton_amdem_revb,max_delays_ns,10
 drayton_amdem_revb,period_ns,11.764
-drayton_amdem_revb,power_mw,45.4451
-drayton_amdem_revb,setup_slack_ns,0.165059
-drayton_amdem_revb,synth_cells,129630
-drayton_amdem_revb,timed_endpoints,44616
-drayton_amdem_revb,wire_length_um,5.11273e+06
+drayton_amdem_revb,power_mw,44.798
+drayton_amdem_revb,setup_slack_ns,0.054625
+drayton_amdem_revb,synth_cells,130410
+drayton_amdem_revb,timed_endpoints,44710
+drayton_amdem_revb,wire_length_um,5.1509e+06
 drayton_amdem_revb_counter_fix,bench_symbol_cycles,16297
 drayton_amdem_revb_counter_fix,cell_area_um2,1.38513e+06
 drayton_amdem_revb_counter_fix,changed_cells,0
