@@ -42,6 +42,61 @@ once as the timing model alone, and fails on any warning or error.
    * - ``pin_order.rst``
      - the pin table below, checked against the RTL's port list
 
+Release 1.10 for the chip
+-------------------------
+
+Release 1.10 mends the lock test's primary carrier test (design review, row
+F29) and keeps release 1.8's common turn of the tertiary estimates (row
+F28), in the RTL, and lays both revisions out again by release 1.7's flow,
+with its SRAM antenna diodes and strict antenna check, on release 1.7's
+outline, pins, macro places, supply straps, feed points and spare lattice
+(records "Release 1.10 revision A" and "Release 1.10 revision B").
+Both revisions were laid out and their records renewed, and their views
+were written and read back with the pin table below unchanged, but their
+release runs had not ended at this commit, so release 1.10 is not signed
+off. Until it is, release 1.7 (commit 4ba43b1, release 1.6's RTL) is the
+last signed-off release of both revisions.
+
+Nothing changes at the ports or in the register map. What the chip's logic
+sees:
+
+* Demodulation. A locked clean station whose channel's phase turns alike
+  on every bin by 0.4 to 0.6 degree a symbol keeps its tertiary decisions
+  right under its programme audio (row F28), where releases 1.6 and 1.7
+  decided the low pairs wrong. A primary carrier that an acquisition near
+  the delay bound holds a grid position off fails the lock test on the
+  symbol after the acquiring one, and the channel acquires again (row F29);
+  releases 1.7 and earlier kept such a carrier wrong. Stations under white
+  noise acquire about as often as in release 1.7 (white noise study: 3.1%
+  of the symbols against 2.8% at a primary Es/N0 of 35 dB with
+  ``GROUP_SHIFT`` 0x342).
+* The bin 0 estimate word holds the channel's acquisition age in bits
+  63:60, which no port or register shows.
+* ``ID`` reads 0x414D_0118, as on releases 1.3 to 1.7 and release 1.2's
+  base layers, so software cannot tell the releases apart by a register.
+
+The layout is new, so the chip's balance must be redone against release
+1.10's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what the chip sees
+     - release 1.7, revision A
+     - release 1.10, revision A
+   * - power on the sign-off workload at typical
+     - 45.0 mW
+     - 44.8 mW
+   * - static drop of the block, worst rail
+     - 0.053% (0.64 mV)
+     - 0.050% (0.60 mV)
+   * - mean ``clk`` arrival at the registers, slow / fast
+     - 2.68 / 1.11 ns
+     - 2.69 / 1.11 ns
+   * - mean ``pclk`` arrival, slow
+     - 0.49 ns
+     - 0.43 ns
+
 Release 1.7 for the chip
 ------------------------
 
@@ -99,7 +154,7 @@ or in the register map. What the chip's logic sees, in release 1.6 and 1.7:
 * Demodulation. Under its programme audio a locked clean station whose
   channel's phase turns alike on every bin by 0.4 degree a symbol or more
   has tertiary decisions of the low pairs wrong in releases 1.6 and 1.7,
-  which release 1.8 mends (Release 1.8 for the chip). A clean station's
+  which release 1.10 mends (Release 1.10 for the chip). A clean station's
   tertiary LLRs stand as high as in release 1.4 again (median 22 in silence
   and 15 under audio in the acquisition bounds study, against 6 and 10 in
   release 1.5).

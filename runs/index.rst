@@ -432,6 +432,26 @@ Layout runs
      - 0
      - 1.501
      - not run
+   * - release 1.10 revision A (record "Release 1.10 revision A"); the carrier test judged early where far above the pilots' noise; record renewed by its own run; the first release run failed ``rtl`` alone and was stopped, the second had not ended
+     - c93e938 (layout), 1f15e9f (record)
+     - final database and GDS; record run; own checks; strict antenna check; views
+     - +0.250 (sign-off, slow)
+     - 0
+     - +0.026 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1.499
+     - 53.8% (own check)
+   * - release 1.10 revision B, ECO on release 1.10's revision A in three rounds (record "Release 1.10 revision B"); record renewed by its own run; its release run had not ended
+     - 815ba84 (stage), 9a9ec9f (record)
+     - final database and GDS; record run; own checks but the strict antenna check; views
+     - +0.055 (sign-off, slow)
+     - 0
+     - +0.016 (sign-off, fast, 60 ps)
+     - 0 (global route of A)
+     - 0
+     - 1.501
+     - 53.9% (own check)
 
 Release 1.1 is commit a387ec4, with both revisions built and signed off
 by one clean-checkout ``make signoff`` (record "Release 1.1 release run").

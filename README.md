@@ -5,15 +5,117 @@ stations at once. It takes one interleaved stream of complex samples from a
 channelizer, blanks impulses, transforms each OFDM symbol, cancels the
 leakage that blanking causes by iterating over its own decisions, equalizes,
 demaps, and sends soft bits to a deinterleaver. It is one flat block,
-`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,958
-logic cells (release 1.7).
+`drayton_amdem`, in IHP SG13G2 at 85 MHz with nine SRAM macros and 63,963
+logic cells. The RTL of this tree is release 1.10.
 
-<img src="runs/release17_a/layout.png" width="360" alt="final layout of revision A, release 1.7">
+<img src="runs/release110_a/layout.png" width="360" alt="final layout of revision A, release 1.10">
 
-The picture is revision A's final layout of release 1.7 (run record
-"Release 1.7 revision A", `runs/release17_revision_a.rst`).
+The picture is revision A's final layout of release 1.10 (run record
+"Release 1.10 revision A", `runs/release110_revision_a.rst`).
+Both revisions of release 1.10 were laid out from this RTL and their
+records renewed by their own record runs; their release runs under
+`--release` had not ended at this commit (section Release 1.10), so
+release 1.10 is not signed off. The last finished and signed-off layouts
+of both revisions are release 1.7's (commit 4ba43b1), which hold release
+1.6's RTL (commit 8550d55).
+
+## Release 1.10
+
+Release 1.10 mends the primary carrier test of design review row F29 (a
+primary carrier held a grid position off by its own decisions) once more,
+in the specification, the model and the RTL together. Release 1.9 judged a
+primary carrier only once its channel's acquisition was 15 symbols old, so
+a carrier that an acquisition near the delay bound held off stayed wrong
+for about 16 symbols. Now a primary carrier is judged on every update
+symbol after the acquiring one whose error reaches the noise value that it
+updates, and a noise value above `P1 >> 7` fails the lock test where the
+channel has settled or where the data carriers' errors stand far above the
+pilots' noise (Signal processing, Estimate update). On a clean station such
+a carrier fails the test on the symbol after the seeded one: the two draws
+of the model check at 1.48 samples fail it on their second symbol and are
+right from their third, and the new bench case `lock_held` (the station of
+draw 31661 from power-up) fails on release 1.9's RTL and passes.
+
+The seeds next to the gap that an acquisition from a symbol with noise
+leaves off the channel settle within the pilots' noise, which the same
+noise raises, so they are judged only once the channel has settled, as in
+release 1.9. The white noise study (`make model-study`, model of commit
+c93e938; 40 stations a row, symbols 6 to 40) finds the stations acquiring
+on 3.1, 2.9 and 1.7% of their symbols at a primary Es/N0 of 35 dB
+(`GROUP_SHIFT` 0x342, 0x453, 0x564) with 4,308, 3,535 and 4,263 wrong
+decisions, against 2.8, 2.9 and 1.5% and 4,033, 3,535 and 4,068 without
+the test, as in release 1.9. The bench case `lock_noise` (four stations at
+35 dB) acquires on 3 of its 136 symbols from symbol 6 (model), and the
+acquisition bounds study counts 2,002 acquisitions of 2,000 clean stations
+near the delay bound in their first six symbols in silence, as without the
+test.
+
+Release 1.9's mends of the test's earlier faults stay: no flag of the test
+outlives `rst_n` (the peak is reloaded by carrier -81 in every pass, and
+`make bench-init` runs the bench with every flop that has no reset at 1 or
+at random), and each carrier is judged against its own pass's `P1 >> 7`
+(bench case `lock_own_power`). The channel's acquisition age lives in bits
+63:60 of the bin 0 estimate word.
+
+Every case was generated again; the bench passes its 16 items under the
+sign-off command, the pass unit test's self-check catches each of its 101
+bad inputs (among them a mutant for each term of the new rule), and the
+model's checks pass but for their listed miss. The RTL synthesizes to
+63,963 logic cells, 37 under the 64,000 limit, at 16,301 cycles per
+channel-symbol.
+
+Both revisions were laid out again from this RTL in a fresh clone with an
+empty build folder, by one `make gds` and one `make revb`, on release 1.7's
+outline, pins, macro places, grid, spare lattice and flow, with its SRAM
+antenna diodes (records "Release 1.10 revision A" and "Release 1.10
+revision B"). Revision A ends at +0.250 ns setup and +0.026 ns hold,
+revision B at +0.055 ns and +0.016 ns (60 ps) with 216 cells changed
+(0.24%, own count; sign-off counts 259 against its bound of 3,616). Revision B's stage now runs a third round on
+the second round's own extraction: its second round had ended at -0.100 ns
+on the final extraction after +0.307 ns on its estimate, on buffers that
+it had added. The project's own checks passed on both layouts (hold
+buffers, utilization, TopMetal2, the strict antenna check of revision A's
+GDS with one net at 200.7 within the allowance, revision A's clock-net
+slew, the four-state simulation, scan shift through all eight chains of
+both netlists, and revision B's cells, macros and grid against revision
+A's), and the views of both were written and read back (`make views
+views-check`), with the pin table unchanged. Revision A's first release
+run passed every check that ended but `rtl`, which failed as revision B's
+first release run of release 1.5 did (outputs `apb_prdata[16]` and up
+unproved, 2,539 RTL registers without a partner); it was stopped, and the
+whole release run of revision A was started again at 12:31, beside
+revision B's release run (started at 12:16). Neither had ended at this
+commit. CI (`.ci/run`) on a fresh clone of commit f7f2a6b with an empty
+`HOME` ran its 22 steps in 53 minutes beside the layout runs: 21 passed,
+and the model step failed on its listed miss.
+
+## Release 1.9
+
+Release 1.9 is commit dd50783, with the RTL of commit c2f78b6. It mended
+three faults of release 1.8's carrier test (false fails while seeds settle
+under white noise, a flag that outlived `rst_n`, early carriers judged
+against the previous job's `P1`) but judged a channel only once its
+acquisition was 15 symbols old. Its revision A was laid out and its record
+renewed by its own run (record "Release 1.9 revision A"); its release run
+and its revision B did not finish, and release 1.10 replaces it.
+
+## Release 1.8
+
+Release 1.8 is commit 0cb0fda. It added the tertiary estimates' common
+turn from the +1 pilot (row F28: tertiary pairs under programme audio on a
+channel turning alike on every bin by 0.4 degree a symbol or more) and the
+first form of the primary carrier test (row F29), and laid both revisions
+out by release 1.7's flow (records "Release 1.8 revision A" and "Release
+1.8 revision B"). Its release run of revision A ended `SIGNOFF FAIL`: the
+gate-level simulation of the recovery run failed on both netlists when its
+flops started at 1 or at random, the carrier test's flag fault above. It
+was not signed off.
 
 ## Release 1.7
+
+Release 1.7 is commit 4ba43b1. Its RTL has the fault of row F28 and no
+test for row F29, which release 1.10 mends (above). What follows is its
+record.
 
 Release 1.7 is release 1.6's RTL laid out again so that the GDS meets the
 kit's antenna rules at the SRAM pins. Release 1.6's GDS broke the cumulative
@@ -266,28 +368,28 @@ from its commit.
 
 Revision A is the block as signed off at 85 MHz. Revision B is a timing ECO
 of revision A's routed database for the automotive-grade variant, with a
-hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.7's
+hold uncertainty of 60 ps and a transition limit of 0.8 ns. Release 1.10's
 figures come from its record and release runs and own checks (run records
-"Release 1.7 revision A" and "Release 1.7 revision B"), release 1.6's from
-its records at commit 8550d55.
+"Release 1.10 revision A" and "Release 1.10 revision B"), release 1.7's
+from its records at commit 4ba43b1.
 
-| target | specification | revision A, 1.7 | revision B, 1.7 | release 1.6, A / B |
+| target | specification | revision A, 1.10 | revision B, 1.10 | release 1.7, A / B |
 |---|---|---|---|---|
-| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.299 ns | +0.260 ns | +0.298 / +0.292 ns |
-| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.028 ns | +0.015 ns | +0.030 / +0.016 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit; the nearest an SRAM input at 0.443 of 0.595 ns (sign-off, slow) | 0.720 ns worst (sign-off, slow) | 1.057 / 0.734 ns worst (sign-off, slow) |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks); 0.443 ns worst input slew (flow, slow) | met (sign-off macros and electrical checks) | met / met |
-| antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.9 worst: 2 cell-to-cell nets over 200, within the strict check's allowance of 220 (open, below) | the same 2 nets | 244.3 worst, 3 nets over 220 (strict check on a rebuild of release 1.6's revision A) / not run |
-| cells changed by revision B | at most 4% of revision A's standard cells | | 252 cells, 0.28% (own count); sign-off counts 297 against a goal of 3,561 | 285 own count, 329 sign-off |
+| core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.250 ns | +0.055 ns | +0.299 / +0.260 ns |
+| hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.026 ns | +0.016 ns | +0.028 / +0.015 ns |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (sign-off electrical check) | no pin over 0.8 ns in the flow's final stage; sign-off's release run had not ended | no pin over / 0.720 ns worst |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks) | release run not ended | met / met |
+| antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.7 worst: 1 net over 200, within the strict check's allowance of 220 (open, below) | strict check not ended at this commit | 200.9 worst, 2 nets within the allowance / the same |
+| cells changed by revision B | at most 4% of revision A's standard cells | | 216 cells, 0.24% (own count); sign-off counts 259 against a goal of 3,616 | 252 own count, 297 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
-| cells | at most 64,000 logic cells (the locked figure) | 63,958 logic cells, 91,925 placed standard cells (2,884 antenna diodes among them) and 4,605 spares | 63,958, 92,061 placed standard cells and 4,605 spares | 63,958 logic cells |
+| cells | at most 64,000 logic cells (the locked figure) | 63,963 logic cells, 93,314 placed standard cells and 4,605 spares | 63,963, 93,447 placed standard cells and 4,605 spares | 63,958 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
-| utilization | 52% over the L-shaped core | 53.8% (own check, spares counted) | 53.9% (own check) | 53.6% / 53.6% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.053% (0.64 mV) | 0.053% (0.64 mV) | 0.054% / 0.054% |
-| hold buffers | under 8% of cell area | 0.72% | 0.72% | 0.74% / 0.75% |
-| DRC, LVS | clean | clean; the kit's extra rules not run | clean; extra rules not run | clean; extra rules not run |
+| utilization | 52% over the L-shaped core | 53.8% (own check, spares counted) | 53.9% (own check) | 53.8% / 53.9% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.050% (0.60 mV), first release run | release run not ended | 0.053% / 0.053% |
+| hold buffers | under 8% of cell area | 0.67% | 0.68% | 0.72% / 0.72% |
+| DRC, LVS | clean | clean in the first release run; the kit's extra rules not run | release run not ended; extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | 29 passed (lock passed in the main checkout), nothing pending | 30 passed (lock passed in the main checkout), nothing pending | 29 / 30 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | first release run: every check that ended passed but `rtl`; stopped, and run again (not ended at this commit) | release run not ended at this commit | 29 / 30 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -320,7 +422,10 @@ Closed:
   update and the lock test (rows F25 to F27), with the bench cases
   `lock_delay` and `lock_drift` failing on release 1.4's RTL, and release
   1.6's tertiary update that follows a turning channel under audio (row
-  F28), with the bench case `lock_rotation` failing on release 1.5's RTL
+  F28), with the bench case `lock_rotation` failing on release 1.5's RTL,
+  and release 1.8's common turn of the tertiary estimates and primary
+  carrier test (rows F28 and F29), with the bench case `lock_turning`
+  failing on release 1.7's RTL
 - the flow from synthesis to GDS as the project's own OpenROAD stages, whose
   post-route stages time on sign-off's corner parasitics; its last figures
   equal sign-off's in every mode and corner (`make correlation`)
@@ -388,15 +493,16 @@ Open:
   with 9 tertiary decisions wrong there under audio, and about one in ten
   at 1 degree (tertiary drift study, which judges up to 0.6 degree; Signal
   processing, Acquisition)
-- the primary carrier test that mends F29 also fires while seeds settle:
-  near the delay bound about one station in nine acquires once more in its
-  first six symbols (2,229 acquisitions of 2,000 stations in silence, 2,002
-  without the test), and in white noise the lock test fails a little sooner
-  (at 23 dB on 51% of the symbols of `GROUP_SHIFT` 0x444 against 43%;
-  acquisition bounds study). A carrier held off the channel while the
-  channel is locked is decided wrong on some symbols before its noise value
-  reaches the test's limit (within 20 symbols in each case of the model
-  check)
+- the primary carrier test judges a channel before its acquisition is 15
+  symbols old only where the data carriers' errors stand far above the
+  pilots' noise. Under white noise a carrier that a noisy acquisition holds
+  off is therefore caught only once the channel has settled, and the test
+  still costs a little there: at a primary Es/N0 of 35 dB with
+  `GROUP_SHIFT` 0x342 the stations acquire on 3.1% of their symbols against
+  2.8% without it, with 4,308 wrong decisions against 4,033 (white noise
+  study). A carrier held off the channel while the channel is locked is
+  decided wrong on some symbols before its noise value passes the test's
+  limit (within 20 symbols in each case of the model check)
 - the continuity test sees a turn of a side's estimates at once only when
   it is made within four carriers; a turn spread wider shows as the
   estimates settle. No bench case drives the continuity test; the pass unit
@@ -407,56 +513,52 @@ Open:
   slope in silence than the per-carrier chain did. A slope started from the
   pilots mended it in a trial of the model but cost acquisitions under bass
   over the pilots, so it was not taken
-- the precision study misses two of its 20 rows (listed `study-precision`):
+- the precision study misses one of its 20 rows (listed `study-precision`):
   at a tertiary pair SNR of 8 dB (0.0254 against 0.0215 at `GROUP_SHIFT`
   0x354), where a smaller tertiary step did not help and the cause was not
-  found, and since release 1.8 the estimate bar of the row with weak primary
-  carriers (analog 40 dB over them, tertiary 55 dB under the analog): rms
-  error 0.112 against 0.10 (release 1.7: 0.057), as the primary carrier
-  test fires on their noise and the channels acquire on 34% of their
-  symbols against 15%
-- the RTL synthesizes to 63,585 logic cells, 415 under the 64,000 limit.
-  Nearby forms of this release's mend synthesized to between 63,585 and
-  64,447 cells, since the mapping moves by a few hundred cells with small
-  changes, so a further mend needs cells found elsewhere. Candidate 2 of
-  the cell count study (the scheduler's ages from a stamp, 739 cells measured with a
-  lockstep run against the scheduler of release 1.5) was not taken, and its
-  lockstep run left the stale fields of a reset queue and the scan shift
-  unchecked
+  found
+- the RTL synthesizes to 63,963 logic cells, 37 under the 64,000 limit.
+  The mapping moves by tens of cells with small changes (the same mend
+  with the test's judged flag kept counted 64,002), so a further change
+  needs cells found elsewhere. Candidate 2 of the cell count study (the
+  scheduler's ages from a stamp, 739 cells measured with a lockstep run
+  against the scheduler of release 1.5) was not taken, and its lockstep
+  run left the stale fields of a reset queue and the scan shift unchecked
 - the bench's lock cases take the far-above test only with a pilots' noise
   of 0; the pass unit test covers a non-zero one
 - both extra-rule DRC runs leave density unchecked and the kit's macros as
   black boxes
-- release 1.7 was not signed off by one clean-checkout `make signoff`: the
-  layouts were built by `make gds` and `make revb` in a fresh clone with an
-  empty build folder (from the global-route stage on, with the earlier
-  stages' databases from a fresh clone of release 1.6's commit, whose
-  inputs are the same), and the record and release runs and own checks
-  ran there as their separate targets. The kit's extra DRC rules were not
-  run on either GDS of release 1.7 or 1.6 (revision A's of release 1.5 was
-  clean)
+- release 1.10 was not signed off by one clean-checkout `make signoff`:
+  both layouts were built from synthesis on by `make gds` and `make revb`
+  in a fresh clone with an empty build folder, and the record runs, the
+  release runs and the own checks ran there as their separate targets.
+  The kit's extra DRC rules were not run on any GDS of releases 1.6 to 1.10
+  (revision A's of release 1.5 was clean)
 - the strict antenna check allows a cumulative ratio up to 1.1 times the
   limit of 200, as the sign-off command's guidance on this deck allows;
-  two cell-to-cell nets stand at 200.9 and 200.2 in both revisions
+  one cell-to-cell net stands at 200.7 in release 1.10's revision A
+  (release 1.7: two nets at 200.9 and 200.2)
 - holding the SRAM diodes' nets of over 8 inputs through the ECO stage's
   `repair_design` also keeps their slew from being repaired there, and the
-  macro input stage then buffers 130 SRAM inputs. Splitting these nets
+  macro input stage then buffers 109 SRAM inputs. Splitting these nets
   before the diodes go in was not tried
-- sign-off counts 297 cells changed by revision B where
-  `scripts/revb_compare.py` counts 252 (release 1.6: 329 and 285); antenna
+- sign-off counts 259 cells changed by revision B where
+  `scripts/revb_compare.py` counts 216 (release 1.7: 297 and 252); antenna
   diodes that the rounds add explain part of it, the rest is not traced
 - release 1.5's first release run of revision B failed on the `rtl` check
-  alone, with the check's read of the RTL cut short; that was not traced,
-  and it did not recur in release 1.6's runs
-- the mutants check on release 1.6 leaves general survivor 2 (a bit of the
+  alone, with the check's read of the RTL cut short, and release 1.10's
+  first release run of revision A failed on it the same way (outputs
+  `apb_prdata[16]` and up unproved, 2,539 RTL registers without a partner);
+  neither was traced
+- the mutants check on release 1.10's RTL (CI on commit f7f2a6b) leaves
+  general survivor 2 (a bit of the
   acquisition's level saturation compare) and control survivor 92 (the
   secondary sum's `P1` compare never latched, which the continuity test
   masks in every bench case that turns a side) besides survivor 0 (proved
   equal at the ports); 2 and 92 are not argued, proved or given a better
   test. Mutant 10 of release 1.5 is now set aside by the check's own rule
-- `ID` reads 0x414D_0118 on release 1.6 as on releases 1.5, 1.4 and 1.3 and
-  on release 1.2's base layers, so software cannot tell them apart by a
-  register
+- `ID` reads 0x414D_0118 on releases 1.3 to 1.10 and on release 1.2's base
+  layers, so software cannot tell them apart by a register
 - the mutant-equivalence selftest counts an undecided proof of a bad edit
   as caught (`level_held_compare` came out undecided, not disproved)
 - an acquisition made while bass lies over the pilots can fail (row F5);
@@ -464,11 +566,11 @@ Open:
   21 cycles. A locked station stays locked through bass
 - an acquiring symbol weights its LLRs with the seed's noise code, up to
   22 dB too confident for a weak station (row F11)
-- the bench's runs take 125 s in all in release 1.6's record run of
-  revision A (58 s in release 1.5's, on a machine less loaded), over the
-  sign-off command's guide of 40 s, which slows its gate-level simulation
-  and mutants; `lock_rotation` adds about 33 s, all in the `recovery` run,
-  since the command allows at most 12 bench runs
+- the bench's runs take 224 to 233 s in all under the sign-off command on
+  release 1.10's RTL (125 s in release 1.6's record run of revision A),
+  over its guide of 40 s, which slows its gate-level simulation and
+  mutants. `lock_rotation` and `lock_held` add about 34 s, all in the
+  `recovery` run, since the command allows at most 12 bench runs
 - the tree builder left a late region in the free register tree of
   release 1.3 (leaves `clkbuf_leaf_289` to `309` and `448` to `464`, up to
   0.4 ns after the mean at the slow corner); not traced again on release
@@ -547,6 +649,8 @@ signoff`.
 | `make views`, `make views-check` | LEF, Liberty per corner, netlist, SPEF, GDS, standalone SDCs per mode and corner and the pin order of both revisions, and their read-back in OpenSTA |
 | `make equivalence` | the surviving mutants proved equal to the RTL at the ports |
 | `make bench` | the bench under the sign-off command |
+| `make bench-init`, `make bench-init-fault` | the same bench built with Verilator apart from the sign-off command and run with every flop that has no reset started at 1 or at random (`hold_24`, `lock_own_power`), and its fault run with the carrier test's peak never reloaded, which must fail |
+| `make model-study` | the model's seven studies (`build/model_study/`), among them the white noise study of the primary carrier test |
 | `make spares`, `make check-fault-spares` | the spare clusters and the revision field's tie pairs before global placement, and the floorplan check's fault run on a copy with a spare removed and one spare loose |
 | `make unit-regfile` | the register file's counters and `ID` |
 | `scripts/threads.sh N COMMAND` | runs a command once N threads of the pool (`THREAD_CAP`, 14 under `make signoff`) are free |
