@@ -12,6 +12,7 @@ logic cells. The RTL of this tree is release 1.10.
 
 The picture is revision A's final layout of release 1.10 (run record
 "Release 1.10 revision A", `runs/release110_revision_a.rst`).
+
 Both revisions of release 1.10 were laid out from this RTL and their
 records renewed by their own record runs; their release runs under
 `--release` had not ended at this commit (section Release 1.10), so
@@ -33,8 +34,9 @@ channel has settled or where the data carriers' errors stand far above the
 pilots' noise (Signal processing, Estimate update). On a clean station such
 a carrier fails the test on the symbol after the seeded one: the two draws
 of the model check at 1.48 samples fail it on their second symbol and are
-right from their third, and the new bench case `lock_held` (the station of
-draw 31661 from power-up) fails on release 1.9's RTL and passes.
+right from their third, and the new bench case `lock_held` (that station
+from power-up, in a draw of the case generator whose acquisition holds
+carrier -64 off) fails on release 1.9's RTL and passes.
 
 The seeds next to the gap that an acquisition from a symbol with noise
 leaves off the channel settle within the pilots' noise, which the same
