@@ -52,9 +52,9 @@ with its SRAM antenna diodes and strict antenna check, on release 1.7's
 outline, pins, macro places, supply straps, feed points and spare lattice
 (records "Release 1.10 revision A" and "Release 1.10 revision B").
 Both revisions were laid out and their records renewed, and their views
-were written and read back with the pin table below unchanged, but their
-release runs had not ended at this commit, so release 1.10 is not signed
-off. Until it is, release 1.7 (commit 4ba43b1, release 1.6's RTL) is the
+were written and read back with the pin table below unchanged, but
+revision A's release run failed the sign-off command's ``rtl`` check, so
+release 1.10 is not signed off. Until it is, release 1.7 (commit 4ba43b1, release 1.6's RTL) is the
 last signed-off release of both revisions.
 
 Nothing changes at the ports or in the register map. What the chip's logic

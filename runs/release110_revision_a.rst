@@ -119,13 +119,37 @@ passed every check that ended but one::
            note: 2539 registers of the RTL have no partner: u_engine.pass_bank_exponent[7], ...
 
 The RTL in the clone is commit c93e938's, from which the layout was
-synthesized, the ``equiv`` check against that synthesis passed, and the
-failure has the form of revision B's first release run of release 1.5
-(outputs ``apb_prdata[16]`` and up, RTL registers without a partner),
-whose check passed when run again. The run was stopped before its
-mutants and gate-level simulation ended; the worst IR drop was 0.60 mV
-(0.050%). The check was started again alone (``signoff run
+synthesized, and the ``equiv`` check against that synthesis passed. The
+check run again alone on the same layout (``signoff run
 signoff/drayton_amdem.toml --only rtl -j 4 --out
-build/signoff/rtl_a_again``), and the whole release run again at 12:31.
-Neither had ended at this commit.
+build/signoff/rtl_a_again``, 12:26 to 12:35) failed as well, with other
+counts::
 
+   FAIL  rtl          5 of 6 items passed, 516 s
+           fail registers: 491 of 10848 registers' next states differ from the RTL: u_engine.u_pass.edge_octants[0][0], ...
+           note: 200 registers of the RTL have no partner: u_engine.u_pass.u_demapper.magnitude_v[0], u_engine.u_pass.decision_real[0], ...
+           note: 186 registers of the final netlist have no partner: _239256_, _239257_, ...
+           note: every difference comes through those registers
+
+Of the 200 RTL registers without a partner, 112 are bits of
+``u_engine.u_pass.lane_bin``, the pass's array of eight-bit bins by stage,
+and 64 of ``u_demapper.weight``. Synthesis names the flops of
+``lane_bin`` with the bit index first (``lane_bin[0][10]`` for bit 0 of
+stage 10), where the check's read of the RTL puts the stage first
+(``lane_bin[10][0]``), so names that exist on both sides pair the wrong
+flops and the rest pair with nothing; eight flops come out of synthesis
+with no name at all (``_239256_`` to ``_239263_``). Every unproved
+register lies behind them (the carrier test's peak, the lock test's sums,
+the LLR entries). Release 1.8's RTL (commit 0cb0fda), synthesized again
+here, gives the same 192 ``lane_bin`` names and the same eight nameless
+flops, and release 1.8's release run passed its ``rtl`` check, so the
+check pairs these registers on some layouts and not on others; the two
+runs on this layout also differ from each other. This was not traced
+further. Keeping the flops' names through synthesis (the sign-off
+command's guidance: ``splitnets`` and ``rename -wire`` before
+``dfflibmap``) changes the netlist and needs a new layout, which this
+session did not start.
+
+The first release run was stopped before its mutants and gate-level
+simulation ended; its worst IR drop was 0.60 mV (0.050%). The whole
+release run was started again at 12:31, and its result is below.

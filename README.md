@@ -14,8 +14,8 @@ The picture is revision A's final layout of release 1.10 (run record
 "Release 1.10 revision A", `runs/release110_revision_a.rst`).
 
 Both revisions of release 1.10 were laid out from this RTL and their
-records renewed by their own record runs; their release runs under
-`--release` had not ended at this commit (section Release 1.10), so
+records renewed by their own record runs, but revision A's release run
+under `--release` failed its `rtl` check (section Release 1.10), so
 release 1.10 is not signed off. The last finished and signed-off layouts
 of both revisions are release 1.7's (commit 4ba43b1), which hold release
 1.6's RTL (commit 8550d55).
@@ -82,12 +82,16 @@ slew, the four-state simulation, scan shift through all eight chains of
 both netlists, and revision B's cells, macros and grid against revision
 A's), and the views of both were written and read back (`make views
 views-check`), with the pin table unchanged. Revision A's first release
-run passed every check that ended but `rtl`, which failed as revision B's
-first release run of release 1.5 did (outputs `apb_prdata[16]` and up
-unproved, 2,539 RTL registers without a partner); it was stopped, and the
-whole release run of revision A was started again at 12:31, beside
-revision B's release run (started at 12:16). Neither had ended at this
-commit. CI (`.ci/run`) on a fresh clone of commit f7f2a6b with an empty
+run passed every check that ended but `rtl`, and the `rtl` check failed
+again when run alone on the same layout: synthesis names the flops of the
+pass's bin array `lane_bin` with the bit first where the check's read of
+the RTL puts the stage first, and leaves eight flops without a name, and
+the check proves nothing behind the registers that it cannot pair
+(record "Release 1.10 revision A"). Release 1.8's synthesis names them
+the same way and its `rtl` check passed, so the cause is not fully traced;
+keeping the flops' names through synthesis needs a new layout. Revision
+A's whole release run was started again, beside revision B's first, and
+neither had ended at this commit. CI (`.ci/run`) on a fresh clone of commit f7f2a6b with an empty
 `HOME` ran its 22 steps in 53 minutes beside the layout runs: 21 passed,
 and the model step failed on its listed miss.
 
@@ -391,7 +395,7 @@ from its records at commit 4ba43b1.
 | hold buffers | under 8% of cell area | 0.67% | 0.68% | 0.72% / 0.72% |
 | DRC, LVS | clean | clean in the first release run; the kit's extra rules not run | release run not ended; extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | first release run: every check that ended passed but `rtl`; stopped, and run again (not ended at this commit) | release run not ended at this commit | 29 / 30 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | first release run: every check that ended passed but `rtl`, which failed again alone; not signed off | release run not ended at this commit | 29 / 30 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
@@ -484,6 +488,12 @@ Closed:
 
 Open:
 
+- release 1.10 is not signed off: the sign-off command's `rtl` check fails
+  on revision A's layout (in its release run and again alone) because it
+  cannot pair the flops of `lane_bin`, which synthesis names with the bit
+  index first, and eight flops that synthesis leaves without a name. The
+  mend (flop names kept through synthesis) needs a new layout of both
+  revisions
 - a station at its retry limit with noise or interference on its data
   carriers that the pilots do not share acquires more often (10 to 15% of
   its symbols with noise on the primary carriers alone; Signal processing,
