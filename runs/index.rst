@@ -432,7 +432,7 @@ Layout runs
      - 0
      - 1.501
      - not run
-   * - release 1.10 revision A (record "Release 1.10 revision A"); the carrier test judged early where far above the pilots' noise; record renewed by its own run; the first release run failed ``rtl`` alone and was stopped, the second had not ended
+   * - release 1.10 revision A (record "Release 1.10 revision A"); the carrier test judged early where far above the pilots' noise; record renewed by its own run; the first release run failed ``rtl``, which failed again alone, and was stopped; the second had not ended
      - c93e938 (layout), 1f15e9f (record)
      - final database and GDS; record run; own checks; strict antenna check; views
      - +0.250 (sign-off, slow)
@@ -442,9 +442,9 @@ Layout runs
      - 0
      - 1.499
      - 53.8% (own check)
-   * - release 1.10 revision B, ECO on release 1.10's revision A in three rounds (record "Release 1.10 revision B"); record renewed by its own run; its release run had not ended
+   * - release 1.10 revision B, ECO on release 1.10's revision A in three rounds (record "Release 1.10 revision B"); record renewed by its own run; ``rtl`` alone failed as revision A's; its release run had not ended
      - 815ba84 (stage), 9a9ec9f (record)
-     - final database and GDS; record run; own checks but the strict antenna check; views
+     - final database and GDS; record run; own checks; strict antenna check; views
      - +0.055 (sign-off, slow)
      - 0
      - +0.016 (sign-off, fast, 60 ps)

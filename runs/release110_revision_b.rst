@@ -72,7 +72,7 @@ Own checks
    * - check
      - release 1.10 revision B
    * - strict antenna check of the GDS (``make antenna-strict``)
-     - not ended at this commit
+     - passed: one net over 200 (200.7 from Metal2, 2 gate shapes), none over 1.1 times the limit, no item of the other rules
    * - cells, macros and grid against revision A (``make revb-compare``)
      - passed
    * - hold buffers (``scripts/check_hold_buffers.py``)
@@ -94,4 +94,10 @@ passed its 11 checks, ``frozen`` and ``goals`` among them (259 changed cells
 against 3,616), and wrote revision B's figures to ``runs/signoff.csv``
 (setup +0.055 ns, hold +0.016 ns, 44.80 mW). The release run (``make
 signoff-release-revb``) started at 12:16 and had not ended at this commit.
+The ``rtl`` check run alone on this layout (``signoff run
+signoff/drayton_amdem_revb.toml --only rtl -j 4 --out
+build/signoff/rtl_b_alone``, 12:49 to 12:59) failed as revision A's did,
+with the same counts (5 of 6 items; 491 registers unproved behind 200 RTL
+registers and 186 netlist registers without a partner), so revision B's
+release run cannot pass either (record "Release 1.10 revision A").
 

@@ -76,8 +76,8 @@ revision B at +0.055 ns and +0.016 ns (60 ps) with 216 cells changed
 the second round's own extraction: its second round had ended at -0.100 ns
 on the final extraction after +0.307 ns on its estimate, on buffers that
 it had added. The project's own checks passed on both layouts (hold
-buffers, utilization, TopMetal2, the strict antenna check of revision A's
-GDS with one net at 200.7 within the allowance, revision A's clock-net
+buffers, utilization, TopMetal2, the strict antenna check of both GDS with
+one net at 200.7 within the allowance, revision A's clock-net
 slew, the four-state simulation, scan shift through all eight chains of
 both netlists, and revision B's cells, macros and grid against revision
 A's), and the views of both were written and read back (`make views
@@ -385,7 +385,7 @@ from its records at commit 4ba43b1.
 | hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.026 ns | +0.016 ns | +0.028 / +0.015 ns |
 | maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (sign-off electrical check) | no pin over 0.8 ns in the flow's final stage; sign-off's release run had not ended | no pin over / 0.720 ns worst |
 | SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks) | release run not ended | met / met |
-| antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.7 worst: 1 net over 200, within the strict check's allowance of 220 (open, below) | strict check not ended at this commit | 200.9 worst, 2 nets within the allowance / the same |
+| antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.7 worst: 1 net over 200, within the strict check's allowance of 220 (open, below) | 200.7 worst: the same net as revision A's, within the allowance | 200.9 worst, 2 nets within the allowance / the same |
 | cells changed by revision B | at most 4% of revision A's standard cells | | 216 cells, 0.24% (own count); sign-off counts 259 against a goal of 3,616 | 252 own count, 297 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
 | cells | at most 64,000 logic cells (the locked figure) | 63,963 logic cells, 93,314 placed standard cells and 4,605 spares | 63,963, 93,447 placed standard cells and 4,605 spares | 63,958 logic cells |
@@ -491,7 +491,8 @@ Open:
 - release 1.10 is not signed off: the sign-off command's `rtl` check fails
   on revision A's layout (in its release run and again alone) because it
   cannot pair the flops of `lane_bin`, which synthesis names with the bit
-  index first, and eight flops that synthesis leaves without a name. The
+  index first, and eight flops that synthesis leaves without a name; run
+  alone on revision B's layout it fails with the same counts. The
   mend (flop names kept through synthesis) needs a new layout of both
   revisions
 - a station at its retry limit with noise or interference on its data
@@ -548,7 +549,7 @@ Open:
   (revision A's of release 1.5 was clean)
 - the strict antenna check allows a cumulative ratio up to 1.1 times the
   limit of 200, as the sign-off command's guidance on this deck allows;
-  one cell-to-cell net stands at 200.7 in release 1.10's revision A
+  one cell-to-cell net stands at 200.7 in both revisions of release 1.10
   (release 1.7: two nets at 200.9 and 200.2)
 - holding the SRAM diodes' nets of over 8 inputs through the ECO stage's
   `repair_design` also keeps their slew from being repaired there, and the
