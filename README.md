@@ -87,7 +87,8 @@ again when run alone on the same layout: synthesis names the flops of the
 pass's bin array `lane_bin` with the bit first where the check's read of
 the RTL puts the stage first, and leaves eight flops without a name, and
 the check proves nothing behind the registers that it cannot pair
-(record "Release 1.10 revision A"). Release 1.8's synthesis names them
+(record "Release 1.10 revision A"); run alone on revision B's layout it
+fails the same way. Release 1.8's synthesis names them
 the same way and its `rtl` check passed, so the cause is not fully traced;
 keeping the flops' names through synthesis needs a new layout. Revision
 A's whole release run was started again, beside revision B's first, and
