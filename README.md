@@ -92,9 +92,10 @@ fails the same way. Release 1.8's synthesis names them
 the same way and its `rtl` check passed, so the cause is not fully traced;
 keeping the flops' names through synthesis needs a new layout. Revision
 A's whole release run was started again, beside revision B's first, and
-neither had ended at this commit. CI (`.ci/run`) on a fresh clone of commit f7f2a6b with an empty
-`HOME` ran its 22 steps in 53 minutes beside the layout runs: 21 passed,
-and the model step failed on its listed miss.
+neither had ended at this commit. CI (`.ci/run`) on fresh clones of commits f7f2a6b and 2cf59b6 with an
+empty `HOME` ran its 22 steps in 53 and 62 minutes beside the layout and
+sign-off runs: 21 passed each time, and the model step failed on its
+listed miss; the later commits change documents and run records only.
 
 ## Release 1.9
 
