@@ -442,7 +442,7 @@ Layout runs
      - 0
      - 1.499
      - 53.8% (own check)
-   * - release 1.10 revision B, ECO on release 1.10's revision A in three rounds (record "Release 1.10 revision B"); record renewed by its own run; ``rtl`` alone failed as revision A's; its release run had not ended
+   * - release 1.10 revision B, ECO on release 1.10's revision A in three rounds (record "Release 1.10 revision B"); record renewed by its own run; its release run failed ``rtl`` as revision A's did
      - 815ba84 (stage), 9a9ec9f (record)
      - final database and GDS; record run; own checks; strict antenna check; views
      - +0.055 (sign-off, slow)

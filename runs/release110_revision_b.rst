@@ -93,7 +93,20 @@ The record run (``make signoff-record-revb`` in the clone, 12:03 to 12:16)
 passed its 11 checks, ``frozen`` and ``goals`` among them (259 changed cells
 against 3,616), and wrote revision B's figures to ``runs/signoff.csv``
 (setup +0.055 ns, hold +0.016 ns, 44.80 mW). The release run (``make
-signoff-release-revb``) started at 12:16 and had not ended at this commit.
+signoff-release-revb``, from 12:16) failed its ``rtl`` check; its other
+checks passed as far as they had ended at this commit (14:04), with its
+gate-level simulation still running::
+
+   PASS  bench        16 of 16 items passed, 772 s
+   PASS  coverage     3 of 3 items passed, 2520 s
+   PASS  lvs          14 of 14 items passed, 3386 s
+   PASS  drc          3 of 3 items passed, 3704 s
+   PASS  ir           2 of 2 items passed, 3967 s
+   PASS  macros       23 of 23 items passed, 4410 s
+   FAIL  rtl          5 of 6 items passed, 6092 s
+   PASS  mutants      2 of 2 items passed, 6200 s
+
+Revision B is not signed off.
 The ``rtl`` check run alone on this layout (``signoff run
 signoff/drayton_amdem_revb.toml --only rtl -j 4 --out
 build/signoff/rtl_b_alone``, 12:49 to 12:59) failed as revision A's did,

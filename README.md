@@ -91,8 +91,8 @@ the check proves nothing behind the registers that it cannot pair
 fails the same way. Release 1.8's synthesis names them
 the same way and its `rtl` check passed, so the cause is not fully traced;
 keeping the flops' names through synthesis needs a new layout. Revision
-A's whole release run was started again, beside revision B's first, and
-neither had ended at this commit. CI (`.ci/run`) on fresh clones of commits f7f2a6b and 2cf59b6 with an
+B's release run failed the same check, and revision A's second release
+run had not ended at this commit. CI (`.ci/run`) on fresh clones of commits f7f2a6b and 2cf59b6 with an
 empty `HOME` ran its 22 steps in 53 and 62 minutes beside the layout and
 sign-off runs: 21 passed each time, and the model step failed on its
 listed miss; the later commits change documents and run records only.
@@ -397,7 +397,7 @@ from its records at commit 4ba43b1.
 | hold buffers | under 8% of cell area | 0.67% | 0.68% | 0.72% / 0.72% |
 | DRC, LVS | clean | clean in the first release run; the kit's extra rules not run | release run not ended; extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
-| sign-off | `SIGNOFF PASS` under `--release` | first release run: every check that ended passed but `rtl`, which failed again alone; not signed off | release run not ended at this commit | 29 / 30 passed |
+| sign-off | `SIGNOFF PASS` under `--release` | first release run: every check that ended passed but `rtl`, which failed again alone; not signed off | release run: `rtl` failed (5 of 6 items), mutants and the checks before them passed; not signed off | 29 / 30 passed |
 
 The block is one level, so flat timing across levels does not apply to it.
 The functional SDC sets no clock-path slew limit (`set_max_transition
