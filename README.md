@@ -385,17 +385,17 @@ from its records at commit 4ba43b1.
 |---|---|---|---|---|
 | core clock, setup | 85 MHz (11.764 ns), 0.35 ns setup uncertainty, 5% OCV, extracted, every corner | +0.250 ns | +0.055 ns | +0.299 / +0.260 ns |
 | hold | met in both modes at every corner; uncertainty 40 ps (A), 60 ps (B) | +0.026 ns | +0.016 ns | +0.028 / +0.015 ns |
-| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (sign-off electrical check) | no pin over 0.8 ns in the flow's final stage; sign-off's release run had not ended | no pin over / 0.720 ns worst |
-| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks) | release run not ended | met / met |
+| maximum transition on core nets | 1.2 ns (A), 0.8 ns (B) | no pin over its limit (sign-off electrical check) | no pin over its limit (sign-off electrical check) | no pin over / 0.720 ns worst |
+| SRAM inputs and outputs | 0.595 ns input slew, 64 fF output load | met (sign-off macros and electrical checks) | met (sign-off macros and electrical checks) | met / met |
 | antenna, cumulative metal over gate area, with the metal and gates inside the SRAMs | at most 200 (the kit's limit) | 200.7 worst: 1 net over 200, within the strict check's allowance of 220 (open, below) | 200.7 worst: the same net as revision A's, within the allowance | 200.9 worst, 2 nets within the allowance / the same |
 | cells changed by revision B | at most 4% of revision A's standard cells | | 216 cells, 0.24% (own count); sign-off counts 259 against a goal of 3,616 | 252 own count, 297 sign-off |
 | cycles per channel-symbol, six iterations | at most 16,500 | 16,301 | same RTL | 16,301 |
 | cells | at most 64,000 logic cells (the locked figure) | 63,963 logic cells, 93,314 placed standard cells and 4,605 spares | 63,963, 93,447 placed standard cells and 4,605 spares | 63,958 logic cells |
 | die area | at most 9,080,000 um2 (goal) | 9,077,400 um2 (3,690 x 2,460 um, L with a 1,230 x 1,476 um notch) | same | same |
 | utilization | 52% over the L-shaped core | 53.8% (own check, spares counted) | 53.9% (own check) | 53.8% / 53.9% |
-| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.050% (0.60 mV), first release run | release run not ended | 0.053% / 0.053% |
+| static IR drop | 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 | 0.050% (0.60 mV), first release run | 0.050% (0.60 mV) | 0.053% / 0.053% |
 | hold buffers | under 8% of cell area | 0.67% | 0.68% | 0.72% / 0.72% |
-| DRC, LVS | clean | clean in the first release run; the kit's extra rules not run | release run not ended; extra rules not run | clean; extra rules not run |
+| DRC, LVS | clean | clean in the first release run; the kit's extra rules not run | clean (release run); extra rules not run | clean; extra rules not run |
 | TopMetal2 | empty | no shape | no shape | no shape |
 | sign-off | `SIGNOFF PASS` under `--release` | first release run: every check that ended passed but `rtl`, which failed again alone; not signed off | release run: `rtl` failed (5 of 6 items), mutants and the checks before them passed; not signed off | 29 / 30 passed |
 
